@@ -1,0 +1,336 @@
+pallet-dedup specification
+==========================
+
+The engine removes duplicate copies of packets that several network taps deliver to one analysis tool. Every received frame is written to an external delay buffer, a digest of its invariant bytes is looked up in a pending table, and the survivors leave on the tool ports in first-arrival order once their window has passed. One source tree builds two variants, selected by the top-level parameter ``VARIANT``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Tap PHYs
+     - Tool PHYs
+     - Policy on a copy
+   * - A
+     - 0 to 3
+     - 4 and 5
+     - drop the later copy
+   * - B
+     - 0 to 4
+     - 5
+     - a copy from a tap of higher preference replaces the held one, which is freed
+
+The device is the LFE5U-85F, speed grade 8, in the CABGA756 package. Both images use one pin file and one set of shell regions.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+   * - RGMII receive and MAC
+     - ``pd_rgmii_rx``, ``pd_mac_rx``
+     - rx0 to rx5
+   * - Parser and digest
+     - ``pd_parser``
+     - rx of its tap
+   * - Buffer packer
+     - ``pd_packer``
+     - rx of its tap
+   * - Ingress merge
+     - ``pd_merge``
+     - core
+   * - Pending table
+     - ``pd_table``
+     - core
+   * - Timing wheel, record RAMs, reclaim
+     - ``pd_wheel``, ``pd_records``
+     - core
+   * - Egress admission
+     - ``pd_admit``
+     - core
+   * - SRAM arbiter and controllers
+     - ``pd_sram``
+     - sram, sram capture
+   * - Egress reader and transmit MAC
+     - ``pd_sram`` (reader), ``pd_mac_tx``, ``pd_rgmii_tx``
+     - sram, tx
+   * - Host bridge, registers, statistics, MDIO
+     - ``pd_host``, ``pd_regs``, ``pd_stats``
+     - usb, core
+   * - Clocks, resets, clock monitor
+     - ``pd_clocks``, ``pd_clock_monitor``
+     - ref, core
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+   * - ref
+     - 25 MHz
+     - oscillator on a PLL input pin in bank 0
+   * - core
+     - 93.75 MHz (10.667 ns)
+     - PLL 0, 25 MHz / 4 x 15 = 93.75 MHz, VCO 750 MHz
+   * - sram
+     - 150 MHz
+     - PLL 0, VCO / 5
+   * - sram capture
+     - 150 MHz, phase from the SRAM budget
+     - PLL 0, VCO / 5
+   * - tx, tx90
+     - 125 MHz at 0 and 90 degrees
+     - PLL 1, 25 MHz x 5, VCO 625 MHz
+   * - rx0 to rx5
+     - 125 MHz, +-100 ppm
+     - PHY RXC
+   * - usb
+     - 60 MHz
+     - bridge clock output
+
+Core and tx come from the same reference, so the ratio of the tool-port byte rate to the core clock is exactly 4/3, and one wire byte is exactly 3 quarter core cycles.
+
+Time and the ordering rule
+--------------------------
+
+Core time ``now`` is a 20-bit count of core cycles (it wraps after 11.18 ms). All comparisons of times are modular: ``a`` is not later than ``b`` when ``(b - a) mod 2^20 < 2^19``. ``now`` reaches each receive domain as a Gray code through a two-flop synchronizer, and the packer samples it on the receive cycle after the last FCS byte. That sample is the frame's timestamp ``ts``. The sample lags true time by two to four core cycles and varies by up to two cycles between taps.
+
+Table operations are applied in the order (key, class, tap):
+
+- A lookup has key ``ts`` and class 1. Among lookups of equal key the lower tap goes first.
+- A release has key ``due``, the due time stored in its wheel slot, and class 0. At equal key a release goes before every lookup, so the window is half open: a copy whose ``ts`` equals its original's ``due`` misses and becomes a new first copy.
+- A host debug read has no key. It is issued in a cycle where no traffic operation is eligible, so its order against traffic is free.
+
+The merge issues the earliest candidate once ``key <= now - D``. ``D`` is 96 cycles (1.024 us). It must exceed the latency from a frame's EOF sample to its record reaching the merge, which is at most 3 rx cycles of packer, 6 core cycles through the record FIFO and 2 cycles of merge registers, well under 20 cycles. A record whose ``ts`` is earlier than the key of an operation already issued is late. It is counted (``LATE``) and issued next, so its order may then differ from the model.
+
+Due time and the window ``W``
+-----------------------------
+
+A survivor's due time is ``due = ts + W_eff(ts)``, computed once at its lookup and stored in its wheel slot. ``W_eff(t)`` is the window in force at core time ``t``:
+
+- A write of ``W`` takes effect at the core cycle ``c`` at which the register changes. Its new segment starts with ``W_start = W_eff(c)`` of the previous segment.
+- For ``t >= c``, an increase gives ``W_eff(t) = W_new``. A decrease gives ``W_eff(t) = max(W_new, W_start - floor((t - c) / 4))``, a ramp of one cycle in every four.
+- A later write of ``W`` is held in the register block until the merge has issued an operation with key ``>= c`` of the previous write, so at most two segments are ever needed by pending lookups. The register write completes only then.
+
+Because ``ts + W_eff(ts)`` never decreases, due times are in ring order and the wheel is released from its head. During a ramp releases can come at most 4/3 as fast as arrivals, so table operations peak at 7.44 + 9.92 = 17.4 M/s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Range (core cycles)
+     - Default
+     - Derivation
+   * - ``W``
+     - 938 to 93,766
+     - 93,766
+     - 10 us rounds up to 938. 1 ms is 93,750, and the guard of 16 covers the four-cycle timestamp spread plus 9.4 cycles of reference error at 100 ppm over 1 ms.
+   * - ``T``
+     - 1,605 to 32,767
+     - 4,688 (50.0 us)
+     - The floor is ``L`` plus one maximum wire frame, 1,542 bytes x 0.75 = 1,157 cycles. The ceiling keeps a tap's live records under 2,048 (below).
+   * - ``L``
+     - 448, fixed
+     - 448 (4.78 us)
+     - Latency bound from due time to first byte on the wire (below).
+   * - ``D``
+     - 96, fixed
+     - 96 (1.024 us)
+     - Merge delay (above).
+
+Writes outside a range are clamped to it.
+
+Digest
+------
+
+The parser computes a 64-bit digest as a reflected CRC-64 with the ECMA-182 polynomial (``0xC96C5795D7870F42`` reflected form), initial value ``SEED`` and no final inversion. For each byte ``b`` that is kept, ``crc = crc64_byte(crc, b)`` as in ``pd_pkg``. The frame's bytes are numbered from 0 at the first byte of the destination address, and the last four bytes (the FCS) are never fed. A byte at offset ``i`` is skipped when any of these holds:
+
+- ``i < 64`` and bit ``i`` of ``MASK`` is set. The default mask skips bytes 0 to 11, the MAC addresses.
+- It lies in an excluded IP field that is enabled in ``EXCLUDE``: the IPv4 TTL (L3 + 8), the IPv4 header checksum (L3 + 10, L3 + 11) or the IPv6 hop limit (L3 + 7).
+
+The L3 offset is 14, or 18 when the EtherType at bytes 12 and 13 is 0x8100 or 0x88A8, in which case the inner EtherType is at bytes 16 and 17. A frame is IPv4 when that EtherType is 0x0800 and the high nibble of byte L3 is 4, and IPv6 when the EtherType is 0x86DD. Fields beyond the end of the frame are simply absent. After the last data byte the length term is fed as two bytes, ``n mod 256`` then ``n / 256``, where ``n`` is the frame length without the FCS. ``EXCLUDE`` bits 3 (skip an outer VLAN tag) and 4 (skip the IPv4 identification) are reserved for the digest-mask extension and read as zero.
+
+The bucket index in subtable ``s`` is ``digest[10s+9:10s]``. The stored tag is ``digest[63:12]`` in every subtable.
+
+Tool-port select (variant A)
+----------------------------
+
+The parser also computes one select bit. For IPv4 it is the XOR of all bits of the source and destination addresses (L3 + 12 to L3 + 19), for IPv6 of L3 + 8 to L3 + 39, and 0 for other frames. Because XOR is symmetric, both directions of a flow get the same bit. The bit is forced to 0 when ``CONTROL.SELECT_EN`` is clear. It is carried in the record and the wheel slot. Bit 0 selects PHY 4 and bit 1 PHY 5. In variant B every survivor goes to PHY 5 and the bit is ignored.
+
+Receive path and buffer
+-----------------------
+
+The MAC accepts 1000 Mb/s RGMII only. A frame starts at the SFD after a preamble of 0x55 bytes and ends when RX_DV falls. Its length ``len`` counts the bytes after the SFD, FCS included, and saturates at 2,047. A frame is a length error when ``len < 64`` or ``len > 1522``, and otherwise an FCS error when RX_ER was asserted in it or its FCS is wrong.
+
+The delay buffer is one memory of 512K words of 64 bits, split into eight rings of 64K words. Tap ``t`` uses ring ``t``, and the SRAM address is ``{t, word}``. Byte ``k`` of a frame is held in word ``addr + k / 8`` at bits ``[8(k mod 8)+7 : 8(k mod 8)]``. SRAM 0 stores bits 31:0 and SRAM 1 bits 63:32, each with one even parity bit per byte. At most 191 words (1,528 bytes) are stored, and a longer frame is a length error.
+
+At SOF the packer allocates the next record index ``head_rec`` and the word address ``head_addr``. It drops the frame at SOF (``RX_SOF_DROP``) when ingest is disabled, the core is sweeping or the tap is in reset, ``(head_addr - tail_addr) mod 2^16 > 65,536 - 192`` or ``(head_rec - tail_rec) mod 2^11 = 2,047``. A dropped frame is still counted by the MAC counters. After EOF the packer advances ``head_addr`` by ``frame_words(len)`` and sends a record (``record_t``) to the core. The core returns its tail (``tail_t``) through a handshake synchronizer.
+
+Records and reclaim
+-------------------
+
+The core keeps for each tap a record RAM of 2,048 x 27 bits (``recinfo_t``), a held bit per record, ``next_rec`` and ``next_addr`` (just after the last record received) and ``tail_rec`` and ``tail_addr``. A record is written and marked held when it arrives. Every buffer is freed exactly once, by one of:
+
+- the merge, for a record with a length or FCS error, which skips the table;
+- the table, for a copy dropped at lookup or a held copy replaced in variant B;
+- the merge, when the wheel is full (``WHEEL_FULL``);
+- admission, for a survivor dropped for rate or while its tool port's transmit domain is in reset;
+- the egress reader, once it has issued the frame's last SRAM read, or when it flushes the frame.
+
+A free of a record that is not held is counted in ``DOUBLE_FREE`` and otherwise ignored. Reclaim advances ``tail_rec`` over records that are no longer held but never past ``next_rec``, and sets ``tail_addr`` to the address after the reclaimed frame. A tap therefore holds at most 1.488 records/us x (W + T + L) = 1.488 x (1,000.2 + 349.5 + 4.8) = 2,015 records, under 2,048.
+
+Pending table
+-------------
+
+The table has 4 subtables of 1,024 buckets of 4 ways, 16,384 entries of 72 bits (``entry_t``) in 64 block RAMs, each subtable being 16 RAMs of 1,024 x 18. An operation reads one bucket in each subtable, decides, and writes at most one way. Operations do not overlap: an operation reads on its first cycle and writes on its fourth, and the next operation reads no earlier than the cycle after that write. The table therefore needs no interlock or forwarding, and its capacity is 93.75 / 4 = 23.44 M operations/s, 1.58 times the 14.88 M/s of five taps of minimum-size frames and 1.35 times the 17.4 M/s peak of a ramp.
+
+Lookup of record ``r`` from tap ``t``:
+
+1. A way matches when it is valid, its tag equals ``r.digest[63:12]`` and its tap set lacks ``t``. The first match in the order subtable 0 to 3, way 0 to 3 is taken.
+2. On a match the tap set gains ``t``. In variant A, ``r`` is freed (``DUP_DROP[t]``). In variant B, when ``rank(t) > rank(held tap)``, the entry's handle becomes ``r``'s and the held buffer is freed (``REPLACED[t]``), and otherwise ``r`` is freed (``DUP_DROP[t]``). The wheel slot and its due time stay as they are.
+3. With no match, the candidate bucket with the fewest valid ways is chosen, ties going to the lowest subtable, and the lowest free way there gets ``{1, tag, 1 << t, handle}``. A tracked slot with its location is appended to the wheel (``SURVIVORS[t]``).
+4. With all four buckets full, an untracked slot holding the handle is appended (``SURVIVORS[t]`` and ``UNTRACKED[t]``). Its copies are not caught.
+5. With the wheel full the record is freed instead (``WHEEL_FULL``).
+
+A release reads the location in its slot, takes the entry's current handle and writes the way invalid. An untracked slot carries its handle. Either way the handle, due time and tool bit go to admission.
+
+Identical frames from one tap are distinct packets, so each needs its own entry, and the 16 ways of one digest's candidate buckets bound how many identical live frames can be tracked. Beyond that they are untracked and their copies pass.
+
+Egress admission
+----------------
+
+Admission keeps for each tool port a virtual backlog ``B`` in quarter core cycles (a wire byte is 3, a core cycle 4) and the due time ``t_ref`` of the last survivor offered to it. For a survivor with due time ``d`` and length ``len``:
+
+1. ``B = max(0, B - 4 (d - t_ref))`` and ``t_ref = d``.
+2. When the port's transmit domain is in reset or being flushed, the survivor is freed (``TX_RESET_DROP``).
+3. Otherwise it is admitted when ``B + 4 L <= 4 T``, and then ``B = B + 3 (len + 20)`` (``ADMITTED``). If not, it is freed (``RATE_DROP``).
+
+The virtual start ``d + B / 4`` bounds the wire start from below, and ``L`` bounds the real start from above, so every admitted frame's first byte leaves by ``ts + W_eff(ts) + T``. When ``(now - t_ref) mod 2^20 >= 2^17`` and ``B > 0`` the backlog is set to zero, which keeps an idle port from wrapping and changes no decision, because ``B / 4 < 2^16``.
+
+Latency bound ``L``
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - Merge delay ``D``
+     - 96
+   * - Merge backlog behind a burst (five lookups and five releases at one key)
+     - 40
+   * - Table, wheel read, record read and admission
+     - 16
+   * - Descriptor FIFO to the sram domain
+     - 6
+   * - Whole frame read, 191 words, sharing the SRAM with the other tool port
+     - 256
+   * - Frame FIFO to the tx domain and MAC start
+     - 16
+   * - Total, rounded up
+     - 448
+
+Tool ports and the egress reader
+--------------------------------
+
+The SRAM arbiter serves reads before writes, in round robin within each class, one access per sram cycle. A read of a frame waits until its tap's written-up-to pointer has passed the frame's last word. The reader moves whole frames into the port's frame FIFO (512 words, room for two maximum frames) and the transmit MAC starts a frame only when all of it is in the FIFO. It sends 7 bytes of 0x55, the SFD, the stored bytes with their FCS and at least 12 bytes of gap.
+
+Resets and clock loss
+---------------------
+
+Power-up and PLL lock release the core, sram and tx domains through per-domain reset synchronizers, asserted asynchronously and released synchronously. Statistics and the register file are cleared only at power-up and by ``CONTROL.STATS_CLEAR`` (counters only).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - rx ``n`` (``RESET.RX[n]`` or loss of RXC)
+     - The MAC, parser and packer of PHY ``n`` are reset and a partial frame is discarded. The FIFO pointers are kept, so words and records already sent are still used. On release the packer restarts from the core's ``next_rec`` and ``next_addr``, and any allocation it never reported is abandoned.
+   * - tx ``n`` (``RESET.TX[n]`` or tx PLL unlock)
+     - The transmit MAC and the frame FIFO of PHY ``n`` are reset. Admission frees every survivor offered to the port. The reader frees every queued descriptor, including a frame partly read. Admission resumes, with ``B = 0``, only when the reset has ended and the flush is complete.
+   * - core or sram (``RESET.CORE``, ``RESET.SRAM``)
+     - The whole engine except the register file, statistics and host bridge is reset. The table, held bits and wheel are cleared by a sweep of 2,048 cycles, and no packer accepts a frame until it ends.
+   * - usb
+     - The host bridge drops a partial command. Registers are unaffected.
+
+The clock monitor in the core domain watches a toggle from each receive domain. With no edge for 64 core cycles the tap is down and its rx domain is held in reset. Once edges have been seen for 16,384 cycles (175 us) without a gap, and its record FIFO is empty, the rx reset is released and the tap rejoins with no system reset.
+
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Synchronizer
+     - Maximum routed delay
+   * - core
+     - rx n
+     - ``now``
+     - Gray code, two flops
+     - one rx period, 8 ns
+   * - rx n
+     - sram
+     - buffer words
+     - async FIFO, Gray pointers
+     - one sram period, 6.67 ns
+   * - rx n
+     - core
+     - records
+     - async FIFO, Gray pointers
+     - one core period
+   * - core
+     - rx n
+     - tail, digest configuration, ingest enable, head on rejoin
+     - handshake synchronizer
+     - one rx period
+   * - core
+     - sram
+     - descriptors
+     - async FIFO
+     - one sram period
+   * - sram
+     - core
+     - frees
+     - async FIFO
+     - one sram period
+   * - sram
+     - tx
+     - frame words
+     - async FIFO
+     - one tx period
+   * - rx n, tx
+     - core
+     - clock monitor toggles
+     - two flops
+     - one core period
+   * - core
+     - every domain
+     - resets
+     - asynchronous assert, two-flop release
+     - one period of the destination
+   * - usb
+     - core
+     - register requests and responses
+     - handshake synchronizer
+     - one core period
+   * - rx n, tx, core
+     - core
+     - statistics snapshot
+     - handshake synchronizer per domain
+     - one core period
+
+Models
+------
+
+The bit-exact model in ``model/`` takes the frames with their taps, bytes and RTL timestamps, and the register writes with the core cycle at which each took effect. It produces each tool port's frames in order with their virtual start times and every statistics counter.

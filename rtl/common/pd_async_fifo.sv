@@ -1,0 +1,78 @@
+// Asynchronous FIFO with Gray-coded pointers and a first-word-fall-through read side.
+module pd_async_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH_LOG2 = 4
+) (
+  input  logic                  wclk,
+  input  logic                  wrst,
+  input  logic                  wvalid,
+  output logic                  wready,
+  input  logic [WIDTH-1:0]      wdata,
+  output logic [DEPTH_LOG2:0]   wcount,       // entries in use as seen by the writer
+
+  input  logic                  rclk,
+  input  logic                  rrst,
+  output logic                  rvalid,
+  input  logic                  rready,
+  output logic [WIDTH-1:0]      rdata,
+  output logic [DEPTH_LOG2:0]   rcount        // entries available as seen by the reader
+);
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+  localparam int PW = DEPTH_LOG2 + 1;
+
+  logic [WIDTH-1:0] mem [DEPTH];
+
+  function automatic logic [PW-1:0] to_gray(input logic [PW-1:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  function automatic logic [PW-1:0] from_gray(input logic [PW-1:0] g);
+    logic [PW-1:0] b;
+    b[PW-1] = g[PW-1];
+    for (int i = PW - 2; i >= 0; i--)
+      b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
+  logic [PW-1:0] wptr, wptr_gray, rptr_gray_w, rptr_w;
+  logic [PW-1:0] rptr, rptr_gray, wptr_gray_r, wptr_r;
+
+  // WRITE SIDE
+
+  pd_sync #(.WIDTH(PW)) u_rptr_sync (.clk(wclk), .rst(wrst), .d(rptr_gray), .q(rptr_gray_w));
+
+  assign rptr_w = from_gray(rptr_gray_w);
+  assign wcount = wptr - rptr_w;
+  assign wready = (wcount != PW'(DEPTH));
+
+  always_ff @(posedge wclk)
+    if (wvalid && wready)
+      mem[wptr[DEPTH_LOG2-1:0]] <= wdata;
+
+  always_ff @(posedge wclk or posedge wrst)
+    if (wrst) begin
+      wptr      <= '0;
+      wptr_gray <= '0;
+    end else if (wvalid && wready) begin
+      wptr      <= wptr + 1'b1;
+      wptr_gray <= to_gray(wptr + 1'b1);
+    end
+
+  // READ SIDE
+
+  pd_sync #(.WIDTH(PW)) u_wptr_sync (.clk(rclk), .rst(rrst), .d(wptr_gray), .q(wptr_gray_r));
+
+  assign wptr_r = from_gray(wptr_gray_r);
+  assign rcount = wptr_r - rptr;
+  assign rvalid = (rcount != '0);
+  assign rdata  = mem[rptr[DEPTH_LOG2-1:0]];
+
+  always_ff @(posedge rclk or posedge rrst)
+    if (rrst) begin
+      rptr      <= '0;
+      rptr_gray <= '0;
+    end else if (rvalid && rready) begin
+      rptr      <= rptr + 1'b1;
+      rptr_gray <= to_gray(rptr + 1'b1);
+    end
+endmodule
