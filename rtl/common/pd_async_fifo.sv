@@ -15,7 +15,7 @@ module pd_async_fifo #(
   output logic                  rvalid,
   input  logic                  rready,
   output logic [WIDTH-1:0]      rdata,
-  output logic [DEPTH_LOG2:0]   rcount        // entries available as seen by the reader
+  output logic [DEPTH_LOG2:0]   rcount        // entries in the RAM as seen by the reader, not counting a prefetched word
 );
   localparam int DEPTH = 1 << DEPTH_LOG2;
   localparam int PW = DEPTH_LOG2 + 1;
@@ -36,6 +36,7 @@ module pd_async_fifo #(
 
   logic [PW-1:0] wptr, wptr_gray, rptr_gray_w, rptr_w;
   logic [PW-1:0] rptr, rptr_gray, wptr_gray_r, wptr_r;
+  logic          rd_advance;
 
   // WRITE SIDE
 
@@ -59,20 +60,44 @@ module pd_async_fifo #(
     end
 
   // READ SIDE
-
-  pd_sync #(.WIDTH(PW)) u_wptr_sync (.clk(rclk), .rst(rrst), .d(wptr_gray), .q(wptr_gray_r));
-
-  assign wptr_r = from_gray(wptr_gray_r);
   assign rcount = wptr_r - rptr;
-  assign rvalid = (rcount != '0);
-  assign rdata  = mem[rptr[DEPTH_LOG2-1:0]];
 
   always_ff @(posedge rclk or posedge rrst)
     if (rrst) begin
       rptr      <= '0;
       rptr_gray <= '0;
-    end else if (rvalid && rready) begin
+    end else if (rd_advance) begin
       rptr      <= rptr + 1'b1;
       rptr_gray <= to_gray(rptr + 1'b1);
     end
+
+  generate
+    if (DEPTH_LOG2 < 6) begin : g_lutram
+      assign rvalid     = (rcount != '0);
+      assign rdata      = mem[rptr[DEPTH_LOG2-1:0]];
+      assign rd_advance = rvalid && rready;
+    end else begin : g_bram
+      // Block RAM reads are registered, so one word is prefetched into an output stage.
+      logic             out_valid;
+      logic [WIDTH-1:0] out_data;
+      logic             fill;
+
+      assign fill       = (rcount != '0) && (!out_valid || rready);
+      assign rd_advance = fill;
+      assign rvalid     = out_valid;
+      assign rdata      = out_data;
+
+      always_ff @(posedge rclk)
+        if (fill)
+          out_data <= mem[rptr[DEPTH_LOG2-1:0]];
+
+      always_ff @(posedge rclk or posedge rrst)
+        if (rrst)
+          out_valid <= 1'b0;
+        else if (fill)
+          out_valid <= 1'b1;
+        else if (rready)
+          out_valid <= 1'b0;
+    end
+  endgenerate
 endmodule
