@@ -60,6 +60,9 @@ module pd_async_fifo #(
     end
 
   // READ SIDE
+  pd_sync #(.WIDTH(PW)) u_wptr_sync (.clk(rclk), .rst(rrst), .d(wptr_gray), .q(wptr_gray_r));
+
+  assign wptr_r = from_gray(wptr_gray_r);
   assign rcount = wptr_r - rptr;
 
   always_ff @(posedge rclk or posedge rrst)
