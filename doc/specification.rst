@@ -261,7 +261,7 @@ Power-up and PLL lock release the core, sram and tx domains through per-domain r
    * - usb
      - The host bridge drops a partial command. Registers are unaffected.
 
-The clock monitor in the core domain watches a toggle from each receive domain. With no edge for 64 core cycles the tap is down and its rx domain is held in reset. Once edges have been seen for 16,384 cycles (175 us) without a gap, and its record FIFO is empty, the rx reset is released and the tap rejoins with no system reset.
+The clock monitor in the core domain watches a toggle from each receive domain. With no edge for 64 core cycles the tap is down and its rx domain is held in reset. Once edges have been seen for 4,096 cycles (43.7 us) without a gap, and its record FIFO is empty, the rx reset is released and the tap rejoins with no system reset.
 
 Clock crossings
 ---------------

@@ -25,10 +25,10 @@ module pd_core
   input  logic [NTOOL-1:0]            desc_ready,
   output desc_t                       desc_data [NTOOL],
 
-  // FREES from the egress reader: {flushed, handle}
+  // FREES from the egress reader: {tool port index, flushed, handle}
   input  logic                        free_valid,
   output logic                        free_ready,
-  input  logic [HANDLE_W:0]           free_data,
+  input  logic [HANDLE_W+1:0]         free_data,
 
   input  logic [NTOOL-1:0]            tx_hold,           // tx in reset or flush busy, synchronized
 

@@ -21,10 +21,10 @@ module pd_sram
   output logic [NTOOL-1:0]            desc_ready,
   input  desc_t                       desc_data [NTOOL],
 
-  // FREES, core domain read side: {flushed, handle}
+  // FREES, core domain read side: {tool port index, flushed, handle}
   output logic                        free_valid,
   input  logic                        free_ready,
-  output logic [HANDLE_W:0]           free_data,
+  output logic [HANDLE_W+1:0]         free_data,
 
   // TRANSMIT RESET AND FLUSH, per tool port
   input  logic [NTOOL-1:0]            tx_reset_sram,      // tx domain in reset, synchronized to sram
