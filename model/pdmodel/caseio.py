@@ -1,0 +1,170 @@
+from typing import NamedTuple
+
+from .digest import fcs_ok
+
+BYTE_NS = 8.0
+
+
+class ParseError(Exception):
+    pass
+
+
+class Stimulus(NamedTuple):
+    line: int
+    t: float
+    phy: int
+    error: bool
+    data: bytes
+    start: float        # preamble start after any push-back
+    eof: float          # end of the last FCS byte
+
+
+class HostWrite(NamedTuple):
+    t: float
+    addr: int
+    value: int
+
+
+class Case:
+    def __init__(self):
+        self.header = []
+        self.ppm = {}
+        self.frames = []
+        self.writes = []
+        self.reads = []
+        self.snapshots = []
+        self.clocks = []
+        self.end = None
+        self.errors = []
+
+    def byte_ns(self, phy):
+        return BYTE_NS * 1e6 / (1e6 + self.ppm.get(phy, 0.0))
+
+
+def _time(text):
+    value = float(text)
+    if value < 0:
+        raise ValueError("negative time")
+    return value
+
+
+def read_case(path):
+    case = Case()
+    free = {}
+    with open(path) as handle:
+        for number, raw in enumerate(handle, 1):
+            line = raw.strip()
+            if not line or line.startswith("#"):
+                if line.startswith("#"):
+                    case.header.append(line)
+                continue
+            fields = line.split()
+            try:
+                kind = fields[0]
+                if kind == "P" and len(fields) == 3:
+                    case.ppm[int(fields[1])] = float(fields[2])
+                elif kind == "F" and len(fields) == 5:
+                    t, phy = _time(fields[1]), int(fields[2])
+                    if fields[3] not in ("-", "E"):
+                        raise ValueError("flags")
+                    data = bytes.fromhex(fields[4])
+                    byte = case.byte_ns(phy)
+                    start = max(t, free.get(phy, 0.0))
+                    eof = start + (8 + len(data)) * byte
+                    free[phy] = eof + 12 * byte
+                    case.frames.append(Stimulus(number, t, phy, fields[3] == "E", data, start, eof))
+                elif kind == "W" and len(fields) == 4:
+                    case.writes.append(HostWrite(_time(fields[1]), int(fields[2], 16), int(fields[3], 16)))
+                elif kind == "R" and len(fields) == 3:
+                    case.reads.append((_time(fields[1]), int(fields[2], 16)))
+                elif kind == "S" and len(fields) == 2:
+                    case.snapshots.append(_time(fields[1]))
+                elif kind == "K" and len(fields) == 4 and fields[3] in ("stop", "start"):
+                    case.clocks.append((_time(fields[1]), int(fields[2]), fields[3]))
+                elif kind == "END" and len(fields) == 2:
+                    case.end = _time(fields[1])
+                else:
+                    raise ValueError("unknown line")
+            except (ValueError, IndexError) as error:
+                case.errors.append("%s:%d: cannot parse %r (%s)" % (path, number, line, error))
+    if case.end is None:
+        case.errors.append("%s: no END line" % path)
+    return case
+
+
+def frame_status(data, error):
+    """(len_ok, fcs_ok) as the receive MAC judges them."""
+    length = len(data)
+    len_ok = 64 <= length <= 1522
+    return len_ok, len_ok and not error and fcs_ok(data)
+
+
+# TRACE
+
+class Rec(NamedTuple):
+    line: int
+    cyc: int
+    tap: int
+    rec: int
+    ts: int
+    len: int
+    digest: int
+    fcs_ok: bool
+    len_ok: bool
+    tool: int
+
+
+class Trace:
+    def __init__(self):
+        self.recs = []
+        self.cfgs = []
+        self.holds = []
+        self.txs = []
+        self.reads = []
+        self.snaps = []
+        self.counters = {}
+        self.done = None
+        self.errors = []
+
+
+def _int(text):
+    return int(text, 16) if text.lower().startswith("0x") else int(text)
+
+
+def read_trace(path):
+    trace = Trace()
+    with open(path) as handle:
+        for number, raw in enumerate(handle, 1):
+            line = raw.strip()
+            if not line or line.startswith("#"):
+                continue
+            fields = line.split()
+            kind = fields[0]
+            try:
+                if kind == "REC" and len(fields) == 10:
+                    cyc, tap, rec, ts, length = (_int(x) for x in fields[1:6])
+                    trace.recs.append(Rec(number, cyc, tap, rec, ts, length, int(fields[6], 16),
+                                          bool(_int(fields[7])), bool(_int(fields[8])), _int(fields[9])))
+                elif kind == "CFG" and len(fields) == 4:
+                    trace.cfgs.append((_int(fields[1]), fields[2], _int(fields[3])))
+                elif kind == "TXHOLD" and len(fields) == 4:
+                    trace.holds.append((_int(fields[1]), _int(fields[2]), _int(fields[3])))
+                elif kind == "TX" and len(fields) == 4:
+                    trace.txs.append((_int(fields[1]), _int(fields[2]), bytes.fromhex(fields[3]), number))
+                elif kind == "RD" and len(fields) == 4:
+                    trace.reads.append((_int(fields[1]), int(fields[2], 16), int(fields[3], 16)))
+                elif kind == "SNAP" and len(fields) == 3:
+                    trace.snaps.append((_int(fields[1]), int(fields[2], 16)))
+                elif kind == "CNT" and len(fields) == 3:
+                    trace.counters[_int(fields[1])] = _int(fields[2])
+                elif kind == "DONE" and len(fields) == 2:
+                    trace.done = _int(fields[1])
+                else:
+                    raise ValueError("unknown line")
+            except ValueError as error:
+                trace.errors.append("%s:%d: cannot parse %r (%s)" % (path, number, line[:80], error))
+    return trace
+
+
+def unwrap(cyc, ts, bits=20):
+    return cyc - ((cyc - ts) % (1 << bits))

@@ -1,0 +1,118 @@
+# REGISTER ADDRESSES
+ID = 0x0000
+CONTROL = 0x0004
+RESET = 0x0008
+STATUS = 0x000C
+WINDOW = 0x0010
+TICK = 0x0014
+LATENCY = 0x0018
+DELAY = 0x001C
+SEED_LO = 0x0020
+SEED_HI = 0x0024
+MASK_LO = 0x0028
+MASK_HI = 0x002C
+EXCLUDE = 0x0030
+PREFERENCE = 0x0034
+SNAPSHOT = 0x0040
+MDIO_CMD = 0x0050
+MDIO_DATA = 0x0054
+DBG_LOC = 0x0060
+DBG_CMD = 0x0064
+DBG_DATA0 = 0x0070
+DBG_DATA1 = 0x0074
+DBG_DATA2 = 0x0078
+COUNTER_BASE = 0x1000
+
+CONTROL_INGEST_EN = 1 << 0
+CONTROL_SELECT_EN = 1 << 1
+CONTROL_STATS_CLEAR = 1 << 8
+
+RESET_CORE = 1 << 16
+RESET_SRAM = 1 << 17
+
+VERSION = 0x000100
+
+# TIMING (core cycles)
+W_MIN = 938
+W_MAX = 93766
+T_MIN = 1605
+T_MAX = 32767
+T_DEFAULT = 4688
+L_CYCLES = 448
+D_CYCLES = 96
+
+NS_PER_CYCLE = 32 / 3
+CYCLES_PER_NS = 3 / 32
+TIME_BITS = 20
+
+RESET_VALUES = {
+    CONTROL: 0x3,
+    RESET: 0,
+    WINDOW: W_MAX,
+    TICK: T_DEFAULT,
+    SEED_LO: 0xFFFFFFFF,
+    SEED_HI: 0xFFFFFFFF,
+    MASK_LO: 0x00000FFF,
+    MASK_HI: 0,
+    EXCLUDE: 0x7,
+    PREFERENCE: 0x4688,
+}
+
+
+def clamp(value, low, high):
+    return max(low, min(high, value))
+
+
+def stored_value(addr, value):
+    """The value a register holds after a write, as the core sees it."""
+    value &= 0xFFFFFFFF
+    if addr == WINDOW:
+        return clamp(value & 0x1FFFF, W_MIN, W_MAX)
+    if addr == TICK:
+        return clamp(value & 0x7FFF, T_MIN, T_MAX)
+    if addr == PREFERENCE:
+        return value & 0x7FFF
+    if addr == EXCLUDE:
+        return value & 0x7
+    if addr == CONTROL:
+        return value & (CONTROL_INGEST_EN | CONTROL_SELECT_EN)
+    if addr == RESET:
+        return value & 0x3F3F
+    return value
+
+
+def variant_taps(variant):
+    return list(range(4)) if variant == "A" else list(range(5))
+
+
+def variant_tools(variant):
+    return [4, 5] if variant == "A" else [5]
+
+
+# STATISTICS COUNTERS, index 8 g + n
+GROUPS = [
+    "RX_FRAMES", "RX_BYTES", "RX_FCS_ERR", "RX_LEN_ERR", "RX_SOF_DROP",
+    "DUP_DROP", "REPLACED", "UNTRACKED", "SURVIVORS", "LATE",
+    "ADMITTED", "RATE_DROP", "TX_RESET_DROP", "TX_FRAMES", "TX_BYTES",
+]
+GLOBALS = ["WHEEL_FULL", "DOUBLE_FREE", "SRAM_PARITY_ERR", "LOOKUPS", "RELEASES", "BAD_RECORDS"]
+NUM_COUNTERS = 128
+
+for _g, _name in enumerate(GROUPS):
+    globals()[_name] = 8 * _g
+for _n, _name in enumerate(GLOBALS):
+    globals()[_name] = 8 * 15 + _n
+
+
+def counter_name(index):
+    group, n = divmod(index, 8)
+    if group < 15:
+        return "%s[%d]" % (GROUPS[group], n)
+    if n < len(GLOBALS):
+        return GLOBALS[n]
+    return "COUNTER[%d]" % index
+
+
+def documented_counters():
+    """Counter indices named in the interface (six PHYs per group, six globals)."""
+    return [8 * g + n for g in range(15) for n in range(6)] + [120 + n for n in range(len(GLOBALS))]

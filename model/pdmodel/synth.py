@@ -1,0 +1,122 @@
+import random
+
+from . import regs
+from .caseio import frame_status, read_case
+from .check import DigestConfig, windows_of_trouble
+from .digest import digest, select_bit
+from .engine import Engine, Frame, RegWrite
+
+HOST_CYCLES = 200        # host write to core, assumed
+FLUSH_CYCLES = 300       # transmit flush after a reset ends, assumed
+WIRE_LATENCY = 160       # due to first byte on an idle port, assumed
+
+
+def synthesize(case_path, variant, seed=1):
+    """Trace lines that an RTL agreeing with the model could write for a case."""
+    rng = random.Random(seed)
+    case = read_case(case_path)
+    if case.errors:
+        raise ValueError("; ".join(case.errors))
+    engine = Engine(variant)
+    config = DigestConfig(case.writes)
+    trouble = windows_of_trouble(case)
+
+    def cycle(ns):
+        return int(ns * regs.CYCLES_PER_NS)
+
+    lines = []
+    frames, recs, digests, tools = [], [], [], []
+    counts = {}
+    skipped = []
+    for stimulus in sorted(case.frames, key=lambda f: f.eof):
+        if stimulus.phy not in engine.taps or any(
+                a <= stimulus.eof and stimulus.start <= b for a, b in trouble.get(stimulus.phy, [])):
+            skipped.append(stimulus)
+            continue
+        ts = cycle(stimulus.eof) + rng.randrange(2, 5)
+        seed_value, mask, exclude, select = config.candidates(stimulus.start, stimulus.eof)[-1]
+        value = digest(stimulus.data, seed_value, mask, exclude)
+        tool = select_bit(stimulus.data) if select and variant == "A" else 0
+        length = len(stimulus.data)
+        len_ok, fcs_good = frame_status(stimulus.data, stimulus.error)
+        rec = counts.get(stimulus.phy, 0)
+        counts[stimulus.phy] = rec + 1
+        frames.append(Frame(stimulus.phy, ts, stimulus.data, stimulus.error))
+        digests.append(value)
+        tools.append(tool)
+        recs.append((ts + 12, "REC %d %d %d %d %d %016x %d %d %d" % (
+            ts + 12, stimulus.phy, rec % 2048, ts % (1 << 20), min(length, 2047), value,
+            int(fcs_good), int(len_ok), tool)))
+    lines += recs
+
+    writes, holds = [], []
+    names = {regs.WINDOW: "W", regs.TICK: "T", regs.PREFERENCE: "PREF"}
+    started = {}
+    for write in case.writes:
+        at = cycle(write.t) + HOST_CYCLES
+        if write.addr in names:
+            value = regs.stored_value(write.addr, write.value)
+            writes.append(RegWrite(at, write.addr, value))
+            lines.append((at, "CFG %d %s %d" % (at, names[write.addr], value)))
+        elif write.addr == regs.RESET:
+            for port, phy in enumerate(engine.tools):
+                level = bool(write.value >> (8 + phy) & 1)
+                if level and phy not in started:
+                    started[phy] = at
+                    lines.append((at, "TXHOLD %d %d 1" % (at, port)))
+                elif not level and phy in started:
+                    end = at + FLUSH_CYCLES
+                    holds.append((started.pop(phy), end, phy))
+                    lines.append((end, "TXHOLD %d %d 0" % (end, port)))
+
+    result = engine.run(frames, writes, holds, digests=digests, tools=tools)
+    for phy, outs in result.ports.items():
+        free = None
+        for out in outs:
+            start = max(out.virtual_start_q // 4, out.due + WIRE_LATENCY, free or 0)
+            start = min(start, out.deadline)
+            free = start + (3 * (len(out.data) + 20) + 3) // 4
+            lines.append((start, "TX %d %d %s" % (start, phy, out.data.hex())))
+
+    counters = dict(result.counters)
+    for stimulus in skipped:
+        phy = stimulus.phy
+        counters[regs.RX_FRAMES + phy] += 1
+        counters[regs.RX_BYTES + phy] += min(len(stimulus.data), 2047)
+        len_ok, fcs_good = frame_status(stimulus.data, stimulus.error)
+        if not len_ok:
+            counters[regs.RX_LEN_ERR + phy] += 1
+        elif not fcs_good:
+            counters[regs.RX_FCS_ERR + phy] += 1
+        counters[regs.RX_SOF_DROP + phy] += 1
+
+    for t in case.snapshots:
+        flags = 0
+        for phy in range(6):
+            stopped = False
+            for when, which, action in sorted(case.clocks):
+                if which == phy and when <= t:
+                    stopped = action == "stop"
+            flags |= stopped << phy
+        lines.append((cycle(t) + HOST_CYCLES, "SNAP %d %x" % (cycle(t) + HOST_CYCLES, flags)))
+    for when, addr in case.reads:
+        values = {regs.ID: ord(variant) << 24 | regs.VERSION, regs.LATENCY: regs.L_CYCLES, regs.DELAY: regs.D_CYCLES}
+        at = cycle(when) + HOST_CYCLES
+        lines.append((at, "RD %d %x %x" % (at, addr, values.get(addr, 0))))
+
+    last = max(t for t, _ in lines) + 1000
+    lines.append((last, "SNAP %d 0" % last))
+    text = [line for _, line in sorted(lines, key=lambda x: x[0])]
+    text += ["CNT %d %d" % (i, counters[i]) for i in regs.documented_counters()]
+    text.append("DONE %d" % (last + 100))
+    return "\n".join(text) + "\n"
+
+
+def main(args):
+    text = synthesize(args.case, args.variant, args.seed)
+    if args.output:
+        with open(args.output, "w") as handle:
+            handle.write(text)
+    else:
+        print(text, end="")
+    return 0
