@@ -39,12 +39,15 @@ module pd_async_fifo #(
   logic          rd_advance;
 
   // WRITE SIDE
+  // The converted read pointer is registered to keep the Gray decode out of the full-flag path, which makes full one cycle pessimistic.
+  logic          full;
+  logic [PW-1:0] wptr_next;
 
   pd_sync #(.WIDTH(PW)) u_rptr_sync (.clk(wclk), .rst(wrst), .d(rptr_gray), .q(rptr_gray_w));
 
-  assign rptr_w = from_gray(rptr_gray_w);
-  assign wcount = wptr - rptr_w;
-  assign wready = (wcount != PW'(DEPTH));
+  assign wcount    = wptr - rptr_w;
+  assign wready    = !full;
+  assign wptr_next = wptr + PW'(wvalid && !full);
 
   always_ff @(posedge wclk)
     if (wvalid && wready)
@@ -54,29 +57,36 @@ module pd_async_fifo #(
     if (wrst) begin
       wptr      <= '0;
       wptr_gray <= '0;
-    end else if (wvalid && wready) begin
-      wptr      <= wptr + 1'b1;
-      wptr_gray <= to_gray(wptr + 1'b1);
+      rptr_w    <= '0;
+      full      <= 1'b0;
+    end else begin
+      wptr      <= wptr_next;
+      wptr_gray <= to_gray(wptr_next);
+      rptr_w    <= from_gray(rptr_gray_w);
+      full      <= (wptr_next - rptr_w) == PW'(DEPTH);
     end
 
   // READ SIDE
   pd_sync #(.WIDTH(PW)) u_wptr_sync (.clk(rclk), .rst(rrst), .d(wptr_gray), .q(wptr_gray_r));
 
-  assign wptr_r = from_gray(wptr_gray_r);
   assign rcount = wptr_r - rptr;
 
   always_ff @(posedge rclk or posedge rrst)
     if (rrst) begin
       rptr      <= '0;
       rptr_gray <= '0;
-    end else if (rd_advance) begin
-      rptr      <= rptr + 1'b1;
-      rptr_gray <= to_gray(rptr + 1'b1);
+      wptr_r    <= '0;
+    end else begin
+      wptr_r <= from_gray(wptr_gray_r);
+      if (rd_advance) begin
+        rptr      <= rptr + 1'b1;
+        rptr_gray <= to_gray(rptr + 1'b1);
+      end
     end
 
   generate
     if (DEPTH_LOG2 < 6) begin : g_lutram
-      assign rvalid     = (rcount != '0);
+      assign rvalid     = (wptr_r != rptr);
       assign rdata      = mem[rptr[DEPTH_LOG2-1:0]];
       assign rd_advance = rvalid && rready;
     end else begin : g_bram
@@ -85,7 +95,7 @@ module pd_async_fifo #(
       logic [WIDTH-1:0] out_data;
       logic             fill;
 
-      assign fill       = (rcount != '0) && (!out_valid || rready);
+      assign fill       = (wptr_r != rptr) && (!out_valid || rready);
       assign rd_advance = fill;
       assign rvalid     = out_valid;
       assign rdata      = out_data;

@@ -39,4 +39,114 @@ module pd_rx_port
   output logic                   snap_ack_tgl,     // rx domain
   output logic [5*64-1:0]        snap_counts       // rx domain, stable after the ack
 );
+  localparam int WORD_DEPTH_LOG2 = 9;
+  localparam int REC_DEPTH_LOG2  = 4;
+
+  // RX DOMAIN RESETS
+  // rst_rx covers the MAC, parser and packer. The FIFO write sides and the control
+  // link follow the engine reset alone, so words and records already sent survive
+  // a local reset.
+  logic rst_rx;
+
+  pd_reset_sync u_rst_rx (.clk(rxc), .rst_in(rx_hold | rst_core), .rst_out(rst_rx));
+
+  // ALIVE TOGGLE
+  logic [2:0] alive_count = '0;
+
+  always_ff @(posedge rxc)
+    alive_count <= alive_count + 1'b1;
+
+  assign alive_toggle = alive_count[2];
+
+  // RGMII AND MAC
+  logic             in_dv, in_er;
+  logic [7:0]       in_data;
+  logic             start, byte_valid, stop, fcs_ok, len_ok;
+  logic [7:0]       byte_data;
+  logic [LEN_W-1:0] len;
+
+  pd_rgmii_rx u_rgmii (.rxc, .rx_ctl, .rxd, .dv(in_dv), .er(in_er), .data(in_data));
+
+  pd_mac_rx u_mac (
+    .clk(rxc), .rst(rst_rx), .in_dv, .in_er, .in_data,
+    .start, .byte_valid, .byte_data, .stop, .len, .fcs_ok, .len_ok);
+
+  // STATISTICS
+  logic sof_drop;
+
+  pd_rx_stats #(.COUNTERS(5), .STEP_W(LEN_W)) u_stats (
+    .clk(rxc),
+    .add({sof_drop, stop && !len_ok, stop && len_ok && !fcs_ok, stop, stop}),
+    .step({LEN_W'(1), LEN_W'(1), LEN_W'(1), len, LEN_W'(1)}),
+    .snap_req_tgl, .clear_req_tgl, .snap_ack_tgl, .snap_counts);
+
+  if (IS_TAP) begin : g_tap
+    localparam int CTL_W = $bits(tail_t) + 2 + $bits(digest_cfg_t);
+
+    logic rst_link;
+
+    pd_reset_sync u_rst_link (.clk(rxc), .rst_in(rst_core), .rst_out(rst_link));
+
+    // CORE TIME
+    logic [TIME_W-1:0] now_gray_rx, now;
+
+    pd_sync #(.WIDTH(TIME_W)) u_now_sync (.clk(rxc), .rst(rst_rx), .d(now_gray), .q(now_gray_rx));
+
+    always_ff @(posedge rxc)
+      now <= gray2bin(now_gray_rx);
+
+    // CORE CONTROL
+    tail_t       tail_rx;
+    logic        core_ready_rx, ingest_en_rx;
+    digest_cfg_t cfg_rx;
+
+    pd_handshake #(.WIDTH(CTL_W)) u_ctl (
+      .sclk(clk_core), .srst(rst_core), .s_valid(1'b1), .s_ready(),
+      .s_data({tail, core_ready, ingest_en, cfg}),
+      .dclk(rxc), .drst(rst_link), .d_valid(),
+      .d_data({tail_rx, core_ready_rx, ingest_en_rx, cfg_rx}));
+
+    // PARSER AND PACKER
+    logic                  done, tool;
+    logic [DIGEST_W-1:0]   digest;
+    logic                  word_valid, rec_push;
+    bufwrite_t             word_data;
+    record_t               rec_in;
+    logic [WORD_DEPTH_LOG2:0] word_count;
+    logic [REC_DEPTH_LOG2:0]  rec_count, rec_rcount;
+
+    pd_parser u_parser (
+      .clk(rxc), .rst(rst_rx), .cfg(cfg_rx),
+      .start, .byte_valid, .byte_data, .stop, .len,
+      .done, .digest, .tool);
+
+    pd_packer #(.WORD_DEPTH_LOG2(WORD_DEPTH_LOG2), .REC_DEPTH_LOG2(REC_DEPTH_LOG2)) u_packer (
+      .clk(rxc), .rst(rst_rx),
+      .restart_head, .tail(tail_rx), .core_ready(core_ready_rx), .ingest_en(ingest_en_rx), .now,
+      .start, .byte_valid, .byte_data, .stop, .len, .fcs_ok, .len_ok,
+      .done, .digest, .tool,
+      .word_count, .word_valid, .word_data,
+      .rec_count, .rec_valid(rec_push), .rec_data(rec_in),
+      .sof_drop);
+
+    // BUFFER WORDS TO SRAM
+    pd_async_fifo #(.WIDTH($bits(bufwrite_t)), .DEPTH_LOG2(WORD_DEPTH_LOG2)) u_word_fifo (
+      .wclk(rxc), .wrst(rst_link), .wvalid(word_valid), .wready(), .wdata(word_data), .wcount(word_count),
+      .rclk(clk_sram), .rrst(rst_sram), .rvalid(wr_valid), .rready(wr_ready), .rdata(wr_data), .rcount());
+
+    // RECORDS TO CORE
+    pd_async_fifo #(.WIDTH($bits(record_t)), .DEPTH_LOG2(REC_DEPTH_LOG2)) u_rec_fifo (
+      .wclk(rxc), .wrst(rst_link), .wvalid(rec_push), .wready(), .wdata(rec_in), .wcount(rec_count),
+      .rclk(clk_core), .rrst(rst_core), .rvalid(rec_valid), .rready(rec_ready), .rdata(rec_data),
+      .rcount(rec_rcount));
+
+    assign rec_empty = (rec_rcount == '0);
+  end else begin : g_tool
+    assign sof_drop  = 1'b0;
+    assign rec_valid = 1'b0;
+    assign rec_data  = '0;
+    assign rec_empty = 1'b1;
+    assign wr_valid  = 1'b0;
+    assign wr_data   = '0;
+  end
 endmodule

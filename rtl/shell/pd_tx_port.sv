@@ -31,4 +31,91 @@ module pd_tx_port
   output logic                   snap_ack_tgl,
   output logic [2*64-1:0]        snap_counts
 );
+  localparam int FIFO_DEPTH_LOG2 = 9;
+  localparam int FRAME_COUNT_W   = FIFO_DEPTH_LOG2 + 1;
+
+  logic             tx_en, sent;
+  logic [7:0]       tx_data;
+  logic [LEN_W-1:0] sent_len;
+
+  if (IS_TOOL) begin : g_tool
+    typedef struct packed {
+      logic        sof;
+      logic        eof;
+      logic [3:0]  bytes;
+      logic [63:0] data;
+    } frame_word_t;
+
+    // FRAME FIFO
+    frame_word_t              word;
+    logic                     word_valid, word_ready, fw_ready;
+    logic [FIFO_DEPTH_LOG2:0] fw_count;
+
+    pd_async_fifo #(.WIDTH($bits(frame_word_t)), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) u_fifo (
+      .wclk(clk_sram), .wrst(rst_sram), .wvalid(fw_valid), .wready(fw_ready),
+      .wdata({fw_sof, fw_eof, fw_bytes, fw_data}), .wcount(fw_count),
+      .rclk(clk_tx), .rrst(rst_tx), .rvalid(word_valid), .rready(word_ready), .rdata(word),
+      .rcount());
+
+    assign fw_space = 10'((1 << FIFO_DEPTH_LOG2) - fw_count);
+
+    // FRAMES WRITTEN, sram side
+    // Counted a cycle after the EOF word is written, so the frame count never
+    // reaches the tx domain ahead of the write pointer.
+    logic                     eof_written;
+    logic [FRAME_COUNT_W-1:0] written, written_gray;
+
+    always_ff @(posedge clk_sram or posedge rst_sram)
+      if (rst_sram) begin
+        eof_written  <= 1'b0;
+        written      <= '0;
+        written_gray <= '0;
+      end else begin
+        eof_written <= fw_valid && fw_ready && fw_eof;
+        if (eof_written) begin
+          written      <= written + 1'b1;
+          written_gray <= FRAME_COUNT_W'(bin2gray(TIME_W'(written + 1'b1)));
+        end
+      end
+
+    // FRAMES TAKEN, tx side
+    logic [FRAME_COUNT_W-1:0] written_gray_tx, taken, taken_gray;
+    logic                     frame_taken;
+
+    pd_sync #(.WIDTH(FRAME_COUNT_W)) u_written_sync (
+      .clk(clk_tx), .rst(rst_tx), .d(written_gray), .q(written_gray_tx));
+
+    always_ff @(posedge clk_tx or posedge rst_tx)
+      if (rst_tx) begin
+        taken      <= '0;
+        taken_gray <= '0;
+      end else if (frame_taken) begin
+        taken      <= taken + 1'b1;
+        taken_gray <= FRAME_COUNT_W'(bin2gray(TIME_W'(taken + 1'b1)));
+      end
+
+    // MAC
+    pd_mac_tx u_mac (
+      .clk(clk_tx), .rst(rst_tx),
+      .frame_ready(written_gray_tx != taken_gray),
+      .word_valid, .word_eof(word.eof), .word_bytes(word.bytes), .word_data(word.data),
+      .word_ready, .frame_taken,
+      .tx_en, .tx_data, .sent, .sent_len);
+  end else begin : g_idle
+    assign fw_space = '0;
+    assign tx_en    = 1'b0;
+    assign tx_data  = '0;
+    assign sent     = 1'b0;
+    assign sent_len = '0;
+  end
+
+  // RGMII
+  pd_rgmii_tx u_rgmii (.clk(clk_tx), .clk90(clk_tx90), .tx_en, .tx_data, .txc, .tx_ctl, .txd);
+
+  // STATISTICS
+  pd_rx_stats #(.COUNTERS(2), .STEP_W(LEN_W)) u_stats (
+    .clk(clk_tx),
+    .add({sent, sent}),
+    .step({sent_len, LEN_W'(1)}),
+    .snap_req_tgl, .clear_req_tgl, .snap_ack_tgl, .snap_counts);
 endmodule

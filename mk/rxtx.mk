@@ -1,0 +1,106 @@
+# RECEIVE AND TRANSMIT PORTS
+
+RXTX_BUILD   ?= $(or $(BUILD),build)/rxtx
+IVERILOG     ?= iverilog
+VVP          ?= vvp
+VERILATOR    ?= verilator
+YOSYS        ?= yosys
+NEXTPNR_ECP5 ?= nextpnr-ecp5
+
+RXTX_RX_SRC := rtl/common/pd_pkg.sv rtl/common/pd_sync.sv rtl/common/pd_reset_sync.sv \
+               rtl/common/pd_handshake.sv rtl/common/pd_async_fifo.sv rtl/common/pd_iddr.sv \
+               rtl/shell/pd_rgmii_rx.sv rtl/shell/pd_mac_rx.sv rtl/shell/pd_parser.sv \
+               rtl/shell/pd_packer.sv rtl/shell/pd_rx_stats.sv rtl/shell/pd_rx_port.sv
+RXTX_TX_SRC := rtl/common/pd_pkg.sv rtl/common/pd_sync.sv rtl/common/pd_async_fifo.sv \
+               rtl/common/pd_oddr.sv rtl/shell/pd_rx_stats.sv rtl/shell/pd_mac_tx.sv \
+               rtl/shell/pd_rgmii_tx.sv rtl/shell/pd_tx_port.sv
+
+.PHONY: rxtx-test rxtx-lint rxtx-sim-icarus rxtx-sim-verilator rxtx-ooc
+
+rxtx-test: rxtx-lint rxtx-sim-icarus rxtx-sim-verilator
+
+UNIT_TARGETS += rxtx-test
+
+# LINT
+# Declaration initializers on the counters are intended (PROCASSINIT), and the rx reset
+# also loads the packer head synchronously (SYNCASYNCNET).
+RXTX_LINT := $(VERILATOR) --lint-only -Wall -Wno-UNUSED -Wno-PINCONNECTEMPTY -Wno-PROCASSINIT \
+             -Wno-SYNCASYNCNET
+
+rxtx-lint:
+	$(RXTX_LINT) --top-module pd_rx_port $(RXTX_RX_SRC)
+	$(RXTX_LINT) --top-module pd_rx_port -GIS_TAP=0 $(RXTX_RX_SRC)
+	$(RXTX_LINT) --top-module pd_tx_port $(RXTX_TX_SRC)
+	$(RXTX_LINT) --top-module pd_tx_port -GIS_TOOL=0 $(RXTX_TX_SRC)
+
+# SIMULATION
+# Each testbench prints "1 passed, 0 failed" when every check held.
+$(RXTX_BUILD)/rx_port_tb.vvp: $(RXTX_RX_SRC) tb/unit/rx_port_tb.sv
+	mkdir -p $(@D)
+	$(IVERILOG) -g2012 -Wall -Wno-timescale -s rx_port_tb -o $@ $^
+
+$(RXTX_BUILD)/tx_port_tb.vvp: $(RXTX_TX_SRC) tb/unit/tx_port_tb.sv
+	mkdir -p $(@D)
+	$(IVERILOG) -g2012 -Wall -Wno-timescale -s tx_port_tb -o $@ $^
+
+RXTX_VERILATE := $(VERILATOR) --binary --timing --timescale 1ns/1ps -j 0 -Wno-fatal -Wno-lint -Wno-style
+
+$(RXTX_BUILD)/rx_port_tb.obj/rx_port_tb: $(RXTX_RX_SRC) tb/unit/rx_port_tb.sv
+	$(RXTX_VERILATE) --top-module rx_port_tb -Mdir $(@D) -o rx_port_tb $^
+
+$(RXTX_BUILD)/tx_port_tb.obj/tx_port_tb: $(RXTX_TX_SRC) tb/unit/tx_port_tb.sv
+	$(RXTX_VERILATE) --top-module tx_port_tb -Mdir $(@D) -o tx_port_tb $^
+
+rxtx-sim-icarus: $(RXTX_BUILD)/rx_port_tb.vvp $(RXTX_BUILD)/tx_port_tb.vvp
+	for tb in rx_port_tb tx_port_tb; do \
+	  $(VVP) -n $(RXTX_BUILD)/$$tb.vvp > $(RXTX_BUILD)/$$tb.icarus.log; \
+	  tail -n 3 $(RXTX_BUILD)/$$tb.icarus.log; \
+	  grep -q '^1 passed, 0 failed' $(RXTX_BUILD)/$$tb.icarus.log || exit 1; \
+	done
+
+rxtx-sim-verilator: $(RXTX_BUILD)/rx_port_tb.obj/rx_port_tb $(RXTX_BUILD)/tx_port_tb.obj/tx_port_tb
+	for tb in rx_port_tb tx_port_tb; do \
+	  $(RXTX_BUILD)/$$tb.obj/$$tb > $(RXTX_BUILD)/$$tb.verilator.log; \
+	  grep -B2 'passed,' $(RXTX_BUILD)/$$tb.verilator.log; \
+	  grep -q '^1 passed, 0 failed' $(RXTX_BUILD)/$$tb.verilator.log || exit 1; \
+	done
+
+# OUT-OF-CONTEXT TIMING
+# Each port alone, at a third above its clocks. The DDR primitives need a package pin,
+# so SYNTHESIS is left undefined and their fabric model stands in for the I/O cells.
+RXTX_OOC := $(RXTX_BUILD)/ooc
+RXTX_PNR := $(NEXTPNR_ECP5) --85k --package CABGA756 --speed 8 --out-of-context --seed 1
+
+$(RXTX_OOC)/pd_rx_port.json: $(RXTX_RX_SRC)
+	mkdir -p $(@D)
+	$(YOSYS) -q -l $(@:.json=.synth.log) \
+	  -p "read_slang -U SYNTHESIS $^ --top pd_rx_port; synth_ecp5 -nowidelut -top pd_rx_port -json $@"
+
+$(RXTX_OOC)/pd_tx_port.json: $(RXTX_TX_SRC)
+	mkdir -p $(@D)
+	$(YOSYS) -q -l $(@:.json=.synth.log) \
+	  -p "read_slang -U SYNTHESIS $^ --top pd_tx_port; synth_ecp5 -nowidelut -top pd_tx_port -json $@"
+
+$(RXTX_OOC)/pd_rx_port.sdc:
+	mkdir -p $(@D)
+	printf '%s\n' 'create_clock -period 6.024 [get_ports rxc]' \
+	  'create_clock -period 5.000 [get_ports clk_sram]' \
+	  'create_clock -period 8.000 [get_ports clk_core]' > $@
+
+$(RXTX_OOC)/pd_tx_port.sdc:
+	mkdir -p $(@D)
+	printf '%s\n' 'create_clock -period 6.024 [get_ports clk_tx]' \
+	  'create_clock -period 6.024 [get_ports clk_tx90]' \
+	  'create_clock -period 5.000 [get_ports clk_sram]' > $@
+
+rxtx-ooc: $(RXTX_OOC)/pd_rx_port.json $(RXTX_OOC)/pd_rx_port.sdc \
+          $(RXTX_OOC)/pd_tx_port.json $(RXTX_OOC)/pd_tx_port.sdc
+	status=0; \
+	for port in pd_rx_port pd_tx_port; do \
+	  $(RXTX_PNR) --json $(RXTX_OOC)/$$port.json --sdc $(RXTX_OOC)/$$port.sdc \
+	    --report $(RXTX_OOC)/$$port.report.json -l $(RXTX_OOC)/$$port.pnr.log > /dev/null 2>&1 || status=1; \
+	  echo "$$port:"; \
+	  grep -E 'TRELLIS_COMB:|TRELLIS_FF:|DP16KD:|TRELLIS_RAMW:' $(RXTX_OOC)/$$port.pnr.log | tail -n 4; \
+	  sed -n '/Routing complete/,$$p' $(RXTX_OOC)/$$port.pnr.log | grep 'Max frequency for clock'; \
+	done; \
+	exit $$status

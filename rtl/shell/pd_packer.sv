@@ -1,0 +1,163 @@
+// Buffer packer: SOF admission, word packing and the receive record.
+module pd_packer
+  import pd_pkg::*;
+#(
+  parameter int WORD_DEPTH_LOG2 = 9,
+  parameter int REC_DEPTH_LOG2  = 4
+) (
+  input  logic                      clk,
+  input  logic                      rst,
+
+  // CORE CONTROL
+  input  tail_t                     restart_head,
+  input  tail_t                     tail,
+  input  logic                      core_ready,
+  input  logic                      ingest_en,
+  input  logic [TIME_W-1:0]         now,
+
+  // MAC AND PARSER
+  input  logic                      start,
+  input  logic                      byte_valid,
+  input  logic [7:0]                byte_data,
+  input  logic                      stop,
+  input  logic [LEN_W-1:0]          len,
+  input  logic                      fcs_ok,
+  input  logic                      len_ok,
+  input  logic                      done,
+  input  logic [DIGEST_W-1:0]       digest,
+  input  logic                      tool,
+
+  // FIFO WRITE SIDES
+  input  logic [WORD_DEPTH_LOG2:0]  word_count,
+  output logic                      word_valid,
+  output bufwrite_t                 word_data,
+  input  logic [REC_DEPTH_LOG2:0]   rec_count,
+  output logic                      rec_valid,
+  output record_t                   rec_data,
+
+  output logic                      sof_drop       // pulse
+);
+  localparam int RING_WORDS = 1 << RING_ADDR_W;
+
+  // HEAD
+  logic [RING_ADDR_W-1:0] head_addr;
+  logic [REC_W-1:0]       head_rec;
+  logic                   accepted;
+  logic [RING_ADDR_W-1:0] frame_end;
+
+  // restart_head comes from the core domain without a synchronizer. The core holds it
+  // steady for as long as rx_hold keeps this domain in reset, so it is loaded then.
+  always_ff @(posedge clk)
+    if (rst) begin
+      head_addr <= restart_head.addr;
+      head_rec  <= restart_head.rec;
+    end else if (stop && accepted) begin
+      head_addr <= frame_end;
+      head_rec  <= head_rec + 1'b1;
+    end
+
+  // ADMISSION
+  // The room checks are registered a cycle ahead of the start that uses them. The head
+  // has moved by then, and a word written in that cycle is covered by the 192nd free entry.
+  logic ring_room, rec_room, word_fifo_room, rec_fifo_room, room;
+
+  always_ff @(posedge clk) begin
+    ring_room      <= RING_ADDR_W'(head_addr - tail.addr) <= RING_ADDR_W'(RING_WORDS - MAX_WORDS - 1);
+    rec_room       <= REC_W'(head_rec - tail.rec) != '1;
+    word_fifo_room <= word_count <= (WORD_DEPTH_LOG2 + 1)'((1 << WORD_DEPTH_LOG2) - MAX_WORDS - 1);
+    rec_fifo_room  <= rec_count <= (REC_DEPTH_LOG2 + 1)'((1 << REC_DEPTH_LOG2) - 2);
+  end
+
+  assign room = core_ready && ingest_en && ring_room && rec_room && word_fifo_room && rec_fifo_room;
+
+  // WORD PACKING
+  logic                   storing;
+  logic [2:0]             lane;
+  logic [7:0]             words;
+  logic [63:0]            word;
+  logic [RING_ADDR_W-1:0] word_addr;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      accepted   <= 1'b0;
+      storing    <= 1'b0;
+      sof_drop   <= 1'b0;
+      word_valid <= 1'b0;
+      lane       <= '0;
+      words      <= '0;
+    end else begin
+      sof_drop   <= start && !room;
+      word_valid <= (byte_valid && storing && lane == 3'd7) || (stop && storing && lane != '0);
+      if (start) begin
+        accepted <= room;
+        storing  <= room;
+        lane     <= '0;
+        words    <= '0;
+      end else if (stop) begin
+        accepted <= 1'b0;
+        storing  <= 1'b0;
+      end else if (byte_valid && storing) begin
+        lane <= lane + 1'b1;
+        if (lane == 3'd7) begin
+          words <= words + 1'b1;
+          if (words == 8'(MAX_WORDS - 1))
+            storing <= 1'b0;
+        end
+      end
+    end
+
+  // The word is sent the cycle after its last byte lands, while lane 0 may already be
+  // taking the next byte. frame_end counts the words begun, which at stop is
+  // head_addr + frame_words(len) without the adders of that function.
+  always_ff @(posedge clk) begin
+    if (byte_valid && storing)
+      word[8*lane +: 8] <= byte_data;
+    if (start)
+      word_addr <= head_addr;
+    else if (word_valid)
+      word_addr <= word_addr + 1'b1;
+    if (start)
+      frame_end <= head_addr;
+    else if (byte_valid && storing && lane == '0)
+      frame_end <= frame_end + 1'b1;
+  end
+
+  assign word_data.addr = word_addr;
+  assign word_data.data = word;
+
+  // RECORD
+  logic                   pending;
+  logic [REC_W-1:0]       pend_rec;
+  logic [RING_ADDR_W-1:0] pend_addr;
+  logic [LEN_W-1:0]       pend_len;
+  logic                   pend_fcs_ok, pend_len_ok;
+  logic [TIME_W-1:0]      pend_ts;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      pending <= 1'b0;
+    else if (stop)
+      pending <= accepted;
+    else if (done)
+      pending <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (stop) begin
+      pend_rec    <= head_rec;
+      pend_addr   <= head_addr;
+      pend_len    <= len;
+      pend_fcs_ok <= fcs_ok;
+      pend_len_ok <= len_ok;
+      pend_ts     <= now;
+    end
+
+  assign rec_valid       = pending && done;
+  assign rec_data.rec    = pend_rec;
+  assign rec_data.addr   = pend_addr;
+  assign rec_data.len    = pend_len;
+  assign rec_data.digest = digest;
+  assign rec_data.fcs_ok = pend_fcs_ok;
+  assign rec_data.len_ok = pend_len_ok;
+  assign rec_data.ts     = pend_ts;
+  assign rec_data.tool   = tool;
+endmodule
