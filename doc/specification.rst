@@ -330,6 +330,33 @@ Clock crossings
      - handshake synchronizer per domain
      - one core period
 
+Missed-duplicate rates
+----------------------
+
+The model gives these rates with ``make rates`` (``python3 -m pdmodel rates --seed 1 --packets 40000``). The run is recorded in ``runs/rates.md``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario (variant A unless named, 2 copies, 100 us skew, 50 % load, mixed sizes, W = 1 ms)
+     - Missed rate
+   * - skew 0, 100 us, 500 us, 1 ms
+     - 0
+   * - 2, 3, 4 copies, 5 copies (B)
+     - 0
+   * - load 10 %, 50 %, 100 %, 64-byte and mixed frames, and 100 % in B
+     - 0
+   * - W = 10 us with a 5 us skew
+     - 0
+   * - W = 10 us with a 20 us skew (copies outside the window)
+     - 0.999
+   * - about 6,000 live entries (B, four unique taps at line rate)
+     - 0
+   * - 50 identical live frames on one tap
+     - 0.58
+
+No scenario with distinct packets left a survivor untracked. Identical frames on one tap are the exception: beyond 16 live copies of one digest they are untracked, and their copies pass.
+
 Models
 ------
 
