@@ -361,3 +361,18 @@ Models
 ------
 
 The bit-exact model in ``model/`` takes the frames with their taps, bytes and RTL timestamps, and the register writes with the core cycle at which each took effect. It produces each tool port's frames in order with their virtual start times and every statistics counter.
+
+Protocol models
+---------------
+
+Two Murphi models in ``model/murphi/`` are run by ``make model``, and the run record "Protocol models" in ``runs/`` keeps their figures.
+
+The ownership model follows each buffer from SOF allocation through the record and word FIFOs, the held bits and reclaim, the wheel, admission, the descriptor FIFO, the egress reader, the free FIFO and the frame FIFO, with a tap that loses its clock at any time and rejoins, and a transmit reset at any time. It checks that a buffer is freed once, is never allocated, reclaimed or rewritten while a read is still to be issued, is never read before its own words are written, and that admitted frames leave or are flushed in order with no deadlock. It leaves out addresses and frame lengths (a record is its own buffer), the table's contents (a lookup may drop, insert, replace any held copy of another tap or find the wheel full), timestamps and the core and SRAM sweep, and it has one tool port, 2 taps of 3 records, 2 wheel slots and queues of one or two entries. Its channels are untimed.
+
+The table model runs the merge and the table cycle by cycle and compares them after every write with a reference that applies each operation at once in (key, class, tap) order. It has 3 taps, 2 subtables of 1 bucket of 1 way, a 3-slot wheel and 4 frames, with W = 5, D = 2 and a record latency of at most one cycle. It leaves out changes of W, admission, debug reads and the order of ways in a bucket. It found no fault. A lookup never sees an entry at or past its due time, so a copy on its original's release key misses, a replacement one cycle before expiry is the handle released, and a full bucket is never full because of an entry already due.
+
+These rules were decided from the ownership model:
+
+- The rejoin transfer carries ``next_rec``, ``next_addr``, ``tail_rec`` and ``tail_addr`` together. A tail transfer in flight when the tap goes down is dropped, because a stale tail would move the packer's tail backwards.
+- The written-up-to pointer of a tap advances only at the last word of a complete frame. Words of a frame abandoned at a clock loss must not move it, or the first shorter frame written at the same address after the rejoin can be read before its own words are written.
+- The transmit flush is a request from the core, raised when the core sees the reset, and an acknowledgement from the reader, given when it has freed every queued descriptor and any frame partly read, even when the reset has already ended. The core ignores an acknowledgement of an earlier request. A flush that is reported only while the reader sees the reset leaves admission blocked for good after a short reset. The request is raised after the last descriptor write and crosses with the same synchronizer depth as the descriptor FIFO pointers, so no descriptor admitted before the block can reach the reader after the acknowledgement.
