@@ -99,7 +99,7 @@ The bridge carries bytes in both directions. Multi-byte fields are big-endian. C
      - 1
      - ``0x7F``
 
-A register read of an unmapped address returns 0. A write to a read-only or unmapped address is accepted and ignored.
+A register read of an unmapped address returns 0. A write to a read-only or unmapped address is accepted and ignored. A write is refused (S = 1) only when it is to ``MDIO_CMD`` while an MDIO access runs, or to ``DBG_CMD`` with a command bit set while a table access is pending. A refused write changes nothing.
 
 Registers
 ---------
@@ -126,7 +126,7 @@ Registers
      - ``RESET``
      - RW
      - 0
-     - [5:0] ``RX[n]``, [13:8] ``TX[n]``, held while set; [16] ``CORE`` and [17] ``SRAM``, self-clearing pulses
+     - [5:0] ``RX[n]`` and [13:8] ``TX[n]``, held in reset while set, [16] ``CORE`` and [17] ``SRAM``, self-clearing pulses
    * - 0x000C
      - ``STATUS``
      - RO
@@ -181,7 +181,7 @@ Registers
      - ``MDIO_CMD``
      - RW
      - 0
-     - [31] start, reads as busy; [27:26] op (1 write, 2 read); [25:21] PHY; [20:16] register; [15:0] write data
+     - [31] start (reads as busy), [27:26] op (1 write, 2 read), [25:21] PHY, [20:16] register, [15:0] write data
    * - 0x0054
      - ``MDIO_DATA``
      - RO
@@ -196,12 +196,12 @@ Registers
      - ``DBG_CMD``
      - RW
      - 0
-     - write [0] read, [1] write; reads [0] busy, [1] last write refused
+     - Writing [0] starts a read and [1] a write (with both set, only the read). Reads give [0] busy and [1] last write refused.
    * - 0x0070 to 0x0078
      - ``DBG_DATA0`` to ``DBG_DATA2``
      - RW
      -
-     - entry bits [31:0], [63:32], [71:64]
+     - entry bits [31:0], [63:32], [71:64]. Writes set the entry for the next debug write, and reads return the entry of the last debug read.
    * - 0x1000 + 8i
      - ``COUNTER[i]``
      - RO
@@ -284,3 +284,155 @@ Counters are 64 bits. Counter ``i = 8 g + n``, where ``g`` is the group and ``n`
      - global
      - core
      - n = 0 ``WHEEL_FULL``, 1 ``DOUBLE_FREE``, 2 ``SRAM_PARITY_ERR``, 3 ``LOOKUPS``, 4 ``RELEASES``, 5 ``BAD_RECORDS``
+
+Contention and ordering
+-----------------------
+
+Where two requests can meet on one address or resource, the outcome below is fixed, or the order is free and either outcome is correct. The last column names the module that decides.
+
+Pending table and merge
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The merge issues one operation at a time to the table in (key, class, tap) order, and the next operation reads only after the previous one has written. Every case below therefore resolves as if the operations ran one after another in that order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Module
+   * - Lookups of equal ``ts`` from several taps
+     - The lower tap goes first, and its frame is the first copy.
+     - ``pd_merge``
+   * - A copy whose ``ts`` equals its original's due time
+     - The release goes first, sends the original and invalidates the entry. The copy misses and becomes a new first copy with its own slot, so both frames are sent.
+     - ``pd_merge``
+   * - Variant B, a copy of higher rank whose ``ts`` equals the held copy's due time
+     - The release goes first and sends the held copy. The copy misses and becomes a new first copy, so both frames are sent.
+     - ``pd_merge``
+   * - Variant B, a copy of higher rank whose ``ts`` is one cycle before the held copy's due time
+     - The lookup goes first. The entry takes the copy's handle and the held buffer is freed (``REPLACED``). The release then sends the copy, with the original's due time and slot.
+     - ``pd_merge``, ``pd_table``
+   * - All four candidate buckets full
+     - The record gets an untracked slot that holds its handle (``SURVIVORS`` and ``UNTRACKED``), and its copies are not caught. Releases with keys up to the record's ``ts`` have already run, so a bucket is never full because of an entry already due. A match is looked for first, so a copy of a tracked frame still matches when its buckets are full.
+     - ``pd_table``
+   * - A frame repeated on a tap already in an entry's tap set
+     - That entry does not match. The frame matches the first other entry whose set lacks the tap (subtable 0 to 3, then way 0 to 3), or it is inserted as a new first copy.
+     - ``pd_table``
+   * - Wheel full (8,192 slots stored or promised to lookups)
+     - The record is freed without a lookup and counted in ``WHEEL_FULL``, even when it is a copy.
+     - ``pd_merge``
+   * - A late record
+     - It is issued next and counted in ``LATE``.
+     - ``pd_merge``
+   * - An untracked release behind a tracked one
+     - It waits until no table operation is in flight, so releases reach admission in ring order.
+     - ``pd_merge``
+   * - A debug read during traffic
+     - It is issued in a cycle with no eligible traffic operation, so its order against traffic is free. The entry returned is whole, because operations do not overlap. While the sweep runs it waits.
+     - ``pd_merge``
+   * - A debug write during traffic
+     - Refused. ``DBG_CMD[1]`` is set and the table is not accessed. The write to ``DBG_CMD`` itself is accepted (S = 0).
+     - ``pd_merge``
+   * - A debug write when idle
+     - Accepted when ``INGEST_EN`` is clear, no record is offered by a record FIFO or queued in the merge, and ``STATUS[17]`` (wheel empty) is set, all sampled as ``DBG_CMD`` is written. It runs before any other operation and writes the entry as given, valid bit included. A valid entry written this way has no slot and stays until the host clears it.
+     - ``pd_merge``
+
+Configuration during traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Outcome
+     - Module
+   * - ``W`` increased
+     - It takes effect at the core cycle ``c`` in which the window logic acknowledges the write. Lookups with ``ts >= c`` get the new ``W``, and lookups with an earlier ``ts`` get the old one, even when they are issued after ``c``. Due times never decrease.
+     - ``pd_window``
+   * - ``W`` decreased
+     - From cycle ``c`` the window falls by one cycle in every four until it reaches the new value, as the specification's section on the window describes.
+     - ``pd_window``
+   * - ``W`` written again while the previous segment is still needed
+     - The register block holds the write, its response and every later host command until the merge has passed key ``c`` of the previous write. That happens when an operation with key ``c`` or later is issued, or when ``now - D`` reaches ``c`` with nothing eligible, so it takes at least ``D`` cycles after ``c``, with or without traffic.
+     - ``pd_regs``, ``pd_window``
+   * - ``T``
+     - The new value reaches admission one cycle after the register write. Admission applies it to every survivor that enters it afterwards, which is at least ``D`` after the survivor's due time. Survivors due up to about ``D`` + 56 cycles before the write can therefore use the new ``T``.
+     - ``pd_admit``
+   * - ``PREFERENCE``
+     - Sampled by the table as each operation starts, so every lookup issued after the write compares the arriving and held taps with the new ranks. Ranks are not stored in entries.
+     - ``pd_table``
+   * - ``SEED``, ``MASK``, ``EXCLUDE``, ``SELECT_EN``
+     - Sent to every tap over the control link within about 0.25 us, and sampled by the parser at SOF, so a frame is hashed with one configuration throughout. The taps change at slightly different times, and two copies on either side of the change can have different digests and both pass. The 64-bit seed and mask take two register writes each, and frames between the two writes use one new and one old half. To avoid both effects, clear ``INGEST_EN`` while changing them.
+     - ``pd_rx_port``, ``pd_parser``
+   * - ``INGEST_EN``
+     - Sampled by the packer at SOF over the control link. A frame already accepted completes and is processed normally.
+     - ``pd_packer``
+
+Buffers, records and SRAM
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Module
+   * - A free and reclaim on the same record
+     - They never share a cycle. Reclaim reads the held bit either before the free clears it, and retries, or after, and advances. The tail passes the record once.
+     - ``pd_records``
+   * - Two frees of one record
+     - The second, also when it follows within two cycles, is counted in ``DOUBLE_FREE`` and otherwise ignored.
+     - ``pd_records``
+   * - A free and an arrival on one tap in the same cycle
+     - The free takes the held-bit write port, and the arrival waits one cycle (``rec_ready`` low).
+     - ``pd_records``
+   * - Frees from the merge, table, admission and readers
+     - Served in round robin, one per cycle. The two readers share the free FIFO in round robin.
+     - ``pd_records``, ``pd_sram``
+   * - A read and a write of the same word
+     - The written-up-to pointer of a tap is the address after the last word written for it. The reader starts a frame only when this pointer is at least the frame's length past the frame's address, and the SRAM completes accesses in issue order, so the read returns the data written.
+     - ``pd_sram``, ``pd_sram_reader``
+   * - A new frame written over a buffer still to be read
+     - Cannot occur. Ring space returns to the packer only after the last read of the old frame has been issued, and the SRAM completes accesses in issue order.
+     - ``pd_records``, ``pd_sram``
+   * - Reads and writes waiting in one cycle
+     - Reads go first, in round robin between the tool ports, and writes in round robin between the taps. A read is never issued in the cycle after a write.
+     - ``pd_sram``
+   * - SOF with too little room
+     - The frame is dropped at SOF and counted in ``RX_SOF_DROP`` when its ring has more than 65,344 words in use, 2,047 records are allocated, the word FIFO holds more than 320 words or the record FIFO more than 14 records.
+     - ``pd_packer``
+   * - Frame FIFO full
+     - The reader starts a frame only when the FIFO has room for all of it, so the FIFO never overflows. The reader waits, and descriptors wait in the descriptor FIFO.
+     - ``pd_sram_reader``
+   * - Transmit reset with frames queued
+     - While the tx domain is in reset, and until the flush has finished, admission frees every survivor offered to the port (``TX_RESET_DROP``). The reader frees every queued descriptor and a frame partly read, marked as flushed, and these are counted in ``TX_RESET_DROP`` as well. Words returned for the port are dropped and the frame FIFO is reset, so frames already in it are lost and counted in neither ``TX_FRAMES`` nor ``TX_RESET_DROP``. The flush ends no earlier than 16 sram cycles after the reset, once the descriptor FIFO is empty and the last free has been taken. Admission then resumes with ``B = 0``.
+     - ``pd_sram_reader``, ``pd_admit``, top level
+
+Host
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Module
+   * - Two host commands
+     - One at a time. The bridge reads the next opcode only after it has sent the previous response, and the bytes of later commands wait in the FIFO bridge.
+     - ``pd_bridge``
+   * - Commands that wait
+     - A ``WINDOW`` write (above), a snapshot until every domain that is up has copied its counters, and a counter read for three cycles. Every later command waits behind them.
+     - ``pd_regs``
+   * - A snapshot with a domain down
+     - The down domain is skipped and flagged in the response and in ``SNAPSHOT``, and its ``COUNTER`` registers keep the values of its last copy. The snapshot does not wait for it. When the domain comes back it answers the request it missed, so its ``COUNTER`` registers change to its counts at that moment with no command, and a read in those cycles can return a mix of old and new values. A domain that missed two requests does not copy. To read a consistent set, take a new snapshot once the domain is up.
+     - ``pd_stats``, ``pd_rx_stats``
+   * - ``STATS_CLEAR`` during a snapshot
+     - Cannot happen, because commands run one at a time. The core counters clear in the cycle after the ``CONTROL`` write and each running rx and tx domain within a few of its own cycles, so an event in those cycles may be counted before or after the clear. ``COUNTER`` reads return the last snapshot until the next one. A domain that is down clears when its clock returns, and if it also missed a snapshot, that late copy holds its counts from before the clear.
+     - ``pd_stats``, ``pd_rx_stats``
+   * - ``MDIO_CMD`` or ``DBG_CMD`` written while busy
+     - Refused (S = 1), as in Host protocol.
+     - ``pd_regs``
+   * - A usb reset between a request and its response
+     - The core still executes the request. Its response is dropped, and the next command waits until the core side is free.
+     - ``pd_bridge``

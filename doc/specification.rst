@@ -31,7 +31,7 @@ Units
      - Module
      - Clock
    * - RGMII receive and MAC
-     - ``pd_rgmii_rx``, ``pd_mac_rx``
+     - ``pd_rx_port``, ``pd_rgmii_rx``, ``pd_mac_rx``, ``pd_rx_stats``
      - rx0 to rx5
    * - Parser and digest
      - ``pd_parser``
@@ -52,13 +52,13 @@ Units
      - ``pd_admit``
      - core
    * - SRAM arbiter and controllers
-     - ``pd_sram``
+     - ``pd_sram``, ``pd_sram_io``
      - sram, sram capture
    * - Egress reader and transmit MAC
-     - ``pd_sram`` (reader), ``pd_mac_tx``, ``pd_rgmii_tx``
+     - ``pd_sram_reader``, ``pd_tx_port``, ``pd_mac_tx``, ``pd_rgmii_tx``
      - sram, tx
    * - Host bridge, registers, statistics, MDIO
-     - ``pd_host``, ``pd_regs``, ``pd_stats``
+     - ``pd_host``, ``pd_bridge``, ``pd_regs``, ``pd_stats``, ``pd_mdio``
      - usb, core
    * - Clocks, resets, clock monitor
      - ``pd_clocks``, ``pd_clock_monitor``
@@ -105,7 +105,7 @@ Core time ``now`` is a 20-bit count of core cycles (it wraps after 11.18 ms). Al
 Table operations are applied in the order (key, class, tap):
 
 - A lookup has key ``ts`` and class 1. Among lookups of equal key the lower tap goes first.
-- A release has key ``due``, the due time stored in its wheel slot, and class 0. At equal key a release goes before every lookup, so the window is half open: a copy whose ``ts`` equals its original's ``due`` misses and becomes a new first copy.
+- A release has key ``due``, the due time stored in its wheel slot, and class 0. At equal key a release goes before every lookup. The window is therefore half open, and a copy whose ``ts`` equals its original's ``due`` misses and becomes a new first copy.
 - A host debug read has no key. It is issued in a cycle where no traffic operation is eligible, so its order against traffic is free.
 
 The merge issues the earliest candidate once ``key <= now - D``. ``D`` is 96 cycles (1.024 us). It must exceed the latency from a frame's EOF sample to its record reaching the merge, which is at most 3 rx cycles of packer, 6 core cycles through the record FIFO and 2 cycles of merge registers, well under 20 cycles. A record whose ``ts`` is earlier than the key of an operation already issued is late. It is counted (``LATE``) and issued next, so its order may then differ from the model.
@@ -176,20 +176,20 @@ At SOF the packer allocates the next record index ``head_rec`` and the word addr
 Records and reclaim
 -------------------
 
-The core keeps for each tap a record RAM of 2,048 x 27 bits (``recinfo_t``), a held bit per record, ``next_rec`` and ``next_addr`` (just after the last record received) and ``tail_rec`` and ``tail_addr``. A record is written and marked held when it arrives. Every buffer is freed exactly once, by one of:
+The core keeps for each tap a record RAM of 2,048 x 27 bits (``recinfo_t``), a held bit per record, ``next_rec`` and ``next_addr`` (just after the last record received) and ``tail_rec`` and ``tail_addr``. A record is written and marked held when it arrives. Every buffer is freed exactly once, by one of these:
 
-- the merge, for a record with a length or FCS error, which skips the table;
-- the table, for a copy dropped at lookup or a held copy replaced in variant B;
-- the merge, when the wheel is full (``WHEEL_FULL``);
-- admission, for a survivor dropped for rate or while its tool port's transmit domain is in reset;
-- the egress reader, once it has issued the frame's last SRAM read, or when it flushes the frame.
+- the merge, for a record with a length or FCS error, which skips the table
+- the table, for a copy dropped at lookup or a held copy replaced in variant B
+- the merge, when the wheel is full (``WHEEL_FULL``)
+- admission, for a survivor dropped for rate or while its tool port's transmit domain is in reset
+- the egress reader, once it has issued the frame's last SRAM read, or when it flushes the frame
 
 A free of a record that is not held is counted in ``DOUBLE_FREE`` and otherwise ignored. Reclaim advances ``tail_rec`` over records that are no longer held but never past ``next_rec``, and sets ``tail_addr`` to the address after the reclaimed frame. A tap therefore holds at most 1.488 records/us x (W + T + L) = 1.488 x (1,000.2 + 349.5 + 4.8) = 2,015 records, under 2,048.
 
 Pending table
 -------------
 
-The table has 4 subtables of 1,024 buckets of 4 ways, 16,384 entries of 72 bits (``entry_t``) in 64 block RAMs, each subtable being 16 RAMs of 1,024 x 18. An operation reads one bucket in each subtable, decides, and writes at most one way. Operations do not overlap: an operation reads on its first cycle and writes on its fourth, and the next operation reads no earlier than the cycle after that write. The table therefore needs no interlock or forwarding, and its capacity is 93.75 / 4 = 23.44 M operations/s, 1.58 times the 14.88 M/s of five taps of minimum-size frames and 1.35 times the 17.4 M/s peak of a ramp.
+The table has 4 subtables of 1,024 buckets of 4 ways, 16,384 entries of 72 bits (``entry_t``) in 64 block RAMs, each subtable being 16 RAMs of 1,024 x 18. An operation reads one bucket in each subtable, decides, and writes at most one way. Operations do not overlap. An operation reads on its first cycle and writes on its fourth, and the next operation reads no earlier than the cycle after that write. The table therefore needs no interlock or forwarding, and its capacity is 93.75 / 4 = 23.44 M operations/s, 1.58 times the 14.88 M/s of five taps of minimum-size frames and 1.35 times the 17.4 M/s peak of a ramp.
 
 Lookup of record ``r`` from tap ``t``:
 
@@ -253,15 +253,43 @@ Power-up and PLL lock release the core, sram and tx domains through per-domain r
    * - Reset alone
      - Effect
    * - rx ``n`` (``RESET.RX[n]`` or loss of RXC)
-     - The MAC, parser and packer of PHY ``n`` are reset and a partial frame is discarded. The FIFO pointers are kept, so words and records already sent are still used. On release the packer restarts from the core's ``next_rec`` and ``next_addr``, and any allocation it never reported is abandoned.
+     - The MAC, parser and packer of PHY ``n`` are reset and a partial frame is discarded. The FIFO pointers are kept, so words and records already sent are still used. The domain is held in reset until its record FIFO is empty, so ``next_rec`` and ``next_addr`` are steady when the packer loads them. On release the packer restarts from them, and any allocation it never reported is abandoned.
    * - tx ``n`` (``RESET.TX[n]`` or tx PLL unlock)
-     - The transmit MAC and the frame FIFO of PHY ``n`` are reset. Admission frees every survivor offered to the port. The reader frees every queued descriptor, including a frame partly read. Admission resumes, with ``B = 0``, only when the reset has ended and the flush is complete.
+     - The transmit MAC and the frame FIFO of PHY ``n`` are reset. Admission frees every survivor offered to the port. The reader frees every queued descriptor, including a frame partly read, and drops the words that return for the port meanwhile. Admission resumes, with ``B = 0``, only when the reset has ended and the flush is complete.
    * - core or sram (``RESET.CORE``, ``RESET.SRAM``)
-     - The whole engine except the register file, statistics and host bridge is reset. The table, held bits and wheel are cleared by a sweep of 2,048 cycles, and no packer accepts a frame until it ends.
+     - The whole engine except the register file, statistics and host bridge is reset. Either request is stretched to four core cycles and resets the core and sram domains together, and with them every rx and tx domain. The table, held bits and wheel are cleared by a sweep of 2,048 cycles, and no packer accepts a frame until it ends.
    * - usb
-     - The host bridge drops a partial command. Registers are unaffected.
+     - The host bridge drops a partial command. Registers are unaffected. A request already passed to the core still executes, its response is dropped, and the next command waits until it has finished.
 
-The clock monitor in the core domain watches a toggle from each receive domain. With no edge for 64 core cycles the tap is down and its rx domain is held in reset. Once edges have been seen for 4,096 cycles (43.7 us) without a gap, and its record FIFO is empty, the rx reset is released and the tap rejoins with no system reset.
+The clock monitor in the core domain watches a toggle from each receive domain. With no edge for 64 core cycles the tap is down and its rx domain is held in reset. Once edges have been seen for 4,096 cycles (43.7 us) without a gap, and its record FIFO is empty, the rx reset is released and the tap rejoins with no system reset. A stopped usb clock stops only the command stream, and a command already in the core completes and is answered when the clock returns.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Held off by
+   * - Record FIFOs into the core
+     - ``rec_ready`` low until the sweep has ended (``pd_core``)
+   * - Packer at SOF
+     - a drop until the end of the sweep reaches the tap through the control link, whose value after an engine reset is zero (``pd_packer``)
+   * - Word FIFOs into the arbiter
+     - ``wr_ready`` low in the sram reset and in the cycle after it (``pd_sram``)
+   * - Descriptor FIFOs from admission
+     - ``desc_ready`` low while the core reset is asserted (``pd_sram_reader``)
+   * - Table operations
+     - ``op_ready`` low while the sweep runs (``pd_table``)
+   * - Free FIFO
+     - both sides reset with the engine (``pd_sram``)
+   * - Frame FIFOs
+     - the sram side held in reset while its tx domain is in reset (top level)
+   * - Receive MAC
+     - no SOF is recognized while the rx domain is in reset (``pd_mac_rx``)
+   * - Transmit MAC
+     - TX_EN low (``pd_mac_tx``)
+   * - FIFO bridge
+     - strobes high and ``usb_d`` released (``pd_bridge``)
 
 Clock crossings
 ---------------
@@ -330,10 +358,292 @@ Clock crossings
      - handshake synchronizer per domain
      - one core period
 
+Derived sizes and rates
+-----------------------
+
+The sizes below follow from the line rate. A minimum frame takes 84 bytes of wire time (672 ns, exactly 63 core cycles), so a tap delivers at most 1.488 Mpps and five taps 7.44 Mpps. The worst stored ratio is that of a 1,521-byte frame, which is stored as 191 words (1,528 bytes) and takes 1,541 bytes of wire time. A tap therefore writes at most 0.992 Gb/s, or 15.49 M words/s.
+
+Table rate
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Entries
+     - 16,384 of 72 bits (1,179,648 bits)
+     - 4 subtables x 1,024 buckets x 4 ways
+   * - Block RAMs
+     - 64
+     - four 1,024 x 18 slices per way, 16 ways
+   * - Worst-case load
+     - 14.88 M operations/s
+     - a lookup and a release for each of 7.44 M frames/s
+   * - Load at the peak of a ramp
+     - 17.36 M operations/s
+     - 7.44 M lookups and 4/3 x 7.44 = 9.92 M releases
+   * - Sustained capacity
+     - 23.44 M operations/s
+     - one operation every 4 core cycles, 93.75 / 4
+   * - Margin
+     - 1.58 and 1.35
+     - 23.44 / 14.88 and 23.44 / 17.36
+
+The worst case must be covered 1.5 times, which needs 1.5 x 14.88 = 22.32 M operations/s, and the table gives 23.44. Operations never overlap, so back-to-back copies of one digest cause no stall and the capacity does not depend on the traffic. A decrease of ``W`` holds the load at 17.36 M/s for as long as the ramp runs, up to 4 x 92,828 cycles (3.96 ms), and the margin is then 1.35. The table still keeps up and the merge backlog does not grow, but the margin of 1.5 is not met during a ramp.
+
+Wheel and table occupancy
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot is appended when its lookup is issued, at ``ts + D`` plus the merge backlog, and removed when its release is issued, at ``due + D`` plus the merge backlog. It therefore lives ``W_eff`` plus at most the 40-cycle backlog of the ``L`` table, 93,806 cycles at the largest ``W``. ``L`` and ``T`` run after the release, while admission and the descriptor FIFO hold the survivor, so they take no slot, even with ``T`` at its maximum of 32,767. A table entry lives exactly as long as its slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Slots in use, ``W`` = 93,766 and ``T`` = 32,767
+     - 5 x ceil(93,806 / 63) = 5 x 1,489 = 7,445, and one lookup in flight
+   * - Wheel
+     - 8,192 slots of 36 bits in 16 block RAMs of 2,048 x 9
+   * - Margin
+     - 746 slots (9.1 %)
+   * - Live table entries
+     - at most 7,445, which is 45.4 % of 16,384
+
+If a slot were kept until its frame left, it would live ``W + D + L + T`` = 127,077 cycles, and five taps would need 5 x ceil(127,077 / 63) = 10,090 slots. The wheel relies on slots leaving at release.
+
+Records per tap
+~~~~~~~~~~~~~~~
+
+A record is held from its allocation at SOF until its free, and reclaim returns records to the packer in order. Every free comes by ``ts + W_eff(ts) + T``, because the reader frees a frame at its last read and the MAC sends the first byte only after that. Timestamps only grow on one tap, so the in-order reclaim adds nothing to this bound. We add 52 cycles from SOF to the timestamp of a minimum frame (48 cycles of bytes and 4 of sampling lag) and about 35 cycles for the held-bit clear, reclaim and the control link back to the packer.
+
+At the largest ``W`` and ``T`` a tap then holds at most ceil((52 + 93,766 + 32,767 + 35) / 63) = ceil(126,620 / 63) = 2,010 records, against the 2,047 that the packer can allocate. The bound of 2,015 under Records and reclaim counts ``L`` on top of ``T`` and is the looser of the two.
+
+Buffer rings
+~~~~~~~~~~~~
+
+A ring holds 64K words (512 KiB). At 15.49 M words/s it lasts 65,536 / 15.49 M = 4.23 ms, and at the plain line rate of 15.63 M words/s 4.19 ms. The longest record life, 126,620 cycles (1.351 ms), covers at most 15.49 M/s x 1.351 ms = 20,925 words. With the 191 words of a frame being received a ring holds about 21,100 words, against the 65,344 that the packer allows before it starts a frame. At line rate the record count, not the ring, is the closer limit.
+
+SRAM bandwidth and arbiter
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two SRAMs run in lockstep as one 64-bit memory of 150 M accesses/s (9.6 Gb/s), and 70 % of it is 105 M/s (6.72 Gb/s). The arbiter issues one access per sram cycle. Reads go first, in round robin between the tool ports, and the taps share what is left in round robin. A read is never issued in the cycle after a write, because the write data still holds the bus when the read data would return. A reader issues a frame's reads back to back, so this idle cycle comes at most once per frame read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Demand in M accesses/s, 1,521-byte frames
+     - A
+     - B
+   * - Writes, 15.49 per tap
+     - 61.97
+     - 77.47
+   * - Reads, 15.49 per tool port
+     - 30.99
+     - 15.49
+   * - Idle cycles before reads, one per frame read (0.081 M frames/s per port)
+     - 0.16
+     - 0.08
+   * - Total
+     - 93.12
+     - 93.04
+   * - Share of 150 M/s
+     - 62.1 %
+     - 62.0 %
+
+Both variants stay within the budget of 105 M/s with about 11.9 M/s to spare. The data alone is 92.96 M x 64 bits = 5.95 Gb/s against 6.72. Minimum frames give less, 74.4 M/s in A and 72.9 M/s in B with their 1.49 M idle cycles per port.
+
+Reads take at most 31.2 M/s in variant A, so with every tap waiting each still gets (150 - 31.2) / 4 = 29.7 M words/s, 1.9 times what it writes. In variant B the share is (150 - 15.6) / 5 = 26.9 M words/s, 1.7 times. A tap's write stage takes a word at most every second cycle (75 M/s), which is not a limit. A frame read holds the SRAM for up to 191 cycles, or 382 while both ports read, and in that time a tap's word FIFO gains at most 40 words (2.55 us at 15.63 M words/s).
+
+FIFOs and handshakes
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIFO
+     - Module
+     - Clocks
+     - Depth x width
+     - Block RAMs
+     - Reason for the depth
+   * - Record FIFO
+     - ``pd_rx_port``
+     - rx n to core
+     - 16 x 125
+     - 0
+     - A tap sends at most one record per 63 core cycles and the core takes one per cycle once ready, so a few entries suffice. 16 is the depth of one distributed RAM cell. The packer drops a frame at SOF when more than 14 are in use, which leaves room for the new record and for the previous frame's record, still in the parser at that SOF.
+   * - Word FIFO
+     - ``pd_rx_port``
+     - rx n to sram
+     - 512 x 80
+     - 3
+     - It must take a whole maximum frame while the SRAM serves frame reads. 80 bits need three 512 x 36 RAMs, which give 512 entries. The packer drops a frame at SOF when more than 320 are in use (512 less 191 words for the frame and 1 for the last word of the previous frame).
+   * - Record queue
+     - ``pd_merge``
+     - core
+     - 16 x 97 per tap
+     - 0
+     - A record waits ``D`` and the 40-cycle backlog, 136 cycles, so at most 3 per tap are queued at line rate. A full queue holds back the record FIFO.
+   * - Release queue
+     - ``pd_merge``
+     - core
+     - 8 x 35
+     - 0
+     - The merge stops issuing releases with 8 outstanding, so the queue never overflows. Admission takes one per cycle.
+   * - Offer queue
+     - ``pd_admit``
+     - core
+     - 4 x 62 and a head register
+     - 0
+     - It covers the two-cycle record RAM read. A release is taken only while fewer than 5 are in flight or queued.
+   * - Free queues
+     - ``pd_records``
+     - core
+     - 4 x 14 per source
+     - 0
+     - The four sources are served in round robin, one free per cycle. The table's queue gets at most one free per 4-cycle operation and never fills.
+   * - Descriptor FIFO
+     - ``pd_sram_reader``
+     - core to sram
+     - 1,024 x 41 per tool port
+     - 3
+     - Admission holds a port's backlog to ``4 (T - L)`` quarter cycles plus the frame admitted, 129,528 at the largest ``T``. That is 514 minimum frames of 252 quarter cycles, two more than 512 entries hold.
+   * - Free FIFO
+     - ``pd_sram``
+     - sram to core
+     - 16 x 16
+     - 0
+     - Each reader frees one frame per frame read, and the core takes a free from it at least every fourth cycle. While it is full the readers wait, so no free is lost.
+   * - Frame FIFO
+     - ``pd_tx_port``
+     - sram to tx
+     - 512 x 70 per tool port
+     - 2
+     - It holds two maximum frames (382 words), so one frame is read while the previous one is sent. The MAC starts a frame only when all of it is in the FIFO, and the reader starts one only with room for all of it.
+   * - Receive FIFO
+     - ``pd_bridge``
+     - usb
+     - 4 x 8
+     - 0
+     - Read strobes run two edges ahead of the samples, so a strobe is raised only with room for every byte in flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Handshake
+     - Module
+     - Clocks
+     - Contents
+     - Timing
+   * - Control link
+     - ``pd_rx_port``
+     - core to rx n
+     - tail, sweep done, ``INGEST_EN`` and the digest configuration, 163 bits
+     - Sent again as soon as a transfer ends. A transfer takes 3 rx and 3 core cycles each way, so a change reaches the packer and parser within two transfers, about 0.25 us.
+   * - Request and response
+     - ``pd_host``
+     - usb to core and back
+     - 50 and 32 bits
+     - one host command at a time
+   * - Snapshot and clear
+     - ``pd_stats``, ``pd_rx_stats``
+     - core to every rx and tx domain and back
+     - request toggles and acknowledge toggles
+     - The shadow counters hold still from the acknowledgement to the next request and are read without a synchronizer.
+   * - Frame count
+     - ``pd_tx_port``
+     - sram to tx
+     - 10-bit Gray count of frames written
+     - A frame is counted a cycle after its last word is written.
+
+Block RAM and LUT budget
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Block RAMs are counted here from the memory sizes in the RTL. The LUT figures are the requirements' estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUTs, estimate A / B
+     - RAMs, estimate A / B
+     - RAMs in the RTL, A / B
+   * - RGMII MAC, FIFOs and counters (6)
+     - 12,000
+     - 24
+     - 16 / 17 (3 per tap for the word FIFO, 2 per tool port for the frame FIFO)
+   * - Parser and digest (4 / 5)
+     - 11,200 / 14,000
+     - 8 / 10
+     - 0
+   * - Pending table
+     - 6,500 / 7,300
+     - 64
+     - 64
+   * - Timing wheel, record RAMs and reclaim
+     - 4,500
+     - 36
+     - 32 / 36 (wheel 16, and per tap 3 for the 2,048 x 27 record RAM and 1 for 2,048 x 9 of held bits and word counts)
+   * - SRAM controllers and buffer writers (2)
+     - 6,000
+     - 8
+     - 0
+   * - Egress admission and readers (2 / 1)
+     - 4,400 / 2,200
+     - 8 / 4
+     - 6 / 3 (descriptor FIFOs)
+   * - Host bridge, registers and statistics
+     - 3,500
+     - 4
+     - 0
+   * - Total
+     - 48,100 / 49,500
+     - 152 / 150
+     - 118 / 120
+   * - Device
+     - 83,640
+     - 208
+     - 208
+
+The synthesized LUT and block RAM figures of each unit, in both variants, are recorded in ``runs/``. So far only the receive and transmit ports have been run, and the run record "Out-of-context timing of the receive and transmit ports" found 3 block RAMs in a tap port and 2 in a tool port, as counted here.
+
+Figures that contradict
+-----------------------
+
+Where two figures disagree we keep the external one, that is the package's, the part's or the arithmetic of external figures, and record the arithmetic here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Arithmetic
+     - Kept
+   * - The requirements put the SRAMs "along the bottom".
+     - The bottom edge of the CABGA756 has bank 4 (24 I/O) and bank 8 (13 I/O, taken by the configuration flash), 37 in all, against 2 x 64 = 128 SRAM pins.
+     - The package's pin count. SRAM 0 is placed in bank 6 and SRAM 1 in bank 3, the lower bank of each side, with 64 I/O each.
+   * - The requirements give the SRAMs "about 65 pins each".
+     - 19 address, 36 data, clock, CEN#, CE#, ADV/LD#, WE# and four byte writes make 64. OE# is tied low on the board, because the part drives its data pins only in read-data cycles.
+     - 64, which fills bank 6 or bank 3 exactly.
+   * - The requirements use "about 235 of the package's 365 I/O".
+     - The port table in the interface document counts 1 + 1 + 36 + 36 + 3 + 18 + 38 + 72 + 1 + 8 + 2 + 4 = 220. The package's banks hold 56 + 48 + 48 + 64 + 24 + 64 + 48 + 13 = 365 (banks 0 to 4 and 6 to 8). The estimate of 6 x 12 + 3 + 2 x 65 = 205 leaves 30 for the bridge, reference clock and reset, which take 17.
+     - 220 of 365, with 145 spare.
+   * - The requirements' unit table against their totals of 48,100 / 49,500 LUTs and 152 / 150 RAMs.
+     - LUTs in A are 6 x 2,000 + 4 x 2,800 + 6,500 + 4,500 + 2 x 3,000 + 2 x 2,200 + 3,500 = 48,100, and in B 12,000 + 14,000 + 7,300 + 4,500 + 6,000 + 2,200 + 3,500 = 49,500. RAMs in A are 24 + 8 + 64 + 36 + 8 + 8 + 4 = 152, and in B 24 + 10 + 64 + 36 + 8 + 4 + 4 = 150.
+     - The sums match. There is no contradiction.
+   * - The requirements give "6.7 Gb/s at 70%".
+     - 0.7 x 64 bits x 150 MHz = 0.7 x 9.6 Gb/s = 6.72 Gb/s.
+     - 6.72 Gb/s, or 105 M accesses/s.
+   * - The requirements say a 1 ms window holds at most 7,440 entries.
+     - 5 x 1,488 = 7,440 counts exactly 1 ms. With the 16-cycle guard in ``W`` and the 40-cycle merge backlog a slot lives 93,806 cycles, and five taps hold 5 x 1,489 = 7,445.
+     - 7,445, still 45.4 % of the table and under half.
+
 Missed-duplicate rates
 ----------------------
 
-The model gives these rates with ``make rates`` (``python3 -m pdmodel rates --seed 1 --packets 40000``). The run is recorded in ``runs/rates.md``.
+The model gives these rates with ``make rates`` (``python3 -m pdmodel rates --seed 1 --packets 40000``). The run record "Missed-duplicate rates from the model" in ``runs/`` keeps the output.
 
 .. list-table::
    :header-rows: 1
