@@ -53,4 +53,79 @@ module pd_host
   output logic                        core_cnt_clear,    // pulse
   input  logic [88*64-1:0]            core_snap_counts
 );
+  assign usb_siwu_n = 1'b1;
+
+  // USB DOMAIN
+  // The request and response synchronizers and the outstanding flag are reset at power-up
+  // only, so a usb reset in the middle of a handshake cannot lose or duplicate a transfer.
+  logic        rst_link;
+  logic [7:0]  usb_dout;
+  logic        usb_doe;
+  logic        req_valid, req_ready, rsp_valid;
+  logic [49:0] req_data;
+  logic [31:0] rsp_data;
+
+  pd_reset_sync u_link_reset (.clk(usb_clk), .rst_in(rst_por), .rst_out(rst_link));
+
+  assign usb_d = usb_doe ? usb_dout : 8'bz;
+
+  pd_bridge u_bridge (
+    .clk(usb_clk), .rst(rst_usb), .rst_link,
+    .usb_din(usb_d), .usb_dout, .usb_doe,
+    .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n,
+    .req_valid, .req_ready, .req_data,
+    .rsp_valid, .rsp_data);
+
+  // CROSSINGS
+  logic        core_req_valid, core_rsp_valid, core_rsp_ready;
+  logic [49:0] core_req_data;
+  logic [31:0] core_rsp_data;
+
+  pd_handshake #(.WIDTH(50)) u_request (
+    .sclk(usb_clk), .srst(rst_link), .s_valid(req_valid), .s_ready(req_ready), .s_data(req_data),
+    .dclk(clk_core), .drst(rst_por), .d_valid(core_req_valid), .d_data(core_req_data));
+
+  pd_handshake #(.WIDTH(32)) u_response (
+    .sclk(clk_core), .srst(rst_por), .s_valid(core_rsp_valid), .s_ready(core_rsp_ready),
+    .s_data(core_rsp_data),
+    .dclk(usb_clk), .drst(rst_link), .d_valid(rsp_valid), .d_data(rsp_data));
+
+  // CORE DOMAIN
+  logic        snap_start, snap_done, stats_clear;
+  logic [6:0]  snap_flags;
+  logic [7:0]  cnt_index;
+  logic [31:0] cnt_word;
+  logic        mdio_start, mdio_busy;
+  logic [1:0]  mdio_op;
+  logic [4:0]  mdio_phy, mdio_reg;
+  logic [15:0] mdio_wdata, mdio_rdata;
+
+  pd_regs #(.VARIANT(VARIANT)) u_regs (
+    .clk(clk_core), .rst(rst_por),
+    .req_valid(core_req_valid), .req_data(core_req_data),
+    .rsp_valid(core_rsp_valid), .rsp_ready(core_rsp_ready), .rsp_data(core_rsp_data),
+    .reg_control, .reg_reset, .status,
+    .w_req, .w_value, .w_ack, .t_value, .pref, .cfg,
+    .dbg_rd, .dbg_wr, .dbg_loc, .dbg_wdata, .dbg_busy, .dbg_refused, .dbg_rdata,
+    .snap_start, .snap_done, .snap_flags, .stats_clear, .cnt_index, .cnt_word,
+    .mdio_start, .mdio_op, .mdio_phy, .mdio_reg, .mdio_wdata, .mdio_busy, .mdio_rdata);
+
+  pd_stats #(.VARIANT(VARIANT), .NTAPS(NTAPS)) u_stats (
+    .clk(clk_core), .rst(rst_por),
+    .snap_start, .snap_done, .snap_flags, .clear(stats_clear),
+    .read_index(cnt_index), .read_word(cnt_word),
+    .rx_down, .tx_down, .snap_req_tgl, .clear_req_tgl,
+    .rx_snap_ack_tgl, .rx_snap_counts, .tx_snap_ack_tgl, .tx_snap_counts,
+    .core_snap_req, .core_cnt_clear, .core_snap_counts);
+
+  // MDIO
+  logic mdio_out, mdio_oe;
+
+  assign phy_mdio = mdio_oe ? mdio_out : 1'bz;
+
+  pd_mdio u_mdio (
+    .clk(clk_core), .rst(rst_por),
+    .start(mdio_start), .op(mdio_op), .phy(mdio_phy), .register(mdio_reg), .wdata(mdio_wdata),
+    .busy(mdio_busy), .rdata(mdio_rdata),
+    .mdc(phy_mdc), .mdio_out, .mdio_oe, .mdio_in(phy_mdio));
 endmodule

@@ -1,0 +1,312 @@
+// Register file and host command execution, core domain.
+module pd_regs
+  import pd_pkg::*;
+#(
+  parameter byte VARIANT = "A"
+) (
+  input  logic                 clk,
+  input  logic                 rst,                // power-up only
+
+  // COMMANDS
+  input  logic                 req_valid,          // one-cycle pulse
+  input  logic [49:0]          req_data,           // {op, address, data}
+  output logic                 rsp_valid,
+  input  logic                 rsp_ready,
+  output logic [31:0]          rsp_data,
+
+  // ENGINE
+  output logic [31:0]          reg_control,
+  output logic [31:0]          reg_reset,
+  input  logic [31:0]          status,
+  output logic                 w_req,
+  output logic [W_REG_W-1:0]   w_value,
+  input  logic                 w_ack,
+  output logic [T_REG_W-1:0]   t_value,
+  output logic [14:0]          pref,
+  output digest_cfg_t          cfg,
+  output logic                 dbg_rd,
+  output logic                 dbg_wr,
+  output logic [LOC_W-1:0]     dbg_loc,
+  output entry_t               dbg_wdata,
+  input  logic                 dbg_busy,
+  input  logic                 dbg_refused,
+  input  entry_t               dbg_rdata,
+
+  // STATISTICS
+  output logic                 snap_start,
+  input  logic                 snap_done,
+  input  logic [6:0]           snap_flags,
+  output logic                 stats_clear,
+  output logic [7:0]           cnt_index,
+  input  logic [31:0]          cnt_word,
+
+  // MDIO
+  output logic                 mdio_start,
+  output logic [1:0]           mdio_op,
+  output logic [4:0]           mdio_phy,
+  output logic [4:0]           mdio_reg,
+  output logic [15:0]          mdio_wdata,
+  input  logic                 mdio_busy,
+  input  logic [15:0]          mdio_rdata
+);
+  localparam logic [1:0] OP_READ  = 2'd0;
+  localparam logic [1:0] OP_WRITE = 2'd1;
+
+  localparam logic [15:0] A_ID        = 16'h0000;
+  localparam logic [15:0] A_CONTROL   = 16'h0004;
+  localparam logic [15:0] A_RESET     = 16'h0008;
+  localparam logic [15:0] A_STATUS    = 16'h000C;
+  localparam logic [15:0] A_WINDOW    = 16'h0010;
+  localparam logic [15:0] A_TICK      = 16'h0014;
+  localparam logic [15:0] A_LATENCY   = 16'h0018;
+  localparam logic [15:0] A_DELAY     = 16'h001C;
+  localparam logic [15:0] A_SEED_LO   = 16'h0020;
+  localparam logic [15:0] A_SEED_HI   = 16'h0024;
+  localparam logic [15:0] A_MASK_LO   = 16'h0028;
+  localparam logic [15:0] A_MASK_HI   = 16'h002C;
+  localparam logic [15:0] A_EXCLUDE   = 16'h0030;
+  localparam logic [15:0] A_PREF      = 16'h0034;
+  localparam logic [15:0] A_SNAPSHOT  = 16'h0040;
+  localparam logic [15:0] A_MDIO_CMD  = 16'h0050;
+  localparam logic [15:0] A_MDIO_DATA = 16'h0054;
+  localparam logic [15:0] A_DBG_LOC   = 16'h0060;
+  localparam logic [15:0] A_DBG_CMD   = 16'h0064;
+  localparam logic [15:0] A_DBG_DATA0 = 16'h0070;
+  localparam logic [15:0] A_DBG_DATA1 = 16'h0074;
+  localparam logic [15:0] A_DBG_DATA2 = 16'h0078;
+
+  localparam logic [7:0] ID_CODE = (VARIANT == "B") ? 8'h42 : 8'h41;
+
+  // REQUEST
+  logic [1:0]  op;
+  logic [15:0] addr;
+  logic [31:0] data;
+  logic        is_counter;
+
+  assign is_counter = addr[15:10] == 6'b000100 && addr[1:0] == 2'b00;
+  assign cnt_index  = addr[9:2];
+
+  // REGISTERS
+  logic        ingest_en, select_en, clear_pulse;
+  logic [5:0]  rx_hold, tx_hold;
+  logic        core_pulse, sram_pulse;
+  logic [31:0] seed_lo, seed_hi, mask_lo, mask_hi;
+  logic [2:0]  exclude;
+
+  assign reg_control = {23'd0, clear_pulse, 6'd0, select_en, ingest_en};
+  assign reg_reset   = {14'd0, sram_pulse, core_pulse, 2'd0, tx_hold, 2'd0, rx_hold};
+  assign cfg         = {seed_hi, seed_lo, mask_hi, mask_lo, 2'b00, exclude, select_en};
+  assign stats_clear = clear_pulse;
+
+  // CLAMPS
+  // Compare the low bits and OR the rest, to avoid four carry chains across 32 bits
+  logic [W_REG_W-1:0] window_clamped;
+  logic [T_REG_W-1:0] tick_clamped;
+  logic               window_low, window_high, tick_low, tick_high;
+
+  assign window_low  = data[31:10] == '0 && data[9:0] < 10'(W_MIN);
+  assign window_high = data[31:17] != '0 || data[16:0] > 17'(W_MAX);
+  assign tick_low    = data[31:11] == '0 && data[10:0] < 11'(T_MIN);
+  assign tick_high   = data[31:15] != '0;
+
+  assign window_clamped = window_low ? W_REG_W'(W_MIN) : window_high ? W_REG_W'(W_MAX) : data[W_REG_W-1:0];
+  assign tick_clamped   = tick_low ? T_REG_W'(T_MIN) : tick_high ? T_REG_W'(T_MAX) : data[T_REG_W-1:0];
+
+  // READ DATA
+  // Registers sit below 0x80, so a word index of five bits selects them once the rest is zero.
+  logic              reg_hit;
+  logic [31:0][31:0] read_table;
+  logic [31:0]       read_data;
+
+  assign reg_hit = addr[15:7] == 9'd0 && addr[1:0] == 2'd0;
+
+  always_comb begin
+    read_table = '0;
+    read_table[A_ID[6:2]]        = {ID_CODE, VERSION};
+    read_table[A_CONTROL[6:2]]   = {30'd0, select_en, ingest_en};
+    read_table[A_RESET[6:2]]     = {18'd0, tx_hold, 2'd0, rx_hold};
+    read_table[A_STATUS[6:2]]    = status;
+    read_table[A_WINDOW[6:2]]    = 32'(w_value);
+    read_table[A_TICK[6:2]]      = 32'(t_value);
+    read_table[A_LATENCY[6:2]]   = 32'(L_CYCLES);
+    read_table[A_DELAY[6:2]]     = 32'(D_CYCLES);
+    read_table[A_SEED_LO[6:2]]   = seed_lo;
+    read_table[A_SEED_HI[6:2]]   = seed_hi;
+    read_table[A_MASK_LO[6:2]]   = mask_lo;
+    read_table[A_MASK_HI[6:2]]   = mask_hi;
+    read_table[A_EXCLUDE[6:2]]   = {29'd0, exclude};
+    read_table[A_PREF[6:2]]      = {17'd0, pref};
+    read_table[A_SNAPSHOT[6:2]]  = {25'd0, snap_flags};
+    read_table[A_MDIO_CMD[6:2]]  = {mdio_busy, 3'd0, mdio_op, mdio_phy, mdio_reg, mdio_wdata};
+    read_table[A_MDIO_DATA[6:2]] = {16'd0, mdio_rdata};
+    read_table[A_DBG_LOC[6:2]]   = 32'(dbg_loc);
+    read_table[A_DBG_CMD[6:2]]   = {30'd0, dbg_refused, dbg_busy};
+    read_table[A_DBG_DATA0[6:2]] = dbg_rdata[31:0];
+    read_table[A_DBG_DATA1[6:2]] = dbg_rdata[63:32];
+    read_table[A_DBG_DATA2[6:2]] = {24'd0, dbg_rdata[71:64]};
+  end
+
+  assign read_data = reg_hit ? read_table[addr[6:2]] : '0;
+
+  // EXECUTION
+  typedef enum logic [2:0] {
+    E_IDLE,
+    E_EXECUTE,
+    E_COUNTER,
+    E_WINDOW,
+    E_SNAPSHOT,
+    E_RESPOND
+  } exec_state_t;
+
+  exec_state_t state;
+  logic [1:0]  wait_count;
+
+  assign rsp_valid = state == E_RESPOND;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state       <= E_IDLE;
+      op          <= OP_READ;
+      addr        <= '0;
+      data        <= '0;
+      wait_count  <= '0;
+      rsp_data    <= '0;
+      ingest_en   <= 1'b1;
+      select_en   <= 1'b1;
+      clear_pulse <= 1'b0;
+      rx_hold     <= '0;
+      tx_hold     <= '0;
+      core_pulse  <= 1'b0;
+      sram_pulse  <= 1'b0;
+      w_req       <= 1'b0;
+      w_value     <= W_REG_W'(W_DEFAULT);
+      t_value     <= T_REG_W'(T_DEFAULT);
+      seed_lo     <= '1;
+      seed_hi     <= '1;
+      mask_lo     <= 32'h0000_0FFF;
+      mask_hi     <= '0;
+      exclude     <= 3'b111;
+      pref        <= 15'h4688;
+      snap_start  <= 1'b0;
+      mdio_start  <= 1'b0;
+      mdio_op     <= '0;
+      mdio_phy    <= '0;
+      mdio_reg    <= '0;
+      mdio_wdata  <= '0;
+      dbg_rd      <= 1'b0;
+      dbg_wr      <= 1'b0;
+      dbg_loc     <= '0;
+      dbg_wdata   <= '0;
+    end else begin
+      clear_pulse <= 1'b0;
+      core_pulse  <= 1'b0;
+      sram_pulse  <= 1'b0;
+      snap_start  <= 1'b0;
+      mdio_start  <= 1'b0;
+      dbg_rd      <= 1'b0;
+      dbg_wr      <= 1'b0;
+
+      case (state)
+        E_IDLE:
+          if (req_valid) begin
+            {op, addr, data} <= req_data;
+            state            <= E_EXECUTE;
+          end
+
+        E_EXECUTE: begin
+          rsp_data <= '0;
+          state    <= E_RESPOND;
+          if (op == OP_READ) begin
+            rsp_data <= read_data;
+            if (is_counter) begin
+              wait_count <= '0;
+              state      <= E_COUNTER;
+            end
+          end else if (op == OP_WRITE) begin
+            if (reg_hit) begin
+              case ({9'd0, addr[6:2], 2'd0})
+                A_CONTROL: begin
+                  ingest_en   <= data[0];
+                  select_en   <= data[1];
+                  clear_pulse <= data[8];
+                end
+                A_RESET: begin
+                  rx_hold    <= data[5:0];
+                  tx_hold    <= data[13:8];
+                  core_pulse <= data[16];
+                  sram_pulse <= data[17];
+                end
+                A_WINDOW: begin
+                  w_value <= window_clamped;
+                  state   <= E_WINDOW;
+                end
+                A_TICK:    t_value <= tick_clamped;
+                A_SEED_LO: seed_lo <= data;
+                A_SEED_HI: seed_hi <= data;
+                A_MASK_LO: mask_lo <= data;
+                A_MASK_HI: mask_hi <= data;
+                A_EXCLUDE: exclude <= data[2:0];
+                A_PREF:    pref    <= data[14:0];
+                A_MDIO_CMD:
+                  if (mdio_busy) begin
+                    rsp_data <= 32'd1;
+                  end else begin
+                    mdio_op    <= data[27:26];
+                    mdio_phy   <= data[25:21];
+                    mdio_reg   <= data[20:16];
+                    mdio_wdata <= data[15:0];
+                    mdio_start <= data[31];
+                  end
+                A_DBG_LOC: dbg_loc <= data[LOC_W-1:0];
+                A_DBG_CMD:
+                  if (data[1:0] != 2'b00 && dbg_busy) begin
+                    rsp_data <= 32'd1;
+                  end else begin
+                    dbg_rd <= data[0];
+                    dbg_wr <= data[1];
+                  end
+                A_DBG_DATA0: dbg_wdata[31:0]  <= data;
+                A_DBG_DATA1: dbg_wdata[63:32] <= data;
+                A_DBG_DATA2: dbg_wdata[71:64] <= data[7:0];
+                default: ;
+              endcase
+            end
+          end else begin
+            snap_start <= 1'b1;
+            state      <= E_SNAPSHOT;
+          end
+        end
+
+        // three register stages in the counter multiplexer
+        E_COUNTER: begin
+          wait_count <= wait_count + 2'd1;
+          if (wait_count == 2'd2) begin
+            rsp_data <= cnt_word;
+            state    <= E_RESPOND;
+          end
+        end
+
+        // A w_ack still high from the previous write must fall before the next request.
+        E_WINDOW:
+          if (!w_req && !w_ack) begin
+            w_req <= 1'b1;
+          end else if (w_req && w_ack) begin
+            w_req <= 1'b0;
+            state <= E_RESPOND;
+          end
+
+        E_SNAPSHOT:
+          if (snap_done) begin
+            rsp_data <= {25'd0, snap_flags};
+            state    <= E_RESPOND;
+          end
+
+        E_RESPOND:
+          if (rsp_ready)
+            state <= E_IDLE;
+
+        default:
+          state <= E_IDLE;
+      endcase
+    end
+endmodule

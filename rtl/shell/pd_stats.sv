@@ -1,0 +1,204 @@
+// Statistics snapshot across the rx, tx and core domains, and the counter read path.
+module pd_stats #(
+  parameter byte VARIANT = "A",
+  parameter int  NTAPS   = (VARIANT == "A") ? 4 : 5
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+
+  // COMMANDS
+  input  logic                  snap_start,        // pulse
+  output logic                  snap_done,         // pulse, flags valid
+  output logic [6:0]            snap_flags,        // down flags of the last snapshot
+  input  logic                  clear,             // pulse
+
+  // COUNTER READ, {i, high word}, word three cycles after the index
+  input  logic [7:0]            read_index,
+  output logic [31:0]           read_word,
+
+  // DOMAINS
+  input  logic [5:0]            rx_down,
+  input  logic                  tx_down,
+  output logic                  snap_req_tgl,
+  output logic                  clear_req_tgl,
+  input  logic [5:0]            rx_snap_ack_tgl,
+  input  logic [5:0]            tx_snap_ack_tgl,
+  output logic                  core_snap_req,
+  output logic                  core_cnt_clear,
+  // counters the variant cannot count are left unread
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [5:0][5*64-1:0]  rx_snap_counts,
+  input  logic [5:0][2*64-1:0]  tx_snap_counts,
+  input  logic [88*64-1:0]      core_snap_counts
+  /* verilator lint_on UNUSEDSIGNAL */
+);
+  // ACKNOWLEDGE SYNCHRONIZERS
+  logic [5:0] rx_ack_s, tx_ack_s;
+
+  pd_sync #(.WIDTH(6)) u_rx_ack_sync (.clk, .rst, .d(rx_snap_ack_tgl), .q(rx_ack_s));
+  pd_sync #(.WIDTH(6)) u_tx_ack_sync (.clk, .rst, .d(tx_snap_ack_tgl), .q(tx_ack_s));
+
+  // SNAPSHOT
+  // Each domain copies its counters and toggles its acknowledge for every change of the request
+  // level that it sees, so a domain is current once its acknowledge equals the request. An
+  // acknowledge only counts while the domain is up, because a domain that missed two requests
+  // while its clock was stopped matches again without having copied.
+  logic       waiting;
+  logic [5:0] rx_acked, rx_acked_now;
+  logic       tx_acked, tx_acked_now;
+  logic       all_done;
+
+  assign rx_acked_now = rx_acked | (~(rx_ack_s ^ {6{snap_req_tgl}}) & ~rx_down);
+  assign tx_acked_now = tx_acked | ((tx_ack_s == {6{snap_req_tgl}}) && !tx_down);
+  assign all_done     = &(rx_acked_now | rx_down) && (tx_acked_now || tx_down);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      waiting        <= 1'b0;
+      rx_acked       <= '0;
+      tx_acked       <= 1'b0;
+      snap_req_tgl   <= 1'b0;
+      core_snap_req  <= 1'b0;
+      snap_done      <= 1'b0;
+      snap_flags     <= '0;
+      clear_req_tgl  <= 1'b0;
+      core_cnt_clear <= 1'b0;
+    end else begin
+      core_snap_req  <= 1'b0;
+      snap_done      <= 1'b0;
+      core_cnt_clear <= clear;
+      if (clear)
+        clear_req_tgl <= !clear_req_tgl;
+
+      if (snap_start && !waiting) begin
+        waiting       <= 1'b1;
+        rx_acked      <= '0;
+        tx_acked      <= 1'b0;
+        snap_req_tgl  <= !snap_req_tgl;
+        core_snap_req <= 1'b1;
+      end else if (waiting) begin
+        rx_acked <= rx_acked_now;
+        tx_acked <= tx_acked_now;
+        if (all_done) begin
+          waiting    <= 1'b0;
+          snap_done  <= 1'b1;
+          snap_flags <= {tx_down && !tx_acked_now, rx_down & ~rx_acked_now};
+        end
+      end
+    end
+
+  // COUNTER WORDS
+  // Only counters that the variant can count are multiplexed, packed densely in index order.
+  // The others (n of 6 or 7, taps that the variant lacks, tool groups on tap PHYs) read 0.
+  function automatic bit counter_exists(int g, int n);
+    if (n >= 6)
+      return 0;
+    case (g)
+      0, 1, 2, 3, 4, 15: return 1;
+      5, 7, 8, 9:        return n < NTAPS;
+      6:                 return VARIANT == "B" && n < NTAPS;
+      default:           return n >= NTAPS;                  // admission and tx groups
+    endcase
+  endfunction
+
+  function automatic int counters_before(int index);
+    int total = 0;
+    for (int i = 0; i < index; i++)
+      total += counter_exists(i / 8, i % 8);
+    return total;
+  endfunction
+
+  localparam int WORDS  = 2 * counters_before(128);
+  localparam int GROUPS = (WORDS + 7) / 8;
+  localparam int BANKS  = (GROUPS + 7) / 8;
+
+  // The rx and tx shadows hold still from their acknowledge to the next request, so they are
+  // read here without a synchronizer.
+  logic [8*GROUPS-1:0][31:0] words;
+
+  for (genvar i = 0; i < 128; i++) begin : g_counter
+    localparam int G = i / 8;
+    localparam int N = i % 8;
+    localparam int K = 2 * counters_before(i);
+
+    if (!counter_exists(G, N)) begin : g_absent
+    end else if (G < 5) begin : g_rx
+      assign {words[K+1], words[K]} = rx_snap_counts[N][64*G +: 64];
+    end else if (G == 13 || G == 14) begin : g_tx
+      assign {words[K+1], words[K]} = tx_snap_counts[N][64*(G-13) +: 64];
+    end else begin : g_core
+      assign {words[K+1], words[K]} = core_snap_counts[64*(i-40) +: 64];
+    end
+  end
+
+  for (genvar k = WORDS; k < 8 * GROUPS; k++) begin : g_pad
+    assign words[k] = '0;
+  end
+
+  // DENSE INDEX
+  logic [7:0] dense;
+  logic       dense_valid;
+
+  always_comb begin
+    int k;
+    dense       = '0;
+    dense_valid = 1'b0;
+    k           = 0;
+    for (int i = 0; i < 128; i++)
+      if (counter_exists(i / 8, i % 8)) begin
+        if (read_index[7:1] == 7'(i)) begin
+          dense       = 8'(k) | 8'(read_index[0]);
+          dense_valid = 1'b1;
+        end
+        k += 2;
+      end
+  end
+
+  // MULTIPLEXER, index register, two mux8 levels into one register per bank, bank select
+  // The dense index never points past the last word, so slots beyond it need no inputs.
+  logic [7:0]             select;
+  logic                   select_valid, bank_valid;
+  logic [BANKS-1:0][31:0] bank_word;
+  logic [BANKS-1:0][31:0] bank_q;
+  logic [1:0]             bank_select;
+
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_bit
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+      localparam int BANK_GROUPS = (GROUPS - 8*bank < 8) ? GROUPS - 8*bank : 8;
+
+      logic [7:0] level1;
+
+      for (genvar group = 0; group < 8; group++) begin : g_group
+        localparam int FIRST = 64*bank + 8*group;
+
+        if (group < BANK_GROUPS) begin : g_used
+          logic [7:0] d;
+
+          for (genvar w = 0; w < 8; w++) begin : g_word
+            assign d[w] = words[FIRST + w][bit_index];
+          end
+
+          pd_mux8 #(.INPUTS((WORDS - FIRST < 8) ? WORDS - FIRST : 8)) u_mux (
+            .d, .s(select[2:0]), .y(level1[group]));
+        end else begin : g_unused
+          assign level1[group] = 1'b0;
+        end
+      end
+
+      pd_mux8 #(.INPUTS(BANK_GROUPS)) u_mux (.d(level1), .s(select[5:3]), .y(bank_word[bank][bit_index]));
+    end
+  end
+
+  // Data registers without reset, so the valid gate can use the flip-flop's own reset
+  always_ff @(posedge clk) begin
+    select       <= dense;
+    select_valid <= dense_valid;
+    bank_q       <= bank_word;
+    bank_select  <= select[7:6];
+    bank_valid   <= select_valid;
+    if (!bank_valid || 32'(bank_select) >= BANKS)
+      read_word <= '0;
+    else
+      read_word <= bank_q[bank_select];
+  end
+endmodule
