@@ -55,4 +55,193 @@ module pd_core
   input  logic                        cnt_clear,         // pulse
   output logic [88*64-1:0]            snap_counts
 );
+  localparam int FIRST_COUNTER = 40;
+  localparam int COUNTERS      = 88;
+
+  function automatic int tool_phy(input int port);
+    return (VARIANT == "A") ? 4 + port : 5;
+  endfunction
+
+  // TIME
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      now <= '0;
+    else
+      now <= now + 1'b1;
+
+  // UNITS
+  logic                sweep_busy, clearing;
+  logic                op_valid, op_ready, res_valid, res_match, res_replace, res_insert, res_full;
+  op_kind_t            op_kind, res_kind;
+  logic [DIGEST_W-1:0] op_digest;
+  logic [TAP_W-1:0]    op_tap;
+  logic [HANDLE_W-1:0] op_handle, res_free;
+  logic [LOC_W-1:0]    op_loc, res_loc;
+  entry_t              op_wdata, res_entry;
+
+  logic [NTAPS-1:0]    arrive, arrive_block, queue_full;
+  logic                merge_idle;
+  logic                wheel_head_valid, wheel_waiting, wheel_pop, wheel_append;
+  slot_t               wheel_head, wheel_slot;
+  logic                passed, due_start;
+  logic [TIME_W-1:0]   passed_key, due_ts, due;
+
+  logic                rel_valid, rel_ready, rel_tool;
+  logic [HANDLE_W-1:0] rel_handle;
+  logic [TIME_W-1:0]   rel_due;
+  logic                read;
+  logic [HANDLE_W-1:0] read_handle;
+  recinfo_t            read_data;
+  logic                admit_busy;
+
+  logic [3:0]          free_valid_all, free_ready_all;
+  logic [HANDLE_W-1:0] free_handle_all [4];
+  logic                double_free;
+
+  logic                ev_lookup, ev_release, ev_bad, ev_wheel_full;
+  logic [NTAPS-1:0]    ev_late, ev_dup, ev_replaced, ev_survivor, ev_untracked;
+  logic [NTOOL-1:0]    ev_admitted, ev_rate_drop, ev_tx_drop, ev_flushed;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      core_ready <= 1'b0;
+    else
+      core_ready <= !clearing && !sweep_busy;
+
+  assign arrive      = rec_valid & rec_ready;
+  assign rec_ready   = {NTAPS{core_ready}} & ~queue_full & ~arrive_block;
+  assign wheel_empty = merge_idle && !admit_busy;
+
+  pd_table #(.VARIANT(VARIANT)) u_table (
+    .clk, .rst,
+    .sweep_start(1'b0), .sweep_busy,
+    .op_valid, .op_ready, .op_kind, .op_digest, .op_tap, .op_handle, .op_loc, .op_wdata, .pref,
+    .res_valid, .res_kind, .res_match, .res_replace, .res_insert, .res_full,
+    .res_loc, .res_free, .res_entry);
+
+  pd_merge #(.VARIANT(VARIANT), .NTAPS(NTAPS)) u_merge (
+    .clk, .rst,
+    .push(arrive), .push_data(rec_data), .queue_full,
+    .wheel_head_valid, .wheel_head, .wheel_waiting, .wheel_pop, .wheel_append, .wheel_slot,
+    .passed, .passed_key, .due_start, .due_ts, .due,
+    .op_valid, .op_ready, .op_kind, .op_digest, .op_tap, .op_handle, .op_loc, .op_wdata,
+    .res_valid, .res_kind, .res_match, .res_replace, .res_insert, .res_full, .res_loc, .res_free, .res_entry,
+    .rel_valid, .rel_ready, .rel_handle, .rel_due, .rel_tool,
+    .merge_free_valid(free_valid_all[0]), .merge_free_ready(free_ready_all[0]),
+    .merge_free_handle(free_handle_all[0]),
+    .table_free_valid(free_valid_all[1]), .table_free_handle(free_handle_all[1]),
+    .dbg_rd, .dbg_wr, .dbg_loc, .dbg_wdata,
+    .dbg_write_ok(!ingest_en && !admit_busy && rec_valid == '0),
+    .dbg_busy, .dbg_refused, .dbg_rdata, .idle(merge_idle),
+    .ev_lookup, .ev_release, .ev_bad, .ev_wheel_full,
+    .ev_late, .ev_dup, .ev_replaced, .ev_survivor, .ev_untracked);
+
+  pd_window u_window (
+    .clk, .rst, .now, .w_req, .w_value, .w_ack,
+    .passed, .passed_key, .start(due_start), .ts(due_ts), .due);
+
+  pd_wheel u_wheel (
+    .clk, .rst,
+    .append(wheel_append), .append_slot(wheel_slot),
+    .pop(wheel_pop), .head_valid(wheel_head_valid), .head(wheel_head),
+    .waiting(wheel_waiting));
+
+  pd_admit #(.VARIANT(VARIANT), .NTOOL(NTOOL)) u_admit (
+    .clk, .rst, .now, .t_value, .tx_hold,
+    .rel_valid, .rel_ready, .rel_handle, .rel_due, .rel_tool,
+    .read, .read_handle, .read_data,
+    .desc_valid, .desc_ready, .desc_data,
+    .free_valid(free_valid_all[2]), .free_ready(free_ready_all[2]), .free_handle(free_handle_all[2]),
+    .admitted(ev_admitted), .rate_drop(ev_rate_drop), .tx_drop(ev_tx_drop), .busy(admit_busy));
+
+  pd_records #(.NTAPS(NTAPS)) u_records (
+    .clk, .rst, .clearing,
+    .arrive, .arrive_data(rec_data), .arrive_block, .tail, .next_head,
+    .read, .read_handle, .read_data,
+    .free_valid(free_valid_all), .free_handle(free_handle_all), .free_ready(free_ready_all),
+    .double_free);
+
+  // EGRESS READER FREES
+  assign free_valid_all[3]  = free_valid;
+  assign free_handle_all[3] = free_data[HANDLE_W-1:0];
+  assign free_ready         = free_ready_all[3];
+
+  for (genvar p = 0; p < NTOOL; p++) begin : g_flushed
+    assign ev_flushed[p] = free_valid && free_ready && free_data[HANDLE_W] && free_data[HANDLE_W+1] == 1'(p);
+  end
+
+`ifndef SYNTHESIS
+  // The table queue takes at most one free per table operation and is served at least
+  // once in four cycles, so it never fills.
+  always @(posedge clk)
+    if (free_valid_all[1] && !free_ready_all[1])
+      $error("pd_core: table free lost");
+`endif
+
+  // COUNTERS
+  logic [1:0] increment [COUNTERS];
+
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++)
+      increment[i] = '0;
+    for (int t = 0; t < NTAPS; t++) begin
+      increment[8*5 + t - FIRST_COUNTER] = 2'(ev_dup[t]);
+      increment[8*6 + t - FIRST_COUNTER] = 2'(ev_replaced[t]);
+      increment[8*7 + t - FIRST_COUNTER] = 2'(ev_untracked[t]);
+      increment[8*8 + t - FIRST_COUNTER] = 2'(ev_survivor[t]);
+      increment[8*9 + t - FIRST_COUNTER] = 2'(ev_late[t]);
+    end
+    for (int p = 0; p < NTOOL; p++) begin
+      increment[8*10 + tool_phy(p) - FIRST_COUNTER] = 2'(ev_admitted[p]);
+      increment[8*11 + tool_phy(p) - FIRST_COUNTER] = 2'(ev_rate_drop[p]);
+      increment[8*12 + tool_phy(p) - FIRST_COUNTER] = 2'(ev_tx_drop[p]) + 2'(ev_flushed[p]);
+    end
+    increment[8*15 + 0 - FIRST_COUNTER] = 2'(ev_wheel_full);
+    increment[8*15 + 1 - FIRST_COUNTER] = 2'(double_free);
+    increment[8*15 + 2 - FIRST_COUNTER] = 2'(parity_err);
+    increment[8*15 + 3 - FIRST_COUNTER] = 2'(ev_lookup);
+    increment[8*15 + 4 - FIRST_COUNTER] = 2'(ev_release);
+    increment[8*15 + 5 - FIRST_COUNTER] = 2'(ev_bad);
+  end
+
+  function automatic bit counted(input int index);
+    int group, phy;
+    group = index / 8;
+    phy   = index % 8;
+    if (group >= 5 && group <= 9)
+      return phy < NTAPS;
+    if (group >= 10 && group <= 12)
+      return phy == tool_phy(0) || (NTOOL > 1 && phy == tool_phy(1));
+    return group == 15 && phy < 6;
+  endfunction
+
+  // Counters have no reset, because a core reset must keep the statistics.
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    if (counted(FIRST_COUNTER + i)) begin : g_live
+      /* verilator lint_off PROCASSINIT */
+      logic [63:0] value  = '0;
+      logic [63:0] shadow = '0;
+      /* verilator lint_on PROCASSINIT */
+
+      logic [1:0] step;
+
+      // events are registered once, so no event path runs into the carry chain
+      always_ff @(posedge clk)
+        step <= increment[i];
+
+      always_ff @(posedge clk)
+        if (cnt_clear)
+          value <= '0;
+        else
+          value <= value + 64'(step);
+
+      always_ff @(posedge clk)
+        if (snap_req)
+          shadow <= value;
+
+      assign snap_counts[64*i +: 64] = shadow;
+    end else begin : g_none
+      assign snap_counts[64*i +: 64] = '0;
+    end
+  end
 endmodule

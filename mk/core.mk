@@ -1,0 +1,62 @@
+# CORE DOMAIN
+CORE_RTL   := rtl/common/pd_pkg.sv rtl/core/pd_table_ram.sv rtl/core/pd_table.sv rtl/core/pd_queue.sv \
+              rtl/core/pd_wheel.sv rtl/core/pd_window.sv rtl/core/pd_records.sv rtl/core/pd_admit.sv \
+              rtl/core/pd_merge.sv rtl/core/pd_core.sv
+CORE_TB    := tb/unit/core_tb.sv
+CORE_DIR   := $(BUILD)/core
+CORE_SEEDS ?= 1 2
+CORE_OOC_LOGS := $(foreach v,A B,$(foreach s,$(CORE_SEEDS),$(CORE_DIR)/ooc-$(v)-$(s).log))
+
+# block RAMs: table 64, wheel 16, four per tap
+CORE_BRAMS_A := 96
+CORE_BRAMS_B := 100
+
+UNIT_TARGETS += unit-core
+
+.PHONY: unit-core core-verilator core-iverilog ooc-core
+unit-core: core-verilator core-iverilog
+core-verilator: core-verilator-A core-verilator-B
+core-iverilog: core-iverilog-A core-iverilog-B
+
+# SIMULATION
+core-verilator-%: $(CORE_RTL) $(CORE_TB)
+	@mkdir -p $(CORE_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  -GVARIANT='"$*"' --top-module core_tb --Mdir $(CORE_DIR)/verilator-$* -o Vcore_tb \
+	  $(CORE_RTL) $(CORE_TB) > $(CORE_DIR)/verilator-$*-build.log
+	$(CORE_DIR)/verilator-$*/Vcore_tb > $(CORE_DIR)/verilator-$*.log
+	@cat $(CORE_DIR)/verilator-$*.log
+	@grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(CORE_DIR)/verilator-$*.log
+
+core-iverilog-%: $(CORE_RTL) $(CORE_TB)
+	@mkdir -p $(CORE_DIR)
+	iverilog -g2012 -o $(CORE_DIR)/iverilog-$*.vvp -s core_tb -P core_tb.VARIANT='"$*"' \
+	  $(CORE_RTL) $(CORE_TB) 2> $(CORE_DIR)/iverilog-$*-build.log
+	vvp -n $(CORE_DIR)/iverilog-$*.vvp > $(CORE_DIR)/iverilog-$*.log
+	@cat $(CORE_DIR)/iverilog-$*.log
+	@grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(CORE_DIR)/iverilog-$*.log
+
+# SYNTHESIS
+$(CORE_DIR)/core-%.json: $(CORE_RTL)
+	@mkdir -p $(CORE_DIR)
+	yosys -q -l $(CORE_DIR)/synth-$*.log \
+	  -p 'read_slang -D SYNTHESIS --top pd_core -G VARIANT="$*" $(CORE_RTL)' \
+	  -p 'synth_ecp5 -nowidelut -top pd_core -json $@' \
+	  -p 'tee -q -o $(CORE_DIR)/stat-$*.txt stat'
+	@awk -v want=$(CORE_BRAMS_$*) '$$2 == "DP16KD" { n = $$1 } \
+	  END { if (n != want) { print "pd_core $*: " n + 0 " DP16KD, not " want; exit 1 } }' \
+	  $(CORE_DIR)/stat-$*.txt || { rm -f $@; exit 1; }
+
+# OUT-OF-CONTEXT TIMING at a third above the 93.75 MHz core clock
+ooc-core: $(CORE_OOC_LOGS)
+	@for log in $(CORE_OOC_LOGS); do \
+	  printf '%s: %s\n' "$$log" "$$(grep 'Max frequency' $$log | tail -1)"; \
+	done
+
+define core_ooc_rule
+$$(CORE_DIR)/ooc-$(1)-%.log: $$(CORE_DIR)/core-$(1).json
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 125 \
+	  --json $$< --seed $$* --threads 2 --timing-allow-fail \
+	  --report $$(CORE_DIR)/ooc-$(1)-$$*.json --log $$@ > /dev/null
+endef
+$(foreach v,A B,$(eval $(call core_ooc_rule,$(v))))

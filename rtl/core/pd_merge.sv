@@ -1,0 +1,413 @@
+// Ingress merge: issues lookups, releases and debug accesses to the table in (key, class, tap) order.
+module pd_merge
+  import pd_pkg::*;
+#(
+  parameter byte VARIANT = "A",
+  parameter int  NTAPS   = (VARIANT == "A") ? 4 : 5
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+
+  // RECORDS
+  input  logic [NTAPS-1:0]     push,
+  input  record_t              push_data [NTAPS],
+  output logic [NTAPS-1:0]     queue_full,
+
+  // WHEEL
+  input  logic                 wheel_head_valid,
+  input  slot_t                wheel_head,
+  input  logic                 wheel_waiting,
+  output logic                 wheel_pop,
+  output logic                 wheel_append,
+  output slot_t                wheel_slot,
+
+  // WINDOW
+  output logic                 passed,
+  output logic [TIME_W-1:0]    passed_key,
+  output logic                 due_start,
+  output logic [TIME_W-1:0]    due_ts,
+  input  logic [TIME_W-1:0]    due,
+
+  // TABLE
+  output logic                 op_valid,
+  input  logic                 op_ready,
+  output op_kind_t             op_kind,
+  output logic [DIGEST_W-1:0]  op_digest,
+  output logic [TAP_W-1:0]     op_tap,
+  output logic [HANDLE_W-1:0]  op_handle,
+  output logic [LOC_W-1:0]     op_loc,
+  output entry_t               op_wdata,
+  input  logic                 res_valid,
+  input  op_kind_t             res_kind,
+  input  logic                 res_match,
+  input  logic                 res_replace,
+  input  logic                 res_insert,
+  input  logic                 res_full,
+  input  logic [LOC_W-1:0]     res_loc,
+  input  logic [HANDLE_W-1:0]  res_free,
+  input  entry_t               res_entry,
+
+  // RELEASES
+  output logic                 rel_valid,
+  input  logic                 rel_ready,
+  output logic [HANDLE_W-1:0]  rel_handle,
+  output logic [TIME_W-1:0]    rel_due,
+  output logic                 rel_tool,
+
+  // FREES
+  output logic                 merge_free_valid,
+  input  logic                 merge_free_ready,
+  output logic [HANDLE_W-1:0]  merge_free_handle,
+  output logic                 table_free_valid,
+  output logic [HANDLE_W-1:0]  table_free_handle,
+
+  // TABLE DEBUG
+  input  logic                 dbg_rd,
+  input  logic                 dbg_wr,
+  input  logic [LOC_W-1:0]     dbg_loc,
+  input  entry_t               dbg_wdata,
+  input  logic                 dbg_write_ok,      // ingest off, admission idle, no record offered
+  output logic                 dbg_busy,
+  output logic                 dbg_refused,
+  output entry_t               dbg_rdata,
+  output logic                 idle,              // no slot, no release and no operation pending
+
+  // EVENTS
+  output logic                 ev_lookup,
+  output logic                 ev_release,
+  output logic                 ev_bad,
+  output logic                 ev_wheel_full,
+  output logic [NTAPS-1:0]     ev_late,
+  output logic [NTAPS-1:0]     ev_dup,
+  output logic [NTAPS-1:0]     ev_replaced,
+  output logic [NTAPS-1:0]     ev_survivor,
+  output logic [NTAPS-1:0]     ev_untracked
+);
+  localparam int N = NTAPS + 1;                   // candidate 0 is the wheel head, then the taps
+  localparam int RELEASE_DEPTH_LOG2 = 3;
+
+  typedef struct packed {
+    logic [DIGEST_W-1:0] digest;
+    logic [TIME_W-1:0]   ts;
+    logic                tool;
+    logic [REC_W-1:0]    rec;
+    logic                ok;
+  } queued_t;
+
+  function automatic logic not_before(input logic [TIME_W-1:0] a, input logic [TIME_W-1:0] b);
+    logic [TIME_W-1:0] d;
+    d = b - a;
+    return !d[TIME_W-1];                          // a <= b
+  endfunction
+
+  // RECORD QUEUES
+  logic [NTAPS-1:0] head_valid, filling, empty, pop;
+  logic             queues_empty;
+  queued_t          head [NTAPS];
+
+  for (genvar t = 0; t < NTAPS; t++) begin : g_queue
+    record_t data;
+    queued_t entry;
+
+    assign data  = push_data[t];
+    assign entry = {data.digest, data.ts, data.tool, data.rec, data.fcs_ok && data.len_ok};
+
+    pd_queue #(.WIDTH($bits(queued_t)), .DEPTH_LOG2(4)) u_queue (
+      .clk, .rst,
+      .push(push[t]), .push_data(entry), .full(queue_full[t]),
+      .pop(pop[t]), .head_valid(head_valid[t]), .head(head[t]),
+      .filling(filling[t]), .empty(empty[t]));
+  end
+
+  assign queues_empty = &empty;
+
+  // SELECTION
+  // Keys are compared by their distance, so wrap never matters while pending keys lie
+  // within half the time range of each other.
+  logic [TIME_W-1:0] horizon;                     // now - D
+  logic [TIME_W-1:0] last_key;                    // latest key issued
+  logic              last_valid;
+  logic [N-1:0]      valid, win, eligible, late, pick;
+  logic [TIME_W-1:0] key [N];
+  logic              waiting;
+
+  always_comb begin
+    queued_t candidate;
+    valid[0] = wheel_head_valid;
+    key[0]   = wheel_head.due;
+    for (int t = 0; t < NTAPS; t++) begin
+      candidate  = head[t];
+      valid[t+1] = head_valid[t];
+      key[t+1]   = candidate.ts;
+    end
+    waiting = wheel_waiting || (|filling);
+
+    // Ties go to the lower index, so a release beats a lookup at its due time and a copy
+    // arriving exactly at its original's due misses and becomes a new first copy.
+    for (int i = 0; i < N; i++) begin
+      win[i] = valid[i];
+      for (int j = 0; j < N; j++)
+        if (j != i && valid[j])
+          win[i] = win[i] && ((i < j) ? not_before(key[i], key[j]) : !not_before(key[j], key[i]));
+      eligible[i] = not_before(key[i], horizon);
+      late[i]     = last_valid && key[i] != last_key && not_before(key[i], last_key);
+    end
+    pick = waiting ? '0 : (win & eligible);
+  end
+
+  logic [N-1:0]      sel_pick, sel_late;
+  logic              sel_ok, sel_idle;
+  logic [TIME_W-1:0] sel_horizon;
+  logic              issue;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      horizon  <= TIME_W'(-D_CYCLES);
+      sel_pick <= '0;
+      sel_late <= '0;
+      sel_ok   <= 1'b0;
+      sel_idle <= 1'b0;
+    end else begin
+      horizon     <= horizon + 1'b1;
+      sel_pick    <= pick;
+      sel_late    <= late;
+      sel_idle    <= !waiting && !(|pick);
+      sel_horizon <= horizon;
+      sel_ok      <= !issue;                      // heads change after an issue
+    end
+
+
+  // CHOSEN CANDIDATE
+  // The pick is registered once more with its fields, so the table address and the queue
+  // pops start from flops. The next pick then waits for the heads to settle, one issue at
+  // most in three cycles, which the four-cycle table never notices.
+  queued_t             record, chosen;
+  logic [TAP_W-1:0]    record_tap, chosen_tap;
+  logic                record_late, chosen_late;
+  logic                chosen_ok, chosen_release, chosen_record, chosen_idle;
+  slot_t               chosen_slot;
+  logic [TIME_W-1:0]   chosen_horizon;
+
+  always_comb begin
+    record      = '0;
+    record_tap  = '0;
+    record_late = sel_late[0];
+    for (int t = 0; t < NTAPS; t++)
+      if (sel_pick[t+1]) begin
+        record      = head[t];
+        record_tap  = TAP_W'(t);
+        record_late = sel_late[t+1];
+      end
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      chosen_ok <= 1'b0;
+    else
+      chosen_ok <= sel_ok && !issue;
+
+  always_ff @(posedge clk) begin
+    chosen_release <= sel_pick[0];
+    chosen_record  <= |sel_pick[N-1:1];
+    chosen_idle    <= sel_idle;
+    chosen         <= record;
+    chosen_tap     <= record_tap;
+    chosen_late    <= record_late;
+    chosen_slot    <= wheel_head;
+    chosen_horizon <= sel_horizon;
+  end
+
+  // ISSUE
+  logic                pick_release, pick_record;
+  logic                inflight, dbg_rd_pending, dbg_wr_pending;
+  logic [13:0]         reserved;                  // slots stored or promised to lookups in flight
+  logic [RELEASE_DEPTH_LOG2:0] release_count;     // releases issued and not yet taken by admission
+  logic                release_room, wheel_room;
+  logic                do_dbg_wr, do_release, do_untracked, do_bad, do_wheel_full, do_lookup, do_dbg_rd;
+  logic [LOC_W-1:0]    dbg_loc_q;
+  entry_t              dbg_wdata_q;
+
+  assign pick_release = chosen_ok && chosen_release;
+  assign pick_record  = chosen_ok && chosen_record;
+  assign release_room = release_count < (RELEASE_DEPTH_LOG2 + 1)'(1 << RELEASE_DEPTH_LOG2);
+  assign wheel_room   = reserved < 14'(WHEEL_SLOTS);
+
+  assign do_dbg_wr     = dbg_wr_pending && op_ready;
+  assign do_release    = !dbg_wr_pending && pick_release && chosen_slot.tracked && op_ready && release_room;
+  // An untracked release waits for the table to drain, so releases reach admission in ring order.
+  assign do_untracked  = !dbg_wr_pending && pick_release && !chosen_slot.tracked && !inflight && release_room;
+  assign do_bad        = !dbg_wr_pending && pick_record && !chosen.ok && merge_free_ready;
+  assign do_wheel_full = !dbg_wr_pending && pick_record && chosen.ok && !wheel_room && merge_free_ready;
+  assign do_lookup     = !dbg_wr_pending && pick_record && chosen.ok && wheel_room && op_ready;
+  // A debug read goes only when nothing is eligible, so its order against traffic is free.
+  assign do_dbg_rd     = !dbg_wr_pending && chosen_ok && chosen_idle && dbg_rd_pending && op_ready;
+
+  assign issue     = do_dbg_wr || do_release || do_untracked || do_bad || do_wheel_full || do_lookup || do_dbg_rd;
+  assign wheel_pop = do_release || do_untracked;
+
+  for (genvar t = 0; t < NTAPS; t++) begin : g_pop
+    assign pop[t] = (do_bad || do_wheel_full || do_lookup) && chosen_tap == TAP_W'(t);
+  end
+
+  // table operation
+  assign op_valid = do_dbg_wr || do_release || do_lookup || do_dbg_rd;
+
+  always_comb
+    if (dbg_wr_pending)
+      op_kind = OP_DBG_WR;
+    else if (pick_release)
+      op_kind = OP_RELEASE;
+    else if (pick_record)
+      op_kind = OP_LOOKUP;
+    else
+      op_kind = OP_DBG_RD;
+
+  assign op_digest = chosen.digest;
+  assign op_tap    = chosen_tap;
+  assign op_handle = {chosen_tap, chosen.rec};
+  assign op_loc    = (dbg_wr_pending || !pick_release) ? dbg_loc_q : chosen_slot.loc_or_handle;
+  assign op_wdata  = dbg_wdata_q;
+
+  // The merge has passed a key once it issues it, or once nothing is left at or before the horizon.
+  assign passed     = do_release || do_untracked || do_lookup || do_wheel_full || (chosen_ok && chosen_idle);
+  assign passed_key = pick_release ? chosen_slot.due : pick_record ? chosen.ts : chosen_horizon;
+
+  assign due_start = do_lookup;
+  assign due_ts    = chosen.ts;
+
+  assign merge_free_valid  = do_bad || do_wheel_full;
+  assign merge_free_handle = {chosen_tap, chosen.rec};
+
+  // The latest key only moves forward, so a late record leaves it in place.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      last_valid <= 1'b0;
+      last_key   <= '0;
+    end else if ((do_release || do_untracked) && !chosen_late) begin
+      last_valid <= 1'b1;
+      last_key   <= chosen_slot.due;
+    end else if ((do_lookup || do_wheel_full) && !chosen_late) begin
+      last_valid <= 1'b1;
+      last_key   <= chosen.ts;
+    end
+
+  // OPERATION IN FLIGHT
+  logic [TAP_W-1:0]  fl_tap;
+  logic [REC_W-1:0]  fl_rec;
+  logic              fl_tool;
+  logic [TIME_W-1:0] fl_due;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      inflight <= 1'b0;
+    else
+      inflight <= op_valid || (inflight && !res_valid);
+
+  always_ff @(posedge clk)
+    if (op_valid) begin
+      fl_tap  <= chosen_tap;
+      fl_rec  <= chosen.rec;
+      fl_tool <= do_release ? chosen_slot.tool : chosen.tool;
+      fl_due  <= chosen_slot.due;
+    end
+
+  // RESULTS
+  logic result_lookup, result_release;
+
+  assign result_lookup  = res_valid && res_kind == OP_LOOKUP;
+  assign result_release = res_valid && res_kind == OP_RELEASE;
+
+  assign table_free_valid  = result_lookup && res_match;
+  assign table_free_handle = res_free;
+
+  assign wheel_append = result_lookup && (res_insert || res_full);
+  assign wheel_slot   = {res_insert, fl_tool, due, res_insert ? res_loc : {fl_tap, fl_rec}};
+
+  // RELEASE QUEUE
+  logic                 release_push;
+  logic [HANDLE_W-1:0]  release_handle;
+  logic [TIME_W+HANDLE_W:0] release_head;
+
+  // A release takes the handle that the table holds when it runs, so a variant B replacement
+  // with a key before the due time is released in place of the original, and one at the
+  // due time comes after the release and is looked up as a new first copy.
+  assign release_push   = result_release || do_untracked;
+  assign release_handle = result_release ? res_entry.handle : chosen_slot.loc_or_handle[HANDLE_W-1:0];
+
+  pd_queue #(.WIDTH(TIME_W + HANDLE_W + 1), .DEPTH_LOG2(RELEASE_DEPTH_LOG2)) u_release (
+    .clk, .rst,
+    .push(release_push),
+    .push_data(result_release ? {release_handle, fl_due, fl_tool} : {release_handle, chosen_slot.due, chosen_slot.tool}),
+    .full(),
+    .pop(rel_valid && rel_ready), .head_valid(rel_valid), .head(release_head),
+    .filling(), .empty());
+
+  assign {rel_handle, rel_due, rel_tool} = release_head;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      reserved      <= '0;
+      release_count <= '0;
+    end else begin
+      reserved      <= reserved + 14'(do_lookup) - 14'(wheel_pop) - 14'(result_lookup && res_match);
+      release_count <= release_count + (RELEASE_DEPTH_LOG2 + 1)'(do_release || do_untracked)
+                                     - (RELEASE_DEPTH_LOG2 + 1)'(rel_valid && rel_ready);
+    end
+
+  assign idle = reserved == '0 && release_count == '0 && !inflight;
+
+  // TABLE DEBUG
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      dbg_rd_pending <= 1'b0;
+      dbg_wr_pending <= 1'b0;
+      dbg_busy       <= 1'b0;
+      dbg_refused    <= 1'b0;
+      dbg_rdata      <= '0;
+    end else begin
+      if (do_dbg_rd)
+        dbg_rd_pending <= 1'b0;
+      if (do_dbg_wr)
+        dbg_wr_pending <= 1'b0;
+      if (res_valid && res_kind == OP_DBG_RD)
+        dbg_rdata <= res_entry;
+      if (res_valid && (res_kind == OP_DBG_RD || res_kind == OP_DBG_WR))
+        dbg_busy <= 1'b0;
+
+      if (!dbg_busy && dbg_rd) begin
+        dbg_rd_pending <= 1'b1;
+        dbg_busy       <= 1'b1;
+      end else if (!dbg_busy && dbg_wr) begin
+        if (dbg_write_ok && queues_empty && idle) begin
+          dbg_wr_pending <= 1'b1;
+          dbg_busy       <= 1'b1;
+          dbg_refused    <= 1'b0;
+        end else begin
+          dbg_refused    <= 1'b1;
+        end
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (!dbg_busy && (dbg_rd || dbg_wr)) begin
+      dbg_loc_q   <= dbg_loc;
+      dbg_wdata_q <= dbg_wdata;
+    end
+
+  // EVENTS
+  assign ev_lookup     = do_lookup || do_wheel_full;
+  assign ev_release    = wheel_pop;
+  assign ev_bad        = do_bad;
+  assign ev_wheel_full = do_wheel_full;
+
+  for (genvar t = 0; t < NTAPS; t++) begin : g_event
+    logic result_here;
+
+    assign result_here     = result_lookup && fl_tap == TAP_W'(t);
+    assign ev_late[t]      = (do_lookup || do_wheel_full) && chosen_tap == TAP_W'(t) && chosen_late;
+    assign ev_dup[t]       = result_here && res_match && !res_replace;
+    assign ev_replaced[t]  = result_here && res_replace;
+    assign ev_survivor[t]  = result_here && (res_insert || res_full);
+    assign ev_untracked[t] = result_here && res_full;
+  end
+endmodule

@@ -1,0 +1,1046 @@
+// Core domain testbench: records in, descriptors, frees, tail and counters checked against a transaction model.
+`timescale 1ns/1ps
+module core_tb
+  import pd_pkg::*;
+#(
+  parameter byte VARIANT = "A"
+);
+  localparam int NTAPS     = (VARIANT == "A") ? 4 : 5;
+  localparam int NTOOL     = (VARIANT == "A") ? 2 : 1;
+  localparam int MAXR      = 40000;      // records over the run
+  localparam int MAXOUT    = 4096;       // descriptors held by the reader
+  localparam int MAXSEG    = 64;
+  localparam int LATENCY   = 160;        // due + D to descriptor, with a burst at one key
+  localparam int NCOUNT    = 88;
+  localparam int G_DUP = 5, G_REPLACED = 6, G_UNTRACKED = 7, G_SURVIVORS = 8, G_LATE = 9;
+  localparam int G_ADMITTED = 10, G_RATE = 11, G_TXRESET = 12;
+  localparam int C_WHEEL_FULL = 120, C_DOUBLE_FREE = 121, C_PARITY = 122, C_LOOKUPS = 123;
+  localparam int C_RELEASES = 124, C_BAD = 125;
+
+  // DUT
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  always #5 clk = ~clk;
+
+  logic [TIME_W-1:0]     now;
+  logic                  core_ready, wheel_empty;
+  logic [NTAPS-1:0]      rec_valid = '0, rec_ready;
+  record_t               rec_data [NTAPS];
+  tail_t                 tail [NTAPS], next_head [NTAPS];
+  logic [NTOOL-1:0]      desc_valid, desc_ready = '1;
+  desc_t                 desc_data [NTOOL];
+  logic                  free_valid = 1'b0, free_ready;
+  logic [HANDLE_W+1:0]   free_data = '0;
+  logic [NTOOL-1:0]      tx_hold = '0;
+  logic                  w_req = 1'b0, w_ack;
+  logic [W_REG_W-1:0]    w_value = '0;
+  logic [T_REG_W-1:0]    t_value = T_REG_W'(T_DEFAULT);
+  logic [14:0]           pref = 15'h4688;
+  logic                  ingest_en = 1'b1;
+  logic                  dbg_rd = 1'b0, dbg_wr = 1'b0, dbg_busy, dbg_refused;
+  logic [LOC_W-1:0]      dbg_loc = '0;
+  entry_t                dbg_wdata = '0, dbg_rdata;
+  logic                  parity_err = 1'b0, snap_req = 1'b0, cnt_clear = 1'b0;
+  logic [88*64-1:0]      snap_counts;
+
+  pd_core #(.VARIANT(VARIANT)) dut (
+    .clk, .rst, .now, .core_ready, .wheel_empty,
+    .rec_valid, .rec_ready, .rec_data, .tail, .next_head,
+    .desc_valid, .desc_ready, .desc_data,
+    .free_valid, .free_ready, .free_data, .tx_hold,
+    .w_req, .w_value, .w_ack, .t_value, .pref, .ingest_en,
+    .dbg_rd, .dbg_wr, .dbg_loc, .dbg_wdata, .dbg_busy, .dbg_refused, .dbg_rdata,
+    .parity_err, .snap_req, .cnt_clear, .snap_counts);
+
+  // RESULTS
+  int passed = 0, failed = 0, errors = 0;
+  string phase_name = "reset";
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR [%s] %s", phase_name, message);
+  endfunction
+
+  // TIME
+  longint cyc = 0;                       // unwrapped core cycles since the reset ended
+  bit     progress = 1'b0;
+
+  initial progress = $test$plusargs("progress");
+
+  always @(posedge clk)
+    if (rst)
+      cyc <= 0;
+    else begin
+      cyc <= cyc + 1;
+      if (progress && cyc % 50000 == 0)
+        begin $display("cycle %0d, %s", cyc, phase_name); $fflush; end
+      if (now !== TIME_W'(cyc))
+        fail($sformatf("now %0d at cycle %0d", now, cyc));
+    end
+
+  // RECORDS
+  int          nrec = 0;
+  int          r_tap [MAXR], r_len [MAXR], r_rec [MAXR], r_addr [MAXR];
+  longint      r_ts [MAXR], r_send [MAXR];
+  longint      r_key [MAXR];                        // order of its lookup, ts unless late
+  logic [63:0] r_digest [MAXR];
+  bit          r_ok [MAXR], r_fcs [MAXR], r_lenok [MAXR], r_tool [MAXR];
+  int          tap_list [MAX_TAPS][MAXR];
+  int          tap_first [MAX_TAPS], tap_count [MAX_TAPS], tap_sent [MAX_TAPS];
+  int          packer_rec [MAX_TAPS], packer_addr [MAX_TAPS];
+  int          handle_record [MAX_TAPS * 2048];     // latest record of each handle
+  bit          offered [MAX_TAPS];
+
+  function automatic int handle_of(input int i);
+    return r_tap[i] * 2048 + r_rec[i];
+  endfunction
+
+  int last_added;
+
+  // Records are kept in send order per tap, and take their index and address when first offered.
+  task automatic add_record(input int tap, input longint ts, input logic [63:0] digest, input int len,
+                            input bit fcs, input bit lenok, input bit tool, input longint send);
+    int i, k;
+    i = nrec++;
+    r_tap[i] = tap; r_ts[i] = ts; r_digest[i] = digest; r_len[i] = len;
+    r_fcs[i] = fcs; r_lenok[i] = lenok; r_ok[i] = fcs && lenok; r_tool[i] = tool;
+    r_send[i] = send;
+    r_key[i]  = ts;
+    r_rec[i]  = -1;
+    k = tap_count[tap];
+    tap_count[tap] = k + 1;
+    while (k > tap_sent[tap] + int'(rec_valid[tap]) && r_send[tap_list[tap][k-1]] > send) begin
+      tap_list[tap][k] = tap_list[tap][k-1];
+      k--;
+    end
+    tap_list[tap][k] = i;
+    last_added = i;
+  endtask
+
+  task automatic add(input int tap, input longint ts, input logic [63:0] digest, input int len, input bit tool);
+    add_record(tap, ts, digest, len, 1'b1, 1'b1, tool, ts + 3);
+  endtask
+
+  always @(posedge clk)
+    if (rst) begin
+      rec_valid <= '0;
+      for (int t = 0; t < MAX_TAPS; t++)
+        offered[t] = 1'b0;
+    end else
+      for (int t = 0; t < NTAPS; t++) begin
+        if (!core_ready && rec_ready[t])
+          fail($sformatf("rec_ready[%0d] before core_ready", t));
+        if (rec_valid[t] && rec_ready[t]) begin
+          handle_record[handle_of(tap_list[t][tap_sent[t]])] = tap_list[t][tap_sent[t]];
+          tap_sent[t] = tap_sent[t] + 1;
+        end
+        if (tap_sent[t] < tap_count[t] && r_send[tap_list[t][tap_sent[t]]] <= cyc + 1) begin
+          int i;
+          i = tap_list[t][tap_sent[t]];
+          if (r_rec[i] < 0) begin
+            r_rec[i]  = packer_rec[t];
+            r_addr[i] = packer_addr[t];
+            packer_rec[t]  = (packer_rec[t] + 1) % 2048;
+            packer_addr[t] = (packer_addr[t] + frame_words(LEN_W'(r_len[i]))) % 65536;
+          end
+          rec_valid[t] <= 1'b1;
+          rec_data[t]  <= {REC_W'(r_rec[i]), RING_ADDR_W'(r_addr[i]), LEN_W'(r_len[i]),
+                            r_digest[i], r_fcs[i], r_lenok[i], TIME_W'(r_ts[i]), r_tool[i]};
+        end else
+          rec_valid[t] <= 1'b0;
+      end
+
+  // EGRESS READER
+  int     obs_record [2][MAXR], obs_count [2];
+  longint obs_cyc [2][MAXR];
+  int     out_handle [MAXOUT], out_port [MAXOUT], out_count = 0;
+  longint out_at [MAXOUT];
+  bit     in_reader [MAX_TAPS * 2048];
+  int     free_delay_min = 4, free_delay_span = 60, ready_percent = 100;
+  int     flushed_frees [2];
+  bit     extra_free = 1'b0;
+  logic [HANDLE_W+1:0] extra_free_data;
+
+  always @(posedge clk)
+    if (rst) begin
+      free_valid <= 1'b0;
+      desc_ready <= '1;
+    end else begin
+      for (int p = 0; p < NTOOL; p++) begin
+        desc_ready[p] <= ($urandom % 100) < ready_percent;
+        if (desc_valid[p] && desc_ready[p]) begin
+          int    h, i;
+          desc_t desc;
+          desc = desc_data[p];
+          h = desc.tap * 2048 + desc.rec;
+          i = handle_record[h];
+          obs_record[p][obs_count[p]] = i;
+          obs_cyc[p][obs_count[p]] = cyc;
+          obs_count[p] = obs_count[p] + 1;
+          if (desc.addr != RING_ADDR_W'(r_addr[i]) || desc.len != LEN_W'(r_len[i]))
+            fail($sformatf("descriptor of handle %0h has addr %0h len %0d", h, desc.addr, desc.len));
+          if (in_reader[h])
+            fail($sformatf("handle %0h sent twice", h));
+          in_reader[h] = 1'b1;
+          out_handle[out_count] = h;
+          out_port[out_count] = p;
+          out_at[out_count++] = cyc + free_delay_min + ($urandom % free_delay_span);
+        end
+      end
+
+      if (free_valid && free_ready)
+        free_valid <= 1'b0;
+      if (!free_valid || free_ready) begin
+        int pick;
+        pick = -1;
+        for (int k = 0; k < out_count && pick < 0; k++)
+          if (out_at[k] <= cyc || tx_hold[out_port[k]])
+            pick = k;
+        if (extra_free) begin
+          free_valid <= 1'b1;
+          free_data  <= extra_free_data;
+          extra_free = 1'b0;
+        end else if (pick >= 0) begin
+          bit flushed;
+          flushed = tx_hold[out_port[pick]];
+          if (flushed)
+            flushed_frees[out_port[pick]] = flushed_frees[out_port[pick]] + 1;
+          free_valid <= 1'b1;
+          free_data  <= {1'(out_port[pick]), flushed, HANDLE_W'(out_handle[pick])};
+          in_reader[out_handle[pick]] = 1'b0;
+          out_count--;
+          out_handle[pick] = out_handle[out_count];
+          out_port[pick]   = out_port[out_count];
+          out_at[pick]     = out_at[out_count];
+        end
+      end
+    end
+
+  // RECLAIM MONITOR
+  int prev_tail [MAX_TAPS];
+
+  always @(posedge clk)
+    if (rst) begin
+      for (int t = 0; t < MAX_TAPS; t++)
+        prev_tail[t] = 0;
+    end else
+      for (int t = 0; t < NTAPS; t++) begin
+        tail_t now_tail, head;
+        now_tail = tail[t];
+        head     = next_head[t];
+        if (int'(now_tail.rec) != prev_tail[t]) begin
+          for (int r = prev_tail[t]; r != int'(now_tail.rec); r = (r + 1) % 2048) begin
+            if (in_reader[t * 2048 + r])
+              fail($sformatf("tail of tap %0d passed record %0d still read", t, r));
+            if (r == int'(head.rec))
+              fail($sformatf("tail of tap %0d passed next_rec", t));
+          end
+          prev_tail[t] = now_tail.rec;
+          if (now_tail.rec == head.rec) begin
+            if (now_tail.addr != head.addr)
+              fail($sformatf("tail addr %0h of tap %0d, next addr %0h", now_tail.addr, t, head.addr));
+          end else if (int'(now_tail.addr) != r_addr[handle_record[t * 2048 + now_tail.rec]])
+            fail($sformatf("tail addr %0h of tap %0d at record %0d", now_tail.addr, t, now_tail.rec));
+        end
+      end
+
+  // WINDOW HISTORY, AS SEEN AT w_ack
+  longint seg_c [MAXSEG];
+  int     seg_start [MAXSEG], seg_new [MAXSEG], nseg = 0;
+  longint last_ack = -1000000;
+
+  function automatic int w_eff(input longint t);
+    int k;
+    k = -1;
+    for (int i = 0; i < nseg; i++)
+      if (seg_c[i] <= t)
+        k = i;
+    if (k < 0)
+      return W_DEFAULT;
+    if (seg_new[k] >= seg_start[k])
+      return seg_new[k];
+    return (seg_start[k] - int'((t - seg_c[k]) / 4) > seg_new[k]) ? seg_start[k] - int'((t - seg_c[k]) / 4) : seg_new[k];
+  endfunction
+
+  always @(posedge clk)
+    if (!rst && w_ack) begin
+      if (!w_req)
+        fail("w_ack without w_req");
+      if (cyc - last_ack < D_CYCLES)
+        fail($sformatf("w_ack %0d cycles after the previous one", cyc - last_ack));
+      seg_start[nseg] = w_eff(cyc);
+      seg_c[nseg]     = cyc;
+      seg_new[nseg++] = w_value;
+      last_ack        = cyc;
+    end
+
+  // TRANSMIT HOLD HISTORY
+  longint hold_cyc [256];
+  int     hold_port [256], nhold = 0;
+  bit     hold_level [256];
+
+  function automatic bit hold_level_now(input int p);
+    bit level;
+    level = 1'b0;
+    for (int k = 0; k < nhold; k++)
+      if (hold_port[k] == p)
+        level = hold_level[k];
+    return level;
+  endfunction
+
+  always @(posedge clk)
+    for (int p = 0; p < NTOOL; p++)
+      if (!rst && tx_hold[p] != hold_level_now(p)) begin
+        hold_cyc[nhold]   = cyc;
+        hold_port[nhold]  = p;
+        hold_level[nhold++] = tx_hold[p];
+      end
+
+  function automatic bit hold_at(input int p, input longint t);
+    bit level;
+    level = 1'b0;
+    for (int k = 0; k < nhold; k++)
+      if (hold_port[k] == p && hold_cyc[k] <= t)
+        level = hold_level[k];
+    return level;
+  endfunction
+
+  function automatic bit hold_within(input int p, input longint after, input longint upto);
+    for (int k = 0; k < nhold; k++)
+      if (hold_port[k] == p && hold_cyc[k] > after && hold_cyc[k] <= upto && hold_level[k])
+        return 1'b1;
+    return hold_at(p, after);
+  endfunction
+
+  // MODEL
+  entry_t model_table [16384];
+  int     model_record [16384];              // record index behind each entry
+  longint wheel_due [MAXR];
+  int     wheel_loc [MAXR], wheel_record [MAXR], wheel_port [MAXR], wheel_first = 0, wheel_last = 0;
+  longint backlog [2], t_ref [2];
+  bit     t_ref_valid [2];
+  longint expect_count [NCOUNT];
+  int     expect_record [2][MAXR], expect_n [2];
+  longint expect_due [2][MAXR];
+
+  function automatic int tool_phy(input int p);
+    return (VARIANT == "A") ? 4 + p : 5;
+  endfunction
+
+  function automatic void bump(input int index);
+    expect_count[index - 40] = expect_count[index - 40] + 1;
+  endfunction
+
+  function automatic int rank(input int tap);
+    return (pref >> (3 * tap)) & 7;
+  endfunction
+
+  function automatic void model_release();
+    int     p, i, loc;
+    longint d;
+    d   = wheel_due[wheel_first];
+    p   = wheel_port[wheel_first];
+    loc = wheel_loc[wheel_first];
+    bump(C_RELEASES);
+    if (loc >= 0) begin
+      i = model_record[loc];
+      model_table[loc] = '0;
+    end else
+      i = wheel_record[wheel_first];
+    wheel_first++;
+
+    if (!t_ref_valid[p] || hold_within(p, t_ref[p] + D_CYCLES, d + D_CYCLES))
+      backlog[p] = 0;
+    else
+      backlog[p] = (backlog[p] > 4 * (d - t_ref[p])) ? backlog[p] - 4 * (d - t_ref[p]) : 0;
+    t_ref[p] = d;
+    t_ref_valid[p] = 1'b1;
+    if (hold_at(p, d + D_CYCLES))
+      bump(8 * G_TXRESET + tool_phy(p));
+    else if (backlog[p] + 4 * L_CYCLES <= 4 * longint'(t_value)) begin
+      backlog[p] += 3 * (r_len[i] + WIRE_EXTRA);
+      bump(8 * G_ADMITTED + tool_phy(p));
+      expect_record[p][expect_n[p]] = i;
+      expect_due[p][expect_n[p]] = d;
+      expect_n[p] = expect_n[p] + 1;
+    end else
+      bump(8 * G_RATE + tool_phy(p));
+  endfunction
+
+  function automatic int valid_at(input int loc);
+    entry_t e;
+    e = model_table[loc];
+    return e.valid;
+  endfunction
+
+  function automatic void model_lookup(input int i);
+    int     tap, found, best, best_load, loc;
+    entry_t e;
+    tap = r_tap[i];
+    if (!r_ok[i]) begin
+      bump(C_BAD);
+      return;
+    end
+    bump(C_LOOKUPS);
+    if (wheel_last - wheel_first >= WHEEL_SLOTS) begin
+      bump(C_WHEEL_FULL);
+      return;
+    end
+    found = -1;
+    for (int s = 0; s < 4 && found < 0; s++)
+      for (int w = 0; w < 4 && found < 0; w++) begin
+        loc = s * 4096 + int'(r_digest[i][10*s +: 10]) * 4 + w;
+        e = model_table[loc];
+        if (e.valid && e.tag == r_digest[i][63:12] && !(e.taps >> tap & 5'd1))
+          found = loc;
+      end
+    if (found >= 0) begin
+      e = model_table[found];
+      e.taps = e.taps | (5'd1 << tap);
+      if (VARIANT == "B" && rank(tap) > rank(int'(e.handle[13:11]))) begin
+        e.handle = HANDLE_W'(handle_of(i));
+        model_record[found] = i;
+        bump(8 * G_REPLACED + tap);
+      end else
+        bump(8 * G_DUP + tap);
+      model_table[found] = e;
+      return;
+    end
+    best = 0;
+    best_load = 5;
+    for (int s = 0; s < 4; s++) begin
+      int load;
+      load = 0;
+      for (int w = 0; w < 4; w++)
+        load += valid_at(s * 4096 + int'(r_digest[i][10*s +: 10]) * 4 + w);
+      if (load < best_load) begin
+        best_load = load;
+        best = s;
+      end
+    end
+    loc = -1;
+    if (best_load < 4) begin
+      for (int w = 3; w >= 0; w--)
+        if (!valid_at(best * 4096 + int'(r_digest[i][10*best +: 10]) * 4 + w))
+          loc = best * 4096 + int'(r_digest[i][10*best +: 10]) * 4 + w;
+      model_table[loc] = {1'b1, r_digest[i][63:12], 5'(1) << tap, HANDLE_W'(handle_of(i))};
+      model_record[loc] = i;
+    end else
+      bump(8 * G_UNTRACKED + tap);
+    bump(8 * G_SURVIVORS + tap);
+    wheel_due[wheel_last]    = r_ts[i] + w_eff(r_ts[i]);
+    wheel_loc[wheel_last]    = loc;
+    wheel_record[wheel_last] = i;
+    wheel_port[wheel_last++] = (VARIANT == "A") ? int'(r_tool[i]) : 0;
+  endfunction
+
+  // Lookups in (ts, tap) order, a release first at an equal key
+  function automatic void model_run();
+    int     next [MAX_TAPS];
+    int     tap;
+    longint key;
+    for (int t = 0; t < NTAPS; t++)
+      next[t] = tap_first[t];
+    tap = 0;
+    while (tap >= 0) begin
+      tap = -1;
+      key = 0;
+      for (int t = 0; t < NTAPS; t++)
+        if (next[t] < tap_count[t])
+          if (tap < 0 || r_key[tap_list[t][next[t]]] < key) begin
+            tap = t;
+            key = r_key[tap_list[t][next[t]]];
+          end
+      if (tap >= 0) begin
+        while (wheel_first < wheel_last && wheel_due[wheel_first] <= key)
+          model_release();
+        next[tap] = next[tap] + 1;
+        model_lookup(tap_list[tap][next[tap] - 1]);
+      end
+    end
+    while (wheel_first < wheel_last)
+      model_release();
+  endfunction
+
+  // SEQUENCING
+  int     obs_first [2];
+  longint extra_expect [NCOUNT];
+  int     worst_latency = 0;
+
+  task automatic tick(input int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic wait_until(input longint c);
+    while (cyc < c)
+      @(negedge clk);
+  endtask
+
+  task automatic pulse_clear();
+    @(negedge clk) cnt_clear = 1'b1;
+    @(negedge clk) cnt_clear = 1'b0;
+  endtask
+
+  task automatic begin_phase(input string name);
+    phase_name = name;
+    errors = 0;
+    worst_latency = 0;
+    pulse_clear();
+    for (int t = 0; t < NTAPS; t++)
+      tap_first[t] = tap_count[t];
+    for (int p = 0; p < 2; p++) begin
+      obs_first[p] = obs_count[p];
+      expect_n[p] = 0;
+      flushed_frees[p] = 0;
+    end
+    for (int k = 0; k < NCOUNT; k++) begin
+      expect_count[k] = 0;
+      extra_expect[k] = 0;
+    end
+  endtask
+
+  function automatic longint counter(input int index);
+    return snap_counts[64 * (index - 40) +: 64];
+  endfunction
+
+  task automatic snapshot();
+    @(negedge clk) snap_req = 1'b1;
+    @(negedge clk) snap_req = 1'b0;
+  endtask
+
+  // Literal expectations written with each case, independent of the model
+  task automatic expect_counter(input string name, input int index, input longint value);
+    if (counter(index) != value)
+      fail($sformatf("%s (counter %0d) is %0d, expected %0d", name, index, counter(index), value));
+  endtask
+
+  function automatic bit drained();
+    for (int t = 0; t < NTAPS; t++)
+      if (tap_sent[t] < tap_count[t] || tail[t] != next_head[t])
+        return 1'b0;
+    return wheel_empty && !(|desc_valid) && out_count == 0 && !free_valid;
+  endfunction
+
+  task automatic drain(input longint limit);
+    longint start;
+    start = cyc;
+    while (!drained()) begin
+      if (cyc - start > limit) begin
+        fail("not drained");
+        return;
+      end
+      @(negedge clk);
+    end
+    tick(8);
+  endtask
+
+  task automatic end_phase(input longint limit);
+    drain(limit);
+    model_run();
+    for (int p = 0; p < NTOOL; p++) begin
+      expect_count[8 * G_TXRESET + tool_phy(p) - 40] += flushed_frees[p];
+      if (obs_count[p] - obs_first[p] != expect_n[p])
+        fail($sformatf("port %0d sent %0d descriptors, expected %0d", p, obs_count[p] - obs_first[p], expect_n[p]));
+    end
+    worst_latency = 0;
+    for (int p = 0; p < NTOOL; p++)
+      for (int k = 0; k < expect_n[p] && obs_first[p] + k < obs_count[p]; k++) begin
+        int     i;
+        longint late_by;
+        i = obs_record[p][obs_first[p] + k];
+        late_by = obs_cyc[p][obs_first[p] + k] - (expect_due[p][k] + D_CYCLES);
+        if (i != expect_record[p][k])
+          fail($sformatf("port %0d descriptor %0d is record %0d (tap %0d), expected %0d (tap %0d)",
+                         p, k, i, r_tap[i], expect_record[p][k], r_tap[expect_record[p][k]]));
+        else if (late_by < 0 || late_by > LATENCY)
+          fail($sformatf("port %0d descriptor %0d sent %0d cycles after due + D", p, k, late_by));
+        if (late_by > worst_latency)
+          worst_latency = int'(late_by);
+      end
+    snapshot();
+    for (int k = 0; k < NCOUNT; k++)
+      if (counter(40 + k) != expect_count[k] + extra_expect[k])
+        fail($sformatf("counter %0d is %0d, model %0d", 40 + k, counter(40 + k), expect_count[k] + extra_expect[k]));
+  endtask
+
+  task automatic verdict();
+    if (errors == 0) begin
+      passed++;
+      $display("PASS %s (latency to descriptor at most due + D + %0d)", phase_name, worst_latency);
+    end else begin
+      failed++;
+      $display("FAIL %s: %0d errors", phase_name, errors);
+    end
+  endtask
+
+  task automatic write_window(input int value);
+    int count_before;
+    count_before = nseg;
+    @(negedge clk);
+    w_req   = 1'b1;
+    w_value = W_REG_W'(value);
+    while (nseg == count_before)
+      @(negedge clk);
+    w_req = 1'b0;
+  endtask
+
+  task automatic debug_read(input logic [LOC_W-1:0] loc, output entry_t value);
+    @(negedge clk);
+    dbg_loc = loc;
+    dbg_rd  = 1'b1;
+    @(negedge clk);
+    dbg_rd = 1'b0;
+    while (dbg_busy)
+      @(negedge clk);
+    value = dbg_rdata;
+  endtask
+
+  task automatic debug_write(input logic [LOC_W-1:0] loc, input entry_t value);
+    @(negedge clk);
+    dbg_loc   = loc;
+    dbg_wdata = value;
+    dbg_wr    = 1'b1;
+    @(negedge clk);
+    dbg_wr = 1'b0;
+    while (dbg_busy)
+      @(negedge clk);
+    if (!dbg_refused) begin
+      model_table[loc]  = value;
+      model_record[loc] = -1;
+    end
+  endtask
+
+  function automatic logic [63:0] unique_digest(input int n);
+    logic [63:0] d;
+    d = {$urandom, $urandom};
+    return {d[63:32], 20'(n), d[11:0]};
+  endfunction
+
+  function automatic logic [LOC_W-1:0] first_loc(input logic [63:0] digest);
+    return {2'd0, digest[9:0], 2'd0};
+  endfunction
+
+  // CASES
+  int digest_count = 0;
+
+  function automatic logic [63:0] fresh_digest();
+    logic [9:0] n;
+    n = 10'(digest_count++);
+    return {24'($urandom), n, n, n, n};
+  endfunction
+
+  function automatic longint due_of(input longint ts);
+    return ts + w_eff(ts);
+  endfunction
+
+  function automatic int count_index(input int group, input int phy);
+    return 8 * group + phy;
+  endfunction
+
+  // records of uniques() that land on one tap
+  function automatic int share(input int count, input int tap);
+    return (count - tap + NTAPS - 1) / NTAPS;
+  endfunction
+
+  task automatic uniques(input longint first, input int count, input int spacing, input int len);
+    for (int k = 0; k < count; k++)
+      add(k % NTAPS, first + k * spacing, fresh_digest(), len, 1'($urandom));
+  endtask
+
+  task automatic run_cases();
+    longint      t0, t1, d0, c;
+    logic [63:0] x, y, z;
+    entry_t      e, value;
+    longint      held [88];
+    int          yi;
+
+    // RESET AND SWEEP
+    phase_name = "reset and sweep";
+    errors = 0;
+    add(0, 2100, fresh_digest(), 64, 1'b0);
+    r_send[tap_list[0][0]] = 0;               // offered from the first cycle after reset
+    tick(4);
+    rst = 1'b0;
+    while (!core_ready)
+      @(negedge clk);
+    if (cyc < 2048 || cyc > 2060)
+      fail($sformatf("core_ready at cycle %0d", cyc));
+    snapshot();
+    for (int k = 40; k < 128; k++)
+      expect_counter("power-up value", k, 0);
+    verdict();
+
+    // DEFAULT WINDOW: COPIES ACROSS TAPS
+    begin_phase("copies across taps at the reset window");
+    tap_first[0] = 0;                           // the record offered during the sweep
+    t0 = cyc + 100;
+    x  = fresh_digest();
+    add(0, t0, x, 200, 1'b0);
+    add(1, t0 + 5000, x, 300, 1'b0);
+    add(2, t0 + W_DEFAULT - 1, x, 400, 1'b0);
+    uniques(t0 + 10, 24, 3000, 90);
+    end_phase(2 * W_DEFAULT + 10000);
+    if (VARIANT == "A") begin
+      expect_counter("DUP_DROP[1]", count_index(G_DUP, 1), 1);
+      expect_counter("DUP_DROP[2]", count_index(G_DUP, 2), 1);
+    end else begin
+      expect_counter("REPLACED[1]", count_index(G_REPLACED, 1), 1);
+      expect_counter("REPLACED[2]", count_index(G_REPLACED, 2), 1);
+    end
+    expect_counter("SURVIVORS[0]", count_index(G_SURVIVORS, 0), 2 + share(24, 0));
+    verdict();
+
+    // DECREASE RAMP FROM THE RESET WINDOW TO THE MINIMUM
+    begin_phase("window decrease ramp");
+    write_window(W_MIN);
+    c  = seg_c[nseg-1];
+    t0 = c + 1000;
+    x  = fresh_digest();
+    y  = fresh_digest();
+    add(0, t0, x, 100, 1'b0);
+    add(1, t0 + 1000, y, 100, 1'b1);
+    uniques(t0 + 5, 200, 97, 70);
+    add(2, due_of(t0) - 1, x, 100, 1'b0);            // inside the ramped window
+    add(3, due_of(t0 + 1000), y, 100, 1'b1);         // at the due time: a new first copy
+    end_phase(2 * W_DEFAULT);
+    expect_counter("SURVIVORS[3]", count_index(G_SURVIVORS, 3), 1 + share(200, 3));
+    if (VARIANT == "A")
+      expect_counter("DUP_DROP[2]", count_index(G_DUP, 2), 1);
+    else
+      expect_counter("REPLACED[2]", count_index(G_REPLACED, 2), 1);
+    wait_until(c + 4 * (W_DEFAULT - W_MIN) + 100);
+    if (w_eff(cyc) != W_MIN)
+      fail("ramp not finished");
+    verdict();
+
+    // INCREASE
+    begin_phase("window increase");
+    t0 = cyc + 100;
+    x  = fresh_digest();
+    add(0, t0 + 200, x, 100, 1'b0);
+    uniques(t0, 12, 15, 80);
+    wait_until(t0 + 300);
+    write_window(3000);
+    c = seg_c[nseg-1];
+    if (c > t0 + 303)
+      fail("w_ack held without a reason");
+    add(1, due_of(t0 + 200) - 1, x, 100, 1'b0);
+    add(2, due_of(t0 + 200), x, 100, 1'b0);
+    y = fresh_digest();
+    add(3, c + 300, y, 100, 1'b1);
+    add(0, due_of(c + 300) - 1, y, 100, 1'b1);
+    uniques(c + 310, 12, 40, 80);
+    end_phase(20000);
+    if (due_of(c + 300) != c + 3300)
+      fail("increase not immediate");
+    expect_counter("SURVIVORS[2]", count_index(G_SURVIVORS, 2), 1 + share(12, 2) * 2);
+    expect_counter("DUP_DROP[0]", count_index(G_DUP, 0), 1);
+    verdict();
+
+    // TWO DECREASES IN A ROW
+    begin_phase("two window writes during a ramp");
+    t0 = cyc + 100;
+    uniques(t0, 60, 50, 100);
+    for (int k = 0; k < 20; k++) begin
+      x = fresh_digest();
+      add(k % NTAPS, t0 + 3100 + k * 150, x, 100, 1'b0);
+      add((k + 1) % NTAPS, t0 + 3100 + k * 150 + 1800 + 60 * (k % 12), x, 100, 1'b0);
+    end
+    wait_until(t0 + 500);
+    write_window(2000);
+    write_window(2500);                         // held until the merge passes the first write
+    if (seg_c[nseg-1] - seg_c[nseg-2] < D_CYCLES)
+      fail("second window write not held");
+    end_phase(30000);
+    verdict();
+
+    // SAME-TAP REPEATS AND FULL BUCKETS
+    begin_phase("same-tap repeats and full buckets");
+    t0 = cyc + 100;
+    x  = fresh_digest();
+    for (int k = 0; k < 17; k++)
+      add(0, t0 + 10 * k, x, 100, 1'b0);
+    add(1, t0 + 400, x, 100, 1'b0);
+    end_phase(20000);
+    expect_counter("SURVIVORS[0]", count_index(G_SURVIVORS, 0), 17);
+    expect_counter("UNTRACKED[0]", count_index(G_UNTRACKED, 0), 1);
+    expect_counter(VARIANT == "A" ? "DUP_DROP[1]" : "REPLACED[1]",
+                   count_index(VARIANT == "A" ? G_DUP : G_REPLACED, 1), 1);
+    verdict();
+
+    // BAD RECORDS
+    begin_phase("bad records");
+    t0 = cyc + 100;
+    x  = fresh_digest();
+    add_record(0, t0, x, 100, 1'b0, 1'b1, 1'b0, t0 + 3);
+    add(1, t0 + 50, x, 100, 1'b0);
+    add_record(2, t0 + 60, x, 1600, 1'b1, 1'b0, 1'b0, t0 + 63);
+    add(3, t0 + 70, x, 100, 1'b0);
+    add_record(0, t0 + 80, fresh_digest(), 40, 1'b1, 1'b0, 1'b0, t0 + 83);
+    end_phase(20000);
+    expect_counter("BAD_RECORDS", C_BAD, 3);
+    expect_counter("SURVIVORS[1]", count_index(G_SURVIVORS, 1), 1);
+    expect_counter(VARIANT == "A" ? "DUP_DROP[3]" : "REPLACED[3]",
+                   count_index(VARIANT == "A" ? G_DUP : G_REPLACED, 3), 1);
+    verdict();
+
+    // REPLACEMENT BEFORE AND AT EXPIRY
+    begin_phase("copies before and at the release");
+    t0 = cyc + 100;
+    x  = fresh_digest();
+    d0 = due_of(t0);
+    add(0, t0, x, 100, 1'b0);
+    add(2, t0 + 100, x, 200, 1'b0);
+    add(1, t0 + 200, x, 300, 1'b0);
+    if (NTAPS > 4)
+      add(4, d0 - 1, x, 400, 1'b0);             // replaces at the last cycle of the window
+    add(3, d0, x, 500, 1'b0);                   // meets the release: a new first copy
+    end_phase(20000);
+    expect_counter("SURVIVORS[3]", count_index(G_SURVIVORS, 3), 1);
+    expect_counter("DUP_DROP[1]", count_index(G_DUP, 1), 1);
+    if (VARIANT == "A")
+      expect_counter("DUP_DROP[2]", count_index(G_DUP, 2), 1);
+    else begin
+      expect_counter("REPLACED[2]", count_index(G_REPLACED, 2), 1);
+      expect_counter("REPLACED[4]", count_index(G_REPLACED, 4), 1);
+      if (obs_count[0] > obs_first[0] && r_tap[obs_record[0][obs_first[0]]] != 4)
+        fail("release did not carry the replacing handle");
+    end
+    verdict();
+
+    // OVERSUBSCRIBED PORT
+    begin_phase("oversubscribed tool port");
+    t_value = T_REG_W'(T_MIN);
+    t0 = cyc + 100;
+    for (int k = 0; k < 10; k++)
+      add(k % NTAPS, t0 + 2 * k, fresh_digest(), 1518, k == 9);
+    end_phase(20000);
+    if (VARIANT == "A") begin
+      expect_counter("ADMITTED[4]", count_index(G_ADMITTED, 4), 2);
+      expect_counter("RATE_DROP[4]", count_index(G_RATE, 4), 7);
+      expect_counter("ADMITTED[5]", count_index(G_ADMITTED, 5), 1);
+    end else begin
+      expect_counter("ADMITTED[5]", count_index(G_ADMITTED, 5), 2);
+      expect_counter("RATE_DROP[5]", count_index(G_RATE, 5), 8);
+    end
+    verdict();
+
+    // TRANSMIT HOLD
+    begin_phase("transmit hold and backlog reset");
+    free_delay_min = 400;
+    free_delay_span = 50;
+    t0 = cyc + 100;
+    d0 = due_of(t0);
+    add(0, t0, fresh_digest(), 1518, 1'b0);
+    add(1, t0 + 1, fresh_digest(), 1518, 1'b0);
+    add(2, t0 + 100, fresh_digest(), 1518, 1'b0);
+    if (NTOOL > 1)
+      add(1, t0 + 100, fresh_digest(), 200, 1'b1);
+    add(3, t0 + 200, fresh_digest(), 1518, 1'b0);
+    wait_until(d0 + D_CYCLES + 50);
+    @(negedge clk) tx_hold[0] = 1'b1;
+    wait_until(d0 + D_CYCLES + 150);
+    @(negedge clk) tx_hold[0] = 1'b0;
+    end_phase(20000);
+    expect_counter("TX_RESET_DROP", count_index(G_TXRESET, tool_phy(0)), 3);
+    expect_counter("ADMITTED", count_index(G_ADMITTED, tool_phy(0)), 3);
+    expect_counter("RATE_DROP", count_index(G_RATE, tool_phy(0)), 0);
+    free_delay_min = 4;
+    free_delay_span = 60;
+    t_value = T_REG_W'(T_DEFAULT);
+    verdict();
+
+    // RECLAIM
+    begin_phase("reclaim with out-of-order frees");
+    free_delay_span = 1500;
+    ready_percent = 70;
+    t0 = cyc + 100;
+    uniques(t0, 300, 7, 64);
+    for (int k = 0; k < 30; k++) begin
+      x = fresh_digest();
+      add(k % NTAPS, t0 + 2200 + 13 * k, x, 500, 1'b1);
+      add((k + 2) % NTAPS, t0 + 2200 + 13 * k + 900, x, 500, 1'b1);
+    end
+    drain(30000);
+    @(negedge clk);
+    extra_free_data = {2'b00, HANDLE_W'(handle_of(last_added))};
+    extra_free = 1'b1;
+    tick(4);
+    extra_free_data = {2'b00, 3'd0, REC_W'(packer_rec[0] + 100)};
+    extra_free = 1'b1;
+    tick(10);
+    extra_expect[C_DOUBLE_FREE - 40] = 2;
+    end_phase(30000);
+    free_delay_span = 60;
+    ready_percent = 100;
+    verdict();
+
+    // TABLE DEBUG
+    begin_phase("table debug access");
+    t0 = cyc + 100;
+    y  = fresh_digest();
+    add(1, t0 + 100, y, 100, 1'b0);
+    yi = last_added;
+    uniques(t0, 150, 20, 100);
+    wait_until(t0 + 100 + D_CYCLES + 50);
+    debug_read(first_loc(y), value);
+    if (value != {1'b1, y[63:12], 5'b00010, HANDLE_W'(handle_of(yi))})
+      fail($sformatf("debug read during traffic returned %h", value));
+    debug_read(first_loc(y) ^ 14'h1, value);
+    if (value != '0)
+      fail("debug read of an empty way");
+    e = {1'b1, 52'h1, 5'b01000, {3'd3, 11'd5}};
+    debug_write(first_loc(y) ^ 14'h1, e);
+    if (!dbg_refused)
+      fail("debug write accepted during traffic");
+    ingest_en = 1'b0;
+    debug_write(first_loc(y) ^ 14'h1, e);
+    if (!dbg_refused)
+      fail("debug write accepted with the wheel not empty");
+    drain(20000);
+    z = fresh_digest();
+    e = {1'b1, z[63:12], 5'b01000, {3'd3, 11'd5}};
+    debug_write(first_loc(z), e);
+    if (dbg_refused)
+      fail("debug write refused while idle");
+    debug_read(first_loc(z), value);
+    if (value != e)
+      fail($sformatf("debug read back %h", value));
+    ingest_en = 1'b1;
+    add(0, cyc + 20, z, 100, 1'b0);
+    end_phase(20000);
+    expect_counter("DUP_DROP[0]", count_index(G_DUP, 0), 1);
+    ingest_en = 1'b0;
+    debug_read(first_loc(z), value);
+    if (value.taps != 5'b01001)
+      fail("tap set after the debug-written entry matched");
+    debug_write(first_loc(z), '0);
+    ingest_en = 1'b1;
+    verdict();
+
+    // LATE RECORD
+    begin_phase("late record");
+    t0 = cyc + 100;
+    add(0, t0, fresh_digest(), 100, 1'b0);
+    add_record(1, t0 - 40, fresh_digest(), 100, 1'b1, 1'b1, 1'b0, t0 + D_CYCLES + 40);
+    r_key[last_added] = t0;                     // looked up after the record of tap 0, so released after it
+    extra_expect[count_index(G_LATE, 1) - 40] = 1;
+    end_phase(20000);
+    expect_counter("LATE[1]", count_index(G_LATE, 1), 1);
+    expect_counter("SURVIVORS[1]", count_index(G_SURVIVORS, 1), 1);
+    verdict();
+
+    // COUNTERS
+    phase_name = "parity count, snapshot and clear";
+    errors = 0;
+    pulse_clear();
+    repeat (3) begin
+      @(negedge clk) parity_err = 1'b1;
+      @(negedge clk) parity_err = 1'b0;
+    end
+    snapshot();
+    expect_counter("SRAM_PARITY_ERR", C_PARITY, 3);
+    @(negedge clk) parity_err = 1'b1;
+    @(negedge clk) parity_err = 1'b0;
+    tick(2);
+    expect_counter("shadow kept", C_PARITY, 3);
+    snapshot();
+    expect_counter("SRAM_PARITY_ERR", C_PARITY, 4);
+    pulse_clear();
+    expect_counter("shadow after clear", C_PARITY, 4);
+    snapshot();
+    expect_counter("cleared", C_PARITY, 0);
+    verdict();
+
+    // RANDOM TRAFFIC
+    begin_phase("random traffic");
+    ready_percent = 80;
+    t0 = cyc + 100;
+    t1 = t0;
+    for (int k = 0; k < 500; k++) begin
+      int tap, copies;
+      t1 += $urandom % 40;
+      tap = $urandom % NTAPS;
+      x = fresh_digest();
+      if ($urandom % 16 == 0)
+        add_record(tap, t1, x, 64 + $urandom % 1460, 1'b0, 1'b1, 1'($urandom), t1 + 3);
+      else
+        add(tap, t1, x, 64 + $urandom % 1460, 1'($urandom));
+      copies = $urandom % 3;
+      for (int j = 1; j <= copies; j++)
+        add((tap + j) % NTAPS, t1 + j * 700 + $urandom % 1200, x, 64 + $urandom % 1460, 1'($urandom));
+    end
+    end_phase(60000);
+    ready_percent = 100;
+    verdict();
+
+    // CORE RESET IN TRAFFIC
+    phase_name = "core reset in traffic";
+    errors = 0;
+    t0 = cyc + 100;
+    uniques(t0, 100, 9, 100);
+    wait_until(t0 + 600);
+    @(negedge clk) rst = 1'b1;
+    tick(2);
+    snapshot();
+    for (int k = 0; k < NCOUNT; k++)
+      held[k] = counter(40 + k);
+    for (int t = 0; t < MAX_TAPS; t++) begin
+      tap_first[t] = 0; tap_count[t] = 0; tap_sent[t] = 0; packer_rec[t] = 0; packer_addr[t] = 0;
+    end
+    for (int h = 0; h < MAX_TAPS * 2048; h++)
+      in_reader[h] = 1'b0;
+    out_count = 0;
+    nseg = 0;
+    nhold = 0;
+    last_ack = -1000000;
+    wheel_first = 0;
+    wheel_last = 0;
+    for (int p = 0; p < 2; p++)
+      t_ref_valid[p] = 1'b0;
+    for (int k = 0; k < 16384; k++)
+      model_table[k] = '0;
+    add(2, 2100, fresh_digest(), 64, 1'b0);
+    r_send[tap_list[2][0]] = 0;
+    rst = 1'b0;
+    @(negedge clk) dbg_loc = first_loc(y);
+    dbg_rd = 1'b1;
+    @(negedge clk) dbg_rd = 1'b0;
+    if (!dbg_busy)
+      fail("debug read in the first cycle after reset not taken");
+    snapshot();
+    for (int k = 0; k < NCOUNT; k++)
+      if (counter(40 + k) != held[k])
+        fail($sformatf("counter %0d changed across the reset", 40 + k));
+    while (!core_ready)
+      @(negedge clk);
+    if (cyc < 2048 || cyc > 2060)
+      fail($sformatf("core_ready at cycle %0d after reset", cyc));
+    while (dbg_busy)
+      @(negedge clk);
+    if (dbg_rdata != '0)
+      fail("table not swept");
+    begin_phase("core reset in traffic");
+    for (int t = 0; t < NTAPS; t++)
+      tap_first[t] = 0;
+    uniques(cyc + 50, 8, 20, 100);
+    end_phase(W_DEFAULT + 10000);
+    verdict();
+  endtask
+
+  initial begin
+    for (int t = 0; t < MAX_TAPS; t++) begin
+      tap_first[t] = 0; tap_count[t] = 0; tap_sent[t] = 0; packer_rec[t] = 0; packer_addr[t] = 0;
+    end
+    for (int p = 0; p < 2; p++) begin
+      obs_count[p] = 0; backlog[p] = 0; t_ref_valid[p] = 1'b0;
+    end
+    for (int k = 0; k < 16384; k++)
+      model_table[k] = '0;
+    run_cases();
+    $display("core_tb variant %s: %0d cycles", VARIANT == "A" ? "A" : "B", cyc);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+endmodule
