@@ -14,7 +14,9 @@ CORE_BRAMS_B := 100
 UNIT_TARGETS += unit-core
 
 .PHONY: unit-core core-verilator core-iverilog ooc-core
-unit-core: core-verilator core-iverilog
+# Icarus takes about ten minutes a variant, mostly the window ramp, so it runs in the release target.
+unit-core: core-verilator
+RELEASE_TARGETS += core-iverilog
 core-verilator: core-verilator-A core-verilator-B
 core-iverilog: core-iverilog-A core-iverilog-B
 
