@@ -117,7 +117,7 @@ A survivor's due time is ``due = ts + W_eff(ts)``, computed once at its lookup a
 
 - A write of ``W`` takes effect at the core cycle ``c`` at which the register changes. Its new segment starts with ``W_start = W_eff(c)`` of the previous segment.
 - For ``t >= c``, an increase gives ``W_eff(t) = W_new``. A decrease gives ``W_eff(t) = max(W_new, W_start - floor((t - c) / 4))``, a ramp of one cycle in every four.
-- A later write of ``W`` is held in the register block until the merge has issued an operation with key ``>= c`` of the previous write, so at most two segments are ever needed by pending lookups. The register write completes only then.
+- A later write of ``W`` is held in the register block until the merge has issued an operation with key ``>= c`` of the previous write, or has no operation waiting with a key before ``now - D``, so at most two segments are ever needed by pending lookups and an idle engine never holds the write. The register write completes only then.
 
 Because ``ts + W_eff(ts)`` never decreases, due times are in ring order and the wheel is released from its head. During a ramp releases can come at most 4/3 as fast as arrivals, so table operations peak at 7.44 + 9.92 = 17.4 M/s.
 
@@ -197,7 +197,7 @@ Lookup of record ``r`` from tap ``t``:
 2. On a match the tap set gains ``t``. In variant A, ``r`` is freed (``DUP_DROP[t]``). In variant B, when ``rank(t) > rank(held tap)``, the entry's handle becomes ``r``'s and the held buffer is freed (``REPLACED[t]``), and otherwise ``r`` is freed (``DUP_DROP[t]``). The wheel slot and its due time stay as they are.
 3. With no match, the candidate bucket with the fewest valid ways is chosen, ties going to the lowest subtable, and the lowest free way there gets ``{1, tag, 1 << t, handle}``. A tracked slot with its location is appended to the wheel (``SURVIVORS[t]``).
 4. With all four buckets full, an untracked slot holding the handle is appended (``SURVIVORS[t]`` and ``UNTRACKED[t]``). Its copies are not caught.
-5. With the wheel full the record is freed instead (``WHEEL_FULL``).
+5. The merge checks the wheel before it issues a lookup. When the wheel has no room, counting the slots promised to operations in flight, the record is freed without a lookup (``WHEEL_FULL``), even if it is a copy, because an entry inserted without a slot would never be released.
 
 A release reads the location in its slot, takes the entry's current handle and writes the way invalid. An untracked slot carries its handle. Either way the handle, due time and tool bit go to admission.
 

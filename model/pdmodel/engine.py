@@ -260,6 +260,13 @@ class _Run:
             return
 
         count(time, regs.LOOKUPS)
+
+        # the merge checks the wheel before it issues the lookup, so a full wheel frees even a copy
+        if len(self.wheel) >= WHEEL_SLOTS:
+            count(time, regs.WHEEL_FULL)
+            self.drops.append((i, "WHEEL_FULL"))
+            return
+
         tag = value >> 12
         buckets = []
         for s in range(SUBTABLES):
@@ -281,11 +288,6 @@ class _Run:
                         count(time, regs.DUP_DROP + tap)
                         self.drops.append((i, "DUP_DROP"))
                     return
-
-        if len(self.wheel) >= WHEEL_SLOTS:
-            count(time, regs.WHEEL_FULL)
-            self.drops.append((i, "WHEEL_FULL"))
-            return
 
         loads = [sum(entry is not None for entry in bucket) for bucket in buckets]
         chosen = loads.index(min(loads))
