@@ -47,8 +47,9 @@ module pd_admit
     limit <= {TIME_W'(t_value) - TIME_W'(L_CYCLES), 2'b00};
 
   // RECORD READ
-  // The record RAM answers two cycles after a read, through a fabric register, so a read is
-  // made only when the queue behind it has room for every read in flight.
+  // The read and its handle are registered before they reach the record RAMs, and the RAM
+  // answers two cycles later through a fabric register. A release is taken only when the
+  // queue behind the reads has room for every read in flight.
   localparam int QUEUE_LOG2 = 2;
 
   typedef struct packed {
@@ -58,30 +59,34 @@ module pd_admit
     recinfo_t            info;
   } offer_t;
 
-  logic                r1_valid, r2_valid;
-  offer_t              r1, r2, arriving;
+  logic                take, r1_valid, r2_valid;
+  offer_t              r0, r1, r2, arriving;
   logic [2:0]          credit;                   // reads in flight and queued offers
   logic                queue_valid, queue_pop;
   offer_t              queue_head;
 
-  assign rel_ready   = credit < 3'((1 << QUEUE_LOG2) + 1);
-  assign read        = rel_valid && rel_ready;
-  assign read_handle = rel_handle;
+  assign rel_ready = credit < 3'((1 << QUEUE_LOG2) + 1);
+  assign take      = rel_valid && rel_ready;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      read     <= 1'b0;
       r1_valid <= 1'b0;
       r2_valid <= 1'b0;
       credit   <= '0;
     end else begin
+      read     <= take;
       r1_valid <= read;
       r2_valid <= r1_valid;
-      credit   <= credit + 3'(read) - 3'(queue_pop);
+      credit   <= credit + 3'(take) - 3'(queue_pop);
     end
 
   always_ff @(posedge clk) begin
-    if (read)
-      r1 <= {rel_handle, rel_due, (NTOOL > 1) ? rel_tool : 1'b0, recinfo_t'(0)};
+    if (take) begin
+      read_handle <= rel_handle;
+      r0          <= {rel_handle, rel_due, (NTOOL > 1) ? rel_tool : 1'b0, recinfo_t'(0)};
+    end
+    r1 <= r0;
     r2 <= r1;
   end
 
@@ -108,6 +113,11 @@ module pd_admit
   logic                s2_port;
   logic [Q_W-1:0]      s2_due4, s2_limit_at, s2_fresh_finish;
   logic [LEN_W+2:0]    s2_cost;
+
+  // STAGE 3: DECISION
+  logic                s3_valid, s3_admit, s3_port;
+  logic [HANDLE_W-1:0] s3_handle;
+  recinfo_t            s3_info;
 
   logic [Q_W-1:0]      finish [NTOOL];           // V
   logic [NTOOL-1:0]    zero;                     // B = 0 and V is stale
@@ -166,11 +176,38 @@ module pd_admit
     over   = s2_limit_at - finish_now;
     stale  = stale || behind[Q_W-1];
     admit  = !hold && (stale || !over[Q_W-1]);
-    room   = (!desc_valid[s2_port] || desc_ready[s2_port]) && free_ready;
+    // A decision is made only when stage 3, its port's descriptor and the free register are
+    // all empty, so stage 3 always leaves on the next cycle and no handshake from outside
+    // reaches the backlog loop. One survivor in three cycles matches the merge's issue rate.
+    room   = !s3_valid && !desc_valid[s2_port] && !free_valid && free_ready;
   end
 
-  assign free_valid  = s2_go && !admit;
-  assign free_handle = s2_handle;
+  // STAGE 3: DECISION, REGISTERED
+  // The decision drives only these local registers, and the descriptor and free registers,
+  // which are placed near their consumers, load from them.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      s3_valid <= 1'b0;
+    else
+      s3_valid <= s2_go;
+
+  always_ff @(posedge clk)
+    if (s2_go) begin
+      s3_admit  <= admit;
+      s3_port   <= s2_port;
+      s3_handle <= s2_handle;
+      s3_info   <= s2_info;
+    end
+
+  // The queue had room when the decision was made, and nothing else enters it.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      free_valid <= 1'b0;
+    else
+      free_valid <= s3_valid && !s3_admit;
+
+  always_ff @(posedge clk)
+    free_handle <= s3_handle;
 
   for (genvar p = 0; p < NTOOL; p++) begin : g_port
     logic              mine, idle;
@@ -180,9 +217,18 @@ module pd_admit
     assign since = now - t_ref[p];
     assign idle  = since[TIME_W-1 -: 3] != '0;
 
-    assign admitted[p]  = mine && admit;
-    assign tx_drop[p]   = mine && hold;
-    assign rate_drop[p] = mine && !hold && !admit;
+    // The events are registered here, so the decision drives only local logic and the
+    // counters are placed where they like.
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        admitted[p]  <= 1'b0;
+        tx_drop[p]   <= 1'b0;
+        rate_drop[p] <= 1'b0;
+      end else begin
+        admitted[p]  <= mine && admit;
+        tx_drop[p]   <= mine && hold;
+        rate_drop[p] <= mine && !hold && !admit;
+      end
 
     // A survivor met while tx_hold is high leaves B at zero, because B is reset when it falls.
     always_ff @(posedge clk or posedge rst)
@@ -198,16 +244,16 @@ module pd_admit
                              : (admit ? finish[p] + Q_W'(s2_cost) : finish[p]);
         end
         zero[p] <= tx_hold[p] || idle || (zero[p] && !mine);
-        if (admitted[p])
+        if (s3_valid && s3_admit && s3_port == 1'(p))
           desc_valid[p] <= 1'b1;
         else if (desc_ready[p])
           desc_valid[p] <= 1'b0;
       end
 
     always_ff @(posedge clk)
-      if (admitted[p])
-        desc_data[p] <= {s2_handle, s2_info};
+      if (s3_valid && s3_admit && s3_port == 1'(p))
+        desc_data[p] <= {s3_handle, s3_info};
   end
 
-  assign busy = credit != '0 || s1_valid || s2_valid || (|desc_valid);
+  assign busy = credit != '0 || s1_valid || s2_valid || s3_valid || free_valid || (|desc_valid);
 endmodule

@@ -172,10 +172,16 @@ module pd_core
 
 `ifndef SYNTHESIS
   // The table queue takes at most one free per table operation and is served at least
-  // once in four cycles, so it never fills.
-  always @(posedge clk)
+  // once in four cycles, so it never fills. The merge and admission register their frees
+  // after checking for room, so they never meet a full queue either.
+  always @(posedge clk) begin
+    if (free_valid_all[0] && !free_ready_all[0])
+      $error("pd_core: merge free lost");
     if (free_valid_all[1] && !free_ready_all[1])
       $error("pd_core: table free lost");
+    if (free_valid_all[2] && !free_ready_all[2])
+      $error("pd_core: admission free lost");
+  end
 `endif
 
   // COUNTERS

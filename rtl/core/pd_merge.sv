@@ -183,6 +183,7 @@ module pd_merge
   // most in three cycles, which the four-cycle table never notices.
   queued_t             record, chosen;
   logic [TAP_W-1:0]    record_tap, chosen_tap;
+  logic [NTAPS-1:0]    chosen_here;               // chosen_tap, one-hot
   logic                record_late, chosen_late;
   logic                chosen_ok, chosen_release, chosen_record, chosen_idle;
   slot_t               chosen_slot;
@@ -212,6 +213,7 @@ module pd_merge
     chosen_idle    <= sel_idle;
     chosen         <= record;
     chosen_tap     <= record_tap;
+    chosen_here    <= sel_pick[N-1:1];
     chosen_late    <= record_late;
     chosen_slot    <= wheel_head;
     chosen_horizon <= sel_horizon;
@@ -232,41 +234,100 @@ module pd_merge
   assign release_room = release_count < (RELEASE_DEPTH_LOG2 + 1)'(1 << RELEASE_DEPTH_LOG2);
   assign wheel_room   = reserved < 14'(WHEEL_SLOTS);
 
-  assign do_dbg_wr     = dbg_wr_pending && op_ready;
-  assign do_release    = !dbg_wr_pending && pick_release && chosen_slot.tracked && op_ready && release_room;
+  // TABLE READY
+  // The table's ready flag is rebuilt here one cycle ahead from the operations issued, so an
+  // issue never waits on a path from the table. Only the end of the sweep is seen a cycle late.
+  logic       table_ready;
+  logic [2:0] table_busy;                         // table stages 1 to 3 of the last operation
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      table_ready <= 1'b0;
+      table_busy  <= '0;
+    end else begin
+      table_ready <= !op_valid && !table_busy[0] && !table_busy[1] && (op_ready || table_busy[2]);
+      table_busy  <= {table_busy[1:0], op_valid};
+    end
+
+`ifndef SYNTHESIS
+  // After the first operation the copy must match exactly, or the table loses capacity.
+  bit issued_once;
+
+  always @(posedge clk)
+    if (rst)
+      issued_once <= 1'b0;
+    else begin
+      if (op_valid)
+        issued_once <= 1'b1;
+      if (table_ready && !op_ready || issued_once && table_ready != op_ready)
+        $error("pd_merge: table_ready %b, op_ready %b", table_ready, op_ready);
+    end
+`endif
+
+  assign do_dbg_wr     = dbg_wr_pending && table_ready;
+  assign do_release    = !dbg_wr_pending && pick_release && chosen_slot.tracked && table_ready && release_room;
   // An untracked release waits for the table to drain, so releases reach admission in ring order.
   assign do_untracked  = !dbg_wr_pending && pick_release && !chosen_slot.tracked && !inflight && release_room;
   assign do_bad        = !dbg_wr_pending && pick_record && !chosen.ok && merge_free_ready;
   assign do_wheel_full = !dbg_wr_pending && pick_record && chosen.ok && !wheel_room && merge_free_ready;
-  assign do_lookup     = !dbg_wr_pending && pick_record && chosen.ok && wheel_room && op_ready;
+  assign do_lookup     = !dbg_wr_pending && pick_record && chosen.ok && wheel_room && table_ready;
   // A debug read goes only when nothing is eligible, so its order against traffic is free.
-  assign do_dbg_rd     = !dbg_wr_pending && chosen_ok && chosen_idle && dbg_rd_pending && op_ready;
+  assign do_dbg_rd     = !dbg_wr_pending && chosen_ok && chosen_idle && dbg_rd_pending && table_ready;
 
   assign issue     = do_dbg_wr || do_release || do_untracked || do_bad || do_wheel_full || do_lookup || do_dbg_rd;
   assign wheel_pop = do_release || do_untracked;
 
   for (genvar t = 0; t < NTAPS; t++) begin : g_pop
-    assign pop[t] = (do_bad || do_wheel_full || do_lookup) && chosen_tap == TAP_W'(t);
+    assign pop[t] = (do_bad || do_wheel_full || do_lookup) && chosen_here[t];
   end
 
   // table operation
   assign op_valid = do_dbg_wr || do_release || do_lookup || do_dbg_rd;
 
-  always_comb
-    if (dbg_wr_pending)
-      op_kind = OP_DBG_WR;
-    else if (pick_release)
-      op_kind = OP_RELEASE;
-    else if (pick_record)
-      op_kind = OP_LOOKUP;
-    else
-      op_kind = OP_DBG_RD;
-
   assign op_digest = chosen.digest;
   assign op_tap    = chosen_tap;
   assign op_handle = {chosen_tap, chosen.rec};
-  assign op_loc    = (dbg_wr_pending || !pick_release) ? dbg_loc_q : chosen_slot.loc_or_handle;
   assign op_wdata  = dbg_wdata_q;
+
+  // The kind and location select the table's read address, which fans out to every table RAM
+  // across the device. Both are registered from the next values of the flops they depend on,
+  // so the address is one LUT after a flop.
+  logic             chosen_ok_next, wr_pending_next, release_next;
+  logic [LOC_W-1:0] dbg_loc_next;
+  logic             dbg_take;
+
+  assign dbg_take        = !dbg_busy && (dbg_rd || dbg_wr);
+  assign chosen_ok_next  = sel_ok && !issue;
+  assign release_next    = chosen_ok_next && sel_pick[0];
+  assign wr_pending_next = (dbg_wr_pending && !do_dbg_wr)
+                           || (!dbg_busy && !dbg_rd && dbg_wr && dbg_write_ok && queues_empty && idle);
+  assign dbg_loc_next    = dbg_take ? dbg_loc : dbg_loc_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      op_kind <= OP_DBG_RD;
+      op_loc  <= '0;
+    end else begin
+      if (wr_pending_next)
+        op_kind <= OP_DBG_WR;
+      else if (release_next)
+        op_kind <= OP_RELEASE;
+      else if (chosen_ok_next && (|sel_pick[N-1:1]))
+        op_kind <= OP_LOOKUP;
+      else
+        op_kind <= OP_DBG_RD;
+      op_loc <= (wr_pending_next || !release_next) ? dbg_loc_next : wheel_head.loc_or_handle;
+    end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && op_valid) begin
+      if (op_kind != (dbg_wr_pending ? OP_DBG_WR : pick_release ? OP_RELEASE : pick_record ? OP_LOOKUP : OP_DBG_RD))
+        $error("pd_merge: registered op_kind differs");
+      if (op_loc != ((dbg_wr_pending || !pick_release) ? dbg_loc_q : chosen_slot.loc_or_handle))
+        $error("pd_merge: registered op_loc differs");
+    end
+`endif
 
   // The merge has passed a key once it issues it, or once nothing is left at or before the horizon.
   assign passed     = do_release || do_untracked || do_lookup || do_wheel_full || (chosen_ok && chosen_idle);
@@ -275,8 +336,17 @@ module pd_merge
   assign due_start = do_lookup;
   assign due_ts    = chosen.ts;
 
-  assign merge_free_valid  = do_bad || do_wheel_full;
-  assign merge_free_handle = {chosen_tap, chosen.rec};
+  // The free is registered on its way to the free queues. A free is made only while the queue
+  // has room, and the next issue is at least three cycles later, so the queue still has room
+  // when the registered free reaches it.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      merge_free_valid <= 1'b0;
+    else
+      merge_free_valid <= do_bad || do_wheel_full;
+
+  always_ff @(posedge clk)
+    merge_free_handle <= {chosen_tap, chosen.rec};
 
   // The latest key only moves forward, so a late record leaves it in place.
   always_ff @(posedge clk or posedge rst)
@@ -389,7 +459,7 @@ module pd_merge
     end
 
   always_ff @(posedge clk)
-    if (!dbg_busy && (dbg_rd || dbg_wr)) begin
+    if (dbg_take) begin
       dbg_loc_q   <= dbg_loc;
       dbg_wdata_q <= dbg_wdata;
     end

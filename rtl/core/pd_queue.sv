@@ -19,34 +19,49 @@ module pd_queue #(
   localparam int DEPTH = 1 << DEPTH_LOG2;
 
   logic [WIDTH-1:0]    mem [DEPTH];
-  logic [DEPTH_LOG2:0] wptr, rptr, stored;
-  logic                fill;
+  logic [DEPTH_LOG2:0] wptr, rptr;
+  logic [DEPTH_LOG2:0] stored;                  // wptr - rptr, kept in a register
+  logic                any;                     // stored != 0
+  logic                accept, fill;
 
-  logic [DEPTH_LOG2:0] stored_next;
-
-  assign stored      = wptr - rptr;
-  assign stored_next = stored + (DEPTH_LOG2 + 1)'(push && !full) - (DEPTH_LOG2 + 1)'(fill);
-  assign fill        = (stored != '0) && (!head_valid || pop);
-  assign filling = (stored != '0) && !head_valid;
-  assign empty   = (stored == '0) && !head_valid;
+  assign accept  = push && !full;
+  assign fill    = any && (!head_valid || pop);
+  assign filling = any && !head_valid;
+  assign empty   = !any && !head_valid;
 
   always_ff @(posedge clk)
-    if (push && !full)
+    if (accept)
       mem[wptr[DEPTH_LOG2-1:0]] <= push_data;
 
   always_ff @(posedge clk)
     if (fill)
       head <= mem[rptr[DEPTH_LOG2-1:0]];
 
+  // The flags of the next count are compared on the present one, so a pop reaches them
+  // through a multiplexer and not through an adder.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       wptr       <= '0;
       rptr       <= '0;
+      stored     <= '0;
+      any        <= 1'b0;
       head_valid <= 1'b0;
       full       <= 1'b0;
     end else begin
-      full <= (stored_next == (DEPTH_LOG2 + 1)'(DEPTH));
-      if (push && !full)
+      case ({accept, fill})
+        2'b10: begin
+          stored <= stored + 1'b1;
+          any    <= 1'b1;
+          full   <= (stored == (DEPTH_LOG2 + 1)'(DEPTH - 1));
+        end
+        2'b01: begin
+          stored <= stored - 1'b1;
+          any    <= (stored != (DEPTH_LOG2 + 1)'(1));
+          full   <= 1'b0;
+        end
+        default: ;
+      endcase
+      if (accept)
         wptr <= wptr + 1'b1;
       if (fill)
         rptr <= rptr + 1'b1;

@@ -76,74 +76,108 @@ module pd_records
         if (grant[s])
           turn <= 2'(s + 1);
 
-  // FREE, CYCLE 0: READ THE HELD BIT
-  logic                f0_valid;
-  logic [HANDLE_W-1:0] f0_handle;
-  logic [TAP_W-1:0]    f0_tap;
-  logic [REC_W-1:0]    f0_rec;
+  // FREE PIPELINE
+  // The grant and then each tap's read address are registered, so the held-bit RAM is
+  // addressed from flops. Stage 0 holds the grant, 1 reads, 2 is the RAM output, 3 its fabric
+  // register and the decision, and 4 writes the clear.
+  logic [HANDLE_W-1:0] granted;
+  logic [TAP_W-1:0]    granted_tap;
 
   always_comb begin
-    f0_handle = '0;
+    granted = '0;
     for (int s = 0; s < SOURCES; s++)
       if (grant[s])
-        f0_handle = queue_head[s];
+        granted = queue_head[s];
   end
 
-  assign f0_valid = |grant;
-  assign {f0_tap, f0_rec} = f0_handle;
+  assign granted_tap = granted[HANDLE_W-1 -: TAP_W];
 
-  // FREE, CYCLES 1 AND 2: RAM OUTPUT, THEN CLEAR OR COUNT
-  logic                f1_valid, f1_arrived, f2_valid, f2_arrived, f2_clear;
-  logic [TAP_W-1:0]    f1_tap, f2_tap;
-  logic [REC_W-1:0]    f1_rec, f2_rec;
-  hold_t               f2_hold;
-  logic [1:0]          recent_valid;               // clears of the two previous cycles
-  logic [HANDLE_W-1:0] recent [2];
-  hold_t               hold_q [NTAPS];             // RAM output registered in fabric
-  logic [NTAPS-1:0]    arrived_last;                // the arrival of the previous cycle
-  logic [REC_W-1:0]    arrived_rec [NTAPS];
+  logic [4:0]          stage_valid;
+  logic [NTAPS-1:0]    here [5];                  // stage holds a free of tap t
+  logic [TAP_W-1:0]    stage_tap [5];
+  logic [REC_W-1:0]    stage_rec [5];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      f1_valid     <= 1'b0;
-      f2_valid     <= 1'b0;
-      recent_valid <= '0;
+      stage_valid <= '0;
+      for (int k = 0; k < 5; k++)
+        here[k] <= '0;
     end else begin
-      f1_valid     <= f0_valid;
-      f2_valid     <= f1_valid;
-      recent_valid <= {recent_valid[0], f2_clear};
+      stage_valid <= {stage_valid[3:0], |grant};
+      for (int t = 0; t < NTAPS; t++)
+        here[0][t] <= (|grant) && granted_tap == TAP_W'(t);
+      for (int k = 1; k < 5; k++)
+        here[k] <= here[k-1];
     end
 
+  always_ff @(posedge clk) begin
+    {stage_tap[0], stage_rec[0]} <= granted;
+    for (int k = 1; k < 5; k++) begin
+      stage_tap[k] <= stage_tap[k-1];
+      stage_rec[k] <= stage_rec[k-1];
+    end
+  end
+
+  // FORWARDING
+  // A free does not see the clears written in its read cycle and the two cycles after it.
+  // When it decides in stage 3 these are the clear in stage 4 and the two before it. The
+  // handles are compared in stage 2, so stage 3 only joins the valid bits.
+  logic [2:0]          recent_valid;               // stage 4, then the two clears before
+  logic [HANDLE_W-1:0] recent [2];
+  logic [2:0]          same;                       // stage 3 equals stage 4, recent[0], recent[1]
+  logic                arrived;                    // the arrival met the stage 1 read
+  logic [NTAPS-1:0]    arrived_last;               // the arrival of the previous cycle
+  logic [REC_W-1:0]    arrived_rec [NTAPS];
+  logic                met_arrival;
+  hold_t               hold_q [NTAPS];             // RAM output registered in fabric
+  hold_t               decided;
+  logic                clear;
+  logic [7:0]          clear_words;
+
   always_comb begin
-    f1_arrived = 1'b0;
+    met_arrival = 1'b0;
     for (int t = 0; t < NTAPS; t++)
-      if (f1_tap == TAP_W'(t))
-        f1_arrived = arrived_last[t] && arrived_rec[t] == f1_rec;
+      if (here[2][t])
+        met_arrival = arrived_last[t] && arrived_rec[t] == stage_rec[2];
   end
 
   always_ff @(posedge clk) begin
-    f1_tap     <= f0_tap;
-    f1_rec     <= f0_rec;
-    f2_tap     <= f1_tap;
-    f2_rec     <= f1_rec;
-    f2_arrived <= f1_arrived;
-    recent[0]  <= {f2_tap, f2_rec};
-    recent[1]  <= recent[0];
+    same[0]   <= {stage_tap[2], stage_rec[2]} == {stage_tap[3], stage_rec[3]};
+    same[1]   <= {stage_tap[2], stage_rec[2]} == {stage_tap[4], stage_rec[4]};
+    same[2]   <= {stage_tap[2], stage_rec[2]} == recent[0];
+    arrived   <= met_arrival;
+    recent[0] <= {stage_tap[4], stage_rec[4]};
+    recent[1] <= recent[0];
   end
 
   always_comb begin
-    f2_hold = '0;
+    decided = '0;
     for (int t = 0; t < NTAPS; t++)
-      if (f2_tap == TAP_W'(t))
-        f2_hold = hold_q[t];
+      if (here[3][t])
+        decided = hold_q[t];
   end
 
   // A free whose read met or preceded the clear of the same record, or met the arrival of
   // that record, saw a stale or undefined word, so it is taken as not held.
-  assign f2_clear    = f2_valid && f2_hold.held && !f2_arrived
-                       && !(recent_valid[0] && recent[0] == {f2_tap, f2_rec})
-                       && !(recent_valid[1] && recent[1] == {f2_tap, f2_rec});
-  assign double_free = f2_valid && !f2_clear;
+  assign clear = stage_valid[3] && decided.held && !arrived
+                 && !(same[0] && recent_valid[0]) && !(same[1] && recent_valid[1])
+                 && !(same[2] && recent_valid[2]);
+
+  logic [NTAPS-1:0] write_clear;                  // stage 4 clears a held bit of tap t
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      recent_valid <= '0;
+      double_free  <= 1'b0;
+      write_clear  <= '0;
+    end else begin
+      recent_valid <= {recent_valid[1:0], clear};
+      double_free  <= stage_valid[3] && !clear;
+      write_clear  <= clear ? here[3] : '0;
+    end
+
+  always_ff @(posedge clk)
+    clear_words <= decided.words;
 
   // RAMS AND RECLAIM, PER TAP
   logic [TAP_W-1:0] read_tap1, read_tap2;
@@ -168,7 +202,7 @@ module pd_records
     record_t          data;
     recinfo_t         info_out, info_reg;
     hold_t            hold_out, hold_reg;
-    logic             hold_we, hold_re, reclaim_read, f0_here, f2_here;
+    logic             hold_we, hold_re, reclaim_start, reclaim_read;
     logic [1:0]       reclaim_pending;
     logic [REC_W-1:0] hold_waddr, hold_raddr;
     hold_t            hold_wdata;
@@ -176,9 +210,7 @@ module pd_records
     logic [15:0]      next_addr, tail_addr;
 
     assign data            = arrive_data[t];
-    assign f0_here         = f0_valid && f0_tap == TAP_W'(t);
-    assign f2_here         = f2_valid && f2_tap == TAP_W'(t);
-    assign arrive_block[t] = f2_here;
+    assign arrive_block[t] = write_clear[t];
 
     // record RAM
     always_ff @(posedge clk)
@@ -197,19 +229,30 @@ module pd_records
       if (clearing) begin
         hold_waddr = clear_addr;
         hold_wdata = '0;
-      end else if (f2_here && f2_clear) begin
-        hold_waddr = f2_rec;
-        hold_wdata = {1'b0, f2_hold.words};
+      end else if (write_clear[t]) begin
+        hold_waddr = stage_rec[4];
+        hold_wdata = {1'b0, clear_words};
       end else begin
         hold_we = arrive[t];
       end
     end
 
-    // A free clearing the tail record and reclaim reading it never share a cycle, so reclaim
-    // sees the record either still held, and retries, or freed.
-    assign reclaim_read = reclaim_pending == '0 && tail_rec != next_rec && !clearing && !f0_here && !f2_here;
-    assign hold_re      = f0_here || reclaim_read;
-    assign hold_raddr   = f0_here ? f0_rec : tail_rec;
+    // Reclaim reads only when no free reads this tap and no clear is written in its read
+    // cycle, so it sees the tail record either still held, and retries, or freed.
+    assign reclaim_start = !reclaim_read && reclaim_pending == '0 && tail_rec != next_rec
+                           && !clearing && !here[0][t] && !here[3][t];
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        hold_re      <= 1'b0;
+        reclaim_read <= 1'b0;
+      end else begin
+        hold_re      <= here[0][t] || reclaim_start;
+        reclaim_read <= reclaim_start;
+      end
+
+    always_ff @(posedge clk)
+      hold_raddr <= here[0][t] ? stage_rec[0] : tail_rec;
 
     always_ff @(posedge clk)
       if (hold_we)

@@ -14,63 +14,92 @@ module pd_wheel
   output logic        waiting            // slots stored but none at the head yet
 );
   localparam int AW     = $clog2(WHEEL_SLOTS);
+  localparam int BANKS  = 4;
+  localparam int BW     = AW - 2;        // address inside a bank
   localparam int BUFFER = 4;
 
   // RING
-  slot_t       mem [WHEEL_SLOTS];
-  logic [AW:0] wptr, rptr, stored;
-  logic        read, read1, read2;
-  slot_t       data1, data2;
+  logic [AW:0]       wptr, rptr;
+  logic [AW:0]       stored;             // wptr - rptr, kept in a register
+  logic              occupied;           // stored != 0
+  logic              read, read1, read2;
+  logic [1:0]        bank1, bank2;
+  slot_t             bank_out [BANKS];
+  slot_t             data2;
 
-  assign stored = wptr - rptr;
+  // The ring is four banks of 2,048 slots, each four RAMs wide. Every bank's output is
+  // registered in fabric before the bank is selected, so no RAM output drives a multiplexer.
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    slot_t mem [1 << BW];
+    slot_t out, out_reg;
 
-  always_ff @(posedge clk)
-    if (append)
-      mem[wptr[AW-1:0]] <= append_slot;
+    always_ff @(posedge clk)
+      if (append && wptr[AW-1 -: 2] == 2'(b))
+        mem[wptr[BW-1:0]] <= append_slot;
 
-  always_ff @(posedge clk)
-    if (read)
-      data1 <= mem[rptr[AW-1:0]];
+    always_ff @(posedge clk)
+      if (read && rptr[AW-1 -: 2] == 2'(b))
+        out <= mem[rptr[BW-1:0]];
 
-  // The RAM output is registered once more in fabric, so the head is two reads ahead.
-  always_ff @(posedge clk)
-    if (read1)
-      data2 <= data1;
+    always_ff @(posedge clk)
+      out_reg <= out;
+
+    assign bank_out[b] = out_reg;
+  end
+
+  always_ff @(posedge clk) begin
+    bank1 <= rptr[AW-1 -: 2];
+    bank2 <= bank1;
+  end
+
+  assign data2 = bank_out[bank2];
 
   // HEAD BUFFER
+  // The buffer shifts towards entry 0 at a pop, so the head is a register.
   slot_t      buffer [BUFFER];
-  logic [1:0] first, last;
   logic [2:0] held;
+  logic       taken;
 
-  assign read       = (stored != '0) && (32'(held) + 32'(read1) + 32'(read2) < BUFFER);
+  assign taken      = pop && head_valid;
+  assign read       = occupied && (32'(held) + 32'(read1) + 32'(read2) < BUFFER);
   assign head_valid = (held != '0);
-  assign head       = buffer[first];
-  assign waiting    = !head_valid && (stored != '0 || read1 || read2);
+  assign head       = buffer[0];
+  assign waiting    = !head_valid && (occupied || read1 || read2);
 
   always_ff @(posedge clk)
-    if (read2)
-      buffer[last] <= data2;
+    for (int k = 0; k < BUFFER; k++)
+      if (read2 && 32'(held) - 32'(taken) == k)
+        buffer[k] <= data2;
+      else if (taken && k < BUFFER - 1)
+        buffer[k] <= buffer[(k < BUFFER - 1) ? k + 1 : k];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      wptr  <= '0;
-      rptr  <= '0;
-      read1 <= 1'b0;
-      read2 <= 1'b0;
-      first <= '0;
-      last  <= '0;
-      held  <= '0;
+      wptr     <= '0;
+      rptr     <= '0;
+      stored   <= '0;
+      occupied <= 1'b0;
+      read1    <= 1'b0;
+      read2    <= 1'b0;
+      held     <= '0;
     end else begin
+      case ({append, read})
+        2'b10: begin
+          stored   <= stored + 1'b1;
+          occupied <= 1'b1;
+        end
+        2'b01: begin
+          stored   <= stored - 1'b1;
+          occupied <= (stored != (AW + 1)'(1));
+        end
+        default: ;
+      endcase
       if (append)
         wptr <= wptr + 1'b1;
       if (read)
         rptr <= rptr + 1'b1;
       read1 <= read;
       read2 <= read1;
-      if (read2)
-        last <= last + 1'b1;
-      if (pop && head_valid)
-        first <= first + 1'b1;
-      held <= held + 3'(read2) - 3'(pop && head_valid);
+      held  <= held + 3'(read2) - 3'(taken);
     end
 endmodule

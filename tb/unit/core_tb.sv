@@ -160,6 +160,7 @@ module core_tb
   int     free_delay_min = 4, free_delay_span = 60, ready_percent = 100;
   int     flushed_frees [2];
   bit     extra_free = 1'b0;
+  bit     echo_free = 1'b0;                  // repeat the next reader free on the next cycle
   logic [HANDLE_W+1:0] extra_free_data;
 
   always @(posedge clk)
@@ -208,6 +209,11 @@ module core_tb
             flushed_frees[out_port[pick]] = flushed_frees[out_port[pick]] + 1;
           free_valid <= 1'b1;
           free_data  <= {1'(out_port[pick]), flushed, HANDLE_W'(out_handle[pick])};
+          if (echo_free) begin
+            extra_free_data = {1'(out_port[pick]), flushed, HANDLE_W'(out_handle[pick])};
+            extra_free = 1'b1;
+            echo_free = 1'b0;
+          end
           in_reader[out_handle[pick]] = 1'b0;
           out_count--;
           out_handle[pick] = out_handle[out_count];
@@ -862,7 +868,12 @@ module core_tb
       add(k % NTAPS, t0 + 2200 + 13 * k, x, 500, 1'b1);
       add((k + 2) % NTAPS, t0 + 2200 + 13 * k + 900, x, 500, 1'b1);
     end
+    // a second free of a held record within the free pipeline's forwarding window
+    wait_until(t0 + 2500);
+    echo_free = 1'b1;
     drain(30000);
+    if (echo_free)
+      fail("repeated free not sent");
     @(negedge clk);
     extra_free_data = {2'b00, HANDLE_W'(handle_of(last_added))};
     extra_free = 1'b1;
@@ -870,7 +881,7 @@ module core_tb
     extra_free_data = {2'b00, 3'd0, REC_W'(packer_rec[0] + 100)};
     extra_free = 1'b1;
     tick(10);
-    extra_expect[C_DOUBLE_FREE - 40] = 2;
+    extra_expect[C_DOUBLE_FREE - 40] = 3;
     end_phase(30000);
     free_delay_span = 60;
     ready_percent = 100;

@@ -49,3 +49,62 @@ The fix is a registered grant: the arbiter chooses into a register and the RAM i
 - No run with the full design, so the core region's placement and the paths to the shell are unknown.
 - Hold time is not reported by these out-of-context runs.
 - Only seeds 1 and 2 were run.
+
+## Closing at 125 MHz
+
+We reran `make ooc-core` unchanged first and got the figures of the first table again. Then we took the worst path of every run, fixed its structure, and put every fix that the report justified into the next run. nextpnr reports only the worst path, so we also counted LUT levels on the synthesized netlist between flops and RAM pins, to find paths of the same kind before they showed up. No setting of the flow was changed.
+
+### Causes and fixes
+
+- Free arbiter into the held-bit RAM. The round-robin grant, the handle multiplexer and the reclaim multiplexer sat in front of the read address, and the held-bit RAMs are placed far from the arbiter (4.30 ns of routing in B seed 1). The grant is now registered, and each tap's read address and read enable are registered again, so the RAM pins are driven from flops. The clear is written one stage after the decision. The free path is five stages (grant, read, RAM output, fabric register and decision, write) and still takes one free per cycle. A free now checks the three clears written after its read instead of two. The handles are compared one stage early, so the decision only joins their valid bits. Reclaim reads the tail record once in four cycles per tap.
+- Queue and wheel occupancy. `wptr - rptr` fed `filling`, `full` and the wheel's `waiting`, so a pop reached the merge's pick through a carry chain. The count is now a register, and the flags of the next count are compared on the present count and selected by push and pop.
+- Table read address. `op_kind` and `op_loc` were decoded from the merge's chosen flops, three LUTs before the address multiplexer that drives all 64 table RAMs (5.18 ns of routing in A seed 1). Both are now registered from the next values of the flops they depend on, so the address is one LUT after a flop. A simulation check compares them with the old decode at every issue.
+- Wheel RAM output. The ring is four RAMs deep, and synthesis put the depth multiplexer between the RAM outputs (4.26 ns clock to output) and the fabric register. The ring is now four banks, each with its own fabric register, and the bank is selected after it. The head buffer shifts towards entry 0 at a pop, so the wheel head is a register.
+- Merge issue. The pop of a record queue decoded `chosen_tap`, and every issue waited on `op_ready` from the table's stage flops. A one-hot copy of the tap is registered with the pick, and the merge keeps its own copy of the table's ready flag, rebuilt a cycle ahead from the operations it issued. The copy sees the end of the sweep a cycle late and is otherwise exact, which a simulation check confirms after the first operation.
+- Admission. The record read is registered before it reaches the record RAMs, so it is answered three cycles after a release is taken, and the credit limit of five is unchanged. The decision is registered (stage 3) before it loads the descriptor and free registers, and its counter events are registered too. A decision is made only when stage 3, the port's descriptor register and the free register are empty, so `desc_ready` no longer reaches the backlog loop. Admission then takes one survivor in three cycles, the merge's own issue rate.
+- Frees into the free queues. The merge and admission frees are registered on the way, after their room check. Nothing else enters those queues, so they still have room a cycle later. `pd_core` checks in simulation that no free of the merge, the table or admission meets a full queue.
+
+The ordering, due times, admission arithmetic and counters are unchanged. `make unit-core` passed all 16 cases in both variants after every change, and `make core-iverilog` passed 16 of 16 in A and in B on the final RTL, with no simulation check printed. The latency from due + D to the descriptor grew by two to four cycles in the testbench, to at most 35 cycles, or 61 in the late-record case, against the 160 that it allows.
+
+### Runs
+
+Fmax in MHz, post-route, at 125 MHz.
+
+| Run | A seed 1 | A seed 2 | B seed 1 | B seed 2 | Worst path |
+|---|---|---|---|---|---|
+| before | 105.04 | 103.93 | 95.00 | 100.15 | free arbiter into the held-bit RAM address |
+| free path, occupancy counts, record read registered | 100.54 | 104.40 | 102.68 | 114.77 | merge into the table read address (A), merge pop into the queue count (B seed 1) |
+| table address registered, flags selected, frees registered | 109.22 | 114.38 | 111.99 | 108.11 | wheel RAM depth multiplexer (A), table RAM output (B) |
+| wheel banks and head register | 116.70 | 117.32 | 111.89 | 115.65 | table (A, B seed 2), admission backlog loop (B seed 1) |
+| admission events registered | 119.26 | 119.30 | 105.94 | stopped | table (A), admission backlog loop (B seed 1) |
+| admission decision registered | 111.23 | 128.01 | 122.59 | 108.28 | merge issue on `op_ready` (A seed 1), table (B) |
+| table ready copied in the merge | 123.85 | 127.47 | 119.96 | 122.85 | table RAM output into the compare terms (A seed 1, B) |
+
+The B seed 2 run of the fifth row was stopped during routing once the next change was ready.
+
+| Variant | LUTs | FFs | RAMW | Block RAM | LUTs outside the table and counters |
+|---|---|---|---|---|---|
+| A before | 9,677 | 10,576 | 150 | 96 | 4,631 |
+| A after | 10,028 | 11,242 | 141 | 96 | 4,982 |
+| B before | 11,110 | 11,663 | 175 | 100 | 5,487 |
+| B after | 11,386 | 12,348 | 166 | 100 | 5,763 |
+
+The last column subtracts the table synthesized alone (2,998 / 3,447 LUT4) and the counters' carry chains (2,048 / 2,176) from the TRELLIS_COMB count, as above. Both variants stay over the 4,500 of the plan. The changes of this round cost 351 LUTs in A and 276 in B, mostly the wheel's bank registers and head buffer and the longer free path.
+
+### Remaining paths
+
+A seed 2 meets 125 MHz. In the three other runs the worst path lies inside `pd_table`, from a table RAM output across the device into the registers of the compare terms:
+
+```
+A seed 1: u_table.g_sub[1].g_way[3].g_slice[3].u_ram DOB12 4.26, routing 3.51 (53,70) -> (53,19), terms[1]   8.07 ns
+B seed 1: u_table.g_sub[0].g_way[0].g_slice[2].u_ram DOB14 4.26, routing 3.78 (55,82) -> (54,27), terms[0]   8.34 ns
+B seed 2: u_table.g_sub[3].g_way[0].g_slice[2].u_ram DOB14 4.26, routing 3.58 (53,70) -> (53,14), terms[3]   8.14 ns
+```
+
+The RAM clock-to-output takes 4.26 ns of the 8 ns, and the 64 table RAMs are spread over the RAM rows of the device, so a register of its own behind each RAM output is the likely fix inside the table. In the earlier runs the table also showed the path from the terms through the subtable priority into the write data (8.52 ns in A seed 2 of the fourth row, 9.23 ns in B seed 2 of the sixth). We made no change to `pd_table`. Whether a path of the core outside the table is the next one after the table cannot be read from these reports, because nextpnr lists only the worst path.
+
+### Not checked
+
+- Only seeds 1 and 2 were run, out of context, and hold time is not reported.
+- The testbench has no case that sends two frees of one held record within three cycles from two different sources. One case repeats a reader free on the next cycle, which goes through the same queue and covers the forwarding of the latest clear. With that forwarding removed, the case fails with `DOUBLE_FREE` at 2 instead of 3.
+- The simulation checks in `pd_merge` and `pd_core` use `$error`. Verilator stops on them, but Icarus only prints them, so `make core-iverilog` passes even if one fires.
