@@ -1,4 +1,5 @@
 // PLLs, per-domain reset synchronizers and the receive clock monitor.
+`timescale 1ns/1fs
 module pd_clocks
   import pd_pkg::*;
 (
@@ -22,4 +23,104 @@ module pd_clocks
   input  logic [5:0]  rx_alive_toggle, // from each rx domain
   output logic [5:0]  rx_down
 );
+  // The capture clock lags the sram clock by 4 steps of an eighth of a VCO cycle at 750 MHz,
+  // 0.667 ns or 36 degrees, the point the SRAM timing budget puts inside both data windows.
+  localparam int CAPTURE_STEPS = 4;
+
+`ifdef SYNTHESIS
+  // PLL 0: 25 MHz / 4 x 15 = 93.75 MHz on CLKOP, VCO 750 MHz, 150 MHz on CLKOS and CLKOS2
+  (* FREQUENCY_PIN_CLKI = "25" *)
+  (* FREQUENCY_PIN_CLKOP = "93.75" *)
+  (* FREQUENCY_PIN_CLKOS = "150" *)
+  (* FREQUENCY_PIN_CLKOS2 = "150" *)
+  (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"), .STDBY_ENABLE("DISABLED"), .DPHASE_SOURCE("DISABLED"),
+    .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"), .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),
+    .CLKI_DIV(4), .CLKFB_DIV(15), .FEEDBK_PATH("CLKOP"),
+    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(8), .CLKOP_CPHASE(4), .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(5), .CLKOS_CPHASE(4), .CLKOS_FPHASE(0),
+    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(5), .CLKOS2_CPHASE(4), .CLKOS2_FPHASE(CAPTURE_STEPS)
+  ) u_pll_core (
+    .CLKI(clk_ref), .CLKFB(clk_core), .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0),
+    .PHASEDIR(1'b1), .PHASESTEP(1'b1), .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0),
+    .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(clk_core), .CLKOS(clk_sram), .CLKOS2(clk_sram_cap), .CLKOS3(), .LOCK(lock_core),
+    .INTLOCK(), .REFCLK(), .CLKINTFB());
+
+  // PLL 1: 25 MHz x 5 = 125 MHz on CLKOP and, 1.25 VCO cycles later, on CLKOS, VCO 625 MHz
+  (* FREQUENCY_PIN_CLKI = "25" *)
+  (* FREQUENCY_PIN_CLKOP = "125" *)
+  (* FREQUENCY_PIN_CLKOS = "125" *)
+  (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"), .STDBY_ENABLE("DISABLED"), .DPHASE_SOURCE("DISABLED"),
+    .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"), .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),
+    .CLKI_DIV(1), .CLKFB_DIV(5), .FEEDBK_PATH("CLKOP"),
+    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(5), .CLKOP_CPHASE(2), .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(5), .CLKOS_CPHASE(3), .CLKOS_FPHASE(2)
+  ) u_pll_tx (
+    .CLKI(clk_ref), .CLKFB(clk_tx), .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0),
+    .PHASEDIR(1'b1), .PHASESTEP(1'b1), .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0),
+    .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(clk_tx), .CLKOS(clk_tx90), .CLKOS2(), .CLKOS3(), .LOCK(lock_tx),
+    .INTLOCK(), .REFCLK(), .CLKINTFB());
+`else
+  // SIMULATION CLOCKS
+  localparam real CORE_HALF = 16.0 / 3.0;
+  localparam real SRAM_HALF = 10.0 / 3.0;
+  localparam real TX_HALF   = 4.0;
+  localparam real CAPTURE   = CAPTURE_STEPS * 1000.0 / 750.0 / 8.0;
+
+  logic [3:0] ref_edges;
+
+  initial begin
+    ref_edges = '0;
+    clk_core = 1'b0;
+    clk_sram = 1'b0;
+    clk_tx   = 1'b0;
+  end
+
+  always #(CORE_HALF) clk_core = !clk_core;
+  always #(SRAM_HALF) clk_sram = !clk_sram;
+  always #(TX_HALF)   clk_tx   = !clk_tx;
+
+  assign #(CAPTURE) clk_sram_cap = clk_sram;
+  assign #(2.0)     clk_tx90     = clk_tx;
+
+  always @(posedge clk_ref)
+    if (ref_edges != '1)
+      ref_edges <= ref_edges + 1'b1;
+
+  assign lock_core = ref_edges >= 4'd8;
+  assign lock_tx   = ref_edges >= 4'd8;
+`endif
+
+  // RESETS
+  // The register pulses are stretched to four core cycles before they reset the engine.
+  logic       por_request, engine_request;
+  logic [1:0] engine_count;
+
+  assign por_request = !rst_n || !lock_core;
+  assign rst_usb_req = por_request;
+
+  pd_reset_sync u_por_core (.clk(clk_core), .rst_in(por_request), .rst_out(rst_por_core));
+
+  always_ff @(posedge clk_core or posedge rst_por_core)
+    if (rst_por_core) begin
+      engine_count   <= '0;
+      engine_request <= 1'b0;
+    end else begin
+      if (core_reset_pulse || sram_reset_pulse)
+        engine_count <= '1;
+      else if (engine_count != 0)
+        engine_count <= engine_count - 1'b1;
+      engine_request <= core_reset_pulse || sram_reset_pulse || engine_count != 0;
+    end
+
+  pd_reset_sync u_core_reset (.clk(clk_core), .rst_in(por_request || engine_request), .rst_out(rst_core));
+  pd_reset_sync u_sram_reset (.clk(clk_sram), .rst_in(por_request || engine_request), .rst_out(rst_sram));
+
+  // CLOCK MONITOR
+  pd_clock_monitor u_monitor (.clk_core, .rst(rst_por_core), .alive_toggle(rx_alive_toggle), .down(rx_down));
 endmodule

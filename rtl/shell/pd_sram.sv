@@ -50,4 +50,285 @@ module pd_sram
   output logic [37:0]                 sram_a,
   inout  wire  [71:0]                 sram_dq
 );
+  localparam int READ_LATENCY = 6;                        // issue register to read_word
+
+  typedef struct packed {
+    logic       valid;
+    logic       port;
+    logic       sof;
+    logic       eof;
+    logic [3:0] bytes;
+  } tag_t;
+
+  // WRITE STAGES
+  // One word per tap waits here, so the tap FIFOs see a registered ready.
+  logic [NTAPS-1:0] stage_valid, write_grant;
+  bufwrite_t [NTAPS-1:0] stage_data;
+  logic             running;
+
+  always_ff @(posedge clk_sram or posedge rst_sram)
+    if (rst_sram)
+      running <= 1'b0;
+    else
+      running <= 1'b1;
+
+  assign wr_ready = ~stage_valid & {NTAPS{running}};
+
+  always_ff @(posedge clk_sram or posedge rst_sram)
+    if (rst_sram)
+      stage_valid <= '0;
+    else
+      for (int t = 0; t < NTAPS; t++)
+        if (wr_valid[t] && wr_ready[t])
+          stage_valid[t] <= 1'b1;
+        else if (write_grant[t])
+          stage_valid[t] <= 1'b0;
+
+  always_ff @(posedge clk_sram)
+    for (int t = 0; t < NTAPS; t++)
+      if (wr_valid[t] && wr_ready[t])
+        stage_data[t] <= wr_data[t];
+
+  // WRITTEN-UP-TO POINTERS
+  logic                     cmd_valid, cmd_write, issue_valid, issue_write;
+  logic [SRAM_ADDR_W-1:0]   issue_addr;
+  logic [63:0]              issue_data;
+  tag_t                     cmd_tag, issue_tag;
+  logic [NTAPS-1:0][15:0]   written;
+
+  always_ff @(posedge clk_sram or posedge rst_sram)
+    if (rst_sram)
+      written <= '0;
+    else
+      for (int t = 0; t < NTAPS; t++)
+        if (issue_valid && issue_write && issue_addr[18:16] == TAP_W'(t))
+          written[t] <= issue_addr[15:0] + 1'b1;
+
+  // READERS
+  logic [NTOOL-1:0]                    read_req, read_grant, read_sof, read_eof;
+  logic [NTOOL-1:0][SRAM_ADDR_W-1:0]   read_addr;
+  logic [NTOOL-1:0][3:0]               read_bytes;
+  logic [NTOOL-1:0]                    reader_free, free_ack, free_flushed, flushing, word_done;
+  logic [NTOOL-1:0][HANDLE_W-1:0]      free_handle;
+  logic [NTOOL-1:0][9:0]               space;
+
+  // The frame FIFOs sit with their transmit ports, so their room is registered on arrival. A
+  // word pushed is counted out of pending one cycle later than fw_space can show it.
+  always_ff @(posedge clk_sram)
+    space <= fw_space;
+
+  for (genvar p = 0; p < NTOOL; p++) begin : g_reader
+    pd_sram_reader #(.NTAPS(NTAPS)) u_reader (
+      .clk_sram, .rst_sram, .clk_core, .rst_core,
+      .desc_valid(desc_valid[p]), .desc_ready(desc_ready[p]), .desc_data(desc_data[p]),
+      .written,
+      .read_req(read_req[p]), .read_grant(read_grant[p]), .read_addr(read_addr[p]),
+      .read_sof(read_sof[p]), .read_eof(read_eof[p]), .read_bytes(read_bytes[p]),
+      .fw_space(space[p]), .word_done(word_done[p]),
+      .free_valid(reader_free[p]), .free_ack(free_ack[p]), .free_flushed(free_flushed[p]),
+      .free_handle(free_handle[p]),
+      .tx_reset(tx_reset_sram[p]), .flushing(flushing[p]));
+  end
+
+  assign flush_busy = flushing;
+
+  // ARBITER
+  // Reads go first, round robin within reads and within writes. A read never directly follows
+  // a write, because the write data still holds the bus when the read data would arrive. Each
+  // class keeps a mask of the requesters after its last grant, so a pick needs no comparison.
+  localparam int READER_W = NTOOL > 1 ? $clog2(NTOOL) : 1;
+  localparam int WRITER_W = NTAPS > 1 ? $clog2(NTAPS) : 1;
+
+  // lowest requester after the last grant, else the lowest requester, one-hot
+  function automatic logic [7:0] round_robin(input logic [7:0] request, input logic [7:0] after);
+    logic [7:0] late, pick;
+    late = request & after;
+    for (int i = 0; i < 8; i++)
+      pick[i] = late[i] && !(|(late & 8'((1 << i) - 1)))
+                || request[i] && late == 0 && !(|(request & 8'((1 << i) - 1)));
+    return pick;
+  endfunction
+
+  // the requesters after a one-hot grant
+  function automatic logic [7:0] after_grant(input logic [7:0] grant);
+    logic [7:0] after;
+    for (int i = 0; i < 8; i++)
+      after[i] = |(grant & 8'((1 << i) - 1));
+    return after;
+  endfunction
+
+  logic [NTOOL-1:0]    read_after, read_pick;
+  logic [NTAPS-1:0]    write_after, write_pick;
+  logic                grant_read, grant_write;
+  logic [READER_W-1:0] read_index;
+  logic [WRITER_W-1:0] write_index;
+
+  always_comb begin
+    read_pick  = NTOOL'(round_robin(8'(read_req), 8'(read_after)));
+    write_pick = NTAPS'(round_robin(8'(stage_valid), 8'(write_after)));
+
+    read_index = '0;
+    for (int p = 0; p < NTOOL; p++)
+      if (read_pick[p])
+        read_index = READER_W'(p);
+    write_index = '0;
+    for (int t = 0; t < NTAPS; t++)
+      if (write_pick[t])
+        write_index = WRITER_W'(t);
+
+    grant_read  = |read_req && !(cmd_valid && cmd_write);
+    grant_write = |stage_valid && !(|read_req);
+
+    read_grant  = grant_read ? read_pick : '0;
+    write_grant = grant_write ? write_pick : '0;
+  end
+
+  always_ff @(posedge clk_sram or posedge rst_sram)
+    if (rst_sram) begin
+      read_after  <= '0;
+      write_after <= '0;
+    end else begin
+      if (grant_read)
+        read_after <= NTOOL'(after_grant(8'(read_pick)));
+      if (grant_write)
+        write_after <= NTAPS'(after_grant(8'(write_pick)));
+    end
+
+  // COMMAND AND ISSUE REGISTERS
+  // A write's address and data are taken from its stage a cycle after the grant, which keeps the
+  // wide multiplexers off the arbiter's path. The stage only refills at the end of that cycle.
+  logic [SRAM_ADDR_W-1:0] cmd_read_addr;
+  logic [WRITER_W-1:0]    cmd_writer;
+
+  always_ff @(posedge clk_sram or posedge rst_sram)
+    if (rst_sram) begin
+      cmd_valid   <= 1'b0;
+      cmd_write   <= 1'b0;
+      cmd_tag     <= '0;
+      issue_valid <= 1'b0;
+      issue_write <= 1'b0;
+      issue_tag   <= '0;
+    end else begin
+      cmd_valid     <= grant_read || grant_write;
+      cmd_write     <= grant_write;
+      cmd_tag.valid <= grant_read;
+      issue_valid   <= cmd_valid;
+      issue_write   <= cmd_write;
+      issue_tag     <= cmd_tag;
+      if (grant_read) begin
+        cmd_tag.port       <= read_index[0];
+        cmd_tag.sof        <= read_sof[read_index];
+        cmd_tag.eof        <= read_eof[read_index];
+        cmd_tag.bytes      <= read_bytes[read_index];
+      end
+    end
+
+  always_ff @(posedge clk_sram) begin
+    cmd_read_addr <= read_addr[read_index];
+    cmd_writer    <= write_index;
+    issue_addr    <= cmd_write ? {TAP_W'(cmd_writer), stage_data[cmd_writer].addr} : cmd_read_addr;
+    issue_data    <= stage_data[cmd_writer].data;
+  end
+
+  // CONTROLLERS
+  logic [1:0][35:0] read_word;
+  logic [1:0]       read_error;
+
+  for (genvar k = 0; k < 2; k++) begin : g_io
+    pd_sram_io u_io (
+      .clk_sram, .clk_sram_cap, .rst_sram,
+      .cmd_valid(issue_valid), .cmd_write(issue_write), .cmd_addr(issue_addr),
+      .cmd_data(issue_data[32*k +: 32]),
+      .read_word(read_word[k]), .read_error(read_error[k]),
+      .sram_clk(sram_clk[k]), .sram_cen_n(sram_cen_n[k]), .sram_ce_n(sram_ce_n[k]),
+      .sram_adv_ld(sram_adv_ld[k]), .sram_we_n(sram_we_n[k]), .sram_bw_n(sram_bw_n[4*k +: 4]),
+      .sram_a(sram_a[19*k +: 19]), .sram_dq(sram_dq[36*k +: 36]));
+  end
+
+  // RETURN TAGS
+  tag_t tag_pipe [READ_LATENCY];
+
+  always_ff @(posedge clk_sram or posedge rst_sram)
+    if (rst_sram)
+      for (int i = 0; i < READ_LATENCY; i++)
+        tag_pipe[i] <= '0;
+    else begin
+      tag_pipe[0] <= issue_tag.valid ? issue_tag : '0;
+      for (int i = 1; i < READ_LATENCY; i++)
+        tag_pipe[i] <= tag_pipe[i-1];
+    end
+
+  // RETURN
+  tag_t             back;
+  logic [NTOOL-1:0] returned, returned_late;
+
+  assign back = tag_pipe[READ_LATENCY-1];
+
+  always_ff @(posedge clk_sram or posedge rst_sram)
+    if (rst_sram) begin
+      fw_valid      <= '0;
+      returned      <= '0;
+      returned_late <= '0;
+      word_done     <= '0;
+      parity_err <= 1'b0;
+    end else begin
+      for (int p = 0; p < NTOOL; p++) begin
+        returned[p] <= back.valid && back.port == 1'(p);
+        fw_valid[p] <= back.valid && back.port == 1'(p) && !flushing[p];
+      end
+      returned_late <= returned;
+      word_done     <= returned_late;
+      parity_err <= back.valid && (read_error != 0);
+    end
+
+  always_ff @(posedge clk_sram)
+    for (int p = 0; p < NTOOL; p++) begin
+      fw_sof[p]   <= back.sof;
+      fw_eof[p]   <= back.eof;
+      fw_bytes[p] <= back.bytes;
+      fw_data[p]  <= {read_word[1][31:0], read_word[0][31:0]};
+    end
+
+  // FREES
+  // The chosen free waits in a register, so the free FIFO's write side sees a registered valid.
+  logic                last_freer, free_pick, free_found, free_take, free_wready, free_held;
+  logic [HANDLE_W+1:0] free_word;
+
+  always_comb begin
+    free_found = 1'b0;
+    free_pick  = 1'b0;
+    for (int p = 0; p < NTOOL; p++)
+      if (!free_found && reader_free[p] && 1'(p) != last_freer) begin
+        free_found = 1'b1;
+        free_pick  = 1'(p);
+      end
+    for (int p = 0; p < NTOOL; p++)
+      if (!free_found && reader_free[p]) begin
+        free_found = 1'b1;
+        free_pick  = 1'(p);
+      end
+
+    free_take = free_found && (!free_held || free_wready);
+    for (int p = 0; p < NTOOL; p++)
+      free_ack[p] = free_take && free_pick == 1'(p);
+  end
+
+  always_ff @(posedge clk_sram or posedge rst_sram)
+    if (rst_sram) begin
+      last_freer <= 1'b0;
+      free_held  <= 1'b0;
+      free_word  <= '0;
+    end else if (free_take) begin
+      last_freer <= free_pick;
+      free_held  <= 1'b1;
+      free_word  <= {free_pick, free_flushed[free_pick], free_handle[free_pick]};
+    end else if (free_wready) begin
+      free_held  <= 1'b0;
+    end
+
+  pd_async_fifo #(.WIDTH(HANDLE_W + 2), .DEPTH_LOG2(4)) u_free (
+    .wclk(clk_sram), .wrst(rst_sram), .wvalid(free_held), .wready(free_wready), .wdata(free_word),
+    .wcount(),
+    .rclk(clk_core), .rrst(rst_core), .rvalid(free_valid), .rready(free_ready), .rdata(free_data),
+    .rcount());
 endmodule

@@ -1,0 +1,228 @@
+pallet-dedup pins, banks and interface timing
+=============================================
+
+Both images use one pin file, ``constraints/pallet_dedup.lpf``, and one set of shell regions. The PHYs sit on the two upper side banks at 2.5 V, each SRAM fills the lower bank of its side at 3.3 V, and the reference clock, board reset and FIFO bridge share bank 0 on top. ``make pins`` runs ``scripts/check_pins.py``, which reads the top level's port list, the pin file and the device's I/O database and fails unless every port bit has exactly one pin and one I/O standard, every pin sits in the bank given below, the standards of a bank agree on one VCCIO, and every receive clock is on a clock input pin.
+
+Banks
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Side
+     - VCCIO
+     - Pins used / pins
+     - Contents
+   * - 7
+     - left, upper
+     - 2.5 V
+     - 39 / 48
+     - PHY 0 to 2 (36), MDC, MDIO, PHY reset
+   * - 2
+     - right, upper
+     - 2.5 V
+     - 36 / 48
+     - PHY 3 to 5
+   * - 6
+     - left, lower
+     - 3.3 V
+     - 64 / 64
+     - SRAM 0
+   * - 3
+     - right, lower
+     - 3.3 V
+     - 64 / 64
+     - SRAM 1
+   * - 0
+     - top
+     - 3.3 V
+     - 17 / 56
+     - reference clock, board reset, FIFO bridge
+   * - 1, 4
+     - top, bottom
+     - 3.3 V
+     - 0
+     - spare
+   * - 8
+     - bottom
+     - 3.3 V
+     - 0
+     - configuration flash
+
+OE# of each SRAM is tied low on the board, so an SRAM needs exactly the 64 pins of its bank, the bank's VREF pin included (V4 in bank 6, V29 in bank 3). No standard in these banks uses a reference voltage. The bytes are placed in order along the bank with their parity bit after each byte, then clock and control, then the address.
+
+Clock pins
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Pin
+     - Function
+   * - ``clk_ref``
+     - B3
+     - PLL input (ULC_GPLL1T_IN), bank 0
+   * - ``usb_clk``
+     - A17
+     - PCLKT0_1, bank 0
+   * - ``phy_rxc[0]``, ``phy_rxc[1]``, ``phy_rxc[2]``
+     - P6, N6, L7
+     - PCLKT7_0, PCLKT7_1, GR_PCLK7_0
+   * - ``phy_rxc[3]``, ``phy_rxc[4]``, ``phy_rxc[5]``
+     - P27, N27, L26
+     - PCLKT2_0, PCLKT2_1, GR_PCLK2_0
+
+Each upper side bank has two PCLK pins, so PHY 2 and PHY 5 take the bank's GR_PCLK pin. Their clock reaches the global network by a longer path, which the receive budget below has to absorb.
+
+The clock constraints of the pin file are 25 MHz on ``clk_ref``, 60 MHz on ``usb_clk``, 125 MHz on each ``phy_rxc``, and on the PLL outputs 93.75 MHz (``clk_core``), 150 MHz (``clk_sram`` and ``clk_sram_cap``) and 125 MHz (``clk_tx`` and ``clk_tx90``). PLL 0 divides the reference by 4 and multiplies by 15 with feedback from CLKOP (divide 8), so its VCO runs at 750 MHz and CLKOS and CLKOS2 (divide 5) give 150 MHz. PLL 1 runs its VCO at 625 MHz and gives 125 MHz on CLKOP and CLKOS, CLKOS 1.25 VCO cycles (90 degrees) later. ``ecppll`` reproduces PLL 1. For PLL 0 it settles on a 562.5 MHz VCO that cannot make 150 MHz, so its dividers and phases are set by hand in the same convention.
+
+SRAM timing budget
+------------------
+
+Each SRAM gets an inverted copy of the sram clock from an ODDRX1F, so its rising edge falls in the middle of the address cycle. Address and control leave from output registers on ``clk_sram``. The data pads have output, tristate and input registers in one I/O cell, and those share a single clock, so the whole data bus runs on ``clk_sram_cap``. The capture phase therefore has to suit both the write data leaving and the read data arriving. A read's data is driven by the part after the first SRAM clock edge that follows its address edge and is taken by the controller at the second. A write's data is taken by the part at the second edge.
+
+Figures marked *assumed* are not from a data sheet in hand. The others come from the speed grade 8 timing database of the open ECP5 tool chain. Times are in ns and start at the ``clk_sram`` edge that launches the address at the I/O cell's clock pin. Clock tree skew between the pads of one bank is not in the database and has to come out of the margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value (ns)
+     - Source
+   * - Period at 150 MHz, ``T``
+     - 6.667
+     -
+   * - SRAM clock to output, tCO
+     - 3.8 max
+     - assumed
+   * - SRAM output hold, tOH
+     - 1.5 min
+     - assumed
+   * - SRAM setup, tS, and hold, tH
+     - 1.5, 0.5
+     - assumed
+   * - SRAM clock to high impedance, tCHZ
+     - 3.0 max
+     - assumed
+   * - Board trace, each way, clock included
+     - 1.0
+     - assumed
+   * - Output register clock to pad logic (OREG)
+     - 1.018
+     - database
+   * - ODDRX1F clock to pad logic
+     - 0.739 to 0.743
+     - database
+   * - Tristate register clock to pad logic (TSREG)
+     - 0.763
+     - database
+   * - LVCMOS33 output buffer
+     - 1.819 to 2.193
+     - database
+   * - LVCMOS33 output enable
+     - 2.113 to 2.542
+     - database
+   * - LVCMOS33 input buffer
+     - 0.921 to 0.970
+     - database
+   * - Input register setup, hold (IREG)
+     - 0.317, 0.258
+     - database
+
+The SRAM clock edge that takes the address arrives at ``S0 = T/2 + 0.741 + 2.006 + 1.0``, between 6.891 and 7.269. Address and control arrive between 3.837 and 4.211.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Arithmetic
+     - Slack (ns)
+   * - Address setup
+     - 6.891 - 4.211 - 1.5
+     - 1.180
+   * - Address hold
+     - 6.667 + 3.837 - 7.269 - 0.5
+     - 2.735
+   * - Write data setup, launched at ``2T + phase``
+     - 6.891 - phase - 4.211 - 1.5
+     - 1.180 - phase
+   * - Write data hold
+     - 6.667 + phase + 3.837 - 7.269 - 0.5
+     - 2.735 + phase
+   * - Read data valid at the input register
+     - 6.667 + 7.269 + 3.8 + 1.0 + 0.970
+     - from 19.706
+   * - Read data held at the input register
+     - 13.333 + 6.891 + 1.5 + 1.0 + 0.921
+     - until 23.645
+   * - Read capture setup, at ``3T + phase``
+     - 20.0 + phase - 19.706 - 0.317
+     - phase - 0.023
+   * - Read capture hold
+     - 23.645 - 20.0 - phase - 0.258
+     - 3.387 - phase
+
+The phase must lie between 0.023 and 1.180 ns. The PLL moves CLKOS2 in eighths of a 750 MHz VCO cycle, 0.167 ns or 9 degrees at 150 MHz, and we take 4 steps, 0.667 ns or 36 degrees. That leaves 0.513 ns of write setup and 0.644 ns of read setup, and at least 2.7 ns on every hold.
+
+Bus handover
+~~~~~~~~~~~~
+
+The part takes write data at the edge on which it starts to drive the data of a read issued in the next cycle, and our write data, launched at ``2T + phase``, stays on the pins until about 4.2 ns after that edge. A read that directly follows a write would therefore meet our drivers for about 2.3 ns. The arbiter never issues a read in the cycle after a write and leaves that cycle idle, which costs one cycle each time the SRAM turns from writing to reading. A write after a read is allowed. The part lets go of the bus 3.0 ns (assumed) after its last read edge, at 23.602 at the latest, and our drivers come on at ``3T + phase + 0.763 + 2.113``, 23.543 at the earliest. The two overlap by 0.06 ns only when every figure is at its limit, and by none with typical figures. The unit testbench runs its SRAM model with the typical pad delays and flags any cycle in which both sides drive.
+
+Crossings between the two clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read data moves from the input registers to ``clk_sram`` at the next sram edge, ``T - phase`` = 6.0 ns later. Write data and its enable leave the sram domain from a register on the falling edge, ``T/2 + phase`` = 4.0 ns before the capture clock takes them, with ``T/2 - phase`` = 2.667 ns of hold. nextpnr reports both paths as crossings between unrelated clocks and does not check them against these numbers, so the routed delays have to be read from its report.
+
+RGMII timing budget
+-------------------
+
+The PHYs are assumed to add the receive clock delay themselves (internal delay mode), so each receive data bit is valid at least 1.0 ns before and after each RXC edge at our pins (assumed). The data goes through the LVCMOS25 input buffer (0.826 to 0.876 ns, database) into an IDDRX1F (setup 0.305 ns, hold 0.197 ns, database). If ``D`` is the delay from the RXC pin to the IDDRX1F clock pins, the data is captured correctly when
+
+- setup: ``D >= -1.0 + 0.876 + 0.305``, so ``D >= 0.181``,
+- hold: ``D + 0.197 <= 1.0 + 0.826``, so ``D <= 1.629``.
+
+``D`` is a routed delay through the clock input and the global or edge clock network, which the cell database does not give. It must be read from the routed design for each RXC, and the GR_PCLK pins of PHY 2 and PHY 5 give the longest. Where it lies outside 0.181 to 1.629 ns, an input delay on the data pins or the PHY's own delay setting has to move the window. This is open until the full design is routed.
+
+On transmit, TXC comes from an ODDRX1F on ``clk_tx90`` and the data from ODDRX1F cells on ``clk_tx``. Both go through the same kind of register and output buffer (0.739 to 0.743 ns and 1.736 to 1.766 ns, database), so at the pins TXC trails the data by 2.0 ns within 0.034 ns. The PHY is assumed to need 1.0 ns of setup and 0.8 ns of hold with the clock delay provided by us, and the board to match TXC and TXD traces. With 0.2 ns of clock skew between ``clk_tx`` and ``clk_tx90`` (assumed), setup and hold both have 2.0 - 0.034 - 0.2 = 1.766 ns, a slack of 0.766 and 0.966 ns.
+
+Shell regions
+-------------
+
+nextpnr 0.11 ignores region commands in a pin file, so the regions are set by ``flow/regions.py`` before placement, through nextpnr's own region calls. Each rectangle is given in tiles, with x from 0 (left) to 126 and y from 0 (top) to 95. Logic, I/O cells, PLLs and clock buffers are placed by the pin file and are not held to a region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x
+     - y
+     - Units
+   * - ``phy0``, ``phy1``, ``phy2``
+     - 2-17, 18-33, 34-49
+     - 2-46
+     - receive and transmit ports of PHY 0 to 2
+   * - ``phy5``, ``phy4``, ``phy3``
+     - 77-92, 93-108, 109-124
+     - 2-46
+     - receive and transmit ports of PHY 5 to 3
+   * - ``host``
+     - 50-76
+     - 2-24
+     - host bridge, registers, statistics and MDIO
+   * - ``clocks``
+     - 2-9
+     - 2-9
+     - reset synchronizers and clock monitor
+   * - ``sram_io0``, ``sram_io1``
+     - 2-9, 117-124
+     - 47-93
+     - pin logic of SRAM 0 and SRAM 1
+   * - ``sram``
+     - 50-76
+     - 72-93
+     - arbiter, write stages, readers and their FIFOs
+
+The core is placed freely in the rest of the die, which holds most of the block RAM columns between rows 22 and 82. The sizes follow the unit estimates of the plan with room to spare. They were checked only against the units as they stood when the regions were written.

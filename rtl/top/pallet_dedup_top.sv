@@ -1,0 +1,258 @@
+// Top level of the dedup engine: clocks, the six PHY ports, the SRAM controllers, the host bridge and the core.
+module pallet_dedup_top
+  import pd_pkg::*;
+#(
+  parameter byte VARIANT = "A"
+) (
+  input  logic        clk_ref,
+  input  logic        rst_n,
+
+  // PHYS
+  input  logic [5:0]  phy_rxc,
+  input  logic [5:0]  phy_rx_ctl,
+  input  logic [23:0] phy_rxd,
+  output logic [5:0]  phy_txc,
+  output logic [5:0]  phy_tx_ctl,
+  output logic [23:0] phy_txd,
+  output logic        phy_mdc,
+  inout  wire         phy_mdio,
+  output logic        phy_rst_n,
+
+  // SRAMS
+  output logic [1:0]  sram_clk,
+  output logic [1:0]  sram_cen_n,
+  output logic [1:0]  sram_ce_n,
+  output logic [1:0]  sram_adv_ld,
+  output logic [1:0]  sram_we_n,
+  output logic [7:0]  sram_bw_n,
+  output logic [37:0] sram_a,
+  inout  wire  [71:0] sram_dq,
+
+  // FIFO BRIDGE
+  input  logic        usb_clk,
+  inout  wire  [7:0]  usb_d,
+  input  logic        usb_rxf_n,
+  input  logic        usb_txe_n,
+  output logic        usb_rd_n,
+  output logic        usb_wr_n,
+  output logic        usb_oe_n,
+  output logic        usb_siwu_n
+);
+  localparam int NTAPS = (VARIANT == "A") ? 4 : 5;
+  localparam int NTOOL = NUM_PHY - NTAPS;                // tool port p is PHY NTAPS + p
+
+  // CLOCKS AND RESETS
+  logic clk_core, clk_sram, clk_sram_cap, clk_tx, clk_tx90;
+  logic lock_core, lock_tx, rst_por_core, rst_core, rst_sram, rst_usb_req, rst_usb;
+  logic [31:0] reg_control, reg_reset;
+  logic [5:0]  rx_alive_toggle, rx_down;
+
+  pd_clocks u_clocks (
+    .clk_ref, .rst_n, .clk_core, .clk_sram, .clk_sram_cap, .clk_tx, .clk_tx90, .lock_core, .lock_tx,
+    .rst_por_core, .rst_core, .rst_sram, .rst_usb_req,
+    .core_reset_pulse(reg_reset[16]), .sram_reset_pulse(reg_reset[17]),
+    .rx_alive_toggle, .rx_down);
+
+  pd_reset_sync u_usb_reset (.clk(usb_clk), .rst_in(rst_usb_req), .rst_out(rst_usb));
+
+  always_ff @(posedge clk_core or posedge rst_por_core)
+    if (rst_por_core)
+      phy_rst_n <= 1'b0;
+    else
+      phy_rst_n <= 1'b1;
+
+  // CORE
+  logic [TIME_W-1:0]      now, now_gray;
+  logic                   core_ready, wheel_empty;
+  logic [NTAPS-1:0]       rec_valid, rec_ready;
+  record_t                rec_data [NTAPS];
+  tail_t                  tail [NTAPS], next_head [NTAPS];
+  logic [NTOOL-1:0]       desc_valid, desc_ready, tx_hold;
+  desc_t                  desc_data [NTOOL];
+  logic                   free_valid, free_ready;
+  logic [HANDLE_W+1:0]    free_data;
+  logic                   w_req, w_ack, dbg_rd, dbg_wr, dbg_busy, dbg_refused;
+  logic [W_REG_W-1:0]     w_value;
+  logic [T_REG_W-1:0]     t_value;
+  logic [14:0]            pref;
+  digest_cfg_t            cfg;
+  logic [LOC_W-1:0]       dbg_loc;
+  entry_t                 dbg_wdata, dbg_rdata;
+  logic                   parity_core, core_snap_req, core_cnt_clear;
+  logic [88*64-1:0]       core_snap_counts;
+
+  pd_core #(.VARIANT(VARIANT)) u_core (
+    .clk(clk_core), .rst(rst_core), .now, .core_ready, .wheel_empty,
+    .rec_valid, .rec_ready, .rec_data, .tail, .next_head,
+    .desc_valid, .desc_ready, .desc_data, .free_valid, .free_ready, .free_data, .tx_hold,
+    .w_req, .w_value, .w_ack, .t_value, .pref, .ingest_en(reg_control[0]),
+    .dbg_rd, .dbg_wr, .dbg_loc, .dbg_wdata, .dbg_busy, .dbg_refused, .dbg_rdata,
+    .parity_err(parity_core), .snap_req(core_snap_req), .cnt_clear(core_cnt_clear),
+    .snap_counts(core_snap_counts));
+
+  always_ff @(posedge clk_core)
+    now_gray <= bin2gray(now);
+
+  // RECEIVE PORTS
+  // A held rx domain rejoins only once its record FIFO has drained.
+  logic [5:0]             rx_hold, rec_empty, rx_snap_ack_tgl;
+  logic [5:0][5*64-1:0]   rx_snap_counts;
+  logic                   snap_req_tgl, clear_req_tgl;
+  logic [NTAPS-1:0]       wr_valid, wr_ready;
+  bufwrite_t              wr_data [NTAPS];
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core)
+      rx_hold <= '1;
+    else
+      for (int n = 0; n < 6; n++)
+        if (reg_reset[n] || rx_down[n])
+          rx_hold[n] <= 1'b1;
+        else if (rec_empty[n])
+          rx_hold[n] <= 1'b0;
+
+  for (genvar n = 0; n < 6; n++) begin : g_rx
+    if (n < NTAPS) begin : g_tap
+      pd_rx_port #(.IS_TAP(1'b1), .TAP(n)) u_rx (
+        .rxc(phy_rxc[n]), .rx_ctl(phy_rx_ctl[n]), .rxd(phy_rxd[4*n +: 4]),
+        .clk_core, .rst_core, .rx_hold(rx_hold[n]), .now_gray, .tail(tail[n]),
+        .restart_head(next_head[n]), .core_ready, .ingest_en(reg_control[0]), .cfg,
+        .rec_valid(rec_valid[n]), .rec_ready(rec_ready[n]), .rec_data(rec_data[n]),
+        .rec_empty(rec_empty[n]), .alive_toggle(rx_alive_toggle[n]),
+        .clk_sram, .rst_sram, .wr_valid(wr_valid[n]), .wr_ready(wr_ready[n]), .wr_data(wr_data[n]),
+        .snap_req_tgl, .clear_req_tgl, .snap_ack_tgl(rx_snap_ack_tgl[n]),
+        .snap_counts(rx_snap_counts[n]));
+    end else begin : g_tool
+      pd_rx_port #(.IS_TAP(1'b0), .TAP(n)) u_rx (
+        .rxc(phy_rxc[n]), .rx_ctl(phy_rx_ctl[n]), .rxd(phy_rxd[4*n +: 4]),
+        .clk_core, .rst_core, .rx_hold(rx_hold[n]), .now_gray, .tail('0),
+        .restart_head('0), .core_ready, .ingest_en(reg_control[0]), .cfg,
+        .rec_valid(), .rec_ready(1'b0), .rec_data(),
+        .rec_empty(rec_empty[n]), .alive_toggle(rx_alive_toggle[n]),
+        .clk_sram, .rst_sram, .wr_valid(), .wr_ready(1'b0), .wr_data(),
+        .snap_req_tgl, .clear_req_tgl, .snap_ack_tgl(rx_snap_ack_tgl[n]),
+        .snap_counts(rx_snap_counts[n]));
+    end
+  end
+
+  // TRANSMIT RESETS
+  // Each PHY's tx domain is reset by a lost tx PLL lock, its RESET.TX bit or the engine reset.
+  logic       lock_core_sync, lock_tx_sync;
+  logic [5:0] tx_reset_request, rst_tx, tx_in_reset;
+
+  pd_sync #(.WIDTH(2)) u_lock_sync (.clk(clk_core), .rst(rst_por_core), .d({lock_tx, lock_core}),
+                                    .q({lock_tx_sync, lock_core_sync}));
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core)
+      tx_reset_request <= '1;
+    else
+      tx_reset_request <= reg_reset[13:8] | {6{!lock_tx_sync}};
+
+  for (genvar n = 0; n < 6; n++) begin : g_tx_reset
+    pd_reset_sync u_reset (.clk(clk_tx), .rst_in(tx_reset_request[n] || !lock_tx), .rst_out(rst_tx[n]));
+  end
+
+  pd_sync #(.WIDTH(6), .RESET_VALUE('1)) u_tx_reset_core (.clk(clk_core), .rst(rst_core), .d(rst_tx),
+                                                         .q(tx_in_reset));
+
+  // SRAM
+  logic [NTOOL-1:0]        tx_reset_sram, fw_reset, flush_busy, flush_core;
+  logic [NTOOL-1:0]        fw_valid, fw_sof, fw_eof;
+  logic [NTOOL-1:0][3:0]   fw_bytes;
+  logic [NTOOL-1:0][63:0]  fw_data;
+  logic [NTOOL-1:0][9:0]   fw_space;
+  logic                    parity_err;
+
+  pd_sram #(.NTAPS(NTAPS), .NTOOL(NTOOL)) u_sram (
+    .clk_sram, .clk_sram_cap, .rst_sram, .wr_valid, .wr_ready, .wr_data,
+    .clk_core, .rst_core, .desc_valid, .desc_ready, .desc_data, .free_valid, .free_ready, .free_data,
+    .tx_reset_sram, .flush_busy, .fw_valid, .fw_sof, .fw_eof, .fw_bytes, .fw_data, .fw_space,
+    .parity_err, .sram_clk, .sram_cen_n, .sram_ce_n, .sram_adv_ld, .sram_we_n, .sram_bw_n, .sram_a,
+    .sram_dq);
+
+  // The frame FIFO's write side is reset with the engine and while its tx domain is in reset.
+  always_ff @(posedge clk_sram or posedge rst_sram)
+    if (rst_sram)
+      fw_reset <= '1;
+    else
+      fw_reset <= tx_reset_sram;
+
+  pd_sync #(.WIDTH(NTOOL), .RESET_VALUE('1)) u_flush_core (.clk(clk_core), .rst(rst_core), .d(flush_busy),
+                                                          .q(flush_core));
+
+  // TRANSMIT PORTS
+  logic [5:0]            tx_snap_ack_tgl;
+  logic [5:0][2*64-1:0]  tx_snap_counts;
+
+  for (genvar n = 0; n < 6; n++) begin : g_tx
+    if (n >= NTAPS) begin : g_tool
+      localparam int P = n - NTAPS;
+
+      pd_sync #(.RESET_VALUE(1'b1)) u_reset_sram (.clk(clk_sram), .rst(rst_sram), .d(rst_tx[n]),
+                                                  .q(tx_reset_sram[P]));
+
+      assign tx_hold[P] = tx_in_reset[n] || flush_core[P];
+
+      pd_tx_port #(.IS_TOOL(1'b1)) u_tx (
+        .txc(phy_txc[n]), .tx_ctl(phy_tx_ctl[n]), .txd(phy_txd[4*n +: 4]),
+        .clk_tx, .clk_tx90, .rst_tx(rst_tx[n]), .clk_sram, .rst_sram(fw_reset[P]),
+        .fw_valid(fw_valid[P]), .fw_sof(fw_sof[P]), .fw_eof(fw_eof[P]), .fw_bytes(fw_bytes[P]),
+        .fw_data(fw_data[P]), .fw_space(fw_space[P]),
+        .clk_core, .snap_req_tgl, .clear_req_tgl, .snap_ack_tgl(tx_snap_ack_tgl[n]),
+        .snap_counts(tx_snap_counts[n]));
+    end else begin : g_tap
+      pd_tx_port #(.IS_TOOL(1'b0)) u_tx (
+        .txc(phy_txc[n]), .tx_ctl(phy_tx_ctl[n]), .txd(phy_txd[4*n +: 4]),
+        .clk_tx, .clk_tx90, .rst_tx(rst_tx[n]), .clk_sram, .rst_sram,
+        .fw_valid(1'b0), .fw_sof(1'b0), .fw_eof(1'b0), .fw_bytes('0), .fw_data('0), .fw_space(),
+        .clk_core, .snap_req_tgl, .clear_req_tgl, .snap_ack_tgl(tx_snap_ack_tgl[n]),
+        .snap_counts(tx_snap_counts[n]));
+    end
+  end
+
+  // PARITY ERRORS
+  // A Gray-coded count crosses into the core, which turns each step into one pulse, so a burst
+  // of up to 255 errors faster than the core clock is still counted in full.
+  logic [7:0] parity_count, parity_gray, parity_gray_core, parity_seen, parity_core_count;
+
+  always_ff @(posedge clk_sram or posedge rst_sram)
+    if (rst_sram) begin
+      parity_count <= '0;
+      parity_gray  <= '0;
+    end else if (parity_err) begin
+      parity_count <= parity_count + 1'b1;
+      parity_gray  <= (parity_count + 1'b1) ^ ((parity_count + 1'b1) >> 1);
+    end
+
+  pd_sync #(.WIDTH(8)) u_parity_sync (.clk(clk_core), .rst(rst_core), .d(parity_gray), .q(parity_gray_core));
+
+  for (genvar i = 0; i < 8; i++) begin : g_parity_bin
+    assign parity_seen[i] = ^parity_gray_core[7:i];
+  end
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      parity_core_count <= '0;
+      parity_core       <= 1'b0;
+    end else begin
+      parity_core <= parity_seen != parity_core_count;
+      if (parity_seen != parity_core_count)
+        parity_core_count <= parity_core_count + 1'b1;
+    end
+
+  // HOST
+  logic [31:0] status;
+
+  assign status = {12'd0, lock_tx_sync, lock_core_sync, wheel_empty, !core_ready,
+                   2'd0, ~tx_in_reset, 2'd0, ~rx_hold};
+
+  pd_host #(.VARIANT(VARIANT)) u_host (
+    .usb_clk, .rst_usb, .usb_d, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
+    .phy_mdc, .phy_mdio, .clk_core, .rst_por(rst_por_core), .reg_control, .reg_reset, .status,
+    .w_req, .w_value, .w_ack, .t_value, .pref, .cfg,
+    .dbg_rd, .dbg_wr, .dbg_loc, .dbg_wdata, .dbg_busy, .dbg_refused, .dbg_rdata,
+    .rx_down, .tx_down(!lock_tx_sync), .snap_req_tgl, .clear_req_tgl,
+    .rx_snap_ack_tgl, .rx_snap_counts, .tx_snap_ack_tgl, .tx_snap_counts,
+    .core_snap_req, .core_cnt_clear, .core_snap_counts);
+endmodule

@@ -1,0 +1,573 @@
+// SRAM controller testbench: tap writes, two readers, read-after-write hold, parity, flush and reset.
+`timescale 1ns/1ps
+module sram_tb;
+  import pd_pkg::*;
+
+  localparam int  NTAPS = 4;
+  localparam int  NTOOL = 2;
+  localparam real TRACE = 1.0;                  // board trace, each way
+  localparam int  FW_DEPTH = 512;
+
+  // CLOCKS AND RESETS
+  logic clk_sram = 1'b0, clk_core = 1'b0;
+  wire  clk_sram_cap;
+
+  always #(10.0 / 3.0) clk_sram = !clk_sram;
+  always #(16.0 / 3.0) clk_core = !clk_core;
+  assign #(2.0 / 3.0) clk_sram_cap = clk_sram;  // 36 degrees
+
+  logic reset = 1'b1;
+  logic rst_sram, rst_core;
+
+  pd_reset_sync u_sram_reset (.clk(clk_sram), .rst_in(reset), .rst_out(rst_sram));
+  pd_reset_sync u_core_reset (.clk(clk_core), .rst_in(reset), .rst_out(rst_core));
+
+  // DEVICE UNDER TEST
+  logic [NTAPS-1:0]       wr_valid, wr_ready;
+  bufwrite_t              wr_data [NTAPS];
+  logic [NTOOL-1:0]       desc_valid, desc_ready;
+  desc_t                  desc_data [NTOOL];
+  logic                   free_valid, free_ready;
+  logic [HANDLE_W+1:0]    free_data;
+  logic [NTOOL-1:0]       tx_reset_sram, flush_busy;
+  logic [NTOOL-1:0]       fw_valid, fw_sof, fw_eof;
+  logic [NTOOL-1:0][3:0]  fw_bytes;
+  logic [NTOOL-1:0][63:0] fw_data;
+  logic [NTOOL-1:0][9:0]  fw_space;
+  logic                   parity_err;
+  wire  [1:0]             sram_clk, sram_cen_n, sram_ce_n, sram_adv_ld, sram_we_n;
+  wire  [7:0]             sram_bw_n;
+  wire  [37:0]            sram_a;
+  wire  [71:0]            sram_dq;
+
+  pd_sram #(.NTAPS(NTAPS), .NTOOL(NTOOL)) dut (.*);
+
+  // BOARD AND SRAMS
+  for (genvar k = 0; k < 2; k++) begin : g_sram
+    wire         clk_pin, cen_n_pin, ce_n_pin, adv_ld_pin, we_n_pin;
+    wire  [3:0]  bw_n_pin;
+    wire  [18:0] a_pin;
+    wire  [35:0] dq_pin;
+    logic [35:0] dq_out, dq_out_late;
+    logic        dq_oe, dq_oe_late;
+
+    assign #(TRACE) clk_pin    = sram_clk[k];
+    assign #(TRACE) cen_n_pin  = sram_cen_n[k];
+    assign #(TRACE) ce_n_pin   = sram_ce_n[k];
+    assign #(TRACE) adv_ld_pin = sram_adv_ld[k];
+    assign #(TRACE) we_n_pin   = sram_we_n[k];
+    assign #(TRACE) bw_n_pin   = sram_bw_n[4*k +: 4];
+    assign #(TRACE) a_pin      = sram_a[19*k +: 19];
+    assign #(TRACE) dq_pin     = sram_dq[36*k +: 36];
+
+    assign #(TRACE) dq_out_late = dq_out;
+    assign #(TRACE) dq_oe_late  = dq_oe;
+    assign sram_dq[36*k +: 36]  = dq_oe_late ? dq_out_late : 'z;
+
+    sram_model #(.BUS(k)) u_model (
+      .clk(clk_pin), .cen_n(cen_n_pin), .ce_n(ce_n_pin), .adv_ld(adv_ld_pin), .we_n(we_n_pin),
+      .bw_n(bw_n_pin), .a(a_pin), .dq_in(dq_pin), .dq_out, .dq_oe);
+
+    // Both drivers on at once, each at its own pins, is a bus conflict.
+    int conflicts = 0;
+
+    always @(dq_oe or dut.g_io[k].u_io.dq_tri_late)
+      if (dq_oe && dut.g_io[k].u_io.dq_tri_late != '1) begin
+        conflicts++;
+        fail($sformatf("SRAM %0d and the controller both drive the data bus", k));
+      end
+  end
+
+  // BOOKKEEPING
+  typedef struct packed {
+    logic                   used;
+    logic                   port;
+    logic                   delivered;
+    logic                   cleared;         // pending when its transmit domain was reset
+    logic [1:0]             frees;
+    logic                   flushed;
+    logic [RING_ADDR_W-1:0] addr;
+    logic [LEN_W-1:0]       len;
+  } frame_t;
+
+  frame_t      frames [NTAPS * 2048];
+  logic [63:0] ref_mem [1 << 19];
+  int          errors = 0;
+  bit          wrong_expect = 0;
+
+  task automatic fail(input string what);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR: %0t %s", $realtime, what);
+  endtask
+
+  function automatic int frame_index(input int tap, input int rec);
+    return tap * 2048 + rec;
+  endfunction
+
+  // Fields of the array's elements are changed through a copy, which Icarus needs.
+  task automatic mark_cleared(input int tap, input int rec);
+    frame_t f;
+    f = frames[frame_index(tap, rec)];
+    f.cleared = 1'b1;
+    frames[frame_index(tap, rec)] = f;
+  endtask
+
+  // TAP FIFOS
+  // Words wait in a per-tap ring and are offered like the read side of the tap's FIFO.
+  bufwrite_t  wbuf [NTAPS][4096];
+  int         whead [NTAPS], wtail [NTAPS];
+  int         write_rate [NTAPS];
+
+  initial
+    for (int t = 0; t < NTAPS; t++) begin
+      whead[t] = 0;
+      wtail[t] = 0;
+      write_rate[t] = 60;
+    end
+
+  always @(posedge clk_sram)
+    for (int t = 0; t < NTAPS; t++) begin
+      if (wr_valid[t] && wr_ready[t])
+        whead[t] = (whead[t] + 1) % 4096;
+      if (rst_sram) begin
+        wr_valid[t] <= 1'b0;
+      end else if (!(wr_valid[t] && !wr_ready[t])) begin
+        wr_valid[t] <= whead[t] != wtail[t] && ($urandom % 100) < write_rate[t];
+        wr_data[t]  <= wbuf[t][whead[t]];
+      end
+      if (rst_sram && wr_ready[t])
+        fail($sformatf("tap %0d ready in reset", t));
+    end
+
+  // DESCRIPTOR PUSH, core domain
+  desc_t dbuf [NTOOL][4096];
+  int    dhead [NTOOL], dtail [NTOOL];
+
+  initial
+    for (int p = 0; p < NTOOL; p++) begin
+      dhead[p] = 0;
+      dtail[p] = 0;
+    end
+
+  always @(posedge clk_core)
+    for (int p = 0; p < NTOOL; p++) begin
+      if (desc_valid[p] && desc_ready[p])
+        dhead[p] = (dhead[p] + 1) % 4096;
+      if (rst_core) begin
+        desc_valid[p] <= 1'b0;
+      end else if (!(desc_valid[p] && !desc_ready[p])) begin
+        desc_valid[p] <= dhead[p] != dtail[p];
+        desc_data[p]  <= dbuf[p][dhead[p]];
+      end
+    end
+
+  // FRAME GENERATOR
+  logic [RING_ADDR_W-1:0] next_addr [NTAPS];
+  int                     next_rec [NTAPS];
+  int                     sent [NTOOL];
+
+  task automatic send_frame(input int tap, input int port, input int len, input bit describe = 1,
+                            output int rec);
+    int          words;
+    logic [63:0] data;
+    frame_t      frame;
+    bufwrite_t   write;
+    words = frame_words(LEN_W'(len));
+    rec   = next_rec[tap];
+    next_rec[tap] = (next_rec[tap] + 1) % 2048;
+    frame = frames[frame_index(tap, rec)];
+    if (frame.used)
+      fail($sformatf("record %0d of tap %0d reused before its free", rec, tap));
+    frame      = '0;
+    frame.used = 1'b1;
+    frame.port = port[0];
+    frame.addr = next_addr[tap];
+    frame.len  = LEN_W'(len);
+    frames[frame_index(tap, rec)] = frame;
+    for (int w = 0; w < words; w++) begin
+      data       = {$urandom, $urandom};
+      write.addr = next_addr[tap] + 16'(w);
+      write.data = data;
+      ref_mem[{3'(tap), write.addr}] = data;
+      wbuf[tap][wtail[tap]] = write;
+      wtail[tap] = (wtail[tap] + 1) % 4096;
+    end
+    if (describe)
+      describe_frame(tap, rec);
+    next_addr[tap] = next_addr[tap] + 16'(words);
+  endtask
+
+  // The descriptor goes out while the words may still be waiting in the tap FIFO, as a record
+  // can overtake its words.
+  desc_t expect_buf [NTOOL][4096];
+  int    ehead [NTOOL], etail [NTOOL];
+
+  task automatic describe_frame(input int tap, input int rec);
+    frame_t f;
+    desc_t  d;
+    int     port;
+    f    = frames[frame_index(tap, rec)];
+    port = f.port;
+    d.tap  = TAP_W'(tap);
+    d.rec  = REC_W'(rec);
+    d.addr = f.addr;
+    d.len  = f.len;
+    expect_buf[port][etail[port]] = d;
+    etail[port] = (etail[port] + 1) % 4096;
+    dbuf[port][dtail[port]] = d;
+    dtail[port] = (dtail[port] + 1) % 4096;
+    sent[port]++;
+  endtask
+
+  // FRAME FIFO MODELS AND WORD CHECK
+  int    occupancy [NTOOL];
+  int    drain_rate [NTOOL];
+  bit    in_frame [NTOOL];
+  int    word_index [NTOOL];
+  desc_t current [NTOOL];
+  int    delivered [NTOOL];
+  int    words_checked = 0;
+  bit    tx_reset_seen [NTOOL];
+
+  initial
+    for (int p = 0; p < NTOOL; p++) begin
+      occupancy[p]     = 0;
+      drain_rate[p]    = 30;
+      in_frame[p]      = 0;
+      ehead[p]         = 0;
+      etail[p]         = 0;
+      delivered[p]     = 0;
+      tx_reset_seen[p] = 0;
+      sent[p]          = 0;
+    end
+
+  always @(posedge clk_sram)
+    for (int p = 0; p < NTOOL; p++) begin
+      fw_space[p] <= 10'(FW_DEPTH - occupancy[p]);
+      if (tx_reset_sram[p]) begin
+        occupancy[p] = 0;
+        // a word registered before the reset arrived is still pushed, into a FIFO being reset
+        if (fw_valid[p] && tx_reset_seen[p])
+          fail($sformatf("port %0d pushed a word while its transmit domain was in reset", p));
+        if (!tx_reset_seen[p]) begin
+          // every frame still owed to the port is now the flush's to free
+          if (in_frame[p]) begin
+            desc_t d;
+            d = current[p];
+            mark_cleared(d.tap, d.rec);
+          end
+          while (ehead[p] != etail[p]) begin
+            desc_t d;
+            d = expect_buf[p][ehead[p]];
+            mark_cleared(d.tap, d.rec);
+            ehead[p] = (ehead[p] + 1) % 4096;
+          end
+          in_frame[p] = 0;
+        end
+      end else begin
+        if (occupancy[p] > 0 && ($urandom % 100) < drain_rate[p])
+          occupancy[p]--;
+        if (fw_valid[p])
+          check_word(p);
+      end
+      tx_reset_seen[p] = tx_reset_sram[p];
+      if (tx_reset_sram[p] && !flush_busy[p])
+        fail($sformatf("port %0d not flushing in reset", p));
+    end
+
+  task automatic check_word(input int p);
+    logic [63:0] expected;
+    int          words, last_bytes;
+    frame_t      frame;
+    desc_t       cur;
+    occupancy[p]++;
+    if (occupancy[p] > FW_DEPTH)
+      fail($sformatf("frame FIFO %0d overflow", p));
+    if (!in_frame[p]) begin
+      if (ehead[p] == etail[p]) begin
+        fail($sformatf("port %0d: word with no frame expected", p));
+        return;
+      end
+      current[p]    = expect_buf[p][ehead[p]];
+      ehead[p]      = (ehead[p] + 1) % 4096;
+      in_frame[p]   = 1;
+      word_index[p] = 0;
+    end
+    cur        = current[p];
+    words      = frame_words(cur.len);
+    last_bytes = (cur.len > MAX_STORED ? MAX_STORED : cur.len) - 8 * (words - 1);
+    expected   = ref_mem[{cur.tap, cur.addr + 16'(word_index[p])}];
+    if (wrong_expect && words_checked == 100)
+      expected = ~expected;
+    words_checked++;
+    if (fw_data[p] !== expected || fw_sof[p] !== (word_index[p] == 0)
+        || fw_eof[p] !== (word_index[p] == words - 1)
+        || fw_bytes[p] !== 4'(word_index[p] == words - 1 ? last_bytes : 8))
+      fail($sformatf("port %0d tap %0d record %0d word %0d: data %h sof %b eof %b bytes %0d, expected %h",
+                     p, cur.tap, cur.rec, word_index[p], fw_data[p], fw_sof[p],
+                     fw_eof[p], fw_bytes[p], expected));
+    word_index[p]++;
+    if (fw_eof[p]) begin
+      frame = frames[frame_index(cur.tap, cur.rec)];
+      frame.delivered = 1'b1;
+      frames[frame_index(cur.tap, cur.rec)] = frame;
+      delivered[p]++;
+      in_frame[p] = 0;
+    end
+  endtask
+
+  // FREES, core domain
+  int frees_seen = 0;
+
+  always @(posedge clk_core) begin
+    if (free_valid && free_ready) begin : take_free
+      int     port, tap, rec;
+      frame_t f;
+      port = free_data[HANDLE_W+1];
+      tap  = free_data[HANDLE_W-1 -: TAP_W];
+      rec  = free_data[REC_W-1:0];
+      f    = frames[frame_index(tap, rec)];
+      frees_seen++;
+      if (!f.used)
+        fail($sformatf("free of unknown record %0d of tap %0d", rec, tap));
+      else if (f.port != port[0])
+        fail($sformatf("free of record %0d of tap %0d names port %0d", rec, tap, port));
+      f.frees   = f.frees + 1'b1;
+      f.flushed = free_data[HANDLE_W];
+      frames[frame_index(tap, rec)] = f;
+    end
+    free_ready <= ($urandom % 4) != 0;
+  end
+
+  // PARITY
+  int parity_errors = 0;
+
+  always @(posedge clk_sram)
+    if (parity_err)
+      parity_errors++;
+
+  // PHASES
+  int passed = 0, failed = 0;
+
+  task automatic phase_result(input string name, input int errors_before);
+    if (errors == errors_before) begin
+      passed++;
+      $display("sram_tb: %s passed", name);
+    end else begin
+      failed++;
+      $display("sram_tb: %s failed", name);
+    end
+  endtask
+
+  task automatic wait_sram(input int cycles);
+    repeat (cycles) @(posedge clk_sram);
+  endtask
+
+  // Wait until every frame sent has been delivered or cleared and every free has come back.
+  function automatic bit traffic_pending();
+    for (int p = 0; p < NTOOL; p++)
+      if (ehead[p] != etail[p] || in_frame[p] || dhead[p] != dtail[p])
+        return 1;
+    for (int t = 0; t < NTAPS; t++)
+      if (whead[t] != wtail[t])
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic quiesce(input int limit);
+    int cycles;
+    cycles = 0;
+    while (traffic_pending() && cycles < limit) begin
+      wait_sram(1);
+      cycles++;
+    end
+    wait_sram(200);
+    if (cycles == limit)
+      fail("traffic did not drain");
+  endtask
+
+  task automatic check_frees(input string name);
+    frame_t f;
+    for (int i = 0; i < NTAPS * 2048; i++) begin
+      f = frames[i];
+      if (f.used) begin
+        if (f.frees != 1)
+          fail($sformatf("%s: record %0d of tap %0d freed %0d times", name, i % 2048, i / 2048, f.frees));
+        else if (f.flushed && !f.cleared)
+          fail($sformatf("%s: record %0d of tap %0d flushed without a reset", name, i % 2048, i / 2048));
+        else if (f.flushed && f.delivered)
+          fail($sformatf("%s: record %0d of tap %0d flushed after it was delivered", name, i % 2048, i / 2048));
+        else if (!f.flushed && !f.delivered && !f.cleared)
+          fail($sformatf("%s: record %0d of tap %0d freed but never delivered", name, i % 2048, i / 2048));
+        f.used = 1'b0;
+        frames[i] = f;
+      end
+    end
+  endtask
+
+  function automatic int random_len();
+    int pick;
+    pick = $urandom % 10;
+    return pick == 0 ? 1522 : pick < 3 ? 64 + $urandom % 1459 : 64 + $urandom % 200;
+  endfunction
+
+  initial begin : main
+    int first_error, rec, big_rec, parity_rec, hold_rec;
+    int flush_recs [4];
+    realtime start;
+    frame_t f;
+
+    wrong_expect = $test$plusargs("wrong_expect");
+    tx_reset_sram = '0;
+    free_ready = 1'b0;
+    wr_valid = '0;
+    desc_valid = '0;
+    for (int t = 0; t < NTAPS; t++) begin
+      next_addr[t] = '0;
+      next_rec[t]  = 0;
+    end
+    for (int i = 0; i < NTAPS * 2048; i++)
+      frames[i] = '0;
+
+    #100 reset = 1'b0;
+    wait_sram(20);
+
+    // Taps write while both readers read frames of every size.
+    first_error = errors;
+    for (int n = 0; n < 120; n++) begin
+      send_frame(n % NTAPS, $urandom % NTOOL, random_len(), 1, rec);
+      if (n % 8 == 7)
+        wait_sram($urandom % 100);
+    end
+    quiesce(200000);
+    check_frees("traffic");
+    phase_result("traffic from four taps to two readers", first_error);
+
+    // A descriptor waits for the last word of its frame to be written.
+    first_error = errors;
+    write_rate[2] = 2;
+    send_frame(2, 1, 1522, 1, hold_rec);
+    wait_sram(3000);
+    f = frames[frame_index(2, hold_rec)];
+    if (f.delivered || in_frame[1])
+      fail("frame read first_error its words were written");
+    write_rate[2] = 60;
+    quiesce(50000);
+    check_frees("hold");
+    phase_result("read-after-write hold", first_error);
+
+    // Parity is checked on every word read.
+    first_error = errors;
+    parity_errors = 0;
+    send_frame(1, 0, 200, 0, parity_rec);
+    while (whead[1] != wtail[1])
+      wait_sram(1);
+    wait_sram(20);
+    begin
+      logic [18:0] word_addr;
+      logic [35:0] word;
+      f = frames[frame_index(1, parity_rec)];
+      word_addr = {3'd1, f.addr + 16'd3};
+      word = g_sram[0].u_model.peek(word_addr);
+      word[33] = !word[33];
+      g_sram[0].u_model.poke(word_addr, word);
+      word_addr = word_addr + 19'd5;
+      word = g_sram[1].u_model.peek(word_addr);
+      word[35] = !word[35];
+      g_sram[1].u_model.poke(word_addr, word);
+    end
+    describe_frame(1, parity_rec);
+    quiesce(20000);
+    check_frees("parity");
+    if (parity_errors != 2)
+      fail($sformatf("%0d parity errors counted, 2 expected", parity_errors));
+    phase_result("parity errors", first_error);
+
+    // A transmit reset lands while a long frame is being read and three more wait behind it.
+    first_error = errors;
+    drain_rate[0] = 100;
+    send_frame(3, 0, 1522, 1, big_rec);
+    for (int i = 0; i < 4; i++)
+      send_frame(i, 0, random_len(), 1, flush_recs[i]);
+    for (int n = 0; n < 20; n++)
+      send_frame(n % NTAPS, 1, random_len(), 1, rec);
+    start = $realtime;
+    forever begin
+      desc_t d;
+      d = current[0];
+      if (in_frame[0] && d.tap == 3'd3 && d.rec == REC_W'(big_rec) || $realtime - start > 100000.0)
+        break;
+      wait_sram(1);
+    end
+    wait_sram(8);
+    tx_reset_sram[0] <= 1'b1;
+    wait_sram(40);
+    tx_reset_sram[0] <= 1'b0;
+    start = $realtime;
+    while (flush_busy[0] && $realtime - start < 2000.0)
+      wait_sram(1);
+    if (flush_busy[0])
+      fail("flush did not end");
+    else if ($realtime - start < 15 * 20.0 / 3.0)
+      fail("flush ended first_error its settle time");
+    for (int n = 0; n < 10; n++)
+      send_frame(n % NTAPS, 0, random_len(), 1, rec);
+    drain_rate[0] = 30;
+    quiesce(100000);
+    f = frames[frame_index(3, big_rec)];
+    if (!f.flushed || f.frees != 1)
+      fail("frame read in part was not freed once as flushed");
+    for (int i = 0; i < 4; i++) begin
+      f = frames[frame_index(i, flush_recs[i])];
+      if (!f.flushed)
+        fail($sformatf("queued record %0d of tap %0d not flushed", flush_recs[i], i));
+    end
+    check_frees("flush");
+    phase_result("transmit reset during a partly read frame", first_error);
+
+    // An engine reset in mid-traffic, and a write offered in the first cycle after it.
+    first_error = errors;
+    for (int n = 0; n < 40; n++)
+      send_frame(n % NTAPS, n % NTOOL, random_len(), 1, rec);
+    wait_sram(300);
+    @(posedge clk_sram);
+    reset = 1'b1;
+    wait_sram(10);
+    for (int p = 0; p < NTOOL; p++) begin
+      dhead[p] = dtail[p];
+      ehead[p] = etail[p];
+      in_frame[p] = 0;
+      occupancy[p] = 0;
+    end
+    for (int t = 0; t < NTAPS; t++) begin
+      whead[t] = wtail[t];
+      next_addr[t] = '0;
+    end
+    for (int i = 0; i < NTAPS * 2048; i++)
+      frames[i] = '0;
+    for (int t = 0; t < NTAPS; t++)
+      send_frame(t, t % NTOOL, 64, 1, rec);
+    reset = 1'b0;
+    for (int n = 0; n < 30; n++)
+      send_frame(n % NTAPS, n % NTOOL, random_len(), 1, rec);
+    quiesce(100000);
+    check_frees("reset");
+    phase_result("engine reset in mid-traffic", first_error);
+
+    $display("sram_tb: %0d words checked, %0d frees, SRAM errors %0d and %0d, %0d reads, %0d writes",
+             words_checked, frees_seen, g_sram[0].u_model.errors, g_sram[1].u_model.errors,
+             g_sram[0].u_model.reads, g_sram[0].u_model.writes);
+    if (g_sram[0].u_model.errors + g_sram[1].u_model.errors != 0) begin
+      failed++;
+      $display("sram_tb: SRAM pin checks failed");
+    end else begin
+      passed++;
+      $display("sram_tb: SRAM pin checks passed");
+    end
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "sram_tb failed");
+    $finish;
+  end
+endmodule
