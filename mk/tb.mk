@@ -1,0 +1,69 @@
+# TOP-LEVEL TESTBENCH
+TB_BUILD   := $(BUILD)/tb
+TB_PKG     := tb/models/pd_tb_pkg.sv
+TB_MODELS  := tb/models/pd_tb_rgmii_phy.sv tb/models/pd_tb_sram.sv tb/models/pd_tb_bridge.sv tb/tb_top.sv
+TB_RTL     ?= $(RTL_ALL)
+TB_CASES   ?= $(sort $(wildcard tests/cases/*.case))
+TB_CI_LIST := tb/ci_cases.txt
+TB_RUN      = $(PYTHON) tb/run_cases.py --build $(TB_BUILD)
+
+# The package carries the time scale, so it goes first and the RTL files inherit it in Icarus.
+TB_FILES    = $(TB_PKG) $(TB_RTL) $(TB_MODELS)
+
+.PHONY: tb-verilator-A tb-verilator-B tb-icarus-A tb-icarus-B tb-ci tb-fourstate tb-netlist-smoke
+
+$(TB_BUILD)/verilator-%/Vtb_top: $(TB_PKG) $(TB_RTL) $(TB_MODELS)
+	@mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-ZERODLY --timescale 1ns/1ps -j 0 \
+	  -GVARIANT='"$*"' --top-module tb_top -Mdir $(@D) $(TB_FILES) > $(@D)/build.log 2>&1 \
+	  || { tail -n 40 $(@D)/build.log; exit 1; }
+
+$(TB_BUILD)/icarus-%/tb.vvp: $(TB_PKG) $(TB_RTL) $(TB_MODELS)
+	@mkdir -p $(@D)
+	iverilog -g2012 -s tb_top -Ptb_top.VARIANT='"$*"' -o $@ $(TB_FILES)
+
+# full case list
+tb-verilator-A tb-verilator-B: tb-verilator-%: $(TB_BUILD)/verilator-%/Vtb_top
+	$(TB_RUN) --sim verilator --variant $* $(TB_CASES)
+
+# Icarus is far slower, so it runs the short list unless told otherwise
+tb-icarus-A tb-icarus-B: tb-icarus-%: $(TB_BUILD)/icarus-%/tb.vvp
+	$(TB_RUN) --sim icarus --variant $* --list $(TB_CI_LIST)
+
+# both variants run even when the first fails
+tb-ci: $(TB_BUILD)/verilator-A/Vtb_top $(TB_BUILD)/verilator-B/Vtb_top
+	$(TB_RUN) --sim verilator --variant A --list $(TB_CI_LIST); status=$$?; \
+	$(TB_RUN) --sim verilator --variant B --list $(TB_CI_LIST) && exit $$status
+
+# Four-state run: the testbench fails on any unknown or floating control output after reset.
+TB_FOURSTATE_CASE ?= tests/cases/a_oversubscribed.case
+TB_FOURSTATE_NS   ?= 400000
+
+tb-fourstate: $(TB_BUILD)/icarus-A/tb.vvp
+	$(TB_RUN) --sim icarus --variant A --stop-ns $(TB_FOURSTATE_NS) $(TB_FOURSTATE_CASE)
+
+# NETLIST SMOKE TEST
+# The core keeps its own module in the netlist, so that the record and register probes still
+# find their ports under dut.u_core.
+TB_NETLIST_CASE ?= tests/cases/a_oversubscribed.case
+
+$(TB_BUILD)/netlist-A/top.v: $(RTL_ALL)
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/synth.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v; \
+	  read_slang -D SYNTHESIS -G VARIANT=8'h41 --top pallet_dedup_top --best-effort-hierarchy \
+	    -v $$(yosys-config --datdir)/ecp5/cells_bb.v $(RTL_ALL); \
+	  hierarchy -top pallet_dedup_top; \
+	  setattr -mod -set keep_hierarchy 1 pd_core*; \
+	  synth_ecp5 -nowidelut -top pallet_dedup_top; \
+	  write_verilog -noattr $@"
+
+# Verilator, because the netlist runs far too slowly in Icarus for a whole case
+$(TB_BUILD)/netlist-A/Vtb_top: $(TB_BUILD)/netlist-A/top.v tb/ecp5_sim_cells.sv $(TB_PKG) $(TB_MODELS)
+	verilator --binary --timing -Wno-fatal -Wno-ZERODLY -Wno-lint -Wno-style --timescale 1ns/1ps -j 0 -DPD_NETLIST \
+	  -GVARIANT='"A"' --top-module tb_top -Mdir $(@D)/obj $(TB_PKG) rtl/common/pd_pkg.sv \
+	  tb/ecp5_sim_cells.sv $< $(TB_MODELS) > $(@D)/build.log 2>&1 \
+	  || { tail -n 40 $(@D)/build.log; exit 1; }
+	cp $(@D)/obj/Vtb_top $@
+
+tb-netlist-smoke: $(TB_BUILD)/netlist-A/Vtb_top
+	$(TB_RUN) --sim netlist --variant A $(TB_NETLIST_CASE)

@@ -1,0 +1,329 @@
+// Top-level testbench: case-file stimulus, board models, core probes and the trace.
+`timescale 1ns/1ps
+module tb_top
+  import pd_tb_pkg::*;
+#(
+  parameter byte VARIANT = "A"
+);
+  localparam int NTAPS = (VARIANT == "A") ? 4 : 5;
+  localparam int NTOOL = (VARIANT == "A") ? 2 : 1;
+  localparam logic [5:0] TOOL_PHYS = (VARIANT == "A") ? 6'b110000 : 6'b100000;
+
+  localparam logic [15:0] STATUS       = 16'h000C;
+  localparam logic [15:0] COUNTER_BASE = 16'h1000;
+  localparam int          WHEEL_EMPTY  = 17;
+  localparam real         IDLE_NS      = 100_000.0;
+  localparam real         END_MARGIN_NS = 5_000_000.0;   // W and T at their maxima, with room
+  localparam int          CHECK_DELAY  = 16;             // core cycles after reset before X checks
+
+  // BOARD
+  logic        clk_ref = 1'b0;
+  logic        rst_n   = 1'b0;
+
+  wire  [5:0]  phy_rxc, phy_rx_ctl;
+  wire  [23:0] phy_rxd;
+  wire  [5:0]  phy_txc, phy_tx_ctl;
+  wire  [23:0] phy_txd;
+  wire         phy_mdc, phy_rst_n;
+  tri1         phy_mdio;
+  wire  [1:0]  sram_clk, sram_cen_n, sram_ce_n, sram_adv_ld, sram_we_n;
+  wire  [7:0]  sram_bw_n;
+  wire  [37:0] sram_a;
+  wire  [71:0] sram_dq;
+  wire         usb_clk, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
+  wire  [7:0]  usb_d;
+
+  always #20.0 clk_ref = !clk_ref;
+
+  // the synthesized netlist has its variant built in
+`ifdef PD_NETLIST
+  pallet_dedup_top dut (
+`else
+  pallet_dedup_top #(.VARIANT(VARIANT)) dut (
+`endif
+    .clk_ref, .rst_n,
+    .phy_rxc, .phy_rx_ctl, .phy_rxd, .phy_txc, .phy_tx_ctl, .phy_txd,
+    .phy_mdc, .phy_mdio, .phy_rst_n,
+    .sram_clk, .sram_cen_n, .sram_ce_n, .sram_adv_ld, .sram_we_n, .sram_bw_n, .sram_a, .sram_dq,
+    .usb_clk, .usb_d, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n
+  );
+
+  // TRACE
+  longint cyc = -1;              // core cycle
+  longint cyc_edge_ps = 0;       // time of the edge that began it
+  bit     check_en = 0;          // output pins are checked from here on
+  int     trace_fd = 0;
+
+  initial begin
+    string path;
+    if ($value$plusargs("trace=%s", path)) begin
+      trace_fd = $fopen(path, "w");
+      if (trace_fd == 0)
+        $display("ERROR: cannot write trace %s", path);
+    end else begin
+      $display("ERROR: no +trace=PATH given");
+    end
+  end
+
+  // MODELS
+  int phy_errors [6];
+  int sram_violations [2], sram_errors [2];
+  int bridge_errors;
+  bit case_done;
+
+  for (genvar p = 0; p < 6; p++) begin : g_phy
+    logic tx_hold;
+    if (p >= NTAPS) begin : g_tool
+      assign tx_hold = dut.u_core.tx_hold[p - NTAPS];
+    end else begin : g_tap
+      assign tx_hold = 1'b0;
+    end
+
+    pd_tb_rgmii_phy #(.PHY(p), .PPM_DEFAULT(-100.0 + 40.0 * p)) u_phy (
+      .rxc(phy_rxc[p]), .rx_ctl(phy_rx_ctl[p]), .rxd(phy_rxd[4*p +: 4]),
+      .txc(phy_txc[p]), .tx_ctl(phy_tx_ctl[p]), .txd(phy_txd[4*p +: 4]),
+      .tool(TOOL_PHYS[p]), .tx_hold, .check_en, .cyc, .cyc_edge_ps, .trace_fd,
+      .errors(phy_errors[p])
+    );
+  end
+
+  // SRAM pins as the parts see them
+  wire [1:0]  board_clk, board_cen_n, board_ce_n, board_adv_ld, board_we_n;
+  wire [7:0]  board_bw_n;
+  wire [37:0] board_a;
+
+`ifdef PD_NETLIST
+  // The RTL puts the typical pad delays of its SRAM timing budget on these pins and the netlist
+  // has none, so they are added here (and on the data pads in the BB cell model) to keep the
+  // read capture on the same edge.
+  assign #(2.75) board_clk = sram_clk;
+  assign #(3.0)  {board_cen_n, board_ce_n, board_adv_ld, board_we_n, board_bw_n, board_a} =
+                 {sram_cen_n, sram_ce_n, sram_adv_ld, sram_we_n, sram_bw_n, sram_a};
+`else
+  assign board_clk = sram_clk;
+  assign {board_cen_n, board_ce_n, board_adv_ld, board_we_n, board_bw_n, board_a} =
+         {sram_cen_n, sram_ce_n, sram_adv_ld, sram_we_n, sram_bw_n, sram_a};
+`endif
+
+  for (genvar k = 0; k < 2; k++) begin : g_sram
+    pd_tb_sram #(.BUS(k)) u_sram (
+      .clk(board_clk[k]), .cen_n(board_cen_n[k]), .ce_n(board_ce_n[k]), .adv_ld(board_adv_ld[k]),
+      .we_n(board_we_n[k]), .bw_n(board_bw_n[4*k +: 4]), .a(board_a[19*k +: 19]), .dq(sram_dq[36*k +: 36]),
+      .check_en, .violations(sram_violations[k]), .errors(sram_errors[k])
+    );
+  end
+
+  pd_tb_bridge u_bridge (
+    .usb_clk, .usb_d, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
+    .check_en, .cyc, .trace_fd, .errors(bridge_errors), .case_done
+  );
+
+  // CORE PROBES
+  // One process counts the cycles and writes every core-side line, so that all of them see the
+  // same cycle number. cyc 0 is the first core edge at which the core sees its reset released,
+  // and a later engine reset does not restart the count.
+  localparam int REC_BITS = $bits(pd_pkg::record_t);
+
+  logic [NTAPS-1:0]               rec_fire;
+  logic [NTAPS-1:0][REC_BITS-1:0] rec_bits;
+
+  for (genvar t = 0; t < NTAPS; t++) begin : g_rec
+`ifdef PD_NETLIST
+    // the kept core module of the netlist has its record array flattened, tap 0 in the top bits
+    assign rec_bits[t] = dut.u_core.rec_data[REC_BITS * (NTAPS - 1 - t) +: REC_BITS];
+`else
+    pd_pkg::record_t seen;
+    assign seen        = dut.u_core.rec_data[t];
+    assign rec_bits[t] = seen;
+`endif
+    assign rec_fire[t] = dut.u_core.rec_valid[t] && dut.u_core.rec_ready[t];
+  end
+
+  logic [pd_pkg::T_REG_W-1:0] t_last;
+  logic [14:0]                pref_last;
+  logic                       ingest_last;
+  logic                       w_ack_last = 1'b0;
+  logic [NTOOL-1:0]           hold_last;
+
+  always @(posedge dut.u_core.clk) begin : core_edge
+    pd_pkg::record_t r;
+    cyc_edge_ps = to_ps($realtime);
+    if (cyc >= 0)
+      cyc++;
+    else if (dut.u_core.rst === 1'b0)
+      cyc = 0;
+    if (cyc == longint'(CHECK_DELAY))
+      check_en = 1;
+
+    if (cyc >= 0 && trace_fd != 0) begin
+      for (int t = 0; t < NTAPS; t++)
+        if (rec_fire[t]) begin
+          r = rec_bits[t];
+          $fdisplay(trace_fd, "REC %0d %0d %0d %0d %0d %016x %0d %0d %0d", cyc, t, r.rec, r.ts, r.len,
+                    r.digest, r.fcs_ok, r.len_ok, r.tool);
+        end
+
+      if (dut.u_core.w_ack && !w_ack_last)
+        $fdisplay(trace_fd, "CFG %0d W %0d", cyc, dut.u_core.w_value);
+      if (cyc == 0 || dut.u_core.t_value !== t_last)
+        $fdisplay(trace_fd, "CFG %0d T %0d", cyc, dut.u_core.t_value);
+      if (cyc == 0 || dut.u_core.pref !== pref_last)
+        $fdisplay(trace_fd, "CFG %0d PREF %0d", cyc, dut.u_core.pref);
+      if (cyc == 0 || dut.u_core.ingest_en !== ingest_last)
+        $fdisplay(trace_fd, "CFG %0d INGEST %0d", cyc, dut.u_core.ingest_en);
+      for (int i = 0; i < NTOOL; i++)
+        if (cyc == 0 || dut.u_core.tx_hold[i] !== hold_last[i])
+          $fdisplay(trace_fd, "TXHOLD %0d %0d %0d", cyc, i, dut.u_core.tx_hold[i]);
+    end
+    w_ack_last  = dut.u_core.w_ack;
+    t_last      = dut.u_core.t_value;
+    pref_last   = dut.u_core.pref;
+    ingest_last = dut.u_core.ingest_en;
+    hold_last   = dut.u_core.tx_hold;
+  end
+
+  // OUTPUT PINS
+  int x_errors = 0;
+
+  always @(posedge dut.u_core.clk or negedge dut.u_core.clk)
+    if (check_en && `PD_UNKNOWN({phy_txc, phy_tx_ctl, phy_txd, phy_mdc, phy_mdio, phy_rst_n,
+                                sram_clk, sram_cen_n, sram_ce_n, sram_adv_ld, sram_we_n, sram_bw_n, sram_a,
+                                usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n})) begin
+      x_errors++;
+      if (x_errors <= 20)
+        $display("ERROR: %0.1f ns unknown output pin: txc %b tx_ctl %b txd %h mdc %b mdio %b phy_rst_n %b sram_clk %b cen_n %b ce_n %b adv_ld %b we_n %b bw_n %b a %h usb %b%b%b%b",
+                 $realtime, phy_txc, phy_tx_ctl, phy_txd, phy_mdc, phy_mdio, phy_rst_n, sram_clk, sram_cen_n,
+                 sram_ce_n, sram_adv_ld, sram_we_n, sram_bw_n, sram_a, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n);
+    end
+
+  realtime last_tool_tx = 0.0;
+
+  initial forever begin
+    @(phy_tx_ctl);
+    if ((phy_tx_ctl & TOOL_PHYS) != 6'd0)
+      last_tool_tx = $realtime;
+  end
+
+  // RUN
+  real end_ns = -1.0;
+
+  initial begin : read_end
+    int    fd, count;
+    string line, kind, f0, f1, f2, f3;
+    fd = open_case();
+    if (fd != 0) begin
+      while ($fgets(line, fd) != 0) begin
+        split_line(line, kind, f0, f1, f2, f3, count);
+        if (kind == "END" && count >= 1)
+          end_ns = real_value(f0);
+      end
+      $fclose(fd);
+    end
+    if (end_ns < 0.0) begin
+      $display("ERROR: the case has no END line");
+      finish_run(0);
+    end
+  end
+
+  task automatic wait_tool_idle(input realtime since);
+    realtime quiet_from;
+    forever begin
+      quiet_from = (last_tool_tx > since) ? last_tool_tx : since;
+      // a delay under the time precision rounds to zero, so stop just short of the mark
+      if ($realtime > quiet_from + IDLE_NS - 0.01)
+        break;
+      #(quiet_from + IDLE_NS - $realtime);
+    end
+  endtask
+
+  function automatic int total_errors();
+    int sum;
+    sum = x_errors + bridge_errors;
+    for (int p = 0; p < 6; p++)
+      sum += phy_errors[p];
+    for (int k = 0; k < 2; k++)
+      sum += sram_violations[k] + sram_errors[k];
+    return sum;
+  endfunction
+
+  task automatic finish_run(input bit ended);
+    int errors;
+    errors = total_errors();
+    $display("tb_top: %0d PHY, %0d bridge, %0d pin, %0d SRAM and %0d SRAM timing errors",
+             phy_errors[0] + phy_errors[1] + phy_errors[2] + phy_errors[3] + phy_errors[4] + phy_errors[5],
+             bridge_errors, x_errors, sram_errors[0] + sram_errors[1], sram_violations[0] + sram_violations[1]);
+    if (ended && errors == 0 && trace_fd != 0)
+      $fdisplay(trace_fd, "DONE %0d", cyc);
+    if (trace_fd != 0)
+      $fclose(trace_fd);
+    if (!ended || errors != 0) begin
+      $display("ERROR: run failed");
+      $fatal(1);
+    end
+    $display("tb_top: run complete at cycle %0d", cyc);
+    $finish;
+  endtask
+
+  initial begin : run
+    logic [31:0] status, low, high;
+    logic [7:0]  flags;
+    realtime     asked;
+    bit          empty;
+
+    #1000.0 rst_n = 1'b1;
+    wait (end_ns >= 0.0);
+    if (end_ns > $realtime)
+      #(end_ns - $realtime);
+    wait (case_done);
+
+    // the wheel is empty and nothing more leaves a tool port
+    empty = 0;
+    asked = 0.0;
+    while (!empty) begin
+      wait_tool_idle(asked);
+      u_bridge.reg_read(STATUS, status);
+      asked = $realtime;
+      if (status[WHEEL_EMPTY]) begin
+        wait_tool_idle(asked);
+        empty = last_tool_tx <= asked;
+      end
+    end
+
+    u_bridge.snapshot(flags);
+    for (int g = 0; g < 16; g++)
+      for (int n = 0; n < 6; n++) begin
+        u_bridge.reg_read(COUNTER_BASE + 16'(8 * (8 * g + n)), low);
+        u_bridge.reg_read(COUNTER_BASE + 16'(8 * (8 * g + n) + 4), high);
+        if (trace_fd != 0)
+          $fdisplay(trace_fd, "CNT %0d %0d", 8 * g + n, {high, low});
+      end
+    finish_run(1);
+  end
+
+  // A short run stops early with no DONE, so that its trace is never taken for a whole one.
+  initial begin : stop_early
+    real stop_ns;
+    if ($value$plusargs("stop_ns=%f", stop_ns)) begin
+      #(stop_ns);
+      if (trace_fd != 0)
+        $fclose(trace_fd);
+      if (total_errors() != 0) begin
+        $display("ERROR: %0d errors before the stop at %0.1f ns", total_errors(), $realtime);
+        $fatal(1);
+      end
+      $display("tb_top: stopped at %0.1f ns with no errors", $realtime);
+      $finish;
+    end
+  end
+
+  initial begin : time_out
+    real limit_ns;
+    wait (end_ns >= 0.0);
+    limit_ns = end_ns + END_MARGIN_NS;
+    void'($value$plusargs("timeout_ns=%f", limit_ns));
+    #(limit_ns);
+    $display("ERROR: time-out at %0.1f ns: case commands done %0d, last tool-port frame at %0.1f ns",
+             $realtime, case_done, last_tool_tx);
+    finish_run(0);
+  end
+endmodule
