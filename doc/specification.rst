@@ -155,7 +155,7 @@ The parser computes a 64-bit digest as a reflected CRC-64 with the ECMA-182 poly
 - ``i < 64`` and bit ``i`` of ``MASK`` is set. The default mask skips bytes 0 to 11, the MAC addresses.
 - It lies in an excluded IP field that is enabled in ``EXCLUDE``: the IPv4 TTL (L3 + 8), the IPv4 header checksum (L3 + 10, L3 + 11) or the IPv6 hop limit (L3 + 7).
 
-The L3 offset is 14, or 18 when the EtherType at bytes 12 and 13 is 0x8100 or 0x88A8, in which case the inner EtherType is at bytes 16 and 17. A frame is IPv4 when that EtherType is 0x0800 and the high nibble of byte L3 is 4, and IPv6 when the EtherType is 0x86DD. Fields beyond the end of the frame are simply absent. After the last data byte the length term is fed as two bytes, ``n mod 256`` then ``n / 256``, where ``n`` is the frame length without the FCS. ``EXCLUDE`` bits 3 (skip an outer VLAN tag) and 4 (skip the IPv4 identification) are reserved for the digest-mask extension and read as zero.
+The L3 offset is 14, or 18 when the EtherType at bytes 12 and 13 is 0x8100 or 0x88A8, in which case the inner EtherType is at bytes 16 and 17. A frame is IPv4 when that EtherType is 0x0800 and the high nibble of byte L3 is 4, and IPv6 when the EtherType is 0x86DD. Fields beyond the end of the frame are simply absent. After the last data byte the length term is fed as two bytes, ``n mod 256`` then ``n / 256``, where ``n`` is ``len - 4`` with ``len`` saturated at 2,047 as below, so a frame longer than 2,047 bytes (a length error, which skips the table) still has a defined digest. ``EXCLUDE`` bits 3 (skip an outer VLAN tag) and 4 (skip the IPv4 identification) are reserved for the digest-mask extension and read as zero.
 
 The bucket index in subtable ``s`` is ``digest[10s+9:10s]``. The stored tag is ``digest[63:12]`` in every subtable.
 

@@ -99,7 +99,9 @@ def fed_bytes(data, mask=DEFAULT_MASK, exclude=DEFAULT_EXCLUDE):
         kept += data[begin:offset]
         begin = offset + 1
     kept += data[begin:n]
-    return bytes(kept) + bytes((n & 0xFF, (n >> 8) & 0xFF))
+    # the length term comes from the saturating 11-bit length field, as in the parser
+    term = max(0, min(len(data), 2047) - 4)
+    return bytes(kept) + bytes((term & 0xFF, (term >> 8) & 0xFF))
 
 
 def digest(data, seed=DEFAULT_SEED, mask=DEFAULT_MASK, exclude=DEFAULT_EXCLUDE):
