@@ -50,9 +50,11 @@ pack-A pack-B: pack-%: $(BUILD)/%/pallet_dedup.json $(SHELL_LPF)
 
 # PLACE AND ROUTE, outside CI
 pnr-A pnr-B: pnr-%: $(BUILD)/%/pallet_dedup.json $(SHELL_LPF) flow/regions.py
-	$(SHELL_PNR) --json $< --seed $(SHELL_SEED) --pre-place flow/regions.py \
-	  --report $(BUILD)/$*/report.json --textcfg $(BUILD)/$*/pallet_dedup.config -l $(BUILD)/$*/pnr.log
+	$(SHELL_PNR) --json $< --seed $(SHELL_SEED) --pre-place flow/regions.py --router router2 \
+	  --report $(BUILD)/$*/report.json --textcfg $(BUILD)/$*/pallet_dedup.config \
+	  --write $(BUILD)/$*/routed.json -l $(BUILD)/$*/pnr.log
 	ecppack --compress $(BUILD)/$*/pallet_dedup.config $(BUILD)/$*/pallet_dedup.bit
+	$(PYTHON) scripts/placement_png.py $(BUILD)/$*/routed.json $(BUILD)/$*/placement.png
 
 # PIN FILE
 pins:
