@@ -1,0 +1,17 @@
+# Planted-bug check
+
+`make mutants` plants each active row of `tests/cases/mutants.tsv` in a copy of the tree and runs the row's checks there, and it fails unless every row is caught. The table was drawn by `scripts/mutants.py draw` and committed before the first run.
+
+## First run, rows 1 to 4
+
+| Row | Line | Fault | Result |
+|---|---|---|---|
+| 1 | `pd_admit.sv`: `read <= 1'b0;` | bit inverted | caught by `unit-core` |
+| 2 | `pd_sram_reader.sv`: descriptor FIFO `DEPTH_LOG2(10)` | 10 to 11 | missed |
+| 3 | `pallet_dedup.lpf`: `sram_a[35]` at AC32 | site moved to W4 | caught by `make pins` |
+| 4 | `pd_wheel.sv`: `for (genvar b = 0; b < BANKS; b++)` | `<` to `<=` | missed |
+
+Both misses are equivalent faults, so they stay listed as such and two more rows were drawn:
+
+- Row 2 doubles the descriptor FIFO to 2,048 entries. Admission never queues more than about 520 descriptors (T at its maximum with 64-byte frames), so the FIFO never fills at either depth and the ports see the same frames at the same times. Only the block RAM count changes.
+- Row 4 builds a fifth wheel bank. Its select compares `2'(b)`, which is 0 for b = 4, so it holds a copy of bank 0, and the read side selects `bank_out[bank2]` with a two-bit `bank2` that never reaches it. Its output is never read.
