@@ -86,7 +86,7 @@ We recomputed the specification's budgets and found them consistent: a tap holds
      - ``ownership.m``, ``test_tx_hold_resumes_with_zero_backlog``, ``murphi_a_tx_reset_pulse.case``, ``a_tx_reset.case``
    * - S2
      - Tap 0 sends 100 identical minimum frames 2 us apart and tap 1 the copies 600 us later. Frames 17 to 100 find their 16 candidate ways full, are untracked, and 84 duplicates pass.
-     - minor
+     - major
      - None in this version. The 16 ways of one digest bound the identical live frames that can be tracked, and the specification states the limit.
      - ``test_s2_many_identical_frames_defeat_dedup``, ``test_seventeen_frames_sharing_low_digest_bits``
    * - F1
