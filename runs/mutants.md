@@ -15,3 +15,22 @@ Both misses are equivalent faults, so they stay listed as such and two more rows
 
 - Row 2 doubles the descriptor FIFO to 2,048 entries. Admission never queues more than about 520 descriptors (T at its maximum with 64-byte frames), so the FIFO never fills at either depth and the ports see the same frames at the same times. Only the block RAM count changes.
 - Row 4 builds a fifth wheel bank. Its select compares `2'(b)`, which is 0 for b = 4, so it holds a copy of bank 0, and the read side selects `bank_out[bank2]` with a two-bit `bank2` that never reaches it. Its output is never read.
+
+## Second run, rows 5 and 6
+
+| Row | Line | Fault | Result |
+|---|---|---|---|
+| 1 | as above | | caught |
+| 3 | as above | | caught |
+| 5 | `pd_packer.sv`: `if (byte_valid && storing)` before the lane write | `&&` to `||` | missed |
+| 6 | `pd_merge.sv`: `assign chosen_ok_next = sel_ok && !issue;` | `&&` to `||` | missed |
+
+Both are equivalent:
+
+- Row 5 also writes a byte into the packing register when the frame is not being stored (dropped at SOF or past the 191-word cap) or when no byte is valid. A word is only sent while `storing` is set, and the byte stream of a frame has no gaps, so the only bytes it changes are lanes past the end of a frame, which are don't-care.
+- Row 6 changes the predecoded table kind only in cycles where the registered `chosen_ok` is low or an operation is being issued, and in both the table ignores the kind because no operation is accepted in the next cycle.
+
+Rows 7 and 8, drawn next, were shown equivalent by reading them before any run, so three more were drawn:
+
+- Row 7 runs the admission counter loop once more, for a tool port index equal to NTOOL. That adds to counter 86 (group 10, PHY 6), which no register maps, from an event bit that does not exist and reads as zero in simulation.
+- Row 8 takes `data[26:21]` into the five-bit `mdio_phy`, which keeps the same five bits.
