@@ -15,9 +15,16 @@ REGIONS = {
     "sram":     (50, 72, 76, 93),
 }
 
-# First matching prefix wins. The write stages take the taps' words straight from block RAM
-# outputs in the PHY regions, so they are left to the placer.
-PREFIXES = [("u_sram.g_io[0].", "sram_io0"), ("u_sram.g_io[1].", "sram_io1"), ("u_sram.stage_", None),
+# First matching prefix wins. The FIFOs that cross to the sram or core clock, the SRAM write
+# stages and the statistics read multiplexer are left to the placer, because a block RAM output
+# or a counter bus that has to cross the die inside one sram or core cycle cannot close from a
+# shell region.
+FREE = [f"g_rx[{n}].g_tap.u_rx.g_tap.u_word_fifo." for n in range(6)]
+FREE += [f"g_rx[{n}].g_tap.u_rx.g_tap.u_rec_fifo." for n in range(6)]
+FREE += [f"g_tx[{n}].g_tool.u_tx.g_tool.u_fifo." for n in range(6)]
+FREE += ["u_host.u_stats."]
+PREFIXES = [(prefix, None) for prefix in FREE]
+PREFIXES += [("u_sram.g_io[0].", "sram_io0"), ("u_sram.g_io[1].", "sram_io1"), ("u_sram.stage_", None),
             ("u_sram.", "sram"),
             ("u_host.", "host"), ("u_clocks.", "clocks")]
 PREFIXES += [(f"g_rx[{n}].", f"phy{n}") for n in range(6)] + [(f"g_tx[{n}].", f"phy{n}") for n in range(6)]

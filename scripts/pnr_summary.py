@@ -1,0 +1,56 @@
+#!/usr/bin/env python3
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+FMAX = re.compile(r"Max frequency for clock +'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
+
+
+def clocks(log):
+    # the last report in the log is the routed one
+    text = log.read_text()
+    if "Routing complete" not in text and "Router2 time" not in text:
+        return None
+    found = {}
+    for name, fmax, verdict, target in FMAX.findall(text):
+        found[name.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")] = (float(fmax), verdict, float(target))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--committed-seed", required=True)
+    parser.add_argument("logs", nargs="+")
+    args = parser.parse_args()
+
+    met = {}
+    for name in args.logs:
+        log = Path(name)
+        variant, seed = log.stem.split("-")
+        result = clocks(log) if log.exists() else None
+        if not result:
+            print(f"{variant} seed {seed}: no routed timing report")
+            met[(variant, seed)] = False
+            continue
+        failing = [c for c, (_, verdict, _) in result.items() if verdict != "PASS"]
+        met[(variant, seed)] = not failing
+        worst = ", ".join(f"{c} {f:.2f}/{t:g}" for c, (f, v, t) in sorted(result.items()) if v != "PASS")
+        print(f"{variant} seed {seed}: {'met' if not failing else 'FAILED ' + worst}")
+
+    passed = failed = 0
+    for variant in sorted({v for v, _ in met}):
+        committed = met.get((variant, args.committed_seed), False)
+        others = any(ok for (v, s), ok in met.items() if v == variant and s != args.committed_seed)
+        if committed and others:
+            passed += 1
+        else:
+            failed += 1
+            print(f"{variant}: the committed seed and at least one other must meet every clock")
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
