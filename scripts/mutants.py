@@ -98,7 +98,8 @@ def draw(args):
         text = (ROOT / path).read_text()
         lines = [ln for ln in text.splitlines() if is_code(ln, kind)]
         # an anchor must name its line uniquely, so the fault follows it when code moves
-        lines = [ln for ln in lines if text.splitlines().count(ln) == 1]
+        stripped = [ln.strip() for ln in text.splitlines()]
+        lines = [ln for ln in lines if stripped.count(ln.strip()) == 1]
         rng.shuffle(lines)
         for line in lines:
             anchor = line.strip()

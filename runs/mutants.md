@@ -34,3 +34,13 @@ Rows 7 and 8, drawn next, were shown equivalent by reading them before any run, 
 
 - Row 7 runs the admission counter loop once more, for a tool port index equal to NTOOL. That adds to counter 86 (group 10, PHY 6), which no register maps, from an event bit that does not exist and reads as zero in simulation.
 - Row 8 takes `data[26:21]` into the five-bit `mdio_phy`, which keeps the same five bits.
+
+## Third run, rows 9 to 11
+
+| Row | Line | Fault | Result |
+|---|---|---|---|
+| 9 | `pd_sram_reader.sv`: `flush_hold <= 1'b0;` | bit inverted | equivalent, run stopped |
+| 10 | `pd_records.sv`: `for (int k = SOURCES - 1; k >= 0; k--)` | 1 to 2 | caught by `unit-core` |
+| 11 | `pd_core.sv`: `increment[8*8 + t - FIRST_COUNTER] = ...` | 8 to 9 | caught by `unit-core` |
+
+Row 9's line appears twice in the file, with different indentation, and the fault goes into the first, the reset value. The flag then clears on the first cycle after reset, because the queue is empty and the settle count starts at zero, before any survivor can be admitted. The draw now requires the stripped line to be unique, and row 12 was drawn.
