@@ -44,3 +44,7 @@ Rows 7 and 8, drawn next, were shown equivalent by reading them before any run, 
 | 11 | `pd_core.sv`: `increment[8*8 + t - FIRST_COUNTER] = ...` | 8 to 9 | caught by `unit-core` |
 
 Row 9's line appears twice in the file, with different indentation, and the fault goes into the first, the reset value. The flag then clears on the first cycle after reset, because the queue is empty and the settle count starts at zero, before any survivor can be admitted. The draw now requires the stripped line to be unique, and row 12 was drawn.
+
+## Run in the CI check of commit 79390c8
+
+`bash .ci/run` on a clean clone (CI=true, empty HOME) ran `make mutants` with rows 1, 3, 10, 11 and 12 active. All five were caught, row 12 (`wheel_pop` from `||` to `&&`) by `unit-core`, and the whole CI run took 14 min 26 s.
