@@ -39,7 +39,7 @@ Figures below come from commit d3d7c44 (synthesis, place and route, CI cases) un
 Met:
 
 - Both variants build from one source: lint, synthesis (`synth_ecp5 -nowidelut`) and packing for the device pass in CI.
-- The top-level testbench passes the 19 CI cases (11 in A, 8 in B) in Verilator against the model, checking every tool-port frame, its order, its wire time against ts + W + T, and every counter. The full list of 30 cases passed 28 before the length-term fix of commit 1d961d1, and the two failures were the cases that fix addresses.
+- The top-level testbench passes the 19 CI cases (11 in A, 8 in B) in Verilator against the model at commit 79390c8, checking every tool-port frame, its order, its wire time against ts + W + T, and every counter. The full list of 30 cases was last run on an earlier tree, where 28 passed; the two failures (`a_min_max`, `b_min_max`) pass at 79390c8 after the length-term fix of commit 1d961d1, and the other nine cases outside the CI list were not rerun at this commit.
 - The model's 95 unit tests pass, and both Murphi models pass `make model` (`runs/model_murphi.md`).
 - Every port has its pin and I/O standard, each SRAM sits in its own bank, and every SRAM pin is driven and captured by an I/O-cell register (`make pins`, `make pack-A`, `make pack-B`).
 - The pending table alone closes 125 MHz out of context with its RAMs floorplanned (`runs/ooc_table.md`).
