@@ -108,8 +108,9 @@ def draw(args):
             usable = [op for op in OPERATORS if op[1] == kind and applies(op, anchor)]
             if not usable:
                 continue
-            name, _, pattern, change = rng.choice(usable)
-            found = applies((name, kind, pattern, change), anchor).group(0)
+            operator = rng.choice(usable)
+            name, change = operator[0], operator[3]
+            found = applies(operator, anchor).group(0)
             if name == "site-move":
                 sites = [s for s in lpf_sites(text) if f'"{s}"' not in found]
                 replace = f'SITE "{rng.choice(sites)}"'
