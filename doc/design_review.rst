@@ -157,7 +157,7 @@ These cases resolve as the specification says:
 - a variant B replacement one operation before the replaced frame's release, inside a chain of two and of three
 - a slot number reused 4 cycles after its release, a tap that stops mid-chain and rejoins, a core reset with chains live and W changes with chains live
 
-The formats add up to 72, 72 and 36 bits with handles of 14 and links of 13 bits, the margins are exactly 63/40 = 1.575 and 27/20 = 1.35, and the count of 134 / 136 block RAMs leaves 74 / 72 of 208. Rows D1 to D4 are the faults found.
+The formats add up to 72, 72 and 36 bits with handles of 14 and links of 13 bits, the margins are exactly 63/40 = 1.575 and 27/20 = 1.35, and the specification's count of block RAMs, 134 / 136 at the review and 132 / 134 since it was recounted from synthesis, leaves 76 / 74 of 208. Rows D1 to D4 are the faults found.
 
 .. list-table::
    :header-rows: 1

@@ -300,7 +300,7 @@ An untracked slot carries its handle. It still takes an operation slot and passe
 Pipeline
 ~~~~~~~~
 
-An operation is accepted in its cycle 0, and the next one no earlier than its cycle 4. No operation ever waits for another, whatever buckets they share. Every operation, an untracked release included, gives its result in its cycle 6, so results come in the order of acceptance.
+An operation is registered as it is accepted, and its cycle 0 is the cycle after, so every table RAM address comes from a register placed beside its RAMs. The next operation is accepted no earlier than cycle 3 and starts its cycle 0 no earlier than cycle 4. No operation ever waits for another, whatever buckets they share. Every operation, an untracked release included, gives its result in its cycle 6, seven cycles after it was accepted, so results come in the order of acceptance.
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +312,7 @@ An operation is accepted in its cycle 0, and the next one no earlier than its cy
    * - 0
      - read one bucket in each subtable on port B
      - release: read ``link[x]``
-     - accept
+     -
    * - 1
      - the 16 ways registered, tags compared in pairs
      - ``link[x]`` registered
@@ -328,7 +328,7 @@ An operation is accepted in its cycle 0, and the next one no earlier than its cy
    * - 4
      -
      - read data registered
-     - next operation may be accepted
+     - next operation may start its cycle 0
    * - 5
      -
      -
@@ -396,8 +396,8 @@ Latency bound ``L``
      - 96
    * - Merge backlog behind a burst (five lookups and five releases at one key)
      - 40
-   * - Merge pick and issue 3, table 6, release queue 2, admission with its record read 9
-     - 20
+   * - Merge pick and issue 3, table 7, release queue 2, admission with its record read 9
+     - 21
    * - Descriptor FIFO to the sram domain and the reader's checks
      - 12
    * - Whole frame read, 191 words, sharing the SRAM with the other tool port
@@ -407,7 +407,7 @@ Latency bound ``L``
    * - Total, rounded up
      - 448
 
-The steps sum to 434 cycles. The third row was measured in ``core_tb`` on an idle engine, from the cycle in which ``now - D`` reaches the due time to the descriptor handshake: the merge registers the horizon, the pick and the chosen slot, the table gives its result in its cycle 6, the release queue loads its head in two cycles, and admission, whose record read takes three, needs nine to the descriptor handshake. The wheel costs nothing here, because its head buffer holds the slot before it falls due.
+The steps sum to 435 cycles. The third row was measured in ``core_tb`` on an idle engine, from the cycle in which ``now - D`` reaches the due time to the descriptor handshake: the merge registers the horizon, the pick and the chosen slot, the table gives its result 7 cycles after the issue, the release queue loads its head in two cycles, and admission, whose record read takes three, needs nine to the descriptor handshake. The wheel costs nothing here, because its head buffer holds the slot before it falls due.
 
 Tool ports and the egress reader
 --------------------------------
@@ -669,7 +669,7 @@ A decrease of ``W`` holds the load at 17.36 M/s for as long as the ramp runs, up
 Wheel and table occupancy
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A slot is appended when its lookup is issued, at ``ts + D`` plus the merge backlog, and removed when its release is issued, at ``due + D`` plus the merge backlog. It therefore lives ``W_eff`` plus at most the 40-cycle backlog of the ``L`` table, 93,806 cycles at the largest ``W``. ``L`` and ``T`` run after the release, while admission and the descriptor FIFO hold the survivor, so they take no slot, even with ``T`` at its maximum of 32,767. A digest holds its primary while it has a tracked live frame and its companion while it has two or more, so its entries never outnumber its tracked slots. A lookup holds a promised slot from its issue to its result in cycle 6, and the next lookup can be issued in cycle 4, so two lookups can hold promised slots at once.
+A slot is appended when its lookup is issued, at ``ts + D`` plus the merge backlog, and removed when its release is issued, at ``due + D`` plus the merge backlog. It therefore lives ``W_eff`` plus at most the 40-cycle backlog of the ``L`` table, 93,806 cycles at the largest ``W``. ``L`` and ``T`` run after the release, while admission and the descriptor FIFO hold the survivor, so they take no slot, even with ``T`` at its maximum of 32,767. A digest holds its primary while it has a tracked live frame and its companion while it has two or more, so its entries never outnumber its tracked slots. A lookup holds a promised slot from its issue to its result in cycle 6, and the next lookup can be issued in cycle 3, so two lookups can hold promised slots at once.
 
 .. list-table::
    :header-rows: 1
@@ -1022,7 +1022,7 @@ Two Murphi models in ``model/murphi/`` are run by ``make model``, and the run re
 
 The ownership model follows each buffer from SOF allocation through the record and word FIFOs, the held bits and reclaim, the wheel, admission, the descriptor FIFO, the egress reader, the free FIFO and the frame FIFO, with a tap that loses its clock at any time and rejoins, and a transmit reset at any time. It checks that a buffer is freed once, is never allocated, reclaimed or rewritten while a read is still to be issued, is never read before its own words are written, and that admitted frames leave or are flushed in order with no deadlock. It leaves out addresses and frame lengths (a record is its own buffer), the table's contents (a lookup may drop, insert, replace any held copy of another tap or find the wheel full), timestamps and the core and SRAM sweep, and it has one tool port, 2 taps of 3 records, 2 wheel slots and queues of one or two entries. Its channels are untimed.
 
-The table model runs the pending table of "Pipeline" cycle by cycle: the bucket read, the forward from the late-write register, the writes of cycles 3 and 6, the handle and link RAMs, the frame and release counters, and the wheel ring with its read-ahead copies. The merge in front of it is free. In any cycle in which the table accepts it may offer a lookup of a new record from any tap for any digest, the release at the wheel's head once the read-ahead holds it, or nothing, so operations follow each other 4, 5, 6, 7 or more cycles apart in every order that the ring allows, and a core reset may come in any cycle. Each operation is also applied at once to a reference that follows the lookup and release steps, and the reference is checked after every operation against its digests' live frames and tap sets.
+The table model runs the pending table of "Pipeline" cycle by cycle: the bucket read, the forward from the late-write register, the writes of cycles 3 and 6, the handle and link RAMs, the frame and release counters, and the wheel ring with its read-ahead copies. The merge in front of it is free. In any cycle in which the table accepts it may offer a lookup of a new record from any tap for any digest, the release at the wheel's head once the read-ahead holds it, or nothing, so operations follow each other 4, 5, 6, 7 or more cycles apart in every order that the ring allows, and a core reset may come in any cycle. The model starts each operation at its cycle 0. The input register in front of it, which the RTL added later to place the read addresses, delays every operation by one cycle alike and is not modelled. Each operation is also applied at once to a reference that follows the lookup and release steps, and the reference is checked after every operation against its digests' live frames and tap sets.
 
 It checks that every operation takes the reference's action on the same frame or slot, that the table and frame RAM equal the reference whenever no write is pending, that a copy takes the oldest live frame of its digest that its tap has not matched, that every buffer is freed or sent once and none is still held when the engine is empty, that a release hands out the handle current in its cycle 3, that releases reach admission in ring order, that no word of a released or swept slot is used, that no memory takes two reads or two writes in a cycle, that at most one slot is promised and not yet stored, and that the engine never stops with work left.
 

@@ -7,7 +7,7 @@ set params  [expr {$variant eq "A" ? {-G NTAPS=4 -G NTOOL=2} : {-G NTAPS=5 -G NT
 read_verilog -lib -specify +/ecp5/cells_sim.v
 set cells_bb [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
 read_slang -D SYNTHESIS {*}$params --top pd_sram -v $cells_bb \
-  rtl/common/pd_pkg.sv rtl/common/pd_sync.sv rtl/common/pd_reset_sync.sv rtl/common/pd_async_fifo.sv \
+  rtl/common/pd_pkg.sv rtl/common/pd_sync.sv rtl/common/pd_reset_sync.sv rtl/common/pd_reset_stage.sv rtl/common/pd_async_fifo.sv \
   rtl/common/pd_oddr.sv rtl/shell/pd_sram_io.sv rtl/shell/pd_sram_reader.sv rtl/shell/pd_sram.sv
 
 synth_ecp5 -nowidelut -top pd_sram

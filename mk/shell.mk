@@ -4,7 +4,7 @@ SHELL_SEED       := 1
 SHELL_LPF        := constraints/pallet_dedup.lpf
 PNR_THREADS      ?= 2
 SHELL_PNR        := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf $(SHELL_LPF) --threads $(PNR_THREADS)
-SHELL_SRAM_RTL   := rtl/common/pd_pkg.sv rtl/common/pd_sync.sv rtl/common/pd_reset_sync.sv \
+SHELL_SRAM_RTL   := rtl/common/pd_pkg.sv rtl/common/pd_sync.sv rtl/common/pd_reset_sync.sv rtl/common/pd_reset_stage.sv \
                     rtl/common/pd_async_fifo.sv rtl/common/pd_oddr.sv rtl/shell/pd_sram_io.sv \
                     rtl/shell/pd_sram_reader.sv rtl/shell/pd_sram.sv
 SHELL_SRAM_TB    := tb/unit/sram_model.sv tb/unit/sram_tb.sv

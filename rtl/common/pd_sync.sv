@@ -10,7 +10,9 @@ module pd_sync #(
 );
   (* async_reg = "true" *) logic [WIDTH-1:0] meta;
 
-  always_ff @(posedge clk or posedge rst)
+  // Kept, so that synthesis does not merge the synchronizers of units on one clock, which
+  // sit in different places.
+  (* keep *) always_ff @(posedge clk or posedge rst)
     if (rst) begin
       meta <= RESET_VALUE;
       q    <= RESET_VALUE;

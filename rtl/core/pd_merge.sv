@@ -465,8 +465,39 @@ module pd_merge
   assign table_free_valid  = result_lookup && res_match;
   assign table_free_handle = res_free;
 
+  // The window gives a lookup's due time three cycles after its issue and holds it only
+  // until three cycles after the next one, which can come before the table's result, so it
+  // is taken here in the fourth cycle and held.
+  logic [3:0]        due_wait;
+  logic [TIME_W-1:0] due_held;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      due_wait <= '0;
+    else
+      due_wait <= {due_wait[2:0], due_start};
+
+  always_ff @(posedge clk)
+    if (due_wait[3])
+      due_held <= due;
+
+`ifndef SYNTHESIS
+  // Each lookup's result must see its own due time.
+  logic [TIME_W-1:0] due_issued [$];
+
+  always @(posedge clk)
+    if (rst)
+      due_issued.delete();
+    else begin
+      if (result_lookup && (due_issued.size() == 0 || due_held != due_issued.pop_front()))
+        $error("pd_merge: a lookup result met another lookup's due time");
+      if (due_wait[3])
+        due_issued.push_back(due);
+    end
+`endif
+
   assign wheel_append = result_lookup && (res_insert || res_full);
-  assign wheel_slot   = {res_insert, fl_tool, due, res_insert ? res_loc : {fl_tap, fl_rec}};
+  assign wheel_slot   = {res_insert, fl_tool, due_held, res_insert ? res_loc : {fl_tap, fl_rec}};
 
   // RELEASE QUEUE
   logic                 release_push;

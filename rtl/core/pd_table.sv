@@ -53,6 +53,8 @@ module pd_table
   endfunction
 
   // SCHEDULE
+  // The operation is registered as it is accepted, so the table RAM addresses come from
+  // registers: the cycle after the accept is cycle 0.
   // Cycle 0 reads one bucket per subtable on port B, and link[x] for a release.
   // Cycle 1 registers the 16 ways with the tag compared in pairs on the way.
   // Cycle 2 finds the primary and its companion in every subtable and takes a late write
@@ -62,17 +64,53 @@ module pd_table
   // Cycle 4 registers the frame RAM data, cycle 5 ranks a variant B copy and builds a late
   // companion word, and cycle 6 makes the late write and the replacement and gives the result.
 
-  logic       accept;
-  logic [6:1] stage;                      // stage[k]: an operation is in its cycle k
+  logic       accept, go;
+  logic [6:0] stage;                      // stage[k]: an operation is in its cycle k
 
-  assign op_ready = !(sweep_busy || stage[1] || stage[2] || stage[3]);
+  // An operation takes four cycles of the RAMs, so the next one is accepted in cycle 3 and
+  // starts its cycle 0 in cycle 4 of this one.
+  assign op_ready = !(sweep_busy || stage[0] || stage[1] || stage[2]);
   assign accept   = op_valid && op_ready;
+  assign go       = stage[0];
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
       stage <= '0;
     else
-      stage <= {stage[5:1], accept};
+      stage <= {stage[5:0], accept};
+
+  // INPUT REGISTERS
+  // Loaded every cycle, so that in cycle 0 they hold the operation accepted the cycle before
+  // without an enable from the accept. The table RAMs' read addresses are registered the same
+  // way, one copy per way next to its four RAMs, and take the bucket of the companion write
+  // in cycle 3 instead. The next accept is never in cycle 2, so the two loads never meet.
+  op_kind_t              in_kind;
+  logic                  in_tracked;
+  logic [DIGEST_W-1:0]   in_digest;
+  logic [TAP_W-1:0]      in_tap;
+  logic [HANDLE_W-1:0]   in_handle;
+  logic [LOC_W-1:0]      in_loc;
+  entry_t                in_wdata;
+  logic [14:0]           in_pref;
+  logic [SIDEBAND_W-1:0] in_sideband;
+
+  always_ff @(posedge clk) begin
+    in_kind     <= op_kind;
+    in_tracked  <= op_tracked;
+    in_digest   <= op_digest;
+    in_tap      <= op_tap;
+    in_handle   <= op_handle;
+    in_loc      <= op_loc;
+    in_wdata    <= op_wdata;
+    in_pref     <= pref;
+    in_sideband <= op_sideband;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && accept && stage[2])
+      $error("pd_table: accept in cycle 2 of the operation before");
+`endif
 
   // SWEEP
   logic [BUCKET_W-1:0] sweep_addr;
@@ -88,6 +126,32 @@ module pd_table
       sweep_busy <= (sweep_addr != BUCKET_W'(BUCKETS - 1));
       sweep_addr <= sweep_addr + 1'b1;
     end
+
+  // One copy of the sweep per subtable drives its write enables, addresses and data, so that
+  // the sweep flag does not fan out across all four.
+  logic [S-1:0]        sweep_sub;
+  logic [BUCKET_W-1:0] sweep_sub_addr [S];
+
+  for (genvar s = 0; s < S; s++) begin : g_sweep
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        sweep_sub[s]      <= 1'b1;
+        sweep_sub_addr[s] <= '0;
+      end else if (sweep_start) begin
+        sweep_sub[s]      <= 1'b1;
+        sweep_sub_addr[s] <= '0;
+      end else if (sweep_sub[s]) begin
+        sweep_sub[s]      <= (sweep_sub_addr[s] != BUCKET_W'(BUCKETS - 1));
+        sweep_sub_addr[s] <= sweep_sub_addr[s] + 1'b1;
+      end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    for (int s = 0; s < S; s++)
+      if (!rst && (sweep_sub[s] != sweep_busy || sweep_sub_addr[s] != sweep_addr))
+        $error("pd_table: sweep copy %0d differs", s);
+`endif
 
   // SLOT COUNTERS
   // Both restart with the wheel. A lookup that appends a slot, tracked or not, takes the next
@@ -106,7 +170,7 @@ module pd_table
     end else begin
       if (appends)
         frame_slot <= frame_slot + 1'b1;
-      if (accept && op_kind == OP_RELEASE)
+      if (go && in_kind == OP_RELEASE)
         release_slot <= release_slot + 1'b1;
     end
 
@@ -126,51 +190,62 @@ module pd_table
   logic [SIDEBAND_W-1:0] sideband;
   logic [SLOT_W-1:0]    x, y;
 
+  // the bucket that an operation reads in each subtable
+  function automatic logic [BUCKET_W-1:0] bucket_of(input op_kind_t k, input logic [DIGEST_W-1:0] d,
+                                                    input logic [LOC_W-1:0] l, input int s);
+    return (k == OP_LOOKUP) ? d[BUCKET_W*s +: BUCKET_W] : l[BUCKET_W+1:2];
+  endfunction
+
   for (genvar s = 0; s < S; s++) begin : g_rd_addr
-    assign rd_addr[s] = (op_kind == OP_LOOKUP) ? op_digest[BUCKET_W*s +: BUCKET_W] : op_loc[BUCKET_W+1:2];
+    assign rd_addr[s] = bucket_of(in_kind, in_digest, in_loc, s);
   end
 
   always_ff @(posedge clk)
-    if (accept) begin
+    if (go) begin
       for (int s = 0; s < S; s++)
         bucket[s] <= rd_addr[s];
-      kind      <= op_kind;
-      lookup    <= (op_kind == OP_LOOKUP);
-      expire    <= (op_kind == OP_RELEASE);
-      dbg_write <= (op_kind == OP_DBG_WR);
-      tracked   <= op_tracked;
-      tap       <= op_tap;
-      tap_bit   <= 5'(1) << op_tap;
-      handle    <= op_handle;
-      tag       <= op_digest[DIGEST_W-1 -: TAG_W];
-      loc       <= op_loc;
-      loc_bit   <= (op_kind == OP_LOOKUP || op_kind == OP_RELEASE && !op_tracked)
-                   ? '0 : (S*N)'(1) << {op_loc[LOC_W-1 -: 2], op_loc[1:0]};
-      wdata     <= op_wdata;
-      pref_held <= pref;
-      sideband  <= op_sideband;
+      kind      <= in_kind;
+      lookup    <= (in_kind == OP_LOOKUP);
+      expire    <= (in_kind == OP_RELEASE);
+      dbg_write <= (in_kind == OP_DBG_WR);
+      tracked   <= in_tracked;
+      tap       <= in_tap;
+      tap_bit   <= 5'(1) << in_tap;
+      handle    <= in_handle;
+      tag       <= in_digest[DIGEST_W-1 -: TAG_W];
+      loc       <= in_loc;
+      loc_bit   <= (in_kind == OP_LOOKUP || in_kind == OP_RELEASE && !in_tracked)
+                   ? '0 : (S*N)'(1) << {in_loc[LOC_W-1 -: 2], in_loc[1:0]};
+      wdata     <= in_wdata;
+      pref_held <= in_pref;
+      sideband  <= in_sideband;
       x         <= release_slot;
       y         <= frame_slot;
     end
 
   // TABLE RAMS
   logic [ENTRY_W-1:0]  ram_q [S][N];
-  logic [BUCKET_W-1:0] a_addr [S], b_addr [S];
+  logic [BUCKET_W-1:0] a_addr [S][N], b_addr [S][N];
   entry_t              a_data [S], b_data [S];
   logic [S*N-1:0]      a_we, b_we;
 
   for (genvar s = 0; s < S; s++) begin : g_sub
-    // Port B presents the read address except in cycle 3, when it writes the companion.
-    assign b_addr[s] = stage[3] ? bucket[s] : rd_addr[s];
     for (genvar w = 0; w < N; w++) begin : g_way
+      // Port B presents the read address except in cycle 3, when it writes the companion.
+      logic [BUCKET_W-1:0] b_addr_q;
+
+      (* keep *) always_ff @(posedge clk)
+        b_addr_q <= stage[2] ? bucket[s] : bucket_of(op_kind, op_digest, op_loc, s);
+      assign b_addr[s][w] = b_addr_q;
+
       for (genvar k = 0; k < SLICES; k++) begin : g_slice
         pd_table_ram u_ram (
           .clk,
           .a_en   (a_we[N*s+w]),
-          .a_addr (a_addr[s]),
+          .a_addr (a_addr[s][w]),
           .a_data (a_data[s][18*k +: 18]),
           .b_en   (b_we[N*s+w]),
-          .b_addr (b_addr[s]),
+          .b_addr (b_addr[s][w]),
           .b_data (b_data[s][18*k +: 18]),
           .b_q    (ram_q[s][w][18*k +: 18])
         );
@@ -214,7 +289,9 @@ module pd_table
   entry_t           way [S][N];
   logic [TERMS-1:0] terms [S][N];         // all set: a primary with the tag
   logic [N-1:0]     points [S][N];        // the way's low bits as a way, one-hot
+  logic [N-1:0]     raw_points [S][N];    // the same, unless it is the way that takes late_word
   logic [N-1:0]     forward [S];          // way of this bucket that takes late_word
+  logic [N-1:0]     forward_now [S];
   logic [SLOT_W-1:0] lx;                  // link[x]
   logic [7:0]       outranks;             // rank(tap) > rank(k), indexed by the held tap k
 
@@ -227,8 +304,8 @@ module pd_table
 
       (* keep *)
       always_ff @(posedge clk) begin
-        near_tag    <= op_digest[DIGEST_W-1 -: TAG_W];
-        near_lookup <= (op_kind == OP_LOOKUP);
+        near_tag    <= in_digest[DIGEST_W-1 -: TAG_W];
+        near_lookup <= (in_kind == OP_LOOKUP);
       end
 
       // No pair straddles two RAMs, because the tag starts at bit 18.
@@ -238,18 +315,22 @@ module pd_table
       end
       assign t[PAIRS] = (e.kind[1] ^ e.kind[0]) && near_lookup;
 
-      always_ff @(posedge clk)
-        if (stage[1]) begin
-          way[s][w]   <= e;
-          terms[s][w] <= t;
-          for (int c = 0; c < N; c++)
-            points[s][w][c] <= (e.low[1:0] == 2'(c));
+      // Loaded every cycle and used only in cycle 2, so the data path needs no clock enable.
+      always_ff @(posedge clk) begin
+        way[s][w]   <= e;
+        terms[s][w] <= t;
+        for (int c = 0; c < N; c++) begin
+          points[s][w][c]     <= (e.low[1:0] == 2'(c));
+          raw_points[s][w][c] <= (e.low[1:0] == 2'(c)) && !forward_now[s][c];
         end
+      end
     end
+
+    assign forward_now[s] = (late_live != '0 && late_sub == 2'(s) && late_bucket == bucket[s]) ? late_way : '0;
 
     always_ff @(posedge clk)
       if (stage[1])
-        forward[s] <= (late_live != '0 && late_sub == 2'(s) && late_bucket == bucket[s]) ? late_way : '0;
+        forward[s] <= forward_now[s];
   end
 
   always_ff @(posedge clk)
@@ -270,6 +351,8 @@ module pd_table
   logic [S-1:0]      comp_late_q;
   logic [N-1:0]      a_pick_q [S], b_pick_q [S];  // ways written in cycle 3 if the subtable is chosen
   logic [S-1:0]      hit_q, single_q, chained_q, tap_in_q, free_q, append_q, last_two_q;
+  logic [MAX_TAPS-1:0] comp_at_x_q [S];   // the companion's pointers that name x
+  logic [S-1:0]      new_digest_q, match_one_q, second_q, empty_q, last_two_sel_q;
   logic [S-1:0]      chosen_q;            // subtable priority: the first hit, or the insert subtable
   logic [S-1:0]      own_newest_q;        // the frame RAM address is the base, not the tap's pointer
   logic [SLOT_W-1:0] base_q [S];          // x for a release, the primary's newest slot otherwise
@@ -281,17 +364,20 @@ module pd_table
 
   // late word seen through the arriving tap
   logic [POINTER_W-1:0] late_pointer;
+  logic [MAX_TAPS-1:0]  late_at_x;        // the late word's pointers that name x
+
+  for (genvar u = 0; u < MAX_TAPS; u++) begin : g_late_at_x
+    assign late_at_x[u] = (pointer_of(late_word, u) == {1'b0, x});
+  end
 
   always_comb begin
     late_pointer = '0;
     for (int u = 0; u < MAX_TAPS; u++)
-      if (tap_bit[u])
-        late_pointer = pointer_of(late_word, u);
+      late_pointer |= tap_bit[u] ? pointer_of(late_word, u) : '0;
   end
 
   for (genvar s = 0; s < S; s++) begin : g_find
     logic [N-1:0]      valid, single_way, chained_way, tap_in_way, free_way, none, newest_is_lx, late_points;
-    logic [N-1:0]      raw_points [N];    // companion way unless it is the late word's
     logic [N-1:0]      b_way [N];         // companion write of this way as the primary
     logic [SLOT_W-1:0] pointed [N];
     entry_t            prim, comp;
@@ -304,7 +390,15 @@ module pd_table
     (* keep *) logic [N-1:0] raw_way, b_pick;
     (* keep *) entry_t       comp_low, comp_high;   // ways 0 and 1, ways 2 and 3
     (* keep *) logic [SLOT_W-1:0] pointed_low, pointed_high;
+    (* keep *) logic         none_low, none_high;
     (* keep *) logic         comp_late;
+    // the companion's pointer for the arriving tap and its none flag, for each way as the primary
+    (* keep *) logic [SLOT_W-1:0] comp_pointed [N];
+    (* keep *) logic [N-1:0] comp_none;
+    // A release moves the pointers that name x. The compare is made on every way here and
+    // selected like the companion, so cycle 3 only chooses between link[x] and the old pointer.
+    (* keep *) logic [MAX_TAPS-1:0] at_x [N];
+    logic [MAX_TAPS-1:0] comp_at_x;
 
     for (genvar w = 0; w < N; w++) begin : g_way
       entry_t               stored;
@@ -323,21 +417,33 @@ module pd_table
       assign chained_way[w] = (stored.kind == KIND_CHAINED);
       assign tap_in_way[w]  = |(stored.low & tap_bit);
       assign free_way[w]    = !valid[w] && &(valid | ~N'((1 << w) - 1));
-      assign raw_points[w]  = points[s][w] & ~forward[s];
       assign late_points[w] = |(points[s][w] & forward[s]);
       assign b_way[w]       = ((lookup || expire) && chained_way[w]) ? points[s][w]
                               : (lookup && single_way[w] && tap_in_way[w]) ? free_way : '0;
 
-      // the arriving tap's pointer, when this way is a companion
+      // the arriving tap's pointer, when this way is a companion, from a copy of the tap
+      // kept beside the way
+      logic [MAX_TAPS-1:0] near_tap;
+
+      (* keep *) always_ff @(posedge clk)
+        if (go)
+          near_tap <= 5'(1) << in_tap;
+
       always_comb begin
         pointer = '0;
         for (int u = 0; u < MAX_TAPS; u++)
-          if (tap_bit[u])
-            pointer = pointer_of(stored, u);
+          pointer |= near_tap[u] ? pointer_of(stored, u) : '0;
       end
       assign none[w]         = pointer[SLOT_W];
       assign pointed[w]      = pointer[SLOT_W-1:0];
       assign newest_is_lx[w] = (stored.newest == lx);
+      for (genvar u = 0; u < MAX_TAPS; u++) begin : g_at_x
+        assign at_x[w][u] = (pointer_of(stored, u) == {1'b0, x});
+      end
+      // From registers only, beside the compare, so the hit selects it in the last two levels.
+      assign comp_pointed[w] = (raw_points[s][w][0] ? pointed[0] : '0) | (raw_points[s][w][1] ? pointed[1] : '0)
+                               | (raw_points[s][w][2] ? pointed[2] : '0) | (raw_points[s][w][3] ? pointed[3] : '0);
+      assign comp_none[w]    = |(raw_points[s][w] & none);
 
       assign hits[w]         = &partial || loc_bit[N*s+w];
       assign hit_single[w]   = (&partial || loc_bit[N*s+w]) && single_way[w];
@@ -347,7 +453,7 @@ module pd_table
       assign hit_late[w]     = (&partial || loc_bit[N*s+w]) && forward[s][w];
       assign late_raw[w]     = (&partial || loc_bit[N*s+w]) && late_points[w];
       for (genvar c = 0; c < N; c++) begin : g_companion
-        assign hit_raw[w][c]    = (&partial || loc_bit[N*s+w]) && raw_points[w][c];
+        assign hit_raw[w][c]    = (&partial || loc_bit[N*s+w]) && raw_points[s][w][c];
         assign hit_b[w][c]      = (&partial || loc_bit[N*s+w]) && b_way[w][c];
       end
     end
@@ -362,8 +468,12 @@ module pd_table
     assign comp_low     = (raw_way[0] ? way[s][0] : '0) | (raw_way[1] ? way[s][1] : '0);
     assign comp_high    = (raw_way[2] ? way[s][2] : '0) | (raw_way[3] ? way[s][3] : '0);
     assign comp         = comp_low | comp_high | (comp_late ? late_word : '0);
-    assign pointed_low  = (raw_way[0] ? pointed[0] : '0) | (raw_way[1] ? pointed[1] : '0);
-    assign pointed_high = (raw_way[2] ? pointed[2] : '0) | (raw_way[3] ? pointed[3] : '0);
+    assign comp_at_x    = (raw_way[0] ? at_x[0] : '0) | (raw_way[1] ? at_x[1] : '0) | (raw_way[2] ? at_x[2] : '0)
+                          | (raw_way[3] ? at_x[3] : '0) | (comp_late ? late_at_x : '0);
+    assign pointed_low  = (hits[0] ? comp_pointed[0] : '0) | (hits[1] ? comp_pointed[1] : '0);
+    assign pointed_high = (hits[2] ? comp_pointed[2] : '0) | (hits[3] ? comp_pointed[3] : '0);
+    assign none_low     = hits[0] && comp_none[0] || hits[1] && comp_none[1];
+    assign none_high    = hits[2] && comp_none[2] || hits[3] && comp_none[3];
 
     // sums of products, so that each bit stays one LUT
     assign fill[s][1] = |valid;
@@ -373,26 +483,33 @@ module pd_table
     assign fill[s][4] = &valid;
     assign hit_any[s] = |hits;
 
+    // Loaded every cycle and used only in cycle 3
     always_ff @(posedge clk) begin
-      if (stage[2]) begin
-        prim_q[s]       <= prim;
-        comp_q[s]       <= comp;
-        prim_way_q[s]   <= hits;
-        raw_way_q[s]    <= raw_way;
-        comp_late_q[s]  <= comp_late;
-        free_way_q[s]   <= free_way;
-        hit_q[s]        <= |hits;
-        free_q[s]       <= !fill[s][N];
-        single_q[s]     <= |hit_single;
-        chained_q[s]    <= |hit_chained;
-        tap_in_q[s]     <= |hit_tap_in;
-        last_two_q[s]   <= |hit_last_two;
-        own_newest_q[s] <= expire || (|hit_single);
-        base_q[s]       <= expire ? x : prim.newest;
-        prim_late_q[s]  <= |hit_late;
-        append_q[s]     <= |(raw_way & none) || comp_late && late_pointer[SLOT_W];
-        pointed_q[s]    <= pointed_low | pointed_high | (comp_late ? late_pointer[SLOT_W-1:0] : '0);
-      end
+      prim_q[s]       <= prim;
+      comp_q[s]       <= comp;
+      comp_at_x_q[s]  <= comp_at_x;
+      prim_way_q[s]   <= hits;
+      raw_way_q[s]    <= raw_way;
+      comp_late_q[s]  <= comp_late;
+      free_way_q[s]   <= free_way;
+      hit_q[s]        <= |hits;
+      free_q[s]       <= !fill[s][N];
+      single_q[s]     <= |hit_single;
+      chained_q[s]    <= |hit_chained;
+      tap_in_q[s]     <= |hit_tap_in;
+      last_two_q[s]   <= |hit_last_two;
+      own_newest_q[s] <= expire || (|hit_single);
+      base_q[s]       <= expire ? x : prim.newest;
+      prim_late_q[s]  <= |hit_late;
+      append_q[s]     <= none_low || none_high || comp_late && late_pointer[SLOT_W];
+
+      // how cycle 3 rebuilds the primary, one-hot except for the fields they keep
+      new_digest_q[s]   <= lookup && !(|hits);
+      match_one_q[s]    <= lookup && (|hit_single) && !(|hit_tap_in);
+      second_q[s]       <= lookup && (|hit_single) && (|hit_tap_in) && !fill[s][N];
+      empty_q[s]        <= expire && (|hit_single);
+      last_two_sel_q[s] <= expire && (|hit_chained) && (|hit_last_two);
+      pointed_q[s]      <= pointed_low | pointed_high | (comp_late ? late_pointer[SLOT_W-1:0] : '0);
 
       // A lookup that hits writes its primary whatever it decides, a new digest its free way,
       // and a release or debug write the way it names. The companion is written by a second
@@ -428,16 +545,13 @@ module pd_table
     end
 
     always_ff @(posedge clk)
-      if (stage[2]) begin
-        chosen_q[s] <= hit_any[s] && !(|(hit_any & S'((1 << s) - 1))) || lookup && !(|hit_any) && &beats;
-      end
+      chosen_q[s] <= hit_any[s] && !(|(hit_any & S'((1 << s) - 1))) || lookup && !(|hit_any) && &beats;
   end
 
-  always_ff @(posedge clk)
-    if (stage[2]) begin
-      any_hit_q <= |hit_any;
-      full_q    <= &{fill[0][N], fill[1][N], fill[2][N], fill[3][N]};
-    end
+  always_ff @(posedge clk) begin
+    any_hit_q <= |hit_any;
+    full_q    <= &{fill[0][N], fill[1][N], fill[2][N], fill[3][N]};
+  end
 
   // CYCLE 3: DECIDE AND WRITE
   logic [S-1:0]      chosen;
@@ -506,6 +620,7 @@ module pd_table
     entry_t              p, c, primary, companion;
     logic [MAX_TAPS-1:0] nones, taps;
     (* keep *) logic     new_digest, match_one, second, append_one, empty, last_two, clear;
+    logic                keep_kind, keep_low;
 
     assign p    = prim_q[s];
     assign c    = comp_q[s];
@@ -514,24 +629,27 @@ module pd_table
       assign nones[u] = c[POINTER_W*u + SLOT_W];
     end
 
-    // The primary keeps its word unless one of these changes it.
-    assign new_digest = lookup && !hit_q[s];
-    assign match_one  = lookup && hit_q[s] && single_q[s] && !tap_in_q[s];
-    assign second     = lookup && hit_q[s] && single_q[s] && tap_in_q[s] && free_q[s];
+    // The primary keeps its word unless one of these changes it. They exclude each other, so
+    // each field is a flat OR of terms rather than a chain of selects.
+    assign new_digest = new_digest_q[s];
+    assign match_one  = match_one_q[s];
+    assign second     = second_q[s];
     assign append_one = lookup && hit_q[s] && chained_q[s] && append_q[s];
-    assign empty      = expire && single_q[s];
-    assign last_two   = expire && chained_q[s] && last_two_q[s];
+    assign empty      = empty_q[s];
+    assign last_two   = last_two_sel_q[s];
+    assign keep_kind  = !dbg_write && !new_digest && !second && !empty && !last_two;
+    assign keep_low   = keep_kind && !match_one;
 
-    assign primary.kind   = dbg_write ? wdata.kind : (new_digest || last_two) ? KIND_SINGLE
-                          : second ? KIND_CHAINED : empty ? KIND_EMPTY : p.kind;
+    assign primary.kind   = (dbg_write ? wdata.kind : '0) | ((new_digest || last_two) ? KIND_SINGLE : '0)
+                          | (second ? KIND_CHAINED : '0) | (keep_kind ? p.kind : '0);
     assign primary.tag    = dbg_write ? wdata.tag : lookup ? tag : empty ? '0 : p.tag;
     assign primary.newest = dbg_write ? wdata.newest : (new_digest || second || append_one) ? y
                           : empty ? '0 : p.newest;
-    assign primary.low    = dbg_write ? wdata.low : new_digest ? tap_bit : match_one ? p.low | tap_bit
-                          : second ? {3'b000, index_of(free_way_q[s])} : empty ? '0 : last_two ? nones : p.low;
+    assign primary.low    = (dbg_write ? wdata.low : '0) | (new_digest ? tap_bit : '0)
+                          | (match_one ? p.low | tap_bit : '0) | (second ? {3'b000, index_of(free_way_q[s])} : '0)
+                          | (last_two ? nones : '0) | (keep_low ? p.low : '0);
 
-    // Each pointer keeps its word, or takes none, y, the first frame or link[x]. The compare
-    // with x is the deepest term, so it selects last.
+    // Each pointer keeps its word, or takes none, y, the first frame or link[x]
     logic [POINTER_W-1:0] next_pointer [MAX_TAPS];
 
     assign clear = expire && last_two_q[s];
@@ -545,38 +663,40 @@ module pd_table
       assign to_y     = lookup && !tap_bit[u] && (single_q[s] ? taps[u] : append_q[s] && old[SLOT_W]);
       assign to_first = lookup && !tap_bit[u] && single_q[s] && !taps[u];
       assign keep     = !to_none && !to_y && !to_first && !clear;
-      assign to_lx    = expire && !clear && old == {1'b0, x};
+      assign to_lx    = expire && !clear && comp_at_x_q[s][u];
       assign moved    = (to_y ? y : '0) | (to_first ? p.newest : '0) | (keep ? old[SLOT_W-1:0] : '0);
       assign next_pointer[u] = to_lx ? {1'b0, lx} : {to_none || keep && old[SLOT_W], moved};
     end
     assign companion = {(lookup && single_q[s]) ? KIND_COMPANION : clear ? KIND_EMPTY : c.kind,
                         next_pointer[4], next_pointer[3], next_pointer[2], next_pointer[1], next_pointer[0]};
 
-    assign a_data[s] = late_now ? late_word : (sweep_busy ? '0 : primary);
+    assign a_data[s] = late_now ? late_word : (sweep_sub[s] ? '0 : primary);
     assign b_data[s] = companion;
   end
 
   // WRITE ENABLES
   // Port A writes the primary, or the new primary at the free way, in cycle 3 and the late
   // word in cycle 6. Port B writes the companion, or the new companion at the free way.
-  logic [BUCKET_W-1:0] write_bucket [S];
   logic [N-1:0]        late_pick [S];     // the late word's way, in cycle 6 only
 
   for (genvar s = 0; s < S; s++) begin : g_enable
     always_ff @(posedge clk)
-      if (stage[2])
-        write_bucket[s] <= bucket[s];
-      else if (stage[5] && late && late_sub == 2'(s))
-        write_bucket[s] <= late_bucket;
-
-    always_ff @(posedge clk)
       late_pick[s] <= (stage[5] && late && !sweep_busy && late_sub == 2'(s)) ? late_way : '0;
 
     for (genvar w = 0; w < N; w++) begin : g_way
-      assign a_we[N*s+w] = sweep_busy || late_pick[s][w] || chosen[s] && a_pick_q[s][w];
-      assign b_we[N*s+w] = !sweep_busy && chosen[s] && b_pick_q[s][w];
+      // one copy of the write bucket per way, next to its four RAMs
+      logic [BUCKET_W-1:0] write_bucket;
+
+      (* keep *) always_ff @(posedge clk)
+        if (stage[2])
+          write_bucket <= bucket[s];
+        else if (stage[5] && late && late_sub == 2'(s))
+          write_bucket <= late_bucket;
+
+      assign a_we[N*s+w]  = sweep_sub[s] || late_pick[s][w] || chosen[s] && a_pick_q[s][w];
+      assign b_we[N*s+w]  = !sweep_sub[s] && chosen[s] && b_pick_q[s][w];
+      assign a_addr[s][w] = sweep_sub[s] ? sweep_sub_addr[s] : write_bucket;
     end
-    assign a_addr[s] = sweep_busy ? sweep_addr : write_bucket[s];
   end
 
   // FRAME RAM ACCESSES

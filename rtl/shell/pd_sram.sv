@@ -129,14 +129,21 @@ module pd_sram
   logic [NTOOL-1:0][HANDLE_W-1:0]      free_handle;
   logic [NTOOL-1:0][9:0]               space;
 
-  // The frame FIFOs sit with their transmit ports, so their room is registered on arrival. A
-  // word pushed is counted out of pending one cycle later than fw_space can show it.
+  // The frame FIFOs sit with their transmit ports, so their room is registered there and again
+  // here. A word leaves the reader's pending count in the fourth cycle after its return tag and
+  // shows in space from the fifth, and the room check compares space with the pending count of
+  // the cycle before, so every word is counted in one or the other.
   always_ff @(posedge clk_sram)
     space <= fw_space;
 
   for (genvar p = 0; p < NTOOL; p++) begin : g_reader
+    // each reader's own branch of the reset tree
+    logic rst_reader;
+
+    pd_reset_stage u_stage (.clk(clk_sram), .rst_in(rst_sram), .rst_out(rst_reader));
+
     pd_sram_reader #(.NTAPS(NTAPS)) u_reader (
-      .clk_sram, .rst_sram, .clk_core, .rst_core,
+      .clk_sram, .rst_sram(rst_reader), .clk_core, .rst_core,
       .desc_valid(desc_valid[p]), .desc_ready(desc_ready[p]), .desc_data(desc_data[p]),
       .written,
       .read_req(read_req[p]), .read_grant(read_grant[p]), .read_addr(read_addr[p]),

@@ -37,6 +37,16 @@ module pd_sram_io (
       side_write <= cmd_valid && cmd_write;
     end
 
+  // WE# and the four BW# pins each take an inverted copy of the write flag of their own, so
+  // the pad register's input is one route from a flop placed next to it, with no LUT.
+  (* keep *) logic [4:0] side_write_n;
+
+  always_ff @(posedge clk_sram or posedge rst_side)
+    if (rst_side)
+      side_write_n <= '1;
+    else
+      side_write_n <= {5{!(cmd_valid && cmd_write)}};
+
   always_ff @(posedge clk_sram)
     side_addr <= cmd_addr;
 
@@ -64,12 +74,12 @@ module pd_sram_io (
 
   (* keep *)
   always_ff @(posedge clk_sram)
-    we_n_q <= !side_write;
+    we_n_q <= side_write_n[4];
 
   for (genvar b = 0; b < 4; b++) begin : g_bw
     (* keep *)
     always_ff @(posedge clk_sram)
-      bw_n_q[b] <= !side_write;
+      bw_n_q[b] <= side_write_n[b];
   end
 
   (* keep *)

@@ -334,7 +334,7 @@ module pd_sram_reader
         lost_target <= lost_target + owed;
       if (lost_count != lost_target) begin
         lost_count <= lost_count + 1'b1;
-        lost_gray  <= 8'(bin2gray(TIME_W'(lost_count + 1'b1)));
+        lost_gray  <= 8'(bin2gray(TIME_W'(8'(lost_count + 1'b1))));
       end
     end
 

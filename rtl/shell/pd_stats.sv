@@ -156,11 +156,19 @@ module pd_stats #(
 
   // MULTIPLEXER, index register, two mux8 levels into one register per bank, bank select
   // The dense index never points past the last word, so slots beyond it need no inputs.
-  logic [7:0]             select;
+  logic [7:3]             select;
   logic                   select_valid, bank_valid;
   logic [BANKS-1:0][31:0] bank_word;
   logic [BANKS-1:0][31:0] bank_q;
   logic [1:0]             bank_select;
+
+  // Each group of eight words has its own copy of the select, next to the counters it reads,
+  // so that one select net does not span every group.
+  logic [GROUPS-1:0][2:0] group_select;
+
+  (* keep *) always_ff @(posedge clk)
+    for (int group = 0; group < GROUPS; group++)
+      group_select[group] <= dense[2:0];
 
   for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_bit
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -179,7 +187,7 @@ module pd_stats #(
           end
 
           pd_mux8 #(.INPUTS((WORDS - FIRST < 8) ? WORDS - FIRST : 8)) u_mux (
-            .d, .s(select[2:0]), .y(level1[group]));
+            .d, .s(group_select[8*bank + group]), .y(level1[group]));
         end else begin : g_unused
           assign level1[group] = 1'b0;
         end
@@ -191,7 +199,7 @@ module pd_stats #(
 
   // Data registers without reset, so the valid gate can use the flip-flop's own reset
   always_ff @(posedge clk) begin
-    select       <= dense;
+    select       <= dense[7:3];
     select_valid <= dense_valid;
     bank_q       <= bank_word;
     bank_select  <= select[7:6];

@@ -52,13 +52,44 @@ module pd_tx_port
     logic                     word_valid, word_ready, fw_ready;
     logic [FIFO_DEPTH_LOG2:0] fw_count;
 
+    // The SRAM unit sits at the bottom of the die and this port's FIFO near its PHY, so the
+    // word is registered once on the way in and the free count once on the way out. The
+    // reader's room check allows for both registers (pd_sram).
+    logic        fw_in_valid, fw_in_sof, fw_in_eof;
+    logic [3:0]  fw_in_bytes;
+    logic [63:0] fw_in_data;
+
+    always_ff @(posedge clk_sram or posedge rst_sram)
+      if (rst_sram)
+        fw_in_valid <= 1'b0;
+      else
+        fw_in_valid <= fw_valid;
+
+    always_ff @(posedge clk_sram) begin
+      fw_in_sof   <= fw_sof;
+      fw_in_eof   <= fw_eof;
+      fw_in_bytes <= fw_bytes;
+      fw_in_data  <= fw_data;
+    end
+
     pd_async_fifo #(.WIDTH($bits(frame_word_t)), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) u_fifo (
-      .wclk(clk_sram), .wrst(rst_sram), .wvalid(fw_valid), .wready(fw_ready),
-      .wdata({fw_sof, fw_eof, fw_bytes, fw_data}), .wcount(fw_count),
+      .wclk(clk_sram), .wrst(rst_sram), .wvalid(fw_in_valid), .wready(fw_ready),
+      .wdata({fw_in_sof, fw_in_eof, fw_in_bytes, fw_in_data}), .wcount(fw_count),
       .rclk(clk_tx), .rrst(rst_tx), .rvalid(word_valid), .rready(word_ready), .rdata(word),
       .rcount());
 
-    assign fw_space = 10'((1 << FIFO_DEPTH_LOG2) - fw_count);
+    always_ff @(posedge clk_sram or posedge rst_sram)
+      if (rst_sram)
+        fw_space <= 10'(1 << FIFO_DEPTH_LOG2);
+      else
+        fw_space <= 10'((1 << FIFO_DEPTH_LOG2) - fw_count);
+
+`ifndef SYNTHESIS
+    // The room check reserves every word, so the FIFO never refuses one.
+    always @(posedge clk_sram)
+      if (!rst_sram && fw_in_valid && !fw_ready)
+        $error("pd_tx_port: frame FIFO full at a write");
+`endif
 
     // FRAMES WRITTEN, sram side
     // Counted a cycle after the EOF word is written, so the frame count never
@@ -72,10 +103,10 @@ module pd_tx_port
         written      <= '0;
         written_gray <= '0;
       end else begin
-        eof_written <= fw_valid && fw_ready && fw_eof;
+        eof_written <= fw_in_valid && fw_ready && fw_in_eof;
         if (eof_written) begin
           written      <= written + 1'b1;
-          written_gray <= FRAME_COUNT_W'(bin2gray(TIME_W'(written + 1'b1)));
+          written_gray <= FRAME_COUNT_W'(bin2gray(TIME_W'(FRAME_COUNT_W'(written + 1'b1))));
         end
       end
 
@@ -92,7 +123,7 @@ module pd_tx_port
         taken_gray <= '0;
       end else if (frame_taken) begin
         taken      <= taken + 1'b1;
-        taken_gray <= FRAME_COUNT_W'(bin2gray(TIME_W'(taken + 1'b1)));
+        taken_gray <= FRAME_COUNT_W'(bin2gray(TIME_W'(FRAME_COUNT_W'(taken + 1'b1))));
       end
 
     // MAC
@@ -121,7 +152,7 @@ module pd_tx_port
   always_ff @(posedge clk_tx)
     if (sent) begin
       sent_count <= sent_count + 1'b1;
-      sent_code  <= 8'(bin2gray(TIME_W'(sent_count + 1'b1)));
+      sent_code  <= 8'(bin2gray(TIME_W'(8'(sent_count + 1'b1))));
     end
 
   assign sent_gray = sent_code;

@@ -8,7 +8,7 @@ module table_tb;
 
   localparam bit RANKED  = (VARIANT == "B");
   localparam int NTAPS   = RANKED ? 5 : 4;
-  localparam int LATENCY = 6;             // cycles from acceptance to the result pulse
+  localparam int LATENCY = 7;             // cycles from acceptance to the result pulse
   localparam int SLOTS   = 1 << SLOT_W;
 
   logic clk = 1'b0;
@@ -445,12 +445,12 @@ module table_tb;
     for (int s = 0; s < SUBTABLES; s++)
       for (int w = 0; w < WAYS; w++) begin
         if (dut.a_we[WAYS*s+w]) begin
-          shadow[{2'(s), dut.a_addr[s], 2'(w)}] <= dut.a_data[s];
-          written_since.push_back({2'(s), dut.a_addr[s], 2'(w)});
+          shadow[{2'(s), dut.a_addr[s][w], 2'(w)}] <= dut.a_data[s];
+          written_since.push_back({2'(s), dut.a_addr[s][w], 2'(w)});
         end
         if (dut.b_we[WAYS*s+w]) begin
-          shadow[{2'(s), dut.b_addr[s], 2'(w)}] <= dut.b_data[s];
-          written_since.push_back({2'(s), dut.b_addr[s], 2'(w)});
+          shadow[{2'(s), dut.b_addr[s][w], 2'(w)}] <= dut.b_data[s];
+          written_since.push_back({2'(s), dut.b_addr[s][w], 2'(w)});
         end
       end
 

@@ -74,7 +74,8 @@ module tx_port_tb;
   endtask
 
   // FEEDER, sram domain
-  // One write is in flight when fw_space is sampled, so a word is sent only with two free.
+  // Three writes are in flight when fw_space is sampled (the input register, the FIFO's
+  // count and fw_space itself), so a word is sent only with four free.
   int  feed_frame = 0, feed_word = 0, feed_wait = 0;
   logic feed_stop = 1'b0;
 
@@ -86,7 +87,7 @@ module tx_port_tb;
       feed_wait = 0;
     end else if (feed_wait > 0)
       feed_wait--;
-    else if (feed_frame < nframes && fw_space > 10'd1) begin
+    else if (feed_frame < nframes && fw_space > 10'd3) begin
       int f, words;
       f     = feed_frame;
       words = (f_len[f] + 7) / 8;

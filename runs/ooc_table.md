@@ -4,14 +4,14 @@ We time `pd_table` alone in both variants with `make ooc-table`. Synthesis is `s
 
 ## Result
 
-Both variants miss 125 MHz on every seed, with and without the floorplan. Fmax in MHz, from the logs of `make ooc-table` on the table RTL of commit 66016e1:
+Both variants miss 125 MHz on every seed, with and without the floorplan. Fmax in MHz, from the logs of `make ooc-table` after step 9 below, with the two write ports of each table RAM in separate processes:
 
-| Variant | Seed 1 / 2 / 3, free | Seed 1 / 2 / 3, floorplanned |
-| --- | --- | --- |
-| A | 88.39 / 96.75 / 71.64 | 111.57 / 112.15 / 113.57 |
-| B | 103.77 / 92.50 / 102.39 | 113.82 / 108.81 / 110.33 |
+| Variant | LUT4 (Yosys) | FF | Seed 1 / 2 / 3, free | Seed 1 / 2 / 3, floorplanned |
+| --- | --- | --- | --- | --- |
+| A | 7,800 | 4,297 | 101.82 / 97.11 / 99.94 | 113.02 / 111.89 / 108.66 |
+| B | 7,845 | 4,334 | 101.35 / 89.90 / 102.51 | 113.43 / 113.97 / 112.93 |
 
-The LUT and flip-flop counts of this version were not written down for the table alone; in the third full-design attempt of `runs/pnr_full.md` the table has 8,190 LUTs in variant B, against 3,235 before.
+The floorplanned runs, which place the RAMs as the full flow does, reach 108.7 to 114.0 MHz, 16 to 22 % above the 93.75 MHz core clock. At step 8, on the table RTL of commit 66016e1, they gave A 111.57 / 112.15 / 113.57 and B 113.82 / 108.81 / 110.33 MHz, and the free runs A 88.39 / 96.75 / 71.64 (seed 3 stopped in routing after 85 minutes) and B 103.77 / 92.50 / 102.39 MHz. In the third full-design attempt of `runs/pnr_full.md` the table of step 8 has 8,190 LUTs in variant B, against 3,235 before.
 
 The make target fails unless synthesis gives 78 DP16KD: 64 of 1,024 x 18 for the ways, written on both ports, and 7 of 8,192 x 2 for each of the handle and link RAMs.
 
@@ -19,8 +19,8 @@ The make target fails unless synthesis gives 78 DP16KD: 64 of 1,024 x 18 for the
 
 | Variant | Before, free | Before, floorplanned | Now, free | Now, floorplanned |
 | --- | --- | --- | --- | --- |
-| A | 130.58 / 130.70 / 129.48 | 154.13 / 159.80 / 156.47 | 88.39 / 96.75 / 71.64 | 111.57 / 112.15 / 113.57 |
-| B | 137.01 / 130.80 / 124.83 | 139.92 / 142.92 / 147.62 | 103.77 / 92.50 / 102.39 | 113.82 / 108.81 / 110.33 |
+| A | 130.58 / 130.70 / 129.48 | 154.13 / 159.80 / 156.47 | 101.82 / 97.11 / 99.94 | 113.02 / 111.89 / 108.66 |
+| B | 137.01 / 130.80 / 124.83 | 139.92 / 142.92 / 147.62 | 101.35 / 89.90 / 102.51 | 113.43 / 113.97 / 112.93 |
 
 The figures before are those of the previous version of this record, the one-entry-per-frame table with a non-overlapping 4-cycle operation, on the same tools and seeds.
 
@@ -37,7 +37,11 @@ Each step below took the worst path of the floorplanned run of seed 1 in both va
 | 5 | a copy of the lookup flag beside each way's compare, frame RAM address selected in cycle 3 | 102.10 | 109.54 | cycle 3, priority to the primary word to the link RAM read address, 8 LUTs |
 | 6 | subtable priority registered in cycle 2, link RAM read on both ports | 110.02 | 106.06 | cycle 2, compare to `chosen_q` (A) and to `pointed_q` (B) |
 | 7 | the hit ANDed with each flag in the last level of the compare, no way priority | 110.51 | 112.08 | cycle 2, compare to the tap's pointer of the companion (`pointed_q`) |
-| 8 | compare built in quads, companion selected in halves | 111.57 | 113.82 | the same, 9 LUTs |
+| 8 | compare built in quads, companion selected in halves | 111.57 | 113.82 | the same, 9 LUTs. Out of context in the core, the table RAM byte enables behind an address compare |
+| 9 | the two write ports of a table RAM in separate processes | 113.02 | 113.43 | `pointed_q`, 9 LUTs, in five of the six floorplanned runs |
+| 10 | operation registered as it is accepted, read and write bucket registered per way, the companion's pointer and none flag selected per way as the primary, primary fields as a flat OR with their selects registered in cycle 2 | 118.15 (seed 2) | 112.66 | cycle 3, the compare of a companion pointer with `x`, 6 LUTs into port B data |
+| 11 | that compare made on every way in cycle 2 and selected like the companion | 122.65 (seed 2) | 119.66 | cycle 2, `newest == lx` through the last-two flag into the registered keep flags of the primary |
+| 12 | keep flags formed in cycle 3 from the registered selects | 125.38 (seed 2) | 123.53 | cycle 2, the arriving tap's one-hot from one register into every way's pointer multiplexer, 2.8 ns of routing |
 
 The first version did what the specification's schedule says in the plainest way. It registered the primary and companion of every subtable in cycle 2 and decided the action, the ways to write and the frame RAM addresses in cycle 3, behind the subtable priority. That put nine LUTs and 10 ns of routing in front of the write enables:
 
@@ -54,9 +58,31 @@ The frame RAM paths came next. Its 14 RAMs were left to the placer, which spread
 
 In cycle 2 the compare of the 27 terms into a hit took three LUTs, the way priority two more, and the selection of the companion and of its pointer for the arriving tap three more. Two primaries with one tag never share a bucket, because a lookup that finds one never inserts another, so the way priority went, and every flag that is taken from the primary (its kind, tap set, companion way, the forwarding) is now ANDed with the hit in the last LUT of the compare. The lookup flag that gated every compare from one register now sits in each way's compare term, as the tag copy does.
 
+Steps 10 to 12 came from the full-device runs, where the read address fanned out from the merge's registers to all 64 RAMs in the cycle it was formed. The table now registers every operation as it is accepted, and its cycle 0 is the cycle after, so the result comes 7 cycles after the accept instead of 6 (the merge holds each lookup's due time until then, see `pd_merge`). Each way has its own register of the read bucket and of the write bucket, next to its four RAMs. In cycle 1 the companion way of each primary is registered with the forwarded way already removed, so cycle 2 can select the tap's pointer and none flag for each way as a possible primary, from registers only, and the hit picks one in the last two levels. The primary's fields and the compare of each pointer with `x` moved out of cycle 3 in the same way.
+
+The core runs of step 8 found the last cause. Their worst path went from the merge's `op_kind` through the port B address of a table RAM to its port A byte enable, which carries the write enable in the 18-bit mode. With both ports written in one `always_ff`, Yosys gives the later write priority and puts a compare of the two addresses, 11 LUTs per RAM, in front of port A's enable. The ports never write one address in one cycle, so each port now has its own process and the compare is gone. The free table runs gained most, and A seed 3 now routes.
+
 ## Remaining paths
 
-The worst path of the floorplanned seed 1 run is in cycle 2 in both variants, from the compare terms of one way through the quad and hit of its subtable, the companion selection and the pointer of the arriving tap into `pointed_q` (8.97 ns in A with 6.95 ns of routing, 8.79 ns in B). Without the floorplan the RAMs drift apart and the RAM to compare routes set the figure. In the full device the worst core path is the table's read address, formed from the merge's outputs and fanned out to all 64 RAMs in one cycle (`runs/pnr_full.md`), which this out-of-context run does not see because its inputs come from registers next to the table. Not done: a registered copy of the read address per subtable, and the split of the cycle 2 pointer selection.
+Five of the six floorplanned runs end in cycle 2, from the compare terms of one way through the quad and hit of its subtable, the companion selection and the pointer of the arriving tap into `pointed_q`, 8 or 9 LUTs (8.85 ns in A seed 1, 8.77 ns in B seed 2). Synthesis builds the pointer from the selected companion word, which it shares, and so adds two levels to the two that the selection needs. The sixth (B seed 3) ends in the companion word builder of cycle 3 at a port B data pin, 6 LUTs and 8.85 ns. The free runs end in the word builders of cycle 3 at the RAM data pins, 7 or 8 LUTs with routes of 2 to 3 ns. In the full device the worst core path is the table's read address, formed from the merge's outputs and fanned out to all 64 RAMs in one cycle (`runs/pnr_full.md`), which this out-of-context run does not see because its inputs come from registers next to the table. Not done: a registered copy of the read address per subtable, and the split of the cycle 2 pointer selection.
+
+## Core
+
+`make ooc-core` places and routes `pd_core` with this table, its 64 table RAMs and 14 frame RAMs floorplanned as above (`mk/core.mk` now takes both lists from `mk/table.mk` and expects 110 / 114 DP16KD). The run before is the last one of "Out-of-context timing of the core domain", with the one-entry-per-frame table; the merge, admission and records have changed since, in other work as well as in the release issue of this one.
+
+| Variant | LUT4 (Yosys) | FF | DP16KD | Fmax seed 1 / 2, before | Fmax seed 1 / 2, after |
+| --- | --- | --- | --- | --- | --- |
+| A | 10,159 | 11,588 | 110 | 131.18 / 134.19 | 111.68 / 110.47 |
+| B | 10,472 | 12,651 | 114 | 140.37 / 127.10 | 112.07 / 107.81 |
+
+`make ooc-core` fails, because no run reaches 125 MHz. All four worst paths are the table's cycle 2 selection seen out of context above, three into `pointed_q` and one into `append_q`:
+
+```
+A seed 1: u_table.terms[3] -> ... -> u_table.pointed_q[3]   9 LUTs, 8.95 ns, 6.94 ns routing
+B seed 2: u_table.terms[2] -> ... -> u_table.append_q       8 LUTs, 9.28 ns
+```
+
+Before the table RAM ports were split (step 9), the core's worst path was the address compare in front of the byte enables, from the merge's `op_kind` (A 103.00 / 97.27 MHz).
 
 ## Testbench
 
@@ -81,4 +107,4 @@ To show that the testbench fails, we removed the forwarding of the late word (`f
 
 - Only out of context here. The full-device runs with this table are the third and fourth attempts of `runs/pnr_full.md`.
 - Hold time is not reported by these runs.
-- The table takes 7,793 LUT4 in A and 7,834 in B against the requirements' estimates of 6,500 and 7,300. The selection of the companion word and of the primary word in every subtable and the word builders take most of it.
+- The table takes 7,800 LUT4 in A and 7,845 in B against the requirements' estimates of 6,500 and 7,300. The selection of the companion word and of the primary word in every subtable and the word builders take most of it.
