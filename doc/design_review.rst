@@ -103,7 +103,7 @@ We recomputed the specification's budgets and found them consistent: a tap holds
      - A transmit reset of PHY 4 must reach the reader in the sram domain and its completion must reach admission in the core, and SRAM parity errors are counted in the core. None of these crossings is in the clock crossing table, so none gets a synchronizer check or a routed-delay bound.
      - major
      - Add the flush request (core to sram), its acknowledgement (sram to core) and the parity error pulses (sram to core) as handshake crossings bounded by one destination period.
-     - ``make signoff-A``, ``make signoff-B`` (``scripts/check_crossings.py``) on routed results. It runs and still fails on the routed runs of ``runs/signoff.md``: the restart head is loaded straight into the held rx domain, the engine reset reaches two taps' rx reset synchronizers in up to 9.48 ns against 8.0 ns, and the frames-written count from sram to tx is not in the table.
+     - ``make signoff-A``, ``make signoff-B`` (``scripts/check_crossings.py``) on routed results. It passes on the three routed results of variant A in ``runs/signoff.md`` and has not been run on variant B since the crossing table changed.
    * - F4
      - A flush reported only while the reader sees the reset. Two consecutive host writes set and clear RESET.TX[4] within about 0.2 us while 100 descriptors are queued. Freeing them takes at least 100 sram cycles (0.67 us), so the reset ends before the reader reports, admission waits for good and every later survivor of the port is dropped. Found by the ownership model in six steps.
      - major

@@ -496,9 +496,14 @@ Clock crossings
      - 8.0 ns for the pointers, one rx period and the shorter of the two, and 10.667 ns for the data, one core period
    * - core
      - rx n
-     - tail, digest configuration, ingest enable, head on rejoin
+     - tail, digest configuration, ingest enable
      - handshake synchronizer
      - one period of the destination
+   * - core
+     - rx n
+     - head on rejoin (``next_head`` into the packer's ``head_addr``, ``head_rec`` and ``frame_end``)
+     - quasi-static, loaded in reset of the rx reset synchronizer
+     - 13.333 ns, two core periods less one rx period
    * - core
      - sram
      - descriptors
@@ -524,6 +529,11 @@ Clock crossings
      - hold request and flush acknowledgement, both toggles
      - two flops
      - 10.667 ns, one core period
+   * - sram
+     - tx
+     - frames written by a tool port
+     - Gray count, two flops
+     - 6.667 ns, one sram period and the shorter of the two
    * - tx
      - sram
      - frames sent by a tool port
@@ -565,7 +575,19 @@ Clock crossings
      - none, one PLL at a fixed phase
      - 6.0 ns, T - phase from the SRAM timing budget
 
-The maximum routed delay runs from the clock pin of the launching register to the setup point of the capturing one, with nextpnr's cell and routing delays and no clock skew. A Gray-coded bus has to settle within a period of its source as well as of its destination, so its bound is the shorter of the two periods. ``make signoff-A`` and ``make signoff-B`` check every crossing of a routed design against this table (``scripts/check_crossings.py``).
+The maximum routed delay runs from the clock pin of the launching register to the setup point of the capturing one, with nextpnr's cell and routing delays and no clock skew. A Gray-coded bus has to settle within a period of its source as well as of its destination, so its bound is the shorter of the two periods.
+
+A reset reaches both flops of its reset synchronizer on one net. The assertion needs no timing and the release is retimed by the two flops, so the bound does not protect a capture. It protects the pair. If the release reached the second flop a destination period or more after the first, the second could be released next to an edge at which the first already holds zero, and a path of at most one destination period into each keeps them closer than that. The same bound puts an rx domain into reset within one rx period of the core side of its FIFOs and control link, which an engine reset holds for at least seven core cycles (74.7 ns). The engine reset reaches each PHY through a register stage of its own, which the shell regions leave free, so that it is placed near the PHY.
+
+The head on rejoin has no synchronizer because the packer loads it only while its rx reset is asserted. The check recognises this from the netlist: every path from the core register must pass a LUT that ignores the value while the output of a reset synchronizer on the rx clock is low. The bound follows from the rejoin sequence.
+
+- ``next_head`` changes only when a record of the tap arrives. ``rx_hold`` falls only at an edge that sees the record FIFO empty, at which no record arrives, so the last change comes at least one core period before ``rx_hold`` falls.
+- ``pd_rx_port`` releases the hold one core cycle later, so the release reaches the first flop of the rx reset synchronizer at least two core periods after the last change.
+- A SOF in the first rx cycle after the reset is admitted on room checks that took the head at the third rx edge before, which comes less than one rx period before that release.
+
+The value must therefore arrive within 2 x 10.667 - 8.0 = 13.333 ns, and the 100 ppm tolerance of RXC moves this by under a picosecond. After an engine reset ``next_head`` is zero from the start of the reset until the first record after the sweep. A new head needs a whole frame received after the reset, so the value stays long after the last load.
+
+``make signoff-A`` and ``make signoff-B`` check every crossing of a routed design against this table (``scripts/check_crossings.py``).
 
 Configuration flash and fallback image
 --------------------------------------

@@ -60,6 +60,8 @@ def synchronizer_kinds(text):
         kinds.add("reset")
     if re.search(r"two flops|two-flop synchronizer", text):
         kinds.add("two flops")
+    if "loaded in reset" in text:
+        kinds.add("reset load")
     if not kinds:
         raise InputError(f"crossing table has an unknown synchronizer '{text}'")
     return kinds
@@ -260,7 +262,7 @@ def fifo_instances(netlist):
     return result
 
 
-def classify(crossing, netlist, fifos):
+def classify(crossing, netlist, fifos, graph):
     source_cell, source_pin = crossing["source"]
     sink_cell, sink_pin = crossing["sink"]
     source_file, sink_file = netlist.source_file(source_cell), netlist.source_file(sink_cell)
@@ -285,7 +287,89 @@ def classify(crossing, netlist, fifos):
     if ({(source_file, leaf) for leaf in leaves} & HELD_REGISTERS
             and (source_file != "pd_handshake.sv" or sink_file == source_file)):
         return "handshake"
+    if loaded_in_reset(crossing, netlist, graph):
+        return "reset load"
     return "none"
+
+
+# LOADS IN RESET
+# A quasi-static value may skip the synchronizer when its destination takes it only in reset.
+# That is shown from the netlist, not from names: every path from the launching register must
+# pass a LUT that ignores it while the output of a reset synchronizer on the destination's
+# clock is low.
+def lut_function(cell):
+    parameters = cell.get("parameters", {})
+    if cell["type"] != "TRELLIS_COMB" or parameters.get("MODE", "LOGIC") != "LOGIC":
+        return None
+    value = parameters.get("INITVAL")
+    if isinstance(value, int):
+        return value & 0xFFFF
+    if isinstance(value, str) and re.fullmatch(r"[01]{1,32}", value.strip()):
+        return int(value.strip(), 2) & 0xFFFF
+    return None
+
+
+def reset_output(netlist, cell, pin, clock):
+    driver = netlist.driver.get(netlist.net(cell, pin))
+    if driver is None or driver[1] != "Q":
+        return False
+    flop = driver[0]
+    return (netlist.cells[flop]["type"] == "TRELLIS_FF" and netlist.source_file(flop) in RESET_FILES
+            and not netlist.async_reg(flop, "Q") and netlist.clock_of(flop, "CLK") == clock)
+
+
+def ignores_while_low(function, reset_pin, inputs):
+    pins = "ABCD"
+    reset_bit = 1 << pins.index(reset_pin)
+    input_mask = sum(1 << pins.index(pin) for pin in inputs)
+    for index in range(16):
+        if index & reset_bit or index & input_mask:
+            continue
+        outputs = {(function >> (index | other)) & 1 for other in range(16) if other & ~input_mask == 0}
+        if len(outputs) > 1:
+            return False
+    return True
+
+
+def reach(start, edges):
+    seen, queue = {start}, [start]
+    while queue:
+        for node, _ in edges[queue.pop()]:
+            if node not in seen:
+                seen.add(node)
+                queue.append(node)
+    return seen
+
+
+def loaded_in_reset(crossing, netlist, graph):
+    source, sink = crossing["source"], crossing["sink"]
+    if netlist.cells[sink[0]]["type"] != "TRELLIS_FF" or crossing["partial"]:
+        return False
+    clock = netlist.clock_of(sink[0], "CLK")
+    cone = reach(source, graph.succ) & reach(sink, graph.pred)
+    gates = set()
+    for cell in {node[0] for node in cone if node[1] == "F"}:
+        function = lut_function(netlist.cells[cell])
+        inputs = {pin for pin in "ABCD" if (cell, pin) in cone}
+        if function is None or not inputs:
+            continue
+        if any(pin not in inputs and reset_output(netlist, cell, pin, clock)
+               and ignores_while_low(function, pin, inputs) for pin in "ABCD"):
+            gates.add(cell)
+    if not gates:
+        return False
+    seen, queue = {source}, [source]
+    while queue:
+        node = queue.pop()
+        for following, _ in graph.succ[node]:
+            if following[0] in gates and following[0] == node[0]:
+                continue
+            if following == sink:
+                return False
+            if following not in seen:
+                seen.add(following)
+                queue.append(following)
+    return True
 
 
 def match_rows(crossing, rows, periods_by_domain):
@@ -363,18 +447,18 @@ def main():
         delays = Delays(args.sdf)
         graph = Graph(netlist, delays)
         crossings = find_crossings(graph, netlist)
-        return print_result(args, netlist, crossings, rows, pairs, periods_by_domain)
+        return print_result(args, netlist, graph, crossings, rows, pairs, periods_by_domain)
     except InputError as error:
         print(f"check_crossings: FAIL: {error}")
         return 1
 
 
-def print_result(args, netlist, crossings, rows, pairs, periods_by_domain):
+def print_result(args, netlist, graph, crossings, rows, pairs, periods_by_domain):
     fifos = fifo_instances(netlist)
     groups = {}
     for crossing in crossings:
         crossing["from"], crossing["to"] = domain_of(crossing["from_clock"][0]), domain_of(crossing["to_clock"][0])
-        crossing["kind"] = classify(crossing, netlist, fifos)
+        crossing["kind"] = classify(crossing, netlist, fifos, graph)
         key = (crossing["from"], crossing["to"], crossing["kind"], base_name(crossing["source_register"]),
                base_name(crossing["sink_register"]), crossing["sink"][1])
         group = groups.setdefault(key, {"delay": 0.0, "bits": 0, "partial": False, "crossing": crossing})
@@ -390,7 +474,7 @@ def print_result(args, netlist, crossings, rows, pairs, periods_by_domain):
         reasons = []
         if kind == "none" and not any("none" in r["kinds"] for r in rows
                                       if source in r["from"] and sink in r["to"]):
-            reasons.append("destination is not the first flop of a synchronizer")
+            reasons.append("destination is not the first flop of a synchronizer, nor loaded only in reset")
         if not matches:
             reasons.append(f"not listed: no row for {source} to {sink} with kind '{kind}'")
         bound = min((b for b, _ in matches), default=None)

@@ -48,8 +48,10 @@ module pd_packer
   logic [REC_W-1:0]       frame_rec;
   logic                   room;
 
-  // restart_head comes from the core domain without a synchronizer. The core holds it
-  // steady for as long as rx_hold keeps this domain in reset, so it is loaded then.
+  // restart_head comes from the core domain without a synchronizer and is loaded only in
+  // reset. It has settled two core cycles before the reset starts to end, so the last three
+  // loads, which the room checks of a SOF in the first cycle after the reset use, all take
+  // the same value.
   always_ff @(posedge clk)
     if (rst) begin
       head_addr <= restart_head.addr;

@@ -16,7 +16,7 @@ module pd_rx_port
   input  logic                   rx_hold,          // hold the rx domain in reset (level)
   input  logic [TIME_W-1:0]      now_gray,
   input  tail_t                  tail,             // changes as reclaim runs
-  input  tail_t                  restart_head,     // stable while rx_hold is set
+  input  tail_t                  restart_head,     // settled a core cycle before rx_hold falls
   input  logic                   core_ready,       // sweep done
   input  logic                   ingest_en,
   input  digest_cfg_t            cfg,
@@ -48,7 +48,17 @@ module pd_rx_port
   // local reset and frames that arrive during it are still counted.
   logic rst_rx, rst_engine, hold;
 
-  pd_reset_sync u_rst_rx (.clk(rxc), .rst_in(rx_hold | rst_core), .rst_out(rst_rx));
+  // The hold is released one core cycle late, so restart_head has settled two core cycles
+  // before the release reaches the rx domain, ahead of the packer's last loads in reset.
+  logic rx_hold_late;
+
+  always_ff @(posedge clk_core or posedge rx_hold)
+    if (rx_hold)
+      rx_hold_late <= 1'b1;
+    else
+      rx_hold_late <= 1'b0;
+
+  pd_reset_sync u_rst_rx (.clk(rxc), .rst_in(rx_hold_late | rst_core), .rst_out(rst_rx));
   pd_reset_sync u_rst_engine (.clk(rxc), .rst_in(rst_core), .rst_out(rst_engine));
 
   // rst_rx rises asynchronously, so the MAC and the drop count see it through two flops.

@@ -43,6 +43,11 @@ def specification(rows):
         "\nNext section\n------------\n\nText.\n"
 
 
+# LUT4 truth table as nextpnr writes it, most significant bit first, with A as the lowest index bit
+def lut_init(function):
+    return "".join(str(int(bool(function(n & 1, n >> 1 & 1, n >> 2 & 1, n >> 3 & 1)))) for n in range(15, -1, -1))
+
+
 # SYNTHETIC ROUTED DESIGN
 class Design:
     def __init__(self):
@@ -80,10 +85,13 @@ class Design:
         self.iopaths[name] = [("CLK", "Q", CLOCK_TO_Q)]
         self.setups[name] = [(pin, "CLK", 0.0)] + ([("LSR", "CLK", LSR_SETUP)] if lsr else [])
 
-    def lut(self, name, inputs, output):
+    def lut(self, name, inputs, output, function=None):
         ports = {pin: ("input", net) for pin, net in zip("ABCD", inputs)}
         ports["F"] = ("output", output)
-        self.cell(name, "TRELLIS_COMB", ports, {"MODE": "LOGIC"}, {"src": "rtl/shell/pd_packer.sv:5.1"})
+        parameters = {"MODE": "LOGIC"}
+        if function:
+            parameters["INITVAL"] = lut_init(function)
+        self.cell(name, "TRELLIS_COMB", ports, parameters, {"src": "rtl/shell/pd_packer.sv:5.1"})
         self.iopaths[name] = [(pin, "F", LUT) for pin in "ABCD"[:len(inputs)]]
 
     def dpram(self, name, clock, data, address, output, src):
@@ -277,10 +285,57 @@ def crossing_cases():
     cases.append(crossing_case("crossing_unlaunched_register", 1, d, crossing_report(d),
                                output=["clocked output now_gray_TRELLIS_FF_Q/Q has no clock-to-output delay"]))
 
+    cases += reset_load_cases()
+
     rows = copy.deepcopy(CROSSING_ROWS)
     rows[1][4] = "one rx period"
     cases.append(crossing_case("crossing_bound_without_figure", 1, rows=rows,
                                output=["maximum routed delay without a figure: 'one rx period'"]))
+    return cases
+
+
+# The packer's head, loaded from the core while the rx reset synchronizer's output is high. The
+# LUT selects the core value on C, the own increment otherwise. The failing variants take C from
+# a plain register, or select the core value while C is low.
+HEAD_ROW = ["core", "rx n", "head on rejoin", "quasi-static, loaded in reset of the rx reset synchronizer",
+            "13.333 ns, two core periods less one rx period"]
+
+
+def reset_load_design(select="reset", function=lambda a, b, c, d: b if c else a):
+    core, rx = "clk_core", "phy_rxc[0]$TRELLIS_IO_IN"
+    d = crossing_design()
+    d.ff("g_rx[0].u_rst_rx.rst_out_TRELLIS_FF_Q", rx, "g_rx[0].u_rst_rx.meta", "g_rx[0].u_rst_rx.rst_out",
+         "rtl/common/pd_reset_sync.sv", lsr="g_rx[0].u_rst_rx.rst_in")
+    d.ff("g_rx[0].u_packer.loading_TRELLIS_FF_Q", rx, "loading_next", "g_rx[0].u_packer.loading",
+         "rtl/shell/pd_packer.sv")
+    d.ff("u_core.u_records.next_rec_TRELLIS_FF_Q", core, "next_rec_next", "u_core.u_records.next_rec",
+         "rtl/core/pd_records.sv")
+    selector = "g_rx[0].u_rst_rx.rst_out" if select == "reset" else "g_rx[0].u_packer.loading"
+    d.lut("g_rx[0].u_packer.head_rec_LUT4_Z", ["g_rx[0].u_packer.head_rec", "u_core.u_records.next_rec", selector],
+          "g_rx[0].u_packer.head_rec_next", function)
+    d.ff("g_rx[0].u_packer.head_rec_TRELLIS_FF_Q", rx, "g_rx[0].u_packer.head_rec_next", "g_rx[0].u_packer.head_rec",
+         "rtl/shell/pd_packer.sv", pin="DI")
+    return d
+
+
+def reset_load_cases():
+    rows = CROSSING_ROWS + [HEAD_ROW]
+    cases = []
+    d = reset_load_design()
+    d.connect_all()
+    cases.append(crossing_case("crossing_reset_load", 0, d, crossing_report(d), rows=rows,
+                               output=["core -> rx0          reset load   1.575 / 13.333 ns",
+                                       "check_crossings: PASS"]))
+
+    d = reset_load_design(select="register")
+    d.connect_all()
+    cases.append(crossing_case("crossing_reset_load_plain_register", 1, d, crossing_report(d), rows=rows,
+                               output=["core -> rx0          none", "nor loaded only in reset"]))
+
+    d = reset_load_design(function=lambda a, b, c, d: a if c else b)
+    d.connect_all()
+    cases.append(crossing_case("crossing_reset_load_outside_reset", 1, d, crossing_report(d), rows=rows,
+                               output=["core -> rx0          none", "nor loaded only in reset"]))
     return cases
 
 

@@ -63,7 +63,7 @@ Open, with the known issues below: full-device closure of the core and sram cloc
 | A repeated frame whose primary's bucket is full is untracked, and its copies pass: at worst 3.8 % of the repeats (variant B, five taps of 64-byte frames at line rate, repeat gap 538 us, `make rates`) | the second live frame of a digest needs a companion in its primary's own bucket, because a release reads only that bucket (design review D1). No fix that keeps each operation to the buckets it reads has been found |
 | The SRAM unit of variant A misses 200 MHz out of context on the committed seed (196.9 MHz; 205.0 and 208.6 on seeds 2 and 3) | the write pick into the command writer (`runs/ooc_sram.md`) |
 | Table margin during a W decrease ramp is 1.35 | 23.44 M operations/s against the 17.4 M/s ramp peak; the requirement's 1.5 times the 14.88 M/s worst case is met (1.58) |
-| The routed crossing and budget checks (`make signoff-A`, `make signoff-B`) fail | the packer loads its restart head from the core while its domain is held in reset, which the crossing table lists as a handshake; the engine reset reaches two taps' rx reset synchronizers in up to 9.48 ns against 8.0; the sram-to-tx frames-written count is not in the table; and the SRAM clock skew and RXC insertion delay have no figure from nextpnr (`runs/signoff.md`) |
+| The routed budget check (`make budgets-A`, `make budgets-B`) fails, and the crossing check has passed only on three routed results of variant A | the SRAM clock skew and RXC insertion delay have no figure from nextpnr, and the bus handover after a read is 0.060 ns short with every figure at its limit. The crossing check has not been run on variant B since the crossing table and the rx hold changed (`runs/signoff.md`) |
 | `make flash` has not produced a flash image | the variants' place and route fails timing, so no variant bitstream is packed. `ecpmulti` and the flash-size check were tried on older routed configurations only, and the shell check has not been rerun since the region grouping changed |
 | The boot order, the jump to the fallback on a bad image and the flash transfer have not been tried on a board | they rest on the device's dual-boot behaviour as `ecpmulti` lays it out and on an assumed 128-Mbit flash |
 | Frames lost from a frame FIFO at an engine reset are not counted | the engine reset clears the count owed |

@@ -6,7 +6,7 @@ We added two checks that run on the outputs of `make pnr-A` and `make pnr-B` (`r
 
 nextpnr reloads the routed netlist with `--no-pack --no-place --no-route`, keeps its placement and routing, and writes an SDF with every cell and routing delay it uses (about a minute). The check builds the timing graph from the SDF, takes the clock of each register from the netlist, and finds every path from a register on one clock to a register on another, through logic or not. Each path is then
 
-- classified by its capturing register: the first flop of `pd_sync` or `pd_reset_sync` (the `async_reg` flop), the capture register of a handshake, or data read from a distributed RAM of `pd_async_fifo`, and by the source file of its launching register (async FIFO, handshake, two flops, reset, or none),
+- classified by its capturing register: the first flop of `pd_sync` or `pd_reset_sync` (the `async_reg` flop), the capture register of a handshake, or data read from a distributed RAM of `pd_async_fifo`, and by the source file of its launching register (async FIFO, handshake, two flops, reset, or none). A path into any other register is a reset load when every route from the launching register passes a LUT that ignores it while the output of a `pd_reset_sync` on the capturing clock is low,
 - matched to a row of the crossing table of the specification by its two domains and that kind, where FIFO and handshake rows also cover their return path,
 - and bounded by the row's maximum routed delay, from the launching clock pin to the setup point.
 
@@ -81,3 +81,46 @@ The budget check ran in the same `make signoff-A` and `make signoff-B` commands.
 - The crossing table is matched by domains and synchronizer kind, not by signal, so a new crossing of a kind that a row already allows between the same domains passes as listed. The synchronizer library is named by source file in the script.
 - Data read from a distributed RAM is timed from the RAM's output, because nextpnr has no arc from the write clock to the read data. These figures carry a `+` in the report.
 - Pad inputs and the PLL lock are not register-to-register crossings and are not checked. Hold is not checked, and no path includes clock skew.
+
+## Head on rejoin, engine reset and frame count
+
+We went through the three groups that failed above and fixed each in the design or in the crossing table. The check was then run again on the two routed results of variant A from the fourth place and route (`build/lead/r4`, seeds 1 and 2, commit 964f5a3 with small changes), linked into `build/crossfix/r4a1/A/` and `build/crossfix/r4a2/A/`.
+
+```
+make BUILD=build/crossfix/r4a1 crossings-A
+make BUILD=build/crossfix/r4a2 crossings-A
+make BUILD=build/crossfix/r6a3 crossings-A
+```
+
+**Head on rejoin.** The table was wrong to list the head under the handshake. The packer loads `restart_head` only in reset, and no handshake carries it. It is now a row of its own, quasi-static and loaded in reset, and the check gives it its own kind (reset load) from the netlist: every route from the core register must pass a LUT that ignores it while the output of a `pd_reset_sync` on the same rx clock is low. Working out the bound showed a short margin. A SOF in the first rx cycle after the reset uses room checks taken from the head three rx edges earlier, and with `rx_hold` released one core cycle after the last record arrived the head had only 10.667 - 8.0 = 2.667 ns plus the delay of the release path to settle. `pd_rx_port` now releases the hold one core cycle later through a register of its own on the core clock, which the shell regions leave free, and the bound becomes 2 x 10.667 - 8.0 = 13.333 ns. The specification gives the sequence.
+
+**Engine reset into the rx reset synchronizers.** The 8.0 ns bound stays. The two flops retime the release, but both must see it within one destination period of each other, and a path of at most one period into each covers that. The specification now says so. The design fix was already in these results: since 945296c the engine reset reaches each PHY through its own register stage (`g_reset_stage[n]`), which the placer is free to put near the PHY. The failing figures above came from trees without it.
+
+**Frames written, sram to tx.** The table gained the row, a Gray count through two flops bounded by 6.667 ns, the shorter of the two periods.
+
+| Result | Paths, groups | Failing before | Failing after | Head, worst | Engine reset, worst | Frames written, worst |
+|---|---|---|---|---|---|---|
+| A, r4 seed 1 | 6,227, 207 | 13 | 0 | 3.383 / 13.333 ns | 3.658 / 8.0 ns | 1.305 / 6.667 ns |
+| A, r4 seed 2 | 6,227, 207 | 13 | 0 | 3.477 / 13.333 ns | 3.952 / 8.0 ns | 1.317 / 6.667 ns |
+| A, r6 seed 3 | 6,227, 210 | 13 | 0 | 3.412 / 13.333 ns | 3.860 / 8.0 ns | 1.126 / 6.667 ns |
+
+Before, 12 of the 13 groups were the head (three registers on each of four taps) and one was the frame count. The r6 result is a place and route of variant A from a working tree that already held the later release of the hold (`build/lead/r6`, seed 3, linked into `build/crossfix/r6a3/A/`). Its core, sram and tx clocks fail timing (68.86, 122.96 and 122.13 MHz), which does not stop the check. Its "before" column comes from the committed script and specification run on the same SDF. The new hold register of each tap was placed beside its PHY (tap 3 at X116/Y23, its rx reset synchronizer at X117/Y18), and its path into the synchronizer is 1.477 to 1.935 ns against 8.0 ns. The other seven seeds of r6 and all of the earlier r5 were stopped before routing finished, so they have no result.
+
+```
+FAIL         core -> rx3          none         2.694 /      - ns   16 x u_core.u_records.g_tap[*].reclaim_read -> g_rx[*].g_tap.u_rx.g_tap.u_packer.head_addr/DI  [-]
+ok           core -> rx3          reset load   3.477 / 13.333 ns   16 x u_core.u_records.g_tap[*].reclaim_read -> g_rx[*].g_tap.u_rx.g_tap.u_packer.frame_end/DI
+ok           core -> rx3          reset        3.952 /  8.000 ns    1 x g_reset_stage[*].u_core_stage.rst_out -> g_rx[*].g_tap.u_rx.u_rst_rx.meta/LSR  [resets]
+ok           sram -> tx           two flops    1.317 /  6.667 ns   20 x g_tx[*].g_tool.u_tx.g_tool.written_gray -> g_tx[*].g_tool.u_tx.g_tool.u_written_sync.meta/M
+check_crossings: PASS
+```
+
+`make signoff-test` now runs 23 cases and two further tests (25 passed). The new ones are a head loaded under the rx reset synchronizer, which must pass, and the same path with the LUT's select taken from a plain rx register or with the LUT passing the core value while the reset is low, which must both fail (`destination is not the first flop of a synchronizer, nor loaded only in reset`). In a copy of `scripts/` and `tests/` with the LUT test of the check forced to succeed, or with the reset synchronizer test reduced to any flip-flop, one of the failing cases passed and pytest on `tests/scripts` failed (1 failed, 24 passed, each time).
+
+After the change to `pd_rx_port`, `rx_port_tb` passed in Icarus and Verilator (`1 passed, 0 failed`, 269 frames, its sweep of SOFs around the end of a local reset included) and `make lint` passed for both variants. `tx_port_tb` failed in the same `make rxtx-test` with `frame FIFO full at a write`. It runs none of the files changed here. The working copy of `pd_tx_port.sv` had just gained its input and free-count registers, and the testbench's feeder still assumed one write in flight; the feeder was changed with those registers in 39ef75d and `tx_port_tb` passes again.
+
+Not checked:
+
+- Both r4 results predate the later release of the hold, so their RTL had the 2.667 ns margin plus the release path, against 3.477 ns for the head. The release path (`rx_hold` into `u_rst_rx`) routes at 1.470 to 3.682 ns as maximum delays, but the check takes no minimum delays, so the r4 RTL is not shown safe by it.
+- Variant B has no routed result from r4 or r6, so the check has not been run on it since the earlier result at d6338bc, and the change has been seen routed on one seed of variant A only.
+- The check recognises a gate only in a single LUT4. A reset load built through a wide multiplexer or a carry chain is reported as unsynchronized.
+- That the reset lasts until the head has settled comes from the rejoin sequence in the specification and the receive port testbench, not from the check.
