@@ -421,13 +421,16 @@ module pd_table
       assign b_way[w]       = ((lookup || expire) && chained_way[w]) ? points[s][w]
                               : (lookup && single_way[w] && tap_in_way[w]) ? free_way : '0;
 
-      // the arriving tap's pointer, when this way is a companion, from a copy of the tap
-      // kept beside the way
+      // the arriving tap's pointer, when this way is a companion, from copies of the tap and
+      // of x kept beside the way
       logic [MAX_TAPS-1:0] near_tap;
+      logic [SLOT_W-1:0]   near_x;
 
       (* keep *) always_ff @(posedge clk)
-        if (go)
+        if (go) begin
           near_tap <= 5'(1) << in_tap;
+          near_x   <= release_slot;
+        end
 
       always_comb begin
         pointer = '0;
@@ -438,7 +441,7 @@ module pd_table
       assign pointed[w]      = pointer[SLOT_W-1:0];
       assign newest_is_lx[w] = (stored.newest == lx);
       for (genvar u = 0; u < MAX_TAPS; u++) begin : g_at_x
-        assign at_x[w][u] = (pointer_of(stored, u) == {1'b0, x});
+        assign at_x[w][u] = (pointer_of(stored, u) == {1'b0, near_x});
       end
       // From registers only, beside the compare, so the hit selects it in the last two levels.
       assign comp_pointed[w] = (raw_points[s][w][0] ? pointed[0] : '0) | (raw_points[s][w][1] ? pointed[1] : '0)

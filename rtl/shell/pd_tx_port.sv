@@ -84,12 +84,6 @@ module pd_tx_port
       else
         fw_space <= 10'((1 << FIFO_DEPTH_LOG2) - fw_count);
 
-`ifndef SYNTHESIS
-    // The room check reserves every word, so the FIFO never refuses one.
-    always @(posedge clk_sram)
-      if (!rst_sram && fw_in_valid && !fw_ready)
-        $error("pd_tx_port: frame FIFO full at a write");
-`endif
 
     // FRAMES WRITTEN, sram side
     // Counted a cycle after the EOF word is written, so the frame count never

@@ -50,6 +50,11 @@ module tx_port_tb;
       $display("%t ERROR %s", $realtime, what);
   endtask
 
+  // The room that the feeder reserves must cover every word, so the FIFO never refuses one.
+  always @(posedge clk_sram)
+    if (!rst_sram && dut.g_tool.fw_in_valid && !dut.g_tool.fw_ready)
+      fail("frame FIFO full at a write");
+
   // FRAMES
   logic [7:0] fbyte [BYTE_SPACE];
   int         f_base [MAX_FRAMES];
