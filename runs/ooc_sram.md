@@ -64,6 +64,17 @@ Together the checks before a frame's first read take one more sram cycle and the
 
 Runs of nearly the same logic spread by up to 20 MHz, because most of every failing path is routing. The last rows show it: after the read start was registered, A's worst path moved into the free FIFO, whose valid register had been placed 11 tiles away, and the copy of that register brought A back above 200 MHz. Keeping the mask as the one-hot last grant was tried and dropped, because decoding it before the carry chain cost B more than it saved.
 
+## Write-enable copies, reader reset stages and the frame FIFO registers
+
+Commit 39ef75d gives WE# and each BW# an inverted copy of the write flag of its own, so their pad registers have no LUT in front of them, and gives each reader its own branch of the sram reset tree. `make ooc-sram` on that commit, seed 1, post-route figures:
+
+| Variant | LUTs | FFs | Block RAM | clk_sram (MHz) | clk_core (MHz) |
+|---|---|---|---|---|---|
+| A, 4 taps, 2 readers | 2,161 | 2,676 | 6 | 205.93 | 145.69 |
+| B, 5 taps, 1 reader | 1,385 | 2,217 | 3 | 202.02 | 155.33 |
+
+Both meet 200 MHz on the committed seed. The figure for A before was 196.9 MHz on seed 1 (and 205.0 / 208.6 on seeds 2 and 3), so the earlier miss is gone on seed 1. The worst paths are the write grant into the command writer (A, 4.86 ns) and the write FIFO's valid into its ready (B, 4.95 ns). The frame FIFO's input and free-count registers that came with the same commit are in `pd_tx_port` and do not appear here. Seeds 2 to 4 were not run.
+
 ## Pin side resets
 
 In the full design the SRAM reset synchronizer drove the set and reset of every SRAM I/O register on both sides of the die (11.1 ns in B). Each side now has its own synchronizer inside `g_io[k]`, so it is placed in that side's region, and only the side stage and CE# use it. The address, WE# and byte-write registers have no reset, because the part ignores them while CE# is high. The arbiter grants nothing until both sides are out of reset, three cycles after the sram reset. None of this shows out of context, where the pads are removed.

@@ -108,6 +108,34 @@ Router2 took 2,045 s (A seed 1) and 1,129 s (A seed 2). Variant B did not finish
 
 The placement picture of A seed 1 is `runs/placement-A.png`. `runs/placement-B.png` is still that of the first run, because no later run of B finished and wrote its placement (red: pending table, orange: rest of the core, green: receive ports, light green: transmit ports, blue: SRAM unit, purple: host bridge).
 
+## Fifth attempt, the static placer
+
+Working trees between 964f5a3 and 39ef75d, with the table operation registered on accept and the per-way read and write buckets, the SRAM write-enable copies and the frame FIFO input register. Both variants were placed with `--placer static` on seeds 1 to 4 (one thread for A, two for B), because it had given a shorter wire length elsewhere. It did here (about 360,000 against 456,000 for the heap placer on A), but router2 could not resolve the congestion it left. Every run stalled between 8,000 and 10,500 overused wires at iterations 13 to 17 and was rising, so all eight were stopped and the flow keeps the heap placer.
+
+## Sixth attempt, heap placer
+
+The same options as the fourth attempt, on a tree that added the companion pointer per way and the flat primary fields. Seed 3 of A routed, with every rx, usb clock met and core, sram and tx failing:
+
+| Clock | Target (MHz) | A seed 3 |
+|---|---|---|
+| core | 93.75 | 68.86 FAIL |
+| sram | 150 | 122.96 FAIL |
+| tx | 125 | 122.13 FAIL |
+| rx 0 to 5 | 125 | 135.26 to 209.12 |
+| usb | 60 | 132.78 |
+
+- core: `u_table.tap_bit` through the arriving tap's pointer multiplexer into `pointed_q`, 14.52 ns with only three LUTs. The flop sat at X22/Y59 and fed every way, and one LUT of subtable 2 had been placed at X72/Y47, 6.18 ns of routing from the next one at X6/Y69. The per-way copies meant to shorten such nets (the read and write buckets) had been merged back into one flop by synthesis, because a `keep` on a wire does not stop `opt_merge`. They are now kept on the process.
+- sram: the sram reset stage at X34/Y51 into tool port 1's reset catch at X67/Y81, 7.03 ns of routing. Each reader now has its own reset stage.
+- tx: one statistics request synchronizer in tap 0's tx port drove the counters of tool ports 4 and 5 across the die, 8.19 ns. Synthesis had merged the identical synchronizers of all tx ports, which share `clk_tx`. `pd_sync` now keeps its flops.
+
+Seed 2 of A reached 62 overused wires at router2 iteration 76 and was then stopped by mistake with the others; seeds 1 and 4 of A and all of B were stopped between iterations 10 and 29 with 3,000 to 15,000 overused wires. Router2's congestion map of B seed 1 at iteration 29 puts most of the overuse over and around the table's upper RAM row (X 28 to 68, Y 40 to 56) and, less, over the statistics multiplexer in the host band. The nets with the most overuse are the merge's reset branch, the table's cycle 2 and 3 controls (`chosen`, the primary's select flags, `stage`, `sweep_busy`) and the statistics select.
+
+## Seventh attempt, subtable regions
+
+The same tree with the merged copies kept and the per-reader reset stages, on seeds 1 to 4. Seeds 1 and 2 also held each subtable's logic in a region around its RAMs (`table0` to `table3`, 44 by 25 tiles each, about 3,000 cells each). That made routing worse: at comparable iterations the runs with the regions had 3,464, 8,874, 11,167 and 8,122 overused wires (A1, A2, B1, B2) against 2,506 and 139 for A seeds 3 and 4 and 1,458 and 2,457 for B seeds 3 and 4 without them, so the regions were dropped. None of the runs converged: A seed 4 went from 139 overused wires at iteration 46 to 2,703 at iteration 125, and B seeds 3 and 4 rose to about 6,000 by iteration 40. They were stopped.
+
+The table's logic grew again with these changes, to 10,648 LUT4 in A out of context (7,800 at step 9 of `runs/ooc_table.md`), in the area that was already the most congested. The changes that followed take clock enables off the table's cycle 1 and 2 data registers (about 2,600 flops loaded every cycle), give each subtable a copy of the sweep, and give each group of statistics words a select copy, all aimed at the nets that the congestion map named.
+
 ## Fallback image
 
 `make pnr-fallback` (same options as the variants, seed 1) on a working tree close to commit d26ad8a, with the `flow/regions.py` of that time, routed the fallback within its clocks: core 163.2 MHz against 93.75 and usb 138.2 MHz against 60. It was not rerun after the region grouping change of 945296c.
