@@ -18,6 +18,17 @@ Both ports meet every clock on seeds 1 to 4, which were placed and routed from t
 | 3 | 205.3 | 241.1 | 332.1 | 189.9 | 213.4 |
 | 4 | 204.0 | 292.1 | 282.3 | 166.4 | 219.4 |
 
+## After the end-of-frame pointer, the frame FIFO registers and the later rx hold
+
+The packer changed with the end-of-frame bit of 5814216, `pd_tx_port` gained its frame FIFO input and free-count registers and the Gray fix of the frame counts in 39ef75d, and `pd_rx_port` its later release of the hold in 2d01de6. `make rxtx-ooc` on the RTL of 8b6d850, seed 1 only:
+
+| Unit | LUTs | FFs | Fmax (MHz), seed 1 |
+|---|---|---|---|
+| `pd_rx_port`, IS_TAP 1 | 1,520 | 1,929 | rxc 189.47, sram 256.41, core 328.41 |
+| `pd_tx_port`, IS_TOOL 1 | 488 | 709 | tx 166.56, sram 216.17 |
+
+Every clock passes its out-of-context target (166 MHz on rxc and tx, 200 on sram, 125 on core), tx by 0.56 MHz. Seeds 2 to 4 were not run on this RTL, so the four-seed table above still describes d6338bc. The port's own simulation check of a refused FIFO write first stopped its synthesis here, because `read_slang` rejects `$error` in this flow, which reads the RTL without `SYNTHESIS`; the check moved to `tx_port_tb`.
+
 ## First round: the FIFO library and the packer
 
 The first runs failed inside `pd_async_fifo`, on block RAM pins. The synchronized Gray pointer was converted to binary, subtracted and compared in the cycle that enabled the RAM, and Yosys folded the write pointer register into the RAM's address register, so `wready` reached the address pins. The packer added `frame_words(len)` to the head at stop, three carry chains in one cycle, and the transmit MAC decoded the byte count straight from the block RAM output into the read enable. The FIFO got registered converted pointers and a registered full flag, the packer a head counted from the words begun and one register per admission check, and the transmit MAC a staging register after the RAM.

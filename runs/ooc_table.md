@@ -1,23 +1,30 @@
 # Pending table, out-of-context timing
 
-We time `pd_table` alone in both variants with `make ooc-table`. Synthesis is `synth_ecp5 -nowidelut` (Yosys 0.69, read through `read_slang`), and place and route is `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 125` (nextpnr 0.11.1) on seeds 1, 2 and 3, each once with the placer free and once with the block RAMs floorplanned (`fp`). The table is the identical-frames version of the specification: one primary per digest, its companion in the same bucket, a frame RAM of handles and links by wheel slot, one operation accepted every 4 cycles and a result in cycle 6. The floorplan keeps the 64 table RAMs where they were and puts the 14 frame RAMs on the EBR row at Y82, left of the sram region (`FRAME_FLOORPLAN` in `mk/table.mk`).
+We time `pd_table` alone in both variants with `make ooc-table`. Synthesis is `synth_ecp5 -nowidelut` (Yosys 0.69, read through `read_slang`), and place and route is `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 125` (nextpnr 0.11.1) on seeds 1, 2 and 3, each once with the placer free and once with the block RAMs floorplanned (`fp`). The table is the identical-frames version of the specification: one primary per digest, its companion in the same bucket, a frame RAM of handles and links by wheel slot, one operation accepted every 4 cycles and a result in its cycle 6 (7 cycles after the accept since step 10). The floorplan keeps the 64 table RAMs where they were and puts the 14 frame RAMs on the EBR row at Y82, left of the sram region (`FRAME_FLOORPLAN` in `mk/table.mk`).
 
 ## Result
 
-Both variants miss 125 MHz on every seed, with and without the floorplan. Fmax in MHz, from the logs of `make ooc-table` after step 9 below, with the two write ports of each table RAM in separate processes:
+On commit 8b6d850 (steps 10 to 14 below) the floorplanned table reaches 122.3 to 127.5 MHz, and two of the six runs meet 125 MHz. `make ooc-table` fails. The free runs were not repeated on this RTL.
+
+| Variant | LUT4 (Yosys) | FF | Seed 1 / 2 / 3, floorplanned |
+| --- | --- | --- | --- |
+| A | 10,353 | 5,216 | 124.07 / 125.79 / 123.03 |
+| B | 10,415 | 5,268 | 127.45 / 122.26 / 123.85 |
+
+After step 9, with the two write ports of each table RAM in separate processes, the figures were:
 
 | Variant | LUT4 (Yosys) | FF | Seed 1 / 2 / 3, free | Seed 1 / 2 / 3, floorplanned |
 | --- | --- | --- | --- | --- |
 | A | 7,800 | 4,297 | 101.82 / 97.11 / 99.94 | 113.02 / 111.89 / 108.66 |
 | B | 7,845 | 4,334 | 101.35 / 89.90 / 102.51 | 113.43 / 113.97 / 112.93 |
 
-The floorplanned runs, which place the RAMs as the full flow does, reach 108.7 to 114.0 MHz, 16 to 22 % above the 93.75 MHz core clock. At step 8, on the table RTL of commit 66016e1, they gave A 111.57 / 112.15 / 113.57 and B 113.82 / 108.81 / 110.33 MHz, and the free runs A 88.39 / 96.75 / 71.64 (seed 3 stopped in routing after 85 minutes) and B 103.77 / 92.50 / 102.39 MHz. In the third full-design attempt of `runs/pnr_full.md` the table of step 8 has 8,190 LUTs in variant B, against 3,235 before.
+At step 8, on the table RTL of commit 66016e1, the floorplanned runs gave A 111.57 / 112.15 / 113.57 and B 113.82 / 108.81 / 110.33 MHz, and the free runs A 88.39 / 96.75 / 71.64 (seed 3 stopped in routing after 85 minutes) and B 103.77 / 92.50 / 102.39 MHz. In the third full-design attempt of `runs/pnr_full.md` the table of step 8 has 8,190 LUTs in variant B, against 3,235 before.
 
 The make target fails unless synthesis gives 78 DP16KD: 64 of 1,024 x 18 for the ways, written on both ports, and 7 of 8,192 x 2 for each of the handle and link RAMs.
 
 ## Before and after
 
-| Variant | Before, free | Before, floorplanned | Now, free | Now, floorplanned |
+| Variant | Before, free | Before, floorplanned | Step 9, free | Step 9, floorplanned |
 | --- | --- | --- | --- | --- |
 | A | 130.58 / 130.70 / 129.48 | 154.13 / 159.80 / 156.47 | 101.82 / 97.11 / 99.94 | 113.02 / 111.89 / 108.66 |
 | B | 137.01 / 130.80 / 124.83 | 139.92 / 142.92 / 147.62 | 101.35 / 89.90 / 102.51 | 113.43 / 113.97 / 112.93 |
@@ -42,6 +49,8 @@ Each step below took the worst path of the floorplanned run of seed 1 in both va
 | 10 | operation registered as it is accepted, read and write bucket registered per way, the companion's pointer and none flag selected per way as the primary, primary fields as a flat OR with their selects registered in cycle 2 | 118.15 (seed 2) | 112.66 | cycle 3, the compare of a companion pointer with `x`, 6 LUTs into port B data |
 | 11 | that compare made on every way in cycle 2 and selected like the companion | 122.65 (seed 2) | 119.66 | cycle 2, `newest == lx` through the last-two flag into the registered keep flags of the primary |
 | 12 | keep flags formed in cycle 3 from the registered selects | 125.38 (seed 2) | 123.53 | cycle 2, the arriving tap's one-hot from one register into every way's pointer multiplexer, 2.8 ns of routing |
+| 13 | a kept copy of the tap per way, the per-way bucket copies kept on the process (a `keep` on the wire had let synthesis merge them), no clock enable on the cycle 1 and 2 data registers, the sweep copied per subtable (commit 39ef75d) | 125.77 | 120.58 | not read |
+| 14 | a kept copy of `x` per way for the pointer compares (commit 8b6d850) | 124.07 | 127.45 | see Result |
 
 The first version did what the specification's schedule says in the plainest way. It registered the primary and companion of every subtable in cycle 2 and decided the action, the ways to write and the frame RAM addresses in cycle 3, behind the subtable priority. That put nine LUTs and 10 ns of routing in front of the write enables:
 
@@ -67,6 +76,17 @@ The core runs of step 8 found the last cause. Their worst path went from the mer
 Five of the six floorplanned runs end in cycle 2, from the compare terms of one way through the quad and hit of its subtable, the companion selection and the pointer of the arriving tap into `pointed_q`, 8 or 9 LUTs (8.85 ns in A seed 1, 8.77 ns in B seed 2). Synthesis builds the pointer from the selected companion word, which it shares, and so adds two levels to the two that the selection needs. The sixth (B seed 3) ends in the companion word builder of cycle 3 at a port B data pin, 6 LUTs and 8.85 ns. The free runs end in the word builders of cycle 3 at the RAM data pins, 7 or 8 LUTs with routes of 2 to 3 ns. In the full device the worst core path is the table's read address, formed from the merge's outputs and fanned out to all 64 RAMs in one cycle (`runs/pnr_full.md`), which this out-of-context run does not see because its inputs come from registers next to the table. Not done: a registered copy of the read address per subtable, and the split of the cycle 2 pointer selection.
 
 ## Core
+
+On commit 8b6d850, which adds a copy of `x` per way, `make ooc-core` gives:
+
+| Variant | LUT4 (Yosys) | FF | Fmax seed 1 / 2 |
+| --- | --- | --- | --- |
+| A | 12,756 | 12,485 | 121.18 / 121.80 |
+| B | 13,064 | 13,578 | 120.83 / 119.13 |
+
+All four are 3 to 6 MHz short of 125 MHz, so the target fails. On 39ef75d, before the copy of `x`, the runs gave A 118.19 / 101.94 and B 113.20 / 122.82 MHz, three of them limited by `x` fanned out to every way's compare. The worst paths now are the cycle 2 compare into the subtable priority `chosen_q` (A, both seeds, 7 LUTs, 8.25 ns with 6.6 ns of routing) and into the companion word (B seed 1), and a cycle 3 word builder into a table RAM's data (B seed 2, 5 LUTs, 8.39 ns). Most of each is routing.
+
+The runs below are those of the version before the input register.
 
 `make ooc-core` places and routes `pd_core` with this table, its 64 table RAMs and 14 frame RAMs floorplanned as above (`mk/core.mk` now takes both lists from `mk/table.mk` and expects 110 / 114 DP16KD). The run before is the last one of "Out-of-context timing of the core domain", with the one-entry-per-frame table; the merge, admission and records have changed since, in other work as well as in the release issue of this one.
 
@@ -105,6 +125,7 @@ To show that the testbench fails, we removed the forwarding of the late word (`f
 
 ## Not checked
 
-- Only out of context here. The full-device runs with this table are the third and fourth attempts of `runs/pnr_full.md`.
+- Only out of context here. The full-device runs with this table are the third to eighth attempts of `runs/pnr_full.md`.
+- Steps 10 to 12 were timed on one seed per variant (A seed 2, B seed 1) and step 13 on seed 1, so their figures show the direction of each change more than its size.
 - Hold time is not reported by these runs.
 - The table takes 7,800 LUT4 in A and 7,845 in B against the requirements' estimates of 6,500 and 7,300. The selection of the companion word and of the primary word in every subtable and the word builders take most of it.

@@ -49,7 +49,7 @@ nextpnr does not time the clock crossings, and it reports no hold analysis for t
 - Register the packer's room checks from the FIFO counts one cycle earlier.
 - Then run the four seeds of `make release`.
 
-The picture of A was replaced by that of the latest run below; `runs/placement-B.png` is still this run's.
+The pictures of both variants were later replaced by those of later runs (eighth attempt).
 
 ## Second attempt, shell regions split by clock
 
@@ -106,7 +106,7 @@ Router2 took 2,045 s (A seed 1) and 1,129 s (A seed 2). Variant B did not finish
 - sram, A seed 1: `u_sram.g_io[0].u_io.side_write` to the byte-write output registers of one side (`sram_bw_n[4]`), 9.45 ns. Seed 2: the SRAM read return into tool port 5's frame FIFO write side (`u_sram.returned` to `g_tx[5]...wr_push` and back), 8.33 ns.
 - Out of context the new table reaches 111.6 / 113.8 MHz (A / B, seed 1, RAMs floorplanned) against 125 (`runs/ooc_table.md`), so the table alone is short before the device takes its share.
 
-The placement picture of A seed 1 is `runs/placement-A.png`. `runs/placement-B.png` is still that of the first run, because no later run of B finished and wrote its placement (red: pending table, orange: rest of the core, green: receive ports, light green: transmit ports, blue: SRAM unit, purple: host bridge).
+The placement picture of A seed 1 was committed as `runs/placement-A.png`, and `runs/placement-B.png` was still that of the first run, because no later run of B finished and wrote its placement; both pictures have since been replaced (eighth attempt) (red: pending table, orange: rest of the core, green: receive ports, light green: transmit ports, blue: SRAM unit, purple: host bridge).
 
 ## Fifth attempt, the static placer
 
@@ -136,10 +136,27 @@ The same tree with the merged copies kept and the per-reader reset stages, on se
 
 The table's logic grew again with these changes, to 10,648 LUT4 in A out of context (7,800 at step 9 of `runs/ooc_table.md`), in the area that was already the most congested. The changes that followed take clock enables off the table's cycle 1 and 2 data registers (about 2,600 flops loaded every cycle), give each subtable a copy of the sweep, and give each group of statistics words a select copy, all aimed at the nets that the congestion map named.
 
+## Eighth attempt, commit 2d01de6
+
+The RTL and pin file of commit 2d01de6 (the sources were compared with the commit file by file), heap placer, seeds 1 to 4, one thread for A and two for B, no allow-fail option. Synthesis gives A 19,982 LUT4, 3,620 CCU2C, 26,544 flip-flops and 132 block RAMs, and B 20,392, 3,832, 27,899 and 134.
+
+No seed finished routing. Router2's overused wires at the last iteration read before each run was stopped:
+
+| Seed | A | B |
+|---|---|---|
+| 1 | 14,154 at iteration 12 | 3,939 at iteration 28 |
+| 2 | 7,261 at iteration 35, rising | 5,239 at iteration 31, rising |
+| 3 | 3,739 at iteration 37, rising | 489 at iteration 57, between 427 and 548 since iteration 41 |
+| 4 | 4,489 at iteration 133 | 2,555 at iteration 26 |
+
+A seed 4 came down to between 82 and 115 overused wires at iterations 55 to 65 and then climbed again, the same oscillation as seed 4 of the seventh attempt. The clock enables, sweep copies and select copies of this commit did not make the runs converge. The placement picture of B, `runs/placement-B.png`, is of seed 1 of this attempt, written after placement with `--no-route`. `runs/placement-A.png` is of the routed seed 3 of the sixth attempt, the last routed result of A.
+
 ## Fallback image
 
 `make pnr-fallback` (same options as the variants, seed 1) on a working tree close to commit d26ad8a, with the `flow/regions.py` of that time, routed the fallback within its clocks: core 163.2 MHz against 93.75 and usb 138.2 MHz against 60. It was not rerun after the region grouping change of 945296c.
 
 ## Not met, and what comes next
 
-Neither variant meets the core or sram clock on any seed, so the release's rule (every clock on the committed seed and one other) is not met. Four attempts are recorded above, each with its cause. The next fixes are a per-subtable copy of the table's read address and write controls registered next to its RAM cluster, a registered write-enable per byte-write group on each SRAM side, the SRAM return into the frame FIFO registered, and the frame RAM floorplan of `flow/synth.tcl`, which was not in these runs. nextpnr reports no hold analysis for this device, and the routed crossing and budget checks of `runs/signoff.md` fail on these results.
+Neither variant meets the core clock on any seed, and since the table's input register (39ef75d) no seed of either variant has finished routing, so the release's rule (every clock on the committed seed and one other) is not met. Eight attempts are recorded above, each with its cause. The sram, tx and rx paths that the sixth attempt showed have fixes in 39ef75d, and out of context the SRAM unit and both ports now meet their targets, but no routed report shows them yet.
+
+What remains is routability around the pending table. Router2's congestion map places it over and beside the upper table RAM row, where 32 RAMs fill eight EBR groups side by side and about 10,600 LUTs of table logic sit on both sides. Two changes have not been tried: spreading the table RAMs over more of the four EBR rows, so that fewer RAM pins share a stretch of row, and moving the core's counter snapshots, about 5,500 bits read only by the host, out of the core band. nextpnr reports no hold analysis for this device, and the routed budget check of `runs/signoff.md` fails on the SRAM clock skew and RXC insertion terms, which have no figure.
