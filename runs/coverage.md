@@ -1,5 +1,24 @@
 # Line coverage of the RTL by the top-level testbench
 
+## From a clean checkout of ae56c57
+
+`make COV_JOBS=5 coverage` in a fresh clone of commit ae56c57 ran every case in `tests/cases` in the variant it names, and all 66 passed the checker (34 in A, 32 in B). The merged data covers 2,108 of the 2,207 instrumented lines, 95.5 % against the bar of 90 %. The files below 95 % are the same as in the earlier run, with the host bridge still the lowest:
+
+```
+rtl/core/pd_core.sv                    62     52   83.9%
+rtl/core/pd_table.sv                  275    267   97.1%
+rtl/shell/pd_bridge.sv                165    119   72.1%
+rtl/shell/pd_mac_rx.sv                 51     48   94.1%
+rtl/shell/pd_regs.sv                  155    146   94.2%
+rtl/shell/pd_rx_stats.sv               19     18   94.7%
+rtl/shell/pd_stats.sv                  66     55   83.3%
+rtl/top/pallet_dedup_top.sv            33     30   90.9%
+total                                2207   2108   95.5%
+line coverage: PASS, 95.51% of at least 90%
+```
+
+## Earlier run on a working tree
+
 We ran `make coverage` once, on a copy of the working tree taken at 17:13 UTC on 2026-12-21 by the machine's clock. The tree was commit d6338bc with uncommitted changes in 17 RTL files and 3 new ones, and the RTL was still changing, so the figure belongs to that copy and not to any commit. The SHA-256 of the RTL files concatenated in name order was `6d5a709bd7b5b87a67a1e345eae969d85cee4f7c5267d0798ed2bfa976c5a3b1`. The run used Verilator 5.046 with `--coverage-line` and no toggle coverage, four simulations at a time, and took 24 minutes, both builds included.
 
 ## Result
