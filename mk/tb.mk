@@ -11,7 +11,7 @@ TB_JOBS    ?= 0
 # The package carries the time scale, so it goes first and the RTL files inherit it in Icarus.
 TB_FILES    = $(TB_PKG) $(TB_RTL) $(TB_MODELS)
 
-.PHONY: tb-verilator-A tb-verilator-B tb-icarus-A tb-icarus-B tb-ci tb-fourstate tb-netlist-smoke
+.PHONY: tb-verilator-A tb-verilator-B tb-icarus-A tb-icarus-B tb-ci tb-fourstate tb-netlist-smoke tb-netlist-smoke-A tb-netlist-smoke-B
 
 $(TB_BUILD)/verilator-%/Vtb_top: $(TB_PKG) $(TB_RTL) $(TB_MODELS)
 	@mkdir -p $(@D)
@@ -48,10 +48,14 @@ tb-fourstate: $(TB_BUILD)/icarus-A/tb.vvp
 # find their ports under dut.u_core.
 TB_NETLIST_CASE ?= tests/cases/a_oversubscribed.case
 
-$(TB_BUILD)/netlist-A/top.v: $(RTL_ALL)
+TB_NETLIST_CASE_B ?= tests/cases/b_oversubscribed.case
+TB_VARIANT_HEX_A := 8'h41
+TB_VARIANT_HEX_B := 8'h42
+
+$(TB_BUILD)/netlist-A/top.v $(TB_BUILD)/netlist-B/top.v: $(TB_BUILD)/netlist-%/top.v: $(RTL_ALL)
 	@mkdir -p $(@D)
 	yosys -q -l $(@D)/synth.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v; \
-	  read_slang -D SYNTHESIS -G VARIANT=8'h41 --top pallet_dedup_top --best-effort-hierarchy \
+	  read_slang -D SYNTHESIS -G VARIANT=$(TB_VARIANT_HEX_$*) --top pallet_dedup_top --best-effort-hierarchy \
 	    -v $$(yosys-config --datdir)/ecp5/cells_bb.v $(RTL_ALL); \
 	  hierarchy -top pallet_dedup_top; \
 	  setattr -mod -set keep_hierarchy 1 pd_core*; \
@@ -59,15 +63,20 @@ $(TB_BUILD)/netlist-A/top.v: $(RTL_ALL)
 	  write_verilog -noattr $@"
 
 # Verilator, because the netlist runs far too slowly in Icarus for a whole case
-$(TB_BUILD)/netlist-A/Vtb_top: $(TB_BUILD)/netlist-A/top.v tb/ecp5_sim_cells.sv $(TB_PKG) $(TB_MODELS)
+$(TB_BUILD)/netlist-A/Vtb_top $(TB_BUILD)/netlist-B/Vtb_top: $(TB_BUILD)/netlist-%/Vtb_top: $(TB_BUILD)/netlist-%/top.v tb/ecp5_sim_cells.sv $(TB_PKG) $(TB_MODELS)
 	verilator --binary --timing -Wno-fatal -Wno-ZERODLY -Wno-lint -Wno-style --timescale 1ns/1ps -j 0 -DPD_NETLIST \
-	  -GVARIANT='"A"' --top-module tb_top -Mdir $(@D)/obj $(TB_PKG) rtl/common/pd_pkg.sv \
+	  -GVARIANT='"$*"' --top-module tb_top -Mdir $(@D)/obj $(TB_PKG) rtl/common/pd_pkg.sv \
 	  tb/ecp5_sim_cells.sv $< $(TB_MODELS) > $(@D)/build.log 2>&1 \
 	  || { tail -n 40 $(@D)/build.log; exit 1; }
 	cp $(@D)/obj/Vtb_top $@
 
-tb-netlist-smoke: $(TB_BUILD)/netlist-A/Vtb_top
+tb-netlist-smoke: tb-netlist-smoke-A tb-netlist-smoke-B
+
+tb-netlist-smoke-A: $(TB_BUILD)/netlist-A/Vtb_top
 	$(TB_RUN) --sim netlist --variant A $(TB_NETLIST_CASE)
+
+tb-netlist-smoke-B: $(TB_BUILD)/netlist-B/Vtb_top
+	$(TB_RUN) --sim netlist --variant B $(TB_NETLIST_CASE_B)
 
 # FULL-RATE RUNS
 # Outside CI. Their cases hold megabytes of frames, so they are generated here rather than

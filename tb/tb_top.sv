@@ -71,10 +71,15 @@ module tb_top
   int bridge_errors;
   bit case_done;
 
+  // A one-bit port of the netlist has no range, so the hold is read through a vector here.
+  logic [NTOOL-1:0] core_tx_hold;
+
+  assign core_tx_hold = dut.u_core.tx_hold;
+
   for (genvar p = 0; p < 6; p++) begin : g_phy
     logic tx_hold, rx_open;
     if (p >= NTAPS) begin : g_tool
-      assign tx_hold = dut.u_core.tx_hold[p - NTAPS];
+      assign tx_hold = core_tx_hold[p - NTAPS];
       assign rx_open = 1'b0;
     end else begin : g_tap
       assign tx_hold = 1'b0;
@@ -195,8 +200,8 @@ module tb_top
       if (cyc == 0 || dut.u_core.ingest_en !== ingest_last)
         $fdisplay(trace_fd, "CFG %0d INGEST %0d", cyc, dut.u_core.ingest_en);
       for (int i = 0; i < NTOOL; i++)
-        if (cyc == 0 || dut.u_core.tx_hold[i] !== hold_last[i])
-          $fdisplay(trace_fd, "TXHOLD %0d %0d %0d", cyc, i, dut.u_core.tx_hold[i]);
+        if (cyc == 0 || core_tx_hold[i] !== hold_last[i])
+          $fdisplay(trace_fd, "TXHOLD %0d %0d %0d", cyc, i, core_tx_hold[i]);
 
       // engine reset and sweep; the core's time restarts at the cycle of the release
       if (dut.u_core.rst_local !== rst_last)

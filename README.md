@@ -51,6 +51,7 @@ Met:
 - The clock-crossing check passes on the three routed results of variant A that it was run on (`runs/signoff.md`), after the head on rejoin got its own row and the rx hold is released a core cycle later.
 - The fallback image (`pd_fallback_top`, clocks and host bridge) places and routes within its clocks (`runs/pnr_full.md`, fallback section), and the flash layout, boot order and flash transfer command are specified.
 - The planted-bug check catches its four active rows in CI at 2d01de6 (`runs/mutants.md`).
+- The netlist smoke test passes in both variants on the synthesized netlist of the RTL of 8b6d850 (`make tb-netlist-smoke`: `a_oversubscribed` in 192.5 s, `b_oversubscribed` in 222.8 s of wall time). Variant B needed the testbench to read the core's transmit hold through a vector, because the netlist's one-bit port has no range.
 - The testbench covers 95.5 % of the RTL's instrumented lines over both variants (2,108 of 2,207), against 90 %, in `make coverage` on a clean clone of ae56c57 with all 66 cases passing (`runs/coverage.md`).
 
 Open, with the known issues below: full-device closure (no variant routes within its clocks, and the later runs do not finish routing), the release runs, the flash image and the digest-mask extension.
@@ -70,7 +71,7 @@ Open, with the known issues below: full-device closure (no variant routes within
 | Frames lost from a frame FIFO at an engine reset are not counted | the engine reset clears the count owed |
 | A counter read just after a skipped domain rejoins can mix two snapshots | the domain updates its copy when it acknowledges late |
 | Not covered by a case: a late companion write followed 4 to 6 cycles later by an operation on the same bucket index of another subtable (design review D3, covered by the Murphi table model only), and the full-length run of identical frames on every tap at line rate with a W decrease (C3) | time |
-| Not run: the netlist smoke test of variant B, full cases in Icarus (1.7 us of simulated time per second). The four-seed release place and route was attempted twice on current RTL (seventh and eighth attempts) and no seed finished | time, and the routing failures above |
+| Not run: full cases in Icarus (1.7 us of simulated time per second). The four-seed release place and route was attempted twice on current RTL (seventh and eighth attempts) and no seed finished | time, and the routing failures above |
 | Not built: the digest-mask extension (outer VLAN tag and IPv4 identification) | later work |
 | nextpnr reports no hold analysis for this device | hold is not checked by the flow |
 | The synthesized design is below the requirements' LUT estimates (48,100 / 49,500) | the estimates are recorded against the figures in the specification; no logic is added to reach them |
