@@ -67,7 +67,7 @@ We recomputed the specification's budgets and found them consistent: a tap holds
    * - R11
      - A copy skewed by exactly 1 ms at W = 1 ms was missed about half the time, from the EOF timestamp spread and the half-open window.
      - minor
-     - W reaches 1 ms plus a guard of 16 cycles (4 of timestamp spread, 9.4 of reference error).
+     - W reaches 1 ms plus a guard of 17 cycles (4 of timestamp spread, 9.4 of reference error, 3 for the earlier EOF of an untagged copy, see F11).
      - ``test_one_ms_skew_caught_at_maximum_window``, ``a_window_edge.case``
    * - R12
      - Records with a bad FCS or length had no stated handling. Looked up, a bad first copy made the good ones duplicates, and never freed they stopped reclaim.
@@ -143,7 +143,7 @@ We recomputed the specification's budgets and found them consistent: a tap holds
      - The planned outer-VLAN skip (EXCLUDE bit 3). A 200-byte tagged frame on tap 0 and its 196-byte untagged copy on tap 1 keep the same bytes but feed n = 196 and 192 to the length term, so they never match. The untagged copy's EOF is also 3 cycles early, which the 16-cycle guard cannot absorb at a 1 ms skew (4 + 9.4 + 3 = 16.4).
      - minor
      - With the extension, leave a skipped tag out of n and raise the guard to 17 cycles.
-     - Not yet written (belongs to the extension).
+     - ``test_tagged_copy_matches_untagged_with_bit_3``, ``test_tag_skip_feeds_bytes_after_the_tag_and_shorter_length``, ``test_default_window_takes_guard_of_17``, ``test_one_ms_skew_caught_at_maximum_window``, ``rx_port_tb`` (``EXCLUDE`` at 0x1F on random frames), ``a_vlan_id_skip.case``, ``b_vlan_id_skip.case``, ``a_vlan_id_skip_off.case``, ``b_vlan_id_skip_off.case``
 
 Identical frames in the pending table
 -------------------------------------

@@ -145,8 +145,8 @@ Registers
    * - 0x0010
      - ``WINDOW``
      - RW
-     - 93,766
-     - [16:0] ``W`` in core cycles, clamped to 938 to 93,766
+     - 93,767
+     - [16:0] ``W`` in core cycles, clamped to 938 to 93,767
    * - 0x0014
      - ``TICK``
      - RW
@@ -176,7 +176,7 @@ Registers
      - ``EXCLUDE``
      - RW
      - 0x7
-     - [0] IPv4 TTL, [1] IPv4 checksum, [2] IPv6 hop limit, [4:3] reserved
+     - [0] IPv4 TTL, [1] IPv4 checksum, [2] IPv6 hop limit, [3] outer VLAN tag, [4] IPv4 identification
    * - 0x0034
      - ``PREFERENCE``
      - RW

@@ -131,9 +131,9 @@ Because ``ts + W_eff(ts)`` never decreases, due times are in ring order and the 
      - Default
      - Derivation
    * - ``W``
-     - 938 to 93,766
-     - 93,766
-     - 10 us rounds up to 938. 1 ms is 93,750, and the guard of 16 covers the four-cycle timestamp spread plus 9.4 cycles of reference error at 100 ppm over 1 ms.
+     - 938 to 93,767
+     - 93,767
+     - 10 us rounds up to 938. 1 ms is 93,750, and the guard of 17 covers the four-cycle timestamp spread, 9.4 cycles of reference error at 100 ppm over 1 ms and the three cycles by which the EOF of an untagged copy comes before that of its tagged copy (4 bytes at 8 ns).
    * - ``T``
      - 1,605 to 32,767
      - 4,688 (50.0 us)
@@ -155,9 +155,10 @@ Digest
 The parser computes a 64-bit digest as a reflected CRC-64 with the ECMA-182 polynomial (``0xC96C5795D7870F42`` reflected form), initial value ``SEED`` and no final inversion. For each byte ``b`` that is kept, ``crc = crc64_byte(crc, b)`` as in ``pd_pkg``. The frame's bytes are numbered from 0 at the first byte of the destination address, and the last four bytes (the FCS) are never fed. A byte at offset ``i`` is skipped when any of these holds:
 
 - ``i < 64`` and bit ``i`` of ``MASK`` is set. The default mask skips bytes 0 to 11, the MAC addresses.
-- It lies in an excluded IP field that is enabled in ``EXCLUDE``: the IPv4 TTL (L3 + 8), the IPv4 header checksum (L3 + 10, L3 + 11) or the IPv6 hop limit (L3 + 7).
+- It lies in an excluded IP field that is enabled in ``EXCLUDE``: the IPv4 TTL (L3 + 8), the IPv4 header checksum (L3 + 10, L3 + 11), the IPv6 hop limit (L3 + 7) or the IPv4 identification (L3 + 4, L3 + 5).
+- It is part of an outer VLAN tag and ``EXCLUDE`` bit 3 is set.
 
-The L3 offset is 14, or 18 when the EtherType at bytes 12 and 13 is 0x8100 or 0x88A8, in which case the inner EtherType is at bytes 16 and 17. A frame is IPv4 when that EtherType is 0x0800 and the high nibble of byte L3 is 4, and IPv6 when the EtherType is 0x86DD. Fields beyond the end of the frame are simply absent. After the last data byte the length term is fed as two bytes, ``n mod 256`` then ``n / 256``, where ``n`` is ``len - 4`` with ``len`` saturated at 2,047 as below, so a frame longer than 2,047 bytes (a length error, which skips the table) still has a defined digest. ``EXCLUDE`` bits 3 (skip an outer VLAN tag) and 4 (skip the IPv4 identification) are reserved for the digest-mask extension and read as zero.
+The L3 offset is 14, or 18 when the EtherType at bytes 12 and 13 is 0x8100 or 0x88A8, in which case the inner EtherType is at bytes 16 and 17. A frame is IPv4 when that EtherType is 0x0800 and the high nibble of byte L3 is 4, and IPv6 when the EtherType is 0x86DD. Fields beyond the end of the frame are simply absent. After the last data byte the length term is fed as two bytes, ``n mod 256`` then ``n / 256``, where ``n`` is ``len - 4`` with ``len`` saturated at 2,047 as below, so a frame longer than 2,047 bytes (a length error, which skips the table) still has a defined digest. An outer VLAN tag is bytes 12 to 15 of a frame whose EtherType at bytes 12 and 13 is 0x8100 or 0x88A8. When ``EXCLUDE`` bit 3 is set and the frame has one, the tag is taken out before the other rules apply. ``MASK`` bit ``i`` then names byte ``i`` of the frame without its tag (byte ``i`` below 12 and byte ``i + 4`` from 12 on), and ``n`` is ``len - 8``, or 0 for a frame shorter than 8 bytes. A tagged copy and its untagged copy therefore give the same digest. The L3 offset of the tagged frame stays 18, so the IP fields are found as before. Bytes 12 and 13 are read as they arrive, so a frame of 14 to 17 bytes whose FCS holds 0x8100 or 0x88A8 there counts as tagged too.
 
 The bucket index in subtable ``s`` is ``digest[10s+9:10s]``. The stored tag is ``digest[63:12]`` in every subtable.
 
@@ -686,20 +687,20 @@ We forward rather than interlock because of the mix that an interlock would make
 
 The model's rate run (``make rates``) meets this mix in its scenario of unique traffic followed by identical frames on five taps in phase. Its busiest millisecond has 14.88 M operations/s, and 4.15 M/s of them directly follow a late write to their bucket, which an interlock would turn into 72.0 M cycles/s, a margin of 1.30.
 
-A decrease of ``W`` holds the load at 17.36 M/s for as long as the ramp runs, up to 4 x 92,828 cycles (3.96 ms), and the margin is then 1.35. The table still keeps up and the merge backlog does not grow, but the margin of 1.5 is not met during a ramp.
+A decrease of ``W`` holds the load at 17.36 M/s for as long as the ramp runs, up to 4 x 92,829 cycles (3.96 ms), and the margin is then 1.35. The table still keeps up and the merge backlog does not grow, but the margin of 1.5 is not met during a ramp.
 
 Wheel and table occupancy
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A slot is appended when its lookup is issued, at ``ts + D`` plus the merge backlog, and removed when its release is issued, at ``due + D`` plus the merge backlog. It therefore lives ``W_eff`` plus at most the 40-cycle backlog of the ``L`` table, 93,806 cycles at the largest ``W``. ``L`` and ``T`` run after the release, while admission and the descriptor FIFO hold the survivor, so they take no slot, even with ``T`` at its maximum of 32,767. A digest holds its primary while it has a tracked live frame and its companion while it has two or more, so its entries never outnumber its tracked slots. A lookup holds a promised slot from its issue to its result in cycle 6, and the next lookup can be issued in cycle 3, so two lookups can hold promised slots at once.
+A slot is appended when its lookup is issued, at ``ts + D`` plus the merge backlog, and removed when its release is issued, at ``due + D`` plus the merge backlog. It therefore lives ``W_eff`` plus at most the 40-cycle backlog of the ``L`` table, 93,807 cycles at the largest ``W``. ``L`` and ``T`` run after the release, while admission and the descriptor FIFO hold the survivor, so they take no slot, even with ``T`` at its maximum of 32,767. A digest holds its primary while it has a tracked live frame and its companion while it has two or more, so its entries never outnumber its tracked slots. A lookup holds a promised slot from its issue to its result in cycle 6, and the next lookup can be issued in cycle 3, so two lookups can hold promised slots at once.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - Slots in use, ``W`` = 93,766 and ``T`` = 32,767
-     - 5 x ceil(93,806 / 63) = 5 x 1,489 = 7,445, and two lookups in flight
+   * - Slots in use, ``W`` = 93,767 and ``T`` = 32,767
+     - 5 x ceil(93,807 / 63) = 5 x 1,489 = 7,445, and two lookups in flight
    * - Wheel
      - 8,192 slots of 36 bits in 16 block RAMs of 2,048 x 9
    * - Frame RAM
@@ -709,19 +710,19 @@ A slot is appended when its lookup is issued, at ``ts + D`` plus the merge backl
    * - Live table entries
      - at most 7,445, which is 45.4 % of 16,384
 
-If a slot were kept until its frame left, it would live ``W + D + L + T`` = 127,077 cycles, and five taps would need 5 x ceil(127,077 / 63) = 10,090 slots. The wheel relies on slots leaving at release.
+If a slot were kept until its frame left, it would live ``W + D + L + T`` = 127,078 cycles, and five taps would need 5 x ceil(127,078 / 63) = 10,090 slots. The wheel relies on slots leaving at release.
 
 Records per tap
 ~~~~~~~~~~~~~~~
 
 A record is held from its allocation at SOF until its free, and reclaim returns records to the packer in order. Every free comes by ``ts + W_eff(ts) + T``, because the reader frees a frame at its last read and the MAC sends the first byte only after that. Timestamps only grow on one tap, so the in-order reclaim adds nothing to this bound. We add 52 cycles from SOF to the timestamp of a minimum frame (48 cycles of bytes and 4 of sampling lag) and about 35 cycles for the held-bit clear, reclaim and the control link back to the packer.
 
-At the largest ``W`` and ``T`` a tap then holds at most ceil((52 + 93,766 + 32,767 + 35) / 63) = ceil(126,620 / 63) = 2,010 records, against the 2,047 that the packer can allocate. The bound of 2,015 under Records and reclaim counts ``L`` on top of ``T`` and is the looser of the two.
+At the largest ``W`` and ``T`` a tap then holds at most ceil((52 + 93,767 + 32,767 + 35) / 63) = ceil(126,621 / 63) = 2,010 records, against the 2,047 that the packer can allocate. The bound of 2,015 under Records and reclaim counts ``L`` on top of ``T`` and is the looser of the two.
 
 Buffer rings
 ~~~~~~~~~~~~
 
-A ring holds 64K words (512 KiB). At 15.49 M words/s it lasts 65,536 / 15.49 M = 4.23 ms, and at the plain line rate of 15.63 M words/s 4.19 ms. The longest record life, 126,620 cycles (1.351 ms), covers at most 15.49 M/s x 1.351 ms = 20,925 words. With the 191 words of a frame being received a ring holds about 21,100 words, against the 65,344 that the packer allows before it starts a frame. At line rate the record count, not the ring, is the closer limit.
+A ring holds 64K words (512 KiB). At 15.49 M words/s it lasts 65,536 / 15.49 M = 4.23 ms, and at the plain line rate of 15.63 M words/s 4.19 ms. The longest record life, 126,621 cycles (1.351 ms), covers at most 15.49 M/s x 1.351 ms = 20,925 words. With the 191 words of a frame being received a ring holds about 21,100 words, against the 65,344 that the packer allows before it starts a frame. At line rate the record count, not the ring, is the closer limit.
 
 SRAM bandwidth and arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -944,7 +945,7 @@ Where two figures disagree we keep the external one, that is the package's, the 
      - 0.7 x 64 bits x 150 MHz = 0.7 x 9.6 Gb/s = 6.72 Gb/s.
      - 6.72 Gb/s, or 105 M accesses/s.
    * - The requirements say a 1 ms window holds at most 7,440 entries.
-     - 5 x 1,488 = 7,440 counts exactly 1 ms. With the 16-cycle guard in ``W`` and the 40-cycle merge backlog a slot lives 93,806 cycles, and five taps hold 5 x 1,489 = 7,445.
+     - 5 x 1,488 = 7,440 counts exactly 1 ms. With the 17-cycle guard in ``W`` and the 40-cycle merge backlog a slot lives 93,807 cycles, and five taps hold 5 x 1,489 = 7,445 (93,807 is exactly 63 x 1,489).
      - 7,445, still 45.4 % of the table and under half.
 
 Missed-duplicate rates

@@ -318,6 +318,10 @@ Each case begins with the command that wrote it and its variant, and its file na
      - A, B
      - a tap's RXC stopped between frames, minimum frames at line rate through its rejoin hold, frames with copies after it, and a snapshot whose receive counters are read
      - 1.65 ms
+   * - ``vlan_id_skip``, ``vlan_id_skip_off``
+     - A, B
+     - ``EXCLUDE`` written to 0x1F (0x7 in ``_off``) with ingest off and read back with ``WINDOW``, then copies on every tap that differ only in an outer 802.1Q or 802.1ad tag and the IPv4 identification, at skews of 0 to 400 us, and control pairs that differ elsewhere (payload, IPv4 flags, length, TPID 0x9100, the inner of two tags, IPv6 payload length, non-IP bytes 18 and 19, IP version), then tagged length errors of 17 to 2,100 bytes
+     - 1.35 ms, 1.65 ms
    * - ``w_step_full``
      - A, B
      - unique minimum frames at line rate on every tap, W lowered to its minimum after one window and the traffic kept up for a window and 300 us more (``make tb-rate-wstep``)

@@ -11,7 +11,11 @@ DEFAULT_EXCLUDE = 0x7
 EXCLUDE_TTL = 1 << 0
 EXCLUDE_CHECKSUM = 1 << 1
 EXCLUDE_HOP_LIMIT = 1 << 2
-EXCLUDE_IMPLEMENTED = EXCLUDE_TTL | EXCLUDE_CHECKSUM | EXCLUDE_HOP_LIMIT
+EXCLUDE_VLAN_TAG = 1 << 3
+EXCLUDE_IPV4_ID = 1 << 4
+EXCLUDE_BITS = 0x1F
+
+TAG_TYPES = (0x8100, 0x88A8)
 
 
 def _crc64_table():
@@ -64,7 +68,7 @@ def layer3(data, n):
         return 14, None
     ethertype = (data[12] << 8) | data[13]
     l3 = 14
-    if ethertype in (0x8100, 0x88A8):
+    if ethertype in TAG_TYPES:
         l3 = 18
         if n < 18:
             return l3, None
@@ -76,15 +80,32 @@ def layer3(data, n):
     return l3, None
 
 
+def outer_tag(data, exclude):
+    """True when an outer VLAN tag is taken out of the digest.
+
+    The parser reads bytes 12 and 13 as they arrive, so a frame under 18 bytes whose FCS
+    holds 0x8100 or 0x88A8 there counts as tagged too.
+    """
+    return bool(exclude & EXCLUDE_VLAN_TAG) and len(data) >= 14 and \
+        ((data[12] << 8) | data[13]) in TAG_TYPES
+
+
 def skipped_offsets(data, mask=DEFAULT_MASK, exclude=DEFAULT_EXCLUDE):
     n = max(0, len(data) - 4)
-    skipped = {i for i in range(min(n, 64)) if (mask >> i) & 1}
+    if outer_tag(data, exclude):
+        # mask bit i names byte i of the frame without its tag
+        skipped = {i if i < 12 else i + 4 for i in range(64) if (mask >> i) & 1}
+        skipped.update(range(12, 16))
+    else:
+        skipped = {i for i in range(64) if (mask >> i) & 1}
     l3, kind = layer3(data, n)
     if kind == "ipv4":
         if exclude & EXCLUDE_TTL:
             skipped.add(l3 + 8)
         if exclude & EXCLUDE_CHECKSUM:
             skipped.update((l3 + 10, l3 + 11))
+        if exclude & EXCLUDE_IPV4_ID:
+            skipped.update((l3 + 4, l3 + 5))
     elif kind == "ipv6" and exclude & EXCLUDE_HOP_LIMIT:
         skipped.add(l3 + 7)
     return {i for i in skipped if i < n}
@@ -92,15 +113,17 @@ def skipped_offsets(data, mask=DEFAULT_MASK, exclude=DEFAULT_EXCLUDE):
 
 def fed_bytes(data, mask=DEFAULT_MASK, exclude=DEFAULT_EXCLUDE):
     """The byte string that enters the CRC, length term included."""
+    exclude &= EXCLUDE_BITS
     n = max(0, len(data) - 4)
     kept = bytearray()
     begin = 0
-    for offset in sorted(skipped_offsets(data, mask, exclude & EXCLUDE_IMPLEMENTED)):
+    for offset in sorted(skipped_offsets(data, mask, exclude)):
         kept += data[begin:offset]
         begin = offset + 1
     kept += data[begin:n]
     # the length term comes from the saturating 11-bit length field, as in the parser
-    term = max(0, min(len(data), 2047) - 4)
+    removed = 8 if outer_tag(data, exclude) else 4
+    term = max(0, min(len(data), 2047) - removed)
     return bytes(kept) + bytes((term & 0xFF, (term >> 8) & 0xFF))
 
 

@@ -2,7 +2,7 @@ import math
 
 from . import regs
 from .collide import colliding_frames
-from .digest import digest, select_bit
+from .digest import digest, fcs32, select_bit
 from .engine import Engine, RegWrite
 from .packets import TPID_CTAG, TPID_STAG, new_rng, random_packet
 
@@ -1209,6 +1209,129 @@ def chain_release_order(b, rng):
         t += 45_000
 
 
+# DIGEST-MASK EXTENSION
+
+EXCLUDE_TAG_IDENT = 0x1F             # the three defaults plus the outer tag and IPv4 identification
+W_GUARDED = 93_767                   # WINDOW after reset, 1 ms plus the guard of 17 cycles
+VLAN_SKEWS = [0, 700, 20_000, 60_000, 150_000, 400_000]
+
+
+def edited(data, offset, value):
+    """The frame with body bytes from offset replaced, and a fresh FCS."""
+    body = bytearray(data[:-4])
+    body[offset:offset + len(value)] = value
+    return bytes(body) + fcs32(bytes(body))
+
+
+def inserted(data, offset, value):
+    body = data[:-4]
+    body = body[:offset] + value + body[offset:]
+    return body + fcs32(body)
+
+
+def tag_forms(packet, count, rng):
+    """Copies of an untagged packet that differ only in an outer tag and the IPv4 identification."""
+    tags = [None, (TPID_CTAG, 0x0064), (TPID_STAG, 0x0FA0), (TPID_CTAG, 0x2065), (TPID_STAG, 0x0FA1)]
+    idents = rng.sample(range(65536), count)
+    forms = []
+    for vlan, ident in zip(tags[:count], idents):
+        length = packet.length + (4 if vlan else 0)
+        forms.append(packet.copy(vlan=vlan, length=length, ident=ident).frame())
+    return forms
+
+
+def configure_digest(b, exclude):
+    """EXCLUDE written with ingest off, so that no frame is hashed across the change, then read back."""
+    select = regs.CONTROL_SELECT_EN
+    b.comment(100_000, "ingest off while EXCLUDE changes")
+    b.write(100_000, regs.CONTROL, select)
+    b.write(101_000, regs.EXCLUDE, exclude)
+    b.read(102_000, regs.EXCLUDE, (0x1F, exclude))
+    b.read(103_000, regs.WINDOW, (0x1FFFF, W_GUARDED))
+    b.write(110_000, regs.CONTROL, regs.CONTROL_INGEST_EN | select)
+
+
+def vlan_id_traffic(b, rng, exclude):
+    configure_digest(b, exclude)
+
+    # COPY GROUPS
+    # The first copy is an untagged one, an 0x8100 one or an 0x88A8 one in turn, each on its own tap.
+    t = 125_000
+    layouts = [("ipv4", 64), ("ipv4", 100), ("ipv6", 128), ("ipv4", 1518), ("other", 64),
+               ("ipv4", 256), ("ipv4", 65), ("ipv6", 1518), ("ipv4", 1000), ("other", 300)]
+    count = len(b.taps)
+    for p, (kind, length) in enumerate(layouts):
+        forms = tag_forms(random_packet(rng, length=length, kind=kind), count, rng)
+        b.comment(t, "%s %d bytes untagged, %d bytes tagged, on %d taps" % (kind, length, length + 4, count))
+        for j in range(count):
+            skew = VLAN_SKEWS[(p + j) % len(VLAN_SKEWS)] if j else 0
+            b.frame(t + skew, b.taps[(p + j) % count], forms[(p + j) % count])
+        t += 10_000
+
+    # CONTROL PAIRS
+    # Each pair differs outside the skipped bytes, so both frames of every pair are survivors.
+    ctag, stag = (TPID_CTAG, 0x0064), (TPID_STAG, 0x0FA0)
+
+    def fresh(kind="ipv4", length=200):
+        packet = random_packet(rng, length=length, kind=kind)
+        return packet, packet.copy(vlan=ctag, length=length + 4)
+
+    pairs = []
+    plain, tagged = fresh()
+    pairs.append(("payload", plain.frame(), tagged.copy(fill=bytes(16)).frame()))
+    plain, tagged = fresh()
+    pairs.append(("IPv4 flags", plain.frame(), edited(tagged.frame(), 24, b"\x40")))
+    plain, tagged = fresh()
+    pairs.append(("length", plain.frame(), plain.copy(vlan=ctag, length=205).frame()))
+    plain, tagged = fresh()
+    pairs.append(("TPID 0x9100", plain.frame(), plain.copy(vlan=(0x9100, 0x0064), length=204).frame()))
+    plain, tagged = fresh()
+    pairs.append(("inner tag of a double tag", tagged.frame(), inserted(tagged.frame(), 12, b"\x88\xa8\x0f\xa0")))
+    plain, tagged = fresh("ipv6", 160)
+    pairs.append(("IPv6 payload length", plain.frame(), edited(tagged.copy(vlan=stag).frame(), 22, b"\x00\x01")))
+    plain, tagged = fresh("other", 120)
+    pairs.append(("non-IP bytes 18 and 19", plain.frame(), edited(tagged.frame(), 22, b"\x5a\x5a")))
+    plain, tagged = fresh()
+    pairs.append(("identification of a version 6 header under EtherType 0x0800", edited(plain.frame(), 14, b"\x65"),
+                  edited(edited(tagged.frame(), 18, b"\x65"), 22, b"\x12\x34")))
+    plain, tagged = fresh()
+    pairs.append(("reverse direction", plain.frame(),
+                  tagged.copy(vlan=stag, src_ip=plain.dst_ip, dst_ip=plain.src_ip).frame()))
+
+    t += 5_000
+    for k, (what, first, second) in enumerate(pairs):
+        b.comment(t, "control: %s differs" % what)
+        b.frame(t, b.taps[k % count], first)
+        b.frame(t + 3_000 + 1_000 * k, b.taps[(k + 1) % count], second)
+        t += 12_000
+
+    # LENGTH ERRORS
+    # They skip the table, but their records still carry the digest, with the tag partly or wholly
+    # in the FCS for the shortest.
+    b.comment(t, "length errors of 17 and 20 bytes tagged, whose last four bytes stand for the FCS")
+    for k, length in enumerate((17, 20)):
+        packet = random_packet(rng, length=64, vlan=ctag)
+        b.frame(t, b.taps[k % count], packet.frame()[:length])
+        t += 4_000
+    for k, length in enumerate((40, 63, 1600, 2100)):
+        b.comment(t, "length error, %d bytes tagged, and its untagged copy" % length)
+        packet = random_packet(rng, length=length - 4)
+        b.frame(t, b.taps[k % count], packet.copy(vlan=ctag, length=length).frame())
+        b.frame(t + 2_000, b.taps[(k + 1) % count], packet.frame())
+        t += 8_000
+
+
+def vlan_id_skip(b, rng):
+    """EXCLUDE bits 3 and 4 set: copies differing only in an outer tag and the IPv4 identification
+    are duplicates, and control pairs differing elsewhere all pass."""
+    vlan_id_traffic(b, rng, EXCLUDE_TAG_IDENT)
+
+
+def vlan_id_skip_off(b, rng):
+    """The same traffic with EXCLUDE at its default, so every frame passes."""
+    vlan_id_traffic(b, rng, regs.RESET_VALUES[regs.EXCLUDE])
+
+
 SCENARIOS = {
     "skew": skew,
     "window_edge": window_edge,
@@ -1249,6 +1372,8 @@ SCENARIOS = {
     "chain_core_reset": chain_core_reset,
     "chain_companion_full": chain_companion_full,
     "chain_release_order": chain_release_order,
+    "vlan_id_skip": vlan_id_skip,
+    "vlan_id_skip_off": vlan_id_skip_off,
 }
 B_ONLY = {"replace_expiry", "preference", "chain_replace_due"}
 A_ONLY = {"murphi_tx_reset_pulse", "murphi_rejoin_short_frame"}

@@ -34,7 +34,7 @@ VERSION = 0x000100
 
 # TIMING (core cycles)
 W_MIN = 938
-W_MAX = 93766
+W_MAX = 93767
 T_MIN = 1605
 T_MAX = 32767
 T_DEFAULT = 4688
@@ -73,7 +73,7 @@ def stored_value(addr, value):
     if addr == PREFERENCE:
         return value & 0x7FFF
     if addr == EXCLUDE:
-        return value & 0x7
+        return value & 0x1F
     if addr == CONTROL:
         return value & (CONTROL_INGEST_EN | CONTROL_SELECT_EN)
     if addr == RESET:

@@ -8,7 +8,7 @@ import pytest
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 # SPECIFICATION CONSTANTS
-W_DEFAULT = 93_766
+W_DEFAULT = 93_767
 W_MIN = 938
 T_DEFAULT = 4_688
 T_MIN = 1_605

@@ -25,27 +25,32 @@ module pd_parser
   // CONFIGURATION, sampled at SOF
   logic [63:0] seed;
   logic [63:0] mask;                       // shifts down one bit per byte
-  logic [2:0]  exclude;
+  logic [3:0]  mask_late;                  // the last four bits shifted out
+  logic [4:0]  exclude;
   logic        select_en;
 
   always_ff @(posedge clk)
     if (start) begin
       seed      <= cfg.seed;
       mask      <= cfg.mask;
-      exclude   <= cfg.exclude[2:0];
+      exclude   <= cfg.exclude;
       select_en <= cfg.select_en;
-    end else if (byte_valid)
-      mask <= mask >> 1;
+    end else if (byte_valid) begin
+      mask      <= mask >> 1;
+      mask_late <= {mask[0], mask_late[3:1]};
+    end
 
   // ETHERTYPE AND L3
   logic [5:0] offset;                      // saturates past the last parsed field
   logic [7:0] last_byte;
   logic       vlan, type_ip4, type_ip6, ip4;
+  logic       untag;                       // outer tag taken out of the digest
   logic [5:0] rel;                         // offset from L3
 
   wire [15:0] ethertype = {last_byte, byte_data};
 
-  assign rel = offset - (vlan ? 6'd18 : 6'd14);
+  assign rel   = offset - (vlan ? 6'd18 : 6'd14);
+  assign untag = vlan && exclude[EXCL_VLAN];
 
   always_ff @(posedge clk)
     if (start) begin
@@ -70,10 +75,14 @@ module pd_parser
     end
 
   // BYTE FLAGS
+  // Once the tag is out, byte i from 16 on takes mask bit i - 4, which left the mask
+  // four bytes earlier.
   lane_t in_lane;
 
   assign in_lane.data = byte_data;
-  assign in_lane.skip = mask[0]
+  assign in_lane.skip = (untag ? mask_late[0] : mask[0])
+                     || (untag && offset[5:1] == 5'd7)                    // bytes 14 and 15
+                     || (ip4 && exclude[EXCL_IPV4ID] && rel[5:1] == 5'd2) // L3 + 4 and L3 + 5
                      || (ip4 && exclude[EXCL_TTL] && rel == 6'd8)
                      || (ip4 && exclude[EXCL_CSUM] && (rel == 6'd10 || rel == 6'd11))
                      || (type_ip6 && exclude[EXCL_HOP] && rel == 6'd7);
@@ -88,9 +97,16 @@ module pd_parser
 
   assign leave = byte_valid && fill[2];
 
+  // The tag is known only after byte 13, so bytes 12 and 13 are marked in the delay line
+  // as byte 14 arrives.
   always_ff @(posedge clk)
-    if (byte_valid)
+    if (byte_valid) begin
       delay <= {delay[2:0], in_lane};
+      if (untag && offset == 6'd14) begin
+        delay[1].skip <= 1'b1;
+        delay[2].skip <= 1'b1;
+      end
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -103,13 +119,15 @@ module pd_parser
   // FEED
   // The seed is applied at the first byte fed rather than at start, so the previous
   // frame's length term can still be absorbed after the next start.
-  logic        feed_valid, feed_first, first_pending;
-  logic [7:0]  feed_data;
-  logic [10:0] payload;                    // len without the FCS
-  logic [2:0]  payload_high;
-  logic        stop_1, stop_2;
+  logic             feed_valid, feed_first, first_pending;
+  logic [7:0]       feed_data;
+  logic [LEN_W:0]   payload_diff;
+  logic [LEN_W-1:0] payload;               // len without the FCS and a skipped tag
+  logic [2:0]       payload_high;
+  logic             stop_1, stop_2;
 
-  assign payload = (len < LEN_W'(4)) ? '0 : len - LEN_W'(4);
+  assign payload_diff = {1'b0, len} - (untag ? (LEN_W+1)'(8) : (LEN_W+1)'(4));
+  assign payload      = payload_diff[LEN_W] ? '0 : payload_diff[LEN_W-1:0];
 
   always_ff @(posedge clk) begin
     feed_first <= first_pending;

@@ -91,11 +91,11 @@ module pd_regs
   logic [5:0]  rx_hold, tx_hold;
   logic        core_pulse, sram_pulse;
   logic [31:0] seed_lo, seed_hi, mask_lo, mask_hi;
-  logic [2:0]  exclude;
+  logic [4:0]  exclude;
 
   assign reg_control = {23'd0, clear_pulse, 6'd0, select_en, ingest_en};
   assign reg_reset   = {14'd0, sram_pulse, core_pulse, 2'd0, tx_hold, 2'd0, rx_hold};
-  assign cfg         = {seed_hi, seed_lo, mask_hi, mask_lo, 2'b00, exclude, select_en};
+  assign cfg         = {seed_hi, seed_lo, mask_hi, mask_lo, exclude, select_en};
   assign stats_clear = clear_pulse;
 
   // CLAMPS
@@ -138,7 +138,7 @@ module pd_regs
     read_table[A_SEED_HI[6:2]]   = seed_hi;
     read_table[A_MASK_LO[6:2]]   = mask_lo;
     read_table[A_MASK_HI[6:2]]   = mask_hi;
-    read_table[A_EXCLUDE[6:2]]   = {29'd0, exclude};
+    read_table[A_EXCLUDE[6:2]]   = {27'd0, exclude};
     read_table[A_PREF[6:2]]      = {17'd0, pref};
     read_table[A_SNAPSHOT[6:2]]  = {25'd0, snap_flags};
     read_table[A_MDIO_CMD[6:2]]  = {mdio_busy, 3'd0, mdio_op, mdio_phy, mdio_reg, mdio_wdata};
@@ -219,7 +219,7 @@ module pd_regs
       seed_hi     <= '1;
       mask_lo     <= 32'h0000_0FFF;
       mask_hi     <= '0;
-      exclude     <= 3'b111;
+      exclude     <= 5'b00111;
       pref        <= 15'h4688;
       snap_start  <= 1'b0;
       mdio_start  <= 1'b0;
@@ -283,7 +283,7 @@ module pd_regs
                 A_SEED_HI: seed_hi <= data;
                 A_MASK_LO: mask_lo <= data;
                 A_MASK_HI: mask_hi <= data;
-                A_EXCLUDE: exclude <= data[2:0];
+                A_EXCLUDE: exclude <= data[4:0];
                 A_PREF:    pref    <= data[14:0];
                 A_MDIO_CMD:
                   if (mdio_busy) begin

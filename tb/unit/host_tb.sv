@@ -429,7 +429,7 @@ module host_tb
     expect_read(16'h0004, 32'h0000_0003);
     expect_read(16'h0008, 32'h0000_0000);
     expect_read(16'h000C, status);
-    expect_read(16'h0010, 32'd93766);
+    expect_read(16'h0010, 32'd93767);
     expect_read(16'h0014, 32'd4688);
     expect_read(16'h0018, 32'd448);
     expect_read(16'h001C, 32'd96);
@@ -444,7 +444,7 @@ module host_tb
     expect_read(16'h0060, 32'h0000_0000);
     expect_read(16'h0064, 32'h0000_0000);
     check(cfg == {64'hFFFF_FFFF_FFFF_FFFF, 64'h0000_0000_0000_0FFF, 5'b00111, 1'b1}, "cfg after reset");
-    check(pref == 15'h4688 && t_value == 15'd4688 && w_value == 17'd93766, "pref, T and W after reset");
+    check(pref == 15'h4688 && t_value == 15'd4688 && w_value == 17'd93767, "pref, T and W after reset");
 
     // READ AND WRITE EVERY RW REGISTER
     expect_write(16'h0004, 32'hFFFF_FEFE);
@@ -481,10 +481,10 @@ module host_tb
     expect_read(16'h0024, 32'h9ABC_DEF0);
     expect_read(16'h0028, 32'h0F0F_F0F0);
     expect_read(16'h002C, 32'h8000_0001);
-    expect_read(16'h0030, 32'h0000_0007);
+    expect_read(16'h0030, 32'h0000_001F);
     expect_read(16'h0034, 32'h0000_7123);
-    check(cfg == {64'h9ABC_DEF0_1234_5678, 64'h8000_0001_0F0F_F0F0, 5'b00111, 1'b0},
-          "cfg carries SEED, MASK, EXCLUDE with bits 4:3 at 0, SELECT_EN");
+    check(cfg == {64'h9ABC_DEF0_1234_5678, 64'h8000_0001_0F0F_F0F0, 5'b11111, 1'b0},
+          "cfg carries SEED, MASK, EXCLUDE and SELECT_EN");
     check(pref == 15'h7123, "pref follows PREFERENCE");
     expect_write(16'h0030, 32'h0000_0002);
     expect_read(16'h0030, 32'h0000_0002);
@@ -530,10 +530,10 @@ module host_tb
     expect_read(16'h0010, 32'd938);
     expect_write(16'h0010, 32'd938);
     expect_read(16'h0010, 32'd938);
-    expect_write(16'h0010, 32'd93767);
-    expect_read(16'h0010, 32'd93766);
+    expect_write(16'h0010, 32'd93768);
+    expect_read(16'h0010, 32'd93767);
     expect_write(16'h0010, 32'hFFFF_FFFF);
-    expect_read(16'h0010, 32'd93766);
+    expect_read(16'h0010, 32'd93767);
     expect_write(16'h0010, 32'h0001_0000);
     expect_read(16'h0010, 32'h0001_0000);
     check(w_value == 17'h1_0000, "w_value follows WINDOW");

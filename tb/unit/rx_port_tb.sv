@@ -187,14 +187,17 @@ module rx_port_tb;
 
   task automatic reference(input int f, input digest_cfg_t c, output logic [63:0] digest,
                            output logic tool);
-    int          n, fed, l3, first, last;
+    int          n, fed, l3, first, last, logical;
     logic [15:0] ethertype;
-    logic        ip4, ip6, skip;
+    logic        ip4, ip6, skip, untag;
     logic [7:0]  acc;
     logic [63:0] mask;
-    mask = c.mask;
-    fed  = (f_len[f] >= 4) ? f_len[f] - 4 : 0;
-    n    = (f_len[f] > 2047) ? 2047 - 4 : fed;      // from the saturated len
+    mask  = c.mask;
+    fed   = (f_len[f] >= 4) ? f_len[f] - 4 : 0;
+    untag = c.exclude[3] && f_len[f] >= 14
+            && ({fb(f, 12), fb(f, 13)} == 16'h8100 || {fb(f, 12), fb(f, 13)} == 16'h88A8);
+    n     = ((f_len[f] > 2047) ? 2047 : f_len[f]) - (untag ? 8 : 4);   // from the saturated len
+    n     = (n < 0) ? 0 : n;
     l3 = 14;
     ethertype = (fed > 13) ? {fb(f, 12), fb(f, 13)} : 16'h0;
     if (ethertype == 16'h8100 || ethertype == 16'h88A8) begin
@@ -206,7 +209,10 @@ module rx_port_tb;
 
     digest = c.seed;
     for (int i = 0; i < fed; i++) begin
-      skip = (i < 64 && mask[i])
+      logical = (untag && i >= 16) ? i - 4 : i;
+      skip = (logical < 64 && mask[logical])
+          || (untag && i >= 12 && i <= 15)
+          || (ip4 && c.exclude[4] && (i == l3 + 4 || i == l3 + 5))
           || (ip4 && c.exclude[0] && i == l3 + 8)
           || (ip4 && c.exclude[1] && (i == l3 + 10 || i == l3 + 11))
           || (ip6 && c.exclude[2] && i == l3 + 7);
