@@ -679,6 +679,7 @@ begin
 
   o.primary := p;
   alias b: view[p.sub] do
+    o.newest := b[p.way].newest;
     if b[p.way].kind = SINGLE then
       if !b[p.way].taps[t] then
         o.act := MATCH;
@@ -698,7 +699,6 @@ begin
       o.act := CHAIN;
       o.companion := c;
       first := b[p.way].newest;
-      o.newest := first;
       undefine o.companion_word;
       o.companion_word.kind := COMPANION;
       for u: tap_t do
@@ -739,7 +739,6 @@ begin
 
     o.act := APPEND;
     o.y := y;
-    o.newest := b[p.way].newest;
     for u: tap_t do
       if u != t & o.companion_word.none[u] then
         o.companion_word.none[u] := false;
@@ -833,6 +832,10 @@ begin
       end;
       undefine o.primary_word;
       if !o.late then undefine o.companion_word; end;
+
+      -- Every lookup writes handle[y], and every one that finds a primary link[newest],
+      -- whatever it decides. A word written for a frame that is not appended is left
+      -- unknown here, so that any use of it fails.
       switch o.act
       case INSERT, CHAIN, APPEND:
         handles[o.y] := o.handle;
@@ -844,6 +847,13 @@ begin
         counter := (counter + 1) % SLOTS;
         fill := fill + 1;
       case UNTRACK:
+        undefine handles[o.y];
+        handle_writes := handle_writes + 1;
+        if !isundefined(o.newest) then
+          undefine links[o.newest];
+          link_writes := link_writes + 1;
+        end;
+        undefine o.newest;
         counter := (counter + 1) % SLOTS;
         fill := fill + 1;
       case MATCH:
@@ -853,6 +863,11 @@ begin
           if isundefined(links[o.f]) then undefine o.link_f; else o.link_f := links[o.f]; end;
           link_reads := link_reads + 1;
         end;
+        undefine handles[counter];
+        handle_writes := handle_writes + 1;
+        undefine links[o.newest];
+        link_writes := link_writes + 1;
+        undefine o.newest;
       case EXPIRE:
         o.held := handles[o.x];
         handle_reads := handle_reads + 1;

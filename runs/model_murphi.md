@@ -106,3 +106,53 @@ forward-on-way-alone-across-buckets: caught, Assertion failed: ...: late write c
 The make targets also failed, as they must, with rumur missing from `PATH` ("rumur is not installed", exit 2), with the limit set to 5 s (`table: over 5 s`, exit 2), with a run setting a constant that the model lacks (`table-buckets: constant NOPE not found`, exit 2) and with a plant that the main table run cannot catch (`forward-on-way-alone-in-one-bucket: NOT caught (status 0)`, exit 2). `make murphi-table VERIFY_SET_table=FORWARD=0` failed with `table: FAILED, trace in .../verify/table.log` (exit 2).
 
 Not checked: the models with their full sizes, both tool ports of variant A, the timed orderings that the untimed channels over-approximate, the merge's key order against the overlapped table, a full bucket with more than one subtable or bucket, debug reads, and the core and SRAM reset sweep in the ownership model. The table RTL of the identical-frames change was not committed during this work, so the model's decisions have not been checked against it, and the two cases only against an uncommitted snapshot.
+
+## Rerun after the table's input register
+
+The RTL and the models were read at commit 8389e696a05535c3e41cb1885ba0cdcc15ec7d4b, where the models were still those of 964f5a3. The table now registers each operation as it is accepted, so its cycle 0 is the cycle after the accept and its result comes 7 cycles after it. The merge holds each lookup's due time until the result. The comparison below holds for the table, merge and wheel RTL of that commit, and a later change to them needs it again.
+
+### Table model against the RTL
+
+We read `pd_table.sv` with `stage[k]` as the model's cycle k, and the parts of `pd_merge.sv` and `pd_wheel.sv` that issue operations and append slots. Apart from the one-cycle shift of the input register, the numbering, the stall and the forward agree. Line numbers of `table.m` are those after the change below.
+
+| Point | RTL | `table.m` |
+|---|---|---|
+| next operation accepted in cycle 3 at the earliest, so its cycle 0 comes in cycle 4 | `op_ready`, `pd_table.sv` line 72, and `table_ready`, `pd_merge.sv` line 312 | `ready()`, lines 205 to 212 |
+| bucket read on port B and `link[x]` read in cycle 0, release counter advanced in cycle 0 | lines 173 to 174, 237 to 238 and 716 | lines 798 to 810 and 1154 |
+| forward to an operation accepted 4 to 6 cycles after the late writer, taken in its cycle 2, word and address held to cycle 8 of the writer | `late_live` and `forward_now`, lines 329 and 787 to 796, `late_word`, lines 799 to 805 | lines 578 to 594 and 1008 to 1027 |
+| primary on port A and companion on port B in cycle 3, frame counter advanced in cycle 3 | lines 520 to 528, 615 and 699 to 700 | lines 822 to 847 |
+| `handle[x]` or `handle[f]` and `link[f]` read in cycle 3, rank and late word in cycle 5 | lines 719, 773 to 777 and 799 to 814 | lines 859 to 865 and 882 to 911 |
+| late write, variant B `handle[f]`, result and wheel append in cycle 6 | lines 676, 687, 720 to 721 and 827, `wheel_append`, `pd_merge.sv` line 499 | lines 913 to 954 |
+| core reset drops every operation in flight with its writes | `rst` clears `stage`, lines 76 to 80 | `sweep()`, lines 1040 to 1045 |
+
+We found one mismatch. The RTL writes `handle[y]` in cycle 3 of every lookup and `link[newest] = y` in cycle 3 of every lookup that finds a primary (`pd_table.sv` lines 718 and 720 to 722), as the frame RAM table of the specification says. The model wrote them only for a lookup that appends a frame (`table.m` lines 836 to 848 at 8389e69), so it could not show that these extra words are never read, nor that they never land on a live slot. The difference is older than the input register, because the frame RAM accesses are the same at 964f5a3.
+
+We changed the model. A lookup that matches, or whose frame is untracked, now writes those words in cycle 3 as unknown and counts them on the memory ports (`table.m` lines 682 and 836 to 870). The state counts did not change, because in every reachable state those words were already unknown. Two throwaway copies of the model show that the check works. Writing the unknown handle one slot below `y` fails with "handle RAM differs from the reference" in 810 states, and writing the unknown link at `f` in place of the newest frame fails with "link of a released frame used before it was written" in 5,036 states.
+
+Three differences only widen the model, so they need no change:
+
+- An untracked release reads a bucket at an address taken from its handle and, naming no way, writes nothing (`pd_table.sv` lines 217 and 238). The model does not read.
+- The merge counts a lookup as holding a slot from its issue to its result (`reserved`, `pd_merge.sv` line 528), while the model counts it from cycle 3 and only when a frame is appended. The merge therefore issues lookups in a subset of the model's states.
+- An appended slot reaches the wheel's head buffer 4 cycles after the result, and its release can start its cycle 0 in cycle 13 of the appending lookup at the earliest. The model allows cycle 8.
+
+The due time held by the merge (`due_held`, `pd_merge.sv` lines 471 to 482) is outside the models, which leave out due times. We did not compare the ownership model with the RTL again. Its channels are untimed, so the added cycle does not reach it.
+
+### Results
+
+`make -k model BUILD=build/murphi VERIFY_THREADS=2` ran rumur with 2 threads, `cc -O2 -mcx16` and the 300 s limit, once on the committed models (10 min 46 s of wall time) and once with the change (10 min 53 s). Most of the time went to the C compiler.
+
+| Run | Size | States | Rules fired | Time, committed | Time, changed | Result |
+|---|---|---|---|---|---|---|
+| ownership | 2 taps of 3 records, 2 wheel slots | 9,624,154 | 80,572,510 | 156 s | 152 s | no error, every cover hit |
+| table | 1 x 1 x 3, 2 tags | 3,439,695 | 6,235,779 | 78 s | 79 s | no error, every cover hit |
+| table-subtables | 2 x 1 x 2, 2 tags | 2,769,923 | 4,919,623 | 65 s | 72 s | no error |
+| table-buckets | 1 x 2 x 2, one tag | 3,983,733 | 6,909,280 | 78 s | 80 s | no error |
+
+The states and rules, and the cover counts listed above for 964f5a3, are unchanged. No run came near the limit. The times are about twice those above, which were taken with 4 threads. `make model-planted BUILD=build/murphi VERIFY_THREADS=2` on the changed model took 7 min 49 s and caught all seven plants with the messages listed under "Planted errors", for example:
+
+```
+late-write-not-forwarded: caught, Assertion failed: ...: pipeline took another action than the reference
+untracked-release-overtakes-tracked: caught, Assertion failed: ...: release reaches admission out of ring order
+```
+
+Not run here are the cases `murphi_a_untracked_release` and `murphi_b_untracked_release`. The models still leave out the input register, due times and the merge's key order.
