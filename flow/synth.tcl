@@ -17,14 +17,16 @@ hierarchy -top pallet_dedup_top
 synth_ecp5 -nowidelut -top pallet_dedup_top
 
 # TABLE FLOORPLAN
-# Each way's four RAMs sit side by side in one EBR group, subtables 0 and 1 on the row at Y46 and
-# 2 and 3 on the row at Y70, because the 4.26 ns RAM output leaves room for one short route only.
-foreach {way x y} {0.0 22 46 0.1 31 46 0.2 40 46 0.3 49 46 1.0 58 46 1.1 69 46 1.2 78 46 1.3 87 46
-                   2.0 22 70 2.1 31 70 2.2 40 70 2.3 49 70 3.0 58 70 3.1 69 70 3.2 78 70 3.3 87 70} {
-  lassign [split $way .] subtable index
-  for {set k 0} {$k < 4} {incr k} {
-    setattr -set BEL "\"X[expr {$x + 2 * $k}]/Y$y/EBR$k\"" \
-      "t:DP16KD" "*/u_core.u_table.g_sub?$subtable?.g_way?$index?.g_slice?$k?.u_ram.*" %i
+# The four ways of one slice of a subtable sit side by side in one EBR group, so that the ways'
+# selects and the write data of that slice stay inside the group. Subtables 0 and 1 are on the
+# row at Y46 and 2 and 3 on the row at Y70, because the 4.26 ns RAM output leaves room for one
+# short route only.
+foreach {column x y} {0.0 22 46 0.1 31 46 0.2 40 46 0.3 49 46 1.0 58 46 1.1 69 46 1.2 78 46 1.3 87 46
+                      2.0 22 70 2.1 31 70 2.2 40 70 2.3 49 70 3.0 58 70 3.1 69 70 3.2 78 70 3.3 87 70} {
+  lassign [split $column .] subtable slice
+  for {set w 0} {$w < 4} {incr w} {
+    setattr -set BEL "\"X[expr {$x + 2 * $w}]/Y$y/EBR$w\"" \
+      "t:DP16KD" "*/u_core.u_table.g_sub?$subtable?.g_way?$w?.g_slice?$slice?.u_ram.*" %i
   }
 }
 

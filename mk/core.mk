@@ -56,7 +56,7 @@ $(CORE_DIR)/core-Afp.json $(CORE_DIR)/core-Bfp.json: $(CORE_DIR)/core-%fp.json: 
 	  for spec in $(TABLE_FLOORPLAN); do \
 	    set -- $$(echo $$spec | tr '.:' '  '); \
 	    for k in 0 1 2 3; do \
-	      echo "setattr -set BEL \"X$$(($$3 + 2 * k))/Y$$4/EBR$$k\" t:DP16KD */u_table.g_sub?$$1?.g_way?$$2?.g_slice?$$k?.u_ram.* %i"; \
+	      echo "setattr -set BEL \"X$$(($$3 + 2 * k))/Y$$4/EBR$$k\" t:DP16KD */u_table.g_sub?$$1?.g_way?$$k?.g_slice?$$2?.u_ram.* %i"; \
 	    done; \
 	  done; \
 	  for spec in $(FRAME_FLOORPLAN); do \

@@ -43,7 +43,7 @@ synth-fallback: $(FALLBACK_DIR)/pallet_dedup.json
 
 # PLACE AND ROUTE, with the options of pnr-A and pnr-B
 pnr-fallback: $(FALLBACK_DIR)/pallet_dedup.json $(SHELL_LPF) flow/regions.py
-	$(SHELL_PNR) --json $< --seed $(SHELL_SEED) --pre-place flow/regions.py --router router2 \
+	$(SHELL_PNR) --json $< --seed $(SHELL_SEED) --pre-place flow/regions.py \
 	  --report $(FALLBACK_DIR)/report.json --textcfg $(FALLBACK_DIR)/pallet_dedup.config \
 	  --write $(FALLBACK_DIR)/routed.json -l $(FALLBACK_DIR)/pnr.log
 	ecppack --compress $(FALLBACK_DIR)/pallet_dedup.config $(FALLBACK_DIR)/pallet_dedup.bit

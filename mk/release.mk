@@ -12,5 +12,5 @@ release-pnr: $(foreach v,$(VARIANTS),$(foreach s,$(RELEASE_SEEDS),$(RELEASE_DIR)
 $(RELEASE_DIR)/%.log: $(BUILD)/A/pallet_dedup.json $(BUILD)/B/pallet_dedup.json $(SHELL_LPF) flow/regions.py
 	@mkdir -p $(@D)
 	-$(SHELL_PNR) --json $(BUILD)/$(firstword $(subst -, ,$*))/pallet_dedup.json \
-	  --seed $(lastword $(subst -, ,$*)) --pre-place flow/regions.py --router router2 \
+	  --seed $(lastword $(subst -, ,$*)) --pre-place flow/regions.py \
 	  --report $(RELEASE_DIR)/$*.json -l $@ > /dev/null 2>&1

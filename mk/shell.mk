@@ -3,7 +3,9 @@ SHELL_BUILD      := $(BUILD)/shell
 SHELL_SEED       := 1
 SHELL_LPF        := constraints/pallet_dedup.lpf
 PNR_THREADS      ?= 2
-SHELL_PNR        := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf $(SHELL_LPF) --threads $(PNR_THREADS)
+# router1, because router2 kept oscillating around the table RAM rows and never finished
+SHELL_PNR        := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf $(SHELL_LPF) --threads $(PNR_THREADS) \
+                    --router router1
 SHELL_SRAM_RTL   := rtl/common/pd_pkg.sv rtl/common/pd_sync.sv rtl/common/pd_reset_sync.sv rtl/common/pd_reset_stage.sv \
                     rtl/common/pd_async_fifo.sv rtl/common/pd_oddr.sv rtl/shell/pd_sram_io.sv \
                     rtl/shell/pd_sram_reader.sv rtl/shell/pd_sram.sv
@@ -51,7 +53,7 @@ pack-A pack-B: pack-%: $(BUILD)/%/pallet_dedup.json $(SHELL_LPF)
 
 # PLACE AND ROUTE, outside CI
 pnr-A pnr-B: pnr-%: $(BUILD)/%/pallet_dedup.json $(SHELL_LPF) flow/regions.py
-	$(SHELL_PNR) --json $< --seed $(SHELL_SEED) --pre-place flow/regions.py --router router2 \
+	$(SHELL_PNR) --json $< --seed $(SHELL_SEED) --pre-place flow/regions.py \
 	  --report $(BUILD)/$*/report.json --textcfg $(BUILD)/$*/pallet_dedup.config \
 	  --write $(BUILD)/$*/routed.json -l $(BUILD)/$*/pnr.log
 	ecppack --compress $(BUILD)/$*/pallet_dedup.config $(BUILD)/$*/pallet_dedup.bit

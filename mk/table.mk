@@ -38,7 +38,7 @@ ooc-table: $(TABLE_OOC_LOGS)
 	  printf '%s: %s\n' "$$log" "$$(grep 'Max frequency' $$log | tail -1)"; \
 	done
 
-$(TABLE_DIR)/table-%.json: $(TABLE_RTL)
+$(TABLE_DIR)/table-A.json $(TABLE_DIR)/table-B.json: $(TABLE_DIR)/table-%.json: $(TABLE_RTL)
 	@mkdir -p $(TABLE_DIR)
 	yosys -q -l $(TABLE_DIR)/synth-$*.log \
 	  -p 'read_slang --top pd_table -G VARIANT="$*" $(TABLE_RTL)' \
@@ -48,8 +48,8 @@ $(TABLE_DIR)/table-%.json: $(TABLE_RTL)
 	  END { if (n != want) { print "pd_table $*: " n + 0 " DP16KD, not " want; exit 1 } }' \
 	  $(TABLE_DIR)/stat-$*.txt || { rm -f $@; exit 1; }
 
-# FLOORPLAN: a way's four RAMs side by side in one EBR group, subtables 0 and 1 on the row at
-# Y46 and subtables 2 and 3 on the row at Y70, over the middle eight groups of each row
+# FLOORPLAN: the four ways of a subtable's slice side by side in one EBR group, subtables 0 and 1
+# on the row at Y46 and subtables 2 and 3 on the row at Y70, over the middle eight groups of each row
 TABLE_FLOORPLAN := 0.0:22:46 0.1:31:46 0.2:40:46 0.3:49:46 1.0:58:46 1.1:69:46 1.2:78:46 1.3:87:46 \
                    2.0:22:70 2.1:31:70 2.2:40:70 2.3:49:70 3.0:58:70 3.1:69:70 3.2:78:70 3.3:87:70
 
@@ -57,12 +57,12 @@ TABLE_FLOORPLAN := 0.0:22:46 0.1:31:46 0.2:40:46 0.3:49:46 1.0:58:46 1.1:69:46 1
 # Y82, below the table and left of the sram region.
 FRAME_FLOORPLAN := handle:31:40:82 link:22:13:82
 
-$(TABLE_DIR)/table-%fp.json: $(TABLE_DIR)/table-%.json
+$(TABLE_DIR)/table-Afp.json $(TABLE_DIR)/table-Bfp.json: $(TABLE_DIR)/table-%fp.json: $(TABLE_DIR)/table-%.json
 	@{ echo 'read_json $<'; \
 	  for spec in $(TABLE_FLOORPLAN); do \
 	    set -- $$(echo $$spec | tr '.:' '  '); \
 	    for k in 0 1 2 3; do \
-	      echo "setattr -set BEL \"X$$(($$3 + 2 * k))/Y$$4/EBR$$k\" t:DP16KD */g_sub?$$1?.g_way?$$2?.g_slice?$$k?.u_ram.* %i"; \
+	      echo "setattr -set BEL \"X$$(($$3 + 2 * k))/Y$$4/EBR$$k\" t:DP16KD */g_sub?$$1?.g_way?$$k?.g_slice?$$2?.u_ram.* %i"; \
 	    done; \
 	  done; \
 	  for spec in $(FRAME_FLOORPLAN); do \

@@ -267,19 +267,28 @@ module pd_core
       /* verilator lint_on PROCASSINIT */
 
       logic [1:0] step;
+      logic       clear_here, snap_here;
 
-      // events are registered once, so no event path runs into the carry chain
+      // Events are registered once, so no event path runs into the carry chain. The clear and
+      // the snapshot are registered per counter too, to avoid two nets of 2,000 loads, so every
+      // counter clears and copies one cycle after the request. The host learns of the snapshot
+      // by a status read over the bridge, which takes far longer than that cycle.
       always_ff @(posedge clk)
         step <= increment[i];
 
+      (* keep *) always_ff @(posedge clk) begin
+        clear_here <= cnt_clear;
+        snap_here  <= snap_req;
+      end
+
       always_ff @(posedge clk)
-        if (cnt_clear)
+        if (clear_here)
           value <= '0;
         else
           value <= value + 64'(step);
 
       always_ff @(posedge clk)
-        if (snap_req)
+        if (snap_here)
           shadow <= value;
 
       assign snap_counts[64*i +: 64] = shadow;

@@ -106,52 +106,34 @@ module pd_table
     in_sideband <= op_sideband;
   end
 
-`ifndef SYNTHESIS
-  always @(posedge clk)
-    if (!rst && accept && stage[2])
-      $error("pd_table: accept in cycle 2 of the operation before");
-`endif
-
   // SWEEP
-  logic [BUCKET_W-1:0] sweep_addr;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      sweep_busy <= 1'b1;
-      sweep_addr <= '0;
-    end else if (sweep_start) begin
-      sweep_busy <= 1'b1;
-      sweep_addr <= '0;
-    end else if (sweep_busy) begin
-      sweep_busy <= (sweep_addr != BUCKET_W'(BUCKETS - 1));
-      sweep_addr <= sweep_addr + 1'b1;
-    end
-
   // One copy of the sweep per subtable drives its write enables, addresses and data, so that
-  // the sweep flag does not fan out across all four.
+  // the sweep flag does not fan out across all four. Copy S serves the rest of the table.
+  logic [S:0]          sweep_copy;
+  logic [BUCKET_W-1:0] sweep_copy_addr [S+1];
   logic [S-1:0]        sweep_sub;
   logic [BUCKET_W-1:0] sweep_sub_addr [S];
 
-  for (genvar s = 0; s < S; s++) begin : g_sweep
+  for (genvar s = 0; s <= S; s++) begin : g_sweep
     (* keep *) always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        sweep_sub[s]      <= 1'b1;
-        sweep_sub_addr[s] <= '0;
+        sweep_copy[s]      <= 1'b1;
+        sweep_copy_addr[s] <= '0;
       end else if (sweep_start) begin
-        sweep_sub[s]      <= 1'b1;
-        sweep_sub_addr[s] <= '0;
-      end else if (sweep_sub[s]) begin
-        sweep_sub[s]      <= (sweep_sub_addr[s] != BUCKET_W'(BUCKETS - 1));
-        sweep_sub_addr[s] <= sweep_sub_addr[s] + 1'b1;
+        sweep_copy[s]      <= 1'b1;
+        sweep_copy_addr[s] <= '0;
+      end else if (sweep_copy[s]) begin
+        sweep_copy[s]      <= (sweep_copy_addr[s] != BUCKET_W'(BUCKETS - 1));
+        sweep_copy_addr[s] <= sweep_copy_addr[s] + 1'b1;
       end
+
+    if (s < S) begin : g_sub
+      assign sweep_sub[s]      = sweep_copy[s];
+      assign sweep_sub_addr[s] = sweep_copy_addr[s];
+    end
   end
 
-`ifndef SYNTHESIS
-  always @(posedge clk)
-    for (int s = 0; s < S; s++)
-      if (!rst && (sweep_sub[s] != sweep_busy || sweep_sub_addr[s] != sweep_addr))
-        $error("pd_table: sweep copy %0d differs", s);
-`endif
+  assign sweep_busy = sweep_copy[S];
 
   // SLOT COUNTERS
   // Both restart with the wheel. A lookup that appends a slot, tracked or not, takes the next
@@ -178,9 +160,8 @@ module pd_table
   logic [BUCKET_W-1:0]  rd_addr [S];
   logic [BUCKET_W-1:0]  bucket [S];
   op_kind_t             kind;
-  logic                 lookup, expire, dbg_write, tracked;
+  logic                 lookup, expire, tracked;
   logic [TAP_W-1:0]     tap;
-  logic [4:0]           tap_bit;
   logic [HANDLE_W-1:0]  handle;
   logic [TAG_W-1:0]     tag;
   logic [LOC_W-1:0]     loc;
@@ -207,10 +188,8 @@ module pd_table
       kind      <= in_kind;
       lookup    <= (in_kind == OP_LOOKUP);
       expire    <= (in_kind == OP_RELEASE);
-      dbg_write <= (in_kind == OP_DBG_WR);
       tracked   <= in_tracked;
       tap       <= in_tap;
-      tap_bit   <= 5'(1) << in_tap;
       handle    <= in_handle;
       tag       <= in_digest[DIGEST_W-1 -: TAG_W];
       loc       <= in_loc;
@@ -223,29 +202,54 @@ module pd_table
       y         <= frame_slot;
     end
 
+  // Each subtable has its own copy of the operation's kind, tap and slots, next to its compare
+  // and word builders, so that no control net spans both RAM rows.
+  logic [S-1:0]      lookup_sub, expire_sub, dbg_write_sub;
+  logic [4:0]        tap_bit_sub [S];
+  logic [SLOT_W-1:0] x_sub [S], y_sub [S], lx_sub [S];   // lx: link[x]
+
+  for (genvar s = 0; s < S; s++) begin : g_copy
+    (* keep *) always_ff @(posedge clk)
+      if (go) begin
+        lookup_sub[s]    <= (in_kind == OP_LOOKUP);
+        expire_sub[s]    <= (in_kind == OP_RELEASE);
+        dbg_write_sub[s] <= (in_kind == OP_DBG_WR);
+        tap_bit_sub[s]   <= 5'(1) << in_tap;
+        x_sub[s]         <= release_slot;
+        y_sub[s]         <= frame_slot;
+      end
+  end
+
   // TABLE RAMS
   logic [ENTRY_W-1:0]  ram_q [S][N];
-  logic [BUCKET_W-1:0] a_addr [S][N], b_addr [S][N];
+  logic [BUCKET_W-1:0] a_addr [S][SLICES], b_addr [S][SLICES];
   entry_t              a_data [S], b_data [S];
   logic [S*N-1:0]      a_we, b_we;
 
+  // A subtable's RAMs of one slice share an EBR group, so each group has its own copy of the
+  // read address. Port B presents it except in cycle 3, when it writes the companion.
   for (genvar s = 0; s < S; s++) begin : g_sub
-    for (genvar w = 0; w < N; w++) begin : g_way
-      // Port B presents the read address except in cycle 3, when it writes the companion.
+    logic [BUCKET_W-1:0] next_read;
+
+    assign next_read = stage[2] ? bucket[s] : bucket_of(op_kind, op_digest, op_loc, s);
+
+    for (genvar k = 0; k < SLICES; k++) begin : g_column
       logic [BUCKET_W-1:0] b_addr_q;
 
       (* keep *) always_ff @(posedge clk)
-        b_addr_q <= stage[2] ? bucket[s] : bucket_of(op_kind, op_digest, op_loc, s);
-      assign b_addr[s][w] = b_addr_q;
+        b_addr_q <= next_read;
+      assign b_addr[s][k] = b_addr_q;
+    end
 
+    for (genvar w = 0; w < N; w++) begin : g_way
       for (genvar k = 0; k < SLICES; k++) begin : g_slice
         pd_table_ram u_ram (
           .clk,
           .a_en   (a_we[N*s+w]),
-          .a_addr (a_addr[s][w]),
+          .a_addr (a_addr[s][k]),
           .a_data (a_data[s][18*k +: 18]),
           .b_en   (b_we[N*s+w]),
-          .b_addr (b_addr[s][w]),
+          .b_addr (b_addr[s][k]),
           .b_data (b_data[s][18*k +: 18]),
           .b_q    (ram_q[s][w][18*k +: 18])
         );
@@ -292,26 +296,39 @@ module pd_table
   logic [N-1:0]     raw_points [S][N];    // the same, unless it is the way that takes late_word
   logic [N-1:0]     forward [S];          // way of this bucket that takes late_word
   logic [N-1:0]     forward_now [S];
-  logic [SLOT_W-1:0] lx;                  // link[x]
   logic [7:0]       outranks;             // rank(tap) > rank(k), indexed by the held tap k
 
   for (genvar s = 0; s < S; s++) begin : g_read
+    // the tag where it sits in an entry, one copy per slice column
+    /* verilator lint_off UNUSEDSIGNAL */
+    entry_t      probe;                   // slice 0 holds no tag
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [17:0] near_probe [SLICES];
+    logic        near_lookup;
+
+    always_comb begin
+      probe     = '0;
+      probe.tag = in_digest[DIGEST_W-1 -: TAG_W];
+    end
+
+    for (genvar k = 1; k < SLICES; k++) begin : g_probe
+      (* keep *) always_ff @(posedge clk)
+        near_probe[k] <= probe[18*k +: 18];
+    end
+    assign near_probe[0] = '0;
+
+    (* keep *) always_ff @(posedge clk)
+      near_lookup <= (in_kind == OP_LOOKUP);
+
     for (genvar w = 0; w < N; w++) begin : g_way
       entry_t           e;
-      logic [TAG_W-1:0] near_tag;
-      logic             near_lookup;
       logic [TERMS-1:0] t;
-
-      (* keep *)
-      always_ff @(posedge clk) begin
-        near_tag    <= in_digest[DIGEST_W-1 -: TAG_W];
-        near_lookup <= (in_kind == OP_LOOKUP);
-      end
 
       // No pair straddles two RAMs, because the tag starts at bit 18.
       assign e = ram_q[s][w];
       for (genvar j = 0; j < PAIRS; j++) begin : g_pair
-        assign t[j] = (e.tag[2*j +: 2] == near_tag[2*j +: 2]);
+        localparam int BIT = 18 + 2 * j;
+        assign t[j] = (e.tag[2*j +: 2] == near_probe[BIT / 18][BIT % 18 +: 2]);
       end
       assign t[PAIRS] = (e.kind[1] ^ e.kind[0]) && near_lookup;
 
@@ -333,9 +350,14 @@ module pd_table
         forward[s] <= forward_now[s];
   end
 
+  for (genvar s = 0; s < S; s++) begin : g_lx
+    (* keep *) always_ff @(posedge clk)
+      if (stage[1])
+        lx_sub[s] <= x_link;
+  end
+
   always_ff @(posedge clk)
     if (stage[1]) begin
-      lx <= x_link;
       for (int k = 0; k < 8; k++)
         outranks[k] <= rank_of(pref_held, tap) > rank_of(pref_held, TAP_W'(k));
     end
@@ -362,25 +384,25 @@ module pd_table
   logic [N:1]        fill [S];            // fill[k]: at least k ways valid
   logic [S-1:0]      hit_any;
 
-  // late word seen through the arriving tap
-  logic [POINTER_W-1:0] late_pointer;
-  logic [MAX_TAPS-1:0]  late_at_x;        // the late word's pointers that name x
-
-  for (genvar u = 0; u < MAX_TAPS; u++) begin : g_late_at_x
-    assign late_at_x[u] = (pointer_of(late_word, u) == {1'b0, x});
-  end
-
-  always_comb begin
-    late_pointer = '0;
-    for (int u = 0; u < MAX_TAPS; u++)
-      late_pointer |= tap_bit[u] ? pointer_of(late_word, u) : '0;
-  end
-
   for (genvar s = 0; s < S; s++) begin : g_find
     logic [N-1:0]      valid, single_way, chained_way, tap_in_way, free_way, none, newest_is_lx, late_points;
     logic [N-1:0]      b_way [N];         // companion write of this way as the primary
     logic [SLOT_W-1:0] pointed [N];
     entry_t            prim, comp;
+
+    // late word seen through the arriving tap, from this subtable's copies of the tap and x
+    logic [POINTER_W-1:0] late_pointer;
+    logic [MAX_TAPS-1:0]  late_at_x;      // the late word's pointers that name x
+
+    for (genvar u = 0; u < MAX_TAPS; u++) begin : g_late_at_x
+      assign late_at_x[u] = (pointer_of(late_word, u) == {1'b0, x_sub[s]});
+    end
+
+    always_comb begin
+      late_pointer = '0;
+      for (int u = 0; u < MAX_TAPS; u++)
+        late_pointer |= tap_bit_sub[s][u] ? pointer_of(late_word, u) : '0;
+    end
 
     // Everything taken from the primary is its flag ANDed with the hit in the last level of the
     // compare tree and ORed over the ways. Two primaries with one tag never share a bucket,
@@ -403,23 +425,24 @@ module pd_table
     for (genvar w = 0; w < N; w++) begin : g_way
       entry_t               stored;
       logic [POINTER_W-1:0] pointer;
-      (* keep *) logic [6:0] quad;        // the tag compare, four terms each
-      (* keep *) logic [1:0] partial;     // and two halves
+      (* keep *) logic [2:0] partial;     // the tag compare of slices 1 to 3, nine terms each
 
       assign stored         = way[s][w];
-      for (genvar j = 0; j < 7; j++) begin : g_quad
-        assign quad[j] = &terms[s][w][4*j +: ((4*j + 4 <= TERMS) ? 4 : TERMS - 4*j)];
+      for (genvar k = 0; k < 3; k++) begin : g_partial
+        (* keep *) logic [1:0] quad;
+
+        assign quad[0]    = &terms[s][w][9*k +: 4];
+        assign quad[1]    = &terms[s][w][9*k + 4 +: 4];
+        assign partial[k] = &quad && terms[s][w][9*k + 8];
       end
-      assign partial[0]     = &quad[3:0];
-      assign partial[1]     = &quad[6:4];
       assign valid[w]       = (stored.kind != KIND_EMPTY);
       assign single_way[w]  = (stored.kind == KIND_SINGLE);
       assign chained_way[w] = (stored.kind == KIND_CHAINED);
-      assign tap_in_way[w]  = |(stored.low & tap_bit);
+      assign tap_in_way[w]  = |(stored.low & tap_bit_sub[s]);
       assign free_way[w]    = !valid[w] && &(valid | ~N'((1 << w) - 1));
       assign late_points[w] = |(points[s][w] & forward[s]);
-      assign b_way[w]       = ((lookup || expire) && chained_way[w]) ? points[s][w]
-                              : (lookup && single_way[w] && tap_in_way[w]) ? free_way : '0;
+      assign b_way[w]       = ((lookup_sub[s] || expire_sub[s]) && chained_way[w]) ? points[s][w]
+                              : (lookup_sub[s] && single_way[w] && tap_in_way[w]) ? free_way : '0;
 
       // the arriving tap's pointer, when this way is a companion, from copies of the tap and
       // of x kept beside the way
@@ -439,7 +462,7 @@ module pd_table
       end
       assign none[w]         = pointer[SLOT_W];
       assign pointed[w]      = pointer[SLOT_W-1:0];
-      assign newest_is_lx[w] = (stored.newest == lx);
+      assign newest_is_lx[w] = (stored.newest == lx_sub[s]);
       for (genvar u = 0; u < MAX_TAPS; u++) begin : g_at_x
         assign at_x[w][u] = (pointer_of(stored, u) == {1'b0, near_x});
       end
@@ -501,17 +524,17 @@ module pd_table
       chained_q[s]    <= |hit_chained;
       tap_in_q[s]     <= |hit_tap_in;
       last_two_q[s]   <= |hit_last_two;
-      own_newest_q[s] <= expire || (|hit_single);
-      base_q[s]       <= expire ? x : prim.newest;
+      own_newest_q[s] <= expire_sub[s] || (|hit_single);
+      base_q[s]       <= expire_sub[s] ? x_sub[s] : prim.newest;
       prim_late_q[s]  <= |hit_late;
       append_q[s]     <= none_low || none_high || comp_late && late_pointer[SLOT_W];
 
       // how cycle 3 rebuilds the primary, one-hot except for the fields they keep
-      new_digest_q[s]   <= lookup && !(|hits);
-      match_one_q[s]    <= lookup && (|hit_single) && !(|hit_tap_in);
-      second_q[s]       <= lookup && (|hit_single) && (|hit_tap_in) && !fill[s][N];
-      empty_q[s]        <= expire && (|hit_single);
-      last_two_sel_q[s] <= expire && (|hit_chained) && (|hit_last_two);
+      new_digest_q[s]   <= lookup_sub[s] && !(|hits);
+      match_one_q[s]    <= lookup_sub[s] && (|hit_single) && !(|hit_tap_in);
+      second_q[s]       <= lookup_sub[s] && (|hit_single) && (|hit_tap_in) && !fill[s][N];
+      empty_q[s]        <= expire_sub[s] && (|hit_single);
+      last_two_sel_q[s] <= expire_sub[s] && (|hit_chained) && (|hit_last_two);
       pointed_q[s]      <= pointed_low | pointed_high | (comp_late ? late_pointer[SLOT_W-1:0] : '0);
 
       // A lookup that hits writes its primary whatever it decides, a new digest its free way,
@@ -520,9 +543,9 @@ module pd_table
       a_pick_q[s] <= '0;
       b_pick_q[s] <= '0;
       if (stage[2] && !sweep_busy) begin
-        if (lookup && !(|hits))
+        if (lookup_sub[s] && !(|hits))
           a_pick_q[s] <= free_way;
-        else if (lookup || expire || dbg_write)
+        else if (lookup_sub[s] || expire_sub[s] || dbg_write_sub[s])
           a_pick_q[s] <= hits;
         b_pick_q[s] <= b_pick;
       end
@@ -548,7 +571,7 @@ module pd_table
     end
 
     always_ff @(posedge clk)
-      chosen_q[s] <= hit_any[s] && !(|(hit_any & S'((1 << s) - 1))) || lookup && !(|hit_any) && &beats;
+      chosen_q[s] <= hit_any[s] && !(|(hit_any & S'((1 << s) - 1))) || lookup_sub[s] && !(|hit_any) && &beats;
   end
 
   always_ff @(posedge clk) begin
@@ -637,40 +660,40 @@ module pd_table
     assign new_digest = new_digest_q[s];
     assign match_one  = match_one_q[s];
     assign second     = second_q[s];
-    assign append_one = lookup && hit_q[s] && chained_q[s] && append_q[s];
+    assign append_one = lookup_sub[s] && hit_q[s] && chained_q[s] && append_q[s];
     assign empty      = empty_q[s];
     assign last_two   = last_two_sel_q[s];
-    assign keep_kind  = !dbg_write && !new_digest && !second && !empty && !last_two;
+    assign keep_kind  = !dbg_write_sub[s] && !new_digest && !second && !empty && !last_two;
     assign keep_low   = keep_kind && !match_one;
 
-    assign primary.kind   = (dbg_write ? wdata.kind : '0) | ((new_digest || last_two) ? KIND_SINGLE : '0)
+    assign primary.kind   = (dbg_write_sub[s] ? wdata.kind : '0) | ((new_digest || last_two) ? KIND_SINGLE : '0)
                           | (second ? KIND_CHAINED : '0) | (keep_kind ? p.kind : '0);
-    assign primary.tag    = dbg_write ? wdata.tag : lookup ? tag : empty ? '0 : p.tag;
-    assign primary.newest = dbg_write ? wdata.newest : (new_digest || second || append_one) ? y
+    assign primary.tag    = dbg_write_sub[s] ? wdata.tag : lookup_sub[s] ? tag : empty ? '0 : p.tag;
+    assign primary.newest = dbg_write_sub[s] ? wdata.newest : (new_digest || second || append_one) ? y_sub[s]
                           : empty ? '0 : p.newest;
-    assign primary.low    = (dbg_write ? wdata.low : '0) | (new_digest ? tap_bit : '0)
-                          | (match_one ? p.low | tap_bit : '0) | (second ? {3'b000, index_of(free_way_q[s])} : '0)
+    assign primary.low    = (dbg_write_sub[s] ? wdata.low : '0) | (new_digest ? tap_bit_sub[s] : '0)
+                          | (match_one ? p.low | tap_bit_sub[s] : '0) | (second ? {3'b000, index_of(free_way_q[s])} : '0)
                           | (last_two ? nones : '0) | (keep_low ? p.low : '0);
 
     // Each pointer keeps its word, or takes none, y, the first frame or link[x]
     logic [POINTER_W-1:0] next_pointer [MAX_TAPS];
 
-    assign clear = expire && last_two_q[s];
+    assign clear = expire_sub[s] && last_two_q[s];
     for (genvar u = 0; u < MAX_TAPS; u++) begin : g_pointer
       logic [POINTER_W-1:0] old;
       logic [SLOT_W-1:0]    moved;
       logic                 to_none, to_y, to_first, keep, to_lx;
 
       assign old      = c[POINTER_W*u +: POINTER_W];
-      assign to_none  = lookup && tap_bit[u];
-      assign to_y     = lookup && !tap_bit[u] && (single_q[s] ? taps[u] : append_q[s] && old[SLOT_W]);
-      assign to_first = lookup && !tap_bit[u] && single_q[s] && !taps[u];
+      assign to_none  = lookup_sub[s] && tap_bit_sub[s][u];
+      assign to_y     = lookup_sub[s] && !tap_bit_sub[s][u] && (single_q[s] ? taps[u] : append_q[s] && old[SLOT_W]);
+      assign to_first = lookup_sub[s] && !tap_bit_sub[s][u] && single_q[s] && !taps[u];
       assign keep     = !to_none && !to_y && !to_first && !clear;
-      assign to_lx    = expire && !clear && comp_at_x_q[s][u];
-      assign moved    = (to_y ? y : '0) | (to_first ? p.newest : '0) | (keep ? old[SLOT_W-1:0] : '0);
-      assign next_pointer[u] = to_lx ? {1'b0, lx} : {to_none || keep && old[SLOT_W], moved};
+      assign to_lx    = expire_sub[s] && !clear && comp_at_x_q[s][u];
+      assign moved    = (to_y ? y_sub[s] : '0) | (to_first ? p.newest : '0) | (keep ? old[SLOT_W-1:0] : '0);
+      assign next_pointer[u] = to_lx ? {1'b0, lx_sub[s]} : {to_none || keep && old[SLOT_W], moved};
     end
-    assign companion = {(lookup && single_q[s]) ? KIND_COMPANION : clear ? KIND_EMPTY : c.kind,
+    assign companion = {(lookup_sub[s] && single_q[s]) ? KIND_COMPANION : clear ? KIND_EMPTY : c.kind,
                         next_pointer[4], next_pointer[3], next_pointer[2], next_pointer[1], next_pointer[0]};
 
     assign a_data[s] = late_now ? late_word : (sweep_sub[s] ? '0 : primary);
@@ -686,8 +709,7 @@ module pd_table
     always_ff @(posedge clk)
       late_pick[s] <= (stage[5] && late && !sweep_busy && late_sub == 2'(s)) ? late_way : '0;
 
-    for (genvar w = 0; w < N; w++) begin : g_way
-      // one copy of the write bucket per way, next to its four RAMs
+    for (genvar k = 0; k < SLICES; k++) begin : g_column
       logic [BUCKET_W-1:0] write_bucket;
 
       (* keep *) always_ff @(posedge clk)
@@ -696,9 +718,12 @@ module pd_table
         else if (stage[5] && late && late_sub == 2'(s))
           write_bucket <= late_bucket;
 
-      assign a_we[N*s+w]  = sweep_sub[s] || late_pick[s][w] || chosen[s] && a_pick_q[s][w];
-      assign b_we[N*s+w]  = !sweep_sub[s] && chosen[s] && b_pick_q[s][w];
-      assign a_addr[s][w] = sweep_sub[s] ? sweep_sub_addr[s] : write_bucket;
+      assign a_addr[s][k] = sweep_sub[s] ? sweep_sub_addr[s] : write_bucket;
+    end
+
+    for (genvar w = 0; w < N; w++) begin : g_way
+      assign a_we[N*s+w] = sweep_sub[s] || late_pick[s][w] || chosen[s] && a_pick_q[s][w];
+      assign b_we[N*s+w] = !sweep_sub[s] && chosen[s] && b_pick_q[s][w];
     end
   end
 

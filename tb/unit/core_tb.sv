@@ -640,6 +640,7 @@ module core_tb
   task automatic pulse_clear();
     @(negedge clk) cnt_clear = 1'b1;
     @(negedge clk) cnt_clear = 1'b0;
+    @(negedge clk);
   endtask
 
   task automatic begin_phase(input string name);
@@ -664,9 +665,11 @@ module core_tb
     return snap_counts[64 * (index - 40) +: 64];
   endfunction
 
+  // The counters copy one cycle after the request.
   task automatic snapshot();
     @(negedge clk) snap_req = 1'b1;
     @(negedge clk) snap_req = 1'b0;
+    @(negedge clk);
   endtask
 
   // Literal expectations written with each case, independent of the model
