@@ -83,26 +83,56 @@ module pd_sram
   // One word per tap waits here, so the tap FIFOs see a registered ready. The arbiter keeps a
   // copy of the valid bits of its own, which stays beside it, while the bits that load the
   // 81-bit stages and drive wr_ready are spread out with them.
-  logic [NTAPS-1:0] stage_valid, write_request, write_grant;
+  logic [NTAPS-1:0] stage_valid, stage_next, write_request, write_grant;
   bufwrite_t [NTAPS-1:0] stage_data;
 
-  assign wr_ready = ~stage_valid & {NTAPS{running}};
+  // Each tap's ready is ~stage_valid and running a cycle late, kept in two flops of its own, one
+  // for the tap FIFO's read logic and one for the stage. A gate shared by both ends sat at one of
+  // them and sent the other end's loop across the die and back within an sram cycle, and one
+  // running flop for every tap crossed the die too.
+  logic [NTAPS-1:0] ready_fifo, ready_stage;
 
-  always_ff @(posedge clk_sram or posedge rst_sram)
+  assign stage_next = stage_valid & ~write_grant | ~stage_valid & wr_valid & ready_stage;
+  assign wr_ready   = ready_fifo;
+
+  for (genvar t = 0; t < NTAPS; t++) begin : g_ready
+    (* keep *) always_ff @(posedge clk_sram or posedge rst_sram)
+      if (rst_sram) begin
+        ready_fifo[t]  <= 1'b0;
+        ready_stage[t] <= 1'b0;
+      end else begin
+        ready_fifo[t]  <= running && !stage_next[t];
+        ready_stage[t] <= running && !stage_next[t];
+      end
+  end
+
+  (* keep *) always_ff @(posedge clk_sram or posedge rst_sram)
     if (rst_sram) begin
       stage_valid   <= '0;
       write_request <= '0;
     end else begin
-      for (int t = 0; t < NTAPS; t++) begin
-        stage_valid[t]   <= stage_valid[t] ? !write_grant[t] : wr_valid[t] && running;
-        write_request[t] <= stage_valid[t] ? !write_grant[t] : wr_valid[t] && running;
-      end
+      stage_valid   <= stage_next;
+      write_request <= stage_next;
     end
 
   always_ff @(posedge clk_sram)
     for (int t = 0; t < NTAPS; t++)
-      if (wr_valid[t] && wr_ready[t])
+      if (wr_valid[t] && ready_stage[t])
         stage_data[t] <= wr_data[t];
+
+`ifndef SYNTHESIS
+  logic running_late;
+
+  always @(posedge clk_sram or posedge rst_sram)
+    if (rst_sram)
+      running_late <= 1'b0;
+    else
+      running_late <= running;
+
+  always @(posedge clk_sram)
+    if (!rst_sram && (ready_fifo != (~stage_valid & {NTAPS{running_late}}) || ready_stage != ready_fifo))
+      $error("pd_sram: a ready flop differs from ~stage_valid and the late running");
+`endif
 
   // WRITTEN-UP-TO POINTERS
   // A pointer moves only with the last word of a complete frame. Words of a frame abandoned in a

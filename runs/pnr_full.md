@@ -151,6 +151,29 @@ No seed finished routing. Router2's overused wires at the last iteration read be
 
 A seed 4 came down to between 82 and 115 overused wires at iterations 55 to 65 and then climbed again, the same oscillation as seed 4 of the seventh attempt. The clock enables, sweep copies and select copies of this commit did not make the runs converge. The placement picture of B, `runs/placement-B.png`, is of seed 1 of this attempt, written after placement with `--no-route`. `runs/placement-A.png` is of the routed seed 3 of the sixth attempt, the last routed result of A.
 
+## Ninth attempt, router1 on commit 8389e69
+
+The RTL and pin file of commit 8389e69, synthesized again (A 19,950 LUT4, 3,623 CCU2C, 26,739 flip-flops; B 20,393, 3,820, 28,094), heap placer, seed 1. Router2 stalled again on seeds 1 and 2 of both variants (3,100 to 8,600 overused wires at iterations 9 to 13) and was stopped, and `--placer-heap-beta 0.7` left the placement unchanged, because no region of the placement is above that density. Router1, which negotiates congestion by ripping up and rerouting arcs one at a time, finished both variants in 2,144 s (A) and 2,239 s (B):
+
+| Clock | Target (MHz) | A seed 1 | B seed 1 |
+|---|---|---|---|
+| core | 93.75 | 102.44 | 103.38 |
+| sram | 150 | 132.98 FAIL | 123.76 FAIL |
+| tx | 125 | 174.61 | 155.79 |
+| rx 0 to 5 | 125 | 135.78 to 223.71 | 159.16 to 200.56 |
+| usb | 60 | 150.42 | 160.08 |
+
+This is the first routed result of B since d6338bc and the first time the core clock is met. The sram clock fails on one path in both variants:
+
+```
+clk-to-q  0.40 u_sram.g_io[0].u_reset.rst_out_LUT4_D_Z_TRELLIS_FF_DI [9, 67]
+routing   3.11 -> g_rx[4].g_tap.u_rx.g_tap.u_word_fifo.rd_advance_LUT4_Z [49, 45]
+routing   1.99 -> u_sram.g_io[0].u_reset.rst_out_LUT4_D_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_CE_LUT4_Z [9, 47]
+routing   2.22 -> u_sram.g_io[0].u_reset.rst_out_LUT4_D_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q [49, 45]   8.08 ns (B)
+```
+
+The flop is the SRAM unit's `running` flag, which drives the ready of every tap's word FIFO. Synthesis named it after the net of side 0's reset synchronizer, so `flow/regions.py` held it in the `sram_io0` region at the left edge, and its fan-out crosses the die. Each tap's write stage now takes its own copy of `running` a cycle later. The core's worst path (A, 9.76 ns) runs from a record FIFO's read pointer through its distributed RAM into the record unit's hold compare.
+
 ## Fallback image
 
 `make pnr-fallback` (same options as the variants, seed 1) on a working tree close to commit d26ad8a, with the `flow/regions.py` of that time, routed the fallback within its clocks: core 163.2 MHz against 93.75 and usb 138.2 MHz against 60. It was not rerun after the region grouping change of 945296c.
