@@ -136,15 +136,43 @@ print(f"core and sram clocks: {sorted(far_clocks)}, cells on their own clocks: {
 if len(far_clocks) < (1 if fallback else 2) or not near:
     raise SystemExit("core, sram or PHY clocks not found, the unit or clock names have changed")
 
+# Synthesis names a cell after a net beside it, so a flip-flop can carry the name of another
+# unit: the SRAM unit's ready flops were named after side 0's reset synchronizer and held at the
+# left edge, and 82 flops of admission were held in the sram region. A cell whose source files
+# lie outside the units of its region is left free.
+REGION_SOURCES = {
+    "sram":     {"pd_sram.sv", "pd_sram_reader.sv", "pd_async_fifo.sv", "pd_sync.sv", "pd_reset_sync.sv",
+                 "pd_reset_stage.sv"},
+    "sram_io0": {"pd_sram_io.sv", "pd_reset_sync.sv", "pd_oddr.sv"},
+    "sram_io1": {"pd_sram_io.sv", "pd_reset_sync.sv", "pd_oddr.sv"},
+    "clocks":   {"pd_clocks.sv", "pd_reset_sync.sv", "pd_clock_monitor.sv", "pd_sync.sv"},
+}
+
+
+def rtl_sources(cell):
+    for item in cell.attrs:
+        if item.first == "src":
+            return {part.split(":")[0].rsplit("/", 1)[-1] for part in str(item.second).split("|")
+                    if part.startswith("rtl/")}
+    return set()
+
+
 # A group is held to a region only when every one of its cells names that region, so a packed
 # pair that joins a shell unit to the core or to another unit's far side stays free, and the same
 # cells get the same region in every image.
 claims = {}
-for cell_name, _ in cells:
+released = {name: 0 for name in REGION_SOURCES}
+for cell_name, cell in cells:
     region = region_of(cell_name)
     if split_unit(cell_name) and cell_name not in near:
         region = None
+    if region in REGION_SOURCES and not rtl_sources(cell) <= REGION_SOURCES[region]:
+        released[region] += 1
+        region = None
     claims.setdefault(find(cell_name), set()).add(region)
+
+for name, count in released.items():
+    print(f"region {name}: {count} cells named for it come from other units and are left free")
 
 counts = {name: 0 for name in REGIONS}
 for cell_name, _ in cells:

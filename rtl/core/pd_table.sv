@@ -114,18 +114,25 @@ module pd_table
   logic [S-1:0]        sweep_sub;
   logic [BUCKET_W-1:0] sweep_sub_addr [S];
 
+  // The copies are declared inside the loop, because synthesis merges kept flops of one array.
   for (genvar s = 0; s <= S; s++) begin : g_sweep
+    logic                busy;
+    logic [BUCKET_W-1:0] addr;
+
     (* keep *) always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        sweep_copy[s]      <= 1'b1;
-        sweep_copy_addr[s] <= '0;
+        busy <= 1'b1;
+        addr <= '0;
       end else if (sweep_start) begin
-        sweep_copy[s]      <= 1'b1;
-        sweep_copy_addr[s] <= '0;
-      end else if (sweep_copy[s]) begin
-        sweep_copy[s]      <= (sweep_copy_addr[s] != BUCKET_W'(BUCKETS - 1));
-        sweep_copy_addr[s] <= sweep_copy_addr[s] + 1'b1;
+        busy <= 1'b1;
+        addr <= '0;
+      end else if (busy) begin
+        busy <= (addr != BUCKET_W'(BUCKETS - 1));
+        addr <= addr + 1'b1;
       end
+
+    assign sweep_copy[s]      = busy;
+    assign sweep_copy_addr[s] = addr;
 
     if (s < S) begin : g_sub
       assign sweep_sub[s]      = sweep_copy[s];
@@ -209,15 +216,26 @@ module pd_table
   logic [SLOT_W-1:0] x_sub [S], y_sub [S], lx_sub [S];   // lx: link[x]
 
   for (genvar s = 0; s < S; s++) begin : g_copy
+    logic              lookup_q, expire_q, dbg_write_q;
+    logic [4:0]        tap_bit_q;
+    logic [SLOT_W-1:0] x_q, y_q;
+
     (* keep *) always_ff @(posedge clk)
       if (go) begin
-        lookup_sub[s]    <= (in_kind == OP_LOOKUP);
-        expire_sub[s]    <= (in_kind == OP_RELEASE);
-        dbg_write_sub[s] <= (in_kind == OP_DBG_WR);
-        tap_bit_sub[s]   <= 5'(1) << in_tap;
-        x_sub[s]         <= release_slot;
-        y_sub[s]         <= frame_slot;
+        lookup_q    <= (in_kind == OP_LOOKUP);
+        expire_q    <= (in_kind == OP_RELEASE);
+        dbg_write_q <= (in_kind == OP_DBG_WR);
+        tap_bit_q   <= 5'(1) << in_tap;
+        x_q         <= release_slot;
+        y_q         <= frame_slot;
       end
+
+    assign lookup_sub[s]    = lookup_q;
+    assign expire_sub[s]    = expire_q;
+    assign dbg_write_sub[s] = dbg_write_q;
+    assign tap_bit_sub[s]   = tap_bit_q;
+    assign x_sub[s]         = x_q;
+    assign y_sub[s]         = y_q;
   end
 
   // TABLE RAMS
@@ -351,9 +369,13 @@ module pd_table
   end
 
   for (genvar s = 0; s < S; s++) begin : g_lx
+    logic [SLOT_W-1:0] lx_q;
+
     (* keep *) always_ff @(posedge clk)
       if (stage[1])
-        lx_sub[s] <= x_link;
+        lx_q <= x_link;
+
+    assign lx_sub[s] = lx_q;
   end
 
   always_ff @(posedge clk)

@@ -96,14 +96,19 @@ module pd_sram
   assign wr_ready   = ready_fifo;
 
   for (genvar t = 0; t < NTAPS; t++) begin : g_ready
+    logic to_fifo, to_stage;
+
     (* keep *) always_ff @(posedge clk_sram or posedge rst_sram)
       if (rst_sram) begin
-        ready_fifo[t]  <= 1'b0;
-        ready_stage[t] <= 1'b0;
+        to_fifo  <= 1'b0;
+        to_stage <= 1'b0;
       end else begin
-        ready_fifo[t]  <= running && !stage_next[t];
-        ready_stage[t] <= running && !stage_next[t];
+        to_fifo  <= running && !stage_next[t];
+        to_stage <= running && !stage_next[t];
       end
+
+    assign ready_fifo[t]  = to_fifo;
+    assign ready_stage[t] = to_stage;
   end
 
   (* keep *) always_ff @(posedge clk_sram or posedge rst_sram)
