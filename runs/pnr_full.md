@@ -174,6 +174,28 @@ routing   2.22 -> u_sram.g_io[0].u_reset.rst_out_LUT4_D_Z_TRELLIS_FF_DI_Q_TRELLI
 
 The flop is the SRAM unit's `running` flag, which drives the ready of every tap's word FIFO. Synthesis named it after the net of side 0's reset synchronizer, so `flow/regions.py` held it in the `sram_io0` region at the left edge, and its fan-out crosses the die. Each tap's write stage now takes its own copy of `running` a cycle later. The core's worst path (A, 9.76 ns) runs from a record FIFO's read pointer through its distributed RAM into the record unit's hold compare.
 
+## Tenth attempt, table RAMs grouped by slice
+
+The RTL of commit 445926c without the digest-mask extension (the table's RAMs grouped by slice with per-slice address and tag copies, per-subtable operation controls, per-counter clear and snapshot, and one `running` flop per tap), router1, seeds 1 to 4 of both variants. Three runs (A seeds 2 and 3, B seed 4) were stopped by mistake during routing. The five that finished meet every clock but sram:
+
+| Clock | Target (MHz) | A seed 1 | A seed 4 | B seed 1 | B seed 2 | B seed 3 |
+|---|---|---|---|---|---|---|
+| core | 93.75 | 102.21 | 96.39 | 100.11 | 96.88 | 101.95 |
+| sram | 150 | 135.41 FAIL | 135.10 FAIL | 139.70 FAIL | 131.58 FAIL | 133.90 FAIL |
+| tx | 125 | 189.75 | 192.60 | 159.87 | 158.30 | 158.63 |
+| rx 0 to 5 | 125 | 153.49 to 219.93 | 163.45 to 230.63 | 149.68 to 223.81 | 153.33 to 224.97 | 158.73 to 232.50 |
+| usb | 60 | 160.46 | 161.68 | 154.01 | 160.21 | 166.39 |
+
+Router1 took 1,746 to 2,924 s with eight runs sharing the machine. Every sram failure is the same loop between a tap's word FIFO and its write stage, 7.39 to 7.60 ns:
+
+```
+clk-to-q  0.40 g_rx[1].g_tap.u_rx.g_tap.u_word_fifo.rd_advance_LUT4_Z_A_TRELLIS_FF_Q [16, 23]
+routing   2.73 -> g_rx[1].g_tap.u_rx.g_tap.u_word_fifo.rd_advance_LUT4_Z [25, 59]
+routing   2.52 -> g_rx[1].g_tap.u_rx.g_tap.u_word_fifo.rd_advance_LUT4_Z_A_TRELLIS_FF_Q_DI_LUT4_Z_ [16, 23]   7.39 ns (A seed 1)
+```
+
+The FIFO's read advance and the stage's load shared one gate, which the placer put beside the stage, so the FIFO's own loop crossed 36 rows twice. Commit d384b8b gives each end its own ready flop. Reading the netlist of that commit then showed two more faults, fixed in be16165. First, the new ready flops, like 61 other flops of the SRAM unit, the tap FIFOs and synchronizers, had been named after side 0's reset synchronizer, so `flow/regions.py` held them at the left edge, and 82 flops of admission were held in the sram region for the same reason. Second, counted by their source lines in the netlist, the per-subtable copies of the operation controls had merged with the table's own registers (12 flops left of 136) and the copies of link[x] had vanished entirely, while the sweep copies and the ready flops had survived.
+
 ## Fallback image
 
 `make pnr-fallback` (same options as the variants, seed 1) on a working tree close to commit d26ad8a, with the `flow/regions.py` of that time, routed the fallback within its clocks: core 163.2 MHz against 93.75 and usb 138.2 MHz against 60. It was not rerun after the region grouping change of 945296c.
