@@ -38,40 +38,39 @@ It lints both variants, runs the unit testbenches, the model's unit tests, the t
 
 ## Status
 
-Each figure names the commit or run it comes from. CI (`.ci/run`, clean clone, CI=true, empty HOME) passed at commit ae56c57 in 951 s, and at 2d01de6 in 1,347 s on a machine that was also running eight place-and-route jobs.
+Each figure names the commit or run it comes from. CI (`.ci/run`, clean clone, CI=true, empty HOME) passed at commit 4cd2717 in 695 s (22 A and 17 B cases), while nine place-and-route jobs shared the machine; the commit after it changes only the README, run records and placement pictures.
 
 Met:
 
 - Both variants build from one source: lint, synthesis (`synth_ecp5 -nowidelut`) and packing pass in CI at 2d01de6. After synthesis A has 19,982 LUT4, 3,620 CCU2C, 26,544 flip-flops and 132 block RAMs, B 20,392, 3,832, 27,899 and 134 (the RTL of 2d01de6, `runs/pnr_full.md`).
-- The top-level testbench passes all 35 CI cases (20 in A, 15 in B) in Verilator at 2d01de6, checking every tool-port frame, its order, its wire time against ts + W + T and every counter. They include the three races that the requirements name (`a_release_race`, `b_release_race`, `b_replace_expiry`, beside the full-bucket cases), a reset of each clock domain alone with an access in its first cycle after (rx, sram and usb in A, core in B, tx in both), the two ownership counterexamples at their smallest size, and short forms of the identical-frames case and its release race. Every case in `tests/cases` (66: 34 in A, 32 in B) passes in Verilator on the RTL of 2d01de6 (`tb/run_cases.py` over the whole folder in the CI clone). They pass again, all 66, at 8b6d850, which adds a copy of `x` per table way.
-- Identical live frames of one digest are tracked exactly, up to a full window of them on every tap, in the model (147 unit tests), the RTL (`table_tb`, `core_tb`) and the top-level cases `*_chain_*` (design review S2, C1 to C4, D1 to D4). Both Murphi models passed `make model` at 964f5a3, the table model in all three sizes (`runs/model_murphi.md`); the table since gained an input register in front of the modelled pipeline, which the model leaves out.
+- The top-level testbench passes all 39 CI cases (22 in A, 17 in B) in Verilator at 4cd2717, checking every tool-port frame, its order, its wire time against ts + W + T and every counter. They include the three races that the requirements name (`a_release_race`, `b_release_race`, `b_replace_expiry`, beside the full-bucket cases), a reset of each clock domain alone with an access in its first cycle after (rx, sram and usb in A, core in B, tx in both), the two ownership counterexamples at their smallest size, and short forms of the identical-frames case and its release race. Every case in `tests/cases` (66: 34 in A, 32 in B) passes in Verilator on the RTL of 2d01de6 (`tb/run_cases.py` over the whole folder in the CI clone). They pass again, all 66, at 8b6d850, which adds a copy of `x` per table way.
+- Identical live frames of one digest are tracked exactly, up to a full window of them on every tap, in the model (147 unit tests), the RTL (`table_tb`, `core_tb`) and the top-level cases `*_chain_*` (design review S2, C1 to C4, D1 to D4). Both Murphi models passed `make model` again at 0a3a112, after the table model was read against the table, merge and wheel RTL of 8389e69 and made to write `handle[y]` and `link[newest]` on every lookup as the RTL does, and `make model-planted` caught its seven plants (`runs/model_murphi.md`). The table's input register, due times and the merge's key order stay outside the models. The table RTL changed after 8389e69 (445926c, be16165: copies of its controls and addresses per subtable and slice, the same schedule), and the comparison was not repeated.
+- The digest-mask extension is built (4d9272b): `EXCLUDE` bit 3 takes an outer VLAN tag (0x8100 or 0x88A8) out of the digest, so a tagged copy and its untagged copy match, and bit 4 skips the IPv4 identification. It is in the specification, the interface, the model (`model/tests/test_digest_mask.py`), the parser and register file, the unit testbenches and four CI cases (`a_vlan_id_skip`, `b_vlan_id_skip` and the same with the bits clear, `*_off`). The guard in W grew from 16 to 17 cycles (W from 938 to 93,767), because an untagged copy ends three cycles before its tagged copy, so 21 generated cases were regenerated. Every place-and-route run from the tenth attempt's A seed 1 on carries it.
 - Every port has its pin and I/O standard, each SRAM sits in its own bank, the configuration flash pins are in bank 8, and every SRAM pin is driven and captured by an I/O-cell register (`make pins`, `make pack-A`, `make pack-B`).
-- Every receive and usb clock meets its target in the routed runs of A (`runs/pnr_full.md`, fourth and sixth attempts), and tx in the fourth.
+- On the RTL of be16165, with the digest-mask extension, every run of both variants on seeds 1 to 4 routes and meets the core, tx, every rx and the usb clock (core 103.18 to 110.05 MHz in A and 101.20 to 106.29 in B against 93.75; `runs/pnr_full.md`, eleventh attempt). The sram clock is not met (below).
 - Out of context: the SRAM unit meets 200 MHz in both variants on the committed seed (A 205.93, B 202.02 MHz at 39ef75d, `runs/ooc_sram.md`). The receive and transmit ports meet 166 MHz on rxc and tx and 200 MHz on the sram side, seed 1, on the RTL of 8b6d850 (`runs/ooc_rx_tx.md`).
-- The clock-crossing check passes on the three routed results of variant A that it was run on (`runs/signoff.md`), after the head on rejoin got its own row and the rx hold is released a core cycle later.
-- The fallback image (`pd_fallback_top`, clocks and host bridge) places and routes within its clocks (`runs/pnr_full.md`, fallback section), and the flash layout, boot order and flash transfer command are specified.
+- The clock-crossing check passes on the routed seed 1 of both variants at be16165 (A 215 groups, B 234, none failing; `runs/pnr_full.md`, eleventh attempt), and on three earlier routed results of A (`runs/signoff.md`).
+- The fallback image (`pd_fallback_top`, clocks and host bridge) places and routes within its clocks and is packed (core 158.60, usb 182.68 MHz at be16165, `runs/pnr_full.md`, fallback section), and the flash layout, boot order and flash transfer command are specified.
 - The planted-bug check catches its four active rows in CI at 2d01de6 (`runs/mutants.md`).
 - The netlist smoke test passes in both variants on the synthesized netlist of the RTL of 8b6d850 (`make tb-netlist-smoke`: `a_oversubscribed` in 192.5 s, `b_oversubscribed` in 222.8 s of wall time). Variant B needed the testbench to read the core's transmit hold through a vector, because the netlist's one-bit port has no range.
 - The testbench covers 95.5 % of the RTL's instrumented lines over both variants (2,108 of 2,207), against 90 %, in `make coverage` on a clean clone of ae56c57 with all 66 cases passing (`runs/coverage.md`).
 
-Open, with the known issues below: full-device closure (no variant routes within its clocks, and the later runs do not finish routing), the release runs, the flash image and the digest-mask extension.
+Open, with the known issues below: the sram clock on the full device (every other clock is met), and so the flash image.
 
 ## Known issues
 
 | Issue | Reason |
 |---|---|
-| Full-device timing is not met, and the later netlists do not finish routing. The last routed run of A (sixth attempt, seed 3, a tree between 964f5a3 and 39ef75d) gave core 68.86, sram 122.96 and tx 122.13 MHz against 93.75, 150 and 125; B last routed at d6338bc | `runs/pnr_full.md` records seven attempts with their causes. The sixth's worst paths (a tap flop fanned out to every way, a straggling table LUT, a reset stage far from a reader, tx synchronizers merged across ports) were fixed in 39ef75d, but on that RTL and on 2d01de6 router2 stalled on every seed with hundreds to thousands of overused wires, most over and around the table's upper RAM row. The release's rule of every clock on the committed seed and one other is not met |
-| The pending table's logic keeps growing where routing is tightest: 3,235 LUTs before the identical-frames table, 7,800 at 66016e1 and about 10,650 (A, out of context) after the cycle 2 and 3 changes that brought A's table alone to 125 MHz | the per-way copies and selections that shortened its paths add logic beside the RAM rows. Holding each subtable in a region made routing worse (seventh attempt). Spreading the table RAMs over more of the EBR rows, and moving the counter snapshots out of the core band, are the next steps, and neither has been tried |
+| Full-device timing is not met on the sram clock: 127.29 to 136.37 MHz against 150 on all eight runs of be16165 (seeds 1 to 4 of both variants, router1); every other clock is met on all eight | two paths, both recorded with their fixes in `runs/pnr_full.md` (eleventh attempt): the SRAM unit's write pick (carry-chain arbitration and two LUTs into `stage_next` and the stage flops, 7.65 to 7.84 ns in A) and a word FIFO's block RAM read (4.26 ns clock to output) routed 20 to 30 tiles to the SRAM stage (7.33 to 7.57 ns in B). Neither fix is made. The release's rule of every clock on the committed seed and one other is not met. Router2 does not finish on these netlists; router1 does |
 | A repeated frame whose primary's bucket is full is untracked, and its copies pass: at worst 3.8 % of the repeats (variant B, five taps of 64-byte frames at line rate, repeat gap 538 us, `make rates`) | the second live frame of a digest needs a companion in its primary's own bucket, because a release reads only that bucket (design review D1). No fix that keeps each operation to the buckets it reads has been found |
-| Out of context the core misses 125 MHz: 121.18 / 121.80 MHz in A and 120.83 / 119.13 MHz in B on seeds 1 / 2 at 8b6d850. The table alone, RAMs floorplanned, meets it on two of six runs (A 124.07 / 125.79 / 123.03, B 127.45 / 122.26 / 123.85 MHz on seeds 1 to 3) | the table's cycle 2 compare into the subtable priority and the companion word, 7 LUTs with about 6.6 ns of routing, and a cycle 3 word builder into a table RAM (`runs/ooc_table.md`) |
+| Out of context the core misses 125 MHz: A 108.35, B 120.47 MHz (seed 1, `make ooc-core` run by hand on the RTL of be16165; the logs were on a machine since replaced). Earlier, 121.18 / 121.80 (A) and 120.83 / 119.13 (B) at 8b6d850 | the worst path runs from the table's compare terms through the hits and `hit_any` into the chosen subtable across subtables. On the full device the core clock (93.75 MHz) is met on every run of be16165 with 8 to 17 % to spare |
 | Table margin during a W decrease ramp is 1.35 | 23.44 M operations/s against the 17.4 M/s ramp peak; the requirement's 1.5 times the 14.88 M/s worst case is met (1.58) |
-| The routed budget check (`make budgets-A`, `make budgets-B`) fails, and the crossing check has been run on variant A only | the SRAM clock skew and RXC insertion delay have no figure from nextpnr, and the bus handover after a read is 0.060 ns short with every figure at its limit. No routed result of B exists since d6338bc, so the crossing check has not been run on B since the crossing table changed (`runs/signoff.md`) |
-| `make flash` has not produced a flash image | the variants' place and route fails timing, so no variant bitstream is packed. `ecpmulti` and the flash-size check were tried on older routed configurations only, and the shell check has not been rerun since the region grouping changed |
+| The routed budget check (`make budgets-A`, `make budgets-B`) fails | the SRAM clock skew and RXC insertion delay have no figure from nextpnr, and the bus handover after a read is 0.060 ns short with every figure at its limit (`runs/signoff.md`); not rerun on the be16165 results |
+| `make flash` has not produced a flash image | at be16165 the fallback routed and packed, but `pnr-A` failed timing on the sram clock, so no variant bitstream, shell check or `ecpmulti` step ran |
 | The boot order, the jump to the fallback on a bad image and the flash transfer have not been tried on a board | they rest on the device's dual-boot behaviour as `ecpmulti` lays it out and on an assumed 128-Mbit flash |
 | Frames lost from a frame FIFO at an engine reset are not counted | the engine reset clears the count owed |
 | A counter read just after a skipped domain rejoins can mix two snapshots | the domain updates its copy when it acknowledges late |
 | Not covered by a case: a late companion write followed 4 to 6 cycles later by an operation on the same bucket index of another subtable (design review D3, covered by the Murphi table model only), and the full-length run of identical frames on every tap at line rate with a W decrease (C3) | time |
-| Not run: full cases in Icarus (1.7 us of simulated time per second). The four-seed release place and route was attempted twice on current RTL (seventh and eighth attempts) and no seed finished | time, and the routing failures above |
-| Not built: the digest-mask extension (outer VLAN tag and IPv4 identification) | later work |
+| Not run: full cases in Icarus (1.7 us of simulated time per second); every case in `tests/cases` and coverage at the commits after 4d9272b (the CI cases pass at 4cd2717; all 70 cases passed on the extension's working tree before 4d9272b) | time |
 | nextpnr reports no hold analysis for this device | hold is not checked by the flow |
 | The synthesized design is below the requirements' LUT estimates (48,100 / 49,500) | the estimates are recorded against the figures in the specification; no logic is added to reach them |

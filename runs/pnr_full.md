@@ -196,9 +196,35 @@ routing   2.52 -> g_rx[1].g_tap.u_rx.g_tap.u_word_fifo.rd_advance_LUT4_Z_A_TRELL
 
 The FIFO's read advance and the stage's load shared one gate, which the placer put beside the stage, so the FIFO's own loop crossed 36 rows twice. Commit d384b8b gives each end its own ready flop. Reading the netlist of that commit then showed two more faults, fixed in be16165. First, the new ready flops, like 61 other flops of the SRAM unit, the tap FIFOs and synchronizers, had been named after side 0's reset synchronizer, so `flow/regions.py` held them at the left edge, and 82 flops of admission were held in the sram region for the same reason. Second, counted by their source lines in the netlist, the per-subtable copies of the operation controls had merged with the table's own registers (12 flops left of 136) and the copies of link[x] had vanished entirely, while the sweep copies and the ready flops had survived.
 
+## Eleventh attempt, commit be16165 with the digest-mask extension
+
+The RTL of commit be16165 (the digest-mask extension, table RAMs grouped by slice, per-tap ready flops, region guard), synthesized again (A 20,348 LUT4, 3,620 CCU2C, 26,368 flip-flops, 132 block RAMs; B 20,849, 3,819, 27,752, 134), router1, one thread each. Seed 1 of both variants ran as `make -j12 PNR_THREADS=1 flash`, seeds 2 to 4 as the `build/release/<V>-<S>.log` targets of `mk/release.mk` in the same make call, all eight side by side with the fallback. Every run routed; router1 took 1,106 to 2,569 s.
+
+| Clock | Target (MHz) | A 1 | A 2 | A 3 | A 4 | B 1 | B 2 | B 3 | B 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| core | 93.75 | 109.46 | 107.28 | 110.05 | 103.18 | 101.20 | 106.29 | 103.06 | 105.22 |
+| sram | 150 | 130.79 FAIL | 127.55 FAIL | 131.79 FAIL | 131.63 FAIL | 132.17 FAIL | 127.29 FAIL | 128.47 FAIL | 136.37 FAIL |
+| tx | 125 | 166.03 | 189.00 | 188.57 | 184.47 | 159.16 | 159.44 | 161.60 | 161.66 |
+| rx 0 to 5 | 125 | 157.01 to 234.19 | 141.86 to 227.27 | 157.28 to 230.15 | 151.49 to 220.60 | 156.64 to 217.01 | 154.34 to 234.19 | 154.32 to 213.49 | 155.11 to 239.92 |
+| usb | 60 | 166.22 | 155.52 | 136.26 | 153.96 | 157.31 | 147.17 | 147.23 | 158.03 |
+
+The core clock is met on all eight runs, with the extension in, and every rx, tx and usb clock too. The sram clock fails on every run, so `make flash` stopped after `pnr-A` and no flash image was written. The word FIFO loop of the tenth attempt is gone. Two paths remain:
+
+```
+A seed 1, 7.65 ns: u_sram write pick (flop, carry chain of the tap arbitration, 2 LUTs)
+  -> stage_next LUT [25, 74] -> routing 1.51 -> u_sram.cmd_pick flop [51, 77]
+A seed 2, 7.84 ns: cmd_pick -> write pick carry chain -> stage_next [48, 76] -> routing 2.41 -> [19, 60] -> stage flop [19, 57]
+B seed 1, 7.57 ns: clk-to-q 4.26 g_rx[3]...u_word_fifo.mem.0.1 (block RAM read) [87, 22] -> routing 3.30 -> u_sram.stage_data [66, 44]
+B seed 4, 7.33 ns: clk-to-q 4.26 g_rx[3]...u_word_fifo.mem.0.1 [75, 22] -> routing 3.07 -> u_sram.stage_data [56, 45]
+```
+
+The first is the SRAM unit's choice of the next tap to write: the pick, a carry-chain compare and two LUTs decide `stage_next`, which then loads the stage flops of each tap, spread over the die towards their FIFOs. The second is the word FIFO's block RAM read, whose 4.26 ns clock-to-output leaves 2.4 ns for the route to a stage flop 20 to 30 tiles away. Neither fix was made: the RAM output wants a fabric register beside the RAM before the stage (one more prefetch word in the FIFO's output stage), and the write pick wants to be computed a cycle ahead so that `stage_next` is one LUT from flops.
+
+On the routed seed 1 of each variant, `make crossings-A` and `make crossings-B` pass: A 6,245 paths in 215 groups, B 6,944 in 234, no group failing. The fallback routed within its clocks in the same call (core 158.60 MHz, usb 182.68 MHz) and was packed.
+
 ## Fallback image
 
-`make pnr-fallback` (same options as the variants, seed 1) on a working tree close to commit d26ad8a, with the `flow/regions.py` of that time, routed the fallback within its clocks: core 163.2 MHz against 93.75 and usb 138.2 MHz against 60. It was not rerun after the region grouping change of 945296c.
+`make pnr-fallback` (same options as the variants, seed 1) on a working tree close to commit d26ad8a, with the `flow/regions.py` of that time, routed the fallback within its clocks: core 163.2 MHz against 93.75 and usb 138.2 MHz against 60. It was rerun at be16165 inside `make flash` (eleventh attempt): core 158.60 MHz, usb 182.68 MHz, packed.
 
 ## Not met, and what comes next
 
