@@ -45,7 +45,7 @@ Met:
 - Both variants build from one source: lint, synthesis (`synth_ecp5 -nowidelut`) and packing pass in CI at 2d01de6. After synthesis A has 19,982 LUT4, 3,620 CCU2C, 26,544 flip-flops and 132 block RAMs, B 20,392, 3,832, 27,899 and 134 (the RTL of 2d01de6, `runs/pnr_full.md`).
 - The top-level testbench passes all 39 CI cases (22 in A, 17 in B) in Verilator at 4cd2717, checking every tool-port frame, its order, its wire time against ts + W + T and every counter. They include the three races that the requirements name (`a_release_race`, `b_release_race`, `b_replace_expiry`, beside the full-bucket cases), a reset of each clock domain alone with an access in its first cycle after (rx, sram and usb in A, core in B, tx in both), the two ownership counterexamples at their smallest size, and short forms of the identical-frames case and its release race. Every case in `tests/cases` (66: 34 in A, 32 in B) passes in Verilator on the RTL of 2d01de6 (`tb/run_cases.py` over the whole folder in the CI clone). They pass again, all 66, at 8b6d850, which adds a copy of `x` per table way.
 - Identical live frames of one digest are tracked exactly, up to a full window of them on every tap, in the model (147 unit tests), the RTL (`table_tb`, `core_tb`) and the top-level cases `*_chain_*` (design review S2, C1 to C4, D1 to D4). Both Murphi models passed `make model` again at 0a3a112, after the table model was read against the table, merge and wheel RTL of 8389e69 and made to write `handle[y]` and `link[newest]` on every lookup as the RTL does, and `make model-planted` caught its seven plants (`runs/model_murphi.md`). The table's input register, due times and the merge's key order stay outside the models. The table RTL changed after 8389e69 (445926c, be16165: copies of its controls and addresses per subtable and slice, the same schedule), and the comparison was not repeated.
-- The digest-mask extension is built (4d9272b): `EXCLUDE` bit 3 takes an outer VLAN tag (0x8100 or 0x88A8) out of the digest, so a tagged copy and its untagged copy match, and bit 4 skips the IPv4 identification. It is in the specification, the interface, the model (`model/tests/test_digest_mask.py`), the parser and register file, the unit testbenches and four CI cases (`a_vlan_id_skip`, `b_vlan_id_skip` and the same with the bits clear, `*_off`). The guard in W grew from 16 to 17 cycles (W from 938 to 93,767), because an untagged copy ends three cycles before its tagged copy, so 21 generated cases were regenerated. Every place-and-route run from the tenth attempt's A seed 1 on carries it.
+- The digest-mask extension is built (4d9272b): `EXCLUDE` bit 3 takes an outer VLAN tag (0x8100 or 0x88A8) out of the digest, so a tagged copy and its untagged copy match, and bit 4 skips the IPv4 identification. It is in the specification, the interface, the model (`model/tests/test_digest_mask.py`), the parser and register file, the unit testbenches and four CI cases (`a_vlan_id_skip`, `b_vlan_id_skip` and the same with the bits clear, `*_off`). The guard in W grew from 16 to 17 cycles (W from 938 to 93,767), because an untagged copy ends three cycles before its tagged copy, so 21 generated cases were regenerated. The eleventh place-and-route attempt carries it; the tenth does not.
 - Every port has its pin and I/O standard, each SRAM sits in its own bank, the configuration flash pins are in bank 8, and every SRAM pin is driven and captured by an I/O-cell register (`make pins`, `make pack-A`, `make pack-B`).
 - On the RTL of be16165, with the digest-mask extension, every run of both variants on seeds 1 to 4 routes and meets the core, tx, every rx and the usb clock (core 103.18 to 110.05 MHz in A and 101.20 to 106.29 in B against 93.75; `runs/pnr_full.md`, eleventh attempt). The sram clock is not met (below).
 - Out of context: the SRAM unit meets 200 MHz in both variants on the committed seed (A 205.93, B 202.02 MHz at 39ef75d, `runs/ooc_sram.md`). The receive and transmit ports meet 166 MHz on rxc and tx and 200 MHz on the sram side, seed 1, on the RTL of 8b6d850 (`runs/ooc_rx_tx.md`).

@@ -228,6 +228,4 @@ On the routed seed 1 of each variant, `make crossings-A` and `make crossings-B` 
 
 ## Not met, and what comes next
 
-Neither variant meets the core clock on any seed, and since the table's input register (39ef75d) no seed of either variant has finished routing, so the release's rule (every clock on the committed seed and one other) is not met. Eight attempts are recorded above, each with its cause. The sram, tx and rx paths that the sixth attempt showed have fixes in 39ef75d, and out of context the SRAM unit and both ports now meet their targets, but no routed report shows them yet.
-
-What remains is routability around the pending table. Router2's congestion map places it over and beside the upper table RAM row, where 32 RAMs fill eight EBR groups side by side and about 10,600 LUTs of table logic sit on both sides. Two changes have not been tried: spreading the table RAMs over more of the four EBR rows, so that fewer RAM pins share a stretch of row, and moving the core's counter snapshots, about 5,500 bits read only by the host, out of the core band. nextpnr reports no hold analysis for this device, and the routed budget check of `runs/signoff.md` fails on the SRAM clock skew and RXC insertion terms, which have no figure.
+At be16165 (eleventh attempt) every run of both variants routes with router1 and meets the core, tx, rx and usb clocks, so the release's rule fails on the sram clock alone (127.29 to 136.37 MHz against 150 on all eight). The two remaining paths and their fixes are given in that section: a fabric register beside each word FIFO's block RAM before the SRAM stage, and the write pick computed a cycle ahead. Router2 still does not finish on these netlists. nextpnr reports no hold analysis for this device, and the routed budget check of `runs/signoff.md` fails on the SRAM clock skew and RXC insertion terms, which have no figure; it was not rerun on the be16165 results.
