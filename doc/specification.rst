@@ -753,7 +753,7 @@ The two SRAMs run in lockstep as one 64-bit memory of 150 M accesses/s (9.6 Gb/s
 
 Both variants stay within the budget of 105 M/s with about 11.9 M/s to spare. The data alone is 92.96 M x 64 bits = 5.95 Gb/s against 6.72. Minimum frames give less, 74.4 M/s in A and 72.9 M/s in B with their 1.49 M idle cycles per port.
 
-Reads take at most 31.2 M/s in variant A, so with every tap waiting each still gets (150 - 31.2) / 4 = 29.7 M words/s, 1.9 times what it writes. In variant B the share is (150 - 15.6) / 5 = 26.9 M words/s, 1.7 times. A tap's write stage takes a word at most every second cycle (75 M/s), which is not a limit. A frame read holds the SRAM for up to 191 cycles, or 382 while both ports read, and in that time a tap's word FIFO gains at most 40 words (2.55 us at 15.63 M words/s).
+Reads take at most 31.2 M/s in variant A, so with every tap waiting each still gets (150 - 31.2) / 4 = 29.7 M words/s, 1.9 times what it writes. In variant B the share is (150 - 15.6) / 5 = 26.9 M words/s, 1.7 times. A tap's write stage takes a word at most every third cycle (50 M/s), because a grant empties the stage a cycle late so that no path runs from the arbiter to the stages beside the taps. That is 3.2 times what a tap writes and above its share, so it is not a limit. A frame read holds the SRAM for up to 191 cycles, or 382 while both ports read, and in that time a tap's word FIFO gains at most 40 words (2.55 us at 15.63 M words/s).
 
 FIFOs and handshakes
 ~~~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,8 @@
 // Asynchronous FIFO with Gray-coded pointers and a first-word-fall-through read side.
 module pd_async_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH_LOG2 = 4
+  parameter int DEPTH_LOG2 = 4,
+  parameter bit OUT_REG = 1'b0                // block RAM only: a fabric register after the RAM's output
 ) (
   input  logic                  wclk,
   input  logic                  wrst,
@@ -15,7 +16,7 @@ module pd_async_fifo #(
   output logic                  rvalid,
   input  logic                  rready,
   output logic [WIDTH-1:0]      rdata,
-  output logic [DEPTH_LOG2:0]   rcount        // entries in the RAM as seen by the reader, not counting a prefetched word
+  output logic [DEPTH_LOG2:0]   rcount        // entries in the RAM as seen by the reader, not counting prefetched words
 );
   localparam int DEPTH = 1 << DEPTH_LOG2;
   localparam int PW = DEPTH_LOG2 + 1;
@@ -104,15 +105,15 @@ module pd_async_fifo #(
       assign rdata      = mem[rd_ptr[DEPTH_LOG2-1:0]];
       assign rd_advance = rvalid && rready;
     end else begin : g_bram
-      // Block RAM reads are registered, so one word is prefetched into an output stage.
+      // Block RAM reads are registered, so one word is prefetched into the RAM's output latch.
+      // With OUT_REG a second stage in the fabric takes it, so the reader sees a word from a
+      // flip-flop and not from the RAM's slow clock-to-output (4.26 ns at speed grade 8).
       logic             out_valid;
       logic [WIDTH-1:0] out_data;
-      logic             fill;
+      logic             fill, take;
 
-      assign fill       = rd_nonempty && (!out_valid || rready);
+      assign fill       = rd_nonempty && (!out_valid || take);
       assign rd_advance = fill;
-      assign rvalid     = out_valid;
-      assign rdata      = out_data;
 
       always_ff @(posedge rclk)
         if (fill)
@@ -123,8 +124,31 @@ module pd_async_fifo #(
           out_valid <= 1'b0;
         else if (fill)
           out_valid <= 1'b1;
-        else if (rready)
+        else if (take)
           out_valid <= 1'b0;
+
+      if (OUT_REG) begin : g_out_reg
+        logic             reg_valid;
+        logic [WIDTH-1:0] reg_data;
+
+        assign take   = !reg_valid || rready;
+        assign rvalid = reg_valid;
+        assign rdata  = reg_data;
+
+        always_ff @(posedge rclk)
+          if (out_valid && take)
+            reg_data <= out_data;
+
+        always_ff @(posedge rclk or posedge rrst)
+          if (rrst)
+            reg_valid <= 1'b0;
+          else if (take)
+            reg_valid <= out_valid;
+      end else begin : g_no_reg
+        assign take   = rready;
+        assign rvalid = out_valid;
+        assign rdata  = out_data;
+      end
     end
   endgenerate
 endmodule

@@ -378,6 +378,31 @@ module pd_table
     assign lx_sub[s] = lx_q;
   end
 
+`ifndef SYNTHESIS
+  // Every copy kept for placement holds what the register it copies holds. Copies load under the
+  // same enable from the same expression, so the table's schedule is the one of a single set.
+  logic loaded_op = 1'b0, loaded_lx = 1'b0;     // no reset: they start with the first load
+
+  always @(posedge clk) begin
+    if (go)
+      loaded_op <= 1'b1;
+    if (stage[1])
+      loaded_lx <= 1'b1;
+  end
+
+  always @(posedge clk)
+    if (!rst) begin
+      for (int s = 0; s < S; s++) begin
+        if (loaded_op && (lookup_sub[s] != lookup || expire_sub[s] != expire || dbg_write_sub[s] != (kind == OP_DBG_WR)
+            || tap_bit_sub[s] != 5'(5'(1) << tap) || x_sub[s] != x || y_sub[s] != y)
+            || loaded_lx && lx_sub[s] != lx_sub[0])
+          $error("pd_table: an operation copy of subtable %0d differs", s);
+        if (sweep_copy[s] != sweep_busy || sweep_copy_addr[s] != sweep_copy_addr[S])
+          $error("pd_table: sweep copy %0d differs", s);
+      end
+    end
+`endif
+
   always_ff @(posedge clk)
     if (stage[1]) begin
       for (int k = 0; k < 8; k++)

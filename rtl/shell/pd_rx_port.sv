@@ -146,7 +146,7 @@ module pd_rx_port
       .sof_drop);
 
     // BUFFER WORDS TO SRAM
-    pd_async_fifo #(.WIDTH($bits(bufwrite_t)), .DEPTH_LOG2(WORD_DEPTH_LOG2)) u_word_fifo (
+    pd_async_fifo #(.WIDTH($bits(bufwrite_t)), .DEPTH_LOG2(WORD_DEPTH_LOG2), .OUT_REG(1'b1)) u_word_fifo (
       .wclk(rxc), .wrst(rst_engine), .wvalid(word_valid), .wready(), .wdata(word_data), .wcount(word_count),
       .rclk(clk_sram), .rrst(rst_sram), .rvalid(wr_valid), .rready(wr_ready), .rdata(wr_data), .rcount());
 

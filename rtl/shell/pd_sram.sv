@@ -80,10 +80,13 @@ module pd_sram
     end
 
   // WRITE STAGES
-  // One word per tap waits here, so the tap FIFOs see a registered ready. The arbiter keeps a
-  // copy of the valid bits of its own, which stays beside it, while the bits that load the
-  // 81-bit stages and drive wr_ready are spread out with them.
-  logic [NTAPS-1:0] stage_valid, stage_next, write_request, write_grant;
+  // One word per tap waits here, so the tap FIFOs see a registered ready. A grant empties its
+  // stage a cycle late, from a registered copy of the grant kept beside the stage, so no path
+  // runs from the arbiter's carry chain to the stage, ready and valid flops beside the taps.
+  // The arbiter's request bits are flops of its own that drop with the grant, so a stage that
+  // is granted and not yet empty does not request again. A stage therefore takes a word at most
+  // every third cycle.
+  logic [NTAPS-1:0] stage_valid, stage_hold, write_request, write_grant, granted;
   bufwrite_t [NTAPS-1:0] stage_data;
 
   // Each tap's ready is ~stage_valid and running a cycle late, kept in two flops of its own, one
@@ -92,33 +95,49 @@ module pd_sram
   // running flop for every tap crossed the die too.
   logic [NTAPS-1:0] ready_fifo, ready_stage;
 
-  assign stage_next = stage_valid & ~write_grant | ~stage_valid & wr_valid & ready_stage;
+  // the stage's next state, without this cycle's grant
+  assign stage_hold = stage_valid & ~granted | ~stage_valid & wr_valid & ready_stage;
   assign wr_ready   = ready_fifo;
 
   for (genvar t = 0; t < NTAPS; t++) begin : g_ready
-    logic to_fifo, to_stage;
+    logic to_fifo, to_stage, grant_copy;
 
     (* keep *) always_ff @(posedge clk_sram or posedge rst_sram)
       if (rst_sram) begin
-        to_fifo  <= 1'b0;
-        to_stage <= 1'b0;
+        to_fifo    <= 1'b0;
+        to_stage   <= 1'b0;
+        grant_copy <= 1'b0;
       end else begin
-        to_fifo  <= running && !stage_next[t];
-        to_stage <= running && !stage_next[t];
+        to_fifo    <= running && !stage_hold[t];
+        to_stage   <= running && !stage_hold[t];
+        grant_copy <= write_grant[t];
       end
 
     assign ready_fifo[t]  = to_fifo;
     assign ready_stage[t] = to_stage;
+    assign granted[t]     = grant_copy;
   end
 
-  (* keep *) always_ff @(posedge clk_sram or posedge rst_sram)
+  // The arbiter's requests are kept twice, as they are and masked with the taps after the last
+  // grant, so both halves of the carry chain's input come straight from flip-flops.
+  logic [NTAPS-1:0] request_after, write_after, write_after_next;
+  (* keep *) logic [NTAPS-1:0] write_pick, hold_after;
+  (* keep *) logic             no_read;
+
+  always_ff @(posedge clk_sram or posedge rst_sram)
     if (rst_sram) begin
       stage_valid   <= '0;
       write_request <= '0;
+      request_after <= '0;
     end else begin
-      stage_valid   <= stage_next;
-      write_request <= stage_next;
+      stage_valid   <= stage_hold;
+      write_request <= stage_hold & ~(write_pick & {NTAPS{no_read}});
+      request_after <= hold_after & ~(write_pick & {NTAPS{no_read}});
     end
+
+  // Kept nets bound the logic after the carry chain: the pick, then one LUT into each request.
+  // The stage's next state masked with the taps after the last grant is formed off the loop.
+  assign hold_after = stage_hold & write_after_next;
 
   always_ff @(posedge clk_sram)
     for (int t = 0; t < NTAPS; t++)
@@ -135,8 +154,17 @@ module pd_sram
       running_late <= running;
 
   always @(posedge clk_sram)
-    if (!rst_sram && (ready_fifo != (~stage_valid & {NTAPS{running_late}}) || ready_stage != ready_fifo))
-      $error("pd_sram: a ready flop differs from ~stage_valid and the late running");
+    if (!rst_sram) begin
+      if (ready_fifo != (~stage_valid & {NTAPS{running_late}}) || ready_stage != ready_fifo)
+        $error("pd_sram: a ready flop differs from ~stage_valid and the late running");
+      // a request is a full stage that was not granted in the cycle before
+      if (write_request != (stage_valid & ~granted))
+        $error("pd_sram: the write requests differ from the full stages not yet granted");
+      if (request_after != (write_request & write_after))
+        $error("pd_sram: the masked requests differ from the requests after the last grant");
+      if ((write_grant & ~write_request) != 0 || $countones(write_grant) > 1)
+        $error("pd_sram: a write grant without a request, or more than one");
+    end
 `endif
 
   // WRITTEN-UP-TO POINTERS
@@ -211,7 +239,7 @@ module pd_sram
   // off the arbiter's loop. The tap granted in between no longer requests, so no tap waits more
   // than one round. The one or two readers need only a LUT each.
   logic [NTOOL-1:0]    read_after, read_late, read_pick;
-  logic [NTAPS-1:0]    write_after, write_pick, cmd_pick;
+  logic [NTAPS-1:0]    cmd_pick;
   logic [2*NTAPS-1:0]  write_double, write_lowest;
   logic                grant_read;
   logic [READER_W-1:0] read_index;
@@ -221,7 +249,7 @@ module pd_sram
     for (int p = 0; p < NTOOL; p++)
       read_pick[p] = read_late[p] && (read_late & NTOOL'((1 << p) - 1)) == 0
                      || read_req[p] && read_late == 0 && (read_req & NTOOL'((1 << p) - 1)) == 0;
-    write_double = {write_request, write_request & write_after};
+    write_double = {write_request, request_after};
     write_lowest = write_double & ~(write_double - 1'b1);
     write_pick   = write_lowest[NTAPS-1:0] | write_lowest[2*NTAPS-1:NTAPS];
 
@@ -233,9 +261,13 @@ module pd_sram
     grant_read  = read_open && |read_req;
     grant_write = |write_request && !(|read_req);
 
+    // a pick implies a request, so the grant needs only the absence of reads
+    no_read     = !(|read_req);
     read_grant  = grant_read ? read_pick : '0;
-    write_grant = grant_write ? write_pick : '0;
+    write_grant = write_pick & {NTAPS{no_read}};
   end
+
+  assign write_after_next = cmd_write ? NTAPS'(after_grant(8'(cmd_pick))) : write_after;
 
   always_ff @(posedge clk_sram or posedge rst_sram)
     if (rst_sram) begin
@@ -244,8 +276,7 @@ module pd_sram
     end else begin
       if (grant_read)
         read_after <= NTOOL'(after_grant(8'(read_pick)));
-      if (cmd_write)
-        write_after <= NTAPS'(after_grant(8'(cmd_pick)));
+      write_after <= write_after_next;
     end
 
   // COMMAND AND ISSUE REGISTERS

@@ -1,4 +1,5 @@
-// Async FIFO testbench: random traffic between unrelated clocks, both RAM forms.
+// Async FIFO testbench: random traffic between unrelated clocks, in distributed RAM, in block
+// RAM, and in block RAM with the fabric output register.
 `timescale 1ns/1ps
 module async_fifo_tb;
   logic wclk = 0, rclk = 0, rst = 1;
@@ -14,14 +15,15 @@ module async_fifo_tb;
       $display("%t ERROR %s", $realtime, what);
   endtask
 
-  for (genvar form = 0; form < 2; form++) begin : g_form
+  for (genvar form = 0; form < 3; form++) begin : g_form
     localparam int DL = form ? 9 : 4;
+    localparam bit OR = form == 2;
     logic        wvalid, wready, rvalid, rready;
     logic [15:0] wdata, rdata, expect_data;
     logic [DL:0] wcount, rcount;
     int          written = 0, advanced = 0, full_seen = 0;
 
-    pd_async_fifo #(.WIDTH(16), .DEPTH_LOG2(DL)) dut (
+    pd_async_fifo #(.WIDTH(16), .DEPTH_LOG2(DL), .OUT_REG(OR)) dut (
       .wclk, .wrst(rst), .wvalid, .wready, .wdata, .wcount,
       .rclk, .rrst(rst), .rvalid, .rready, .rdata, .rcount);
 
@@ -76,14 +78,18 @@ module async_fifo_tb;
     #200000;
     stall = 1;
     #(20 * 8.2 * 512);
-    if (g_form[0].wcount != 16 || g_form[1].wcount != 512)
-      fail($sformatf("full FIFOs report %0d and %0d words", g_form[0].wcount, g_form[1].wcount));
+    if (g_form[0].wcount != 16 || g_form[1].wcount != 512 || g_form[2].wcount != 512)
+      fail($sformatf("full FIFOs report %0d, %0d and %0d words", g_form[0].wcount, g_form[1].wcount,
+                     g_form[2].wcount));
     stall = 0;
     #200000;
-    if (g_form[0].expect_data < 1000 || g_form[1].expect_data < 1000) fail("too few words");
-    if (g_form[0].full_seen == 0 || g_form[1].full_seen == 0) fail("a FIFO never filled");
-    $display("async_fifo_tb: %0d and %0d words, full for %0d and %0d write cycles, %0d errors",
-             g_form[0].expect_data, g_form[1].expect_data, g_form[0].full_seen, g_form[1].full_seen, errors);
+    if (g_form[0].expect_data < 1000 || g_form[1].expect_data < 1000 || g_form[2].expect_data < 1000)
+      fail("too few words");
+    if (g_form[0].full_seen == 0 || g_form[1].full_seen == 0 || g_form[2].full_seen == 0)
+      fail("a FIFO never filled");
+    $display("async_fifo_tb: %0d, %0d and %0d words, full for %0d, %0d and %0d write cycles, %0d errors",
+             g_form[0].expect_data, g_form[1].expect_data, g_form[2].expect_data,
+             g_form[0].full_seen, g_form[1].full_seen, g_form[2].full_seen, errors);
     if (errors == 0) $display("1 passed, 0 failed"); else $display("0 passed, 1 failed");
     $finish;
   end

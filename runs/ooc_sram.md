@@ -100,3 +100,17 @@ The first RTL reached 105 MHz. Every step below was a path in the controller's o
 - The full design was not placed and routed again, so the pin side resets are not yet seen in a routed report. The sram reset still runs from the clocks region to the two side synchronizers, and nextpnr times that net as a recovery path although the synchronizers make its release safe.
 - The pad paths, the capture clock's phase and the crossing between `clk_sram` and `clk_sram_cap`. They are budgeted in the pinout document and can only be read from the full design's routing.
 - Other seeds. Only seed 1 was run.
+
+## Write grant kept beside the arbiter
+
+On the full device (`runs/pnr_full.md`, eleventh attempt) the write pick missed the sram clock by about 1 ns in variant A: the carry chain's result went through two LUTs into `stage_next`, which loaded the stage, ready and request flops of every tap, and those sit towards the taps' FIFOs across the die. The arbiter now keeps its requests in flops of its own that drop with the grant, and a registered copy of the grant per tap (`g_ready[t].grant_copy`) empties the stage a cycle later. Nothing beside the taps depends on the carry chain in the same cycle. A stage therefore takes a word at most every third cycle (50 M words/s against the 15.49 M words/s a tap writes; `doc/specification.rst`, SRAM bandwidth and arbiter). The unit testbench checks that the requests equal the full stages not yet granted and that at most one write is granted, each with a requester (`make unit-sram`, 8 passed in both simulators; with the requests not dropped on the grant, Verilator stops on the first of these checks).
+
+`make ooc-sram`, seed 1, post-route figures, in the order the RTL changed on the working tree after 6d3f50a:
+
+| RTL | A clk_sram (MHz) | B clk_sram (MHz) | Worst path |
+|---|---|---|---|
+| requests drop with the grant, stage emptied by the grant copy | 181.85 | not recorded | A: request flop, the LUT that masks it with the taps after the last grant, carry chain, pick, grant, request flop (5.50 ns) |
+| masked requests kept as flops of their own, so both halves of the chain come from flops | 197.55 | 205.38 | A: request flop, chain, pick, grant and two LUTs, request flop (5.06 ns) |
+| the pick, the absence of reads and the stage's next state masked with the taps after the grant kept as nets (`(* keep *)`), so one LUT follows the pick | 211.42 | 208.03 | A: the free choice into the free FIFO's write side (4.73 ns); B: the free FIFO's full flag (4.81 ns) |
+
+The last row is the RTL committed with this section: A has 1,967 LUTs, 2,697 flip-flops and 6 block RAMs, B 1,290, 2,243 and 3. clk_core is 146.89 MHz in A and 146.16 MHz in B. The word FIFOs' new output register is in `pd_rx_port` and does not appear here.
