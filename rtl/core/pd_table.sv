@@ -392,6 +392,8 @@ module pd_table
 
   always @(posedge clk)
     if (!rst) begin
+      if (accept && stage[2])
+        $error("pd_table: accept in cycle 2 of the operation before");
       for (int s = 0; s < S; s++) begin
         if (loaded_op && (lookup_sub[s] != lookup || expire_sub[s] != expire || dbg_write_sub[s] != (kind == OP_DBG_WR)
             || tap_bit_sub[s] != 5'(5'(1) << tap) || x_sub[s] != x || y_sub[s] != y)

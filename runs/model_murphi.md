@@ -156,3 +156,7 @@ untracked-release-overtakes-tracked: caught, Assertion failed: ...: release reac
 ```
 
 Not run here are the cases `murphi_a_untracked_release` and `murphi_b_untracked_release`. The models still leave out the input register, due times and the merge's key order.
+
+## The table RTL after 8389e69
+
+The table model was last compared with the table RTL of 8389e69. Commits 445926c and be16165 changed `rtl/core/pd_table.sv` again, and the whole of `git diff 8389e69 cc64950 -- rtl/core/pd_table.sv rtl/core/pd_core.sv` was read against the model. Every change is a copy of an existing register kept beside the logic it feeds: the operation's kind, tap bit, `x` and `y` per subtable, loaded under the same `go` enable from the same expressions as the single registers; `link[x]` per subtable, loaded in cycle 1 as before; the compare probe per slice column and the read address per subtable and slice, loaded every cycle as before; the sweep counter once per subtable and once for the rest; and in `pd_core` the counters' clear and snapshot requests, registered once more per counter, which moves every counter's clear and copy by the same cycle. No stage, enable or write changed its cycle, so the model's schedule still describes the RTL. The diff had removed two simulation checks (the sweep copies against one counter, and no accept in cycle 2 of the operation before). The accept check is back, and a check that every kept copy equals the register it copies takes the place of the sweep check (`pd_table`, under `ifndef SYNTHESIS`). `make unit-table` passes with both in both simulators; with `x` of one copy loaded from the wrong slot, Verilator stops on the copy check at 10.4 us. The restored accept check was not seen to fail here: with `op_ready` allowed in cycle 2, `table_tb` stopped first on its own check of `op_ready`. The Murphi models were not rerun for this reading, because the models did not change.
