@@ -172,8 +172,8 @@ The SRAM clock edge that takes the address arrives at ``S0 = T/2 + 0.741 + 2.006
      - 23.645 - 20.0 - phase - 0.258
      - 2.720
    * - Bus handover after a read
-     - 20.0 + phase + 0.763 + 2.113 - (7.269 + 13.333 + 3.0)
-     - -0.060
+     - 26.667 + phase + 0.763 + 2.113 - (7.269 + 13.333 + 3.0)
+     - 6.607
    * - Write data into ``clk_sram_cap``
      - T/2 + phase, less the worst routed path
      - routed design
@@ -189,7 +189,7 @@ The phase must lie between 0.023 and 1.180 ns. The PLL moves CLKOS2 in eighths o
 Bus handover
 ~~~~~~~~~~~~
 
-The part takes write data at the edge on which it starts to drive the data of a read issued in the next cycle, and our write data, launched at ``2T + phase``, stays on the pins until about 4.2 ns after that edge. A read that directly follows a write would therefore meet our drivers for about 2.3 ns. The arbiter never issues a read in the cycle after a write and leaves that cycle idle, which costs one cycle each time the SRAM turns from writing to reading. A write after a read is allowed. The part lets go of the bus 3.0 ns (assumed) after its last read edge, at 23.602 at the latest, and our drivers come on at ``3T + phase + 0.763 + 2.113``, 23.543 at the earliest. The two overlap by 0.06 ns only when every figure is at its limit, and by none with typical figures. The budget check takes every figure at its limit, so it reports this line as failing. The unit testbench runs its SRAM model with the typical pad delays and flags any cycle in which both sides drive.
+The part takes write data at the edge on which it starts to drive the data of a read issued in the next cycle, and our write data, launched at ``2T + phase``, stays on the pins until about 4.2 ns after that edge. A read that directly follows a write would therefore meet our drivers for about 2.3 ns. The arbiter never issues a read in the cycle after a write and leaves that cycle idle, which costs one cycle each time the SRAM turns from writing to reading. The part lets go of the bus 3.0 ns (assumed) after its last read edge, at 23.602 at the latest. A write directly after a read would bring our drivers on at ``3T + phase + 0.763 + 2.113``, 23.543 at the earliest, and overlap the part by 0.06 ns with every figure at its limit. The arbiter therefore never issues a write in the cycle after a read either, so the drivers come on a period later, at ``4T + phase + 0.763 + 2.113`` (30.210), 6.607 ns after the part has let go. This costs one cycle each time the SRAM turns from reading to writing, at most once per frame read. ``pd_sram`` checks both idle cycles in simulation, and the unit testbench runs its SRAM model with the typical pad delays and flags any cycle in which both sides drive.
 
 Crossings between the two clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -727,7 +727,7 @@ A ring holds 64K words (512 KiB). At 15.49 M words/s it lasts 65,536 / 15.49 M =
 SRAM bandwidth and arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The two SRAMs run in lockstep as one 64-bit memory of 150 M accesses/s (9.6 Gb/s), and 70 % of it is 105 M/s (6.72 Gb/s). The arbiter issues one access per sram cycle. Reads go first, in round robin between the tool ports, and the taps share what is left in round robin. A read is never issued in the cycle after a write, because the write data still holds the bus when the read data would return. A reader issues a frame's reads back to back, so this idle cycle comes at most once per frame read.
+The two SRAMs run in lockstep as one 64-bit memory of 150 M accesses/s (9.6 Gb/s), and 70 % of it is 105 M/s (6.72 Gb/s). The arbiter issues one access per sram cycle. Reads go first, in round robin between the tool ports, and the taps share what is left in round robin. A read is never issued in the cycle after a write, because the write data still holds the bus when the read data would return, and a write never in the cycle after a read, because the part may still drive the bus when our drivers come on (``doc/pinout.rst``, Bus handover). A reader issues a frame's reads back to back, so each of these idle cycles comes at most once per frame read.
 
 .. list-table::
    :header-rows: 1
@@ -741,19 +741,19 @@ The two SRAMs run in lockstep as one 64-bit memory of 150 M accesses/s (9.6 Gb/s
    * - Reads, 15.49 per tool port
      - 30.99
      - 15.49
-   * - Idle cycles before reads, one per frame read (0.081 M frames/s per port)
+   * - Idle cycles before and after reads, two per frame read (0.081 M frames/s per port)
+     - 0.32
      - 0.16
-     - 0.08
    * - Total
+     - 93.28
      - 93.12
-     - 93.04
    * - Share of 150 M/s
+     - 62.2 %
      - 62.1 %
-     - 62.0 %
 
-Both variants stay within the budget of 105 M/s with about 11.9 M/s to spare. The data alone is 92.96 M x 64 bits = 5.95 Gb/s against 6.72. Minimum frames give less, 74.4 M/s in A and 72.9 M/s in B with their 1.49 M idle cycles per port.
+Both variants stay within the budget of 105 M/s with about 11.7 M/s to spare. The data alone is 92.96 M x 64 bits = 5.95 Gb/s against 6.72. Minimum frames give less, 77.4 M/s in A and 74.4 M/s in B with their 2.98 M idle cycles per port.
 
-Reads take at most 31.2 M/s in variant A, so with every tap waiting each still gets (150 - 31.2) / 4 = 29.7 M words/s, 1.9 times what it writes. In variant B the share is (150 - 15.6) / 5 = 26.9 M words/s, 1.7 times. A tap's write stage takes a word at most every third cycle (50 M/s), because a grant empties the stage a cycle late so that no path runs from the arbiter to the stages beside the taps. That is 3.2 times what a tap writes and above its share, so it is not a limit. A frame read holds the SRAM for up to 191 cycles, or 382 while both ports read, and in that time a tap's word FIFO gains at most 40 words (2.55 us at 15.63 M words/s).
+Reads and their idle cycles take at most 31.3 M/s in variant A, so with every tap waiting each still gets (150 - 31.3) / 4 = 29.7 M words/s, 1.9 times what it writes. In variant B the share is (150 - 15.7) / 5 = 26.9 M words/s, 1.7 times. A tap's write stage takes a word at most every third cycle (50 M/s), because a grant empties the stage a cycle late so that no path runs from the arbiter to the stages beside the taps. That is 3.2 times what a tap writes and above its share, so it is not a limit. A frame read holds the SRAM for up to 191 cycles, or 382 while both ports read, and in that time a tap's word FIFO gains at most 40 words (2.55 us at 15.63 M words/s).
 
 FIFOs and handshakes
 ~~~~~~~~~~~~~~~~~~~~

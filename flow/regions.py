@@ -1,6 +1,7 @@
 # Shell regions, the same in both images. Each rectangle is (x0, y0, x1, y1) in tiles, inclusive.
 # A PHY's receive and transmit ports share the band above its bank, the SRAM pin logic sits
-# beside its bank and the arbiter and readers at the bottom centre. The core takes the rest.
+# beside its bank and the arbiter and readers at the bottom centre, with the word FIFOs' output
+# registers beside their RAMs under the sram region. The core takes the rest.
 REGIONS = {
     "phy0":     (2, 2, 17, 46),
     "phy1":     (18, 2, 33, 46),
@@ -13,6 +14,7 @@ REGIONS = {
     "sram_io0": (2, 47, 9, 93),
     "sram_io1": (117, 47, 124, 93),
     "sram":     (50, 72, 76, 93),
+    "word_fifo": (47, 76, 86, 88),
 }
 
 # First matching prefix wins. The statistics read multiplexer, the SRAM write stages and the
@@ -21,6 +23,12 @@ REGIONS = {
 # region.
 FREE = ["u_host.u_stats.", "u_sram.stage_", "u_clocks.u_core_reset.", "u_clocks.u_sram_reset."]
 PREFIXES = [(prefix, None) for prefix in FREE]
+
+# Each tap's word FIFO RAMs are fixed on the row at Y82 by flow/synth.tcl. The fabric register
+# that takes their output is held beside them, because the 4.26 ns RAM output leaves room for
+# one short route only.
+WORD_FIFO_REGISTERS = [f"g_rx[{n}].g_tap.u_rx.g_tap.u_word_fifo.g_bram.g_out_reg." for n in range(6)]
+PREFIXES += [(prefix, "word_fifo") for prefix in WORD_FIFO_REGISTERS]
 PREFIXES += [("u_sram.g_io[0].", "sram_io0"), ("u_sram.g_io[1].", "sram_io1"), ("u_sram.", "sram"),
              ("u_host.", "host"), ("u_clocks.", "clocks")]
 PREFIXES += [(f"g_rx[{n}].", f"phy{n}") for n in range(6)] + [(f"g_tx[{n}].", f"phy{n}") for n in range(6)]
@@ -146,6 +154,7 @@ REGION_SOURCES = {
     "sram_io0": {"pd_sram_io.sv", "pd_reset_sync.sv", "pd_oddr.sv"},
     "sram_io1": {"pd_sram_io.sv", "pd_reset_sync.sv", "pd_oddr.sv"},
     "clocks":   {"pd_clocks.sv", "pd_reset_sync.sv", "pd_clock_monitor.sv", "pd_sync.sv"},
+    "word_fifo": {"pd_async_fifo.sv"},
 }
 
 
@@ -164,7 +173,7 @@ claims = {}
 released = {name: 0 for name in REGION_SOURCES}
 for cell_name, cell in cells:
     region = region_of(cell_name)
-    if split_unit(cell_name) and cell_name not in near:
+    if split_unit(cell_name) and cell_name not in near and region != "word_fifo":
         region = None
     if region in REGION_SOURCES and not rtl_sources(cell) <= REGION_SOURCES[region]:
         released[region] += 1

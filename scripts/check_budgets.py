@@ -337,8 +337,9 @@ def sram_budget(budget, netlist, database, periods, paths, doc):
     compare(budget, checks, "Read capture setup, at ``3T + phase``", 3 * period + phase - valid - setup - margin,
             section)
     compare(budget, checks, "Read capture hold", held - 3 * period - phase - hold - margin, section)
+    # a write follows a read after an idle cycle, so our drivers come on at 4T + phase
     compare(budget, checks, "Bus handover after a read",
-            3 * period + phase + tsreg[0] + oe[0] - (edge_late + 2 * period + a["tCHZ"]) - margin, section)
+            4 * period + phase + tsreg[0] + oe[0] - (edge_late + 2 * period + a["tCHZ"]) - margin, section)
 
     # Routed crossings between the two clocks, timed from launch edge to capture edge
     for name, source, sink, offset in (("Write data into ``clk_sram_cap``", "clk_sram", "clk_sram_cap", phase),

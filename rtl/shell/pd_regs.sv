@@ -247,8 +247,8 @@ module pd_regs
             state            <= E_EXECUTE;
           end
 
-        // The counter word comes three cycles after the index, from the registered
-        // multiplexer of pd_stats, and a register word two cycles after its address.
+        // The counter word comes four cycles after the index, from the registered dense
+        // index and multiplexer of pd_stats, and a register word two cycles after its address.
         E_EXECUTE: begin
           rsp_select <= R_ZERO;
           wait_count <= '0;
@@ -256,7 +256,7 @@ module pd_regs
           if (op == OP_READ) begin
             if (is_counter) begin
               rsp_select <= R_COUNTER;
-              wait_count <= 2'd2;
+              wait_count <= 2'd3;
             end else if (reg_hit) begin
               rsp_select <= 3'(addr[6:5]);
             end

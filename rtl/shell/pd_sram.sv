@@ -66,17 +66,21 @@ module pd_sram
   // RUNNING
   // Each side's pin registers have a reset synchronizer of their own (CONTROLLERS below), and
   // nothing is granted until both sides have left reset. A read is open when the controllers
-  // run and no write was granted in the cycle before.
+  // run and no write was granted in the cycle before, and a write when no read was granted in
+  // the cycle before, so the bus turns round in an idle cycle either way (doc/pinout.rst, Bus
+  // handover).
   logic [1:0] rst_side;
-  logic       running, read_open, grant_write;
+  logic       running, read_open, write_open, grant_write, grant_read;
 
   always_ff @(posedge clk_sram or posedge rst_sram)
     if (rst_sram) begin
-      running   <= 1'b0;
-      read_open <= 1'b0;
+      running    <= 1'b0;
+      read_open  <= 1'b0;
+      write_open <= 1'b0;
     end else begin
-      running   <= rst_side == '0;
-      read_open <= rst_side == '0 && !grant_write;
+      running    <= rst_side == '0;
+      read_open  <= rst_side == '0 && !grant_write;
+      write_open <= rst_side == '0 && !grant_read;
     end
 
   // WRITE STAGES
@@ -220,7 +224,9 @@ module pd_sram
 
   // ARBITER
   // Reads go first, round robin within reads and within writes. A read never directly follows
-  // a write, because the write data still holds the bus when the read data would arrive. Each
+  // a write, because the write data still holds the bus when the read data would arrive, and a
+  // write never directly follows a read, because the part may still drive the bus when our
+  // drivers come on (by 0.06 ns with every figure at its limit). Each
   // class keeps a mask of the requesters after its last grant, so a pick needs no comparison.
   localparam int READER_W = NTOOL > 1 ? $clog2(NTOOL) : 1;
   localparam int WRITER_W = NTAPS > 1 ? $clog2(NTAPS) : 1;
@@ -241,7 +247,6 @@ module pd_sram
   logic [NTOOL-1:0]    read_after, read_late, read_pick;
   logic [NTAPS-1:0]    cmd_pick;
   logic [2*NTAPS-1:0]  write_double, write_lowest;
-  logic                grant_read;
   logic [READER_W-1:0] read_index;
 
   always_comb begin
@@ -259,10 +264,10 @@ module pd_sram
         read_index = READER_W'(p);
 
     grant_read  = read_open && |read_req;
-    grant_write = |write_request && !(|read_req);
+    grant_write = |write_request && !(|read_req) && write_open;
 
-    // a pick implies a request, so the grant needs only the absence of reads
-    no_read     = !(|read_req);
+    // a pick implies a request, so the grant needs only the absence of reads and an open bus
+    no_read     = !(|read_req) && write_open;
     read_grant  = grant_read ? read_pick : '0;
     write_grant = write_pick & {NTAPS{no_read}};
   end
@@ -323,6 +328,13 @@ module pd_sram
     issue_data    <= stage_data[cmd_writer].data;
     issue_eof     <= stage_data[cmd_writer].eof;
   end
+
+`ifndef SYNTHESIS
+  // the bus turns round in an idle cycle between a read and a write, either way
+  always @(posedge clk_sram)
+    if (!rst_sram && (cmd_valid && !cmd_write && grant_write || cmd_write && grant_read))
+      $error("pd_sram: a write directly after a read, or a read directly after a write");
+`endif
 
   // CONTROLLERS
   logic [1:0][35:0] read_word;

@@ -12,7 +12,7 @@ module pd_stats #(
   output logic [6:0]            snap_flags,        // down flags of the last snapshot
   input  logic                  clear,             // pulse
 
-  // COUNTER READ, {i, high word}, word three cycles after the index
+  // COUNTER READ, {i, high word}, word four cycles after the index
   input  logic [7:0]            read_index,
   output logic [31:0]           read_word,
 
@@ -154,7 +154,10 @@ module pd_stats #(
       end
   end
 
-  // MULTIPLEXER, index register, two mux8 levels into one register per bank, bank select
+  // MULTIPLEXER, dense index register, index copies, two mux8 levels into one register per
+  // bank, bank select. The dense index is registered once beside the register file before its
+  // copies go out to the groups, because the comparison over every counter and the route to a
+  // group across the die do not both fit in one core cycle.
   // The dense index never points past the last word, so slots beyond it need no inputs.
   logic [7:3]             select;
   logic                   select_valid, bank_valid;
@@ -166,9 +169,17 @@ module pd_stats #(
   // so that one select net does not span every group.
   logic [GROUPS-1:0][2:0] group_select;
 
+  logic [7:0] dense_q;
+  logic       dense_valid_q;
+
+  always_ff @(posedge clk) begin
+    dense_q       <= dense;
+    dense_valid_q <= dense_valid;
+  end
+
   (* keep *) always_ff @(posedge clk)
     for (int group = 0; group < GROUPS; group++)
-      group_select[group] <= dense[2:0];
+      group_select[group] <= dense_q[2:0];
 
   for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_bit
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -199,8 +210,8 @@ module pd_stats #(
 
   // Data registers without reset, so the valid gate can use the flip-flop's own reset
   always_ff @(posedge clk) begin
-    select       <= dense[7:3];
-    select_valid <= dense_valid;
+    select       <= dense_q[7:3];
+    select_valid <= dense_valid_q;
     bank_q       <= bank_word;
     bank_select  <= select[7:6];
     bank_valid   <= select_valid;

@@ -801,16 +801,17 @@ module rx_port_tb;
     end
     set_tail(head.addr, head.rec);
 
-    // With the reader stopped, the word FIFO holds 1528 bytes (191 words) and then 131 or
-    // 132 words with a partial last word, still on its way in at the next SOF. The reader
-    // has prefetched one word, so the count that admission sees is 320 or 321, and the
-    // frame after it fills the 512 entries exactly or is dropped.
-    for (int last = 131; last <= 132; last++) begin
+    // With the reader stopped, the word FIFO holds 1528 bytes (191 words) and then 132 or
+    // 133 words with a partial last word, still on its way in at the next SOF. The reader
+    // has prefetched two words, one in the RAM's output and one in the fabric register, so
+    // the count that admission sees is 320 or 321, and the frame after it fills the 512
+    // entries exactly or is dropped.
+    for (int last = 132; last <= 133; last++) begin
       hold_words = 1'b1;
       #200;
       frame(IP4, 1528, 0, 0, 1, 1, 1);
       frame(IP4, 8 * last - 4, 0, 0, 1, 1, 1);
-      frame(IP4, 1528, 0, 0, last == 131, 1, 1);
+      frame(IP4, 1528, 0, 0, last == 132, 1, 1);
       drain;
       hold_words = 1'b0;
       drain;

@@ -394,7 +394,7 @@ SRAM_CHECKS = [
     ["Read data held at the input register", "a", "until 23.645"],
     ["Read capture setup, at ``3T + phase``", "a", "0.644"],
     ["Read capture hold", "a", "2.720"],
-    ["Bus handover after a read", "a", "-0.060"],
+    ["Bus handover after a read", "a", "6.607"],
     ["Write data into ``clk_sram_cap``", "a", "routed design"],
     ["Read data into ``clk_sram``", "a", "routed design"],
     ["Clock skew", "a", "no figure"],
@@ -541,17 +541,17 @@ def replaced(rows, label, column, value):
 
 def budget_cases():
     cases = [budget_case("budget_no_figure", 1, [
-        "ok      1.180 ns  Address setup", "FAIL   -0.060 ns  Bus handover after a read",
+        "ok      1.180 ns  Address setup", "ok      6.607 ns  Bus handover after a read",
         "FAIL              Clock skew", "FAIL              Receive setup, PHY 0", "ok      0.766 ns  Transmit setup",
         "ok      2.404 ns  Write data into ``clk_sram_cap``", "ok                figure tCO  (3.800 to 3.800, assumed)",
-        "check_budgets: FAIL (4 of"])]
+        "check_budgets: FAIL (3 of"])]
 
     sram = replaced(replaced(SRAM_FIGURES, "Clock skew", 1, "0.1"), "Clock skew", 2, "assumed")
     sram = replaced(sram, "SRAM clock to high impedance", 1, "2.8 max")
     checks = SRAM_CHECKS
     for label, slack in (("Address setup", "1.080"), ("Address hold", "2.634"), ("Write data setup", "0.413"),
                          ("Write data hold", "3.301"), ("Read capture setup", "0.544"), ("Read capture hold", "2.620"),
-                         ("Bus handover", "0.040"), ("Clock skew", "included above")):
+                         ("Bus handover", "6.707"), ("Clock skew", "included above")):
         checks = replaced(checks, label, 2, slack)
     rgmii = replaced(replaced(RGMII_FIGURES, "RXC to IDDRX1F", 1, "0.5 to 1.2"), "RXC to IDDRX1F", 2, "assumed")
     rgmii_checks = replaced(replaced(RGMII_CHECKS, "Receive setup", 2, "0.319"), "Receive hold", 2, "0.429")

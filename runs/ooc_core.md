@@ -170,3 +170,21 @@ Most of the growth is the key compare per candidate and the 15 bits of `T` carri
 - B seed 2 passes by 1.7 %, on a path inside `pd_table`. The table is being reworked for identical live frames, and none of these runs contains that version, so `make ooc-core` must be run again on it.
 - The floorplan puts only the table RAMs. The wheel and record RAMs are placed freely, and the wheel RAM output still sets 134 MHz in two of the floorplanned runs of e95be66.
 - Only seeds 1 and 2, out of context, no hold analysis, and no full place and route with these changes.
+
+## Commit 9887ea7 (the core of be16165 with simulation checks only)
+
+`make ooc-core CORE_OOC_LOGS="build/core/ooc-A-1.log build/core/ooc-B-1.log"`, seed 1, post-route, on the RTL of 9887ea7, whose core differs from be16165 only by checks under `ifndef SYNTHESIS`:
+
+| Variant | LUTs | FFs | Block RAM | clk (MHz) against 125 |
+|---|---|---|---|---|
+| A | 17,383 | 12,060 | 110 | 108.35 FAIL |
+| B | 18,426 | 13,169 | 114 | 120.47 FAIL |
+
+The figures equal those taken by hand at be16165, whose logs were lost. The worst paths are both inside `pd_table`, from the registered compare terms of one subtable through its tag compare tree:
+
+```
+A 9.23 ns: terms[1] flop -> quad -> partial -> quad -> hits of subtable 3 -> hit_any -> routing 2.64 -> chosen_q[3]
+B 8.30 ns: terms[2] flop -> quad -> partial -> hit_raw (2 LUTs) -> raw_way -> routing 1.75 -> comp -> comp_q[2]
+```
+
+In A the choice of subtable needs the hits of every subtable, and its route crosses from one subtable's rows to another's. A fix moves the compare tree's first levels into the cycle that registers the terms, so that the hits leave a register one LUT deep; it changes cycle 1 of the table, which the Murphi table model does not describe at that level, and was not made. On the full device the core clock is 93.75 MHz (10.67 ns period), which the eleventh attempt of `runs/pnr_full.md` met on all eight runs; out of context these paths would leave 1.44 ns (A) and 2.37 ns (B) of it.
