@@ -1,7 +1,7 @@
 # Shell regions, the same in both images. Each rectangle is (x0, y0, x1, y1) in tiles, inclusive.
 # A PHY's receive and transmit ports share the band above its bank, the SRAM pin logic sits
-# beside its bank and the arbiter and readers at the bottom centre, with the word FIFOs' output
-# registers beside their RAMs under the sram region. The core takes the rest.
+# beside its bank and the arbiter and readers at the bottom centre, with the taps' word FIFO RAMs
+# and their output registers to the right of it. The core takes the rest.
 REGIONS = {
     "phy0":     (2, 2, 17, 46),
     "phy1":     (18, 2, 33, 46),
@@ -14,7 +14,7 @@ REGIONS = {
     "sram_io0": (2, 47, 9, 93),
     "sram_io1": (117, 47, 124, 93),
     "sram":     (50, 72, 76, 93),
-    "word_fifo": (47, 76, 86, 88),
+    "word_fifo": (77, 76, 116, 88),
 }
 
 # First matching prefix wins. The statistics read multiplexer, the SRAM write stages and the
@@ -24,11 +24,14 @@ REGIONS = {
 FREE = ["u_host.u_stats.", "u_sram.stage_", "u_clocks.u_core_reset.", "u_clocks.u_sram_reset."]
 PREFIXES = [(prefix, None) for prefix in FREE]
 
-# Each tap's word FIFO RAMs are fixed on the row at Y82 by flow/synth.tcl. The fabric register
-# that takes their output is held beside them, because the 4.26 ns RAM output leaves room for
-# one short route only.
-WORD_FIFO_REGISTERS = [f"g_rx[{n}].g_tap.u_rx.g_tap.u_word_fifo.g_bram.g_out_reg." for n in range(6)]
-PREFIXES += [(prefix, "word_fifo") for prefix in WORD_FIFO_REGISTERS]
+# Every tap's word FIFO RAMs and the fabric register that takes their output share one small
+# region on the RAM row at Y82, right of the sram region, because the 4.26 ns RAM output leaves
+# room for one short route only. Left free, the three RAMs of one FIFO were spread over the die
+# and the register sat between them. Fixing the RAMs to sites in synthesis instead stalled the
+# placer's first legalisation for over 30 minutes, so the placer chooses the sites in the region.
+WORD_FIFO_CELLS = [f"g_rx[{n}].g_tap.u_rx.g_tap.u_word_fifo.{part}" for n in range(6)
+                   for part in ("mem", "g_bram.g_out_reg.")]
+PREFIXES += [(prefix, "word_fifo") for prefix in WORD_FIFO_CELLS]
 PREFIXES += [("u_sram.g_io[0].", "sram_io0"), ("u_sram.g_io[1].", "sram_io1"), ("u_sram.", "sram"),
              ("u_host.", "host"), ("u_clocks.", "clocks")]
 PREFIXES += [(f"g_rx[{n}].", f"phy{n}") for n in range(6)] + [(f"g_tx[{n}].", f"phy{n}") for n in range(6)]

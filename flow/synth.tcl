@@ -38,20 +38,6 @@ foreach {memory first second} {handle 31 40 link 22 13} {
     setattr -set BEL "\"X$x/Y82/EBR$e\"" "t:DP16KD" "*/u_core.u_table.u_$memory.mem.0.$k" %i
   }
 }
-
-# Each tap's word FIFO, three RAMs side by side on the row at Y82, right of the frame RAM and under
-# the sram region, so that each RAM's output (4.26 ns clock to output) reaches its fabric
-# register over a short route and the read side stays beside the arbiter. The write side, on the
-# tap's receive clock, has a whole 8 ns for the longer route from the tap.
-set taps [expr {$variant eq "B" ? 5 : 4}]
-set word_sites {49 0 51 1 53 2 55 3 58 0 60 1 62 2 64 3 69 0 71 1 73 2 75 3 78 0 80 1 82 2}
-for {set tap 0} {$tap < $taps} {incr tap} {
-  for {set k 0} {$k < 3} {incr k} {
-    set x [lindex $word_sites [expr {2 * (3 * $tap + $k)}]]
-    set e [lindex $word_sites [expr {2 * (3 * $tap + $k) + 1}]]
-    setattr -set BEL "\"X$x/Y82/EBR$e\"" "t:DP16KD" "*/g_rx?$tap?.g_tap.u_rx.g_tap.u_word_fifo.mem.0.$k" %i
-  }
-}
-select -assert-count [expr {78 + 3 * $taps}] t:DP16KD a:BEL %i
+select -assert-count 78 t:DP16KD a:BEL %i
 tee -o $out.stat stat
 write_json $out.json

@@ -99,3 +99,14 @@ A tap PHY therefore takes 1,453 LUTs and 3 block RAMs, of which 324 LUTs are the
 - Paths between clocks are not timed by nextpnr. The crossings are the async FIFOs, the handshake, the Gray-coded time and frame count, and the two-flop toggles and hold.
 - The budget figures above are those of the first round and were not repeated.
 - The name split of the FIFO cells was checked on the out-of-context netlists, not on the full design's.
+
+## The word FIFO's output register (0dafcf2)
+
+`make rxtx-ooc`, seed 1, post-route, on the RTL of 0dafcf2, where the word FIFO takes its block RAM output into a fabric register before `wr_data` (`pd_async_fifo` with `OUT_REG`):
+
+| Port | LUTs (TRELLIS_COMB) | FFs | rxc or clk_tx (MHz), target 166 | clk_sram (MHz), target 200 | clk_core (MHz) |
+|---|---|---|---|---|---|
+| `pd_rx_port`, tap | 1,538 | 2,021 | 188.01 | 166.92 FAIL | 283.45 |
+| `pd_tx_port`, tool | 493 | 709 | 183.59 | 226.60 | |
+
+`wr_data` now leaves the port from a flip-flop, so the SRAM stage no longer has to take it within the RAM's cycle. The receive port's sram side misses 200 MHz on the new path itself: the RAM's 4.26 ns clock to output and a route of 1.73 ns to the register 18 tiles away (5.99 ns). A register next to the RAM would still leave 0.74 ns at 200 MHz for the route, so this path meets 200 MHz only with the RAM's own output register (`REGMODE_B = OUTREG`, 0.72 ns clock to output in the speed grade 8 database), which Yosys does not infer. At the sram clock of 150 MHz it leaves 2.41 ns for the route, which the full-device flow keeps short by fixing the RAMs and holding the register beside them (`runs/pnr_full.md`).

@@ -222,6 +222,29 @@ The first is the SRAM unit's choice of the next tap to write: the pick, a carry-
 
 On the routed seed 1 of each variant, `make crossings-A` and `make crossings-B` pass: A 6,245 paths in 215 groups, B 6,944 in 234, no group failing. The fallback routed within its clocks in the same call (core 158.60 MHz, usb 182.68 MHz) and was packed.
 
+## Twelfth attempt, commit cc64950: the write arbitration beside the arbiter, a register after each word FIFO RAM
+
+The RTL of cc64950 (the SRAM write requests kept as the arbiter's own flops, the stage emptied by a registered copy of the grant, a fabric register after each word FIFO's block RAM; `runs/ooc_sram.md`), synthesized again (A 20,351 LUT4, 3,620 CCU2C, 26,705 flip-flops, 132 block RAMs; B 20,853, 3,820, 28,173, 134). Seeds 1 to 4 of both variants ran in one `make -j12 PNR_THREADS=1 flash build/release/...` call, router1, one thread each; every run routed.
+
+| Clock | Target (MHz) | A 1 | A 2 | A 3 | A 4 | B 1 | B 2 | B 3 | B 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| core | 93.75 | 102.48 | 104.92 | 108.20 | 106.01 | 100.45 | 103.73 | 92.88 FAIL | 89.92 FAIL |
+| sram | 150 | 144.28 FAIL | 143.99 FAIL | 145.48 FAIL | 137.51 FAIL | 137.84 FAIL | 139.55 FAIL | 142.25 FAIL | 151.17 |
+| tx | 125 | 178.06 | 189.86 | 180.41 | 177.12 | 158.18 | 156.94 | 155.71 | 154.66 |
+| rx 0 to 5 | 125 | 154.23 to 240.62 | 138.39 to 236.97 | 144.95 to 234.52 | 136.18 to 236.29 | 150.88 to 237.02 | 145.84 to 240.91 | 150.35 to 224.01 | 162.36 to 230.15 |
+| usb | 60 | 159.16 | 147.82 | 133.74 | 139.98 | 162.34 | 163.35 | 154.63 | 160.05 |
+
+The write arbitration no longer appears: on every run the worst sram path is a word FIFO's RAM output into its new fabric register, which the placer put 20 to 50 tiles from the RAM, because the three RAMs of one FIFO were scattered over the die (tap 1 of B seed 1: X31/Y22, X69/Y22 and X49/Y82) and the register's flops went to the middle:
+
+```
+A seed 1, 6.93 ns: clk-to-q 4.26 g_rx[1]...u_word_fifo.mem.0.1 [28, 22] -> routing 2.67 -> g_out_reg.reg_data [28, 51]
+A seed 4, 7.27 ns: clk-to-q 4.26 g_rx[2]...u_word_fifo.mem.0.1 [71, 22] -> routing 3.17 -> g_out_reg.reg_data [48, 48]
+B seed 1, 7.26 ns: clk-to-q 4.26 g_rx[1]...u_word_fifo.mem.0.1 [69, 22] -> routing 2.99 -> g_out_reg.reg_data [48, 47]
+B seed 4, 6.62 ns: clk-to-q 4.26 g_rx[4]...u_word_fifo.mem.0.1 [82, 22] -> routing 2.35 -> g_out_reg.reg_data [69, 40]  (met)
+```
+
+The core misses of B seeds 3 and 4 are the statistics read path: the register file's address, the dense index of `pd_stats` (six LUTs) and a route of 3.8 to 4.4 ns to one group's copy of the select (10.77 and 11.12 ns). Fixes: the dense index registered once before its copies (0dafcf2), and the word FIFOs kept together with their registers. The first form of the second fix, in 0dafcf2, fixed each tap's three RAMs to sites side by side on the row at Y82 in synthesis and held the registers in a `word_fifo` region beside them. All eight runs of that netlist stalled in the analytical placer's first legalisation: none had finished its first iteration after 38 minutes, where the twelfth attempt took 68 s. Runs by hand on B seed 1 showed the cause: the synthesized netlist without the fixed sites passed its first iteration in 15 s with the same regions script, and a script that holds the RAMs and the registers in one region (77, 76) to (116, 88) right of the sram region, instead of fixing sites, passed it in 30 s. The next commit uses that region. 0dafcf2 also leaves an idle cycle between a read and a following write (`doc/pinout.rst`, Bus handover).
+
 ## Fallback image
 
 `make pnr-fallback` (same options as the variants, seed 1) on a working tree close to commit d26ad8a, with the `flow/regions.py` of that time, routed the fallback within its clocks: core 163.2 MHz against 93.75 and usb 138.2 MHz against 60. It was rerun at be16165 inside `make flash` (eleventh attempt): core 158.60 MHz, usb 182.68 MHz, packed.
