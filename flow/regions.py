@@ -14,7 +14,7 @@ REGIONS = {
     "sram_io0": (2, 47, 9, 93),
     "sram_io1": (117, 47, 124, 93),
     "sram":     (50, 72, 76, 93),
-    "word_fifo": (77, 76, 116, 88),
+    "word_fifo": (77, 68, 120, 88),
 }
 
 # First matching prefix wins. The statistics read multiplexer, the SRAM write stages and the
@@ -24,11 +24,12 @@ REGIONS = {
 FREE = ["u_host.u_stats.", "u_sram.stage_", "u_clocks.u_core_reset.", "u_clocks.u_sram_reset."]
 PREFIXES = [(prefix, None) for prefix in FREE]
 
-# Every tap's word FIFO RAMs and the fabric register that takes their output share one small
-# region on the RAM row at Y82, right of the sram region, because the 4.26 ns RAM output leaves
-# room for one short route only. Left free, the three RAMs of one FIFO were spread over the die
-# and the register sat between them. Fixing the RAMs to sites in synthesis instead stalled the
-# placer's first legalisation for over 30 minutes, so the placer chooses the sites in the region.
+# Every tap's word FIFO RAMs and the fabric register that takes their output share one region
+# right of the sram region, because the 4.26 ns RAM output leaves room for one short route only.
+# Left free, the three RAMs of one FIFO were spread over the die and the register sat between
+# them. Fixing the RAMs to sites in synthesis instead stalled the placer's first legalisation
+# for over 30 minutes, and so did a region with 18 RAM sites for the 15 RAMs on B seed 1, so the
+# region spans the free RAM sites of two rows (32 sites, at Y70 and Y82) and the placer chooses.
 WORD_FIFO_CELLS = [f"g_rx[{n}].g_tap.u_rx.g_tap.u_word_fifo.{part}" for n in range(6)
                    for part in ("mem", "g_bram.g_out_reg.")]
 PREFIXES += [(prefix, "word_fifo") for prefix in WORD_FIFO_CELLS]
