@@ -306,9 +306,9 @@ nextpnr 0.11 ignores region commands in a pin file, so the regions are set by ``
      - 50-76
      - 72-93
      - arbiter, write stages, readers and their FIFOs
-   * - ``word_fifo``
-     - 77-120
-     - 68-88
-     - every tap's word FIFO RAMs (three per tap, in 32 free RAM sites on the rows at y 70 and 82) and the fabric register that takes their output
+   * - ``word_fifo_w``, ``word_fifo_e``
+     - 2-20, 94-116
+     - 44-72
+     - the word FIFO RAMs (three per tap) of taps 0 to 2 and of taps 3 and 4, on the free RAM sites of the rows at y 46 and 70 (16 and 20 sites), and the fabric register that takes their output
 
 The core is placed freely in the rest of the die, which holds most of the block RAM columns between rows 22 and 82. The sizes follow the unit estimates of the plan with room to spare. They were checked only against the units as they stood when the regions were written.

@@ -1,7 +1,7 @@
 # Shell regions, the same in both images. Each rectangle is (x0, y0, x1, y1) in tiles, inclusive.
 # A PHY's receive and transmit ports share the band above its bank, the SRAM pin logic sits
 # beside its bank and the arbiter and readers at the bottom centre, with the taps' word FIFO RAMs
-# and their output registers to the right of it. The core takes the rest.
+# and their output registers on each side of the table. The core takes the rest.
 REGIONS = {
     "phy0":     (2, 2, 17, 46),
     "phy1":     (18, 2, 33, 46),
@@ -14,7 +14,8 @@ REGIONS = {
     "sram_io0": (2, 47, 9, 93),
     "sram_io1": (117, 47, 124, 93),
     "sram":     (50, 72, 76, 93),
-    "word_fifo": (77, 68, 120, 88),
+    "word_fifo_w": (2, 44, 20, 72),
+    "word_fifo_e": (94, 44, 116, 72),
 }
 
 # First matching prefix wins. The statistics read multiplexer, the SRAM write stages and the
@@ -24,15 +25,17 @@ REGIONS = {
 FREE = ["u_host.u_stats.", "u_sram.stage_", "u_clocks.u_core_reset.", "u_clocks.u_sram_reset."]
 PREFIXES = [(prefix, None) for prefix in FREE]
 
-# Every tap's word FIFO RAMs and the fabric register that takes their output share one region
-# right of the sram region, because the 4.26 ns RAM output leaves room for one short route only.
-# Left free, the three RAMs of one FIFO were spread over the die and the register sat between
-# them. Fixing the RAMs to sites in synthesis instead stalled the placer's first legalisation
-# for over 30 minutes, and so did a region with 18 RAM sites for the 15 RAMs on B seed 1, so the
-# region spans the free RAM sites of two rows (32 sites, at Y70 and Y82) and the placer chooses.
-WORD_FIFO_CELLS = [f"g_rx[{n}].g_tap.u_rx.g_tap.u_word_fifo.{part}" for n in range(6)
-                   for part in ("mem", "g_bram.g_out_reg.")]
-PREFIXES += [(prefix, "word_fifo") for prefix in WORD_FIFO_CELLS]
+# Each tap's word FIFO RAMs and the fabric register that takes their output are held in a region
+# on its side of the die, on the free RAM sites of the rows at Y46 and Y70 left and right of the
+# table, between the taps and the sram region. The 4.26 ns RAM output leaves room for one short
+# route only: left free, the three RAMs of one FIFO were spread over the die and the register
+# sat between them. One region for all taps right of the sram region put the taps on the left
+# 80 tiles from their RAMs, which failed the rx and sram clocks on the FIFOs' control paths.
+# Fixing the RAMs to sites in synthesis stalled the placer's first legalisation.
+WORD_FIFO_SIDE = {0: "word_fifo_w", 1: "word_fifo_w", 2: "word_fifo_w",
+                  3: "word_fifo_e", 4: "word_fifo_e", 5: "word_fifo_e"}
+PREFIXES += [(f"g_rx[{n}].g_tap.u_rx.g_tap.u_word_fifo.{part}", side) for n, side in WORD_FIFO_SIDE.items()
+             for part in ("mem", "g_bram.g_out_reg.")]
 PREFIXES += [("u_sram.g_io[0].", "sram_io0"), ("u_sram.g_io[1].", "sram_io1"), ("u_sram.", "sram"),
              ("u_host.", "host"), ("u_clocks.", "clocks")]
 PREFIXES += [(f"g_rx[{n}].", f"phy{n}") for n in range(6)] + [(f"g_tx[{n}].", f"phy{n}") for n in range(6)]
@@ -158,7 +161,8 @@ REGION_SOURCES = {
     "sram_io0": {"pd_sram_io.sv", "pd_reset_sync.sv", "pd_oddr.sv"},
     "sram_io1": {"pd_sram_io.sv", "pd_reset_sync.sv", "pd_oddr.sv"},
     "clocks":   {"pd_clocks.sv", "pd_reset_sync.sv", "pd_clock_monitor.sv", "pd_sync.sv"},
-    "word_fifo": {"pd_async_fifo.sv"},
+    "word_fifo_w": {"pd_async_fifo.sv"},
+    "word_fifo_e": {"pd_async_fifo.sv"},
 }
 
 
@@ -177,7 +181,7 @@ claims = {}
 released = {name: 0 for name in REGION_SOURCES}
 for cell_name, cell in cells:
     region = region_of(cell_name)
-    if split_unit(cell_name) and cell_name not in near and region != "word_fifo":
+    if split_unit(cell_name) and cell_name not in near and region not in ("word_fifo_w", "word_fifo_e"):
         region = None
     if region in REGION_SOURCES and not rtl_sources(cell) <= REGION_SOURCES[region]:
         released[region] += 1

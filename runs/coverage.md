@@ -91,3 +91,7 @@ Each check was made to fail once on a bad input:
 ## Not run
 
 We did not run the target on a committed tree or from a clean checkout, as a release requires, and the figure will move with the RTL. Icarus was not used. Expression and toggle coverage were not measured, and Verilator does not instrument continuous assignments, so `assign` statements, which carry much of the datapath logic, are outside this figure.
+
+## Commit a3e11a0
+
+`make coverage COV_JOBS=4` ran in the working checkout at a3e11a0, whose RTL, testbench and cases equal those of 0dafcf2 (the commits after it change only `flow/regions.py` and documents). Every case in `tests/cases` passed, 36 in variant A and 34 in variant B, and the merged line coverage of the RTL is 95.80 % (2,167 of 2,262 instrumented lines) against the bar of 90 %. The run took 15 minutes (20:46 to 21:01 by the machine's clock) while nine place-and-route jobs shared the machine. It was not run from a clean clone.

@@ -245,6 +245,27 @@ B seed 4, 6.62 ns: clk-to-q 4.26 g_rx[4]...u_word_fifo.mem.0.1 [82, 22] -> routi
 
 The core misses of B seeds 3 and 4 are the statistics read path: the register file's address, the dense index of `pd_stats` (six LUTs) and a route of 3.8 to 4.4 ns to one group's copy of the select (10.77 and 11.12 ns). Fixes: the dense index registered once before its copies (0dafcf2), and the word FIFOs kept together with their registers. The first form of the second fix, in 0dafcf2, fixed each tap's three RAMs to sites side by side on the row at Y82 in synthesis and held the registers in a `word_fifo` region beside them. All eight runs of that netlist stalled in the analytical placer's first legalisation: none had finished its first iteration after 38 minutes, where the twelfth attempt took 68 s. Runs by hand on B seed 1 showed the cause: the synthesized netlist without the fixed sites passed its first iteration in 15 s with the same regions script, and a script that holds the RAMs and the registers in one region (77, 76) to (116, 88) right of the sram region, instead of fixing sites, passed it in 30 s. The next commit uses that region. 0dafcf2 also leaves an idle cycle between a read and a following write (`doc/pinout.rst`, Bus handover).
 
+## Thirteenth attempt, commit a3e11a0: the word FIFOs in one region right of the sram region
+
+The RTL of 0dafcf2 (the bus handover cycle, the statistics' dense index register), synthesized without fixed RAM sites (A 20,396 LUT4, 3,623 CCU2C, 26,714 flip-flops, 132 block RAMs; B 20,854, 3,820, 28,183, 134), with every tap's word FIFO RAMs and output registers held in one region from (77, 68) to (120, 88). Seeds 1 to 4 of both variants ran side by side; seven routed, and B seed 3 was stopped in routing once the others had shown the result.
+
+| Clock | Target (MHz) | A 1 | A 2 | A 3 | A 4 | B 1 | B 2 | B 4 |
+|---|---|---|---|---|---|---|---|---|
+| core | 93.75 | 110.14 | 112.51 | 110.85 | 111.74 | 103.51 | 109.91 | 107.02 |
+| sram | 150 | 115.47 FAIL | 118.74 FAIL | 119.40 FAIL | 121.42 FAIL | 114.93 FAIL | 124.29 FAIL | 125.82 FAIL |
+| tx | 125 | 181.95 | 189.36 | 187.83 | 180.93 | 160.54 | 154.85 | 163.16 |
+| rx 0 to 5 | 125 | 103.78 to 223.86 FAIL | 109.48 to 228.83 FAIL | 97.31 to 210.35 FAIL | 101.35 to 210.75 FAIL | 98.73 to 214.73 FAIL | 109.04 to 237.02 FAIL | 107.81 to 216.92 FAIL |
+| usb | 60 | 168.01 | 154.99 | 160.00 | 166.42 | 144.91 | 136.72 | 155.71 |
+
+The core clock is met on every run, with the statistics path gone. The region made things worse: taps 0 to 2 sit at the left edge, 60 to 110 tiles from their RAMs, so the FIFO's control paths cross that distance in one cycle. On the sram side the read enable of tap 0's FIFO was placed beside the tap and routed 4.6 to 4.9 ns to the RAM (7.95 to 8.70 ns in all); on the rx side the write logic of taps 0 to 2 missed 125 MHz (97.31 to 124.08 MHz):
+
+```
+A seed 1, sram 8.66 ns: g_rx[0]...u_word_fifo.g_bram.out_valid [53, 45] -> ... -> LUT [7, 45] -> routing 4.91 -> g_rx[0]...u_word_fifo.mem.0.2 [87, 82]
+B seed 1, rxc[1] 10.13 ns: g_rx[1]...u_parser.stop_2 [19, 19] -> ... -> g_rx[1]...u_word_fifo.wr_ptr_gray [18, 45]
+```
+
+The next commit holds each tap's word FIFO RAMs and register in a region on its own side of the die, on the free RAM sites of the rows at Y46 and Y70 beside the table: taps 0 to 2 in (2, 44) to (20, 72) with 16 RAM sites, taps 3 and 4 in (94, 44) to (116, 72) with 20.
+
 ## Fallback image
 
 `make pnr-fallback` (same options as the variants, seed 1) on a working tree close to commit d26ad8a, with the `flow/regions.py` of that time, routed the fallback within its clocks: core 163.2 MHz against 93.75 and usb 138.2 MHz against 60. It was rerun at be16165 inside `make flash` (eleventh attempt): core 158.60 MHz, usb 182.68 MHz, packed.
