@@ -38,39 +38,41 @@ It lints both variants, runs the unit testbenches, the model's unit tests, the t
 
 ## Status
 
-Each figure names the commit or run it comes from. CI (`.ci/run`, clean clone, CI=true, empty HOME) passed at commit 4cd2717 in 695 s (22 A and 17 B cases), while nine place-and-route jobs shared the machine; the commit after it changes only the README, run records and placement pictures.
+Each figure names the commit or run it comes from. CI (`.ci/run`, clean clone, CI=true, empty HOME) passed at commit 9c62bb1 in 684 s (22 A and 17 B cases), while eight place-and-route jobs shared the machine; the commits after it change `flow/regions.py`, run records, documents and placement pictures.
 
 Met:
 
-- Both variants build from one source: lint, synthesis (`synth_ecp5 -nowidelut`) and packing pass in CI at 2d01de6. After synthesis A has 19,982 LUT4, 3,620 CCU2C, 26,544 flip-flops and 132 block RAMs, B 20,392, 3,832, 27,899 and 134 (the RTL of 2d01de6, `runs/pnr_full.md`).
-- The top-level testbench passes all 39 CI cases (22 in A, 17 in B) in Verilator at 4cd2717, checking every tool-port frame, its order, its wire time against ts + W + T and every counter. They include the three races that the requirements name (`a_release_race`, `b_release_race`, `b_replace_expiry`, beside the full-bucket cases), a reset of each clock domain alone with an access in its first cycle after (rx, sram and usb in A, core in B, tx in both), the two ownership counterexamples at their smallest size, and short forms of the identical-frames case and its release race. Every case in `tests/cases` (66: 34 in A, 32 in B) passes in Verilator on the RTL of 2d01de6 (`tb/run_cases.py` over the whole folder in the CI clone). They pass again, all 66, at 8b6d850, which adds a copy of `x` per table way.
-- Identical live frames of one digest are tracked exactly, up to a full window of them on every tap, in the model (147 unit tests), the RTL (`table_tb`, `core_tb`) and the top-level cases `*_chain_*` (design review S2, C1 to C4, D1 to D4). Both Murphi models passed `make model` again at 0a3a112, after the table model was read against the table, merge and wheel RTL of 8389e69 and made to write `handle[y]` and `link[newest]` on every lookup as the RTL does, and `make model-planted` caught its seven plants (`runs/model_murphi.md`). The table's input register, due times and the merge's key order stay outside the models. The table RTL changed after 8389e69 (445926c, be16165: copies of its controls and addresses per subtable and slice, the same schedule), and the comparison was not repeated.
-- The digest-mask extension is built (4d9272b): `EXCLUDE` bit 3 takes an outer VLAN tag (0x8100 or 0x88A8) out of the digest, so a tagged copy and its untagged copy match, and bit 4 skips the IPv4 identification. It is in the specification, the interface, the model (`model/tests/test_digest_mask.py`), the parser and register file, the unit testbenches and four CI cases (`a_vlan_id_skip`, `b_vlan_id_skip` and the same with the bits clear, `*_off`). The guard in W grew from 16 to 17 cycles (W from 938 to 93,767), because an untagged copy ends three cycles before its tagged copy, so 21 generated cases were regenerated. The eleventh place-and-route attempt carries it; the tenth does not.
+- Both variants build from one source: lint, synthesis (`synth_ecp5 -nowidelut`) and packing pass in CI at 9c62bb1. After synthesis A has 20,396 LUT4, 3,623 CCU2C, 26,714 flip-flops and 132 block RAMs, B 20,854, 3,820, 28,183 and 134 (the RTL of 0dafcf2, `runs/pnr_full.md`, thirteenth and fourteenth attempts).
+- Variant A meets every clock on all four seeds of the fourteenth attempt (2cb91ee): core 104.43 to 107.57 MHz against 93.75, sram 158.05 to 172.41 against 150, tx, every rx and usb (`runs/pnr_full.md`). Variant B meets every clock on seed 2 (core 106.71, sram 152.07) and every clock but sram on seeds 1, 3 and 4 (below).
+- The top-level testbench passes all 39 CI cases (22 in A, 17 in B) in Verilator at 9c62bb1, checking every tool-port frame, its order, its wire time against ts + W + T and every counter. They include the three races that the requirements name (`a_release_race`, `b_release_race`, `b_replace_expiry`, beside the full-bucket cases), a reset of each clock domain alone with an access in its first cycle after (rx, sram and usb in A, core in B, tx in both), the two ownership counterexamples at their smallest size, and short forms of the identical-frames case and its release race.
+- Every case in `tests/cases` passes in Verilator on the RTL of 0dafcf2, which is the RTL of every later commit (70 cases: 36 in A, 34 in B), and the testbench covers 95.80 % of the RTL's instrumented lines (2,167 of 2,262) against 90 % (`make coverage` at a3e11a0 in the working checkout, `runs/coverage.md`).
+- Identical live frames of one digest are tracked exactly, up to a full window of them on every tap, in the model (147 unit tests), the RTL (`table_tb`, `core_tb`) and the top-level cases `*_chain_*` (design review S2, C1 to C4, D1 to D4). Both Murphi models passed `make model` at 0a3a112 and `make model-planted` caught its seven plants (`runs/model_murphi.md`). The table RTL changed after the models were compared with it (8389e69); the whole diff to 9887ea7 was read against the table model, every change is a copy of a register loaded under the same enable, and a simulation check now holds every copy equal to its original (`runs/model_murphi.md`). The table's input register, due times and the merge's key order stay outside the models.
+- The digest-mask extension is built (4d9272b): `EXCLUDE` bit 3 takes an outer VLAN tag (0x8100 or 0x88A8) out of the digest, so a tagged copy and its untagged copy match, and bit 4 skips the IPv4 identification, with the guard in W at 17 cycles (W from 938 to 93,767).
 - Every port has its pin and I/O standard, each SRAM sits in its own bank, the configuration flash pins are in bank 8, and every SRAM pin is driven and captured by an I/O-cell register (`make pins`, `make pack-A`, `make pack-B`).
-- On the RTL of be16165, with the digest-mask extension, every run of both variants on seeds 1 to 4 routes and meets the core, tx, every rx and the usb clock (core 103.18 to 110.05 MHz in A and 101.20 to 106.29 in B against 93.75; `runs/pnr_full.md`, eleventh attempt). The sram clock is not met (below).
-- Out of context: the SRAM unit meets 200 MHz in both variants on the committed seed (A 205.93, B 202.02 MHz at 39ef75d, `runs/ooc_sram.md`). The receive and transmit ports meet 166 MHz on rxc and tx and 200 MHz on the sram side, seed 1, on the RTL of 8b6d850 (`runs/ooc_rx_tx.md`).
-- The clock-crossing check passes on the routed seed 1 of both variants at be16165 (A 215 groups, B 234, none failing; `runs/pnr_full.md`, eleventh attempt), and on three earlier routed results of A (`runs/signoff.md`).
-- The fallback image (`pd_fallback_top`, clocks and host bridge) places and routes within its clocks and is packed (core 158.60, usb 182.68 MHz at be16165, `runs/pnr_full.md`, fallback section), and the flash layout, boot order and flash transfer command are specified.
-- The planted-bug check catches its four active rows in CI at 2d01de6 (`runs/mutants.md`).
-- The netlist smoke test passes in both variants on the synthesized netlist of the RTL of 8b6d850 (`make tb-netlist-smoke`: `a_oversubscribed` in 192.5 s, `b_oversubscribed` in 222.8 s of wall time). Variant B needed the testbench to read the core's transmit hold through a vector, because the netlist's one-bit port has no range.
-- The testbench covers 95.5 % of the RTL's instrumented lines over both variants (2,108 of 2,207), against 90 %, in `make coverage` on a clean clone of ae56c57 with all 66 cases passing (`runs/coverage.md`).
+- The SRAM bus turns round in an idle cycle both ways since 0dafcf2, so the bus handover after a read has 6.607 ns with every figure at its limit (it was 0.060 ns short), and `pd_sram` checks both idle cycles in simulation (`doc/pinout.rst`, Bus handover).
+- Out of context on seed 1: the SRAM unit meets 200 MHz in both variants at cc64950 (A 211.42, B 208.03 MHz, `runs/ooc_sram.md`), and the transmit port meets 166 and 200 MHz at 0dafcf2 (`runs/ooc_rx_tx.md`).
+- The clock-crossing check passes on the routed seed 1 of both variants of the fourteenth attempt (A 214 groups, B 236, none failing; `runs/signoff.md`).
+- The fallback image (`pd_fallback_top`, clocks and host bridge) places and routes within its clocks and is packed (core 190.59, usb 176.24 MHz at 2cb91ee, `runs/pnr_full.md`), and the flash layout, boot order and flash transfer command are specified.
+- The planted-bug check catches its four active rows in CI (`runs/mutants.md`), and the netlist smoke test passed in both variants on the netlist of 8b6d850 (`make tb-netlist-smoke`; not rerun since).
 
-Open, with the known issues below: the sram clock on the full device (every other clock is met), and so the flash image.
+Open, with the known issues below: the sram clock of variant B on its committed seed, and so the flash image.
 
 ## Known issues
 
 | Issue | Reason |
 |---|---|
-| Full-device timing is not met on the sram clock: 127.29 to 136.37 MHz against 150 on all eight runs of be16165 (seeds 1 to 4 of both variants, router1); every other clock is met on all eight | two paths, both recorded with their fixes in `runs/pnr_full.md` (eleventh attempt): the SRAM unit's write pick (carry-chain arbitration and two LUTs into `stage_next` and the stage flops, 7.65 to 7.84 ns in A) and a word FIFO's block RAM read (4.26 ns clock to output) routed 20 to 30 tiles to the SRAM stage (7.33 to 7.57 ns in B). Neither fix is made. The release's rule of every clock on the committed seed and one other is not met. Router2 does not finish on these netlists; router1 does |
+| Variant B misses the sram clock on seeds 1, 3 and 4 of the fourteenth attempt (145.22, 148.04 and 143.60 MHz against 150, 2cb91ee); it meets every clock on seed 2, and variant A meets every clock on all four seeds. The release rule (every clock on the committed seed and one other) therefore holds for A and not for B | a loop inside the PHY 5 frame FIFO's write side: synthesis named its pointer flops after the net `u_sram.fw_valid`, so `flow/regions.py` held them in the sram region 17 to 26 tiles from the FIFO's adder (`runs/pnr_full.md`, fourteenth attempt). The fix, releasing library FIFO cells named for the sram unit outside its own FIFO instances, is written up there and was not part of a landed run |
+| `make flash` has not produced a flash image | at 2cb91ee the fallback routed and packed and `pnr-A` passed, but `pnr-B` failed timing on the sram clock, so the shell check and `ecpmulti` did not run |
 | A repeated frame whose primary's bucket is full is untracked, and its copies pass: at worst 3.8 % of the repeats (variant B, five taps of 64-byte frames at line rate, repeat gap 538 us, `make rates`) | the second live frame of a digest needs a companion in its primary's own bucket, because a release reads only that bucket (design review D1). No fix that keeps each operation to the buckets it reads has been found |
-| Out of context the core misses 125 MHz: A 108.35, B 120.47 MHz (seed 1, `make ooc-core` run by hand on the RTL of be16165; the logs were on a machine since replaced). Earlier, 121.18 / 121.80 (A) and 120.83 / 119.13 (B) at 8b6d850 | the worst path runs from the table's compare terms through the hits and `hit_any` into the chosen subtable across subtables. On the full device the core clock (93.75 MHz) is met on every run of be16165 with 8 to 17 % to spare |
+| Out of context the core misses 125 MHz: A 108.35, B 120.47 MHz (seed 1, `make ooc-core` at 9887ea7, `runs/ooc_core.md`) | the table's compare tree and the choice of subtable across subtables (A 9.23 ns, B 8.30 ns). On the full device the core clock (93.75 MHz) is met on every run of the fourteenth attempt with 10 to 17 % to spare |
+| Out of context the receive port's sram side misses 200 MHz: 166.92 MHz (seed 1, 0dafcf2, `runs/ooc_rx_tx.md`) | the word FIFO's block RAM output (4.26 ns clock to output) into its fabric register; only the RAM's own output register would meet 200 MHz, and Yosys does not infer it. On the full device the path takes 5.80 to 6.02 ns in A against 6.67 |
 | Table margin during a W decrease ramp is 1.35 | 23.44 M operations/s against the 17.4 M/s ramp peak; the requirement's 1.5 times the 14.88 M/s worst case is met (1.58) |
-| The routed budget check (`make budgets-A`, `make budgets-B`) fails | the SRAM clock skew and RXC insertion delay have no figure from nextpnr, and the bus handover after a read is 0.060 ns short with every figure at its limit (`runs/signoff.md`); not rerun on the be16165 results |
-| `make flash` has not produced a flash image | at be16165 the fallback routed and packed, but `pnr-A` failed timing on the sram clock, so no variant bitstream, shell check or `ecpmulti` step ran |
+| The routed budget check (`make budgets-A`, `make budgets-B`) fails on 13 of 68 lines | the SRAM clock skew and the RXC insertion delay have no figure from nextpnr or the database (`runs/signoff.md`); the other 55 lines pass on seed 1 of 2cb91ee |
 | The boot order, the jump to the fallback on a bad image and the flash transfer have not been tried on a board | they rest on the device's dual-boot behaviour as `ecpmulti` lays it out and on an assumed 128-Mbit flash |
 | Frames lost from a frame FIFO at an engine reset are not counted | the engine reset clears the count owed |
 | A counter read just after a skipped domain rejoins can mix two snapshots | the domain updates its copy when it acknowledges late |
 | Not covered by a case: a late companion write followed 4 to 6 cycles later by an operation on the same bucket index of another subtable (design review D3, covered by the Murphi table model only), and the full-length run of identical frames on every tap at line rate with a W decrease (C3) | time |
-| Not run: full cases in Icarus (1.7 us of simulated time per second); every case in `tests/cases` and coverage at the commits after 4d9272b (the CI cases pass at 4cd2717; all 70 cases passed on the extension's working tree before 4d9272b) | time |
+| Not run: full cases in Icarus (1.7 us of simulated time per second); the netlist smoke test after 8b6d850; the Murphi models after 0a3a112 (the models did not change) | time |
 | nextpnr reports no hold analysis for this device | hold is not checked by the flow |
+| Icarus prints the SRAM unit's simulation checks (`$error`) without failing `make unit-sram`; Verilator stops on them, so the target fails | Icarus does not stop on `$error`; the target needs both simulators to pass |
 | The synthesized design is below the requirements' LUT estimates (48,100 / 49,500) | the estimates are recorded against the figures in the specification; no logic is added to reach them |

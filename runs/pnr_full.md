@@ -266,10 +266,33 @@ B seed 1, rxc[1] 10.13 ns: g_rx[1]...u_parser.stop_2 [19, 19] -> ... -> g_rx[1].
 
 The next commit holds each tap's word FIFO RAMs and register in a region on its own side of the die, on the free RAM sites of the rows at Y46 and Y70 beside the table: taps 0 to 2 in (2, 44) to (20, 72) with 16 RAM sites, taps 3 and 4 in (94, 44) to (116, 72) with 20.
 
+## Fourteenth attempt, commit 2cb91ee: each tap's word FIFO on its own side
+
+The RTL and netlists of the thirteenth attempt, with taps 0 to 2's word FIFO RAMs and output registers held in (2, 44) to (20, 72) and those of taps 3 and 4 in (94, 44) to (116, 72). Seeds 1 to 4 of both variants in one `make -j12 PNR_THREADS=1 flash build/release/...` call, router1, one thread each; all eight routed.
+
+| Clock | Target (MHz) | A 1 | A 2 | A 3 | A 4 | B 1 | B 2 | B 3 | B 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| core | 93.75 | 104.43 | 105.10 | 107.57 | 106.16 | 109.28 | 106.71 | 106.17 | 103.53 |
+| sram | 150 | 158.05 | 167.56 | 172.41 | 166.03 | 145.22 FAIL | 152.07 | 148.04 FAIL | 143.60 FAIL |
+| tx | 125 | 181.19 | 179.05 | 175.81 | 189.25 | 158.91 | 150.26 | 160.59 | 161.11 |
+| rx 0 to 5 | 125 | 157.88 to 236.91 | 157.83 to 206.87 | 143.27 to 225.68 | 158.05 to 224.57 | 145.33 to 225.38 | 153.59 to 222.72 | 152.98 to 224.06 | 156.81 to 215.29 |
+| usb | 60 | 161.52 | 136.65 | 142.96 | 142.88 | 160.69 | 157.55 | 161.58 | 158.45 |
+
+Variant A meets every clock on all four seeds, so its part of the release rule holds. Variant B meets every clock on seed 2 only; the committed seed 1 misses the sram clock by 0.22 ns, and seeds 3 and 4 by 0.09 and 0.30 ns. The word FIFO path is short now (A: 5.80 to 6.02 ns, the RAM's 4.26 ns and 1.5 to 1.8 ns of route). B's three misses are all one loop inside the PHY 5 frame FIFO's write side:
+
+```
+B seed 1, 6.89 ns: u_sram.fw_valid_... flop [74, 75] -> routing 1.61 -> g_tx[5]...u_fifo.wr_used_next carry chain [82, 57]
+  -> LUT [83, 59] -> routing 1.77 -> flop [74, 75]
+```
+
+The flops at [74, 75] are the FIFO's own write pointer and full flag (their source is `pd_async_fifo.sv` line 59 and `pd_sync.sv`), but synthesis named them after the net `u_sram.fw_valid`, so `flow/regions.py` held them in the sram region, while the FIFO's adder, named for `g_tx[5]`, was placed freely 17 to 26 tiles away. The guard added in be16165 let them through, because the sram unit uses the same library files for its own FIFOs. The fix releases a cell from the library FIFO or synchronizer that is named for the sram unit unless it lies below the unit's own FIFO instances (`u_sram.u_free.`, `u_sram.g_reader[`).
+
+On the routed seed 1, `make crossings-A` and `make crossings-B` pass (A 6,245 paths in 214 groups, B 6,944 in 236, none failing), and `make budgets-A` and `make budgets-B` fail on the 13 lines that have no figure (the SRAM clock skew and the receive setup and hold of six PHYs) and pass the other 55, among them the bus handover after a read at 6.607 ns. The fallback routed in the same call (core 190.59 MHz, usb 176.24 MHz) and was packed; `make flash` stopped after `pnr-B` failed, so the shell check and `ecpmulti` did not run. `runs/placement-A.png` and `runs/placement-B.png` are drawn from these seed 1 routes.
+
 ## Fallback image
 
-`make pnr-fallback` (same options as the variants, seed 1) on a working tree close to commit d26ad8a, with the `flow/regions.py` of that time, routed the fallback within its clocks: core 163.2 MHz against 93.75 and usb 138.2 MHz against 60. It was rerun at be16165 inside `make flash` (eleventh attempt): core 158.60 MHz, usb 182.68 MHz, packed.
+`make pnr-fallback` (same options as the variants, seed 1) on a working tree close to commit d26ad8a, with the `flow/regions.py` of that time, routed the fallback within its clocks: core 163.2 MHz against 93.75 and usb 138.2 MHz against 60. It was rerun at be16165 inside `make flash` (eleventh attempt): core 158.60 MHz, usb 182.68 MHz, packed, and at 2cb91ee (fourteenth attempt, with the statistics' dense index register): core 190.59 MHz, usb 176.24 MHz, packed.
 
 ## Not met, and what comes next
 
-At be16165 (eleventh attempt) every run of both variants routes with router1 and meets the core, tx, rx and usb clocks, so the release's rule fails on the sram clock alone (127.29 to 136.37 MHz against 150 on all eight). The two remaining paths and their fixes are given in that section: a fabric register beside each word FIFO's block RAM before the SRAM stage, and the write pick computed a cycle ahead. Router2 still does not finish on these netlists. nextpnr reports no hold analysis for this device, and the routed budget check of `runs/signoff.md` fails on the SRAM clock skew and RXC insertion terms, which have no figure; it was not rerun on the be16165 results.
+At 2cb91ee (fourteenth attempt) variant A meets every clock on seeds 1 to 4. Variant B meets every clock on seed 2 and misses the sram clock on seeds 1, 3 and 4 (143.60 to 148.04 MHz against 150) on the PHY 5 frame FIFO's write side, whose pointer flops the region script held in the sram region by their synthesized names. The fix is described in that section. Router2 still does not finish on these netlists, and nextpnr reports no hold analysis for this device. The routed budget check fails only on the 13 lines that have no figure.

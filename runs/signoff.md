@@ -124,3 +124,7 @@ Not checked:
 - Variant B has no routed result from r4 or r6, so the check has not been run on it since the earlier result at d6338bc, and the change has been seen routed on one seed of variant A only.
 - The check recognises a gate only in a single LUT4. A reset load built through a wide multiplexer or a carry chain is reported as unsynchronized.
 - That the reset lasts until the head has settled comes from the rejoin sequence in the specification and the receive port testbench, not from the check.
+
+## Routed seed 1 of 2cb91ee
+
+`make crossings-A`, `make crossings-B`, `make budgets-A` and `make budgets-B` on the routed seed 1 of both variants of the fourteenth attempt (`runs/pnr_full.md`). The crossing check passes: A 6,245 paths in 214 groups, B 6,944 in 236, none failing. The budget check fails in both on the same 13 of 68 lines, all without a figure: the SRAM clock skew and the receive setup and hold of the six PHYs. The bus handover after a read now passes at 6.607 ns, because a write waits a cycle after a read since 0dafcf2. The routed crossings between the two SRAM clocks in A leave 2.452 ns (write data into `clk_sram_cap`, 1.548 ns routed) and 1.857 ns (read data into `clk_sram`, 4.143 ns routed), in B 2.573 ns (1.427 ns routed) and 1.066 ns (4.934 ns routed).
