@@ -166,6 +166,14 @@ REGION_SOURCES = {
 }
 
 
+# The library FIFO and synchronizer serve several units, so a cell from them that synthesis named
+# for the sram unit is the sram unit's own only below its own FIFO instances. The frame FIFOs'
+# write sides in the transmit ports were named after the nets u_sram.fw_* and held in the sram
+# region away from the rest of their FIFO (B seed 1 of the fourteenth attempt, 6.89 ns).
+LIBRARY_SOURCES = {"pd_async_fifo.sv", "pd_sync.sv"}
+OWN_LIBRARY = {"sram": ("u_sram.u_free.", "u_sram.g_reader[")}
+
+
 def rtl_sources(cell):
     for item in cell.attrs:
         if item.first == "src":
@@ -184,6 +192,10 @@ for cell_name, cell in cells:
     if split_unit(cell_name) and cell_name not in near and region not in ("word_fifo_w", "word_fifo_e"):
         region = None
     if region in REGION_SOURCES and not rtl_sources(cell) <= REGION_SOURCES[region]:
+        released[region] += 1
+        region = None
+    elif (region in OWN_LIBRARY and rtl_sources(cell) & LIBRARY_SOURCES
+          and not cell_name.startswith(OWN_LIBRARY[region])):
         released[region] += 1
         region = None
     claims.setdefault(find(cell_name), set()).add(region)

@@ -50,7 +50,9 @@ class Port:
 class Cell:
     def __init__(self, name, data):
         self.name, self.type = name, data["type"]
-        self.params, self.attrs = data.get("parameters", {}), data.get("attributes", {})
+        # nextpnr gives attributes and parameters as pairs with first and second
+        self.params = [Pair(item) for item in data.get("parameters", {}).items()]
+        self.attrs = [Pair(item) for item in data.get("attributes", {}).items()]
         self.ports = []
 
 

@@ -38,12 +38,12 @@ It lints both variants, runs the unit testbenches, the model's unit tests, the t
 
 ## Status
 
-Each figure names the commit or run it comes from. CI (`.ci/run`, clean clone, CI=true, empty HOME) passed at commit 9c62bb1 in 684 s (22 A and 17 B cases), while eight place-and-route jobs shared the machine; the commits after it change `flow/regions.py`, run records, documents and placement pictures.
+Each figure names the commit or run it comes from. CI (`.ci/run`, clean clone, CI=true, empty HOME) passed at commit 41ad3cf in 708 s (22 A and 17 B cases), while nine place-and-route jobs shared the machine. The commit after it changes `flow/regions.py`, `scripts/check_shell.py`, run records, this file and a placement picture.
 
 Met:
 
-- Both variants build from one source: lint, synthesis (`synth_ecp5 -nowidelut`) and packing pass in CI at 9c62bb1. After synthesis A has 20,396 LUT4, 3,623 CCU2C, 26,714 flip-flops and 132 block RAMs, B 20,854, 3,820, 28,183 and 134 (the RTL of 0dafcf2, `runs/pnr_full.md`, thirteenth and fourteenth attempts).
-- Variant A meets every clock on all four seeds of the fourteenth attempt (2cb91ee): core 104.43 to 107.57 MHz against 93.75, sram 158.05 to 172.41 against 150, tx, every rx and usb (`runs/pnr_full.md`). Variant B meets every clock on seed 2 (core 106.71, sram 152.07) and every clock but sram on seeds 1, 3 and 4 (below).
+- Both variants build from one source: lint, synthesis (`synth_ecp5 -nowidelut`) and packing pass in CI at 41ad3cf. After synthesis A has 20,396 LUT4, 3,623 CCU2C, 26,714 flip-flops and 132 block RAMs, B 20,854, 3,820, 28,183 and 134 (the RTL of 0dafcf2, `runs/pnr_full.md`, thirteenth and fourteenth attempts).
+- Both variants meet every clock on the committed seed 1 and on other seeds with the `flow/regions.py` of this commit (`runs/pnr_full.md`, fifteenth attempt): A on seeds 1 to 4 (core 104.43 to 107.57 MHz against 93.75, sram 158.05 to 172.41 against 150), B on seeds 1, 3 and 4 (core 102.11 to 114.21, sram 154.23 to 157.16), with tx, every rx and usb met on all seven. B seed 2 had not finished routing when this was written. The release rule (the committed seed and at least one other) holds for both.
 - The top-level testbench passes all 39 CI cases (22 in A, 17 in B) in Verilator at 9c62bb1, checking every tool-port frame, its order, its wire time against ts + W + T and every counter. They include the three races that the requirements name (`a_release_race`, `b_release_race`, `b_replace_expiry`, beside the full-bucket cases), a reset of each clock domain alone with an access in its first cycle after (rx, sram and usb in A, core in B, tx in both), the two ownership counterexamples at their smallest size, and short forms of the identical-frames case and its release race.
 - Every case in `tests/cases` passes in Verilator on the RTL of 0dafcf2, which is the RTL of every later commit (70 cases: 36 in A, 34 in B), and the testbench covers 95.80 % of the RTL's instrumented lines (2,167 of 2,262) against 90 % (`make coverage` at a3e11a0 in the working checkout, `runs/coverage.md`).
 - Identical live frames of one digest are tracked exactly, up to a full window of them on every tap, in the model (147 unit tests), the RTL (`table_tb`, `core_tb`) and the top-level cases `*_chain_*` (design review S2, C1 to C4, D1 to D4). Both Murphi models passed `make model` at 0a3a112 and `make model-planted` caught its seven plants (`runs/model_murphi.md`). The table RTL changed after the models were compared with it (8389e69); the whole diff to 9887ea7 was read against the table model, every change is a copy of a register loaded under the same enable, and a simulation check now holds every copy equal to its original (`runs/model_murphi.md`). The table's input register, due times and the merge's key order stay outside the models.
@@ -51,23 +51,23 @@ Met:
 - Every port has its pin and I/O standard, each SRAM sits in its own bank, the configuration flash pins are in bank 8, and every SRAM pin is driven and captured by an I/O-cell register (`make pins`, `make pack-A`, `make pack-B`).
 - The SRAM bus turns round in an idle cycle both ways since 0dafcf2, so the bus handover after a read has 6.607 ns with every figure at its limit (it was 0.060 ns short), and `pd_sram` checks both idle cycles in simulation (`doc/pinout.rst`, Bus handover).
 - Out of context on seed 1: the SRAM unit meets 200 MHz in both variants at cc64950 (A 211.42, B 208.03 MHz, `runs/ooc_sram.md`), and the transmit port meets 166 and 200 MHz at 0dafcf2 (`runs/ooc_rx_tx.md`).
-- The clock-crossing check passes on the routed seed 1 of both variants of the fourteenth attempt (A 214 groups, B 236, none failing; `runs/signoff.md`).
+- The clock-crossing check passes on the routed seed 1 of both variants of the fourteenth and fifteenth attempts (A 214 groups, B 236, none failing; `runs/signoff.md`, `runs/pnr_full.md`).
 - The fallback image (`pd_fallback_top`, clocks and host bridge) places and routes within its clocks and is packed (core 190.59, usb 176.24 MHz at 2cb91ee, `runs/pnr_full.md`), and the flash layout, boot order and flash transfer command are specified.
 - The planted-bug check catches its four active rows in CI (`runs/mutants.md`), and the netlist smoke test passed in both variants on the netlist of 8b6d850 (`make tb-netlist-smoke`; not rerun since).
 
-Open, with the known issues below: the sram clock of variant B on its committed seed, and so the flash image.
+Open, with the known issues below: `make flash` stops at the shell check, so the flash image exists only from a run by hand.
 
 ## Known issues
 
 | Issue | Reason |
 |---|---|
-| Variant B misses the sram clock on seeds 1, 3 and 4 of the fourteenth attempt (145.22, 148.04 and 143.60 MHz against 150, 2cb91ee); it meets every clock on seed 2, and variant A meets every clock on all four seeds. The release rule (every clock on the committed seed and one other) therefore holds for A and not for B | a loop inside the PHY 5 frame FIFO's write side: synthesis named its pointer flops after the net `u_sram.fw_valid`, so `flow/regions.py` held them in the sram region 17 to 26 tiles from the FIFO's adder (`runs/pnr_full.md`, fourteenth attempt). The fix, releasing library FIFO cells named for the sram unit outside its own FIFO instances, is written up there and was not part of a landed run |
-| `make flash` has not produced a flash image | at 2cb91ee the fallback routed and packed and `pnr-A` passed, but `pnr-B` failed timing on the sram clock, so the shell check and `ecpmulti` did not run |
+| `make flash` does not produce the flash image: the shell check fails with 161 differences on the fifteenth attempt's routed images | the check replays `flow/regions.py` on the routed netlists; 69 cells it assigns lie outside their region and 92 cells common to two images get different regions (receive-port LUTs at PHY region edges and host bridge flops among those printed), most likely because the replay groups the packed, routed cells differently from the run before placement; not shown (`runs/pnr_full.md`, fifteenth attempt). By hand, `ecpmulti` built the three-image flash from the same bitstreams and `scripts/check_flash.py` passed it. Until the fifteenth attempt the check had never run on real images since be16165, and it crashed on that commit's `src` guard |
+| Variant B seed 2 of the fifteenth attempt is not recorded | it had not finished routing when the record was written |
 | A repeated frame whose primary's bucket is full is untracked, and its copies pass: at worst 3.8 % of the repeats (variant B, five taps of 64-byte frames at line rate, repeat gap 538 us, `make rates`) | the second live frame of a digest needs a companion in its primary's own bucket, because a release reads only that bucket (design review D1). No fix that keeps each operation to the buckets it reads has been found |
-| Out of context the core misses 125 MHz: A 108.35, B 120.47 MHz (seed 1, `make ooc-core` at 9887ea7, `runs/ooc_core.md`) | the table's compare tree and the choice of subtable across subtables (A 9.23 ns, B 8.30 ns). On the full device the core clock (93.75 MHz) is met on every run of the fourteenth attempt with 10 to 17 % to spare |
+| Out of context the core misses 125 MHz: A 108.35, B 120.47 MHz (seed 1, `make ooc-core` at 9887ea7, `runs/ooc_core.md`) | the table's compare tree and the choice of subtable across subtables (A 9.23 ns, B 8.30 ns). On the full device the core clock (93.75 MHz) is met on every finished run of the fifteenth attempt with 9 to 22 % to spare |
 | Out of context the receive port's sram side misses 200 MHz: 166.92 MHz (seed 1, 0dafcf2, `runs/ooc_rx_tx.md`) | the word FIFO's block RAM output (4.26 ns clock to output) into its fabric register; only the RAM's own output register would meet 200 MHz, and Yosys does not infer it. On the full device the path takes 5.80 to 6.02 ns in A against 6.67 |
 | Table margin during a W decrease ramp is 1.35 | 23.44 M operations/s against the 17.4 M/s ramp peak; the requirement's 1.5 times the 14.88 M/s worst case is met (1.58) |
-| The routed budget check (`make budgets-A`, `make budgets-B`) fails on 13 of 68 lines | the SRAM clock skew and the RXC insertion delay have no figure from nextpnr or the database (`runs/signoff.md`); the other 55 lines pass on seed 1 of 2cb91ee |
+| The routed budget check (`make budgets-A`, `make budgets-B`) fails on 13 of 68 lines | the SRAM clock skew and the RXC insertion delay have no figure from nextpnr or the database (`runs/signoff.md`); the other 55 lines pass on seed 1 of the fourteenth attempt and, in B, of the fifteenth |
 | The boot order, the jump to the fallback on a bad image and the flash transfer have not been tried on a board | they rest on the device's dual-boot behaviour as `ecpmulti` lays it out and on an assumed 128-Mbit flash |
 | Frames lost from a frame FIFO at an engine reset are not counted | the engine reset clears the count owed |
 | A counter read just after a skipped domain rejoins can mix two snapshots | the domain updates its copy when it acknowledges late |

@@ -289,10 +289,28 @@ The flops at [74, 75] are the FIFO's own write pointer and full flag (their sour
 
 On the routed seed 1, `make crossings-A` and `make crossings-B` pass (A 6,245 paths in 214 groups, B 6,944 in 236, none failing), and `make budgets-A` and `make budgets-B` fail on the 13 lines that have no figure (the SRAM clock skew and the receive setup and hold of six PHYs) and pass the other 55, among them the bus handover after a read at 6.607 ns. The fallback routed in the same call (core 190.59 MHz, usb 176.24 MHz) and was packed; `make flash` stopped after `pnr-B` failed, so the shell check and `ecpmulti` did not run. `runs/placement-A.png` and `runs/placement-B.png` are drawn from these seed 1 routes.
 
+## Fifteenth attempt: the library FIFO cells released from the sram region
+
+The netlists of the fourteenth attempt (RTL of 0dafcf2), with `flow/regions.py` releasing every cell from `pd_async_fifo.sv` or `pd_sync.sv` that is named for the sram unit but does not lie below its own FIFO instances. In B this freed 5 more cells (8 released against 3, 1,706 held in the sram region against 1,714); in A it changed no constraint, and A's eight results repeat the fourteenth attempt's exactly. Seeds 1 to 4 of both variants ran side by side in a separate checkout of 2cb91ee with that change, router1, one thread each. B seed 2 was still routing when this record was written and is not counted.
+
+| Clock | Target (MHz) | A 1 | A 2 | A 3 | A 4 | B 1 | B 3 | B 4 |
+|---|---|---|---|---|---|---|---|---|
+| core | 93.75 | 104.43 | 105.10 | 107.57 | 106.16 | 113.40 | 114.21 | 102.11 |
+| sram | 150 | 158.05 | 167.56 | 172.41 | 166.03 | 154.23 | 157.16 | 155.28 |
+| tx | 125 | 181.19 | 179.05 | 175.81 | 189.25 | 152.14 | 155.26 | 160.46 |
+| rx 0 to 5 | 125 | 157.88 to 236.91 | 157.83 to 206.87 | 143.27 to 225.68 | 158.05 to 224.57 | 141.92 to 181.26 | 145.73 to 211.01 | 139.72 to 202.76 |
+| usb | 60 | 161.52 | 136.65 | 142.96 | 142.88 | 147.62 | 150.15 | 153.28 |
+
+Every clock is met on every finished run, so the release rule (every clock on the committed seed and at least one other) holds for both variants. The worst sram paths left are the PHY 5 frame FIFO's write side in B seed 1 (6.48 ns, its pointer now placed with the FIFO) and a word FIFO's read enable in B seed 3 (6.36 ns).
+
+On the routed seed 1, `make crossings-A` and `make crossings-B` pass (A 6,245 paths in 214 groups, B 6,944 in 236, none failing). `make budgets-B` fails on the 13 lines without a figure and passes the rest (bus handover 6.607 ns; write data into `clk_sram_cap` 2.587 ns, read data into `clk_sram` 1.632 ns of slack). The fallback routed again in the same call (core 190.59 MHz, usb 176.24 MHz).
+
+`make flash-image` then failed in the shell check. Its planted check passed, once `scripts/check_shell.py` handed `flow/regions.py` the cells' attributes as nextpnr does (as pairs); the script had crashed on the `src` guard of be16165, which no run since had reached. The comparison itself found 161 differences: 69 cells that the script's replay on the routed netlist assigns to a region but that lie outside it (the eight it prints are receive-port LUTs just outside a PHY region, for example `g_rx[1]...u_packer.word_fifo_room_..._LUT4_Z` at X16/Y35, outside `phy1`), and 92 cells common to two images whose region differs (the eight it prints are host bridge flops, `u_host.u_bridge.args_*`, `host` in one image and free in the other); the rest were not listed. Both look like the replay grouping cells differently on the packed, routed netlist than `flow/regions.py` did on the packed netlist before placement, but that was not shown, so the check stands failed. By hand, `ecpmulti` combined A, the fallback and B into one 16,777,018-byte image and `scripts/check_flash.py` passed it (A 2,233,953, fallback 1,927,977 and B 2,238,589 bytes in their 4 MiB slots, the jump command at 0xFFFF00 to the fallback); `make flash` itself did not produce it.
+
 ## Fallback image
 
 `make pnr-fallback` (same options as the variants, seed 1) on a working tree close to commit d26ad8a, with the `flow/regions.py` of that time, routed the fallback within its clocks: core 163.2 MHz against 93.75 and usb 138.2 MHz against 60. It was rerun at be16165 inside `make flash` (eleventh attempt): core 158.60 MHz, usb 182.68 MHz, packed, and at 2cb91ee (fourteenth attempt, with the statistics' dense index register): core 190.59 MHz, usb 176.24 MHz, packed.
 
 ## Not met, and what comes next
 
-At 2cb91ee (fourteenth attempt) variant A meets every clock on seeds 1 to 4. Variant B meets every clock on seed 2 and misses the sram clock on seeds 1, 3 and 4 (143.60 to 148.04 MHz against 150) on the PHY 5 frame FIFO's write side, whose pointer flops the region script held in the sram region by their synthesized names. The fix is described in that section. Router2 still does not finish on these netlists, and nextpnr reports no hold analysis for this device. The routed budget check fails only on the 13 lines that have no figure.
+With the library FIFO guard (fifteenth attempt), both variants meet every clock on seed 1 and on at least two other seeds. `make flash` stops at the shell check (161 differences between the replay of the region script on the routed netlists and the images, described in that section), so the flash image exists only from a run by hand. Router2 still does not finish on these netlists, and nextpnr reports no hold analysis for this device. The routed budget check fails only on the 13 lines that have no figure.
