@@ -38,12 +38,12 @@ It lints both variants, runs the unit testbenches, the model's unit tests, the t
 
 ## Status
 
-Each figure names the commit or run it comes from. CI (`.ci/run`, clean clone, CI=true, empty HOME) passed at commit 41ad3cf in 708 s (22 A and 17 B cases), while nine place-and-route jobs shared the machine. The commit after it changes `flow/regions.py`, `scripts/check_shell.py`, run records, this file and a placement picture.
+Each figure names the commit or run it comes from. CI (`.ci/run`, clean clone, CI=true, empty HOME) passed at commit 14193e9 in 574 s (22 A and 17 B cases), while a place-and-route job shared the machine; the commit after it changes only run records and this file.
 
 Met:
 
-- Both variants build from one source: lint, synthesis (`synth_ecp5 -nowidelut`) and packing pass in CI at 41ad3cf. After synthesis A has 20,396 LUT4, 3,623 CCU2C, 26,714 flip-flops and 132 block RAMs, B 20,854, 3,820, 28,183 and 134 (the RTL of 0dafcf2, `runs/pnr_full.md`, thirteenth and fourteenth attempts).
-- Both variants meet every clock on the committed seed 1 and on other seeds with the `flow/regions.py` of this commit (`runs/pnr_full.md`, fifteenth attempt): A on seeds 1 to 4 (core 104.43 to 107.57 MHz against 93.75, sram 158.05 to 172.41 against 150), B on seeds 1, 3 and 4 (core 102.11 to 114.21, sram 154.23 to 157.16), with tx, every rx and usb met on all seven. B seed 2 had not finished routing when this was written. The release rule (the committed seed and at least one other) holds for both.
+- Both variants build from one source: lint, synthesis (`synth_ecp5 -nowidelut`) and packing pass in CI at 14193e9. After synthesis A has 20,396 LUT4, 3,623 CCU2C, 26,714 flip-flops and 132 block RAMs, B 20,854, 3,820, 28,183 and 134 (the RTL of 0dafcf2, `runs/pnr_full.md`, thirteenth and fourteenth attempts).
+- Both variants meet every clock on the committed seed 1 and on other seeds with the `flow/regions.py` of this commit (`runs/pnr_full.md`, fifteenth attempt): A on seeds 1 to 4 (core 104.43 to 107.57 MHz against 93.75, sram 158.05 to 172.41 against 150), B on seeds 1, 3 and 4 (core 102.11 to 114.21, sram 154.23 to 157.16), with tx, every rx and usb met on all eight runs. The release rule (the committed seed and at least one other) holds for both.
 - The top-level testbench passes all 39 CI cases (22 in A, 17 in B) in Verilator at 9c62bb1, checking every tool-port frame, its order, its wire time against ts + W + T and every counter. They include the three races that the requirements name (`a_release_race`, `b_release_race`, `b_replace_expiry`, beside the full-bucket cases), a reset of each clock domain alone with an access in its first cycle after (rx, sram and usb in A, core in B, tx in both), the two ownership counterexamples at their smallest size, and short forms of the identical-frames case and its release race.
 - Every case in `tests/cases` passes in Verilator on the RTL of 0dafcf2, which is the RTL of every later commit (70 cases: 36 in A, 34 in B), and the testbench covers 95.80 % of the RTL's instrumented lines (2,167 of 2,262) against 90 % (`make coverage` at a3e11a0 in the working checkout, `runs/coverage.md`).
 - Identical live frames of one digest are tracked exactly, up to a full window of them on every tap, in the model (147 unit tests), the RTL (`table_tb`, `core_tb`) and the top-level cases `*_chain_*` (design review S2, C1 to C4, D1 to D4). Both Murphi models passed `make model` at 0a3a112 and `make model-planted` caught its seven plants (`runs/model_murphi.md`). The table RTL changed after the models were compared with it (8389e69); the whole diff to 9887ea7 was read against the table model, every change is a copy of a register loaded under the same enable, and a simulation check now holds every copy equal to its original (`runs/model_murphi.md`). The table's input register, due times and the merge's key order stay outside the models.
@@ -62,9 +62,9 @@ Open, with the known issues below: `make flash` stops at the shell check, so the
 | Issue | Reason |
 |---|---|
 | `make flash` does not produce the flash image: the shell check fails with 161 differences on the fifteenth attempt's routed images | the check replays `flow/regions.py` on the routed netlists; 69 cells it assigns lie outside their region and 92 cells common to two images get different regions (receive-port LUTs at PHY region edges and host bridge flops among those printed), most likely because the replay groups the packed, routed cells differently from the run before placement; not shown (`runs/pnr_full.md`, fifteenth attempt). By hand, `ecpmulti` built the three-image flash from the same bitstreams and `scripts/check_flash.py` passed it. Until the fifteenth attempt the check had never run on real images since be16165, and it crashed on that commit's `src` guard |
-| Variant B seed 2 of the fifteenth attempt is not recorded | it had not finished routing when the record was written |
+| Variant B seed 2 of the fifteenth attempt misses the sram clock by 0.05 ns (148.92 MHz against 150); seeds 1, 3 and 4 meet it | the PHY 5 frame FIFO's write-side loop runs through a LUT placed in the sram region's rows (6.72 ns, `runs/pnr_full.md`, fifteenth attempt); why it sits there was not looked into |
 | A repeated frame whose primary's bucket is full is untracked, and its copies pass: at worst 3.8 % of the repeats (variant B, five taps of 64-byte frames at line rate, repeat gap 538 us, `make rates`) | the second live frame of a digest needs a companion in its primary's own bucket, because a release reads only that bucket (design review D1). No fix that keeps each operation to the buckets it reads has been found |
-| Out of context the core misses 125 MHz: A 108.35, B 120.47 MHz (seed 1, `make ooc-core` at 9887ea7, `runs/ooc_core.md`) | the table's compare tree and the choice of subtable across subtables (A 9.23 ns, B 8.30 ns). On the full device the core clock (93.75 MHz) is met on every finished run of the fifteenth attempt with 9 to 22 % to spare |
+| Out of context the core misses 125 MHz: A 108.35, B 120.47 MHz (seed 1, `make ooc-core` at 9887ea7, `runs/ooc_core.md`) | the table's compare tree and the choice of subtable across subtables (A 9.23 ns, B 8.30 ns). On the full device the core clock (93.75 MHz) is met on every run of the fifteenth attempt with 9 to 22 % to spare |
 | Out of context the receive port's sram side misses 200 MHz: 166.92 MHz (seed 1, 0dafcf2, `runs/ooc_rx_tx.md`) | the word FIFO's block RAM output (4.26 ns clock to output) into its fabric register; only the RAM's own output register would meet 200 MHz, and Yosys does not infer it. On the full device the path takes 5.80 to 6.02 ns in A against 6.67 |
 | Table margin during a W decrease ramp is 1.35 | 23.44 M operations/s against the 17.4 M/s ramp peak; the requirement's 1.5 times the 14.88 M/s worst case is met (1.58) |
 | The routed budget check (`make budgets-A`, `make budgets-B`) fails on 13 of 68 lines | the SRAM clock skew and the RXC insertion delay have no figure from nextpnr or the database (`runs/signoff.md`); the other 55 lines pass on seed 1 of the fourteenth attempt and, in B, of the fifteenth |

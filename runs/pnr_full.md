@@ -291,17 +291,17 @@ On the routed seed 1, `make crossings-A` and `make crossings-B` pass (A 6,245 pa
 
 ## Fifteenth attempt: the library FIFO cells released from the sram region
 
-The netlists of the fourteenth attempt (RTL of 0dafcf2), with `flow/regions.py` releasing every cell from `pd_async_fifo.sv` or `pd_sync.sv` that is named for the sram unit but does not lie below its own FIFO instances. In B this freed 5 more cells (8 released against 3, 1,706 held in the sram region against 1,714); in A it changed no constraint, and A's eight results repeat the fourteenth attempt's exactly. Seeds 1 to 4 of both variants ran side by side in a separate checkout of 2cb91ee with that change, router1, one thread each. B seed 2 was still routing when this record was written and is not counted.
+The netlists of the fourteenth attempt (RTL of 0dafcf2), with `flow/regions.py` releasing every cell from `pd_async_fifo.sv` or `pd_sync.sv` that is named for the sram unit but does not lie below its own FIFO instances. In B this freed 5 more cells (8 released against 3, 1,706 held in the sram region against 1,714); in A it changed no constraint, and A's eight results repeat the fourteenth attempt's exactly. Seeds 1 to 4 of both variants ran side by side in a separate checkout of 2cb91ee with that change, router1, one thread each.
 
-| Clock | Target (MHz) | A 1 | A 2 | A 3 | A 4 | B 1 | B 3 | B 4 |
-|---|---|---|---|---|---|---|---|---|
-| core | 93.75 | 104.43 | 105.10 | 107.57 | 106.16 | 113.40 | 114.21 | 102.11 |
-| sram | 150 | 158.05 | 167.56 | 172.41 | 166.03 | 154.23 | 157.16 | 155.28 |
-| tx | 125 | 181.19 | 179.05 | 175.81 | 189.25 | 152.14 | 155.26 | 160.46 |
-| rx 0 to 5 | 125 | 157.88 to 236.91 | 157.83 to 206.87 | 143.27 to 225.68 | 158.05 to 224.57 | 141.92 to 181.26 | 145.73 to 211.01 | 139.72 to 202.76 |
-| usb | 60 | 161.52 | 136.65 | 142.96 | 142.88 | 147.62 | 150.15 | 153.28 |
+| Clock | Target (MHz) | A 1 | A 2 | A 3 | A 4 | B 1 | B 2 | B 3 | B 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| core | 93.75 | 104.43 | 105.10 | 107.57 | 106.16 | 113.40 | 105.91 | 114.21 | 102.11 |
+| sram | 150 | 158.05 | 167.56 | 172.41 | 166.03 | 154.23 | 148.92 FAIL | 157.16 | 155.28 |
+| tx | 125 | 181.19 | 179.05 | 175.81 | 189.25 | 152.14 | 162.71 | 155.26 | 160.46 |
+| rx 0 to 5 | 125 | 157.88 to 236.91 | 157.83 to 206.87 | 143.27 to 225.68 | 158.05 to 224.57 | 141.92 to 181.26 | 152.16 to 219.88 | 145.73 to 211.01 | 139.72 to 202.76 |
+| usb | 60 | 161.52 | 136.65 | 142.96 | 142.88 | 147.62 | 140.43 | 150.15 | 153.28 |
 
-Every clock is met on every finished run, so the release rule (every clock on the committed seed and at least one other) holds for both variants. The worst sram paths left are the PHY 5 frame FIFO's write side in B seed 1 (6.48 ns, its pointer now placed with the FIFO) and a word FIFO's read enable in B seed 3 (6.36 ns).
+Every clock is met on seven of the eight runs, among them seed 1 of both variants, so the release rule (every clock on the committed seed and at least one other) holds for both. B seed 2 misses the sram clock by 0.05 ns (6.72 ns) on the PHY 5 frame FIFO's write side again: from its write pointer at [72, 49] through the adder to a LUT at [73, 72], inside the sram region's rows, and back to [72, 54]. Which rule left that LUT there was not looked into. The worst sram paths of the passing B runs are the same loop in seed 1 (6.48 ns) and a word FIFO's read enable in seed 3 (6.36 ns).
 
 On the routed seed 1, `make crossings-A` and `make crossings-B` pass (A 6,245 paths in 214 groups, B 6,944 in 236, none failing). `make budgets-B` fails on the 13 lines without a figure and passes the rest (bus handover 6.607 ns; write data into `clk_sram_cap` 2.587 ns, read data into `clk_sram` 1.632 ns of slack). The fallback routed again in the same call (core 190.59 MHz, usb 176.24 MHz).
 
@@ -313,4 +313,4 @@ On the routed seed 1, `make crossings-A` and `make crossings-B` pass (A 6,245 pa
 
 ## Not met, and what comes next
 
-With the library FIFO guard (fifteenth attempt), both variants meet every clock on seed 1 and on at least two other seeds. `make flash` stops at the shell check (161 differences between the replay of the region script on the routed netlists and the images, described in that section), so the flash image exists only from a run by hand. Router2 still does not finish on these netlists, and nextpnr reports no hold analysis for this device. The routed budget check fails only on the 13 lines that have no figure.
+With the library FIFO guard (fifteenth attempt), both variants meet every clock on seed 1 and on at least two other seeds, and B seed 2 misses the sram clock by 0.05 ns. `make flash` stops at the shell check (161 differences between the replay of the region script on the routed netlists and the images, described in that section), so the flash image exists only from a run by hand. Router2 still does not finish on these netlists, and nextpnr reports no hold analysis for this device. The routed budget check fails only on the 13 lines that have no figure.
