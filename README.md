@@ -44,7 +44,7 @@ Met:
 
 - Both variants build from one source: lint, synthesis (`synth_ecp5 -nowidelut`) and packing pass in CI at 14193e9. After synthesis A has 20,396 LUT4, 3,623 CCU2C, 26,714 flip-flops and 132 block RAMs, B 20,854, 3,820, 28,183 and 134 (the RTL of 0dafcf2, `runs/pnr_full.md`, thirteenth and fourteenth attempts).
 - Both variants meet every clock on the committed seed 1 and on other seeds with the `flow/regions.py` of this commit (`runs/pnr_full.md`, fifteenth attempt): A on seeds 1 to 4 (core 104.43 to 107.57 MHz against 93.75, sram 158.05 to 172.41 against 150), B on seeds 1, 3 and 4 (core 102.11 to 114.21, sram 154.23 to 157.16), with tx, every rx and usb met on all eight runs. The release rule (the committed seed and at least one other) holds for both.
-- The top-level testbench passes all 39 CI cases (22 in A, 17 in B) in Verilator at 9c62bb1, checking every tool-port frame, its order, its wire time against ts + W + T and every counter. They include the three races that the requirements name (`a_release_race`, `b_release_race`, `b_replace_expiry`, beside the full-bucket cases), a reset of each clock domain alone with an access in its first cycle after (rx, sram and usb in A, core in B, tx in both), the two ownership counterexamples at their smallest size, and short forms of the identical-frames case and its release race.
+- The top-level testbench passes all 39 CI cases (22 in A, 17 in B) in Verilator at 14193e9, checking every tool-port frame, its order, its wire time against ts + W + T and every counter. They include the three races that the requirements name (`a_release_race`, `b_release_race`, `b_replace_expiry`, beside the full-bucket cases), a reset of each clock domain alone with an access in its first cycle after (rx, sram and usb in A, core in B, tx in both), the two ownership counterexamples at their smallest size, and short forms of the identical-frames case and its release race.
 - Every case in `tests/cases` passes in Verilator on the RTL of 0dafcf2, which is the RTL of every later commit (70 cases: 36 in A, 34 in B), and the testbench covers 95.80 % of the RTL's instrumented lines (2,167 of 2,262) against 90 % (`make coverage` at a3e11a0 in the working checkout, `runs/coverage.md`).
 - Identical live frames of one digest are tracked exactly, up to a full window of them on every tap, in the model (147 unit tests), the RTL (`table_tb`, `core_tb`) and the top-level cases `*_chain_*` (design review S2, C1 to C4, D1 to D4). Both Murphi models passed `make model` at 0a3a112 and `make model-planted` caught its seven plants (`runs/model_murphi.md`). The table RTL changed after the models were compared with it (8389e69); the whole diff to 9887ea7 was read against the table model, every change is a copy of a register loaded under the same enable, and a simulation check now holds every copy equal to its original (`runs/model_murphi.md`). The table's input register, due times and the merge's key order stay outside the models.
 - The digest-mask extension is built (4d9272b): `EXCLUDE` bit 3 takes an outer VLAN tag (0x8100 or 0x88A8) out of the digest, so a tagged copy and its untagged copy match, and bit 4 skips the IPv4 identification, with the guard in W at 17 cycles (W from 938 to 93,767).
