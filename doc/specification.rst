@@ -633,17 +633,19 @@ The flash is an assumption of the shared board: 128 Mbit SPI NOR in bank 8 at 3.
 Shell check
 ~~~~~~~~~~~
 
-``make shell-check`` (run by ``make flash``, and usable on its own once the three routed images exist) compares the routed netlists of the fallback, A and B with ``scripts/check_shell.py``. It runs ``flow/regions.py`` on each routed netlist to recover the regions and the cells that it constrains, so it refuses an image older than that script, which cannot have been placed with it. It fails on any of these:
+The region script ``flow/regions.py`` runs in nextpnr before placement. Each cell that it holds to a region carries the region's name and rectangle into the routed netlist as the attribute ``SHELL_REGION``. nextpnr's annealing refinement can still leave a held cell outside its rectangle, because a swap moves the displaced cell to the other's old site without a region test. ``flow/region_repair.py`` runs before routing and moves each such cell to the nearest free legal site of its type inside the rectangle, and stops the run if it finds none within 12 tiles.
+
+``make shell-check`` (run by ``make flash``, and usable on its own once the three routed images exist) compares the routed netlists of the fallback, A and B with ``scripts/check_shell.py``. It reads the regions from the ``SHELL_REGION`` attributes, so it needs no second run of the region script and cannot be misled by a netlist that nextpnr has packed differently. An image without the attribute cannot be checked, and the check fails. It fails on any of these:
 
 - A top-level port bit whose pin, pad site, I/O standard, direction or any other pad attribute differs between two images, or whose pad is missing or not on its pin's site. Attributes that carry no I/O setting (source references, the bit order of a vector and the synthesis hint that packs a register into the I/O logic) are left out.
-- A region whose rectangle differs between two images.
-- A cell constrained to a region but placed outside its rectangle.
+- A region whose rectangle in an image differs from the ``REGIONS`` table of ``flow/regions.py``.
+- A held cell placed outside its rectangle.
 - A region that holds a cell of another unit or of the core. A unit's cells are those named by the region's prefixes in ``flow/regions.py``. Glue logic named for no unit may go to the region of its group.
-- A cell named for a shell unit that exists in two images and is constrained to different regions in them, or to a region in one and left free in the other.
+- A logic cell present in two images that is held to different regions in them, or to a region in one and left free in the other.
 
-The contents of a shell region are therefore the cells that the flow constrains to it, and they must be its own units' cells in every image. Cells common to two images keep their region. Variant A and variant B differ in PHY 4, a tool port in A and a tap in B, so its tap and tool halves are different cells and are compared only where their names agree. The fallback has no core, so its PHY and SRAM regions are empty. The check does not compare placement inside a region, the I/O logic cells (DDR and register modes differ with the unit behind a pin), or cells that the flow leaves free. nextpnr's regions do not keep other cells out, so core and free cells may still be placed inside a shell rectangle.
+Synthesis names cells after nets and numbers them in the order it meets them, so a cell name such as ``args_TRELLIS_FF_Q_14`` does not name the same bit in two images. The check therefore matches a cell across images by its type and the names of the nets it drives, and only where each of those names lies inside a shell unit and came from the RTL (no ``$`` and no name built from a cell type). On the fifteenth attempt's netlists this matches 4,721 held cells between pairs of images. Variant A and variant B differ in PHY 4, a tool port in A and a tap in B, so its tap and tool halves are different cells and are compared only where their nets agree. The fallback has no core, so its PHY and SRAM regions are empty. The check does not compare placement inside a region, the I/O logic cells (DDR and register modes differ with the unit behind a pin), or cells that the flow leaves free. nextpnr's regions do not keep other cells out, so core and free cells may still be placed inside a shell rectangle.
 
-``make shell-check-planted`` moves one pad of the routed fallback to a free pin of its bank (``scripts/move_pin.py``) and passes only if the check then fails on that pin.
+``make shell-check-planted`` makes two copies of the routed fallback, one with a pad moved to a free pin of its bank (``scripts/move_pin.py``) and one with a host bridge flip-flop tagged for the clocks region (``scripts/move_cell.py``), and passes only if the check fails on each of them for that reason.
 
 Derived sizes and rates
 -----------------------

@@ -161,9 +161,8 @@ REGION_SOURCES = {
     "sram_io0": {"pd_sram_io.sv", "pd_reset_sync.sv", "pd_oddr.sv"},
     "sram_io1": {"pd_sram_io.sv", "pd_reset_sync.sv", "pd_oddr.sv"},
     "clocks":   {"pd_clocks.sv", "pd_reset_sync.sv", "pd_clock_monitor.sv", "pd_sync.sv"},
-    "word_fifo_w": {"pd_async_fifo.sv"},
-    "word_fifo_e": {"pd_async_fifo.sv"},
 }
+REGION_SOURCES.update({side: {"pd_async_fifo.sv"} for side in WORD_FIFO_SIDE.values()})
 
 
 # The library FIFO and synchronizer serve several units, so a cell from them that synthesis named
@@ -189,7 +188,7 @@ claims = {}
 released = {name: 0 for name in REGION_SOURCES}
 for cell_name, cell in cells:
     region = region_of(cell_name)
-    if split_unit(cell_name) and cell_name not in near and region not in ("word_fifo_w", "word_fifo_e"):
+    if split_unit(cell_name) and cell_name not in near and region not in WORD_FIFO_SIDE.values():
         region = None
     if region in REGION_SOURCES and not rtl_sources(cell) <= REGION_SOURCES[region]:
         released[region] += 1
@@ -204,11 +203,13 @@ for name, count in released.items():
     print(f"region {name}: {count} cells named for it come from other units and are left free")
 
 counts = {name: 0 for name in REGIONS}
-for cell_name, _ in cells:
+# Each held cell carries its region and rectangle into the routed netlist for the shell check.
+for cell_name, cell in cells:
     claim = claims[find(cell_name)]
     if len(claim) == 1 and None not in claim:
         region = next(iter(claim))
         ctx.constrainCellToRegion(cell_name, region)
+        cell.setAttr("SHELL_REGION", "{} {} {} {} {}".format(region, *REGIONS[region]))
         counts[region] += 1
 
 for name in REGIONS:

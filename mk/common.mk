@@ -10,3 +10,4 @@ unit-fifo: rtl/common/pd_sync.sv rtl/common/pd_async_fifo.sv tb/unit/async_fifo_
 	vvp -n $(COMMON_DIR)/async_fifo_tb.vvp > $(COMMON_DIR)/async_fifo_tb.log
 	@tail -n 2 $(COMMON_DIR)/async_fifo_tb.log
 	@grep -q '^1 passed, 0 failed$$' $(COMMON_DIR)/async_fifo_tb.log
+	@! grep -q '^ERROR: ' $(COMMON_DIR)/async_fifo_tb.log

@@ -37,6 +37,7 @@ core-iverilog-%: $(CORE_RTL) $(CORE_TB)
 	vvp -n $(CORE_DIR)/iverilog-$*.vvp > $(CORE_DIR)/iverilog-$*.log
 	@cat $(CORE_DIR)/iverilog-$*.log
 	@grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(CORE_DIR)/iverilog-$*.log
+	@! grep -q '^ERROR: ' $(CORE_DIR)/iverilog-$*.log
 
 # SYNTHESIS
 $(CORE_DIR)/core-A.json $(CORE_DIR)/core-B.json: $(CORE_DIR)/core-%.json: $(CORE_RTL)

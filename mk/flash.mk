@@ -23,6 +23,7 @@ unit-fallback: $(FALLBACK_TB)
 	vvp -n $(FALLBACK_DIR)/fallback_tb.vvp > $(FALLBACK_DIR)/fallback_tb_icarus.log
 	@grep -E '^fallback_tb' $(FALLBACK_DIR)/fallback_tb_icarus.log
 	@grep -q '^1 passed, 0 failed' $(FALLBACK_DIR)/fallback_tb_icarus.log
+	@! grep -q '^ERROR: ' $(FALLBACK_DIR)/fallback_tb_icarus.log
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module fallback_tb \
 	  --Mdir $(FALLBACK_DIR)/fallback_tb -o fallback_tb $(FALLBACK_TB) > $(FALLBACK_DIR)/fallback_tb_build.log 2>&1
 	$(FALLBACK_DIR)/fallback_tb/fallback_tb > $(FALLBACK_DIR)/fallback_tb_verilator.log
@@ -42,8 +43,8 @@ $(FALLBACK_DIR)/pallet_dedup.json: $(RTL_ALL)
 synth-fallback: $(FALLBACK_DIR)/pallet_dedup.json
 
 # PLACE AND ROUTE, with the options of pnr-A and pnr-B
-pnr-fallback: $(FALLBACK_DIR)/pallet_dedup.json $(SHELL_LPF) flow/regions.py
-	$(SHELL_PNR) --json $< --seed $(SHELL_SEED) --pre-place flow/regions.py \
+pnr-fallback: $(FALLBACK_DIR)/pallet_dedup.json $(SHELL_LPF) $(SHELL_SCRIPTS)
+	$(SHELL_PNR) --json $< --seed $(SHELL_SEED) $(SHELL_HOOKS) \
 	  --report $(FALLBACK_DIR)/report.json --textcfg $(FALLBACK_DIR)/pallet_dedup.config \
 	  --write $(FALLBACK_DIR)/routed.json -l $(FALLBACK_DIR)/pnr.log
 	ecppack --compress $(FALLBACK_DIR)/pallet_dedup.config $(FALLBACK_DIR)/pallet_dedup.bit
@@ -52,13 +53,18 @@ pnr-fallback: $(FALLBACK_DIR)/pallet_dedup.json $(SHELL_LPF) flow/regions.py
 shell-check:
 	$(PYTHON) scripts/check_shell.py $(SHELL_IMAGES)
 
-# The check has to reject a copy of the fallback with one pin moved.
+# The check has to reject a copy of the fallback with one pin moved, and one with a host flop
+# held in the clocks region.
 shell-check-planted:
 	$(PYTHON) scripts/move_pin.py $(FALLBACK_DIR)/routed.json $(FALLBACK_DIR)/moved_pin.json
 	! $(PYTHON) scripts/check_shell.py fallback=$(FALLBACK_DIR)/routed.json \
 	  moved=$(FALLBACK_DIR)/moved_pin.json > $(FALLBACK_DIR)/moved_pin.log
 	grep -q '^check_shell:   usb_rd_n: LOC is' $(FALLBACK_DIR)/moved_pin.log
-	@echo "shell-check-planted: the moved pin was caught"
+	$(PYTHON) scripts/move_cell.py $(FALLBACK_DIR)/routed.json $(FALLBACK_DIR)/moved_cell.json
+	! $(PYTHON) scripts/check_shell.py fallback=$(FALLBACK_DIR)/routed.json \
+	  moved=$(FALLBACK_DIR)/moved_cell.json > $(FALLBACK_DIR)/moved_cell.log
+	grep -q ': region host in fallback and clocks in moved$$' $(FALLBACK_DIR)/moved_cell.log
+	@echo "shell-check-planted: the moved pin and the moved cell were caught"
 
 # FLASH IMAGE
 # The first variant boots from address 0. The jump command in the last page sends the device

@@ -29,6 +29,7 @@ host-iverilog-%: $(HOST_RTL) $(HOST_TB)
 	vvp -n $(HOST_DIR)/iverilog-$*.vvp > $(HOST_DIR)/iverilog-$*.log
 	@grep -E '^host_tb|passed' $(HOST_DIR)/iverilog-$*.log
 	@grep -q '^1 passed, 0 failed' $(HOST_DIR)/iverilog-$*.log
+	@! grep -q '^ERROR: ' $(HOST_DIR)/iverilog-$*.log
 
 # The bus models and stubs use blocking assignments and initializers on purpose (BLKSEQ,
 # PROCASSINIT), and the stub domains gate on the power-up reset (SYNCASYNCNET).

@@ -9,8 +9,8 @@ release-pnr: $(foreach v,$(VARIANTS),$(foreach s,$(RELEASE_SEEDS),$(RELEASE_DIR)
 	$(PYTHON) scripts/pnr_summary.py --committed-seed $(SHELL_SEED) $^
 
 # Every seed runs to the end, so a failing seed still leaves its log for the summary.
-$(RELEASE_DIR)/%.log: $(BUILD)/A/pallet_dedup.json $(BUILD)/B/pallet_dedup.json $(SHELL_LPF) flow/regions.py
+$(RELEASE_DIR)/%.log: $(BUILD)/A/pallet_dedup.json $(BUILD)/B/pallet_dedup.json $(SHELL_LPF) $(SHELL_SCRIPTS)
 	@mkdir -p $(@D)
 	-$(SHELL_PNR) --json $(BUILD)/$(firstword $(subst -, ,$*))/pallet_dedup.json \
-	  --seed $(lastword $(subst -, ,$*)) --pre-place flow/regions.py \
-	  --report $(RELEASE_DIR)/$*.json -l $@ > /dev/null 2>&1
+	  --seed $(lastword $(subst -, ,$*)) $(SHELL_HOOKS) \
+	  --report $(RELEASE_DIR)/$*.json -l $@ > $(RELEASE_DIR)/$*.out 2>&1

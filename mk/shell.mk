@@ -6,6 +6,9 @@ PNR_THREADS      ?= 2
 # router1, because router2 kept oscillating around the table RAM rows and never finished
 SHELL_PNR        := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf $(SHELL_LPF) --threads $(PNR_THREADS) \
                     --router router1
+# Regions before placement, and the held cells that the annealer pushed out put back before routing
+SHELL_SCRIPTS    := flow/regions.py flow/region_repair.py
+SHELL_HOOKS      := --pre-place flow/regions.py --pre-route flow/region_repair.py
 SHELL_SRAM_RTL   := rtl/common/pd_pkg.sv rtl/common/pd_sync.sv rtl/common/pd_reset_sync.sv rtl/common/pd_reset_stage.sv \
                     rtl/common/pd_async_fifo.sv rtl/common/pd_oddr.sv rtl/shell/pd_sram_io.sv \
                     rtl/shell/pd_sram_reader.sv rtl/shell/pd_sram.sv
@@ -24,6 +27,7 @@ unit-sram: $(SHELL_SRAM_RTL) $(SHELL_SRAM_TB)
 	iverilog -g2012 -s sram_tb -o $(SHELL_BUILD)/sram_tb.vvp $(SHELL_SRAM_RTL) $(SHELL_SRAM_TB)
 	vvp -n $(SHELL_BUILD)/sram_tb.vvp | tee $(SHELL_BUILD)/sram_tb_icarus.log
 	grep -q '^8 passed, 0 failed$$' $(SHELL_BUILD)/sram_tb_icarus.log
+	! grep -q '^ERROR: ' $(SHELL_BUILD)/sram_tb_icarus.log
 	$(SHELL_VERILATOR) --top-module sram_tb -Mdir $(SHELL_BUILD)/sram_tb -o sram_tb \
 	  $(SHELL_SRAM_RTL) $(SHELL_SRAM_TB) > $(SHELL_BUILD)/sram_tb_build.log
 	$(SHELL_BUILD)/sram_tb/sram_tb | tee $(SHELL_BUILD)/sram_tb_verilator.log
@@ -34,6 +38,7 @@ unit-clocks: $(SHELL_CLOCKS_RTL) tb/unit/clocks_tb.sv
 	iverilog -g2012 -s clocks_tb -o $(SHELL_BUILD)/clocks_tb.vvp $(SHELL_CLOCKS_RTL) tb/unit/clocks_tb.sv
 	vvp -n $(SHELL_BUILD)/clocks_tb.vvp | tee $(SHELL_BUILD)/clocks_tb_icarus.log
 	grep -q '^4 passed, 0 failed$$' $(SHELL_BUILD)/clocks_tb_icarus.log
+	! grep -q '^ERROR: ' $(SHELL_BUILD)/clocks_tb_icarus.log
 	$(SHELL_VERILATOR) --top-module clocks_tb -Mdir $(SHELL_BUILD)/clocks_tb -o clocks_tb \
 	  $(SHELL_CLOCKS_RTL) tb/unit/clocks_tb.sv > $(SHELL_BUILD)/clocks_tb_build.log
 	$(SHELL_BUILD)/clocks_tb/clocks_tb | tee $(SHELL_BUILD)/clocks_tb_verilator.log
@@ -52,8 +57,8 @@ pack-A pack-B: pack-%: $(BUILD)/%/pallet_dedup.json $(SHELL_LPF)
 	$(PYTHON) flow/check_ioregs.py $(BUILD)/$*/packed.json
 
 # PLACE AND ROUTE, outside CI
-pnr-A pnr-B: pnr-%: $(BUILD)/%/pallet_dedup.json $(SHELL_LPF) flow/regions.py
-	$(SHELL_PNR) --json $< --seed $(SHELL_SEED) --pre-place flow/regions.py \
+pnr-A pnr-B: pnr-%: $(BUILD)/%/pallet_dedup.json $(SHELL_LPF) $(SHELL_SCRIPTS)
+	$(SHELL_PNR) --json $< --seed $(SHELL_SEED) $(SHELL_HOOKS) \
 	  --report $(BUILD)/$*/report.json --textcfg $(BUILD)/$*/pallet_dedup.config \
 	  --write $(BUILD)/$*/routed.json -l $(BUILD)/$*/pnr.log
 	ecppack --compress $(BUILD)/$*/pallet_dedup.config $(BUILD)/$*/pallet_dedup.bit

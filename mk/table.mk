@@ -22,6 +22,7 @@ table-iverilog-%: $(TABLE_RTL) $(TABLE_TB)
 	vvp -n $(TABLE_DIR)/iverilog-$*.vvp > $(TABLE_DIR)/iverilog-$*.log
 	@cat $(TABLE_DIR)/iverilog-$*.log
 	@grep -q '^1 passed, 0 failed' $(TABLE_DIR)/iverilog-$*.log
+	@! grep -q '^ERROR: ' $(TABLE_DIR)/iverilog-$*.log
 
 table-verilator-%: $(TABLE_RTL) $(TABLE_TB)
 	@mkdir -p $(TABLE_DIR)

@@ -1,10 +1,7 @@
 #!/usr/bin/env python3
 """Check that routed images share one shell: I/O sites, region rectangles and region contents."""
 import argparse
-import contextlib
-import io
 import json
-import os
 import re
 import sys
 from pathlib import Path
@@ -19,67 +16,18 @@ IGNORED = {"src", "hdlname", "module_not_derived", "force_downto", "force_upto",
            "syn_useioff", "NEXTPNR_BEL"}
 LOGIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "CCU2C", "TRELLIS_SLICE"}
 EXAMPLES = 8
+TAG = "SHELL_REGION"
+
+# Synthesis names a net that has no RTL name after the cells around it, and those names change
+# between images, so a cell is compared across images only by nets with RTL names.
+DERIVED = re.compile(r"\$|_(LUT4|TRELLIS_FF|TRELLIS_COMB|CCU2C|DP16KD|PFUMX|L6MUX21|TRELLIS_RAMW|TRELLIS_DPR16X4)_")
 
 
 class CheckError(Exception):
     pass
 
 
-# NETLIST MODEL
-# Just enough of nextpnr's Python context for flow/regions.py to run on a routed netlist.
-class Pair(tuple):
-    first = property(lambda self: self[0])
-    second = property(lambda self: self[1])
-
-
-class PortRef:
-    def __init__(self, cell, port):
-        self.cell, self.port = cell, port
-
-
-class Net:
-    def __init__(self, name):
-        self.name, self.driver, self.users = name, PortRef(None, ""), []
-
-
-class Port:
-    def __init__(self, name, net, direction):
-        self.name, self.net, self.type = name, net, direction
-
-
-class Cell:
-    def __init__(self, name, data):
-        self.name, self.type = name, data["type"]
-        # nextpnr gives attributes and parameters as pairs with first and second
-        self.params = [Pair(item) for item in data.get("parameters", {}).items()]
-        self.attrs = [Pair(item) for item in data.get("attributes", {}).items()]
-        self.ports = []
-
-
-class Context:
-    def __init__(self, cells, nets):
-        self._cells, self._nets = cells, nets
-        self.rectangles, self.assignment = {}, {}
-
-    @property
-    def cells(self):
-        return [Pair((name, cell)) for name, cell in self._cells.items()]
-
-    @property
-    def nets(self):
-        return [Pair((net.name, net)) for net in self._nets.values()]
-
-    def createRectangularRegion(self, name, x0, y0, x1, y1):
-        if name in self.rectangles:
-            raise CheckError(f"region {name} created twice")
-        self.rectangles[name] = (x0, y0, x1, y1)
-
-    def constrainCellToRegion(self, cell, region):
-        if region not in self.rectangles:
-            raise CheckError(f"cell {cell} constrained to unknown region {region}")
-        self.assignment[str(cell)] = region
-
-
+# NETLIST
 class Image:
     def __init__(self, name, path):
         self.name, self.path = name, path
@@ -95,6 +43,11 @@ class Image:
         self.cells = self.module.get("cells", {})
         if not self.cells:
             raise CheckError(f"{name}: {path} holds no cells")
+        self.net_names = {}
+        for net_name, info in self.module.get("netnames", {}).items():
+            for bit in info.get("bits", []):
+                if isinstance(bit, int):
+                    self.net_names.setdefault(bit, net_name)
 
     def location(self, cell_name):
         bel = self.cells[cell_name].get("attributes", {}).get("NEXTPNR_BEL", "")
@@ -104,28 +57,14 @@ class Image:
                              "so this is not a routed image")
         return int(match.group(1)), int(match.group(2))
 
-    def context(self):
-        names = {}
-        for net_name, info in self.module.get("netnames", {}).items():
-            for bit in info.get("bits", []):
-                if isinstance(bit, int):
-                    names.setdefault(bit, net_name)
-        cells = {name: Cell(name, data) for name, data in self.cells.items()}
-        nets = {}
-        for name, data in self.cells.items():
-            directions = data.get("port_directions")
-            if directions is None:
-                raise CheckError(f"{self.name}: cell {name} has no port directions")
-            for port, bits in data.get("connections", {}).items():
-                net = None
-                if bits and isinstance(bits[0], int):
-                    net = nets.setdefault(bits[0], Net(names.get(bits[0], f"$bit{bits[0]}")))
-                    if directions.get(port) == "output":
-                        net.driver = PortRef(cells[name], port)
-                    else:
-                        net.users.append(PortRef(cells[name], port))
-                cells[name].ports.append(Pair((port, Port(port, net, directions.get(port)))))
-        return Context(cells, nets)
+    def driven_nets(self, cell_name):
+        cell = self.cells[cell_name]
+        names = []
+        for port, direction in cell.get("port_directions", {}).items():
+            bits = cell.get("connections", {}).get(port, [])
+            if direction == "output" and bits and isinstance(bits[0], int):
+                names.append(self.net_names.get(bits[0], ""))
+        return sorted(names)
 
 
 # I/O SITES
@@ -180,31 +119,37 @@ def compare_pads(images, pad_sets):
 
 
 # SHELL REGIONS
-def run_regions(image, script):
-    context = image.context()
-    text = Path(script).read_text()
-    output = io.StringIO()
-    try:
-        with contextlib.redirect_stdout(output):
-            exec(compile(text, script, "exec"), {"ctx": context, "__name__": "__pre_place__"})
-    except SystemExit as stop:
-        raise CheckError(f"{image.name}: {script} stopped: {stop}")
-    except CheckError as error:
-        raise CheckError(f"{image.name}: {error}")
-    if not context.rectangles:
-        raise CheckError(f"{image.name}: {script} created no region")
-    return context.rectangles, context.assignment
-
-
-def unit_prefixes(script):
-    """Region of each unit prefix, from the script's own PREFIXES table, free prefixes skipped."""
+def script_tables(script):
+    """The REGIONS and PREFIXES tables of the region script, read without running its netlist part."""
     text = Path(script).read_text()
     head = text.split("for name, (x0, y0, x1, y1) in REGIONS.items()")[0]
     scope = {}
     exec(compile(head, script, "exec"), scope)
-    if "PREFIXES" not in scope:
-        raise CheckError(f"{script}: no PREFIXES table")
-    return [(prefix, region) for prefix, region in scope["PREFIXES"] if region is not None]
+    for table in ("REGIONS", "PREFIXES"):
+        if table not in scope:
+            raise CheckError(f"{script}: no {table} table")
+    prefixes = [(prefix, region) for prefix, region in scope["PREFIXES"] if region is not None]
+    return scope["REGIONS"], prefixes, [prefix for prefix, _ in scope["PREFIXES"]]
+
+
+def tagged_regions(image):
+    """The region and rectangle that the placement run gave each held cell, from its SHELL_REGION attribute."""
+    rectangles, assignment = {}, {}
+    for cell_name, cell in image.cells.items():
+        tag = cell.get("attributes", {}).get(TAG)
+        if tag is None:
+            continue
+        fields = str(tag).split()
+        if len(fields) != 5 or not all(field.isdigit() for field in fields[1:]):
+            raise CheckError(f"{image.name}: {cell_name} has {TAG} '{tag}', expected a name and four tile numbers")
+        region, rectangle = fields[0], tuple(int(field) for field in fields[1:])
+        if rectangles.setdefault(region, rectangle) != rectangle:
+            raise CheckError(f"{image.name}: region {region} is tagged as both {rectangles[region]} and {rectangle}")
+        assignment[cell_name] = region
+    if not assignment:
+        raise CheckError(f"{image.name}: no cell carries {TAG}, so the image was not placed with this flow's "
+                         "region script")
+    return rectangles, assignment
 
 
 def owner(cell_name, prefixes):
@@ -219,19 +164,14 @@ def inside(rectangle, location):
     return x0 <= location[0] <= x1 and y0 <= location[1] <= y1
 
 
-def check_regions(images, results, prefixes):
+def check_regions(images, results, regions, prefixes):
     errors = []
-    first_rectangles = results[0][0]
     for image, (rectangles, assignment) in zip(images, results):
-        if rectangles != first_rectangles:
-            for name in sorted(set(rectangles) | set(first_rectangles)):
-                if rectangles.get(name) != first_rectangles.get(name):
-                    errors.append(f"region {name} is {first_rectangles.get(name)} in {images[0].name} "
-                                  f"and {rectangles.get(name)} in {image.name}")
+        for name, rectangle in sorted(rectangles.items()):
+            if regions.get(name) != rectangle:
+                errors.append(f"{image.name}: region {name} is {rectangle}, the region script has "
+                              f"{regions.get(name)}")
         for cell_name, region in sorted(assignment.items()):
-            if cell_name not in image.cells:
-                errors.append(f"{image.name}: {cell_name} constrained to {region} but not in the netlist")
-                continue
             location = image.location(cell_name)
             if not inside(rectangles[region], location):
                 errors.append(f"{image.name}: {cell_name} placed at X{location[0]}/Y{location[1]}, "
@@ -242,19 +182,39 @@ def check_regions(images, results, prefixes):
     return errors
 
 
-def compare_assignment(images, results, prefixes):
-    errors = []
+def identities(image, unit_prefixes):
+    """Each logic cell named by the RTL nets it drives, where every one lies in a shell unit."""
+    found, repeated = {}, set()
+    for cell_name, cell in image.cells.items():
+        if cell["type"] not in LOGIC:
+            continue
+        nets = image.driven_nets(cell_name)
+        if not nets or not all(net.startswith(unit_prefixes) and not DERIVED.search(net) for net in nets):
+            continue
+        key = (cell["type"], tuple(nets))
+        if key in found:
+            repeated.add(key)
+        found[key] = cell_name
+    for key in repeated:
+        del found[key]
+    return found
+
+
+def compare_assignment(images, results, unit_prefixes):
+    errors, compared = [], 0
+    named = [identities(image, unit_prefixes) for image in images]
     for i in range(len(images)):
         for j in range(i + 1, len(images)):
             a, b = results[i][1], results[j][1]
-            common = (set(images[i].cells) & set(images[j].cells))
-            for cell_name in sorted(common):
-                if images[i].cells[cell_name]["type"] not in LOGIC or owner(cell_name, prefixes) in (None, "core"):
+            for key in sorted(set(named[i]) & set(named[j])):
+                region_a, region_b = a.get(named[i][key]), b.get(named[j][key])
+                if region_a is None and region_b is None:
                     continue
-                if a.get(cell_name) != b.get(cell_name):
-                    errors.append(f"{cell_name}: region {a.get(cell_name)} in {images[i].name} and "
-                                  f"{b.get(cell_name)} in {images[j].name}")
-    return errors
+                compared += 1
+                if region_a != region_b:
+                    errors.append(f"{key[0]} driving {', '.join(key[1])}: region {region_a} in {images[i].name} "
+                                  f"and {region_b} in {images[j].name}")
+    return errors, compared
 
 
 def report(rule, errors):
@@ -285,34 +245,32 @@ def main():
         iodb = json.loads(Path(args.iodb).read_text())
         sites = {pin: f"X{loc['col']}/Y{loc['row']}/PIO{loc['pio']}"
                  for pin, loc in iodb["packages"][PACKAGE].items()}
-        prefixes = unit_prefixes(args.regions)
+        regions, prefixes, unit_prefixes = script_tables(args.regions)
         if not prefixes:
             raise CheckError(f"{args.regions}: no unit prefixes")
 
         images, pad_sets, results, failures = [], [], [], 0
         for name, path in named:
-            # The regions are recovered by running the script again, so it must be the one the
-            # image was placed with.
-            if os.path.getmtime(path) < os.path.getmtime(args.regions):
-                raise CheckError(f"{name}: {path} is older than {args.regions}, so it was not placed "
-                                 "with the regions checked here")
             image = Image(name, path)
             found, errors = pads(image, sites)
             report(f"{name} pads", errors)
             failures += len(errors)
-            rectangles, assignment = run_regions(image, args.regions)
-            counts = {region: 0 for region in rectangles}
+            rectangles, assignment = tagged_regions(image)
+            counts = {region: 0 for region in regions}
             for region in assignment.values():
-                counts[region] += 1
+                counts[region] = counts.get(region, 0) + 1
             print(f"check_shell: {name}: {len(found)} pads, " +
                   ", ".join(f"{region} {count}" for region, count in counts.items()))
             images.append(image)
             pad_sets.append(found)
             results.append((rectangles, assignment))
 
+        common, compared = compare_assignment(images, results, tuple(unit_prefixes))
+        if compared == 0:
+            raise CheckError("no held cell could be matched between two images")
         checks = [("I/O sites", compare_pads(images, pad_sets)),
-                  ("region rectangles, placement and units", check_regions(images, results, prefixes)),
-                  ("region of cells common to two images", compare_assignment(images, results, prefixes))]
+                  ("region rectangles, placement and units", check_regions(images, results, regions, prefixes)),
+                  (f"region of cells common to two images ({compared} pairs compared)", common)]
     except (CheckError, OSError, ValueError, KeyError) as error:
         print(f"check_shell: cannot check: {error}")
         return 1
@@ -320,7 +278,7 @@ def main():
     for rule, errors in checks:
         report(rule, errors)
         failures += len(errors)
-    print(f"check_shell: {len(images)} images, {len(pad_sets[0])} port bits, {len(results[0][0])} regions, "
+    print(f"check_shell: {len(images)} images, {len(pad_sets[0])} port bits, {len(regions)} regions, "
           f"{failures} differences")
     return 1 if failures else 0
 

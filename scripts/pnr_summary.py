@@ -6,16 +6,22 @@ import sys
 from pathlib import Path
 
 FMAX = re.compile(r"Max frequency for clock +'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
+# nextpnr's routed analysis checks hold as well, and prints this line only when a path fails it
+HOLD = re.compile(r"([0-9]+) Hold/min time violations")
 
 
 def clocks(log):
     # the last report in the log is the routed one
     text = log.read_text()
-    if "Routing complete" not in text and "Router2 time" not in text:
+    end = max(text.rfind("Routing complete"), text.rfind("Router2 time"))
+    if end < 0:
         return None
+    routed = text[end:]
     found = {}
-    for name, fmax, verdict, target in FMAX.findall(text):
+    for name, fmax, verdict, target in FMAX.findall(routed):
         found[name.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")] = (float(fmax), verdict, float(target))
+    holds = sum(int(count) for count in HOLD.findall(routed))
+    found["hold"] = (float(holds), "PASS" if holds == 0 and "ERROR:" not in routed else "FAIL", 0.0)
     return found
 
 
@@ -36,7 +42,8 @@ def main():
             continue
         failing = [c for c, (_, verdict, _) in result.items() if verdict != "PASS"]
         met[(variant, seed)] = not failing
-        worst = ", ".join(f"{c} {f:.2f}/{t:g}" for c, (f, v, t) in sorted(result.items()) if v != "PASS")
+        worst = ", ".join(f"{c} {f:.2f}/{t:g}" if c != "hold" else f"hold {f:.0f} violations or an error"
+                          for c, (f, v, t) in sorted(result.items()) if v != "PASS")
         print(f"{variant} seed {seed}: {'met' if not failing else 'FAILED ' + worst}")
 
     passed = failed = 0
