@@ -214,7 +214,7 @@ The plan's first form of this change was read the same way before the specificat
      - Releases of frames from a window ago and chained duplicates now both run at full rate. At 6 cycles for a chained match the worst mix has a margin of 1.26, and during a W decrease ramp the table falls behind.
      - major
      - The dependent frame RAM read overlaps the next operation, so every class starts once every 4 cycles, and a late companion write is forwarded rather than waited for. The table-rate section gives the worst mix, 1.58 against 14.88 M operations/s and 1.35 at the ramp peak.
-     - ``table.m`` (the overlap and the forward), ``table_tb`` (forwards 4 to 6 cycles after a late write). Not run: the full-length Verilator run of identical frames on every tap at line rate with a W decrease in the middle.
+     - ``table.m`` (the overlap and the forward), ``table_tb`` (forwards 4 to 6 cycles after a late write), ``make tb-rate-chains`` (identical minimum frames on every tap at 98.5 % of the line rate with W lowered after one window, both variants, in the run record "Full-rate runs in Verilator")
    * - C4
      - A variant B companion needs five pointers, the newest slot and a none encoding, 85 bits against 72, and a chained slot would need 64 bits against 36.
      - major

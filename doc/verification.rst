@@ -326,6 +326,10 @@ Each case begins with the command that wrote it and its variant, and its file na
      - A, B
      - unique minimum frames at line rate on every tap, W lowered to its minimum after one window and the traffic kept up for a window and 300 us more (``make tb-rate-wstep``)
      - 3.5 ms
+   * - ``w_step_chains``
+     - A, B
+     - identical minimum frames at line rate on every tap and W lowered as in ``w_step_full``, each tap repeating its own packet until 400 us after the step, then every tap sending the same packet in each frame time, whose copies match the oldest frames of its chain at every cycle offset from their due times (``make tb-rate-chains``)
+     - 3.5 ms
    * - ``rate_max``
      - A, B
      - frames of 1,518 to 1,522 bytes at line rate on every tap for 2 ms, most packets also on a second tap 100 us later (``make tb-rate-max``)
@@ -333,7 +337,7 @@ Each case begins with the command that wrote it and its variant, and its file na
 
 The ``murphi_`` cases replay the protocol models' counterexamples, two from the ownership model and ``murphi_untracked_release`` from the table model. They keep their file names (``tests/cases/murphi_a_*.case`` and ``murphi_b_*.case``, written with ``-o``), so ``make cases`` does not regenerate them.
 
-The ``w_step_full`` and ``rate_max`` cases hold megabytes of frames, so they are written into the build folder by their make targets rather than kept in ``tests/cases``. They run outside CI.
+The ``w_step_full``, ``w_step_chains`` and ``rate_max`` cases hold megabytes of frames, so they are written into the build folder by their make targets rather than kept in ``tests/cases``. They run outside CI. The case builder leaves 10 ns after every frame, because the PHY model starts a frame on its own clock edge, so back-to-back minimum frames start 682 ns apart and "line rate" in these cases is 98.5 % of it.
 
 The full-bucket frames are found by solving the CRC. The digest has no final inversion, so flipping a set of fed bits changes it by the XOR of the changes of the single bits. The generator records the change that each of 64 payload bits makes, eliminates over GF(2) on the low 40 bits, and uses distinct combinations from the null space, which change only bits 63 to 40.
 

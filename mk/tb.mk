@@ -84,19 +84,25 @@ tb-netlist-smoke-B: $(TB_BUILD)/netlist-B/Vtb_top
 TB_RATE_DIR := $(TB_BUILD)/rate
 TB_RATE_RUN  = $(TB_RUN) --sim verilator --timeout 28800
 
+# kept after the run, so that a failing trace can be checked again
+.PRECIOUS: $(TB_RATE_DIR)/%.case
 $(TB_RATE_DIR)/%.case: model/pdmodel/gen.py
 	@mkdir -p $(@D)
 	PYTHONPATH=model $(PYTHON) -m pdmodel gen $(firstword $(subst -, ,$*)) \
 	  --variant $(lastword $(subst -, ,$*)) -o $@
 
-.PHONY: tb-rate-max tb-rate-wstep
+.PHONY: tb-rate-max tb-rate-wstep tb-rate-chains
 
 tb-rate-max: tb-rate-max-A tb-rate-max-B
 tb-rate-wstep: tb-rate-wstep-A tb-rate-wstep-B
-release: tb-rate-max tb-rate-wstep
+tb-rate-chains: tb-rate-chains-A tb-rate-chains-B
+release: tb-rate-max tb-rate-wstep tb-rate-chains
 
 tb-rate-max-%: $(TB_BUILD)/verilator-%/Vtb_top $(TB_RATE_DIR)/rate_max-%.case
 	$(TB_RATE_RUN) --variant $* $(TB_RATE_DIR)/rate_max-$*.case
 
 tb-rate-wstep-%: $(TB_BUILD)/verilator-%/Vtb_top $(TB_RATE_DIR)/w_step_full-%.case
 	$(TB_RATE_RUN) --variant $* $(TB_RATE_DIR)/w_step_full-$*.case
+
+tb-rate-chains-%: $(TB_BUILD)/verilator-%/Vtb_top $(TB_RATE_DIR)/w_step_chains-%.case
+	$(TB_RATE_RUN) --variant $* $(TB_RATE_DIR)/w_step_chains-$*.case

@@ -871,6 +871,43 @@ def w_step_full(b, rng):
             t = start + wire_ns(64)
 
 
+def w_step_chains(b, rng):
+    """Identical minimum frames at line rate on every tap, with W lowered as in w_step_full. Each
+    tap repeats a packet of its own, one chain per tap, until 400 us after the step. From then on
+    every tap sends the same packet in each frame time. Its own tap appends it to the chain and the
+    other taps match the chain's oldest frames, while the frames of a window ago, and then those of
+    the ramp, are released at the line rate."""
+    step = T0 + W_NS + 20_000
+    stop = step + W_NS + 300_000
+    packets = [random_packet(rng, length=64) for _ in b.taps]
+    count = len(b.taps)
+
+    # The frames appended at the line rate up to the switch fall due until stop, at 4/3 of that
+    # rate. The builder starts back-to-back frames 682 ns apart. After the switch they come 684 ns
+    # apart, so that the copies drift past the due times of the frames they match and meet them at
+    # every cycle offset.
+    switch = step + 400_000
+    b.comment(T0, "every tap repeats its own packet, %d chains" % count)
+    b.comment(step, "W from its maximum to its minimum with %d chains of about %d live frames"
+              % (count, int(W_NS / 682)))
+    b.write(step, regs.WINDOW, regs.W_MIN)
+    b.read(step + 1_000, regs.WINDOW, (0x1FFFF, regs.W_MIN))
+    b.comment(switch, "one packet on every tap in each frame time, the other taps matching its oldest frames")
+
+    for index, tap in enumerate(b.taps):
+        t, k = T0, 0
+        while t < stop:
+            if t < switch:
+                packet = packets[index]
+            else:
+                owner = k % count
+                hops = (index - owner) % count
+                packet = packets[owner].routed(hops) if hops else packets[owner]
+                k += 1
+            start, _ = b.packet(t, tap, packet)
+            t = start + (684 if t >= switch else wire_ns(64))
+
+
 def rate_max(b, rng):
     """Maximum-size frames at line rate on every tap for 2 ms, most packets also on a second tap."""
     stop = T0 + 2_000_000
@@ -1361,6 +1398,7 @@ SCENARIOS = {
     "max_tick": max_tick,
     "rx_rejoin": rx_rejoin,
     "w_step_full": w_step_full,
+    "w_step_chains": w_step_chains,
     "rate_max": rate_max,
     "chain_s2": chain_s2,
     "chain_s2_short": chain_s2_short,
