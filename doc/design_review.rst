@@ -182,7 +182,7 @@ The formats add up to 72, 72 and 36 bits with handles of 14 and links of 13 bits
      - The table model has one subtable of one bucket, so it cannot tell a forward keyed on the way alone from one keyed on subtable, bucket and way. In the device a lookup accepted 4 cycles after a late write to way 2 of bucket 5 in subtable 0, reading bucket 9 of subtable 0 or bucket 5 of subtable 1, would then take the other digest's companion in place of its own way 2 and write it back in cycle 3, losing a primary or a companion. The subtable priority that selects the frame RAM address is not exercised either.
      - minor
      - Give the model two subtables whose buckets have the same index, and run a second configuration with two buckets in one subtable. Where either runs past five minutes, say so in the specification and cover the case with a directed test.
-     - ``make model`` runs ``table.m`` also with two subtables and with two buckets of one subtable, each within five minutes, and ``make model-planted`` shows that both catch a forward keyed on the way alone (``FORWARD_ADDRESS``). Not yet written: a top-level case with a late write followed 4, 5 and 6 cycles later by operations on the same bucket index in another subtable and on another bucket of the same subtable.
+     - ``make model`` runs ``table.m`` also with two subtables and with two buckets of one subtable, each within five minutes, and ``make model-planted`` shows that both catch a forward keyed on the way alone (``FORWARD_ADDRESS``). ``table_tb`` runs a directed test (``forward_by_address``) in both variants: a late companion write to way 2 of bucket 5 in subtable 0, followed 4, 5 and 6 cycles later by a lookup or a release whose own companion sits at way 2 of bucket 5 in subtable 1 or of bucket 9 in subtable 0. It fails on a copy of the table whose forward matches the way alone, the way and bucket alone, or the way and subtable alone (run record "Unit testbench checks"). No top-level case aims an operation at those cycles, because the parsers' latency decides when a lookup reaches the table.
    * - D4
      - The occupancy table allows for one lookup in flight. A lookup's result comes in its cycle 6 and the next lookup can be accepted in cycle 4, so two lookups can hold promised slots.
      - minor

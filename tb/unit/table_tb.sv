@@ -563,6 +563,10 @@ module table_tb;
     return int'(next_random() % 64'(n));
   endfunction
 
+  function automatic logic [9:0] bucket_in(input logic [63:0] d, input int s);
+    return d[10*s +: 10];
+  endfunction
+
   function automatic logic [63:0] digest_on(input logic [9:0] b0, input logic [9:0] b1, input logic [9:0] b2,
                                             input logic [9:0] b3, input logic [23:0] high);
     return {high, b3, b2, b1, b0};
@@ -753,6 +757,123 @@ module table_tb;
     end
   endtask
 
+  // LATE WRITE MET IN OTHER BUCKETS
+  // The writer's companion sits at way 2 of bucket 5 in subtable 0. One reader has its companion
+  // at way 2 of bucket 5 in subtable 1, the other at way 2 of bucket 9 in subtable 0, so a late
+  // word forwarded by way alone would replace the reader's own companion.
+  logic [63:0]      chain_digest [3];     // writer, then the readers in subtable 1 and in bucket 9
+  logic [LOC_W-1:0] chain_home [3];       // primary of each chain
+  int               chain_frame [3][3];
+
+  function automatic logic [63:0] forward_digest(input logic [9:0] b0, input int n);
+    return digest_on(b0, 10'd5, 10'h0c2, 10'h0d3, 24'hd30000 + 24'(n));
+  endfunction
+
+  task automatic build_chains;
+    logic [63:0] d;
+    entry_t      e;
+
+    chain_digest[0] = forward_digest(10'd5, 0);
+    chain_digest[1] = forward_digest(10'd5, 1);
+    chain_digest[2] = forward_digest(10'd9, 2);
+    chain_home[0] = loc_of(0, bucket_in(chain_digest[0], 0), 0);
+    chain_home[1] = loc_of(1, bucket_in(chain_digest[1], 1), 0);
+    chain_home[2] = loc_of(0, bucket_in(chain_digest[2], 0), 0);
+
+    // primaries at way 0 and other digests at way 1
+    for (int i = 0; i < 2; i++) begin
+      lookup(chain_digest[i], 3'd0, record++);
+      chain_frame[i][0] = int'(last.slot);
+      expect_true(last.insert && last.loc == chain_home[i], $sformatf("chain %0d primary at %h", i, last.loc));
+    end
+    for (int k = 0; k < 4; k++) begin
+      d = forward_digest(10'd5, 16 + k);
+      lookup(d, 3'd0, record++);
+      expect_true(last.insert && last.loc == loc_of((k + 2) % 4, bucket_in(d, (k + 2) % 4), k / 2),
+                  $sformatf("filler %0d at %h", k, last.loc));
+    end
+    lookup(chain_digest[2], 3'd0, record++);
+    chain_frame[2][0] = int'(last.slot);
+    expect_true(last.insert && last.loc == chain_home[2], $sformatf("chain 2 primary at %h", last.loc));
+    d = forward_digest(10'd9, 32);
+    lookup(d, 3'd0, record++);
+    expect_true(last.insert && last.loc == loc_of(0, bucket_in(d, 0), 1),
+                $sformatf("filler of bucket 9 at %h", last.loc));
+
+    // second frames put the companions at way 2, third frames make chains of three
+    for (int k = 1; k < 3; k++)
+      for (int i = 0; i < 3; i++) begin
+        lookup(chain_digest[i], 3'd0, record++);
+        chain_frame[i][k] = int'(last.slot);
+        expect_true(last.insert && last.loc == chain_home[i], $sformatf("chain %0d frame %0d appended", i, k));
+      end
+    for (int i = 0; i < 3; i++) begin
+      read_entry(chain_home[i], e);
+      expect_true(e.kind == KIND_CHAINED && e.low == 5'd2 && e.newest == SLOT_W'(chain_frame[i][2]),
+                  $sformatf("chain %0d primary names its companion at way 2", i));
+    end
+  endtask
+
+  task automatic forward_by_address;
+    entry_t      e, c;
+    result_t     r;
+    wheel_slot_t oldest;
+
+    for (int gap = 4; gap <= 6; gap++)
+      for (int other = 1; other <= 2; other++)
+        for (int expiry = 0; expiry <= 1; expiry++) begin
+          build_chains();
+
+          // A release must find its frame at the head of the ring, so the older frames go first.
+          // The writer is left with a chain of two, whose tap 1 match still writes late.
+          if (expiry != 0) begin
+            oldest = ring[0];
+            while (oldest.slot != chain_frame[other][0]) begin
+              release_at(4);
+              wait_idle();
+              oldest = ring[0];
+            end
+          end
+
+          // late writer, then the reader
+          log.delete();
+          lookup_at(chain_digest[0], 3'd1, record++, 4);
+          if (expiry != 0)
+            release_at(gap);
+          else
+            lookup_at(chain_digest[other], 3'd1, record++, gap);
+          wait_idle();
+
+          r = log.pop_front();
+          expect_true(r.match && r.loc == chain_home[0] && r.slot == SLOT_W'(chain_frame[0][expiry]),
+                      $sformatf("writer matches frame %0d", chain_frame[0][expiry]));
+          r = log.pop_front();
+          if (expiry != 0)
+            expect_true(r.kind == OP_RELEASE && r.slot == SLOT_W'(chain_frame[other][0]),
+                        $sformatf("chain %0d releases its first frame %0d cycles after the late write", other, gap));
+          else
+            expect_true(r.match && r.loc == chain_home[other] && r.slot == SLOT_W'(chain_frame[other][0]),
+                        $sformatf("chain %0d matches its first frame %0d cycles after the late write", other, gap));
+
+          // companions and buckets read back
+          read_entry({chain_home[0][LOC_W-1:2], 2'd2}, c);
+          expect_true(c.kind == KIND_COMPANION && pointer(c, 1) == {1'b0, SLOT_W'(chain_frame[0][expiry + 1])},
+                      $sformatf("writer companion after a reader %0d cycles later", gap));
+          read_entry({chain_home[other][LOC_W-1:2], 2'd2}, c);
+          expect_true(c.kind == KIND_COMPANION && pointer(c, 0) == POINTER_NONE
+                      && pointer(c, 1) == {1'b0, SLOT_W'(chain_frame[other][1])}
+                      && pointer(c, 2) == {1'b0, SLOT_W'(chain_frame[other][expiry])},
+                      $sformatf("chain %0d keeps its own companion %0d cycles after the late write", other, gap));
+          for (int i = 0; i < 3; i++)
+            for (int w = 0; w < WAYS; w++)
+              read_entry({chain_home[i][LOC_W-1:2], 2'(w)}, e);
+
+          release_all();
+          for (int i = 0; i < 3; i++)
+            expect_bucket_empty(chain_home[i], $sformatf("chain %0d released", i));
+        end
+  endtask
+
   // RANDOM MIX
   // Few tags and buckets, so that digests repeat, chains form and buckets fill. Bucket pools
   // share their first index across subtables, so a late write to one subtable meets reads of the
@@ -862,6 +983,7 @@ module table_tb;
       fail($sformatf("first sweep took %0d cycles", busy_cycles));
 
     directed();
+    forward_by_address();
     random_mix(RANDOM_OPS / 2);
     sweep(1'b0);
     random_mix(RANDOM_OPS / 2);
