@@ -184,7 +184,7 @@ def rtl_sources(cell):
 # A group is held to a region only when every one of its cells names that region, so a packed
 # pair that joins a shell unit to the core or to another unit's far side stays free, and the same
 # cells get the same region in every image.
-claims = {}
+wanted = {}
 released = {name: 0 for name in REGION_SOURCES}
 for cell_name, cell in cells:
     region = region_of(cell_name)
@@ -197,10 +197,37 @@ for cell_name, cell in cells:
           and not cell_name.startswith(OWN_LIBRARY[region])):
         released[region] += 1
         region = None
-    claims.setdefault(find(cell_name), set()).add(region)
+    wanted[cell_name] = region
 
 for name, count in released.items():
     print(f"region {name}: {count} cells named for it come from other units and are left free")
+
+# A LUT that synthesis made with no source line of its own goes with the logic it feeds. The
+# write side of PHY 5's frame FIFO had such a LUT, named after u_sram.fw_valid, held in the sram
+# region 21 rows from the rest of its loop (B seed 4 of the sixteenth attempt, 6.93 ns).
+sourceless = [(cell_name, cell) for cell_name, cell in cells
+              if cell.type == "TRELLIS_COMB" and wanted[cell_name] is not None and not rtl_sources(cell)]
+changed = True
+while changed:
+    changed = False
+    for cell_name, cell in sourceless:
+        if wanted[cell_name] is None:
+            continue
+        for net in port_nets(cell).values():
+            if net.driver.cell is None or net.driver.cell.name != cell_name:
+                continue
+            for user in net.users:
+                if user.cell is not None and user.cell.name in wanted and wanted[user.cell.name] != wanted[cell_name]:
+                    wanted[cell_name] = None
+                    changed = True
+            if wanted[cell_name] is None:
+                break
+print(f"sourceless LUTs left free because they feed other logic: "
+      f"{sum(1 for cell_name, _ in sourceless if wanted[cell_name] is None)} of {len(sourceless)}")
+
+claims = {}
+for cell_name, cell in cells:
+    claims.setdefault(find(cell_name), set()).add(wanted[cell_name])
 
 counts = {name: 0 for name in REGIONS}
 # Each held cell carries its region and rectangle into the routed netlist for the shell check.
