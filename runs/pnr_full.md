@@ -307,6 +307,30 @@ On the routed seed 1, `make crossings-A` and `make crossings-B` pass (A 6,245 pa
 
 `make flash-image` then failed in the shell check. Its planted check passed, once `scripts/check_shell.py` handed `flow/regions.py` the cells' attributes as nextpnr does (as pairs); the script had crashed on the `src` guard of be16165, which no run since had reached. The comparison itself found 161 differences: 69 cells that the script's replay on the routed netlist assigns to a region but that lie outside it (the eight it prints are receive-port LUTs just outside a PHY region, for example `g_rx[1]...u_packer.word_fifo_room_..._LUT4_Z` at X16/Y35, outside `phy1`), and 92 cells common to two images whose region differs (the eight it prints are host bridge flops, `u_host.u_bridge.args_*`, `host` in one image and free in the other); the rest were not listed. Both look like the replay grouping cells differently on the packed, routed netlist than `flow/regions.py` did on the packed netlist before placement, but that was not shown, so the check stands failed. By hand, `ecpmulti` combined A, the fallback and B into one 16,777,018-byte image and `scripts/check_flash.py` passed it (A 2,233,953, fallback 1,927,977 and B 2,238,589 bytes in their 4 MiB slots, the jump command at 0xFFFF00 to the fallback); `make flash` itself did not produce it.
 
+## Sixteenth attempt: held cells put back into their regions, and the shell check on the tags
+
+The netlists of the fifteenth attempt (RTL of 0dafcf2), placed with the `flow/regions.py` of 8d1a9e9, which tags every held cell with `SHELL_REGION`, and with `flow/region_repair.py` before routing. Tagging the fifteenth attempt's images from a run of the region script on their own packed netlists had shown why its shell check failed: 69 held cells lay 1 to 9 tiles outside their regions (30 LUTs in A, 39 LUTs and flip-flops in B), because nextpnr's annealer moves the cell that it displaces without a region test, and the cross-image comparison by cell name had compared different bits under one name. The repair moved 30 cells in A and 39 in B on seed 1, the same cells, 11 to 23 on the other seeds, and none in the fallback.
+
+| Clock | Target (MHz) | A 1 | A 2 | A 3 | A 4 | B 1 | B 2 | B 3 | B 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| core | 93.75 | 105.63 | 105.44 | 109.19 | 106.38 | 112.87 | stopped | 112.85 | 102.67 |
+| sram | 150 | 158.08 | 169.43 | 167.76 | 170.01 | 152.16 | stopped | 132.50 FAIL | 144.36 FAIL |
+| tx | 125 | 179.73 | 177.94 | 175.35 | 188.96 | 149.59 | stopped | 157.73 | 163.43 |
+| rx 0 to 5 | 125 | 162.89 to 236.07 | 158.05 to 215.42 | 140.71 to 225.68 | 149.75 to 231.27 | 143.10 to 185.25 | stopped | 146.61 to 216.97 | 139.31 to 207.13 |
+| usb | 60 | 161.03 | 130.60 | 145.07 | 142.92 | 147.65 | stopped | 150.99 | 149.32 |
+
+No run printed a hold violation. B seed 2 was still routing after 2,354 s, with a few hundred arcs overused, when it was stopped to start the next attempt. Variant A meets every clock on all four seeds. Variant B meets them on seed 1 only, so its part of the release rule fails. Both misses are the loop of the fifteenth attempt's B seed 2:
+
+```
+B seed 3, 7.55 ns: g_tx[5]...u_fifo.wr_ptr flop [89, 50] -> wr_used_next carry chain [85..86, 60]
+  -> routing 1.85 -> u_sram.fw_valid_..._LUT4_Z_D_LUT4_Z [76, 74] -> routing 1.54 -> LUT [87, 61] -> flop
+B seed 4, 6.93 ns: the same loop through the same LUT at [73, 72]
+```
+
+The LUT belongs to the write side of PHY 5's frame FIFO, but synthesis named it after the net `u_sram.fw_valid` and gave it no source line from the RTL (only the techmap file), so the source guard let it through and `flow/regions.py` held it in the sram region, 14 to 22 rows from the rest of the loop. The fix holds a LUT without an RTL source only when everything that it feeds is held to the same region. On the packed netlists this frees 303 of 4,367 such LUTs in A (the sram region drops from 2,662 to 2,448 cells) and 131 of 4,103 in B (1,706 to 1,598).
+
+`make flash` ran to the end on these images: `make shell-check` found no difference (223 pads in each image, 13 regions, 4,721 held cells matched between pairs of images by the nets they drive, none with a different region, none outside its rectangle), `make shell-check-planted` caught both plants, and `ecpmulti` built the flash image, which `scripts/check_flash.py` passed (A 2,233,953, fallback 1,927,977 and B 2,238,589 bytes, the jump command at 0xFFFF00). The fallback routed at core 190.59 MHz and usb 176.24 MHz.
+
 ## Fallback image
 
 `make pnr-fallback` (same options as the variants, seed 1) on a working tree close to commit d26ad8a, with the `flow/regions.py` of that time, routed the fallback within its clocks: core 163.2 MHz against 93.75 and usb 138.2 MHz against 60. It was rerun at be16165 inside `make flash` (eleventh attempt): core 158.60 MHz, usb 182.68 MHz, packed, and at 2cb91ee (fourteenth attempt, with the statistics' dense index register): core 190.59 MHz, usb 176.24 MHz, packed.
