@@ -14,3 +14,14 @@ We ran the three full-rate cases of both variants with `make tb-rate-wstep`, `ma
 `w_step_chains` is the run that design review row C3 asked for. Every tap repeats a 64-byte packet of its own from 105 us, so each tap's chain holds about 1,466 live frames. W is lowered from its maximum to 938 cycles at 1,125 us. From 400 us after the step every tap sends the same packet in each frame time, so the owner's frame joins its chain while the other taps' copies match the chain's oldest frames. In this phase frames come 684 ns apart, so the copies drift past the due times of the frames that they match and meet them at every offset from -8 to +8 cycles, with 78 (A) and 113 (B) exact ties. The model puts the table's load at 14.6 to 14.7 M operations/s from 1.1 ms and at 17.1 M/s at the peak of the ramp (2.2 to 2.3 ms), and 3,276 (A) and 4,449 (B) operations directly follow a late write to their own bucket. In B the wheel peaks at 7,335 slots.
 
 The case builder leaves 10 ns after each frame for the PHY model, which starts a frame on its own clock edge, so back-to-back 64-byte frames start 682 ns apart rather than 672. These runs therefore carry 98.5 % of the line rate: lookups at 7.35 M/s against the specification's 7.44 M/s, and a ramp peak of 17.1 M/s against 17.36 M/s. The specification's figures at the full line rate were not simulated.
+
+# Netlist smoke test
+
+`make tb-netlist-smoke` synthesizes each variant with `synth_ecp5 -nowidelut` (the core kept as its own module so that the testbench's probes still reach it), builds the netlist with the device's simulation cells in Verilator, and runs one case on it. On the RTL of 0dafcf2, from the checkout at 8d1a9e9, both passed with every check of the case:
+
+| Variant | Case | Result | Wall time |
+|---|---|---|---|
+| A | `a_oversubscribed` | 1 passed, 0 failed | 137.1 s |
+| B | `b_oversubscribed` | 1 passed, 0 failed | 141.3 s |
+
+The run before this one was on the netlist of 8b6d850.
