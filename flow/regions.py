@@ -185,6 +185,7 @@ def rtl_sources(cell):
 # pair that joins a shell unit to the core or to another unit's far side stays free, and the same
 # cells get the same region in every image.
 wanted = {}
+foreign = set()
 released = {name: 0 for name in REGION_SOURCES}
 for cell_name, cell in cells:
     region = region_of(cell_name)
@@ -192,38 +193,42 @@ for cell_name, cell in cells:
         region = None
     if region in REGION_SOURCES and not rtl_sources(cell) <= REGION_SOURCES[region]:
         released[region] += 1
+        foreign.add(cell_name)
         region = None
     elif (region in OWN_LIBRARY and rtl_sources(cell) & LIBRARY_SOURCES
           and not cell_name.startswith(OWN_LIBRARY[region])):
         released[region] += 1
+        foreign.add(cell_name)
         region = None
     wanted[cell_name] = region
 
 for name, count in released.items():
     print(f"region {name}: {count} cells named for it come from other units and are left free")
 
-# A LUT that synthesis made with no source line of its own goes with the logic it feeds. The
-# write side of PHY 5's frame FIFO had such a LUT, named after u_sram.fw_valid, held in the sram
-# region 21 rows from the rest of its loop (B seed 4 of the sixteenth attempt, 6.93 ns).
+# A LUT that synthesis made with no source line of its own and that feeds a cell released above
+# belongs to that cell's unit, and is released too. The write side of PHY 5's frame FIFO had such
+# a LUT, named after u_sram.fw_valid, held in the sram region 14 to 22 rows from the rest of its
+# loop (B seeds 3 and 4 of the sixteenth attempt). Only released cells count, because free logic
+# around a unit differs between the images and the same LUT must get the same region in each.
 sourceless = [(cell_name, cell) for cell_name, cell in cells
               if cell.type == "TRELLIS_COMB" and wanted[cell_name] is not None and not rtl_sources(cell)]
 changed = True
 while changed:
     changed = False
     for cell_name, cell in sourceless:
-        if wanted[cell_name] is None:
+        if cell_name in foreign:
             continue
         for net in port_nets(cell).values():
             if net.driver.cell is None or net.driver.cell.name != cell_name:
                 continue
             for user in net.users:
-                if user.cell is not None and user.cell.name in wanted and wanted[user.cell.name] != wanted[cell_name]:
-                    wanted[cell_name] = None
-                    changed = True
-            if wanted[cell_name] is None:
-                break
-print(f"sourceless LUTs left free because they feed other logic: "
-      f"{sum(1 for cell_name, _ in sourceless if wanted[cell_name] is None)} of {len(sourceless)}")
+                if user.cell is not None and user.cell.name in foreign:
+                    foreign.add(cell_name)
+        if cell_name in foreign:
+            wanted[cell_name] = None
+            changed = True
+print(f"sourceless LUTs released with the cells they feed: "
+      f"{sum(1 for cell_name, _ in sourceless if cell_name in foreign)} of {len(sourceless)}")
 
 claims = {}
 for cell_name, cell in cells:

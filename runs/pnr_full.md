@@ -331,6 +331,22 @@ The LUT belongs to the write side of PHY 5's frame FIFO, but synthesis named it 
 
 `make flash` ran to the end on these images: `make shell-check` found no difference (223 pads in each image, 13 regions, 4,721 held cells matched between pairs of images by the nets they drive, none with a different region, none outside its rectangle), `make shell-check-planted` caught both plants, and `ecpmulti` built the flash image, which `scripts/check_flash.py` passed (A 2,233,953, fallback 1,927,977 and B 2,238,589 bytes, the jump command at 0xFFFF00). The fallback routed at core 190.59 MHz and usb 176.24 MHz.
 
+## Seventeenth attempt: LUTs without a source line go with the logic they feed
+
+The same netlists, with `flow/regions.py` holding a LUT that has no RTL source line only when all the logic it feeds is held to the same region (commit after 1ebb47c). The rule freed 303 such LUTs in A, 131 in B and 5 in the fallback.
+
+| Clock | Target (MHz) | A 1 | A 2 | A 3 | A 4 | B 1 | B 2 | B 3 | B 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| core | 93.75 | 105.80 | 106.58 | 112.31 | 104.24 | 112.49 | 118.01 | 112.79 | 103.72 |
+| sram | 150 | 161.45 | 161.47 | 152.09 | 169.20 | 165.15 | 148.52 FAIL | 157.23 | 155.09 |
+| tx | 125 | 170.21 | 189.47 | 189.21 | 179.92 | 152.81 | 155.55 | 164.10 | 158.28 |
+| rx 0 to 5 | 125 | 153.02 to 238.66 | 146.24 to 220.80 | 158.30 to 224.32 | 147.56 to 228.47 | 152.02 to 216.31 | 152.81 to 214.32 | 153.16 to 237.25 | 142.21 to 212.81 |
+| usb | 60 | 171.85 | 161.66 | 150.53 | 163.59 | 146.95 | 165.67 | 154.25 | 161.21 |
+
+The PHY 5 frame FIFO loop is gone from every worst path. B seed 2 misses the sram clock by 0.06 ns (6.73 ns) on tap 0's word FIFO read side: from the output valid flop at [40, 59] through the take LUT and 2.68 ns of route to the read pointer logic at [4, 24] and [6, 39], which the placer pulled towards the RAMs and the write side. The other seven runs meet every clock, and no run printed a hold violation.
+
+The shell check failed on these images, and rightly: 4 differences in the regions of cells common to two images. The LUT driving `u_clocks.por_request` was held in the clocks region in the fallback but free in A and B, and the flip-flops driving `u_sram.cmd_pick[1]` and `u_sram.cmd_writer[0]` were held in the sram region in one variant and free in the other. The rule looked at the regions of everything a LUT feeds, and the free logic around a unit differs between images (the core's reset tree is absent from the fallback, and the write arbiter has four writers in A and five in B). It was narrowed to release a sourceless LUT only when it feeds a cell that the source guards released as another unit's, which still frees the PHY 5 FIFO's LUT. On the fifteenth attempt's packed netlists this frees 96 LUTs in A (sram region 2,614 cells), 6 in B (1,704) and none in the fallback, and the check's cross-image comparison, run on those netlists tagged with this assignment, found no difference among 4,721 matched cells. The fallback routed at core 179.18 MHz and usb 178.19 MHz.
+
 ## Fallback image
 
 `make pnr-fallback` (same options as the variants, seed 1) on a working tree close to commit d26ad8a, with the `flow/regions.py` of that time, routed the fallback within its clocks: core 163.2 MHz against 93.75 and usb 138.2 MHz against 60. It was rerun at be16165 inside `make flash` (eleventh attempt): core 158.60 MHz, usb 182.68 MHz, packed, and at 2cb91ee (fourteenth attempt, with the statistics' dense index register): core 190.59 MHz, usb 176.24 MHz, packed.
