@@ -309,7 +309,7 @@ On the routed seed 1, `make crossings-A` and `make crossings-B` pass (A 6,245 pa
 
 ## Sixteenth attempt: held cells put back into their regions, and the shell check on the tags
 
-The netlists of the fifteenth attempt (RTL of 0dafcf2), placed with the `flow/regions.py` of 8d1a9e9, which tags every held cell with `SHELL_REGION`, and with `flow/region_repair.py` before routing. Tagging the fifteenth attempt's images from a run of the region script on their own packed netlists had shown why its shell check failed: 69 held cells lay 1 to 9 tiles outside their regions (30 LUTs in A, 39 LUTs and flip-flops in B), because nextpnr's annealer moves the cell that it displaces without a region test, and the cross-image comparison by cell name had compared different bits under one name. The repair moved 30 cells in A and 39 in B on seed 1, the same cells, 11 to 23 on the other seeds, and none in the fallback.
+The netlists of the fifteenth attempt (RTL of 0dafcf2), placed with the `flow/regions.py` of 8d1a9e9, which tags every held cell with `SHELL_REGION`, and with `flow/region_repair.py` before routing. Tagging the fifteenth attempt's images from a run of the region script on their own packed netlists had shown why its shell check failed: 69 held cells lay 1 to 9 tiles outside their regions (30 LUTs in A, 39 LUTs and flip-flops in B), because nextpnr's annealer moves the cell that it displaces without a region test, and the cross-image comparison by cell name had compared different bits under one name. The repair moved 30 cells in A and 39 in B on seed 1, the counts that the tagging had found, 11 to 23 on the other seeds, and none in the fallback.
 
 | Clock | Target (MHz) | A 1 | A 2 | A 3 | A 4 | B 1 | B 2 | B 3 | B 4 |
 |---|---|---|---|---|---|---|---|---|---|
@@ -333,7 +333,7 @@ The LUT belongs to the write side of PHY 5's frame FIFO, but synthesis named it 
 
 ## Seventeenth attempt: LUTs without a source line go with the logic they feed
 
-The same netlists, with `flow/regions.py` holding a LUT that has no RTL source line only when all the logic it feeds is held to the same region (commit after 1ebb47c). The rule freed 303 such LUTs in A, 131 in B and 5 in the fallback.
+The same netlists, with `flow/regions.py` holding a LUT that has no RTL source line only when all the logic it feeds is held to the same region (a5dc6cb). The rule freed 303 such LUTs in A, 131 in B and 5 in the fallback.
 
 | Clock | Target (MHz) | A 1 | A 2 | A 3 | A 4 | B 1 | B 2 | B 3 | B 4 |
 |---|---|---|---|---|---|---|---|---|---|
