@@ -347,10 +347,28 @@ The PHY 5 frame FIFO loop is gone from every worst path. B seed 2 misses the sra
 
 The shell check failed on these images, and rightly: 4 differences in the regions of cells common to two images. The LUT driving `u_clocks.por_request` was held in the clocks region in the fallback but free in A and B, and the flip-flops driving `u_sram.cmd_pick[1]` and `u_sram.cmd_writer[0]` were held in the sram region in one variant and free in the other. The rule looked at the regions of everything a LUT feeds, and the free logic around a unit differs between images (the core's reset tree is absent from the fallback, and the write arbiter has four writers in A and five in B). It was narrowed to release a sourceless LUT only when it feeds a cell that the source guards released as another unit's, which still frees the PHY 5 FIFO's LUT. On the fifteenth attempt's packed netlists this frees 96 LUTs in A (sram region 2,614 cells), 6 in B (1,704) and none in the fallback, and the check's cross-image comparison, run on those netlists tagged with this assignment, found no difference among 4,721 matched cells. The fallback routed at core 179.18 MHz and usb 178.19 MHz.
 
+## Eighteenth attempt: every clock on all eight runs, and the flash image from make flash
+
+The same netlists, placed with the `flow/regions.py` of b6cceb5 (sourceless LUTs released only with the foreign cells they feed) and repaired with `flow/region_repair.py` before routing, in one `make -j12 PNR_THREADS=1 flash` call with the release seeds 2 to 4 beside it, router1, one thread each. The repair moved 16 (A) and 18 (B) held cells on seed 1.
+
+| Clock | Target (MHz) | A 1 | A 2 | A 3 | A 4 | B 1 | B 2 | B 3 | B 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| core | 93.75 | 108.04 | 110.04 | 108.67 | 108.89 | 110.06 | 113.20 | 112.63 | 110.95 |
+| sram | 150 | 169.26 | 156.81 | 150.67 | 159.29 | 155.81 | 156.01 | 161.86 | 157.46 |
+| tx | 125 | 187.44 | 180.83 | 189.00 | 185.32 | 162.18 | 162.63 | 162.87 | 156.81 |
+| rx 0 to 5 | 125 | 149.10 to 228.26 | 153.16 to 237.76 | 146.50 to 215.38 | 151.77 to 224.06 | 153.21 to 221.19 | 159.69 to 195.16 | 147.99 to 219.11 | 135.92 to 205.04 |
+| usb | 60 | 167.14 | 138.83 | 160.41 | 152.16 | 138.12 | 144.45 | 145.41 | 150.15 |
+
+Every clock is met on all eight runs, and no run printed a hold violation. `scripts/pnr_summary.py` on the eight logs gives "2 passed, 0 failed". The tightest run is A seed 3, whose sram clock has 0.03 ns to spare (6.64 ns, from reader 0's sent-count synchronizer to its compare, both in the sram region). On B seed 1 the worst sram path is a word FIFO RAM output of tap 2 to its output register, 25 rows apart inside `word_fifo_w` (6.42 ns, the RAM's 4.26 ns and 2.15 ns of route).
+
+`make flash` ran to the end. The shell check found no difference (223 pads in each image, 13 regions, 4,721 held cells matched between pairs of images, no held cell outside its rectangle), the planted check caught the moved pin and the moved cell, and `scripts/check_flash.py` passed the 16,777,018-byte image (A 2,233,953, fallback 1,927,977 and B 2,238,589 bytes, the jump command at 0xFFFF00). The fallback routed at core 190.59 MHz and usb 176.24 MHz. `runs/placement-A.png` and `runs/placement-B.png` are drawn from the seed 1 routes.
+
+On the routed seed 1, `make crossings-A` and `make crossings-B` pass (A 6,245 paths in 214 groups, B 6,944 in 236, none failing). `make budgets-A` and `make budgets-B` fail on the 13 lines without a figure and pass the other 55 (bus handover after a read 6.607 ns in both; write data into `clk_sram_cap` 2.569 and 2.559 ns, read data into `clk_sram` 1.324 and 1.526 ns of slack in A and B).
+
 ## Fallback image
 
 `make pnr-fallback` (same options as the variants, seed 1) on a working tree close to commit d26ad8a, with the `flow/regions.py` of that time, routed the fallback within its clocks: core 163.2 MHz against 93.75 and usb 138.2 MHz against 60. It was rerun at be16165 inside `make flash` (eleventh attempt): core 158.60 MHz, usb 182.68 MHz, packed, and at 2cb91ee (fourteenth attempt, with the statistics' dense index register): core 190.59 MHz, usb 176.24 MHz, packed.
 
 ## Not met, and what comes next
 
-With the library FIFO guard (fifteenth attempt), both variants meet every clock on seed 1 and on at least two other seeds, and B seed 2 misses the sram clock by 0.05 ns. `make flash` stops at the shell check (161 differences between the replay of the region script on the routed netlists and the images, described in that section), so the flash image exists only from a run by hand. Router2 still does not finish on these netlists, and nextpnr reports no hold analysis for this device. The routed budget check fails only on the 13 lines that have no figure.
+With the region rules of b6cceb5 and the repair before routing (eighteenth attempt), both variants meet every clock on all four seeds and `make flash` builds and checks the three-image flash file. Margins are thin in places (A seed 3 sram 0.03 ns, B seed 1 sram 0.25 ns), and the seventeenth attempt's B seed 2 missed by 0.06 ns on a word FIFO read side that crosses from the RAM rows to the sram region, so a netlist change may bring a miss back. Router2 still does not finish on these netlists. nextpnr's routed analysis checks hold and printed no violation, but it was not seen to fire on a planted hold violation on this device. The routed budget check fails only on the 13 lines that have no figure.
