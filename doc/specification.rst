@@ -643,7 +643,7 @@ The region script ``flow/regions.py`` runs in nextpnr before placement. Each cel
 - A region that holds a cell of another unit or of the core. A unit's cells are those named by the region's prefixes in ``flow/regions.py``. Glue logic named for no unit may go to the region of its group.
 - A logic cell present in two images that is held to different regions in them, or to a region in one and left free in the other.
 
-Synthesis names cells after nets and numbers them in the order it meets them, so a cell name such as ``args_TRELLIS_FF_Q_14`` does not name the same bit in two images. The check therefore matches a cell across images by its type and the names of the nets it drives, and only where each of those names lies inside a shell unit and came from the RTL (no ``$`` and no name built from a cell type). On the fifteenth attempt's netlists this matches 4,721 held cells between pairs of images. Variant A and variant B differ in PHY 4, a tool port in A and a tap in B, so its tap and tool halves are different cells and are compared only where their nets agree. The fallback has no core, so its PHY and SRAM regions are empty. The check does not compare placement inside a region, the I/O logic cells (DDR and register modes differ with the unit behind a pin), or cells that the flow leaves free. nextpnr's regions do not keep other cells out, so core and free cells may still be placed inside a shell rectangle.
+Synthesis names cells after nets and numbers them in the order it meets them, so a cell name such as ``args_TRELLIS_FF_Q_14`` does not name the same bit in two images. The check therefore matches a cell across images by its type and the names of the nets it drives, and only where each of those names lies inside a shell unit and came from the RTL (no ``$`` and no name built from a cell type). On the routed images of the eighteenth place-and-route attempt it matched 4,721 held cells between pairs of images. Variant A and variant B differ in PHY 4, a tool port in A and a tap in B, so its tap and tool halves are different cells and are compared only where their nets agree. The fallback has no core, so its PHY and SRAM regions are empty. The check does not compare placement inside a region, the I/O logic cells (DDR and register modes differ with the unit behind a pin), or cells that the flow leaves free. nextpnr's regions do not keep other cells out, so core and free cells may still be placed inside a shell rectangle.
 
 ``make shell-check-planted`` makes two copies of the routed fallback, one with a pad moved to a free pin of its bank (``scripts/move_pin.py``) and one with a host bridge flip-flop tagged for the clocks region (``scripts/move_cell.py``), and passes only if the check fails on each of them for that reason.
 

@@ -29,50 +29,52 @@ It lints both variants, runs the unit testbenches, the model's unit tests, the t
 | `make pnr-A`, `make pnr-B` | full place and route with the committed seed (1), then `ecppack` and a placement picture |
 | `make release` | place and route on seeds 1 to 4, every case in Verilator, the four-state run, the netlist smoke test, the Murphi models and the Icarus core testbench |
 | `make model` | the Murphi protocol models (needs `rumur`) |
-| `make tb-rate-max`, `make tb-rate-wstep` | full-rate Verilator runs of both variants, maximum frames on every tap and a W decrease at full table load (part of `make release`) |
+| `make tb-rate-max`, `make tb-rate-wstep`, `make tb-rate-chains` | full-rate Verilator runs of both variants: maximum frames on every tap, a W decrease at full table load, and identical frames on every tap with a W decrease (part of `make release`) |
 | `make rates` | missed-duplicate rates from the model |
 | `make coverage` | every case of both variants with Verilator line coverage, failing below 90 % of the RTL's lines (part of `make release`) |
 | `make cases` | regenerate `tests/cases/` and fail if they differ |
 | `make flash` | place and route the fallback and both variants, check the shell and combine the three bitstreams into one flash image with `ecpmulti` (`FLASH_FIRST=B` boots variant B first) |
-| `make shell-check` | compare the routed fallback, A and B: every pad, every shell region and the cells it holds |
+| `make shell-check` | compare the routed fallback, A and B: every pad, every shell region and the cells it holds, read from the `SHELL_REGION` tags that `flow/regions.py` leaves in the routed netlists |
 
 ## Status
 
-Each figure names the commit or run it comes from. CI (`.ci/run`, clean clone, CI=true, empty HOME) passed at commit 14193e9 in 574 s (22 A and 17 B cases), while a place-and-route job shared the machine; the commit after it changes only run records and this file.
+Each figure names the commit or run it comes from. CI (`.ci/run`, clean clone, CI=true, empty HOME) passed at commit CICOMMIT in CISECONDS s (22 A and 17 B cases), while nothing else ran on the machine; later commits change only run records and this file.
 
 Met:
 
-- Both variants build from one source: lint, synthesis (`synth_ecp5 -nowidelut`) and packing pass in CI at 14193e9. After synthesis A has 20,396 LUT4, 3,623 CCU2C, 26,714 flip-flops and 132 block RAMs, B 20,854, 3,820, 28,183 and 134 (the RTL of 0dafcf2, `runs/pnr_full.md`, thirteenth and fourteenth attempts).
-- Both variants meet every clock on the committed seed 1 and on other seeds with the `flow/regions.py` of this commit (`runs/pnr_full.md`, fifteenth attempt): A on seeds 1 to 4 (core 104.43 to 107.57 MHz against 93.75, sram 158.05 to 172.41 against 150), B on seeds 1, 3 and 4 (core 102.11 to 114.21, sram 154.23 to 157.16), with tx, every rx and usb met on all eight runs. The release rule (the committed seed and at least one other) holds for both.
-- The top-level testbench passes all 39 CI cases (22 in A, 17 in B) in Verilator at 14193e9, checking every tool-port frame, its order, its wire time against ts + W + T and every counter. They include the three races that the requirements name (`a_release_race`, `b_release_race`, `b_replace_expiry`, beside the full-bucket cases), a reset of each clock domain alone with an access in its first cycle after (rx, sram and usb in A, core in B, tx in both), the two ownership counterexamples at their smallest size, and short forms of the identical-frames case and its release race.
-- Every case in `tests/cases` passes in Verilator on the RTL of 0dafcf2, which is the RTL of every later commit (70 cases: 36 in A, 34 in B), and the testbench covers 95.80 % of the RTL's instrumented lines (2,167 of 2,262) against 90 % (`make coverage` at a3e11a0 in the working checkout, `runs/coverage.md`).
-- Identical live frames of one digest are tracked exactly, up to a full window of them on every tap, in the model (147 unit tests), the RTL (`table_tb`, `core_tb`) and the top-level cases `*_chain_*` (design review S2, C1 to C4, D1 to D4). Both Murphi models passed `make model` at 0a3a112 and `make model-planted` caught its seven plants (`runs/model_murphi.md`). The table RTL changed after the models were compared with it (8389e69); the whole diff to 9887ea7 was read against the table model, every change is a copy of a register loaded under the same enable, and a simulation check now holds every copy equal to its original (`runs/model_murphi.md`). The table's input register, due times and the merge's key order stay outside the models.
-- The digest-mask extension is built (4d9272b): `EXCLUDE` bit 3 takes an outer VLAN tag (0x8100 or 0x88A8) out of the digest, so a tagged copy and its untagged copy match, and bit 4 skips the IPv4 identification, with the guard in W at 17 cycles (W from 938 to 93,767).
+- Both variants build from one source: lint, synthesis (`synth_ecp5 -nowidelut`) and packing pass in CI at CICOMMIT. After synthesis A has 20,396 LUT4, 3,623 CCU2C, 26,714 flip-flops and 132 block RAMs, B 20,854, 3,820, 28,183 and 134 (the RTL of 0dafcf2, which is the RTL of every later commit, `runs/pnr_full.md`).
+- Both variants meet every clock on all four seeds with the flow of b6cceb5 (`runs/pnr_full.md`, eighteenth attempt): A core 108.04 to 110.04 MHz against 93.75 and sram 150.67 to 169.26 against 150, B core 110.06 to 113.20 and sram 155.81 to 161.86, with tx, every rx and usb met on all eight runs and no hold violation reported. The release rule (the committed seed and at least one other) holds for both, and `scripts/pnr_summary.py` passes the eight logs.
+- `make flash` builds the three-image flash file from those routes (eighteenth attempt): the shell check finds no difference between the fallback, A and B (223 pads, 13 regions, 4,721 held cells matched across images, none outside its rectangle), its planted check catches a moved pin and a cell tagged for another region, and `scripts/check_flash.py` passes the 16,777,018-byte image with A, the fallback and B in their 4 MiB slots and the jump command at 0xFFFF00.
+- The top-level testbench passes all 39 CI cases (22 in A, 17 in B) in Verilator at CICOMMIT, checking every tool-port frame, its order, its wire time against ts + W + T and every counter. They include the three races that the requirements name (`a_release_race`, `b_release_race`, `b_replace_expiry`, beside the full-bucket cases), a reset of each clock domain alone with an access in its first cycle after (rx, sram and usb in A, core in B, tx in both), the two ownership counterexamples at their smallest size, and short forms of the identical-frames case and its release race.
+- Every case in `tests/cases` passes in Verilator on the RTL of 0dafcf2 (70 cases: 36 in A, 34 in B), and the testbench covers 95.80 % of the RTL's instrumented lines (2,167 of 2,262) against 90 % (`make coverage` at a3e11a0 in the working checkout, `runs/coverage.md`).
+- The full-rate runs pass in both variants on the RTL of 0dafcf2 (`make tb-rate-wstep`, `make tb-rate-max`, `make tb-rate-chains`, 3.4 to 3.5 ms each, `runs/full_rate.md`), among them identical minimum frames on every tap with W lowered after one window (design review C3). The netlist smoke test passes in both variants on the same RTL (`make tb-netlist-smoke`, `runs/full_rate.md`).
+- Identical live frames of one digest are tracked exactly, up to a full window of them on every tap, in the model (147 unit tests), the RTL (`table_tb`, `core_tb`) and the top-level cases `*_chain_*` (design review S2, C1 to C4, D1 to D4). `table_tb` forwards a late companion write only to an operation on the same subtable, bucket and way, and fails on a table whose forward drops either comparison (design review D3, `runs/unit_checks.md`). Both Murphi models passed `make model` at 0a3a112 and `make model-planted` caught its seven plants (`runs/model_murphi.md`). The table RTL changed after the models were compared with it (8389e69); the whole diff to 9887ea7 was read against the table model, every change is a copy of a register loaded under the same enable, and a simulation check holds every copy equal to its original (`runs/model_murphi.md`). The table's input register, due times and the merge's key order stay outside the models.
+- The digest-mask extension is built (4d9272b): `EXCLUDE` bit 3 takes an outer VLAN tag (0x8100 or 0x88A8) out of the digest, so a tagged copy and its untagged copy match, and bit 4 skips the IPv4 identification, with the guard in W at 17 cycles (W from 938 to 93,767). Both variants meet every clock with it on the unchanged shell (eighteenth attempt).
 - Every port has its pin and I/O standard, each SRAM sits in its own bank, the configuration flash pins are in bank 8, and every SRAM pin is driven and captured by an I/O-cell register (`make pins`, `make pack-A`, `make pack-B`).
-- The SRAM bus turns round in an idle cycle both ways since 0dafcf2, so the bus handover after a read has 6.607 ns with every figure at its limit (it was 0.060 ns short), and `pd_sram` checks both idle cycles in simulation (`doc/pinout.rst`, Bus handover).
+- The SRAM bus turns round in an idle cycle both ways since 0dafcf2, so the bus handover after a read has 6.607 ns with every figure at its limit, and `pd_sram` checks both idle cycles in simulation (`doc/pinout.rst`, Bus handover). Every Icarus unit target fails on such a simulation check (`runs/unit_checks.md`).
 - Out of context on seed 1: the SRAM unit meets 200 MHz in both variants at cc64950 (A 211.42, B 208.03 MHz, `runs/ooc_sram.md`), and the transmit port meets 166 and 200 MHz at 0dafcf2 (`runs/ooc_rx_tx.md`).
-- The clock-crossing check passes on the routed seed 1 of both variants of the fourteenth and fifteenth attempts (A 214 groups, B 236, none failing; `runs/signoff.md`, `runs/pnr_full.md`).
-- The fallback image (`pd_fallback_top`, clocks and host bridge) places and routes within its clocks and is packed (core 190.59, usb 176.24 MHz at 2cb91ee, `runs/pnr_full.md`), and the flash layout, boot order and flash transfer command are specified.
-- The planted-bug check catches its four active rows in CI (`runs/mutants.md`), and the netlist smoke test passed in both variants on the netlist of 8b6d850 (`make tb-netlist-smoke`; not rerun since).
+- The clock-crossing check passes on the routed seed 1 of both variants of the eighteenth attempt (A 6,245 paths in 214 groups, B 6,944 in 236, none failing; `runs/pnr_full.md`).
+- The fallback image (`pd_fallback_top`, clocks and host bridge) places and routes within its clocks (core 190.59, usb 176.24 MHz, eighteenth attempt), and the flash layout, boot order and flash transfer command are specified.
+- The planted-bug check catches its four active rows in CI (`runs/mutants.md`).
 
-Open, with the known issues below: `make flash` stops at the shell check, so the flash image exists only from a run by hand.
+Open: the known issues below. No target of the release is unmet on the eighteenth attempt's runs, but several checks stand with a gap or a limit that was not removed.
 
 ## Known issues
 
 | Issue | Reason |
 |---|---|
-| `make flash` does not produce the flash image: the shell check fails with 161 differences on the fifteenth attempt's routed images | the check replays `flow/regions.py` on the routed netlists; 69 cells it assigns lie outside their region and 92 cells common to two images get different regions (receive-port LUTs at PHY region edges and host bridge flops among those printed), most likely because the replay groups the packed, routed cells differently from the run before placement; not shown (`runs/pnr_full.md`, fifteenth attempt). By hand, `ecpmulti` built the three-image flash from the same bitstreams and `scripts/check_flash.py` passed it. Until the fifteenth attempt the check had never run on real images since be16165, and it crashed on that commit's `src` guard |
-| Variant B seed 2 of the fifteenth attempt misses the sram clock by 0.05 ns (148.92 MHz against 150); seeds 1, 3 and 4 meet it | the PHY 5 frame FIFO's write-side loop runs through a LUT placed in the sram region's rows (6.72 ns, `runs/pnr_full.md`, fifteenth attempt); why it sits there was not looked into |
+| Some clocks close with little room: A seed 3 sram has 0.03 ns to spare and B seed 1 sram 0.25 ns (eighteenth attempt); in the seventeenth attempt B seed 2 missed the sram clock by 0.06 ns | the word FIFO read side and the readers' handshakes cross between the RAM rows and the sram region inside one 6.67 ns cycle; a netlist change can bring a miss back |
+| nextpnr's hold check has not been seen to fail on this device | nextpnr's routed analysis (in the upstream source that was read, not matched line by line to the installed 0.11.1, the final timing analysis runs with setup only off and clock skew on) reports hold violations, as errors, only when a path fails; none of the eighteenth attempt's runs printed one and `scripts/pnr_summary.py` fails a log that does, but no planted hold violation was routed to show that the check fires for the LFE5U-85F |
+| Held cells are moved after placement | nextpnr's annealer can leave a cell held to a region outside it (12 to 35 cells per variant run in the eighteenth attempt, none in the fallback); `flow/region_repair.py` moves each to the nearest free legal site inside before routing, without a timing-driven choice, and routing and timing then see the moved cells |
 | A repeated frame whose primary's bucket is full is untracked, and its copies pass: at worst 3.8 % of the repeats (variant B, five taps of 64-byte frames at line rate, repeat gap 538 us, `make rates`) | the second live frame of a digest needs a companion in its primary's own bucket, because a release reads only that bucket (design review D1). No fix that keeps each operation to the buckets it reads has been found |
-| Out of context the core misses 125 MHz: A 108.35, B 120.47 MHz (seed 1, `make ooc-core` at 9887ea7, `runs/ooc_core.md`) | the table's compare tree and the choice of subtable across subtables (A 9.23 ns, B 8.30 ns). On the full device the core clock (93.75 MHz) is met on every run of the fifteenth attempt with 9 to 22 % to spare |
-| Out of context the receive port's sram side misses 200 MHz: 166.92 MHz (seed 1, 0dafcf2, `runs/ooc_rx_tx.md`) | the word FIFO's block RAM output (4.26 ns clock to output) into its fabric register; only the RAM's own output register would meet 200 MHz, and Yosys does not infer it. On the full device the path takes 5.80 to 6.02 ns in A against 6.67 |
+| Out of context the core misses 125 MHz: A 108.35, B 120.47 MHz (seed 1, `make ooc-core` at 9887ea7, `runs/ooc_core.md`) | the table's compare tree and the choice of subtable across subtables (A 9.23 ns, B 8.30 ns). On the full device the core clock (93.75 MHz) is met on every run of the eighteenth attempt with 15 to 21 % to spare |
+| Out of context the receive port's sram side misses 200 MHz: 166.92 MHz (seed 1, 0dafcf2, `runs/ooc_rx_tx.md`) | the word FIFO's block RAM output (4.26 ns clock to output) into its fabric register; only the RAM's own output register would meet 200 MHz, and Yosys does not infer it |
 | Table margin during a W decrease ramp is 1.35 | 23.44 M operations/s against the 17.4 M/s ramp peak; the requirement's 1.5 times the 14.88 M/s worst case is met (1.58) |
-| The routed budget check (`make budgets-A`, `make budgets-B`) fails on 13 of 68 lines | the SRAM clock skew and the RXC insertion delay have no figure from nextpnr or the database (`runs/signoff.md`); the other 55 lines pass on seed 1 of the fourteenth attempt and, in B, of the fifteenth |
+| The full-rate runs carry 98.5 % of the line rate | the case builder leaves 10 ns after every frame for the PHY model's clock edge, so back-to-back 64-byte frames start 682 ns apart rather than 672 (`runs/full_rate.md`) |
+| The routed budget check (`make budgets-A`, `make budgets-B`) fails on 13 of 68 lines | the SRAM clock skew and the RXC insertion delay have no figure from nextpnr or the database (`runs/signoff.md`); the other 55 lines pass on seed 1 of the eighteenth attempt |
 | The boot order, the jump to the fallback on a bad image and the flash transfer have not been tried on a board | they rest on the device's dual-boot behaviour as `ecpmulti` lays it out and on an assumed 128-Mbit flash |
 | Frames lost from a frame FIFO at an engine reset are not counted | the engine reset clears the count owed |
 | A counter read just after a skipped domain rejoins can mix two snapshots | the domain updates its copy when it acknowledges late |
-| Not covered by a case: a late companion write followed 4 to 6 cycles later by an operation on the same bucket index of another subtable (design review D3, covered by the Murphi table model only), and the full-length run of identical frames on every tap at line rate with a W decrease (C3) | time |
-| Not run: full cases in Icarus (1.7 us of simulated time per second); the netlist smoke test after 8b6d850; the Murphi models after 0a3a112 (the models did not change) | time |
-| nextpnr reports no hold analysis for this device | hold is not checked by the flow |
-| Icarus prints the SRAM unit's simulation checks (`$error`) without failing `make unit-sram`; Verilator stops on them, so the target fails | Icarus does not stop on `$error`; the target needs both simulators to pass |
+| No top-level case aims an operation 4 to 6 cycles after a late companion write on the same way of another subtable or bucket (design review D3) | the parsers' latency decides when a lookup reaches the table; the case is a directed test in `table_tb` and is in the Murphi table model |
+| Not run: full cases in Icarus (1.7 us of simulated time per second); the Murphi models after 0a3a112 (the models did not change) | time |
 | The synthesized design is below the requirements' LUT estimates (48,100 / 49,500) | the estimates are recorded against the figures in the specification; no logic is added to reach them |

@@ -349,7 +349,7 @@ The shell check failed on these images, and rightly: 4 differences in the region
 
 ## Eighteenth attempt: every clock on all eight runs, and the flash image from make flash
 
-The same netlists, placed with the `flow/regions.py` of b6cceb5 (sourceless LUTs released only with the foreign cells they feed) and repaired with `flow/region_repair.py` before routing, in one `make -j12 PNR_THREADS=1 flash` call with the release seeds 2 to 4 beside it, router1, one thread each. The repair moved 16 (A) and 18 (B) held cells on seed 1.
+The same netlists, placed with the `flow/regions.py` of b6cceb5 (sourceless LUTs released only with the foreign cells they feed) and repaired with `flow/region_repair.py` before routing, in one `make -j12 PNR_THREADS=1 flash` call with the release seeds 2 to 4 beside it, router1, one thread each. The repair moved 16 (A) and 18 (B) held cells on seed 1, and 12 to 35 on the other seeds.
 
 | Clock | Target (MHz) | A 1 | A 2 | A 3 | A 4 | B 1 | B 2 | B 3 | B 4 |
 |---|---|---|---|---|---|---|---|---|---|
