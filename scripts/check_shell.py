@@ -39,7 +39,7 @@ class Image:
         tops = [m for m in modules.values() if m.get("attributes", {}).get("top")] or list(modules.values())
         if len(tops) != 1:
             raise CheckError(f"{name}: {path} has {len(tops)} top modules, 1 expected")
-        self.module = tops[0]
+        self.design, self.module = design, tops[0]
         self.cells = self.module.get("cells", {})
         if not self.cells:
             raise CheckError(f"{name}: {path} holds no cells")

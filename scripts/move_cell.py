@@ -2,11 +2,10 @@
 """Write a copy of a routed netlist with one held cell of a region tagged for another region."""
 import argparse
 import json
-import re
 import sys
 from pathlib import Path
 
-TAG = "SHELL_REGION"
+from check_shell import DERIVED, TAG, CheckError, Image
 
 
 def main():
@@ -17,28 +16,26 @@ def main():
     parser.add_argument("--target", default="clocks")
     args = parser.parse_args()
 
-    design = json.loads(Path(args.routed).read_text())
-    top = next(m for m in design["modules"].values() if m.get("attributes", {}).get("top"))
+    try:
+        image = Image("routed", args.routed)
+    except CheckError as error:
+        sys.exit(f"move_cell: {error}")
     tags = {str(cell["attributes"][TAG]).split()[0]: str(cell["attributes"][TAG])
-            for cell in top["cells"].values() if TAG in cell.get("attributes", {})}
+            for cell in image.cells.values() if TAG in cell.get("attributes", {})}
     if args.source not in tags or args.target not in tags:
         sys.exit(f"move_cell: no held cell in region {args.source} or {args.target}")
 
     # A flip-flop whose output net has an RTL name, so that the check can match it across images
-    names = {}
-    for net_name, info in top["netnames"].items():
-        for bit in info["bits"]:
-            names.setdefault(bit, net_name)
-    for cell_name in sorted(top["cells"]):
-        cell = top["cells"][cell_name]
+    for cell_name in sorted(image.cells):
+        cell = image.cells[cell_name]
         if cell["type"] != "TRELLIS_FF" or not str(cell["attributes"].get(TAG, "")).startswith(args.source + " "):
             continue
-        net = names.get(cell["connections"]["Q"][0], "$")
-        if "$" in net or re.search(r"_(LUT4|TRELLIS_FF|CCU2C)_", net):
+        nets = image.driven_nets(cell_name)
+        if not nets or DERIVED.search(nets[0]):
             continue
         cell["attributes"][TAG] = tags[args.target]
-        print(f"move_cell: {cell_name} (driving {net}) from {args.source} to {args.target}")
-        Path(args.output).write_text(json.dumps(design))
+        print(f"move_cell: {cell_name} (driving {nets[0]}) from {args.source} to {args.target}")
+        Path(args.output).write_text(json.dumps(image.design))
         return
     sys.exit(f"move_cell: no flip-flop in {args.source} drives a net with an RTL name")
 
