@@ -38,7 +38,7 @@ It lints both variants, runs the unit testbenches, the model's unit tests, the t
 
 ## Status
 
-Each figure names the commit or run it comes from. CI (`.ci/run`, clean clone, CI=true, empty HOME) passed at commit 97aa6b9 in 520 s (22 A and 17 B cases), while nothing else ran on the machine; later commits change only run records and this file.
+Each figure names the commit or run it comes from. CI (`.ci/run`, clean clone, CI=true, empty HOME) passed at commit 97aa6b9 in 520 s (22 A and 17 B cases), while nothing else ran on the machine. Later commits change this file and `scripts/move_cell.py` and `scripts/check_shell.py` (the shell check's plant, outside CI; `make shell-check-planted` and `make shell-check` pass after it).
 
 Met:
 
