@@ -603,7 +603,7 @@ module tb_top
 `endif
 
     u_bridge.snapshot(flags);
-    for (int g = 0; g < 16; g++)
+    for (int g = 0; g < 17; g++)
       for (int n = 0; n < 6; n++) begin
         u_bridge.reg_read(COUNTER_BASE + 16'(8 * (8 * g + n)), low);
         u_bridge.reg_read(COUNTER_BASE + 16'(8 * (8 * g + n) + 4), high);

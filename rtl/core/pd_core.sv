@@ -53,14 +53,14 @@ module pd_core
   output logic                        dbg_refused,       // last write refused
   output entry_t                      dbg_rdata,
 
-  // STATISTICS: counters 40 to 127, index i at [64(i-40)+63 : 64(i-40)]
+  // STATISTICS: counters 40 to 135, index i at [64(i-40)+63 : 64(i-40)]
   input  logic                        parity_err,        // pulse, already in core domain
   input  logic                        snap_req,          // pulse
   input  logic                        cnt_clear,         // pulse
-  output logic [88*64-1:0]            snap_counts
+  output logic [96*64-1:0]            snap_counts
 );
   localparam int FIRST_COUNTER = 40;
-  localparam int COUNTERS      = 88;
+  localparam int COUNTERS      = 96;
 
   function automatic int tool_phy(input int port);
     return (VARIANT == "A") ? 4 + port : 5;
@@ -309,6 +309,7 @@ module pd_core
       increment[8*11 + tool_phy(p) - FIRST_COUNTER] = 3'(ev_rate_drop[p]);
       increment[8*12 + tool_phy(p) - FIRST_COUNTER] = 3'(ev_tx_drop[p]) + 3'(ev_flushed[p]) + 3'(tx_lost[p])
                                                       + 3'(engine_lost[p]);
+      increment[8*16 + tool_phy(p) - FIRST_COUNTER] = 3'(ev_tx_drop[p]);
     end
     increment[8*15 + 0 - FIRST_COUNTER] = 3'(ev_wheel_full);
     increment[8*15 + 1 - FIRST_COUNTER] = 3'(double_free);
@@ -324,7 +325,7 @@ module pd_core
     phy   = index % 8;
     if (group >= 5 && group <= 9)
       return phy < NTAPS;
-    if (group >= 10 && group <= 12)
+    if ((group >= 10 && group <= 12) || group == 16)
       return phy == tool_phy(0) || (NTOOL > 1 && phy == tool_phy(1));
     return group == 15 && phy < 6;
   endfunction

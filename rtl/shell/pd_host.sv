@@ -60,7 +60,7 @@ module pd_host
   input  logic [5:0][2*64-1:0]        tx_snap_counts,
   output logic                        core_snap_req,     // pulse
   output logic                        core_cnt_clear,    // pulse
-  input  logic [88*64-1:0]            core_snap_counts
+  input  logic [96*64-1:0]            core_snap_counts
 );
   assign usb_siwu_n = 1'b1;
 
@@ -103,7 +103,7 @@ module pd_host
   // CORE DOMAIN
   logic        snap_start, snap_done, stats_clear;
   logic [6:0]  snap_flags;
-  logic [7:0]  cnt_index;
+  logic [8:0]  cnt_index;
   logic [31:0] cnt_word;
   logic        mdio_start, mdio_busy;
   logic [1:0]  mdio_op;

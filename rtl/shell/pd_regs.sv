@@ -40,7 +40,7 @@ module pd_regs
   input  logic                 snap_done,
   input  logic [6:0]           snap_flags,
   output logic                 stats_clear,
-  output logic [7:0]           cnt_index,
+  output logic [8:0]           cnt_index,
   input  logic [31:0]          cnt_word,
 
   // MDIO
@@ -87,8 +87,8 @@ module pd_regs
   logic [31:0] data;
   logic        is_counter;
 
-  assign is_counter = addr[15:10] == 6'b000100 && addr[1:0] == 2'b00;
-  assign cnt_index  = addr[9:2];
+  assign is_counter = addr[15:11] == 5'b00010 && addr[1:0] == 2'b00;
+  assign cnt_index  = addr[10:2];
 
   // REGISTERS
   logic        ingest_en, select_en, clear_pulse;

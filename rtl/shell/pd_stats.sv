@@ -13,7 +13,7 @@ module pd_stats #(
   input  logic                  clear,             // pulse
 
   // COUNTER READ, {i, high word}, word four cycles after the index
-  input  logic [7:0]            read_index,
+  input  logic [8:0]            read_index,
   output logic [31:0]           read_word,
 
   // DOMAINS
@@ -29,7 +29,7 @@ module pd_stats #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [5:0][5*64-1:0]  rx_snap_counts,
   input  logic [5:0][2*64-1:0]  tx_snap_counts,
-  input  logic [88*64-1:0]      core_snap_counts
+  input  logic [96*64-1:0]      core_snap_counts
   /* verilator lint_on UNUSEDSIGNAL */
 );
   // ACKNOWLEDGE SYNCHRONIZERS
@@ -112,7 +112,7 @@ module pd_stats #(
       0, 1, 2, 3, 4, 15: return 1;
       5, 7, 8, 9:        return n < NTAPS;
       6:                 return VARIANT == "B" && n < NTAPS;
-      default:           return n >= NTAPS;                  // admission and tx groups
+      default:           return n >= NTAPS;                  // tool PHY groups
     endcase
   endfunction
 
@@ -123,16 +123,17 @@ module pd_stats #(
     return total;
   endfunction
 
-  localparam int WORDS  = 2 * counters_before(128);
-  localparam int GROUPS = (WORDS + 7) / 8;
-  localparam int BANKS  = (GROUPS + 7) / 8;
+  localparam int COUNTERS = 136;
+  localparam int WORDS    = 2 * counters_before(COUNTERS);
+  localparam int GROUPS   = (WORDS + 7) / 8;
+  localparam int BANKS    = (GROUPS + 7) / 8;
 
   // The rx and tx shadows hold still from their acknowledge to the next request, so they are
   // copied here without a synchronizer. Only the domains that took part are copied, and a
   // late copy in a skipped domain never reaches a word.
   logic [8*GROUPS-1:0][31:0] words;
 
-  for (genvar i = 0; i < 128; i++) begin : g_counter
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     localparam int G = i / 8;
     localparam int N = i % 8;
     localparam int K = 2 * counters_before(i);
@@ -176,9 +177,9 @@ module pd_stats #(
     dense       = '0;
     dense_valid = 1'b0;
     k           = 0;
-    for (int i = 0; i < 128; i++)
+    for (int i = 0; i < COUNTERS; i++)
       if (counter_exists(i / 8, i % 8)) begin
-        if (read_index[7:1] == 7'(i)) begin
+        if (read_index[8:1] == 8'(i)) begin
           dense       = 8'(k) | 8'(read_index[0]);
           dense_valid = 1'b1;
         end

@@ -127,7 +127,7 @@ module pallet_dedup_top
   logic [LOC_W-1:0]       dbg_loc;
   entry_t                 dbg_wdata, dbg_rdata;
   logic                   parity_core, core_snap_req, core_cnt_clear;
-  logic [88*64-1:0]       core_snap_counts;
+  logic [96*64-1:0]       core_snap_counts;
 
   pd_core #(.VARIANT(VARIANT)) u_core (
     .clk(clk_core), .rst(rst_core_root), .now, .core_ready, .wheel_empty,

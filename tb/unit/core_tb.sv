@@ -11,9 +11,9 @@ module core_tb
   localparam int MAXOUT    = 4096;       // descriptors held by the reader
   localparam int MAXSEG    = 64;
   localparam int LATENCY   = 160;        // due + D to descriptor, with a burst at one key
-  localparam int NCOUNT    = 88;
+  localparam int NCOUNT    = 96;
   localparam int G_DUP = 5, G_REPLACED = 6, G_UNTRACKED = 7, G_SURVIVORS = 8, G_LATE = 9;
-  localparam int G_ADMITTED = 10, G_RATE = 11, G_TXRESET = 12;
+  localparam int G_ADMITTED = 10, G_RATE = 11, G_TXRESET = 12, G_TXHELD = 16;
   localparam int C_WHEEL_FULL = 120, C_DOUBLE_FREE = 121, C_PARITY = 122, C_LOOKUPS = 123;
   localparam int C_RELEASES = 124, C_BAD = 125;
 
@@ -42,7 +42,7 @@ module core_tb
   logic [LOC_W-1:0]      dbg_loc = '0;
   entry_t                dbg_wdata = '0, dbg_rdata;
   logic                  parity_err = 1'b0, snap_req = 1'b0, cnt_clear = 1'b0;
-  logic [88*64-1:0]      snap_counts;
+  logic [96*64-1:0]      snap_counts;
 
   pd_core #(.VARIANT(VARIANT)) dut (
     .clk, .rst, .now, .core_ready, .wheel_empty,
@@ -235,7 +235,7 @@ module core_tb
   int sent [2] = '{0, 0}, sent_base [2], held_drops [2];
   int send_gap = 8;
 
-  // survivors freed while held, which TX_RESET_DROP counts without ADMITTED
+  // survivors freed while held, counted in TX_HELD and TX_RESET_DROP but not in ADMITTED
   always @(posedge clk)
     for (int p = 0; p < NTOOL; p++)
       held_drops[p] = held_drops[p] + int'(dut.ev_tx_drop[p]);
@@ -467,9 +467,10 @@ module core_tb
       backlog[p] = (backlog[p] > 4 * (d - t_ref[p])) ? backlog[p] - 4 * (d - t_ref[p]) : 0;
     t_ref[p] = d;
     t_ref_valid[p] = 1'b1;
-    if (hold_at(p, d + D_CYCLES))
+    if (hold_at(p, d + D_CYCLES)) begin
       bump(8 * G_TXRESET + tool_phy(p));
-    else if (backlog[p] + 4 * L_CYCLES <= 4 * longint'(tick_at(d))) begin
+      bump(8 * G_TXHELD + tool_phy(p));
+    end else if (backlog[p] + 4 * L_CYCLES <= 4 * longint'(tick_at(d))) begin
       backlog[p] += 3 * (r_len[i] + WIRE_EXTRA);
       bump(8 * G_ADMITTED + tool_phy(p));
       expect_record[p][expect_n[p]] = i;
@@ -874,7 +875,7 @@ module core_tb
     int          changes;
     logic [63:0] x, y, z, w;
     entry_t      e, value;
-    longint      held [88];
+    longint      held [NCOUNT];
     int          yi;
 
     // RESET AND SWEEP
@@ -889,7 +890,7 @@ module core_tb
     if (cyc < 2048 || cyc > 2060)
       fail($sformatf("core_ready at cycle %0d", cyc));
     snapshot();
-    for (int k = 40; k < 128; k++)
+    for (int k = 40; k < 40 + NCOUNT; k++)
       expect_counter("power-up value", k, 0);
     verdict();
 
@@ -1175,6 +1176,7 @@ module core_tb
     @(negedge clk) tx_hold[0] = 1'b0;
     end_phase(20000);
     expect_counter("TX_RESET_DROP", count_index(G_TXRESET, tool_phy(0)), 3);
+    expect_counter("TX_HELD", count_index(G_TXHELD, tool_phy(0)), 1);
     expect_counter("ADMITTED", count_index(G_ADMITTED, tool_phy(0)), 3);
     expect_counter("RATE_DROP", count_index(G_RATE, tool_phy(0)), 0);
     free_delay_min = 4;
@@ -1462,16 +1464,19 @@ module core_tb
       @(negedge clk);
     snapshot();
     for (int p = 0; p < NTOOL; p++) begin
-      longint admitted, dropped;
-      admitted = counter(count_index(G_ADMITTED, tool_phy(p)));
-      dropped  = counter(count_index(G_TXRESET, tool_phy(p)));
+      longint admitted, met_in_hold, dropped;
+      admitted    = counter(count_index(G_ADMITTED, tool_phy(p)));
+      met_in_hold = counter(count_index(G_TXHELD, tool_phy(p)));
+      dropped     = counter(count_index(G_TXRESET, tool_phy(p)));
       if (admitted == 0 || dropped == 0)
         fail($sformatf("port %0d: %0d admitted, %0d in TX_RESET_DROP, the case is not met", p, admitted, dropped));
-      $display("port %0d: ADMITTED %0d, %0d held, %0d sent, TX_RESET_DROP %0d", p, admitted, held_drops[p],
+      $display("port %0d: ADMITTED %0d, TX_HELD %0d, %0d sent, TX_RESET_DROP %0d", p, admitted, met_in_hold,
                sent[p] - sent_base[p], dropped);
-      if (admitted + held_drops[p] != longint'(sent[p] - sent_base[p]) + dropped)
-        fail($sformatf("port %0d: ADMITTED %0d + %0d held, but %0d sent and TX_RESET_DROP %0d",
-                       p, admitted, held_drops[p], sent[p] - sent_base[p], dropped));
+      if (met_in_hold != held_drops[p])
+        fail($sformatf("port %0d: TX_HELD %0d, but %0d survivors were met in a hold", p, met_in_hold, held_drops[p]));
+      if (admitted + met_in_hold != longint'(sent[p] - sent_base[p]) + dropped)
+        fail($sformatf("port %0d: ADMITTED %0d + TX_HELD %0d, but %0d sent and TX_RESET_DROP %0d",
+                       p, admitted, met_in_hold, sent[p] - sent_base[p], dropped));
     end
     free_delay_min = 4;
     free_delay_span = 60;

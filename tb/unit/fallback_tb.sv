@@ -108,6 +108,8 @@ module fallback_tb;
     check(response[0] == 8'h73 && response[1] == 8'h7F, "snapshot flags every domain down");
     expect_read(16'h1000, 32'h0);
     expect_read(16'h1000 + 8 * 40, 32'h0);
+    expect_read(16'h1400 + 8 * 4, 32'h0);
+    expect_read(16'h1400 + 8 * 5 + 4, 32'h0);
 
     // CAPTURE PHASE, stepped as in the variants
     expect_read(16'h0038, 32'h0000_0404);

@@ -45,7 +45,7 @@ module host_tb
   wire  [5:0]            rx_snap_ack_tgl, tx_snap_ack_tgl;
   wire  [6*320-1:0]      rx_snap_counts;
   wire  [6*128-1:0]      tx_snap_counts;
-  wire  [88*64-1:0]      core_snap_counts;
+  wire  [96*64-1:0]      core_snap_counts;
 
   pullup (phy_mdio);
 
@@ -156,24 +156,24 @@ module host_tb
   end
 
   // CORE COUNTERS
-  logic [63:0] core_live [88];
-  logic [63:0] core_shadow [88];
+  logic [63:0] core_live [96];
+  logic [63:0] core_shadow [96];
 
   initial
-    for (int k = 0; k < 88; k++) begin
+    for (int k = 0; k < 96; k++) begin
       core_live[k]   = {16'(k + 40), 48'h0000_2000_0000};
       core_shadow[k] = '0;
     end
 
   always @(posedge clk_core)
     if (!rst_por)
-      for (int k = 0; k < 88; k++) begin
+      for (int k = 0; k < 96; k++) begin
         core_live[k] <= core_cnt_clear ? 64'd0 : core_live[k] + 64'(k % 3) + 64'd1;
         if (core_snap_req)
           core_shadow[k] <= core_live[k];
       end
 
-  for (genvar k = 0; k < 88; k++) begin : g_core
+  for (genvar k = 0; k < 96; k++) begin : g_core
     assign core_snap_counts[64*k +: 64] = core_shadow[k];
   end
 
@@ -187,7 +187,7 @@ module host_tb
       return n < NTAPS;
     if (g == 6)
       return VARIANT == "B" && n < NTAPS;
-    if (g >= 10 && g <= 14)
+    if ((g >= 10 && g <= 14) || g == 16)
       return n >= NTAPS;
     return 0;
   endfunction
@@ -622,8 +622,11 @@ module host_tb
     check(snap_pulses == 1 && snap_toggles == 1,
           $sformatf("one request toggle (%0d) and one core_snap_req (%0d)", snap_toggles, snap_pulses));
     expect_read(16'h0040, 32'h0);
-    for (int i = 0; i < 128; i++)
+    for (int i = 0; i < 136; i++)
       check_counter(i);
+    expect_read(16'h1440, 32'h0);
+    expect_read(16'h17FC, 32'h0);
+    expect_read(16'h1800, 32'h0);
     for (int g = 0; g < 5; g++) begin
       logic [63:0] old;
       read_counter(8 * g + 3, old);
@@ -709,7 +712,7 @@ module host_tb
       read_counter(8 * g + 3, fresh);
       check(fresh == counter_before[g], "rx 3 down, not cleared");
     end
-    for (int i = 40; i < 128; i++) begin
+    for (int i = 40; i < 136; i++) begin
       if (counter_exists(i / 8, i % 8)) begin
         read_counter(i, fresh);
         check(fresh < 64'd100000, $sformatf("counter %0d restarted, %0d", i, fresh));
