@@ -272,6 +272,8 @@ def _release_counts(release, data):
         counts[regs.TX_BYTES + phy] = min(len(data), 2047)
     elif release.outcome in ("FLUSHED", "TX_RESET_DROP"):
         counts[regs.TX_RESET_DROP + phy] = 1
+        if release.outcome == "TX_RESET_DROP":
+            counts[regs.TX_HELD + phy] = 1
     else:
         counts[regs.RATE_DROP + phy] = 1
     return counts
@@ -508,11 +510,12 @@ def compare_offers(phy, port, offers, frees, txs, tx_resets, holds, handles, fra
                                    + engine_lost),
         regs.TX_FRAMES + phy: len(sent),
         regs.TX_BYTES + phy: sum(min(len(frame_data[r.frame]), 2047) for r in sent),
+        regs.TX_HELD + phy: sum(1 for adm, _ in offers if adm.outcome == "H"),
     }
     # offers just before an engine reset may lose their counter events with it
     near = sum(1 for adm, _ in offers if any(0 <= stop - adm.cyc <= COUNT_SLACK for stop in stops))
     slack = {regs.ADMITTED + phy: near, regs.RATE_DROP + phy: near, regs.TX_RESET_DROP + phy: near + unsure,
-             regs.TX_FRAMES + phy: 0, regs.TX_BYTES + phy: 0}
+             regs.TX_FRAMES + phy: 0, regs.TX_BYTES + phy: 0, regs.TX_HELD + phy: near}
     return counts, slack
 
 
@@ -669,7 +672,7 @@ def check(case_path, trace_path, variant, out=sys.stdout):
             if not near:
                 continue
             size = sum(len(frame_data[plain[k].frame]) for k in near)
-            for group in (regs.ADMITTED, regs.RATE_DROP, regs.TX_RESET_DROP, regs.TX_FRAMES):
+            for group in (regs.ADMITTED, regs.RATE_DROP, regs.TX_RESET_DROP, regs.TX_FRAMES, regs.TX_HELD):
                 tolerance[group + phy] = tolerance.get(group + phy, 0) + len(near)
             tolerance[regs.TX_BYTES + phy] = tolerance.get(regs.TX_BYTES + phy, 0) + size
             report.note("PHY %d: %d survivors have due times within [edge - D - L, edge + L] of a tx_hold edge "
@@ -791,28 +794,18 @@ def _check_snapshots(case, trace, trouble, report):
 
 
 def _check_port_identity(trace, tools, report):
-    """ADMITTED + H = TX_FRAMES + TX_RESET_DROP for every tool port once it has drained, where H
-    is the survivors dropped for a transmit reset. Without ADM lines H is known only when no
-    hold rose after the one at power-up, and otherwise the sum must lie between the two sides."""
-    names = (regs.ADMITTED, regs.TX_FRAMES, regs.TX_RESET_DROP)
-    for port, phy in enumerate(tools):
-        if any(group + phy not in trace.counters for group in names):
+    """ADMITTED + TX_HELD = TX_FRAMES + TX_RESET_DROP for every tool port once it has drained,
+    from the counters alone."""
+    names = (regs.ADMITTED, regs.TX_HELD, regs.TX_FRAMES, regs.TX_RESET_DROP)
+    for phy in tools:
+        missing = [regs.counter_name(group + phy) for group in names if group + phy not in trace.counters]
+        if not report.check(not missing, "PHY %d: no CNT line for %s, so the counting identity is not checked"
+                            % (phy, ", ".join(missing))):
             continue
-        admitted, sent, dropped = (trace.counters[group + phy] for group in names)
-        if trace.admissions:
-            held = sum(1 for adm in trace.admissions if adm.port == port and adm.outcome == "H")
-            report.check(admitted + held == sent + dropped,
-                         "PHY %d: ADMITTED %d + %d dropped in a hold is not TX_FRAMES %d + TX_RESET_DROP %d"
-                         % (phy, admitted, held, sent, dropped))
-            continue
-        rises = sum(1 for cyc, which, value in trace.holds if which == port and value and cyc > 0)
-        if rises:
-            report.check(admitted <= sent + dropped,
-                         "PHY %d: ADMITTED %d is more than TX_FRAMES %d + TX_RESET_DROP %d"
-                         % (phy, admitted, sent, dropped))
-        else:
-            report.check(admitted == sent + dropped, "PHY %d: ADMITTED %d is not TX_FRAMES %d + TX_RESET_DROP %d"
-                         % (phy, admitted, sent, dropped))
+        admitted, held, sent, dropped = (trace.counters[group + phy] for group in names)
+        report.check(admitted + held == sent + dropped,
+                     "PHY %d: ADMITTED %d + TX_HELD %d is not TX_FRAMES %d + TX_RESET_DROP %d"
+                     % (phy, admitted, held, sent, dropped))
 
 
 STEP_PS = regs.CAPTURE_STEP_NS * 1000

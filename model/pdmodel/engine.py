@@ -629,6 +629,7 @@ class _Run:
         if self.held(phy, due):
             outcome, start_q = "TX_RESET_DROP", None
             count(due, regs.TX_RESET_DROP + phy)
+            count(due, regs.TX_HELD + phy)
             self.drops.append((handle, "TX_RESET_DROP"))
         elif backlog + 4 * regs.L_CYCLES <= 4 * tick:
             start_q = 4 * due + backlog

@@ -101,7 +101,8 @@ GROUPS = [
     "ADMITTED", "RATE_DROP", "TX_RESET_DROP", "TX_FRAMES", "TX_BYTES",
 ]
 GLOBALS = ["WHEEL_FULL", "DOUBLE_FREE", "SRAM_PARITY_ERR", "LOOKUPS", "RELEASES", "BAD_RECORDS"]
-NUM_COUNTERS = 128
+TX_HELD = 8 * 16
+NUM_COUNTERS = 8 * 17
 
 for _g, _name in enumerate(GROUPS):
     globals()[_name] = 8 * _g
@@ -113,11 +114,14 @@ def counter_name(index):
     group, n = divmod(index, 8)
     if group < 15:
         return "%s[%d]" % (GROUPS[group], n)
-    if n < len(GLOBALS):
+    if group == 15 and n < len(GLOBALS):
         return GLOBALS[n]
+    if group == 16:
+        return "TX_HELD[%d]" % n
     return "COUNTER[%d]" % index
 
 
 def documented_counters():
     """Counter indices named in the interface (six PHYs per group, six globals)."""
-    return [8 * g + n for g in range(15) for n in range(6)] + [120 + n for n in range(len(GLOBALS))]
+    return ([8 * g + n for g in range(15) for n in range(6)] + [120 + n for n in range(len(GLOBALS))]
+            + [TX_HELD + n for n in range(6)])

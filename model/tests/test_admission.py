@@ -129,8 +129,8 @@ def test_select_bit_chooses_tool_port(pd):
 # TRANSMIT RESET
 def test_tx_hold_drops_survivors_offered(pd):
     """Specification, Resets and clock loss (tx) and Egress admission step 2: survivors
-    released while the port is held are freed and counted in TX_RESET_DROP, while
-    those due well before or after are sent. Due times sit at least 700 cycles from the
+    released while the port is held are freed and counted in TX_RESET_DROP and TX_HELD,
+    while those due well before or after are sent. Due times sit at least 700 cycles from the
     hold's edges, more than D plus the release pipeline."""
     frames = [pd.Frame(0, START + 2_000 * k, raw_frame(k, 64, 0)) for k in range(10)]
     hold = (DUE + 3_234, DUE + 8_734, 4)
@@ -138,7 +138,10 @@ def test_tx_hold_drops_survivors_offered(pd):
     sent = [out.data for out in res.ports[4]]
     assert sent == [frames[k].data for k in (0, 1, 5, 6, 7, 8, 9)]
     assert counter(res, "TX_RESET_DROP", 4) == 3
+    assert counter(res, "TX_HELD", 4) == 3
     assert counter(res, "ADMITTED", 4) == 7
+    assert counter(res, "ADMITTED", 4) + counter(res, "TX_HELD", 4) == (
+        counter(res, "TX_FRAMES", 4) + counter(res, "TX_RESET_DROP", 4))
     assert all(backlog(out) == 0 for out in res.ports[4])
 
 
@@ -165,3 +168,4 @@ def test_tx_hold_resumes_with_zero_backlog(pd):
     before = [out for out in outs if out.data != after]
     assert len(before) + counter(res, "TX_RESET_DROP", 4) == 4
     assert counter(res, "ADMITTED", 4) == 5
+    assert counter(res, "TX_HELD", 4) == 0

@@ -52,6 +52,18 @@ def test_frame_cut_on_the_wire_by_engine_reset_counts_once():
     assert counts[regs.TX_RESET_DROP + 4] == 1
 
 
+def test_survivor_met_in_a_hold_counts_in_tx_held():
+    offers = [(offer(0, 1000, 900), release(0, 900)), (offer(1, 1010, 910, "H"), release(1, 910))]
+    txs = [(1100, 4, FRAME, 50)]
+    counts, slack, report, text = run_offers(offers, txs, [[0, None]])
+    assert report.failed == 0, text
+    assert counts[regs.TX_HELD + 4] == 1
+    assert counts[regs.TX_RESET_DROP + 4] == 1
+    assert slack[regs.TX_HELD + 4] == 0
+    assert counts[regs.ADMITTED + 4] + counts[regs.TX_HELD + 4] == (
+        counts[regs.TX_FRAMES + 4] + counts[regs.TX_RESET_DROP + 4])
+
+
 def test_lost_frame_without_any_reset_fails():
     offers = [(offer(0, 1000, 900), release(0, 900))]
     counts, _, report, text = run_offers(offers, [], [[0, None]])
@@ -81,44 +93,49 @@ def identity_report(counters, admissions=(), holds=(), tools=(4, 5)):
     return report, out.getvalue()
 
 
-def port_counts(phy, admitted, sent, dropped):
-    return {regs.ADMITTED + phy: admitted, regs.TX_FRAMES + phy: sent, regs.TX_RESET_DROP + phy: dropped}
+def port_counts(phy, admitted, held, sent, dropped):
+    return {regs.ADMITTED + phy: admitted, regs.TX_HELD + phy: held, regs.TX_FRAMES + phy: sent,
+            regs.TX_RESET_DROP + phy: dropped}
 
 
 def test_identity_holds():
-    counters = {**port_counts(4, 37, 12, 25), **port_counts(5, 45, 20, 25)}
-    report, text = identity_report(counters, [offer(0, 10, 5)])
-    assert report.failed == 0 and report.passed == 2, text
+    counters = {**port_counts(4, 37, 0, 12, 25), **port_counts(5, 45, 0, 20, 25)}
+    report, text = identity_report(counters)
+    assert report.failed == 0 and report.passed == 4, text
 
 
 def test_identity_fails_when_engine_loss_is_not_counted():
     """The counts of the first run of core_reset_egress in variant A, before the loss was counted."""
-    counters = {**port_counts(4, 37, 12, 0), **port_counts(5, 45, 20, 0)}
-    report, text = identity_report(counters, [offer(0, 10, 5)])
+    counters = {**port_counts(4, 37, 0, 12, 0), **port_counts(5, 45, 0, 20, 0)}
+    report, text = identity_report(counters)
     assert report.failed == 2
-    assert "PHY 4: ADMITTED 37 + 0 dropped in a hold is not TX_FRAMES 12 + TX_RESET_DROP 0" in text
+    assert "PHY 4: ADMITTED 37 + TX_HELD 0 is not TX_FRAMES 12 + TX_RESET_DROP 0" in text
 
 
 def test_identity_counts_hold_drops():
-    counters = port_counts(5, 10, 8, 5)
-    admissions = [offer(0, 10, 5), offer(1, 20, 15, "H"), offer(2, 30, 25, "H"), offer(3, 40, 35, "H")]
-    report, text = identity_report(counters, admissions, tools=[5])
+    """Three survivors met in a hold are in TX_HELD and TX_RESET_DROP, with two flushed frames."""
+    report, text = identity_report(port_counts(5, 10, 3, 8, 5), tools=[5])
     assert report.failed == 0, text
-    report, text = identity_report(port_counts(5, 10, 8, 4), admissions, tools=[5])
+    report, text = identity_report(port_counts(5, 10, 3, 8, 4), tools=[5])
     assert report.failed == 1
+    assert "PHY 5: ADMITTED 10 + TX_HELD 3 is not TX_FRAMES 8 + TX_RESET_DROP 4" in text
 
 
-def test_identity_without_admission_lines():
-    report, _ = identity_report(port_counts(5, 10, 8, 2), tools=[5])
-    assert report.failed == 0
-    report, _ = identity_report(port_counts(5, 10, 8, 1), tools=[5])
-    assert report.failed == 1
-    # a hold after power-up leaves H unknown, so only ADMITTED <= TX_FRAMES + TX_RESET_DROP holds
+def test_identity_after_holds_needs_no_admission_lines():
+    """Holds after power-up no longer leave H unknown, because TX_HELD is read with the rest."""
     holds = [(0, 0, 1), (15, 0, 0), (500, 0, 1), (700, 0, 0)]
-    report, _ = identity_report(port_counts(5, 10, 8, 4), holds=holds, tools=[5])
-    assert report.failed == 0
-    report, _ = identity_report(port_counts(5, 10, 8, 1), holds=holds, tools=[5])
+    report, text = identity_report(port_counts(5, 10, 2, 8, 4), holds=holds, tools=[5])
+    assert report.failed == 0, text
+    report, _ = identity_report(port_counts(5, 10, 0, 8, 4), holds=holds, tools=[5])
     assert report.failed == 1
+
+
+def test_identity_without_tx_held_fails():
+    counters = port_counts(5, 10, 0, 8, 2)
+    del counters[regs.TX_HELD + 5]
+    report, text = identity_report(counters, tools=[5])
+    assert report.failed == 1
+    assert "PHY 5: no CNT line for TX_HELD[5]" in text
 
 
 # CASE CONTENTS
