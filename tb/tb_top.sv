@@ -46,6 +46,9 @@ module tb_top
     .phy_mdc, .phy_mdio, .phy_rst_n,
     .sram_clk, .sram_cen_n, .sram_ce_n, .sram_adv_ld, .sram_we_n, .sram_bw_n, .sram_a, .sram_dq,
     .usb_clk, .usb_d, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n
+`ifdef PD_COSIM
+    , .flash_cs_n, .flash_mosi, .flash_miso
+`endif
   );
 
   // TRACE
@@ -132,10 +135,34 @@ module tb_top
   assign usb_reset = dut.rst_usb;
 `endif
 
+`ifdef PD_COSIM
+  // The co-simulation host drives the FIFO chip, and the board carries the flash and the PHYs'
+  // management interfaces.
+  pd_cosim_fifo u_bridge (
+    .usb_clk, .usb_d, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
+    .check_en, .usb_reset, .cyc, .trace_fd, .errors(bridge_errors), .case_done
+  );
+
+  wire flash_cs_n, flash_mosi, flash_miso;
+  int  flash_violations, flash_aborted;
+
+  pd_cosim_flash u_flash (.sck(dut.flash_sck), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso),
+                          .violations(flash_violations), .aborted(flash_aborted));
+
+  int mdio_violations [6];
+
+  for (genvar p = 0; p < 6; p++) begin : g_mdio
+    host_mdio_phy #(.ADDRESS(5'(p))) u_phy (.mdc(phy_mdc), .mdio(phy_mdio));
+    assign mdio_violations[p] = u_phy.violations;
+  end
+
+  `include "pd_cosim_exports.svh"
+`else
   pd_tb_bridge u_bridge (
     .usb_clk, .usb_d, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
     .check_en, .usb_reset, .cyc, .trace_fd, .errors(bridge_errors), .case_done
   );
+`endif
 
   // CORE PROBES
   // One process counts the cycles and writes every core-side line, so that all of them see the
@@ -518,10 +545,12 @@ module tb_top
       end
       $fclose(fd);
     end
+`ifndef PD_COSIM
     if (end_ns < 0.0) begin
       $display("ERROR: the case has no END line");
       finish_run(0);
     end
+`endif
   end
 
   task automatic wait_tool_idle(input realtime since);
@@ -576,10 +605,14 @@ module tb_top
     bit          empty;
 
     #1000.0 rst_n = 1'b1;
+`ifdef PD_COSIM
+    wait (u_bridge.finish_request);
+`else
     wait (end_ns >= 0.0);
     if (end_ns > $realtime)
       #(end_ns - $realtime);
     wait (case_done);
+`endif
 
     // the wheel is empty and nothing more leaves a tool port
     empty = 0;
@@ -629,6 +662,7 @@ module tb_top
     end
   end
 
+`ifndef PD_COSIM
   initial begin : time_out
     real limit_ns;
     wait (end_ns >= 0.0);
@@ -639,4 +673,5 @@ module tb_top
              $realtime, case_done, last_tool_tx);
     finish_run(0);
   end
+`endif
 endmodule

@@ -71,6 +71,23 @@ module pd_tb_rgmii_phy
     loaded = 1;
   end
 
+`ifdef PD_COSIM
+  // HOST FRAMES
+  // The co-simulation host queues a frame to start now or after those already queued.
+  import "DPI-C" function byte cosim_frame_byte(input int index);
+
+  function automatic void add_frame(input int length);
+    frame_time.push_back($realtime);
+    frame_first.push_back(frame_data.size());
+    frame_len.push_back(length);
+    frame_rx_er.push_back(1'b0);
+    frame_wait.push_back(1'b0);
+    for (int i = 0; i < length; i++)
+      frame_data.push_back(cosim_frame_byte(i));
+    unsent++;
+  endfunction
+
+`endif
   // RECEIVE CLOCK START AND STOP
   bit stopped = 0;
 
@@ -180,6 +197,7 @@ module pd_tb_rgmii_phy
   longint      tx_rise_ps, tx_cyc;
   int          tx_gap = MIN_GAP;
   bit          tx_seen_frame = 0;
+  int          tx_frames = 0, tx_fcs_errors = 0;   // every frame decoded, and those with a bad FCS
 
   initial errors = 0;
 
@@ -260,6 +278,9 @@ module pd_tb_rgmii_phy
     end
     if (trace_fd != 0)
       $fdisplay(trace_fd, "TX %0d %0d %s", tx_cyc, PHY, hex);
+    tx_frames++;
+    if (crc != FCS_RESIDUE)
+      tx_fcs_errors++;
     if (tool) begin
       if (!preamble_ok)
         fail("frame with a bad preamble or SFD");

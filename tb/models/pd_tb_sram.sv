@@ -23,6 +23,11 @@ module pd_tb_sram
   localparam real T_HOLD  = 0.5;
   localparam real T_DOH   = 1.5;     // data held after the edge
   localparam real T_CO    = 3.8;     // clock to valid data
+  localparam real PERIOD  = 20.0 / 3.0;
+
+  // The co-simulation moves the read window through these.
+  real t_doh = T_DOH;
+  real t_co  = T_CO;
 
   localparam logic [1:0] NOP = 2'd0, READ = 2'd1, WRITE = 2'd2;
 
@@ -34,6 +39,33 @@ module pd_tb_sram
 
   assign dq = drive_en ? drive_value : 'z;
 
+`ifdef PD_COSIM
+  // Unknown values are two-state in Verilator, so data outside the window has bit 0 of every byte
+  // inverted, which also breaks its parity. A window that closes before it opens never drives
+  // valid data.
+  task automatic drive_after_edge(input bit read, input logic [35:0] data);
+    fork
+      begin
+        if (t_co <= t_doh) begin
+          #(t_co) begin
+            drive_en    = read;
+            drive_value = data;
+          end
+        end else begin
+          #(t_doh) begin
+            drive_en    = read || t_co < t_doh + PERIOD;
+            drive_value = data ^ 36'h0_0101_0101;
+          end
+          if (t_co < t_doh + PERIOD)
+            #(t_co - t_doh) begin
+              drive_en    = read;
+              drive_value = data;
+            end
+        end
+      end
+    join_none
+  endtask
+`else
   task automatic drive_after_edge(input bit read, input logic [35:0] data);
     fork
       begin
@@ -48,6 +80,7 @@ module pd_tb_sram
       end
     join_none
   endtask
+`endif
 
   // SETUP AND HOLD
   realtime edge_time = -100.0;
