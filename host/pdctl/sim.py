@@ -196,6 +196,10 @@ class SimTransport(Transport):
         return self._tool_counts(phy)[1]
 
     def set_sram_window(self, early_ns, late_ns):
+        """Both SRAM models' read data: valid from early_ns after the loading clock edge until
+        late_ns after the next edge, both at the part's pins (3.8 and 1.5 by default)."""
+        if not (early_ns > 0 and late_ns >= 0):
+            raise ValueError("the window needs early_ns > 0 and late_ns >= 0, not %r, %r" % (early_ns, late_ns))
         self._call(SRAM_WINDOW, struct.pack("<dd", early_ns, late_ns))
 
     def flash_peek(self, addr, n):

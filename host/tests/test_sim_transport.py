@@ -77,3 +77,85 @@ def test_read_waits_in_simulated_time(sim):
     assert sim.read(1, 3e-6) == b""
     assert abs(sim.now() - started - 3e-6) < 1e-8
     assert time.monotonic() - wall < 30
+
+
+@pytest.fixture
+def fallback():
+    transport = SimTransport("fallback", build_dir=BUILD)
+    transport.sleep(READY)
+    yield transport
+    transport.close()
+
+
+def register_write(sim, address, value):
+    sim.write(bytes([0x57, address >> 8, address & 0xFF]) + value.to_bytes(4, "big"))
+    response = sim.read(2, 20e-6)
+    assert len(response) == 2 and response[0] == 0x77
+    return response[1]
+
+
+def flash_status(sim):
+    return flash_command(sim, [0x05, 0])[1]
+
+
+def test_flash_program_and_erase(fallback):
+    sim = fallback
+    address = 0x010000
+    page = bytes((5 * k + 1) & 0xFF for k in range(256))
+
+    # a program without write enable is ignored
+    flash_command(sim, [0x02, 0x01, 0x00, 0x00, 0x12])
+    assert flash_status(sim) == 0x00
+    assert sim.flash_log() == []
+
+    flash_command(sim, [0x06])
+    assert flash_status(sim) == 0x02
+    flash_command(sim, [0x02, 0x01, 0x00, 0x00] + list(page))
+    started = sim.now()
+    assert flash_status(sim) == 0x03
+
+    # only the status read is answered while the page is programmed
+    assert flash_command(sim, [0x9F, 0, 0, 0])[1:] == b"\xff\xff\xff"
+    while flash_status(sim) & 0x01:
+        pass
+    assert 20e-6 <= sim.now() - started < 25e-6
+    assert flash_status(sim) == 0x00
+    assert flash_command(sim, [0x03, 0x01, 0x00, 0x00] + [0] * 256)[4:] == page
+
+    flash_command(sim, [0x06])
+    flash_command(sim, [0xD8, 0x01, 0x23, 0x45])
+    started = sim.now()
+    while flash_status(sim) & 0x01:
+        pass
+    assert 200e-6 <= sim.now() - started < 205e-6
+    assert sim.flash_peek(0x010000, 0x10000) == b"\xff" * 0x10000
+    assert [event[1:] for event in sim.flash_log()] == [("program", 0x010000, 256), ("erase", 0x010000, 65536)]
+
+
+def test_flash_command_cut_by_usb_reset(fallback):
+    """A usb reset inside a page program's data raises CS# mid-byte, so nothing is written."""
+    sim = fallback
+    flash_command(sim, [0x06])
+    request = bytearray()
+    data = [0x02, 0x40, 0x00, 0x00] + [0x00] * 256
+    for k, value in enumerate(data):
+        request += bytes([0x46, 1 if k == len(data) - 1 else 0, value])
+    sim.write(bytes(request))
+    sim.sleep(30e-6)
+    sim.usb_reset(5e-6)
+    assert sim.flash_log()[-1][1] == "abort"
+    sim.sleep(50e-6)
+    assert flash_status(sim) == 0x02
+    assert sim.flash_peek(0x400000, 256) == b"\xff" * 256
+
+
+def test_mdio_writes_to_every_phy(fallback):
+    sim = fallback
+    for phy in range(6):
+        command = 1 << 31 | 1 << 26 | phy << 21 | 4 << 16 | 0x0100 + phy
+        while register_write(sim, 0x0050, command) != 0:
+            pass
+    assert register_write(sim, 0x0050, 1 << 31 | 1 << 26 | 9 << 16) == 1
+    while int.from_bytes(register_read(sim, 0x0050)[1:], "big") >> 31:
+        pass
+    assert [sim.mdio_phy_regs(phy)[4] for phy in range(6)] == [0x0100 + phy for phy in range(6)]

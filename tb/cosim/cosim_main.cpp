@@ -73,6 +73,8 @@ double now_ns() {
 // The derived case: the given case without its host lines, the frames queued through the channel
 // and the register writes that the bridge took, for the model check.
 std::vector<std::string> case_lines;
+std::vector<std::string> ppm_lines;
+bool ppm_given[6] = {};
 
 // Parser of the command stream as the bridge takes it, for the register writes.
 std::vector<uint8_t> command;
@@ -190,6 +192,12 @@ void write_case(const std::string& path) {
     if (path.empty())
         return;
     std::ofstream out(path);
+    // the testbench's own receive clock offsets, for PHYs that the given case leaves alone
+    for (int phy = 0; phy < 6; phy++)
+        if (!ppm_given[phy])
+            out << "P " << phy << " " << -100 + 40 * phy << '\n';
+    for (const auto& line : ppm_lines)
+        out << line << '\n';
     for (const auto& line : case_lines)
         out << line << '\n';
     char end[48];
@@ -219,8 +227,13 @@ void load_case(const std::string& path) {
         bool host_line = kind == 'W' || kind == 'R' || kind == 'S' || line.compare(first, 3, "END") == 0;
         if (kind == 'X' && line.find(" usb ") != std::string::npos)
             host_line = true;
-        if (!host_line)
+        int phy = -1;
+        if (kind == 'P' && std::sscanf(line.c_str() + first, "P %d", &phy) == 1 && phy >= 0 && phy < 6) {
+            ppm_given[phy] = true;
+            ppm_lines.push_back(line.substr(first));
+        } else if (!host_line) {
             case_lines.push_back(line.substr(first));
+        }
     }
 }
 
@@ -351,8 +364,10 @@ int main(int argc, char** argv) {
             break;
         size_t pos = 0;
 
-        if (context->gotFinish() && head[0] != REQ_CLOSE && head[0] != REQ_FLASH_PEEK && head[0] != REQ_ERRORS
-            && head[0] != REQ_FLASH_LOG) {
+        // after the end only the models can be read
+        bool moves = head[0] == REQ_WRITE || head[0] == REQ_READ || head[0] == REQ_RUN || head[0] == REQ_USB_RESET
+                     || head[0] == REQ_FRAMES || head[0] == REQ_FINISH || head[0] == REQ_SRAM_WINDOW;
+        if (context->gotFinish() && moves) {
             answer(ST_ENDED);
             continue;
         }

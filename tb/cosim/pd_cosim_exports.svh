@@ -19,6 +19,14 @@
     endcase
   endfunction
 
+  // capture edges referred to the SRAM pins, through the RTL's input pad delay
+  localparam real PAD_IN_NS = 0.95;
+
+  always @(posedge dut.clk_sram_cap) begin
+    g_sram[0].u_sram.capture_pin = $realtime - PAD_IN_NS;
+    g_sram[1].u_sram.capture_pin = $realtime - PAD_IN_NS;
+  end
+
   function automatic void cosim_set_sram_window(input real early_ns, input real late_ns);
     g_sram[0].u_sram.t_co  = early_ns;
     g_sram[0].u_sram.t_doh = late_ns;

@@ -40,28 +40,30 @@ module pd_tb_sram
   assign dq = drive_en ? drive_value : 'z;
 
 `ifdef PD_COSIM
-  // Unknown values are two-state in Verilator, so data outside the window has bit 0 of every byte
-  // inverted, which also breaks its parity. A window that closes before it opens never drives
-  // valid data.
+  // The RTL's input pad is an inertial delay of 0.95 ns, which swallows any valid window
+  // narrower than that, so the window cannot simply be moved on the pins. Each read is judged
+  // instead by where the capture edge falls, referred to the pins by the co-simulation top
+  // (capture_pin), and the word is driven half a cycle away from the captures, either whole or
+  // with bit 0 of every byte inverted, which also breaks its parity.
+  realtime capture_pin = 0.0;
+
   task automatic drive_after_edge(input bit read, input logic [35:0] data);
+    real offset, center, start;
+    bit  good;
+    center = (t_co + PERIOD + t_doh) / 2.0;
+    offset = capture_pin - $realtime;
+    while (offset < center - PERIOD / 2.0)
+      offset += PERIOD;
+    while (offset >= center + PERIOD / 2.0)
+      offset -= PERIOD;
+    good  = offset >= t_co && offset <= PERIOD + t_doh;
+    start = offset - PERIOD / 2.0;
+    if (start < 0.1)
+      start = 0.1;
     fork
-      begin
-        if (t_co <= t_doh) begin
-          #(t_co) begin
-            drive_en    = read;
-            drive_value = data;
-          end
-        end else begin
-          #(t_doh) begin
-            drive_en    = read || t_co < t_doh + PERIOD;
-            drive_value = data ^ 36'h0_0101_0101;
-          end
-          if (t_co < t_doh + PERIOD)
-            #(t_co - t_doh) begin
-              drive_en    = read;
-              drive_value = data;
-            end
-        end
+      #(start) begin
+        drive_en    = read;
+        drive_value = good ? data : data ^ 36'h0_0101_0101;
       end
     join_none
   endtask
