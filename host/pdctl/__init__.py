@@ -1,0 +1,3 @@
+from .device import (Device, Identity, IdentityRow, PdError, ProtocolError, Refused, SLOTS,
+                     Unknown)
+from .transport import Transport, TransportTimeout
