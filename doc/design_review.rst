@@ -252,3 +252,25 @@ Recomputing the I/O budgets and the hold analysis of the routed design found thr
      - critical
      - Every clock without block RAM loads gets a DCCA of its own in the RTL (``pd_global_buffer``), pinned to the site nextpnr chose for it, and nextpnr routes these after its own buffers, which keep lines 0 to 7 for the eight block RAM clocks of B (seven of A). The clock net check fails any clock net without routing.
      - ``make clock-nets-A``, ``make clock-nets-B``, ``runs/pnr_full.md`` (nineteenth attempt)
+
+The host program and its recovery were read the same way when ``pdctl`` was planned, against the host protocol and the contention rows of the interface document. Its tests are in ``host/tests/`` and run against the co-simulation of the RTL (``make pdctl-cosim``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B3
+     - The request window ran past busy devices. In a slot write the next page's write enable reached the flash about 2 us after the previous page program started, which takes 0.4 to 3 ms, so the flash ignored it and the page stayed erased. A second ``MDIO_CMD`` write under 1 us after the first (a 27.3 us frame) was refused, and a retry would land behind later writes.
+     - major
+     - Drain the window after a page program, an erase, or an MDIO or table debug start, and poll the busy bit (WIP, ``MDIO_CMD`` [31], ``DBG_CMD`` [0]) before any dependent request. A refused write stops the window and is reported, never retried.
+     - ``test_flash_multi_page_busy`` (a multi-page write against the flash model with its program time, verified byte for byte), ``test_mdio_back_to_back``
+   * - B4
+     - Time-out recovery resumed inside a command. A usb reset in a page program's data made the flash take the next data byte as an opcode, which could program another address, the fallback slot included. A time-out without a usb reset left read-ahead bytes in the bridge, so the resumed stream supplied a command's data and wrote, for example, ``RESET`` = 0x52000C57.
+     - major
+     - Recover through a usb reset (``usb_clk`` stopped for 10 us, over the 64 core cycles of the clock monitor), wait for ``ID`` to answer, restart an interrupted flash command group whole once WIP is clear and after a write disable, read back a register that was being written, and report a self-clearing write as unknown.
+     - ``test_usb_reset_in_page_program`` (the fallback slot unchanged, the page verified, later commands answered), ``test_usb_reset_in_register_write``

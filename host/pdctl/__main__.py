@@ -3,7 +3,7 @@ import sys
 
 from . import registers as regs
 from .config import parse_board, parse_settings, run_board
-from .device import SLOT_SIZE, SLOTS, Device, PdError, Refused, Unknown
+from .device import FLASH_SIZE, SLOT_SIZE, SLOTS, Device, PdError, Refused, Unknown
 
 
 def open_transport(args):
@@ -23,11 +23,16 @@ def slot_address(text):
     return regs.parse_number(text)
 
 
-def read_image(path):
+def read_image(path, address):
     with open(path, 'rb') as handle:
         data = handle.read()
+
+    # A whole flash image gives the slot's own range, as ecpmulti placed it
+    if len(data) == FLASH_SIZE:
+        return data[address:address + SLOT_SIZE]
     if len(data) > SLOT_SIZE:
-        raise PdError('%s has %d bytes, more than a 4 MiB slot' % (path, len(data)))
+        raise PdError('%s has %d bytes, more than a 4 MiB slot and not a 16 MiB flash image'
+                      % (path, len(data)))
     return data
 
 
@@ -166,7 +171,7 @@ def command_snapshot(device, args):
 
 def command_flash_write(device, args):
     address = slot_address(args.slot)
-    data = read_image(args.file)
+    data = read_image(args.file, address)
     device.flash_write(address, data, verify=True, allow_protected=args.allow_protected,
                        progress=Progress())
     print('wrote and verified %d bytes at 0x%06X' % (len(data), address))
@@ -174,7 +179,7 @@ def command_flash_write(device, args):
 
 def command_flash_verify(device, args):
     address = slot_address(args.slot)
-    data = read_image(args.file)
+    data = read_image(args.file, address)
     device.flash_verify(address, data)
     print('%d bytes at 0x%06X match %s' % (len(data), address, args.file))
 

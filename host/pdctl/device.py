@@ -105,8 +105,9 @@ class Device:
         if self.window < 1:
             raise ValueError('the window must hold at least one request')
 
-        # Bytes in flight in each direction stay within the FIFO chip's own buffers, so a
-        # write never waits on the bridge and the bridge never waits on the host.
+        # Bytes in flight in each direction stay within the FIFO chip's own buffers. A write
+        # then never waits on the bridge, and the bridge never stalls for good on a full
+        # buffer toward a host that is itself blocked in a write.
         self._request_limit = transport.fifo_to_device
         self._response_limit = transport.fifo_to_host
         self._flush_request = self._request_limit // 2 - 8
@@ -307,13 +308,11 @@ class Device:
                 units.append(command.group)
 
         unknown = []
-        flash_checked = False
         for attempt in range(RECOVERY_ATTEMPTS):
             try:
                 self._resync()
-                if not flash_checked and any(isinstance(unit, _FlashGroup) for unit in units):
+                if any(isinstance(unit, _FlashGroup) for unit in units):
                     self._replay_flash_idle()
-                    flash_checked = True
                 while units:
                     self._replay(units[0], unknown)
                     units.pop(0)
