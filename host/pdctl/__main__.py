@@ -263,7 +263,9 @@ def main(argv=None):
         print('refused: %s' % error, file=sys.stderr)
     except Unknown as error:
         print('unknown: %s' % error, file=sys.stderr)
-    except (PdError, OSError, RuntimeError, KeyError, ValueError) as error:
+    except KeyError as error:
+        print('error: %s' % error.args[0], file=sys.stderr)
+    except (PdError, OSError, RuntimeError, ValueError) as error:
         print('error: %s' % error, file=sys.stderr)
     finally:
         if transport is not None:

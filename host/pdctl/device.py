@@ -677,6 +677,8 @@ class Device:
 
     def start(self, clear=True):
         variant = self._variant()
+        if variant == 'fallback':
+            raise PdError('the fallback image has no engine to start')
         control = self.read('CONTROL') & 3
         if clear:
             self.write('CONTROL', control & ~regs.CONTROL_INGEST_EN | regs.CONTROL_STATS_CLEAR)

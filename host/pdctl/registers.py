@@ -107,6 +107,8 @@ def parse_number(text):
 def resolve(register):
     """Name or address of a register or counter, as (address, name, counter)."""
     if isinstance(register, int):
+        if not 0 <= register <= 0xFFFF:
+            raise KeyError('address 0x%X is outside the 16-bit register space' % register)
         if register in NAMES:
             return register, NAMES[register], False
         return register, '0x%04X' % register, False
