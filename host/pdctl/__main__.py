@@ -117,7 +117,9 @@ def command_capture_sweep(device, args):
 
 def command_settings(device, args):
     settings = parse_settings(args.file)
-    for name, value in device.apply_settings(settings, live=args.live):
+    if device.read('CONTROL') & regs.CONTROL_INGEST_EN and not args.live:
+        raise PdError('ingest is running; stop it first (pdctl stop), or give --live')
+    for name, value in device.apply_settings(settings):
         print('%-10s = 0x%08X' % (name, value))
     if 'preference' in settings and device.identity.variant != 'B':
         print('preference left out, it applies to variant B only')

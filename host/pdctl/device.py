@@ -98,6 +98,24 @@ def _protected_overlap(address, length):
     return None
 
 
+def _setting_keys(settings):
+    """Settings by the settings file's names, also when given by register names."""
+    result = {}
+    for key, value in settings.items():
+        name = key.lower()
+        if name not in ('window', 'tick', 'preference', 'exclude', 'select', 'seed', 'mask',
+                        'seed_lo', 'seed_hi', 'mask_lo', 'mask_hi'):
+            raise PdError('unknown setting %r' % key)
+        result[name] = value
+    for word in ('seed', 'mask'):
+        if word in result:
+            if word + '_lo' in result or word + '_hi' in result:
+                raise PdError('%s is given whole and by halves' % word)
+            result[word + '_lo'] = result[word] & 0xFFFFFFFF
+            result[word + '_hi'] = result.pop(word) >> 32
+    return result
+
+
 class Device:
     def __init__(self, transport, window=None):
         self.transport = transport
@@ -639,14 +657,12 @@ class Device:
             transport.sleep(1e-5)
 
     # SETTINGS AND INGEST
-    def apply_settings(self, settings, live=False):
+    def apply_settings(self, settings):
         """Write the settings in the order of the bring-up notes; returns what was written."""
         variant = self._variant()
         if variant == 'fallback':
             raise PdError('the fallback image has no engine to set up')
-        control = self.read('CONTROL')
-        if control & regs.CONTROL_INGEST_EN and not live:
-            raise PdError('ingest is running; stop it first, or write the settings live')
+        settings = _setting_keys(settings)
 
         writes = []
         if 'window' in settings:
@@ -655,15 +671,13 @@ class Device:
             writes.append(('TICK', settings['tick']))
         if 'preference' in settings and variant == 'B':
             writes.append(('PREFERENCE', settings['preference']))
-        if 'seed' in settings:
-            writes += [('SEED_LO', settings['seed'] & 0xFFFFFFFF),
-                       ('SEED_HI', settings['seed'] >> 32)]
-        if 'mask' in settings:
-            writes += [('MASK_LO', settings['mask'] & 0xFFFFFFFF),
-                       ('MASK_HI', settings['mask'] >> 32)]
+        for name in ('seed_lo', 'seed_hi', 'mask_lo', 'mask_hi'):
+            if name in settings:
+                writes.append((name.upper(), settings[name]))
         if 'exclude' in settings:
             writes.append(('EXCLUDE', settings['exclude']))
         if 'select' in settings and variant == 'A':
+            control = self.read('CONTROL')
             select = regs.CONTROL_SELECT_EN if settings['select'] else 0
             writes.append(('CONTROL', control & ~regs.CONTROL_SELECT_EN & 3 | select))
 
@@ -772,18 +786,24 @@ class Device:
                 progress('erase', address + BLOCK - addr, length)
 
     def flash_write(self, addr, data, verify=True, allow_protected=False, progress=None):
-        """Erase every 64 KiB block that the data touches, program it and read it back."""
-        if addr % BLOCK:
-            raise PdError('a flash write starts on a 64 KiB block, not at 0x%06X' % addr)
-        blocks = -(-len(data) // BLOCK) * BLOCK
-        self._check_range(addr, blocks, allow_protected, 'write')
-        self.flash_erase(addr, blocks, allow_protected, progress)
+        """Erase every 64 KiB block that the data touches, program it and read it back. Bytes
+        of those blocks outside the data are read first and written back."""
+        data = bytes(data)
+        first = addr - addr % BLOCK
+        last = -(-(addr + len(data)) // BLOCK) * BLOCK
+        self._check_range(addr, len(data), allow_protected, 'write')
+        self._check_range(first, last - first, allow_protected, 'erase')
+        head = self.flash_read(first, addr - first) if addr > first else b''
+        end = addr + len(data)
+        tail = self.flash_read(end, last - end) if last > end else b''
+        image = head + data + tail
+        self.flash_erase(first, last - first, allow_protected, progress)
 
-        for offset in range(0, len(data), PAGE):
-            page = data[offset:offset + PAGE]
+        for offset in range(0, len(image), PAGE):
+            page = image[offset:offset + PAGE]
             if page.count(0xFF) == len(page):
                 continue
-            address = addr + offset
+            address = first + offset
             program = [PP, address >> 16 & 0xFF, address >> 8 & 0xFF, 0] + list(page)
             self._flash_queue([[WREN], program], busy=True)
 
@@ -791,10 +811,10 @@ class Device:
             self.drain()
             self.flash_wait(PAGE_TIMEOUT, interval=5e-5)
             if progress is not None:
-                progress('program', offset + len(page), len(data))
+                progress('program', offset + len(page), len(image))
 
         if verify:
-            self.flash_verify(addr, data)
+            self.flash_verify(first, image)
 
     def flash_verify(self, addr, data):
         readback = self.flash_read(addr, len(data))
