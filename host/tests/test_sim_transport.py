@@ -159,3 +159,31 @@ def test_mdio_writes_to_every_phy(fallback):
     while int.from_bytes(register_read(sim, 0x0050)[1:], "big") >> 31:
         pass
     assert [sim.mdio_phy_regs(phy)[4] for phy in range(6)] == [0x0100 + phy for phy in range(6)]
+
+
+def test_sram_window_passes_only_its_steps():
+    """Capture step k (0.167 k ns) reads right when early - 6.3 <= 0.167 k <= late + 0.367."""
+    windows = {(3.8, 1.5): list(range(8)), (6.6, 0.5): [2, 3, 4, 5], (6.0, 0.2): [0, 1, 2, 3], (7.5, 1.5): []}
+    with SimTransport("A", build_dir=BUILD) as sim:
+        sim.sleep(READY)
+
+        # W down to its floor, which ramps at one cycle in four for 3.96 ms
+        assert register_write(sim, 0x0010, 938) == 0
+        sim.sleep(4.0e-3)
+
+        seen = {}
+        for window in windows:
+            sim.set_sram_window(*window)
+            seen[window] = []
+            for step in range(8):
+                assert register_write(sim, 0x0038, step) == 0
+                while int.from_bytes(register_read(sim, 0x0038)[1:], "big") >> 16 & 1:
+                    pass
+                frames = sum(sim.tool_frames(phy) for phy in (4, 5))
+                errors = sum(sim.tool_fcs_errors(phy) for phy in (4, 5))
+                sim.send_frames(0, 10, seed=step, length=(64, 128))
+                sim.sleep(80e-6)
+                assert sum(sim.tool_frames(phy) for phy in (4, 5)) - frames == 10
+                if sum(sim.tool_fcs_errors(phy) for phy in (4, 5)) == errors:
+                    seen[window].append(step)
+        assert seen == windows
