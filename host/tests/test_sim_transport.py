@@ -187,3 +187,28 @@ def test_sram_window_passes_only_its_steps():
                 if sum(sim.tool_fcs_errors(phy) for phy in (4, 5)) == errors:
                     seen[window].append(step)
         assert seen == windows
+
+
+def test_case_run_passes_model_check():
+    """A case's frames with host reads and a W write through the bridge, checked against the model."""
+    case = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases", "a_chain_mixed.case")
+    with SimTransport("A", build_dir=BUILD, case=case) as sim:
+        sim.sleep(READY)
+        assert register_read(sim, 0x0000)[1] == 0x41
+        assert register_write(sim, 0x0010, 90000) == 0
+        sim.send_frames(2, 20, seed=5)
+        sim.sleep(320e-6)
+        sim.finish()
+        assert not sim.run_failed
+        passed, report = sim.check()
+        assert passed, report
+
+        # the checker sees one changed byte of a frame
+        lines = sim.case_path.read_text().splitlines()
+        frame = next(k for k, line in enumerate(lines) if line.startswith("F "))
+        fields = lines[frame].split()
+        fields[4] = fields[4][:60] + ("1" if fields[4][60] == "0" else "0") + fields[4][61:]
+        lines[frame] = " ".join(fields)
+        sim.case_path.write_text("\n".join(lines) + "\n")
+        passed, report = sim.check()
+        assert not passed
