@@ -387,3 +387,113 @@ Line coverage
 Verilator puts points only on statements in procedural code, so continuous assignments and port connections are not counted. ``pd_fallback_top`` is not under ``tb_top`` and is left out, and ``pd_pkg`` and ``pd_rgmii_tx`` have no procedural code. Note that some lines can never be hit: default arms of fully decoded state machines, functions used only at elaboration, and, in Verilator 5.046, any branch of a function that leaves through ``return``.
 
 The target fails below 90 %, on a failing case, on a case without its data file, on a data line that it cannot parse, when the merged hits differ from the sum of the cases' hits, and when an RTL file expected to have points has none. It prints the share per file and in total, and writes every line not hit with its source and section to ``build/coverage/missed.txt``.
+
+Co-simulation
+-------------
+
+The host program is tested against the RTL of each image through a Verilator top level that it drives as it would drive the board. Variants A and B use ``tb_top`` built with ``PD_COSIM``, which keeps the PHY and SRAM models, the core probes, the trace and the end-of-run counter dump, and replaces the bridge model with a model of the FIFO chip. The fallback has its own top level, ``pd_cosim_fallback``. Every co-simulation top also carries a configuration flash model on ``flash_cs_n``, ``flash_mosi``, ``flash_miso`` and the bridge's flash clock (which reaches the pin through ``USRMCLK`` on the board), and a clause 22 PHY model at each of the MDIO addresses 0 to 5 on the shared MDC and MDIO.
+
+``make cosim-A``, ``make cosim-B`` and ``make cosim-fallback`` build ``build/cosim/<image>/Vcosim``. The class ``SimTransport`` in ``host/pdctl/sim.py`` starts the binary and talks to its C++ main over a socket pair. Simulated time moves only while a transport call waits, for a byte, for room in the chip or for the time asked, so every time-out of the program is counted in simulated time and a run repeats exactly. ``make cosim-test`` runs the transport's own tests (``host/tests/test_sim_transport.py``). It is not part of ``make test``.
+
+Board models
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Behaviour
+   * - FIFO chip
+     - Synchronous FIFO mode at 60 MHz on ``usb_clk``, with an assumed buffer of 1,024 bytes each way. It takes the host's bytes only while its buffer toward the device has room, so ``write()`` waits and raises ``TransportTimeout`` after ``write_timeout`` when the bridge stops reading. It raises ``usb_txe_n`` while its buffer toward the host is full. The host side moves bytes in no time, so USB scheduling and the chip's latency timer are not modelled.
+   * - usb reset
+     - ``usb_reset(hold)`` stops ``usb_clk`` low from its next rising edge for ``hold`` and returns once the clock runs again. Both buffers are purged at the stop, which is what leaving synchronous FIFO mode is assumed to do. A stop longer than 64 core cycles resets the bridge, which leaves reset 4,096 core cycles (44 us) after the clock returns.
+   * - Flash
+     - 16 MiB, mode 0: ``03`` read, ``05`` status (bit 0 WIP, bit 1 WEL), ``06`` and ``04`` write enable and disable, ``02`` page program (256 bytes, wrapping inside the page), ``D8`` 64 KiB block erase and ``9F`` identification (``EF 40 18``). A program or erase needs WEL, sets WIP for its busy time and clears WEL at its end. While WIP is set only ``05`` is answered. CS# rising inside a byte drops the command. The memory starts erased, or from ``+flash_image=FILE`` at address 0.
+   * - MDIO PHYs
+     - 32 registers of 16 bits at each address 0 to 5. They start at 0x1000 plus the register number, with 0x0141 and 0x0DD1 in the identifier registers 2 and 3. Writes are stored and reads return them, and MDC period and MDIO set-up are checked. Other addresses read as 0xFFFF through the pull-up.
+   * - SRAMs
+     - As in the testbench, with a movable read window (below).
+   * - PHYs
+     - Frames of a case given with ``case=`` and frames queued by ``send_frames()``, which start back to back at the PHY's own line rate. Every frame leaving a PHY is decoded, and its count and bad FCS count can be read.
+
+The flash busy times are plusargs, ``+flash_program_ns`` (default 20,000) and ``+flash_erase_ns`` (default 200,000). The part takes 0.4 to 3 ms for a page program and far longer for a block erase. At the speed below a 3 ms program costs about a minute of wall time per page, so the defaults are scaled down. The host program's ordering does not depend on the figure, because it polls WIP, but a test of a page program's full time sets the plusarg to the part's figure.
+
+SRAM read window
+~~~~~~~~~~~~~~~~
+
+``set_sram_window(early_ns, late_ns)``, or the plusargs ``+sram_early_ns`` and ``+sram_late_ns`` at the start, give the read data's valid time at the SRAM pins, from ``early_ns`` after the clock edge that drives it until ``late_ns`` after the next edge. The defaults are the assumed part figures, 3.8 ns and 1.5 ns. With the RTL's pad delays the capture register for capture step k (0.167 k ns) samples the pins 6.3 + 0.167 k ns after that edge, so step k reads right when
+
+.. code-block:: text
+
+   early_ns - 6.3 <= 0.167 k <= late_ns + 0.367
+
+and every step passes with the defaults. The RTL models its input pad as an inertial delay of 0.95 ns, which swallows any valid window narrower than that. The model therefore does not narrow the window on the pins. It judges each read by where the capture edge falls, and drives the word half a cycle away from the capture edges, either whole or with bit 0 of every byte inverted. A failing step then shows as parity errors in ``SRAM_PARITY_ERR`` and as bad FCS at the tool ports.
+
+``test_sram_window_passes_only_its_steps`` sweeps the eight steps of variant A for four windows, with ``W`` at its floor and ten frames of 64 to 128 bytes per step on tap 0. At commit 207ce1c (``make cosim-test``) it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window (ns)
+     - Steps that pass
+     - Failing steps
+   * - 3.8, 1.5
+     - 0 to 7
+     - none
+   * - 6.6, 0.5
+     - 2 to 5
+     - every frame with a bad FCS
+   * - 6.0, 0.2
+     - 0 to 3
+     - every frame with a bad FCS
+   * - 7.5, 1.5
+     - none
+     - every frame with a bad FCS
+
+Checking a run against the model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``finish()`` lets the engine drain, and the testbench then takes the final snapshot and reads every counter into the trace (``CNT`` lines and ``DONE``), as at the end of a case. Beside the trace the simulator writes a derived case: the given case without its host lines (``W``, ``R``, ``S``, ``X usb`` and ``END``), a ``P`` line for every PHY, the frames queued by ``send_frames()``, every register write that the bridge took, timed at its last byte, and ``END`` at the finish. ``check()`` runs
+
+.. code-block:: text
+
+   PYTHONPATH=model python3 -m pdmodel check --case RUN/cosim.case --trace RUN/cosim.trace --variant A
+
+on them. To compare the host program's counters with the model, a test reads them once the engine is idle and then calls ``finish()``. The final snapshot then holds the same values, and the checker compares those with the model. The host program's own snapshots and reads are not in the trace.
+
+``test_case_run_passes_model_check`` gives ``a_chain_mixed`` as the case, reads ``ID`` and writes ``WINDOW`` through the bridge and queues 20 frames on tap 2. At commit ef4ac52 the run passed the checker, and the checker failed it (14 checks) once one byte of a frame had been changed in the derived case.
+
+Speed
+~~~~~
+
+Build times are clean builds at commit 207ce1c with ``COSIM_OPT=-O2``, the default, and speeds are runs of one transport at a time on the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Image
+     - Build, ``-j 3``
+     - Idle
+     - 64-byte frames at line rate on every tap
+   * - A
+     - 33 s
+     - 56 us/s
+     - 52 us/s
+   * - B
+     - 32 s
+     - 55 us/s
+     - 53 us/s
+   * - fallback
+     - 12 s
+     - 2,480 us/s
+     - no traffic path
+
+Speeds are simulated microseconds per wall second, traffic being 300 frames of 64 bytes queued on every tap. The engine's reset sweep takes the first 100 us (about 2 s in A or B). ``make cosim-test`` takes about 150 s after the builds, most of it in the SRAM window test. Note that lowering ``W`` from its reset value ramps for 3.96 ms of simulated time, about 75 s, before survivors leave 10 us after arrival, so a test that needs short windows pays that once. ``-Os`` builds 10 s faster and runs about 15 % slower.
+
+Limits
+~~~~~~
+
+- The FIFO chip's buffer sizes and its purge at a usb reset are assumptions, and its host side has no latency.
+- A register write that the bridge had read completely when a usb reset dropped it is still written to the derived case.
+- The flash busy times are scaled, and the flash has no status register protection bits, no suspend and no other commands.
+- The SRAM window is judged at the capture edge, not driven at the pins, so set-up and hold at the capture register are not modelled.

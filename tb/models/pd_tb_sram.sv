@@ -47,6 +47,11 @@ module pd_tb_sram
   // with bit 0 of every byte inverted, which also breaks its parity.
   realtime capture_pin = 0.0;
 
+  initial begin
+    void'($value$plusargs("sram_early_ns=%f", t_co));
+    void'($value$plusargs("sram_late_ns=%f", t_doh));
+  end
+
   task automatic drive_after_edge(input bit read, input logic [35:0] data);
     real offset, center, start;
     bit  good;
