@@ -488,7 +488,7 @@ Build times are clean builds at commit 207ce1c with ``COSIM_OPT=-O2``, the defau
      - 2,480 us/s
      - no traffic path
 
-Speeds are simulated microseconds per wall second, traffic being 300 frames of 64 bytes queued on every tap. The engine's reset sweep takes the first 100 us (about 2 s in A or B). ``make cosim-test`` takes about 150 s after the builds, most of it in the SRAM window test. Note that lowering ``W`` from its reset value ramps for 3.96 ms of simulated time, about 75 s, before survivors leave 10 us after arrival, so a test that needs short windows pays that once. ``-Os`` builds 10 s faster and runs about 15 % slower.
+Speeds are simulated microseconds per wall second, traffic being 300 frames of 64 bytes queued on every tap. The engine's reset sweep takes the first 100 us (about 2 s in A or B). ``make cosim-test`` takes about three minutes after the builds, most of it in the SRAM window test and the model check run. Note that lowering ``W`` from its reset value ramps for 3.96 ms of simulated time, about 75 s, before survivors leave 10 us after arrival, so a test that needs short windows pays that once. ``-Os`` builds 10 s faster and runs about 15 % slower.
 
 Limits
 ~~~~~~

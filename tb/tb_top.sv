@@ -140,7 +140,7 @@ module tb_top
   // management interfaces.
   pd_cosim_fifo u_bridge (
     .usb_clk, .usb_d, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
-    .check_en, .usb_reset, .cyc, .trace_fd, .errors(bridge_errors), .case_done
+    .check_en, .cyc, .trace_fd, .errors(bridge_errors)
   );
 
   wire flash_cs_n, flash_mosi, flash_miso;

@@ -54,7 +54,6 @@ class SimTransport(Transport):
         self.fifo_to_device = 1024
         self._now_ps = 0
         self._frame_number = 0
-        self._ended = False
 
         build = Path(build_dir) if build_dir else REPOSITORY / "build" / "cosim"
         binary = build / variant / "Vcosim"
@@ -73,7 +72,6 @@ class SimTransport(Transport):
         if case is None:
             case = self.run_dir / "empty.case"
             case.write_text("")
-        self.given_case = Path(case)
 
         ours, theirs = socket.socketpair()
         self._sock = ours
@@ -236,7 +234,6 @@ class SimTransport(Transport):
         status, data = self._call(FINISH, struct.pack("<Q", int(round(timeout * PS))), allowed=(OK, TIMEOUT))
         if status == TIMEOUT:
             raise SimError("the run did not end within %g s of simulated time" % timeout)
-        self._ended = True
         self.run_failed = struct.unpack("<i", data)[0] != 0
         return self.trace_path
 

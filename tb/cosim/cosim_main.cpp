@@ -20,6 +20,7 @@
 namespace {
 
 // REQUESTS
+// A request is {code, payload length} and its payload, little-endian, as sent by host/pdctl/sim.py.
 enum Request : uint8_t {
     REQ_WRITE = 1,
     REQ_READ = 2,

@@ -27,12 +27,11 @@ module pd_cosim_fallback;
 
   // MODELS
   int  bridge_errors, flash_violations, flash_aborted;
-  bit  case_done;
   int  mdio_violations [6];
 
   pd_cosim_fifo u_bridge (
     .usb_clk, .usb_d, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
-    .check_en(1'b1), .usb_reset(dut.rst_usb), .cyc(64'd0), .trace_fd(0), .errors(bridge_errors), .case_done
+    .check_en(1'b1), .cyc(64'd0), .trace_fd(0), .errors(bridge_errors)
   );
 
   pd_cosim_flash u_flash (.sck(dut.flash_sck), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso),

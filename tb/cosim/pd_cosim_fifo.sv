@@ -11,11 +11,9 @@ module pd_cosim_fifo (
   input  logic       usb_siwu_n,
 
   input  logic       check_en,
-  input  logic       usb_reset,
   input  longint     cyc,
   input  int         trace_fd,
-  output int         errors,
-  output bit         case_done
+  output int         errors
 );
   import "DPI-C" function void cosim_fifo_edge(input bit took_byte, input bit gave_byte, input byte value);
   import "DPI-C" function int cosim_fifo_flags();
@@ -30,7 +28,6 @@ module pd_cosim_fifo (
 
   initial begin
     errors    = 0;
-    case_done = 1;
     usb_rxf_n = 1'b1;
     usb_txe_n = 1'b1;
   end
