@@ -23,6 +23,11 @@ module pd_tb_sram
   localparam real T_HOLD  = 0.5;
   localparam real T_DOH   = 1.5;     // data held after the edge
   localparam real T_CO    = 3.8;     // clock to valid data
+  localparam real PERIOD  = 20.0 / 3.0;
+
+  // The co-simulation moves the read window through these.
+  real t_doh = T_DOH;
+  real t_co  = T_CO;
 
   localparam logic [1:0] NOP = 2'd0, READ = 2'd1, WRITE = 2'd2;
 
@@ -34,6 +39,40 @@ module pd_tb_sram
 
   assign dq = drive_en ? drive_value : 'z;
 
+`ifdef PD_COSIM
+  // The RTL's input pad is an inertial delay of 0.95 ns, which swallows any valid window
+  // narrower than that, so the window cannot simply be moved on the pins. Each read is judged
+  // instead by where the capture edge falls, referred to the pins by the co-simulation top
+  // (capture_pin), and the word is driven half a cycle away from the captures, either whole or
+  // with bit 0 of every byte inverted, which also breaks its parity.
+  realtime capture_pin = 0.0;
+
+  initial begin
+    void'($value$plusargs("sram_early_ns=%f", t_co));
+    void'($value$plusargs("sram_late_ns=%f", t_doh));
+  end
+
+  task automatic drive_after_edge(input bit read, input logic [35:0] data);
+    real offset, center, start;
+    bit  good;
+    center = (t_co + PERIOD + t_doh) / 2.0;
+    offset = capture_pin - $realtime;
+    while (offset < center - PERIOD / 2.0)
+      offset += PERIOD;
+    while (offset >= center + PERIOD / 2.0)
+      offset -= PERIOD;
+    good  = offset >= t_co && offset <= PERIOD + t_doh;
+    start = offset - PERIOD / 2.0;
+    if (start < 0.1)
+      start = 0.1;
+    fork
+      #(start) begin
+        drive_en    = read;
+        drive_value = good ? data : data ^ 36'h0_0101_0101;
+      end
+    join_none
+  endtask
+`else
   task automatic drive_after_edge(input bit read, input logic [35:0] data);
     fork
       begin
@@ -48,6 +87,7 @@ module pd_tb_sram
       end
     join_none
   endtask
+`endif
 
   // SETUP AND HOLD
   realtime edge_time = -100.0;
