@@ -261,6 +261,14 @@ Each case begins with the command that wrote it and its variant, and its file na
      - A, B
      - a snapshot with every tap idle, frames on one tap, its RXC stopped and a snapshot that skips it, ``COUNTER`` reads held to the first snapshot's counts right after the restart, in the rejoin hold, after the rejoin and after more frames, then a snapshot that includes the tap again
      - 1.4 ms
+   * - ``snapshot_mid_stop``
+     - A, B
+     - a snapshot with every domain up, frames on one tap, then a snapshot whose command is sent 50 ns before that tap's RXC stops, so that the tap is up when the command reaches the core and is declared lost while the command waits for it (the request leaves the core 200 to 300 ns after the ``S`` line and a lost clock is declared 683 ns after its last edge). The tap's ``COUNTER`` reads are held to the first snapshot through its restart and rejoin, the core and the other taps are held to the model's counts, and a last snapshot includes the tap again
+     - 0.40 ms, 0.42 ms in A
+   * - ``snapshot_tx_unlock``
+     - A, B
+     - survivors leaving before a snapshot, between it and the next, while the transmit PLL is unlocked for 40 us and after the relock, ``STATUS`` read in the unlock and after it, a snapshot in the unlock that sets bit 6 and keeps every ``TX_FRAMES`` and ``TX_BYTES`` register at the first snapshot while the core and rx counts move on, and a snapshot after the relock with every count. Each expected count is the model's at the time of the snapshot, which the case builder places where no frame ends and no survivor falls due in the 30 us before it
+     - 1.27 ms
    * - ``rx_reset``
      - A, B
      - ``RESET.RX`` of one tap in a frame's preamble, in its bytes, 30 to 120 ns after its EOF and across a maximum frame, and its RXC lost in a maximum frame and 16 ns after an EOF, each followed by a frame in the first cycle after the port opens

@@ -616,6 +616,161 @@ def snapshot_rejoin(b, rng):
     counter_reads(b, last + 1_500, tap, tap_counts(b, tap, last))
 
 
+STOP_IN_COMMAND_NS = 50              # RXC stop after the S line, before the request leaves the core
+SETTLE_NS = 30_000                   # no frame ends and no survivor falls due this long before a snapshot
+TX_UP = 0x3F << 8                    # STATUS tx up bits
+TX_PLL_LOCK = 1 << 19                # STATUS tx PLL lock
+
+
+def quiet_at(b, times, holds=()):
+    """Fail unless every counter has settled at each stimulus time, so that the model's counts at
+    that time are what a snapshot then copies."""
+    result = model_run(b, holds=holds)
+    ends = [t + wire_ns(len(text.split()[4]) // 2) for t, _, text in b.events if text.startswith("F ")]
+    dues = [release.due * CYCLE_NS for release in result.releases]
+    for t in times:
+        for when in ends + dues:
+            if t - SETTLE_NS <= when <= t + 2_000:
+                raise ValueError("a frame ends or a survivor falls due at %d ns, near the snapshot at %d ns"
+                                 % (when, t))
+
+
+def settled(b):
+    """A time by which every frame placed so far has been counted."""
+    return max(b.idle_from(phy) for phy in b.taps) + SETTLE_NS + 5_000
+
+
+def model_reads(b, t, upto, indices, holds=()):
+    """Reads of the low words of counters, each held to the model's count at stimulus time upto."""
+    counters = model_run(b, upto, holds).counters
+    for k, index in enumerate(indices):
+        b.read(t + 400 * k, regs.COUNTER_BASE + 8 * index, (0xFFFFFFFF, counters[index]))
+    return t + 400 * len(indices)
+
+
+def snapshot_mid_stop(b, rng):
+    """A tap's RXC stops after the host has sent a snapshot command and before the request
+    reaches the tap. The tap is up when the command starts and is declared lost while the
+    command waits for it, so it is skipped, and its COUNTER registers keep the counts of the
+    snapshot before. The core and the other taps take part."""
+    tap, other = b.taps[1], b.taps[2]
+    background(b, rng, T0, 150_000, load=0.3, copy_skew=2_000)
+    core = [regs.LOOKUPS, regs.SURVIVORS + tap, regs.DUP_DROP + other]
+
+    # SNAPSHOT WITH EVERY DOMAIN UP
+    first = settled(b)
+    before = tap_counts(b, tap, first)
+    b.comment(first, "snapshot with every domain up: PHY %d has %d frames" % (tap, before[0]))
+    b.snapshot(first)
+    b.read(first + 1_000, regs.SNAPSHOT, (0x7F, 0))
+    counter_reads(b, first + 1_500, tap, before)
+    counter_reads(b, first + 3_500, other, tap_counts(b, other, first))
+    model_reads(b, first + 5_500, first, core)
+
+    # FRAMES THAT ONLY THE NEXT SNAPSHOT WOULD SEE
+    burst(b, rng, first + 10_000, tap, 12, length=rng.choice((64, 256)))
+    background(b, rng, first + 10_000, first + 40_000, load=0.3, taps=other_taps(b, tap), copy_skew=1_500)
+
+    # STOP IN THE COMMAND
+    # The request leaves the core 200 to 300 ns after the S line, with the bridge stalls of seed 1,
+    # and a lost RXC is declared 64 core cycles (683 ns) after its last edge. A stop 50 ns after
+    # the S line therefore comes before the tap can see the request, and the tap goes down while
+    # the command waits for it.
+    second = settled(b)
+    stop = second + STOP_IN_COMMAND_NS
+    b.comment(second, "snapshot; RXC of PHY %d stops %d ns later, before the request reaches it" % (tap, stop - second))
+    b.snapshot(second)
+    b.clock(stop, tap, "stop")
+    b.read(second + 2_000, regs.SNAPSHOT, (0x7F, 1 << tap))
+    counter_reads(b, second + 2_500, tap, before)
+    counter_reads(b, second + 4_500, other, tap_counts(b, other, second))
+    model_reads(b, second + 6_500, second, core)
+
+    # REJOIN
+    # The tap answers the missed request when its clock returns, and that copy must not reach
+    # a COUNTER register.
+    restart = second + 20_000
+    b.comment(restart, "RXC of PHY %d restarts; its counts stay at the first snapshot" % tap)
+    b.clock(restart, tap, "start")
+    for when in (restart + 100, restart + 2_000, restart + REJOIN_NS + 5_000):
+        counter_reads(b, when, tap, before, spacing=300)
+    b.read(restart + REJOIN_NS + 6_000, regs.SNAPSHOT, (0x7F, 1 << tap))
+
+    # FRAMES AFTER THE REJOIN
+    after = restart + REJOIN_NS + 15_000
+    for _ in range(6):
+        start, _ = copied(b, rng, after, tap, length=rng.choice((64, 512)), skew=1_500)
+        after = start + 3_000
+
+    # SNAPSHOT WITH EVERY DOMAIN UP AGAIN
+    last = settled(b)
+    b.comment(last, "snapshot with PHY %d up again" % tap)
+    b.snapshot(last)
+    b.read(last + 1_000, regs.SNAPSHOT, (0x7F, 0))
+    counter_reads(b, last + 1_500, tap, tap_counts(b, tap, last))
+    model_reads(b, last + 3_500, last, core)
+    quiet_at(b, (first, second, last))
+
+
+def snapshot_tx_unlock(b, rng):
+    """A snapshot while the transmit PLL is unlocked skips the tx domains (bit 6), and every
+    TX_FRAMES and TX_BYTES register keeps the count of the snapshot before, while the core and
+    the rx domains take part. Survivors that fall due in the unlock are dropped for the transmit
+    reset, and a snapshot after the relock has every count."""
+    due = T0 + W_NS                  # due time of a first copy at T0
+    unlock, relock = due + 100_000, due + 140_000
+    holds = [(unlock, relock, phy) for phy in b.tools]
+    tx = [group + phy for phy in b.tools for group in (regs.TX_FRAMES, regs.TX_BYTES)]
+    tap = b.taps[0]
+    core = [regs.ADMITTED + phy for phy in b.tools] + [regs.DUP_DROP + tap, regs.LOOKUPS]
+
+    # TRAFFIC
+    # First copies fall due before the first snapshot, between the first two, in the unlock and
+    # after the relock. The last group sends its copies between the first two snapshots, so
+    # that the rx domains and the core have new counts for the second.
+    for start, text in ((T0, "before the first snapshot"), (T0 + 55_000, "between the first two snapshots"),
+                        (T0 + 110_000, "in the unlock")):
+        b.comment(start, "first copies due %s" % text)
+        for k in range(16):
+            copied(b, rng, start + 500 * k, b.taps[k % len(b.taps)], length=rng.choice((64, 128, 256)),
+                   skew=2_000)
+    late = T0 + 170_000
+    b.comment(late, "first copies due after the relock, each copied 880 us later")
+    for k in range(12):
+        packet = random_packet(rng, length=rng.choice((64, 256)))
+        first_tap = b.taps[1 + k % (len(b.taps) - 1)]
+        start, _ = b.packet(late + 1_500 * k, first_tap, packet)
+        b.packet(start + 880_000, tap, packet.routed())
+
+    # SNAPSHOT WITH EVERY DOMAIN UP
+    first = due + 47_000
+    b.comment(first, "snapshot with the transmit PLL locked")
+    b.snapshot(first)
+    b.read(first + 1_000, regs.SNAPSHOT, (0x7F, 0))
+    model_reads(b, first + 1_500, first, tx + core, holds)
+
+    # SNAPSHOT IN THE UNLOCK
+    b.comment(unlock, "transmit PLL lock lost for %d us" % ((relock - unlock) // 1_000))
+    b.reset(unlock, "txpll", round((relock - unlock) / 8))
+    b.read(unlock + 2_000, regs.STATUS, (TX_PLL_LOCK | TX_UP, 0))
+    second = unlock + 5_000
+    b.comment(second, "snapshot with the transmit PLL unlocked: tx counts stay at the first snapshot")
+    b.snapshot(second)
+    b.read(second + 1_000, regs.SNAPSHOT, (0x7F, 1 << 6))
+    t = model_reads(b, second + 1_500, first, tx, holds)
+    model_reads(b, t, second, core, holds)
+
+    # SNAPSHOT AFTER THE RELOCK
+    b.read(relock + 2_000, regs.STATUS, (TX_PLL_LOCK | TX_UP, TX_PLL_LOCK | TX_UP))
+    third = relock + 20_000
+    b.comment(third, "snapshot after the relock")
+    b.snapshot(third)
+    b.read(third + 1_000, regs.SNAPSHOT, (0x7F, 0))
+    drops = [regs.TX_RESET_DROP + phy for phy in b.tools]
+    model_reads(b, third + 1_500, third, tx + core + drops, holds)
+    quiet_at(b, (first, second, third), holds)
+
+
 # RESETS OF ONE DOMAIN
 
 REJOIN_NS = 4096 * CYCLE_NS          # clean RXC before a lost tap rejoins
@@ -1114,9 +1269,10 @@ def rate_max(b, rng):
 
 # IDENTICAL LIVE FRAMES
 
-def model_table(b, upto):
-    """The model's table entries at stimulus time upto, each frame placed so far looked up at its
-    EOF. Exact only where no lookup or release falls within a few microseconds of upto."""
+def model_run(b, upto=None, holds=()):
+    """The model on every frame placed so far, each looked up at its EOF, cut at stimulus time
+    upto. holds are transmit resets as (start, end, phy) in ns. Exact only where no lookup or
+    release falls within a few microseconds of upto."""
     frames, writes = [], []
     for t, _, text in b.events:
         fields = text.split()
@@ -1126,7 +1282,14 @@ def model_table(b, upto):
             frames.append((int(fields[2]), round(eof * regs.CYCLES_PER_NS), data, fields[3] == "E"))
         elif fields[0] == "W":
             writes.append(RegWrite(round(t * regs.CYCLES_PER_NS), int(fields[2], 16), int(fields[3], 16)))
-    return Engine(b.variant).run(frames, writes, stop=round(upto * regs.CYCLES_PER_NS)).entries
+    cycles = [(round(start * regs.CYCLES_PER_NS), round(end * regs.CYCLES_PER_NS), phy) for start, end, phy in holds]
+    stop = None if upto is None else round(upto * regs.CYCLES_PER_NS)
+    return Engine(b.variant).run(frames, writes, cycles, stop=stop)
+
+
+def model_table(b, upto):
+    """The model's table entries at stimulus time upto."""
+    return model_run(b, upto).entries
 
 
 def primary_location(entries, data):
@@ -1572,6 +1735,8 @@ SCENARIOS = {
     "rx_stop": rx_stop,
     "snapshot_stop": snapshot_stop,
     "snapshot_rejoin": snapshot_rejoin,
+    "snapshot_mid_stop": snapshot_mid_stop,
+    "snapshot_tx_unlock": snapshot_tx_unlock,
     "rx_reset": rx_reset,
     "core_reset": core_reset,
     "sram_reset": sram_reset,
