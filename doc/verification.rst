@@ -162,11 +162,12 @@ The checker pairs stimulus frames with ``REC`` lines as above. A parser may see 
 - each tool PHY's ``TX`` frames equal the model's in order, byte for byte, and no other PHY transmits;
 - each ``TX`` cycle lies between the floor of the frame's virtual start and its deadline;
 - every ``CNT`` equals the model's counter, with ``RX_SOF_DROP`` raised by the unpaired stimulus frames, and ``LATE`` and ``DOUBLE_FREE`` are zero;
-- each snapshot flags a PHY whose clock is stopped and no PHY that is running;
-- for every tool port ``ADMITTED + H = TX_FRAMES + TX_RESET_DROP`` in the final counters, ``H`` being the ``H`` outcomes of its ``ADM`` lines. Without ``ADM`` lines ``H`` is taken as 0 when no hold rose after power-up, and otherwise only ``ADMITTED <= TX_FRAMES + TX_RESET_DROP`` is checked;
+- each snapshot flags a PHY whose clock is stopped and no PHY that is running, and sets bit 6 when an ``X txpll`` line holds the lock low from at least 1 us before its ``S`` line to 5 us after it, and clears it when no such line comes within 5 us of it;
+- for every tool port ``ADMITTED + TX_HELD = TX_FRAMES + TX_RESET_DROP`` in the final counters, from the ``CNT`` lines alone, and a missing ``CNT`` line of any of the four fails the check. ``TX_HELD`` is also compared with the ``H`` outcomes of the port's ``ADM`` lines, within the offers that an engine reset can cut short;
 - every ``ADM`` line comes within 152 cycles of its due time, which is ``D``, the 40-cycle merge backlog and the 16 cycles to admission of the latency bound ``L``;
 - the capture phase moves by one step of 0.167 ns at a time, no two steps less than 8 cycles apart (a step takes 9, and a ``STEP`` cycle is taken on an sram edge), within 0 to 7 steps, and ends at the last ``CAPTURE_PHASE`` target written. A case that writes no target must have no ``STEP`` line, and one that does must have an SRAM access in the sram cycle after at least one step;
-- every read of one ``COUNTER`` word returns the same value until the next snapshot response, or the next snapshot lost in a usb reset;
+- every read of one ``COUNTER`` word returns the same value until the next snapshot response that does not skip the counter's domain, or the next snapshot lost in a usb reset. Groups 0 to 4 of PHY n belong to rx domain n (bit n), ``TX_FRAMES`` and ``TX_BYTES`` to the tx domains (bit 6) and the rest to the core, which always takes part;
+- every ``SNAPSHOT`` read returns the flags of the last snapshot response, unless a snapshot was lost in a usb reset since;
 - ``ID``, ``LATENCY`` and ``DELAY`` read back correctly, every read with an expected value returned it (paired with its ``RD`` line by position), and ``DONE`` is present.
 
 The RTL samples ``tx_hold`` when it offers a survivor, about ``D`` after the due time, so the model alone cannot know on which side of a hold edge an offer fell. The checker therefore replays the ``ADM`` lines. Each hold is moved onto the due-time axis as the due times of the survivors offered inside it, and a hold with no offer inside becomes a short interval before the next offer, so that it still clears the backlog. Then every offer must match a model release of the same frame and due time with the same outcome, and every release that the model is sure of must be offered. An admitted frame must leave whole in order, or be flushed (a ``FREE`` line with the flushed bit), or have been read into the frame FIFO (an unflushed ``FREE``) before a transmit reset of its port and not have left, which counts as lost from the frame FIFO, or have been offered before an engine reset and not have left, which counts as lost in that reset. A frame cut short must meet a transmit or engine reset. The port's ``ADMITTED``, ``RATE_DROP``, ``TX_FRAMES`` and ``TX_BYTES`` must equal the counts in the trace, and ``TX_RESET_DROP`` must equal the ``H`` outcomes plus the flushed and lost frames, because design review F5 and the interface's Counting across resets count both kinds of loss there. A frame admitted before a hold rose must not leave after that hold ended.

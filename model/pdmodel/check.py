@@ -17,6 +17,7 @@ COUNT_SLACK = 4                # cycles between an event and its counter, lost i
 OFFER_LAG = regs.D_CYCLES + 40 + 16   # due to admission: D, merge backlog, table to admission in L
 CFG_NAMES = {"W": regs.WINDOW, "T": regs.TICK, "PREF": regs.PREFERENCE}
 TIME_MASK = (1 << regs.TIME_BITS) - 1
+TX_CYCLE_NS = 8.0
 OUTCOMES = {"A": ("ADMITTED", "FLUSHED"), "R": ("RATE_DROP",), "H": ("TX_RESET_DROP",)}
 
 
@@ -728,6 +729,7 @@ def check(case_path, trace_path, variant, out=sys.stdout):
     # SNAPSHOTS AND READS
     _check_snapshots(case, trace, trouble, report)
     _check_counter_reads(trace, report)
+    _check_snapshot_register(trace, report)
     for cyc, addr, data in trace.reads:
         if addr == regs.ID:
             report.check(data >> 24 == ord(variant) and data & 0xFFFFFF == regs.VERSION,
@@ -782,8 +784,13 @@ def _check_snapshots(case, trace, trouble, report):
             stops.setdefault(phy, []).append([t, float("inf")])
         elif stops.get(phy) and stops[phy][-1][1] == float("inf"):
             stops[phy][-1][1] = t
+    unlocks = [(e.t, e.t + e.cycles * TX_CYCLE_NS) for e in case.resets if e.domain == "txpll"]
     times = list(case.snapshots) + [case.end]
     for (cyc, flags), t in zip(trace.snaps, times):
+        if any(a + 1000 <= t and t + 5000 <= b for a, b in unlocks):
+            report.check(flags >> 6 & 1, "snapshot at cycle %d: the transmit PLL was unlocked but bit 6 is clear" % cyc)
+        elif not any(a - 5000 <= t <= b + 5000 for a, b in unlocks):
+            report.check(not flags >> 6 & 1, "snapshot at cycle %d: bit 6 set with the transmit PLL locked" % cyc)
         for phy in range(6):
             down = [(a, b) for a, b in stops.get(phy, [])]
             if any(a + 5000 <= t <= b for a, b in down):
@@ -847,19 +854,47 @@ def _check_capture_steps(case, trace, report):
                    [s[2] for s in trace.steps].count("W")))
 
 
+def counter_domain(index):
+    """The snapshot flag bit of the domain that keeps a counter, or None for the core."""
+    group, n = divmod(index, 8)
+    if group < 5:
+        return n
+    if group in (regs.TX_FRAMES // 8, regs.TX_BYTES // 8):
+        return 6
+    return None
+
+
 def _check_counter_reads(trace, report):
-    """Every COUNTER read between two snapshots returns the same word, because the registers hold
-    the last snapshot until the next one. A snapshot lost in a usb reset may still have run, so it
-    starts a new group as well."""
-    bounds = sorted([cyc for cyc, _ in trace.snaps] + [cyc for cyc, kind, _ in trace.aborts if kind == "S"])
+    """A COUNTER register holds the last snapshot that its domain took part in, so every read of
+    one word returns the same value until a snapshot response that does not skip the domain. A
+    snapshot lost in a usb reset may still have run, so it starts a new group for every domain."""
+    events = sorted([(cyc, flags) for cyc, flags in trace.snaps]
+                    + [(cyc, None) for cyc, kind, _ in trace.aborts if kind == "S"])
     seen = {}
     for cyc, addr, data in trace.reads:
         if not regs.COUNTER_BASE <= addr < regs.COUNTER_BASE + 8 * regs.NUM_COUNTERS:
             continue
-        group = sum(1 for bound in bounds if bound <= cyc)
+        bit = counter_domain((addr - regs.COUNTER_BASE) // 8)
+        group = sum(1 for when, flags in events
+                    if when <= cyc and (flags is None or bit is None or not flags >> bit & 1))
         first = seen.setdefault((group, addr), (cyc, data))
         report.check(first[1] == data, "read of %04x at cycle %d returned %08x, and %08x at cycle %d with no "
-                     "snapshot between" % (addr, cyc, data, first[1], first[0]))
+                     "snapshot between that its domain took part in" % (addr, cyc, data, first[1], first[0]))
+
+
+def _check_snapshot_register(trace, report):
+    """SNAPSHOT reads give the flags of the last snapshot response. After a snapshot lost in a usb
+    reset the flags are unknown until the next response."""
+    events = sorted([(cyc, flags) for cyc, flags in trace.snaps]
+                    + [(cyc, None) for cyc, kind, _ in trace.aborts if kind == "S"])
+    for cyc, addr, data in trace.reads:
+        if addr != regs.SNAPSHOT:
+            continue
+        last = [flags for when, flags in events if when <= cyc]
+        if last and last[-1] is not None:
+            report.check(data & 0x7F == last[-1], "SNAPSHOT read at cycle %d gives %02x, and the last snapshot "
+                         "answered %02x" % (cyc, data & 0x7F, last[-1]))
+
 
 
 def main(args):

@@ -90,21 +90,31 @@ def synthesize(case_path, variant, seed=1):
             counters[regs.RX_FCS_ERR + phy] += 1
         counters[regs.RX_SOF_DROP + phy] += 1
 
+    # A domain that is down when the command reaches the core, HOST_CYCLES after its S line, is
+    # skipped.
+    answers = []
     for t in case.snapshots:
+        reached = t + HOST_CYCLES * regs.NS_PER_CYCLE
         flags = 0
         for phy in range(6):
             stopped = False
             for when, which, action in sorted(case.clocks):
-                if which == phy and when <= t:
+                if which == phy and when <= reached:
                     stopped = action == "stop"
             flags |= stopped << phy
+        if any(e.t <= reached <= e.t + 8 * e.cycles for e in case.resets if e.domain == "txpll"):
+            flags |= 1 << 6
+        answers.append((t, flags))
         lines.append((cycle(t) + HOST_CYCLES, "SNAP %d %x" % (cycle(t) + HOST_CYCLES, flags)))
     expected = {k: (mask, value) for k, _, _, mask, value in case.expects}
     values = {regs.ID: ord(variant) << 24 | regs.VERSION, regs.LATENCY: regs.L_CYCLES, regs.DELAY: regs.D_CYCLES}
     for k, (when, addr) in enumerate(case.reads):
         at = cycle(when) + HOST_CYCLES
         mask, value = expected.get(k, (0, 0))
-        lines.append((at, "RD %d %x %x" % (at, addr, values.get(addr, 0) & ~mask | value)))
+        known = values.get(addr, 0)
+        if addr == regs.SNAPSHOT:
+            known = ([flags for t, flags in answers if t < when] or [0])[-1]
+        lines.append((at, "RD %d %x %x" % (at, addr, known & ~mask | value)))
 
     lines += capture_steps(case, cycle)
 

@@ -1,6 +1,6 @@
 import io
 
-from pdmodel import gen, regs
+from pdmodel import gen, regs, synth
 from pdmodel.caseio import Admission, Trace
 from pdmodel.check import Released, Report, _check_port_identity, check, compare_offers
 from pdmodel.engine import Release
@@ -204,3 +204,48 @@ def test_overlap_case_holds_tx_across_two_engine_resets():
         assert len(resets) == 2 and 0 < resets[1] - resets[0] < 1_000
         assert holds[0][1] == 1 << (8 + phy) and holds[0][0] < resets[0]
         assert holds[1][1] == 0 and holds[1][0] > resets[1]
+
+
+def held_case(tmp_path, variant):
+    """Survivors on every tap with RESET.TX of every tool port held while some of them fall due."""
+    builder = gen.CaseBuilder(variant)
+    rng = gen.new_rng(1, "identity" + variant)
+    gen.background(builder, rng, gen.T0, gen.T0 + 40_000, load=0.3, copy_skew=2_000)
+    hold = gen.T0 + gen.W_NS + 15_000
+    builder.write(hold, regs.RESET, sum(1 << (8 + phy) for phy in builder.tools))
+    builder.write(hold + 10_000, regs.RESET, 0)
+    path = tmp_path / ("%s_held.case" % variant.lower())
+    path.write_text(builder.text("test"))
+    return path
+
+
+def check_lines(tmp_path, case, lines, variant):
+    trace = tmp_path / "planted.trace"
+    trace.write_text("\n".join(lines) + "\n")
+    out = io.StringIO()
+    return check(str(case), str(trace), variant, out=out), out.getvalue()
+
+
+def test_identity_from_registers_fails_on_a_planted_counter(tmp_path):
+    """A whole trace that passes, and the same trace with TX_HELD of the first tool port read one
+    high, which breaks ADMITTED + TX_HELD = TX_FRAMES + TX_RESET_DROP."""
+    for variant in "AB":
+        case = held_case(tmp_path, variant)
+        lines = synth.synthesize(str(case), variant).splitlines()
+        phy = regs.variant_tools(variant)[0]
+        index = regs.TX_HELD + phy
+        at = next(k for k, line in enumerate(lines) if line.split()[:2] == ["CNT", str(index)])
+        held = int(lines[at].split()[2])
+        assert held > 0
+        ok, text = check_lines(tmp_path, case, lines, variant)
+        assert ok, text
+
+        lines[at] = "CNT %d %d" % (index, held + 1)
+        ok, text = check_lines(tmp_path, case, lines, variant)
+        assert not ok
+        assert "PHY %d: ADMITTED" % phy in text and "TX_HELD %d is not TX_FRAMES" % (held + 1) in text
+
+        del lines[at]
+        ok, text = check_lines(tmp_path, case, lines, variant)
+        assert not ok
+        assert "no CNT line for TX_HELD[%d]" % phy in text
