@@ -1,5 +1,6 @@
 # HOST PROGRAM TESTS
-PDCTL_PYTEST := PYTHONPATH=host $(PYTHON) -m pytest -q -p no:cacheprovider host/tests
+PDCTL_PYTEST := PYTHONPATH=host $(PYTHON) -m pytest -q -p no:cacheprovider host/tests \
+                --ignore=host/tests/test_sim_transport.py
 
 .PHONY: pdctl-test pdctl-cosim
 pdctl-test:

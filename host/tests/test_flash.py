@@ -59,7 +59,7 @@ def test_erase_refused_in_protected_range(address, length):
 
 
 @pytest.mark.parametrize('address, length', [
-    (0x400000, 256), (0x7FFF00, 256), (0x3FFF80, 256), (0xFFFF00, 256), (0xFEFF80, 256)])
+    (0x400000, 256), (0x7F0000, 256), (0x3F0000, 0x10100), (0xFF0000, 256), (0xFE0000, 0x10100)])
 def test_write_refused_in_protected_range(address, length):
     fake = FakeTransport('A')
     fallback, jump = preload(fake)

@@ -108,9 +108,9 @@ def test_flash_transfer_control_bits():
     fake = FakeTransport('A')
     device = Device(fake)
     data = bytes((7 * k + 3) & 0xFF for k in range(600))
-    device.flash_write(0x010080, data)
-    assert device.flash_read(0x010080, len(data)) == data
-    assert bytes(fake.flash.memory[0x010080:0x010080 + 600]) == data
+    device.flash_write(0x010000, data)
+    assert device.flash_read(0x010000, len(data)) == data
+    assert bytes(fake.flash.memory[0x010000:0x010000 + 600]) == data
 
     # every transfer's reserved bits are 0, and C ends every command
     transfers = [r for r in parse_requests(fake.written) if r[0] == 0x46]
@@ -262,10 +262,11 @@ def test_refused_write_raises():
 def test_refused_write_stops_the_window():
     fake = FakeTransport('B')
     device = Device(fake)
+    device.write('CONTROL', 0)
     fake.inject('refuse', lambda fake, request: request[:3] == b'\x57\x00\x14')
     with pytest.raises(Refused):
-        device.apply_settings({'WINDOW': 5000, 'TICK': 2000, 'PREFERENCE': 0x0111,
-                               'SEED_LO': 0x12345678, 'SEED_HI': 0x9ABCDEF0, 'EXCLUDE': 0x1F})
+        device.apply_settings({'window': 5000, 'tick': 2000, 'preference': 0x0111,
+                               'seed': 0x9ABCDEF012345678, 'mask': 0xFFF, 'exclude': 0x1F})
     requests = parse_requests(fake.written)
     assert sum(r[:3] == b'\x57\x00\x14' for r in requests) == 1, 'refused write was retried'
     assert fake.written_when_refused is not None
