@@ -15,8 +15,13 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(HERE, '..', '..', 'tests', 'cases')
 BUILD = os.environ.get('PD_COSIM_BUILD')
 READY = 110e-6                     # the bridge leaves reset at 44 us and the sweep ends near 100 us
-USB_HOLD = 64 / 93.75e6
+RAMP = 4.1e-3
 VARIANTS = ['A', 'B']
+FAST = pytest.mark.fast
+
+
+def images(*names, fast=()):
+    return [pytest.param(name, marks=FAST) if name in fast else name for name in names]
 
 
 @pytest.fixture
@@ -38,10 +43,13 @@ def quiet(*args):
     pass
 
 
-def short_window(device):
+def short_window(device, sim):
+    # A decrease of W ramps down by one cycle in every four, so the 93,767 cycles left by the
+    # reset take 3.96 ms to reach 938, and traffic is sent only after that.
     device.stop()
     device.apply_settings(config.parse_settings(os.path.join(CASES, 'pdctl_settings.txt')))
     device.start()
+    sim.sleep(RAMP)
 
 
 def tool_totals(sim, variant):
@@ -56,6 +64,19 @@ def wait_for_frames(sim, variant, target, limit, step=10e-6):
         sim.sleep(step)
     sim.sleep(20e-6)
     return tool_totals(sim, variant)
+
+
+def drain(sim, device, variant, limit):
+    """Sleep until the wheel is empty and the tool ports have been quiet for 20 us."""
+    deadline = sim.now() + limit
+    last = None
+    while sim.now() < deadline:
+        frames = tool_totals(sim, variant)[0]
+        if frames == last and device.read('STATUS') >> 17 & 1:
+            return True
+        last = frames
+        sim.sleep(20e-6)
+    return False
 
 
 def trace_counters(path):
@@ -151,7 +172,7 @@ def test_bringup(open_sim, variant):
 def test_traffic_counters(open_sim, variant):
     sim = open_sim(variant)
     device = Device(sim)
-    short_window(device)
+    short_window(device, sim)
     sent = 0
     for tap in TAPS[variant][:2]:
         sim.send_frames(tap, 40, seed=tap + 1, length=(64, 256))
@@ -176,7 +197,7 @@ def test_traffic_counters_mismatch_is_seen(open_sim):
     # The same run with one counter changed must fail the comparison and the identity.
     sim = open_sim('A')
     device = Device(sim)
-    short_window(device)
+    short_window(device, sim)
     sim.send_frames(0, 20, seed=9, length=(64, 128))
     wait_for_frames(sim, 'A', 20, 300e-6)
     device.snapshot()
@@ -193,7 +214,7 @@ def test_traffic_counters_mismatch_is_seen(open_sim):
 def test_identity_after_transmit_reset(open_sim, variant):
     sim = open_sim(variant)
     device = Device(sim)
-    short_window(device)
+    short_window(device, sim)
     tool = TOOL_PHYS[variant][-1]
     for tap in TAPS[variant][:2]:
         sim.send_frames(tap, 60, seed=20 + tap, length=(64, 200))
@@ -201,7 +222,7 @@ def test_identity_after_transmit_reset(open_sim, variant):
     device.write('RESET', 1 << (8 + tool))
     sim.sleep(30e-6)
     device.write('RESET', 0)
-    sim.sleep(200e-6)
+    assert drain(sim, device, variant, 1.5e-3)
 
     assert device.snapshot() == 0
     counters = device.counters()
@@ -217,7 +238,7 @@ def test_identity_after_transmit_reset(open_sim, variant):
 def test_identity_after_engine_reset(open_sim, variant):
     sim = open_sim(variant)
     device = Device(sim)
-    short_window(device)
+    short_window(device, sim)
     for tap in TAPS[variant][:2]:
         sim.send_frames(tap, 60, seed=30 + tap, length=(64, 200))
     sim.sleep(45e-6)
@@ -227,7 +248,7 @@ def test_identity_after_engine_reset(open_sim, variant):
         sim.sleep(5e-6)
     assert not device.read('STATUS') >> 16 & 1, 'sweep still running'
     device.start(clear=False)
-    sim.sleep(200e-6)
+    assert drain(sim, device, variant, 1.5e-3)
 
     assert device.snapshot() == 0
     counters = device.counters()
@@ -257,7 +278,7 @@ def test_capture_sweep_partial_window(open_sim, variant):
     # Valid data from 7.05 ns after the edge to 1.5 ns after the next leaves steps 5 to 7.
     sim = open_sim(variant)
     device = Device(sim)
-    short_window(device)
+    short_window(device, sim)
     sim.set_sram_window(7.05, 1.5)
     traffic = SweepTraffic(sim, variant)
     chosen = device.capture_sweep(traffic)
@@ -274,7 +295,7 @@ def test_capture_sweep_no_step_passes(open_sim, variant):
     # The window closes before it opens, so every step must fail and the sweep with it.
     sim = open_sim(variant)
     device = Device(sim)
-    short_window(device)
+    short_window(device, sim)
     sim.set_sram_window(8.0, 0.5)
     traffic = SweepTraffic(sim, variant)
     with pytest.raises(PdError):
@@ -304,7 +325,7 @@ def test_flash_write_and_verify(open_sim, variant, address, length):
     assert_protected_unchanged(sim, fallback, jump)
 
 
-@pytest.mark.parametrize('variant', ['A', 'fallback'])
+@pytest.mark.parametrize('variant', images('A', 'fallback', fast=['fallback']))
 def test_flash_verify_catches_corrupt_byte(open_sim, variant):
     sim = open_sim(variant)
     data = flash_image(1024, 2)
@@ -320,7 +341,7 @@ def test_flash_verify_catches_corrupt_byte(open_sim, variant):
     assert planted
 
 
-@pytest.mark.parametrize('variant', ['A', 'fallback'])
+@pytest.mark.parametrize('variant', images('A', 'fallback', fast=['A', 'fallback']))
 def test_flash_refuses_fallback_slot(open_sim, variant):
     sim = open_sim(variant)
     fallback, jump = preload_protected(sim)
@@ -333,7 +354,8 @@ def test_flash_refuses_fallback_slot(open_sim, variant):
     assert_protected_unchanged(sim, fallback, jump)
 
 
-@pytest.mark.parametrize('variant, pages', [('A', 3), ('B', 3), ('fallback', 6)])
+@pytest.mark.parametrize('variant, pages', [('A', 3), ('B', 3),
+                                             pytest.param('fallback', 6, marks=FAST)])
 def test_flash_multi_page_busy(open_sim, variant, pages):
     # program and erase at the part's figures: 3 ms a page, the slowest, and 0.5 ms an erase
     sim = open_sim(variant, ['+flash_program_ns=3000000', '+flash_erase_ns=500000'])
@@ -349,7 +371,7 @@ def test_flash_multi_page_busy(open_sim, variant, pages):
 
 
 # MDIO
-@pytest.mark.parametrize('variant', VARIANTS + ['fallback'])
+@pytest.mark.parametrize('variant', images('A', 'B', 'fallback', fast=['fallback']))
 def test_mdio_back_to_back(open_sim, variant):
     sim = open_sim(variant)
     device = Device(sim)
@@ -365,7 +387,7 @@ def test_mdio_back_to_back(open_sim, variant):
 
 
 # USB RESETS
-@pytest.mark.parametrize('variant', VARIANTS + ['fallback'])
+@pytest.mark.parametrize('variant', images('A', 'B', 'fallback', fast=['fallback']))
 def test_usb_reset_in_page_program(open_sim, variant):
     sim = open_sim(variant)
     fallback, jump = preload_protected(sim)
@@ -385,8 +407,9 @@ def test_usb_reset_in_page_program(open_sim, variant):
     assert device.flash_read(0x040000, 16) == data[:16]
 
 
-@pytest.mark.parametrize('variant', VARIANTS + ['fallback'])
-@pytest.mark.parametrize('offset', [4, 7])
+@pytest.mark.parametrize('variant, offset', [
+    pytest.param('A', 4, marks=FAST), ('A', 7), ('B', 4), ('B', 7),
+    pytest.param('fallback', 4, marks=FAST), ('fallback', 7)])
 def test_usb_reset_in_register_write(open_sim, variant, offset):
     # Offset 7 lets the whole request through and keeps its response, so the write was done.
     sim = open_sim(variant)
