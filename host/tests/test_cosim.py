@@ -177,14 +177,19 @@ def test_traffic_counters(open_sim, variant):
     for tap in TAPS[variant][:2]:
         sim.send_frames(tap, 40, seed=tap + 1, length=(64, 256))
         sent += 40
-    frames, errors = wait_for_frames(sim, variant, sent, 400e-6)
-    assert (frames, errors) == (sent, 0)
+    assert drain(sim, device, variant, 1e-3)
+    frames, errors = tool_totals(sim, variant)
+    assert errors == 0
 
+    # Two taps at line rate exceed B's single tool port, so some survivors drop for rate.
     assert device.snapshot() == 0
     counters = device.counters()
     for tap in TAPS[variant][:2]:
         assert counters[('RX_FRAMES', tap)] == 40
-    assert sum(counters[('TX_FRAMES', phy)] for phy in TOOL_PHYS[variant]) == sent
+    admitted = sum(counters[('ADMITTED', phy)] for phy in TOOL_PHYS[variant])
+    rate = sum(counters[('RATE_DROP', phy)] for phy in TOOL_PHYS[variant])
+    assert admitted + rate == sent
+    assert sum(counters[('TX_FRAMES', phy)] for phy in TOOL_PHYS[variant]) == admitted == frames
     assert not identity_failures(device, counters)
 
     trace = sim.finish()
@@ -210,13 +215,13 @@ def test_traffic_counters_mismatch_is_seen(open_sim):
 
 
 # COUNTING IDENTITY ACROSS RESETS
-@pytest.mark.parametrize('variant', VARIANTS)
-def test_identity_after_transmit_reset(open_sim, variant):
+@pytest.mark.parametrize('variant, taps', [('A', 2), ('B', 2), ('B', 1)])
+def test_identity_after_transmit_reset(open_sim, variant, taps):
     sim = open_sim(variant)
     device = Device(sim)
     short_window(device, sim)
     tool = TOOL_PHYS[variant][-1]
-    for tap in TAPS[variant][:2]:
+    for tap in TAPS[variant][:taps]:
         sim.send_frames(tap, 60, seed=20 + tap, length=(64, 200))
     sim.sleep(40e-6)
     device.write('RESET', 1 << (8 + tool))
@@ -247,6 +252,7 @@ def test_identity_after_engine_reset(open_sim, variant):
     while device.read('STATUS') >> 16 & 1 and sim.now() < deadline:
         sim.sleep(5e-6)
     assert not device.read('STATUS') >> 16 & 1, 'sweep still running'
+    assert device.read('WINDOW') == 938
     device.start(clear=False)
     assert drain(sim, device, variant, 1.5e-3)
 
@@ -273,21 +279,24 @@ class SweepTraffic:
         return after[1] - errors
 
 
-@pytest.mark.parametrize('variant', VARIANTS)
-def test_capture_sweep_partial_window(open_sim, variant):
-    # Valid data from 7.05 ns after the edge to 1.5 ns after the next leaves steps 5 to 7.
+@pytest.mark.parametrize('variant, early, late, passing, middle', [
+    ('A', 7.05, 1.5, [5, 6, 7], 6), ('B', 7.05, 1.5, [5, 6, 7], 6),
+    ('A', 5.5, 0.7, [0, 1, 2, 3, 4, 5, 6], 3)])
+def test_capture_sweep_partial_window(open_sim, variant, early, late, passing, middle):
+    # The SRAM model drives valid data from `early` ns after its clock edge to `late` ns after
+    # the next one, and the passing steps were found with the same model.
     sim = open_sim(variant)
     device = Device(sim)
     short_window(device, sim)
-    sim.set_sram_window(7.05, 1.5)
+    sim.set_sram_window(early, late)
     traffic = SweepTraffic(sim, variant)
     chosen = device.capture_sweep(traffic)
     clean = sorted(step for step, (frames, errors) in traffic.results.items()
                    if errors == 0 and frames == 12)
-    assert clean == [5, 6, 7], traffic.results
-    assert chosen == 6
+    assert clean == passing, traffic.results
+    assert chosen == middle
     value = device.read('CAPTURE_PHASE')
-    assert value & 7 == 6 and value >> 8 & 7 == 6 and not value >> 16 & 1
+    assert value & 7 == middle and value >> 8 & 7 == middle and not value >> 16 & 1
 
 
 @pytest.mark.parametrize('variant', VARIANTS)
