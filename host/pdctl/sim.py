@@ -54,7 +54,6 @@ class SimTransport(Transport):
         self.fifo_to_device = 1024
         self._now_ps = 0
         self._frame_number = 0
-        self._ended = False
 
         build = Path(build_dir) if build_dir else REPOSITORY / "build" / "cosim"
         binary = build / variant / "Vcosim"
@@ -73,7 +72,6 @@ class SimTransport(Transport):
         if case is None:
             case = self.run_dir / "empty.case"
             case.write_text("")
-        self.given_case = Path(case)
 
         ours, theirs = socket.socketpair()
         self._sock = ours
@@ -196,6 +194,10 @@ class SimTransport(Transport):
         return self._tool_counts(phy)[1]
 
     def set_sram_window(self, early_ns, late_ns):
+        """Both SRAM models' read data: valid from early_ns after the loading clock edge until
+        late_ns after the next edge, both at the part's pins (3.8 and 1.5 by default)."""
+        if not (early_ns > 0 and late_ns >= 0):
+            raise ValueError("the window needs early_ns > 0 and late_ns >= 0, not %r, %r" % (early_ns, late_ns))
         self._call(SRAM_WINDOW, struct.pack("<dd", early_ns, late_ns))
 
     def flash_peek(self, addr, n):
@@ -232,7 +234,6 @@ class SimTransport(Transport):
         status, data = self._call(FINISH, struct.pack("<Q", int(round(timeout * PS))), allowed=(OK, TIMEOUT))
         if status == TIMEOUT:
             raise SimError("the run did not end within %g s of simulated time" % timeout)
-        self._ended = True
         self.run_failed = struct.unpack("<i", data)[0] != 0
         return self.trace_path
 
