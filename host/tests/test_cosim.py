@@ -313,12 +313,15 @@ def test_capture_sweep_no_step_passes(open_sim, variant):
 
 
 # FLASH
+# A flash write reads the rest of each block that it touches and verifies the whole block, about
+# 80 ms of simulated time a block, which A and B run at about 50 us per second. The bridge's flash
+# path is the same in every image, so the block-sized cases run in the fallback, and A runs the
+# page-program reset and the busy timing.
 def flash_image(length, seed):
     return random.Random(seed).randbytes(length)
 
 
-@pytest.mark.parametrize('variant, address, length', [
-    ('A', 0x010000, 1024), ('B', 0x810000, 1024), ('fallback', 0x800000, 3 * 0x10000)])
+@pytest.mark.parametrize('variant, address, length', [('fallback', 0x800000, 3 * 0x10000)])
 def test_flash_write_and_verify(open_sim, variant, address, length):
     sim = open_sim(variant)
     fallback, jump = preload_protected(sim)
@@ -334,7 +337,7 @@ def test_flash_write_and_verify(open_sim, variant, address, length):
     assert_protected_unchanged(sim, fallback, jump)
 
 
-@pytest.mark.parametrize('variant', images('A', 'fallback', fast=['fallback']))
+@pytest.mark.parametrize('variant', images('fallback', fast=['fallback']))
 def test_flash_verify_catches_corrupt_byte(open_sim, variant):
     sim = open_sim(variant)
     data = flash_image(1024, 2)
@@ -363,8 +366,7 @@ def test_flash_refuses_fallback_slot(open_sim, variant):
     assert_protected_unchanged(sim, fallback, jump)
 
 
-@pytest.mark.parametrize('variant, pages', [('A', 3), ('B', 3),
-                                             pytest.param('fallback', 6, marks=FAST)])
+@pytest.mark.parametrize('variant, pages', [('A', 3), pytest.param('fallback', 6, marks=FAST)])
 def test_flash_multi_page_busy(open_sim, variant, pages):
     # program and erase at the part's figures: 3 ms a page, the slowest, and 0.5 ms an erase
     sim = open_sim(variant, ['+flash_program_ns=3000000', '+flash_erase_ns=500000'])
@@ -396,7 +398,7 @@ def test_mdio_back_to_back(open_sim, variant):
 
 
 # USB RESETS
-@pytest.mark.parametrize('variant', images('A', 'B', 'fallback', fast=['fallback']))
+@pytest.mark.parametrize('variant', images('A', 'fallback', fast=['fallback']))
 def test_usb_reset_in_page_program(open_sim, variant):
     sim = open_sim(variant)
     fallback, jump = preload_protected(sim)
