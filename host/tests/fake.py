@@ -339,8 +339,9 @@ class FakeTransport(Transport):
             self.max_outstanding = max(self.max_outstanding, self._sent_unanswered())
 
     def _sent_unanswered(self):
-        # requests written by the host whose response it has not read in full
-        return len(self.response_ends) + 1 + len(parse_requests(bytes(self.to_device)))
+        # Requests still queued toward the device are left out, because the bridge reads them
+        # as soon as nothing blocks it.
+        return len(self.response_ends) + 1
 
     def _fault_for(self, request):
         for fault in self.faults:
