@@ -29,4 +29,4 @@ lint-%:
 unit: $(UNIT_TARGETS)
 
 # CI ENTRY POINT
-test: lint unit model-test tb-ci synth-A synth-B pack-A pack-B pins mutants
+test: lint unit model-test pdctl-test tb-ci synth-A synth-B pack-A pack-B pins mutants
