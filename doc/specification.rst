@@ -251,7 +251,7 @@ Pending table
 
 The table has 4 subtables of 1,024 buckets of 4 ways, 16,384 entries of 72 bits (``entry_t``) in 64 block RAMs, each subtable being 16 RAMs of 1,024 x 18. Beside it a frame RAM, indexed by wheel slot, holds what can change about a tracked frame after it is stored: its handle and the link to the next live frame of its digest.
 
-Each digest with tracked live frames has one primary entry. A digest with one live frame uses the primary alone. From its second live frame on it also has a companion, which takes a free way in the primary's own bucket, so every operation that reads the primary reads the companion in the same cycle. The frames of a digest form a chain in arrival order through the link RAM, and the primary names the newest.
+Each digest with tracked live frames has one primary entry. A digest with one live frame uses the primary alone. From its second live frame on it also has a companion, which takes a free way in the primary's bucket or, when that bucket is full, in its buddy. The buddy of a bucket is the bucket of the same subtable whose index differs in bit 0. Every operation reads a bucket and its buddy in the same cycle, so an operation that reads a primary always reads its companion with it. The frames of a digest form a chain in arrival order through the link RAM, and the primary names the newest.
 
 A copy from tap ``t`` matches the oldest live frame of its digest that tap ``t`` has not matched. The taps that have matched a frame therefore include those that have matched any newer frame, so the frames that one tap has matched are always the oldest of the chain. The companion holds, for each tap, the first frame that it has not matched. A frame from tap ``t`` that finds no such frame is a new packet (a retransmission, say), because every live frame of its digest already has its copy from ``t``.
 
@@ -270,7 +270,7 @@ Entries
    * - 17:5
      - slot of the digest's newest live frame
    * - 4:0
-     - single: the set of taps that have matched the frame, bit ``t`` for tap ``t``. Chained: bits 1:0 hold the companion's way and bits 4:2 are zero.
+     - single: the set of taps that have matched the frame, bit ``t`` for tap ``t``. Chained: bits 1:0 hold the companion's way, bit 2 is the buddy flag (1 when the companion is in the buddy bucket) and bits 4:3 are zero.
 
 .. list-table:: Companion entry
    :header-rows: 1
@@ -332,16 +332,18 @@ Lookup
 
 Lookup of record ``r`` from tap ``t``, where ``y`` is the slot that a new frame takes:
 
-1. The digest's primary is the first way holding a primary whose tag equals ``r.digest[63:12]``, in the order subtable 0 to 3, way 0 to 3. Companions carry no tag and are never compared. Two primaries with one tag never share a bucket, because a lookup that finds one never inserts another, so the table takes no way order inside a bucket. A host debug write that makes such a pair leaves the outcome undefined.
-2. With no primary, the candidate bucket with the fewest valid ways is chosen, ties going to the lowest subtable, and its lowest free way gets the single primary ``{01, tag, y, 1 << t}``. ``handle[y] = r`` and a tracked slot is appended (``SURVIVORS[t]``). With all four buckets full, an untracked slot holding the handle is appended (``SURVIVORS[t]`` and ``UNTRACKED[t]``), and its copies are not caught.
+1. The digest's primary is the first way holding a primary whose tag equals ``r.digest[63:12]``, in the order subtable 0 to 3, way 0 to 3. Only the four candidate buckets are compared, never their buddies. Companions carry no tag and are never compared. Two primaries with one tag never share a bucket, because a lookup that finds one never inserts another, so the table takes no way order inside a bucket. A host debug write that makes such a pair leaves the outcome undefined.
+2. With no primary, the candidate bucket with the fewest valid ways is chosen, ties going to the lowest subtable (a companion counts as a valid way in the bucket that holds it), and its lowest free way gets the single primary ``{01, tag, y, 1 << t}``. ``handle[y] = r`` and a tracked slot is appended (``SURVIVORS[t]``). With all four buckets full, an untracked slot holding the handle is appended (``SURVIVORS[t]`` and ``UNTRACKED[t]``), and its copies are not caught.
 3. A single primary whose tap set lacks ``t`` is a match of its one frame, the newest slot, and the set gains ``t``.
-4. A single primary whose set has ``t`` gets its digest's second live frame. The lowest free way of the primary's bucket becomes the companion. The pointer of ``t`` is none, the pointer of every other tap in the set is ``y``, and that of every tap outside it is the first frame's slot. The primary becomes ``{10, tag, y, companion way}``, ``link[first] = y``, ``handle[y] = r`` and a tracked slot is appended. With no free way in that bucket the record gets an untracked slot, counted as in step 2.
+4. A single primary whose set has ``t`` gets its digest's second live frame. The companion takes the lowest free way of the primary's bucket, or when that bucket is full the lowest free way of its buddy. The pointer of ``t`` is none, the pointer of every other tap in the set is ``y``, and that of every tap outside it is the first frame's slot. The primary becomes ``{10, tag, y, {buddy, way}}``, ``link[first] = y``, ``handle[y] = r`` and a tracked slot is appended. With both buckets full the record gets an untracked slot, counted as in step 2.
 5. A chained primary whose companion has a pointer ``f`` for ``t`` is a match of frame ``f``. The pointer becomes none when ``f`` is the newest frame, and ``link[f]`` otherwise.
 6. A chained primary whose pointer for ``t`` is none gets a new frame at the end of its chain. Every other tap whose pointer is none now points to ``y``, ``link[newest] = y``, the primary's newest slot becomes ``y``, ``handle[y] = r`` and a tracked slot is appended. No way is needed, so this step never leaves a frame untracked.
 7. On a match of frame ``f``, variant A frees ``r`` (``DUP_DROP[t]``). Variant B compares ``rank(t)`` with the rank of the tap in ``handle[f]``, the held tap. When ``t`` ranks higher, ``handle[f] = r`` and the held buffer is freed (``REPLACED[t]``), and otherwise ``r`` is freed (``DUP_DROP[t]``). The slot and its due time stay as they are.
 8. The merge checks the wheel before it issues a lookup. When the wheel has no room, counting the slots promised to operations in flight, the record is freed without a lookup (``WHEEL_FULL``), even if it is a copy, because a frame tracked without a slot would never be released.
 
-A frame is untracked when its four candidate buckets are full (step 2), or when it is the second live frame of its digest and its primary's bucket has no free way (step 4). From the third live frame on no way is needed (step 6), so a chain is bounded only by the wheel. Step 4 makes a repeated frame more likely to be untracked than a new digest at the same load, because a new digest takes the least-loaded of four buckets while the companion must fit in the one bucket that the primary took, which other digests may have filled since. The repeat and the copies meant for it then pass. The rates are given under Missed-duplicate rates.
+A frame is untracked when its four candidate buckets are full (step 2), or when it is the second live frame of its digest and neither its primary's bucket nor the buddy has a free way (step 4). From the third live frame on no way is needed (step 6), so a chain is bounded only by the wheel. A new digest takes the least-loaded of four buckets, while the companion must fit in the bucket that the primary took, which other digests may have filled since. The buddy gives it a second chance of 4 ways. The repeat and the copies meant for it pass only when both are full.
+
+The buddy's ways serve other digests too. A companion that takes the last free way of a buddy can leave a later new digest, for which that bucket is a candidate, untracked at step 2 where release 1.0 would have placed it. A primary stays in its own bucket, and a companion in a buddy never moves back when a way of the primary's bucket is freed. The rates of both kinds are given under Missed-duplicate rates.
 
 Release
 ~~~~~~~
@@ -351,14 +353,14 @@ A release carries the slot's location, and its slot number ``x`` comes from the 
 1. ``handle[x]``, the due time, the tool bit and the ``T`` in force at the due time go to admission as one release queue word, ``{handle, due, tool, T}`` of 14, 20, 1 and 15 bits. The merge takes ``T`` when it issues the release and carries it beside the operation until the result.
 2. A single primary is written empty.
 3. In a chain of three frames or more, every pointer equal to ``x`` becomes ``link[x]``. A pointer is compared on all 14 bits with ``{0, x}``, so a none pointer, whose slot field is zero, never matches slot 0.
-4. In a chain of two, ``link[x]`` is the newest frame, which is then alone. The companion is written empty and the primary becomes ``{01, tag, newest, set of taps whose pointer is none}``.
+4. In a chain of two, ``link[x]`` is the newest frame, which is then alone. The companion is written empty, in the primary's bucket or in the buddy as the primary's buddy flag says, and the primary becomes ``{01, tag, newest, set of taps whose pointer is none}``.
 
 An untracked slot carries its handle. It still takes an operation slot and passes through the pipeline without changing the table or the frame RAM, so its result comes in its own cycle 6 like every other release and releases reach admission in ring order. Sent straight to the release queue, it would overtake a tracked release issued 4 cycles before it, whose result comes 2 cycles later. A digest never holds more entries than it has live frames, so the occupancy derived under "Wheel and table occupancy" still holds. A companion kept until the last frame would let a digest that repeats about once a window hold two entries for one live frame, and traffic made of such repeats at line rate would fill 2 x 7,445 = 14,890 ways, 91 % of the table.
 
 Pipeline
 ~~~~~~~~
 
-An operation is registered as it is accepted, and its cycle 0 is the cycle after, so every table RAM address comes from a register placed beside its RAMs. The next operation is accepted no earlier than cycle 3 and starts its cycle 0 no earlier than cycle 4. No operation ever waits for another, whatever buckets they share. Every operation, an untracked release included, gives its result in its cycle 6, seven cycles after it was accepted, so results come in the order of acceptance.
+An operation is registered as it is accepted, and its cycle 0 is the cycle after, so every table RAM address comes from a register placed beside its RAMs. The next operation is accepted no earlier than cycle 3 and starts its cycle 0 no earlier than cycle 4. It is never accepted in cycle 5 of a late writer, for the port reason given below, and one offered then is accepted in cycle 6. No operation waits for another on account of the buckets they share. Every operation, an untracked release included, gives its result in its cycle 6, seven cycles after it was accepted, so results come in the order of acceptance.
 
 .. list-table::
    :header-rows: 1
@@ -368,19 +370,19 @@ An operation is registered as it is accepted, and its cycle 0 is the cycle after
      - Frame RAM
      - Logic
    * - 0
-     - read one bucket in each subtable on port B
+     - read one bucket in each subtable on port B and its buddy on port A
      - release: read ``link[x]``
      -
    * - 1
-     - the 16 ways registered, tags compared in pairs
+     - the 16 ways of the buckets registered, tags compared in pairs. The 16 ways of the buddies registered. For each way of a bucket, a one-hot of the 8 positions (4 ways of the bucket, 4 of the buddy) that its companion field names.
      - ``link[x]`` registered
      -
    * - 2
      -
      -
-     - compare finished, primary and companion taken per subtable, a late write forwarded, the ways to write chosen per subtable
+     - compare finished, primary taken per subtable and its companion selected by AND-OR of its one-hot with the 8 ways, a late write forwarded, the free way of the bucket and of the buddy found, the ways to write chosen per subtable
    * - 3
-     - write the primary on port A and the companion on port B, in one bucket
+     - write the primary on port A and the companion on port B, the companion in the bucket or its buddy
      - read ``handle[x]`` or ``handle[f]``, and ``link[f]`` for a match of an older frame. Write ``handle[y]`` and ``link[newest]``.
      - subtable priority, which selects the write enables and the frame RAM addresses
    * - 4
@@ -396,12 +398,34 @@ An operation is registered as it is accepted, and its cycle 0 is the cycle after
      - variant B: ``handle[f] = r``
      - ``res_valid``
 
-- Each table RAM is written on both ports. In cycle 3 port A writes the primary, or the new primary at the free way, and port B writes the companion in another way of the same bucket, so each way's RAMs take their data from one of two buses per subtable. Port B reads in cycle 0 of the next operation, no earlier than cycle 4, and port A makes the late write in cycle 6, so no port has two accesses in one cycle.
+Cycle 1 registers nothing that depends on a decode of the read data beyond the one-hot, because the block RAM's clock-to-output leaves room for one LUT level before the cycle 1 register. The 8:1 selection of the companion waits for cycle 2, where it is an AND-OR of the registered ways.
+
+Each way of a subtable has its own 4 RAMs, addressed by the bucket index, so a bucket and its buddy are two addresses of the same RAMs. Both ports of every table RAM are used as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Cycle 0
+     - Cycle 3
+     - Cycle 6
+   * - A
+     - read the buddy
+     - write the primary, or the new primary at the free way
+     - late write of the companion, in the bucket or the buddy
+   * - B
+     - read the bucket
+     - write the companion, in the bucket or the buddy
+     -
+
+- Port B is used in cycles 0 and 3 and the next operation reads it no earlier than cycle 4. Port A has three accesses, and the next operation's cycle 0 read would meet the late write when it starts exactly 6 cycles after a late writer. The table therefore accepts no operation in cycle 5 of a late writer and accepts it one cycle later. An operation offered 4, 5 or 7 or more cycles after a late writer is accepted as before, and the next operation's cycle 3 write comes no earlier than the writer's cycle 7. With this hold no port has two accesses in one cycle.
+- The write of cycle 3 goes to one address on each port. A companion in the buddy at the primary's way index puts the primary on port A at the bucket and the companion on port B at the buddy, in the same RAMs. A true dual-port RAM allows one write on each port at two addresses, and the two never share an address.
+- Each way's RAMs take their write data from one of two buses per subtable, the primary bus on port A and the companion bus on port B.
 - A lookup that hits writes its primary in cycle 3 whatever it decides, unchanged when the primary does not change, and a lookup or release of a chained primary always writes the companion. The write enables then depend only on the hit and the kind of the primary, which are known in cycle 2, and not on the tap's pointer.
-- A late write is made only by a match of a chained frame other than the newest (lookup step 5), because its new pointer is ``link[f]``. Every match of a chained frame writes the companion in cycle 3 with the tap's pointer none, and the late write replaces it in cycle 6 with ``link[f]``. The word of cycle 3 is never used, because every operation that reads the bucket before cycle 7 of the writer takes the forwarded word.
-- The next operation takes that way's word from the late-write register in its own cycle 2, in place of the copy it registered in cycle 1, when it was accepted 4 to 6 cycles after the late writer and reads the same bucket of the same subtable. One accepted 7 or more cycles later reads the written word. The register must therefore hold its word and address until cycle 8 of the late writer. A late write changes no way's kind, so the tag compare and the way counts of cycle 1 need no forwarding.
+- A late write is made only by a match of a chained frame other than the newest (lookup step 5), because its new pointer is ``link[f]``. Every match of a chained frame writes the companion in cycle 3 with the tap's pointer none, and the late write replaces it in cycle 6 with ``link[f]``. The word of cycle 3 is never used, because every operation that reads the companion's bucket before cycle 7 of the writer takes the forwarded word.
+- The late-write register holds the companion's subtable, bucket and way. The next operation takes that way's word from it in its own cycle 2, in place of the copy it registered in cycle 1, when it was accepted 4 or 5 cycles after the late writer, has the same subtable, and reads the late write's bucket as its bucket or as its buddy (bucket bits 9:1 equal). Bit 0 of the two bucket indices then says whether the word replaces a way of the bucket or of the buddy. One accepted 7 or more cycles later reads the written word, and none is accepted 6 cycles later. The register must hold its word and address until cycle 7 of the late writer. A late write changes no way's kind, so the tag compare, the way counts and the free-way search need no forwarding.
 - A release reads ``link[x]`` in cycle 0, since no operation writes a link after its own cycle 3. Its pointer update is then an ordinary write in cycle 3, and only a match of an older frame writes late.
-- Each frame RAM memory has at most one read and one write in any cycle, because an operation uses it only in its cycles 0, 3 and 6 and the next operation's cycles 0 and 3 come no earlier than cycles 4 and 7.
+- Each frame RAM memory has at most one read and one write in any cycle, because an operation uses it only in its cycles 0, 3 and 6 and the next operation's cycles 0 and 3 come no earlier than cycles 4 and 7. The hold of a follower does not change this.
 - A variant B copy that replaces a frame's handle one cycle before the frame's due time writes ``handle[f]`` in its cycle 6. The release reads ``handle[x]`` in its own cycle 3, no earlier than cycle 7 of the replacement, so it sends the new copy and the old buffer is freed once.
 - The table numbers new frames itself. Its counter starts at 0 with the wheel and advances in cycle 3 of every lookup that appends a slot, tracked or not. The merge appends slots in result order, so the counter always equals the slot that the wheel gives.
 - The table also takes a release's slot number ``x`` from a counter of its own, which starts at 0 with the wheel and advances at every release accepted, tracked or not. Releases are issued in ring order and every one passes through the table, so the counter equals the slot at the wheel's head.
@@ -415,6 +439,11 @@ Cases
 - Expiry of the first frame while the companion lives. This is a chained release (step 3 or 4). The primary belongs to the digest rather than to its first frame, so it stays where it is and keeps the newest slot, and the slots of the later frames, which name it, stay valid.
 - Variant B replacement in a chain. The frame whose handle changes is the one that the copy matched, ``pointer[t]``, which need not be the oldest. Its held tap becomes ``t``, and a later copy from tap ``u`` that matches it is ranked against ``t``. Only the match itself changes a tap set, so the sets stay nested.
 - An untracked frame between two tracked ones. It is not in the chain, so a copy meant for it matches the next tracked frame, and so on down the chain. The first tap to run out of frames sends a copy that becomes a new frame at the end of the chain, and the other taps' last copies match that frame. One copy passes for each untracked frame, as with a full bucket.
+- Companion in the buddy. The primary's bucket is full when its digest gets a second live frame, so the companion takes the lowest free way of the buddy and the primary's buddy flag is set. Every later operation on the digest finds it there through the flag. A primary of the buddy bucket may at the same time have its companion in the first bucket.
+- Companion in the buddy at the primary's way index. Cycle 3 writes the primary on port A and the companion on port B at the two addresses of the same RAMs.
+- Both buckets full. A second live frame whose primary's bucket and buddy have no free way is untracked at step 4. A new digest whose four candidates include a bucket filled by another digest's companion can be untracked at step 2.
+- Late write into the buddy. A match of an older frame of a digest whose companion is in the buddy writes the buddy in cycle 6. An operation on the same digest accepted 4 or 5 cycles later takes the forwarded word as a way of its buddy, and so does an operation on any bucket of the pair. One offered 6 cycles later is held for a cycle and reads the written word.
+- Release of a chain of two with the companion in the buddy. The companion is written empty in the buddy, which frees a way there for any digest of either bucket.
 - Core reset. The sweep writes every way empty, the wheel and the frame counter restart at slot 0, and the frame RAM keeps its contents. No stale word is used, because a handle is read only for a slot appended since the reset, and a link only for a frame that is not its digest's newest, whose link was written when the newer frame was appended.
 
 What the table model must cover
@@ -423,13 +452,14 @@ What the table model must cover
 The Murphi table model is extended before the table RTL changes. It runs the pipeline above, the frame RAM and the wheel's read-ahead cycle by cycle behind a merge that may offer any lookup or the release at the wheel's head whenever the table accepts, with the late write, its forwarding and the frame RAM cycles exactly as stated and no other bypass, and compares the table with a reference that applies each operation at once by the rules above. The smallest size at which these requests collide is:
 
 - 3 taps of distinct rank, in variant B, so that one copy can replace a held copy and a later one be ranked against it
-- one subtable of one bucket of 3 ways, so that a primary, its companion and another digest's primary fill the bucket and a second frame finds it full
+- one subtable of one bucket of 3 ways, so that a primary, its companion and another digest's primary fill the bucket and a second frame finds it full (with one bucket there is no buddy to take a companion, but port A is still read in cycle 0)
 - 2 tags and up to 6 frames, three of them identical frames on one tap, so that a chain of three forms, a copy matches a frame older than the newest, and a chain shrinks to one frame and grows again
 - a wheel of 4 slots whose numbers are reused, so that a pointer or link left naming a released slot is caught
 - operations accepted 4, 5, 6 and 7 cycles apart, and a core reset at any cycle, after which the frame RAM keeps its contents
 - two more runs with buckets of 2 ways, one with two subtables whose buckets have the same index and one with two buckets in one subtable and a single tag, so that a forward is checked against its subtable and bucket as well as its way (design review, row D3)
+- a run with one subtable of two buckets of one way each, which are each other's buddies, and one tag in each bucket, so that a companion lands in the buddy, a later new digest is untracked at step 2, a repeat finds both buckets full and is untracked at step 4, a late write into the buddy is forwarded to operations 4 and 5 cycles behind, and one offered 6 cycles behind is held (design review, row B1)
 
-It checks that the pipelined table equals the reference whenever no write is pending, that every pointer, link and newest slot names a live slot of the same digest, that the tap sets stay nested, that a companion exists exactly while its primary is chained and sits in the primary's bucket, that no frame RAM word is used unless written since the last reset, that every buffer is freed once, and that a release hands out the handle current in its cycle 3. Each counterexample becomes a model test and a top-level case. The Python model already checks the chain, pointer and link rules at the operation level, with ``audit`` set in its unit tests.
+It checks that the pipelined table equals the reference whenever no write is pending, that every pointer, link and newest slot names a live slot of the same digest, that the tap sets stay nested, that a companion exists exactly while its primary is chained and sits at the way and in the bucket or buddy that the primary names, that no frame RAM word is used unless written since the last reset, that every buffer is freed once, that a release hands out the handle current in its cycle 3, and that no port of a table RAM has two accesses in one cycle. Cover statements show that the buddy run reaches each of its situations. Each counterexample becomes a model test and a top-level case. The Python model already checks the chain, pointer and link rules at the operation level, with ``audit`` set in its unit tests.
 
 Egress admission
 ----------------
@@ -765,7 +795,13 @@ Table rate
      - 1.58 and 1.35
      - 23.44 / 14.88 and 23.44 / 17.36
 
-The worst case must be covered 1.5 times, which needs 1.5 x 14.88 = 22.32 M operations/s, and the table gives 23.44. Every operation class (an insert, a new frame in a chain, a match of the newest or of an older frame, a release, a debug read) can be accepted every 4 cycles, and no operation waits for another on any bucket, because the late companion write is forwarded. The capacity therefore does not depend on the traffic, and the worst mix is simply the largest load, unique minimum frames on every tap, or the same during a ramp. For the same reason the merge backlog of 40 cycles in the ``L`` table still holds.
+The worst case must be covered 1.5 times, which needs 1.5 x 14.88 = 22.32 M operations/s, and the table gives 23.44. Every operation class (an insert, a new frame in a chain, a match of the newest or of an older frame, a release, a debug read) can be accepted every 4 cycles, and no operation waits for another on any bucket, because the late companion write is forwarded. The capacity therefore does not depend on the traffic, and the worst mix is simply the largest load, unique minimum frames on every tap, or the same during a ramp.
+
+The buddy read adds the port A hold (Pipeline): an operation offered exactly 6 cycles after a late writer is accepted 7 cycles after it. The hold leaves the capacity, the merge backlog and ``L`` as they were:
+
+- A table with operations waiting accepts one every 4 cycles, 93.75 / 4 = 23.44 M operations/s. The hold needs a gap of exactly 6 cycles, so it never acts while operations wait, and the margins stay 23.44 / 14.88 = 1.58 and 23.44 / 17.36 = 1.35.
+- An operation offered in cycle 0, 1 or 2 of the one in flight waits for its cycle 3, which is 3, 2 or 1 cycles, and one offered in cycle 5 of a late writer waits 1 cycle. The first operation of a burst therefore still waits at most 3 cycles, and the last of five lookups and five releases at one key waits at most 3 + 9 x 4 = 39 cycles, within the 40 of the ``L`` table.
+- The delay does not build up. With the hold every operation is accepted at most 1 cycle later than without it. An operation that waits for its predecessor starts 4 cycles after it, so at most 1 cycle late when the predecessor was, and one that the table could take at once starts at its offer or, when held, 1 cycle after it.
 
 We forward rather than interlock because of the mix that an interlock would make worst. Take releases at 7.44 M/s of unique frames that arrived a window earlier, while all five taps now carry one identical frame and four of them lag the first. The lagging taps' 5.95 M lookups/s each match a chained frame older than the newest and write late, and with the taps in phase each of them is followed directly by another operation on the same digest. An interlock would hold each such follower for 3 cycles:
 
