@@ -252,3 +252,33 @@ Recomputing the I/O budgets and the hold analysis of the routed design found thr
      - critical
      - Every clock without block RAM loads gets a DCCA of its own in the RTL (``pd_global_buffer``), pinned to the site nextpnr chose for it, and nextpnr routes these after its own buffers, which keep lines 0 to 7 for the eight block RAM clocks of B (seven of A). The clock net check fails any clock net without routing.
      - ``make clock-nets-A``, ``make clock-nets-B``, ``runs/pnr_full.md`` (nineteenth attempt)
+
+Companion in the buddy bucket
+-----------------------------
+
+Release 1.0 left a repeated frame untracked whenever its primary's bucket was full, which cost up to 3.8 % of the repeats. A companion may now take a way in the buddy, the bucket of the same subtable whose index differs in bit 0, and every operation reads the buddy on port A in cycle 0. The changed specification was reviewed in the same way, at operation spacings of 4, 5 and 7 cycles (6 held to 7) on one bucket, on a bucket and its buddy and across subtables, which found no port conflict, stale read or double allocation in the table rules. Rows B1, B2 and B5 are the faults found around them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The table model could not fill a buddy. Grown to two buckets of 2 ways with 2 tags, each the other's buddy, every companion fits and no frame is ever untracked, so a companion written over a full buddy passes every run. Its check of one access per memory and cycle would also fail a legal case, a primary and a buddy companion at the same way index, which put one write on each port of the same RAMs at two addresses.
+     - major
+     - Count accesses per port (A and B) of each way's RAMs, and add a run with one subtable of two buckets of one way each, which are each other's buddies, and one tag. Cover statements show that it reaches a companion in the buddy, a new digest untracked at step 2 behind it, a repeat untracked at step 4 with both buckets full, a late write into the buddy forwarded 4 and 5 cycles after it, and an operation offered 6 cycles after it held. Done in ``table.m`` and ``mk/verify.mk``.
+     - ``make model`` (``table-buddy``, every cover hit), ``make model-planted``: a companion written over a full buddy (``companion-over-full-buddy``), a forward compared with the operation's own bucket only (``forward-on-own-bucket-only``) and an operation accepted 6 cycles after a late writer (``accepted-6-cycles-behind-late-writer``) are each caught, the last by the port check. Record "Protocol models" in ``runs/``.
+   * - B2
+     - Choosing the companion among the 8 ways in cycle 1 does not fit. The block RAM's output comes 4.26 ns after the clock, and with one LUT after it the path to the cycle 1 register already takes 8.07 to 8.34 ns against the 8.0 ns of the out-of-context target. An 8:1 select for each possible primary way adds about two LUT levels.
+     - major
+     - Cycle 1 registers only the buddy's ways and, for each way, a one-hot of the 8 positions that its companion field names. Cycle 2 selects the companion by AND-OR. The change is adopted only when ``make ooc-table`` closes. Done in the specification (Pipeline).
+     - ``make ooc-table`` on the changed table, then place and route of both variants on four seeds. Open until the table RTL of the change is in.
+   * - B5
+     - A bar of "no more frames untracked at step 2" fails by construction. A companion that takes the last free way of a buddy can leave a later new digest, one of whose candidates is that bucket, untracked at step 2. Release 1.0 counts 23 such frames in 160,000 at worst, with a spread of about 5 between runs.
+     - minor
+     - The bar is on repeats untracked at steps 2 and 4 together, at a tenth of release 1.0 (3.8e-3), and on copies missed, also at a tenth (4.7e-4). Step 2 gets a ceiling of 43 in 160,000, the mean of release 1.0's worst count over six seeds (29.8) plus three standard deviations (4.4 each). With the buddy, step 2 stays within the ceiling (38 at worst), but repeats are untracked at up to 9.95e-3 and copies missed at up to 1.09e-3, so the bar is not met and the limit stays a known issue.
+     - ``make rates`` sweep on seeds 1 to 6 with the model of release 1.0 and with the buddy, in the specification under Missed-duplicate rates.

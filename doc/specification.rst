@@ -1230,61 +1230,157 @@ The model gives these rates with ``make rates`` (``python3 -m pdmodel rates --se
    * - unique frames on every tap at line rate, then one identical frame on every tap, A and B
      - 0
    * - every packet sent twice on its taps, 64-byte frames at line rate (B)
-     - 1.0e-4
+     - 0 (1.0e-4 in release 1.0)
 
-Identical frames no longer need one entry each, so no scenario lost a copy because its digest had many live frames. A frame is still untracked under table pressure when it repeats its digest and the companion finds the primary's bucket full (lookup step 4). With every frame sent twice 50 us apart on five taps at line rate, 120 of 160,000 frames (7.5e-4) found that bucket full, and unique frames at the same load left none untracked.
+Identical frames no longer need one entry each, so no scenario lost a copy because its digest had many live frames. A frame is still untracked under table pressure when it repeats its digest and the companion finds the primary's bucket and its buddy full (lookup step 4). With every frame sent twice 50 us apart on five taps at line rate, 60 of 160,000 frames (3.8e-4) found both full, against 120 that found the primary's bucket full in release 1.0, and unique frames at the same load left none untracked. The scenario figures are those of the model of commit e83c6a5 (run record "Missed-duplicate rates from the model"). They differ from release 1.0 only in the two scenarios of variant B that send every frame twice, and in the operation counts of the chains scenarios by under 0.02 M cycles/s, because a late write now counts against a following operation on either bucket of the pair.
 
-The rate depends on the repeat gap. ``make rates`` sweeps it in variant B with 64-byte frames at line rate, every packet sent again on its own tap after the gap, and counts the frames untracked at steps 2 and 4 apart. One set has four unique taps with tap 0's frames copied on tap 4 100 us later, the other five unique taps.
+The rate depends on the repeat gap. ``make rates`` sweeps it in variant B with 64-byte frames at line rate, every packet sent again on its own tap after the gap, and counts the frames untracked at step 2 and at step 4 apart. One set has four unique taps with tap 0's frames copied on tap 4 100 us later, the other five unique taps. Each run has 160,000 frames.
+
+The table compares release 1.0 with the buddy on seed 1. Both were run with ``python3 -m pdmodel rates --seed 1 --packets 40000 --only 'repeat gap'``, release 1.0 on the model of commit 3c71017 with the sweep printout of commit e83c6a5 (which adds the repeats untracked at step 2 and changes no decision), and the buddy on the model of commit e83c6a5. A repeat counts as untracked at either step, since one whose first frame was untracked is a new digest again.
 
 .. list-table::
    :header-rows: 1
 
    * - Repeat gap (us)
-     - Repeats untracked at step 4, tap 4 copying tap 0
-     - Copies missed, tap 4 copying tap 0
-     - Repeats untracked at step 4, five unique taps
+     - Repeats untracked, tap 4 copying tap 0, 1.0
+     - Same, buddy
+     - Copies missed, tap 4 copying tap 0, 1.0
+     - Same, buddy
+     - Repeats untracked, five unique taps, 1.0
+     - Same, buddy
+     - Frames untracked at step 2, five unique taps, 1.0
+     - Same, buddy
    * - 7
      - 0
      - 0
+     - 0
+     - 0
+     - 7.5e-5
      - 5.0e-5
+     - 4
+     - 4
+
    * - 20
      - 3.1e-5
+     - 3.1e-5
      - 0
-     - 1.5e-4
+     - 0
+     - 2.4e-4
+     - 1.0e-4
+     - 15
+     - 12
+
    * - 50
-     - 3.1e-4
+     - 3.3e-4
+     - 7.8e-5
      - 1.6e-4
-     - 1.1e-3
+     - 6.3e-5
+     - 1.2e-3
+     - 4.8e-4
+     - 23
+     - 22
+
    * - 100
      - 1.1e-3
+     - 9.4e-5
      - 6.9e-4
-     - 4.8e-3
+     - 6.3e-5
+     - 4.9e-3
+     - 1.2e-3
+     - 19
+     - 21
+
    * - 200
      - 3.5e-3
+     - 5.3e-4
      - 1.8e-3
+     - 1.9e-4
      - 1.3e-2
+     - 3.0e-3
+     - 22
+     - 30
+
    * - 300
      - 6.4e-3
+     - 8.3e-4
      - 3.0e-3
+     - 4.4e-4
      - 2.2e-2
+     - 5.7e-3
+     - 11
+     - 20
+
    * - 538
      - 1.0e-2
+     - 2.3e-3
      - 4.7e-3
+     - 1.1e-3
      - 3.8e-2
+     - 1.0e-2
+     - 0
+     - 2
+
    * - 700
      - 8.8e-3
+     - 6.4e-4
      - 4.6e-3
+     - 2.5e-4
      - 3.4e-2
+     - 5.0e-3
+     - 0
+     - 0
+
    * - 900
      - 3.7e-3
+     - 3.1e-5
      - 1.8e-3
+     - 0
      - 1.7e-2
+     - 1.1e-3
+     - 0
+     - 0
+
    * - 1,000
      - 0
      - 0
      - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
 
-The worst figure is 3.8 % of the repeats, at a gap of 538 us with five unique taps, where the table holds 7,444 entries. New digests in the same runs were untracked at step 2 at most 23 times in 160,000 frames. This limit is on the known-issues list.
+Release 1.0 reproduces the figures of its release on seed 1. The buddy lowers the untracked repeats at every gap from 50 us on, most at the long gaps, where the primary's bucket has had time to fill and its buddy still has room. The worst is still at 538 us with five unique taps, where 796 of 80,000 repeats (1.0 %) found both buckets full.
+
+To judge the bar of design review row B5 we ran the sweep on seeds 1 to 6 with both models, with the same command and ``--seed`` 1 to 6. Each run took 138 to 157 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, worst row of a sweep
+     - Bar
+     - Release 1.0, seeds 1 to 6
+     - Buddy, seeds 1 to 6
+     - Met
+   * - Repeats untracked at steps 2 and 4, fraction of repeats
+     - 3.8e-3 or less
+     - 3.63e-2 to 3.76e-2
+     - 8.43e-3 to 9.95e-3
+     - no
+   * - Copies missed, tap 4 copying tap 0
+     - 4.7e-4 or less
+     - 4.19e-3 to 5.19e-3
+     - 6.56e-4 to 1.09e-3
+     - no
+   * - Frames untracked at step 2, count in 160,000
+     - 43 or less
+     - 23, 29, 28, 35, 34, 30
+     - 30, 34, 28, 31, 34, 38
+     - yes
+
+The step 2 ceiling comes from release 1.0 alone. Its worst step-2 count per sweep has a mean of 29.8 and a standard deviation of 4.4 over the six seeds, close to the square root of the count, as for rare independent events. We set the ceiling at the mean plus three standard deviations, 43 in 160,000 (2.7e-4), before the runs of the buddy were read. With the buddy the mean is 32.5, so the companions that now take buddy ways leave a few more new digests untracked, within the ceiling.
+
+The bar is not met. The buddy cuts the worst fraction of untracked repeats by a factor of 3.8 and the worst fraction of missed copies by 4.8, against the factor of 10 that row B5 asks. Repeats are still untracked at 0.84 % to 1.0 %, and this limit stays on the known-issues list.
 
 Models
 ------
@@ -1298,17 +1394,20 @@ Two Murphi models in ``model/murphi/`` are run by ``make model``, and the run re
 
 The ownership model follows each buffer from SOF allocation through the record and word FIFOs, the held bits and reclaim, the wheel, admission, the descriptor FIFO, the egress reader, the free FIFO and the frame FIFO, with a tap that loses its clock at any time and rejoins, and a transmit reset at any time. It checks that a buffer is freed once, is never allocated, reclaimed or rewritten while a read is still to be issued, is never read before its own words are written, and that admitted frames leave or are flushed in order with no deadlock. It leaves out addresses and frame lengths (a record is its own buffer), the table's contents (a lookup may drop, insert, replace any held copy of another tap or find the wheel full), timestamps and the core and SRAM sweep, and it has one tool port, 2 taps of 3 records, 2 wheel slots and queues of one or two entries. Its channels are untimed.
 
-The table model runs the pending table of "Pipeline" cycle by cycle: the bucket read, the forward from the late-write register, the writes of cycles 3 and 6, the handle and link RAMs, the frame and release counters, and the wheel ring with its read-ahead copies. The merge in front of it is free. In any cycle in which the table accepts it may offer a lookup of a new record from any tap for any digest, the release at the wheel's head once the read-ahead holds it, or nothing, so operations follow each other 4, 5, 6, 7 or more cycles apart in every order that the ring allows, and a core reset may come in any cycle. The model starts each operation at its cycle 0. The input register in front of it, which the RTL added later to place the read addresses, delays every operation by one cycle alike and is not modelled. Each operation is also applied at once to a reference that follows the lookup and release steps, and the reference is checked after every operation against its digests' live frames and tap sets.
+The table model runs the pending table of "Pipeline" cycle by cycle: the bucket read on port B and the buddy read on port A, the hold of an operation 6 cycles behind a late writer, the forward from the late-write register to either bucket, the writes of cycles 3 and 6, the handle and link RAMs, the frame and release counters, and the wheel ring with its read-ahead copies. The merge in front of it is free. In any cycle in which the table accepts it may offer a lookup of a new record from any tap for any digest, the release at the wheel's head once the read-ahead holds it, or nothing, so operations follow each other 4, 5, 7 or more cycles apart in every order that the ring allows, and 6 cycles apart unless the first is a late writer, and a core reset may come in any cycle. The model starts each operation at its cycle 0. The input register in front of it, which the RTL added later to place the read addresses, delays every operation by one cycle alike and is not modelled. Each operation is also applied at once to a reference that follows the lookup and release steps, and the reference is checked after every operation against its digests' live frames and tap sets.
 
-It checks that every operation takes the reference's action on the same frame or slot, that the table and frame RAM equal the reference whenever no write is pending, that a copy takes the oldest live frame of its digest that its tap has not matched, that every buffer is freed or sent once and none is still held when the engine is empty, that a release hands out the handle current in its cycle 3, that releases reach admission in ring order, that no word of a released or swept slot is used, that no memory takes two reads or two writes in a cycle, that at most one slot is promised and not yet stored, and that the engine never stops with work left.
+It checks that every operation takes the reference's action on the same frame or slot, that the table and frame RAM equal the reference whenever no write is pending, that a copy takes the oldest live frame of its digest that its tap has not matched, that every buffer is freed or sent once and none is still held when the engine is empty, that a release hands out the handle current in its cycle 3, that releases reach admission in ring order, that no word of a released or swept slot is used, that no port of a table RAM has two accesses in a cycle (each way of a subtable being one set of RAMs with ports A and B), that no frame RAM memory takes two reads or two writes in a cycle, that at most one slot is promised and not yet stored, and that the engine never stops with work left.
 
-The main run has 3 taps of distinct rank in variant B, one subtable of one bucket of 3 ways, 2 tags, a 4-slot wheel, up to 6 frames (3 per tap) and one core reset. The runs with two subtables or two buckets have 2 ways, and the second has one tag, to stay within five minutes. Neither can leave a frame untracked, so untracked frames are covered by the main run only. The model leaves out the merge's key order and timing (W, D, the ramp, late records and the equal-key rule), due times, admission, debug reads, the tool bit and variant A, whose match is that of B without the handle read and the replacement. The top-level release-race cases and the Python model's tests cover the merge order. The frame RAM keeps its contents through a sweep, and the model treats them as unknown, so any use of one fails.
+The main run has 3 taps of distinct rank in variant B, one subtable of one bucket of 3 ways, 2 tags, a 4-slot wheel, up to 6 frames (3 per tap) and one core reset. Its bucket has no buddy, but every operation still reads port A in cycle 0. The runs with two subtables or two buckets have 2 ways, and the second has one tag, to stay within five minutes. Neither can leave a frame untracked, and in the second a companion always finds a free way in its own bucket, because its two digests each fill their own bucket first. Untracked frames are therefore covered by the main run and the buddy run, and the buddy by the buddy run only.
 
-It found one fault, the one in row D2 of the design review. As first written, the specification sent an untracked release straight to admission. In 29 steps the model filled the bucket with a chained digest and another digest's primary, so that that digest's next frame on the same tap was untracked, and then released the four slots 4 cycles apart. The untracked release reached admission 2 cycles before the tracked release accepted ahead of it. Every release now passes through the pipeline, and the cases ``murphi_a_untracked_release`` and ``murphi_b_untracked_release`` put untracked slots 1 to 8 cycles behind tracked ones and between them at near line rate.
+The buddy run (``table-buddy``) has one subtable of two buckets of one way each, which are each other's buddies, one tag, and otherwise the sizes of the main run. Its cover statements show that it reaches each situation of design review row B1: a companion in the buddy (always at the primary's way index, since there is one way), a new digest untracked at step 2 behind it, a repeat untracked at step 4 with both buckets full, a late write into the buddy forwarded to operations 4 and 5 cycles behind, an operation held when offered 6 cycles behind, one reading the buddy 7 cycles behind, and the release of a chain of two that empties a companion in the buddy. A cover that is never hit is an error in rumur, and in the other runs these covers are written to pass. The buddy run leaves out a companion in the buddy at another way index than its primary, a bucket that holds its own companion beside one from its buddy, and buddies in more than one subtable. Two buckets of 2 ways with 2 tags would reach them, but the model before the buddy already ran past ten minutes in that size, so it was not run. The model leaves out the merge's key order and timing (W, D, the ramp, late records and the equal-key rule), due times, admission, debug reads, the tool bit and variant A, whose match is that of B without the handle read and the replacement. The top-level release-race cases and the Python model's tests cover the merge order. The frame RAM keeps its contents through a sweep, and the model treats them as unknown, so any use of one fails.
+
+It found one fault, the one in row D2 of the design review. As first written, the specification sent an untracked release straight to admission. In 29 steps the model filled the bucket with a chained digest and another digest's primary, so that that digest's next frame on the same tap was untracked, and then released the four slots 4 cycles apart. The untracked release reached admission 2 cycles before the tracked release accepted ahead of it. Every release now passes through the pipeline, and the cases ``murphi_a_untracked_release`` and ``murphi_b_untracked_release`` put untracked slots 1 to 8 cycles behind tracked ones and between them at near line rate. With the buddy read, the hold and the forward to both buckets, every run passed at its first attempt, so the change has brought no counterexample and no new model test.
 
 These points were decided while writing the table model:
 
-- A memory read in the cycle in which the same memory is written returns the old word, so an operation accepted 6 cycles after a late writer depends on the forward and not on the RAM. The late-write register must hold its word until cycle 8 of its writer, and the model fails when it is held only to cycle 7.
+- A memory read in the cycle in which the same memory is written returns the old word. Before the buddy read, an operation accepted 6 cycles after a late writer depended on the forward and the register was held to cycle 8. No operation is now accepted 6 cycles after a late writer, so the register is held to cycle 7 of its writer, and the model fails in 14,165 states when it is held only to cycle 6.
+- Every operation, an untracked release included, uses port A of every way's RAMs in its cycle 0, so the hold applies to every operation class. Without the hold the main run fails with "two accesses on one table RAM port in a cycle".
 - The handle and link words of a released slot are dead from the release's cycle 3, and the model treats them as unknown until they are written again, which is stricter than "written since the last reset".
 - An operation in flight at a core reset loses its frame RAM writes as well as its table writes. In the device they would land during the sweep, before any slot is appended again.
 - A slot is promised when the frame counter advances in cycle 3 and stored with the result in cycle 6, and the next lookup reaches its cycle 3 only after that, so the merge's room check never has more than one promised slot to count.

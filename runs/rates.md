@@ -137,3 +137,86 @@ repeat gap 1000 us, 5 unique taps (B)        160000    80000       0       0    
 - With five unique taps the table holds 7,444 entries and the rate peaks at 3.75e-2 at 538 us. The review's estimate was 5.3 %.
 - New digests are untracked at step 2 at most 23 times in 160,000 frames, so step 4 accounts for nearly every untracked frame at gaps over 50 us.
 - At a gap of 1 ms, 16 cycles under W, no repeat was untracked in either setting. We have not worked out why the rate falls from 900 us to 1 ms, and took the figures as the model gives them.
+
+## Companion in the buddy bucket
+
+A companion may now take a way of the buddy bucket when its primary's bucket is full (design review B1, B2, B5). We ran the repeat gap sweep on the model of release 1.0 (commit 3c71017, exported with `git archive`, with the sweep printout of e83c6a5 copied in) and on the model of e83c6a5, each on seeds 1 to 6, with `python3 -m pdmodel rates --seed N --packets 40000 --only 'repeat gap'` and three runs at a time. Each run took 138 to 157 s. The printout now gives the step-2 frames that are not repeats (new at 2) and the fraction of repeats untracked at step 2 or 4 (repeats 2+4). Release 1.0 on seed 1 gives the same step-2 and step-4 counts as the sweep above.
+
+Release 1.0, seed 1:
+
+```
+Repeat gap sweep: variant B, 64-byte frames at line rate, W = 1 ms, every packet sent again on its own tap after the gap.
+Repeats are the frames sent again. Untracked frames are counted by the lookup step that left them untracked: step 2 with
+all four candidate buckets full, step 4 with no free way for the companion. New at 2 are step-2 frames that are not repeats,
+and repeats at 2+4 is the fraction of repeats untracked at either step.
+scenario                                     frames  repeats  step 2  new at 2  step 4   repeats 2+4 missed rate entries
+------------------------------------------------------------------------------------------------------------------------
+repeat gap 7 us, copies on tap 4 (B)         160000    64000       0         0       0      0.00e+00    0.00e+00    5956
+repeat gap 20 us, copies on tap 4 (B)        160000    64000       0         0       2      3.13e-05    0.00e+00    5956
+repeat gap 50 us, copies on tap 4 (B)        160000    64000       2         1      25      3.28e-04    1.56e-04    5956
+repeat gap 100 us, copies on tap 4 (B)       160000    64000       3         2      92      1.11e-03    6.87e-04    5956
+repeat gap 200 us, copies on tap 4 (B)       160000    64000       0         0     281      3.52e-03    1.78e-03    5956
+repeat gap 300 us, copies on tap 4 (B)       160000    64000       1         1     506      6.41e-03    3.00e-03    5955
+repeat gap 538 us, copies on tap 4 (B)       160000    64000       0         0     769      1.02e-02    4.66e-03    5956
+repeat gap 700 us, copies on tap 4 (B)       160000    64000       0         0     674      8.84e-03    4.59e-03    5956
+repeat gap 900 us, copies on tap 4 (B)       160000    64000       0         0     237      3.66e-03    1.81e-03    5956
+repeat gap 1000 us, copies on tap 4 (B)      160000    64000       0         0       0      0.00e+00    0.00e+00    5956
+repeat gap 7 us, 5 unique taps (B)           160000    80000       4         2       4      7.50e-05    0.00e+00    7445
+repeat gap 20 us, 5 unique taps (B)          160000    80000      15         8      12      2.37e-04    0.00e+00    7445
+repeat gap 50 us, 5 unique taps (B)          160000    80000      23        13      88      1.22e-03    0.00e+00    7445
+repeat gap 100 us, 5 unique taps (B)         160000    80000      19        14     387      4.90e-03    0.00e+00    7443
+repeat gap 200 us, 5 unique taps (B)         160000    80000      22        19    1040      1.30e-02    0.00e+00    7444
+repeat gap 300 us, 5 unique taps (B)         160000    80000      11        11    1755      2.19e-02    0.00e+00    7445
+repeat gap 538 us, 5 unique taps (B)         160000    80000       0         0    3002      3.75e-02    0.00e+00    7444
+repeat gap 700 us, 5 unique taps (B)         160000    80000       0         0    2745      3.43e-02    0.00e+00    7445
+repeat gap 900 us, 5 unique taps (B)         160000    80000       0         0    1393      1.74e-02    0.00e+00    7445
+repeat gap 1000 us, 5 unique taps (B)        160000    80000       0         0       0      0.00e+00    0.00e+00    7445
+(157 s)
+```
+
+Buddy, seed 1:
+
+```
+Repeat gap sweep: variant B, 64-byte frames at line rate, W = 1 ms, every packet sent again on its own tap after the gap.
+Repeats are the frames sent again. Untracked frames are counted by the lookup step that left them untracked: step 2 with
+all four candidate buckets full, step 4 with no free way for the companion. New at 2 are step-2 frames that are not repeats,
+and repeats at 2+4 is the fraction of repeats untracked at either step.
+scenario                                     frames  repeats  step 2  new at 2  step 4   repeats 2+4 missed rate entries
+------------------------------------------------------------------------------------------------------------------------
+repeat gap 7 us, copies on tap 4 (B)         160000    64000       0         0       0      0.00e+00    0.00e+00    5956
+repeat gap 20 us, copies on tap 4 (B)        160000    64000       0         0       2      3.13e-05    0.00e+00    5956
+repeat gap 50 us, copies on tap 4 (B)        160000    64000       2         1       6      7.81e-05    6.25e-05    5956
+repeat gap 100 us, copies on tap 4 (B)       160000    64000       2         1       6      9.38e-05    6.25e-05    5957
+repeat gap 200 us, copies on tap 4 (B)       160000    64000       0         0      39      5.31e-04    1.88e-04    5957
+repeat gap 300 us, copies on tap 4 (B)       160000    64000       1         1      66      8.28e-04    4.38e-04    5957
+repeat gap 538 us, copies on tap 4 (B)       160000    64000       0         0     162      2.25e-03    1.09e-03    5956
+repeat gap 700 us, copies on tap 4 (B)       160000    64000       0         0      44      6.41e-04    2.50e-04    5957
+repeat gap 900 us, copies on tap 4 (B)       160000    64000       0         0       2      3.13e-05    0.00e+00    5956
+repeat gap 1000 us, copies on tap 4 (B)      160000    64000       0         0       0      0.00e+00    0.00e+00    5956
+repeat gap 7 us, 5 unique taps (B)           160000    80000       4         2       2      5.00e-05    0.00e+00    7445
+repeat gap 20 us, 5 unique taps (B)          160000    80000      12         6       2      1.00e-04    0.00e+00    7445
+repeat gap 50 us, 5 unique taps (B)          160000    80000      22        14      30      4.75e-04    0.00e+00    7445
+repeat gap 100 us, 5 unique taps (B)         160000    80000      21        14      91      1.22e-03    0.00e+00    7445
+repeat gap 200 us, 5 unique taps (B)         160000    80000      30        23     236      3.04e-03    0.00e+00    7445
+repeat gap 300 us, 5 unique taps (B)         160000    80000      20        20     458      5.73e-03    0.00e+00    7445
+repeat gap 538 us, 5 unique taps (B)         160000    80000       2         2     796      9.95e-03    0.00e+00    7445
+repeat gap 700 us, 5 unique taps (B)         160000    80000       0         0     400      5.00e-03    0.00e+00    7445
+repeat gap 900 us, 5 unique taps (B)         160000    80000       0         0      91      1.14e-03    0.00e+00    7445
+repeat gap 1000 us, 5 unique taps (B)        160000    80000       0         0       0      0.00e+00    0.00e+00    7445
+(141 s)
+```
+
+Worst row of each sweep:
+
+| Seed | Step 2, 1.0 | Step 2, buddy | Repeats 2+4, 1.0 | Repeats 2+4, buddy | Missed rate, 1.0 | Missed rate, buddy |
+|---|---|---|---|---|---|---|
+| 1 | 23 | 30 | 3.75e-02 | 9.95e-03 | 4.66e-03 | 1.09e-03 |
+| 2 | 29 | 34 | 3.63e-02 | 9.01e-03 | 5.19e-03 | 1.03e-03 |
+| 3 | 28 | 28 | 3.73e-02 | 9.23e-03 | 4.19e-03 | 7.81e-04 |
+| 4 | 35 | 31 | 3.76e-02 | 9.69e-03 | 4.75e-03 | 6.56e-04 |
+| 5 | 34 | 34 | 3.72e-02 | 8.66e-03 | 4.78e-03 | 7.19e-04 |
+| 6 | 30 | 38 | 3.70e-02 | 8.43e-03 | 4.66e-03 | 1.03e-03 |
+
+- The step-2 ceiling of 43 was set from the release 1.0 runs alone (mean 29.8, standard deviation 4.4, plus three standard deviations) before the buddy runs were read. The buddy stays under it on every seed (38 at worst, mean 32.5).
+- The bar of row B5 is missed. The worst fraction of repeats untracked is 9.95e-3 against 3.8e-3, and the worst fraction of copies missed 1.09e-3 against 4.7e-4. The buddy gains a factor of 3.8 and 4.8 where 10 was asked.
+- Not run: the scenario list of `make rates` on all six seeds (only seed 1, below), and variant A in the sweep, which has no fifth tap.
