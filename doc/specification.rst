@@ -455,7 +455,7 @@ The Murphi table model is extended before the table RTL changes. It runs the pip
 - one subtable of one bucket of 3 ways, so that a primary, its companion and another digest's primary fill the bucket and a second frame finds it full (with one bucket there is no buddy to take a companion, but port A is still read in cycle 0)
 - 2 tags and up to 6 frames, three of them identical frames on one tap, so that a chain of three forms, a copy matches a frame older than the newest, and a chain shrinks to one frame and grows again
 - a wheel of 4 slots whose numbers are reused, so that a pointer or link left naming a released slot is caught
-- operations accepted 4, 5, 6 and 7 cycles apart, and a core reset at any cycle, after which the frame RAM keeps its contents
+- operations accepted 4, 5, 6 and 7 cycles apart (6 only behind an operation that does not write late), and a core reset at any cycle, after which the frame RAM keeps its contents
 - two more runs with buckets of 2 ways, one with two subtables whose buckets have the same index and one with two buckets in one subtable and a single tag, so that a forward is checked against its subtable and bucket as well as its way (design review, row D3)
 - a run with one subtable of two buckets of one way each, which are each other's buddies, and one tag in each bucket, so that a companion lands in the buddy, a later new digest is untracked at step 2, a repeat finds both buckets full and is untracked at step 4, a late write into the buddy is forwarded to operations 4 and 5 cycles behind, and one offered 6 cycles behind is held (design review, row B1)
 

@@ -220,3 +220,14 @@ Worst row of each sweep:
 - The step-2 ceiling of 43 was set from the release 1.0 runs alone (mean 29.8, standard deviation 4.4, plus three standard deviations) before the buddy runs were read. The buddy stays under it on every seed (38 at worst, mean 32.5).
 - The bar of row B5 is missed. The worst fraction of repeats untracked is 9.95e-3 against 3.8e-3, and the worst fraction of copies missed 1.09e-3 against 4.7e-4. The buddy gains a factor of 3.8 and 4.8 where 10 was asked.
 - Not run: the scenario list of `make rates` on all six seeds (only seed 1, below), and variant A in the sweep, which has no fifth tap.
+
+Scenario list of `make rates` on the model of e83c6a5 (`python3 -m pdmodel rates --seed 1 --packets 40000`, 259 s with the sweep). Only the rows that differ from the runs above are shown, with the row behind the table-rate figure. The two scenarios that send every frame twice in variant B lose fewer frames, and the operation counts of the chains scenarios move by under 0.02 M cycles/s, because the model now counts a late write against a following operation on either bucket of the pair. The figure used in the table-rate derivation, 4.15 M/s of operations behind a late write in "taps in phase", is unchanged.
+
+```
+chains: every packet twice, 100%, 64 B (B)            50000    40000     10000        0    0.00e+00         0     29860
+chains: full table (B), every frame twice, 64 B      160000   160000         0        0    0.00e+00        60    127860
+chains: every packet twice, 100%, 64 B              10.42   0.74   0.00      41.66      41.68    4467      2
+chains: every packet twice, 100%, 64 B (B)          13.39   0.74   0.00      53.57      53.58    5956      2
+chains: full table (B), every frame twice, 64 B     14.88   0.00   0.00      59.54      59.54    7445      2
+unique, then identical, taps in phase, 64 B (B)     14.88   5.52   4.15      59.52      71.97    7445   1489
+```
