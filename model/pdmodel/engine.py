@@ -14,6 +14,12 @@ MAX_LEN_FIELD = 2047
 SWEEP_CYCLES = 2048
 CYCLES_PER_MS = 93750
 
+# Table rules. "buddy" is the default, and the others move a new primary or a companion to study
+# the untracked repeats. "group" reads four buckets per subtable, more than the table RAMs give in
+# cycle 0, so it exists only in the model.
+RULES = ("buddy", "pair", "commit", "reserve", "group")
+RESERVE_LOAD = 6          # pair load from which a new primary avoids the pair
+
 # entry kinds, bits 71:70 of a table way
 EMPTY, SINGLE, CHAINED, COMPANION = 0, 1, 2, 3
 NONE_FLAG = 1 << 13
@@ -139,7 +145,8 @@ class Slot(NamedTuple):
 class Primary:
     """A digest's primary entry. A single primary names its one frame and the taps that
     have matched it, and a chained one names the newest frame and its companion's way,
-    with buddy set when the companion is in the buddy bucket."""
+    with buddy set when the companion is in the buddy bucket. Under the group rule buddy is
+    the companion's bucket offset in the group, 0 to 3."""
 
     __slots__ = ("kind", "tag", "newest", "taps", "companion", "buddy", "count", "frames")
 
@@ -175,11 +182,14 @@ class Companion:
 
 
 class Engine:
-    def __init__(self, variant="A", audit=False):
+    def __init__(self, variant="A", audit=False, rule="buddy"):
         if variant not in ("A", "B"):
             raise ValueError("variant must be A or B")
+        if rule not in RULES:
+            raise ValueError("rule must be one of %s" % ", ".join(RULES))
         self.variant = variant
         self.audit = audit
+        self.rule = rule
         self.taps = regs.variant_taps(variant)
         self.tools = regs.variant_tools(variant)
 
@@ -218,6 +228,9 @@ class _Run:
     def __init__(self, engine, frames, registers, window, holds, digests, tools, resets, stop):
         self.variant = engine.variant
         self.audit = engine.audit
+        self.rule = engine.rule
+        self.span = 3 if engine.rule == "group" else 1     # companion offsets from the primary's bucket
+        self.shift = 2 if engine.rule == "group" else 1    # bucket index to pair or group
         self.taps = set(engine.taps)
         self.frames = frames
         self.registers = registers
@@ -250,7 +263,7 @@ class _Run:
         self.stats = {"operations": 0, "late_writes": 0, "late_then_same_bucket": 0,
                       "peak_entries": 0, "peak_chain": 0, "companions": 0, "buddy_companions": 0,
                       "untracked_step": {}}     # frame: lookup step that left it untracked, 2 or 4
-        self.late = None          # (subtable, bucket pair) of the previous operation's late write
+        self.late = None          # (subtable, bucket pair or group) of the previous operation's late write
         self.bins = {}            # per millisecond of key: operations, late writes, late then same bucket
 
         resets = deque(resets)
@@ -366,13 +379,14 @@ class _Run:
 
     def operation(self, buckets, key):
         """Count a table operation and whether it reads the bucket that the one before writes late.
-        An operation reads each bucket with its buddy, so buckets are compared by pair."""
+        An operation reads each bucket with its buddy, so buckets are compared by pair, or by group
+        under the group rule."""
         figures = self.bins.get(key // CYCLES_PER_MS)
         if figures is None:
             figures = self.bins[key // CYCLES_PER_MS] = [0, 0, 0]
         figures[0] += 1
         self.stats["operations"] += 1
-        if self.late is not None and self.late in [(s, b >> 1) for s, b in buckets]:
+        if self.late is not None and self.late in [(s, b >> self.shift) for s, b in buckets]:
             self.stats["late_then_same_bucket"] += 1
             figures[2] += 1
         self.late = None
@@ -440,8 +454,8 @@ class _Run:
 
         # a new digest goes to the least-loaded candidate bucket, ties to the lowest subtable
         loads = [sum(entry is not None for entry in row) for row in rows]
-        chosen = loads.index(min(loads))
-        if loads[chosen] == WAYS:
+        chosen = self.place(buckets, loads)
+        if chosen is None:
             self.stats["untracked_step"][i] = 2
             self.survive(i, tap, time, tool, None)
             return
@@ -454,6 +468,27 @@ class _Run:
             primary.frames = [[slot, 1 << tap]]
             self.check_digest(primary, (chosen, buckets[chosen][1], way))
 
+    def place(self, buckets, loads):
+        """Subtable for a new primary among the candidates with a free way, or None."""
+        open_subtables = [s for s in range(SUBTABLES) if loads[s] < WAYS]
+        if not open_subtables:
+            return None
+        if self.rule in ("buddy", "group"):
+            return min(open_subtables, key=lambda s: (loads[s], s))
+        pair_loads = [loads[s] + sum(entry is not None for entry in self.row(s, b ^ 1))
+                      for s, b in buckets]
+        if self.rule == "pair":
+            return min(open_subtables, key=lambda s: (pair_loads[s], s))
+
+        # commit: a single primary also holds a claim on a way for the companion that its repeat will need
+        if self.rule == "commit":
+            singles = [sum(entry is not None and entry.kind == SINGLE
+                           for entry in self.row(s, b) + self.row(s, b ^ 1)) for s, b in buckets]
+            return min(open_subtables, key=lambda s: (pair_loads[s] + singles[s], s))
+
+        # reserve: a filling pair keeps its last free ways for companions while another bucket has room
+        return min(open_subtables, key=lambda s: (pair_loads[s] >= RESERVE_LOAD, loads[s], s))
+
     def lookup_single(self, i, tap, time, tool, primary, row, location):
         if not primary.taps >> tap & 1:
             primary.taps |= 1 << tap
@@ -465,9 +500,9 @@ class _Run:
         # the second live frame needs a companion, in the primary's bucket or else its buddy
         s, b, _ = location
         buddy = 0
-        if None not in row:
-            row = self.row(s, b ^ 1)
-            buddy = 1
+        while None not in row and buddy < self.span:
+            buddy += 1
+            row = self.row(s, b ^ buddy)
         if None not in row:
             self.stats["untracked_step"][i] = 4
             self.survive(i, tap, time, tool, None)
@@ -502,7 +537,7 @@ class _Run:
             else:
                 # the next frame comes from the link RAM, so this write is made late
                 pointers[tap] = self.read_link(frame_slot)
-                self.late = (s, b >> 1)
+                self.late = (s, b >> self.shift)
                 self.stats["late_writes"] += 1
                 self.figures[1] += 1
             self.audit_match(primary, frame_slot, tap)
@@ -594,9 +629,10 @@ class _Run:
         self.check_pair(location)
 
     def check_pair(self, location):
-        """Every companion in a bucket and its buddy is named by exactly one chained primary of the pair."""
+        """Every companion in a bucket and its buddy is named by exactly one chained primary of the pair,
+        or of the group under the group rule."""
         s, b, _ = location
-        pair = {b: self.row(s, b), b ^ 1: self.row(s, b ^ 1)}
+        pair = {b ^ offset: self.row(s, b ^ offset) for offset in range(self.span + 1)}
         owners = {}
         for bucket, row in pair.items():
             for w, entry in enumerate(row):

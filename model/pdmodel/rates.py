@@ -151,14 +151,14 @@ def build(scenario, packets, rng):
             [repeats[i] for i in order])
 
 
-def measure(scenario, packets, seed):
+def measure(scenario, packets, seed, rule="buddy"):
     rng = new_rng(seed, scenario.name)
     frames, owner, sent, marked, repeats = build(scenario, packets, rng)
     writes = []
     if scenario.window != regs.W_MAX:
         # written long before traffic so the ramp down has ended
         writes.append(RegWrite(-8 * regs.W_MAX, regs.WINDOW, scenario.window))
-    result = Engine(scenario.variant).run(frames, writes)
+    result = Engine(scenario.variant, rule=rule).run(frames, writes)
     # a copy that took a slot of its own was not caught, whatever admission then did with it
     survivors = [0] * len(sent)
     for frame, due in enumerate(result.dues):
@@ -200,7 +200,7 @@ def scenarios(selected, args, out):
     rows = []
     for scenario in selected:
         packets = max(1, int(args.packets * scenario.share))
-        row = measure(scenario, packets, args.seed)
+        row = measure(scenario, packets, args.seed, args.rule)
         rows.append((scenario, row))
         print("%-50s %8d %8d %9d %8d %11.2e %9d %9d" % (
             scenario.name, row["frames"], row["packets"], row["duplicates"], row["missed"], row["rate"],
@@ -237,7 +237,7 @@ def sweep_repeat_gap(sweep, args, out):
     print("-" * len(header), file=out)
     for scenario in sweep:
         packets = max(1, int(args.packets * scenario.share))
-        row = measure(scenario, packets, args.seed)
+        row = measure(scenario, packets, args.seed, args.rule)
         print("%-42s %8d %8d %7d %9d %7d %13.2e %11.2e %7d" % (
             scenario.name, row["frames"], row["repeats"], row["step2"], row["step2"] - row["repeats_step2"],
             row["step4"], (row["repeats_step2"] + row["repeats_step4"]) / row["repeats"], row["rate"],
@@ -255,6 +255,8 @@ def main(args):
     command = "python3 -m pdmodel rates --seed %d --packets %d" % (args.seed, args.packets)
     if args.only:
         command += " --only '%s'" % args.only
+    if args.rule != "buddy":
+        command += " --rule %s" % args.rule
     print("command: %s" % command, file=out)
     print("seed: %d" % args.seed, file=out)
     begin = time.time()
