@@ -17,7 +17,7 @@ CYCLES_PER_MS = 93750
 # Table rules. "buddy" is the default, and the others move a new primary or a companion to study
 # the untracked repeats. "group" reads four buckets per subtable, more than the table RAMs give in
 # cycle 0, so it exists only in the model.
-RULES = ("buddy", "pair", "commit", "reserve", "group")
+RULES = ("buddy", "pair", "commit", "spread", "reserve", "group")
 RESERVE_LOAD = 6          # pair load from which a new primary avoids the pair
 
 # entry kinds, bits 71:70 of a table way
@@ -481,7 +481,7 @@ class _Run:
             return min(open_subtables, key=lambda s: (pair_loads[s], s))
 
         # commit: a single primary also holds a claim on a way for the companion that its repeat will need
-        if self.rule == "commit":
+        if self.rule in ("commit", "spread"):
             singles = [sum(entry is not None and entry.kind == SINGLE
                            for entry in self.row(s, b) + self.row(s, b ^ 1)) for s, b in buckets]
             return min(open_subtables, key=lambda s: (pair_loads[s] + singles[s], s))
@@ -500,6 +500,10 @@ class _Run:
         # the second live frame needs a companion, in the primary's bucket or else its buddy
         s, b, _ = location
         buddy = 0
+        # spread: the companion takes the emptier bucket of the pair, so that both stay open to new primaries
+        if self.rule == "spread" and self.row(s, b ^ 1).count(None) > row.count(None):
+            row = self.row(s, b ^ 1)
+            buddy = 1
         while None not in row and buddy < self.span:
             buddy += 1
             row = self.row(s, b ^ buddy)

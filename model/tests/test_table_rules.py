@@ -20,7 +20,7 @@ def test_unknown_rule_is_refused(pd):
 
 
 @pytest.mark.parametrize("rule, subtable", [
-    ("buddy", 0), ("reserve", 0), ("group", 0), ("pair", 1), ("commit", 1)])
+    ("buddy", 0), ("reserve", 0), ("group", 0), ("pair", 1), ("commit", 1), ("spread", 1)])
 def test_pair_load_moves_new_primary(pd, rule, subtable):
     """A primary in bucket 4 of subtable 0 makes its buddy, bucket 5, the fuller pair. The bucket
     rules still place the next digest there, and the pair rules move it to subtable 1."""
@@ -70,5 +70,24 @@ def test_group_companion_beyond_buddy(pd):
 
     res = run(pd, frames + copies, "group")
     assert counter(res, "UNTRACKED", 0) == 0
+    assert counter(res, "DUP_DROP", 1) == 2
+    assert res.entries == {}
+
+
+@pytest.mark.parametrize("rule, companion, low", [
+    ("commit", (0, 4, 1), 1), ("spread", (0, 5, 0), 1 << 2 | 0)])
+def test_spread_companion_takes_emptier_bucket(pd, rule, companion, low):
+    """The repeat of a digest in bucket 4 needs a companion. Bucket 4 has three free ways and its
+    buddy four, so the spread rule puts the companion in the buddy, where the others keep it in
+    the primary's bucket. Both chains end empty."""
+    digest = bucket_digest((4, 20, 30, 40), 1)
+    data = craft_frame(digest)
+    frames = [pd.Frame(0, START, data), pd.Frame(0, START + 1_000, data)]
+    copies = [pd.Frame(1, START + 2_000 + 100 * k, retag(data, 1)) for k in range(2)]
+    middle = run(pd, frames, rule, stop=START + 1_500)
+    assert middle.entries[(0, 4, 0)] == primary_word(CHAINED, digest, 1, low)
+    assert middle.entries[companion] >> 70 == COMPANION
+
+    res = run(pd, frames + copies, rule)
     assert counter(res, "DUP_DROP", 1) == 2
     assert res.entries == {}
