@@ -5,6 +5,7 @@ module table_tb;
 
   parameter byte VARIANT = "A";
   parameter int  RANDOM_OPS = 20000;
+  parameter bit  BUDDY_ONLY = 1'b0;       // the buddy cases alone, for the planted run
 
   localparam bit RANKED  = (VARIANT == "B");
   localparam int NTAPS   = RANKED ? 5 : 4;
@@ -500,14 +501,20 @@ module table_tb;
   // ONE ACCESS PER TABLE RAM PORT
   // Both ports of every table RAM read in cycle 0 of an operation, the cycle after it is
   // accepted, so a write on either port in that cycle is a second access.
+  int port_conflicts = 0;
+
   always @(negedge clk)
     if (!rst && cycle == accepted_at + 1)
       for (int s = 0; s < SUBTABLES; s++)
         for (int w = 0; w < WAYS; w++) begin
-          if (dut.a_we[WAYS*s+w])
+          if (dut.a_we[WAYS*s+w]) begin
+            port_conflicts++;
             fail($sformatf("table RAM port A of subtable %0d way %0d: a read and a write in one cycle", s, w));
-          if (dut.b_we[WAYS*s+w])
+          end
+          if (dut.b_we[WAYS*s+w]) begin
+            port_conflicts++;
             fail($sformatf("table RAM port B of subtable %0d way %0d: a read and a write in one cycle", s, w));
+          end
         end
 
   // WRITES SEEN AT THE RAM PORTS
@@ -1344,14 +1351,18 @@ module table_tb;
     if (busy_cycles != BUCKETS)
       fail($sformatf("first sweep took %0d cycles", busy_cycles));
 
-    directed();
-    forward_by_address();
+    if (!BUDDY_ONLY) begin
+      directed();
+      forward_by_address();
+    end
     buddy_cases();
-    sweep(1'b0);
-    random_mix(RANDOM_OPS / 2, 1'b0);
-    sweep(1'b0);
-    random_mix(RANDOM_OPS / 2, 1'b1);
-    read_back();
+    if (!BUDDY_ONLY) begin
+      sweep(1'b0);
+      random_mix(RANDOM_OPS / 2, 1'b0);
+      sweep(1'b0);
+      random_mix(RANDOM_OPS / 2, 1'b1);
+      read_back();
+    end
 
     if (checked < RANDOM_OPS)
       fail($sformatf("only %0d results checked", checked));
@@ -1362,9 +1373,9 @@ module table_tb;
                          side != 0 ? "buddy" : "own bucket", gap));
     if (holds == 0)
       fail("no operation was held after a late writer");
-    $display("table_tb %s: %0d results checked, %0d late writes, %0d/%0d on the bucket and %0d/%0d on the buddy 4/5 cycles after them, %0d held, %0d chains, %0d companions in the buddy, %0d without a way, %0d replacements, %0d errors",
+    $display("table_tb %s: %0d results checked, %0d late writes, %0d/%0d on the bucket and %0d/%0d on the buddy 4/5 cycles after them, %0d held, %0d chains, %0d companions in the buddy, %0d without a way, %0d replacements, %0d table RAM port conflicts, %0d errors",
              VARIANT == "B" ? "B" : "A", checked, late_writes, forwarded[4][0], forwarded[5][0], forwarded[4][1],
-             forwarded[5][1], holds, chains, buddy_companions, untracked_companions, replacements, errors);
+             forwarded[5][1], holds, chains, buddy_companions, untracked_companions, replacements, port_conflicts, errors);
     if (errors == 0) $display("1 passed, 0 failed"); else $display("0 passed, 1 failed");
     $finish;
   end
