@@ -19,7 +19,7 @@ module table_tb;
   logic                  sweep_start = 1'b0;
   logic                  sweep_busy;
   logic                  op_valid = 1'b0;
-  logic                  op_ready;
+  logic                  op_ready, op_hold;
   op_kind_t              op_kind = OP_LOOKUP;
   logic                  op_tracked = 1'b0;
   logic [DIGEST_W-1:0]   op_digest = '0;
