@@ -75,7 +75,12 @@ module pd_table
   // writer, because the buddy read of its follower would meet the late write on port A.
   logic late;                             // cycle 5 of a late writer
 
+`ifdef PD_TABLE_PLANT_NO_HOLD
+  // Planted fault for make unit-table-planted, whose port check must catch it: no hold.
+  assign op_ready = !(sweep_busy || stage[0] || stage[1] || stage[2]);
+`else
   assign op_ready = !(sweep_busy || stage[0] || stage[1] || stage[2] || late);
+`endif
   assign accept   = op_valid && op_ready;
   assign go       = stage[0];
 
