@@ -1245,8 +1245,8 @@ module table_tb;
   // Few tags and buckets, so that digests repeat, chains form and buckets fill. Bucket pools
   // share their first index across subtables, so a late write to one subtable meets reads of the
   // same index in another. With buddies set the second bucket of each pool is the first one's
-  // buddy, so companions often go to the buddy. Debug writes come only with the wheel empty, as in the engine, and
-  // write tags that no lookup uses.
+  // buddy, so companions often go to the buddy. Debug writes come only with the wheel empty, as
+  // in the engine, and write tags that no lookup uses.
   logic [63:0]      pool_high [4];
   logic [9:0]       pool_bucket [SUBTABLES][3];
   logic [LOC_W-1:0] written [$];
