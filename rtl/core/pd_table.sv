@@ -436,7 +436,8 @@ module pd_table
   // is taken from late_word when the operation before writes it late. Every subtable registers
   // what it would write if the subtable priority chose it, so cycle 3 only joins the choice to
   // the write enables.
-  entry_t            prim_q [S], comp_q [S];
+  entry_t            prim_q [S];
+  entry_t            comp_own_q [S], comp_buddy_q [S];  // the companion is their OR
   logic [N-1:0]      prim_way_q [S], free_way_q [S];
   logic [2*N-1:0]    raw_way_q [S];       // companion position unless forwarded, buddy above
   logic [2:0]        spare_low_q [S];     // a second frame's companion reference
@@ -444,7 +445,7 @@ module pd_table
   logic [N-1:0]      a_pick_q [S];        // ways written in cycle 3 if the subtable is chosen
   logic [2*N-1:0]    b_pick_q [S];        // the same for the companion, buddy above
   logic [S-1:0]      hit_q, single_q, chained_q, tap_in_q, free_q, append_q, last_two_q;
-  logic [MAX_TAPS-1:0] comp_at_x_q [S];   // the companion's pointers that name x
+  logic [MAX_TAPS-1:0] at_x_own_q [S], at_x_buddy_q [S];  // the companion's pointers that name x
   logic [S-1:0]      new_digest_q, match_one_q, second_q, empty_q, last_two_sel_q;
   logic [S-1:0]      chosen_q;            // subtable priority: the first hit, or the insert subtable
   logic [S-1:0]      own_newest_q;        // the frame RAM address is the base, not the tap's pointer
@@ -461,9 +462,10 @@ module pd_table
     logic [2*N-1:0]    spare;             // a second frame's companion way, one-hot
     logic [2*N-1:0]    none;
     logic [2*N-1:0]    b_way [N];         // companion write of this way as the primary
+    logic [N-1:0]      b_far;             // the same write is in the buddy
     logic [SLOT_W-1:0] pointed [2*N];
     entry_t            source [2*N];      // the bucket's ways, then the buddy's
-    entry_t            prim, comp;
+    entry_t            prim;
 
     for (genvar w = 0; w < N; w++) begin : g_source
       assign source[w]     = way[s][w];
@@ -491,6 +493,7 @@ module pd_table
     (* keep *) logic [2*N-1:0] hit_raw [N], hit_b [N];
     (* keep *) logic [2*N-1:0] raw_way, b_pick;
     (* keep *) entry_t       comp_part [4];  // bucket ways 0 and 1, 2 and 3, then the buddy's
+    entry_t                  comp_own, comp_buddy;
     (* keep *) logic [SLOT_W-1:0] pointed_low, pointed_high;
     (* keep *) logic         none_low, none_high;
     (* keep *) logic         comp_late;
@@ -501,7 +504,6 @@ module pd_table
     // selected like the companion, so cycle 3 only chooses between link[x] and the old pointer.
     (* keep *) logic [MAX_TAPS-1:0] at_x [2*N];
     (* keep *) logic [MAX_TAPS-1:0] at_x_part [4];
-    logic [MAX_TAPS-1:0] comp_at_x;
 
     // TAP POINTERS OF EVERY POSSIBLE COMPANION
     // From copies of the tap and of x kept beside each way
@@ -552,6 +554,7 @@ module pd_table
       assign late_points[w] = |(points[s][w] & forward[s]);
       assign b_way[w]       = ((lookup_sub[s] || expire_sub[s]) && chained_way[w]) ? points[s][w]
                               : (lookup_sub[s] && single_way[w] && tap_in_way[w]) ? spare : '0;
+      assign b_far[w]       = |b_way[w][2*N-1:N];
 
       assign buddy_valid[w] = (mate.kind != KIND_EMPTY);
       assign buddy_free[w]  = !buddy_valid[w] && &(buddy_valid | ~N'((1 << w) - 1));
@@ -586,7 +589,8 @@ module pd_table
       assign raw_way[c]  = |{hit_raw[0][c], hit_raw[1][c], hit_raw[2][c], hit_raw[3][c]};
       assign b_pick[c]   = |{hit_b[0][c], hit_b[1][c], hit_b[2][c], hit_b[3][c]};
     end
-    assign b_buddy[s] = |b_pick[2*N-1:N];
+    // from each way's own flag, so the port B address bit waits for the hit alone
+    assign b_buddy[s] = |(hits & b_far);
 
     for (genvar h = 0; h < 4; h++) begin : g_part
       assign comp_part[h] = (raw_way[2*h] ? source[2*h] : '0) | (raw_way[2*h+1] ? source[2*h+1] : '0);
@@ -596,8 +600,10 @@ module pd_table
     assign comp_late    = |late_raw;
     assign prim         = (hits[0] ? way[s][0] : '0) | (hits[1] ? way[s][1] : '0)
                           | (hits[2] ? way[s][2] : '0) | (hits[3] ? way[s][3] : '0);
-    assign comp         = comp_part[0] | comp_part[1] | comp_part[2] | comp_part[3] | (comp_late ? late_word : '0);
-    assign comp_at_x    = at_x_part[0] | at_x_part[1] | at_x_part[2] | at_x_part[3] | (comp_late ? late_at_x : '0);
+    // The companion's bucket and buddy halves are registered apart and joined in cycle 3, so
+    // that this select is no deeper than with four ways.
+    assign comp_own     = comp_part[0] | comp_part[1] | (comp_late ? late_word : '0);
+    assign comp_buddy   = comp_part[2] | comp_part[3];
     assign pointed_low  = (hits[0] ? comp_pointed[0] : '0) | (hits[1] ? comp_pointed[1] : '0);
     assign pointed_high = (hits[2] ? comp_pointed[2] : '0) | (hits[3] ? comp_pointed[3] : '0);
     assign none_low     = hits[0] && comp_none[0] || hits[1] && comp_none[1];
@@ -614,8 +620,10 @@ module pd_table
     // Loaded every cycle and used only in cycle 3
     always_ff @(posedge clk) begin
       prim_q[s]       <= prim;
-      comp_q[s]       <= comp;
-      comp_at_x_q[s]  <= comp_at_x;
+      comp_own_q[s]   <= comp_own;
+      comp_buddy_q[s] <= comp_buddy;
+      at_x_own_q[s]   <= at_x_part[0] | at_x_part[1] | (comp_late ? late_at_x : '0);
+      at_x_buddy_q[s] <= at_x_part[2] | at_x_part[3];
       prim_way_q[s]   <= hits;
       raw_way_q[s]    <= raw_way;
       comp_late_q[s]  <= comp_late;
@@ -731,7 +739,7 @@ module pd_table
         comp_way  = raw_way_q[s] | (comp_late_q[s] ? forward[s] : '0);
         free_way  = free_way_q[s];
         prim_word = prim_q[s];
-        comp_word = comp_q[s];
+        comp_word = comp_own_q[s] | comp_buddy_q[s];
         prim_late = prim_late_q[s];
       end
   end
@@ -760,7 +768,7 @@ module pd_table
     logic                keep_kind, keep_low;
 
     assign p    = prim_q[s];
-    assign c    = comp_q[s];
+    assign c    = comp_own_q[s] | comp_buddy_q[s];
     assign taps = p.low;
     for (genvar u = 0; u < MAX_TAPS; u++) begin : g_nones
       assign nones[u] = c[POINTER_W*u + SLOT_W];
@@ -800,7 +808,7 @@ module pd_table
       assign to_y     = lookup_sub[s] && !tap_bit_sub[s][u] && (single_q[s] ? taps[u] : append_q[s] && old[SLOT_W]);
       assign to_first = lookup_sub[s] && !tap_bit_sub[s][u] && single_q[s] && !taps[u];
       assign keep     = !to_none && !to_y && !to_first && !clear;
-      assign to_lx    = expire_sub[s] && !clear && comp_at_x_q[s][u];
+      assign to_lx    = expire_sub[s] && !clear && (at_x_own_q[s][u] || at_x_buddy_q[s][u]);
       assign moved    = (to_y ? y_sub[s] : '0) | (to_first ? p.newest : '0) | (keep ? old[SLOT_W-1:0] : '0);
       assign next_pointer[u] = to_lx ? {1'b0, lx_sub[s]} : {to_none || keep && old[SLOT_W], moved};
     end
