@@ -367,9 +367,10 @@ module pd_table
         way[s][w]       <= e;
         buddy_way[s][w] <= buddy_q[s][w];
         terms[s][w]     <= t;
+        // A companion is never in its primary's own way, so that position is left out.
         for (int c = 0; c < 2 * N; c++) begin
-          points[s][w][c]     <= (e.low[2:0] == 3'(c));
-          raw_points[s][w][c] <= (e.low[2:0] == 3'(c)) && !forward_now[s][c];
+          points[s][w][c]     <= (e.low[2:0] == 3'(c)) && c != w;
+          raw_points[s][w][c] <= (e.low[2:0] == 3'(c)) && c != w && !forward_now[s][c];
         end
       end
     end
@@ -492,8 +493,8 @@ module pd_table
     (* keep *) logic [N-1:0] hits, hit_single, hit_chained, hit_tap_in, hit_last_two, hit_late, late_raw;
     (* keep *) logic [2*N-1:0] hit_raw [N], hit_b [N];
     (* keep *) logic [2*N-1:0] raw_way, b_pick;
-    (* keep *) entry_t       comp_part [4];  // bucket ways 0 and 1, 2 and 3, then the buddy's
     entry_t                  comp_own, comp_buddy;
+    logic [2:0]              partial_of [N];
     (* keep *) logic [SLOT_W-1:0] pointed_low, pointed_high;
     (* keep *) logic         none_low, none_high;
     (* keep *) logic         comp_late;
@@ -537,8 +538,9 @@ module pd_table
       /* verilator lint_on UNUSEDSIGNAL */
       (* keep *) logic [2:0] partial;     // the tag compare of slices 1 to 3, nine terms each
 
-      assign stored = way[s][w];
-      assign mate   = buddy_way[s][w];
+      assign stored        = way[s][w];
+      assign mate          = buddy_way[s][w];
+      assign partial_of[w] = partial;
       for (genvar k = 0; k < 3; k++) begin : g_partial
         (* keep *) logic [1:0] quad;
 
@@ -553,7 +555,7 @@ module pd_table
       assign free_way[w]    = !valid[w] && &(valid | ~N'((1 << w) - 1));
       assign late_points[w] = |(points[s][w] & forward[s]);
       assign b_way[w]       = ((lookup_sub[s] || expire_sub[s]) && chained_way[w]) ? points[s][w]
-                              : (lookup_sub[s] && single_way[w] && tap_in_way[w]) ? spare : '0;
+                              : (lookup_sub[s] && single_way[w] && tap_in_way[w]) ? spare & ~(2*N)'(1 << w) : '0;
       assign b_far[w]       = |b_way[w][2*N-1:N];
 
       assign buddy_valid[w] = (mate.kind != KIND_EMPTY);
@@ -593,17 +595,46 @@ module pd_table
     assign b_buddy[s] = |(hits & b_far);
 
     for (genvar h = 0; h < 4; h++) begin : g_part
-      assign comp_part[h] = (raw_way[2*h] ? source[2*h] : '0) | (raw_way[2*h+1] ? source[2*h+1] : '0);
       assign at_x_part[h] = (raw_way[2*h] ? at_x[2*h] : '0) | (raw_way[2*h+1] ? at_x[2*h+1] : '0);
     end
 
+    // Each slice column selects its 18 bits of the primary and the companion with its own copy
+    // of the hit, made from a copy of loc_bit kept beside it, so that no hit net spans the four
+    // EBR groups. The companion's bucket and buddy halves are registered apart and joined in
+    // cycle 3, so that this select is no deeper than with four ways.
+    for (genvar k = 0; k < SLICES; k++) begin : g_column
+      logic [N-1:0]            near_loc;
+      (* keep *) logic [N-1:0] near_hits;
+      (* keep *) logic [2*N-1:0] near_way;
+      (* keep *) logic         near_late;
+
+      (* keep *) always_ff @(posedge clk)
+        if (go)
+          near_loc <= (in_kind == OP_LOOKUP || in_kind == OP_RELEASE && !in_tracked || in_loc[LOC_W-1 -: 2] != 2'(s))
+                      ? '0 : N'(1) << in_loc[1:0];
+
+      for (genvar w = 0; w < N; w++) begin : g_hit
+        assign near_hits[w] = &partial_of[w] || near_loc[w];
+      end
+      for (genvar c = 0; c < 2 * N; c++) begin : g_position
+        assign near_way[c] = |{near_hits[0] && raw_points[s][0][c], near_hits[1] && raw_points[s][1][c],
+                               near_hits[2] && raw_points[s][2][c], near_hits[3] && raw_points[s][3][c]};
+      end
+      assign near_late = |(near_hits & late_points);
+
+      always_comb begin
+        prim[18*k +: 18]       = '0;
+        comp_own[18*k +: 18]   = near_late ? late_word[18*k +: 18] : '0;
+        comp_buddy[18*k +: 18] = '0;
+        for (int c = 0; c < N; c++) begin
+          prim[18*k +: 18]       |= near_hits[c] ? way[s][c][18*k +: 18] : '0;
+          comp_own[18*k +: 18]   |= near_way[c] ? source[c][18*k +: 18] : '0;
+          comp_buddy[18*k +: 18] |= near_way[N+c] ? source[N+c][18*k +: 18] : '0;
+        end
+      end
+    end
+
     assign comp_late    = |late_raw;
-    assign prim         = (hits[0] ? way[s][0] : '0) | (hits[1] ? way[s][1] : '0)
-                          | (hits[2] ? way[s][2] : '0) | (hits[3] ? way[s][3] : '0);
-    // The companion's bucket and buddy halves are registered apart and joined in cycle 3, so
-    // that this select is no deeper than with four ways.
-    assign comp_own     = comp_part[0] | comp_part[1] | (comp_late ? late_word : '0);
-    assign comp_buddy   = comp_part[2] | comp_part[3];
     assign pointed_low  = (hits[0] ? comp_pointed[0] : '0) | (hits[1] ? comp_pointed[1] : '0);
     assign pointed_high = (hits[2] ? comp_pointed[2] : '0) | (hits[3] ? comp_pointed[3] : '0);
     assign none_low     = hits[0] && comp_none[0] || hits[1] && comp_none[1];
