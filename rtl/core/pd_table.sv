@@ -452,7 +452,7 @@ module pd_table
   logic [S-1:0]      own_newest_q;        // the frame RAM address is the base, not the tap's pointer
   logic [SLOT_W-1:0] base_q [S];          // x for a release, the primary's newest slot otherwise
   logic [S-1:0]      prim_late_q;         // the hit way is the late word's way
-  logic [SLOT_W-1:0] pointed_q [S];       // slot that the tap's pointer names
+  logic [SLOT_W-1:0] pointed_own_q [S], pointed_buddy_q [S];  // slot that the tap's pointer names, as an OR
   logic              any_hit_q, full_q;
   logic [N:1]        fill [S];            // fill[k]: at least k ways valid
   logic [S-1:0]      hit_any;
@@ -495,11 +495,11 @@ module pd_table
     (* keep *) logic [2*N-1:0] raw_way, b_pick;
     entry_t                  comp_own, comp_buddy;
     logic [2:0]              partial_of [N];
-    (* keep *) logic [SLOT_W-1:0] pointed_low, pointed_high;
+    (* keep *) logic [SLOT_W-1:0] pointed_own, pointed_buddy;
     (* keep *) logic         none_low, none_high;
     (* keep *) logic         comp_late;
     // the companion's pointer for the arriving tap and its none flag, for each way as the primary
-    (* keep *) logic [SLOT_W-1:0] comp_pointed [N];
+    (* keep *) logic [SLOT_W-1:0] comp_pointed_own [N], comp_pointed_buddy [N];
     (* keep *) logic [N-1:0] comp_none;
     // A release moves the pointers that name x. The compare is made on every way here and
     // selected like the companion, so cycle 3 only chooses between link[x] and the old pointer.
@@ -564,9 +564,12 @@ module pd_table
       assign newest_is_lx[w] = (stored.newest == lx_sub[s]);
       // From registers only, beside the compare, so the hit selects it in the last two levels.
       always_comb begin
-        comp_pointed[w] = '0;
-        for (int c = 0; c < 2 * N; c++)
-          comp_pointed[w] |= raw_points[s][w][c] ? pointed[c] : '0;
+        comp_pointed_own[w]   = '0;
+        comp_pointed_buddy[w] = '0;
+        for (int c = 0; c < N; c++) begin
+          comp_pointed_own[w]   |= raw_points[s][w][c] ? pointed[c] : '0;
+          comp_pointed_buddy[w] |= raw_points[s][w][N+c] ? pointed[N+c] : '0;
+        end
       end
       assign comp_none[w]    = |(raw_points[s][w] & none);
 
@@ -635,8 +638,15 @@ module pd_table
     end
 
     assign comp_late    = |late_raw;
-    assign pointed_low  = (hits[0] ? comp_pointed[0] : '0) | (hits[1] ? comp_pointed[1] : '0);
-    assign pointed_high = (hits[2] ? comp_pointed[2] : '0) | (hits[3] ? comp_pointed[3] : '0);
+    // The tap's pointer is registered in the same two halves as the companion.
+    always_comb begin
+      pointed_own   = comp_late ? late_pointer[SLOT_W-1:0] : '0;
+      pointed_buddy = '0;
+      for (int w = 0; w < N; w++) begin
+        pointed_own   |= hits[w] ? comp_pointed_own[w] : '0;
+        pointed_buddy |= hits[w] ? comp_pointed_buddy[w] : '0;
+      end
+    end
     assign none_low     = hits[0] && comp_none[0] || hits[1] && comp_none[1];
     assign none_high    = hits[2] && comp_none[2] || hits[3] && comp_none[3];
 
@@ -677,7 +687,8 @@ module pd_table
       second_q[s]       <= lookup_sub[s] && (|hit_single) && (|hit_tap_in) && (!fill[s][N] || !(&buddy_valid));
       empty_q[s]        <= expire_sub[s] && (|hit_single);
       last_two_sel_q[s] <= expire_sub[s] && (|hit_chained) && (|hit_last_two);
-      pointed_q[s]      <= pointed_low | pointed_high | (comp_late ? late_pointer[SLOT_W-1:0] : '0);
+      pointed_own_q[s]   <= pointed_own;
+      pointed_buddy_q[s] <= pointed_buddy;
 
       // A lookup that hits writes its primary whatever it decides, a new digest its free way,
       // and a release or debug write the way it names. The companion is written by a second
@@ -742,8 +753,8 @@ module pd_table
 
     assign primary        = prim_q[s];
     assign chosen[s]      = chosen_q[s];
-    assign targets[s]     = own_newest_q[s] ? base_q[s] : pointed_q[s];
-    assign past_newest[s] = (pointed_q[s] != primary.newest);
+    assign targets[s]     = own_newest_q[s] ? base_q[s] : pointed_own_q[s] | pointed_buddy_q[s];
+    assign past_newest[s] = ((pointed_own_q[s] | pointed_buddy_q[s]) != primary.newest);
   end
   assign match = any_hit_q;
 
