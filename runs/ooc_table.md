@@ -25,7 +25,7 @@ At f8a599d the floorplanned runs are 3.8 to 9.4 MHz below release 1.0 on the sam
 
 ### Worst paths
 
-Release 1.0 ends five floorplanned runs in the cycle 2 selection after the tag compare, 7 LUTs and 8.04 to 8.09 ns with 6.35 to 6.44 ns of routing: into `comp_q` (B seeds 1 to 3), `comp_at_x_q` (A seed 2) and `chosen_q` (A seed 3). A seed 1 ends in cycle 3, from `chosen_q` into `carry`, 8 LUTs and 8.22 ns.
+Release 1.0 ends five floorplanned runs in the cycle 2 selection after the tag compare, 7 LUTs and 8.00 to 8.09 ns with 6.35 to 6.44 ns of routing: into `comp_q` (B seeds 1 to 3), `comp_at_x_q` (A seed 2) and `chosen_q` (A seed 3). A seed 1 ends in cycle 3, from `chosen_q` into `carry`, 8 LUTs and 8.22 ns.
 
 The first version ended in the same selection, now over eight ways, into `comp_q` in all three completed runs. It took 7 or 8 LUTs and 8.55 to 9.03 ns with 6.9 to 7.3 ns of routing:
 
