@@ -274,3 +274,33 @@ The host program and its recovery were read the same way when ``pdctl`` was plan
      - major
      - Recover through a usb reset (``usb_clk`` stopped for 10 us, over the 64 core cycles of the clock monitor), wait for ``ID`` to answer, restart an interrupted flash command group whole once WIP is clear and after a write disable, read back a register that was being written, and report a self-clearing write as unknown.
      - ``test_usb_reset_in_page_program`` (the fallback slot unchanged, the page verified, later commands answered), ``test_usb_reset_in_register_write``
+
+Companion in the buddy bucket
+-----------------------------
+
+Release 1.0 leaves a repeated frame untracked whenever its primary's bucket is full, which costs up to 3.8 % of the repeats. The planned change lets a companion take a way in the buddy, the bucket of the same subtable whose index differs in bit 0, with every operation reading the buddy on port A in cycle 0. Its review, at operation spacings of 4, 5 and 7 cycles (6 held to 7) on one bucket, on a bucket and its buddy and across subtables, found no port conflict, stale read or double allocation in the table rules, and the three rows below around them. The change was built and measured but not adopted (``runs/ooc_table.md``, ``runs/rates.md``), so the table of this tree is still release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The table model could not fill a buddy. Grown to two buckets of 2 ways with 2 tags, each the other's buddy, every companion fits and no frame is ever untracked, so a companion written over a full buddy passes every run. Its check of one access per memory and cycle would also fail a legal case, a primary and a buddy companion at the same way index, which put one write on each port of the same RAMs at two addresses.
+     - major
+     - Count accesses per port of each way's RAMs, and add a run with one subtable of two 1-way buckets that are each other's buddies and one tag, with covers for a companion in the buddy, a new digest untracked at step 2 behind it, a repeat untracked at step 4 with both buckets full, a late write into the buddy forwarded 4 and 5 cycles after it, and an operation offered 6 cycles after it held.
+     - Done on the attempt's model (commit f365687): ``table-buddy`` hits every cover, and ``make model-planted`` catches a companion written over a full buddy, a forward compared with the operation's own bucket only and an operation accepted 6 cycles after a late writer (``runs/model_murphi.md``). Not in this tree, whose table has no buddy.
+   * - B2
+     - Choosing the companion among 8 ways in cycle 1 does not fit. The block RAM's output comes 4.26 ns after the clock, and with one LUT after it the path to the cycle 1 register already takes 8.07 to 8.34 ns against the 8.0 ns of the out-of-context target. An 8:1 select for each possible primary way adds about two LUT levels.
+     - major
+     - Cycle 1 registers only the buddy's ways and a one-hot of each companion's position, and cycle 2 selects by AND-OR. The change is adopted only when ``make ooc-table`` closes about as well as release 1.0's table.
+     - ``make ooc-table`` on the attempt's table (commits 1809d2a to f8a599d): 3.8 to 9.4 MHz below release 1.0 on every floorplanned seed, with the logic depth unchanged and the loss in routing, so the change was not adopted (``runs/ooc_table.md``).
+   * - B5
+     - A bar of "no more frames untracked at step 2" fails by construction. A companion that takes the last free way of a buddy can leave a later new digest, one of whose candidates is that bucket, untracked at step 2. Release 1.0 counts 23 such frames in 160,000 at worst, with a spread of about 5 between runs.
+     - minor
+     - The bar is on repeats untracked at steps 2 and 4 together and on copies missed, each at a tenth of release 1.0 (3.8e-3 and 4.7e-4). Step 2 gets a ceiling of 43 in 160,000, the mean of release 1.0's worst count over six seeds (29.8) plus three standard deviations (4.4 each).
+     - Repeat gap sweep on seeds 1 to 6 (``runs/rates.md``): the buddy gives 9.95e-3 and 1.09e-3 with step 2 at 38, so the bar is missed. Of the other rules measured in the model, ``spread`` gives 1.00e-4, 0 and 2.

@@ -160,3 +160,48 @@ Not run here are the cases `murphi_a_untracked_release` and `murphi_b_untracked_
 ## The table RTL after 8389e69
 
 The table model was last compared with the table RTL of 8389e69. Commits 445926c and be16165 changed `rtl/core/pd_table.sv` again, and the whole of `git diff 8389e69 cc64950 -- rtl/core/pd_table.sv rtl/core/pd_core.sv` was read against the model. Every change is a copy of an existing register kept beside the logic it feeds: the operation's kind, tap bit, `x` and `y` per subtable, loaded under the same `go` enable from the same expressions as the single registers; `link[x]` per subtable, loaded in cycle 1 as before; the compare probe per slice column and the read address per subtable and slice, loaded every cycle as before; the sweep counter once per subtable and once for the rest; and in `pd_core` the counters' clear and snapshot requests, registered once more per counter, which moves every counter's clear and copy by the same cycle. No stage, enable or write changed its cycle, so the model's schedule still describes the RTL. The diff had removed two simulation checks (the sweep copies against one counter, and no accept in cycle 2 of the operation before). The accept check is back, and a check that every kept copy equals the register it copies takes the place of the sweep check (`pd_table`, under `ifndef SYNTHESIS`). `make unit-table` passes with both in both simulators; with `x` of one copy loaded from the wrong slot, Verilator stops on the copy check at 10.4 us. The restored accept check was not seen to fail here: with `op_ready` allowed in cycle 2, `table_tb` stopped first on its own check of `op_ready`. The Murphi models were not rerun for this reading, because the models did not change.
+
+## Companion in the buddy bucket
+
+The change was not adopted. Its commits are kept in the history of main through merge e168190, whose tree is that of release 1.0's table, so `git show` or a checkout of a named commit gives the code that made these figures.
+
+At f365687 the table model follows the buddy change of that commit's specification (Pending table, Pipeline). Every operation reads its bucket on port B and the buddy on port A in cycle 0, a companion takes a way of the buddy when its primary's bucket is full, the chained primary names it by way and buddy flag, and the late-write register keeps the companion's own bucket, so that a follower takes the forward whether it reads that bucket as its own or as its buddy. The table accepts no operation 6 cycles after a late writer, and the register is held to cycle 7 of its writer. Accesses are counted per port of each way's RAMs, so one write on each port of the same RAMs at two addresses passes, where the old count per port of the whole table would have failed it.
+
+A fifth run, `table-buddy`, has one subtable of two buckets of one way each, one tag and otherwise the sizes of the main run. Its eight new covers show every situation of design review row B1. In the other runs these covers are written to pass. We checked on a throwaway copy that `table-buckets` never puts a companion in a buddy: an assertion to that effect held over its 3,970,925 states (112 s, one thread).
+
+`make model VERIFY_THREADS=3`, 8 min 17 s of wall time:
+
+| Run | Size | States | Rules fired | Time | Result |
+|---|---|---|---|---|---|
+| ownership | unchanged | 9,624,154 | 80,572,510 | 73 s | no error, every cover hit |
+| table | 1 x 1 x 3, 2 tags | 3,428,466 | 6,205,120 | 38 s | no error, every cover hit |
+| table-subtables | 2 x 1 x 2, 2 tags | 2,760,707 | 4,895,319 | 34 s | no error |
+| table-buckets | 1 x 2 x 2, one tag | 3,970,925 | 6,875,550 | 37 s | no error |
+| table-buddy | 1 x 2 x 1, one tag | 5,087,105 | 9,086,399 | 40 s | no error, every cover hit |
+
+The table runs explore slightly fewer states than before (3,439,695 in the main run), because the hold removes the orders with an operation 6 cycles behind a late writer.
+
+```
+cover "companion in the buddy" hit 43460 times
+cover "new digest untracked behind a companion from the buddy" hit 37906 times
+cover "repeat untracked with its bucket and buddy full" hit 84452 times
+cover "late write into the buddy forwarded 4 cycles after it" hit 10184 times
+cover "late write into the buddy forwarded 5 cycles after it" hit 10062 times
+cover "chain of two released with its companion in the buddy" hit 84350 times
+cover "operation 7 cycles behind a late write into its buddy" hit 9264 times
+cover "operation held 6 cycles behind a late write into the buddy" hit 1362 times
+No error found.
+5087105 states, 9086399 rules fired in 40s.
+```
+
+`make model-planted VERIFY_THREADS=2`, 9 min 45 s, caught all ten plants. The three new ones:
+
+```
+accepted-6-cycles-behind-late-writer: caught, Assertion failed: ...: two accesses on one table RAM port in a cycle
+companion-over-full-buddy: caught, Assertion failed: ...: pipeline took another action than the reference
+forward-on-own-bucket-only: caught, Assertion failed: ...: pipeline took another action than the reference
+```
+
+A throwaway copy with the late-write register held only to cycle 6 fails in 14,165 states ("pipeline took another action than the reference"), so cycle 7 is needed and enough.
+
+Every run passed at its first attempt, so no counterexample came from a real fault and no model test was added. Not checked: a companion in the buddy at another way index than its primary, a bucket holding its own companion beside one from its buddy, and buddies in two subtables at once, which need two buckets of 2 ways with 2 tags, a size that ran past ten minutes before this change. The model's decisions have not been compared with the table RTL of the change, which is not in this tree.

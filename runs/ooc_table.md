@@ -1,8 +1,78 @@
 # Pending table, out-of-context timing
 
-We time `pd_table` alone in both variants with `make ooc-table`. Synthesis is `synth_ecp5 -nowidelut` (Yosys 0.69, read through `read_slang`), and place and route is `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 125` (nextpnr 0.11.1) on seeds 1, 2 and 3, each once with the placer free and once with the block RAMs floorplanned (`fp`). The table is the identical-frames version of the specification: one primary per digest, its companion in the same bucket, a frame RAM of handles and links by wheel slot, one operation accepted every 4 cycles and a result in its cycle 6 (7 cycles after the accept since step 10). The floorplan keeps the 64 table RAMs where they were and puts the 14 frame RAMs on the EBR row at Y82, left of the sram region (`FRAME_FLOORPLAN` in `mk/table.mk`).
+We time `pd_table` alone in both variants with `make ooc-table`. Synthesis is `synth_ecp5 -nowidelut` (Yosys 0.69, read through `read_slang`), and place and route is `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 125` (nextpnr 0.11.1) on seeds 1, 2 and 3, each once with the placer free and once with the block RAMs floorplanned (`fp`). From "Release 1.0 steps" on, the record covers the identical-frames table of release 1.0: one primary per digest, its companion in the same bucket, a frame RAM of handles and links by wheel slot, one operation accepted every 4 cycles and a result in its cycle 6 (7 cycles after the accept since step 10). The floorplan keeps the 64 table RAMs where they were and puts the 14 frame RAMs on the EBR row at Y82, left of the sram region (`FRAME_FLOORPLAN` in `mk/table.mk`).
 
-## Result
+## Companion in the buddy bucket
+
+The change was not adopted. Its commits are kept in the history of main through merge e168190, whose tree is that of release 1.0's table, so `git show` or a checkout of a named commit gives the code that made these figures.
+
+The changed table lets a companion take a way of the buddy bucket (same subtable, index XOR 1) when the primary's bucket is full. Every operation reads its bucket on port B and the buddy on port A in cycle 0, so cycle 1 registers 32 ways per operation instead of 16, and cycle 2 selects the companion from eight ways instead of four. We timed it against release 1.0 (commit 3c71017) on the same tools, seeds and floorplan. The floorplan is unchanged, because the buddy is another address of the same RAMs.
+
+| Commit | Variant | LUT4 (Yosys) | FF | DP16KD | Seed 1 / 2 / 3, floorplanned |
+| --- | --- | --- | --- | --- | --- |
+| 3c71017 (release 1.0) | A | 10,729 | 4,739 | 78 | 121.62 / 124.18 / 124.94 |
+| 3c71017 (release 1.0) | B | 10,777 | 4,791 | 78 | 124.38 / 123.56 / 123.87 |
+| 1809d2a (first version) | A | 14,514 | 6,355 | 78 | 116.99 / 111.32 / stopped |
+| 1809d2a (first version) | B | 14,517 | 6,407 | 78 | 110.78 / stopped / stopped |
+| d33a03b | A | 15,269 | 6,663 | 78 | stopped / stopped / stopped |
+| d33a03b | B | 14,796 | 6,715 | 78 | 116.28 / 120.51 / 123.00 |
+| cbea29f | A | 15,879 | 6,695 | 78 | 117.29 / 118.26 / 116.06 |
+| cbea29f | B | 15,847 | 6,747 | 78 | stopped / stopped / stopped |
+| f8a599d | A | 15,756 | 6,747 | 78 | 113.84 / 114.78 / 117.41 |
+| f8a599d | B | 15,959 | 6,799 | 78 | 116.16 / 119.79 / 116.71 |
+
+Figures are the final `Max frequency` of `ooc-Afp-*.log` and `ooc-Bfp-*.log` at 125 MHz. A run marked stopped was ended by hand while still routing, to free its core for the next version. The release 1.0 free runs gave A 105.49 / 113.33 / 112.69 and B 115.33 / 112.10 MHz, and B seed 3 was stopped while routing. No free run was made on the changed table.
+
+At f8a599d the floorplanned runs are 3.8 to 9.4 MHz below release 1.0 on the same seeds (A by 7.8, 9.4 and 7.5 MHz, B by 8.2, 3.8 and 7.2 MHz), and none meets 125 MHz, as none of release 1.0 does. The buddy-bucket table therefore does not close as well as release 1.0 and is not adopted for the full-device runs. `make ooc-table` fails on both.
+
+### Worst paths
+
+Release 1.0 ends five floorplanned runs in the cycle 2 selection after the tag compare, 7 LUTs and 8.00 to 8.09 ns with 6.35 to 6.44 ns of routing: into `comp_q` (B seeds 1 to 3), `comp_at_x_q` (A seed 2) and `chosen_q` (A seed 3). A seed 1 ends in cycle 3, from `chosen_q` into `carry`, 8 LUTs and 8.22 ns.
+
+The first version ended in the same selection, now over eight ways, into `comp_q` in all three completed runs. It took 7 or 8 LUTs and 8.55 to 9.03 ns with 6.9 to 7.3 ns of routing:
+
+```
+clk-to-q 0.40  terms[0]  ->  quad  ->  partial  ->  hits  ->  raw_way (2 levels)
+         ->  comp_part  ->  comp (2 levels)  ->  comp_q[1]        B seed 1, 9.03 ns, 7.19 ns routing
+```
+
+We made four changes, each against the worst paths of the version before:
+
+- Cycle 2 registers the companion as two halves, one from the bucket's ways with the forwarded late word and one from the buddy's, and cycle 3 joins them. The same is done for the compare of every pointer with `x`. The select is then as deep as with four ways (commit d33a03b).
+- The buddy flag of the cycle 3 port B address is taken from a flag of each way, ANDed with the hit (commit d33a03b).
+- Each of the four slice columns selects its 18 bits of the primary and of both companion halves with its own copy of the hit, made from a kept copy of `loc_bit`, and the position of the primary's own way is left out of each one-hot, since a companion never sits there (commit cbea29f).
+- The arriving tap's pointer is registered in the same two halves, and cycle 3 ORs them inside the LUT that already picks between it and the base slot (commit f8a599d).
+
+At d33a03b and cbea29f the worst paths were still 7 LUTs, with 6.5 to 7.0 ns of routing. In B at d33a03b they ran from the compare into the buddy half of the compare with `x` (seed 1, 8.60 ns), into the bucket half of the companion (seed 2) and from a registered way through the pointer select into `pointed_q` (seed 3). In A at cbea29f two runs ended in `pointed_q` from a registered buddy way, through the tap select and the 8-way pointer select (2.42 ns on the first route), and one in the buddy half of the companion behind a copy of the hit.
+
+At f8a599d the three A runs end after 7 LUTs again, each with 6.9 to 7.1 ns of routing:
+
+```
+A seed 1: terms[2] -> quad -> partial -> hits -> raw_way (2) -> at_x_part (2) -> at_x_buddy_q[2]   8.78 ns, 7.13 ns routing
+A seed 2: way[3] -> comp_pointed_own (4) -> pointed_own (3) -> pointed_own_q[3]                  8.71 ns, 7.06 ns routing
+A seed 3: forward[0] -> late_raw (4) -> comp_late -> at_x_part (2) -> at_x_own_q[0]              8.52 ns, 6.86 ns routing
+```
+
+The logic depth is that of release 1.0, and the loss is in routing, 0.4 to 0.8 ns more per path than release 1.0's 6.35 to 6.44 ns. The table is 47 % larger in LUT4 and every table RAM now drives 36 outputs into the fabric at the two EBR rows instead of 18. Each of the changes above moved the worst path to another of the cycle 2 selects without lifting the figures, and the spread between seeds (up to 3.6 MHz in one variant) is as large as any gain between versions.
+
+### Cost
+
+The change adds 16 registered ways (1,152 flip-flops), a copy of the tap and of `x` beside each buddy way, the eight-way selects and a second read address per slice column. At f8a599d this is 5,027 LUT4 and 2,008 flip-flops in A and 5,182 and 2,008 in B, so the table takes 15,756 and 15,959 LUT4 against the requirements' estimates of 6,500 and 7,300. The block RAM count is unchanged at 78 (64 table RAMs, now read on both ports, and 14 frame RAMs). The placer and router also took longer: the release 1.0 floorplanned runs finished in about 4 minutes, while the changed table's were still routing after 20 to 30 minutes in several runs, with tens of thousands of overused wires in the first router iterations.
+
+### Full design
+
+`make synth-A synth-B` still builds both variants (Yosys, flow/synth.tcl, 132 and 138 s).
+
+| Variant | LUT4, 3c71017 | LUT4, f8a599d | FF, 3c71017 | FF, f8a599d | DP16KD |
+| --- | --- | --- | --- | --- | --- |
+| A | 20,378 | 25,872 | 28,602 | 30,595 | 132, unchanged |
+| B | 20,834 | 25,546 | 29,862 | 31,871 | 134, unchanged |
+
+### Hold of the operation after a late writer
+
+The table does not accept an operation in cycle 5 of a late writer, because its cycle 0 read of the buddy on port A would meet the late write. `pd_table` drives `op_hold` in the writer's cycle 4, from a flag that cycle 3 registers in `carry.late`, and `pd_merge` clears its copy of the ready flag for the next cycle, so the copy stays equal to `op_ready`, which the merge checks in simulation. The flag also replaced the compare of `carry.slot` with `carry.newest` in cycle 4.
+
+## Release 1.0 steps
 
 On commit 8b6d850 (steps 10 to 14 below) the floorplanned table reaches 122.3 to 127.5 MHz, and two of the six runs meet 125 MHz. `make ooc-table` fails. The free runs were not repeated on this RTL.
 
@@ -126,6 +196,9 @@ To show that the testbench fails, we removed the forwarding of the late word (`f
 ## Not checked
 
 - Only out of context here. The full-device runs with this table are the third to eighth attempts of `runs/pnr_full.md`.
+- The buddy-bucket table was not placed on the full device, nor timed with `make ooc-core`. Its free runs were not made.
+- The repository's `table_tb` still checks against the rules of release 1.0 and fails on the buddy-bucket table (`make unit-table`). Its reference expects the second frame of a full bucket to be untracked, and its random mix requires an operation that takes a late word 6 cycles after the writer, which the hold now prevents. A copy of it outside the repository, with the reference changed to place the companion in the buddy and to expect no forward at 6 cycles, passed its random mix on 1809d2a and f8a599d in Verilator with 40,000 operations per variant (82 and 98 companions written in a buddy in A and B, 11 and 28 of them beside a primary write in the same RAMs, 5 and 6 late words forwarded into a buddy), and on every later commit in Icarus with 4,000 operations in A. Only its two directed cases of the old rule failed. The Verilator runs were repeated on f8a599d with the same counts.
+- The top-level CI cases (`tb/ci_cases.txt`, 47 cases) passed in Verilator on 1809d2a merged with the model of the same rule (26 in A, 21 in B). The later restructuring commits were checked with the `table_tb` copy only.
 - Steps 10 to 12 were timed on one seed per variant (A seed 2, B seed 1) and step 13 on seed 1, so their figures show the direction of each change more than its size.
 - Hold time is not reported by these runs.
 - The table takes 7,800 LUT4 in A and 7,845 in B against the requirements' estimates of 6,500 and 7,300. The selection of the companion word and of the primary word in every subtable and the word builders take most of it.

@@ -137,3 +137,209 @@ repeat gap 1000 us, 5 unique taps (B)        160000    80000       0       0    
 - With five unique taps the table holds 7,444 entries and the rate peaks at 3.75e-2 at 538 us. The review's estimate was 5.3 %.
 - New digests are untracked at step 2 at most 23 times in 160,000 frames, so step 4 accounts for nearly every untracked frame at gaps over 50 us.
 - At a gap of 1 ms, 16 cycles under W, no repeat was untracked in either setting. We have not worked out why the rate falls from 900 us to 1 ms, and took the figures as the model gives them.
+
+## Companion in the buddy bucket
+
+The change was not adopted. Its commits are kept in the history of main through merge e168190, whose tree is that of release 1.0's table, so `git show` or a checkout of a named commit gives the code that made these figures.
+
+A companion may now take a way of the buddy bucket when its primary's bucket is full (design review B1, B2, B5). We ran the repeat gap sweep on the model of release 1.0 (commit 3c71017, exported with `git archive`, with the sweep printout of e83c6a5 copied in) and on the model of e83c6a5, each on seeds 1 to 6, with `python3 -m pdmodel rates --seed N --packets 40000 --only 'repeat gap'` and three runs at a time. Each run took 138 to 157 s. The printout now gives the step-2 frames that are not repeats (new at 2) and the fraction of repeats untracked at step 2 or 4 (repeats 2+4). Release 1.0 on seed 1 gives the same step-2 and step-4 counts as the sweep above.
+
+Release 1.0, seed 1:
+
+```
+Repeat gap sweep: variant B, 64-byte frames at line rate, W = 1 ms, every packet sent again on its own tap after the gap.
+Repeats are the frames sent again. Untracked frames are counted by the lookup step that left them untracked: step 2 with
+all four candidate buckets full, step 4 with no free way for the companion. New at 2 are step-2 frames that are not repeats,
+and repeats at 2+4 is the fraction of repeats untracked at either step.
+scenario                                     frames  repeats  step 2  new at 2  step 4   repeats 2+4 missed rate entries
+------------------------------------------------------------------------------------------------------------------------
+repeat gap 7 us, copies on tap 4 (B)         160000    64000       0         0       0      0.00e+00    0.00e+00    5956
+repeat gap 20 us, copies on tap 4 (B)        160000    64000       0         0       2      3.13e-05    0.00e+00    5956
+repeat gap 50 us, copies on tap 4 (B)        160000    64000       2         1      25      3.28e-04    1.56e-04    5956
+repeat gap 100 us, copies on tap 4 (B)       160000    64000       3         2      92      1.11e-03    6.87e-04    5956
+repeat gap 200 us, copies on tap 4 (B)       160000    64000       0         0     281      3.52e-03    1.78e-03    5956
+repeat gap 300 us, copies on tap 4 (B)       160000    64000       1         1     506      6.41e-03    3.00e-03    5955
+repeat gap 538 us, copies on tap 4 (B)       160000    64000       0         0     769      1.02e-02    4.66e-03    5956
+repeat gap 700 us, copies on tap 4 (B)       160000    64000       0         0     674      8.84e-03    4.59e-03    5956
+repeat gap 900 us, copies on tap 4 (B)       160000    64000       0         0     237      3.66e-03    1.81e-03    5956
+repeat gap 1000 us, copies on tap 4 (B)      160000    64000       0         0       0      0.00e+00    0.00e+00    5956
+repeat gap 7 us, 5 unique taps (B)           160000    80000       4         2       4      7.50e-05    0.00e+00    7445
+repeat gap 20 us, 5 unique taps (B)          160000    80000      15         8      12      2.37e-04    0.00e+00    7445
+repeat gap 50 us, 5 unique taps (B)          160000    80000      23        13      88      1.22e-03    0.00e+00    7445
+repeat gap 100 us, 5 unique taps (B)         160000    80000      19        14     387      4.90e-03    0.00e+00    7443
+repeat gap 200 us, 5 unique taps (B)         160000    80000      22        19    1040      1.30e-02    0.00e+00    7444
+repeat gap 300 us, 5 unique taps (B)         160000    80000      11        11    1755      2.19e-02    0.00e+00    7445
+repeat gap 538 us, 5 unique taps (B)         160000    80000       0         0    3002      3.75e-02    0.00e+00    7444
+repeat gap 700 us, 5 unique taps (B)         160000    80000       0         0    2745      3.43e-02    0.00e+00    7445
+repeat gap 900 us, 5 unique taps (B)         160000    80000       0         0    1393      1.74e-02    0.00e+00    7445
+repeat gap 1000 us, 5 unique taps (B)        160000    80000       0         0       0      0.00e+00    0.00e+00    7445
+(157 s)
+```
+
+Buddy, seed 1:
+
+```
+Repeat gap sweep: variant B, 64-byte frames at line rate, W = 1 ms, every packet sent again on its own tap after the gap.
+Repeats are the frames sent again. Untracked frames are counted by the lookup step that left them untracked: step 2 with
+all four candidate buckets full, step 4 with no free way for the companion. New at 2 are step-2 frames that are not repeats,
+and repeats at 2+4 is the fraction of repeats untracked at either step.
+scenario                                     frames  repeats  step 2  new at 2  step 4   repeats 2+4 missed rate entries
+------------------------------------------------------------------------------------------------------------------------
+repeat gap 7 us, copies on tap 4 (B)         160000    64000       0         0       0      0.00e+00    0.00e+00    5956
+repeat gap 20 us, copies on tap 4 (B)        160000    64000       0         0       2      3.13e-05    0.00e+00    5956
+repeat gap 50 us, copies on tap 4 (B)        160000    64000       2         1       6      7.81e-05    6.25e-05    5956
+repeat gap 100 us, copies on tap 4 (B)       160000    64000       2         1       6      9.38e-05    6.25e-05    5957
+repeat gap 200 us, copies on tap 4 (B)       160000    64000       0         0      39      5.31e-04    1.88e-04    5957
+repeat gap 300 us, copies on tap 4 (B)       160000    64000       1         1      66      8.28e-04    4.38e-04    5957
+repeat gap 538 us, copies on tap 4 (B)       160000    64000       0         0     162      2.25e-03    1.09e-03    5956
+repeat gap 700 us, copies on tap 4 (B)       160000    64000       0         0      44      6.41e-04    2.50e-04    5957
+repeat gap 900 us, copies on tap 4 (B)       160000    64000       0         0       2      3.13e-05    0.00e+00    5956
+repeat gap 1000 us, copies on tap 4 (B)      160000    64000       0         0       0      0.00e+00    0.00e+00    5956
+repeat gap 7 us, 5 unique taps (B)           160000    80000       4         2       2      5.00e-05    0.00e+00    7445
+repeat gap 20 us, 5 unique taps (B)          160000    80000      12         6       2      1.00e-04    0.00e+00    7445
+repeat gap 50 us, 5 unique taps (B)          160000    80000      22        14      30      4.75e-04    0.00e+00    7445
+repeat gap 100 us, 5 unique taps (B)         160000    80000      21        14      91      1.22e-03    0.00e+00    7445
+repeat gap 200 us, 5 unique taps (B)         160000    80000      30        23     236      3.04e-03    0.00e+00    7445
+repeat gap 300 us, 5 unique taps (B)         160000    80000      20        20     458      5.73e-03    0.00e+00    7445
+repeat gap 538 us, 5 unique taps (B)         160000    80000       2         2     796      9.95e-03    0.00e+00    7445
+repeat gap 700 us, 5 unique taps (B)         160000    80000       0         0     400      5.00e-03    0.00e+00    7445
+repeat gap 900 us, 5 unique taps (B)         160000    80000       0         0      91      1.14e-03    0.00e+00    7445
+repeat gap 1000 us, 5 unique taps (B)        160000    80000       0         0       0      0.00e+00    0.00e+00    7445
+(141 s)
+```
+
+Worst row of each sweep:
+
+| Seed | Step 2, 1.0 | Step 2, buddy | Repeats 2+4, 1.0 | Repeats 2+4, buddy | Missed rate, 1.0 | Missed rate, buddy |
+|---|---|---|---|---|---|---|
+| 1 | 23 | 30 | 3.75e-02 | 9.95e-03 | 4.66e-03 | 1.09e-03 |
+| 2 | 29 | 34 | 3.63e-02 | 9.01e-03 | 5.19e-03 | 1.03e-03 |
+| 3 | 28 | 28 | 3.73e-02 | 9.23e-03 | 4.19e-03 | 7.81e-04 |
+| 4 | 35 | 31 | 3.76e-02 | 9.69e-03 | 4.75e-03 | 6.56e-04 |
+| 5 | 34 | 34 | 3.72e-02 | 8.66e-03 | 4.78e-03 | 7.19e-04 |
+| 6 | 30 | 38 | 3.70e-02 | 8.43e-03 | 4.66e-03 | 1.03e-03 |
+
+- The step-2 ceiling of 43 was set from the release 1.0 runs alone (mean 29.8, standard deviation 4.4, plus three standard deviations) before the buddy runs were read. The buddy stays under it on every seed (38 at worst, mean 32.5).
+- The bar of row B5 is missed. The worst fraction of repeats untracked is 9.95e-3 against 3.8e-3, and the worst fraction of copies missed 1.09e-3 against 4.7e-4. The buddy gains a factor of 3.8 and 4.8 where 10 was asked.
+- Not run: the scenario list of `make rates` on all six seeds (only seed 1, below), and variant A in the sweep, which has no fifth tap.
+
+Scenario list of `make rates` on the model of e83c6a5 (`python3 -m pdmodel rates --seed 1 --packets 40000`, 259 s with the sweep). Only the rows that differ from the runs above are shown, with the row behind the table-rate figure. The two scenarios that send every frame twice in variant B lose fewer frames, and the operation counts of the chains scenarios move by under 0.02 M cycles/s, because the model now counts a late write against a following operation on either bucket of the pair. The figure used in the table-rate derivation, 4.15 M/s of operations behind a late write in "taps in phase", is unchanged.
+
+```
+chains: every packet twice, 100%, 64 B (B)            50000    40000     10000        0    0.00e+00         0     29860
+chains: full table (B), every frame twice, 64 B      160000   160000         0        0    0.00e+00        60    127860
+chains: every packet twice, 100%, 64 B              10.42   0.74   0.00      41.66      41.68    4467      2
+chains: every packet twice, 100%, 64 B (B)          13.39   0.74   0.00      53.57      53.58    5956      2
+chains: full table (B), every frame twice, 64 B     14.88   0.00   0.00      59.54      59.54    7445      2
+unique, then identical, taps in phase, 64 B (B)     14.88   5.52   4.15      59.52      71.97    7445   1489
+```
+
+## Candidates for the next attempt
+
+The buddy falls short of the bar of design review B5 by a factor of about 2.6 in repeats untracked and 2.3 in copies missed. We tried five other table rules in the model. Each is selected with `--rule` on `python3 -m pdmodel rates`, and the default, `buddy`, is the table above (at 77c4218 seed 1 gives the same sweep as the buddy run above). The table keeps 4 subtables of 1,024 buckets of 4 ways in its 64 block RAMs. Every rule except `group` keeps today's reads. In cycle 0 every operation reads a bucket and its buddy in each subtable, on ports B and A, and a release finds the primary from the location in its wheel slot.
+
+| Rule | New primary, among candidate buckets with a free way, ties to the lowest subtable | Companion |
+|---|---|---|
+| `buddy` | fewest valid ways in the bucket | lowest free way of the primary's bucket, else of the buddy |
+| `pair` | fewest valid ways in the bucket and its buddy together | as `buddy` |
+| `reserve` | a bucket whose pair holds fewer than 6 entries first, then as `buddy` | as `buddy` |
+| `commit` | fewest primaries in the bucket and its buddy | as `buddy` |
+| `spread` | as `commit` | lowest free way of whichever bucket of the pair has more free ways, the primary's bucket on a tie |
+| `group` | as `buddy` | the primary's bucket, the buddy, then the other two buckets of the group of four (index bits 1:0) |
+
+A digest holds at most two ways, its primary and its companion, and the companion always sits in the primary's pair. A pair with four primaries or fewer can therefore take every companion that its digests will need, and `commit` places a new digest in the candidate pair with the fewest digests. The model computes the count as valid ways plus single primaries, which is twice the number of primaries.
+
+We ran `python3 -m pdmodel rates --seed N --packets 40000 --only 'repeat gap' --rule RULE` for seeds 1 to 6, three runs at a time, on an export of the commit named in the table (`pair` and `commit` at 77c4218, the others at eb881fc, which changes neither). Each run took 160 to 189 s. The figures are the worst row of the 20 in each run and the worst of the six seeds. The step-2 ceiling of 43 is on the step-2 column, as it was derived.
+
+| Rule | Commit | Repeats untracked at 2 and 4 | Copies missed | Step 2 | New at 2 |
+|---|---|---|---|---|---|
+| release 1.0 | 3c71017 | 3.76e-2 | 5.19e-3 | 35 | 19 (seed 1 only) |
+| `buddy` | e83c6a5 | 9.95e-3 | 1.09e-3 | 38 | 23 (seed 1 only) |
+| `pair` | 77c4218 | 4.56e-3 | 4.06e-4 | 287 | 147 |
+| `reserve` | eb881fc | 9.92e-3 | 8.75e-4 | 50 | 31 |
+| `commit` | 77c4218 | 1.59e-3 | 3.75e-4 | 263 | 136 |
+| `spread` | eb881fc | 1.00e-4 | 0 | 2 | 2 |
+| `group` | eb881fc | 7.88e-4 | 6.25e-5 | 39 | 24 |
+| Bar | | 3.8e-3 | 4.7e-4 | 43 | |
+
+`spread`, seeds 1 to 6:
+
+| Seed | Repeats untracked at 2 and 4 | Copies missed | Step 2 |
+|---|---|---|---|
+| 1 | 1.00e-4 | 0 | 0 |
+| 2 | 5.00e-5 | 0 | 0 |
+| 3 | 8.75e-5 | 0 | 2 |
+| 4 | 5.00e-5 | 0 | 0 |
+| 5 | 2.50e-5 | 0 | 0 |
+| 6 | 1.00e-4 | 0 | 0 |
+
+`spread` on seed 1:
+
+```
+command: python3 -m pdmodel rates --seed 1 --packets 40000 --only 'repeat gap' --rule spread
+seed: 1
+Repeat gap sweep: variant B, 64-byte frames at line rate, W = 1 ms, every packet sent again on its own tap after the gap.
+Repeats are the frames sent again. Untracked frames are counted by the lookup step that left them untracked: step 2 with
+all four candidate buckets full, step 4 with no free way for the companion. New at 2 are step-2 frames that are not repeats,
+and repeats at 2+4 is the fraction of repeats untracked at either step.
+scenario                                     frames  repeats  step 2  new at 2  step 4   repeats 2+4 missed rate entries
+------------------------------------------------------------------------------------------------------------------------
+repeat gap 7 us, copies on tap 4 (B)         160000    64000       0         0       0      0.00e+00    0.00e+00    5956
+repeat gap 20 us, copies on tap 4 (B)        160000    64000       0         0       0      0.00e+00    0.00e+00    5956
+repeat gap 50 us, copies on tap 4 (B)        160000    64000       0         0       0      0.00e+00    0.00e+00    5956
+repeat gap 100 us, copies on tap 4 (B)       160000    64000       0         0       0      0.00e+00    0.00e+00    5956
+repeat gap 200 us, copies on tap 4 (B)       160000    64000       0         0       0      0.00e+00    0.00e+00    5956
+repeat gap 300 us, copies on tap 4 (B)       160000    64000       0         0       0      0.00e+00    0.00e+00    5956
+repeat gap 538 us, copies on tap 4 (B)       160000    64000       0         0       0      0.00e+00    0.00e+00    5956
+repeat gap 700 us, copies on tap 4 (B)       160000    64000       0         0       0      0.00e+00    0.00e+00    5956
+repeat gap 900 us, copies on tap 4 (B)       160000    64000       0         0       0      0.00e+00    0.00e+00    5956
+repeat gap 1000 us, copies on tap 4 (B)      160000    64000       0         0       0      0.00e+00    0.00e+00    5956
+repeat gap 7 us, 5 unique taps (B)           160000    80000       0         0       0      0.00e+00    0.00e+00    7445
+repeat gap 20 us, 5 unique taps (B)          160000    80000       0         0       0      0.00e+00    0.00e+00    7445
+repeat gap 50 us, 5 unique taps (B)          160000    80000       0         0       0      0.00e+00    0.00e+00    7445
+repeat gap 100 us, 5 unique taps (B)         160000    80000       0         0       0      0.00e+00    0.00e+00    7445
+repeat gap 200 us, 5 unique taps (B)         160000    80000       0         0       0      0.00e+00    0.00e+00    7445
+repeat gap 300 us, 5 unique taps (B)         160000    80000       0         0       0      0.00e+00    0.00e+00    7445
+repeat gap 538 us, 5 unique taps (B)         160000    80000       0         0       1      1.25e-05    0.00e+00    7445
+repeat gap 700 us, 5 unique taps (B)         160000    80000       0         0       8      1.00e-04    0.00e+00    7445
+repeat gap 900 us, 5 unique taps (B)         160000    80000       0         0       4      5.00e-05    0.00e+00    7445
+repeat gap 1000 us, 5 unique taps (B)        160000    80000       0         0       0      0.00e+00    0.00e+00    7445
+(189 s)
+```
+
+- `pair` and `commit` place a new digest by its pair and leave the companion in the primary's bucket first, so the two buckets of a pair fill unevenly. At short gaps, where nearly every digest is chained for its whole life, new digests then find all four candidate buckets full. With five unique taps and a gap of 7 us, step 2 rises to 247 (`pair`) and 263 (`commit`) on seed 1, against 4 for `buddy`, and with copies on tap 4 the copies of those frames pass (3.75e-4 for `commit`).
+- `spread` puts the companion in the emptier bucket of the pair, so both stay open to new primaries. It left at most 8 repeats of 80,000 untracked in any row, no copy was missed and step 2 never exceeded 2.
+- `reserve` gains almost nothing, and its step 2 reached 50 on seed 5, over the ceiling. We think the least-loaded bucket seldom lies in a pair of 6 entries or more when a digest is placed, and the pair fills afterwards with the primaries of other digests, which the reserve does not hold back.
+- `group` meets the bar on repeats and copies but falls short of `spread` by a factor of about 8 on repeats, and it cannot be built in the table's RAMs (below).
+
+The scenario list of `make rates` with `spread` (`python3 -m pdmodel rates --seed 1 --packets 40000 --rule spread` at eb881fc, 332 s with the sweep) matches the buddy run above in every row but these:
+
+```
+chains: full table (B), every frame twice, 64 B      160000   160000         0        0    0.00e+00         0    127860
+unique, then identical on every tap, 64 B (B)       14.88   5.52   0.00      59.52      59.53    7442   1489
+unique, then identical, taps in phase, 64 B (B)     14.88   5.52   4.15      59.52      71.96    7445   1489
+```
+
+The 60 frames of the last chains scenario that the buddy left untracked are all tracked. The operation rate behind a late write in "taps in phase", 4.15 M/s, is unchanged.
+
+### Cost in the table
+
+| Rule | Reads in cycle 0 | RAM ports and block RAMs | Added logic |
+|---|---|---|---|
+| `pair` | as today | as today | cycle 2 counts valid ways over 8 ways per subtable instead of 4 and compares four counts of 0 to 8 |
+| `reserve` | as today | as today | cycle 2 adds one "6 of 8 valid" term per subtable ahead of today's compare |
+| `commit` | as today | as today | as `pair`, counting primaries (kind 01 or 10) instead of valid ways |
+| `spread` | as today | as today | as `commit`, and at step 4 a compare of the free-way counts of the bucket and the buddy, which chooses the companion's bucket |
+| `group` | four buckets per subtable for every operation | four reads of every way RAM in cycle 0, which has two ports | cycle 1 registers 32 more ways (2,304 flip-flops), cycle 2 selects the companion among 16 positions and searches 16 ways, and the late-write forward compares four buckets |
+
+Nothing new is registered in cycle 1 by `pair`, `reserve`, `commit` or `spread`, because the buddy's ways are registered already, and the release is the same as today. The count of 8 ways and the compare of four counts sit on the placement path of cycle 2, parallel to the tag compare. Today's placement compares thermometer codes of 4 valid ways. With 8 ways we expect one or two more LUT levels there. Cycle 2 is the table's worst path out of context, so these levels must be checked in `make ooc-table`.
+
+`group` cannot be built within the table's 64 block RAMs. A cycle 0 read of every bucket of the group takes 4 x 4 x 4 x 72 = 4,608 bits, and the 64 RAMs give 64 x 2 ports x 18 bits = 2,304 bits per cycle. It needs either a second copy of the table (64 more block RAMs, written alike in cycles 3 and 6), which leaves 12 / 10 of the 208 free in variants A / B, or two of the four reads in cycle 1. Port A carries the late write of an operation accepted 5 cycles earlier in that cycle, so the table would need a further hold, and the data of those reads would come a cycle after the rest and delay the writes of cycle 3. The primary would name the companion's bucket offset in bits 3:2.
+
+### Recommendation
+
+We propose `spread` for the next attempt. It meets the bar on every seed with a margin of about 38 on repeats (1.00e-4 against 3.8e-3), missed no copy and kept step 2 at 2 or less. It keeps the table's RAMs, ports, reads and the release unchanged, and it adds logic only to the placement and companion choice of cycle 2.
+
+The model's audit, which checks every digest's chain after each operation, passed on seed 1 for `pair`, `commit`, `spread` and `group` in the rows of 538 us with five unique taps and 200 us with copies on tap 4. It was run from the engine directly, not through `rates`, and not for `reserve`.
+
+No RTL has the rule, so the cycle 2 timing is an estimate. The table Murphi model models neither the placement nor the companion's choice of bucket. The scenario list ran on seed 1 only, and variant A is not in the sweep.
