@@ -1,3 +1,5 @@
+import fractions
+import math
 import re
 
 CORE_HZ = 93.75e6
@@ -215,5 +217,8 @@ def cycles(text):
     if not match:
         return parse_number(text.strip())
     number, unit = match.groups()
-    scale = {'ns': 1e-9, 'us': 1e-6, 'ms': 1e-3}[unit]
-    return round(float(number) * scale * CORE_HZ)
+
+    # Exact arithmetic and rounding up, so that 10 us gives the 938 cycles that cover it; a float
+    # product lands just under 937.5.
+    per_second = {'ns': 10**9, 'us': 10**6, 'ms': 10**3}[unit]
+    return math.ceil(fractions.Fraction(number) * fractions.Fraction(CORE_HZ) / per_second)
