@@ -337,14 +337,21 @@ def test_flash_write_and_verify(open_sim, variant, address, length):
     assert_protected_unchanged(sim, fallback, jump)
 
 
-@pytest.mark.parametrize('variant', images('fallback', fast=['fallback']))
+@pytest.mark.parametrize('variant', ['fallback'])
 def test_flash_verify_catches_corrupt_byte(open_sim, variant):
     sim = open_sim(variant)
     data = flash_image(1024, 2)
+    programmed = []
     planted = []
 
+    # The write reads the block before it erases it, so the byte is changed at the first read
+    # after a page program, which is the verify.
     def corrupt(request, flash_command):
-        if request[0] == 0x46 and not flash_command and request[2] == 0x03 and not planted:
+        if request[0] != 0x46 or flash_command:
+            return
+        if request[2] == 0x02:
+            programmed.append(sim.now())
+        if request[2] == 0x03 and programmed and not planted:
             sim.flash_poke(0x020000 + 300, bytes([data[300] ^ 0x04]))
             planted.append(sim.now())
     device = Device(Watcher(sim, corrupt))
@@ -366,7 +373,7 @@ def test_flash_refuses_fallback_slot(open_sim, variant):
     assert_protected_unchanged(sim, fallback, jump)
 
 
-@pytest.mark.parametrize('variant, pages', [('A', 3), pytest.param('fallback', 6, marks=FAST)])
+@pytest.mark.parametrize('variant, pages', [('A', 3), ('fallback', 6)])
 def test_flash_multi_page_busy(open_sim, variant, pages):
     # program and erase at the part's figures: 3 ms a page, the slowest, and 0.5 ms an erase
     sim = open_sim(variant, ['+flash_program_ns=3000000', '+flash_erase_ns=500000'])
