@@ -152,7 +152,7 @@ The host finds the working steps of a board with a write and read-back test thro
 - sends a few thousand distinct frames of random length and content on one tap, at line rate, so that no copy is dropped and every frame is sent on a tool port,
 - takes a snapshot and reads ``SRAM_PARITY_ERR`` (counter 122), ``RX_FRAMES`` of the tap and ``TX_FRAMES`` of the tool port, while the tool port's receiver checks every FCS.
 
-A step passes when ``SRAM_PARITY_ERR`` is 0, ``TX_FRAMES`` equals ``RX_FRAMES`` and no frame arrives with a bad FCS. The host then writes the middle of the longest run of passing steps to ``CAPTURE_PHASE``, taking the step nearer 4 when the run has an even length, and reads it back. The register is not kept across a board reset, so the host writes it again after every reset and every loss of lock. Frames of other traffic during the sweep can be corrupted at a failing step, so the sweep runs before the taps are connected.
+A step passes when ``SRAM_PARITY_ERR`` is 0, ``TX_FRAMES`` equals ``RX_FRAMES`` and no frame arrives with a bad FCS. The passing steps must form one run. The host then writes the middle of that run to ``CAPTURE_PHASE``, taking the step nearer 4 when the run has an even length, and reads it back. When no step passes, or a failing step lies between two passing ones, the host writes nothing and stops, because a board with such a result has a fault that a phase trim would hide. The register is not kept across a board reset, so the host writes it again after every reset and every loss of lock. Frames of other traffic during the sweep can be corrupted at a failing step, so the sweep runs before the taps are connected.
 
 Time and the ordering rule
 --------------------------
