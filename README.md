@@ -13,8 +13,9 @@ A packet deduplication engine for packet brokers on the LFE5U-85F (speed grade 8
 | `doc/interface.rst` | pins, registers, counters, host protocol, contention outcomes |
 | `doc/pinout.rst` | pin and bank plan, SRAM and RGMII timing budgets |
 | `doc/verification.rst` | case and trace formats, the model and its checker |
-| `doc/bringup.rst` | board bring-up: boot and fallback, reflashing, PHY settings, the capture phase trim, the start-up register sequence and what a missing clock shows |
+| `doc/bringup.rst` | board bring-up with `pdctl`, one command per step: boot and fallback, reflashing, PHY set-up, the capture phase trim, settings and start, snapshots, and the host program's request window and recovery |
 | `doc/design_review.rst` | review findings with their cases, fixes and tests |
+| `host/pdctl/` | `pdctl`, the host program: identification, registers, MDIO set-up, the capture phase sweep, settings, snapshots with the counting identity, and flash slots |
 | `runs/` | records of the runs that decided something |
 
 ## Building and testing
@@ -23,7 +24,7 @@ The test command, run by CI, is:
 
     make test
 
-It lints both variants, runs the unit testbenches, the model's unit tests, the top-level testbench on the CI cases of both variants, synthesizes and packs both variants, checks the pin file and runs the planted-bug check. It needs Yosys, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, GNU make and Python 3 with pytest. `.ci/run` installs the Debian packages, installs Verilator, Icarus Verilog, nextpnr-ecp5 and the Trellis tools from Debian where the machine lacks them, and fails naming the tool and version it needs otherwise (Yosys 0.69 or later with `read_slang`, which Debian does not carry). `make model` needs Debian's `rumur`.
+It lints both variants, runs the unit testbenches, the model's unit tests, the host program's tests (`make pdctl-test`: the tests on a byte-level fake of the bridge and the fast co-simulation cases against the RTL of variant A and the fallback), the top-level testbench on the CI cases of both variants, synthesizes and packs both variants, checks the pin file and runs the planted-bug check. It needs Yosys, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, GNU make and Python 3 with pytest, and Debian's `python3-ftdi1` for the host program's hardware transport. `.ci/run` installs the Debian packages, installs Verilator, Icarus Verilog, nextpnr-ecp5 and the Trellis tools from Debian where the machine lacks them, and fails naming the tool and version it needs otherwise (Yosys 0.69 or later with `read_slang`, which Debian does not carry). `make model` needs Debian's `rumur`.
 
 | Target | What it does |
 |---|---|
@@ -37,6 +38,8 @@ It lints both variants, runs the unit testbenches, the model's unit tests, the t
 | `make rgmii-window`, `make rgmii-window-planted` | the receive path with data at the budget's setup and hold limits, and 10 ps outside them, which must fail |
 | `make unit-figures` | synthesize both variants with each unit's boundary kept and tabulate LUT4, CCU2C, distributed RAM, flip-flops and DP16KD per unit beside the requirements' estimates, with the routed totals of `pnr-A` and `pnr-B` |
 | `make model`, `make rates`, `make cases` | the Murphi protocol models, the missed-duplicate rates, and the generated cases (failing if they differ from `tests/cases/`) |
+| `make cosim`, `make cosim-test` | the Verilator co-simulation of A, B and the fallback behind a socket (`SimTransport`), and its transport self-test |
+| `make pdctl-cosim` | every co-simulation case of the host program against the RTL, about 93 minutes in one process (`runs/pdctl_cosim.md`) |
 | `make shell-check`, `make shell-check-planted` | compare the routed fallback, A and B pad by pad and region by region, and see the check fail on a moved pin and a moved cell |
 
 ## Release 1.0
@@ -66,6 +69,21 @@ The release run was `make -k -j14 PNR_THREADS=1 release flash tb-rate-max tb-rat
 | After place and route | 31,179 TRELLIS_COMB, 28,332 TRELLIS_FF, 132 DP16KD | 32,267, 29,592, 134 (of 83,640, 83,640 and 208) |
 
 Coverage is 96.01 % of the RTL's lines against 90 %, all four Murphi models find no error, the shell check finds no difference between the three images, and the flash image check passes. A first release run at e74202e failed six checks on faults brought in by the changes since f76d536 (a missing DCCA model, the coverage list, an Icarus elaboration error, unknown in-flight counts in Icarus, the sign-off scripts' clock names, and one crossing into the new in-flight count). They were fixed before 8e97ab4 and are listed in the run record.
+
+## Since release 1.0
+
+- `pdctl`, the host program (`host/pdctl`), speaks the host protocol through libftdi's binding to the FIFO chip or through a co-simulation transport to the Verilator top level of A, B or the fallback. It keeps a bounded window of requests in flight, drains it after every command that leaves a device busy, and recovers from a lost response with a forced usb reset (design review B3 and B4). Its tests on a fake bridge and in co-simulation are listed in `runs/pdctl_cosim.md`, and `doc/bringup.rst` gives each bring-up step as a `pdctl` command.
+- `TX_HELD` (group 16, 0x1400 + 8n) counts the survivors met while a tool port is held for a transmit reset, so `ADMITTED + TX_HELD = TX_FRAMES + TX_RESET_DROP` is checked from the registers by the top-level checker, by `pdctl snapshot --check` and in every reset case.
+- New top-level cases in both variants: a receive clock lost while a snapshot command waits for its tap (`snapshot_mid_stop`), and a snapshot during a transmit PLL unlock with bit 6 set and the tx counters held (`snapshot_tx_unlock`).
+- The companion in the buddy bucket was built and measured but not adopted. Its table closes 3.8 to 9.4 MHz below release 1.0's out of context (`runs/ooc_table.md`), and its rates miss the bar of a tenth of release 1.0's (`runs/rates.md`):
+
+| Repeat gap sweep, worst of seeds 1 to 6 | Release 1.0 | Buddy | Bar |
+|---|---|---|---|
+| Repeats untracked at steps 2 and 4 | 3.76e-2 | 9.95e-3 | 3.8e-3 |
+| Copies missed | 5.19e-3 | 1.09e-3 | 4.7e-4 |
+| Frames untracked at step 2, per 160,000 | 35 | 38 | 43 |
+
+  Its commits stay in the history through merge e168190. Of five other table rules measured in the model, `spread` (a new digest in the candidate pair with the fewest primaries, its companion in the emptier bucket of the pair) gives 1.00e-4, 0 and 2 with the same reads and block RAMs, and is the next attempt.
 
 ## Status
 
@@ -98,13 +116,17 @@ Open: the known issues below.
 | nextpnr's hold analysis gives the global network zero delay and counts only the last clock net's route as skew | `make hold-check` shows that it fails a planted violation on the LFE5U-85F, and the clock net check requires every clock pin to be reached over clock wires only; skew inside the global network is not analysed by any tool here (`runs/hold_check.md`) |
 | Five clock routes pass through fabric and are accepted by name: the feedback of both PLLs, `clk_ref` into the second PLL, and `phy_rxc[2]` and `phy_rxc[5]` from their GR_PCLK pins to their buffers | no synchronous path runs between a PLL's reference and its outputs, and the GR_PCLK delay is carried in the receive budget as an assumed figure (`runs/hold_check.md`) |
 | Held cells are moved after placement | nextpnr's annealer can leave a cell held to a region outside it; `flow/region_repair.py` moves each to the nearest free legal site inside before routing, without a timing-driven choice |
-| A repeated frame whose primary's bucket is full is untracked, and its copies pass: at worst 3.8 % of the repeats (variant B, five taps of 64-byte frames at line rate, repeat gap 538 us, `make rates`) | the second live frame of a digest needs a companion in its primary's own bucket, because a release reads only that bucket (design review D1). No fix that keeps each operation to the buckets it reads has been found |
+| A repeated frame whose primary's bucket is full is untracked, and its copies pass: at worst 3.8 % of the repeats (variant B, five taps of 64-byte frames at line rate, repeat gap 538 us, `make rates`) | the companion must sit in its primary's own bucket, because a release reads only that bucket (design review D1). The companion in the buddy bucket, the first attempt at a fix, gave 9.95e-3 against a bar of 3.8e-3 and closed the table 3.8 to 9.4 MHz below release 1.0 out of context, so it was not adopted (design review B2 and B5). The next attempt is the `spread` rule of `runs/rates.md` |
 | Out of context the core misses 125 MHz: A 108.35, B 120.47 MHz (seed 1, `make ooc-core` at 9887ea7, `runs/ooc_core.md`), and the SRAM unit misses 200 MHz on one of four seeds in A (192.49 MHz, seed 3, 77a89d6, `runs/ooc_sram.md`) | the table's compare tree and the choice of subtable; the SRAM unit's read arbitration through the reader's grant. On the full device both clocks are met on every release run |
 | Table margin during a W decrease ramp is 1.35 | 23.44 M operations/s against the 17.4 M/s ramp peak; the requirement's 1.5 times the 14.88 M/s worst case is met (1.58) |
 | `w_step_chains` runs 2 ns a frame below the line rate after its switch (99.7 %) | the drift sweeps the copies across the due times of the frames they match; before the switch its frames are back to back at the line rate (`runs/full_rate.md`) |
-| `ADMITTED + H = TX_FRAMES + TX_RESET_DROP` needs H, the survivors freed while a tool port is held for a transmit reset, which no counter shows | `TX_RESET_DROP` counts those survivors and admitted frames that were lost alike, so the identity can be checked from the model's trace, not from the registers alone |
-| No top-level case stops a domain in the middle of a snapshot or skips the tx domains (bit 6), and none aims an operation 4 to 6 cycles after a late companion write on the same way of another subtable or bucket (design review D3) | the first two are covered by `host_tb`, the last by a directed test in `table_tb` and the Murphi table model |
+| No top-level case aims an operation 4 to 6 cycles after a late companion write on the same way of another subtable or bucket (design review D3) | covered by a directed test in `table_tb` and the Murphi table model |
 | The boot order, the jump to the fallback on a bad image and the flash transfer have not been tried on a board | they rest on the device's dual-boot behaviour as `ecpmulti` lays it out and on an assumed 128-Mbit flash |
 | The images of the sixteenth to eighteenth place-and-route attempts had four clocks without routing | nextpnr 0.11.1 skips a block RAM clock without a warning once global lines 0 to 7 are taken (design review I4); fixed by the pinned buffers of abef1d3 and caught since by the clock net check |
+| The hardware transport of `pdctl` (libftdi, synchronous FIFO mode) has not been run, and no `pdctl` command has been tried on a board | no hardware here. Every command ran only in co-simulation against the RTL and on the fake bridge (`runs/pdctl_cosim.md`) |
+| The FIFO chip's buffers (1,024 bytes each way) and its stopping `usb_clk` while out of synchronous FIFO mode are assumed | the chip's data sheet statement was not found; `pdctl`'s request window and its usb reset rest on them (`doc/bringup.rst`) |
+| In co-simulation the flash model's page program and block erase take 20 us and 200 us, not 0.4 to 3 ms and up to seconds, and multi-block flash writes run only in the fallback image | A and B simulate about 50 us per second, so a 64 KiB block with its read-back takes about 30 minutes there; the fallback carries the same bridge and flash path |
+| Variant B with two taps at line rate into PHY 5 gets a few admission outcomes swapped in neighbouring pairs against the model in co-simulation (`test_traffic_counters[B]`, `test_identity_after_transmit_reset[B-two taps]`) | not traced; the same cases pass with one tap and in A, and every top-level case passes |
+| `pd_rx_stats` toggles its snapshot acknowledgement one rx cycle after it copies the counters, where the interface document says both happen on one edge | a clock stop between the two edges skips a domain that has already copied, which changes no register; the document or the RTL is to be brought into line |
 | Not run: full cases in Icarus (1.7 us of simulated time per second) | time |
 | The synthesized design is below the requirements' LUT estimates, while the pending table takes about twice its own | the estimates are recorded beside the per-unit figures in the specification; no logic is added or removed to approach them |
