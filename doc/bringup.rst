@@ -3,7 +3,7 @@ pallet-dedup board bring-up
 
 A board is brought up from a host with ``pdctl``, the host program in ``host/pdctl``. It speaks the host protocol of the interface document (Host protocol) through one of two transports, and every step below is one ``pdctl`` command. Register values are hexadecimal where written with ``0x`` and decimal otherwise.
 
-None of these steps has been tried on a board. The FIFO chip transport has not been run either, because no hardware is at hand. Every command has been run against the RTL of both variants and the fallback through the co-simulation transport, and against a byte-level fake of the bridge (``host/tests``, ``runs/pdctl_cosim.md``).
+None of these steps has been tried on a board. The FIFO chip transport has not been run either, because no hardware is at hand. Every command has been run against the RTL through the co-simulation transport, in variant A, B or the fallback as ``runs/pdctl_cosim.md`` lists, and against a byte-level fake of the bridge (``host/tests``).
 
 The host program
 ----------------
