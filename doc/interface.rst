@@ -238,7 +238,7 @@ SRAM capture phase
 Statistics counters
 -------------------
 
-Counters are 64 bits. Counter ``i = 8 g + n``, where ``g`` is the group and ``n`` the PHY.
+Counters are 64 bits. Counter ``i = 8 g + n``, where ``g`` is the group and ``n`` the PHY, is read at 0x1000 + 8i, so ``TX_HELD`` of PHY n is at 0x1400 + 8n. A counter that the image does not count reads 0, and so does every counter in the fallback image.
 
 .. list-table::
    :header-rows: 1
@@ -311,19 +311,23 @@ Counters are 64 bits. Counter ``i = 8 g + n``, where ``g`` is the group and ``n`
      - global
      - core
      - n = 0 ``WHEEL_FULL``, 1 ``DOUBLE_FREE``, 2 ``SRAM_PARITY_ERR``, 3 ``LOOKUPS``, 4 ``RELEASES``, 5 ``BAD_RECORDS``
+   * - 16
+     - ``TX_HELD``
+     - core
+     - survivors met while tool PHY n is held for a transmit reset, each also counted in ``TX_RESET_DROP``
 
 Counting across resets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Counters are cleared only at power-up and by ``STATS_CLEAR``. No reset of a clock domain clears one, and an engine reset (``RESET.CORE`` or ``RESET.SRAM``) clears none either.
 
-Admission offers each survivor released to tool PHY n once, and counts it in exactly one of ``ADMITTED``, ``RATE_DROP`` and ``TX_RESET_DROP``. The last are survivors met while the port is held for a transmit reset, and we call their number ``H``. Every admitted frame is then counted exactly once more, in ``TX_FRAMES`` when its last byte has left the wire, or in ``TX_RESET_DROP`` when it is flushed, lost from the frame FIFO at a transmit reset or lost in an engine reset. For each tool PHY n, once its traffic has drained:
+Admission offers each survivor released to tool PHY n once, and counts it in exactly one of ``ADMITTED``, ``RATE_DROP`` and ``TX_RESET_DROP``. The last are survivors met while the port is held for a transmit reset, and each of them is also counted in ``TX_HELD``. Every admitted frame is then counted exactly once more, in ``TX_FRAMES`` when its last byte has left the wire, or in ``TX_RESET_DROP`` when it is flushed, lost from the frame FIFO at a transmit reset or lost in an engine reset. For each tool PHY n, once its traffic has drained:
 
 .. code-block:: text
 
-   ADMITTED[n] + H[n] = TX_FRAMES[n] + TX_RESET_DROP[n]
+   ADMITTED[n] + TX_HELD[n] = TX_FRAMES[n] + TX_RESET_DROP[n]
 
-``H`` is 0 unless a survivor for the port became due while its tx domain was in reset or being flushed. The identity holds across any number of resets of any domain, also resets that overlap. It holds for counts since power-up, or since a ``STATS_CLEAR`` written while the port had nothing admitted in flight, because a frame admitted before a clear and counted after it appears on one side only.
+``TX_HELD`` is 0 unless a survivor for the port became due while its tx domain was in reset or being flushed. A survivor met in a hold adds one to ``TX_HELD`` and one to ``TX_RESET_DROP`` from the same event register in the same core cycle, and an admitted frame adds one to ``ADMITTED`` and later exactly one to ``TX_FRAMES`` or ``TX_RESET_DROP``. Both core counters clear and copy in the same cycle, so ``STATS_CLEAR``, a snapshot or an engine reset that discards the event register takes such a survivor from both sides or from neither. The identity holds across any number of resets of any domain, also resets that overlap. It holds for counts since power-up, or since a ``STATS_CLEAR`` written while the port had nothing admitted in flight, because a frame admitted before a clear and counted after it appears on one side only.
 
 The core keeps, per tool port, the number of admitted frames that are not yet counted in ``TX_FRAMES`` or ``TX_RESET_DROP``. It is set to zero at power-up only, and neither an engine reset nor ``STATS_CLEAR`` changes it. Sixteen core cycles after an engine reset ends, that number is exactly the admitted frames that the reset lost, from the descriptor queue, the reader, the frame FIFO and the MAC, together with any loss from an earlier transmit reset that was still being counted. It is moved to a loss count, which adds one to ``TX_RESET_DROP`` per core cycle. The loss count is not reset either, so an engine reset that arrives while it is counting loses nothing, and what the new reset loses is added at its own end. At most 1,110 frames are in flight per port, so the loss is counted within 1,126 core cycles of the end of the reset, before the sweep has ended (``STATUS[16]`` clear). A snapshot taken after the sweep therefore satisfies the identity once the port is idle.
 

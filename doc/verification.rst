@@ -163,7 +163,7 @@ The checker pairs stimulus frames with ``REC`` lines as above. A parser may see 
 - each ``TX`` cycle lies between the floor of the frame's virtual start and its deadline;
 - every ``CNT`` equals the model's counter, with ``RX_SOF_DROP`` raised by the unpaired stimulus frames, and ``LATE`` and ``DOUBLE_FREE`` are zero;
 - each snapshot flags a PHY whose clock is stopped and no PHY that is running;
-- for every tool port ``ADMITTED + H = TX_FRAMES + TX_RESET_DROP`` in the final counters, ``H`` being the ``H`` outcomes of its ``ADM`` lines. Without ``ADM`` lines ``H`` is taken as 0 when no hold rose after power-up, and otherwise only ``ADMITTED <= TX_FRAMES + TX_RESET_DROP`` is checked;
+- for every tool port ``ADMITTED + TX_HELD = TX_FRAMES + TX_RESET_DROP`` in the final counters, from the counters alone, and a missing ``CNT`` line of any of the four fails the check;
 - every ``ADM`` line comes within 152 cycles of its due time, which is ``D``, the 40-cycle merge backlog and the 16 cycles to admission of the latency bound ``L``;
 - the capture phase moves by one step of 0.167 ns at a time, no two steps less than 8 cycles apart (a step takes 9, and a ``STEP`` cycle is taken on an sram edge), within 0 to 7 steps, and ends at the last ``CAPTURE_PHASE`` target written. A case that writes no target must have no ``STEP`` line, and one that does must have an SRAM access in the sram cycle after at least one step;
 - every read of one ``COUNTER`` word returns the same value until the next snapshot response, or the next snapshot lost in a usb reset;
