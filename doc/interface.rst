@@ -422,6 +422,9 @@ Configuration during traffic
    * - ``INGEST_EN``
      - Sampled by the packer at SOF over the control link. A frame already accepted completes and is processed normally.
      - ``pd_packer``
+   * - Engine reset (``RESET.CORE``, ``RESET.SRAM``)
+     - The engine resumes on the register values. ``W`` is the value of ``WINDOW`` from the end of the reset, without a ramp, also when a decrease was still ramping. ``T``, ``PREFERENCE`` and the digest settings are the last ones written. No lookup runs before the sweep ends, so no frame sees a reset value.
+     - ``pd_window``, ``pd_merge``, ``pd_rx_port``
 
 Buffers, records and SRAM
 ~~~~~~~~~~~~~~~~~~~~~~~~~

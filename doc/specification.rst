@@ -487,7 +487,7 @@ Power-up and PLL lock release the core, sram and tx domains through per-domain r
    * - tx ``n`` (``RESET.TX[n]`` or tx PLL unlock)
      - The transmit MAC and the frame FIFO of PHY ``n`` are reset. The reader catches the reset however short it is, holds the frame FIFO's write side in reset and starts one flush. Admission frees every survivor offered to the port. The reader frees every descriptor queued before the hold, including a frame partly read, and drops the words that return for the port meanwhile. Admission resumes, with ``B = 0``, only when the reset has ended and the flush is acknowledged. A frame whose last read was issued before the reader caught the reset is freed as read, not flushed. If its last byte has not left the wire, it is lost and counted once in ``TX_RESET_DROP`` when the flush ends (Frames lost at a transmit reset, below).
    * - core or sram (``RESET.CORE``, ``RESET.SRAM``)
-     - The whole engine except the register file, statistics and host bridge is reset. Either request is stretched to four core cycles and resets the core and sram domains together, and with them every rx and tx domain. The table, held bits and wheel are cleared by a sweep of 2,048 cycles, and no packer accepts a frame until it ends. No counter is cleared, and every admitted frame that the reset loses is counted in ``TX_RESET_DROP`` (Frames lost at an engine reset, below).
+     - The whole engine except the register file, statistics and host bridge is reset. Either request is stretched to four core cycles and resets the core and sram domains together, and with them every rx and tx domain. The table, held bits and wheel are cleared by a sweep of 2,048 cycles, and no packer accepts a frame until it ends. No counter is cleared, and every admitted frame that the reset loses is counted in ``TX_RESET_DROP`` (Frames lost at an engine reset, below). The engine resumes on the values that the registers hold, never on reset values. In the first cycle after the reset the window logic loads ``WINDOW`` as a flat window, which ends any decrease still ramping, and within three cycles the merge loads ``TICK`` and ``PREFERENCE``. The control link carries ``SEED``, ``MASK``, ``EXCLUDE``, ``SELECT_EN`` and ``INGEST_EN`` to every tap in the same word as the end of the sweep, so the first frame that a packer accepts is parsed with them.
    * - usb (loss of ``usb_clk``)
      - The clock monitor asserts the usb reset once ``usb_clk`` has had no edge for 64 core cycles, so the reset always starts while the clock is stopped. It releases the reset when the clock has run for 4,096 core cycles (43.7 us) without a gap, and the bridge leaves reset two usb cycles later. In reset the bridge holds its strobes and the flash's CS# high and releases ``usb_d``, so it takes no byte from the FIFO bridge and writes none. A command whose request had crossed to the core before the reset is completed by the core, and the rest of its response is dropped. Every other command in flight is dropped, with any bytes that the bridge had read ahead. The request and response synchronizers and the outstanding-request flag are reset at power-up only, so the core receives each request whole or not at all. Registers and statistics are not cleared. The first command after the reset is read from its first byte, also when that byte is offered in the first usb cycle after the release. It waits until the core has answered any request still in flight.
 

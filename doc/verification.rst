@@ -281,6 +281,10 @@ Each case begins with the command that wrote it and its variant, and its file na
      - A, B
      - the traffic of ``core_reset_egress`` with ``RESET.TX`` of the first tool port held from 15 us before an engine reset until 5 us after it, so that survivors are dropped in the hold and queued frames flushed, and a second ``RESET.CORE`` 450 ns after the first, while its loss is still being counted
      - 1.2 ms
+   * - ``settings_reset``
+     - A, B
+     - ``WINDOW`` lowered to 4,700 cycles, ``TICK`` set to 3,000 and, in B, the ranks reversed, traffic while W ramps, ``RESET.CORE`` in mid-traffic with the three registers read back, then copies 3 us and 60 us apart and, in B, copies from every tap in turn, all released within the case
+     - 0.75 ms
    * - ``usb_reset``
      - A, B
      - ``usb_clk`` stopped for 5 us while a write's bytes are read and while a counter read is answered, with traffic running, and an ``ID`` read in the first usb cycle after each reset

@@ -289,13 +289,14 @@ def _rx_counts(frame):
     return counts
 
 
-def run_until(engine, frames, indices, writes, holds, digests, tools, stop):
+def run_until(engine, frames, indices, writes, holds, digests, tools, base, stop):
     """The model on one epoch's frames, cut at key stop; returns (releases, counters, frame data).
 
     A lookup or release with a key after stop never ran, but the frame's receive counters did."""
     chosen = [i for i in indices if stop is None or frames[i].ts <= stop]
     result = engine.run([frames[i] for i in chosen], writes, holds,
-                        digests=[digests[i] for i in chosen], tools=[tools[i] for i in chosen])
+                        digests=[digests[i] for i in chosen], tools=[tools[i] for i in chosen],
+                        resumed=base or None)
     counters = dict(result.counters)
     releases = []
     for release in result.releases:
@@ -320,15 +321,15 @@ def model_epochs(engine, frames, epoch_frames, epochs, writes, holds, digests, t
     for k, (base, stop) in enumerate(epochs):
         indices = epoch_frames.get(k, [])
         if stop is None:
-            releases, counters = run_until(engine, frames, indices, writes, holds, digests, tools, None)
+            releases, counters = run_until(engine, frames, indices, writes, holds, digests, tools, base, None)
             released += [Released(r, f, True) for r, f in releases]
             for index, value in counters.items():
                 low[index] += value
                 high[index] += value
             continue
-        early, early_counts = run_until(engine, frames, indices, writes, holds, digests, tools,
+        early, early_counts = run_until(engine, frames, indices, writes, holds, digests, tools, base,
                                         stop - regs.D_CYCLES - MERGE_SLACK)
-        late, late_counts = run_until(engine, frames, indices, writes, holds, digests, tools,
+        late, late_counts = run_until(engine, frames, indices, writes, holds, digests, tools, base,
                                       stop - regs.D_CYCLES)
         sure = {(f, r.due, r.outcome) for r, f in early}
         for release, frame in late:

@@ -108,15 +108,23 @@ class Registers:
 
 
 class Window:
-    """W_eff(t) from the WINDOW writes, with the ramp on a decrease."""
+    """W_eff(t) from the WINDOW writes, with the ramp on a decrease. An engine reset ends any
+    ramp, so from the cycle the engine leaves reset W is the register's value."""
 
-    def __init__(self, writes):
+    def __init__(self, writes, loads=()):
         self.starts = []
         self.segments = []
-        for write in sorted((w for w in writes if w.addr == regs.WINDOW), key=lambda w: w.cycle):
-            start = self(write.cycle)
-            self.starts.append(write.cycle)
-            self.segments.append((write.cycle, start, regs.stored_value(regs.WINDOW, write.value)))
+        written = sorted((w for w in writes if w.addr == regs.WINDOW), key=lambda w: w.cycle)
+        events = [(w.cycle, 1, w) for w in written] + [(cycle, 0, None) for cycle in loads]
+        value = regs.W_MAX
+        for cycle, _, write in sorted(events, key=lambda e: (e[0], e[1])):
+            if write is None:
+                start = value
+            else:
+                start = self(cycle)
+                value = regs.stored_value(regs.WINDOW, write.value)
+            self.starts.append(cycle)
+            self.segments.append((cycle, start, value))
 
     def __call__(self, t):
         k = bisect_right(self.starts, t)
@@ -181,8 +189,12 @@ class Engine:
         self.taps = regs.variant_taps(variant)
         self.tools = regs.variant_tools(variant)
 
-    def run(self, frames, reg_writes=(), tx_hold=(), digests=None, tools=None, core_resets=(), stop=None):
+    def run(self, frames, reg_writes=(), tx_hold=(), digests=None, tools=None, core_resets=(), stop=None,
+            resumed=None):
         """Replay frames; digests and tools, when given, override the parser per frame.
+
+        resumed is the cycle at which the engine left its last reset before the frames, when the
+        writes go back further than that.
 
         core_resets are core cycles at which the engine is reset. Traffic must keep clear of
         them, since which operations the merge had issued then depends on its timing: no frame
@@ -197,7 +209,7 @@ class Engine:
                 raise ValueError("frame on PHY %d; PHYs are 0 to 5" % frame.tap)
         writes = [RegWrite(*w) if not isinstance(w, RegWrite) else w for w in reg_writes]
         registers = Registers(writes)
-        window = Window(writes)
+        window = Window(writes, list(core_resets) + ([resumed] if resumed is not None else []))
         holds = {phy: [] for phy in self.tools}
         for start, end, phy in list(tx_hold) + registers.hold_intervals():
             if phy in holds and end > start:

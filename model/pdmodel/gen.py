@@ -731,6 +731,52 @@ def sram_reset(b, rng):
     engine_reset(b, rng, "sram")
 
 
+SETTINGS_WINDOW = 4_700            # about 50 us
+SETTINGS_TICK = 3_000
+SETTINGS_RANKS = [4, 2, 2, 1, 0]    # variant B, reversed with taps 1 and 2 equal
+
+
+def settings_reset(b, rng):
+    """WINDOW, TICK and, in B, PREFERENCE written away from their reset values, traffic, RESET.CORE
+    in mid-traffic, and traffic after it that leaves within the case. The engine must run on the
+    written values after the reset, as the register file still shows them."""
+    b.comment(100_000, "W, T and the ranks away from their reset values; W ramps down until the reset")
+    b.write(100_000, regs.WINDOW, SETTINGS_WINDOW)
+    b.write(100_200, regs.TICK, SETTINGS_TICK)
+    ranks = sum(rank << (3 * tap) for tap, rank in enumerate(SETTINGS_RANKS))
+    if b.variant == "B":
+        b.write(100_400, regs.PREFERENCE, ranks)
+    at = 200_000
+    background(b, rng, T0, at - 20_000, load=0.4, copy_skew=3_000)
+    for tap in b.taps:
+        b.comment(at - 3_000, "minimum frames at line rate on tap %d across the reset" % tap)
+        burst(b, rng, at - 3_000, tap, 5, copies=False)
+
+    b.comment(at, "RESET.CORE pulse")
+    b.reset(at, "core", 1)
+    b.read(at + 300, regs.WINDOW, (0x1FFFF, SETTINGS_WINDOW))
+    b.read(at + 600, regs.TICK, (0x7FFF, SETTINGS_TICK))
+    if b.variant == "B":
+        b.read(at + 900, regs.PREFERENCE, (0x7FFF, ranks))
+
+    after = at + SWEEP_NS + 12_000
+    b.comment(after, "copies 3 us apart are duplicates, and copies 60 us apart miss the 50 us window")
+    background(b, rng, after, after + 80_000, load=0.4, copy_skew=3_000)
+    for k in range(12):
+        packet = random_packet(rng, length=rng.choice((64, 512)))
+        first = b.taps[k % len(b.taps)]
+        second = other_taps(b, first)[k % (len(b.taps) - 1)]
+        b.packet(after + 5_000 + 5_000 * k, first, packet)
+        b.packet(after + 65_000 + 5_000 * k, second, packet.routed())
+    if b.variant == "B":
+        b.comment(after + 10_000, "copies from every tap in turn, so that the ranks decide each replace")
+        for p, order in enumerate(([0, 1, 2, 3, 4], [4, 3, 2, 1, 0], [2, 1, 0], [3, 4, 0])):
+            packet = random_packet(rng)
+            for j, tap in enumerate(order):
+                b.packet(after + 10_000 + 9_000 * p + 1_500 * j, tap, packet.routed(j) if j else packet)
+    b.snapshot(after + 190_000)
+
+
 EGRESS_TICK = 12_000                 # T for the egress reset, a backlog of about 120 us of wire time
 
 
@@ -1577,6 +1623,7 @@ SCENARIOS = {
     "sram_reset": sram_reset,
     "core_reset_egress": core_reset_egress,
     "core_reset_overlap": core_reset_overlap,
+    "settings_reset": settings_reset,
     "usb_reset": usb_reset,
     "capture_phase": capture_phase,
     "murphi_tx_reset_pulse": murphi_tx_reset_pulse,

@@ -132,3 +132,27 @@ def test_stored_due_outlives_a_window_decrease(pd):
     res = run(pd, frames, writes=writes)
     assert [out.data for out in all_outputs(res)] == [original]
     assert counter(res, "DUP_DROP", 1) == 1
+
+
+@pytest.mark.parametrize("options", [{"core_resets": [100_000]}, {"resumed": 100_000}])
+def test_engine_reset_ends_the_ramp(pd, options):
+    """Specification, Resets and clock loss: after an engine reset W is the register's
+    value at once, so a decrease written 99,000 cycles earlier no longer ramps."""
+    writes = [pd.RegWrite(1_000, WINDOW, 938)]
+    frames = unique_frames(pd, [110_000, 120_000, 500_000])
+    res = run(pd, frames, writes=writes, **options)
+    dues = dues_by_data(res)
+    assert [dues[f.data] - f.ts for f in frames] == [938, 938, 938]
+
+    ramped = dues_by_data(run(pd, frames, writes=writes))
+    assert ramped[frames[0].data] - frames[0].ts == 93_767 - 109_000 // 4
+
+
+def test_write_after_engine_reset_ramps_from_register_value(pd):
+    """Specification, Resets and clock loss: a decrease written after the reset ramps from
+    the value that the reset loaded."""
+    writes = [pd.RegWrite(1_000, WINDOW, 50_000), pd.RegWrite(104_000, WINDOW, 938)]
+    frames = unique_frames(pd, [103_000, 104_004, 110_000])
+    res = run(pd, frames, writes=writes, resumed=100_000)
+    dues = dues_by_data(res)
+    assert [dues[f.data] - f.ts for f in frames] == [50_000, 49_999, 48_500]

@@ -49,6 +49,18 @@ module pd_window
   assign w_ack        = w_req && confirmed;
   assign passed_since = passed_key - current.c;
 
+  // RELOAD AFTER RESET
+  // An engine reset leaves the register file alone, so the first cycle after it takes the
+  // written W flat. The wheel is empty and no lookup comes before the sweep ends, so no ramp
+  // is needed, and a write acknowledged during the reset is picked up here too.
+  logic reload;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      reload <= 1'b1;
+    else
+      reload <= 1'b0;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       current        <= {TIME_W'(0), W_REG_W'(W_DEFAULT), W_REG_W'(W_DEFAULT), 1'b0, AGE_W'(0)};
@@ -57,6 +69,13 @@ module pd_window
       confirmed      <= 1'b1;
       w_now          <= W_REG_W'(W_DEFAULT);
       phase          <= '0;
+    end else if (reload) begin
+      current.w_start <= w_value;
+      current.w_new   <= w_value;
+      current.age     <= older(current.age);
+      previous.age    <= older(previous.age);
+      w_now           <= w_value;
+      phase           <= phase + 1'b1;
     end else if (w_ack) begin
       previous       <= current;
       previous.age   <= older(current.age);

@@ -34,7 +34,7 @@ module core_tb
   logic [NTOOL-1:0]      tx_hold = '0, tx_lost = '0;
   logic [NTOOL-1:0][7:0] tx_sent_gray = '0;
   logic                  w_req = 1'b0, w_ack;
-  logic [W_REG_W-1:0]    w_value = '0;
+  logic [W_REG_W-1:0]    w_value = W_REG_W'(W_DEFAULT);
   logic [T_REG_W-1:0]    t_value = T_REG_W'(T_DEFAULT), t_active;
   logic [14:0]           pref = 15'h4688, pref_active;
   logic                  ingest_en = 1'b1;
@@ -278,6 +278,7 @@ module core_tb
   // WINDOW HISTORY, AS SEEN AT w_ack
   longint seg_c [MAXSEG];
   int     seg_start [MAXSEG], seg_new [MAXSEG], nseg = 0;
+  int     w_loaded = W_DEFAULT;              // W loaded from w_value when the core leaves reset
   longint last_ack = -1000000;
 
   function automatic int w_eff(input longint t);
@@ -287,7 +288,7 @@ module core_tb
       if (seg_c[i] <= t)
         k = i;
     if (k < 0)
-      return W_DEFAULT;
+      return w_loaded;
     if (seg_new[k] >= seg_start[k])
       return seg_new[k];
     return (seg_start[k] - int'((t - seg_c[k]) / 4) > seg_new[k]) ? seg_start[k] - int'((t - seg_c[k]) / 4) : seg_new[k];
@@ -855,6 +856,7 @@ module core_tb
       in_reader[h] = 1'b0;
     out_count = 0;
     nseg = 0;
+    w_loaded = int'(w_value);
     nhold = 0;
     ntick = 0;
     npref = 0;
@@ -1405,6 +1407,8 @@ module core_tb
       @(negedge clk);
     if (dbg_rdata != '0)
       fail("table not swept");
+    if (dut.u_window.w_now != W_REG_W'(2500) || dut.u_window.current.w_new != W_REG_W'(2500))
+      fail($sformatf("W is %0d after the reset, the register holds 2500", dut.u_window.w_now));
     begin_phase("core reset in traffic");
     for (int t = 0; t < NTAPS; t++)
       tap_first[t] = 0;
