@@ -11,6 +11,7 @@ CONFIG_SETTLE_NS = 10000.0     # a host write reaches every parser well within t
 REJOIN_NS = 60000.0            # 4,096 cycles of clean RXC plus margin
 RESET_SETTLE_NS = 2000.0       # a forced reset reaches its rx domain and is released well within this
 RECORD_NS = 1000.0             # a frame's record is written well within this after its EOF
+ENGINE_PULSE_NS = 4 * 32 / 3   # a RESET.CORE or RESET.SRAM write resets the engine for four cycles
 TS_SPREAD = 32                 # allowed deviation of a timestamp from the stimulus EOF, cycles
 MERGE_SLACK = 48               # merge backlog and table pipeline between an issue and its effects
 COUNT_SLACK = 4                # cycles between an event and its counter, lost in an engine reset
@@ -78,6 +79,10 @@ def windows_of_trouble(case):
     for write in sorted(case.writes, key=lambda w: w.t):
         if write.addr != regs.RESET:
             continue
+        if write.value & (regs.RESET_CORE | regs.RESET_SRAM):
+            for phy in range(6):
+                windows.setdefault(phy, []).append((write.t - RECORD_NS,
+                                                    write.t + ENGINE_PULSE_NS + RESET_SETTLE_NS))
         for phy in range(6):
             if write.value >> phy & 1:
                 held.setdefault(phy, write.t)

@@ -1,8 +1,8 @@
 import io
 
 from pdmodel import gen, regs
-from pdmodel.caseio import Admission, Trace
-from pdmodel.check import Released, Report, _check_port_identity, check, compare_offers
+from pdmodel.caseio import Admission, Trace, read_case
+from pdmodel.check import Released, Report, _check_port_identity, check, compare_offers, windows_of_trouble
 from pdmodel.engine import Release
 
 FRAME = bytes(range(64))
@@ -204,3 +204,26 @@ def test_overlap_case_holds_tx_across_two_engine_resets():
         assert len(resets) == 2 and 0 < resets[1] - resets[0] < 1_000
         assert holds[0][1] == 1 << (8 + phy) and holds[0][0] < resets[0]
         assert holds[1][1] == 0 and holds[1][0] > resets[1]
+
+
+# RECEIVE WINDOWS OF A RESET WRITE
+
+def case_with_writes(tmp_path, lines):
+    path = tmp_path / "reset.case"
+    path.write_text("# variant A\n" + "".join(line + "\n" for line in lines) + "END 300000\n")
+    return read_case(str(path))
+
+
+def test_reset_core_write_opens_a_window_on_every_phy(tmp_path):
+    """A frame that RESET.CORE written by the host cuts in its MAC is tolerated like one cut
+    by a forced engine reset."""
+    case = case_with_writes(tmp_path, ["W 200000 0008 00010000"])
+    windows = windows_of_trouble(case)
+    assert sorted(windows) == list(range(6))
+    for phy in range(6):
+        assert any(start < 200_000 < end for start, end in windows[phy])
+
+
+def test_transmit_reset_write_opens_no_receive_window(tmp_path):
+    case = case_with_writes(tmp_path, ["W 200000 0008 00000100", "W 210000 0008 00000000"])
+    assert windows_of_trouble(case) == {}
