@@ -11,6 +11,7 @@ CONFIG_SETTLE_NS = 10000.0     # a host write reaches every parser well within t
 REJOIN_NS = 60000.0            # 4,096 cycles of clean RXC plus margin
 RESET_SETTLE_NS = 2000.0       # a forced reset reaches its rx domain and is released well within this
 RECORD_NS = 1000.0             # a frame's record is written well within this after its EOF
+ENGINE_PULSE_NS = 4 * 32 / 3   # a RESET.CORE or RESET.SRAM write resets the engine for four cycles
 TS_SPREAD = 32                 # allowed deviation of a timestamp from the stimulus EOF, cycles
 MERGE_SLACK = 48               # merge backlog and table pipeline between an issue and its effects
 COUNT_SLACK = 4                # cycles between an event and its counter, lost in an engine reset
@@ -79,6 +80,10 @@ def windows_of_trouble(case):
     for write in sorted(case.writes, key=lambda w: w.t):
         if write.addr != regs.RESET:
             continue
+        if write.value & (regs.RESET_CORE | regs.RESET_SRAM):
+            for phy in range(6):
+                windows.setdefault(phy, []).append((write.t - RECORD_NS,
+                                                    write.t + ENGINE_PULSE_NS + RESET_SETTLE_NS))
         for phy in range(6):
             if write.value >> phy & 1:
                 held.setdefault(phy, write.t)
@@ -290,13 +295,14 @@ def _rx_counts(frame):
     return counts
 
 
-def run_until(engine, frames, indices, writes, holds, digests, tools, stop):
+def run_until(engine, frames, indices, writes, holds, digests, tools, base, stop):
     """The model on one epoch's frames, cut at key stop; returns (releases, counters, frame data).
 
     A lookup or release with a key after stop never ran, but the frame's receive counters did."""
     chosen = [i for i in indices if stop is None or frames[i].ts <= stop]
     result = engine.run([frames[i] for i in chosen], writes, holds,
-                        digests=[digests[i] for i in chosen], tools=[tools[i] for i in chosen])
+                        digests=[digests[i] for i in chosen], tools=[tools[i] for i in chosen],
+                        resumed=base or None)
     counters = dict(result.counters)
     releases = []
     for release in result.releases:
@@ -321,15 +327,15 @@ def model_epochs(engine, frames, epoch_frames, epochs, writes, holds, digests, t
     for k, (base, stop) in enumerate(epochs):
         indices = epoch_frames.get(k, [])
         if stop is None:
-            releases, counters = run_until(engine, frames, indices, writes, holds, digests, tools, None)
+            releases, counters = run_until(engine, frames, indices, writes, holds, digests, tools, base, None)
             released += [Released(r, f, True) for r, f in releases]
             for index, value in counters.items():
                 low[index] += value
                 high[index] += value
             continue
-        early, early_counts = run_until(engine, frames, indices, writes, holds, digests, tools,
+        early, early_counts = run_until(engine, frames, indices, writes, holds, digests, tools, base,
                                         stop - regs.D_CYCLES - MERGE_SLACK)
-        late, late_counts = run_until(engine, frames, indices, writes, holds, digests, tools,
+        late, late_counts = run_until(engine, frames, indices, writes, holds, digests, tools, base,
                                       stop - regs.D_CYCLES)
         sure = {(f, r.due, r.outcome) for r, f in early}
         for release, frame in late:
