@@ -17,8 +17,11 @@ module pd_mux8 #(
   end else if (INPUTS <= 2) begin : g_lut
     assign y = s[0] ? d[1] : d[0];
   end else begin : g_slices
+    // A PFUMX input must come from a LUT of its own slice, so the last pair keeps its LUT,
+    // on the padding inputs, when only its neighbour is selected (five or six inputs). A
+    // constant there stops nextpnr's packer with an out-of-range error.
     for (genvar k = 0; k < 4; k++) begin : g_pair
-      if (2 * k < INPUTS) begin : g_used
+      if (2 * k < INPUTS || (k == 3 && INPUTS > 4)) begin : g_used
         LUT4 #(.INIT(16'hCACA)) u_lut (.A(d[2*k]), .B(d[2*k+1]), .C(s[0]), .D(1'b0), .Z(pair[k]));
       end else begin : g_unused
         assign pair[k] = 1'b0;

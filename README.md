@@ -87,9 +87,11 @@ Coverage is 96.01 % of the RTL's lines against 90 %, all four Murphi models find
 
 ## Status
 
-CI (`.ci/run`, clean clone, CI=true, empty HOME) passed at e9b14ba in 654 s and at 5bdc5b1 in 649 s (26 A and 21 B CI cases), and at the release commit 8e97ab4 in 1,493 s while the release run shared the machine. The commits after 8e97ab4 change only this file, the documents, `runs/` and, in a8b53be, the net lookup of the crossing and budget scripts, whose output on the release run's netlists is unchanged.
+Main's RTL has changed since release 1.0 in two places: the `TX_HELD` counter (`pd_core`, `pd_stats`, `pd_regs`), and the reload of `W` after an engine reset (`pd_window`), a fault that the co-simulation of the host program found (an engine reset returned the engine to a 1 ms window while `WINDOW` still read the host's value; `settings_reset` in both variants fails on the old RTL and passes now). On that RTL (commit bfe0f3e, the same RTL as main) `make pnr-A` on seed 1 meets every clock: core 104.83 MHz (93.75), sram 158.43 (150), tx 184.26 (125), rx 165.76 and above (125), usb 185.39 (60), with 12 clock nets routed and no hold violation. PNR_B_STATUS The release run has not been repeated on this RTL, so the four seeds, sign-off checks, coverage and full-rate runs below are those of release 1.0.
 
-Met at the release commit:
+CI_STATUS
+
+Met at the release commit, and on main where the paragraph above says so:
 
 - Both variants build from one source and close on the full device with the digest-mask extension, on the unchanged shell: every clock, hold included, on all four seeds of both variants (release run). The release rule, the committed seed and at least one of three others, holds for both.
 - Every clock net of both variants and the fallback reaches its loads over the clock network, apart from five fabric routes accepted by name (`make clock-nets-A`, `make clock-nets-B`). The images of the sixteenth to eighteenth attempts had four clocks without routing, and the pinned clock buffers of abef1d3 fixed that (design review I4, `runs/pnr_full.md`).
@@ -128,5 +130,7 @@ Open: the known issues below.
 | In co-simulation the flash model's page program and block erase take 20 us and 200 us, not 0.4 to 3 ms and up to seconds, and multi-block flash writes run only in the fallback image | A and B simulate about 50 us per second, so a 64 KiB block with its read-back takes about 30 minutes there; the fallback carries the same bridge and flash path |
 | Variant B with two taps at line rate into PHY 5 gets a few admission outcomes swapped in neighbouring pairs against the model in co-simulation (`test_traffic_counters[B]`, `test_identity_after_transmit_reset[B-two taps]`) | not traced; the same cases pass with one tap and in A, and every top-level case passes |
 | `pd_rx_stats` toggles its snapshot acknowledgement one rx cycle after it copies the counters, where the interface document says both happen on one edge | a clock stop between the two edges skips a domain that has already copied, which changes no register; the document or the RTL is to be brought into line |
+| The release run (four seeds of both variants, sign-off checks, coverage, the four-state run, the netlist smoke test and the full-rate runs) has not been repeated on main's RTL since `TX_HELD` and the reload of `W` went in | only seed 1 of each variant was placed and routed (Status); the rest stands on release 1.0's run |
+| The host unit's out-of-context timing and its LUT count were not measured after `TX_HELD` added 2 x 32 inputs to the counter multiplexer | B's host unit was at 3,420 LUTs against the requirements' 3,500 at its last run (`runs/ooc_host.md`), so it may now be over |
 | Not run: full cases in Icarus (1.7 us of simulated time per second) | time |
 | The synthesized design is below the requirements' LUT estimates, while the pending table takes about twice its own | the estimates are recorded beside the per-unit figures in the specification; no logic is added or removed to approach them |
