@@ -285,6 +285,10 @@ Each case begins with the command that wrote it and its variant, and its file na
      - A, B
      - ``WINDOW`` lowered to 4,700 cycles, ``TICK`` set to 3,000 and, in B, the ranks reversed, traffic while W ramps, ``RESET.CORE`` in mid-traffic with the three registers read back, then copies 3 us and 60 us apart and, in B, copies from every tap in turn, all released within the case
      - 0.75 ms
+   * - ``idle_admission``
+     - A, B
+     - ``T`` at its floor and 500 us without traffic, then 40 unique frames of 64 to 200 bytes at line rate on every tap (A) or two taps (B), so that the first offers come more than 2^17 cycles after the last and every later admission depends on the backlog they leave
+     - 1.9 ms
    * - ``usb_reset``
      - A, B
      - ``usb_clk`` stopped for 5 us while a write's bytes are read and while a counter read is answered, with traffic running, and an ``ID`` read in the first usb cycle after each reset

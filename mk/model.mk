@@ -15,7 +15,7 @@ MODEL_CASES += A:chain_s2 B:chain_s2 A:chain_s2_short B:chain_s2_short B:chain_r
 	A:chain_companion_full B:chain_companion_full A:chain_release_order B:chain_release_order
 MODEL_CASES += A:vlan_id_skip B:vlan_id_skip A:vlan_id_skip_off B:vlan_id_skip_off
 MODEL_CASES += A:snapshot_rejoin B:snapshot_rejoin A:core_reset_egress B:core_reset_egress A:capture_phase B:capture_phase A:core_reset_overlap B:core_reset_overlap
-MODEL_CASES += A:settings_reset B:settings_reset
+MODEL_CASES += A:settings_reset B:settings_reset A:idle_admission B:idle_admission
 
 .PHONY: model-test cases rates
 

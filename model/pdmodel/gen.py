@@ -777,6 +777,23 @@ def settings_reset(b, rng):
     b.snapshot(after + 190_000)
 
 
+IDLE_START = 500_000               # first offer more than 2^17 cycles after the reset
+
+
+def idle_admission(b, rng):
+    """T at its floor, no traffic for 500 us, then unique frames of 64 to 200 bytes at line rate
+    on every tap (A) or on two taps (B), so the first offers come after a long idle and the
+    tool ports stay oversubscribed. Every admission decision then depends on the backlog that
+    the first offer left."""
+    b.write(100_000, regs.TICK, regs.T_MIN)
+    taps = b.taps if b.variant == "A" else b.taps[:2]
+    for tap in taps:
+        b.comment(IDLE_START, "unique frames at line rate on tap %d" % tap)
+        t = IDLE_START
+        for _ in range(40):
+            _, t = b.packet(t, tap, random_packet(rng, length=rng.randint(64, 200)))
+
+
 EGRESS_TICK = 12_000                 # T for the egress reset, a backlog of about 120 us of wire time
 
 
@@ -1624,6 +1641,7 @@ SCENARIOS = {
     "core_reset_egress": core_reset_egress,
     "core_reset_overlap": core_reset_overlap,
     "settings_reset": settings_reset,
+    "idle_admission": idle_admission,
     "usb_reset": usb_reset,
     "capture_phase": capture_phase,
     "murphi_tx_reset_pulse": murphi_tx_reset_pulse,

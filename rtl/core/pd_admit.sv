@@ -230,6 +230,8 @@ module pd_admit
       end
 
     // A survivor met while tx_hold is high leaves B at zero, because B is reset when it falls.
+    // idle still looks at the old t_ref in the cycle of an offer, so it must not set zero then,
+    // or the next offer after a long gap would drop the backlog of this one.
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
         zero[p]       <= 1'b1;
@@ -242,7 +244,7 @@ module pd_admit
           finish[p] <= stale ? (admit ? s2_fresh_finish : s2_due4)
                              : (admit ? finish[p] + Q_W'(s2_cost) : finish[p]);
         end
-        zero[p] <= tx_hold[p] || idle || (zero[p] && !mine);
+        zero[p] <= tx_hold[p] || (!mine && (idle || zero[p]));
         if (s3_valid && s3_admit && s3_port == 1'(p))
           desc_valid[p] <= 1'b1;
         else if (desc_ready[p])
