@@ -786,35 +786,46 @@ class Device:
                 progress('erase', address + BLOCK - addr, length)
 
     def flash_write(self, addr, data, verify=True, allow_protected=False, progress=None):
-        """Erase every 64 KiB block that the data touches, program it and read it back. Bytes
-        of those blocks outside the data are read first and written back."""
+        """Program the data, erasing first only when a bit must go from 0 to 1. An erase
+        covers every 64 KiB block that the data touches, and the bytes of those blocks outside
+        the data are read first and written back."""
         data = bytes(data)
-        first = addr - addr % BLOCK
-        last = -(-(addr + len(data)) // BLOCK) * BLOCK
         self._check_range(addr, len(data), allow_protected, 'write')
-        self._check_range(first, last - first, allow_protected, 'erase')
-        head = self.flash_read(first, addr - first) if addr > first else b''
-        end = addr + len(data)
-        tail = self.flash_read(end, last - end) if last > end else b''
-        image = head + data + tail
-        self.flash_erase(first, last - first, allow_protected, progress)
+        current = self.flash_read(addr, len(data))
+        wanted = int.from_bytes(data, 'big')
+        start, image, verified = addr, data, [(addr, data)]
+        if int.from_bytes(current, 'big') & wanted != wanted:
+            first = addr - addr % BLOCK
+            last = -(-(addr + len(data)) // BLOCK) * BLOCK
+            self._check_range(first, last - first, allow_protected, 'erase')
+            end = addr + len(data)
+            head = self.flash_read(first, addr - first) if addr > first else b''
+            tail = self.flash_read(end, last - end) if last > end else b''
+            self.flash_erase(first, last - first, allow_protected, progress)
+            start, image, current = first, head + data + tail, b''
+            verified += [(first, head), (end, tail)]
 
-        for offset in range(0, len(image), PAGE):
-            page = image[offset:offset + PAGE]
-            if page.count(0xFF) == len(page):
-                continue
-            address = first + offset
-            program = [PP, address >> 16 & 0xFF, address >> 8 & 0xFF, 0] + list(page)
-            self._flash_queue([[WREN], program], busy=True)
+        # Pages follow the flash's own 256-byte pages, so a program never wraps
+        offset = 0
+        while offset < len(image):
+            size = PAGE - (start + offset) % PAGE
+            page = image[offset:offset + size]
+            if page.count(0xFF) < len(page) and page != current[offset:offset + size]:
+                address = start + offset
+                program = [PP, address >> 16 & 0xFF, address >> 8 & 0xFF, address & 0xFF]
+                self._flash_queue([[WREN], program + list(page)], busy=True)
 
-            # The flash ignores everything but a status read while it programs
-            self.drain()
-            self.flash_wait(PAGE_TIMEOUT, interval=5e-5)
+                # The flash ignores everything but a status read while it programs
+                self.drain()
+                self.flash_wait(PAGE_TIMEOUT, interval=5e-5)
+            offset += len(page)
             if progress is not None:
-                progress('program', offset + len(page), len(image))
+                progress('program', offset, len(image))
 
         if verify:
-            self.flash_verify(first, image)
+            for index, (address, part) in enumerate(verified):
+                if index == 0 or part.count(0xFF) < len(part):
+                    self.flash_verify(address, part)
 
     def flash_verify(self, addr, data):
         readback = self.flash_read(addr, len(data))
