@@ -3,7 +3,7 @@ pallet-dedup board bring-up
 
 A board is brought up from a host with ``pdctl``, the host program in ``host/pdctl``. It speaks the host protocol of the interface document (Host protocol) through one of two transports, and every step below is one ``pdctl`` command. Register values are hexadecimal where written with ``0x`` and decimal otherwise.
 
-None of these steps has been tried on a board. The FIFO chip transport has not been run either, because no hardware is at hand. The library and the command were developed against a byte-level emulation of the bridge that is not part of the repository. No ``pdctl`` command has yet been run against the RTL.
+None of these steps has been tried on a board. The FIFO chip transport has not been run either, because no hardware is at hand. Against the co-simulation of variant A (``make cosim-A``) we ran ``id``, ``status``, ``read``, ``write``, ``snapshot``, ``phy-setup host/examples/board.txt`` and ``capture-sweep --frames 20`` (every step passed, because the testbench has typical pad delays and no board traces, and step 4 was written), and, from the library, a four-page flash write with its verify, two MDIO writes back to back, and a usb reset inside a page program's data, inside a ``WINDOW`` write and inside a ``STATS_CLEAR`` write. Each recovered as described below, and the fallback slot was unchanged. Those library runs were one-off scripts, and the repeatable tests are in ``host/tests``.
 
 The host program
 ----------------
@@ -18,7 +18,7 @@ The host program
    * - ``--ftdi URL``
      - The FIFO chip in synchronous FIFO mode, opened with a libftdi device string (``d:BUS/DEV``, ``i:VID:PID`` or ``s:VID:PID:SERIAL``).
    * - ``--sim A``, ``--sim B``, ``--sim fallback``
-     - The Verilator co-simulation of an image, with ``--build-dir`` for its build folder.
+     - The Verilator co-simulation of an image, with ``--build-dir`` for its build folder. Every command starts a new simulation from power-up.
    * - ``--window N``
      - At most N requests in flight, below the limit that the FIFO chip's buffers set (Request window, below).
 
@@ -57,8 +57,8 @@ After configuration we check the image and its clocks:
 
 .. code-block:: text
 
-   pdctl --ftdi i:0x0403:0x6014 id
-   pdctl --ftdi i:0x0403:0x6014 status
+   pdctl --ftdi URL id
+   pdctl --ftdi URL status
 
 The FIFO chip transport enters synchronous FIFO mode and purges both buffers when it opens. The bridge stays in reset until ``usb_clk`` has run for 4,096 core cycles (43.7 us), and the first request waits in the FIFO chip until then. ``ID`` bits [31:24] give the image (``0x41`` A, ``0x42`` B, ``0x46`` fallback) and bits [23:0] the version, ``0x010000`` for release 1.0.0. In ``STATUS`` the core and tx PLL lock (bits 18 and 19) must both be set in a variant, and bit 18 in the fallback. Bits [5:0] show which PHYs deliver a receive clock.
 
@@ -76,11 +76,12 @@ The fallback carries only the clocks, the register file and the host bridge. It 
 
 Given a 16 MiB flash image, ``pdctl`` takes the slot's own 4 MiB from it. A bitstream from ``ecppack`` is not written as it is, because ``ecpmulti`` places each image after 256 blank bytes and writes into it the address of the next image in the ring. A file of at most 4 MiB is written at the start of the slot.
 
-Every image carries the flash transfer command, so a variant can rewrite a slot as well. ``flash-write`` works through the flash commands below, one flash transfer per SPI byte with bit 0 of C set on the last byte of each command, and then reads the whole range back and compares every byte.
+Every image carries the flash transfer command, so a variant can rewrite a slot as well. ``flash-write`` works through the flash commands below, one flash transfer per SPI byte with bit 0 of C set on the last byte of each command.
 
-1. For each 64 KiB block that the file touches: write enable (``06``), block erase (``D8`` and three address bytes), then read status (``05``) until WIP (bit 0) clears, for at most 5 s.
-2. For each 256-byte page that is not all ``0xFF``: write enable, page program (``02``, three address bytes, 256 data bytes), then read status until WIP clears, for at most 50 ms.
-3. Read (``03`` and three address bytes) of the range, compared byte for byte with the file.
+1. Read (``03`` and three address bytes) of the range. When every bit that the file needs can be programmed without an erase, step 2 is left out.
+2. For each 64 KiB block that the file touches: write enable (``06``), block erase (``D8`` and three address bytes), then read status (``05``) until WIP (bit 0) clears, for at most 5 s. Bytes of these blocks outside the range are read first and programmed back with the file.
+3. For each 256-byte page that is not all ``0xFF`` and differs from the flash: write enable, page program (``02``, three address bytes, the page's data bytes), then read status until WIP clears, for at most 50 ms.
+4. Read of the range, compared byte for byte with the file, and of any bytes programmed back.
 
 The device is then reconfigured to load the new image. The fallback slot (0x400000 to 0x7FFFFF) and the last 64 KiB block (0xFF0000 to 0xFFFFFF) recover a board whose variant slot is bad, so ``pdctl`` refuses to erase or write them unless ``--allow-protected`` is given. The flash is an assumption of the shared board (the specification, Configuration flash and fallback image).
 
