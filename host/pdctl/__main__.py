@@ -82,9 +82,9 @@ def command_phy_setup(device, args):
 def command_capture_sweep(device, args):
     transport = device.transport
     identity = device.identify()
-    tool = args.tool
-    if tool is None:
-        tool = (regs.TOOL_PORTS[identity.variant] or (None,))[0]
+    if identity.variant == 'fallback':
+        raise PdError('the capture sweep needs a variant image; the fallback has no buffer')
+    tool = args.tool if args.tool is not None else regs.TOOL_PORTS[identity.variant][0]
 
     if hasattr(transport, 'send_frames'):
         window = device.read('WINDOW')
