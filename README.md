@@ -73,6 +73,7 @@ Coverage is 96.01 % of the RTL's lines against 90 %, all four Murphi models find
 ## Since release 1.0
 
 - `pdctl`, the host program (`host/pdctl`), speaks the host protocol through libftdi's binding to the FIFO chip or through a co-simulation transport to the Verilator top level of A, B or the fallback. It keeps a bounded window of requests in flight, drains it after every command that leaves a device busy, and recovers from a lost response with a forced usb reset (design review B3 and B4). Its tests on a fake bridge and in co-simulation are listed in `runs/pdctl_cosim.md`, and `doc/bringup.rst` gives each bring-up step as a `pdctl` command.
+- The co-simulation of `pdctl` found two RTL faults, an engine reset that left the engine on the reset value of `W` and an admission backlog restarted twice after a long idle gap, and both are fixed with a top-level case each (Status).
 - `TX_HELD` (group 16, 0x1400 + 8n) counts the survivors met while a tool port is held for a transmit reset, so `ADMITTED + TX_HELD = TX_FRAMES + TX_RESET_DROP` is checked from the registers by the top-level checker, by `pdctl snapshot --check` and in every reset case.
 - New top-level cases in both variants: a receive clock lost while a snapshot command waits for its tap (`snapshot_mid_stop`), and a snapshot during a transmit PLL unlock with bit 6 set and the tx counters held (`snapshot_tx_unlock`).
 - The companion in the buddy bucket was built and measured but not adopted. Its table closes 3.8 to 9.4 MHz below release 1.0's out of context (`runs/ooc_table.md`), and its rates miss the bar of a tenth of release 1.0's (`runs/rates.md`):
@@ -87,7 +88,7 @@ Coverage is 96.01 % of the RTL's lines against 90 %, all four Murphi models find
 
 ## Status
 
-Main's RTL has changed since release 1.0 in two places: the `TX_HELD` counter (`pd_core`, `pd_stats`, `pd_regs`), and the reload of `W` after an engine reset (`pd_window`), a fault that the co-simulation of the host program found (an engine reset returned the engine to a 1 ms window while `WINDOW` still read the host's value; `settings_reset` in both variants fails on the old RTL and passes now). On that RTL (commit bfe0f3e, the same RTL as main) `make pnr-A` on seed 1 meets every clock: core 104.83 MHz (93.75), sram 158.43 (150), tx 184.26 (125), rx 165.76 and above (125), usb 185.39 (60), with 12 clock nets routed and no hold violation. PNR_B_STATUS The release run has not been repeated on this RTL, so the four seeds, sign-off checks, coverage and full-rate runs below are those of release 1.0.
+Main's RTL has changed since release 1.0 in four places: the `TX_HELD` counter (`pd_core`, `pd_stats`, `pd_regs`); the reload of `W` after an engine reset (`pd_window`), which had returned the engine to a 1 ms window while `WINDOW` still read the host's value; admission's idle flag (`pd_admit`), which after an idle gap of over 2^17 core cycles let the second survivor restart the port's backlog and forget the first one's cost; and `pd_mux8`, whose five- and six-input form fed a PFUMX from a constant, which stops nextpnr's packer (variant B's counter multiplexer reached six inputs with `TX_HELD`). The co-simulation of the host program found the first two faults, and `settings_reset` and `idle_admission` in both variants fail on the old RTL and pass now (`runs/engine_reset_settings.md`). PNR_STATUS The release run has not been repeated on this RTL, so the four seeds, sign-off checks, coverage and full-rate runs below are those of release 1.0.
 
 CI_STATUS
 
@@ -128,7 +129,6 @@ Open: the known issues below.
 | The hardware transport of `pdctl` (libftdi, synchronous FIFO mode) has not been run, and no `pdctl` command has been tried on a board | no hardware here. Every command ran only in co-simulation against the RTL and on the fake bridge (`runs/pdctl_cosim.md`) |
 | The FIFO chip's buffers (1,024 bytes each way) and its stopping `usb_clk` while out of synchronous FIFO mode are assumed | the chip's data sheet statement was not found; `pdctl`'s request window and its usb reset rest on them (`doc/bringup.rst`) |
 | In co-simulation the flash model's page program and block erase take 20 us and 200 us, not 0.4 to 3 ms and up to seconds, and multi-block flash writes run only in the fallback image | A and B simulate about 50 us per second, so a 64 KiB block with its read-back takes about 30 minutes there; the fallback carries the same bridge and flash path |
-| Variant B with two taps at line rate into PHY 5 gets a few admission outcomes swapped in neighbouring pairs against the model in co-simulation (`test_traffic_counters[B]`, `test_identity_after_transmit_reset[B-two taps]`) | not traced; the same cases pass with one tap and in A, and every top-level case passes |
 | `pd_rx_stats` toggles its snapshot acknowledgement one rx cycle after it copies the counters, where the interface document says both happen on one edge | a clock stop between the two edges skips a domain that has already copied, which changes no register; the document or the RTL is to be brought into line |
 | The release run (four seeds of both variants, sign-off checks, coverage, the four-state run, the netlist smoke test and the full-rate runs) has not been repeated on main's RTL since `TX_HELD` and the reload of `W` went in | only seed 1 of each variant was placed and routed (Status); the rest stands on release 1.0's run |
 | The host unit's out-of-context timing and its LUT count were not measured after `TX_HELD` added 2 x 32 inputs to the counter multiplexer | B's host unit was at 3,420 LUTs against the requirements' 3,500 at its last run (`runs/ooc_host.md`), so it may now be over |

@@ -110,3 +110,19 @@ Before the program was merged, the fake tests were run against a throwaway stand
 - Variant B writes no flash, and A writes one block, because of the simulation speed above.
 - The MDIO PHY models are plain register files, so the board file's vendor delay register is only written and read back.
 - The usb reset is made by stopping the simulated `usb_clk`. That the FIFO chip drops both of its buffers when it leaves synchronous FIFO mode is an assumption of the transport model and of the fake.
+
+## After the RTL fixes
+
+The two RTL faults behind the failures above were fixed in `pd_window` (the engine reset now loads the `WINDOW` register's value) and `pd_admit` (the idle flag no longer restarts the backlog at the second offer), and the checker learnt that a `RESET.CORE` or `RESET.SRAM` write cuts receive frames as a forced engine reset does (`runs/engine_reset_settings.md`). At commit 98cec7b we ran the seven traffic and reset cases again, one process each, side by side with other runs:
+
+| Case | Image | Wall (s) | Result |
+|---|---|---|---|
+| `test_traffic_counters` | A | 91 | pass |
+| `test_traffic_counters` | B | 94 | pass |
+| `test_identity_after_transmit_reset`, two taps | A | 97 | pass |
+| `test_identity_after_transmit_reset`, two taps | B | 97 | pass |
+| `test_identity_after_transmit_reset`, one tap | B | 101 | pass |
+| `test_identity_after_engine_reset` | A | 93 | pass |
+| `test_identity_after_engine_reset` | B | 93 | pass |
+
+The other cases of the table above were not run again at 98cec7b, apart from the fast set, which CI runs (`make pdctl-test`).
