@@ -398,3 +398,19 @@ No hold violation was printed. Seeds 2 to 4 and the fallback were not run on thi
 ## Not met, and what comes next
 
 The eighteenth attempt's images lacked the routing of four clocks (nineteenth attempt), so its figures stand for the logic only. The release runs of `runs/release_1.0.md` place and route the RTL with the pinned clock buffers, the receive input delays, the word FIFO's RAM output register and the counting changes, on four seeds of both variants, and are the current figures. Router2 still does not finish on these netlists.
+
+## Main after release 1.0
+
+`TX_HELD`, the reload of `W` after an engine reset and the admission idle fix changed the core, and the counter multiplexer of variant B grew to 134 words. The first pack of B after `TX_HELD` stopped in nextpnr's "Packing FFs" with `array::at: __n (which is 18446744073709551612) >= _Nm (which is 32)`, in 3 s, also with `--pack-only`. Removing cells from the netlist until the abort went away left one reset flip-flop and the six cells of one `pd_mux8` of the counter read path (bit 9, bank 2, group 0), whose six-input form drove the `ALUT` input of its upper PFUMX from a constant. Release 1.0 had no mux of five or six inputs. `pd_mux8` now keeps the LUT of the last pair on the padding inputs, and B packs.
+
+Seed 1 with one thread, run side by side with CI, at 98cec7b:
+
+| Clock | Target (MHz) | B | A at bfe0f3e |
+|---|---|---|---|
+| core | 93.75 | 108.28 | 104.83 |
+| sram | 150 | 163.37 | 158.43 |
+| tx | 125 | 162.89 | 184.26 |
+| rx, lowest | 125 | 165.54 | 165.76 |
+| usb | 60 | 171.91 | 185.39 |
+
+Both routed 12 clock nets. A at bfe0f3e differs from 98cec7b by the admission idle fix (one term in `pd_admit`) only, because its counter multiplexers have full groups. Not run on this RTL: seeds 2 to 4, the crossing, budget and clock net checks, and the shell check.
