@@ -88,7 +88,7 @@ Coverage is 96.01 % of the RTL's lines against 90 %, all four Murphi models find
 
 ## Status
 
-Main's RTL has changed since release 1.0 in four places: the `TX_HELD` counter (`pd_core`, `pd_stats`, `pd_regs`); the reload of `W` after an engine reset (`pd_window`), which had returned the engine to a 1 ms window while `WINDOW` still read the host's value; admission's idle flag (`pd_admit`), which after an idle gap of over 2^17 core cycles let the second survivor restart the port's backlog and forget the first one's cost; and `pd_mux8`, whose five- and six-input form fed a PFUMX from a constant, which stops nextpnr's packer (variant B's counter multiplexer reached six inputs with `TX_HELD`). The co-simulation of the host program found the first two faults, and `settings_reset` and `idle_admission` in both variants fail on the old RTL and pass now (`runs/engine_reset_settings.md`). On this RTL (commit 98cec7b) `make pnr-B` on seed 1 meets every clock: core 108.28 MHz (93.75), sram 163.37 (150), tx 162.89 (125), rx 165.54 and above (125), usb 171.91 (60), with 12 clock nets routed, and `scripts/pnr_summary.py` reports it met, hold included. `make pnr-A` at 98cec7b had not finished routing when this was written (over 1,300 s in the router, against 727 s at bfe0f3e). At bfe0f3e, whose A netlist differs only by the one-term admission fix, seed 1 of A meets every clock: core 104.83 MHz, sram 158.43, tx 184.26, rx 165.76 and above, usb 185.39, with 12 clock nets routed (`runs/pnr_full.md`). The release run has not been repeated on this RTL, so the four seeds, sign-off checks, coverage and full-rate runs below are those of release 1.0.
+Main's RTL has changed since release 1.0 in four places: the `TX_HELD` counter (`pd_core`, `pd_stats`, `pd_regs`); the reload of `W` after an engine reset (`pd_window`), which had returned the engine to a 1 ms window while `WINDOW` still read the host's value; admission's idle flag (`pd_admit`), which after an idle gap of over 2^17 core cycles let the second survivor restart the port's backlog and forget the first one's cost; and `pd_mux8`, whose five- and six-input form fed a PFUMX from a constant, which stops nextpnr's packer (variant B's counter multiplexer reached six inputs with `TX_HELD`). The co-simulation of the host program found the first two faults, and `settings_reset` and `idle_admission` in both variants fail on the old RTL and pass now (`runs/engine_reset_settings.md`). On this RTL (commit 98cec7b) `make pnr-B` on seed 1 meets every clock: core 108.28 MHz (93.75), sram 163.37 (150), tx 162.89 (125), rx 165.54 and above (125), usb 171.91 (60), with 12 clock nets routed, and `scripts/pnr_summary.py` reports it met, hold included. `make pnr-A` at 98cec7b meets every clock too: core 102.23 MHz, sram 170.47, tx 182.28, rx 160.64 and above, usb 149.41, with 12 clock nets routed and no hold violation, although its router took 1,545 s against 727 s at bfe0f3e (`runs/pnr_full.md`). The release run has not been repeated on this RTL, so the four seeds, sign-off checks, coverage and full-rate runs below are those of release 1.0.
 
 CI (`.ci/run`, clean clone, CI=true, empty HOME) passed at 98cec7b in 762 s, with 30 A and 25 B CI cases and the host program's fast set (120 tests), while place and route shared the machine. The commits after 98cec7b change only this file and `runs/`. A run at 3659e64 failed in `pack-B` on the `pd_mux8` fault above, and one at 3a72006 on two host program tests (the 10 us window and a fault in a flash test), both fixed in 98cec7b. Release 1.0's CI runs passed at e9b14ba in 654 s and at the release commit 8e97ab4.
 
@@ -130,8 +130,7 @@ Open: the known issues below.
 | The FIFO chip's buffers (1,024 bytes each way) and its stopping `usb_clk` while out of synchronous FIFO mode are assumed | the chip's data sheet statement was not found; `pdctl`'s request window and its usb reset rest on them (`doc/bringup.rst`) |
 | In co-simulation the flash model's page program and block erase take 20 us and 200 us, not 0.4 to 3 ms and up to seconds, and multi-block flash writes run only in the fallback image | A and B simulate about 50 us per second, so a 64 KiB block with its read-back takes about 30 minutes there; the fallback carries the same bridge and flash path |
 | `pd_rx_stats` toggles its snapshot acknowledgement one rx cycle after it copies the counters, where the interface document says both happen on one edge | a clock stop between the two edges skips a domain that has already copied, which changes no register; the document or the RTL is to be brought into line |
-| Variant A has not been placed and routed to the end on main's RTL (98cec7b) | its seed 1 run was still routing at landing, with about 37,000 overused wires after 1,340 s; seed 1 at bfe0f3e, one term of `pd_admit` away, met every clock |
-| The release run (four seeds of both variants, sign-off checks, coverage, the four-state run, the netlist smoke test and the full-rate runs) has not been repeated on main's RTL since `TX_HELD` and the reload of `W` went in | only seed 1 of each variant was placed and routed (Status); the rest stands on release 1.0's run |
+| The release run (seeds 2 to 4 of both variants, sign-off checks, coverage, the four-state run, the netlist smoke test and the full-rate runs) has not been repeated on main's RTL since `TX_HELD` and the reload of `W` went in | only seed 1 of each variant was placed and routed (Status); the rest stands on release 1.0's run |
 | The host unit's out-of-context timing and its LUT count were not measured after `TX_HELD` added 2 x 32 inputs to the counter multiplexer | B's host unit was at 3,420 LUTs against the requirements' 3,500 at its last run (`runs/ooc_host.md`), so it may now be over |
 | Not run: full cases in Icarus (1.7 us of simulated time per second) | time |
 | The synthesized design is below the requirements' LUT estimates, while the pending table takes about twice its own | the estimates are recorded beside the per-unit figures in the specification; no logic is added or removed to approach them |

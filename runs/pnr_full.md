@@ -405,12 +405,12 @@ The eighteenth attempt's images lacked the routing of four clocks (nineteenth at
 
 Seed 1 with one thread, run side by side with CI, at 98cec7b:
 
-| Clock | Target (MHz) | B | A at bfe0f3e |
-|---|---|---|---|
-| core | 93.75 | 108.28 | 104.83 |
-| sram | 150 | 163.37 | 158.43 |
-| tx | 125 | 162.89 | 184.26 |
-| rx, lowest | 125 | 165.54 | 165.76 |
-| usb | 60 | 171.91 | 185.39 |
+| Clock | Target (MHz) | A | B | A at bfe0f3e |
+|---|---|---|---|---|
+| core | 93.75 | 102.23 | 108.28 | 104.83 |
+| sram | 150 | 170.47 | 163.37 | 158.43 |
+| tx | 125 | 182.28 | 162.89 | 184.26 |
+| rx, lowest | 125 | 160.64 | 165.54 | 165.76 |
+| usb | 60 | 149.41 | 171.91 | 185.39 |
 
-Both routed 12 clock nets. A at bfe0f3e differs from 98cec7b by the admission idle fix (one term in `pd_admit`) only, because its counter multiplexers have full groups. Not run on this RTL: seeds 2 to 4, the crossing, budget and clock net checks, and the shell check.
+Every run routed 12 clock nets, and `scripts/pnr_summary.py` reports seed 1 of A and of B met. A's router took 1,545 s at 98cec7b against 727 s at bfe0f3e, which differs by the admission idle fix (one term in `pd_admit`) only, because A's counter multiplexers have full groups; the cause of the slower route was not looked into. Not run on this RTL: seeds 2 to 4, the crossing, budget and clock net checks, and the shell check.
