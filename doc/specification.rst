@@ -251,7 +251,7 @@ Pending table
 
 The table has 4 subtables of 1,024 buckets of 4 ways, 16,384 entries of 72 bits (``entry_t``) in 64 block RAMs, each subtable being 16 RAMs of 1,024 x 18. Beside it a frame RAM, indexed by wheel slot, holds what can change about a tracked frame after it is stored: its handle and the link to the next live frame of its digest.
 
-Each digest with tracked live frames has one primary entry. A digest with one live frame uses the primary alone. From its second live frame on it also has a companion, which takes a free way in the primary's own bucket, so every operation that reads the primary reads the companion in the same cycle. The frames of a digest form a chain in arrival order through the link RAM, and the primary names the newest.
+Each digest with tracked live frames has one primary entry. A digest with one live frame uses the primary alone. From its second live frame on it also has a companion, which takes a free way in the primary's bucket or, when that bucket is full, in its buddy. The buddy of a bucket is the bucket of the same subtable whose index differs in bit 0. Every operation reads a bucket and its buddy in the same cycle, so an operation that reads a primary always reads its companion with it. The frames of a digest form a chain in arrival order through the link RAM, and the primary names the newest.
 
 A copy from tap ``t`` matches the oldest live frame of its digest that tap ``t`` has not matched. The taps that have matched a frame therefore include those that have matched any newer frame, so the frames that one tap has matched are always the oldest of the chain. The companion holds, for each tap, the first frame that it has not matched. A frame from tap ``t`` that finds no such frame is a new packet (a retransmission, say), because every live frame of its digest already has its copy from ``t``.
 
@@ -270,7 +270,7 @@ Entries
    * - 17:5
      - slot of the digest's newest live frame
    * - 4:0
-     - single: the set of taps that have matched the frame, bit ``t`` for tap ``t``. Chained: bits 1:0 hold the companion's way and bits 4:2 are zero.
+     - single: the set of taps that have matched the frame, bit ``t`` for tap ``t``. Chained: bits 1:0 hold the companion's way, bit 2 is the buddy flag (1 when the companion is in the buddy bucket) and bits 4:3 are zero.
 
 .. list-table:: Companion entry
    :header-rows: 1
@@ -332,16 +332,18 @@ Lookup
 
 Lookup of record ``r`` from tap ``t``, where ``y`` is the slot that a new frame takes:
 
-1. The digest's primary is the first way holding a primary whose tag equals ``r.digest[63:12]``, in the order subtable 0 to 3, way 0 to 3. Companions carry no tag and are never compared. Two primaries with one tag never share a bucket, because a lookup that finds one never inserts another, so the table takes no way order inside a bucket. A host debug write that makes such a pair leaves the outcome undefined.
-2. With no primary, the candidate bucket with the fewest valid ways is chosen, ties going to the lowest subtable, and its lowest free way gets the single primary ``{01, tag, y, 1 << t}``. ``handle[y] = r`` and a tracked slot is appended (``SURVIVORS[t]``). With all four buckets full, an untracked slot holding the handle is appended (``SURVIVORS[t]`` and ``UNTRACKED[t]``), and its copies are not caught.
+1. The digest's primary is the first way holding a primary whose tag equals ``r.digest[63:12]``, in the order subtable 0 to 3, way 0 to 3. Only the four candidate buckets are compared, never their buddies. Companions carry no tag and are never compared. Two primaries with one tag never share a bucket, because a lookup that finds one never inserts another, so the table takes no way order inside a bucket. A host debug write that makes such a pair leaves the outcome undefined.
+2. With no primary, the candidate bucket with the fewest valid ways is chosen, ties going to the lowest subtable (a companion counts as a valid way in the bucket that holds it), and its lowest free way gets the single primary ``{01, tag, y, 1 << t}``. ``handle[y] = r`` and a tracked slot is appended (``SURVIVORS[t]``). With all four buckets full, an untracked slot holding the handle is appended (``SURVIVORS[t]`` and ``UNTRACKED[t]``), and its copies are not caught.
 3. A single primary whose tap set lacks ``t`` is a match of its one frame, the newest slot, and the set gains ``t``.
-4. A single primary whose set has ``t`` gets its digest's second live frame. The lowest free way of the primary's bucket becomes the companion. The pointer of ``t`` is none, the pointer of every other tap in the set is ``y``, and that of every tap outside it is the first frame's slot. The primary becomes ``{10, tag, y, companion way}``, ``link[first] = y``, ``handle[y] = r`` and a tracked slot is appended. With no free way in that bucket the record gets an untracked slot, counted as in step 2.
+4. A single primary whose set has ``t`` gets its digest's second live frame. The companion takes the lowest free way of the primary's bucket, or when that bucket is full the lowest free way of its buddy. The pointer of ``t`` is none, the pointer of every other tap in the set is ``y``, and that of every tap outside it is the first frame's slot. The primary becomes ``{10, tag, y, {buddy, way}}``, ``link[first] = y``, ``handle[y] = r`` and a tracked slot is appended. With both buckets full the record gets an untracked slot, counted as in step 2.
 5. A chained primary whose companion has a pointer ``f`` for ``t`` is a match of frame ``f``. The pointer becomes none when ``f`` is the newest frame, and ``link[f]`` otherwise.
 6. A chained primary whose pointer for ``t`` is none gets a new frame at the end of its chain. Every other tap whose pointer is none now points to ``y``, ``link[newest] = y``, the primary's newest slot becomes ``y``, ``handle[y] = r`` and a tracked slot is appended. No way is needed, so this step never leaves a frame untracked.
 7. On a match of frame ``f``, variant A frees ``r`` (``DUP_DROP[t]``). Variant B compares ``rank(t)`` with the rank of the tap in ``handle[f]``, the held tap. When ``t`` ranks higher, ``handle[f] = r`` and the held buffer is freed (``REPLACED[t]``), and otherwise ``r`` is freed (``DUP_DROP[t]``). The slot and its due time stay as they are.
 8. The merge checks the wheel before it issues a lookup. When the wheel has no room, counting the slots promised to operations in flight, the record is freed without a lookup (``WHEEL_FULL``), even if it is a copy, because a frame tracked without a slot would never be released.
 
-A frame is untracked when its four candidate buckets are full (step 2), or when it is the second live frame of its digest and its primary's bucket has no free way (step 4). From the third live frame on no way is needed (step 6), so a chain is bounded only by the wheel. Step 4 makes a repeated frame more likely to be untracked than a new digest at the same load, because a new digest takes the least-loaded of four buckets while the companion must fit in the one bucket that the primary took, which other digests may have filled since. The repeat and the copies meant for it then pass. The rates are given under Missed-duplicate rates.
+A frame is untracked when its four candidate buckets are full (step 2), or when it is the second live frame of its digest and neither its primary's bucket nor the buddy has a free way (step 4). From the third live frame on no way is needed (step 6), so a chain is bounded only by the wheel. A new digest takes the least-loaded of four buckets, while the companion must fit in the bucket that the primary took, which other digests may have filled since. The buddy gives it a second chance of 4 ways. The repeat and the copies meant for it pass only when both are full.
+
+The buddy's ways serve other digests too. A companion that takes the last free way of a buddy can leave a later new digest, for which that bucket is a candidate, untracked at step 2 where release 1.0 would have placed it. A primary stays in its own bucket, and a companion in a buddy never moves back when a way of the primary's bucket is freed. The rates of both kinds are given under Missed-duplicate rates.
 
 Release
 ~~~~~~~
@@ -351,14 +353,14 @@ A release carries the slot's location, and its slot number ``x`` comes from the 
 1. ``handle[x]``, the due time, the tool bit and the ``T`` in force at the due time go to admission as one release queue word, ``{handle, due, tool, T}`` of 14, 20, 1 and 15 bits. The merge takes ``T`` when it issues the release and carries it beside the operation until the result.
 2. A single primary is written empty.
 3. In a chain of three frames or more, every pointer equal to ``x`` becomes ``link[x]``. A pointer is compared on all 14 bits with ``{0, x}``, so a none pointer, whose slot field is zero, never matches slot 0.
-4. In a chain of two, ``link[x]`` is the newest frame, which is then alone. The companion is written empty and the primary becomes ``{01, tag, newest, set of taps whose pointer is none}``.
+4. In a chain of two, ``link[x]`` is the newest frame, which is then alone. The companion is written empty, in the primary's bucket or in the buddy as the primary's buddy flag says, and the primary becomes ``{01, tag, newest, set of taps whose pointer is none}``.
 
 An untracked slot carries its handle. It still takes an operation slot and passes through the pipeline without changing the table or the frame RAM, so its result comes in its own cycle 6 like every other release and releases reach admission in ring order. Sent straight to the release queue, it would overtake a tracked release issued 4 cycles before it, whose result comes 2 cycles later. A digest never holds more entries than it has live frames, so the occupancy derived under "Wheel and table occupancy" still holds. A companion kept until the last frame would let a digest that repeats about once a window hold two entries for one live frame, and traffic made of such repeats at line rate would fill 2 x 7,445 = 14,890 ways, 91 % of the table.
 
 Pipeline
 ~~~~~~~~
 
-An operation is registered as it is accepted, and its cycle 0 is the cycle after, so every table RAM address comes from a register placed beside its RAMs. The next operation is accepted no earlier than cycle 3 and starts its cycle 0 no earlier than cycle 4. No operation ever waits for another, whatever buckets they share. Every operation, an untracked release included, gives its result in its cycle 6, seven cycles after it was accepted, so results come in the order of acceptance.
+An operation is registered as it is accepted, and its cycle 0 is the cycle after, so every table RAM address comes from a register placed beside its RAMs. The next operation is accepted no earlier than cycle 3 and starts its cycle 0 no earlier than cycle 4. It is never accepted in cycle 5 of a late writer, for the port reason given below, and one offered then is accepted in cycle 6. No operation waits for another on account of the buckets they share. Every operation, an untracked release included, gives its result in its cycle 6, seven cycles after it was accepted, so results come in the order of acceptance.
 
 .. list-table::
    :header-rows: 1
@@ -368,19 +370,19 @@ An operation is registered as it is accepted, and its cycle 0 is the cycle after
      - Frame RAM
      - Logic
    * - 0
-     - read one bucket in each subtable on port B
+     - read one bucket in each subtable on port B and its buddy on port A
      - release: read ``link[x]``
      -
    * - 1
-     - the 16 ways registered, tags compared in pairs
+     - the 16 ways of the buckets registered, tags compared in pairs. The 16 ways of the buddies registered. For each way of a bucket, a one-hot of the 8 positions (4 ways of the bucket, 4 of the buddy) that its companion field names.
      - ``link[x]`` registered
      -
    * - 2
      -
      -
-     - compare finished, primary and companion taken per subtable, a late write forwarded, the ways to write chosen per subtable
+     - compare finished, primary taken per subtable and its companion selected by AND-OR of its one-hot with the 8 ways, a late write forwarded, the free way of the bucket and of the buddy found, the ways to write chosen per subtable
    * - 3
-     - write the primary on port A and the companion on port B, in one bucket
+     - write the primary on port A and the companion on port B, the companion in the bucket or its buddy
      - read ``handle[x]`` or ``handle[f]``, and ``link[f]`` for a match of an older frame. Write ``handle[y]`` and ``link[newest]``.
      - subtable priority, which selects the write enables and the frame RAM addresses
    * - 4
@@ -396,12 +398,34 @@ An operation is registered as it is accepted, and its cycle 0 is the cycle after
      - variant B: ``handle[f] = r``
      - ``res_valid``
 
-- Each table RAM is written on both ports. In cycle 3 port A writes the primary, or the new primary at the free way, and port B writes the companion in another way of the same bucket, so each way's RAMs take their data from one of two buses per subtable. Port B reads in cycle 0 of the next operation, no earlier than cycle 4, and port A makes the late write in cycle 6, so no port has two accesses in one cycle.
+Cycle 1 registers nothing that depends on a decode of the read data beyond the one-hot, because the block RAM's clock-to-output leaves room for one LUT level before the cycle 1 register. The 8:1 selection of the companion waits for cycle 2, where it is an AND-OR of the registered ways.
+
+Each way of a subtable has its own 4 RAMs, addressed by the bucket index, so a bucket and its buddy are two addresses of the same RAMs. Both ports of every table RAM are used as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Cycle 0
+     - Cycle 3
+     - Cycle 6
+   * - A
+     - read the buddy
+     - write the primary, or the new primary at the free way
+     - late write of the companion, in the bucket or the buddy
+   * - B
+     - read the bucket
+     - write the companion, in the bucket or the buddy
+     -
+
+- Port B is used in cycles 0 and 3 and the next operation reads it no earlier than cycle 4. Port A has three accesses, and the next operation's cycle 0 read would meet the late write when it starts exactly 6 cycles after a late writer. The table therefore accepts no operation in cycle 5 of a late writer and accepts it one cycle later. An operation offered 4, 5 or 7 or more cycles after a late writer is accepted as before, and the next operation's cycle 3 write comes no earlier than the writer's cycle 7. With this hold no port has two accesses in one cycle.
+- The write of cycle 3 goes to one address on each port. A companion in the buddy at the primary's way index puts the primary on port A at the bucket and the companion on port B at the buddy, in the same RAMs. A true dual-port RAM allows one write on each port at two addresses, and the two never share an address.
+- Each way's RAMs take their write data from one of two buses per subtable, the primary bus on port A and the companion bus on port B.
 - A lookup that hits writes its primary in cycle 3 whatever it decides, unchanged when the primary does not change, and a lookup or release of a chained primary always writes the companion. The write enables then depend only on the hit and the kind of the primary, which are known in cycle 2, and not on the tap's pointer.
-- A late write is made only by a match of a chained frame other than the newest (lookup step 5), because its new pointer is ``link[f]``. Every match of a chained frame writes the companion in cycle 3 with the tap's pointer none, and the late write replaces it in cycle 6 with ``link[f]``. The word of cycle 3 is never used, because every operation that reads the bucket before cycle 7 of the writer takes the forwarded word.
-- The next operation takes that way's word from the late-write register in its own cycle 2, in place of the copy it registered in cycle 1, when it was accepted 4 to 6 cycles after the late writer and reads the same bucket of the same subtable. One accepted 7 or more cycles later reads the written word. The register must therefore hold its word and address until cycle 8 of the late writer. A late write changes no way's kind, so the tag compare and the way counts of cycle 1 need no forwarding.
+- A late write is made only by a match of a chained frame other than the newest (lookup step 5), because its new pointer is ``link[f]``. Every match of a chained frame writes the companion in cycle 3 with the tap's pointer none, and the late write replaces it in cycle 6 with ``link[f]``. The word of cycle 3 is never used, because every operation that reads the companion's bucket before cycle 7 of the writer takes the forwarded word.
+- The late-write register holds the companion's subtable, bucket and way. The next operation takes that way's word from it in its own cycle 2, in place of the copy it registered in cycle 1, when it was accepted 4 or 5 cycles after the late writer, has the same subtable, and reads the late write's bucket as its bucket or as its buddy (bucket bits 9:1 equal). Bit 0 of the two bucket indices then says whether the word replaces a way of the bucket or of the buddy. One accepted 7 or more cycles later reads the written word, and none is accepted 6 cycles later. The register must hold its word and address until cycle 7 of the late writer. A late write changes no way's kind, so the tag compare, the way counts and the free-way search need no forwarding.
 - A release reads ``link[x]`` in cycle 0, since no operation writes a link after its own cycle 3. Its pointer update is then an ordinary write in cycle 3, and only a match of an older frame writes late.
-- Each frame RAM memory has at most one read and one write in any cycle, because an operation uses it only in its cycles 0, 3 and 6 and the next operation's cycles 0 and 3 come no earlier than cycles 4 and 7.
+- Each frame RAM memory has at most one read and one write in any cycle, because an operation uses it only in its cycles 0, 3 and 6 and the next operation's cycles 0 and 3 come no earlier than cycles 4 and 7. The hold of a follower does not change this.
 - A variant B copy that replaces a frame's handle one cycle before the frame's due time writes ``handle[f]`` in its cycle 6. The release reads ``handle[x]`` in its own cycle 3, no earlier than cycle 7 of the replacement, so it sends the new copy and the old buffer is freed once.
 - The table numbers new frames itself. Its counter starts at 0 with the wheel and advances in cycle 3 of every lookup that appends a slot, tracked or not. The merge appends slots in result order, so the counter always equals the slot that the wheel gives.
 - The table also takes a release's slot number ``x`` from a counter of its own, which starts at 0 with the wheel and advances at every release accepted, tracked or not. Releases are issued in ring order and every one passes through the table, so the counter equals the slot at the wheel's head.
@@ -415,6 +439,11 @@ Cases
 - Expiry of the first frame while the companion lives. This is a chained release (step 3 or 4). The primary belongs to the digest rather than to its first frame, so it stays where it is and keeps the newest slot, and the slots of the later frames, which name it, stay valid.
 - Variant B replacement in a chain. The frame whose handle changes is the one that the copy matched, ``pointer[t]``, which need not be the oldest. Its held tap becomes ``t``, and a later copy from tap ``u`` that matches it is ranked against ``t``. Only the match itself changes a tap set, so the sets stay nested.
 - An untracked frame between two tracked ones. It is not in the chain, so a copy meant for it matches the next tracked frame, and so on down the chain. The first tap to run out of frames sends a copy that becomes a new frame at the end of the chain, and the other taps' last copies match that frame. One copy passes for each untracked frame, as with a full bucket.
+- Companion in the buddy. The primary's bucket is full when its digest gets a second live frame, so the companion takes the lowest free way of the buddy and the primary's buddy flag is set. Every later operation on the digest finds it there through the flag. A primary of the buddy bucket may at the same time have its companion in the first bucket.
+- Companion in the buddy at the primary's way index. Cycle 3 writes the primary on port A and the companion on port B at the two addresses of the same RAMs.
+- Both buckets full. A second live frame whose primary's bucket and buddy have no free way is untracked at step 4. A new digest whose four candidates include a bucket filled by another digest's companion can be untracked at step 2.
+- Late write into the buddy. A match of an older frame of a digest whose companion is in the buddy writes the buddy in cycle 6. An operation on the same digest accepted 4 or 5 cycles later takes the forwarded word as a way of its buddy, and so does an operation on any bucket of the pair. One offered 6 cycles later is held for a cycle and reads the written word.
+- Release of a chain of two with the companion in the buddy. The companion is written empty in the buddy, which frees a way there for any digest of either bucket.
 - Core reset. The sweep writes every way empty, the wheel and the frame counter restart at slot 0, and the frame RAM keeps its contents. No stale word is used, because a handle is read only for a slot appended since the reset, and a link only for a frame that is not its digest's newest, whose link was written when the newer frame was appended.
 
 What the table model must cover
@@ -423,13 +452,14 @@ What the table model must cover
 The Murphi table model is extended before the table RTL changes. It runs the pipeline above, the frame RAM and the wheel's read-ahead cycle by cycle behind a merge that may offer any lookup or the release at the wheel's head whenever the table accepts, with the late write, its forwarding and the frame RAM cycles exactly as stated and no other bypass, and compares the table with a reference that applies each operation at once by the rules above. The smallest size at which these requests collide is:
 
 - 3 taps of distinct rank, in variant B, so that one copy can replace a held copy and a later one be ranked against it
-- one subtable of one bucket of 3 ways, so that a primary, its companion and another digest's primary fill the bucket and a second frame finds it full
+- one subtable of one bucket of 3 ways, so that a primary, its companion and another digest's primary fill the bucket and a second frame finds it full (with one bucket there is no buddy to take a companion, but port A is still read in cycle 0)
 - 2 tags and up to 6 frames, three of them identical frames on one tap, so that a chain of three forms, a copy matches a frame older than the newest, and a chain shrinks to one frame and grows again
 - a wheel of 4 slots whose numbers are reused, so that a pointer or link left naming a released slot is caught
-- operations accepted 4, 5, 6 and 7 cycles apart, and a core reset at any cycle, after which the frame RAM keeps its contents
+- operations accepted 4, 5, 6 and 7 cycles apart (6 only behind an operation that does not write late), and a core reset at any cycle, after which the frame RAM keeps its contents
 - two more runs with buckets of 2 ways, one with two subtables whose buckets have the same index and one with two buckets in one subtable and a single tag, so that a forward is checked against its subtable and bucket as well as its way (design review, row D3)
+- a run with one subtable of two buckets of one way each, which are each other's buddies, and one tag in each bucket, so that a companion lands in the buddy, a later new digest is untracked at step 2, a repeat finds both buckets full and is untracked at step 4, a late write into the buddy is forwarded to operations 4 and 5 cycles behind, and one offered 6 cycles behind is held (design review, row B1)
 
-It checks that the pipelined table equals the reference whenever no write is pending, that every pointer, link and newest slot names a live slot of the same digest, that the tap sets stay nested, that a companion exists exactly while its primary is chained and sits in the primary's bucket, that no frame RAM word is used unless written since the last reset, that every buffer is freed once, and that a release hands out the handle current in its cycle 3. Each counterexample becomes a model test and a top-level case. The Python model already checks the chain, pointer and link rules at the operation level, with ``audit`` set in its unit tests.
+It checks that the pipelined table equals the reference whenever no write is pending, that every pointer, link and newest slot names a live slot of the same digest, that the tap sets stay nested, that a companion exists exactly while its primary is chained and sits at the way and in the bucket or buddy that the primary names, that no frame RAM word is used unless written since the last reset, that every buffer is freed once, that a release hands out the handle current in its cycle 3, and that no port of a table RAM has two accesses in one cycle. Cover statements show that the buddy run reaches each of its situations. Each counterexample becomes a model test and a top-level case. The Python model already checks the chain, pointer and link rules at the operation level, with ``audit`` set in its unit tests.
 
 Egress admission
 ----------------
@@ -765,7 +795,13 @@ Table rate
      - 1.58 and 1.35
      - 23.44 / 14.88 and 23.44 / 17.36
 
-The worst case must be covered 1.5 times, which needs 1.5 x 14.88 = 22.32 M operations/s, and the table gives 23.44. Every operation class (an insert, a new frame in a chain, a match of the newest or of an older frame, a release, a debug read) can be accepted every 4 cycles, and no operation waits for another on any bucket, because the late companion write is forwarded. The capacity therefore does not depend on the traffic, and the worst mix is simply the largest load, unique minimum frames on every tap, or the same during a ramp. For the same reason the merge backlog of 40 cycles in the ``L`` table still holds.
+The worst case must be covered 1.5 times, which needs 1.5 x 14.88 = 22.32 M operations/s, and the table gives 23.44. Every operation class (an insert, a new frame in a chain, a match of the newest or of an older frame, a release, a debug read) can be accepted every 4 cycles, and no operation waits for another on any bucket, because the late companion write is forwarded. The capacity therefore does not depend on the traffic, and the worst mix is simply the largest load, unique minimum frames on every tap, or the same during a ramp.
+
+The buddy read adds the port A hold (Pipeline): an operation offered exactly 6 cycles after a late writer is accepted 7 cycles after it. The hold leaves the capacity, the merge backlog and ``L`` as they were:
+
+- A table with operations waiting accepts one every 4 cycles, 93.75 / 4 = 23.44 M operations/s. The hold needs a gap of exactly 6 cycles, so it never acts while operations wait, and the margins stay 23.44 / 14.88 = 1.58 and 23.44 / 17.36 = 1.35.
+- An operation offered in cycle 0, 1 or 2 of the one in flight waits for its cycle 3, which is 3, 2 or 1 cycles, and one offered in cycle 5 of a late writer waits 1 cycle. The first operation of a burst therefore still waits at most 3 cycles, and the last of five lookups and five releases at one key waits at most 3 + 9 x 4 = 39 cycles, within the 40 of the ``L`` table.
+- The delay does not build up. With the hold every operation is accepted at most 1 cycle later than without it. An operation that waits for its predecessor starts 4 cycles after it, so at most 1 cycle late when the predecessor was, and one that the table could take at once starts at its offer or, when held, 1 cycle after it.
 
 We forward rather than interlock because of the mix that an interlock would make worst. Take releases at 7.44 M/s of unique frames that arrived a window earlier, while all five taps now carry one identical frame and four of them lag the first. The lagging taps' 5.95 M lookups/s each match a chained frame older than the newest and write late, and with the taps in phase each of them is followed directly by another operation on the same digest. An interlock would hold each such follower for 3 cycles:
 
@@ -1194,61 +1230,157 @@ The model gives these rates with ``make rates`` (``python3 -m pdmodel rates --se
    * - unique frames on every tap at line rate, then one identical frame on every tap, A and B
      - 0
    * - every packet sent twice on its taps, 64-byte frames at line rate (B)
-     - 1.0e-4
+     - 0 (1.0e-4 in release 1.0)
 
-Identical frames no longer need one entry each, so no scenario lost a copy because its digest had many live frames. A frame is still untracked under table pressure when it repeats its digest and the companion finds the primary's bucket full (lookup step 4). With every frame sent twice 50 us apart on five taps at line rate, 120 of 160,000 frames (7.5e-4) found that bucket full, and unique frames at the same load left none untracked.
+Identical frames no longer need one entry each, so no scenario lost a copy because its digest had many live frames. A frame is still untracked under table pressure when it repeats its digest and the companion finds the primary's bucket and its buddy full (lookup step 4). With every frame sent twice 50 us apart on five taps at line rate, 60 of 160,000 frames (3.8e-4) found both full, against 120 that found the primary's bucket full in release 1.0, and unique frames at the same load left none untracked. The scenario figures are those of the model of commit e83c6a5 (run record "Missed-duplicate rates from the model"). They differ from release 1.0 only in the two scenarios of variant B that send every frame twice, and in the operation counts of the chains scenarios by under 0.02 M cycles/s, because a late write now counts against a following operation on either bucket of the pair.
 
-The rate depends on the repeat gap. ``make rates`` sweeps it in variant B with 64-byte frames at line rate, every packet sent again on its own tap after the gap, and counts the frames untracked at steps 2 and 4 apart. One set has four unique taps with tap 0's frames copied on tap 4 100 us later, the other five unique taps.
+The rate depends on the repeat gap. ``make rates`` sweeps it in variant B with 64-byte frames at line rate, every packet sent again on its own tap after the gap, and counts the frames untracked at step 2 and at step 4 apart. One set has four unique taps with tap 0's frames copied on tap 4 100 us later, the other five unique taps. Each run has 160,000 frames.
+
+The table compares release 1.0 with the buddy on seed 1. Both were run with ``python3 -m pdmodel rates --seed 1 --packets 40000 --only 'repeat gap'``, release 1.0 on the model of commit 3c71017 with the sweep printout of commit e83c6a5 (which adds the repeats untracked at step 2 and changes no decision), and the buddy on the model of commit e83c6a5. A repeat counts as untracked at either step, since one whose first frame was untracked is a new digest again.
 
 .. list-table::
    :header-rows: 1
 
    * - Repeat gap (us)
-     - Repeats untracked at step 4, tap 4 copying tap 0
-     - Copies missed, tap 4 copying tap 0
-     - Repeats untracked at step 4, five unique taps
+     - Repeats untracked, tap 4 copying tap 0, 1.0
+     - Same, buddy
+     - Copies missed, tap 4 copying tap 0, 1.0
+     - Same, buddy
+     - Repeats untracked, five unique taps, 1.0
+     - Same, buddy
+     - Frames untracked at step 2, five unique taps, 1.0
+     - Same, buddy
    * - 7
      - 0
      - 0
+     - 0
+     - 0
+     - 7.5e-5
      - 5.0e-5
+     - 4
+     - 4
+
    * - 20
      - 3.1e-5
+     - 3.1e-5
      - 0
-     - 1.5e-4
+     - 0
+     - 2.4e-4
+     - 1.0e-4
+     - 15
+     - 12
+
    * - 50
-     - 3.1e-4
+     - 3.3e-4
+     - 7.8e-5
      - 1.6e-4
-     - 1.1e-3
+     - 6.3e-5
+     - 1.2e-3
+     - 4.8e-4
+     - 23
+     - 22
+
    * - 100
      - 1.1e-3
+     - 9.4e-5
      - 6.9e-4
-     - 4.8e-3
+     - 6.3e-5
+     - 4.9e-3
+     - 1.2e-3
+     - 19
+     - 21
+
    * - 200
      - 3.5e-3
+     - 5.3e-4
      - 1.8e-3
+     - 1.9e-4
      - 1.3e-2
+     - 3.0e-3
+     - 22
+     - 30
+
    * - 300
      - 6.4e-3
+     - 8.3e-4
      - 3.0e-3
+     - 4.4e-4
      - 2.2e-2
+     - 5.7e-3
+     - 11
+     - 20
+
    * - 538
      - 1.0e-2
+     - 2.3e-3
      - 4.7e-3
+     - 1.1e-3
      - 3.8e-2
+     - 1.0e-2
+     - 0
+     - 2
+
    * - 700
      - 8.8e-3
+     - 6.4e-4
      - 4.6e-3
+     - 2.5e-4
      - 3.4e-2
+     - 5.0e-3
+     - 0
+     - 0
+
    * - 900
      - 3.7e-3
+     - 3.1e-5
      - 1.8e-3
+     - 0
      - 1.7e-2
+     - 1.1e-3
+     - 0
+     - 0
+
    * - 1,000
      - 0
      - 0
      - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
 
-The worst figure is 3.8 % of the repeats, at a gap of 538 us with five unique taps, where the table holds 7,444 entries. New digests in the same runs were untracked at step 2 at most 23 times in 160,000 frames. This limit is on the known-issues list.
+Release 1.0 reproduces the figures of its release on seed 1. The buddy lowers the untracked repeats at every gap from 50 us on, most at the long gaps, where the primary's bucket has had time to fill and its buddy still has room. The worst is still at 538 us with five unique taps, where 796 of 80,000 repeats (1.0 %) found both buckets full.
+
+To judge the bar of design review row B5 we ran the sweep on seeds 1 to 6 with both models, with the same command and ``--seed`` 1 to 6. Each run took 138 to 157 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, worst row of a sweep
+     - Bar
+     - Release 1.0, seeds 1 to 6
+     - Buddy, seeds 1 to 6
+     - Met
+   * - Repeats untracked at steps 2 and 4, fraction of repeats
+     - 3.8e-3 or less
+     - 3.63e-2 to 3.76e-2
+     - 8.43e-3 to 9.95e-3
+     - no
+   * - Copies missed, tap 4 copying tap 0
+     - 4.7e-4 or less
+     - 4.19e-3 to 5.19e-3
+     - 6.56e-4 to 1.09e-3
+     - no
+   * - Frames untracked at step 2, count in 160,000
+     - 43 or less
+     - 23, 29, 28, 35, 34, 30
+     - 30, 34, 28, 31, 34, 38
+     - yes
+
+The step 2 ceiling comes from release 1.0 alone. Its worst step-2 count per sweep has a mean of 29.8 and a standard deviation of 4.4 over the six seeds, close to the square root of the count, as for rare independent events. We set the ceiling at the mean plus three standard deviations, 43 in 160,000 (2.7e-4), before the runs of the buddy were read. With the buddy the mean is 32.5, so the companions that now take buddy ways leave a few more new digests untracked, within the ceiling.
+
+The bar is not met. The buddy cuts the worst fraction of untracked repeats by a factor of 3.8 and the worst fraction of missed copies by 4.8, against the factor of 10 that row B5 asks. Repeats are still untracked at 0.84 % to 1.0 %, and this limit stays on the known-issues list.
 
 Models
 ------
@@ -1262,17 +1394,20 @@ Two Murphi models in ``model/murphi/`` are run by ``make model``, and the run re
 
 The ownership model follows each buffer from SOF allocation through the record and word FIFOs, the held bits and reclaim, the wheel, admission, the descriptor FIFO, the egress reader, the free FIFO and the frame FIFO, with a tap that loses its clock at any time and rejoins, and a transmit reset at any time. It checks that a buffer is freed once, is never allocated, reclaimed or rewritten while a read is still to be issued, is never read before its own words are written, and that admitted frames leave or are flushed in order with no deadlock. It leaves out addresses and frame lengths (a record is its own buffer), the table's contents (a lookup may drop, insert, replace any held copy of another tap or find the wheel full), timestamps and the core and SRAM sweep, and it has one tool port, 2 taps of 3 records, 2 wheel slots and queues of one or two entries. Its channels are untimed.
 
-The table model runs the pending table of "Pipeline" cycle by cycle: the bucket read, the forward from the late-write register, the writes of cycles 3 and 6, the handle and link RAMs, the frame and release counters, and the wheel ring with its read-ahead copies. The merge in front of it is free. In any cycle in which the table accepts it may offer a lookup of a new record from any tap for any digest, the release at the wheel's head once the read-ahead holds it, or nothing, so operations follow each other 4, 5, 6, 7 or more cycles apart in every order that the ring allows, and a core reset may come in any cycle. The model starts each operation at its cycle 0. The input register in front of it, which the RTL added later to place the read addresses, delays every operation by one cycle alike and is not modelled. Each operation is also applied at once to a reference that follows the lookup and release steps, and the reference is checked after every operation against its digests' live frames and tap sets.
+The table model runs the pending table of "Pipeline" cycle by cycle: the bucket read on port B and the buddy read on port A, the hold of an operation 6 cycles behind a late writer, the forward from the late-write register to either bucket, the writes of cycles 3 and 6, the handle and link RAMs, the frame and release counters, and the wheel ring with its read-ahead copies. The merge in front of it is free. In any cycle in which the table accepts it may offer a lookup of a new record from any tap for any digest, the release at the wheel's head once the read-ahead holds it, or nothing, so operations follow each other 4, 5, 7 or more cycles apart in every order that the ring allows, and 6 cycles apart unless the first is a late writer, and a core reset may come in any cycle. The model starts each operation at its cycle 0. The input register in front of it, which the RTL added later to place the read addresses, delays every operation by one cycle alike and is not modelled. Each operation is also applied at once to a reference that follows the lookup and release steps, and the reference is checked after every operation against its digests' live frames and tap sets.
 
-It checks that every operation takes the reference's action on the same frame or slot, that the table and frame RAM equal the reference whenever no write is pending, that a copy takes the oldest live frame of its digest that its tap has not matched, that every buffer is freed or sent once and none is still held when the engine is empty, that a release hands out the handle current in its cycle 3, that releases reach admission in ring order, that no word of a released or swept slot is used, that no memory takes two reads or two writes in a cycle, that at most one slot is promised and not yet stored, and that the engine never stops with work left.
+It checks that every operation takes the reference's action on the same frame or slot, that the table and frame RAM equal the reference whenever no write is pending, that a copy takes the oldest live frame of its digest that its tap has not matched, that every buffer is freed or sent once and none is still held when the engine is empty, that a release hands out the handle current in its cycle 3, that releases reach admission in ring order, that no word of a released or swept slot is used, that no port of a table RAM has two accesses in a cycle (each way of a subtable being one set of RAMs with ports A and B), that no frame RAM memory takes two reads or two writes in a cycle, that at most one slot is promised and not yet stored, and that the engine never stops with work left.
 
-The main run has 3 taps of distinct rank in variant B, one subtable of one bucket of 3 ways, 2 tags, a 4-slot wheel, up to 6 frames (3 per tap) and one core reset. The runs with two subtables or two buckets have 2 ways, and the second has one tag, to stay within five minutes. Neither can leave a frame untracked, so untracked frames are covered by the main run only. The model leaves out the merge's key order and timing (W, D, the ramp, late records and the equal-key rule), due times, admission, debug reads, the tool bit and variant A, whose match is that of B without the handle read and the replacement. The top-level release-race cases and the Python model's tests cover the merge order. The frame RAM keeps its contents through a sweep, and the model treats them as unknown, so any use of one fails.
+The main run has 3 taps of distinct rank in variant B, one subtable of one bucket of 3 ways, 2 tags, a 4-slot wheel, up to 6 frames (3 per tap) and one core reset. Its bucket has no buddy, but every operation still reads port A in cycle 0. The runs with two subtables or two buckets have 2 ways, and the second has one tag, to stay within five minutes. Neither can leave a frame untracked, and in the second a companion always finds a free way in its own bucket, because its two digests each fill their own bucket first. Untracked frames are therefore covered by the main run and the buddy run, and the buddy by the buddy run only.
 
-It found one fault, the one in row D2 of the design review. As first written, the specification sent an untracked release straight to admission. In 29 steps the model filled the bucket with a chained digest and another digest's primary, so that that digest's next frame on the same tap was untracked, and then released the four slots 4 cycles apart. The untracked release reached admission 2 cycles before the tracked release accepted ahead of it. Every release now passes through the pipeline, and the cases ``murphi_a_untracked_release`` and ``murphi_b_untracked_release`` put untracked slots 1 to 8 cycles behind tracked ones and between them at near line rate.
+The buddy run (``table-buddy``) has one subtable of two buckets of one way each, which are each other's buddies, one tag, and otherwise the sizes of the main run. Its cover statements show that it reaches each situation of design review row B1: a companion in the buddy (always at the primary's way index, since there is one way), a new digest untracked at step 2 behind it, a repeat untracked at step 4 with both buckets full, a late write into the buddy forwarded to operations 4 and 5 cycles behind, an operation held when offered 6 cycles behind, one reading the buddy 7 cycles behind, and the release of a chain of two that empties a companion in the buddy. A cover that is never hit is an error in rumur, and in the other runs these covers are written to pass. The buddy run leaves out a companion in the buddy at another way index than its primary, a bucket that holds its own companion beside one from its buddy, and buddies in more than one subtable. Two buckets of 2 ways with 2 tags would reach them, but the model before the buddy already ran past ten minutes in that size, so it was not run. The model leaves out the merge's key order and timing (W, D, the ramp, late records and the equal-key rule), due times, admission, debug reads, the tool bit and variant A, whose match is that of B without the handle read and the replacement. The top-level release-race cases and the Python model's tests cover the merge order. The frame RAM keeps its contents through a sweep, and the model treats them as unknown, so any use of one fails.
+
+It found one fault, the one in row D2 of the design review. As first written, the specification sent an untracked release straight to admission. In 29 steps the model filled the bucket with a chained digest and another digest's primary, so that that digest's next frame on the same tap was untracked, and then released the four slots 4 cycles apart. The untracked release reached admission 2 cycles before the tracked release accepted ahead of it. Every release now passes through the pipeline, and the cases ``murphi_a_untracked_release`` and ``murphi_b_untracked_release`` put untracked slots 1 to 8 cycles behind tracked ones and between them at near line rate. With the buddy read, the hold and the forward to both buckets, every run passed at its first attempt, so the change has brought no counterexample and no new model test.
 
 These points were decided while writing the table model:
 
-- A memory read in the cycle in which the same memory is written returns the old word, so an operation accepted 6 cycles after a late writer depends on the forward and not on the RAM. The late-write register must hold its word until cycle 8 of its writer, and the model fails when it is held only to cycle 7.
+- A memory read in the cycle in which the same memory is written returns the old word. Before the buddy read, an operation accepted 6 cycles after a late writer depended on the forward and the register was held to cycle 8. No operation is now accepted 6 cycles after a late writer, so the register is held to cycle 7 of its writer, and the model fails in 14,165 states when it is held only to cycle 6.
+- Every operation, an untracked release included, uses port A of every way's RAMs in its cycle 0, so the hold applies to every operation class. Without the hold the main run fails with "two accesses on one table RAM port in a cycle".
 - The handle and link words of a released slot are dead from the release's cycle 3, and the model treats them as unknown until they are written again, which is stricter than "written since the last reset".
 - An operation in flight at a core reset loses its frame RAM writes as well as its table writes. In the device they would land during the sweep, before any slot is appended again.
 - A slot is promised when the frame counter advances in cycle 3 and stored with the result in cycle 6, and the next lookup reaches its cycle 3 only after that, so the merge's room check never has more than one promised slot to count.

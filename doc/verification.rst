@@ -348,8 +348,20 @@ Each case begins with the command that wrote it and its variant, and its file na
      - 0.39 ms
    * - ``chain_companion_full``
      - A, B
-     - a repeat whose primary's bucket is full, so its companion finds no way and the frame is untracked
+     - repeats whose primary's bucket has one free way or none, so that the companion takes that way or a way of the buddy, and a new digest of the group untracked once its four buckets are full
      - 0.29 ms
+   * - ``buddy_companion``
+     - A, B
+     - 16 colliding digests fill their four candidate buckets, repeats of four of them put each companion in the buddy of its primary's full bucket, debug reads of the bucket and its buddy while the chains are live and of the buddy after the last release, and a copy on the next tap for every live frame
+     - 1.28 ms
+   * - ``buddy_full``
+     - A, B
+     - two groups of 16 colliding digests fill a bucket and its buddy in subtable 0, so that repeats of their digests there are untracked at lookup step 4 and later copies from one tap pass, while a repeat with a free buddy in subtable 1 is tracked
+     - 0.23 ms
+   * - ``buddy_race``
+     - A, B
+     - a chain of two whose companion fills the buddy, its oldest frame's release and a repeat of a digest of the buddy aimed 2 cycles before and 3 to 7 cycles after it, and copies aimed 3 to 7 cycles before the release of a chained frame whose companion is in the buddy, each offset twice half a cycle apart, followed by a second copy from the same tap
+     - 1.58 ms
    * - ``chain_release_order``
      - A, B
      - tracked and untracked slots falling due on the same cycle, all for one tool port

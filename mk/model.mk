@@ -17,6 +17,7 @@ MODEL_CASES += A:vlan_id_skip B:vlan_id_skip A:vlan_id_skip_off B:vlan_id_skip_o
 MODEL_CASES += A:snapshot_rejoin B:snapshot_rejoin A:core_reset_egress B:core_reset_egress A:capture_phase B:capture_phase A:core_reset_overlap B:core_reset_overlap
 MODEL_CASES += A:snapshot_mid_stop B:snapshot_mid_stop A:snapshot_tx_unlock B:snapshot_tx_unlock
 MODEL_CASES += A:settings_reset B:settings_reset A:idle_admission B:idle_admission
+MODEL_CASES += A:buddy_companion B:buddy_companion A:buddy_full B:buddy_full A:buddy_race B:buddy_race
 
 .PHONY: model-test cases rates
 

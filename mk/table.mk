@@ -9,9 +9,9 @@ TABLE_OPS      ?= 40000
 TABLE_OPS_IVL  ?= 4000
 TABLE_OOC_LOGS := $(foreach v,A B,$(foreach s,$(TABLE_SEEDS),$(TABLE_DIR)/ooc-$(v)-$(s).log $(TABLE_DIR)/ooc-$(v)fp-$(s).log))
 
-UNIT_TARGETS += unit-table
+UNIT_TARGETS += unit-table unit-table-planted
 
-.PHONY: unit-table ooc-table
+.PHONY: unit-table unit-table-planted ooc-table
 unit-table: table-iverilog-A table-iverilog-B table-verilator-A table-verilator-B
 
 # SIMULATION
@@ -32,6 +32,18 @@ table-verilator-%: $(TABLE_RTL) $(TABLE_TB)
 	$(TABLE_DIR)/verilator-$*/Vtable_tb > $(TABLE_DIR)/verilator-$*.log
 	@cat $(TABLE_DIR)/verilator-$*.log
 	@grep -q '^1 passed, 0 failed' $(TABLE_DIR)/verilator-$*.log
+
+# PLANTED FAULT
+# The table built without its hold after a late writer must trip the port check of table_tb.
+unit-table-planted: $(TABLE_RTL) $(TABLE_TB)
+	@mkdir -p $(TABLE_DIR)
+	iverilog -g2012 -DPD_TABLE_PLANT_NO_HOLD -o $(TABLE_DIR)/planted.vvp -s table_tb \
+	  -P table_tb.VARIANT='"A"' -P table_tb.RANDOM_OPS=0 -P table_tb.BUDDY_ONLY=1 $(TABLE_RTL) $(TABLE_TB)
+	vvp -n $(TABLE_DIR)/planted.vvp > $(TABLE_DIR)/planted.log || true
+	@grep -q 'results checked' $(TABLE_DIR)/planted.log || { cat $(TABLE_DIR)/planted.log; echo "unit-table-planted: the run did not finish"; exit 1; }
+	@grep -Eq ' [1-9][0-9]* table RAM port conflicts' $(TABLE_DIR)/planted.log \
+	  || { cat $(TABLE_DIR)/planted.log; echo "unit-table-planted: no port conflict was caught"; exit 1; }
+	@echo "unit-table-planted: caught: $$(grep -m1 'table RAM port [AB]' $(TABLE_DIR)/planted.log)"
 
 # OUT-OF-CONTEXT TIMING at a third above the 93.75 MHz core clock
 ooc-table: $(TABLE_OOC_LOGS)

@@ -4,11 +4,13 @@ VERIFY_LIMIT   := 300
 VERIFY_THREADS ?= 0             # rumur threads, 0 for one per core
 
 # run, its model file and the constants it sets
-VERIFY_RUNS := ownership table table-subtables table-buckets
+VERIFY_RUNS := ownership table table-subtables table-buckets table-buddy
 VERIFY_MODEL_table-subtables := table
 VERIFY_MODEL_table-buckets   := table
+VERIFY_MODEL_table-buddy     := table
 VERIFY_SET_table-subtables   := SUBS=2 WAYS=2
 VERIFY_SET_table-buckets     := BUCKETS=2 WAYS=2 TAGS=1
+VERIFY_SET_table-buddy       := BUCKETS=2 WAYS=1 TAGS=1
 VERIFY_SOURCES := $(addprefix $(VERIFY_DIR)/,$(addsuffix .m,$(VERIFY_RUNS)))
 
 # ownership uses its own deadlock invariant, because traffic can always go on
@@ -22,7 +24,10 @@ VERIFY_PLANTS := \
 	table:OWN_HANDLE:release-reads-read-ahead-handle \
 	table:UNTRACKED_PIPE:untracked-release-overtakes-tracked \
 	table-subtables:FORWARD_ADDRESS:forward-on-way-alone-across-subtables \
-	table-buckets:FORWARD_ADDRESS:forward-on-way-alone-across-buckets
+	table-buckets:FORWARD_ADDRESS:forward-on-way-alone-across-buckets \
+	table:HOLD:accepted-6-cycles-behind-late-writer \
+	table-buddy:BUDDY_FREE:companion-over-full-buddy \
+	table-buddy:FORWARD_BUDDY:forward-on-own-bucket-only
 
 .PHONY: model model-planted $(addprefix murphi-,$(VERIFY_RUNS)) $(VERIFY_SOURCES)
 

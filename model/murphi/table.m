@@ -12,6 +12,9 @@ const
   FORWARD_ADDRESS: 1;     -- 0 forwards on the way alone, whatever subtable and bucket
   OWN_HANDLE: 1;          -- 0 makes a release hand out the handle copied into the read-ahead
   UNTRACKED_PIPE: 1;      -- 0 sends an untracked release straight to admission
+  HOLD: 1;                -- 0 accepts an operation 6 cycles after a late writer
+  FORWARD_BUDDY: 1;       -- 0 compares a forward with the operation's own bucket only
+  BUDDY_FREE: 1;          -- 0 puts a companion in way 0 of the buddy without looking for a free way
 
 type
   tap_t: 0..TAPS-1;
@@ -26,7 +29,7 @@ type
   total_t: 0..TOTAL;
   tag_t: scalarset(TAGS);
   cycle_t: 0..6;
-  age_t: 6..8;
+  age_t: 6..7;
 
   kind_t: enum { EMPTY, SINGLE, CHAINED, COMPANION };
   opkind_t: enum { LOOKUP, RELEASE };
@@ -38,14 +41,15 @@ type
     rec: rec_t;
   end;
 
-  -- Fields by kind: single has tag, newest and taps, chained has tag, newest and companion,
-  -- a companion has none and ptr. Every other field is left undefined.
+  -- Fields by kind: single has tag, newest and taps, chained has tag, newest, companion and
+  -- buddy, a companion has none and ptr. Every other field is left undefined.
   entry_t: record
     kind: kind_t;
     tag: tag_t;
     newest: slot_t;
     taps: array [tap_t] of boolean;
     companion: way_t;
+    buddy: boolean;
     none: array [tap_t] of boolean;
     ptr: array [tap_t] of slot_t;
   end;
@@ -77,10 +81,12 @@ type
     place: place_t;
     copy: handle_t;         -- release: the read-ahead's handle (OWN_HANDLE = 0)
     row: row_t;             -- read in cycle 0, registered in cycle 1
+    pair: row_t;            -- the buddies, read with the row
     link_x: slot_t;         -- release: link[x], read in cycle 0
     act: act_t;             -- decided in cycle 2
     primary: place_t;
     companion: way_t;
+    cbucket: index_t;       -- the companion's bucket, the operation's own or its buddy
     primary_word: entry_t;  -- write data
     companion_word: entry_t;
     write_primary: boolean;
@@ -175,7 +181,7 @@ begin
       if a.taps[u] != b.taps[u] then return false; end;
     end;
   case CHAINED:
-    return a.tag = b.tag & a.newest = b.newest & a.companion = b.companion;
+    return a.tag = b.tag & a.newest = b.newest & a.companion = b.companion & a.buddy = b.buddy;
   case COMPANION:
     for u: tap_t do
       if a.none[u] != b.none[u] then return false; end;
@@ -202,13 +208,30 @@ begin
   return false;
 end;
 
--- The table accepts an operation no earlier than cycle 4 of the one before.
+function buddy_of(i: index_t): index_t;
+begin
+  assert BUCKETS > 1 "buddy of the only bucket";
+  return (i % 2 = 0) ? i + 1 : i - 1;
+end;
+
+function companion_bucket(e: entry_t; i: index_t): index_t;
+begin
+  return e.buddy ? buddy_of(i) : i;
+end;
+
+-- The table accepts an operation no earlier than cycle 4 of the one before, and not 6 cycles
+-- after a late writer, whose write would meet the operation's buddy read on port A.
+function held(): boolean;
+begin
+  return HOLD = 1 & pipe[6].valid & pipe[6].late;
+end;
+
 function ready(): boolean;
 begin
   for c: 0..3 do
     if pipe[c].valid then return false; end;
   end;
-  return true;
+  return !held();
 end;
 
 function copying(): boolean;
@@ -307,7 +330,7 @@ end;
 
 procedure ref_lookup(var o: op_t);
 var t: tap_t; i: index_t; row: row_t; p: place_t; c: way_t; at: place_t; f: slot_t;
-    lacking: 0..SLOTS; y: slot_t; first: slot_t;
+    lacking: 0..SLOTS; y: slot_t; first: slot_t; cb: index_t; free: boolean;
 begin
   t := o.handle.tap;
   i := o.index;
@@ -343,7 +366,13 @@ begin
       b[p.way].taps[t] := true;
     elsif b[p.way].kind = SINGLE then
       assert lacking = 0 "a tap in the set lacks the frame";
-      if !find_free(b, c) then
+      cb := i;
+      free := find_free(b, c);
+      if !free & BUCKETS > 1 then
+        cb := buddy_of(i);
+        free := find_free(ref_table[p.sub][cb], c);
+      end;
+      if !free then
         o.want_act := UNTRACK;
         ref_append(o, false, at);
         return;
@@ -352,45 +381,50 @@ begin
       cover "chain that came down to one frame grows again" shrunk[p.sub][i][p.way];
       shrunk[p.sub][i][p.way] := false;
       first := b[p.way].newest;
-      undefine b[c];
-      b[c].kind := COMPANION;
-      for u: tap_t do
-        b[c].none[u] := (u = t);
-        if u != t then
-          b[c].ptr[u] := b[p.way].taps[u] ? y : first;
+      alias e: ref_table[p.sub][cb][c] do
+        undefine e;
+        e.kind := COMPANION;
+        for u: tap_t do
+          e.none[u] := (u = t);
+          if u != t then
+            e.ptr[u] := b[p.way].taps[u] ? y : first;
+          end;
         end;
       end;
       b[p.way].kind := CHAINED;
       undefine b[p.way].taps;
       b[p.way].newest := y;
       b[p.way].companion := c;
+      b[p.way].buddy := (cb != i);
       ref_links[first] := y;
       ref_append(o, true, p);
       return;
     else
       c := b[p.way].companion;
-      if !b[c].none[t] then
-        o.want_act := MATCH;
-        f := b[c].ptr[t];
-        if f = b[p.way].newest then
-          b[c].none[t] := true;
-          undefine b[c].ptr[t];
-        else
-          b[c].ptr[t] := ref_links[f];
-        end;
-      else
-        assert lacking = 0 "a tap with no pointer lacks a frame";
-        o.want_act := APPEND;
-        for u: tap_t do
-          if u != t & b[c].none[u] then
-            b[c].none[u] := false;
-            b[c].ptr[u] := y;
+      alias k: ref_table[p.sub][companion_bucket(b[p.way], i)][c] do
+        if !k.none[t] then
+          o.want_act := MATCH;
+          f := k.ptr[t];
+          if f = b[p.way].newest then
+            k.none[t] := true;
+            undefine k.ptr[t];
+          else
+            k.ptr[t] := ref_links[f];
           end;
+        else
+          assert lacking = 0 "a tap with no pointer lacks a frame";
+          o.want_act := APPEND;
+          for u: tap_t do
+            if u != t & k.none[u] then
+              k.none[u] := false;
+              k.ptr[u] := y;
+            end;
+          end;
+          ref_links[b[p.way].newest] := y;
+          b[p.way].newest := y;
+          ref_append(o, true, p);
+          return;
         end;
-        ref_links[b[p.way].newest] := y;
-        b[p.way].newest := y;
-        ref_append(o, true, p);
-        return;
       end;
     end;
   end;
@@ -423,17 +457,20 @@ begin
       else
         following := ref_links[x];
         c := b[p.way].companion;
-        for u: tap_t do
-          if !b[c].none[u] then
-            if b[c].ptr[u] = x then b[c].ptr[u] := following; end;
+        alias k: ref_table[p.sub][companion_bucket(b[p.way], ref_index[x])][c] do
+          for u: tap_t do
+            if !k.none[u] then
+              if k.ptr[u] = x then k.ptr[u] := following; end;
+            end;
           end;
-        end;
-        if following = b[p.way].newest then
-          shrunk[p.sub][ref_index[x]][p.way] := true;
-          b[p.way].kind := SINGLE;
-          undefine b[p.way].companion;
-          for u: tap_t do b[p.way].taps[u] := b[c].none[u]; end;
-          wipe(b[c]);
+          if following = b[p.way].newest then
+            shrunk[p.sub][ref_index[x]][p.way] := true;
+            b[p.way].kind := SINGLE;
+            undefine b[p.way].companion;
+            undefine b[p.way].buddy;
+            for u: tap_t do b[p.way].taps[u] := k.none[u]; end;
+            wipe(k);
+          end;
         end;
       end;
     end;
@@ -523,14 +560,17 @@ begin
           else
             assert b[p.way].kind = CHAINED "several live frames and a single primary";
             c := b[p.way].companion;
-            assert c != p.way & b[c].kind = COMPANION "chained primary without its companion";
-            for u: tap_t do
-              lacking := oldest_lacking(g, i, u);
-              if lacking = 0 then
-                assert b[c].none[u] "pointer of a tap that has matched every frame";
-              else
-                assert !b[c].none[u] "tap with a frame to match has no pointer";
-                assert b[c].ptr[u] + 1 = lacking "pointer does not name the oldest unmatched frame";
+            assert b[p.way].buddy | c != p.way "chained primary names itself as its companion";
+            alias k: ref_table[p.sub][companion_bucket(b[p.way], i)][c] do
+              assert k.kind = COMPANION "chained primary without its companion";
+              for u: tap_t do
+                lacking := oldest_lacking(g, i, u);
+                if lacking = 0 then
+                  assert k.none[u] "pointer of a tap that has matched every frame";
+                else
+                  assert !k.none[u] "tap with a frame to match has no pointer";
+                  assert k.ptr[u] + 1 = lacking "pointer does not name the oldest unmatched frame";
+                end;
               end;
             end;
             entries := entries + 2;
@@ -553,8 +593,8 @@ end;
 
 -- PIPELINE, CYCLE 2
 procedure decide(var o: op_t);
-var view: row_t; t: tap_t; found: boolean; p: place_t; free: boolean; at: place_t; c: way_t;
-    y: slot_t; first: slot_t; forwarded: boolean;
+var view: row_t; pview: row_t; t: tap_t; found: boolean; p: place_t; free: boolean; at: place_t;
+    c: way_t; cb: index_t; y: slot_t; first: slot_t; forwarded: boolean;
 begin
   o.write_primary := false;
   o.write_companion := false;
@@ -565,23 +605,40 @@ begin
     return;
   end;
 
-  -- cycle 1 compares tags and counts ways on the registered copy
+  -- cycle 1 compares tags and counts ways on the registered copy, and the free-way search
+  -- takes the buddy when the primary's bucket is full
   if o.kind = LOOKUP then
     found := find_primary(o.row, o.tag, p);
     if found then
+      cb := o.index;
       free := find_free(o.row[p.sub], c);
+      if !free & BUCKETS > 1 then
+        cb := buddy_of(o.index);
+        if BUDDY_FREE = 1 then
+          free := find_free(o.pair[p.sub], c);
+        else
+          free := true;
+          c := 0;
+        end;
+      end;
     else
       free := find_insert(o.row, at);
     end;
   end;
 
   view := o.row;
+  pview := o.pair;
   forwarded := false;
   if late_valid then
     cover "late write meets an operation on another bucket" BUCKETS = 1 | late_index != o.index;
     if FORWARD = 1 & FORWARD_ADDRESS = 1 & late_index = o.index then
       view[late_place.sub][late_place.way] := late_word;
       forwarded := true;
+    elsif FORWARD = 1 & FORWARD_ADDRESS = 1 & FORWARD_BUDDY = 1 & BUCKETS > 1 then
+      if late_index = buddy_of(o.index) then
+        pview[late_place.sub][late_place.way] := late_word;
+        forwarded := true;
+      end;
     elsif FORWARD = 1 & FORWARD_ADDRESS = 0 then
       for s: sub_t do view[s][late_place.way] := late_word; end;
       forwarded := true;
@@ -590,14 +647,17 @@ begin
   if forwarded then
     cover "late write forwarded 4 cycles after it" late_age = 6;
     cover "late write forwarded 5 cycles after it" late_age = 7;
-    cover "late write forwarded 6 cycles after it" late_age = 8;
   end;
   for s: sub_t do
     for w: way_t do
       assert view[s][w].kind = o.row[s][w].kind "late write changed the kind of a way";
+      if BUCKETS > 1 then
+        assert pview[s][w].kind = o.pair[s][w].kind "late write changed the kind of a way";
+      end;
     end;
   end;
   undefine o.row;
+  undefine o.pair;
   y := counter;
 
   if o.kind = RELEASE then
@@ -615,9 +675,10 @@ begin
       else
         assert !isundefined(o.link_x) "link of a released frame used before it was written";
         c := b[p.way].companion;
-        assert b[c].kind = COMPANION "chained primary without its companion";
         o.companion := c;
-        o.companion_word := b[c];
+        o.cbucket := companion_bucket(b[p.way], o.index);
+        if b[p.way].buddy then o.companion_word := pview[p.sub][c]; else o.companion_word := b[c]; end;
+        assert o.companion_word.kind = COMPANION "chained primary without its companion";
         for u: tap_t do
           if !o.companion_word.none[u] then
             if o.companion_word.ptr[u] = o.x then o.companion_word.ptr[u] := o.link_x; end;
@@ -698,6 +759,7 @@ begin
       end;
       o.act := CHAIN;
       o.companion := c;
+      o.cbucket := cb;
       first := b[p.way].newest;
       undefine o.companion_word;
       o.companion_word.kind := COMPANION;
@@ -712,15 +774,17 @@ begin
       o.primary_word.tag := o.tag;
       o.primary_word.newest := y;
       o.primary_word.companion := c;
+      o.primary_word.buddy := (cb != o.index);
       o.write_primary := true;
       o.write_companion := true;
       return;
     end;
 
     c := b[p.way].companion;
-    assert b[c].kind = COMPANION "chained primary without its companion";
     o.companion := c;
-    o.companion_word := b[c];
+    o.cbucket := companion_bucket(b[p.way], o.index);
+    if b[p.way].buddy then o.companion_word := pview[p.sub][c]; else o.companion_word := b[c]; end;
+    assert o.companion_word.kind = COMPANION "chained primary without its companion";
     o.primary_word := b[p.way];
     o.write_primary := true;
     o.write_companion := true;
@@ -753,6 +817,45 @@ begin
   end;
 end;
 
+-- The buddy run (two buckets of one way) must reach each of these, and the other runs pass
+-- them trivially. known: the lookup found its primary. beside: a primary of the buddy has its
+-- companion in this bucket.
+procedure buddy_covers(o: op_t; known: boolean; beside: boolean);
+var run: boolean; chained: boolean; intobuddy: boolean; sameway: boolean; step2: boolean;
+    step4: boolean; forward4: boolean; forward5: boolean; emptied: boolean;
+begin
+  run := BUCKETS > 1 & WAYS = 1;
+  chained := false; intobuddy := false; sameway := false; step2 := false; step4 := false;
+  forward4 := false; forward5 := false; emptied := false;
+  if o.act = CHAIN then
+    intobuddy := o.cbucket != o.index;
+    sameway := intobuddy & o.companion = o.primary.way;
+  end;
+  if o.act = UNTRACK & o.kind = LOOKUP then
+    step2 := !known & beside;
+    step4 := known;
+  end;
+  if o.act = MATCH | o.act = APPEND | o.act = EXPIRE then
+    chained := !isundefined(o.cbucket);
+  end;
+  if chained & late_valid then
+    if o.cbucket = late_index & o.companion = late_place.way & o.cbucket != o.index then
+      forward4 := late_age = 6;
+      forward5 := late_age = 7;
+    end;
+  end;
+  if chained & o.act = EXPIRE then
+    emptied := o.companion_word.kind = EMPTY & o.cbucket != o.index;
+  end;
+  cover "companion in the buddy" !run | intobuddy;
+  cover "companion in the buddy at the primary's way" !run | sameway;
+  cover "new digest untracked behind a companion from the buddy" !run | step2;
+  cover "repeat untracked with its bucket and buddy full" !run | step4;
+  cover "late write into the buddy forwarded 4 cycles after it" !run | forward4;
+  cover "late write into the buddy forwarded 5 cycles after it" !run | forward5;
+  cover "chain of two released with its companion in the buddy" !run | emptied;
+end;
+
 procedure check_decision(o: op_t);
 begin
   assert o.act = o.want_act "pipeline took another action than the reference";
@@ -778,11 +881,17 @@ end;
 
 -- PIPELINE, ONE CORE CYCLE
 procedure step();
-var quiet: boolean; port_a: 0..2; port_b: 0..2; handle_reads: 0..2;
+var quiet: boolean; port_a: array [sub_t] of array [way_t] of 0..3;
+    port_b: array [sub_t] of array [way_t] of 0..3; handle_reads: 0..2;
     handle_writes: 0..2; link_reads: 0..2; link_writes: 0..2; loaded: boolean;
-    slot: wslot_t; promised: 0..2;
+    slot: wslot_t; promised: 0..2; known: boolean; p: place_t; beside: boolean; behind: boolean;
 begin
-  port_a := 0; port_b := 0;
+  for s: sub_t do
+    for w: way_t do
+      port_a[s][w] := 0;
+      port_b[s][w] := 0;
+    end;
+  end;
   handle_reads := 0; handle_writes := 0;
   link_reads := 0; link_writes := 0;
   loaded := false;
@@ -795,12 +904,27 @@ begin
     end;
   end;
 
-  -- CYCLE 0: one bucket of every subtable, and link[x] for a tracked release
+  -- CYCLE 0: one bucket of every subtable on port B and its buddy on port A, and link[x] for
+  -- a tracked release. An untracked release has nothing to read, but the RTL reads at an
+  -- address taken from its handle, so its ports are counted too.
   if pipe[0].valid then
     alias o: pipe[0] do
       if o.kind = LOOKUP | o.tracked then
-        for s: sub_t do o.row[s] := table[s][o.index]; end;
-        port_b := port_b + 1;
+        for s: sub_t do
+          o.row[s] := table[s][o.index];
+          if BUCKETS > 1 then o.pair[s] := table[s][buddy_of(o.index)]; end;
+        end;
+      end;
+      behind := false;
+      if late_valid & (o.kind = LOOKUP | o.tracked) then
+        behind := late_age = 7 & late_index != o.index;
+      end;
+      cover "operation 7 cycles behind a late write into its buddy" BUCKETS = 1 | WAYS > 1 | behind;
+      for s: sub_t do
+        for w: way_t do
+          port_a[s][w] := port_a[s][w] + 1;
+          port_b[s][w] := port_b[s][w] + 1;
+        end;
       end;
       if o.kind = RELEASE & o.tracked then
         if isundefined(links[o.x]) then undefine o.link_x; else o.link_x := links[o.x]; end;
@@ -811,7 +935,22 @@ begin
 
   -- CYCLE 2: compare finished, late word forwarded, write data built
   if pipe[2].valid then
+    known := false;
+    beside := false;
+    if pipe[2].kind = LOOKUP then
+      known := find_primary(pipe[2].row, pipe[2].tag, p);
+      if BUCKETS > 1 then
+        for s: sub_t do
+          for w: way_t do
+            if pipe[2].pair[s][w].kind = CHAINED then
+              if pipe[2].pair[s][w].buddy then beside := true; end;
+            end;
+          end;
+        end;
+      end;
+    end;
     decide(pipe[2]);
+    buddy_covers(pipe[2], known, beside);
     check_decision(pipe[2]);
     undefine pipe[2].want_act;
     undefine pipe[2].want_slot;
@@ -824,11 +963,11 @@ begin
     alias o: pipe[3] do
       if o.write_primary then
         table[o.primary.sub][o.index][o.primary.way] := o.primary_word;
-        port_a := port_a + 1;
+        port_a[o.primary.sub][o.primary.way] := port_a[o.primary.sub][o.primary.way] + 1;
       end;
       if o.write_companion then
-        table[o.primary.sub][o.index][o.companion] := o.companion_word;
-        port_b := port_b + 1;
+        table[o.primary.sub][o.cbucket][o.companion] := o.companion_word;
+        port_b[o.primary.sub][o.companion] := port_b[o.primary.sub][o.companion] + 1;
       end;
       undefine o.primary_word;
       if !o.late then undefine o.companion_word; end;
@@ -899,7 +1038,7 @@ begin
           o.companion_word.ptr[o.handle.tap] := o.link_f;
           undefine o.link_f;
           late_word := o.companion_word;
-          late_index := o.index;
+          late_index := o.cbucket;
           late_place.sub := o.primary.sub;
           late_place.way := o.companion;
           late_frame := o.f;
@@ -914,8 +1053,8 @@ begin
   if pipe[6].valid then
     alias o: pipe[6] do
       if o.late then
-        table[o.primary.sub][o.index][o.companion] := o.companion_word;
-        port_a := port_a + 1;
+        table[o.primary.sub][o.cbucket][o.companion] := o.companion_word;
+        port_a[o.primary.sub][o.companion] := port_a[o.primary.sub][o.companion] + 1;
       end;
 
       switch o.act
@@ -954,7 +1093,11 @@ begin
   end;
 
   -- PORTS
-  assert port_a <= 1 & port_b <= 1 "two accesses on one table RAM port in a cycle";
+  for s: sub_t do
+    for w: way_t do
+      assert port_a[s][w] <= 1 & port_b[s][w] <= 1 "two accesses on one table RAM port in a cycle";
+    end;
+  end;
   assert handle_reads <= 1 & handle_writes <= 1 "two handle RAM accesses of one kind in a cycle";
   assert link_reads <= 1 & link_writes <= 1 "two link RAM accesses of one kind in a cycle";
 
@@ -1005,17 +1148,13 @@ begin
   undefine pipe[0];
   pipe[0].valid := false;
 
-  -- LATE-WRITE REGISTER, held until cycle 8 of its writer
+  -- LATE-WRITE REGISTER, held until cycle 7 of its writer
   if late_valid then
-    if late_age = 8 then
+    if late_age = 7 then
       late_valid := false;
     else
       late_age := late_age + 1;
     end;
-  end;
-  if late_valid & late_age >= 7 then
-    -- nothing accepted from now on reaches its cycle 2 by cycle 8 of the writer
-    if !pipe[1].valid & !pipe[2].valid then late_valid := false; end;
   end;
   if loaded then
     late_valid := true;
@@ -1164,7 +1303,14 @@ end;
 rule "idle"
   busy() | copying()
 ==>
+var waiting: boolean;
 begin
+  waiting := false;
+  if held() then
+    waiting := !pipe[0].valid & !pipe[1].valid & !pipe[2].valid & !pipe[3].valid
+      & pipe[6].cbucket != pipe[6].index & total < TOTAL;
+  end;
+  cover "operation held 6 cycles behind a late write into the buddy" BUCKETS = 1 | WAYS > 1 | waiting;
   step();
 end;
 

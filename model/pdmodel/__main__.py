@@ -2,6 +2,7 @@ import argparse
 import sys
 
 from . import check, gen, rates, synth
+from .engine import RULES
 
 
 def main(argv=None):
@@ -17,6 +18,8 @@ def main(argv=None):
     rate.add_argument("--seed", type=int, default=1)
     rate.add_argument("--packets", type=int, default=40000, help="packets per scenario")
     rate.add_argument("--only", help="run the scenarios whose name contains this text")
+    rate.add_argument("--rule", choices=RULES, default="buddy",
+                      help="table rule for new primaries and companions, buddy as specified")
 
     generator = commands.add_parser("gen", help="write a top-level testbench case")
     generator.add_argument("scenario", choices=sorted(gen.SCENARIOS))

@@ -14,6 +14,12 @@ MAX_LEN_FIELD = 2047
 SWEEP_CYCLES = 2048
 CYCLES_PER_MS = 93750
 
+# Table rules. "buddy" is the default, and the others move a new primary or a companion to study
+# the untracked repeats. "group" reads four buckets per subtable, more than the table RAMs give in
+# cycle 0, so it exists only in the model.
+RULES = ("buddy", "pair", "commit", "spread", "reserve", "group")
+RESERVE_LOAD = 6          # pair load from which a new primary avoids the pair
+
 # entry kinds, bits 71:70 of a table way
 EMPTY, SINGLE, CHAINED, COMPANION = 0, 1, 2, 3
 NONE_FLAG = 1 << 13
@@ -146,9 +152,11 @@ class Slot(NamedTuple):
 
 class Primary:
     """A digest's primary entry. A single primary names its one frame and the taps that
-    have matched it, and a chained one names the newest frame and its companion's way."""
+    have matched it, and a chained one names the newest frame and its companion's way,
+    with buddy set when the companion is in the buddy bucket. Under the group rule buddy is
+    the companion's bucket offset in the group, 0 to 3."""
 
-    __slots__ = ("kind", "tag", "newest", "taps", "companion", "count", "frames")
+    __slots__ = ("kind", "tag", "newest", "taps", "companion", "buddy", "count", "frames")
 
     def __init__(self, tag, newest, tap):
         self.kind = SINGLE
@@ -156,11 +164,12 @@ class Primary:
         self.newest = newest
         self.taps = 1 << tap
         self.companion = 0
+        self.buddy = 0
         self.count = 1            # live frames, model only
         self.frames = None        # audit only: [slot, taps] in arrival order
 
     def pack(self):
-        low = self.taps if self.kind == SINGLE else self.companion
+        low = self.taps if self.kind == SINGLE else self.buddy << 2 | self.companion
         return self.kind << 70 | self.tag << 18 | self.newest << 5 | low
 
 
@@ -181,11 +190,14 @@ class Companion:
 
 
 class Engine:
-    def __init__(self, variant="A", audit=False):
+    def __init__(self, variant="A", audit=False, rule="buddy"):
         if variant not in ("A", "B"):
             raise ValueError("variant must be A or B")
+        if rule not in RULES:
+            raise ValueError("rule must be one of %s" % ", ".join(RULES))
         self.variant = variant
         self.audit = audit
+        self.rule = rule
         self.taps = regs.variant_taps(variant)
         self.tools = regs.variant_tools(variant)
 
@@ -228,6 +240,9 @@ class _Run:
     def __init__(self, engine, frames, registers, window, holds, digests, tools, resets, stop):
         self.variant = engine.variant
         self.audit = engine.audit
+        self.rule = engine.rule
+        self.span = 3 if engine.rule == "group" else 1     # companion offsets from the primary's bucket
+        self.shift = 2 if engine.rule == "group" else 1    # bucket index to pair or group
         self.taps = set(engine.taps)
         self.frames = frames
         self.registers = registers
@@ -258,9 +273,9 @@ class _Run:
 
         self.live_entries = 0
         self.stats = {"operations": 0, "late_writes": 0, "late_then_same_bucket": 0,
-                      "peak_entries": 0, "peak_chain": 0, "companions": 0,
+                      "peak_entries": 0, "peak_chain": 0, "companions": 0, "buddy_companions": 0,
                       "untracked_step": {}}     # frame: lookup step that left it untracked, 2 or 4
-        self.late = None          # (subtable, bucket) of the previous operation's late write
+        self.late = None          # (subtable, bucket pair or group) of the previous operation's late write
         self.bins = {}            # per millisecond of key: operations, late writes, late then same bucket
 
         resets = deque(resets)
@@ -370,14 +385,20 @@ class _Run:
             row = self.table[(s, b)] = [None] * WAYS
         return row
 
+    def companion_row(self, primary, location):
+        s, b, _ = location
+        return self.row(s, b ^ primary.buddy)
+
     def operation(self, buckets, key):
-        """Count a table operation and whether it reads the bucket that the one before writes late."""
+        """Count a table operation and whether it reads the bucket that the one before writes late.
+        An operation reads each bucket with its buddy, so buckets are compared by pair, or by group
+        under the group rule."""
         figures = self.bins.get(key // CYCLES_PER_MS)
         if figures is None:
             figures = self.bins[key // CYCLES_PER_MS] = [0, 0, 0]
         figures[0] += 1
         self.stats["operations"] += 1
-        if self.late is not None and self.late in buckets:
+        if self.late is not None and self.late in [(s, b >> self.shift) for s, b in buckets]:
             self.stats["late_then_same_bucket"] += 1
             figures[2] += 1
         self.late = None
@@ -440,13 +461,13 @@ class _Run:
                     if entry.kind == SINGLE:
                         self.lookup_single(i, tap, time, tool, entry, row, location)
                     else:
-                        self.lookup_chained(i, tap, time, tool, entry, row, location)
+                        self.lookup_chained(i, tap, time, tool, entry, location)
                     return
 
         # a new digest goes to the least-loaded candidate bucket, ties to the lowest subtable
         loads = [sum(entry is not None for entry in row) for row in rows]
-        chosen = loads.index(min(loads))
-        if loads[chosen] == WAYS:
+        chosen = self.place(buckets, loads)
+        if chosen is None:
             self.stats["untracked_step"][i] = 2
             self.survive(i, tap, time, tool, None)
             return
@@ -457,17 +478,47 @@ class _Run:
         self.occupy(1)
         if self.audit:
             primary.frames = [[slot, 1 << tap]]
-            self.check_digest(primary, row)
+            self.check_digest(primary, (chosen, buckets[chosen][1], way))
+
+    def place(self, buckets, loads):
+        """Subtable for a new primary among the candidates with a free way, or None."""
+        open_subtables = [s for s in range(SUBTABLES) if loads[s] < WAYS]
+        if not open_subtables:
+            return None
+        if self.rule in ("buddy", "group"):
+            return min(open_subtables, key=lambda s: (loads[s], s))
+        pair_loads = [loads[s] + sum(entry is not None for entry in self.row(s, b ^ 1))
+                      for s, b in buckets]
+        if self.rule == "pair":
+            return min(open_subtables, key=lambda s: (pair_loads[s], s))
+
+        # commit: a single primary also holds a claim on a way for the companion that its repeat will need
+        if self.rule in ("commit", "spread"):
+            singles = [sum(entry is not None and entry.kind == SINGLE
+                           for entry in self.row(s, b) + self.row(s, b ^ 1)) for s, b in buckets]
+            return min(open_subtables, key=lambda s: (pair_loads[s] + singles[s], s))
+
+        # reserve: a filling pair keeps its last free ways for companions while another bucket has room
+        return min(open_subtables, key=lambda s: (pair_loads[s] >= RESERVE_LOAD, loads[s], s))
 
     def lookup_single(self, i, tap, time, tool, primary, row, location):
         if not primary.taps >> tap & 1:
             primary.taps |= 1 << tap
             self.audit_match(primary, primary.newest, tap)
             self.matched(i, primary.newest, tap, time)
-            self.check_digest(primary, row)
+            self.check_digest(primary, location)
             return
 
-        # the second live frame needs a companion in the primary's own bucket
+        # the second live frame needs a companion, in the primary's bucket or else its buddy
+        s, b, _ = location
+        buddy = 0
+        # spread: the companion takes the emptier bucket of the pair, so that both stay open to new primaries
+        if self.rule == "spread" and self.row(s, b ^ 1).count(None) > row.count(None):
+            row = self.row(s, b ^ 1)
+            buddy = 1
+        while None not in row and buddy < self.span:
+            buddy += 1
+            row = self.row(s, b ^ buddy)
         if None not in row:
             self.stats["untracked_step"][i] = 4
             self.survive(i, tap, time, tool, None)
@@ -479,18 +530,21 @@ class _Run:
         row[way] = Companion(pointers)
         self.occupy(1)
         self.stats["companions"] += 1
+        self.stats["buddy_companions"] += buddy
         self.write_link(first, slot)
         primary.kind = CHAINED
         primary.newest = slot
         primary.taps = 0
         primary.companion = way
+        primary.buddy = buddy
         primary.count = 2
         self.stats["peak_chain"] = max(self.stats["peak_chain"], 2)
         self.audit_append(primary, slot, tap)
-        self.check_digest(primary, row)
+        self.check_digest(primary, location)
 
-    def lookup_chained(self, i, tap, time, tool, primary, row, location):
-        companion = row[primary.companion]
+    def lookup_chained(self, i, tap, time, tool, primary, location):
+        s, b, _ = location
+        companion = self.companion_row(primary, location)[primary.companion]
         pointers = companion.pointers
         frame_slot = pointers[tap]
         if frame_slot is not None:
@@ -499,12 +553,12 @@ class _Run:
             else:
                 # the next frame comes from the link RAM, so this write is made late
                 pointers[tap] = self.read_link(frame_slot)
-                self.late = (location[0], location[1])
+                self.late = (s, b >> self.shift)
                 self.stats["late_writes"] += 1
                 self.figures[1] += 1
             self.audit_match(primary, frame_slot, tap)
             self.matched(i, frame_slot, tap, time)
-            self.check_digest(primary, row)
+            self.check_digest(primary, location)
             return
 
         # every live frame has this tap, so the frame is a new one at the end of the chain
@@ -518,7 +572,7 @@ class _Run:
         if primary.count > self.stats["peak_chain"]:
             self.stats["peak_chain"] = primary.count
         self.audit_append(primary, slot, tap)
-        self.check_digest(primary, row)
+        self.check_digest(primary, location)
 
     def matched(self, i, frame_slot, tap, time):
         count = self.count
@@ -570,7 +624,7 @@ class _Run:
         assert primary.frames[0][0] == slot, "slot %d released before slot %d" % (slot, primary.frames[0][0])
         primary.frames.pop(0)
 
-    def check_digest(self, primary, row):
+    def check_digest(self, primary, location):
         if not self.audit or not primary.frames:
             return
         frames = primary.frames
@@ -581,12 +635,31 @@ class _Run:
             assert self.read_link(older[0]) == newer[0], "link of slot %d" % older[0]
         if primary.kind == SINGLE:
             assert len(frames) == 1 and primary.taps == frames[0][1], "single primary"
+            assert primary.companion == 0 and primary.buddy == 0, "single primary with a companion field"
             return
-        companion = row[primary.companion]
+        companion = self.companion_row(primary, location)[primary.companion]
         assert companion is not None and companion.kind == COMPANION
         for t in range(TAPS):
             lacking = [frame[0] for frame in frames if not frame[1] >> t & 1]
             assert companion.pointers[t] == (lacking[0] if lacking else None), "pointer of tap %d" % t
+        self.check_pair(location)
+
+    def check_pair(self, location):
+        """Every companion in a bucket and its buddy is named by exactly one chained primary of the pair,
+        or of the group under the group rule."""
+        s, b, _ = location
+        pair = {b ^ offset: self.row(s, b ^ offset) for offset in range(self.span + 1)}
+        owners = {}
+        for bucket, row in pair.items():
+            for w, entry in enumerate(row):
+                if entry is not None and entry.kind == CHAINED:
+                    place = (bucket ^ entry.buddy, entry.companion)
+                    assert place not in owners, "two primaries name the companion at %r" % (place,)
+                    owners[place] = (bucket, w)
+        for bucket, row in pair.items():
+            for w, entry in enumerate(row):
+                if entry is not None and entry.kind == COMPANION:
+                    assert (bucket, w) in owners, "companion at (%d, %d, %d) without a primary" % (s, bucket, w)
 
     # RELEASE AND ADMISSION
     def release(self, slot):
@@ -608,19 +681,21 @@ class _Run:
             else:
                 # a chain has two frames or more, and x is its oldest
                 following = self.read_link(slot.index)
-                pointers = row[primary.companion].pointers
+                companion_row = self.companion_row(primary, slot.location)
+                pointers = companion_row[primary.companion].pointers
                 pointers = [following if pointer == slot.index else pointer for pointer in pointers]
                 primary.count -= 1
                 if following == primary.newest:
-                    # one frame is left, so the companion goes and the primary is single again
-                    row[primary.companion] = None
+                    # one frame is left, so the companion goes, wherever it is, and the primary is single again
+                    companion_row[primary.companion] = None
                     self.occupy(-1)
                     primary.kind = SINGLE
                     primary.taps = sum(1 << t for t in range(TAPS) if pointers[t] is None)
                     primary.companion = 0
+                    primary.buddy = 0
                 else:
-                    row[primary.companion].pointers = pointers
-                self.check_digest(primary, row)
+                    companion_row[primary.companion].pointers = pointers
+                self.check_digest(primary, slot.location)
         else:
             # an untracked release still takes an operation slot, so releases leave in ring order
             self.operation([], due)

@@ -1584,8 +1584,8 @@ def chain_core_reset(b, rng):
 def chain_companion_full(b, rng):
     """Colliding digests fill the four candidate buckets of one group to 4, 3, 3 and 3 ways, and
     frames repeated on their own tap then need a companion: one takes the last free way, the
-    others find their primary's bucket full and are untracked, as is a new digest once all four
-    are full. A chain that exists already appends without a way."""
+    others find their primary's bucket full and put the companion in its buddy. A new digest is
+    untracked once all four are full, and a chain that exists already appends without a way."""
     frames = colliding_frames(random_packet(rng, length=128).frame(), 16)
     owner = [b.taps[k % len(b.taps)] for k in range(16)]
     t = T0
@@ -1593,14 +1593,14 @@ def chain_companion_full(b, rng):
     for k in range(13):
         b.frame(t, owner[k], frames[k])
         t += 1_500
-    steps = [(0, "frame 0 again: subtable 0 full, untracked"),
+    steps = [(0, "frame 0 again: subtable 0 full, companion in the buddy"),
              (1, "frame 1 again: companion in the last way of subtable 1"),
-             (5, "frame 5 again: subtable 1 now full, untracked"),
+             (5, "frame 5 again: subtable 1 now full, companion in the buddy"),
              (1, "frame 1 a third time: appended to its chain"),
              (13, "a new digest of the group takes the last way of subtable 2"),
              (14, "another the last way of subtable 3"),
              (15, "a third finds all four buckets full, untracked"),
-             (2, "frame 2 again: subtable 2 full, untracked"),
+             (2, "frame 2 again: subtable 2 full, companion in the buddy"),
              (1, "frame 1 a fourth time: appended")]
     t += 5_000
     for k, text in steps:
@@ -1654,6 +1654,176 @@ def chain_release_order(b, rng):
                 b.frame(t, tap, data)
             t += wire_ns(64)
         t += 45_000
+
+
+# COMPANION IN THE BUDDY BUCKET
+
+def bucket_of(data, subtable=0):
+    return digest(data) >> (10 * subtable) & 0x3FF
+
+
+def fresh_group(rng, count, used, bucket=None):
+    """count minimum frames sharing digest bits 39:0, whose candidate buckets share no buddy pair
+    with the pairs in used, which it extends. With bucket, the subtable 0 bucket is that one,
+    and its pair may be in use."""
+    while True:
+        frame = random_packet(rng, length=64).frame()
+        if bucket is not None and bucket_of(frame) != bucket:
+            continue
+        pairs = {(subtable, bucket_of(frame, subtable) >> 1) for subtable in range(4)}
+        if bucket is not None:
+            pairs.discard((0, bucket >> 1))
+        if not pairs & used:
+            used |= pairs
+            return colliding_frames(frame, count)
+
+
+def fill_group(b, t, frames, owners, spacing=1_000):
+    """The frames of a digest group in order on their owners; returns the start of each."""
+    starts = []
+    for data, tap in zip(frames, owners):
+        start, _ = b.frame(t, tap, data)
+        starts.append(start)
+        t = start + spacing
+    return starts
+
+
+def untracked_steps(b):
+    """The model's count of frames left untracked at lookup step 2 and at step 4, and of
+    companions placed in a buddy."""
+    table = model_run(b).table
+    steps = list(table["untracked_step"].values())
+    return steps.count(2), steps.count(4), table["buddy_companions"]
+
+
+def buddy_companion(b, rng):
+    """Sixteen colliding digests fill their four candidate buckets, and repeats of four of them
+    on their own taps put each companion in the buddy of the primary's bucket, where debug reads
+    find it. Copies on the next tap match every live frame, the oldest first, and after the last
+    release the buddy is empty again."""
+    frames = colliding_frames(random_packet(rng, length=64).frame(), 16)
+    owners = [b.taps[k % len(b.taps)] for k in range(16)]
+    b.comment(T0, "16 frames sharing digest bits 39:0 fill subtables 0 to 3 with 4 ways each")
+    starts = fill_group(b, T0, frames, owners)
+
+    t = starts[-1] + 5_000
+    repeats = [0, 1, 2, 3, 0]
+    b.comment(t, "frames 0 to 3 again, companions in the buddies of their full buckets, then frame 0 a third time")
+    for k in repeats:
+        b.frame(t, owners[k], frames[k])
+        t += 3_000
+
+    t += 10_000
+    entries = model_table(b, t)
+    subtable, bucket = primary_location(entries, frames[0])
+    b.comment(t, "subtable %d: bucket %d holds frame 0's primary, bucket %d its companion" % (subtable, bucket, bucket ^ 1))
+    bucket_reads(b, t, subtable, bucket ^ 1, entries)
+    t += 20_000
+    bucket_reads(b, t, subtable, bucket, model_table(b, t))
+
+    t += 25_000
+    b.comment(t, "copies on the next tap, one for every live frame")
+    for k in range(16):
+        for _ in range(1 + repeats.count(k)):
+            b.frame(t, b.taps[(b.taps.index(owners[k]) + 1) % len(b.taps)], frames[k])
+            t += 2_000
+
+    empty = t + W_NS + 20_000
+    b.comment(empty, "after the last release the buddy bucket is empty")
+    bucket_reads(b, empty, subtable, bucket ^ 1, model_table(b, empty))
+    b.read(empty + 21_000, regs.STATUS, (1 << 17, 1 << 17))
+    if untracked_steps(b) != (0, 0, 4):
+        raise ValueError("the model does not place four companions in buddies: %s" % (untracked_steps(b),))
+
+
+def buddy_full(b, rng):
+    """A repeat whose primary's bucket and its buddy are both full is untracked at lookup step 4
+    and counted, and its copies pass as the model says. Group A fills the four candidates of its
+    digests, group B those of digests whose subtable 0 bucket is the buddy of group A's."""
+    used = set()
+    group_a = fresh_group(rng, 16, used)
+    group_b = fresh_group(rng, 16, used, bucket_of(group_a[0]) ^ 1)
+    owners = [b.taps[k % len(b.taps)] for k in range(16)]
+    b.comment(T0, "group A fills subtable 0 bucket %d and its other candidates" % bucket_of(group_a[0]))
+    t = fill_group(b, T0, group_a, owners)[-1] + 2_000
+    b.comment(t, "group B fills the buddy, bucket %d, and its other candidates" % bucket_of(group_b[0]))
+    t = fill_group(b, t, group_b, owners[1:] + owners[:1])[-1] + 5_000
+
+    steps = [(group_a, 0, owners[0], "A0 again: both buckets full, untracked"),
+             (group_b, 0, owners[1], "B0 again: both buckets full, untracked"),
+             (group_a, 1, owners[1], "A1 again: companion in the buddy of subtable 1"),
+             (group_a, 0, owners[0], "A0 a third time: both buckets still full, untracked")]
+    for group, k, tap, text in steps:
+        b.comment(t, text)
+        b.frame(t, tap, group[k])
+        t += 3_000
+
+    t += 20_000
+    b.comment(t, "copies on the next tap: three of A0, two of A1 and B0, one of the rest")
+    for group, shift in ((group_a, 0), (group_b, 1)):
+        for k in range(16):
+            count = {(0, 0): 3, (0, 1): 2, (1, 0): 2}.get((shift, k), 1)
+            tap = b.taps[(b.taps.index(owners[(k + shift) % 16]) + 1) % len(b.taps)]
+            for _ in range(count):
+                b.frame(t, tap, group[k])
+                t += 1_500
+    # The first copy of A0 or B0 matches the first frame, and each later one finds its tap in the
+    # primary's set, so it is a new frame of the digest and is untracked as the repeats were.
+    if untracked_steps(b) != (0, 6, 1):
+        raise ValueError("the model does not leave six frames untracked at step 4: %s" % (untracked_steps(b),))
+
+
+BUDDY_OFFSETS = (-2, 3, 4, 5, 6, 7)  # cycles from a release to the lookup aimed at it
+
+
+def buddy_race(b, rng):
+    """Releases and lookups on a bucket and its buddy, a few cycles apart.
+
+    In the first set a chain of two has its companion in the buddy, which is then full. Its
+    oldest frame's release frees the companion, and a repeat of a digest whose primary is in the
+    buddy is aimed a few cycles after it, where it takes the freed way, or before it, where both
+    buckets are full and it is untracked.
+    In the second set a copy on another tap matches the oldest frame of such a chain a few cycles
+    before that frame's release. The match writes the companion late, and the release must take
+    the forwarded word, or the copy's tap would be left in the single primary's tap set and the
+    next copy from it would pass."""
+    taps = b.taps
+    t = T0
+    trials = []
+    used = set()
+    for p, offset in enumerate(BUDDY_OFFSETS):
+        group_a = fresh_group(rng, 16, used)
+        group_b = fresh_group(rng, 9, used, bucket_of(group_a[0]) ^ 1)
+        source, other = taps[p % len(taps)], taps[(p + 1) % len(taps)]
+        b.comment(t, "release then lookup, %+d cycles: group A fills bucket %d, group B three ways of bucket %d"
+                  % (offset, bucket_of(group_a[0]), bucket_of(group_b[0])))
+        starts = fill_group(b, t, group_a, [source] + [taps[k % len(taps)] for k in range(1, 16)])
+        t = fill_group(b, starts[-1] + 1_000, group_b, [other] + [taps[k % len(taps)] for k in range(1, 9)])[-1]
+        b.frame(t + 2_000, source, group_a[0])
+        trials.append((starts[0] + round((regs.W_MAX + offset) * CYCLE_NS), other, group_b[0]))
+        t += 8_000
+
+    # Each offset is tried twice, half a cycle apart, because the receive clock's byte boundary
+    # and the timestamp's sampling can move a copy by a cycle.
+    for p, (offset, phase) in enumerate((offset, phase) for offset in BUDDY_OFFSETS for phase in (0, 5)):
+        group = fresh_group(rng, 16, used)
+        source, copier = taps[p % len(taps)], taps[(p + 2) % len(taps)]
+        b.comment(t, "lookup then release, %+d cycles and %d ns: group fills bucket %d, a chain of two on tap %d"
+                  % (-offset, phase, bucket_of(group[0]), source))
+        starts = fill_group(b, t, group, [source] + [taps[k % len(taps)] for k in range(1, 16)])
+        b.frame(starts[-1] + 2_000, source, group[0])
+        aim = starts[0] + round((regs.W_MAX - offset) * CYCLE_NS) + phase
+        trials.append((aim, copier, group[0]))
+        trials.append((aim + 5_000, copier, group[0]))
+        t = starts[-1] + 10_000
+
+    for aim, tap, data in sorted(trials):
+        start, _ = b.frame(aim, tap, data)
+        if start != math.ceil(aim):
+            raise ValueError("frame on PHY %d aimed at %d ns pushed back to %d ns" % (tap, aim, start))
+    expected = (0, sum(1 for offset in BUDDY_OFFSETS if offset < 0), 3 * len(BUDDY_OFFSETS))
+    if untracked_steps(b) != expected:
+        raise ValueError("the model's untracked counts and buddy companions are %s" % (untracked_steps(b),))
 
 
 # DIGEST-MASK EXTENSION
@@ -1828,6 +1998,9 @@ SCENARIOS = {
     "chain_core_reset": chain_core_reset,
     "chain_companion_full": chain_companion_full,
     "chain_release_order": chain_release_order,
+    "buddy_companion": buddy_companion,
+    "buddy_full": buddy_full,
+    "buddy_race": buddy_race,
     "vlan_id_skip": vlan_id_skip,
     "vlan_id_skip_off": vlan_id_skip_off,
 }

@@ -151,14 +151,14 @@ def build(scenario, packets, rng):
             [repeats[i] for i in order])
 
 
-def measure(scenario, packets, seed):
+def measure(scenario, packets, seed, rule="buddy"):
     rng = new_rng(seed, scenario.name)
     frames, owner, sent, marked, repeats = build(scenario, packets, rng)
     writes = []
     if scenario.window != regs.W_MAX:
         # written long before traffic so the ramp down has ended
         writes.append(RegWrite(-8 * regs.W_MAX, regs.WINDOW, scenario.window))
-    result = Engine(scenario.variant).run(frames, writes)
+    result = Engine(scenario.variant, rule=rule).run(frames, writes)
     # a copy that took a slot of its own was not caught, whatever admission then did with it
     survivors = [0] * len(sent)
     for frame, due in enumerate(result.dues):
@@ -178,6 +178,7 @@ def measure(scenario, packets, seed):
         "repeats": sum(repeats),
         "step2": sum(1 for step in steps.values() if step == 2),
         "step4": sum(1 for step in steps.values() if step == 4),
+        "repeats_step2": sum(1 for frame, step in steps.items() if step == 2 and repeats[frame]),
         "repeats_step4": sum(1 for frame, step in steps.items() if step == 4 and repeats[frame]),
         "frames": len(frames), "packets": len(chosen), "duplicates": duplicates, "missed": missed,
         "rate": missed / duplicates if duplicates else 0.0, "untracked": untracked, "rate_drop": rate_drop,
@@ -199,7 +200,7 @@ def scenarios(selected, args, out):
     rows = []
     for scenario in selected:
         packets = max(1, int(args.packets * scenario.share))
-        row = measure(scenario, packets, args.seed)
+        row = measure(scenario, packets, args.seed, args.rule)
         rows.append((scenario, row))
         print("%-50s %8d %8d %9d %8d %11.2e %9d %9d" % (
             scenario.name, row["frames"], row["packets"], row["duplicates"], row["missed"], row["rate"],
@@ -227,18 +228,20 @@ def sweep_repeat_gap(sweep, args, out):
           "own tap after the gap.", file=out)
     print("Repeats are the frames sent again. Untracked frames are counted by the lookup step that left them "
           "untracked: step 2 with", file=out)
-    print("all four candidate buckets full, step 4 with no free way for the companion in the primary's bucket.",
-          file=out)
-    header = "%-42s %8s %8s %7s %7s %13s %11s %7s" % (
-        "scenario", "frames", "repeats", "step 2", "step 4", "repeats at 4", "missed rate", "entries")
+    print("all four candidate buckets full, step 4 with no free way for the companion. New at 2 are step-2 frames "
+          "that are not repeats,", file=out)
+    print("and repeats at 2+4 is the fraction of repeats untracked at either step.", file=out)
+    header = "%-42s %8s %8s %7s %9s %7s %13s %11s %7s" % (
+        "scenario", "frames", "repeats", "step 2", "new at 2", "step 4", "repeats 2+4", "missed rate", "entries")
     print(header, file=out)
     print("-" * len(header), file=out)
     for scenario in sweep:
         packets = max(1, int(args.packets * scenario.share))
-        row = measure(scenario, packets, args.seed)
-        print("%-42s %8d %8d %7d %7d %13.2e %11.2e %7d" % (
-            scenario.name, row["frames"], row["repeats"], row["step2"], row["step4"],
-            row["repeats_step4"] / row["repeats"], row["rate"], row["peak_entries"]), file=out)
+        row = measure(scenario, packets, args.seed, args.rule)
+        print("%-42s %8d %8d %7d %9d %7d %13.2e %11.2e %7d" % (
+            scenario.name, row["frames"], row["repeats"], row["step2"], row["step2"] - row["repeats_step2"],
+            row["step4"], (row["repeats_step2"] + row["repeats_step4"]) / row["repeats"], row["rate"],
+            row["peak_entries"]), file=out)
         out.flush()
 
 
@@ -250,6 +253,10 @@ def main(args):
         print("no scenario matches %r" % args.only, file=sys.stderr)
         return 1
     command = "python3 -m pdmodel rates --seed %d --packets %d" % (args.seed, args.packets)
+    if args.only:
+        command += " --only '%s'" % args.only
+    if args.rule != "buddy":
+        command += " --rule %s" % args.rule
     print("command: %s" % command, file=out)
     print("seed: %d" % args.seed, file=out)
     begin = time.time()

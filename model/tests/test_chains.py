@@ -164,27 +164,30 @@ def test_variant_b_replacement_inside_chain(pd):
 
 def test_untracked_frame_in_middle_of_chain(pd):
     """Specification, Pending table (lookup step 4 and cases): the second frame of a digest finds
-    the primary's bucket full, is untracked and counted. A third frame later gets the
-    freed way for the companion, and because the chain skips the untracked frame exactly
+    the primary's bucket and its buddy full, is untracked and counted. A third frame later gets
+    the freed way for the companion, and because the chain skips the untracked frame exactly
     one copy passes."""
     fillers = [craft_frame(bucket_digest((5, 6, 7, 8), tag)) for tag in range(1, 16)]
+    fillers += [craft_frame(bucket_digest((5, 6, 7, 9), tag)) for tag in range(16, 20)]
     digest = bucket_digest((5, 6, 7, 8), 100)
     data = craft_frame(digest)
     frames = [pd.Frame(0, START + 100 * k, filler) for k, filler in enumerate(fillers)]
     frames += [pd.Frame(0, START + 2_000, data), pd.Frame(0, START + 3_000, data),
                pd.Frame(0, DUE + 400, data)]
     copies = [pd.Frame(1, DUE + 500 + 100 * k, retag(data, 1)) for k in range(3)]
+    full = run(pd, frames, stop=START + 2_500)
+    assert all((3, 9, way) in full.entries for way in range(4))
     middle = run(pd, frames, stop=DUE + 450)
-    assert middle.entries[(3, 8, 3)] == primary_word(CHAINED, digest, 17, 0)
+    assert middle.entries[(3, 8, 3)] == primary_word(CHAINED, digest, 21, 0)
     assert middle.entries[(3, 8, 0)] >> 70 == COMPANION
 
     res = run(pd, frames + copies)
     assert counter(res, "UNTRACKED", 0) == 1
-    assert counter(res, "SURVIVORS", 0) == 18
+    assert counter(res, "SURVIVORS", 0) == 22
     assert counter(res, "DUP_DROP", 1) == 2
     assert counter(res, "SURVIVORS", 1) == 1
     assert counter(res, "UNTRACKED", 1) == 0
-    assert len(all_outputs(res)) == 19
+    assert len(all_outputs(res)) == 23
 
 
 @pytest.mark.parametrize("variant", ["A", "B"])

@@ -89,7 +89,7 @@ module pd_core
 
   // UNITS
   logic                sweep_busy, clearing;
-  logic                op_valid, op_ready, res_valid, res_match, res_replace, res_insert, res_full;
+  logic                op_valid, op_ready, op_hold, res_valid, res_match, res_replace, res_insert, res_full;
   op_kind_t            op_kind, res_kind;
   logic [DIGEST_W-1:0] op_digest;
   logic [TAP_W-1:0]    op_tap;
@@ -137,7 +137,7 @@ module pd_core
   pd_table #(.VARIANT(VARIANT)) u_table (
     .clk, .rst(rst_table),
     .sweep_start(1'b0), .sweep_busy,
-    .op_valid, .op_ready, .op_kind, .op_tracked, .op_digest, .op_tap, .op_handle, .op_loc, .op_wdata,
+    .op_valid, .op_ready, .op_hold, .op_kind, .op_tracked, .op_digest, .op_tap, .op_handle, .op_loc, .op_wdata,
     .pref(op_pref), .op_sideband,
     .res_valid, .res_kind, .res_match, .res_replace, .res_insert, .res_full,
     .res_loc, .res_slot(), .res_free, .res_handle, .res_entry, .res_sideband);
@@ -147,8 +147,8 @@ module pd_core
     .push(arrive), .push_data(rec_data), .queue_full,
     .wheel_head_valid, .wheel_head, .wheel_waiting, .wheel_pop, .wheel_append, .wheel_slot,
     .passed, .passed_key, .due_start, .due_ts, .due,
-    .op_valid, .op_ready, .op_kind, .op_tracked, .op_digest, .op_tap, .op_handle, .op_loc, .op_wdata, .op_pref,
-    .op_sideband,
+    .op_valid, .op_ready, .op_hold, .op_kind, .op_tracked, .op_digest, .op_tap, .op_handle, .op_loc, .op_wdata,
+    .op_pref, .op_sideband,
     .res_valid, .res_kind, .res_match, .res_replace, .res_insert, .res_full, .res_loc, .res_free, .res_handle,
     .res_entry, .res_sideband,
     .rel_valid, .rel_ready, .rel_handle, .rel_due, .rel_tool, .rel_tick,

@@ -38,6 +38,7 @@ module pd_merge
   // TABLE
   output logic                 op_valid,
   input  logic                 op_ready,
+  input  logic                 op_hold,
   output op_kind_t             op_kind,
   output logic                 op_tracked,
   output logic [DIGEST_W-1:0]  op_digest,
@@ -301,16 +302,21 @@ module pd_merge
   // TABLE READY
   // The table's ready flag is rebuilt here one cycle ahead from the operations issued, so an
   // issue never waits on a path from the table. Only the end of the sweep is seen a cycle late.
+  // The table warns with op_hold a cycle before it refuses the cycle 5 of a late writer.
   logic       table_ready;
   logic [2:0] table_busy;                         // table stages 1 to 3 of the last operation
+  logic       table_held;                         // the table's cycle 5 of a late writer
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       table_ready <= 1'b0;
       table_busy  <= '0;
+      table_held  <= 1'b0;
     end else begin
-      table_ready <= !op_valid && !table_busy[0] && !table_busy[1] && (op_ready || table_busy[2]);
+      table_ready <= !op_valid && !table_busy[0] && !table_busy[1] && !op_hold
+                     && (op_ready || table_busy[2] || table_held);
       table_busy  <= {table_busy[1:0], op_valid};
+      table_held  <= op_hold;
     end
 
 `ifndef SYNTHESIS

@@ -1,4 +1,4 @@
-// Pending table: one primary per digest, its companion in the same bucket and a frame RAM by wheel slot.
+// Pending table: one primary per digest, its companion in its bucket or the buddy, and a frame RAM by wheel slot.
 module pd_table
   import pd_pkg::*;
 #(parameter byte VARIANT = "A")
@@ -11,6 +11,7 @@ module pd_table
 
   input  logic                 op_valid,
   output logic                 op_ready,
+  output logic                 op_hold,           // op_ready will be low in the next cycle for a late write
   input  op_kind_t             op_kind,
   input  logic                 op_tracked,        // release: the slot names a primary
   input  logic [DIGEST_W-1:0]  op_digest,
@@ -55,8 +56,10 @@ module pd_table
   // SCHEDULE
   // The operation is registered as it is accepted, so the table RAM addresses come from
   // registers: the cycle after the accept is cycle 0.
-  // Cycle 0 reads one bucket per subtable on port B, and link[x] for a release.
-  // Cycle 1 registers the 16 ways with the tag compared in pairs on the way.
+  // Cycle 0 reads one bucket per subtable on port B and its buddy on port A, and link[x] for
+  // a release.
+  // Cycle 1 registers the 32 ways with the tag compared in pairs on the 16 of the buckets, and
+  // the position of every way's companion as a one-hot of eight.
   // Cycle 2 finds the primary and its companion in every subtable and takes a late write
   // forwarded from the operation before.
   // Cycle 3 picks the subtable, writes the primary on port A and the companion on port B,
@@ -68,8 +71,16 @@ module pd_table
   logic [6:0] stage;                      // stage[k]: an operation is in its cycle k
 
   // An operation takes four cycles of the RAMs, so the next one is accepted in cycle 3 and
-  // starts its cycle 0 in cycle 4 of this one.
+  // starts its cycle 0 in cycle 4 of this one. Nothing is accepted in cycle 5 of a late
+  // writer, because the buddy read of its follower would meet the late write on port A.
+  logic late;                             // cycle 5 of a late writer
+
+`ifdef PD_TABLE_PLANT_NO_HOLD
+  // Planted fault for make unit-table-planted, whose port check must catch it: no hold.
   assign op_ready = !(sweep_busy || stage[0] || stage[1] || stage[2]);
+`else
+  assign op_ready = !(sweep_busy || stage[0] || stage[1] || stage[2] || late);
+`endif
   assign accept   = op_valid && op_ready;
   assign go       = stage[0];
 
@@ -239,17 +250,20 @@ module pd_table
   end
 
   // TABLE RAMS
-  logic [ENTRY_W-1:0]  ram_q [S][N];
+  logic [ENTRY_W-1:0]  ram_q [S][N], buddy_q [S][N];
   logic [BUCKET_W-1:0] a_addr [S][SLICES], b_addr [S][SLICES];
   entry_t              a_data [S], b_data [S];
   logic [S*N-1:0]      a_we, b_we;
+  logic [S-1:0]        b_buddy;           // cycle 2: the companion written in cycle 3 is in the buddy
 
   // A subtable's RAMs of one slice share an EBR group, so each group has its own copy of the
-  // read address. Port B presents it except in cycle 3, when it writes the companion.
+  // read address. Port B presents it except in cycle 3, when it writes the companion in the
+  // bucket or its buddy.
   for (genvar s = 0; s < S; s++) begin : g_sub
     logic [BUCKET_W-1:0] next_read;
 
-    assign next_read = stage[2] ? bucket[s] : bucket_of(op_kind, op_digest, op_loc, s);
+    assign next_read = stage[2] ? {bucket[s][BUCKET_W-1:1], bucket[s][0] ^ b_buddy[s]}
+                                : bucket_of(op_kind, op_digest, op_loc, s);
 
     for (genvar k = 0; k < SLICES; k++) begin : g_column
       logic [BUCKET_W-1:0] b_addr_q;
@@ -266,6 +280,7 @@ module pd_table
           .a_en   (a_we[N*s+w]),
           .a_addr (a_addr[s][k]),
           .a_data (a_data[s][18*k +: 18]),
+          .a_q    (buddy_q[s][w][18*k +: 18]),
           .b_en   (b_we[N*s+w]),
           .b_addr (b_addr[s][k]),
           .b_data (b_data[s][18*k +: 18]),
@@ -294,26 +309,28 @@ module pd_table
 
   // LATE WRITE
   // A match of a chained frame older than the newest learns its new pointer, link[f], in
-  // cycle 4 and writes the companion again in cycle 6. An operation accepted 4 to 6 cycles
-  // later reads the bucket before that write, so it takes the word from late_word in its
-  // cycle 2. late_live marks the writer's cycles 5 to 7, when those operations are in cycle 1.
-  logic [2:0]          late_live;
+  // cycle 4 and writes the companion again in cycle 6. An operation accepted 4 or 5 cycles
+  // later reads the companion's bucket before that write, as its own bucket or its buddy, so
+  // it takes the word from late_word in its cycle 2. late_live marks the writer's cycles 5
+  // and 6, when those operations are in cycle 1. None is accepted 6 cycles later (op_ready).
+  logic [1:0]          late_live;
   logic [1:0]          late_sub;
-  logic [BUCKET_W-1:0] late_bucket;
+  logic [BUCKET_W-1:0] late_bucket;       // the companion's bucket, the primary's or its buddy
   logic [N-1:0]        late_way;          // one-hot
   entry_t              late_word;
-  logic                late;              // cycle 5 of the writer
+  logic                late_next;
   logic                late_now;          // cycle 6 of the writer
 
   // CYCLE 1: RAM OUTPUT TO FABRIC
   // The block RAM output arrives late in the cycle, so each LUT before these registers reads
-  // one RAM. The tag compare takes the digest from a copy kept beside each way.
-  entry_t           way [S][N];
+  // one RAM. The tag compare takes the digest from a copy kept beside each way. The buddy's
+  // ways are registered as they are, and no companion is selected before cycle 2.
+  entry_t           way [S][N], buddy_way [S][N];
   logic [TERMS-1:0] terms [S][N];         // all set: a primary with the tag
-  logic [N-1:0]     points [S][N];        // the way's low bits as a way, one-hot
-  logic [N-1:0]     raw_points [S][N];    // the same, unless it is the way that takes late_word
-  logic [N-1:0]     forward [S];          // way of this bucket that takes late_word
-  logic [N-1:0]     forward_now [S];
+  logic [2*N-1:0]   points [S][N];        // the way's low bits as a companion position, one-hot, buddy above
+  logic [2*N-1:0]   raw_points [S][N];    // the same, unless it is the way that takes late_word
+  logic [2*N-1:0]   forward [S];          // way of the bucket or buddy that takes late_word
+  logic [2*N-1:0]   forward_now [S];
   logic [7:0]       outranks;             // rank(tap) > rank(k), indexed by the held tap k
 
   for (genvar s = 0; s < S; s++) begin : g_read
@@ -352,16 +369,22 @@ module pd_table
 
       // Loaded every cycle and used only in cycle 2, so the data path needs no clock enable.
       always_ff @(posedge clk) begin
-        way[s][w]   <= e;
-        terms[s][w] <= t;
-        for (int c = 0; c < N; c++) begin
-          points[s][w][c]     <= (e.low[1:0] == 2'(c));
-          raw_points[s][w][c] <= (e.low[1:0] == 2'(c)) && !forward_now[s][c];
+        way[s][w]       <= e;
+        buddy_way[s][w] <= buddy_q[s][w];
+        terms[s][w]     <= t;
+        // A companion is never in its primary's own way, so that position is left out.
+        for (int c = 0; c < 2 * N; c++) begin
+          points[s][w][c]     <= (e.low[2:0] == 3'(c)) && c != w;
+          raw_points[s][w][c] <= (e.low[2:0] == 3'(c)) && c != w && !forward_now[s][c];
         end
       end
     end
 
-    assign forward_now[s] = (late_live != '0 && late_sub == 2'(s) && late_bucket == bucket[s]) ? late_way : '0;
+    logic near_late;                      // the late write is in this bucket or its buddy
+
+    assign near_late      = late_live != '0 && late_sub == 2'(s)
+                            && late_bucket[BUCKET_W-1:1] == bucket[s][BUCKET_W-1:1];
+    assign forward_now[s] = !near_late ? '0 : (late_bucket[0] == bucket[s][0]) ? {N'(0), late_way} : {late_way, N'(0)};
 
     always_ff @(posedge clk)
       if (stage[1])
@@ -394,6 +417,8 @@ module pd_table
     if (!rst) begin
       if (accept && stage[2])
         $error("pd_table: accept in cycle 2 of the operation before");
+      if (accept && late)
+        $error("pd_table: accept in cycle 5 of a late writer");
       for (int s = 0; s < S; s++) begin
         if (loaded_op && (lookup_sub[s] != lookup || expire_sub[s] != expire || dbg_write_sub[s] != (kind == OP_DBG_WR)
             || tap_bit_sub[s] != 5'(5'(1) << tap) || x_sub[s] != x || y_sub[s] != y)
@@ -413,31 +438,45 @@ module pd_table
 
   // CYCLE 2: PRIMARY AND COMPANION IN EACH SUBTABLE
   // A lookup hits the primary with its tag, and a release or debug access hits the way it
-  // names. The first hit in way order is the primary and its low bits name the companion,
-  // which is taken from late_word when the operation before writes it late. Every subtable
-  // registers what it would write if the subtable priority chose it, so cycle 3 only joins
-  // the choice to the write enables.
-  entry_t            prim_q [S], comp_q [S];
-  logic [N-1:0]      prim_way_q [S], raw_way_q [S], free_way_q [S];
+  // names. The hit's low bits name the companion in the bucket or its buddy, and the companion
+  // is taken from late_word when the operation before writes it late. Every subtable registers
+  // what it would write if the subtable priority chose it, so cycle 3 only joins the choice to
+  // the write enables.
+  entry_t            prim_q [S];
+  entry_t            comp_own_q [S], comp_buddy_q [S];  // the companion is their OR
+  logic [N-1:0]      prim_way_q [S], free_way_q [S];
+  logic [2*N-1:0]    raw_way_q [S];       // companion position unless forwarded, buddy above
+  logic [2:0]        spare_low_q [S];     // a second frame's companion reference
   logic [S-1:0]      comp_late_q;
-  logic [N-1:0]      a_pick_q [S], b_pick_q [S];  // ways written in cycle 3 if the subtable is chosen
+  logic [N-1:0]      a_pick_q [S];        // ways written in cycle 3 if the subtable is chosen
+  logic [2*N-1:0]    b_pick_q [S];        // the same for the companion, buddy above
   logic [S-1:0]      hit_q, single_q, chained_q, tap_in_q, free_q, append_q, last_two_q;
-  logic [MAX_TAPS-1:0] comp_at_x_q [S];   // the companion's pointers that name x
+  logic [MAX_TAPS-1:0] at_x_own_q [S], at_x_buddy_q [S];  // the companion's pointers that name x
   logic [S-1:0]      new_digest_q, match_one_q, second_q, empty_q, last_two_sel_q;
   logic [S-1:0]      chosen_q;            // subtable priority: the first hit, or the insert subtable
   logic [S-1:0]      own_newest_q;        // the frame RAM address is the base, not the tap's pointer
   logic [SLOT_W-1:0] base_q [S];          // x for a release, the primary's newest slot otherwise
   logic [S-1:0]      prim_late_q;         // the hit way is the late word's way
-  logic [SLOT_W-1:0] pointed_q [S];       // slot that the tap's pointer names
+  logic [SLOT_W-1:0] pointed_own_q [S], pointed_buddy_q [S];  // slot that the tap's pointer names, as an OR
   logic              any_hit_q, full_q;
   logic [N:1]        fill [S];            // fill[k]: at least k ways valid
   logic [S-1:0]      hit_any;
 
   for (genvar s = 0; s < S; s++) begin : g_find
-    logic [N-1:0]      valid, single_way, chained_way, tap_in_way, free_way, none, newest_is_lx, late_points;
-    logic [N-1:0]      b_way [N];         // companion write of this way as the primary
-    logic [SLOT_W-1:0] pointed [N];
-    entry_t            prim, comp;
+    logic [N-1:0]      valid, single_way, chained_way, tap_in_way, free_way, newest_is_lx, late_points;
+    logic [N-1:0]      buddy_valid, buddy_free;
+    logic [2*N-1:0]    spare;             // a second frame's companion way, one-hot
+    logic [2*N-1:0]    none;
+    logic [2*N-1:0]    b_way [N];         // companion write of this way as the primary
+    logic [N-1:0]      b_far;             // the same write is in the buddy
+    logic [SLOT_W-1:0] pointed [2*N];
+    entry_t            source [2*N];      // the bucket's ways, then the buddy's
+    entry_t            prim;
+
+    for (genvar w = 0; w < N; w++) begin : g_source
+      assign source[w]     = way[s][w];
+      assign source[N + w] = buddy_way[s][w];
+    end
 
     // late word seen through the arriving tap, from this subtable's copies of the tap and x
     logic [POINTER_W-1:0] late_pointer;
@@ -457,26 +496,56 @@ module pd_table
     // compare tree and ORed over the ways. Two primaries with one tag never share a bucket,
     // because a lookup that finds one never inserts another, so no way priority is needed.
     (* keep *) logic [N-1:0] hits, hit_single, hit_chained, hit_tap_in, hit_last_two, hit_late, late_raw;
-    (* keep *) logic [N-1:0] hit_raw [N], hit_b [N];
-    (* keep *) logic [N-1:0] raw_way, b_pick;
-    (* keep *) entry_t       comp_low, comp_high;   // ways 0 and 1, ways 2 and 3
-    (* keep *) logic [SLOT_W-1:0] pointed_low, pointed_high;
+    (* keep *) logic [2*N-1:0] hit_raw [N], hit_b [N];
+    (* keep *) logic [2*N-1:0] raw_way, b_pick;
+    entry_t                  comp_own, comp_buddy;
+    logic [2:0]              partial_of [N];
+    (* keep *) logic [SLOT_W-1:0] pointed_own, pointed_buddy;
     (* keep *) logic         none_low, none_high;
     (* keep *) logic         comp_late;
     // the companion's pointer for the arriving tap and its none flag, for each way as the primary
-    (* keep *) logic [SLOT_W-1:0] comp_pointed [N];
+    (* keep *) logic [SLOT_W-1:0] comp_pointed_own [N], comp_pointed_buddy [N];
     (* keep *) logic [N-1:0] comp_none;
     // A release moves the pointers that name x. The compare is made on every way here and
     // selected like the companion, so cycle 3 only chooses between link[x] and the old pointer.
-    (* keep *) logic [MAX_TAPS-1:0] at_x [N];
-    logic [MAX_TAPS-1:0] comp_at_x;
+    (* keep *) logic [MAX_TAPS-1:0] at_x [2*N];
+    (* keep *) logic [MAX_TAPS-1:0] at_x_part [4];
 
-    for (genvar w = 0; w < N; w++) begin : g_way
-      entry_t               stored;
+    // TAP POINTERS OF EVERY POSSIBLE COMPANION
+    // From copies of the tap and of x kept beside each way
+    for (genvar c = 0; c < 2 * N; c++) begin : g_pointer
+      logic [MAX_TAPS-1:0]  near_tap;
+      logic [SLOT_W-1:0]    near_x;
       logic [POINTER_W-1:0] pointer;
+
+      (* keep *) always_ff @(posedge clk)
+        if (go) begin
+          near_tap <= 5'(1) << in_tap;
+          near_x   <= release_slot;
+        end
+
+      always_comb begin
+        pointer = '0;
+        for (int u = 0; u < MAX_TAPS; u++)
+          pointer |= near_tap[u] ? pointer_of(source[c], u) : '0;
+      end
+      assign none[c]    = pointer[SLOT_W];
+      assign pointed[c] = pointer[SLOT_W-1:0];
+      for (genvar u = 0; u < MAX_TAPS; u++) begin : g_at_x
+        assign at_x[c][u] = (pointer_of(source[c], u) == {1'b0, near_x});
+      end
+    end
+
+    // BUCKET WAYS AS THE PRIMARY
+    for (genvar w = 0; w < N; w++) begin : g_way
+      /* verilator lint_off UNUSEDSIGNAL */
+      entry_t     stored, mate;           // kinds, low bits and newest slot only
+      /* verilator lint_on UNUSEDSIGNAL */
       (* keep *) logic [2:0] partial;     // the tag compare of slices 1 to 3, nine terms each
 
-      assign stored         = way[s][w];
+      assign stored        = way[s][w];
+      assign mate          = buddy_way[s][w];
+      assign partial_of[w] = partial;
       for (genvar k = 0; k < 3; k++) begin : g_partial
         (* keep *) logic [1:0] quad;
 
@@ -491,33 +560,22 @@ module pd_table
       assign free_way[w]    = !valid[w] && &(valid | ~N'((1 << w) - 1));
       assign late_points[w] = |(points[s][w] & forward[s]);
       assign b_way[w]       = ((lookup_sub[s] || expire_sub[s]) && chained_way[w]) ? points[s][w]
-                              : (lookup_sub[s] && single_way[w] && tap_in_way[w]) ? free_way : '0;
+                              : (lookup_sub[s] && single_way[w] && tap_in_way[w]) ? spare & ~(2*N)'(1 << w) : '0;
+      assign b_far[w]       = |b_way[w][2*N-1:N];
 
-      // the arriving tap's pointer, when this way is a companion, from copies of the tap and
-      // of x kept beside the way
-      logic [MAX_TAPS-1:0] near_tap;
-      logic [SLOT_W-1:0]   near_x;
+      assign buddy_valid[w] = (mate.kind != KIND_EMPTY);
+      assign buddy_free[w]  = !buddy_valid[w] && &(buddy_valid | ~N'((1 << w) - 1));
 
-      (* keep *) always_ff @(posedge clk)
-        if (go) begin
-          near_tap <= 5'(1) << in_tap;
-          near_x   <= release_slot;
-        end
-
-      always_comb begin
-        pointer = '0;
-        for (int u = 0; u < MAX_TAPS; u++)
-          pointer |= near_tap[u] ? pointer_of(stored, u) : '0;
-      end
-      assign none[w]         = pointer[SLOT_W];
-      assign pointed[w]      = pointer[SLOT_W-1:0];
       assign newest_is_lx[w] = (stored.newest == lx_sub[s]);
-      for (genvar u = 0; u < MAX_TAPS; u++) begin : g_at_x
-        assign at_x[w][u] = (pointer_of(stored, u) == {1'b0, near_x});
-      end
       // From registers only, beside the compare, so the hit selects it in the last two levels.
-      assign comp_pointed[w] = (raw_points[s][w][0] ? pointed[0] : '0) | (raw_points[s][w][1] ? pointed[1] : '0)
-                               | (raw_points[s][w][2] ? pointed[2] : '0) | (raw_points[s][w][3] ? pointed[3] : '0);
+      always_comb begin
+        comp_pointed_own[w]   = '0;
+        comp_pointed_buddy[w] = '0;
+        for (int c = 0; c < N; c++) begin
+          comp_pointed_own[w]   |= raw_points[s][w][c] ? pointed[c] : '0;
+          comp_pointed_buddy[w] |= raw_points[s][w][N+c] ? pointed[N+c] : '0;
+        end
+      end
       assign comp_none[w]    = |(raw_points[s][w] & none);
 
       assign hits[w]         = &partial || loc_bit[N*s+w];
@@ -527,26 +585,73 @@ module pd_table
       assign hit_last_two[w] = (&partial || loc_bit[N*s+w]) && newest_is_lx[w];
       assign hit_late[w]     = (&partial || loc_bit[N*s+w]) && forward[s][w];
       assign late_raw[w]     = (&partial || loc_bit[N*s+w]) && late_points[w];
-      for (genvar c = 0; c < N; c++) begin : g_companion
+      for (genvar c = 0; c < 2 * N; c++) begin : g_companion
         assign hit_raw[w][c]    = (&partial || loc_bit[N*s+w]) && raw_points[s][w][c];
         assign hit_b[w][c]      = (&partial || loc_bit[N*s+w]) && b_way[w][c];
       end
     end
 
-    for (genvar c = 0; c < N; c++) begin : g_select
+    // lowest free way of the bucket, else of the buddy
+    assign spare = (free_way != '0) ? {N'(0), free_way} : {buddy_free, N'(0)};
+
+    // COMPANION SELECT
+    for (genvar c = 0; c < 2 * N; c++) begin : g_select
       assign raw_way[c]  = |{hit_raw[0][c], hit_raw[1][c], hit_raw[2][c], hit_raw[3][c]};
       assign b_pick[c]   = |{hit_b[0][c], hit_b[1][c], hit_b[2][c], hit_b[3][c]};
     end
-    assign comp_late = |late_raw;
-    assign prim      = (hits[0] ? way[s][0] : '0) | (hits[1] ? way[s][1] : '0)
-                       | (hits[2] ? way[s][2] : '0) | (hits[3] ? way[s][3] : '0);
-    assign comp_low     = (raw_way[0] ? way[s][0] : '0) | (raw_way[1] ? way[s][1] : '0);
-    assign comp_high    = (raw_way[2] ? way[s][2] : '0) | (raw_way[3] ? way[s][3] : '0);
-    assign comp         = comp_low | comp_high | (comp_late ? late_word : '0);
-    assign comp_at_x    = (raw_way[0] ? at_x[0] : '0) | (raw_way[1] ? at_x[1] : '0) | (raw_way[2] ? at_x[2] : '0)
-                          | (raw_way[3] ? at_x[3] : '0) | (comp_late ? late_at_x : '0);
-    assign pointed_low  = (hits[0] ? comp_pointed[0] : '0) | (hits[1] ? comp_pointed[1] : '0);
-    assign pointed_high = (hits[2] ? comp_pointed[2] : '0) | (hits[3] ? comp_pointed[3] : '0);
+    // from each way's own flag, so the port B address bit waits for the hit alone
+    assign b_buddy[s] = |(hits & b_far);
+
+    for (genvar h = 0; h < 4; h++) begin : g_part
+      assign at_x_part[h] = (raw_way[2*h] ? at_x[2*h] : '0) | (raw_way[2*h+1] ? at_x[2*h+1] : '0);
+    end
+
+    // Each slice column selects its 18 bits of the primary and the companion with its own copy
+    // of the hit, made from a copy of loc_bit kept beside it, so that no hit net spans the four
+    // EBR groups. The companion's bucket and buddy halves are registered apart and joined in
+    // cycle 3, so that this select is no deeper than with four ways.
+    for (genvar k = 0; k < SLICES; k++) begin : g_column
+      logic [N-1:0]            near_loc;
+      (* keep *) logic [N-1:0] near_hits;
+      (* keep *) logic [2*N-1:0] near_way;
+      (* keep *) logic         near_late;
+
+      (* keep *) always_ff @(posedge clk)
+        if (go)
+          near_loc <= (in_kind == OP_LOOKUP || in_kind == OP_RELEASE && !in_tracked || in_loc[LOC_W-1 -: 2] != 2'(s))
+                      ? '0 : N'(1) << in_loc[1:0];
+
+      for (genvar w = 0; w < N; w++) begin : g_hit
+        assign near_hits[w] = &partial_of[w] || near_loc[w];
+      end
+      for (genvar c = 0; c < 2 * N; c++) begin : g_position
+        assign near_way[c] = |{near_hits[0] && raw_points[s][0][c], near_hits[1] && raw_points[s][1][c],
+                               near_hits[2] && raw_points[s][2][c], near_hits[3] && raw_points[s][3][c]};
+      end
+      assign near_late = |(near_hits & late_points);
+
+      always_comb begin
+        prim[18*k +: 18]       = '0;
+        comp_own[18*k +: 18]   = near_late ? late_word[18*k +: 18] : '0;
+        comp_buddy[18*k +: 18] = '0;
+        for (int c = 0; c < N; c++) begin
+          prim[18*k +: 18]       |= near_hits[c] ? way[s][c][18*k +: 18] : '0;
+          comp_own[18*k +: 18]   |= near_way[c] ? source[c][18*k +: 18] : '0;
+          comp_buddy[18*k +: 18] |= near_way[N+c] ? source[N+c][18*k +: 18] : '0;
+        end
+      end
+    end
+
+    assign comp_late    = |late_raw;
+    // The tap's pointer is registered in the same two halves as the companion.
+    always_comb begin
+      pointed_own   = comp_late ? late_pointer[SLOT_W-1:0] : '0;
+      pointed_buddy = '0;
+      for (int w = 0; w < N; w++) begin
+        pointed_own   |= hits[w] ? comp_pointed_own[w] : '0;
+        pointed_buddy |= hits[w] ? comp_pointed_buddy[w] : '0;
+      end
+    end
     assign none_low     = hits[0] && comp_none[0] || hits[1] && comp_none[1];
     assign none_high    = hits[2] && comp_none[2] || hits[3] && comp_none[3];
 
@@ -561,14 +666,17 @@ module pd_table
     // Loaded every cycle and used only in cycle 3
     always_ff @(posedge clk) begin
       prim_q[s]       <= prim;
-      comp_q[s]       <= comp;
-      comp_at_x_q[s]  <= comp_at_x;
+      comp_own_q[s]   <= comp_own;
+      comp_buddy_q[s] <= comp_buddy;
+      at_x_own_q[s]   <= at_x_part[0] | at_x_part[1] | (comp_late ? late_at_x : '0);
+      at_x_buddy_q[s] <= at_x_part[2] | at_x_part[3];
       prim_way_q[s]   <= hits;
       raw_way_q[s]    <= raw_way;
       comp_late_q[s]  <= comp_late;
       free_way_q[s]   <= free_way;
+      spare_low_q[s]  <= (free_way != '0) ? {1'b0, index_of(free_way)} : {1'b1, index_of(buddy_free)};
       hit_q[s]        <= |hits;
-      free_q[s]       <= !fill[s][N];
+      free_q[s]       <= !fill[s][N] || !(&buddy_valid);
       single_q[s]     <= |hit_single;
       chained_q[s]    <= |hit_chained;
       tap_in_q[s]     <= |hit_tap_in;
@@ -581,14 +689,15 @@ module pd_table
       // how cycle 3 rebuilds the primary, one-hot except for the fields they keep
       new_digest_q[s]   <= lookup_sub[s] && !(|hits);
       match_one_q[s]    <= lookup_sub[s] && (|hit_single) && !(|hit_tap_in);
-      second_q[s]       <= lookup_sub[s] && (|hit_single) && (|hit_tap_in) && !fill[s][N];
+      second_q[s]       <= lookup_sub[s] && (|hit_single) && (|hit_tap_in) && (!fill[s][N] || !(&buddy_valid));
       empty_q[s]        <= expire_sub[s] && (|hit_single);
       last_two_sel_q[s] <= expire_sub[s] && (|hit_chained) && (|hit_last_two);
-      pointed_q[s]      <= pointed_low | pointed_high | (comp_late ? late_pointer[SLOT_W-1:0] : '0);
+      pointed_own_q[s]   <= pointed_own;
+      pointed_buddy_q[s] <= pointed_buddy;
 
       // A lookup that hits writes its primary whatever it decides, a new digest its free way,
       // and a release or debug write the way it names. The companion is written by a second
-      // frame at the free way and by every lookup or release of a chained primary.
+      // frame at the spare way and by every lookup or release of a chained primary.
       a_pick_q[s] <= '0;
       b_pick_q[s] <= '0;
       if (stage[2] && !sweep_busy) begin
@@ -635,14 +744,22 @@ module pd_table
   logic              do_insert, do_full2, do_match1, do_chain, do_full4, do_match2, do_append;
   logic              single, chained, tap_in, has_free, append;
   logic [SLOT_W-1:0] newest, matched;
-  logic [N-1:0]      prim_way, comp_way, free_way;
+  logic [N-1:0]      prim_way, free_way;
+  logic [2*N-1:0]    comp_way;
   entry_t            prim_word, comp_word;
   logic              prim_late;
+  logic [S-1:0]      past_newest;         // the tap's pointer is not the newest frame
 
   // A lookup without a primary takes the insert subtable. A release or debug access hits its own.
   for (genvar s = 0; s < S; s++) begin : g_chosen
-    assign chosen[s]  = chosen_q[s];
-    assign targets[s] = own_newest_q[s] ? base_q[s] : pointed_q[s];
+    /* verilator lint_off UNUSEDSIGNAL */
+    entry_t primary;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign primary        = prim_q[s];
+    assign chosen[s]      = chosen_q[s];
+    assign targets[s]     = own_newest_q[s] ? base_q[s] : pointed_own_q[s] | pointed_buddy_q[s];
+    assign past_newest[s] = ((pointed_own_q[s] | pointed_buddy_q[s]) != primary.newest);
   end
   assign match = any_hit_q;
 
@@ -669,7 +786,7 @@ module pd_table
         comp_way  = raw_way_q[s] | (comp_late_q[s] ? forward[s] : '0);
         free_way  = free_way_q[s];
         prim_word = prim_q[s];
-        comp_word = comp_q[s];
+        comp_word = comp_own_q[s] | comp_buddy_q[s];
         prim_late = prim_late_q[s];
       end
   end
@@ -698,7 +815,7 @@ module pd_table
     logic                keep_kind, keep_low;
 
     assign p    = prim_q[s];
-    assign c    = comp_q[s];
+    assign c    = comp_own_q[s] | comp_buddy_q[s];
     assign taps = p.low;
     for (genvar u = 0; u < MAX_TAPS; u++) begin : g_nones
       assign nones[u] = c[POINTER_W*u + SLOT_W];
@@ -721,7 +838,7 @@ module pd_table
     assign primary.newest = dbg_write_sub[s] ? wdata.newest : (new_digest || second || append_one) ? y_sub[s]
                           : empty ? '0 : p.newest;
     assign primary.low    = (dbg_write_sub[s] ? wdata.low : '0) | (new_digest ? tap_bit_sub[s] : '0)
-                          | (match_one ? p.low | tap_bit_sub[s] : '0) | (second ? {3'b000, index_of(free_way_q[s])} : '0)
+                          | (match_one ? p.low | tap_bit_sub[s] : '0) | (second ? {2'b00, spare_low_q[s]} : '0)
                           | (last_two ? nones : '0) | (keep_low ? p.low : '0);
 
     // Each pointer keeps its word, or takes none, y, the first frame or link[x]
@@ -738,7 +855,7 @@ module pd_table
       assign to_y     = lookup_sub[s] && !tap_bit_sub[s][u] && (single_q[s] ? taps[u] : append_q[s] && old[SLOT_W]);
       assign to_first = lookup_sub[s] && !tap_bit_sub[s][u] && single_q[s] && !taps[u];
       assign keep     = !to_none && !to_y && !to_first && !clear;
-      assign to_lx    = expire_sub[s] && !clear && comp_at_x_q[s][u];
+      assign to_lx    = expire_sub[s] && !clear && (at_x_own_q[s][u] || at_x_buddy_q[s][u]);
       assign moved    = (to_y ? y_sub[s] : '0) | (to_first ? p.newest : '0) | (keep ? old[SLOT_W-1:0] : '0);
       assign next_pointer[u] = to_lx ? {1'b0, lx_sub[s]} : {to_none || keep && old[SLOT_W], moved};
     end
@@ -750,29 +867,38 @@ module pd_table
   end
 
   // WRITE ENABLES
-  // Port A writes the primary, or the new primary at the free way, in cycle 3 and the late
-  // word in cycle 6. Port B writes the companion, or the new companion at the free way.
+  // Port A reads the buddy in cycle 0, writes the primary, or the new primary at the free way,
+  // in cycle 3 and the late word in cycle 6. Port B writes the companion, or the new companion
+  // at the spare way, in the bucket or its buddy.
   logic [N-1:0]        late_pick [S];     // the late word's way, in cycle 6 only
 
   for (genvar s = 0; s < S; s++) begin : g_enable
     always_ff @(posedge clk)
       late_pick[s] <= (stage[5] && late && !sweep_busy && late_sub == 2'(s)) ? late_way : '0;
 
+    // The buddy of the next operation is loaded in every other cycle. No accept falls in
+    // cycle 2 or in cycle 5 of a late writer, so the loads never meet.
+    logic [BUCKET_W-1:0] next_buddy;
+
+    assign next_buddy = bucket_of(op_kind, op_digest, op_loc, s) ^ BUCKET_W'(1);
+
     for (genvar k = 0; k < SLICES; k++) begin : g_column
-      logic [BUCKET_W-1:0] write_bucket;
+      logic [BUCKET_W-1:0] a_bucket;
 
       (* keep *) always_ff @(posedge clk)
         if (stage[2])
-          write_bucket <= bucket[s];
+          a_bucket <= bucket[s];
         else if (stage[5] && late && late_sub == 2'(s))
-          write_bucket <= late_bucket;
+          a_bucket <= late_bucket;
+        else
+          a_bucket <= next_buddy;
 
-      assign a_addr[s][k] = sweep_sub[s] ? sweep_sub_addr[s] : write_bucket;
+      assign a_addr[s][k] = sweep_sub[s] ? sweep_sub_addr[s] : a_bucket;
     end
 
     for (genvar w = 0; w < N; w++) begin : g_way
       assign a_we[N*s+w] = sweep_sub[s] || late_pick[s][w] || chosen[s] && a_pick_q[s][w];
-      assign b_we[N*s+w] = !sweep_sub[s] && chosen[s] && b_pick_q[s][w];
+      assign b_we[N*s+w] = !sweep_sub[s] && chosen[s] && (b_pick_q[s][w] || b_pick_q[s][N+w]);
     end
   end
 
@@ -801,16 +927,16 @@ module pd_table
     logic                 tracked;
     logic                 match;          // match of the one frame or of a chained frame
     logic                 chained_match;
+    logic                 late;           // a chained match of a frame older than the newest
     logic                 insert;
     logic                 full;
     logic [LOC_W-1:0]     loc;
     logic [SLOT_W-1:0]    slot;
-    logic [SLOT_W-1:0]    newest;
     logic [HANDLE_W-1:0]  handle;
     logic [HANDLE_W-1:0]  untracked;      // handle of an untracked release
     logic [1:0]           sub;
     logic [N-1:0]         comp_way;
-    logic [BUCKET_W-1:0]  bucket;
+    logic [BUCKET_W-1:0]  comp_bucket;
     logic [TAP_W-1:0]     tap;
     logic [SIDEBAND_W-1:0] sideband;
   } carry_t;
@@ -824,16 +950,16 @@ module pd_table
       carry.tracked       <= tracked;
       carry.match         <= do_match1 || do_match2;
       carry.chained_match <= do_match2;
+      carry.late          <= do_match2 && |(chosen & past_newest);
       carry.insert        <= do_insert || do_chain || do_append;
       carry.full          <= do_full2 || do_full4;
       carry.loc           <= {index_of(chosen), bucket[index_of(chosen)], index_of(do_insert ? free_way : prim_way)};
       carry.slot          <= expire ? x : (do_match1 || do_match2) ? matched : y;
-      carry.newest        <= newest;
       carry.handle        <= handle;
       carry.untracked     <= loc[HANDLE_W-1:0];
       carry.sub           <= index_of(chosen);
-      carry.comp_way      <= comp_way;
-      carry.bucket        <= bucket[index_of(chosen)];
+      carry.comp_way      <= comp_way[N-1:0] | comp_way[2*N-1:N];
+      carry.comp_bucket   <= bucket[index_of(chosen)] ^ BUCKET_W'(|comp_way[2*N-1:N]);
       carry.tap           <= tap;
       carry.sideband      <= sideband;
       carry_entry         <= prim_late ? late_word : prim_word;
@@ -850,6 +976,9 @@ module pd_table
       following <= f_link;
     end
 
+  assign late_next = stage[4] && carry.late && !sweep_start && !sweep_busy;
+  assign op_hold   = late_next;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       late      <= 1'b0;
@@ -858,14 +987,14 @@ module pd_table
       late      <= 1'b0;
       late_live <= '0;
     end else begin
-      late      <= stage[4] && carry.chained_match && carry.slot != carry.newest;
-      late_live <= {late_live[1:0], stage[4] && carry.chained_match && carry.slot != carry.newest};
+      late      <= late_next;
+      late_live <= {late_live[0], late_next};
     end
 
   always_ff @(posedge clk)
     if (stage[4] && carry.chained_match) begin
       late_sub    <= carry.sub;
-      late_bucket <= carry.bucket;
+      late_bucket <= carry.comp_bucket;
       late_way    <= carry.comp_way;
     end
 

@@ -5,6 +5,7 @@ module table_tb;
 
   parameter byte VARIANT = "A";
   parameter int  RANDOM_OPS = 20000;
+  parameter bit  BUDDY_ONLY = 1'b0;       // the buddy cases alone, for the planted run
 
   localparam bit RANKED  = (VARIANT == "B");
   localparam int NTAPS   = RANKED ? 5 : 4;
@@ -19,7 +20,7 @@ module table_tb;
   logic                  sweep_start = 1'b0;
   logic                  sweep_busy;
   logic                  op_valid = 1'b0;
-  logic                  op_ready;
+  logic                  op_ready, op_hold;
   op_kind_t              op_kind = OP_LOOKUP;
   logic                  op_tracked = 1'b0;
   logic [DIGEST_W-1:0]   op_digest = '0;
@@ -51,6 +52,9 @@ module table_tb;
   int                  epoch = 1;
   int                  next_frame = 0, next_release = 0;
   int                  late_writes = 0, chains = 0, untracked_companions = 0, replacements = 0;
+  int                  buddy_companions = 0;
+  logic                wrote_late;               // the operation being issued writes late
+  logic [LOC_W-1:0]    wrote_late_loc;           // and this is the companion it writes
 
   // The wheel as the merge keeps it: slots in ring order, each released only after its
   // append has returned.
@@ -81,21 +85,15 @@ module table_tb;
 
   int cycle = 0;
   int errors = 0;
-  int forwarded [4:6];                     // operations that took a late word, by gap to the writer
-  int last_late = -100;
+  int shown = 0;                           // errors printed, reset at the start of each case
 
-  always @(posedge clk) begin
+  always @(posedge clk)
     cycle <= cycle + 1;
-    if (dut.late_now)
-      last_late = cycle - 6;
-    if (dut.stage[2] && (|{dut.forward[0], dut.forward[1], dut.forward[2], dut.forward[3]})
-        && cycle - 2 - last_late >= 4 && cycle - 2 - last_late <= 6)
-      forwarded[cycle - 2 - last_late]++;
-  end
 
   function automatic void fail(input string what);
     errors++;
-    if (errors <= 20)
+    shown++;
+    if (shown <= 20)
       $display("table_tb %s: cycle %0d: %s", VARIANT == "B" ? "B" : "A", cycle, what);
   endfunction
 
@@ -179,6 +177,15 @@ module table_tb;
     return r;
   endfunction
 
+  // the companion named by a chained primary's low bits, bit 2 selecting the buddy
+  function automatic logic [LOC_W-1:0] companion_of(input logic [LOC_W-1:0] l, input logic [4:0] low);
+    return {l[LOC_W-1:3], l[2] ^ low[2], low[1:0]};
+  endfunction
+
+  function automatic logic [LOC_W-1:0] buddy_of(input logic [LOC_W-1:0] l);
+    return {l[LOC_W-1:3], !l[2], l[1:0]};
+  endfunction
+
   function automatic int free_way(input logic [LOC_W-1:0] l);
     entry_t e;
     for (int w = 0; w < WAYS; w++) begin
@@ -245,27 +252,34 @@ module table_tb;
         return r;
       end
 
-      // the second live frame needs a companion in the primary's own bucket
+      // the second live frame needs a companion in the primary's bucket or else its buddy
+      cloc = ploc;
       way = free_way(ploc);
+      if (way < 0) begin
+        cloc = buddy_of(ploc);
+        way = free_way(cloc);
+      end
       if (way < 0) begin
         untracked_companions++;
         r = append(1'b0, '0, h, ready_at, r);
         return r;
       end
+      cloc = {cloc[LOC_W-1:2], 2'(way)};
       c = '0;
       c.kind = KIND_COMPANION;
       for (int u = 0; u < MAX_TAPS; u++)
         c = with_pointer(c, u, (u == int'(t)) ? POINTER_NONE
                                : {1'b0, taps[u] ? SLOT_W'(next_frame) : e.newest});
-      model[{ploc[LOC_W-1:2], 2'(way)}] = c;
+      model[cloc] = c;
       write_link(int'(e.newest), next_frame);
-      model[ploc] = {KIND_CHAINED, e.tag, SLOT_W'(next_frame), 3'b000, 2'(way)};
+      model[ploc] = {KIND_CHAINED, e.tag, SLOT_W'(next_frame), 2'b00, cloc[2] != ploc[2], 2'(way)};
       chains++;
+      buddy_companions += (cloc[2] != ploc[2]);
       r = append(1'b1, ploc, h, ready_at, r);
       return r;
     end
 
-    cloc = {ploc[LOC_W-1:2], e.low[1:0]};
+    cloc = companion_of(ploc, e.low);
     c = model[cloc];
     own = pointer(c, int'(t));
     if (!own[SLOT_W]) begin
@@ -275,6 +289,8 @@ module table_tb;
       else begin
         c = with_pointer(c, int'(t), {1'b0, read_link(f)});
         late_writes++;
+        wrote_late = 1'b1;
+        wrote_late_loc = cloc;
       end
       model[cloc] = c;
       r = matched(f, t, h, p, ploc, r);
@@ -316,7 +332,7 @@ module table_tb;
         fail($sformatf("model: single frame %0d released before slot %0d", e.newest, x.slot));
       model[x.loc] = '0;
     end else if (e.kind == KIND_CHAINED) begin
-      cloc = {x.loc[LOC_W-1:2], e.low[1:0]};
+      cloc = companion_of(x.loc, e.low);
       c = model[cloc];
       following = read_link(x.slot);
       for (int u = 0; u < MAX_TAPS; u++)
@@ -342,15 +358,50 @@ module table_tb;
   logic [$bits(result_t)-1:0] log [$];     // every result, for directed cases to read back
   int      checked = 0;
 
-  // An operation is presented on a falling edge, at least gap cycles after the one before,
-  // and accepted on the next rising edge. The reference applies it at once.
+  // LATE WRITERS AND THEIR FOLLOWERS
+  // No operation may be accepted 6 cycles after a late writer. Followers accepted 4 or 5 cycles
+  // after one, which take its word from the forward, are counted by whether they read the
+  // companion's bucket as their own bucket (0) or as their buddy (1).
+  int               late_at = -100;       // acceptance of the last late writer
+  logic [LOC_W-1:0] late_loc;
+  int               forwarded [4:5][2];
+  int               holds = 0;            // offered 6 cycles after a late writer and held one cycle
+
+  function automatic void follow_late(input op_kind_t k, input logic [63:0] d, input logic [LOC_W-1:0] l,
+                                      input int at);
+    int         s, gap;
+    logic [9:0] b;
+    gap = at - late_at;
+    s   = int'(late_loc[LOC_W-1 -: 2]);
+    b   = (k == OP_LOOKUP) ? d[10*s +: 10] : l[11:2];
+    if (gap == 6)
+      fail("operation accepted 6 cycles after a late writer");
+    if (gap == 4 || gap == 5) begin
+      if (b == late_loc[11:2])
+        forwarded[gap][0]++;
+      else if (b == (late_loc[11:2] ^ 10'd1))
+        forwarded[gap][1]++;
+    end
+    if (wrote_late) begin
+      late_at  = at;
+      late_loc = wrote_late_loc;
+    end
+  endfunction
+
+  // An operation is presented on a falling edge, at least gap cycles after the one before, and
+  // accepted on the next rising edge with op_ready high. The reference applies it at once. With
+  // offer_early set it is presented after gap cycles even while op_ready is low, and waited
+  // counts the cycles until it is accepted.
+  bit offer_early = 1'b0;
+  int waited = 0;
+
   task automatic issue(input op_kind_t k, input logic [63:0] d, input logic [TAP_W-1:0] t,
                        input logic [HANDLE_W-1:0] h, input logic [LOC_W-1:0] l, input logic tracked,
                        input entry_t wd, input int gap);
     result_t     r;
     wheel_slot_t x;
     @(negedge clk);
-    while (!op_ready || cycle < accepted_at + gap)
+    while ((!op_ready && !offer_early) || cycle < accepted_at + gap)
       @(negedge clk);
     op_valid    = 1'b1;
     op_kind     = k;
@@ -361,6 +412,13 @@ module table_tb;
     op_tracked  = tracked;
     op_wdata    = wd;
     op_sideband = SIDEBAND_W'({$urandom, $urandom});
+    waited = 0;
+    while (!op_ready) begin
+      @(negedge clk);
+      waited++;
+    end
+
+    wrote_late = 1'b0;
     case (k)
       OP_LOOKUP:
         r = model_lookup(d, t, h, pref, cycle + LATENCY + 1);
@@ -382,6 +440,7 @@ module table_tb;
     r.sideband = op_sideband;
     expected.push_back(r);
     due.push_back(cycle + LATENCY);
+    follow_late(k, d, l, cycle);
     accepted_at = cycle;
     @(posedge clk);
     #1 op_valid = 1'b0;
@@ -405,6 +464,10 @@ module table_tb;
         fail("op_ready low in cycle 4 of an operation");
       if (sweep_busy && op_ready)
         fail("op_ready high while sweeping");
+      if (cycle == late_at + 6 && op_ready)
+        fail("op_ready high in cycle 5 of a late writer");
+      if (cycle == late_at + 7 && accepted_at == late_at && !sweep_busy && !op_ready)
+        fail("op_ready low in cycle 6 of a late writer");
     end
 
     if (due.size() != 0 && due[0] == cycle) begin
@@ -434,6 +497,25 @@ module table_tb;
     end else if (res_valid)
       fail("res_valid without an operation due");
   end
+
+  // ONE ACCESS PER TABLE RAM PORT
+  // Both ports of every table RAM read in cycle 0 of an operation, the cycle after it is
+  // accepted, so a write on either port in that cycle is a second access.
+  int port_conflicts = 0;
+
+  always @(negedge clk)
+    if (!rst && cycle == accepted_at + 1)
+      for (int s = 0; s < SUBTABLES; s++)
+        for (int w = 0; w < WAYS; w++) begin
+          if (dut.a_we[WAYS*s+w]) begin
+            port_conflicts++;
+            fail($sformatf("table RAM port A of subtable %0d way %0d: a read and a write in one cycle", s, w));
+          end
+          if (dut.b_we[WAYS*s+w]) begin
+            port_conflicts++;
+            fail($sformatf("table RAM port B of subtable %0d way %0d: a read and a write in one cycle", s, w));
+          end
+        end
 
   // WRITES SEEN AT THE RAM PORTS
   // Every table write is copied into a shadow of the RAMs. Whenever no operation is in flight,
@@ -532,6 +614,7 @@ module table_tb;
     end
     written_since.delete();
     ring.delete();
+    late_at = -100;
     next_frame = 0;
     next_release = 0;
     epoch++;
@@ -596,8 +679,14 @@ module table_tb;
         expect_true(last.full && !last.insert && !last.match, "digest 17 of 17 finds the buckets full");
     end
 
-    // no free way for the companion: a second frame of digest 5 is untracked, and once another
-    // digest of its bucket is released the next repeat gets the companion
+    // no free way for the companion: the buddy of digest 5's bucket is filled too, so a second
+    // frame of digest 5 is untracked, and once another digest of its bucket is released the next
+    // repeat gets the companion
+    for (int i = 0; i < 4; i++) begin
+      d = digest_on(10'h1a, 10'h2a, 10'h3c, 10'h4d, 24'h5b0000 + 24'(i));
+      lookup(d, 3'd0, record++);
+      expect_true(last.insert && last.loc == loc_of(1, 10'h2a, i), $sformatf("buddy filler %0d at %h", i, last.loc));
+    end
     d = digest_on(10'h1a, 10'h2b, 10'h3c, 10'h4d, 24'h5a0005);
     lookup(d, 3'd0, record++);
     expect_true(last.full && !last.match, "second frame with a full bucket is untracked");
@@ -630,7 +719,7 @@ module table_tb;
     base = int'(last.slot);
     read_entry(first_loc, e);
     expect_true(e.kind == KIND_CHAINED && e.newest == SLOT_W'(base), "primary chained, newest is the repeat");
-    read_entry({first_loc[LOC_W-1:2], e.low[1:0]}, c);
+    read_entry(companion_of(first_loc, e.low), c);
     expect_true(c.kind == KIND_COMPANION && pointer(c, 0) == POINTER_NONE
                 && pointer(c, 1) == {1'b0, SLOT_W'(base)}, "companion points tap 1 at the repeat");
     release_all();
@@ -678,7 +767,7 @@ module table_tb;
       wait_idle();
       expect_true(last.kind == OP_RELEASE && last.slot == SLOT_W'(next_release - 1), "oldest frame released");
       read_entry(first_loc, e);
-      read_entry({first_loc[LOC_W-1:2], e.low[1:0]}, c);
+      read_entry(companion_of(first_loc, e.low), c);
       expect_true(pointer(c, 1) == {1'b0, SLOT_W'(next_release)} && pointer(c, 2) == {1'b0, SLOT_W'(next_release)},
                   $sformatf("late write followed %0d cycles later by the release of the frame it names", gap));
       release_all();
@@ -874,11 +963,290 @@ module table_tb;
         end
   endtask
 
+  // COMPANION IN THE BUDDY
+  // Digests that share their four candidate buckets are placed round robin, so the k-th of a
+  // group lands in subtable k % 4 at way k / 4. A group of sub + 13 fills the bucket of
+  // subtable sub, whose way 0 holds digest sub of the group.
+  logic [9:0] group_bucket [SUBTABLES];
+
+  function automatic logic [63:0] group_digest(input int sub, input logic [9:0] b, input int n);
+    logic [9:0] at [SUBTABLES];
+    for (int s = 0; s < SUBTABLES; s++)
+      at[s] = (s == sub) ? b : group_bucket[s];
+    return digest_on(at[0], at[1], at[2], at[3], 24'hb00000 + 24'(n));
+  endfunction
+
+  task automatic fill_group(input int sub, input logic [9:0] b, input int first, input int count);
+    for (int k = 0; k < count; k++) begin
+      lookup(group_digest(sub, b, first + k), 3'd0, record++);
+      expect_true(last.insert, $sformatf("group digest %0d inserted", first + k));
+    end
+  endtask
+
+  task automatic expect_kinds(input logic [LOC_W-1:0] l, input logic [7:0] kinds, input string what);
+    entry_t e;
+    for (int w = 0; w < WAYS; w++) begin
+      read_entry({l[LOC_W-1:2], 2'(w)}, e);
+      expect_true(e.kind == kinds[2*w +: 2], $sformatf("%s: way %0d holds kind %0d", what, w, e.kind));
+    end
+  endtask
+
+  task automatic new_case(output int errors_before);
+    sweep(1'b0);
+    errors_before = errors;
+    shown = 0;
+    log.delete();
+  endtask
+
+  task automatic end_case(input string name, input int errors_before);
+    string outcome;
+    outcome = "passed";
+    if (errors != errors_before)
+      outcome = $sformatf("FAILED, %0d errors", errors - errors_before);
+    $display("table_tb %s: case %s: %s", VARIANT == "B" ? "B" : "A", name, outcome);
+  endtask
+
+  // Bucket 0x0c6 of subtable 0 is full when P gets its second frame, and its buddy 0x0c7 holds
+  // Q at way 0, so P's companion takes way 1 of the buddy. Once the buddy is full and a way of
+  // P's bucket is freed, Q's companion takes that way: each primary then has its companion in
+  // the other's bucket, and Q's sits at Q's own way index.
+  task automatic buddy_placement;
+    logic [63:0]      p, q;
+    logic [LOC_W-1:0] home, other;
+    entry_t           e, c;
+    int               start_errors, first_p, second_p, first_q, second_q;
+
+    new_case(start_errors);
+    group_bucket = '{10'h000, 10'h101, 10'h102, 10'h103};
+    home  = loc_of(0, 10'h0c6, 0);
+    other = loc_of(0, 10'h0c7, 0);
+    fill_group(0, 10'h0c6, 0, 12);
+    p = group_digest(0, 10'h0c6, 12);
+    lookup(p, 3'd0, record++);
+    first_p = int'(last.slot);
+    expect_true(last.insert && last.loc == loc_of(0, 10'h0c6, 3), "P fills way 3 of its bucket");
+    q = group_digest(0, 10'h0c7, 20);
+    lookup(q, 3'd0, record++);
+    first_q = int'(last.slot);
+    expect_true(last.insert && last.loc == other, "Q at way 0 of the buddy");
+
+    lookup(p, 3'd0, record++);
+    second_p = int'(last.slot);
+    expect_true(last.insert && !last.full && last.loc == loc_of(0, 10'h0c6, 3), "P's second frame is tracked");
+    read_entry(loc_of(0, 10'h0c6, 3), e);
+    expect_true(e.kind == KIND_CHAINED && e.newest == SLOT_W'(second_p) && e.low == 5'b00101,
+                "P chained with its companion at way 1 of the buddy");
+    read_entry(loc_of(0, 10'h0c7, 1), c);
+    expect_true(c.kind == KIND_COMPANION && pointer(c, 0) == POINTER_NONE
+                && pointer(c, 1) == {1'b0, SLOT_W'(first_p)} && pointer(c, 4) == {1'b0, SLOT_W'(first_p)},
+                "P's companion points the other taps at P's first frame");
+    expect_kinds(home, 8'b10_01_01_01, "P's bucket unchanged");
+
+    // buddy filled, then the ring head released from P's bucket
+    for (int k = 21; k < 23; k++) begin
+      lookup(group_digest(0, 10'h0c7, k), 3'd0, record++);
+      expect_true(last.insert && last.loc == loc_of(0, 10'h0c7, k - 19), $sformatf("buddy filler at %h", last.loc));
+    end
+    release_at(4);
+    wait_idle();
+    expect_kinds(home, 8'b10_01_01_00, "way 0 of P's bucket freed");
+
+    lookup(q, 3'd0, record++);
+    second_q = int'(last.slot);
+    expect_true(last.insert && last.loc == other, "Q's second frame is tracked");
+    read_entry(other, e);
+    expect_true(e.kind == KIND_CHAINED && e.low == 5'b00100, "Q chained with its companion at way 0 of P's bucket");
+    expect_kinds(home, 8'b10_01_01_11, "P's bucket holds Q's companion");
+    expect_kinds(other, 8'b01_01_11_10, "the buddy holds P's companion");
+
+    // copies of both frames of both digests
+    lookup(p, 3'd1, record++);
+    expect_true(last.match && last.slot == SLOT_W'(first_p), "P's first copy matches its first frame");
+    lookup(q, 3'd1, record++);
+    expect_true(last.match && last.slot == SLOT_W'(first_q), "Q's first copy matches its first frame");
+    lookup(p, 3'd1, record++);
+    expect_true(last.match && last.slot == SLOT_W'(second_p), "P's second copy matches its second frame");
+    lookup(q, 3'd1, record++);
+    expect_true(last.match && last.slot == SLOT_W'(second_q), "Q's second copy matches its second frame");
+    lookup(p, 3'd2, record++);
+    expect_true(last.match && last.slot == SLOT_W'(first_p), "a copy from tap 2 matches P's first frame");
+    lookup(p, 3'd1, record++);
+    expect_true(last.insert && !last.match, "a third frame from tap 1 joins P's chain");
+
+    release_all();
+    expect_bucket_empty(home, "P's bucket released");
+    expect_bucket_empty(other, "buddy released");
+    end_case("companion in the buddy", start_errors);
+  endtask
+
+  // Both buckets full: P's second frame is untracked, a first copy from tap 1 is caught, and
+  // the second copy from tap 1, itself a second live frame, is untracked and passes.
+  task automatic buddy_full;
+    logic [63:0]      p;
+    logic [LOC_W-1:0] home;
+    entry_t           e;
+    int               start_errors, first_p, count;
+
+    new_case(start_errors);
+    group_bucket = '{10'h000, 10'h111, 10'h112, 10'h113};
+    fill_group(0, 10'h2e1, 40, 13);
+    group_bucket = '{10'h000, 10'h121, 10'h122, 10'h123};
+    p = group_digest(0, 10'h2e0, 0);
+    home = loc_of(0, 10'h2e0, 0);
+    lookup(p, 3'd0, record++);
+    first_p = int'(last.slot);
+    expect_true(last.insert && last.loc == home, "P at way 0");
+    fill_group(0, 10'h2e0, 1, 12);
+    expect_kinds(home, 8'b01_01_01_01, "P's bucket full");
+    expect_kinds(loc_of(0, 10'h2e1, 0), 8'b01_01_01_01, "buddy full");
+
+    count = untracked_companions;
+    lookup(p, 3'd0, record++);
+    expect_true(last.full && !last.insert && !last.match, "P's second frame with both buckets full is untracked");
+    lookup(p, 3'd1, record++);
+    expect_true(last.match && last.slot == SLOT_W'(first_p), "first copy from tap 1 matches P's frame");
+    lookup(p, 3'd1, record++);
+    expect_true(last.full && !last.insert && !last.match, "second copy from tap 1 is untracked");
+    expect_true(untracked_companions == count + 2, "two companions without a way");
+    read_entry(home, e);
+    expect_true(e.kind == KIND_SINGLE && e.newest == SLOT_W'(first_p) && e.low == 5'b00011,
+                "P stays single with taps 0 and 1");
+    expect_kinds(home, 8'b01_01_01_01, "P's bucket unchanged");
+    expect_kinds(loc_of(0, 10'h2e1, 0), 8'b01_01_01_01, "buddy unchanged");
+
+    release_all();
+    expect_bucket_empty(home, "P's bucket released");
+    end_case("both buckets full", start_errors);
+  endtask
+
+  // P's chain of three sits in subtable sub with its companion in the buddy. A copy from tap 1
+  // matches the oldest frame and writes the companion late. A follower offered gap cycles later
+  // is a copy from tap 1 (follower 0), the release of the oldest frame (1) or a copy of Q, the
+  // buddy's own digest (2). An offer 6 cycles after the writer is held one cycle, every other
+  // offer is taken at once.
+  task automatic buddy_forward(input int sub, input logic [9:0] b, input int gap, input int follower);
+    logic [63:0]      p, q;
+    logic [LOC_W-1:0] home, other;
+    wheel_slot_t      oldest;
+    entry_t           e, c;
+    int               frame [3];
+    int               writer_at, offered;
+    string            what;
+
+    what = $sformatf("subtable %0d bucket %h, follower %0d offered %0d cycles after the late writer",
+                     sub, b, follower, gap);
+    group_bucket = '{10'h141, 10'h142, 10'h143, 10'h144};
+    home  = loc_of(sub, b, 0);
+    other = loc_of(sub, b ^ 10'd1, 0);
+    fill_group(sub, b, 0, sub + 13);
+    p = group_digest(sub, b, sub);
+    q = group_digest(sub, b ^ 10'd1, 60);
+    lookup(q, 3'd0, record++);
+    expect_true(last.insert && last.loc == other, {what, ": Q at way 0 of the buddy"});
+    oldest = ring[sub];
+    frame[0] = oldest.slot;
+    for (int k = 1; k < 3; k++) begin
+      lookup(p, 3'd0, record++);
+      frame[k] = int'(last.slot);
+      expect_true(last.insert && last.loc == home, {what, ": P's chain grows"});
+    end
+    read_entry(home, e);
+    expect_true(e.kind == KIND_CHAINED && e.low == 5'b00101, {what, ": P's companion at way 1 of the buddy"});
+
+    // the oldest frame must be at the ring head to be released
+    for (int k = 0; k < sub; k++) begin
+      release_at(4);
+      wait_idle();
+    end
+
+    log.delete();
+    lookup_at(p, 3'd1, record++, 4);
+    writer_at = accepted_at;
+    offer_early = 1'b1;
+    case (follower)
+      0: lookup_at(p, 3'd1, record++, gap);
+      1: release_at(gap);
+      default: lookup_at(q, 3'd1, record++, gap);
+    endcase
+    offer_early = 1'b0;
+    offered = accepted_at - waited;
+    expect_true(offered == writer_at + gap && waited == (gap == 6 ? 1 : 0),
+                $sformatf("%s: offered after %0d cycles, held %0d", what, offered - writer_at, waited));
+    holds += (gap == 6 && waited == 1);
+    wait_idle();
+
+    void'(log.pop_front());
+    case (follower)
+      0: expect_true(last.match && last.slot == SLOT_W'(frame[1]), {what, ": second copy matches the second frame"});
+      1: expect_true(last.kind == OP_RELEASE && last.slot == SLOT_W'(frame[0]), {what, ": oldest frame released"});
+      default: expect_true(last.match && last.loc == other, {what, ": Q's copy matches Q"});
+    endcase
+    read_entry(loc_of(sub, b ^ 10'd1, 1), c);
+    expect_true(c.kind == KIND_COMPANION, {what, ": companion still in the buddy"});
+    if (follower == 1)
+      expect_true(pointer(c, 1) == {1'b0, SLOT_W'(frame[1])} && pointer(c, 2) == {1'b0, SLOT_W'(frame[1])},
+                  {what, ": taps 1 and 2 point at the second frame"});
+    else if (follower == 0)
+      expect_true(pointer(c, 1) == {1'b0, SLOT_W'(frame[2])} && pointer(c, 2) == {1'b0, SLOT_W'(frame[0])},
+                  {what, ": tap 1 points at the newest frame"});
+    for (int w = 0; w < WAYS; w++) begin
+      read_entry({home[LOC_W-1:2], 2'(w)}, e);
+      read_entry({other[LOC_W-1:2], 2'(w)}, e);
+    end
+
+    release_all();
+    expect_bucket_empty(home, {what, ": P's bucket released"});
+    expect_bucket_empty(other, {what, ": buddy released"});
+  endtask
+
+  // An offer 6 cycles after an operation that does not write late is taken at once.
+  task automatic no_hold_without_late_write;
+    logic [63:0] d;
+    int          writer_at;
+
+    d = 64'h5eed_0000_0000_1234;
+    lookup(d, 3'd0, record++);
+    lookup(d, 3'd0, record++);
+    lookup(d, 3'd1, record++);
+    lookup_at(d, 3'd1, record++, 4);
+    writer_at = accepted_at;
+    offer_early = 1'b1;
+    lookup_at(d, 3'd2, record++, 6);
+    offer_early = 1'b0;
+    expect_true(accepted_at == writer_at + 6 && waited == 0,
+                $sformatf("offer 6 cycles after a match of the newest frame held %0d cycles", waited));
+    wait_idle();
+    expect_true(last.match, "copy from tap 2 matches the oldest frame");
+    release_all();
+  endtask
+
+  task automatic buddy_cases;
+    int start_errors;
+
+    buddy_placement();
+    buddy_full();
+
+    start_errors = errors;
+    shown = 0;
+    for (int gap = 4; gap <= 7; gap++)
+      for (int follower = 0; follower < 3; follower++) begin
+        buddy_forward(gap % SUBTABLES, 10'h1c0 + 10'(2 * gap), gap, follower);
+        buddy_forward((gap + 1) % SUBTABLES, 10'h1e1 + 10'(2 * gap), gap, follower);
+      end
+    end_case("late write into the buddy", start_errors);
+
+    start_errors = errors;
+    shown = 0;
+    no_hold_without_late_write();
+    end_case("no hold without a late write", start_errors);
+  endtask
+
   // RANDOM MIX
   // Few tags and buckets, so that digests repeat, chains form and buckets fill. Bucket pools
   // share their first index across subtables, so a late write to one subtable meets reads of the
-  // same index in another. Debug writes come only with the wheel empty, as in the engine, and
-  // write tags that no lookup uses.
+  // same index in another. With buddies set the second bucket of each pool is the first one's
+  // buddy, so companions often go to the buddy. Debug writes come only with the wheel empty, as
+  // in the engine, and write tags that no lookup uses.
   logic [63:0]      pool_high [4];
   logic [9:0]       pool_bucket [SUBTABLES][3];
   logic [LOC_W-1:0] written [$];
@@ -897,7 +1265,7 @@ module table_tb;
     return loc_of(s, pool_bucket[s][below(3)], below(WAYS));
   endfunction
 
-  task automatic random_mix(input int ops);
+  task automatic random_mix(input int ops, input bit buddies);
     int               pick, gap;
     logic [TAP_W-1:0] t;
     logic [LOC_W-1:0] l;
@@ -911,7 +1279,7 @@ module table_tb;
     pool_bucket[0][0] = 10'(next_random());
     for (int s = 0; s < SUBTABLES; s++) begin
       pool_bucket[s][0] = pool_bucket[0][0];
-      pool_bucket[s][1] = pool_bucket[s][0] ^ (10'd1 << below(10));
+      pool_bucket[s][1] = pool_bucket[s][0] ^ (buddies ? 10'd1 : 10'd1 << below(10));
       pool_bucket[s][2] = 10'(next_random());
     end
 
@@ -962,8 +1330,9 @@ module table_tb;
   // MAIN
   initial begin
     int busy_cycles;
-    for (int gap = 4; gap <= 6; gap++)
-      forwarded[gap] = 0;
+    for (int gap = 4; gap <= 5; gap++)
+      for (int side = 0; side < 2; side++)
+        forwarded[gap][side] = 0;
     for (int i = 0; i < (1 << LOC_W); i++) begin
       model[i] = '0;
       shadow[i] = '0;
@@ -982,21 +1351,31 @@ module table_tb;
     if (busy_cycles != BUCKETS)
       fail($sformatf("first sweep took %0d cycles", busy_cycles));
 
-    directed();
-    forward_by_address();
-    random_mix(RANDOM_OPS / 2);
-    sweep(1'b0);
-    random_mix(RANDOM_OPS / 2);
-    read_back();
+    if (!BUDDY_ONLY) begin
+      directed();
+      forward_by_address();
+    end
+    buddy_cases();
+    if (!BUDDY_ONLY) begin
+      sweep(1'b0);
+      random_mix(RANDOM_OPS / 2, 1'b0);
+      sweep(1'b0);
+      random_mix(RANDOM_OPS / 2, 1'b1);
+      read_back();
+    end
 
     if (checked < RANDOM_OPS)
       fail($sformatf("only %0d results checked", checked));
-    for (int gap = 4; gap <= 6; gap++)
-      if (forwarded[gap] == 0)
-        fail($sformatf("no operation took a late word %0d cycles after its writer", gap));
-    $display("table_tb %s: %0d results checked, %0d late writes, %0d/%0d/%0d forwarded 4/5/6 cycles after them, %0d chains, %0d companions without a way, %0d replacements, %0d errors",
-             VARIANT == "B" ? "B" : "A", checked, late_writes, forwarded[4], forwarded[5], forwarded[6], chains,
-             untracked_companions, replacements, errors);
+    for (int gap = 4; gap <= 5; gap++)
+      for (int side = 0; side < 2; side++)
+        if (forwarded[gap][side] == 0)
+          fail($sformatf("no operation read a late write's bucket as its %s %0d cycles after the writer",
+                         side != 0 ? "buddy" : "own bucket", gap));
+    if (holds == 0)
+      fail("no operation was held after a late writer");
+    $display("table_tb %s: %0d results checked, %0d late writes, %0d/%0d on the bucket and %0d/%0d on the buddy 4/5 cycles after them, %0d held, %0d chains, %0d companions in the buddy, %0d without a way, %0d replacements, %0d table RAM port conflicts, %0d errors",
+             VARIANT == "B" ? "B" : "A", checked, late_writes, forwarded[4][0], forwarded[5][0], forwarded[4][1],
+             forwarded[5][1], holds, chains, buddy_companions, untracked_companions, replacements, port_conflicts, errors);
     if (errors == 0) $display("1 passed, 0 failed"); else $display("0 passed, 1 failed");
     $finish;
   end
