@@ -251,7 +251,7 @@ Pending table
 
 The table has 4 subtables of 1,024 buckets of 4 ways, 16,384 entries of 72 bits (``entry_t``) in 64 block RAMs, each subtable being 16 RAMs of 1,024 x 18. Beside it a frame RAM, indexed by wheel slot, holds what can change about a tracked frame after it is stored: its handle and the link to the next live frame of its digest.
 
-Each digest with tracked live frames has one primary entry. A digest with one live frame uses the primary alone. From its second live frame on it also has a companion, which takes a free way in the primary's bucket or, when that bucket is full, in its buddy. The buddy of a bucket is the bucket of the same subtable whose index differs in bit 0. Every operation reads a bucket and its buddy in the same cycle, so an operation that reads a primary always reads its companion with it. The frames of a digest form a chain in arrival order through the link RAM, and the primary names the newest.
+Each digest with tracked live frames has one primary entry. A digest with one live frame uses the primary alone. From its second live frame on it also has a companion, which takes a free way in the primary's bucket or in its buddy, the bucket of the same subtable whose index differs in bit 0. A bucket and its buddy form a pair. Every operation reads a bucket and its buddy in the same cycle, so an operation that reads a primary always reads its companion with it. The frames of a digest form a chain in arrival order through the link RAM, and the primary names the newest.
 
 A copy from tap ``t`` matches the oldest live frame of its digest that tap ``t`` has not matched. The taps that have matched a frame therefore include those that have matched any newer frame, so the frames that one tap has matched are always the oldest of the chain. The companion holds, for each tap, the first frame that it has not matched. A frame from tap ``t`` that finds no such frame is a new packet (a retransmission, say), because every live frame of its digest already has its copy from ``t``.
 
@@ -333,17 +333,19 @@ Lookup
 Lookup of record ``r`` from tap ``t``, where ``y`` is the slot that a new frame takes:
 
 1. The digest's primary is the first way holding a primary whose tag equals ``r.digest[63:12]``, in the order subtable 0 to 3, way 0 to 3. Only the four candidate buckets are compared, never their buddies. Companions carry no tag and are never compared. Two primaries with one tag never share a bucket, because a lookup that finds one never inserts another, so the table takes no way order inside a bucket. A host debug write that makes such a pair leaves the outcome undefined.
-2. With no primary, the candidate bucket with the fewest valid ways is chosen, ties going to the lowest subtable (a companion counts as a valid way in the bucket that holds it), and its lowest free way gets the single primary ``{01, tag, y, 1 << t}``. ``handle[y] = r`` and a tracked slot is appended (``SURVIVORS[t]``). With all four buckets full, an untracked slot holding the handle is appended (``SURVIVORS[t]`` and ``UNTRACKED[t]``), and its copies are not caught.
+2. With no primary, the new digest goes to the candidate bucket whose pair holds the fewest primaries (kinds 01 and 10 in the 8 ways of the bucket and its buddy), among the candidates with a free way, ties going to the lowest subtable. Its lowest free way gets the single primary ``{01, tag, y, 1 << t}``. ``handle[y] = r`` and a tracked slot is appended (``SURVIVORS[t]``). With all four buckets full, an untracked slot holding the handle is appended (``SURVIVORS[t]`` and ``UNTRACKED[t]``), and its copies are not caught.
 3. A single primary whose tap set lacks ``t`` is a match of its one frame, the newest slot, and the set gains ``t``.
-4. A single primary whose set has ``t`` gets its digest's second live frame. The companion takes the lowest free way of the primary's bucket, or when that bucket is full the lowest free way of its buddy. The pointer of ``t`` is none, the pointer of every other tap in the set is ``y``, and that of every tap outside it is the first frame's slot. The primary becomes ``{10, tag, y, {buddy, way}}``, ``link[first] = y``, ``handle[y] = r`` and a tracked slot is appended. With both buckets full the record gets an untracked slot, counted as in step 2.
+4. A single primary whose set has ``t`` gets its digest's second live frame. The companion takes the lowest free way of whichever bucket of the pair has more free ways, the primary's bucket on a tie. The pointer of ``t`` is none, the pointer of every other tap in the set is ``y``, and that of every tap outside it is the first frame's slot. The primary becomes ``{10, tag, y, {buddy, way}}``, ``link[first] = y``, ``handle[y] = r`` and a tracked slot is appended. With both buckets full the record gets an untracked slot, counted as in step 2.
 5. A chained primary whose companion has a pointer ``f`` for ``t`` is a match of frame ``f``. The pointer becomes none when ``f`` is the newest frame, and ``link[f]`` otherwise.
 6. A chained primary whose pointer for ``t`` is none gets a new frame at the end of its chain. Every other tap whose pointer is none now points to ``y``, ``link[newest] = y``, the primary's newest slot becomes ``y``, ``handle[y] = r`` and a tracked slot is appended. No way is needed, so this step never leaves a frame untracked.
 7. On a match of frame ``f``, variant A frees ``r`` (``DUP_DROP[t]``). Variant B compares ``rank(t)`` with the rank of the tap in ``handle[f]``, the held tap. When ``t`` ranks higher, ``handle[f] = r`` and the held buffer is freed (``REPLACED[t]``), and otherwise ``r`` is freed (``DUP_DROP[t]``). The slot and its due time stay as they are.
 8. The merge checks the wheel before it issues a lookup. When the wheel has no room, counting the slots promised to operations in flight, the record is freed without a lookup (``WHEEL_FULL``), even if it is a copy, because a frame tracked without a slot would never be released.
 
-A frame is untracked when its four candidate buckets are full (step 2), or when it is the second live frame of its digest and neither its primary's bucket nor the buddy has a free way (step 4). From the third live frame on no way is needed (step 6), so a chain is bounded only by the wheel. A new digest takes the least-loaded of four buckets, while the companion must fit in the bucket that the primary took, which other digests may have filled since. The buddy gives it a second chance of 4 ways. The repeat and the copies meant for it pass only when both are full.
+A frame is untracked when its four candidate buckets are full (step 2), or when it is the second live frame of its digest and neither its primary's bucket nor the buddy has a free way (step 4). From the third live frame on no way is needed (step 6), so a chain is bounded only by the wheel. The repeat and the copies meant for it pass only when both buckets of the pair are full.
 
-The buddy's ways serve other digests too. A companion that takes the last free way of a buddy can leave a later new digest, for which that bucket is a candidate, untracked at step 2 where release 1.0 would have placed it. A primary stays in its own bucket, and a companion in a buddy never moves back when a way of the primary's bucket is freed. The rates of both kinds are given under Missed-duplicate rates.
+A digest holds at most two ways, its primary and its companion, and both lie in the pair of its primary. A pair whose primaries number four or fewer can therefore take the companion of every digest placed in it, so step 2 places a new digest by the primaries of the pair rather than by the free ways of one bucket, which other digests fill later. The companion goes to the emptier bucket of the pair, so both buckets stay open to new primaries. Release 1.0 placed a new digest in the candidate with the fewest valid ways and its companion in the primary's bucket only, and left up to 3.8 % of the repeats untracked at step 4.
+
+The buddy's ways serve other digests too. A companion that takes the last free way of a bucket can leave a later new digest, for which that bucket is a candidate, untracked at step 2. A primary stays in its own bucket, and a companion never moves when a way of the other bucket of its pair is freed. The rates of both kinds are given under Missed-duplicate rates.
 
 Release
 ~~~~~~~
@@ -380,7 +382,7 @@ An operation is registered as it is accepted, and its cycle 0 is the cycle after
    * - 2
      -
      -
-     - compare finished, primary taken per subtable and its companion selected by AND-OR of its one-hot with the 8 ways, a late write forwarded, the free way of the bucket and of the buddy found, the ways to write chosen per subtable
+     - compare finished, primary taken per subtable and its companion selected by AND-OR of its one-hot with the 8 ways, a late write forwarded, the primaries of each pair counted and the candidates compared, the free ways of the bucket and of the buddy counted and the lowest found, the ways to write chosen per subtable
    * - 3
      - write the primary on port A and the companion on port B, the companion in the bucket or its buddy
      - read ``handle[x]`` or ``handle[f]``, and ``link[f]`` for a match of an older frame. Write ``handle[y]`` and ``link[newest]``.
@@ -439,9 +441,10 @@ Cases
 - Expiry of the first frame while the companion lives. This is a chained release (step 3 or 4). The primary belongs to the digest rather than to its first frame, so it stays where it is and keeps the newest slot, and the slots of the later frames, which name it, stay valid.
 - Variant B replacement in a chain. The frame whose handle changes is the one that the copy matched, ``pointer[t]``, which need not be the oldest. Its held tap becomes ``t``, and a later copy from tap ``u`` that matches it is ranked against ``t``. Only the match itself changes a tap set, so the sets stay nested.
 - An untracked frame between two tracked ones. It is not in the chain, so a copy meant for it matches the next tracked frame, and so on down the chain. The first tap to run out of frames sends a copy that becomes a new frame at the end of the chain, and the other taps' last copies match that frame. One copy passes for each untracked frame, as with a full bucket.
-- Companion in the buddy. The primary's bucket is full when its digest gets a second live frame, so the companion takes the lowest free way of the buddy and the primary's buddy flag is set. Every later operation on the digest finds it there through the flag. A primary of the buddy bucket may at the same time have its companion in the first bucket.
+- Companion in the buddy. The buddy has more free ways than the primary's bucket when the digest gets a second live frame, so the companion takes the lowest free way of the buddy and the primary's buddy flag is set. With equal free ways it takes the primary's bucket. Every later operation on the digest finds it there through the flag. A primary of the buddy bucket may at the same time have its companion in the first bucket.
 - Companion in the buddy at the primary's way index. Cycle 3 writes the primary on port A and the companion on port B at the two addresses of the same RAMs.
 - Both buckets full. A second live frame whose primary's bucket and buddy have no free way is untracked at step 4. A new digest whose four candidates include a bucket filled by another digest's companion can be untracked at step 2.
+- Placement by the pair. A candidate bucket with free ways whose pair holds more primaries loses to another candidate with fewer, even one with fewer free ways, and a full candidate is never chosen, whatever its pair holds.
 - Late write into the buddy. A match of an older frame of a digest whose companion is in the buddy writes the buddy in cycle 6. An operation on the same digest accepted 4 or 5 cycles later takes the forwarded word as a way of its buddy, and so does an operation on any bucket of the pair. One offered 6 cycles later is held for a cycle and reads the written word.
 - Release of a chain of two with the companion in the buddy. The companion is written empty in the buddy, which frees a way there for any digest of either bucket.
 - Core reset. The sweep writes every way empty, the wheel and the frame counter restart at slot 0, and the frame RAM keeps its contents. No stale word is used, because a handle is read only for a slot appended since the reset, and a link only for a frame that is not its digest's newest, whose link was written when the newer frame was appended.

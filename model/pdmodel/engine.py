@@ -14,7 +14,7 @@ MAX_LEN_FIELD = 2047
 SWEEP_CYCLES = 2048
 CYCLES_PER_MS = 93750
 
-# Table rules. "buddy" is the default, and the others move a new primary or a companion to study
+# Table rules. "spread" is the table's, and the others move a new primary or a companion to study
 # the untracked repeats. "group" reads four buckets per subtable, more than the table RAMs give in
 # cycle 0, so it exists only in the model.
 RULES = ("buddy", "pair", "commit", "spread", "reserve", "group")
@@ -190,7 +190,7 @@ class Companion:
 
 
 class Engine:
-    def __init__(self, variant="A", audit=False, rule="buddy"):
+    def __init__(self, variant="A", audit=False, rule="spread"):
         if variant not in ("A", "B"):
             raise ValueError("variant must be A or B")
         if rule not in RULES:

@@ -151,7 +151,7 @@ def build(scenario, packets, rng):
             [repeats[i] for i in order])
 
 
-def measure(scenario, packets, seed, rule="buddy"):
+def measure(scenario, packets, seed, rule="spread"):
     rng = new_rng(seed, scenario.name)
     frames, owner, sent, marked, repeats = build(scenario, packets, rng)
     writes = []
@@ -255,7 +255,7 @@ def main(args):
     command = "python3 -m pdmodel rates --seed %d --packets %d" % (args.seed, args.packets)
     if args.only:
         command += " --only '%s'" % args.only
-    if args.rule != "buddy":
+    if args.rule != "spread":
         command += " --rule %s" % args.rule
     print("command: %s" % command, file=out)
     print("seed: %d" % args.seed, file=out)
