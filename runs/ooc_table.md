@@ -72,6 +72,27 @@ The change adds 16 registered ways (1,152 flip-flops), a copy of the tap and of 
 
 The table does not accept an operation in cycle 5 of a late writer, because its cycle 0 read of the buddy on port A would meet the late write. `pd_table` drives `op_hold` in the writer's cycle 4, from a flag that cycle 3 registers in `carry.late`, and `pd_merge` clears its copy of the ready flag for the next cycle, so the copy stays equal to `op_ready`, which the merge checks in simulation. The flag also replaced the compare of `carry.slot` with `carry.newest` in cycle 4.
 
+### Static placer
+
+To see whether the loss belongs to the heap placer, we ran the same floorplanned netlists with `--placer static`, on the table of main at 73f7dd0 (identical to release 1.0's, 3c71017) and on the buddy table of cdb0601 (f8a599d with the planted-fault define of bfcd614, which synthesis never sets). The command was that of `make ooc-table` with `--placer static --threads 1`, seeds 1 to 3, all twelve runs side by side.
+
+| Table | Variant | Seed 1 / 2 / 3, static placer | Seed 1 / 2 / 3, heap placer (above) |
+| --- | --- | --- | --- |
+| release 1.0 | A | 123.03 / 121.94 / 126.02 | 121.62 / 124.18 / 124.94 |
+| release 1.0 | B | 121.49 / 119.20 / 124.01 | 124.38 / 123.56 / 123.87 |
+| buddy | A | 113.12 / 109.95 / 114.18 | 113.84 / 114.78 / 117.41 |
+| buddy | B | 119.79 / 113.22 / 118.47 | 116.16 / 119.79 / 116.71 |
+
+The gap stays at 4 to 12 MHz, so the placer is not its cause. With the static placer the buddy table's worst paths run in cycle 3, from `chosen_q` through the match decode into `carry`, 8 LUTs with 7.0 to 7.3 ns of routing. They cross from the table RAM rows at Y53 to Y69 and on to the frame RAMs at Y81:
+
+```
+clk-to-q 0.40  0.40 Source chosen_q_TRELLIS_FF_Q_3.Q
+ routing 1.52  1.92 Net ... (53,69) -> (52,53)
+ routing 1.51  6.37 Net ... (56,59) -> (46,69)
+ routing 1.24  7.79 Net do_match2_LUT4_D_Z[1] (46,69) -> (46,81)
+   setup 0.00  9.10 Source carry_TRELLIS_FF_Q_37.DI        A seed 2, 1.84 ns logic, 7.26 ns routing
+```
+
 ## Release 1.0 steps
 
 On commit 8b6d850 (steps 10 to 14 below) the floorplanned table reaches 122.3 to 127.5 MHz, and two of the six runs meet 125 MHz. `make ooc-table` fails. The free runs were not repeated on this RTL.
