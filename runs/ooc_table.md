@@ -83,7 +83,7 @@ To see whether the loss belongs to the heap placer, we ran the same floorplanned
 | buddy | A | 113.12 / 109.95 / 114.18 | 113.84 / 114.78 / 117.41 |
 | buddy | B | 119.79 / 113.22 / 118.47 | 116.16 / 119.79 / 116.71 |
 
-The gap stays at 4 to 12 MHz, so the placer is not its cause. With the static placer the buddy table's worst paths run in cycle 3, from `chosen_q` through the match decode into `carry`, 8 LUTs with 7.0 to 7.3 ns of routing. Their routes cross between the table RAM row at Y70 and the fabric between the two rows, and on to the frame RAMs at Y82:
+The gap stays at 4 to 12 MHz, so the placer is not its cause. With the static placer four of the buddy table's six runs (A seeds 1 to 3, B seed 2) end in cycle 3, from `chosen_q` through the match decode into `carry`, 8 LUTs with 6.9 to 7.3 ns of routing, and the other two in cycle 2, from a registered way into `pointed_own_q`, 7 LUTs with 6.7 and 6.8 ns. Release 1.0's runs end in `comp_q` or `chosen_q` after 7 LUTs (five runs) or in `carry` after 8 (B seed 1), with 6.3 to 6.7 ns of routing. The cycle 3 routes cross between the table RAM row at Y70 and the fabric between the two rows, and on to the frame RAMs at Y82:
 
 ```
 clk-to-q 0.40  0.40 Source chosen_q_TRELLIS_FF_Q_3.Q
