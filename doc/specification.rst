@@ -462,7 +462,7 @@ The Murphi table model is extended before the table RTL changes. It runs the pip
 - two more runs with buckets of 2 ways, one with two subtables whose buckets have the same index and one with two buckets in one subtable and a single tag, so that a forward is checked against its subtable and bucket as well as its way (design review, row D3)
 - a run with one subtable of two buckets of one way each, which are each other's buddies, and one tag in each bucket, so that a companion lands in the buddy, a later new digest is untracked at step 2, a repeat finds both buckets full and is untracked at step 4, a late write into the buddy is forwarded to operations 4 and 5 cycles behind, and one offered 6 cycles behind is held (design review, row B1)
 
-It checks that the pipelined table equals the reference whenever no write is pending, that every pointer, link and newest slot names a live slot of the same digest, that the tap sets stay nested, that a companion exists exactly while its primary is chained and sits at the way and in the bucket or buddy that the primary names, that no frame RAM word is used unless written since the last reset, that every buffer is freed once, that a release hands out the handle current in its cycle 3, and that no port of a table RAM has two accesses in one cycle. Cover statements show that the buddy run reaches each of its situations. Each counterexample becomes a model test and a top-level case. The Python model already checks the chain, pointer and link rules at the operation level, with ``audit`` set in its unit tests.
+It checks that the pipelined table equals the reference whenever no write is pending, that every pointer, link and newest slot names a live slot of the same digest, that the tap sets stay nested, that a companion exists exactly while its primary is chained and sits at the way and in the bucket or buddy that the primary names, that no frame RAM word is used unless written since the last reset, that every buffer is freed once, that a release hands out the handle current in its cycle 3, and that no port of a table RAM has two accesses in one cycle. Cover statements show that the buddy run reaches each of its situations. No run tells the placement rule of Lookup steps 2 and 4 from another, because its inputs are the kinds of the ways, which change only in the writes of cycle 3, so the rule adds no pipeline hazard. The Python model's tests and ``table_tb`` check it. Each counterexample becomes a model test and a top-level case. The Python model already checks the chain, pointer and link rules at the operation level, with ``audit`` set in its unit tests.
 
 Egress admission
 ----------------
