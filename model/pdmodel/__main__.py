@@ -19,7 +19,7 @@ def main(argv=None):
     rate.add_argument("--packets", type=int, default=40000, help="packets per scenario")
     rate.add_argument("--only", help="run the scenarios whose name contains this text")
     rate.add_argument("--rule", choices=RULES, default="spread",
-                      help="table rule for new primaries and companions, buddy as specified")
+                      help="table rule for new primaries and companions, spread as specified")
 
     generator = commands.add_parser("gen", help="write a top-level testbench case")
     generator.add_argument("scenario", choices=sorted(gen.SCENARIOS))

@@ -235,7 +235,7 @@ def tap_of(data):
     return data[5]
 
 
-def run(pd, frames, variant="A", writes=(), holds=(), audit=True, **options):
-    return pd.Engine(variant=variant, audit=audit).run(list(frames), reg_writes=list(writes),
-                                                       tx_hold=list(holds), **options)
+def run(pd, frames, variant="A", writes=(), holds=(), audit=True, rule="spread", **options):
+    engine = pd.Engine(variant=variant, audit=audit, rule=rule)
+    return engine.run(list(frames), reg_writes=list(writes), tx_hold=list(holds), **options)
 

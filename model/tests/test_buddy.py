@@ -23,8 +23,9 @@ def companion_word(pointers):
 
 
 # BUCKET FILLERS
-# Digests that share all four candidate buckets are placed round robin over the subtables, so
-# the k-th of them lands in subtable k % 4 at way k // 4. The first one takes subtable 0, way 0.
+# Digests that share all four candidate buckets, with the buddies of those buckets empty, are
+# placed round robin over the subtables, so the k-th lands in subtable k % 4 at way k // 4. A
+# digest whose other three candidates are full has only its subtable 0 bucket left.
 def group(indices, first_tag, count):
     return [bucket_digest(indices, first_tag + k) for k in range(count)]
 
@@ -41,20 +42,96 @@ def kinds(entries):
     return sorted(word >> 70 for word in entries.values())
 
 
-# COMPANION IN THE BUDDY
+def pair_with_other(count):
+    """count digests on (9, 30, 31, 32) from START, then one on (8, 30, 31, 32), which ties every
+    candidate and takes (0, 8, 0), and a repeat of the first digest at START + 2,000."""
+    digests = group((9, 30, 31, 32), 1, count)
+    other = bucket_digest((8, 30, 31, 32), 50)
+    specs = frames_of(digests, START) + [(0, START + 1_000, craft_frame(other))]
+    specs.append((0, START + 2_000, craft_frame(digests[0])))
+    return digests, other, specs
+
+
+# PLACEMENT OF A NEW DIGEST
+def test_new_digest_placed_by_pair_primaries(pd):
+    """Specification, Pending table (lookup step 2): bucket 4 of subtable 0 is empty, but its
+    buddy holds three primaries. Bucket 20 of subtable 1 has two free ways and its pair two
+    primaries, so the new digest goes there, although bucket 4 has more free ways."""
+    digests = group((5, 20, 30, 40), 1, 9)
+    newcomer = bucket_digest((4, 20, 30, 40), 60)
+    specs = frames_of(digests, START) + [(0, START + 1_000, craft_frame(newcomer))]
+    before = run(pd, as_frames(pd, specs), stop=START + 950)
+    assert [(0, 5, w) in before.entries for w in range(4)] == [True, True, True, False]
+    assert [(1, 20, w) in before.entries for w in range(4)] == [True, True, False, False]
+
+    res = run(pd, as_frames(pd, specs), stop=START + 1_100)
+    assert res.entries[(1, 20, 2)] == primary_word(SINGLE, newcomer, 9, 0b00001)
+    assert not any(bucket == 4 for _, bucket, _ in res.entries)
+
+
+def test_full_candidate_never_chosen(pd):
+    """Specification, Pending table (lookup step 2): every candidate pair of the new digest holds
+    four primaries, and its subtable 0 bucket is the full one. The tie would go to subtable 0,
+    but only candidates with a free way count, so the digest takes way 0 of subtable 1."""
+    digests = group((9, 30, 31, 32), 1, 16)
+    newcomer = bucket_digest((9, 31, 30, 33), 60)
+    specs = frames_of(digests, START) + [(0, START + 2_000, craft_frame(newcomer))]
+    res = run(pd, as_frames(pd, specs), stop=START + 2_100)
+    assert all((0, 9, w) in res.entries for w in range(4))
+    assert res.entries[(1, 31, 0)] == primary_word(SINGLE, newcomer, 16, 0b00001)
+    assert res.table["untracked_step"] == {}
+
+
+def test_tie_goes_to_lowest_subtable(pd):
+    """Specification, Pending table (lookup step 2): every candidate pair holds two primaries.
+    The subtable 0 bucket holds both of its pair and has two free ways, the others four, and
+    the tie still goes to subtable 0."""
+    digests = group((4, 20, 30, 40), 1, 8)
+    newcomer = bucket_digest((4, 21, 31, 41), 60)
+    specs = frames_of(digests, START) + [(0, START + 1_000, craft_frame(newcomer))]
+    res = run(pd, as_frames(pd, specs), stop=START + 1_100)
+    assert res.entries[(0, 4, 2)] == primary_word(SINGLE, newcomer, 8, 0b00001)
+    assert not any(bucket in (21, 31, 41) for _, bucket, _ in res.entries)
+
+
+# CHOICE OF THE COMPANION'S BUCKET
+def test_companion_to_buddy_while_bucket_has_free_way(pd):
+    """Specification, Pending table (lookup step 4): the primary's bucket has two free ways and
+    its buddy three, so the companion takes the buddy's lowest free way, way 1, and the
+    primary sets the buddy flag."""
+    digests, other, specs = pair_with_other(8)
+    res = run(pd, as_frames(pd, specs), stop=START + 2_100)
+    assert res.entries[(0, 8, 0)] == primary_word(SINGLE, other, 8, 0b00001)
+    assert res.entries[(0, 9, 0)] == primary_word(CHAINED, digests[0], 9, BUDDY | 1)
+    assert res.entries[(0, 8, 1)] == companion_word([None, 0, 0, 0, 0])
+    assert [(0, 9, w) in res.entries for w in range(4)] == [True, True, False, False]
+
+
+def test_companion_tie_stays_in_primary_bucket(pd):
+    """Specification, Pending table (lookup step 4): the primary's bucket and its buddy each
+    have three free ways, so the companion takes way 1 of the primary's own bucket and the
+    buddy flag stays clear."""
+    digests, other, specs = pair_with_other(4)
+    res = run(pd, as_frames(pd, specs), stop=START + 2_100)
+    assert res.entries[(0, 8, 0)] == primary_word(SINGLE, other, 4, 0b00001)
+    assert res.entries[(0, 9, 0)] == primary_word(CHAINED, digests[0], 5, 1)
+    assert res.entries[(0, 9, 1)] == companion_word([None, 0, 0, 0, 0])
+    assert (0, 8, 1) not in res.entries
+
+
 @pytest.mark.parametrize("variant", ["A", "B"])
 @pytest.mark.parametrize("home", [9, 8])
 def test_companion_takes_buddy_when_bucket_full(pd, variant, home):
     """Specification, Pending table (lookup step 4): the primary's bucket in subtable 0 is full
-    and its buddy, the bucket whose index differs in bit 0, holds one other digest at way 0.
-    The second frame of the primary's digest puts its companion at the buddy's way 1, the
-    chained primary names it with the buddy flag, and copies of both frames are caught."""
+    and its buddy holds one other digest at way 0. The second frame of the primary's digest
+    puts its companion at the buddy's way 1, the chained primary names it with the buddy
+    flag, and copies of both frames are caught."""
     buddy = home ^ 1
-    digests = group((home, 30, 31, 32), 1, 13)
-    primary = digests[0]
     other = bucket_digest((buddy, 30, 31, 32), 50)
-    specs = frames_of(digests, START) + [(0, START + 1_500, craft_frame(other))]
+    digests = group((home, 30, 31, 32), 1, 16)
+    primary = digests[3]
     data = craft_frame(primary)
+    specs = [(0, START, craft_frame(other))] + frames_of(digests, START + 100)
     specs.append((0, START + 2_000, data))
     specs += [(1, START + 5_000, retag(data, 1)), (1, START + 6_000, retag(data, 1)),
               (2, START + 7_000, retag(data, 2))]
@@ -62,32 +139,33 @@ def test_companion_takes_buddy_when_bucket_full(pd, variant, home):
 
     chained = run(pd, frames, variant, stop=START + 3_000)
     assert [chained.entries[(0, home, w)] >> 70 for w in range(4)] == [CHAINED, SINGLE, SINGLE, SINGLE]
-    assert chained.entries[(0, home, 0)] == primary_word(CHAINED, primary, 14, BUDDY | 1)
-    assert chained.entries[(0, buddy, 0)] == primary_word(SINGLE, other, 13, 0b00001)
-    assert chained.entries[(0, buddy, 1)] == companion_word([None, 0, 0, 0, 0])
+    assert chained.entries[(0, home, 0)] == primary_word(CHAINED, primary, 17, BUDDY | 1)
+    assert chained.entries[(0, buddy, 0)] == primary_word(SINGLE, other, 0, 0b00001)
+    assert chained.entries[(0, buddy, 1)] == companion_word([None, 4, 4, 4, 4])
     assert chained.table["untracked_step"] == {}
 
     matched = run(pd, frames, variant, stop=START + 8_000)
-    assert matched.entries[(0, buddy, 1)] == companion_word([None, None, 14, 0, 0])
-    assert matched.entries[(0, home, 0)] == primary_word(CHAINED, primary, 14, BUDDY | 1)
+    assert matched.entries[(0, buddy, 1)] == companion_word([None, None, 17, 4, 4])
+    assert matched.entries[(0, home, 0)] == primary_word(CHAINED, primary, 17, BUDDY | 1)
 
     res = run(pd, frames, variant)
     assert sum(counter(res, "UNTRACKED", tap) for tap in range(3)) == 0
-    assert counter(res, "SURVIVORS", 0) == 15
+    assert counter(res, "SURVIVORS", 0) == 18
     assert counter(res, "SURVIVORS", 1) == counter(res, "SURVIVORS", 2) == 0
     assert counter(res, "DUP_DROP", 1) + counter(res, "REPLACED", 1) == 2
     assert counter(res, "DUP_DROP", 2) + counter(res, "REPLACED", 2) == 1
-    assert len(all_outputs(res)) == 15
+    assert len(all_outputs(res)) == 18
     assert res.entries == {}
 
 
-def test_buddy_flag_clear_while_bucket_has_room(pd):
-    """Specification, Pending table (lookup step 4): with a free way in the primary's own
-    bucket the companion stays there, even when the buddy is empty, and the flag is clear."""
+# BUDDY RULE
+def test_buddy_rule_keeps_companion_in_bucket_with_room(pd):
+    """The buddy rule of the rate study: with a free way in the primary's own bucket the
+    companion stays there, even when the buddy is empty, and the flag is clear."""
     digests = group((9, 30, 31, 32), 1, 9)
     data = craft_frame(digests[0])
     specs = frames_of(digests, START) + [(0, START + 2_000, data)]
-    res = run(pd, as_frames(pd, specs), stop=START + 3_000)
+    res = run(pd, as_frames(pd, specs), stop=START + 3_000, rule="buddy")
     assert res.entries[(0, 9, 0)] == primary_word(CHAINED, digests[0], 9, 3)
     assert res.entries[(0, 9, 3)] == companion_word([None, 0, 0, 0, 0])
     assert not any(bucket == 8 for _, bucket, _ in res.entries)
@@ -101,38 +179,37 @@ def test_both_buckets_full_leaves_repeat_untracked(pd, variant):
     matches the first frame, and tap 1's second copy is itself a second live frame with no
     way, so it is untracked too and passes. Once the buddy's first digest is released, the
     next repeat takes that way for its companion."""
-    fill = group((8, 40, 41, 42), 100, 13)
-    digests = group((9, 30, 31, 32), 1, 13)
+    fill = group((8, 40, 41, 42), 100, 16)
+    digests = group((9, 40, 41, 42), 1, 4)
     primary = digests[0]
     data = craft_frame(primary)
-    specs = frames_of(fill, START) + frames_of(digests, START + 1_300)
+    specs = frames_of(fill, START) + frames_of(digests, START + 1_600)
     specs += [(0, START + 3_000, data), (1, START + 5_000, retag(data, 1)),
               (1, START + 6_000, retag(data, 1)), (0, DUE + 50, data)]
     frames = as_frames(pd, specs)
-    repeat, second_copy, late_repeat = 26, 28, 29
+    repeat, second_copy, late_repeat = 20, 22, 23
 
     full = run(pd, frames, variant, stop=DUE)
     assert [full.entries[(0, bucket, w)] >> 70 for bucket in (8, 9) for w in range(4)] == [SINGLE] * 8
     assert COMPANION not in kinds(full.entries)
-    assert full.entries[(0, 9, 0)] == primary_word(SINGLE, primary, 13, 0b00011)
+    assert full.entries[(0, 9, 0)] == primary_word(SINGLE, primary, 16, 0b00011)
     assert full.table["untracked_step"] == {repeat: 4, second_copy: 4}
     assert counter(full, "UNTRACKED", 0) == 1
     assert counter(full, "UNTRACKED", 1) == 1
 
     reused = run(pd, frames, variant, stop=DUE + 60)
-    assert (0, 8, 0) in reused.entries
-    assert reused.entries[(0, 9, 0)] == primary_word(CHAINED, primary, 28, BUDDY | 0)
-    assert reused.entries[(0, 8, 0)] == companion_word([None, 28, 13, 13, 13])
+    assert reused.entries[(0, 9, 0)] == primary_word(CHAINED, primary, 22, BUDDY | 0)
+    assert reused.entries[(0, 8, 0)] == companion_word([None, 22, 16, 16, 16])
     assert late_repeat not in reused.table["untracked_step"]
 
     res = run(pd, frames, variant)
-    assert counter(res, "SURVIVORS", 0) == 28
+    assert counter(res, "SURVIVORS", 0) == 22
     assert counter(res, "UNTRACKED", 0) == 1
     assert counter(res, "SURVIVORS", 1) == 1
     assert counter(res, "UNTRACKED", 1) == 1
     assert counter(res, "DUP_DROP", 1) + counter(res, "REPLACED", 1) == 1
     outs = all_outputs(res)
-    assert len(outs) == 29
+    assert len(outs) == 23
     assert sum(tap_of(out.data) == 1 for out in outs) == (1 if variant == "A" else 2)
     assert res.entries == {}
 
@@ -141,37 +218,35 @@ def test_both_buckets_full_leaves_repeat_untracked(pd, variant):
 @pytest.mark.parametrize("variant", ["A", "B"])
 def test_release_of_chain_of_two_frees_buddy_companion(pd, variant):
     """Specification, Pending table (release step 4): the companion of a chain of two sits in
-    the buddy. The release of the older frame writes it empty there, leaves the other digest
-    of the buddy and the primary's bucket as they were, and makes the primary single with
-    the taps whose pointer is none. A later repeat takes the freed buddy way again."""
-    digests = group((9, 30, 31, 32), 1, 13)
+    the buddy. The release of the older frame writes it empty there, leaves every other way
+    of the pair as it was, and makes the primary single with the taps whose pointer is none.
+    A later repeat takes the freed buddy way again."""
+    digests, other, specs = pair_with_other(8)
     primary = digests[0]
-    other = bucket_digest((8, 30, 31, 32), 50)
     data = craft_frame(primary)
-    specs = frames_of(digests, START) + [(0, START + 1_500, craft_frame(other))]
-    specs += [(0, START + 2_000, data), (3, START + 5_000, retag(data, 3)),
-              (3, START + 6_000, retag(data, 3)), (0, DUE + 50, data)]
+    specs += [(3, START + 5_000, retag(data, 3)), (3, START + 6_000, retag(data, 3)),
+              (0, DUE + 50, data)]
     frames = as_frames(pd, specs)
 
     two = run(pd, frames, variant, stop=DUE)
-    assert two.entries[(0, 9, 0)] == primary_word(CHAINED, primary, 14, BUDDY | 1)
+    assert two.entries[(0, 9, 0)] == primary_word(CHAINED, primary, 9, BUDDY | 1)
     assert two.entries[(0, 8, 1)] == companion_word([None, 0, 0, None, 0])
 
     one = run(pd, frames, variant, stop=DUE + 1)
     assert (0, 8, 1) not in one.entries
-    assert one.entries[(0, 9, 0)] == primary_word(SINGLE, primary, 14, 0b01001)
-    assert one.entries[(0, 8, 0)] == two.entries[(0, 8, 0)]
-    assert [one.entries[(0, 9, w)] for w in (1, 2, 3)] == [two.entries[(0, 9, w)] for w in (1, 2, 3)]
+    assert one.entries[(0, 9, 0)] == primary_word(SINGLE, primary, 9, 0b01001)
+    unchanged = {place: word for place, word in two.entries.items() if place not in ((0, 9, 0), (0, 8, 1))}
+    assert {place: word for place, word in one.entries.items() if place != (0, 9, 0)} == unchanged
     assert kinds(one.entries).count(COMPANION) == 0
 
     again = run(pd, frames, variant, stop=DUE + 60)
-    assert again.entries[(0, 9, 0)] == primary_word(CHAINED, primary, 15, BUDDY | 1)
-    assert again.entries[(0, 8, 1)] == companion_word([None, 14, 14, 15, 14])
+    assert again.entries[(0, 9, 0)] == primary_word(CHAINED, primary, 10, BUDDY | 1)
+    assert again.entries[(0, 8, 1)] == companion_word([None, 9, 9, 10, 9])
 
     res = run(pd, frames, variant)
     assert sum(counter(res, "UNTRACKED", tap) for tap in range(4)) == 0
     assert counter(res, "DUP_DROP", 3) + counter(res, "REPLACED", 3) == 2
-    assert len(all_outputs(res)) == 16
+    assert len(all_outputs(res)) == 11
     assert res.entries == {}
 
 

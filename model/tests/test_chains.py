@@ -10,6 +10,7 @@ US = 93.75                       # core cycles per microsecond
 
 SINGLE, CHAINED, COMPANION = 1, 2, 3
 NONE = 1 << 13
+BUDDY = 0b100
 
 
 # ENTRY FORMATS
@@ -26,8 +27,9 @@ def companion_word(pointers):
 
 def test_entry_formats(pd):
     """Specification, Pending table (entries): a single primary holds its tag,
-    newest slot and tap set, a chained one the newest slot and its companion's way, and
-    the companion one 14-bit pointer per tap with bit 13 for none."""
+    newest slot and tap set, a chained one the newest slot, its companion's way and the
+    buddy flag, and the companion one 14-bit pointer per tap with bit 13 for none. The
+    buddy of bucket 5 is empty, so the companion goes there."""
     digest = bucket_digest((5, 6, 7, 8), 0xABC)
     data = craft_frame(digest)
     frames = [pd.Frame(0, START, data)]
@@ -37,30 +39,40 @@ def test_entry_formats(pd):
     frames += [pd.Frame(0, START + 1_000, data), pd.Frame(2, START + 2_000, retag(data, 2))]
     res = run(pd, frames, stop=START + 3_000)
     assert res.entries == {
-        (0, 5, 0): primary_word(CHAINED, digest, 1, 1),
-        (0, 5, 1): companion_word([None, 0, 1, 0, 0]),
+        (0, 5, 0): primary_word(CHAINED, digest, 1, BUDDY | 0),
+        (0, 4, 0): companion_word([None, 0, 1, 0, 0]),
     }
 
 
 def test_companion_takes_lowest_free_way(pd):
-    """Specification, Pending table (lookup step 4): the companion goes to the lowest free way of
-    the primary's own bucket, here way 0, freed by an earlier release, below the primary."""
-    others = [craft_frame(bucket_digest((5, 6, 7, 8), tag)) for tag in range(1, 5)]
+    """Specification, Pending table (lookup step 4): the primary's bucket and its buddy have
+    three free ways each, so the companion takes the lowest free way of the primary's own
+    bucket, here way 0, freed by an earlier release, below the primary."""
+    fillers = [craft_frame(bucket_digest((12, 6, 7, 8), tag)) for tag in range(1, 9)]
+    first = bucket_digest((5, 6, 7, 8), 40)
+    other = bucket_digest((4, 6, 7, 8), 41)
     digest = bucket_digest((5, 6, 7, 8), 50)
     data = craft_frame(digest)
-    frames = [pd.Frame(0, START + 100 * k, other) for k, other in enumerate(others)]
-    frames += [pd.Frame(1, START + 1_000, data), pd.Frame(1, DUE + 100, data)]
-    res = run(pd, frames, stop=DUE + 101)
-    assert res.entries[(0, 5, 1)] == primary_word(CHAINED, digest, 5, 0)
+    frames = [pd.Frame(0, START + 100 * k, filler) for k, filler in enumerate(fillers)]
+    frames += [pd.Frame(0, START + 1_000, craft_frame(first)), pd.Frame(0, START + 1_100, craft_frame(other)),
+               pd.Frame(1, START + 1_200, data), pd.Frame(1, DUE + 1_050, data)]
+    placed = run(pd, frames, stop=START + 1_300)
+    assert placed.entries[(0, 5, 0)] == primary_word(SINGLE, first, 8, 0b00001)
+    assert placed.entries[(0, 4, 0)] == primary_word(SINGLE, other, 9, 0b00001)
+    assert placed.entries[(0, 5, 1)] == primary_word(SINGLE, digest, 10, 0b00010)
+
+    res = run(pd, frames, stop=DUE + 1_051)
+    assert res.entries[(0, 5, 1)] == primary_word(CHAINED, digest, 11, 0)
     assert res.entries[(0, 5, 0)] >> 70 == COMPANION
+    assert (0, 4, 1) not in res.entries
 
 
 # CHAINS
 @pytest.mark.parametrize("variant", ["A", "B"])
 def test_c1_identical_frames_leave_table_empty(pd, variant):
     """Design review C1: tap 0 sends 100 identical minimum frames and tap 1 their copies
-    600 us later. The companion sits in the primary's bucket, every copy is caught, and the
-    last release frees both entries."""
+    600 us later. The companion sits in the primary's pair where the primary names it,
+    every copy is caught, and the last release frees both entries."""
     data = raw_frame(21, 64, tap=0)
     frames = [pd.Frame(0, START + 188 * k, data) for k in range(100)]
     frames += [pd.Frame(1, START + 56_250 + 188 * k, retag(data, 1)) for k in range(100)]
@@ -68,8 +80,8 @@ def test_c1_identical_frames_leave_table_empty(pd, variant):
     kinds = {word >> 70: location for location, word in middle.entries.items()}
     assert sorted(kinds) == [CHAINED, COMPANION]
     primary, companion = kinds[CHAINED], kinds[COMPANION]
-    assert companion[:2] == primary[:2]
-    assert companion[2] == middle.entries[primary] & 3
+    low = middle.entries[primary] & 0b111
+    assert companion == (primary[0], primary[1] ^ low >> 2, low & 3)
 
     res = run(pd, frames, variant)
     assert counter(res, "UNTRACKED", 0) == 0
@@ -92,10 +104,10 @@ def test_release_of_chained_frame_advances_pointers(pd):
     frames = [pd.Frame(0, START + 1_000 * k, data) for k in range(3)]
     frames.append(pd.Frame(1, START + 5_000, retag(data, 1)))
     before = run(pd, frames, stop=DUE)
-    assert before.entries[(0, 3, 1)] == companion_word([None, 1, 0, 0, 0])
+    assert before.entries[(0, 2, 0)] == companion_word([None, 1, 0, 0, 0])
     after = run(pd, frames, stop=DUE + 1)
-    assert after.entries[(0, 3, 0)] == primary_word(CHAINED, digest, 2, 1)
-    assert after.entries[(0, 3, 1)] == companion_word([None, 1, 1, 1, 1])
+    assert after.entries[(0, 3, 0)] == primary_word(CHAINED, digest, 2, BUDDY | 0)
+    assert after.entries[(0, 2, 0)] == companion_word([None, 1, 1, 1, 1])
     res = run(pd, frames)
     assert [out.due for out in all_outputs(res)] == [DUE, DUE + 1_000, DUE + 2_000]
     assert counter(res, "DUP_DROP", 1) == 1
@@ -111,8 +123,8 @@ def test_release_leaving_one_frame_frees_companion(pd):
               pd.Frame(3, START + 2_000, retag(data, 3)), pd.Frame(3, START + 3_000, retag(data, 3))]
     two_left = run(pd, frames, stop=DUE)
     assert two_left.entries == {
-        (0, 9, 0): primary_word(CHAINED, digest, 1, 1),
-        (0, 9, 1): companion_word([None, 0, 0, None, 0]),
+        (0, 9, 0): primary_word(CHAINED, digest, 1, BUDDY | 0),
+        (0, 8, 0): companion_word([None, 0, 0, None, 0]),
     }
     one_left = run(pd, frames, stop=DUE + 1)
     assert one_left.entries == {(0, 9, 0): primary_word(SINGLE, digest, 1, 0b01001)}
@@ -149,7 +161,7 @@ def test_variant_b_replacement_inside_chain(pd):
     for ts, tap in [(5_000, 3), (6_000, 2), (7_000, 4), (8_000, 3), (9_000, 0)]:
         frames.append(pd.Frame(tap, START + ts, retag(data, tap)))
     middle = run(pd, frames, "B", stop=START + 10_000)
-    assert middle.entries[(0, 20, 1)] == companion_word([1, None, 1, 2, 1])
+    assert middle.entries[(0, 21, 0)] == companion_word([1, None, 1, 2, 1])
 
     res = run(pd, frames, "B")
     outs = all_outputs(res)
