@@ -1364,6 +1364,16 @@ def primary_location(entries, data):
     raise ValueError("the model holds no primary for digest %016x" % digest(data))
 
 
+def companion_bucket(entries, data):
+    """Bucket of the companion of data's chained primary, from the primary's buddy flag."""
+    subtable, bucket = primary_location(entries, data)
+    tag = digest(data) >> 12
+    for (s, index, _), word in entries.items():
+        if (s, index) == (subtable, bucket) and word >> 70 == 2 and (word >> 18) & ((1 << 52) - 1) == tag:
+            return bucket ^ (word >> 2 & 1)
+    raise ValueError("the model holds no chained primary for digest %016x" % digest(data))
+
+
 def bucket_reads(b, t, subtable, bucket, entries):
     """Debug reads of the four ways of one bucket, each held to the model's entry, or to an empty
     kind where the model has none. They take 20 us and need a quiet table."""
@@ -1405,15 +1415,22 @@ def chain_s2(b, rng, count=100):
     whole = starts[-1] + 10_000
     entries = model_table(b, whole)
     subtable, bucket = primary_location(entries, data)
-    b.comment(whole, "chain whole: primary and companion in subtable %d bucket %d" % (subtable, bucket))
+    companion = companion_bucket(entries, data)
+    b.comment(whole, "chain whole: primary in subtable %d bucket %d, companion in bucket %d"
+              % (subtable, bucket, companion))
     bucket_reads(b, whole, subtable, bucket, entries)
+    bucket_reads(b, whole + 20_000, subtable, bucket ^ 1, entries)
+
+    # Only the companion changes while copies are matched, and the second half of the copies
+    # starts 40 us after the first, so one bucket is read here.
     matched = starts[half - 1] + 600_000 + 5_000
     b.comment(matched, "half of the copies caught")
-    bucket_reads(b, matched, subtable, bucket, model_table(b, matched))
+    bucket_reads(b, matched, subtable, companion, model_table(b, matched))
     empty = starts[-1] + W_NS + 20_000
-    b.comment(empty, "after the last release the bucket and the wheel are empty")
+    b.comment(empty, "after the last release both buckets and the wheel are empty")
     bucket_reads(b, empty, subtable, bucket, model_table(b, empty))
-    b.read(empty + 21_000, regs.STATUS, (1 << 17, 1 << 17))
+    bucket_reads(b, empty + 20_000, subtable, bucket ^ 1, model_table(b, empty))
+    b.read(empty + 41_000, regs.STATUS, (1 << 17, 1 << 17))
 
 
 def chain_s2_short(b, rng):
@@ -1583,24 +1600,26 @@ def chain_core_reset(b, rng):
 
 def chain_companion_full(b, rng):
     """Colliding digests fill the four candidate buckets of one group to 4, 3, 3 and 3 ways, and
-    frames repeated on their own tap then need a companion: one takes the last free way, the
-    others find their primary's bucket full and put the companion in its buddy. A new digest is
-    untracked once all four are full, and a chain that exists already appends without a way."""
-    frames = colliding_frames(random_packet(rng, length=128).frame(), 16)
-    owner = [b.taps[k % len(b.taps)] for k in range(16)]
+    frames repeated on their own tap then need a companion, which goes to the buddy of the
+    primary's bucket, the emptier of the pair. New digests of the group take the last ways, one
+    more is untracked once all four are full, and a chain that exists already appends without a
+    way."""
+    frames = colliding_frames(random_packet(rng, length=128).frame(), 17)
+    owner = [b.taps[k % len(b.taps)] for k in range(17)]
     t = T0
     b.comment(t, "13 frames sharing digest bits 39:0: subtable 0 gets 4, the others 3 each")
     for k in range(13):
         b.frame(t, owner[k], frames[k])
         t += 1_500
     steps = [(0, "frame 0 again: subtable 0 full, companion in the buddy"),
-             (1, "frame 1 again: companion in the last way of subtable 1"),
-             (5, "frame 5 again: subtable 1 now full, companion in the buddy"),
+             (1, "frame 1 again: the buddy has more free ways, companion there"),
+             (13, "a new digest of the group takes the last way of subtable 1"),
              (1, "frame 1 a third time: appended to its chain"),
-             (13, "a new digest of the group takes the last way of subtable 2"),
-             (14, "another the last way of subtable 3"),
-             (15, "a third finds all four buckets full, untracked"),
+             (14, "another the last way of subtable 2"),
+             (15, "a third the last way of subtable 3"),
+             (16, "a fourth finds all four buckets full, untracked"),
              (2, "frame 2 again: subtable 2 full, companion in the buddy"),
+             (5, "frame 5 again: subtable 1 full, companion in the buddy"),
              (1, "frame 1 a fourth time: appended")]
     t += 5_000
     for k, text in steps:
@@ -1611,16 +1630,22 @@ def chain_companion_full(b, rng):
     t += 10_000
     entries = model_table(b, t)
     subtable, bucket = primary_location(entries, frames[1])
-    b.comment(t, "subtable %d bucket %d holds frame 1's chained primary and its companion" % (subtable, bucket))
+    b.comment(t, "subtable %d bucket %d holds frame 1's chained primary, bucket %d its companion"
+              % (subtable, bucket, companion_bucket(entries, frames[1])))
     bucket_reads(b, t, subtable, bucket, entries)
+    bucket_reads(b, t + 20_000, subtable, bucket ^ 1, entries)
 
-    t += 25_000
+    t += 45_000
     b.comment(t, "copies on the next tap: two of frames 0, 2 and 5, four of frame 1, one of the rest")
-    for k in range(16):
+    for k in range(17):
         for _ in range({0: 2, 1: 4, 2: 2, 5: 2}.get(k, 1)):
             b.frame(t, b.taps[(b.taps.index(owner[k]) + 1) % len(b.taps)], frames[k])
             t += 2_000
     background(b, rng, t + 5_000, t + 60_000, load=0.2, copy_skew=2_000)
+
+    # The copy of the untracked new digest is a new digest too, and finds the same four buckets full.
+    if untracked_steps(b) != (2, 0, 4):
+        raise ValueError("the model's untracked counts and buddy companions are %s" % (untracked_steps(b),))
 
 
 def chain_release_order(b, rng):
@@ -1739,7 +1764,8 @@ def buddy_companion(b, rng):
 def buddy_full(b, rng):
     """A repeat whose primary's bucket and its buddy are both full is untracked at lookup step 4
     and counted, and its copies pass as the model says. Group A fills the four candidates of its
-    digests, group B those of digests whose subtable 0 bucket is the buddy of group A's."""
+    digests, group B those of digests whose subtable 0 bucket is the buddy of group A's. Group B's
+    other pairs hold fewer primaries, so B0 to B11 fill them and B12 to B15 fill the buddy."""
     used = set()
     group_a = fresh_group(rng, 16, used)
     group_b = fresh_group(rng, 16, used, bucket_of(group_a[0]) ^ 1)
@@ -1750,7 +1776,7 @@ def buddy_full(b, rng):
     t = fill_group(b, t, group_b, owners[1:] + owners[:1])[-1] + 5_000
 
     steps = [(group_a, 0, owners[0], "A0 again: both buckets full, untracked"),
-             (group_b, 0, owners[1], "B0 again: both buckets full, untracked"),
+             (group_b, 12, owners[13], "B12 again: both buckets full, untracked"),
              (group_a, 1, owners[1], "A1 again: companion in the buddy of subtable 1"),
              (group_a, 0, owners[0], "A0 a third time: both buckets still full, untracked")]
     for group, k, tap, text in steps:
@@ -1759,15 +1785,15 @@ def buddy_full(b, rng):
         t += 3_000
 
     t += 20_000
-    b.comment(t, "copies on the next tap: three of A0, two of A1 and B0, one of the rest")
+    b.comment(t, "copies on the next tap: three of A0, two of A1 and B12, one of the rest")
     for group, shift in ((group_a, 0), (group_b, 1)):
         for k in range(16):
-            count = {(0, 0): 3, (0, 1): 2, (1, 0): 2}.get((shift, k), 1)
+            count = {(0, 0): 3, (0, 1): 2, (1, 12): 2}.get((shift, k), 1)
             tap = b.taps[(b.taps.index(owners[(k + shift) % 16]) + 1) % len(b.taps)]
             for _ in range(count):
                 b.frame(t, tap, group[k])
                 t += 1_500
-    # The first copy of A0 or B0 matches the first frame, and each later one finds its tap in the
+    # The first copy of A0 or B12 matches the first frame, and each later one finds its tap in the
     # primary's set, so it is a new frame of the digest and is untracked as the repeats were.
     if untracked_steps(b) != (0, 6, 1):
         raise ValueError("the model does not leave six frames untracked at step 4: %s" % (untracked_steps(b),))
@@ -1782,7 +1808,8 @@ def buddy_race(b, rng):
     In the first set a chain of two has its companion in the buddy, which is then full. Its
     oldest frame's release frees the companion, and a repeat of a digest whose primary is in the
     buddy is aimed a few cycles after it, where it takes the freed way, or before it, where both
-    buckets are full and it is untracked.
+    buckets are full and it is untracked. Group B's other pairs hold fewer primaries than the
+    buddy's, so B0 to B11 fill them before B12 to B14 take three ways of the buddy.
     In the second set a copy on another tap matches the oldest frame of such a chain a few cycles
     before that frame's release. The match writes the companion late, and the release must take
     the forwarded word, or the copy's tap would be left in the single primary's tap set and the
@@ -1793,14 +1820,15 @@ def buddy_race(b, rng):
     used = set()
     for p, offset in enumerate(BUDDY_OFFSETS):
         group_a = fresh_group(rng, 16, used)
-        group_b = fresh_group(rng, 9, used, bucket_of(group_a[0]) ^ 1)
+        group_b = fresh_group(rng, 15, used, bucket_of(group_a[0]) ^ 1)
         source, other = taps[p % len(taps)], taps[(p + 1) % len(taps)]
         b.comment(t, "release then lookup, %+d cycles: group A fills bucket %d, group B three ways of bucket %d"
                   % (offset, bucket_of(group_a[0]), bucket_of(group_b[0])))
         starts = fill_group(b, t, group_a, [source] + [taps[k % len(taps)] for k in range(1, 16)])
-        t = fill_group(b, starts[-1] + 1_000, group_b, [other] + [taps[k % len(taps)] for k in range(1, 9)])[-1]
+        owners_b = [taps[k % len(taps)] for k in range(12)] + [other, taps[0], taps[1]]
+        t = fill_group(b, starts[-1] + 1_000, group_b, owners_b)[-1]
         b.frame(t + 2_000, source, group_a[0])
-        trials.append((starts[0] + round((regs.W_MAX + offset) * CYCLE_NS), other, group_b[0]))
+        trials.append((starts[0] + round((regs.W_MAX + offset) * CYCLE_NS), other, group_b[12]))
         t += 8_000
 
     # Each offset is tried twice, half a cycle apart, because the receive clock's byte boundary
