@@ -1235,111 +1235,111 @@ The model gives these rates with ``make rates`` (``python3 -m pdmodel rates --se
    * - every packet sent twice on its taps, 64-byte frames at line rate (B)
      - 0 (1.0e-4 in release 1.0)
 
-Identical frames no longer need one entry each, so no scenario lost a copy because its digest had many live frames. A frame is still untracked under table pressure when it repeats its digest and the companion finds the primary's bucket and its buddy full (lookup step 4). With every frame sent twice 50 us apart on five taps at line rate, 60 of 160,000 frames (3.8e-4) found both full, against 120 that found the primary's bucket full in release 1.0, and unique frames at the same load left none untracked. The scenario figures are those of the model of commit e83c6a5 (run record "Missed-duplicate rates from the model"). They differ from release 1.0 only in the two scenarios of variant B that send every frame twice, and in the operation counts of the chains scenarios by under 0.02 M cycles/s, because a late write now counts against a following operation on either bucket of the pair.
+Identical frames no longer need one entry each, so no scenario lost a copy because its digest had many live frames. A frame is still untracked under table pressure when it repeats its digest and the companion finds the primary's bucket and its buddy full (lookup step 4). With every frame sent twice 50 us apart on five taps at line rate, no frame was untracked, against 120 of 160,000 in release 1.0. The scenario figures are those of the model of commit dbf2f36 with the spread rule (run record "Missed-duplicate rates from the model"). They differ from release 1.0 only in the two scenarios of variant B that send every frame twice, and in the operation counts of the chains scenarios by under 0.02 M cycles/s, because a late write counts against a following operation on either bucket of the pair.
 
-The rate depends on the repeat gap. ``make rates`` sweeps it in variant B with 64-byte frames at line rate, every packet sent again on its own tap after the gap, and counts the frames untracked at step 2 and at step 4 apart. One set has four unique taps with tap 0's frames copied on tap 4 100 us later, the other five unique taps. Each run has 160,000 frames.
+The rate depends on the repeat gap. ``make rates`` sweeps it in variant B with 64-byte frames at line rate, every packet sent again on its own tap after the gap, and counts the frames untracked at step 2 and at step 4 apart. One set has four unique taps with tap 0's frames copied on tap 4 100 us later, the other five unique taps. Each run has 160,000 frames. A repeat counts as untracked at either step, since one whose first frame was untracked is a new digest again.
 
-The table compares release 1.0 with the buddy on seed 1. Both were run with ``python3 -m pdmodel rates --seed 1 --packets 40000 --only 'repeat gap'``, release 1.0 on the model of commit 3c71017 with the sweep printout of commit e83c6a5 (which adds the repeats untracked at step 2 and changes no decision), and the buddy on the model of commit e83c6a5. A repeat counts as untracked at either step, since one whose first frame was untracked is a new digest again.
+The table compares release 1.0 with the spread rule on seed 1, both run with ``python3 -m pdmodel rates --seed 1 --packets 40000 --only 'repeat gap'``. Release 1.0 ran on the model of commit 3c71017 with the sweep printout of commit e83c6a5, which adds the repeats untracked at step 2 and changes no decision. The spread rule ran on the model of commit dbf2f36.
 
 .. list-table::
    :header-rows: 1
 
    * - Repeat gap (us)
      - Repeats untracked, tap 4 copying tap 0, 1.0
-     - Same, buddy
+     - Same, spread
      - Copies missed, tap 4 copying tap 0, 1.0
-     - Same, buddy
+     - Same, spread
      - Repeats untracked, five unique taps, 1.0
-     - Same, buddy
+     - Same, spread
      - Frames untracked at step 2, five unique taps, 1.0
-     - Same, buddy
+     - Same, spread
    * - 7
      - 0
      - 0
      - 0
      - 0
      - 7.5e-5
-     - 5.0e-5
+     - 0
      - 4
-     - 4
+     - 0
 
    * - 20
      - 3.1e-5
-     - 3.1e-5
+     - 0
      - 0
      - 0
      - 2.4e-4
-     - 1.0e-4
+     - 0
      - 15
-     - 12
+     - 0
 
    * - 50
      - 3.3e-4
-     - 7.8e-5
+     - 0
      - 1.6e-4
-     - 6.3e-5
+     - 0
      - 1.2e-3
-     - 4.8e-4
+     - 0
      - 23
-     - 22
+     - 0
 
    * - 100
      - 1.1e-3
-     - 9.4e-5
+     - 0
      - 6.9e-4
-     - 6.3e-5
+     - 0
      - 4.9e-3
-     - 1.2e-3
+     - 0
      - 19
-     - 21
+     - 0
 
    * - 200
      - 3.5e-3
-     - 5.3e-4
+     - 0
      - 1.8e-3
-     - 1.9e-4
+     - 0
      - 1.3e-2
-     - 3.0e-3
+     - 0
      - 22
-     - 30
+     - 0
 
    * - 300
      - 6.4e-3
-     - 8.3e-4
+     - 0
      - 3.0e-3
-     - 4.4e-4
+     - 0
      - 2.2e-2
-     - 5.7e-3
+     - 0
      - 11
-     - 20
+     - 0
 
    * - 538
      - 1.0e-2
-     - 2.3e-3
-     - 4.7e-3
-     - 1.1e-3
-     - 3.8e-2
-     - 1.0e-2
      - 0
-     - 2
+     - 4.7e-3
+     - 0
+     - 3.8e-2
+     - 1.3e-5
+     - 0
+     - 0
 
    * - 700
      - 8.8e-3
-     - 6.4e-4
+     - 0
      - 4.6e-3
-     - 2.5e-4
+     - 0
      - 3.4e-2
-     - 5.0e-3
+     - 1.0e-4
      - 0
      - 0
 
    * - 900
      - 3.7e-3
-     - 3.1e-5
+     - 0
      - 1.8e-3
      - 0
      - 1.7e-2
-     - 1.1e-3
+     - 5.0e-5
      - 0
      - 0
 
@@ -1353,9 +1353,9 @@ The table compares release 1.0 with the buddy on seed 1. Both were run with ``py
      - 0
      - 0
 
-Release 1.0 reproduces the figures of its release on seed 1. The buddy lowers the untracked repeats at every gap from 50 us on, most at the long gaps, where the primary's bucket has had time to fill and its buddy still has room. The worst is still at 538 us with five unique taps, where 796 of 80,000 repeats (1.0 %) found both buckets full.
+With the spread rule no repeat with a copy on tap 4 was untracked and no copy was missed. With five unique taps 13 of the 800,000 repeats of the sweep found both buckets full, all at gaps of 538 us to 900 us, and no frame was untracked at step 2.
 
-To judge the bar of design review row B5 we ran the sweep on seeds 1 to 6 with both models, with the same command and ``--seed`` 1 to 6. Each run took 138 to 157 s.
+The bar comes from design review row B5. Repeats untracked at steps 2 and 4 together and copies missed must each fall to a tenth of release 1.0's worst figure or less. Step 2 has a ceiling of 43 frames in 160,000 (2.7e-4), set from release 1.0 alone before any other rule was run. Its worst step-2 count per sweep has a mean of 29.8 and a standard deviation of 4.4 over seeds 1 to 6, and the ceiling is the mean plus three standard deviations. We ran the sweep on seeds 1 to 6 with the same command and ``--seed`` 1 to 6, three runs at a time. Each run of the spread rule took 183 to 191 s.
 
 .. list-table::
    :header-rows: 1
@@ -1363,27 +1363,25 @@ To judge the bar of design review row B5 we ran the sweep on seeds 1 to 6 with b
    * - Figure, worst row of a sweep
      - Bar
      - Release 1.0, seeds 1 to 6
-     - Buddy, seeds 1 to 6
+     - Spread, seeds 1 to 6
      - Met
    * - Repeats untracked at steps 2 and 4, fraction of repeats
      - 3.8e-3 or less
      - 3.63e-2 to 3.76e-2
-     - 8.43e-3 to 9.95e-3
-     - no
+     - 2.50e-5 to 1.00e-4
+     - yes
    * - Copies missed, tap 4 copying tap 0
      - 4.7e-4 or less
      - 4.19e-3 to 5.19e-3
-     - 6.56e-4 to 1.09e-3
-     - no
+     - 0 on every seed
+     - yes
    * - Frames untracked at step 2, count in 160,000
      - 43 or less
      - 23, 29, 28, 35, 34, 30
-     - 30, 34, 28, 31, 34, 38
+     - 0, 0, 2, 0, 0, 0
      - yes
 
-The step 2 ceiling comes from release 1.0 alone. Its worst step-2 count per sweep has a mean of 29.8 and a standard deviation of 4.4 over the six seeds, close to the square root of the count, as for rare independent events. We set the ceiling at the mean plus three standard deviations, 43 in 160,000 (2.7e-4), before the runs of the buddy were read. With the buddy the mean is 32.5, so the companions that now take buddy ways leave a few more new digests untracked, within the ceiling.
-
-The bar is not met. The buddy cuts the worst fraction of untracked repeats by a factor of 3.8 and the worst fraction of missed copies by 4.8, against the factor of 10 that row B5 asks. Repeats are still untracked at 0.84 % to 1.0 %, and this limit stays on the known-issues list.
+The bar is met on every seed, with a margin of 38 on untracked repeats. The companion in the buddy of the first attempt, which took the buddy only when the primary's bucket was full, reached 9.95e-3 and 1.09e-3 and missed it. Variant A is not in the sweep, because it has no fifth tap, and the scenario list ran on seed 1 only.
 
 Models
 ------

@@ -343,3 +343,28 @@ We propose `spread` for the next attempt. It meets the bar on every seed with a 
 The model's audit, which checks every digest's chain after each operation, passed on seed 1 for `pair`, `commit`, `spread` and `group` in the rows of 538 us with five unique taps and 200 us with copies on tap 4. It was run from the engine directly, not through `rates`, and not for `reserve`.
 
 No RTL has the rule, so the cycle 2 timing is an estimate. The table Murphi model models neither the placement nor the companion's choice of bucket. The scenario list ran on seed 1 only, and variant A is not in the sweep.
+
+## Spread as the table's rule
+
+At commit dbf2f36 the specification takes `spread` and it is the model's default rule. We ran the sweep again on that commit, exported with `git archive`, with `python3 -m pdmodel rates --seed N --packets 40000 --only 'repeat gap'` for seeds 1 to 6, three runs at a time, and the scenario list once with `python3 -m pdmodel rates --seed 1 --packets 40000`. The sweeps took 183 to 191 s each and the scenario list 319 s.
+
+Every figure is identical to the `spread` runs of eb881fc above. The sweep of seed 1 differs from the printout above only in its command line and its time (188 s against 189 s), and the scenario list matches the three rows quoted for `spread`, with no frame untracked in "chains: full table (B), every frame twice, 64 B".
+
+Worst row of each sweep, by repeats untracked at steps 2 and 4:
+
+```
+seed 1: repeat gap 700 us, 5 unique taps (B)         160000    80000       0         0       8      1.00e-04    0.00e+00    7445
+seed 2: repeat gap 700 us, 5 unique taps (B)         160000    80000       0         0       4      5.00e-05    0.00e+00    7445
+seed 3: repeat gap 700 us, 5 unique taps (B)         160000    80000       0         0       7      8.75e-05    0.00e+00    7445
+seed 4: repeat gap 700 us, 5 unique taps (B)         160000    80000       0         0       4      5.00e-05    0.00e+00    7445
+seed 5: repeat gap 700 us, 5 unique taps (B)         160000    80000       0         0       2      2.50e-05    0.00e+00    7445
+seed 6: repeat gap 700 us, 5 unique taps (B)         160000    80000       0         0       8      1.00e-04    0.00e+00    7445
+```
+
+| Figure, worst of seeds 1 to 6 | Release 1.0 | `buddy` | `spread`, dbf2f36 | Bar |
+|---|---|---|---|---|
+| Repeats untracked at steps 2 and 4 | 3.76e-2 | 9.95e-3 | 1.00e-4 | 3.8e-3 |
+| Copies missed | 5.19e-3 | 1.09e-3 | 0 | 4.7e-4 |
+| Frames untracked at step 2, per 160,000 | 35 | 38 | 2 (seed 3, gap 900 us) | 43 |
+
+No copy was missed on any seed, and step 2 left 2 frames untracked on seed 3 and none on the others. Not run: the scenario list on seeds 2 to 6, variant A in the sweep, and the audit on these runs. The RTL does not have the rule yet, so none of these figures has been compared with a simulation.
