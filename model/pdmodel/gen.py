@@ -1849,7 +1849,11 @@ def buddy_race(b, rng):
         start, _ = b.frame(aim, tap, data)
         if start != math.ceil(aim):
             raise ValueError("frame on PHY %d aimed at %d ns pushed back to %d ns" % (tap, aim, start))
-    expected = (0, sum(1 for offset in BUDDY_OFFSETS if offset < 0), 3 * len(BUDDY_OFFSETS))
+    # In the second set a negative offset puts the first copy after the release, where it matches
+    # the newest frame, so the second copy is a new frame of the digest. By then a release has freed
+    # a way of the primary's bucket, and its companion goes to the buddy, which has more free ways.
+    late_copies = sum(1 for offset in BUDDY_OFFSETS if offset < 0)
+    expected = (0, late_copies, 3 * len(BUDDY_OFFSETS) + 2 * late_copies)
     if untracked_steps(b) != expected:
         raise ValueError("the model's untracked counts and buddy companions are %s" % (untracked_steps(b),))
 
