@@ -280,7 +280,7 @@ Each case begins with the command that wrote it and its variant, and its file na
      - 1.35 ms
    * - ``capture_phase``
      - A, B
-     - ``ID`` read for version 1.0.0, then ``CAPTURE_PHASE`` moved through 7, 1, 5, 2, 6, 3 and 4 and back, with the target and the phase reached read back, and three writes back to back, twice while the taps carry 95 % of line rate with copies and twice while the tool ports read the survivors back
+     - ``ID`` read for version 1.1.0, then ``CAPTURE_PHASE`` moved through 7, 1, 5, 2, 6, 3 and 4 and back, with the target and the phase reached read back, and three writes back to back, twice while the taps carry 95 % of line rate with copies and twice while the tool ports read the survivors back
      - 1.3 ms
    * - ``core_reset_egress``
      - A, B
@@ -316,12 +316,12 @@ Each case begins with the command that wrote it and its variant, and its file na
      - 1.35 ms
    * - ``chain_s2``
      - A, B
-     - 100 identical frames on tap 0, their copies 600 us later on tap 1, and debug reads of the primary's bucket half-matched and after the last release
-     - 1.39 ms
+     - 100 identical frames on tap 0, their copies 600 us later on tap 1, debug reads of the primary's bucket and its buddy with the chain whole, of the companion's bucket half-matched, and of both after the last release
+     - 1.41 ms
    * - ``chain_s2_short``
      - A, B
      - the same with fewer frames, for CI
-     - 1.27 ms
+     - 1.29 ms
    * - ``chain_replace_due``
      - B
      - higher-rank copies replacing the oldest frame of a chain one cycle before its due time, then traffic on the tap long after
@@ -348,20 +348,20 @@ Each case begins with the command that wrote it and its variant, and its file na
      - 0.39 ms
    * - ``chain_companion_full``
      - A, B
-     - repeats whose primary's bucket has one free way or none, so that the companion takes that way or a way of the buddy, and a new digest of the group untracked once its four buckets are full
-     - 0.29 ms
+     - repeats whose companions go to the buddy, which has more free ways, new digests of the group taking the last ways of its four buckets, a further one untracked once they are full, and a chain appended without a way
+     - 0.32 ms
    * - ``buddy_companion``
      - A, B
      - 16 colliding digests fill their four candidate buckets, repeats of four of them put each companion in the buddy of its primary's full bucket, debug reads of the bucket and its buddy while the chains are live and of the buddy after the last release, and a copy on the next tap for every live frame
      - 1.28 ms
    * - ``buddy_full``
      - A, B
-     - two groups of 16 colliding digests fill a bucket and its buddy in subtable 0, so that repeats of their digests there are untracked at lookup step 4 and later copies from one tap pass, while a repeat with a free buddy in subtable 1 is tracked
+     - two groups of 16 colliding digests fill a bucket and its buddy in subtable 0 (the second group fills its other buckets first), so that repeats of their digests there are untracked at lookup step 4 and later copies from one tap pass, while a repeat with a free buddy in subtable 1 is tracked
      - 0.23 ms
    * - ``buddy_race``
      - A, B
      - a chain of two whose companion fills the buddy, its oldest frame's release and a repeat of a digest of the buddy aimed 2 cycles before and 3 to 7 cycles after it, and copies aimed 3 to 7 cycles before the release of a chained frame whose companion is in the buddy, each offset twice half a cycle apart, followed by a second copy from the same tap
-     - 1.58 ms
+     - 1.61 ms
    * - ``chain_release_order``
      - A, B
      - tracked and untracked slots falling due on the same cycle, all for one tool port
