@@ -172,7 +172,7 @@ The formats add up to 72, 72 and 36 bits with handles of 14 and links of 13 bits
      - Variant B, W = 1 ms. Taps 0 to 3 carry unrelated 64-byte frames at line rate, every packet is sent again on its own tap 538 us later, and tap 4 carries tap 0's frames 100 us late. The table peaks at 5,956 entries (36 %). Each repeat needs a companion in its primary's bucket, which other digests' new primaries have filled in the meantime, so 1.1 % of the repeats are untracked and tap 4's copies of them pass. New digests at the same load were untracked once in 128,000. With a fifth unrelated tap in place of the copies, 5.3 % of the repeats are untracked at 7,445 entries. These figures are an occupancy estimate from the placement and release rules alone, two seeds of 16,000 packets per tap. The rate depends on the repeat gap, and the 7.5e-4 in the specification comes from a gap of 50 us.
      - major
      - None found that keeps a release to the one bucket named by its slot. Counting a single primary as two ways when a bucket is chosen, or a fifth way per bucket for companions only (16 more block RAMs), lowers the 5.3 % only to 3.7 % and 2.0 %. The specification must withdraw the claim that a frame is never untracked because its digest has two live frames, and the limit goes on the known-issues list with its worst figure. Done: the specification states the limit under Lookup and gives the sweep under Missed-duplicate rates. The bit-exact model's worst figure is 3.8 % of the repeats at a 538 us gap with five unique taps, and 1.0 % (0.47 % of the copies missed) with tap 4 copying tap 0. The known-issues list carries it.
-     - ``a_chain_companion_full.case``, ``b_chain_companion_full.case`` show at the top level that a repeat whose primary's bucket is full is untracked and that its copies pass as the model says. The repeat gap sweep of ``make rates``, 7 us to 1 ms in both settings, counts frames untracked at lookup steps 2 and 4 apart, and its figures are in the run record "Missed-duplicate rates from the model".
+     - ``a_buddy_full.case``, ``b_buddy_full.case`` show at the top level that a repeat whose primary's bucket and its buddy are full is untracked and that its copies pass as the model says. The repeat gap sweep of ``make rates``, 7 us to 1 ms in both settings, counts frames untracked at lookup steps 2 and 4 apart, and its figures are in the run record "Missed-duplicate rates from the model".
    * - D2
      - A tracked slot is released in cycle 0 and its result is valid in cycle 6. The next slot is untracked and is issued in cycle 4, and because it does not go to the table it reaches the release queue first. Its frame leaves the tool port ahead of a frame that arrived earlier, and admission sees a due time go backwards. The former four-cycle operation had its result before the next issue, so the change opens this case, and D1 makes untracked slots frequent under repeat traffic.
      - major
