@@ -75,6 +75,7 @@ Coverage is 96.01 % of the RTL's lines against 90 %, all four Murphi models find
 - `pdctl`, the host program (`host/pdctl`), speaks the host protocol through libftdi's binding to the FIFO chip or through a co-simulation transport to the Verilator top level of A, B or the fallback. It keeps a bounded window of requests in flight, drains it after every command that leaves a device busy, and recovers from a lost response with a forced usb reset (design review B3 and B4). Its tests on a fake bridge and in co-simulation are listed in `runs/pdctl_cosim.md`, and `doc/bringup.rst` gives each bring-up step as a `pdctl` command.
 - The co-simulation of `pdctl` found two RTL faults, an engine reset that left the engine on the reset value of `W` and an admission backlog restarted twice after a long idle gap, and both are fixed with a top-level case each (Status).
 - `TX_HELD` (group 16, 0x1400 + 8n) counts the survivors met while a tool port is held for a transmit reset, so `ADMITTED + TX_HELD = TX_FRAMES + TX_RESET_DROP` is checked from the registers by the top-level checker, by `pdctl snapshot --check` and in every reset case.
+- The `ID` register's version field reads 1.1.0 (`0x010100`) in every image, so variant A reads 0x41010100.
 - New top-level cases in both variants: a receive clock lost while a snapshot command waits for its tap (`snapshot_mid_stop`), and a snapshot during a transmit PLL unlock with bit 6 set and the tx counters held (`snapshot_tx_unlock`).
 - The companion in the buddy bucket was built and measured but not adopted. Its table closes 3.8 to 9.4 MHz below release 1.0's out of context (`runs/ooc_table.md`), and its rates miss the bar of a tenth of release 1.0's (`runs/rates.md`):
 
