@@ -196,6 +196,29 @@ module table_tb;
     return -1;
   endfunction
 
+  function automatic int free_ways(input logic [LOC_W-1:0] l);
+    entry_t e;
+    int     n;
+    n = 0;
+    for (int w = 0; w < WAYS; w++) begin
+      e = model[{l[LOC_W-1:2], 2'(w)}];
+      n += (e.kind == KIND_EMPTY);
+    end
+    return n;
+  endfunction
+
+  // singles and chained primaries in the 8 ways of a bucket and its buddy
+  function automatic int pair_primaries(input logic [LOC_W-1:0] l);
+    entry_t e;
+    int     n;
+    n = 0;
+    for (int w = 0; w < 2 * WAYS; w++) begin
+      e = model[{l[LOC_W-1:3], l[2] ^ 1'(w / WAYS), 2'(w % WAYS)}];
+      n += (e.kind == KIND_SINGLE || e.kind == KIND_CHAINED);
+    end
+    return n;
+  endfunction
+
   function automatic result_t model_lookup(input logic [63:0] d, input logic [TAP_W-1:0] t,
                                            input logic [HANDLE_W-1:0] h, input logic [14:0] p, input int ready_at);
     result_t             r;
@@ -215,22 +238,20 @@ module table_tb;
           found = int'(loc_of(s, d[10*s +: 10], w));
       end
 
-    // a new digest goes to the least-loaded candidate bucket
+    // a new digest goes to the open candidate whose pair holds the fewest primaries
     if (found < 0) begin
-      best = 0;
-      best_count = WAYS + 1;
+      best = -1;
+      best_count = 0;
       for (int s = 0; s < SUBTABLES; s++) begin
-        count = 0;
-        for (int w = 0; w < WAYS; w++) begin
-          e = model[loc_of(s, d[10*s +: 10], w)];
-          count += (e.kind != KIND_EMPTY);
-        end
-        if (count < best_count) begin
+        if (free_way(loc_of(s, d[10*s +: 10], 0)) < 0)
+          continue;
+        count = pair_primaries(loc_of(s, d[10*s +: 10], 0));
+        if (best < 0 || count < best_count) begin
           best = s;
           best_count = count;
         end
       end
-      if (best_count == WAYS) begin
+      if (best < 0) begin
         r = append(1'b0, '0, h, ready_at, r);
         return r;
       end
@@ -252,13 +273,11 @@ module table_tb;
         return r;
       end
 
-      // the second live frame needs a companion in the primary's bucket or else its buddy
+      // the second live frame takes the bucket of the pair with more free ways, its own on a tie
       cloc = ploc;
-      way = free_way(ploc);
-      if (way < 0) begin
+      if (free_ways(buddy_of(ploc)) > free_ways(ploc))
         cloc = buddy_of(ploc);
-        way = free_way(cloc);
-      end
+      way = free_way(cloc);
       if (way < 0) begin
         untracked_companions++;
         r = append(1'b0, '0, h, ready_at, r);
@@ -846,6 +865,28 @@ module table_tb;
     end
   endtask
 
+  // DIGEST GROUPS
+  // Digests that share their four candidate buckets are placed round robin while the buddies
+  // hold no primary, so the k-th of a group lands in subtable k % 4 at way k / 4. A group of 16
+  // fills all four buckets, and way 0 of subtable sub then holds digest sub of the group. A
+  // bucket whose pair holds more primaries than another open candidate is filled last, so a
+  // digest is aimed at a bucket by giving it full buckets everywhere else.
+  logic [9:0] group_bucket [SUBTABLES];
+
+  function automatic logic [63:0] group_digest(input int sub, input logic [9:0] b, input int n);
+    logic [9:0] at [SUBTABLES];
+    for (int s = 0; s < SUBTABLES; s++)
+      at[s] = (s == sub) ? b : group_bucket[s];
+    return digest_on(at[0], at[1], at[2], at[3], 24'hb00000 + 24'(n));
+  endfunction
+
+  task automatic fill_group(input int sub, input logic [9:0] b, input int first, input int count);
+    for (int k = 0; k < count; k++) begin
+      lookup(group_digest(sub, b, first + k), 3'd0, record++);
+      expect_true(last.insert, $sformatf("group digest %0d inserted", first + k));
+    end
+  endtask
+
   // LATE WRITE MET IN OTHER BUCKETS
   // The writer's companion sits at way 2 of bucket 5 in subtable 0. One reader has its companion
   // at way 2 of bucket 5 in subtable 1, the other at way 2 of bucket 9 in subtable 0, so a late
@@ -869,6 +910,10 @@ module table_tb;
     chain_home[1] = loc_of(1, bucket_in(chain_digest[1], 1), 0);
     chain_home[2] = loc_of(0, bucket_in(chain_digest[2], 0), 0);
 
+    // full buckets that aim the buddy blockers below
+    group_bucket = '{10'h3a0, 10'h3a2, 10'h3a4, 10'h3a6};
+    fill_group(0, 10'h3a0, 200, 16);
+
     // primaries at way 0 and other digests at way 1
     for (int i = 0; i < 2; i++) begin
       lookup(chain_digest[i], 3'd0, record++);
@@ -888,6 +933,17 @@ module table_tb;
     lookup(d, 3'd0, record++);
     expect_true(last.insert && last.loc == loc_of(0, bucket_in(d, 0), 1),
                 $sformatf("filler of bucket 9 at %h", last.loc));
+
+    // Two ways of each buddy are taken, so a companion finds as many free ways at home as in the
+    // buddy and stays at way 2 of its own bucket.
+    for (int k = 0; k < 2; k++) begin
+      lookup(group_digest(0, 10'd4, 220 + k), 3'd0, record++);
+      expect_true(last.insert && last.loc == loc_of(0, 10'd4, k), $sformatf("blocker at %h", last.loc));
+      lookup(group_digest(1, 10'd4, 222 + k), 3'd0, record++);
+      expect_true(last.insert && last.loc == loc_of(1, 10'd4, k), $sformatf("blocker at %h", last.loc));
+      lookup(group_digest(0, 10'd8, 224 + k), 3'd0, record++);
+      expect_true(last.insert && last.loc == loc_of(0, 10'd8, k), $sformatf("blocker at %h", last.loc));
+    end
 
     // second frames put the companions at way 2, third frames make chains of three
     for (int k = 1; k < 3; k++)
@@ -964,25 +1020,6 @@ module table_tb;
   endtask
 
   // COMPANION IN THE BUDDY
-  // Digests that share their four candidate buckets are placed round robin, so the k-th of a
-  // group lands in subtable k % 4 at way k / 4. A group of sub + 13 fills the bucket of
-  // subtable sub, whose way 0 holds digest sub of the group.
-  logic [9:0] group_bucket [SUBTABLES];
-
-  function automatic logic [63:0] group_digest(input int sub, input logic [9:0] b, input int n);
-    logic [9:0] at [SUBTABLES];
-    for (int s = 0; s < SUBTABLES; s++)
-      at[s] = (s == sub) ? b : group_bucket[s];
-    return digest_on(at[0], at[1], at[2], at[3], 24'hb00000 + 24'(n));
-  endfunction
-
-  task automatic fill_group(input int sub, input logic [9:0] b, input int first, input int count);
-    for (int k = 0; k < count; k++) begin
-      lookup(group_digest(sub, b, first + k), 3'd0, record++);
-      expect_true(last.insert, $sformatf("group digest %0d inserted", first + k));
-    end
-  endtask
-
   task automatic expect_kinds(input logic [LOC_W-1:0] l, input logic [7:0] kinds, input string what);
     entry_t e;
     for (int w = 0; w < WAYS; w++) begin
@@ -1025,6 +1062,7 @@ module table_tb;
     lookup(p, 3'd0, record++);
     first_p = int'(last.slot);
     expect_true(last.insert && last.loc == loc_of(0, 10'h0c6, 3), "P fills way 3 of its bucket");
+    fill_group(0, 10'h0c6, 13, 3);
     q = group_digest(0, 10'h0c7, 20);
     lookup(q, 3'd0, record++);
     first_q = int'(last.slot);
@@ -1089,14 +1127,13 @@ module table_tb;
 
     new_case(start_errors);
     group_bucket = '{10'h000, 10'h111, 10'h112, 10'h113};
-    fill_group(0, 10'h2e1, 40, 13);
-    group_bucket = '{10'h000, 10'h121, 10'h122, 10'h123};
+    fill_group(0, 10'h2e1, 40, 16);
     p = group_digest(0, 10'h2e0, 0);
     home = loc_of(0, 10'h2e0, 0);
     lookup(p, 3'd0, record++);
     first_p = int'(last.slot);
     expect_true(last.insert && last.loc == home, "P at way 0");
-    fill_group(0, 10'h2e0, 1, 12);
+    fill_group(0, 10'h2e0, 1, 3);
     expect_kinds(home, 8'b01_01_01_01, "P's bucket full");
     expect_kinds(loc_of(0, 10'h2e1, 0), 8'b01_01_01_01, "buddy full");
 
@@ -1138,7 +1175,7 @@ module table_tb;
     group_bucket = '{10'h141, 10'h142, 10'h143, 10'h144};
     home  = loc_of(sub, b, 0);
     other = loc_of(sub, b ^ 10'd1, 0);
-    fill_group(sub, b, 0, sub + 13);
+    fill_group(sub, b, 0, 16);
     p = group_digest(sub, b, sub);
     q = group_digest(sub, b ^ 10'd1, 60);
     lookup(q, 3'd0, record++);
@@ -1239,6 +1276,225 @@ module table_tb;
     shown = 0;
     no_hold_without_late_write();
     end_case("no hold without a late write", start_errors);
+  endtask
+
+  // SPREAD RULE
+  // The sinks are four full buckets, one per subtable. A digest aimed at one bucket has the
+  // sinks as its other candidates, so it lands there whatever the pair counts are.
+  task automatic fill_sinks(input logic [9:0] first_bucket);
+    group_bucket = '{first_bucket, first_bucket + 10'd2, first_bucket + 10'd4, first_bucket + 10'd6};
+    fill_group(0, first_bucket, 300, 16);
+  endtask
+
+  task automatic put(input int sub, input logic [9:0] b, input int n, input int way);
+    lookup(group_digest(sub, b, n), 3'd0, record++);
+    expect_true(last.insert && last.loc == loc_of(sub, b, way), $sformatf("aimed digest %0d at %h", n, last.loc));
+  endtask
+
+  task automatic release_frames(input int count);
+    for (int k = 0; k < count; k++) begin
+      release_at(4);
+      wait_idle();
+    end
+  endtask
+
+  // Subtable 0 offers an empty bucket whose buddy holds 3 primaries, subtable 1 a bucket with 2
+  // primaries and an empty buddy. The pair count wins over the free ways.
+  task automatic spread_by_pair;
+    logic [63:0] d;
+    entry_t      e;
+    int          start_errors, first;
+
+    new_case(start_errors);
+    fill_sinks(10'h3a0);
+    for (int k = 0; k < 3; k++)
+      put(0, 10'h051, 400 + k, k);
+    for (int k = 0; k < 2; k++)
+      put(1, 10'h062, 410 + k, k);
+
+    d = digest_on(10'h050, 10'h062, 10'h3a4, 10'h3a6, 24'hc00001);
+    lookup(d, 3'd0, record++);
+    first = int'(last.slot);
+    expect_true(last.insert && last.loc == loc_of(1, 10'h062, 2), $sformatf("new digest at %h, not in the emptier bucket", last.loc));
+    read_entry(loc_of(1, 10'h062, 2), e);
+    expect_true(e.kind == KIND_SINGLE && e.tag == d[63:12] && e.newest == SLOT_W'(first), "debug read finds it at way 2");
+    expect_bucket_empty(loc_of(0, 10'h050, 0), "emptier bucket left alone");
+    lookup(d, 3'd1, record++);
+    expect_true(last.match && last.slot == SLOT_W'(first), "copy from tap 1 caught");
+
+    release_all();
+    expect_bucket_empty(loc_of(1, 10'h062, 0), "released");
+    end_case("placement by pair primaries", start_errors);
+  endtask
+
+  // The bucket of subtable 0 is full of two chained primaries and their companions, so its pair
+  // holds the fewest primaries. Subtable 1 offers one free way with 3 primaries in the pair and
+  // subtable 2 three free ways with 4 in the pair.
+  task automatic spread_skips_full;
+    logic [63:0] d;
+    int          start_errors, first;
+
+    new_case(start_errors);
+    fill_sinks(10'h3a0);
+    for (int k = 0; k < 3; k++)
+      put(0, 10'h071, 420 + k, k);
+    put(0, 10'h070, 430, 0);
+    put(0, 10'h070, 431, 1);
+
+    // the buddy has one free way, so both companions stay at home
+    lookup(group_digest(0, 10'h070, 430), 3'd0, record++);
+    lookup(group_digest(0, 10'h070, 431), 3'd0, record++);
+    expect_kinds(loc_of(0, 10'h070, 0), 8'b11_11_10_10, "home full of two chains");
+
+    // sinks and buddy released, the chains stay
+    release_frames(19);
+    expect_bucket_empty(loc_of(0, 10'h071, 0), "buddy released");
+    expect_kinds(loc_of(0, 10'h070, 0), 8'b11_11_10_10, "home still full");
+
+    fill_sinks(10'h3b0);
+    for (int k = 0; k < 3; k++)
+      put(1, 10'h082, 440 + k, k);
+    put(2, 10'h093, 450, 0);
+    for (int k = 0; k < 3; k++)
+      put(2, 10'h092, 451 + k, k);
+
+    d = digest_on(10'h070, 10'h082, 10'h093, 10'h3b6, 24'hc00002);
+    lookup(d, 3'd0, record++);
+    first = int'(last.slot);
+    expect_true(last.insert && last.loc == loc_of(1, 10'h082, 3), $sformatf("new digest at %h, not in the full bucket", last.loc));
+    expect_kinds(loc_of(0, 10'h070, 0), 8'b11_11_10_10, "full bucket unchanged");
+    lookup(d, 3'd2, record++);
+    expect_true(last.match && last.slot == SLOT_W'(first), "copy from tap 2 caught");
+
+    release_all();
+    expect_bucket_empty(loc_of(0, 10'h070, 0), "chains released");
+    expect_bucket_empty(loc_of(1, 10'h082, 0), "released");
+    end_case("full candidate never chosen", start_errors);
+  endtask
+
+  // Subtable 0 has 2 primaries in its bucket, subtable 1 has 2 in the buddy of an empty bucket.
+  task automatic spread_tie;
+    logic [63:0] d;
+    int          start_errors;
+
+    new_case(start_errors);
+    fill_sinks(10'h3a0);
+    put(0, 10'h0a4, 460, 0);
+    put(0, 10'h0a4, 461, 1);
+    put(1, 10'h0b5, 462, 0);
+    put(1, 10'h0b5, 463, 1);
+
+    d = digest_on(10'h0a4, 10'h0b4, 10'h3a4, 10'h3a6, 24'hc00003);
+    lookup(d, 3'd0, record++);
+    expect_true(last.insert && last.loc == loc_of(0, 10'h0a4, 2), $sformatf("tie goes to subtable 0, got %h", last.loc));
+    expect_bucket_empty(loc_of(1, 10'h0b4, 0), "bucket of subtable 1 left empty");
+    lookup(d, 3'd3, record++);
+    expect_true(last.match && last.loc == loc_of(0, 10'h0a4, 2), "copy from tap 3 caught");
+
+    release_all();
+    expect_bucket_empty(loc_of(0, 10'h0a4, 0), "released");
+    end_case("pair tie to the lowest subtable", start_errors);
+  endtask
+
+  // P at way 1 of bucket 0x0c4 with a filler at way 0 and an empty buddy. Its repeat on tap 0
+  // puts the companion at way 0 of the buddy although home still has two free ways.
+  task automatic companion_to_buddy(output int first, output int second);
+    logic [63:0] p;
+    entry_t      e, c;
+
+    fill_sinks(10'h3a0);
+    put(0, 10'h0c4, 470, 0);
+    put(0, 10'h0c4, 471, 1);
+    first = int'(last.slot);
+    p = group_digest(0, 10'h0c4, 471);
+    lookup(p, 3'd0, record++);
+    second = int'(last.slot);
+    expect_true(last.insert && last.loc == loc_of(0, 10'h0c4, 1), "repeat tracked by P");
+    read_entry(loc_of(0, 10'h0c4, 1), e);
+    expect_true(e.kind == KIND_CHAINED && e.newest == SLOT_W'(second) && e.low == 5'b00100,
+                $sformatf("P names its companion at way 0 of the buddy, low bits %b", e.low));
+    read_entry(loc_of(0, 10'h0c5, 0), c);
+    expect_true(c.kind == KIND_COMPANION && pointer(c, 0) == POINTER_NONE && pointer(c, 1) == {1'b0, SLOT_W'(first)},
+                "companion in way 0 of the buddy");
+    expect_kinds(loc_of(0, 10'h0c4, 0), 8'b00_00_10_01, "two ways still free at home");
+  endtask
+
+  task automatic spread_companion;
+    int start_errors, first, second;
+
+    new_case(start_errors);
+    companion_to_buddy(first, second);
+    lookup(group_digest(0, 10'h0c4, 471), 3'd1, record++);
+    expect_true(last.match && last.slot == SLOT_W'(first), "copy from tap 1 matches the first frame");
+    lookup(group_digest(0, 10'h0c4, 471), 3'd1, record++);
+    expect_true(last.match && last.slot == SLOT_W'(second), "second copy from tap 1 matches the repeat");
+
+    release_all();
+    expect_bucket_empty(loc_of(0, 10'h0c4, 0), "home released");
+    expect_bucket_empty(loc_of(0, 10'h0c5, 0), "buddy released");
+    end_case("companion to the emptier buddy", start_errors);
+  endtask
+
+  task automatic spread_equal_free;
+    entry_t e;
+    int     start_errors;
+
+    new_case(start_errors);
+    fill_sinks(10'h3a0);
+    put(0, 10'h0d4, 480, 0);
+    put(0, 10'h0d4, 481, 1);
+    put(0, 10'h0d5, 482, 0);
+    put(0, 10'h0d5, 483, 1);
+    lookup(group_digest(0, 10'h0d4, 481), 3'd0, record++);
+    expect_true(last.insert && last.loc == loc_of(0, 10'h0d4, 1), "repeat tracked by P");
+    read_entry(loc_of(0, 10'h0d4, 1), e);
+    expect_true(e.kind == KIND_CHAINED && e.low == 5'b00010,
+                $sformatf("P names its companion at way 2 of its own bucket, low bits %b", e.low));
+    expect_kinds(loc_of(0, 10'h0d4, 0), 8'b00_11_10_01, "companion at home");
+    expect_kinds(loc_of(0, 10'h0d5, 0), 8'b00_00_01_01, "buddy unchanged");
+
+    release_all();
+    expect_bucket_empty(loc_of(0, 10'h0d4, 0), "home released");
+    expect_bucket_empty(loc_of(0, 10'h0d5, 0), "buddy released");
+    end_case("equal free ways keep the companion home", start_errors);
+  endtask
+
+  // The release of P's first frame brings the chain down to the repeat and must empty the
+  // companion's way in the buddy.
+  task automatic spread_release;
+    entry_t e, c;
+    int     start_errors, first, second;
+
+    new_case(start_errors);
+    companion_to_buddy(first, second);
+    lookup(group_digest(0, 10'h0c4, 471), 3'd1, record++);
+    expect_true(last.match && last.slot == SLOT_W'(first), "copy from tap 1 matches the first frame");
+
+    release_frames(17);
+    release_at(4);
+    wait_idle();
+    expect_true(last.kind == OP_RELEASE && last.slot == SLOT_W'(first), "first frame released");
+    read_entry(loc_of(0, 10'h0c5, 0), c);
+    expect_true(c.kind == KIND_EMPTY, "companion's way in the buddy freed");
+    read_entry(loc_of(0, 10'h0c4, 1), e);
+    expect_true(e.kind == KIND_SINGLE && e.newest == SLOT_W'(second) && e.low == 5'b00001,
+                $sformatf("P single on the repeat with tap 0, low bits %b", e.low));
+    lookup(group_digest(0, 10'h0c4, 471), 3'd2, record++);
+    expect_true(last.match && last.slot == SLOT_W'(second), "copy from tap 2 matches the repeat");
+
+    release_all();
+    expect_bucket_empty(loc_of(0, 10'h0c4, 0), "home released");
+    expect_bucket_empty(loc_of(0, 10'h0c5, 0), "buddy released");
+    end_case("release of a chain of two from the buddy", start_errors);
+  endtask
+
+  task automatic spread_cases;
+    spread_by_pair();
+    spread_skips_full();
+    spread_tie();
+    spread_companion();
+    spread_equal_free();
+    spread_release();
   endtask
 
   // RANDOM MIX
@@ -1357,6 +1613,7 @@ module table_tb;
     end
     buddy_cases();
     if (!BUDDY_ONLY) begin
+      spread_cases();
       sweep(1'b0);
       random_mix(RANDOM_OPS / 2, 1'b0);
       sweep(1'b0);
