@@ -39,3 +39,4 @@ cases:
 
 rates:
 	$(MODEL_PY) -m pdmodel rates
+MODEL_CASES += A:spread_placement B:spread_placement A:spread_companion B:spread_companion

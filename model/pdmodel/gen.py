@@ -1826,6 +1826,148 @@ def buddy_race(b, rng):
         raise ValueError("the model's untracked counts and buddy companions are %s" % (untracked_steps(b),))
 
 
+# SPREAD RULE
+
+def aimed_frames(rng, buckets, count=1):
+    """count minimum frames whose candidate buckets in subtables 0 to 3 are buckets. The digest
+    is affine in the fed bits, so the last 8 body bytes of a random frame are solved for digest
+    bits 39:0 over GF(2), and colliding_frames then varies the high bits."""
+    want = sum(bucket << (10 * subtable) for subtable, bucket in enumerate(buckets))
+    low = (1 << 40) - 1
+    while True:
+        frame = random_packet(rng, length=64).frame()
+        body = bytearray(frame[:-4])
+        offsets = range(len(body) - 8, len(body))
+        base = digest(bytes(body) + fcs32(body))
+        basis = {}
+        for j, offset in enumerate(offsets):
+            for bit in range(8):
+                body[offset] ^= 1 << bit
+                value, combo = (digest(bytes(body) + fcs32(body)) ^ base) & low, 1 << (8 * j + bit)
+                body[offset] ^= 1 << bit
+                while value:
+                    pivot = value.bit_length() - 1
+                    if pivot not in basis:
+                        basis[pivot] = (value, combo)
+                        break
+                    value ^= basis[pivot][0]
+                    combo ^= basis[pivot][1]
+        target, combo = (want ^ base) & low, 0
+        while target and target.bit_length() - 1 in basis:
+            value, part = basis[target.bit_length() - 1]
+            target ^= value
+            combo ^= part
+        if target:
+            continue
+        for j in range(64):
+            if combo >> j & 1:
+                body[offsets[j // 8]] ^= 1 << (j % 8)
+        data = bytes(body) + fcs32(body)
+        if digest(data) & low != want:
+            raise ValueError("aimed frame misses its buckets")
+        return colliding_frames(data, count)
+
+
+def fresh_bucket(rng, used, subtable):
+    """A bucket of subtable whose pair is not in used, which it extends."""
+    while True:
+        bucket = rng.randrange(1024)
+        if (subtable, bucket >> 1) not in used:
+            used.add((subtable, bucket >> 1))
+            return bucket
+
+
+def spread_placement(b, rng):
+    """A new digest goes to the candidate whose pair holds the fewest primaries. A sink group
+    fills one bucket in each subtable, and frames aimed past the sinks put three primaries in the
+    buddy of an empty bucket A of subtable 0 and two in bucket B of subtable 1. The new digest D,
+    with A and B as candidates and full sinks in subtables 2 and 3, goes to way 2 of B, although
+    A has no valid way. Debug reads show both buckets, and copies of D on two other taps are
+    caught."""
+    used = set()
+    sinks = fresh_group(rng, 16, used)
+    sink = [bucket_of(sinks[0], subtable) for subtable in range(4)]
+    bucket_a, bucket_b = fresh_bucket(rng, used, 0), fresh_bucket(rng, used, 1)
+    owners = [b.taps[k % len(b.taps)] for k in range(16)]
+    b.comment(T0, "16 frames sharing digest bits 39:0 fill buckets %s of subtables 0 to 3" % sink)
+    t = fill_group(b, T0, sinks, owners)[-1] + 2_000
+
+    buddy_frames = aimed_frames(rng, [bucket_a ^ 1] + sink[1:], 3)
+    b.comment(t, "three digests in subtable 0 bucket %d, the buddy of bucket %d" % (bucket_a ^ 1, bucket_a))
+    t = fill_group(b, t, buddy_frames, owners[1:4])[-1] + 1_000
+    home_frames = aimed_frames(rng, [sink[0], bucket_b] + sink[2:], 2)
+    b.comment(t, "two digests in subtable 1 bucket %d" % bucket_b)
+    t = fill_group(b, t, home_frames, owners[2:4])[-1] + 1_000
+
+    new = aimed_frames(rng, [bucket_a, bucket_b] + sink[2:])[0]
+    source = b.taps[0]
+    b.comment(t, "D on tap %d: bucket %d is empty but its pair holds 3 primaries, bucket %d holds 2" % (source, bucket_a, bucket_b))
+    start, _ = b.frame(t, source, new)
+
+    t = start + 20_000
+    entries = model_table(b, t)
+    if primary_location(entries, new) != (1, bucket_b) or (1, bucket_b, 2) not in entries:
+        raise ValueError("the model does not place D at way 2 of subtable 1 bucket %d" % bucket_b)
+    b.comment(t, "subtable 1 bucket %d holds D at way 2, subtable 0 bucket %d stays empty" % (bucket_b, bucket_a))
+    bucket_reads(b, t, 1, bucket_b, entries)
+    bucket_reads(b, t + 20_000, 0, bucket_a, entries)
+
+    t += 45_000
+    b.comment(t, "copies of D on two other taps")
+    for tap in other_taps(b, source)[:2]:
+        start, _ = b.frame(t, tap, new)
+        t = start + 2_000
+    if untracked_steps(b) != (0, 0, 0):
+        raise ValueError("the model leaves frames untracked: %s" % (untracked_steps(b),))
+
+
+def spread_companion(b, rng):
+    """A repeat of P on its own tap takes a companion in the emptier bucket of the pair. P alone
+    sits at way 0 of its bucket, which still has three free ways, and the companion goes to way 0
+    of the empty buddy. Debug reads show both buckets, copies on another tap match the first frame
+    and then the repeat, and the release of the first frame frees the companion in the buddy
+    before the repeat's own release empties the pair."""
+    used = set()
+    buckets = [fresh_bucket(rng, used, subtable) for subtable in range(4)]
+    data = aimed_frames(rng, buckets)[0]
+    source, copier = b.taps[1], b.taps[2]
+    home = buckets[0]
+    b.comment(T0, "P on tap %d at way 0 of subtable 0 bucket %d" % (source, home))
+    first, _ = b.frame(T0, source, data)
+    t = first + 100_000
+    b.comment(t, "P again on tap %d: its companion goes to the empty buddy, bucket %d" % (source, home ^ 1))
+    second, _ = b.frame(t, source, data)
+
+    t = second + 30_000
+    entries = model_table(b, t)
+    if (0, home ^ 1, 0) not in entries or entries[(0, home ^ 1, 0)] >> 70 != 3:
+        raise ValueError("the model does not put P's companion at way 0 of bucket %d" % (home ^ 1))
+    b.comment(t, "the buddy holds the companion at way 0, P's bucket the chained primary")
+    bucket_reads(b, t, 0, home ^ 1, entries)
+    bucket_reads(b, t + 20_000, 0, home, entries)
+
+    t += 50_000
+    b.comment(t, "two copies on tap %d, of the first frame and of the repeat" % copier)
+    for _ in range(2):
+        start, _ = b.frame(t, copier, data)
+        t = start + 10_000
+
+    t = first + W_NS + 30_000
+    b.comment(t, "after the first frame's release: the buddy is empty and P single")
+    entries = model_table(b, t)
+    bucket_reads(b, t, 0, home ^ 1, entries)
+    bucket_reads(b, t + 20_000, 0, home, entries)
+
+    empty = second + W_NS + 30_000
+    b.comment(empty, "after the repeat's release both buckets are empty")
+    entries = model_table(b, empty)
+    bucket_reads(b, empty, 0, home ^ 1, entries)
+    bucket_reads(b, empty + 20_000, 0, home, entries)
+    b.read(empty + 41_000, regs.STATUS, (1 << 17, 1 << 17))
+    if untracked_steps(b) != (0, 0, 1):
+        raise ValueError("the model does not place one companion in a buddy: %s" % (untracked_steps(b),))
+
+
 # DIGEST-MASK EXTENSION
 
 EXCLUDE_TAG_IDENT = 0x1F             # the three defaults plus the outer tag and IPv4 identification
@@ -2001,6 +2143,8 @@ SCENARIOS = {
     "buddy_companion": buddy_companion,
     "buddy_full": buddy_full,
     "buddy_race": buddy_race,
+    "spread_placement": spread_placement,
+    "spread_companion": spread_companion,
     "vlan_id_skip": vlan_id_skip,
     "vlan_id_skip_off": vlan_id_skip_off,
 }
