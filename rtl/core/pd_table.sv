@@ -53,6 +53,35 @@ module pd_table
     return (t < 5) ? p[3*t +: 3] : 3'd0;
   endfunction
 
+  // Counts are kept as thermometer codes (bit k: at least k), so that no adder or carry chain
+  // is built and each compare is a few LUTs.
+  function automatic logic [4:1] tally(input logic [3:0] b);
+    tally[1] = |b;
+    tally[2] = b[0] && (b[1] || b[2] || b[3]) || b[1] && (b[2] || b[3]) || b[2] && b[3];
+    tally[3] = b[0] && b[1] && (b[2] || b[3]) || b[2] && b[3] && (b[0] || b[1]);
+    tally[4] = &b;
+  endfunction
+
+  function automatic logic [8:1] add_tallies(input logic [4:1] a, input logic [4:1] b);
+    logic [4:0] a0, b0;
+    a0 = {a, 1'b1};
+    b0 = {b, 1'b1};
+    add_tallies = '0;
+    for (int k = 1; k <= 8; k++)
+      for (int i = 0; i <= 4; i++)
+        if (k - i >= 0 && k - i <= 4)
+          add_tallies[k] = add_tallies[k] || a0[i] && b0[k - i];
+  endfunction
+
+  // a below b
+  function automatic logic fewer(input logic [8:1] a, input logic [8:1] b);
+    return |(b & ~a);
+  endfunction
+
+  function automatic logic fewer4(input logic [4:1] a, input logic [4:1] b);
+    return |(b & ~a);
+  endfunction
+
   // SCHEDULE
   // The operation is registered as it is accepted, so the table RAM addresses come from
   // registers: the cycle after the accept is cycle 0.
@@ -60,8 +89,8 @@ module pd_table
   // a release.
   // Cycle 1 registers the 32 ways with the tag compared in pairs on the 16 of the buckets, and
   // the position of every way's companion as a one-hot of eight.
-  // Cycle 2 finds the primary and its companion in every subtable and takes a late write
-  // forwarded from the operation before.
+  // Cycle 2 finds the primary and its companion in every subtable, takes a late write
+  // forwarded from the operation before, and places a new digest and a new companion.
   // Cycle 3 picks the subtable, writes the primary on port A and the companion on port B,
   // and reads or writes the frame RAM.
   // Cycle 4 registers the frame RAM data, cycle 5 ranks a variant B copy and builds a late
@@ -332,6 +361,9 @@ module pd_table
   logic [2*N-1:0]   forward [S];          // way of the bucket or buddy that takes late_word
   logic [2*N-1:0]   forward_now [S];
   logic [7:0]       outranks;             // rank(tap) > rank(k), indexed by the held tap k
+  logic             own_primary [S][N], buddy_primary [S][N];   // kind 01 or 10
+  logic             own_empty [S][N], buddy_empty [S][N];
+  logic             own_roomier [S][N], buddy_roomier [S][N];   // free in one bucket of the pair only
 
   for (genvar s = 0; s < S; s++) begin : g_read
     // the tag where it sits in an entry, one copy per slice column
@@ -356,11 +388,12 @@ module pd_table
       near_lookup <= (in_kind == OP_LOOKUP);
 
     for (genvar w = 0; w < N; w++) begin : g_way
-      entry_t           e;
+      entry_t           e, m;
       logic [TERMS-1:0] t;
 
       // No pair straddles two RAMs, because the tag starts at bit 18.
       assign e = ram_q[s][w];
+      assign m = buddy_q[s][w];
       for (genvar j = 0; j < PAIRS; j++) begin : g_pair
         localparam int BIT = 18 + 2 * j;
         assign t[j] = (e.tag[2*j +: 2] == near_probe[BIT / 18][BIT % 18 +: 2]);
@@ -372,6 +405,14 @@ module pd_table
         way[s][w]       <= e;
         buddy_way[s][w] <= buddy_q[s][w];
         terms[s][w]     <= t;
+
+        // kind bits of both ports of one RAM, for the placement and the companion's bucket
+        own_primary[s][w]   <= e.kind[1] ^ e.kind[0];
+        buddy_primary[s][w] <= m.kind[1] ^ m.kind[0];
+        own_empty[s][w]     <= (e.kind == KIND_EMPTY);
+        buddy_empty[s][w]   <= (m.kind == KIND_EMPTY);
+        own_roomier[s][w]   <= (e.kind == KIND_EMPTY) && (m.kind != KIND_EMPTY);
+        buddy_roomier[s][w] <= (m.kind == KIND_EMPTY) && (e.kind != KIND_EMPTY);
         // A companion is never in its primary's own way, so that position is left out.
         for (int c = 0; c < 2 * N; c++) begin
           points[s][w][c]     <= (e.low[2:0] == 3'(c)) && c != w;
@@ -459,12 +500,15 @@ module pd_table
   logic [S-1:0]      prim_late_q;         // the hit way is the late word's way
   logic [SLOT_W-1:0] pointed_own_q [S], pointed_buddy_q [S];  // slot that the tap's pointer names, as an OR
   logic              any_hit_q, full_q;
-  logic [N:1]        fill [S];            // fill[k]: at least k ways valid
+  logic [2*N:1]      crowd [S];           // crowd[k]: at least k primaries in the pair
+  logic [S-1:0]      open;                // the bucket has a free way
   logic [S-1:0]      hit_any;
 
   for (genvar s = 0; s < S; s++) begin : g_find
     logic [N-1:0]      valid, single_way, chained_way, tap_in_way, free_way, newest_is_lx, late_points;
-    logic [N-1:0]      buddy_valid, buddy_free;
+    logic [N-1:0]      buddy_valid, buddy_free, second_way;
+    logic [N-1:0]      primaries, buddy_primaries, roomier, buddy_roomier_way;
+    logic              buddy_more;        // the buddy has more free ways than the bucket
     logic [2*N-1:0]    spare;             // a second frame's companion way, one-hot
     logic [2*N-1:0]    none;
     logic [2*N-1:0]    b_way [N];         // companion write of this way as the primary
@@ -496,6 +540,7 @@ module pd_table
     // compare tree and ORed over the ways. Two primaries with one tag never share a bucket,
     // because a lookup that finds one never inserts another, so no way priority is needed.
     (* keep *) logic [N-1:0] hits, hit_single, hit_chained, hit_tap_in, hit_last_two, hit_late, late_raw;
+    (* keep *) logic [N-1:0] hit_second;
     (* keep *) logic [2*N-1:0] hit_raw [N], hit_b [N];
     (* keep *) logic [2*N-1:0] raw_way, b_pick;
     entry_t                  comp_own, comp_buddy;
@@ -539,12 +584,11 @@ module pd_table
     // BUCKET WAYS AS THE PRIMARY
     for (genvar w = 0; w < N; w++) begin : g_way
       /* verilator lint_off UNUSEDSIGNAL */
-      entry_t     stored, mate;           // kinds, low bits and newest slot only
+      entry_t     stored;                 // kinds, low bits and newest slot only
       /* verilator lint_on UNUSEDSIGNAL */
       (* keep *) logic [2:0] partial;     // the tag compare of slices 1 to 3, nine terms each
 
       assign stored        = way[s][w];
-      assign mate          = buddy_way[s][w];
       assign partial_of[w] = partial;
       for (genvar k = 0; k < 3; k++) begin : g_partial
         (* keep *) logic [1:0] quad;
@@ -553,17 +597,21 @@ module pd_table
         assign quad[1]    = &terms[s][w][9*k + 4 +: 4];
         assign partial[k] = &quad && terms[s][w][9*k + 8];
       end
-      assign valid[w]       = (stored.kind != KIND_EMPTY);
+      assign valid[w]       = !own_empty[s][w];
       assign single_way[w]  = (stored.kind == KIND_SINGLE);
       assign chained_way[w] = (stored.kind == KIND_CHAINED);
       assign tap_in_way[w]  = |(stored.low & tap_bit_sub[s]);
       assign free_way[w]    = !valid[w] && &(valid | ~N'((1 << w) - 1));
       assign late_points[w] = |(points[s][w] & forward[s]);
-      assign b_way[w]       = ((lookup_sub[s] || expire_sub[s]) && chained_way[w]) ? points[s][w]
-                              : (lookup_sub[s] && single_way[w] && tap_in_way[w]) ? spare & ~(2*N)'(1 << w) : '0;
+      assign b_way[w]       = ((lookup_sub[s] || expire_sub[s]) && chained_way[w]) ? points[s][w] : '0;
       assign b_far[w]       = |b_way[w][2*N-1:N];
+      assign second_way[w]  = lookup_sub[s] && single_way[w] && tap_in_way[w];
 
-      assign buddy_valid[w] = (mate.kind != KIND_EMPTY);
+      assign buddy_valid[w] = !buddy_empty[s][w];
+      assign primaries[w]         = own_primary[s][w];
+      assign buddy_primaries[w]   = buddy_primary[s][w];
+      assign roomier[w]           = own_roomier[s][w];
+      assign buddy_roomier_way[w] = buddy_roomier[s][w];
       assign buddy_free[w]  = !buddy_valid[w] && &(buddy_valid | ~N'((1 << w) - 1));
 
       assign newest_is_lx[w] = (stored.newest == lx_sub[s]);
@@ -585,22 +633,28 @@ module pd_table
       assign hit_last_two[w] = (&partial || loc_bit[N*s+w]) && newest_is_lx[w];
       assign hit_late[w]     = (&partial || loc_bit[N*s+w]) && forward[s][w];
       assign late_raw[w]     = (&partial || loc_bit[N*s+w]) && late_points[w];
+      assign hit_second[w]   = (&partial || loc_bit[N*s+w]) && second_way[w];
       for (genvar c = 0; c < 2 * N; c++) begin : g_companion
         assign hit_raw[w][c]    = (&partial || loc_bit[N*s+w]) && raw_points[s][w][c];
         assign hit_b[w][c]      = (&partial || loc_bit[N*s+w]) && b_way[w][c];
       end
     end
 
-    // lowest free way of the bucket, else of the buddy
-    assign spare = (free_way != '0) ? {N'(0), free_way} : {buddy_free, N'(0)};
+    // NEW COMPANION WAY
+    // Lowest free way of the bucket of the pair with more free ways, the primary's on a tie.
+    // The ways free in one bucket only decide it, from bits registered in cycle 1.
+    assign buddy_more = fewer4(tally(roomier), tally(buddy_roomier_way));
+    assign spare      = buddy_more ? {buddy_free, N'(0)} : {N'(0), free_way};
 
     // COMPANION SELECT
+    // A second frame's spare way joins in the last level, so the placement logic stays off the
+    // compare-to-companion path.
     for (genvar c = 0; c < 2 * N; c++) begin : g_select
       assign raw_way[c]  = |{hit_raw[0][c], hit_raw[1][c], hit_raw[2][c], hit_raw[3][c]};
-      assign b_pick[c]   = |{hit_b[0][c], hit_b[1][c], hit_b[2][c], hit_b[3][c]};
+      assign b_pick[c]   = |{hit_b[0][c], hit_b[1][c], hit_b[2][c], hit_b[3][c]} || (|hit_second) && spare[c];
     end
     // from each way's own flag, so the port B address bit waits for the hit alone
-    assign b_buddy[s] = |(hits & b_far);
+    assign b_buddy[s] = |(hits & b_far) || (|hit_second) && buddy_more;
 
     for (genvar h = 0; h < 4; h++) begin : g_part
       assign at_x_part[h] = (raw_way[2*h] ? at_x[2*h] : '0) | (raw_way[2*h+1] ? at_x[2*h+1] : '0);
@@ -655,12 +709,8 @@ module pd_table
     assign none_low     = hits[0] && comp_none[0] || hits[1] && comp_none[1];
     assign none_high    = hits[2] && comp_none[2] || hits[3] && comp_none[3];
 
-    // sums of products, so that each bit stays one LUT
-    assign fill[s][1] = |valid;
-    assign fill[s][2] = valid[0] && (valid[1] || valid[2] || valid[3]) || valid[1] && (valid[2] || valid[3])
-                        || valid[2] && valid[3];
-    assign fill[s][3] = valid[0] && valid[1] && (valid[2] || valid[3]) || valid[2] && valid[3] && (valid[0] || valid[1]);
-    assign fill[s][4] = &valid;
+    assign open[s]    = !(&valid);
+    assign crowd[s]   = add_tallies(tally(primaries), tally(buddy_primaries));
     assign hit_any[s] = |hits;
 
     // Loaded every cycle and used only in cycle 3
@@ -674,9 +724,9 @@ module pd_table
       raw_way_q[s]    <= raw_way;
       comp_late_q[s]  <= comp_late;
       free_way_q[s]   <= free_way;
-      spare_low_q[s]  <= (free_way != '0) ? {1'b0, index_of(free_way)} : {1'b1, index_of(buddy_free)};
+      spare_low_q[s]  <= buddy_more ? {1'b1, index_of(buddy_free)} : {1'b0, index_of(free_way)};
       hit_q[s]        <= |hits;
-      free_q[s]       <= !fill[s][N] || !(&buddy_valid);
+      free_q[s]       <= open[s] || !(&buddy_valid);
       single_q[s]     <= |hit_single;
       chained_q[s]    <= |hit_chained;
       tap_in_q[s]     <= |hit_tap_in;
@@ -689,7 +739,7 @@ module pd_table
       // how cycle 3 rebuilds the primary, one-hot except for the fields they keep
       new_digest_q[s]   <= lookup_sub[s] && !(|hits);
       match_one_q[s]    <= lookup_sub[s] && (|hit_single) && !(|hit_tap_in);
-      second_q[s]       <= lookup_sub[s] && (|hit_single) && (|hit_tap_in) && (!fill[s][N] || !(&buddy_valid));
+      second_q[s]       <= lookup_sub[s] && (|hit_single) && (|hit_tap_in) && (open[s] || !(&buddy_valid));
       empty_q[s]        <= expire_sub[s] && (|hit_single);
       last_two_sel_q[s] <= expire_sub[s] && (|hit_chained) && (|hit_last_two);
       pointed_own_q[s]   <= pointed_own;
@@ -710,21 +760,19 @@ module pd_table
     end
   end
 
-  // least loaded bucket for a new digest, ties to the lowest subtable
-  function automatic logic fewer(input logic [N:1] a, input logic [N:1] b);
-    return |(b & ~a);
-  endfunction
-
+  // PLACEMENT OF A NEW DIGEST
+  // The open candidate whose pair holds the fewest primaries, ties to the lowest subtable.
+  // A full candidate never beats another, whatever its pair holds.
   for (genvar s = 0; s < S; s++) begin : g_insert
     logic [S-1:0] beats;
 
     for (genvar t = 0; t < S; t++) begin : g_against
       if (t < s) begin : g_lower
-        assign beats[t] = fewer(fill[s], fill[t]);
+        assign beats[t] = !open[t] || fewer(crowd[s], crowd[t]);
       end else if (t > s) begin : g_higher
-        assign beats[t] = !fewer(fill[t], fill[s]);
+        assign beats[t] = !open[t] || !fewer(crowd[t], crowd[s]);
       end else begin : g_self
-        assign beats[t] = 1'b1;
+        assign beats[t] = open[s];
       end
     end
 
@@ -734,7 +782,7 @@ module pd_table
 
   always_ff @(posedge clk) begin
     any_hit_q <= |hit_any;
-    full_q    <= &{fill[0][N], fill[1][N], fill[2][N], fill[3][N]};
+    full_q    <= !(|open);
   end
 
   // CYCLE 3: DECIDE AND WRITE
