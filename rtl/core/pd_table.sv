@@ -403,7 +403,7 @@ module pd_table
       // Loaded every cycle and used only in cycle 2, so the data path needs no clock enable.
       always_ff @(posedge clk) begin
         way[s][w]       <= e;
-        buddy_way[s][w] <= buddy_q[s][w];
+        buddy_way[s][w] <= {KIND_EMPTY, buddy_q[s][w][ENTRY_W-3:0]};   // kind from buddy_empty
         terms[s][w]     <= t;
 
         // kind bits of both ports of one RAM, for the placement and the companion's bucket
@@ -907,7 +907,8 @@ module pd_table
       assign moved    = (to_y ? y_sub[s] : '0) | (to_first ? p.newest : '0) | (keep ? old[SLOT_W-1:0] : '0);
       assign next_pointer[u] = to_lx ? {1'b0, lx_sub[s]} : {to_none || keep && old[SLOT_W], moved};
     end
-    assign companion = {(lookup_sub[s] && single_q[s]) ? KIND_COMPANION : clear ? KIND_EMPTY : c.kind,
+    // A chained primary's companion is always of kind 11, so its kind is never selected.
+    assign companion = {clear ? KIND_EMPTY : KIND_COMPANION,
                         next_pointer[4], next_pointer[3], next_pointer[2], next_pointer[1], next_pointer[0]};
 
     assign a_data[s] = late_now ? late_word : (sweep_sub[s] ? '0 : primary);
@@ -1049,7 +1050,8 @@ module pd_table
   // CYCLE 5: RANK AND LATE WORD
   always_ff @(posedge clk)
     if (stage[5] && late) begin
-      late_word <= late_base;
+      late_word      <= late_base;
+      late_word.kind <= KIND_COMPANION;
       for (int u = 0; u < MAX_TAPS; u++)
         if (3'(u) == carry.tap)
           late_word[POINTER_W*u +: POINTER_W] <= {1'b0, following};
