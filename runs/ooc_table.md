@@ -4,7 +4,7 @@ We time `pd_table` alone in both variants with `make ooc-table`. Synthesis is `s
 
 ## Spread rule
 
-The table now follows the spread rule of the specification ("Pending table", Lookup steps 2 and 4). A new digest goes to the candidate bucket with a free way whose pair holds the fewest primaries, and a new companion goes to the bucket of the pair with more free ways. The schedule, forwarding and hold are those of the buddy-bucket table below, and only cycles 1 and 2 changed:
+The spread table was built and measured, and it was not adopted, because it closes out of context 7 to 14 MHz below release 1.0's table on the same seeds. It follows the spread rule ("Pending table", Lookup steps 2 and 4, as the specification states it at commit dbf2f36). A new digest goes to the candidate bucket with a free way whose pair holds the fewest primaries, and a new companion goes to the bucket of the pair with more free ways. The schedule, forwarding and hold are those of the buddy-bucket table below, and only cycles 1 and 2 changed:
 
 - Cycle 1 registers, for each way of the bucket and of the buddy, whether it holds a primary and whether it is empty, and whether it is free in one bucket of the pair only. Each of these bits is one LUT from the kind bits of the two ports of one RAM.
 - Cycle 2 counts the primaries of each pair and the ways free on each side as thermometer codes, so that synthesis builds no adder, and compares the candidates beside the tag compare. The count enters `chosen_q` in its last LUT.
@@ -41,15 +41,15 @@ B seed 2: the same path as B seed 1                                             
 B seed 3: terms[1] -> quad -> partial -> hits -> near_hits -> comp_buddy (3) -> comp_buddy_q[1]      7 LUTs, 8.67 ns, 7.02 ns routing
 ```
 
-The path of A seed 2 shows that synthesis does not keep the thermometer structure: from the cycle 1 flags to `chosen_q` it took 8 LUTs, against about 6 for a sum of two tallies, a compare and the join. A registered copy of each subtable's count for every other subtable would not help, because the counts are only known in cycle 2. A `keep` on the tallies and on the compare of each pair of subtables is the next step to try.
+The path of A seed 2 shows that synthesis does not keep the thermometer structure: from the cycle 1 flags to `chosen_q` it took 8 LUTs, against about 6 for a sum of two tallies, a compare and the join. A `keep` on the tallies and on the compare of each pair of subtables is the next step to try.
 
 The spread table therefore does not close out of context as well as release 1.0 and is not adopted for the full-device runs. `make ooc-table` fails on it, as on f8a599d. The loss is the buddy-bucket table's own, in the routing of the cycle 2 selects, and the rule adds little to it. Not tried: registering the tap's pointer of each buddy way in parts per RAM in cycle 1, and a second copy of the hit for the buddy half of each slice column.
 
 ### Simulation
 
-`make unit-table` fails on both commits, because `table_tb` still checks against the buddy rule. With that reference every operation after the first differing placement is compared with a different table, so its error counts (5,933 in A and 5,975 in B under Icarus, 4,000 random operations) say nothing about the RTL. To judge the differences we ran a copy of `table_tb` outside the repository whose reference places a new digest and a companion by the spread rule, and changed nothing else. On f13e939 it passed the random mix with no result or entry mismatch, 59,688 and 59,691 results in A and B under Verilator (40,000 random operations, 1,043 and 925 companions in the buddy, 6 operations held after a late writer) and 23,398 and 23,389 under Icarus (4,000). Its only errors were in the three directed cases written for the buddy rule (companion in the buddy, both buckets full, late write into the buddy), which expect a companion in the primary's bucket while that bucket has a free way. On d4f00d9 the copy gave the same counts under Icarus. The Verilator runs were not repeated there.
+As first run, `make unit-table` failed on both commits, because `table_tb` still checked against the buddy rule. With that reference every operation after the first differing placement is compared with a different table, so its error counts (5,933 in A and 5,975 in B under Icarus, 4,000 random operations) say nothing about the RTL. To judge the differences we ran a copy of `table_tb` outside the repository whose reference places a new digest and a companion by the spread rule, and changed nothing else. On f13e939 it passed the random mix with no result or entry mismatch, 59,688 and 59,691 results in A and B under Verilator (40,000 random operations, 1,043 and 925 companions in the buddy, 6 operations held after a late writer) and 23,398 and 23,389 under Icarus (4,000). Its only errors were in the three directed cases written for the buddy rule (companion in the buddy, both buckets full, late write into the buddy), which expect a companion in the primary's bucket while that bucket has a free way. On d4f00d9 the copy gave the same counts under Icarus. The Verilator runs were not repeated there.
 
-`make unit-table-planted` fails on both commits. Its fault (no hold after a late writer) is no longer caught by the repository's `table_tb`, whose directed buddy cases were written for the buddy rule, and the run reports no port conflict. With the spread reference copy the same fault gives 3 table RAM port conflicts. `make pack-B` passes on f13e939 (full design 25,822 LUT4 and 134 DP16KD in Yosys). The top-level cases and `make ooc-core` were not run on the spread table.
+`make unit-table-planted` failed in the same way. Its fault (no hold after a late writer) was no longer caught by the old `table_tb`, whose directed buddy cases were written for the buddy rule. With the spread reference copy the same fault gives 3 table RAM port conflicts. The repository's `table_tb` was then rewritten for the spread rule from the specification (commit 69c36f6, `runs/spread_tests.md`), and `make unit-table unit-table-planted` passes with it on f13e939 (merge d2a64be) in both simulators and variants, the planted fault caught. `make pack-B` passes on f13e939 (full design 25,822 LUT4 and 134 DP16KD in Yosys). The top-level cases and `make ooc-core` were not run on the spread table.
 
 ## Companion in the buddy bucket
 
