@@ -45,6 +45,19 @@ The path of A seed 2 shows that synthesis does not keep the thermometer structur
 
 The spread table therefore does not close out of context as well as release 1.0 and is not adopted for the full-device runs. `make ooc-table` fails on it, as on f8a599d. The loss is the buddy-bucket table's own, in the routing of the cycle 2 selects, and the rule adds little to it. Not tried: registering the tap's pointer of each buddy way in parts per RAM in cycle 1, and a second copy of the hit for the buddy half of each slice column.
 
+### Full device, for information
+
+To learn what the loss costs on the full device, we placed and routed f13e939 on seeds 1 and 2 of both variants (`make build/release/A-1.log ...`, `make release-pnr`'s rule, four runs side by side with other work on the machine, 77 minutes). `scripts/pnr_summary.py` reports every clock met, hold included, on all four.
+
+| Run | core (93.75) | sram (150) | tx (125) | rx, lowest (125) | usb (60) |
+| --- | --- | --- | --- | --- | --- |
+| A seed 1 | 100.65 | 161.89 | 176.99 | 161.81 | 157.41 |
+| A seed 2 | 99.49 | 167.17 | 182.02 | 159.59 | 168.27 |
+| B seed 1 | 104.23 | 166.44 | 160.13 | 144.20 | 170.42 |
+| B seed 2 | 101.43 | 165.23 | 158.91 | 151.70 | 171.00 |
+
+Release 1.0's table gave core 104.10 to 111.46 MHz in A and 104.13 to 111.76 in B on seeds 1 to 4 of its release run, so the spread table costs about 4 to 7 MHz of core clock here, and leaves 6 to 11 % above 93.75 MHz. Seeds 3 and 4, the sign-off checks and the top-level cases in Verilator beyond the spread, buddy and chain cases were not run on it. This does not change the rule that the table is adopted only when it closes out of context about as well as release 1.0's.
+
 ### Simulation
 
 As first run, `make unit-table` failed on both commits, because `table_tb` still checked against the buddy rule. With that reference every operation after the first differing placement is compared with a different table, so its error counts (5,933 in A and 5,975 in B under Icarus, 4,000 random operations) say nothing about the RTL. To judge the differences we ran a copy of `table_tb` outside the repository whose reference places a new digest and a companion by the spread rule, and changed nothing else. On f13e939 it passed the random mix with no result or entry mismatch, 59,688 and 59,691 results in A and B under Verilator (40,000 random operations, 1,043 and 925 companions in the buddy, 6 operations held after a late writer) and 23,398 and 23,389 under Icarus (4,000). Its only errors were in the three directed cases written for the buddy rule (companion in the buddy, both buckets full, late write into the buddy), which expect a companion in the primary's bucket while that bucket has a free way. On d4f00d9 the copy gave the same counts under Icarus. The Verilator runs were not repeated there.
