@@ -2,6 +2,68 @@
 
 We time `pd_table` alone in both variants with `make ooc-table`. Synthesis is `synth_ecp5 -nowidelut` (Yosys 0.69, read through `read_slang`), and place and route is `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 125` (nextpnr 0.11.1) on seeds 1, 2 and 3, each once with the placer free and once with the block RAMs floorplanned (`fp`). From "Release 1.0 steps" on, the record covers the identical-frames table of release 1.0: one primary per digest, its companion in the same bucket, a frame RAM of handles and links by wheel slot, one operation accepted every 4 cycles and a result in its cycle 6 (7 cycles after the accept since step 10). The floorplan keeps the 64 table RAMs where they were and puts the 14 frame RAMs on the EBR row at Y82, left of the sram region (`FRAME_FLOORPLAN` in `mk/table.mk`).
 
+## Spread rule
+
+The spread table was built and measured, and it was not adopted, because it closes out of context 7 to 14 MHz below release 1.0's table on the same seeds. It follows the spread rule ("Pending table", Lookup steps 2 and 4, as the specification states it at commit dbf2f36). Its commits are kept in the history of main through merge c065a16, whose tree is that of release 1.0's table. A new digest goes to the candidate bucket with a free way whose pair holds the fewest primaries, and a new companion goes to the bucket of the pair with more free ways. The schedule, forwarding and hold are those of the buddy-bucket table below, and only cycles 1 and 2 changed:
+
+- Cycle 1 registers, for each way of the bucket and of the buddy, whether it holds a primary and whether it is empty, and whether it is free in one bucket of the pair only. Each of these bits is one LUT from the kind bits of the two ports of one RAM.
+- Cycle 2 counts the primaries of each pair and the ways free on each side as thermometer codes, so that synthesis builds no adder, and compares the candidates beside the tag compare. The count enters `chosen_q` in its last LUT.
+- The spare way of a second frame joins the companion pick and the port B buddy flag in their last level, after the hit, so the free-way counts stay off the compare-to-companion path.
+
+We timed two versions with the floorplanned runs of `make ooc-table` only (`make build/table/ooc-Afp-{1,2,3}.log build/table/ooc-Bfp-{1,2,3}.log`, six runs at a time on six cores). Free runs were not made. Release 1.0 (3c71017) and the buddy-bucket table (f8a599d) are in the table of the next section.
+
+| Commit | Variant | LUT4 (Yosys) | FF | DP16KD | Seed 1 / 2 / 3, floorplanned |
+| --- | --- | --- | --- | --- | --- |
+| f13e939 (spread rule) | A | 15,898 | 6,843 | 78 | 112.79 / 113.31 / 115.54 |
+| f13e939 (spread rule) | B | 16,096 | 6,895 | 78 | 114.82 / 115.89 / 114.38 |
+| d4f00d9 | A | 15,902 | 6,791 | 78 | 115.21 / 113.82 / 115.45 |
+| d4f00d9 | B | 15,944 | 6,843 | 78 | 113.68 / 110.57 / 115.29 |
+
+At f13e939 the spread rule costs 142 LUT4 and 96 flip-flops in A over f8a599d. The floorplanned figures are 1.1 to 3.9 MHz below f8a599d on the same seeds, about the spread between its seeds, and 7.7 to 10.9 MHz below release 1.0. The placement logic is on none of the six worst paths. Five end in the cycle 2 selects of the buddy half after the tag compare, and one in the pointer of the arriving tap:
+
+```
+A seed 1: buddy_way[1] -> comp_pointed_buddy (5) -> pointed_buddy (3) -> pointed_buddy_q[2]        8 LUTs, 8.87 ns, 7.03 ns routing
+A seed 2: terms[2] -> quad -> partial -> hits (2) -> hit_raw -> raw_way -> at_x_part -> at_x_buddy_q[2]   7 LUTs, 8.82 ns, 7.17 ns routing
+A seed 3: terms[0] -> ... -> comp_buddy_q[0]                                                        7 LUTs, 8.65 ns, 7.00 ns routing
+B seed 1: terms[2] -> ... -> at_x_buddy_q[2]                                                        7 LUTs, 8.70 ns, 7.05 ns routing
+B seed 2: terms[1] -> quad -> partial (2) -> near_hits (2) -> comp_buddy (2) -> comp_buddy_q[1]     7 LUTs, 8.62 ns, 6.97 ns routing
+B seed 3: terms[3] -> ... -> comp_buddy_q[3]                                                        7 LUTs, 8.74 ns, 7.09 ns routing
+```
+
+At d4f00d9 the buddy ways are registered without their kind bits, which cycle 2 now takes from the empty flags, and a companion is always written with kind 11, so no kind is selected with the companion. This removes 52 flip-flops in each variant and the kind bits from both companion selects. The figures moved by -1.3 to +2.4 MHz against f13e939, except B seed 2 (-5.3 MHz), which is no more than the seed spread. Four worst paths are again the buddy-half selects, one is the pointer of the arriving tap in the bucket half, and A seed 2 now ends in the placement compare:
+
+```
+A seed 1: way[1] -> comp_pointed_own (4) -> pointed_own (3) -> pointed_own_q[1]                    7 LUTs, 8.68 ns, 7.03 ns routing
+A seed 2: buddy_primary[0] -> own_primary[0] -> chosen_q (7)                                        8 LUTs, 8.79 ns, 6.95 ns routing
+A seed 3: terms[0] -> quad -> partial (2) -> near_hits -> comp_buddy (3) -> comp_buddy_q[1]          7 LUTs, 8.66 ns, 7.01 ns routing
+B seed 1: terms[2] -> quad -> partial -> hits (2) -> hit_raw -> raw_way -> at_x_part (2) -> at_x_buddy_q[2]   8 LUTs, 8.80 ns, 6.96 ns routing
+B seed 2: the same path as B seed 1                                                                  8 LUTs, 9.05 ns, 7.21 ns routing
+B seed 3: terms[1] -> quad -> partial -> hits -> near_hits -> comp_buddy (3) -> comp_buddy_q[1]      7 LUTs, 8.67 ns, 7.02 ns routing
+```
+
+The path of A seed 2 shows that synthesis does not keep the thermometer structure: from the cycle 1 flags to `chosen_q` it took 8 LUTs, against about 6 for a sum of two tallies, a compare and the join. A `keep` on the tallies and on the compare of each pair of subtables is the next step to try.
+
+The spread table therefore does not close out of context as well as release 1.0 and is not adopted for the full-device runs. `make ooc-table` fails on it, as on f8a599d. The loss is the buddy-bucket table's own, in the routing of the cycle 2 selects, and the rule adds little to it. Not tried: registering the tap's pointer of each buddy way in parts per RAM in cycle 1, and a second copy of the hit for the buddy half of each slice column.
+
+### Full device, for information
+
+To learn what the loss costs on the full device, we placed and routed f13e939 on seeds 1 and 2 of both variants (`make build/release/A-1.log ...`, `make release-pnr`'s rule, four runs side by side with other work on the machine, 77 minutes). `scripts/pnr_summary.py` reports every clock met, hold included, on all four.
+
+| Run | core (93.75) | sram (150) | tx (125) | rx, lowest (125) | usb (60) |
+| --- | --- | --- | --- | --- | --- |
+| A seed 1 | 100.65 | 161.89 | 176.99 | 161.81 | 157.41 |
+| A seed 2 | 99.49 | 167.17 | 182.02 | 159.59 | 168.27 |
+| B seed 1 | 104.23 | 166.44 | 160.13 | 144.20 | 170.42 |
+| B seed 2 | 101.43 | 165.23 | 158.91 | 151.70 | 171.00 |
+
+Release 1.0's table gave core 104.10 to 111.46 MHz in A and 104.13 to 111.76 in B on seeds 1 to 4 of its release run, so the spread table costs about 4 to 7 MHz of core clock here, and leaves 6 to 11 % above 93.75 MHz. Seeds 3 and 4, the sign-off checks and the top-level cases in Verilator beyond the spread, buddy and chain cases were not run on it. This does not change the rule that the table is adopted only when it closes out of context about as well as release 1.0's.
+
+### Simulation
+
+As first run, `make unit-table` failed on both commits, because `table_tb` still checked against the buddy rule. With that reference every operation after the first differing placement is compared with a different table, so its error counts (5,933 in A and 5,975 in B under Icarus, 4,000 random operations) say nothing about the RTL. To judge the differences we ran a copy of `table_tb` outside the repository whose reference places a new digest and a companion by the spread rule, and changed nothing else. On f13e939 it passed the random mix with no result or entry mismatch, 59,688 and 59,691 results in A and B under Verilator (40,000 random operations, 1,043 and 925 companions in the buddy, 6 operations held after a late writer) and 23,398 and 23,389 under Icarus (4,000). Its only errors were in the three directed cases written for the buddy rule (companion in the buddy, both buckets full, late write into the buddy), which expect a companion in the primary's bucket while that bucket has a free way. On d4f00d9 the copy gave the same counts under Icarus. The Verilator runs were not repeated there.
+
+`make unit-table-planted` failed in the same way. Its fault (no hold after a late writer) was no longer caught by the old `table_tb`, whose directed buddy cases were written for the buddy rule. With the spread reference copy the same fault gives 3 table RAM port conflicts. The repository's `table_tb` was then rewritten for the spread rule from the specification (commit 69c36f6, `runs/spread_tests.md`), and `make unit-table unit-table-planted` passes with it on f13e939 (merge d2a64be) in both simulators and variants, the planted fault caught. `make pack-B` passes on f13e939 (full design 25,822 LUT4 and 134 DP16KD in Yosys). The top-level cases and `make ooc-core` were not run on the spread table.
+
 ## Companion in the buddy bucket
 
 The change was not adopted. Its commits are kept in the history of main through merge e168190, whose tree is that of release 1.0's table, so `git show` or a checkout of a named commit gives the code that made these figures.
@@ -71,6 +133,27 @@ The change adds 16 registered ways (1,152 flip-flops), a copy of the tap and of 
 ### Hold of the operation after a late writer
 
 The table does not accept an operation in cycle 5 of a late writer, because its cycle 0 read of the buddy on port A would meet the late write. `pd_table` drives `op_hold` in the writer's cycle 4, from a flag that cycle 3 registers in `carry.late`, and `pd_merge` clears its copy of the ready flag for the next cycle, so the copy stays equal to `op_ready`, which the merge checks in simulation. The flag also replaced the compare of `carry.slot` with `carry.newest` in cycle 4.
+
+### Static placer
+
+To see whether the loss belongs to the heap placer, we ran the same floorplanned netlists with `--placer static`, on the table of main at 73f7dd0 (identical to release 1.0's, 3c71017) and on the buddy table of cdb0601 (f8a599d with the planted-fault define of bfcd614, which synthesis never sets). The command was that of `make ooc-table` with `--placer static --threads 1`, seeds 1 to 3, all twelve runs side by side.
+
+| Table | Variant | Seed 1 / 2 / 3, static placer | Seed 1 / 2 / 3, heap placer (above) |
+| --- | --- | --- | --- |
+| release 1.0 | A | 123.03 / 121.94 / 126.02 | 121.62 / 124.18 / 124.94 |
+| release 1.0 | B | 121.49 / 119.20 / 124.01 | 124.38 / 123.56 / 123.87 |
+| buddy | A | 113.12 / 109.95 / 114.18 | 113.84 / 114.78 / 117.41 |
+| buddy | B | 119.79 / 113.22 / 118.47 | 116.16 / 119.79 / 116.71 |
+
+The gap stays at 4 to 12 MHz, so the placer is not its cause. With the static placer four of the buddy table's six runs (A seeds 1 to 3, B seed 2) end in cycle 3, from `chosen_q` through the match decode into `carry`, 8 LUTs with 6.9 to 7.3 ns of routing, and the other two in cycle 2, from a registered way into `pointed_own_q`, 7 LUTs with 6.7 and 6.8 ns. Release 1.0's runs end in `comp_q` or `chosen_q` after 7 LUTs (five runs) or in `carry` after 8 (B seed 1), with 6.3 to 6.7 ns of routing. The cycle 3 routes cross between the table RAM row at Y70 and the fabric between the two rows, and on to the frame RAMs at Y82:
+
+```
+clk-to-q 0.40  0.40 Source chosen_q_TRELLIS_FF_Q_3.Q
+ routing 1.52  1.92 Net ... (53,69) -> (52,53)
+ routing 1.51  6.37 Net ... (56,59) -> (46,69)
+ routing 1.24  7.79 Net do_match2_LUT4_D_Z[1] (46,69) -> (46,81)
+   setup 0.00  9.10 Source carry_TRELLIS_FF_Q_37.DI        A seed 2, 1.84 ns logic, 7.26 ns routing
+```
 
 ## Release 1.0 steps
 

@@ -343,3 +343,43 @@ We propose `spread` for the next attempt. It meets the bar on every seed with a 
 The model's audit, which checks every digest's chain after each operation, passed on seed 1 for `pair`, `commit`, `spread` and `group` in the rows of 538 us with five unique taps and 200 us with copies on tap 4. It was run from the engine directly, not through `rates`, and not for `reserve`.
 
 No RTL has the rule, so the cycle 2 timing is an estimate. The table Murphi model models neither the placement nor the companion's choice of bucket. The scenario list ran on seed 1 only, and variant A is not in the sweep.
+
+## Spread as the table's rule
+
+At commit dbf2f36 the specification takes `spread` and it is the model's default rule. We ran the sweep again on that commit, exported with `git archive`, with `python3 -m pdmodel rates --seed N --packets 40000 --only 'repeat gap'` for seeds 1 to 6, three runs at a time, and the scenario list once with `python3 -m pdmodel rates --seed 1 --packets 40000`. The sweeps took 183 to 191 s each and the scenario list 319 s.
+
+Every figure is identical to the `spread` runs of eb881fc above. The sweep of seed 1 differs from the printout above only in its command line and its time (188 s against 189 s), and the scenario list matches the three rows quoted for `spread`, with no frame untracked in "chains: full table (B), every frame twice, 64 B".
+
+Worst row of each sweep, by repeats untracked at steps 2 and 4:
+
+```
+seed 1: repeat gap 700 us, 5 unique taps (B)         160000    80000       0         0       8      1.00e-04    0.00e+00    7445
+seed 2: repeat gap 700 us, 5 unique taps (B)         160000    80000       0         0       4      5.00e-05    0.00e+00    7445
+seed 3: repeat gap 700 us, 5 unique taps (B)         160000    80000       0         0       7      8.75e-05    0.00e+00    7445
+seed 4: repeat gap 700 us, 5 unique taps (B)         160000    80000       0         0       4      5.00e-05    0.00e+00    7445
+seed 5: repeat gap 700 us, 5 unique taps (B)         160000    80000       0         0       2      2.50e-05    0.00e+00    7445
+seed 6: repeat gap 700 us, 5 unique taps (B)         160000    80000       0         0       8      1.00e-04    0.00e+00    7445
+```
+
+| Figure, worst of seeds 1 to 6 | Release 1.0 | `buddy` | `spread`, dbf2f36 | Bar |
+|---|---|---|---|---|
+| Repeats untracked at steps 2 and 4 | 3.76e-2 | 9.95e-3 | 1.00e-4 | 3.8e-3 |
+| Copies missed | 5.19e-3 | 1.09e-3 | 0 | 4.7e-4 |
+| Frames untracked at step 2, per 160,000 | 35 | 38 | 2 (seed 3, gap 900 us) | 43 |
+
+No copy was missed on any seed, and step 2 left 2 frames untracked on seed 3 and none on the others. Not run: the scenario list on seeds 2 to 6, variant A in the sweep, and the audit on these runs. The spread table RTL (commits f13e939 and d4f00d9) agrees with `table_tb`'s reference and passes the spread cases (`runs/spread_tests.md`), but none of these rate figures has been compared with a simulation. The table was not adopted for its out-of-context timing (`runs/ooc_table.md`, Spread rule), so main keeps release 1.0's rule and its rates.
+
+### Rules tried in a scratch copy
+
+Looking for a rule with cheaper placement logic, we added six rules to an uncommitted copy of the model of eb881fc and ran the sweep on seed 1 only (`--only 'repeat gap'`, 160 to 210 s each). The copy was not kept, so these figures cannot be reproduced from the repository, and they stand here only as a pointer for the next attempt.
+
+| Rule | New primary | Companion | Worst repeats untracked | Worst copies missed |
+|---|---|---|---|---|
+| bucket primaries | fewest primaries in the bucket | the primary's bucket only | 2.19e-2 | 1.28e-3 |
+| buddy placement, spread companion | fewest valid ways in the bucket | the emptier bucket of the pair | 1.17e-2 | 1.22e-3 |
+| pair load, spread companion | fewest valid ways in the pair | the emptier bucket of the pair | 4.31e-3 | 9.38e-5 |
+| pair primaries, then bucket load | fewest primaries in the pair, then fewest valid ways in the bucket | the emptier bucket of the pair | 2.00e-4 | 0 |
+| pair primaries up to 4 | fewest primaries in the pair, counted up to 4 | the emptier bucket of the pair | 4.50e-4 | 0 |
+| pair primaries up to 3 | the same, up to 3 | the emptier bucket of the pair | 2.67e-2 | 7.19e-4 |
+
+Counting primaries exactly gave the same sweep as `spread`, whose placement key (valid ways plus single primaries in the pair) is twice the primary count while every companion sits in its primary's pair. A table without the buddy read cannot reach the bar with placement alone, and counting the pair's primaries only up to 4, which needs fewer count bits in the placement logic (its depth was not measured), keeps the bar with a margin of about 8 instead of 38.
