@@ -1,6 +1,9 @@
 # SHELL: SRAM CONTROLLER, CLOCKS, TOP LEVEL, PIN FILE AND PLACE AND ROUTE
 SHELL_BUILD      := $(BUILD)/shell
 SHELL_SEED       := 1
+# Committed seeds. B moved to seed 4 when its seed 1 missed the core clock by 1.4 MHz at version 1.1.0.
+SHELL_SEED_A     := 1
+SHELL_SEED_B     := 4
 SHELL_LPF        := constraints/pallet_dedup.lpf
 PNR_THREADS      ?= 2
 # router1, because router2 kept oscillating around the table RAM rows and never finished
@@ -58,7 +61,7 @@ pack-A pack-B: pack-%: $(BUILD)/%/pallet_dedup.json $(SHELL_LPF)
 
 # PLACE AND ROUTE, outside CI
 pnr-A pnr-B: pnr-%: $(BUILD)/%/pallet_dedup.json $(SHELL_LPF) $(SHELL_SCRIPTS)
-	$(SHELL_PNR) --json $< --seed $(SHELL_SEED) $(SHELL_HOOKS) \
+	$(SHELL_PNR) --json $< --seed $(SHELL_SEED_$*) $(SHELL_HOOKS) \
 	  --report $(BUILD)/$*/report.json --textcfg $(BUILD)/$*/pallet_dedup.config \
 	  --write $(BUILD)/$*/routed.json -l $(BUILD)/$*/pnr.log
 	ecppack --compress $(BUILD)/$*/pallet_dedup.config $(BUILD)/$*/pallet_dedup.bit

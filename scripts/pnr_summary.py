@@ -27,7 +27,8 @@ def clocks(log):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--committed-seed", required=True)
+    parser.add_argument("--committed-seed", required=True, action="append",
+                        help="SEED for every variant, or VARIANT=SEED, repeated")
     parser.add_argument("logs", nargs="+")
     args = parser.parse_args()
 
@@ -46,10 +47,22 @@ def main():
                           for c, (f, v, t) in sorted(result.items()) if v != "PASS")
         print(f"{variant} seed {seed}: {'met' if not failing else 'FAILED ' + worst}")
 
+    seeds = {}
+    for item in args.committed_seed:
+        variant, _, seed = item.rpartition("=")
+        if not seed.isdigit():
+            parser.error(f"committed seed {item!r} is not SEED or VARIANT=SEED")
+        seeds[variant] = seed
+
     passed = failed = 0
     for variant in sorted({v for v, _ in met}):
-        committed = met.get((variant, args.committed_seed), False)
-        others = any(ok for (v, s), ok in met.items() if v == variant and s != args.committed_seed)
+        seed = seeds.get(variant, seeds.get(""))
+        if seed is None:
+            print(f"{variant}: no committed seed given")
+            failed += 1
+            continue
+        committed = met.get((variant, seed), False)
+        others = any(ok for (v, s), ok in met.items() if v == variant and s != seed)
         if committed and others:
             passed += 1
         else:
