@@ -62,7 +62,7 @@ Release 1.0's table gave core 104.10 to 111.46 MHz in A and 104.13 to 111.76 in 
 
 As first run, `make unit-table` failed on both commits, because `table_tb` still checked against the buddy rule. With that reference every operation after the first differing placement is compared with a different table, so its error counts (5,933 in A and 5,975 in B under Icarus, 4,000 random operations) say nothing about the RTL. To judge the differences we ran a copy of `table_tb` outside the repository whose reference places a new digest and a companion by the spread rule, and changed nothing else. On f13e939 it passed the random mix with no result or entry mismatch, 59,688 and 59,691 results in A and B under Verilator (40,000 random operations, 1,043 and 925 companions in the buddy, 6 operations held after a late writer) and 23,398 and 23,389 under Icarus (4,000). Its only errors were in the three directed cases written for the buddy rule (companion in the buddy, both buckets full, late write into the buddy), which expect a companion in the primary's bucket while that bucket has a free way. On d4f00d9 the copy gave the same counts under Icarus. The Verilator runs were not repeated there.
 
-`make unit-table-planted` failed in the same way. Its fault (no hold after a late writer) was no longer caught by the old `table_tb`, whose directed buddy cases were written for the buddy rule. With the spread reference copy the same fault gives 3 table RAM port conflicts. The repository's `table_tb` was then rewritten for the spread rule from the specification (commit 69c36f6, `runs/spread_tests.md`), and `make unit-table unit-table-planted` passes with it on f13e939 (merge d2a64be) in both simulators and variants, the planted fault caught. `make pack-B` passes on f13e939 (full design 25,822 LUT4 and 134 DP16KD in Yosys). The top-level cases and `make ooc-core` were not run on the spread table.
+`make unit-table-planted` failed in the same way. Its fault (no hold after a late writer) was no longer caught by the old `table_tb`, whose directed buddy cases were written for the buddy rule. With the spread reference copy the same fault gives 3 table RAM port conflicts. The repository's `table_tb` was then rewritten for the spread rule from the specification (commit 69c36f6, `runs/spread_tests.md`), and `make unit-table unit-table-planted` passes with it on f13e939 (merge d2a64be) in both simulators and variants, the planted fault caught. `make pack-B` passes on f13e939 (full design 25,822 LUT4 and 134 DP16KD in Yosys). On the merge of the RTL, the tests and the regenerated cases (commit 89919f4, table RTL of d4f00d9), `make model-test` passed 348 tests, `make cases` matched the committed cases, and the spread, buddy and chain cases passed in Verilator, 14 in A and 15 in B, 32 to 64 s each. The rest of the case list, `make unit-table` on d4f00d9, CI and `make ooc-core` were not run on the spread table.
 
 ## Companion in the buddy bucket
 
