@@ -962,7 +962,7 @@ FIFOs and handshakes
 Block RAM and LUT budget
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The requirements estimate the LUTs and block RAMs of each unit. ``make unit-figures`` synthesizes both variants with the boundary of each unit's modules kept and adds up the cells of every row. The figures below are from the release run at commit 8e97ab4 (``runs/release_1.0.md``). The estimates are the requirements' count times their figure for one unit.
+The requirements estimate the LUTs and block RAMs of each unit. ``make unit-figures`` synthesizes both variants with the boundary of each unit's modules kept and adds up the cells of every row. The figures below are from the release run at commit de087be (``runs/release_1.1.md``). The estimates are the requirements' count times their figure for one unit.
 
 A CCU2C takes two LUT positions, and a TRELLIS_DPR16X4 of distributed RAM takes six (four for the memory and two for its write port). LUT positions count them so, as nextpnr does before packing, and they are the figure to compare with the LUT estimates.
 
@@ -979,10 +979,10 @@ A CCU2C takes two LUT positions, and a TRELLIS_DPR16X4 of distributed RAM takes 
      - LUTs, estimate
      - RAMs, estimate
    * - RGMII MAC, FIFOs, counters (6)
-     - 1,517 / 1,443
+     - 1,517 / 1,444
      - 1,362 / 1,320
      - 128 / 160
-     - 5,009 / 5,043
+     - 5,009 / 5,044
      - 7,866 / 7,878
      - 16 / 17
      - 12,000
@@ -997,20 +997,20 @@ A CCU2C takes two LUT positions, and a TRELLIS_DPR16X4 of distributed RAM takes 
      - 11,200 / 14,000
      - 8 / 10
    * - Pending table, 16K x 72-bit entries (1)
-     - 11,574 / 11,701
+     - 11,578 / 11,716
      - 366 / 456
      - 113 / 138
-     - 12,984 / 13,441
+     - 12,988 / 13,456
      - 5,842 / 6,014
      - 78
      - 6,500 / 7,300
      - 64
    * - Timing wheel, descriptors, free list (1)
-     - 1,578 / 1,781
+     - 1,619 / 1,814
      - 298 / 336
      - 16
-     - 2,270 / 2,549
-     - 1,930 / 2,138
+     - 2,311 / 2,582
+     - 1,931 / 2,139
      - 32 / 36
      - 4,500
      - 36
@@ -1033,38 +1033,38 @@ A CCU2C takes two LUT positions, and a TRELLIS_DPR16X4 of distributed RAM takes 
      - 4,400 / 2,200
      - 8 / 4
    * - Host bridge, registers, statistics (1)
-     - 3,253 / 3,381
-     - 1,114 / 1,156
+     - 3,313 / 3,484
+     - 1,178 / 1,188
      - 2
-     - 5,493 / 5,705
-     - 7,631 / 7,745
+     - 5,681 / 5,872
+     - 7,894 / 7,877
      - 0
      - 3,500
      - 4
    * - Clocks and top-level glue
-     - 315 / 314
+     - 316 / 314
      - 106
      - 0
-     - 527 / 526
+     - 528 / 526
      - 311
      - 0
      - -
      - -
    * - Sum of the rows
-     - 21,612 / 22,011
-     - 3,847 / 3,900
+     - 21,718 / 22,163
+     - 3,911 / 3,932
      - 305 / 350
-     - 31,136 / 31,911
-     - 29,456 / 30,018
+     - 31,370 / 32,127
+     - 29,720 / 30,151
      - 132 / 134
      - 48,100 / 49,500
      - 152 / 150
    * - Flattened build
-     - 20,378 / 20,834
-     - 3,718 / 3,893
+     - 20,391 / 20,869
+     - 3,773 / 3,922
      - 305 / 350
-     - 29,644 / 30,720
-     - 28,602 / 29,862
+     - 29,767 / 30,813
+     - 28,866 / 29,995
      - 132 / 134
      -
      -
@@ -1121,12 +1121,12 @@ After place and route the whole design uses the device as below. The figures are
      - B
      - Device
    * - TRELLIS_COMB, placed and routed
-     - 31,179 (37.3 %)
-     - 32,267 (38.6 %)
+     - 31,298 (37.4 %)
+     - 32,360 (38.7 %)
      - 83,640
    * - TRELLIS_FF, placed and routed
-     - 28,332 (33.9 %)
-     - 29,592 (35.4 %)
+     - 28,596 (34.2 %)
+     - 29,725 (35.5 %)
      - 83,640
    * - DP16KD, placed and routed
      - 132 (63.5 %)
