@@ -83,7 +83,7 @@ Seeds 1 and 2 of both variants with the spread table meet every clock on the ful
 | Four-state run (Icarus, `a_oversubscribed`) | pass, no unknown control output after reset | not run in B |
 | After place and route | 31,298 TRELLIS_COMB, 28,596 TRELLIS_FF, 132 DP16KD | 32,360, 29,725, 134 (of 83,640, 83,640 and 208) |
 
-Coverage is 96.03 % of the RTL's lines against 90 %, all four Murphi models find no error, the shell check finds no difference between the three images (223 port bits, 13 regions, 4,823 pairs of held cells), and the flash image check passes. Clean-clone CI passed at de087be in 1,780 s beside the release run.
+Coverage is 96.03 % of the RTL's lines against 90 %, all four Murphi models find no error, the shell check finds no difference between the three images (223 port bits, 13 regions, 4,823 pairs of held cells), and the flash image check passes. Clean-clone CI passed at de087be in 1,780 s beside the release run, and at 9935533, which adds only records and this file, in 885 s on an idle machine.
 
 ## Release 1.0
 

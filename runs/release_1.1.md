@@ -63,7 +63,7 @@ The fallback's clock nets: 5, 4 passed, 1 accepted. `make hold-check` passed (th
 
 ### CI
 
-A clean-clone CI run of de087be (`.ci/run`, CI=true, empty HOME) passed in 1,780 s, beside the first 30 minutes of this run, with 30 A and 25 B CI cases and the host program's fast set (120 tests).
+A clean-clone CI run of de087be (`.ci/run`, CI=true, empty HOME) passed in 1,780 s, beside the first 30 minutes of this run, with 30 A and 25 B CI cases and the host program's fast set (120 tests). CI passed again at 9935533, which adds this record and the README, in 885 s with the machine otherwise idle.
 
 ### Not checked
 
