@@ -155,7 +155,7 @@ Open: the known issues below.
 | The FIFO chip's buffers (1,024 bytes each way) and its stopping `usb_clk` while out of synchronous FIFO mode are assumed | the chip's data sheet statement was not found; `pdctl`'s request window and its usb reset rest on them (`doc/bringup.rst`) |
 | In co-simulation the flash model's page program and block erase take 20 us and 200 us, not 0.4 to 3 ms and up to seconds, and multi-block flash writes run only in the fallback image | A and B simulate about 50 us per second, so a 64 KiB block with its read-back takes about 30 minutes there; the fallback carries the same bridge and flash path |
 | `pd_rx_stats` toggles its snapshot acknowledgement one rx cycle after it copies the counters, where the interface document says both happen on one edge | a clock stop between the two edges skips a domain that has already copied, which changes no register; the document or the RTL is to be brought into line |
-| B seed 1 misses the core clock at 92.37 MHz (93.75) in the release 1.1 run, so B's committed seed moved from 1 to 4 | the same seed met at 108.28 MHz at 98cec7b, whose RTL differs only in the version constant; the path was not read. B meets on seeds 2, 3 and 4 |
+| B seed 1 misses the core clock at 92.37 MHz (93.75) in the release 1.1 run, so B's committed seed moved from 1 to 4 | the same seed met at 108.28 MHz at 98cec7b, whose RTL differs only in the version constant. Its path is the table's cycle 2, from subtable 1's tag compare to the subtable priority, with a 3.24 ns net across the die (`runs/release_1.1.md`). B meets on seeds 2, 3 and 4 |
 | The host unit's out-of-context timing was not measured after `TX_HELD` added 2 x 32 inputs to the counter multiplexer | synthesized in place it takes 3,313 / 3,484 LUT4 in A / B against the requirements' 3,500 (`make unit-figures`, release 1.1 run); its out-of-context run (`runs/ooc_host.md`) was not repeated |
 | Not run: full cases in Icarus (1.7 us of simulated time per second) | time |
 | The synthesized design is below the requirements' LUT estimates, while the pending table takes about twice its own | the estimates are recorded beside the per-unit figures in the specification; no logic is added or removed to approach them |

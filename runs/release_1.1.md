@@ -61,11 +61,24 @@ The second phase took 2 minutes, since both variants were routed already, and en
 
 The fallback's clock nets: 5, 4 passed, 1 accepted. `make hold-check` passed (the planted design failed nextpnr's hold check with one violation on both seeds and the summary failed it, the twin passed), `make clock-nets-planted` passed, and `make shell-check-planted` caught the moved pin and the moved cell. `make unit-figures` gave the specification's budget table ("Block RAM and LUT budget"): the host bridge, registers and statistics now take 3,313 / 3,484 LUT4 in A / B against the requirements' 3,500, and the pending table 11,578 / 11,716 against 6,500 / 7,300. After place and route A has 31,298 TRELLIS_COMB, 28,596 TRELLIS_FF and 132 DP16KD, and B 32,360, 29,725 and 134. The placement pictures `runs/placement-A.png` and `runs/placement-B.png` are those of `pnr-A` (seed 1) and `pnr-B` (seed 4) of this run.
 
+### B seed 1
+
+We read the core clock's critical path in B seed 1's log of this run after the run. It is the table's cycle 2, from the tag compare of subtable 1 through the hit into the subtable priority, 7 LUTs with 1.65 ns of logic and 9.17 ns of routing. One net, from the hit of subtable 1 at (80,33) to the `any_hit_q` logic at (45,66), takes 3.24 ns, and the next hop to `chosen_q` at (29,51) 1.78 ns:
+
+```
+clk-to-q 0.40  0.40 Source u_core.u_table.terms[1]_TRELLIS_FF_Q_31.Q
+ routing 0.96  4.47 Net u_core.u_table.g_find[1].hit_b_LUT4_Z_1_D[2] (87,33) -> (80,33)
+ routing 3.24  7.89 Net u_core.u_table.any_hit_q_TRELLIS_FF_Q_DI[0] (80,33) -> (45,66)
+ routing 1.78 10.53 Net u_core.u_table.chosen_q_TRELLIS_FF_Q_DI_LUT4_Z_D[1] (44,66) -> (29,51)
+   setup 0.00 10.83 Source u_core.u_table.chosen_q_TRELLIS_FF_Q.DI
+```
+
+The placer put the subtable's compare and the priority that joins all four subtables far apart. It is the path that ends most of the table's out-of-context runs, and no fix was tried in this release.
+
 ### CI
 
 A clean-clone CI run of de087be (`.ci/run`, CI=true, empty HOME) passed in 1,780 s, beside the first 30 minutes of this run, with 30 A and 25 B CI cases and the host program's fast set (120 tests). CI passed again at 9935533, which adds this record and the README, in 885 s with the machine otherwise idle.
 
 ### Not checked
 
-- The path of B seed 1's core miss was not read.
 - The release run does not run `make pdctl-cosim` (the full co-simulation list of the host program), which last ran at 07c1189 and 0c942e4 before the window and admission fixes.
