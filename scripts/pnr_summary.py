@@ -32,6 +32,13 @@ def main():
     parser.add_argument("logs", nargs="+")
     args = parser.parse_args()
 
+    seeds = {}
+    for item in args.committed_seed:
+        variant, _, seed = item.rpartition("=")
+        if not seed.isdigit():
+            parser.error(f"committed seed {item!r} is not SEED or VARIANT=SEED")
+        seeds[variant] = seed
+
     met = {}
     for name in args.logs:
         log = Path(name)
@@ -46,13 +53,6 @@ def main():
         worst = ", ".join(f"{c} {f:.2f}/{t:g}" if c != "hold" else f"hold {f:.0f} violations or an error"
                           for c, (f, v, t) in sorted(result.items()) if v != "PASS")
         print(f"{variant} seed {seed}: {'met' if not failing else 'FAILED ' + worst}")
-
-    seeds = {}
-    for item in args.committed_seed:
-        variant, _, seed = item.rpartition("=")
-        if not seed.isdigit():
-            parser.error(f"committed seed {item!r} is not SEED or VARIANT=SEED")
-        seeds[variant] = seed
 
     passed = failed = 0
     for variant in sorted({v for v, _ in met}):
