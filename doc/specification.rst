@@ -1111,7 +1111,7 @@ The DP16KD of every row equal those counted from the memory sizes in this specif
 
 A kept boundary stops synthesis from propagating constants through ports, from removing logic that drives an open output, from merging equal flip-flops of two units and from packing logic of both sides into one LUT. ``pd_core``, for example, ties the table's ``sweep_start`` low and leaves its ``res_slot`` output open. The rows therefore add up to more than the flattened build: 1,228 / 1,229 LUT4 (6.0 / 5.9 %), 135 / 10 CCU2C and 726 / 92 flip-flops, with the same distributed and block RAMs. ``make unit-figures`` fails unless the sum of the rows lies between 1 % below and 8 % above the flattened build in LUT4, CCU2C and flip-flops, and equals it in TRELLIS_DPR16X4 and DP16KD. The 8 % is not derived. It was set above the 6.0 % of the first run.
 
-After place and route the whole design uses the device as below. The figures are from seed 1 of the release run at 8e97ab4, and ``make unit-figures`` takes them from any routed log that it is given. It fails on a log whose counts before packing differ from its own flattened build.
+After place and route the whole design uses the device as below. The figures are from the committed seeds of the release run at de087be (A seed 1, B seed 4), and ``make unit-figures`` takes them from any routed log that it is given. It fails on a log whose counts before packing differ from its own flattened build.
 
 .. list-table::
    :header-rows: 1
