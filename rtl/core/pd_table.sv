@@ -40,7 +40,8 @@ module pd_table
   localparam int SLICES   = ENTRY_W / 18;
   localparam int BUCKET_W = 10;
   localparam int PAIRS    = TAG_W / 2;
-  localparam int TERMS    = PAIRS + 1;
+  localparam int GROUPS   = (PAIRS + 2) / 3;   // three pairs of one RAM per term
+  localparam int TERMS    = GROUPS + 1;
   localparam int S        = SUBTABLES;
   localparam int N        = WAYS;
 
@@ -87,8 +88,8 @@ module pd_table
   // registers: the cycle after the accept is cycle 0.
   // Cycle 0 reads one bucket per subtable on port B and its buddy on port A, and link[x] for
   // a release.
-  // Cycle 1 registers the 32 ways with the tag compared in pairs on the 16 of the buckets, and
-  // the position of every way's companion as a one-hot of eight.
+  // Cycle 1 registers the 32 ways with the tag compared in groups of six bits on the 16 of the
+  // buckets, and the position of every way's companion as a one-hot of eight.
   // Cycle 2 finds the primary and its companion in every subtable, takes a late write
   // forwarded from the operation before, and places a new digest and a new companion.
   // Cycle 3 picks the subtable, writes the primary on port A and the companion on port B,
@@ -212,7 +213,6 @@ module pd_table
   logic [HANDLE_W-1:0]  handle;
   logic [TAG_W-1:0]     tag;
   logic [LOC_W-1:0]     loc;
-  logic [S*N-1:0]       loc_bit;          // the way a release or debug access names, one-hot
   entry_t               wdata;
   logic [14:0]          pref_held;
   logic [SIDEBAND_W-1:0] sideband;
@@ -240,8 +240,6 @@ module pd_table
       handle    <= in_handle;
       tag       <= in_digest[DIGEST_W-1 -: TAG_W];
       loc       <= in_loc;
-      loc_bit   <= (in_kind == OP_LOOKUP || in_kind == OP_RELEASE && !in_tracked)
-                   ? '0 : (S*N)'(1) << {in_loc[LOC_W-1 -: 2], in_loc[1:0]};
       wdata     <= in_wdata;
       pref_held <= in_pref;
       sideband  <= in_sideband;
@@ -351,11 +349,13 @@ module pd_table
   logic                late_now;          // cycle 6 of the writer
 
   // CYCLE 1: RAM OUTPUT TO FABRIC
-  // The block RAM output arrives late in the cycle, so each LUT before these registers reads
-  // one RAM. The tag compare takes the digest from a copy kept beside each way. The buddy's
-  // ways are registered as they are, and no companion is selected before cycle 2.
+  // The block RAM output arrives late in the cycle, so each path to these registers reads one
+  // RAM and takes at most two LUTs. The tag compare takes the digest from a copy kept beside
+  // each way, and the way that a release or debug access names sets all its terms, so cycle 2
+  // finds the hit in two LUTs. The buddy's ways are registered as they are, and no companion is
+  // selected before cycle 2.
   entry_t           way [S][N], buddy_way [S][N];
-  logic [TERMS-1:0] terms [S][N];         // all set: a primary with the tag
+  logic [TERMS-1:0] terms [S][N];         // all set: a primary with the tag, or the way named
   logic [2*N-1:0]   points [S][N];        // the way's low bits as a companion position, one-hot, buddy above
   logic [2*N-1:0]   raw_points [S][N];    // the same, unless it is the way that takes late_word
   logic [2*N-1:0]   forward [S];          // way of the bucket or buddy that takes late_word
@@ -372,6 +372,7 @@ module pd_table
     /* verilator lint_on UNUSEDSIGNAL */
     logic [17:0] near_probe [SLICES];
     logic        near_lookup;
+    logic [N-1:0] near_named;             // the way a release or debug access names, one-hot
 
     always_comb begin
       probe     = '0;
@@ -384,21 +385,36 @@ module pd_table
     end
     assign near_probe[0] = '0;
 
-    (* keep *) always_ff @(posedge clk)
+    (* keep *) always_ff @(posedge clk) begin
       near_lookup <= (in_kind == OP_LOOKUP);
+      near_named  <= (in_kind == OP_LOOKUP || in_kind == OP_RELEASE && !in_tracked || in_loc[LOC_W-1 -: 2] != 2'(s))
+                     ? '0 : N'(1) << in_loc[1:0];
+    end
 
     for (genvar w = 0; w < N; w++) begin : g_way
-      entry_t           e, m;
-      logic [TERMS-1:0] t;
+      entry_t            e, m;
+      logic [3*GROUPS-1:0] equal;
+      logic [TERMS-1:0]  t;
 
-      // No pair straddles two RAMs, because the tag starts at bit 18.
+      // No pair or group straddles two RAMs, because the tag starts at bit 18 and each RAM
+      // holds nine pairs of it.
       assign e = ram_q[s][w];
       assign m = buddy_q[s][w];
-      for (genvar j = 0; j < PAIRS; j++) begin : g_pair
+      for (genvar j = 0; j < 3 * GROUPS; j++) begin : g_pair
         localparam int BIT = 18 + 2 * j;
-        assign t[j] = (e.tag[2*j +: 2] == near_probe[BIT / 18][BIT % 18 +: 2]);
+        if (j < PAIRS) begin : g_tag
+          (* keep *) logic pair_equal;
+
+          assign pair_equal = (e.tag[2*j +: 2] == near_probe[BIT / 18][BIT % 18 +: 2]);
+          assign equal[j]   = pair_equal;
+        end else begin : g_pad
+          assign equal[j] = 1'b1;
+        end
       end
-      assign t[PAIRS] = (e.kind[1] ^ e.kind[0]) && near_lookup;
+      for (genvar g = 0; g < GROUPS; g++) begin : g_group
+        assign t[g] = &equal[3*g +: 3] || near_named[w];
+      end
+      assign t[GROUPS] = (e.kind[1] ^ e.kind[0]) && near_lookup || near_named[w];
 
       // Loaded every cycle and used only in cycle 2, so the data path needs no clock enable.
       always_ff @(posedge clk) begin
@@ -586,17 +602,13 @@ module pd_table
       /* verilator lint_off UNUSEDSIGNAL */
       entry_t     stored;                 // kinds, low bits and newest slot only
       /* verilator lint_on UNUSEDSIGNAL */
-      (* keep *) logic [2:0] partial;     // the tag compare of slices 1 to 3, nine terms each
+      (* keep *) logic [2:0] partial;     // the tag compare of slices 1 to 3, the kind with slice 3
 
       assign stored        = way[s][w];
       assign partial_of[w] = partial;
-      for (genvar k = 0; k < 3; k++) begin : g_partial
-        (* keep *) logic [1:0] quad;
-
-        assign quad[0]    = &terms[s][w][9*k +: 4];
-        assign quad[1]    = &terms[s][w][9*k + 4 +: 4];
-        assign partial[k] = &quad && terms[s][w][9*k + 8];
-      end
+      assign partial[0]    = &terms[s][w][0 +: 3];
+      assign partial[1]    = &terms[s][w][3 +: 3];
+      assign partial[2]    = &terms[s][w][6 +: 4];
       assign valid[w]       = !own_empty[s][w];
       assign single_way[w]  = (stored.kind == KIND_SINGLE);
       assign chained_way[w] = (stored.kind == KIND_CHAINED);
@@ -626,17 +638,17 @@ module pd_table
       end
       assign comp_none[w]    = |(raw_points[s][w] & none);
 
-      assign hits[w]         = &partial || loc_bit[N*s+w];
-      assign hit_single[w]   = (&partial || loc_bit[N*s+w]) && single_way[w];
-      assign hit_chained[w]  = (&partial || loc_bit[N*s+w]) && chained_way[w];
-      assign hit_tap_in[w]   = (&partial || loc_bit[N*s+w]) && tap_in_way[w];
-      assign hit_last_two[w] = (&partial || loc_bit[N*s+w]) && newest_is_lx[w];
-      assign hit_late[w]     = (&partial || loc_bit[N*s+w]) && forward[s][w];
-      assign late_raw[w]     = (&partial || loc_bit[N*s+w]) && late_points[w];
-      assign hit_second[w]   = (&partial || loc_bit[N*s+w]) && second_way[w];
+      assign hits[w]         = &partial;
+      assign hit_single[w]   = (&partial) && single_way[w];
+      assign hit_chained[w]  = (&partial) && chained_way[w];
+      assign hit_tap_in[w]   = (&partial) && tap_in_way[w];
+      assign hit_last_two[w] = (&partial) && newest_is_lx[w];
+      assign hit_late[w]     = (&partial) && forward[s][w];
+      assign late_raw[w]     = (&partial) && late_points[w];
+      assign hit_second[w]   = (&partial) && second_way[w];
       for (genvar c = 0; c < 2 * N; c++) begin : g_companion
-        assign hit_raw[w][c]    = (&partial || loc_bit[N*s+w]) && raw_points[s][w][c];
-        assign hit_b[w][c]      = (&partial || loc_bit[N*s+w]) && b_way[w][c];
+        assign hit_raw[w][c]    = (&partial) && raw_points[s][w][c];
+        assign hit_b[w][c]      = (&partial) && b_way[w][c];
       end
     end
 
@@ -661,22 +673,16 @@ module pd_table
     end
 
     // Each slice column selects its 18 bits of the primary and the companion with its own copy
-    // of the hit, made from a copy of loc_bit kept beside it, so that no hit net spans the four
-    // EBR groups. The companion's bucket and buddy halves are registered apart and joined in
-    // cycle 3, so that this select is no deeper than with four ways.
+    // of the hit, so that no hit net spans the four EBR groups. The companion's bucket and buddy
+    // halves are registered apart and joined in cycle 3, so that this select is no deeper than
+    // with four ways.
     for (genvar k = 0; k < SLICES; k++) begin : g_column
-      logic [N-1:0]            near_loc;
       (* keep *) logic [N-1:0] near_hits;
       (* keep *) logic [2*N-1:0] near_way;
       (* keep *) logic         near_late;
 
-      (* keep *) always_ff @(posedge clk)
-        if (go)
-          near_loc <= (in_kind == OP_LOOKUP || in_kind == OP_RELEASE && !in_tracked || in_loc[LOC_W-1 -: 2] != 2'(s))
-                      ? '0 : N'(1) << in_loc[1:0];
-
       for (genvar w = 0; w < N; w++) begin : g_hit
-        assign near_hits[w] = &partial_of[w] || near_loc[w];
+        assign near_hits[w] = &partial_of[w];
       end
       for (genvar c = 0; c < 2 * N; c++) begin : g_position
         assign near_way[c] = |{near_hits[0] && raw_points[s][0][c], near_hits[1] && raw_points[s][1][c],
