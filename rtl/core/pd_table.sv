@@ -361,9 +361,10 @@ module pd_table
   logic [2*N-1:0]   forward [S];          // way of the bucket or buddy that takes late_word
   logic [2*N-1:0]   forward_now [S];
   logic [7:0]       outranks;             // rank(tap) > rank(k), indexed by the held tap k
-  logic             own_primary [S][N], buddy_primary [S][N];   // kind 01 or 10
   logic             own_empty [S][N], buddy_empty [S][N];
-  logic             own_roomier [S][N], buddy_roomier [S][N];   // free in one bucket of the pair only
+  logic [4:1]       own_primaries [S], buddy_primaries [S];     // tallies of kind 01 or 10
+  logic [4:1]       own_roomier [S], buddy_roomier [S];         // tallies of ways free in one bucket of the pair only
+  logic [S-1:0]     own_open;             // the bucket has a free way
 
   for (genvar s = 0; s < S; s++) begin : g_read
     // the tag where it sits in an entry, one copy per slice column
@@ -373,6 +374,7 @@ module pd_table
     logic [17:0] near_probe [SLICES];
     logic        near_lookup;
     logic [N-1:0] near_named;             // the way a release or debug access names, one-hot
+    logic [N-1:0] primary_now, buddy_primary_now, empty_now, roomier_now, buddy_roomier_now;
 
     always_comb begin
       probe     = '0;
@@ -416,25 +418,37 @@ module pd_table
       end
       assign t[GROUPS] = (e.kind[1] ^ e.kind[0]) && near_lookup || near_named[w];
 
+      // kind bits of both ports of one RAM, for the placement and the companion's bucket
+      assign primary_now[w]       = e.kind[1] ^ e.kind[0];
+      assign buddy_primary_now[w] = m.kind[1] ^ m.kind[0];
+      assign empty_now[w]         = (e.kind == KIND_EMPTY);
+      assign roomier_now[w]       = (e.kind == KIND_EMPTY) && (m.kind != KIND_EMPTY);
+      assign buddy_roomier_now[w] = (m.kind == KIND_EMPTY) && (e.kind != KIND_EMPTY);
+
       // Loaded every cycle and used only in cycle 2, so the data path needs no clock enable.
       always_ff @(posedge clk) begin
         way[s][w]       <= e;
         buddy_way[s][w] <= {KIND_EMPTY, buddy_q[s][w][ENTRY_W-3:0]};   // kind from buddy_empty
         terms[s][w]     <= t;
 
-        // kind bits of both ports of one RAM, for the placement and the companion's bucket
-        own_primary[s][w]   <= e.kind[1] ^ e.kind[0];
-        buddy_primary[s][w] <= m.kind[1] ^ m.kind[0];
         own_empty[s][w]     <= (e.kind == KIND_EMPTY);
         buddy_empty[s][w]   <= (m.kind == KIND_EMPTY);
-        own_roomier[s][w]   <= (e.kind == KIND_EMPTY) && (m.kind != KIND_EMPTY);
-        buddy_roomier[s][w] <= (m.kind == KIND_EMPTY) && (e.kind != KIND_EMPTY);
         // A companion is never in its primary's own way, so that position is left out.
         for (int c = 0; c < 2 * N; c++) begin
           points[s][w][c]     <= (e.low[2:0] == 3'(c)) && c != w;
           raw_points[s][w][c] <= (e.low[2:0] == 3'(c)) && c != w && !forward_now[s][c];
         end
       end
+    end
+
+    // The kinds of a subtable's four ways sit in four neighbouring RAMs, so their tallies are
+    // made here and cycle 2 starts the placement from counts.
+    always_ff @(posedge clk) begin
+      own_primaries[s]   <= tally(primary_now);
+      buddy_primaries[s] <= tally(buddy_primary_now);
+      own_roomier[s]     <= tally(roomier_now);
+      buddy_roomier[s]   <= tally(buddy_roomier_now);
+      own_open[s]        <= |empty_now;
     end
 
     logic near_late;                      // the late write is in this bucket or its buddy
@@ -523,7 +537,6 @@ module pd_table
   for (genvar s = 0; s < S; s++) begin : g_find
     logic [N-1:0]      valid, single_way, chained_way, tap_in_way, free_way, newest_is_lx, late_points;
     logic [N-1:0]      buddy_valid, buddy_free, second_way;
-    logic [N-1:0]      primaries, buddy_primaries, roomier, buddy_roomier_way;
     logic              buddy_more;        // the buddy has more free ways than the bucket
     logic [2*N-1:0]    spare;             // a second frame's companion way, one-hot
     logic [2*N-1:0]    none;
@@ -564,8 +577,7 @@ module pd_table
     (* keep *) logic [SLOT_W-1:0] pointed_own, pointed_buddy;
     (* keep *) logic         none_low, none_high;
     (* keep *) logic         comp_late;
-    // the companion's pointer for the arriving tap and its none flag, for each way as the primary
-    (* keep *) logic [SLOT_W-1:0] comp_pointed_own [N], comp_pointed_buddy [N];
+    // the companion's none flag for the arriving tap, for each way as the primary
     (* keep *) logic [N-1:0] comp_none;
     // A release moves the pointers that name x. The compare is made on every way here and
     // selected like the companion, so cycle 3 only chooses between link[x] and the old pointer.
@@ -620,22 +632,9 @@ module pd_table
       assign second_way[w]  = lookup_sub[s] && single_way[w] && tap_in_way[w];
 
       assign buddy_valid[w] = !buddy_empty[s][w];
-      assign primaries[w]         = own_primary[s][w];
-      assign buddy_primaries[w]   = buddy_primary[s][w];
-      assign roomier[w]           = own_roomier[s][w];
-      assign buddy_roomier_way[w] = buddy_roomier[s][w];
       assign buddy_free[w]  = !buddy_valid[w] && &(buddy_valid | ~N'((1 << w) - 1));
 
       assign newest_is_lx[w] = (stored.newest == lx_sub[s]);
-      // From registers only, beside the compare, so the hit selects it in the last two levels.
-      always_comb begin
-        comp_pointed_own[w]   = '0;
-        comp_pointed_buddy[w] = '0;
-        for (int c = 0; c < N; c++) begin
-          comp_pointed_own[w]   |= raw_points[s][w][c] ? pointed[c] : '0;
-          comp_pointed_buddy[w] |= raw_points[s][w][N+c] ? pointed[N+c] : '0;
-        end
-      end
       assign comp_none[w]    = |(raw_points[s][w] & none);
 
       assign hits[w]         = &partial;
@@ -655,7 +654,7 @@ module pd_table
     // NEW COMPANION WAY
     // Lowest free way of the bucket of the pair with more free ways, the primary's on a tie.
     // The ways free in one bucket only decide it, from bits registered in cycle 1.
-    assign buddy_more = fewer4(tally(roomier), tally(buddy_roomier_way));
+    assign buddy_more = fewer4(own_roomier[s], buddy_roomier[s]);
     assign spare      = buddy_more ? {buddy_free, N'(0)} : {N'(0), free_way};
 
     // COMPANION SELECT
@@ -703,20 +702,21 @@ module pd_table
     end
 
     assign comp_late    = |late_raw;
-    // The tap's pointer is registered in the same two halves as the companion.
+    // The tap's pointer is registered in the same two halves as the companion, selected by the
+    // companion's position, which the hit gives after two LUTs.
     always_comb begin
       pointed_own   = comp_late ? late_pointer[SLOT_W-1:0] : '0;
       pointed_buddy = '0;
-      for (int w = 0; w < N; w++) begin
-        pointed_own   |= hits[w] ? comp_pointed_own[w] : '0;
-        pointed_buddy |= hits[w] ? comp_pointed_buddy[w] : '0;
+      for (int c = 0; c < N; c++) begin
+        pointed_own   |= raw_way[c] ? pointed[c] : '0;
+        pointed_buddy |= raw_way[N+c] ? pointed[N+c] : '0;
       end
     end
     assign none_low     = hits[0] && comp_none[0] || hits[1] && comp_none[1];
     assign none_high    = hits[2] && comp_none[2] || hits[3] && comp_none[3];
 
-    assign open[s]    = !(&valid);
-    assign crowd[s]   = add_tallies(tally(primaries), tally(buddy_primaries));
+    assign open[s]    = own_open[s];
+    assign crowd[s]   = add_tallies(own_primaries[s], buddy_primaries[s]);
     assign hit_any[s] = |hits;
 
     // Loaded every cycle and used only in cycle 3
@@ -769,8 +769,13 @@ module pd_table
   // PLACEMENT OF A NEW DIGEST
   // The open candidate whose pair holds the fewest primaries, ties to the lowest subtable.
   // A full candidate never beats another, whatever its pair holds.
+  logic nothing_hit;                      // a lookup that inserts
+
+  assign nothing_hit = !(|hit_any);
+
   for (genvar s = 0; s < S; s++) begin : g_insert
     logic [S-1:0] beats;
+    (* keep *) logic place;               // from cycle 1 counts only, off the compare
 
     for (genvar t = 0; t < S; t++) begin : g_against
       if (t < s) begin : g_lower
@@ -782,8 +787,10 @@ module pd_table
       end
     end
 
+    assign place = &beats;
+
     always_ff @(posedge clk)
-      chosen_q[s] <= hit_any[s] && !(|(hit_any & S'((1 << s) - 1))) || lookup_sub[s] && !(|hit_any) && &beats;
+      chosen_q[s] <= hit_any[s] && !(|(hit_any & S'((1 << s) - 1))) || lookup_sub[s] && nothing_hit && place;
   end
 
   always_ff @(posedge clk) begin
