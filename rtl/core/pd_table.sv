@@ -993,7 +993,7 @@ module pd_table
     logic                 insert;
     logic                 full;
     logic [LOC_W-1:0]     loc;
-    logic [SLOT_W-1:0]    slot;
+    logic [SLOT_W-1:0]    slot;           // x or y, unless a match takes matched_slot
     logic [HANDLE_W-1:0]  handle;
     logic [HANDLE_W-1:0]  untracked;      // handle of an untracked release
     logic [1:0]           sub;
@@ -1005,6 +1005,7 @@ module pd_table
 
   carry_t carry;                          // loaded in cycle 3, held to cycle 7
   entry_t carry_entry, late_base;
+  logic [SLOT_W-1:0] matched_slot, result_slot;
 
   always_ff @(posedge clk)
     if (stage[3]) begin
@@ -1016,7 +1017,8 @@ module pd_table
       carry.insert        <= do_insert || do_chain || do_append;
       carry.full          <= do_full2 || do_full4;
       carry.loc           <= {index_of(chosen), bucket[index_of(chosen)], index_of(do_insert ? free_way : prim_way)};
-      carry.slot          <= expire ? x : (do_match1 || do_match2) ? matched : y;
+      carry.slot          <= expire ? x : y;
+      matched_slot        <= matched;
       carry.handle        <= handle;
       carry.untracked     <= loc[HANDLE_W-1:0];
       carry.sub           <= index_of(chosen);
@@ -1079,9 +1081,13 @@ module pd_table
       late_now <= stage[5] && late && !sweep_busy;
     end
 
+  // The matched slot is registered beside the frame RAM addresses that it drives and joins the
+  // result here, so no cycle 3 path returns from the frame RAM row.
+  assign result_slot = carry.match ? matched_slot : carry.slot;
+
   always_ff @(posedge clk)
     if (stage[5]) begin
-      late_slot   <= carry.slot;
+      late_slot   <= result_slot;
       late_handle <= carry.handle;
     end
 
@@ -1100,7 +1106,7 @@ module pd_table
       res_insert  <= carry.insert;
       res_full    <= carry.full;
       res_loc     <= carry.loc;
-      res_slot    <= carry.slot;
+      res_slot    <= result_slot;
       res_free    <= (RANKED && carry.match && outranks[held[HANDLE_W-1 -: TAP_W]]) ? held : carry.handle;
       res_handle  <= carry.tracked ? held : carry.untracked;
       res_entry   <= carry_entry;
