@@ -374,7 +374,7 @@ module pd_table
     logic [17:0] near_probe [SLICES];
     logic        near_lookup;
     logic [N-1:0] near_named;             // the way a release or debug access names, one-hot
-    logic [N-1:0] primary_now, buddy_primary_now, empty_now, roomier_now, buddy_roomier_now;
+    (* keep *) logic [N-1:0] primary_now, buddy_primary_now, empty_now, roomier_now, buddy_roomier_now;
 
     always_comb begin
       probe     = '0;
