@@ -361,10 +361,9 @@ module pd_table
   logic [2*N-1:0]   forward [S];          // way of the bucket or buddy that takes late_word
   logic [2*N-1:0]   forward_now [S];
   logic [7:0]       outranks;             // rank(tap) > rank(k), indexed by the held tap k
+  logic             own_primary [S][N], buddy_primary [S][N];   // kind 01 or 10
   logic             own_empty [S][N], buddy_empty [S][N];
-  logic [4:1]       own_primaries [S], buddy_primaries [S];     // tallies of kind 01 or 10
-  logic [4:1]       own_roomier [S], buddy_roomier [S];         // tallies of ways free in one bucket of the pair only
-  logic [S-1:0]     own_open;             // the bucket has a free way
+  logic             own_roomier [S][N], buddy_roomier [S][N];   // free in one bucket of the pair only
 
   for (genvar s = 0; s < S; s++) begin : g_read
     // the tag where it sits in an entry, one copy per slice column
@@ -374,7 +373,6 @@ module pd_table
     logic [17:0] near_probe [SLICES];
     logic        near_lookup;
     logic [N-1:0] near_named;             // the way a release or debug access names, one-hot
-    (* keep *) logic [N-1:0] primary_now, buddy_primary_now, empty_now, roomier_now, buddy_roomier_now;
 
     always_comb begin
       probe     = '0;
@@ -418,37 +416,25 @@ module pd_table
       end
       assign t[GROUPS] = (e.kind[1] ^ e.kind[0]) && near_lookup || near_named[w];
 
-      // kind bits of both ports of one RAM, for the placement and the companion's bucket
-      assign primary_now[w]       = e.kind[1] ^ e.kind[0];
-      assign buddy_primary_now[w] = m.kind[1] ^ m.kind[0];
-      assign empty_now[w]         = (e.kind == KIND_EMPTY);
-      assign roomier_now[w]       = (e.kind == KIND_EMPTY) && (m.kind != KIND_EMPTY);
-      assign buddy_roomier_now[w] = (m.kind == KIND_EMPTY) && (e.kind != KIND_EMPTY);
-
       // Loaded every cycle and used only in cycle 2, so the data path needs no clock enable.
       always_ff @(posedge clk) begin
         way[s][w]       <= e;
         buddy_way[s][w] <= {KIND_EMPTY, buddy_q[s][w][ENTRY_W-3:0]};   // kind from buddy_empty
         terms[s][w]     <= t;
 
+        // kind bits of both ports of one RAM, for the placement and the companion's bucket
+        own_primary[s][w]   <= e.kind[1] ^ e.kind[0];
+        buddy_primary[s][w] <= m.kind[1] ^ m.kind[0];
         own_empty[s][w]     <= (e.kind == KIND_EMPTY);
         buddy_empty[s][w]   <= (m.kind == KIND_EMPTY);
+        own_roomier[s][w]   <= (e.kind == KIND_EMPTY) && (m.kind != KIND_EMPTY);
+        buddy_roomier[s][w] <= (m.kind == KIND_EMPTY) && (e.kind != KIND_EMPTY);
         // A companion is never in its primary's own way, so that position is left out.
         for (int c = 0; c < 2 * N; c++) begin
           points[s][w][c]     <= (e.low[2:0] == 3'(c)) && c != w;
           raw_points[s][w][c] <= (e.low[2:0] == 3'(c)) && c != w && !forward_now[s][c];
         end
       end
-    end
-
-    // The kinds of a subtable's four ways sit in four neighbouring RAMs, so their tallies are
-    // made here and cycle 2 starts the placement from counts.
-    always_ff @(posedge clk) begin
-      own_primaries[s]   <= tally(primary_now);
-      buddy_primaries[s] <= tally(buddy_primary_now);
-      own_roomier[s]     <= tally(roomier_now);
-      buddy_roomier[s]   <= tally(buddy_roomier_now);
-      own_open[s]        <= |empty_now;
     end
 
     logic near_late;                      // the late write is in this bucket or its buddy
@@ -540,6 +526,7 @@ module pd_table
     logic              buddy_more;        // the buddy has more free ways than the bucket
     logic [2*N-1:0]    spare;             // a second frame's companion way, one-hot
     logic [2*N-1:0]    none;
+    logic [N-1:0]      primaries, buddy_primaries, roomier, buddy_roomier_way;
     logic [2*N-1:0]    b_way [N];         // companion write of this way as the primary
     logic [N-1:0]      b_far;             // the same write is in the buddy
     logic [SLOT_W-1:0] pointed [2*N];
@@ -632,6 +619,10 @@ module pd_table
       assign second_way[w]  = lookup_sub[s] && single_way[w] && tap_in_way[w];
 
       assign buddy_valid[w] = !buddy_empty[s][w];
+      assign primaries[w]         = own_primary[s][w];
+      assign buddy_primaries[w]   = buddy_primary[s][w];
+      assign roomier[w]           = own_roomier[s][w];
+      assign buddy_roomier_way[w] = buddy_roomier[s][w];
       assign buddy_free[w]  = !buddy_valid[w] && &(buddy_valid | ~N'((1 << w) - 1));
 
       assign newest_is_lx[w] = (stored.newest == lx_sub[s]);
@@ -654,7 +645,7 @@ module pd_table
     // NEW COMPANION WAY
     // Lowest free way of the bucket of the pair with more free ways, the primary's on a tie.
     // The ways free in one bucket only decide it, from bits registered in cycle 1.
-    assign buddy_more = fewer4(own_roomier[s], buddy_roomier[s]);
+    assign buddy_more = fewer4(tally(roomier), tally(buddy_roomier_way));
     assign spare      = buddy_more ? {buddy_free, N'(0)} : {N'(0), free_way};
 
     // COMPANION SELECT
@@ -715,8 +706,8 @@ module pd_table
     assign none_low     = hits[0] && comp_none[0] || hits[1] && comp_none[1];
     assign none_high    = hits[2] && comp_none[2] || hits[3] && comp_none[3];
 
-    assign open[s]    = own_open[s];
-    assign crowd[s]   = add_tallies(own_primaries[s], buddy_primaries[s]);
+    assign open[s]    = !(&valid);
+    assign crowd[s]   = add_tallies(tally(primaries), tally(buddy_primaries));
     assign hit_any[s] = |hits;
 
     // Loaded every cycle and used only in cycle 3
