@@ -516,7 +516,7 @@ module pd_table
   logic [S-1:0]      prim_late_q;         // the hit way is the late word's way
   logic [SLOT_W-1:0] pointed_own_q [S], pointed_buddy_q [S];  // slot that the tap's pointer names, as an OR
   logic              any_hit_q, full_q;
-  logic [2*N:1]      crowd [S];           // crowd[k]: at least k primaries in the pair
+  (* keep *) logic [2*N:1] crowd [S];     // crowd[k]: at least k primaries in the pair, or the bucket is full
   logic [S-1:0]      open;                // the bucket has a free way
   logic [S-1:0]      hit_any;
 
@@ -707,7 +707,7 @@ module pd_table
     assign none_high    = hits[2] && comp_none[2] || hits[3] && comp_none[3];
 
     assign open[s]    = !(&valid);
-    assign crowd[s]   = add_tallies(tally(primaries), tally(buddy_primaries));
+    assign crowd[s]   = add_tallies(tally(primaries), tally(buddy_primaries)) | {2*N{!open[s]}};
     assign hit_any[s] = |hits;
 
     // Loaded every cycle and used only in cycle 3
@@ -759,20 +759,21 @@ module pd_table
 
   // PLACEMENT OF A NEW DIGEST
   // The open candidate whose pair holds the fewest primaries, ties to the lowest subtable.
-  // A full candidate never beats another, whatever its pair holds.
+  // A full candidate counts as 8, which no open candidate reaches, because an open bucket holds
+  // at most 3 primaries, so the compare needs no separate term for it.
   logic nothing_hit;                      // a lookup that inserts
 
   assign nothing_hit = !(|hit_any);
 
   for (genvar s = 0; s < S; s++) begin : g_insert
-    logic [S-1:0] beats;
+    (* keep *) logic [S-1:0] beats;
     (* keep *) logic place;               // from cycle 1 counts only, off the compare
 
     for (genvar t = 0; t < S; t++) begin : g_against
       if (t < s) begin : g_lower
-        assign beats[t] = !open[t] || fewer(crowd[s], crowd[t]);
+        assign beats[t] = fewer(crowd[s], crowd[t]);
       end else if (t > s) begin : g_higher
-        assign beats[t] = !open[t] || !fewer(crowd[t], crowd[s]);
+        assign beats[t] = !fewer(crowd[t], crowd[s]);
       end else begin : g_self
         assign beats[t] = open[s];
       end
