@@ -1364,6 +1364,16 @@ def primary_location(entries, data):
     raise ValueError("the model holds no primary for digest %016x" % digest(data))
 
 
+def companion_bucket(entries, data):
+    """Bucket of the companion of data's chained primary, from the primary's buddy flag."""
+    subtable, bucket = primary_location(entries, data)
+    tag = digest(data) >> 12
+    for (s, index, _), word in entries.items():
+        if (s, index) == (subtable, bucket) and word >> 70 == 2 and (word >> 18) & ((1 << 52) - 1) == tag:
+            return bucket ^ (word >> 2 & 1)
+    raise ValueError("the model holds no chained primary for digest %016x" % digest(data))
+
+
 def bucket_reads(b, t, subtable, bucket, entries):
     """Debug reads of the four ways of one bucket, each held to the model's entry, or to an empty
     kind where the model has none. They take 20 us and need a quiet table."""
@@ -1405,15 +1415,22 @@ def chain_s2(b, rng, count=100):
     whole = starts[-1] + 10_000
     entries = model_table(b, whole)
     subtable, bucket = primary_location(entries, data)
-    b.comment(whole, "chain whole: primary and companion in subtable %d bucket %d" % (subtable, bucket))
+    companion = companion_bucket(entries, data)
+    b.comment(whole, "chain whole: primary in subtable %d bucket %d, companion in bucket %d"
+              % (subtable, bucket, companion))
     bucket_reads(b, whole, subtable, bucket, entries)
+    bucket_reads(b, whole + 20_000, subtable, bucket ^ 1, entries)
+
+    # Only the companion changes while copies are matched, and the second half of the copies
+    # starts 40 us after the first, so one bucket is read here.
     matched = starts[half - 1] + 600_000 + 5_000
     b.comment(matched, "half of the copies caught")
-    bucket_reads(b, matched, subtable, bucket, model_table(b, matched))
+    bucket_reads(b, matched, subtable, companion, model_table(b, matched))
     empty = starts[-1] + W_NS + 20_000
-    b.comment(empty, "after the last release the bucket and the wheel are empty")
+    b.comment(empty, "after the last release both buckets and the wheel are empty")
     bucket_reads(b, empty, subtable, bucket, model_table(b, empty))
-    b.read(empty + 21_000, regs.STATUS, (1 << 17, 1 << 17))
+    bucket_reads(b, empty + 20_000, subtable, bucket ^ 1, model_table(b, empty))
+    b.read(empty + 41_000, regs.STATUS, (1 << 17, 1 << 17))
 
 
 def chain_s2_short(b, rng):
@@ -1583,24 +1600,26 @@ def chain_core_reset(b, rng):
 
 def chain_companion_full(b, rng):
     """Colliding digests fill the four candidate buckets of one group to 4, 3, 3 and 3 ways, and
-    frames repeated on their own tap then need a companion: one takes the last free way, the
-    others find their primary's bucket full and are untracked, as is a new digest once all four
-    are full. A chain that exists already appends without a way."""
-    frames = colliding_frames(random_packet(rng, length=128).frame(), 16)
-    owner = [b.taps[k % len(b.taps)] for k in range(16)]
+    frames repeated on their own tap then need a companion, which goes to the buddy of the
+    primary's bucket, the emptier of the pair. New digests of the group take the last ways, one
+    more is untracked once all four are full, and a chain that exists already appends without a
+    way."""
+    frames = colliding_frames(random_packet(rng, length=128).frame(), 17)
+    owner = [b.taps[k % len(b.taps)] for k in range(17)]
     t = T0
     b.comment(t, "13 frames sharing digest bits 39:0: subtable 0 gets 4, the others 3 each")
     for k in range(13):
         b.frame(t, owner[k], frames[k])
         t += 1_500
-    steps = [(0, "frame 0 again: subtable 0 full, untracked"),
-             (1, "frame 1 again: companion in the last way of subtable 1"),
-             (5, "frame 5 again: subtable 1 now full, untracked"),
+    steps = [(0, "frame 0 again: subtable 0 full, companion in the buddy"),
+             (1, "frame 1 again: the buddy has more free ways, companion there"),
+             (13, "a new digest of the group takes the last way of subtable 1"),
              (1, "frame 1 a third time: appended to its chain"),
-             (13, "a new digest of the group takes the last way of subtable 2"),
-             (14, "another the last way of subtable 3"),
-             (15, "a third finds all four buckets full, untracked"),
-             (2, "frame 2 again: subtable 2 full, untracked"),
+             (14, "another the last way of subtable 2"),
+             (15, "a third the last way of subtable 3"),
+             (16, "a fourth finds all four buckets full, untracked"),
+             (2, "frame 2 again: subtable 2 full, companion in the buddy"),
+             (5, "frame 5 again: subtable 1 full, companion in the buddy"),
              (1, "frame 1 a fourth time: appended")]
     t += 5_000
     for k, text in steps:
@@ -1611,16 +1630,22 @@ def chain_companion_full(b, rng):
     t += 10_000
     entries = model_table(b, t)
     subtable, bucket = primary_location(entries, frames[1])
-    b.comment(t, "subtable %d bucket %d holds frame 1's chained primary and its companion" % (subtable, bucket))
+    b.comment(t, "subtable %d bucket %d holds frame 1's chained primary, bucket %d its companion"
+              % (subtable, bucket, companion_bucket(entries, frames[1])))
     bucket_reads(b, t, subtable, bucket, entries)
+    bucket_reads(b, t + 20_000, subtable, bucket ^ 1, entries)
 
-    t += 25_000
+    t += 45_000
     b.comment(t, "copies on the next tap: two of frames 0, 2 and 5, four of frame 1, one of the rest")
-    for k in range(16):
+    for k in range(17):
         for _ in range({0: 2, 1: 4, 2: 2, 5: 2}.get(k, 1)):
             b.frame(t, b.taps[(b.taps.index(owner[k]) + 1) % len(b.taps)], frames[k])
             t += 2_000
     background(b, rng, t + 5_000, t + 60_000, load=0.2, copy_skew=2_000)
+
+    # The copy of the untracked new digest is a new digest too, and finds the same four buckets full.
+    if untracked_steps(b) != (2, 0, 4):
+        raise ValueError("the model's untracked counts and buddy companions are %s" % (untracked_steps(b),))
 
 
 def chain_release_order(b, rng):
@@ -1654,6 +1679,325 @@ def chain_release_order(b, rng):
                 b.frame(t, tap, data)
             t += wire_ns(64)
         t += 45_000
+
+
+# COMPANION IN THE BUDDY BUCKET
+
+def bucket_of(data, subtable=0):
+    return digest(data) >> (10 * subtable) & 0x3FF
+
+
+def fresh_group(rng, count, used, bucket=None):
+    """count minimum frames sharing digest bits 39:0, whose candidate buckets share no buddy pair
+    with the pairs in used, which it extends. With bucket, the subtable 0 bucket is that one,
+    and its pair may be in use."""
+    while True:
+        frame = random_packet(rng, length=64).frame()
+        if bucket is not None and bucket_of(frame) != bucket:
+            continue
+        pairs = {(subtable, bucket_of(frame, subtable) >> 1) for subtable in range(4)}
+        if bucket is not None:
+            pairs.discard((0, bucket >> 1))
+        if not pairs & used:
+            used |= pairs
+            return colliding_frames(frame, count)
+
+
+def fill_group(b, t, frames, owners, spacing=1_000):
+    """The frames of a digest group in order on their owners; returns the start of each."""
+    starts = []
+    for data, tap in zip(frames, owners):
+        start, _ = b.frame(t, tap, data)
+        starts.append(start)
+        t = start + spacing
+    return starts
+
+
+def untracked_steps(b):
+    """The model's count of frames left untracked at lookup step 2 and at step 4, and of
+    companions placed in a buddy."""
+    table = model_run(b).table
+    steps = list(table["untracked_step"].values())
+    return steps.count(2), steps.count(4), table["buddy_companions"]
+
+
+def buddy_companion(b, rng):
+    """Sixteen colliding digests fill their four candidate buckets, and repeats of four of them
+    on their own taps put each companion in the buddy of the primary's bucket, where debug reads
+    find it. Copies on the next tap match every live frame, the oldest first, and after the last
+    release the buddy is empty again."""
+    frames = colliding_frames(random_packet(rng, length=64).frame(), 16)
+    owners = [b.taps[k % len(b.taps)] for k in range(16)]
+    b.comment(T0, "16 frames sharing digest bits 39:0 fill subtables 0 to 3 with 4 ways each")
+    starts = fill_group(b, T0, frames, owners)
+
+    t = starts[-1] + 5_000
+    repeats = [0, 1, 2, 3, 0]
+    b.comment(t, "frames 0 to 3 again, companions in the buddies of their full buckets, then frame 0 a third time")
+    for k in repeats:
+        b.frame(t, owners[k], frames[k])
+        t += 3_000
+
+    t += 10_000
+    entries = model_table(b, t)
+    subtable, bucket = primary_location(entries, frames[0])
+    b.comment(t, "subtable %d: bucket %d holds frame 0's primary, bucket %d its companion" % (subtable, bucket, bucket ^ 1))
+    bucket_reads(b, t, subtable, bucket ^ 1, entries)
+    t += 20_000
+    bucket_reads(b, t, subtable, bucket, model_table(b, t))
+
+    t += 25_000
+    b.comment(t, "copies on the next tap, one for every live frame")
+    for k in range(16):
+        for _ in range(1 + repeats.count(k)):
+            b.frame(t, b.taps[(b.taps.index(owners[k]) + 1) % len(b.taps)], frames[k])
+            t += 2_000
+
+    empty = t + W_NS + 20_000
+    b.comment(empty, "after the last release the buddy bucket is empty")
+    bucket_reads(b, empty, subtable, bucket ^ 1, model_table(b, empty))
+    b.read(empty + 21_000, regs.STATUS, (1 << 17, 1 << 17))
+    if untracked_steps(b) != (0, 0, 4):
+        raise ValueError("the model does not place four companions in buddies: %s" % (untracked_steps(b),))
+
+
+def buddy_full(b, rng):
+    """A repeat whose primary's bucket and its buddy are both full is untracked at lookup step 4
+    and counted, and its copies pass as the model says. Group A fills the four candidates of its
+    digests, group B those of digests whose subtable 0 bucket is the buddy of group A's. Group B's
+    other pairs hold fewer primaries, so B0 to B11 fill them and B12 to B15 fill the buddy."""
+    used = set()
+    group_a = fresh_group(rng, 16, used)
+    group_b = fresh_group(rng, 16, used, bucket_of(group_a[0]) ^ 1)
+    owners = [b.taps[k % len(b.taps)] for k in range(16)]
+    b.comment(T0, "group A fills subtable 0 bucket %d and its other candidates" % bucket_of(group_a[0]))
+    t = fill_group(b, T0, group_a, owners)[-1] + 2_000
+    b.comment(t, "group B fills the buddy, bucket %d, and its other candidates" % bucket_of(group_b[0]))
+    t = fill_group(b, t, group_b, owners[1:] + owners[:1])[-1] + 5_000
+
+    steps = [(group_a, 0, owners[0], "A0 again: both buckets full, untracked"),
+             (group_b, 12, owners[13], "B12 again: both buckets full, untracked"),
+             (group_a, 1, owners[1], "A1 again: companion in the buddy of subtable 1"),
+             (group_a, 0, owners[0], "A0 a third time: both buckets still full, untracked")]
+    for group, k, tap, text in steps:
+        b.comment(t, text)
+        b.frame(t, tap, group[k])
+        t += 3_000
+
+    t += 20_000
+    b.comment(t, "copies on the next tap: three of A0, two of A1 and B12, one of the rest")
+    for group, shift in ((group_a, 0), (group_b, 1)):
+        for k in range(16):
+            count = {(0, 0): 3, (0, 1): 2, (1, 12): 2}.get((shift, k), 1)
+            tap = b.taps[(b.taps.index(owners[(k + shift) % 16]) + 1) % len(b.taps)]
+            for _ in range(count):
+                b.frame(t, tap, group[k])
+                t += 1_500
+    # The first copy of A0 or B12 matches the first frame, and each later one finds its tap in the
+    # primary's set, so it is a new frame of the digest and is untracked as the repeats were.
+    if untracked_steps(b) != (0, 6, 1):
+        raise ValueError("the model does not leave six frames untracked at step 4: %s" % (untracked_steps(b),))
+
+
+BUDDY_OFFSETS = (-2, 3, 4, 5, 6, 7)  # cycles from a release to the lookup aimed at it
+
+
+def buddy_race(b, rng):
+    """Releases and lookups on a bucket and its buddy, a few cycles apart.
+
+    In the first set a chain of two has its companion in the buddy, which is then full. Its
+    oldest frame's release frees the companion, and a repeat of a digest whose primary is in the
+    buddy is aimed a few cycles after it, where it takes the freed way, or before it, where both
+    buckets are full and it is untracked. Group B's other pairs hold fewer primaries than the
+    buddy's, so B0 to B11 fill them before B12 to B14 take three ways of the buddy.
+    In the second set a copy on another tap matches the oldest frame of such a chain a few cycles
+    before that frame's release. The match writes the companion late, and the release must take
+    the forwarded word, or the copy's tap would be left in the single primary's tap set and the
+    next copy from it would pass."""
+    taps = b.taps
+    t = T0
+    trials = []
+    used = set()
+    for p, offset in enumerate(BUDDY_OFFSETS):
+        group_a = fresh_group(rng, 16, used)
+        group_b = fresh_group(rng, 15, used, bucket_of(group_a[0]) ^ 1)
+        source, other = taps[p % len(taps)], taps[(p + 1) % len(taps)]
+        b.comment(t, "release then lookup, %+d cycles: group A fills bucket %d, group B three ways of bucket %d"
+                  % (offset, bucket_of(group_a[0]), bucket_of(group_b[0])))
+        starts = fill_group(b, t, group_a, [source] + [taps[k % len(taps)] for k in range(1, 16)])
+        owners_b = [taps[k % len(taps)] for k in range(12)] + [other, taps[0], taps[1]]
+        t = fill_group(b, starts[-1] + 1_000, group_b, owners_b)[-1]
+        b.frame(t + 2_000, source, group_a[0])
+        trials.append((starts[0] + round((regs.W_MAX + offset) * CYCLE_NS), other, group_b[12]))
+        t += 8_000
+
+    # Each offset is tried twice, half a cycle apart, because the receive clock's byte boundary
+    # and the timestamp's sampling can move a copy by a cycle.
+    for p, (offset, phase) in enumerate((offset, phase) for offset in BUDDY_OFFSETS for phase in (0, 5)):
+        group = fresh_group(rng, 16, used)
+        source, copier = taps[p % len(taps)], taps[(p + 2) % len(taps)]
+        b.comment(t, "lookup then release, %+d cycles and %d ns: group fills bucket %d, a chain of two on tap %d"
+                  % (-offset, phase, bucket_of(group[0]), source))
+        starts = fill_group(b, t, group, [source] + [taps[k % len(taps)] for k in range(1, 16)])
+        b.frame(starts[-1] + 2_000, source, group[0])
+        aim = starts[0] + round((regs.W_MAX - offset) * CYCLE_NS) + phase
+        trials.append((aim, copier, group[0]))
+        trials.append((aim + 5_000, copier, group[0]))
+        t = starts[-1] + 10_000
+
+    for aim, tap, data in sorted(trials):
+        start, _ = b.frame(aim, tap, data)
+        if start != math.ceil(aim):
+            raise ValueError("frame on PHY %d aimed at %d ns pushed back to %d ns" % (tap, aim, start))
+    # In the second set a negative offset puts the first copy after the release, where it matches
+    # the newest frame, so the second copy is a new frame of the digest. By then a release has freed
+    # a way of the primary's bucket, and its companion goes to the buddy, which has more free ways.
+    late_copies = sum(1 for offset in BUDDY_OFFSETS if offset < 0)
+    expected = (0, late_copies, 3 * len(BUDDY_OFFSETS) + 2 * late_copies)
+    if untracked_steps(b) != expected:
+        raise ValueError("the model's untracked counts and buddy companions are %s" % (untracked_steps(b),))
+
+
+# SPREAD RULE
+
+def aimed_frames(rng, buckets, count=1):
+    """count minimum frames whose candidate buckets in subtables 0 to 3 are buckets. The digest
+    is affine in the fed bits, so the last 8 body bytes of a random frame are solved for digest
+    bits 39:0 over GF(2), and colliding_frames then varies the high bits."""
+    want = sum(bucket << (10 * subtable) for subtable, bucket in enumerate(buckets))
+    low = (1 << 40) - 1
+    while True:
+        frame = random_packet(rng, length=64).frame()
+        body = bytearray(frame[:-4])
+        offsets = range(len(body) - 8, len(body))
+        base = digest(bytes(body) + fcs32(body))
+        basis = {}
+        for j, offset in enumerate(offsets):
+            for bit in range(8):
+                body[offset] ^= 1 << bit
+                value, combo = (digest(bytes(body) + fcs32(body)) ^ base) & low, 1 << (8 * j + bit)
+                body[offset] ^= 1 << bit
+                while value:
+                    pivot = value.bit_length() - 1
+                    if pivot not in basis:
+                        basis[pivot] = (value, combo)
+                        break
+                    value ^= basis[pivot][0]
+                    combo ^= basis[pivot][1]
+        target, combo = (want ^ base) & low, 0
+        while target and target.bit_length() - 1 in basis:
+            value, part = basis[target.bit_length() - 1]
+            target ^= value
+            combo ^= part
+        if target:
+            continue
+        for j in range(64):
+            if combo >> j & 1:
+                body[offsets[j // 8]] ^= 1 << (j % 8)
+        data = bytes(body) + fcs32(body)
+        if digest(data) & low != want:
+            raise ValueError("aimed frame misses its buckets")
+        return colliding_frames(data, count)
+
+
+def fresh_bucket(rng, used, subtable):
+    """A bucket of subtable whose pair is not in used, which it extends."""
+    while True:
+        bucket = rng.randrange(1024)
+        if (subtable, bucket >> 1) not in used:
+            used.add((subtable, bucket >> 1))
+            return bucket
+
+
+def spread_placement(b, rng):
+    """A new digest goes to the candidate whose pair holds the fewest primaries. A sink group
+    fills one bucket in each subtable, and frames aimed past the sinks put three primaries in the
+    buddy of an empty bucket A of subtable 0 and two in bucket B of subtable 1. The new digest D,
+    with A and B as candidates and full sinks in subtables 2 and 3, goes to way 2 of B, although
+    A has no valid way. Debug reads show both buckets, and copies of D on two other taps are
+    caught."""
+    used = set()
+    sinks = fresh_group(rng, 16, used)
+    sink = [bucket_of(sinks[0], subtable) for subtable in range(4)]
+    bucket_a, bucket_b = fresh_bucket(rng, used, 0), fresh_bucket(rng, used, 1)
+    owners = [b.taps[k % len(b.taps)] for k in range(16)]
+    b.comment(T0, "16 frames sharing digest bits 39:0 fill buckets %s of subtables 0 to 3" % sink)
+    t = fill_group(b, T0, sinks, owners)[-1] + 2_000
+
+    buddy_frames = aimed_frames(rng, [bucket_a ^ 1] + sink[1:], 3)
+    b.comment(t, "three digests in subtable 0 bucket %d, the buddy of bucket %d" % (bucket_a ^ 1, bucket_a))
+    t = fill_group(b, t, buddy_frames, owners[1:4])[-1] + 1_000
+    home_frames = aimed_frames(rng, [sink[0], bucket_b] + sink[2:], 2)
+    b.comment(t, "two digests in subtable 1 bucket %d" % bucket_b)
+    t = fill_group(b, t, home_frames, owners[2:4])[-1] + 1_000
+
+    new = aimed_frames(rng, [bucket_a, bucket_b] + sink[2:])[0]
+    source = b.taps[0]
+    b.comment(t, "D on tap %d: bucket %d is empty but its pair holds 3 primaries, bucket %d holds 2" % (source, bucket_a, bucket_b))
+    start, _ = b.frame(t, source, new)
+
+    t = start + 20_000
+    entries = model_table(b, t)
+    if primary_location(entries, new) != (1, bucket_b) or (1, bucket_b, 2) not in entries:
+        raise ValueError("the model does not place D at way 2 of subtable 1 bucket %d" % bucket_b)
+    b.comment(t, "subtable 1 bucket %d holds D at way 2, subtable 0 bucket %d stays empty" % (bucket_b, bucket_a))
+    bucket_reads(b, t, 1, bucket_b, entries)
+    bucket_reads(b, t + 20_000, 0, bucket_a, entries)
+
+    t += 45_000
+    b.comment(t, "copies of D on two other taps")
+    for tap in other_taps(b, source)[:2]:
+        start, _ = b.frame(t, tap, new)
+        t = start + 2_000
+    if untracked_steps(b) != (0, 0, 0):
+        raise ValueError("the model leaves frames untracked: %s" % (untracked_steps(b),))
+
+
+def spread_companion(b, rng):
+    """A repeat of P on its own tap takes a companion in the emptier bucket of the pair. P alone
+    sits at way 0 of its bucket, which still has three free ways, and the companion goes to way 0
+    of the empty buddy. Debug reads show both buckets, copies on another tap match the first frame
+    and then the repeat, and the release of the first frame frees the companion in the buddy
+    before the repeat's own release empties the pair."""
+    used = set()
+    buckets = [fresh_bucket(rng, used, subtable) for subtable in range(4)]
+    data = aimed_frames(rng, buckets)[0]
+    source, copier = b.taps[1], b.taps[2]
+    home = buckets[0]
+    b.comment(T0, "P on tap %d at way 0 of subtable 0 bucket %d" % (source, home))
+    first, _ = b.frame(T0, source, data)
+    t = first + 100_000
+    b.comment(t, "P again on tap %d: its companion goes to the empty buddy, bucket %d" % (source, home ^ 1))
+    second, _ = b.frame(t, source, data)
+
+    t = second + 30_000
+    entries = model_table(b, t)
+    if (0, home ^ 1, 0) not in entries or entries[(0, home ^ 1, 0)] >> 70 != 3:
+        raise ValueError("the model does not put P's companion at way 0 of bucket %d" % (home ^ 1))
+    b.comment(t, "the buddy holds the companion at way 0, P's bucket the chained primary")
+    bucket_reads(b, t, 0, home ^ 1, entries)
+    bucket_reads(b, t + 20_000, 0, home, entries)
+
+    t += 50_000
+    b.comment(t, "two copies on tap %d, of the first frame and of the repeat" % copier)
+    for _ in range(2):
+        start, _ = b.frame(t, copier, data)
+        t = start + 10_000
+
+    t = first + W_NS + 30_000
+    b.comment(t, "after the first frame's release: the buddy is empty and P single")
+    entries = model_table(b, t)
+    bucket_reads(b, t, 0, home ^ 1, entries)
+    bucket_reads(b, t + 20_000, 0, home, entries)
+
+    empty = second + W_NS + 30_000
+    b.comment(empty, "after the repeat's release both buckets are empty")
+    entries = model_table(b, empty)
+    bucket_reads(b, empty, 0, home ^ 1, entries)
+    bucket_reads(b, empty + 20_000, 0, home, entries)
+    b.read(empty + 41_000, regs.STATUS, (1 << 17, 1 << 17))
+    if untracked_steps(b) != (0, 0, 1):
+        raise ValueError("the model does not place one companion in a buddy: %s" % (untracked_steps(b),))
 
 
 # DIGEST-MASK EXTENSION
@@ -1828,6 +2172,11 @@ SCENARIOS = {
     "chain_core_reset": chain_core_reset,
     "chain_companion_full": chain_companion_full,
     "chain_release_order": chain_release_order,
+    "buddy_companion": buddy_companion,
+    "buddy_full": buddy_full,
+    "buddy_race": buddy_race,
+    "spread_placement": spread_placement,
+    "spread_companion": spread_companion,
     "vlan_id_skip": vlan_id_skip,
     "vlan_id_skip_off": vlan_id_skip_off,
 }
