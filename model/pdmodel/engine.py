@@ -492,8 +492,14 @@ class _Run:
         if self.rule == "pair":
             return min(open_subtables, key=lambda s: (pair_loads[s], s))
 
+        # spread: the fewest primaries in the pair, counted by kind as the table counts them
+        if self.rule == "spread":
+            primaries = [sum(entry is not None and entry.kind != COMPANION
+                             for entry in self.row(s, b) + self.row(s, b ^ 1)) for s, b in buckets]
+            return min(open_subtables, key=lambda s: (primaries[s], s))
+
         # commit: a single primary also holds a claim on a way for the companion that its repeat will need
-        if self.rule in ("commit", "spread"):
+        if self.rule == "commit":
             singles = [sum(entry is not None and entry.kind == SINGLE
                            for entry in self.row(s, b) + self.row(s, b ^ 1)) for s, b in buckets]
             return min(open_subtables, key=lambda s: (pair_loads[s] + singles[s], s))
