@@ -308,7 +308,7 @@ Release 1.0 leaves a repeated frame untracked whenever its primary's bucket is f
 Spread rule
 -----------
 
-The buddy rule missed the rate bar of B5, so the next attempt placed a new digest in the candidate whose pair holds the fewest primaries and put a companion in the emptier bucket of the pair. Its specification (Lookup steps 2 and 4 at commit dbf2f36) was read the same way. The spread table was built, but not adopted, because it closes out of context 7 to 14 MHz below release 1.0's (S1), and its commits are kept in the history through merge c065a16. Operations 4, 5, 6 (held to 7) and 7 cycles apart on one bucket, on a bucket and its buddy and across subtables, a late write into either bucket of a pair followed by a placement in it, the release of a chain of two whose companion is in the other bucket, the sweep and debug accesses found no hazard. Every input of the choice is a kind, kinds change only in cycle 3 writes, and the late write of cycle 6 writes a companion over a companion, so the counts need no forward. A search for traffic on which spread does worse than the buddy rule (a quarter or half of the packets repeated on their own tap, 538 and 800 us later) found none. The faults found are these.
+The buddy rule missed the rate bar of B5, so the next attempt placed a new digest in the candidate whose pair holds the fewest primaries and put a companion in the emptier bucket of the pair. Its specification (Lookup steps 2 and 4 at commit dbf2f36) was read the same way. The spread table first closed out of context 7 to 14 MHz below release 1.0's (S1). Restructured (S6), it closes 3 to 5 MHz below on the mean of six seeds and is the table of release 1.2. Operations 4, 5, 6 (held to 7) and 7 cycles apart on one bucket, on a bucket and its buddy and across subtables, a late write into either bucket of a pair followed by a placement in it, the release of a chain of two whose companion is in the other bucket, the sweep and debug accesses found no hazard. Every input of the choice is a kind, kinds change only in cycle 3 writes, and the late write of cycle 6 writes a companion over a companion, so the counts need no forward. A search for traffic on which spread does worse than the buddy rule (a quarter or half of the packets repeated on their own tap, 538 and 800 us later) found none. The faults found are these.
 
 .. list-table::
    :header-rows: 1
@@ -322,8 +322,8 @@ The buddy rule missed the rate bar of B5, so the next attempt placed a new diges
    * - S1
      - The placement is deeper than the table's worst path. Counting the primaries in the 8 ways of each candidate pair and comparing the four counts, without full buckets and with ties to the lowest subtable, took 8 LUT levels and 131 LUT4 when synthesized alone from registered kinds (``synth_ecp5 -nowidelut``), against 5 levels and 55 LUT4 for release 1.0's fewest valid ways of 4. Cycle 2 already fails the out-of-context target at 7 levels.
      - major
-     - Cycle 1 registers each way's primary and free flags beside the one-hot, which fits the one LUT after a RAM output, and the counts are kept as thermometer codes. The adoption condition of B2 applies to the spread table as it did to the buddy.
-     - ``make ooc-table`` on the spread table against release 1.0 on the same seeds and floorplan: A 112.8 to 115.5 and B 110.6 to 115.9 MHz against 121.6 to 124.9 and 123.6 to 124.4, so the condition is not met and the table is not adopted (``runs/ooc_table.md``, Spread rule). Seeds 1 and 2 of both variants on the full device meet every clock (core 99.49 to 104.23 MHz), for information.
+     - Cycle 1 registers each way's primary and free flags beside the one-hot, which fits the one LUT after a RAM output, and the counts are kept as thermometer codes. A full candidate counts as 8, so the compare takes no open term. The adoption condition of B2 applies to the spread table as it did to the buddy.
+     - ``make ooc-table`` against release 1.0 on the same floorplan: first A 112.8 to 115.5 and B 110.6 to 115.9 MHz against 121.6 to 124.9 and 123.6 to 124.4 (seeds 1 to 3), then after S6 a mean of 119.7 and 121.1 MHz against 124.3 and 124.0 (seeds 1 to 6, ``runs/ooc_table.md``). The placement is still on most of the worst paths, 7 or 8 LUTs deep.
    * - S2
      - No Murphi table run can tell spread from the buddy rule. The 3-way run has no buddy, the run of two subtables with 2-way buckets never holds a companion in an open bucket, the run of two buckets with one tag has one candidate, and in the buddy run the primary's bucket is always full. A table that placed by the old rule passes every run.
      - minor
@@ -332,10 +332,20 @@ The buddy rule missed the rate bar of B5, so the next attempt placed a new diges
    * - S3
      - The tests and cases followed the buddy rule. At the specification change, 16 of 343 model tests failed, and under spread a companion no longer takes the last free way of its primary's bucket whenever the buddy has more, so ``chain_companion_full`` and the buddy cases described another placement.
      - minor
-     - On the attempt's commits, model tests, ``table_tb`` and the cases rewritten or regenerated for spread, keeping a case with one free way in each bucket so that the companion still takes the last way of the primary's bucket.
+     - Model tests, ``table_tb`` and the cases rewritten or regenerated for spread, keeping a case with one free way in each bucket so that the companion still takes the last way of the primary's bucket.
      - ``make model-test``, ``make cases``, ``make unit-table`` and the top-level cases in both variants.
    * - S4
      - The specification's rates and the README still gave the buddy's figures and called the bar missed.
      - minor
-     - On the attempt's commits the rates section gives the sweep before and after on seeds 1 to 6. Main keeps release 1.0's rule and rates, and its known issues give the spread figures as those of a table not adopted.
+     - The rates section gives the sweep before and after on seeds 1 to 6, and the README's figures are those of the spread table.
      - ``make rates`` sweep on the committed model, seeds 1 to 6 (``runs/rates.md``).
+   * - S5
+     - The model ranked a pair by its valid ways plus its single primaries, which equals twice its primaries only while every companion lies in its primary's pair. A host debug write can break that, and the model and the table would then place a digest differently.
+     - minor
+     - The model counts a pair's primaries by kind, as the table does.
+     - ``make model-test``, and the repeat gap sweep of seeds 1 and 3 unchanged (``runs/rates.md``).
+   * - S6
+     - Synthesis maps with a net delay of 300 ps, against 0.7 to 1.9 ns routed, so it saw the RAM-to-register paths of cycle 1 as the longest and let register-to-register logic of cycles 2 and 3 grow to 8 LUTs to save area. The pointer compares with ``x``, the late-write bucket compare and ``append`` came out 7 or 8 LUTs deep, although each needs 5 or fewer.
+     - major
+     - Cycle 1 ANDs three pair compares of one RAM into each tag term and sets every term of the way that a release names, so the hit takes two LUTs. The tap's pointer is selected by the companion position after the hit, and the matched slot is registered beside the frame RAM addresses in cycle 3. Registered tallies in cycle 1 were tried and dropped, because synthesis built them three LUTs deep behind the RAM.
+     - ``make ooc-table`` on each step (``runs/ooc_table.md``, Spread rule, restructured), ``make unit-table`` and the top-level cases in both variants.

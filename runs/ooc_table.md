@@ -2,9 +2,50 @@
 
 We time `pd_table` alone in both variants with `make ooc-table`. Synthesis is `synth_ecp5 -nowidelut` (Yosys 0.69, read through `read_slang`), and place and route is `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 125` (nextpnr 0.11.1) on seeds 1, 2 and 3, each once with the placer free and once with the block RAMs floorplanned (`fp`). From "Release 1.0 steps" on, the record covers the identical-frames table of release 1.0: one primary per digest, its companion in the same bucket, a frame RAM of handles and links by wheel slot, one operation accepted every 4 cycles and a result in its cycle 6 (7 cycles after the accept since step 10). The floorplan keeps the 64 table RAMs where they were and puts the 14 frame RAMs on the EBR row at Y82, left of the sram region (`FRAME_FLOORPLAN` in `mk/table.mk`).
 
+## Spread rule, restructured
+
+The spread table closed 7 to 14 MHz below release 1.0's out of context (next section). We traced that loss to logic depth rather than to the buddy read itself. Synthesis maps with `abc9 -W 300`, which counts 300 ps per net, while the routed nets of the table take 0.7 to 1.9 ns. With the block RAM's 4.26 ns clock-to-output in its model, abc9 saw the RAM-to-register paths of cycle 1 as the longest and let the register-to-register paths of cycles 2 and 3 grow to 8 LUT levels to save area. The placement, the compare of every pointer with `x`, the late-write bucket compare and the `append` flag each came out 7 or 8 LUTs deep, although each needs 5 or fewer. So we cut the deepest logic and fixed the structure of the rest with kept nets. None of these changes alters what the table computes, and `table_tb` (random mix, 60,868 and 60,871 results in A and B under Verilator, and the directed cases) passes on every step.
+
+| Step | Commit | Change |
+| --- | --- | --- |
+| 1 | de50266 | Cycle 1 ANDs three pair compares of one RAM into each tag term, and the way that a release or debug access names sets all its terms, so cycle 2 finds the hit in two LUTs instead of three. |
+| 2 | 27b0f87 | Cycle 1 registers the tallies of primaries and free ways per bucket. The tap's pointer is selected by the companion position after the hit, which drops the per-way pointer selects (about 900 LUT4). |
+| 3 | e5a7f1c | The matched slot is registered in cycle 3 beside the frame RAM addresses and joins the result slot in cycle 5, so no cycle 3 path runs to the frame RAM row and back. The cycle 1 kind flags are kept. |
+| 4 | 13eb429 | The cycle 1 tallies go back to per-way kind flags, because synthesis built each tally three LUTs deep behind the RAM, and that became the worst path of all six runs of step 3. |
+| 5 | f7918ac | A full candidate counts as 8 in its pair count, which no open candidate reaches, so the placement compare needs no separate term for it. The counts and compares are kept. |
+| 6 | ac147bd | The placement compares, the pointer compares with `x` and the late-write bucket compare are built from kept pairs of bits. |
+
+Floorplanned runs of `make ooc-table` (`ooc-Afp-*` and `ooc-Bfp-*`), six at a time, same tools as below:
+
+| Commit | LUT4 A / B | A, seeds 1 / 2 / 3 | B, seeds 1 / 2 / 3 |
+| --- | --- | --- | --- |
+| 3c71017 (release 1.0) | 10,729 / 10,777 | 121.62 / 124.18 / 124.94 | 124.38 / 123.56 / 123.87 |
+| d4f00d9 (spread, before) | 15,902 / 15,944 | 115.21 / 113.82 / 115.45 | 113.68 / 110.57 / 115.29 |
+| de50266 (step 1) | 14,159 / 14,263 | 113.01 / 120.41 / 116.46 | 116.60 / 115.11 / 119.57 |
+| 27b0f87 (step 2) | 13,243 / 13,375 | 114.46 / 118.78 / 116.67 | 122.87 / 120.88 / 124.41 |
+| e5a7f1c (step 3) | 13,220 / 13,468 | 113.69 / 113.79 / 119.47 | 118.32 / 115.31 / 116.63 |
+| 13eb429 (step 4) | 13,134 / 13,201 | 120.86 / 118.44 / 117.15 | 119.89 / 117.29 / 118.47 |
+| f7918ac (step 5) | 13,185 / 13,215 | 123.85 / 116.13 / 119.92 | 120.76 / 126.84 / 118.46 |
+| ac147bd (step 6) | 12,075 / 12,147 | 117.55 / 120.47 / 118.46 | 114.73 / 121.60 / 118.86 |
+
+Step 6 made the placement compares 7 LUTs deep in synthesis, against 8 at step 5, but did not lift the figures: seeds 1 to 3 gave A 117.55 / 120.47 / 118.46 and B 114.73 / 121.60 / 118.86. Five of its six worst paths still end in `chosen_q` through the placement, 7 or 8 LUTs with 6.6 to 7.1 ns of routing, because the compare reaches the kinds of all four subtables on both EBR rows. We kept step 5 and dropped step 6 (branch history only).
+
+Because the seed spread is as large as the gap, we ran seeds 4 to 6 as well, on release 1.0's table (main at 79041ff) and on step 5:
+
+| Table | Variant | Seeds 1 to 6, floorplanned | Mean | Worst |
+| --- | --- | --- | --- | --- |
+| release 1.0 | A | 121.62 / 124.18 / 124.94 / 122.28 / 125.85 / 126.73 | 124.27 | 121.62 |
+| release 1.0 | B | 124.38 / 123.56 / 123.87 / 127.83 / 124.86 / 119.72 | 124.04 | 119.72 |
+| f7918ac | A | 123.85 / 116.13 / 119.92 / 120.96 / 122.38 / 117.55 | 120.13 | 116.13 |
+| f7918ac | B | 120.76 / 126.84 / 118.46 / 123.85 / 123.03 / 113.40 | 121.06 | 113.40 |
+
+Seeds 1 to 3 of B on main at 79041ff gave release 1.0's recorded figures to the last digit, so the table netlist is unchanged since 3c71017, nextpnr is deterministic for a netlist and seed, and the recorded figures of A seeds 1 to 3 stand. They were not rerun.
+
+The restructured table closes 4.14 MHz (A) and 2.98 MHz (B) below release 1.0 on the mean of six seeds, against about 9 MHz before, and two of its seeds in A and four in B lie above release 1.0's worst. We take that as about as well as release 1.0, and the table is adopted for the full-device runs. The gap that is left is listed in the known issues. The worst paths of step 5 are the placement into `chosen_q` (A seeds 1 to 4 and 6, B seed 5, 7 or 8 LUTs with 6.2 to 7.0 ns of routing), the port B address after the hit (A seed 5, B seeds 3 and 6), the hit into `chosen_q` (B seed 1), the `append` flag from the none bits (B seed 4) and the companion select (B seed 2, 7.88 ns). The next candidates are a placement that reads only counts registered per subtable and a copy of the hit for the port B address.
+
 ## Spread rule
 
-The spread table was built and measured, and it was not adopted, because it closes out of context 7 to 14 MHz below release 1.0's table on the same seeds. It follows the spread rule ("Pending table", Lookup steps 2 and 4, as the specification states it at commit dbf2f36). Its commits are kept in the history of main through merge c065a16, whose tree is that of release 1.0's table. A new digest goes to the candidate bucket with a free way whose pair holds the fewest primaries, and a new companion goes to the bucket of the pair with more free ways. The schedule, forwarding and hold are those of the buddy-bucket table below, and only cycles 1 and 2 changed:
+The spread table was first built and measured, and it was not adopted then, because it closes out of context 7 to 14 MHz below release 1.0's table on the same seeds. It follows the spread rule ("Pending table", Lookup steps 2 and 4, as the specification states it at commit dbf2f36). Its commits are kept in the history of main through merge c065a16, whose tree is that of release 1.0's table. A new digest goes to the candidate bucket with a free way whose pair holds the fewest primaries, and a new companion goes to the bucket of the pair with more free ways. The schedule, forwarding and hold are those of the buddy-bucket table below, and only cycles 1 and 2 changed:
 
 - Cycle 1 registers, for each way of the bucket and of the buddy, whether it holds a primary and whether it is empty, and whether it is free in one bucket of the pair only. Each of these bits is one LUT from the kind bits of the two ports of one RAM.
 - Cycle 2 counts the primaries of each pair and the ways free on each side as thermometer codes, so that synthesis builds no adder, and compares the candidates beside the tag compare. The count enters `chosen_q` in its last LUT.

@@ -367,7 +367,9 @@ seed 6: repeat gap 700 us, 5 unique taps (B)         160000    80000       0    
 | Copies missed | 5.19e-3 | 1.09e-3 | 0 | 4.7e-4 |
 | Frames untracked at step 2, per 160,000 | 35 | 38 | 2 (seed 3, gap 900 us) | 43 |
 
-No copy was missed on any seed, and step 2 left 2 frames untracked on seed 3 and none on the others. Not run: the scenario list on seeds 2 to 6, variant A in the sweep, and the audit on these runs. The spread table RTL (commits f13e939 and d4f00d9) agrees with `table_tb`'s reference and passes the spread cases (`runs/spread_tests.md`), but none of these rate figures has been compared with a simulation. The table was not adopted for its out-of-context timing (`runs/ooc_table.md`, Spread rule), so main keeps release 1.0's rule and its rates.
+No copy was missed on any seed, and step 2 left 2 frames untracked on seed 3 and none on the others. Not run: the scenario list on seeds 2 to 6, variant A in the sweep, and the audit on these runs. The spread table RTL (commits f13e939 and d4f00d9) agrees with `table_tb`'s reference and passes the spread cases (`runs/spread_tests.md`), but none of these rate figures has been compared with a simulation. The restructured spread table is the table of release 1.2 (`runs/ooc_table.md`, Spread rule, restructured), and these are its rates.
+
+At commit 527ff53 the model counts a pair's primaries by kind, as the table does, instead of its valid ways plus its single primaries. The two counts are equal while every companion lies in its primary's pair, which only a host debug write can break. We reran the sweep on seeds 1 and 3 (`python3 -m pdmodel rates --seed N --packets 40000 --only 'repeat gap'`, 212 s each) and got the worst rows above again (8 and 7 repeats untracked at 700 us, 1.00e-4 and 8.75e-5, no copy missed, and on seed 3 the 2 frames untracked at step 2 at 900 us). Seeds 2, 4, 5 and 6 were not rerun.
 
 ### Rules tried in a scratch copy
 

@@ -1,6 +1,6 @@
 # Tests of the spread rule
 
-The spread table was not adopted (`runs/ooc_table.md`, Spread rule), so these tests and cases are not in main's tree. They are kept in its history through merge c065a16, with the table RTL they ran against.
+These tests and cases came onto main with the restructured spread table (commit 7bf490d, `runs/ooc_table.md`, Spread rule, restructured), unchanged. The runs below were made on the earlier table RTL named in each.
 
 The specification's pending table now places a new digest in the open candidate whose pair holds the fewest primaries, ties to the lowest subtable, and puts a companion in the bucket of the pair with more free ways, its primary's bucket on a tie. We changed the reference of `table_tb` to this rule and added directed cases to it and two top-level cases in both variants. Each was run on the table of dbf2f36, which still follows the buddy rule, and on d2a64be, which merges the spread table RTL of f13e939.
 
