@@ -804,6 +804,8 @@ module core_tb
     return {d[63:32], 20'(n), d[11:0]};
   endfunction
 
+  localparam logic [63:0] BUDDY_BITS = 64'h00_4010_0401;   // bit 0 of each subtable's bucket index
+
   function automatic logic [LOC_W-1:0] first_loc(input logic [63:0] digest);
     return {2'd0, digest[9:0], 2'd0};
   endfunction
@@ -1083,24 +1085,25 @@ module core_tb
     verdict();
 
     // NO FREE WAY FOR THE COMPANION
-    // Sixteen digests fill the four candidate buckets. A repeat of one on its own tap needs a
-    // companion in the primary's bucket and is untracked, and so is a second copy from a tap
-    // that has already matched the first frame.
+    // Sixteen digests fill the four candidate buckets and sixteen more their buddies. A repeat
+    // of one on its own tap needs a companion in either bucket of its pair and is untracked, and
+    // so is a second copy from a tap that has already matched the first frame.
     begin_phase("no free way for the companion");
     t0 = cyc + 100;
     x  = fresh_digest();
-    for (int k = 0; k < 16; k++)
-      add(k % NTAPS, t0 + 10 * k, {24'(k + 1), x[39:0]}, 100, 1'b0);
+    for (int k = 0; k < 32; k++)
+      add(k % NTAPS, t0 + 10 * k, {24'(k + 1), k < 16 ? x[39:0] : x[39:0] ^ BUDDY_BITS[39:0]}, 100, 1'b0);
     y = {24'd6, x[39:0]};
-    add(5 % NTAPS, t0 + 300, y, 100, 1'b0);
-    add(2, t0 + 400, y, 100, 1'b0);
+    add(5 % NTAPS, t0 + 400, y, 100, 1'b0);
     add(2, t0 + 500, y, 100, 1'b0);
+    add(2, t0 + 600, y, 100, 1'b0);
     end_phase(20000);
     expect_counter("UNTRACKED of the repeat's tap", count_index(G_UNTRACKED, 5 % NTAPS), 1);
     expect_counter("UNTRACKED[2]", count_index(G_UNTRACKED, 2), 1);
     expect_counter(VARIANT == "A" ? "DUP_DROP[2]" : "REPLACED[2]",
                    count_index(VARIANT == "A" ? G_DUP : G_REPLACED, 2), 1);
     expect_table_empty(x);
+    expect_table_empty(x ^ BUDDY_BITS);
     verdict();
 
     // BAD RECORDS
@@ -1278,6 +1281,9 @@ module core_tb
     begin_phase("table debug access");
     t0 = cyc + 100;
     y  = fresh_digest();
+    // No other digest of the phase may take the buddy, or the placement would pass subtable 0 by.
+    if (!y[0])
+      void'(fresh_digest());
     add(1, t0 + 100, y, 100, 1'b0);
     yi = last_added;
     uniques(t0, 150, 20, 100);
