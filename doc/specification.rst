@@ -1001,7 +1001,7 @@ FIFOs and handshakes
 Block RAM and LUT budget
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The requirements estimate the LUTs and block RAMs of each unit. ``make unit-figures`` synthesizes both variants with the boundary of each unit's modules kept and adds up the cells of every row. The figures below are from the release run at commit de087be (``runs/release_1.1.md``). The estimates are the requirements' count times their figure for one unit.
+The requirements estimate the LUTs and block RAMs of each unit. ``make unit-figures`` synthesizes both variants with the boundary of each unit's modules kept and adds up the cells of every row. The figures below are from the release run at commit 0338ec4 (``runs/release_1.2.md``). The estimates are the requirements' count times their figure for one unit.
 
 A CCU2C takes two LUT positions, and a TRELLIS_DPR16X4 of distributed RAM takes six (four for the memory and two for its write port). LUT positions count them so, as nextpnr does before packing, and they are the figure to compare with the LUT estimates.
 
@@ -1036,11 +1036,11 @@ A CCU2C takes two LUT positions, and a TRELLIS_DPR16X4 of distributed RAM takes 
      - 11,200 / 14,000
      - 8 / 10
    * - Pending table, 16K x 72-bit entries (1)
-     - 11,578 / 11,716
+     - 13,982 / 14,133
      - 366 / 456
      - 113 / 138
-     - 12,988 / 13,456
-     - 5,842 / 6,014
+     - 15,392 / 15,873
+     - 7,572 / 7,744
      - 78
      - 6,500 / 7,300
      - 64
@@ -1063,19 +1063,19 @@ A CCU2C takes two LUT positions, and a TRELLIS_DPR16X4 of distributed RAM takes 
      - 6,000
      - 8
    * - Egress scheduler (2 / 1)
-     - 940 / 512
+     - 937 / 512
      - 340 / 204
      - 42 / 30
-     - 1,872 / 1,100
+     - 1,869 / 1,100
      - 1,795 / 1,157
      - 6 / 3
      - 4,400 / 2,200
      - 8 / 4
    * - Host bridge, registers, statistics (1)
-     - 3,313 / 3,484
+     - 3,314 / 3,483
      - 1,178 / 1,188
      - 2
-     - 5,681 / 5,872
+     - 5,682 / 5,871
      - 7,894 / 7,877
      - 0
      - 3,500
@@ -1090,23 +1090,24 @@ A CCU2C takes two LUT positions, and a TRELLIS_DPR16X4 of distributed RAM takes 
      - -
      - -
    * - Sum of the rows
-     - 21,718 / 22,163
+     - 24,120 / 24,579
      - 3,911 / 3,932
      - 305 / 350
-     - 31,370 / 32,127
-     - 29,720 / 30,151
+     - 33,772 / 34,543
+     - 31,450 / 31,881
      - 132 / 134
      - 48,100 / 49,500
      - 152 / 150
    * - Flattened build
-     - 20,391 / 20,869
-     - 3,773 / 3,922
+     - 23,524 / 24,296
+     - 3,773 / 3,925
      - 305 / 350
-     - 29,767 / 30,813
-     - 28,866 / 29,995
+     - 32,900 / 34,246
+     - 30,580 / 31,725
      - 132 / 134
      -
      -
+
 
 Every module under ``rtl/shell``, ``rtl/core`` and ``rtl/top`` belongs to one row, except ``pd_fallback_top``, the top of the fallback image. A row holds its kept modules and everything that synthesis flattens into them:
 
@@ -1148,9 +1149,9 @@ Every module under ``rtl/shell``, ``rtl/core`` and ``rtl/top`` belongs to one ro
 
 The DP16KD of every row equal those counted from the memory sizes in this specification: 3 per tap for the word FIFO and 2 per tool port for the frame FIFO, 64 for the table's ways and 14 for its handle and link RAMs (Yosys maps each of the two fields to seven RAMs of 8,192 x 2), 16 for the wheel and 4 per tap for the record RAMs, and 3 per tool port for the descriptor FIFOs. Only the pending table exceeds its RAM estimate, by those 14. Two rows exceed their LUT estimates. The pending table takes 2.0 / 1.8 times its estimate, and the statistics row 1.5 / 1.6 times, because it holds the core's counters. Every other row stays below its own. The whole design takes 29,472 / 30,594 LUT positions after flattened synthesis against the estimated 48,100 / 49,500, and 132 / 134 block RAMs against 152 / 150.
 
-A kept boundary stops synthesis from propagating constants through ports, from removing logic that drives an open output, from merging equal flip-flops of two units and from packing logic of both sides into one LUT. ``pd_core``, for example, ties the table's ``sweep_start`` low and leaves its ``res_slot`` output open. The rows therefore add up to more than the flattened build: 1,228 / 1,229 LUT4 (6.0 / 5.9 %), 135 / 10 CCU2C and 726 / 92 flip-flops, with the same distributed and block RAMs. ``make unit-figures`` fails unless the sum of the rows lies between 1 % below and 8 % above the flattened build in LUT4, CCU2C and flip-flops, and equals it in TRELLIS_DPR16X4 and DP16KD. The 8 % is not derived. It was set above the 6.0 % of the first run.
+A kept boundary stops synthesis from propagating constants through ports, from removing logic that drives an open output, from merging equal flip-flops of two units and from packing logic of both sides into one LUT. ``pd_core``, for example, ties the table's ``sweep_start`` low and leaves its ``res_slot`` output open. The rows therefore add up to more than the flattened build: 596 / 283 LUT4 (2.5 / 1.2 %), 138 / 7 CCU2C and 870 / 156 flip-flops, with the same distributed and block RAMs. ``make unit-figures`` fails unless the sum of the rows lies between 1 % below and 8 % above the flattened build in LUT4, CCU2C and flip-flops, and equals it in TRELLIS_DPR16X4 and DP16KD. The 8 % is not derived. It was set above the 6.0 % of the first run.
 
-After place and route the whole design uses the device as below. The figures are from the committed seeds of the release run at de087be (A seed 1, B seed 4), and ``make unit-figures`` takes them from any routed log that it is given. It fails on a log whose counts before packing differ from its own flattened build.
+After place and route the whole design uses the device as below. The figures are from the committed seeds of the release run at 0338ec4 (A seed 1, B seed 4), and ``make unit-figures`` takes them from any routed log that it is given. It fails on a log whose counts before packing differ from its own flattened build.
 
 .. list-table::
    :header-rows: 1
@@ -1160,19 +1161,20 @@ After place and route the whole design uses the device as below. The figures are
      - B
      - Device
    * - TRELLIS_COMB, placed and routed
-     - 31,298 (37.4 %)
-     - 32,360 (38.7 %)
+     - 34,431 (41.2 %)
+     - 35,797 (42.8 %)
      - 83,640
    * - TRELLIS_FF, placed and routed
-     - 28,596 (34.2 %)
-     - 29,725 (35.5 %)
+     - 30,310 (36.2 %)
+     - 31,455 (37.6 %)
      - 83,640
    * - DP16KD, placed and routed
      - 132 (63.5 %)
      - 134 (64.4 %)
      - 208
 
-This leaves 76 / 74 of the device's 208 block RAMs free. TRELLIS_FF is 270 below the synthesized flip-flops in both variants, which we take to be the I/O registers that the packer places in the IOLOGIC cells, though they were not counted one by one. TRELLIS_COMB is 1,535 / 1,547 above the LUT positions before packing, and which cells the packer adds was not looked into. The run record "Per-unit resource figures" in ``runs/`` keeps the command and the checks.
+
+This leaves 76 / 74 of the device's 208 block RAMs free. TRELLIS_FF is 270 below the synthesized flip-flops in both variants, which we take to be the I/O registers that the packer places in the IOLOGIC cells, though they were not counted one by one. TRELLIS_COMB is 1,531 / 1,551 above the LUT positions before packing, and which cells the packer adds was not looked into. The run record "Per-unit resource figures" in ``runs/`` keeps the command and the checks.
 
 Figures that contradict
 -----------------------

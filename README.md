@@ -42,6 +42,51 @@ It lints both variants, runs the unit testbenches, the model's unit tests, the h
 | `make pdctl-cosim` | every co-simulation case of the host program against the RTL, about 93 minutes in one process (`runs/pdctl_cosim.md`) |
 | `make shell-check`, `make shell-check-planted` | compare the routed fallback, A and B pad by pad and region by region, and see the check fail on a moved pin and a moved cell |
 
+## Release 1.2
+
+Release 1.2 is commit 20585b0. Its cases, models and place and route on seeds 1 to 4 come from the release run of 0338ec4, from a clean clone with an empty build folder (`runs/release_1.2.md`). That run failed two checks, which 20585b0 fixes: two phases of `core_tb` written for release 1.0's placement (1100103), and the shell check, which found the two SRAM sides' reset synchronizers merged by synthesis under different names in A and B (20585b0 keeps them apart). The place and route of 20585b0 (the fallback, A seeds 1 and 4, B seeds 4 and 2), its shell check, flash image and sign-off checks were still running at this commit, so the flash image of release 1.2 has not yet been checked. The `ID` register reads 0x41010200 in variant A, 0x42010200 in B and 0x46010200 in the fallback (version 1.2.0). The commands are those of release 1.0 below.
+
+### Missed-duplicate rates
+
+The pending table now follows the spread rule. A new digest goes to the open candidate whose pair, the bucket and its buddy in the same subtable, holds the fewest primaries, and a companion goes to the bucket of the pair with more free ways (specification, Pending table, Lookup steps 2 and 4). Repeat gap sweep of `make rates`, worst of seeds 1 to 6 (`runs/rates.md`):
+
+| Figure | Release 1.0 and 1.1 | Release 1.2 | Bar |
+|---|---|---|---|
+| Repeats untracked at steps 2 and 4 | 3.76e-2 | 1.00e-4 | 3.8e-3 |
+| Copies missed | 5.19e-3 | 0 | 4.7e-4 |
+| Frames untracked at step 2, per 160,000 | 35 | 2 | 43 |
+
+These figures come from the bit-exact model. The table RTL agrees with `table_tb`'s reference of the rule, and the top-level cases of the rule pass in both variants, but no full-rate simulation has measured the rates on the RTL.
+
+### Pending table timing
+
+The spread table first closed out of context 7 to 14 MHz below release 1.0's. Synthesis had let the table's register-to-register logic grow to 8 LUT levels, and six restructuring steps cut it back without changing what the table computes: the tag compare takes three pairs of one RAM per term in cycle 1, so the hit takes two LUTs in cycle 2, the tap's pointer is selected by the companion position, the matched slot is registered beside the frame RAM addresses, and a full candidate counts as 8 in the placement compare (design review S6, `runs/ooc_table.md`). On the mean of floorplanned seeds 1 to 6 it now closes 4.14 MHz (A) and 2.98 MHz (B) below release 1.0's table, against about 9 MHz before. The placement is still on most of the worst paths.
+
+### Other changes since release 1.1
+
+- The model counts a pair's primaries by kind, as the table does (design review S5), which changes none of its results.
+- New top-level cases in both variants: `buddy_companion`, `buddy_full`, `buddy_race`, `spread_placement` and `spread_companion`, and `chain_s2`, `chain_s2_short` and `chain_companion_full` regenerated under the rule.
+- `core_tb`'s phase of a companion with no free way fills the buddies as well, and its debug access phase keeps its digest's buddy out of the phase's traffic.
+- `pd_reset_sync` keeps its flip-flops, so that two synchronizers of one reset in one clock are never merged across shell regions.
+
+### Results
+
+| Result | A | B |
+|---|---|---|
+| Place and route, seeds 1 to 4 (0338ec4) | committed seed 1 and seeds 3 and 4 meet every clock; seed 2 stopped before routing (a block RAM left outside its region). Core 101.84 to 104.72 MHz (93.75), sram 154.85 to 172.53 (150), tx 183.79 to 188.61 (125), rx 152.51 and above (125), usb 157.60 and above (60) | every clock met on all four, committed seed 4 included. Core 100.34 to 105.41, sram 154.92 to 165.21, tx 158.83 to 164.99, rx 156.49 and above, usb 172.35 and above |
+| Hold | no violation on any routed run; `make hold-check` shows that a violation fails the run | as A |
+| Clock nets (committed seed) | 25 nets, 20 passed, 5 accepted, 0 failed | as A |
+| Crossings (committed seed) | pass, 6,269 paths in 216 groups | pass, 6,954 paths in 236 groups |
+| I/O budgets (committed seed) | pass, 73 lines, 27 on assumed figures | as A |
+| Every case in Verilator | 49 of 49 | 47 of 47 |
+| Full rate at the line rate | 5.952 M lookups/s, ramp peak 13.92 M/s (four taps) | 7.441 M lookups/s against 7.44, ramp peak 17.40 M/s against 17.36 |
+| Netlist smoke test | pass | pass |
+| `core-iverilog`, `core-verilator` | 23 of 23 at 1100103 (21 of 23 at 0338ec4) | 23 of 23 at 1100103 (22 of 23 at 0338ec4) |
+| Four-state run (Icarus, `a_oversubscribed`) | pass, no unknown control output after reset | not run in B |
+| After place and route | 34,431 TRELLIS_COMB, 30,310 TRELLIS_FF, 132 DP16KD | 35,797, 31,455, 134 (of 83,640, 83,640 and 208) |
+
+Coverage is 96.11 % of the RTL's lines against 90 %, and all five Murphi models find no error. The shell check of 0338ec4 found two differences, the reset synchronizers of the two SRAM sides, which synthesis had merged under one name in A and the other in B, so its flash image was not built. Commit 20585b0 keeps the synchronizers apart. Its run had not finished at this commit. Clean-clone CI (`.ci/run`, CI=true, empty HOME) passed at 20585b0 in 1,151 s beside that run.
+
 ## Release 1.1
 
 Release 1.1 is commit de087be. Its release run, from a clean clone with an empty build folder, is recorded in `runs/release_1.1.md`, and the figures below come from it unless they name another run. The `ID` register reads 0x41010100 in variant A, 0x42010100 in B and 0x46010100 in the fallback (version 1.1.0). The commands are those of release 1.0 below.
@@ -115,13 +160,14 @@ Coverage is 96.01 % of the RTL's lines against 90 %, all four Murphi models find
 
 ## Status
 
-Main is release 1.1 (de087be) with records and this file added since. The commits after de087be change only documents, `runs/` and this file.
+Main is release 1.2 (20585b0) with records and this file added since. The commits after 20585b0 change only documents, `runs/` and this file. The place and route figures below are those of the release run of 0338ec4 unless they name 20585b0, and the two synthesized designs differ only in the two SRAM reset synchronizers (Release 1.2).
 
-Met at the release commit de087be:
+Met:
 
-- Both variants build from one source and close on the full device with the digest-mask extension, on the unchanged shell: every clock, hold included, on the committed seed and on two of the three others in both variants (release run). The release rule, the committed seed and at least one of three others, holds for both. A seed 3 misses the sram clock and B seed 1 the core clock (known issues).
+- A repeated frame finds a way for its companion in its primary's bucket or its buddy: at worst 1.00e-4 of the repeats untracked and no copy missed in the model's repeat gap sweep, against a bar of 3.8e-3 and 4.7e-4.
+- Both variants build from one source and close on the full device with the digest-mask extension: every clock, hold included, on the committed seed and on every other seed that routed (A seeds 1, 3 and 4, B seeds 1 to 4, release run of 0338ec4). The release rule, the committed seed and at least one of three others, holds for both. A seed 2 did not route (known issues).
 - Every clock net of both variants and the fallback reaches its loads over the clock network, apart from five fabric routes accepted by name (`make clock-nets-A`, `make clock-nets-B`). The images of the sixteenth to eighteenth attempts had four clocks without routing, and the pinned clock buffers of abef1d3 fixed that (design review I4, `runs/pnr_full.md`).
-- Every port has its pin and I/O standard, the shell's pads and regions are identical in the three images, and every RXD and RX_CTL pin of the six PHYs passes a DELAYG into its IDDRX1F in the mode of the pin document (`make pins`, `make pack-A`, `make pack-B`, the shell check and the budget check).
+- Every port has its pin and I/O standard, the shell's pads and region rectangles are identical in the three images, and every RXD and RX_CTL pin of the six PHYs passes a DELAYG into its IDDRX1F in the mode of the pin document (`make pins`, `make pack-A`, `make pack-B`, the shell check and the budget check).
 - The receive path captures data at the budget's setup and hold limits and fails 10 ps outside them (`make rgmii-window`, `make rgmii-window-planted`).
 - Every I/O budget line passes on the routed committed seed of both variants, with each figure's source named; the lines that rest on an assumed figure are listed in the known issues.
 - nextpnr's routed hold check fails a planted violation on this device, and `scripts/pnr_summary.py` fails its log (`make hold-check`, `runs/hold_check.md`).
@@ -129,7 +175,7 @@ Met at the release commit de087be:
 - Every admitted frame is counted once across engine resets, and `COUNTER` changes only in a snapshot command (`core_reset_egress`, `core_reset_overlap`, `snapshot_rejoin` in both variants, `core_tb`, `host_tb`).
 - The full-rate runs carry every tap at its full line rate and reach the specification's 7.44 M lookups/s and 17.36 M/s ramp peak in B.
 - The per-unit figures stand beside the requirements' estimates in the specification's budget table (`make unit-figures`), and the bring-up notes are in `doc/bringup.rst`.
-- The top-level testbench covers 96.03 % of the RTL's lines, passes every case of both variants, and passes its smoke test on the synthesized netlists; the four-state run shows no unknown control output after reset; the Murphi models find no error; the planted-bug check catches its active rows in CI.
+- The top-level testbench covers 96.11 % of the RTL's lines, passes every case of both variants, and passes its smoke test on the synthesized netlists; the four-state run shows no unknown control output after reset; the Murphi models find no error; the planted-bug check catches its active rows in CI.
 
 Open: the known issues below.
 
@@ -140,12 +186,13 @@ Open: the known issues below.
 | The I/O budgets rest on assumed device figures: the data sheet's receive window for GDDRX1_RX.SCLK.Centered (0.52 ns setup and hold), the primary clock skew (0.3 ns), the DELAYG step (25 ps), the extra clock delay of the GR_PCLK pins of PHY 2 and PHY 5 (0.82 to 1.38 ns), and the SRAM and PHY figures | the ECP5 and ECP5-5G Family Data Sheet's External Switching Characteristics could not be read, and the GR_PCLK delay has no published figure. `make budgets-A` and `make budgets-B` list the 27 lines that rest on them (`doc/pinout.rst`, Assumed figures) |
 | The dynamic phase rules of PLL 0 (PHASESEL code, direction, pulse width, set-up) are assumed, and so is the phase that CLKOS2 keeps after a loss of lock | they come from the port notes of `ecppll`, because the ECP5 and ECP5-5G sysCLOCK PLL/DLL Design and Usage Guide, section Dynamic Phase Adjustment, was not at hand; the logic gives each rule four times its minimum. If a loss of lock returned CLKOS2 to its static phase, `CAPTURE_PHASE` [10:8] would be wrong until the next configuration |
 | With every SRAM figure at its assumed limit, only steps 2 to 5 of `CAPTURE_PHASE` meet every line, and no step fails in simulation | the range 0 to 7 is for a board trim (`doc/bringup.rst`). The testbench has no board traces and uses typical pad delays, so its read window is -2.5 to 1.867 ns; a phase far outside fails a case (`runs/capture_phase.md`) |
-| The sram clock misses on A seed 3 (149.93 MHz against 150) and does not reach the aim of 0.3 ns of slack on every seed | in the release 1.1 run A seed 1 has about 0.20 ns of slack (154.58 MHz), and A seed 3 misses by 0.003 ns (release 1.0 had 0.175 to 0.287 ns on A seeds 1 to 3). A meets on its committed seed and two others. The RAM output register of the word FIFO and the two-step decode of the readers' sent count took the worst paths of the eighteenth attempt away, and the remaining ones were not traced run by run |
+| The sram clock does not reach the aim of 0.3 ns of slack on every seed | in the release run of 0338ec4 A seed 3 has 0.21 ns (154.85 MHz) and B seed 1 0.21 ns (154.92 MHz), while the committed seeds have 0.50 ns (A, 162.31 MHz) and 0.45 ns (B, 160.90 MHz). The RAM output register of the word FIFO and the two-step decode of the readers' sent count took the worst paths of the eighteenth attempt away, and the remaining ones were not traced run by run |
 | nextpnr's hold analysis gives the global network zero delay and counts only the last clock net's route as skew | `make hold-check` shows that it fails a planted violation on the LFE5U-85F, and the clock net check requires every clock pin to be reached over clock wires only; skew inside the global network is not analysed by any tool here (`runs/hold_check.md`) |
 | Five clock routes pass through fabric and are accepted by name: the feedback of both PLLs, `clk_ref` into the second PLL, and `phy_rxc[2]` and `phy_rxc[5]` from their GR_PCLK pins to their buffers | no synchronous path runs between a PLL's reference and its outputs, and the GR_PCLK delay is carried in the receive budget as an assumed figure (`runs/hold_check.md`) |
 | Held cells are moved after placement | nextpnr's annealer can leave a cell held to a region outside it; `flow/region_repair.py` moves each to the nearest free legal site inside before routing, without a timing-driven choice |
-| A repeated frame whose primary's bucket is full is untracked, and its copies pass: at worst 3.8 % of the repeats and 5.2e-3 of the copies (variant B, five taps of 64-byte frames at line rate, `make rates` repeat gap sweep, seeds 1 to 6), against a bar of 3.8e-3 and 4.7e-4 | the companion must sit in its primary's own bucket, because a release reads only that bucket (design review D1). Two fixes were built and not adopted. The buddy rule gave 9.95e-3 and 1.09e-3 (B5). The spread rule gives 1.00e-4 and 0 in the model and passes its table and case tests, but its table closes out of context 7 to 14 MHz below release 1.0's, the condition for adoption (B2, S1), although seeds 1 and 2 of both variants meet every clock on the full device with it. The loss is routing on the 7 and 8 LUT paths of cycle 2 (`runs/ooc_table.md`) |
-| Out of context the core misses 125 MHz: A 108.35, B 120.47 MHz (seed 1, `make ooc-core` at 9887ea7, `runs/ooc_core.md`), and the SRAM unit misses 200 MHz on one of four seeds in A (192.49 MHz, seed 3, 77a89d6, `runs/ooc_sram.md`) | the table's compare tree and the choice of subtable; the SRAM unit's read arbitration through the reader's grant. On the full device both clocks are met on every release run |
+| The pending table closes out of context 4.14 MHz (A) and 2.98 MHz (B) below release 1.0's on the mean of floorplanned seeds 1 to 6 (120.13 and 121.06 against 124.27 and 124.04 MHz, 125 aimed) | the spread rule's placement compares the primaries of four pairs on both EBR rows and is 7 or 8 LUTs deep; it ends most of the worst paths (`runs/ooc_table.md`, design review S1 and S6). On the full device the core clock is met on every routed seed, and its worst path is in the record FIFOs on three of them |
+| The rates of the spread rule come from the model only | the table RTL agrees with `table_tb`'s reference of the rule and passes the rule's top-level cases, but no full-rate simulation has counted untracked repeats on the RTL |
+| Out of context the core misses 125 MHz: A 108.35, B 120.47 MHz (seed 1, `make ooc-core` at 9887ea7, `runs/ooc_core.md`), and the SRAM unit misses 200 MHz on one of four seeds in A (192.49 MHz, seed 3, 77a89d6, `runs/ooc_sram.md`) | the table's compare tree and the choice of subtable, measured before the spread table and not rerun since; the SRAM unit's read arbitration through the reader's grant. On the full device both clocks are met on every release run |
 | Table margin during a W decrease ramp is 1.35 | 23.44 M operations/s against the 17.4 M/s ramp peak; the requirement's 1.5 times the 14.88 M/s worst case is met (1.58) |
 | `w_step_chains` runs 2 ns a frame below the line rate after its switch (99.7 %) | the drift sweeps the copies across the due times of the frames they match; before the switch its frames are back to back at the line rate (`runs/full_rate.md`) |
 | No top-level case aims an operation 4 to 6 cycles after a late companion write on the same way of another subtable or bucket (design review D3) | covered by a directed test in `table_tb` and the Murphi table model |
@@ -155,7 +202,9 @@ Open: the known issues below.
 | The FIFO chip's buffers (1,024 bytes each way) and its stopping `usb_clk` while out of synchronous FIFO mode are assumed | the chip's data sheet statement was not found; `pdctl`'s request window and its usb reset rest on them (`doc/bringup.rst`) |
 | In co-simulation the flash model's page program and block erase take 20 us and 200 us, not 0.4 to 3 ms and up to seconds, and multi-block flash writes run only in the fallback image | A and B simulate about 50 us per second, so a 64 KiB block with its read-back takes about 30 minutes there; the fallback carries the same bridge and flash path |
 | `pd_rx_stats` toggles its snapshot acknowledgement one rx cycle after it copies the counters, where the interface document says both happen on one edge | a clock stop between the two edges skips a domain that has already copied, which changes no register; the document or the RTL is to be brought into line |
-| B seed 1 misses the core clock at 92.37 MHz (93.75) in the release 1.1 run, so B's committed seed moved from 1 to 4 | the same seed met at 108.28 MHz at 98cec7b, whose RTL differs only in the version constant. Its path is the table's cycle 2, from subtable 1's tag compare to the subtable priority, with a 3.24 ns net across the die (`runs/release_1.1.md`). B meets on seeds 2, 3 and 4 |
-| The host unit's out-of-context timing was not measured after `TX_HELD` added 2 x 32 inputs to the counter multiplexer | synthesized in place it takes 3,313 / 3,484 LUT4 in A / B against the requirements' 3,500 (`make unit-figures`, release 1.1 run); its out-of-context run (`runs/ooc_host.md`) was not repeated |
+| A seed 2 of the release run of 0338ec4 did not route | the placer left a block RAM of the SRAM reader's queue outside the sram region, and `flow/region_repair.py` moves only logic cells, so the run stopped (`runs/release_1.2.md`). A meets on its committed seed 1 and on seeds 3 and 4 |
+| The shell check of 0338ec4 found 2 differences, and its flash image was not built | each SRAM side's reset synchronizer of the same reset was merged by synthesis, under one side's name in A and the other's in B. Commit 20585b0 keeps them apart. The run of 20585b0 had not finished at this commit, so no shell check has yet passed on release 1.2's images |
+| `core_tb`'s own reference model still places a new digest and a companion by release 1.0's rule | its phases pass because none of them tells the two rules apart; the spread placement is checked by `table_tb`, the model's tests and the top-level cases |
+| The host unit's out-of-context timing was not measured after `TX_HELD` added 2 x 32 inputs to the counter multiplexer | synthesized in place it takes 3,314 / 3,483 LUT4 in A / B against the requirements' 3,500 (`make unit-figures`, release run of 0338ec4); its out-of-context run (`runs/ooc_host.md`) was not repeated |
 | Not run: full cases in Icarus (1.7 us of simulated time per second) | time |
 | The synthesized design is below the requirements' LUT estimates, while the pending table takes about twice its own | the estimates are recorded beside the per-unit figures in the specification; no logic is added or removed to approach them |
