@@ -44,7 +44,7 @@ It lints both variants, runs the unit testbenches, the model's unit tests, the h
 
 ## Release 1.2
 
-Release 1.2 is commit 20585b0. Its cases, models and place and route on seeds 1 to 4 come from the release run of 0338ec4, from a clean clone with an empty build folder (`runs/release_1.2.md`). That run failed two checks, which 20585b0 fixes: two phases of `core_tb` written for release 1.0's placement (1100103), and the shell check, which found the two SRAM sides' reset synchronizers merged by synthesis under different names in A and B (20585b0 keeps them apart). The place and route of 20585b0 (the fallback, A seeds 1 and 4, B seeds 4 and 2), its shell check, flash image and sign-off checks were still running at this commit, so the flash image of release 1.2 has not yet been checked. The `ID` register reads 0x41010200 in variant A, 0x42010200 in B and 0x46010200 in the fallback (version 1.2.0). The commands are those of release 1.0 below.
+Release 1.2 is commit 14b8206. Its design sources are those of 0338ec4, whose release run, from a clean clone with an empty build folder, gives the figures below (`runs/release_1.2.md`), and it differs from 0338ec4 only in `tb/unit/core_tb.sv` and the documents. That run failed two checks. Two phases of `core_tb` written for release 1.0's placement failed, and pass since 1100103. The shell check found the two SRAM sides' reset synchronizers, which synthesis merged, under one side's name in A and the other's in B, so the flash image was not built. Keeping the synchronizers apart (20585b0) made A's committed seed miss the sram clock at 123.44 MHz, so 14b8206 reverts it and the shell difference stands as a known issue. The `ID` register reads 0x41010200 in variant A, 0x42010200 in B and 0x46010200 in the fallback (version 1.2.0). The commands are those of release 1.0 below.
 
 ### Missed-duplicate rates
 
@@ -67,7 +67,6 @@ The spread table first closed out of context 7 to 14 MHz below release 1.0's. Sy
 - The model counts a pair's primaries by kind, as the table does (design review S5), which changes none of its results.
 - New top-level cases in both variants: `buddy_companion`, `buddy_full`, `buddy_race`, `spread_placement` and `spread_companion`, and `chain_s2`, `chain_s2_short` and `chain_companion_full` regenerated under the rule.
 - `core_tb`'s phase of a companion with no free way fills the buddies as well, and its debug access phase keeps its digest's buddy out of the phase's traffic.
-- `pd_reset_sync` keeps its flip-flops, so that two synchronizers of one reset in one clock are never merged across shell regions.
 
 ### Results
 
@@ -85,7 +84,7 @@ The spread table first closed out of context 7 to 14 MHz below release 1.0's. Sy
 | Four-state run (Icarus, `a_oversubscribed`) | pass, no unknown control output after reset | not run in B |
 | After place and route | 34,431 TRELLIS_COMB, 30,310 TRELLIS_FF, 132 DP16KD | 35,797, 31,455, 134 (of 83,640, 83,640 and 208) |
 
-Coverage is 96.11 % of the RTL's lines against 90 %, and all five Murphi models find no error. The shell check of 0338ec4 found two differences, the reset synchronizers of the two SRAM sides, which synthesis had merged under one name in A and the other in B, so its flash image was not built. Commit 20585b0 keeps the synchronizers apart. Its run had not finished at this commit. Clean-clone CI (`.ci/run`, CI=true, empty HOME) passed at 20585b0 in 1,151 s beside that run.
+Coverage is 96.11 % of the RTL's lines against 90 %, and all five Murphi models find no error. The shell check of 0338ec4 found two differences, the reset synchronizers of the two SRAM sides, which synthesis had merged under one name in A and the other in B, so its flash image was not built. Clean-clone CI (`.ci/run`, CI=true, empty HOME) passed at 20585b0, whose sources differ from 14b8206's only in `pd_reset_sync`, in 1,151 s beside other runs.
 
 ## Release 1.1
 
@@ -160,7 +159,7 @@ Coverage is 96.01 % of the RTL's lines against 90 %, all four Murphi models find
 
 ## Status
 
-Main is release 1.2 (20585b0) with records and this file added since. The commits after 20585b0 change only documents, `runs/` and this file. The place and route figures below are those of the release run of 0338ec4 unless they name 20585b0, and the two synthesized designs differ only in the two SRAM reset synchronizers (Release 1.2).
+Main is release 1.2 (14b8206) with records and this file added since. Its design sources are those of 0338ec4, and the figures below come from that commit's release run (Release 1.2).
 
 Met:
 
@@ -203,7 +202,7 @@ Open: the known issues below.
 | In co-simulation the flash model's page program and block erase take 20 us and 200 us, not 0.4 to 3 ms and up to seconds, and multi-block flash writes run only in the fallback image | A and B simulate about 50 us per second, so a 64 KiB block with its read-back takes about 30 minutes there; the fallback carries the same bridge and flash path |
 | `pd_rx_stats` toggles its snapshot acknowledgement one rx cycle after it copies the counters, where the interface document says both happen on one edge | a clock stop between the two edges skips a domain that has already copied, which changes no register; the document or the RTL is to be brought into line |
 | A seed 2 of the release run of 0338ec4 did not route | the placer left a block RAM of the SRAM reader's queue outside the sram region, and `flow/region_repair.py` moves only logic cells, so the run stopped (`runs/release_1.2.md`). A meets on its committed seed 1 and on seeds 3 and 4 |
-| The shell check of 0338ec4 found 2 differences, and its flash image was not built | each SRAM side's reset synchronizer of the same reset was merged by synthesis, under one side's name in A and the other's in B. Commit 20585b0 keeps them apart. The run of 20585b0 had not finished at this commit, so no shell check has yet passed on release 1.2's images |
+| The shell check finds 2 differences between A and B, so `make flash` stops before the flash image | each SRAM side has a `pd_reset_sync` of the same reset in the same clock, and synthesis merges the two under one side's name in A and the other's in B, so the surviving flip-flops sit in region `sram_io1` in A and `sram_io0` or none in B (release run of 0338ec4). Keeping them apart (20585b0) made the two sides' write strobe registers share one LUT across the die, and A's committed seed missed the sram clock at 123.44 MHz, so it was reverted. The next fix is a reset per side that synthesis cannot merge without tying the two sides' I/O logic together, for example a distinct source per side |
 | `core_tb`'s own reference model still places a new digest and a companion by release 1.0's rule | its phases pass because none of them tells the two rules apart; the spread placement is checked by `table_tb`, the model's tests and the top-level cases |
 | The host unit's out-of-context timing was not measured after `TX_HELD` added 2 x 32 inputs to the counter multiplexer | synthesized in place it takes 3,314 / 3,483 LUT4 in A / B against the requirements' 3,500 (`make unit-figures`, release run of 0338ec4); its out-of-context run (`runs/ooc_host.md`) was not repeated |
 | Not run: full cases in Icarus (1.7 us of simulated time per second) | time |

@@ -49,7 +49,7 @@ check_shell:   TRELLIS_FF driving u_sram.g_io[0].u_reset.meta: region sram_io1 i
 check_shell:   TRELLIS_FF driving u_sram.rst_side[0]: region sram_io1 in A and sram_io0 in B
 ```
 
-Each SRAM side has its own `pd_reset_sync` of the same reset in the same clock, and synthesis merged the two, keeping one name in A and the other in B. A two-instance test of the module gives 2 flip-flops where 4 are written. Commit 20585b0 marks the synchronizer's flip-flops kept (4 flip-flops in the same test). Its run is below.
+Each SRAM side has its own `pd_reset_sync` of the same reset in the same clock, and synthesis merged the two, keeping one name in A and the other in B. A two-instance test of the module gives 2 flip-flops where 4 are written. Commit 20585b0 marked the synchronizer's flip-flops kept (4 flip-flops in the same test), and was reverted (below).
 
 ## Sign-off checks
 
@@ -61,13 +61,23 @@ Each SRAM side has its own `pd_reset_sync` of the same reset in the same clock, 
 
 The fallback's clock nets: 5, 4 passed, 1 accepted. `make hold-check` passed (the planted design failed nextpnr's hold check with one violation on both seeds and the summary failed it, the twin passed), `make clock-nets-planted` passed, and `make shell-check-planted` caught the moved pin and the moved cell. `make unit-figures` gives the pending table 13,982 / 14,133 LUT4 and 7,572 / 7,744 flip-flops in A / B (11,578 / 11,716 and 5,842 / 6,014 in release 1.1), and after place and route A has 34,431 TRELLIS_COMB, 30,310 TRELLIS_FF and 132 DP16KD, and B 35,797, 31,455 and 134.
 
-## Shell fix, commit 20585b0
+## Shell fix, commit 20585b0, reverted
 
-A clean clone of 20585b0 with an empty build folder ran `make -k -j8 PNR_THREADS=1 flash build/release/A-4.log build/release/B-2.log`, then `make -k -j8 signoff-A signoff-B clock-nets-fallback unit-figures`, from 01:44 UTC. It routes the fallback, A on its committed seed 1 and seed 4, and B on its committed seed 4 and seed 2, then runs the shell check and builds the flash image. The fallback routed. The four variant runs were still routing when this record was written, so no result of them is given here.
+A clean clone of 20585b0 with an empty build folder ran `make -k -j8 PNR_THREADS=1 flash build/release/A-4.log build/release/B-2.log` from 01:44 UTC, to route the fallback, A on seeds 1 and 4 and B on seeds 4 and 2, then check the shell and build the flash image. The fallback routed. `pnr-A` (seed 1, the committed seed) missed the sram clock:
+
+```
+ERROR: Max frequency for clock 'clk_sram': 123.44 MHz (FAIL at 150.01 MHz)
+Info: Max frequency for clock 'clk_core': 105.55 MHz (PASS at 93.76 MHz)
+ routing  1.83  3.54 Net u_sram.issue_valid_LUT4_D_Z (79,73) -> (117,73)
+ routing  4.38  8.10 Net u_sram.g_io[1].u_io.side_write_n_TRELLIS_FF_Q_DI (117,73) -> (9,73)
+   setup  0.00  8.10 Source u_sram.g_io[0].u_io.side_write_n_TRELLIS_FF_Q.M
+```
+
+With its own synchronizer each side's write strobe register still computes the same function, and synthesis gave both registers one LUT beside side 1, so side 0's register is reached across the die. B seed 2 routed and met every clock (core 103.09, sram 158.81 MHz). A seed 4 and `pnr-B` were stopped while routing, and no shell check or flash image was made. The change was reverted in 14b8206, whose design sources are again those of 0338ec4.
 
 ## CI
 
-A clean-clone CI run of 20585b0 (`.ci/run`, CI=true, empty HOME) passed in 1,151 s beside the place and route of 20585b0.
+A clean-clone CI run of 20585b0 (`.ci/run`, CI=true, empty HOME) passed in 1,151 s beside the place and route of 20585b0. Its sources differ from 14b8206's only in `pd_reset_sync`. The CI of main at 14b8206 and later is the stop's own.
 
 ## Not checked
 
