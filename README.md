@@ -84,7 +84,7 @@ The spread table first closed out of context 7 to 14 MHz below release 1.0's. Sy
 | Four-state run (Icarus, `a_oversubscribed`) | pass, no unknown control output after reset | not run in B |
 | After place and route | 34,431 TRELLIS_COMB, 30,310 TRELLIS_FF, 132 DP16KD | 35,797, 31,455, 134 (of 83,640, 83,640 and 208) |
 
-Coverage is 96.11 % of the RTL's lines against 90 %, and all five Murphi models find no error. The shell check of 0338ec4 found two differences, the reset synchronizers of the two SRAM sides, which synthesis had merged under one name in A and the other in B, so its flash image was not built. Clean-clone CI (`.ci/run`, CI=true, empty HOME) passed at 20585b0, whose sources differ from 14b8206's only in `pd_reset_sync`, in 1,151 s beside other runs.
+Coverage is 96.11 % of the RTL's lines against 90 %, and all five Murphi models find no error. The shell check of 0338ec4 found two differences, the reset synchronizers of the two SRAM sides, which synthesis had merged under one name in A and the other in B, so its flash image was not built. Clean-clone CI (`.ci/run`, CI=true, empty HOME) passed at 20585b0, whose sources differ from 14b8206's only in `pd_reset_sync`, in 1,151 s beside other runs, and at b079f28, which adds only documents to 14b8206, in 1,151 s with the machine otherwise idle.
 
 ## Release 1.1
 

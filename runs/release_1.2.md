@@ -77,7 +77,7 @@ With its own synchronizer each side's write strobe register still computes the s
 
 ## CI
 
-A clean-clone CI run of 20585b0 (`.ci/run`, CI=true, empty HOME) passed in 1,151 s beside the place and route of 20585b0. Its sources differ from 14b8206's only in `pd_reset_sync`. The CI of main at 14b8206 and later is the stop's own.
+A clean-clone CI run of 20585b0 (`.ci/run`, CI=true, empty HOME) passed in 1,151 s beside the place and route of 20585b0. Its sources differ from 14b8206's only in `pd_reset_sync`. CI passed again at b079f28, which adds only documents to 14b8206, in 1,151 s with the machine otherwise idle.
 
 ## Not checked
 
