@@ -487,16 +487,17 @@ class _Run:
             return None
         if self.rule in ("buddy", "group"):
             return min(open_subtables, key=lambda s: (loads[s], s))
-        pair_loads = [loads[s] + sum(entry is not None for entry in self.row(s, b ^ 1))
-                      for s, b in buckets]
-        if self.rule == "pair":
-            return min(open_subtables, key=lambda s: (pair_loads[s], s))
 
         # spread: the fewest primaries in the pair, counted by kind as the table counts them
         if self.rule == "spread":
             primaries = [sum(entry is not None and entry.kind != COMPANION
                              for entry in self.row(s, b) + self.row(s, b ^ 1)) for s, b in buckets]
             return min(open_subtables, key=lambda s: (primaries[s], s))
+
+        pair_loads = [loads[s] + sum(entry is not None for entry in self.row(s, b ^ 1))
+                      for s, b in buckets]
+        if self.rule == "pair":
+            return min(open_subtables, key=lambda s: (pair_loads[s], s))
 
         # commit: a single primary also holds a claim on a way for the companion that its repeat will need
         if self.rule == "commit":
