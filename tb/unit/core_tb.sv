@@ -804,7 +804,7 @@ module core_tb
     return {d[63:32], 20'(n), d[11:0]};
   endfunction
 
-  localparam logic [63:0] BUDDY_BITS = 64'h00_4010_0401;   // bit 0 of each subtable's bucket index
+  localparam logic [39:0] BUDDY_BITS = {4{10'd1}};          // bit 0 of each subtable's bucket index
 
   function automatic logic [LOC_W-1:0] first_loc(input logic [63:0] digest);
     return {2'd0, digest[9:0], 2'd0};
@@ -1092,7 +1092,7 @@ module core_tb
     t0 = cyc + 100;
     x  = fresh_digest();
     for (int k = 0; k < 32; k++)
-      add(k % NTAPS, t0 + 10 * k, {24'(k + 1), k < 16 ? x[39:0] : x[39:0] ^ BUDDY_BITS[39:0]}, 100, 1'b0);
+      add(k % NTAPS, t0 + 10 * k, {24'(k + 1), k < 16 ? x[39:0] : x[39:0] ^ BUDDY_BITS}, 100, 1'b0);
     y = {24'd6, x[39:0]};
     add(5 % NTAPS, t0 + 400, y, 100, 1'b0);
     add(2, t0 + 500, y, 100, 1'b0);
