@@ -2,8 +2,12 @@
 # nextpnr's annealing refinement swaps a cell into a region and moves the cell it displaces to the
 # first cell's old site without a region test, so a held cell can end up a few tiles outside its
 # rectangle (69 cells in the fifteenth attempt, all within 9 tiles). Each such cell is moved to the
-# nearest free site of its type inside the rectangle where the slice stays legal.
+# nearest free site of its type inside the rectangle where the slice stays legal. A block RAM can
+# be left outside too (a DP16KD of an SRAM reader's queue, A seed 2 at version 1.2.0), and block
+# RAM sites lie only on a few rows, so a block RAM takes the nearest free one anywhere in the
+# rectangle.
 REACH = 12
+MOVABLE = ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD")
 
 
 def rectangle_of(cell):
@@ -28,7 +32,7 @@ def inside(rectangle, x, y):
 sites = {}
 for bel in ctx.getBels():
     kind = str(ctx.getBelType(bel))
-    if kind in ("TRELLIS_COMB", "TRELLIS_FF"):
+    if kind in MOVABLE:
         sites.setdefault((tile(bel), kind), []).append(bel)
 
 outside = []
@@ -41,15 +45,16 @@ for cell_name, cell in ctx.cells:
 
 moved = 0
 for cell_name, cell, (region, rectangle) in outside:
-    if cell.type not in ("TRELLIS_COMB", "TRELLIS_FF"):
+    if cell.type not in MOVABLE:
         raise SystemExit(f"{cell_name} ({cell.type}) lies outside region {region} and cannot be moved")
     old = cell.bel
     x, y = tile(old)
     x0, y0, x1, y1 = rectangle
     target_x, target_y = min(max(x, x0), x1), min(max(y, y0), y1)
+    reach = max(x1 - x0, y1 - y0) if cell.type == "DP16KD" else REACH
     candidates = []
-    for dx in range(-REACH, REACH + 1):
-        for dy in range(-REACH, REACH + 1):
+    for dx in range(-reach, reach + 1):
+        for dy in range(-reach, reach + 1):
             here = (target_x + dx, target_y + dy)
             if inside(rectangle, *here):
                 for bel in sites.get((here, cell.type), []):
@@ -66,7 +71,7 @@ for cell_name, cell, (region, rectangle) in outside:
         ctx.unbindBel(bel)
         ctx.bindBel(old, cell, STRENGTH_WEAK)
     if not placed:
-        raise SystemExit(f"{cell_name} lies outside region {region} with no legal free site within {REACH} tiles")
+        raise SystemExit(f"{cell_name} lies outside region {region} with no legal free site within {reach} tiles")
     moved += 1
 
 print(f"region repair: {moved} held cells moved back inside their regions")

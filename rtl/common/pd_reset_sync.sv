@@ -6,7 +6,9 @@ module pd_reset_sync (
 );
   (* async_reg = "true" *) logic meta;
 
-  always_ff @(posedge clk or posedge rst_in)
+  // Kept, so that two synchronizers of one reset in one clock stay apart, each in its own unit's
+  // region, rather than being merged by synthesis into whichever unit's name survives.
+  (* keep *) always_ff @(posedge clk or posedge rst_in)
     if (rst_in) begin
       meta    <= 1'b1;
       rst_out <= 1'b1;

@@ -180,7 +180,7 @@ module pd_sram
   // WRITTEN-UP-TO POINTERS
   // A pointer moves only with the last word of a complete frame. Words of a frame abandoned in a
   // receive reset carry no eof, so the pointer stays at the head from which the packer restarts.
-  logic                     cmd_valid, cmd_write, issue_valid, issue_write, issue_eof;
+  logic                     cmd_valid, cmd_write, issue_valid, issue_write, issue_write_n, issue_eof;
   logic [SRAM_ADDR_W-1:0]   issue_addr;
   logic [63:0]              issue_data;
   tag_t                     cmd_tag, issue_tag;
@@ -308,15 +308,17 @@ module pd_sram
       cmd_valid   <= 1'b0;
       cmd_write   <= 1'b0;
       cmd_tag     <= '0;
-      issue_valid <= 1'b0;
-      issue_write <= 1'b0;
-      issue_tag   <= '0;
+      issue_valid   <= 1'b0;
+      issue_write   <= 1'b0;
+      issue_write_n <= 1'b1;
+      issue_tag     <= '0;
     end else begin
       cmd_valid     <= grant_read || grant_write;
       cmd_write     <= grant_write;
       cmd_tag.valid <= grant_read;
       issue_valid   <= cmd_valid;
       issue_write   <= cmd_write;
+      issue_write_n <= !cmd_write;
       issue_tag     <= cmd_tag;
       if (grant_read) begin
         cmd_tag.port       <= read_index[0];
@@ -352,7 +354,7 @@ module pd_sram
 
     pd_sram_io u_io (
       .clk_sram, .clk_sram_cap, .rst_side(rst_side[k]),
-      .cmd_valid(issue_valid), .cmd_write(issue_write), .cmd_addr(issue_addr),
+      .cmd_valid(issue_valid), .cmd_write(issue_write), .cmd_write_n(issue_write_n), .cmd_addr(issue_addr),
       .cmd_data(issue_data[32*k +: 32]),
       .read_word(read_word[k]), .read_error(read_error[k]),
       .sram_clk(sram_clk[k]), .sram_cen_n(sram_cen_n[k]), .sram_ce_n(sram_ce_n[k]),

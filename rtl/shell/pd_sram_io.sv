@@ -7,7 +7,8 @@ module pd_sram_io (
 
   // COMMAND, one per sram cycle
   input  logic        cmd_valid,
-  input  logic        cmd_write,
+  input  logic        cmd_write,       // a write, only ever with cmd_valid
+  input  logic        cmd_write_n,     // !cmd_write, from a flip-flop of its own
   input  logic [18:0] cmd_addr,
   input  logic [31:0] cmd_data,
   output logic [35:0] read_word,       // data and byte parity, six cycles after the command
@@ -24,31 +25,59 @@ module pd_sram_io (
   inout  wire  [35:0] sram_dq
 );
   // SIDE STAGE
-  // One fabric stage next to the bank, so the trip from the arbiter gets a whole cycle.
+  // One fabric stage next to the bank, so the trip from the arbiter gets a whole cycle. Each
+  // flip-flop takes an arbiter register with no LUT between, and each is kept: the two sides'
+  // stages hold the same values, and merged into one stage they would have to reach the far
+  // side's pad registers across the die, or share one LUT placed beside one side.
   logic        side_valid, side_write;
   logic [18:0] side_addr;
 
+  (* keep *)
   always_ff @(posedge clk_sram or posedge rst_side)
-    if (rst_side) begin
+    if (rst_side)
       side_valid <= 1'b0;
-      side_write <= 1'b0;
-    end else begin
+    else
       side_valid <= cmd_valid;
-      side_write <= cmd_valid && cmd_write;
-    end
+
+  (* keep *)
+  always_ff @(posedge clk_sram or posedge rst_side)
+    if (rst_side)
+      side_write <= 1'b0;
+    else
+      side_write <= cmd_write;
 
   // WE# and the four BW# pins each take an inverted copy of the write flag of their own, so
   // the pad register's input is one route from a flop placed next to it, with no LUT.
-  (* keep *) logic [4:0] side_write_n;
+  logic [4:0] side_write_n;
 
-  always_ff @(posedge clk_sram or posedge rst_side)
+  for (genvar b = 0; b < 5; b++) begin : g_write_n
+    (* keep *)
+    always_ff @(posedge clk_sram or posedge rst_side)
+      if (rst_side)
+        side_write_n[b] <= 1'b1;
+      else
+        side_write_n[b] <= cmd_write_n;
+  end
+
+  for (genvar i = 0; i < 19; i++) begin : g_addr
+    (* keep *)
+    always_ff @(posedge clk_sram)
+      side_addr[i] <= cmd_addr[i];
+  end
+
+`ifndef SYNTHESIS
+  // The side stage relies on the arbiter's encoding: a write only with a command, and the
+  // inverted flag always the inverse.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk_sram) begin
     if (rst_side)
-      side_write_n <= '1;
-    else
-      side_write_n <= {5{!(cmd_valid && cmd_write)}};
-
-  always_ff @(posedge clk_sram)
-    side_addr <= cmd_addr;
+      reset_seen <= 1'b1;
+    if (reset_seen && !rst_side && (cmd_write && !cmd_valid || cmd_write_n == cmd_write))
+      $error("pd_sram_io: cmd_write %b without cmd_valid %b, or cmd_write_n %b not its inverse",
+             cmd_write, cmd_valid, cmd_write_n);
+  end
+`endif
 
   // ADDRESS AND CONTROL REGISTERS
   // Each pin has a register of its own, kept apart so that synthesis does not share one between
