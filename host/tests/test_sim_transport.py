@@ -39,7 +39,7 @@ def flash_command(sim, data):
 
 def test_id(sim):
     response = register_read(sim, 0x0000)
-    assert response == bytes([0x72, ID_BYTE[sim.variant], 0x01, 0x02, 0x00])
+    assert response == bytes([0x72, ID_BYTE[sim.variant], 0x01, 0x02, 0x01])
 
 
 def test_flash_page_read(sim):
@@ -68,7 +68,7 @@ def test_write_times_out_when_host_stops_reading(sim):
     sim.usb_reset(5e-6)
     assert sim.fifo_levels() == (0, 0)
     response = register_read(sim, 0x0000, timeout=60e-6)
-    assert response == bytes([0x72, ID_BYTE[sim.variant], 0x01, 0x02, 0x00])
+    assert response == bytes([0x72, ID_BYTE[sim.variant], 0x01, 0x02, 0x01])
 
 
 def test_read_waits_in_simulated_time(sim):

@@ -40,7 +40,7 @@ package pd_pkg;
   localparam int BACKLOG_W    = 20;      // quarter core cycles
 
   // IDENTIFICATION
-  localparam logic [23:0] VERSION = 24'h010200;            // major, minor, patch: 1.2.0
+  localparam logic [23:0] VERSION = 24'h010201;            // major, minor, patch: 1.2.1
 
   // TABLE ENTRY, 72 bits: a primary, or a companion holding one pointer per tap in bits 69:0
   localparam int SLOT_W    = 13;
