@@ -248,6 +248,9 @@ module tb_top
                   dut.u_core.u_admit.s2_handle[pd_pkg::HANDLE_W-1 -: pd_pkg::TAP_W],
                   dut.u_core.u_admit.s2_handle[pd_pkg::REC_W-1:0], dut.u_core.u_admit.s2_due4[pd_pkg::TIME_W+1:2],
                   dut.u_core.u_admit.hold ? "H" : dut.u_core.u_admit.admit ? "A" : "R");
+      // lookups that append an untracked slot: {tap, record}
+      if (dut.u_core.u_merge.result_lookup && dut.u_core.u_merge.res_full)
+        $fdisplay(trace_fd, "UNT %0d %0d %0d", cyc, dut.u_core.u_merge.fl_tap, dut.u_core.u_merge.fl_rec);
 `endif
     end
 

@@ -190,6 +190,7 @@ class Trace:
         self.firsts = []        # (cyc, phy, ns)
         self.aborts = []        # (cyc, kind, addr)
         self.steps = []         # (cyc, phase in ps, access in the step's sram cycle, in the next)
+        self.untracked = []     # (cyc, tap, rec, line) of each lookup that appended an untracked slot
         self.counters = {}
         self.done = None
         self.errors = []
@@ -242,6 +243,8 @@ def read_trace(path):
                     trace.aborts.append((_int(fields[1]), fields[2], int(fields[3], 16)))
                 elif kind == "STEP" and len(fields) == 5 and all(x in ("R", "W", "-") for x in fields[3:]):
                     trace.steps.append((_int(fields[1]), _int(fields[2]), fields[3], fields[4]))
+                elif kind == "UNT" and len(fields) == 4:
+                    trace.untracked.append((_int(fields[1]), _int(fields[2]), _int(fields[3]), number))
                 elif kind == "DONE" and len(fields) == 2:
                     trace.done = _int(fields[1])
                 else:

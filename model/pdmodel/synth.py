@@ -25,7 +25,7 @@ def synthesize(case_path, variant, seed=1):
         return int(ns * regs.CYCLES_PER_NS)
 
     lines = []
-    frames, recs, digests, tools = [], [], [], []
+    frames, recs, digests, tools, handles = [], [], [], [], []
     counts = {}
     skipped = []
     for stimulus in sorted(case.frames, key=lambda f: f.eof):
@@ -42,6 +42,7 @@ def synthesize(case_path, variant, seed=1):
         rec = counts.get(stimulus.phy, 0)
         counts[stimulus.phy] = rec + 1
         frames.append(Frame(stimulus.phy, ts, stimulus.data, stimulus.error))
+        handles.append((stimulus.phy, rec % 2048, ts))
         digests.append(value)
         tools.append(tool)
         recs.append((ts + 12, "REC %d %d %d %d %d %016x %d %d %d" % (
@@ -70,6 +71,10 @@ def synthesize(case_path, variant, seed=1):
                     lines.append((end, "TXHOLD %d %d 0" % (end, port)))
 
     result = engine.run(frames, writes, holds, digests=digests, tools=tools)
+    for i in sorted(result.table["untracked_step"]):
+        phy, rec, ts = handles[i]
+        at = ts + regs.D_CYCLES + 20
+        lines.append((at, "UNT %d %d %d" % (at, phy, rec)))
     for phy, outs in result.ports.items():
         free = None
         for out in outs:
