@@ -109,6 +109,8 @@ Times in a trace are core cycles ``cyc``, counted from the first core clock edge
      - admission decides a survivor: ``A`` admitted, ``R`` rate drop, ``H`` dropped for a transmit reset; ``due`` as the core holds it
    * - ``FREE cyc port tap rec flushed``
      - the core takes a free from an egress reader
+   * - ``UNT cyc tap rec``
+     - a lookup result of ``pd_merge`` appends an untracked slot for record ``rec`` of ``tap``
    * - ``FIRST cyc phy ns``
      - a frame flagged ``R`` starts its preamble
    * - ``ABORT cyc kind addr``
@@ -394,12 +396,36 @@ Each case begins with the command that wrote it and its variant, and its file na
      - A, B
      - frames of 1,518 to 1,522 bytes at line rate on every tap for 2 ms, most packets also on a second tap 100 us later (``make tb-rate-max``)
      - 3.5 ms
+   * - ``rate_untracked``
+     - A, B
+     - minimum frames at line rate on every tap for 2.7 ms, each packet sent again on its own tap 538 us later, with 264 digests aimed at two quads of candidate buckets and their buddies in three waves a window apart, each with a copy on the next tap, a repeat and the repeat's copy (``make tb-rate-untracked``)
+     - 4.2 ms
 
 The ``murphi_`` cases replay the protocol models' counterexamples, two from the ownership model and ``murphi_untracked_release`` from the table model. They keep their file names (``tests/cases/murphi_a_*.case`` and ``murphi_b_*.case``, written with ``-o``), so ``make cases`` does not regenerate them.
 
-The ``w_step_full``, ``w_step_chains`` and ``rate_max`` cases hold megabytes of frames, so they are written into the build folder by their make targets rather than kept in ``tests/cases``. They run outside CI. The case builder keeps each PHY's busy time in that PHY's own bytes. A frame that it pushes back behind the previous one is written at the whole nanosecond at or below the end of the gap. The PHY model holds it until its own gap has passed, so the frame follows back to back and the taps run at their own line rates.
+The ``w_step_full``, ``w_step_chains``, ``rate_max`` and ``rate_untracked`` cases hold megabytes of frames, so they are written into the build folder by their make targets rather than kept in ``tests/cases``. They run outside CI. The case builder keeps each PHY's busy time in that PHY's own bytes. A frame that it pushes back behind the previous one is written at the whole nanosecond at or below the end of the gap. The PHY model holds it until its own gap has passed, so the frame follows back to back and the taps run at their own line rates.
 
 After each full-rate run its make target runs ``scripts/line_rate.py`` on the case and the trace. For every tap it finds the runs of back-to-back frames in the case and compares the span of their timestamps with the span of their EOFs, allowing 4 cycles (two of timestamp lag, one of sampling and one of rounding). It prints each tap's mean spacing and share of the nominal line rate, the lookups per second at that spacing, and the model's table operations in every 100 us of key with the busiest 100 us. It fails on an unparsed line, a missing ``DONE``, a tap whose frame and record counts differ, a tap with no back-to-back frames and a span outside the allowance.
+
+Untracked frames at table pressure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Random digests at line rate leave almost nothing untracked, because a window of minimum frames fills under half of the table and the spread rule keeps the pairs balanced. ``rate_untracked`` therefore aims frames at chosen buckets. Each of its two sets takes one bucket per subtable (the quad) and the four buddies of those buckets, and every wave sends 22 digests aimed at the quad and 22 at the buddies, against 16 ways in each. The later digests of a group find their four candidates full and are untracked at lookup step 2, and so are their copies. The repeat of a tracked digest finds its primary's bucket and the buddy full and is untracked at step 4. While the pair stays full the repeat's copy is too, because its tap has already matched the first frame. The aimed first frames are placed before the background, so they start exactly when asked. Each frame of the second and third waves starts one window plus -3 to 7 cycles after the frame in its place in the wave before, so its lookup meets releases on the same pairs a few cycles either side. The gaps left in front of the aimed frames bring each tap to 98.7 to 98.9 % of the line rate in A and 99.6 to 99.8 % in B.
+
+The generator runs the model on the case with every frame stamped at its EOF, and fails unless 50 frames or more are untracked at each step. ``make tb-rate-untracked`` then runs the case in both variants, the checker, the spacing check and
+
+.. code-block:: text
+
+   PYTHONPATH=model python3 -m pdmodel untracked --variant B --case CASE --trace TRACE
+
+which runs the model on the RTL's own timestamps and prints the counts that it compares:
+
+- ``UNTRACKED``, ``SURVIVORS``, ``DUP_DROP`` and ``REPLACED`` of every tap, and ``LOOKUPS``, ``RELEASES`` and ``WHEEL_FULL``, against the model's counters;
+- the frames named by the ``UNT`` lines against the frames that the model leaves untracked, frame by frame, with the model's count at each step;
+- the frames offered to admission (``ADM`` lines) against the frames that the model releases;
+- the copies passed, which are for each digest the survivors beyond the most frames that one tap sent of it, in the RTL and in the model.
+
+It fails on any difference, on a trace without ``ADM`` lines, and when the model leaves no frame untracked at step 2 or at step 4 or lets no copy pass, because such a run shows nothing. The interface has no counter of copies passed, so those are counted from the frames offered.
 
 The full-bucket frames are found by solving the CRC. The digest has no final inversion, so flipping a set of fed bits changes it by the XOR of the changes of the single bits. The generator records the change that each of 64 payload bits makes, eliminates over GF(2) on the low 40 bits, and uses distinct combinations from the null space, which change only bits 63 to 40.
 

@@ -91,12 +91,13 @@ $(TB_RATE_DIR)/%.case: model/pdmodel/gen.py
 	PYTHONPATH=model $(PYTHON) -m pdmodel gen $(firstword $(subst -, ,$*)) \
 	  --variant $(lastword $(subst -, ,$*)) -o $@
 
-.PHONY: tb-rate-max tb-rate-wstep tb-rate-chains
+.PHONY: tb-rate-max tb-rate-wstep tb-rate-chains tb-rate-untracked
 
 tb-rate-max: tb-rate-max-A tb-rate-max-B
 tb-rate-wstep: tb-rate-wstep-A tb-rate-wstep-B
 tb-rate-chains: tb-rate-chains-A tb-rate-chains-B
-release: tb-rate-max tb-rate-wstep tb-rate-chains
+tb-rate-untracked: tb-rate-untracked-A tb-rate-untracked-B
+release: tb-rate-max tb-rate-wstep tb-rate-chains tb-rate-untracked
 
 # spacing of each tap's records against its own line rate, and the model's table load
 TB_RATE_SPACING = $(PYTHON) scripts/line_rate.py --variant $(lastword $(subst -, ,$(1))) \
@@ -113,3 +114,12 @@ tb-rate-wstep-%: $(TB_BUILD)/verilator-%/Vtb_top $(TB_RATE_DIR)/w_step_full-%.ca
 tb-rate-chains-%: $(TB_BUILD)/verilator-%/Vtb_top $(TB_RATE_DIR)/w_step_chains-%.case
 	$(TB_RATE_RUN) --variant $* $(TB_RATE_DIR)/w_step_chains-$*.case
 	$(call TB_RATE_SPACING,w_step_chains-$*)
+
+# The untracked frames and copies passed are compared even when the checker or the spacing check
+# fails, so that a difference is printed with its counts.
+tb-rate-untracked-%: $(TB_BUILD)/verilator-%/Vtb_top $(TB_RATE_DIR)/rate_untracked-%.case
+	$(TB_RATE_RUN) --variant $* $(TB_RATE_DIR)/rate_untracked-$*.case; status=$$?; \
+	$(call TB_RATE_SPACING,rate_untracked-$*) || status=1; \
+	$(MODEL_PY) -m pdmodel untracked --variant $* --case $(TB_RATE_DIR)/rate_untracked-$*.case \
+	  --trace $(TB_BUILD)/runs/verilator-$*/rate_untracked-$*.trace || status=1; \
+	exit $$status

@@ -1,7 +1,7 @@
 import argparse
 import sys
 
-from . import check, gen, rates, synth
+from . import check, gen, rates, synth, untracked
 from .engine import RULES
 
 
@@ -33,8 +33,15 @@ def main(argv=None):
     synthetic.add_argument("--seed", type=int, default=1)
     synthetic.add_argument("-o", "--output")
 
+    pressure = commands.add_parser("untracked", help="compare a trace's untracked frames and copies passed "
+                                   "with the model")
+    pressure.add_argument("--case", required=True)
+    pressure.add_argument("--trace", required=True)
+    pressure.add_argument("--variant", choices=("A", "B"), required=True)
+
     args = parser.parse_args(argv)
-    handler = {"check": check.main, "rates": rates.main, "gen": gen.main, "synth": synth.main}[args.command]
+    handler = {"check": check.main, "rates": rates.main, "gen": gen.main, "synth": synth.main,
+               "untracked": untracked.main}[args.command]
     return handler(args)
 
 

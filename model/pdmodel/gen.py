@@ -1330,6 +1330,99 @@ def rate_max(b, rng):
             _, t = b.packet(t, tap, packet)
 
 
+# TABLE PRESSURE AT LINE RATE
+UNTRACKED_SETS = 2              # bucket quads kept full, each with its buddies
+UNTRACKED_GROUP = 22            # digests aimed at one quad in each wave, against 16 ways
+UNTRACKED_WAVES = 3
+UNTRACKED_SPACING = 1_500       # ns between the first frames of a wave
+UNTRACKED_COPY = 30_000         # ns from a frame to its copy on the next tap
+UNTRACKED_REPEAT = 400_000      # ns from a frame to its repeat on its own tap
+UNTRACKED_BACKGROUND_REPEAT = 538_000
+UNTRACKED_FLOOR = 50            # frames at each of steps 2 and 4 that the model must leave untracked
+RACE_OFFSETS = (-3, -2, -1, 0, 1, 2, 3, 4, 5, 7)   # cycles from a release to the lookup aimed at it
+
+
+def aimed_frames_placed(b, rng, start):
+    """Place the first frames aimed at full buckets; returns the copies and repeats per tap as
+    (time, data), and the count of digests.
+
+    Each set has a quad of candidate buckets, one per subtable, and the quad of their buddies.
+    Group A is aimed at the quad and group B at the buddies, more digests than the 16 ways of
+    either, so the later ones find four full candidates (lookup step 2). A repeat of a tracked
+    digest then finds its primary's bucket and the buddy full (step 4), and a copy of an untracked
+    frame passes. The first frames are placed ahead of the background, so they start exactly when
+    asked. Each one after the first wave starts one window plus a few cycles after the frame in
+    its place in the wave before, so its lookup meets that frame's release on the same buckets."""
+    used = set()
+    groups = []
+    for _ in range(UNTRACKED_SETS):
+        quad = [fresh_bucket(rng, used, subtable) for subtable in range(4)]
+        total = UNTRACKED_GROUP * UNTRACKED_WAVES
+        groups.append(aimed_frames(rng, quad, total))
+        groups.append(aimed_frames(rng, [bucket ^ 1 for bucket in quad], total))
+
+    later = {tap: [] for tap in b.taps}
+    starts = []
+    sent = 0
+    for wave in range(UNTRACKED_WAVES):
+        t = start
+        for k in range(UNTRACKED_GROUP * len(groups)):
+            group, index = groups[k % len(groups)], wave * UNTRACKED_GROUP + k // len(groups)
+            owner = b.taps[(sent + k) % len(b.taps)]
+            copier = b.taps[(b.taps.index(owner) + 1) % len(b.taps)]
+            if wave:
+                t = starts[k] + W_NS + RACE_OFFSETS[(k + wave) % len(RACE_OFFSETS)] * CYCLE_NS
+            begin, _ = b.frame(t, owner, group[index])
+            if not wave:
+                starts.append(begin)
+            else:
+                starts[k] = begin
+            later[owner].append((begin + UNTRACKED_REPEAT, group[index]))
+            later[copier] += [(begin + UNTRACKED_COPY, group[index]),
+                              (begin + UNTRACKED_REPEAT + UNTRACKED_COPY, group[index])]
+            t += UNTRACKED_SPACING
+        sent += 1
+    for stream in later.values():
+        stream.sort(key=lambda item: item[0])
+    return later, UNTRACKED_GROUP * len(groups) * UNTRACKED_WAVES
+
+
+def rate_untracked(b, rng):
+    """Minimum frames at line rate on every tap, every packet sent again on its own tap 538 us
+    later, with frames aimed at two sets of full buckets in three waves a window apart, so that
+    the table leaves frames untracked at lookup steps 2 and 4 while it runs at full load."""
+    full_rate_clocks(b)
+    stop = T0 + 2_700_000
+    first = T0 + 150_000
+    streams, digests = aimed_frames_placed(b, rng, first)
+    b.comment(T0, "minimum frames back to back on every tap, each packet again on its own tap %d us later"
+              % (UNTRACKED_BACKGROUND_REPEAT // 1000))
+    b.comment(first, "%d aimed digests in %d waves, each with a copy, a repeat and the repeat's copy"
+              % (digests, UNTRACKED_WAVES))
+    for tap in b.taps:
+        aimed, held = streams[tap], []
+        t = T0
+        while t < stop or aimed:
+            if aimed and aimed[0][0] <= t:
+                _, data = aimed.pop(0)
+                _, t = b.frame(t, tap, data)
+                continue
+            if t >= stop:
+                t = aimed[0][0]
+                continue
+            if held and held[0][0] <= t:
+                _, packet = held.pop(0)
+            else:
+                packet = random_packet(rng, length=64)
+                held.append((t + UNTRACKED_BACKGROUND_REPEAT, packet))
+            _, t = b.packet(t, tap, packet)
+
+    step2, step4, _ = untracked_steps(b)
+    if min(step2, step4) < UNTRACKED_FLOOR:
+        raise ValueError("the model leaves %d frames untracked at step 2 and %d at step 4, under %d"
+                         % (step2, step4, UNTRACKED_FLOOR))
+
+
 # IDENTICAL LIVE FRAMES
 
 def model_run(b, upto=None, holds=()):
@@ -2162,6 +2255,7 @@ SCENARIOS = {
     "w_step_full": w_step_full,
     "w_step_chains": w_step_chains,
     "rate_max": rate_max,
+    "rate_untracked": rate_untracked,
     "chain_s2": chain_s2,
     "chain_s2_short": chain_s2_short,
     "chain_replace_due": chain_replace_due,
