@@ -90,3 +90,58 @@ The builder change also rewrote `a_oversubscribed` and `b_oversubscribed`, so we
 | B | `b_oversubscribed` | 1,507 of 1,507 | 145.9 s |
 
 Synthesis and the Verilator builds of both netlists took 39 minutes in all.
+
+# Untracked frames at table pressure
+
+None of the full-rate runs above leaves a frame untracked, so the RTL's untracked counts had only been compared with the model on short cases of a few frames (`buddy_full`, `full_bucket`, `murphi_untracked_release`). Random digests cannot fill the table at line rate, because a window of minimum frames on five taps holds about 7,440 live frames in 16,384 ways, and the sweep of `make rates` left 13 of 800,000 repeats untracked. The case `rate_untracked` therefore aims digests at two quads of candidate buckets and their buddies, 22 digests per group and wave against 16 ways, beside minimum frames at line rate on every tap that are each sent again 538 us later (verification notes, Untracked frames at table pressure).
+
+We ran `make -j2 TB_JOBS=3 tb-rate-untracked` at 3398777, both variants at once on the machine shared with a place-and-route run (load above 15 on 15 cores). Both runs passed the checker, the spacing check and `pdmodel untracked`, with no PHY, bridge, pin, port or SRAM error.
+
+| Variant | Checks passed | Simulated | Wall time, simulation | Untracked, RTL / model | Step 2 / step 4 (model) | Copies passed, RTL / model | Survivors |
+|---|---|---|---|---|---|---|---|
+| A | 182,667 of 182,667 | 4.2 ms | 109 s | 684 / 684 | 313 / 371 | 340 / 340 | 15,705 |
+| B | 191,866 of 191,866 | 4.2 ms | 109 s | 687 / 687 | 316 / 371 | 341 / 341 | 19,857 |
+
+The whole target took 2 minutes. From the untracked check of B:
+
+```
+tap          UNTRACKED   model   SURVIVORS   model    DUP_DROP   model    REPLACED   model
+0                  133     133        3970    3970          41      41           0       0
+1                  137     137        3975    3975           1       1          34      34
+2                  142     142        3971    3971           3       3          36      36
+3                  140     140        3975    3975           1       1          34      34
+4                  135     135        3966    3966           0       0          37      37
+LOOKUPS          20044   20044
+RELEASES         19857   19857
+WHEEL_FULL           0       0
+frames untracked: RTL 687, model 687 (step 2: 316, step 4: 371), 687 in both
+survivors: RTL 19857, model 19857; copies passed: RTL 341, model 341
+untracked: PASS
+```
+
+In A every tap has `UNTRACKED` 171 and `REPLACED` 0. The table runs at 14.88 to 14.90 M operations/s in B (11.90 to 11.92 M/s in A) over the second window, a lookup and a release per frame. The aimed frames of the second and third waves start one window plus -3 to 7 cycles after the frames that they follow into the same buckets. Counted with a one-off script over the model on the RTL's timestamps, an aimed lookup and the release of another aimed frame on one of its pairs fall within 8 cycles of each other 486 times in A and 562 times in B, 23 and 107 times with equal keys. That script is not kept.
+
+The checks were seen to fail on bad inputs, none of them committed. With `CNT 58 142` (`UNTRACKED[2]`) changed to 143 in the trace of B, both the checker and `pdmodel untracked` failed:
+
+```
+FAIL UNTRACKED[2] is 143, model 142
+191865 passed, 1 failed
+FAIL UNTRACKED[2] is 143, model 142
+untracked: FAIL
+```
+
+With the line `UNT 65592 0 881` removed, the checker still passes, since it does not read `UNT` lines, and `pdmodel untracked` fails:
+
+```
+FAIL case line 4417, tap 0 at cycle 65487: untracked at step 4 in the model, not in the RTL
+untracked: FAIL
+```
+
+On the trace of a `b_buddy_full` run, which leaves six frames untracked at step 4 and none at step 2, it fails with `FAIL the model leaves no frame untracked at lookup step 2`. The `UNT` trace line is new, so we ran the 65 CI cases again with it (35 in A, 30 in B, three at a time), and all passed.
+
+Open points:
+
+- The RTL reports no lookup step. The step counts are the model's, for the same frames that the RTL's `UNT` lines name.
+- Copies passed are counted per digest as the survivors beyond the most frames that one tap sent of it. That count is exact for this case, where every packet is sent on its own tap, and it is not a register.
+- The aimed frames are placed exactly, so the background loses the slot in front of each, and the taps carry 98.7 to 98.9 % of the line rate in A and 99.6 to 99.8 % in B.
+- Only seed 1 of the generator was run, and the checker compares `UNT` lines in this target only, not in the CI cases.
