@@ -495,7 +495,7 @@ Host
      - The domain is skipped and flagged as Snapshots describes, and the snapshot does not wait for it. Its ``COUNTER`` registers keep the values of the last snapshot that it took part in. When it comes back it answers the request it missed, but the ``COUNTER`` registers do not take that late copy, so none of them changes without a command.
      - ``pd_stats``, ``pd_rx_stats``
    * - A domain that goes down during a snapshot
-     - A domain copies its counters and toggles its acknowledgement on one clock edge, and the core sees the acknowledgement within three core cycles, long before the 64 core cycles after which it declares a receive clock lost. A domain that stops before that edge is skipped, and one that stops after it takes part. The tx domains are skipped together when the tx PLL loses lock before all six have acknowledged.
+     - A domain copies its counters on one clock edge and toggles its acknowledgement on the next, so the copy has settled for a whole cycle of its own clock before the acknowledgement crosses. The core sees the acknowledgement within three core cycles, long before the 64 core cycles after which it declares a receive clock lost. A domain that stops before the second edge is skipped, and one that stops after it takes part. A domain that stops between the two edges has copied its counters but is skipped, and its ``COUNTER`` registers keep the values of its last snapshot, as for a domain that is down at the start. The tx domains are skipped together when the tx PLL loses lock before all six have acknowledged.
      - ``pd_stats``, ``pd_rx_stats``
    * - ``STATS_CLEAR`` during a snapshot
      - Cannot happen, because commands run one at a time. The core counters clear in the cycle after the ``CONTROL`` write and each running rx and tx domain within a few of its own cycles, so an event in those cycles may be counted before or after the clear. ``COUNTER`` reads return the last snapshot until the next one. A domain that is down clears when its clock returns, and its ``COUNTER`` registers keep the values of its last snapshot until it takes part in a new one.

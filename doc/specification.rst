@@ -546,7 +546,7 @@ An engine reset that arrives while ``loss[p]`` is counting leaves it to finish, 
 Statistics snapshot
 ~~~~~~~~~~~~~~~~~~~
 
-Every rx and tx domain keeps its counters and a copy of them, and the core keeps its own register for each copy, which is what the ``COUNTER`` registers read. The core toggles one request for each snapshot command. On every change of the request that it sees, a domain copies its counters and toggles its acknowledgement on one clock edge, and its copy then holds still until the next request. A domain whose clock stopped sees a missed request only when the clock returns, and copies then. That late copy stays in the domain.
+Every rx and tx domain keeps its counters and a copy of them, and the core keeps its own register for each copy, which is what the ``COUNTER`` registers read. The core toggles one request for each snapshot command. On every change of the request that it sees, a domain copies its counters on one clock edge and toggles its acknowledgement on the next, and its copy then holds still until the next request. A domain whose clock stopped sees a missed request only when the clock returns, and copies then. That late copy stays in the domain.
 
 The core writes its registers for the domains that took part in one cycle, when every domain has acknowledged or been skipped. The copies are read there without a synchronizer, because each has held still since its acknowledgement. A domain takes part when it was up at the start of the command and its acknowledgement arrived while it was still up. The core's registers of a skipped domain are not written, so a late copy never reaches a ``COUNTER`` register. The six tx domains take part only together, when all six have acknowledged while the tx PLL is locked, so their registers never mix two snapshots.
 
