@@ -89,6 +89,7 @@ module core_tb
   longint      r_key [MAXR];                        // order of its lookup, ts unless late
   logic [63:0] r_digest [MAXR];
   bit          r_ok [MAXR], r_fcs [MAXR], r_lenok [MAXR], r_tool [MAXR];
+  int          r_place [MAXR];                      // way of the model's new primary or companion, else -1
   int          tap_list [MAX_TAPS][MAXR];
   int          tap_first [MAX_TAPS], tap_count [MAX_TAPS], tap_sent [MAX_TAPS];
   int          packer_rec [MAX_TAPS], packer_addr [MAX_TAPS];
@@ -111,6 +112,7 @@ module core_tb
     r_send[i] = send;
     r_key[i]  = ts;
     r_rec[i]  = -1;
+    r_place[i] = -1;
     k = tap_count[tap];
     tap_count[tap] = k + 1;
     while (k > tap_sent[tap] + int'(rec_valid[tap]) && r_send[tap_list[tap][k-1]] > send) begin
@@ -429,6 +431,45 @@ module core_tb
     return r;
   endfunction
 
+  function automatic int kind_at(input int loc);
+    entry_t e;
+    e = model_table[loc];
+    return int'(e.kind);
+  endfunction
+
+  function automatic bit primary_at(input int loc);
+    return kind_at(loc) == int'(KIND_SINGLE) || kind_at(loc) == int'(KIND_CHAINED);
+  endfunction
+
+  // BUCKETS AND PAIRS
+  // A bucket is named by the location of its way 0, and its buddy is that location with bit 2 flipped.
+  function automatic int free_ways(input int bucket);
+    int count;
+    count = 0;
+    for (int w = 0; w < 4; w++)
+      count += (kind_at(bucket + w) == int'(KIND_EMPTY));
+    return count;
+  endfunction
+
+  function automatic int lowest_free(input int bucket);
+    for (int w = 0; w < 4; w++)
+      if (kind_at(bucket + w) == int'(KIND_EMPTY))
+        return bucket + w;
+    return -1;
+  endfunction
+
+  function automatic int pair_primaries(input int bucket);
+    int count;
+    count = 0;
+    for (int w = 0; w < 4; w++)
+      count += int'(primary_at(bucket + w)) + int'(primary_at((bucket ^ 4) + w));
+    return count;
+  endfunction
+
+  function automatic int companion_loc(input int primary, input entry_t e);
+    return ((primary & ~3) ^ (e.low[2] ? 4 : 0)) | int'(e.low[1:0]);
+  endfunction
+
   function automatic void model_release();
     int     p, i, loc, slot, cloc;
     longint d;
@@ -445,7 +486,7 @@ module core_tb
       if (e.kind == KIND_SINGLE)
         model_table[loc] = '0;
       else begin
-        cloc = (loc & ~3) | int'(e.low[1:0]);
+        cloc = companion_loc(loc, e);
         c = model_table[cloc];
         for (int u = 0; u < MAX_TAPS; u++)
           if (pointer(c, u) == {1'b0, SLOT_W'(slot)})
@@ -481,12 +522,6 @@ module core_tb
       bump(8 * G_RATE + tool_phy(p));
   endfunction
 
-  function automatic int kind_at(input int loc);
-    entry_t e;
-    e = model_table[loc];
-    return int'(e.kind);
-  endfunction
-
   // a slot for record i, named by the primary at loc, or untracked with loc -1
   function automatic int append_slot(input int i, input int loc);
     int slot;
@@ -516,7 +551,8 @@ module core_tb
   endfunction
 
   function automatic void model_lookup(input int i);
-    int         tap, found, best, best_load, loc, cloc, way, slot, f;
+    int         tap, found, best, best_load, bucket, loc, cloc, slot, f;
+    bit         buddy;
     entry_t     e, c;
     logic [4:0] taps;
     logic [POINTER_W-1:0] own;
@@ -541,28 +577,23 @@ module core_tb
           found = loc;
       end
 
-    // a new digest, in the least-loaded candidate bucket
+    // a new digest, in the candidate with a free way whose pair holds the fewest primaries
     if (found < 0) begin
-      best = 0;
-      best_load = 5;
+      best = -1;
+      best_load = 9;
       for (int s = 0; s < 4; s++) begin
-        int load;
-        load = 0;
-        for (int w = 0; w < 4; w++)
-          load += (kind_at(s * 4096 + int'(r_digest[i][10*s +: 10]) * 4 + w) != 0);
-        if (load < best_load) begin
-          best_load = load;
-          best = s;
+        bucket = s * 4096 + int'(r_digest[i][10*s +: 10]) * 4;
+        if (free_ways(bucket) > 0 && pair_primaries(bucket) < best_load) begin
+          best_load = pair_primaries(bucket);
+          best = bucket;
         end
       end
-      if (best_load == 4) begin
+      if (best < 0) begin
         void'(append_slot(i, -1));
         return;
       end
-      loc = -1;
-      for (int w = 3; w >= 0; w--)
-        if (kind_at(best * 4096 + int'(r_digest[i][10*best +: 10]) * 4 + w) == 0)
-          loc = best * 4096 + int'(r_digest[i][10*best +: 10]) * 4 + w;
+      loc = lowest_free(best);
+      r_place[i] = loc;
       slot = append_slot(i, loc);
       model_table[loc] = {KIND_SINGLE, r_digest[i][63:12], SLOT_W'(slot), 5'(1) << tap};
       return;
@@ -578,28 +609,28 @@ module core_tb
       return;
     end
 
-    // the second live frame needs a companion in the primary's own bucket
+    // the second live frame, its companion in the bucket of the pair with more free ways
     if (e.kind == KIND_SINGLE) begin
-      way = -1;
-      for (int w = 3; w >= 0; w--)
-        if (kind_at((found & ~3) | w) == 0)
-          way = w;
-      if (way < 0) begin
+      bucket = found & ~3;
+      buddy  = free_ways(bucket ^ 4) > free_ways(bucket);
+      cloc   = lowest_free(buddy ? bucket ^ 4 : bucket);
+      if (cloc < 0) begin
         void'(append_slot(i, -1));
         return;
       end
+      r_place[i] = cloc;
       slot = append_slot(i, found);
       c = '0;
       c.kind = KIND_COMPANION;
       for (int u = 0; u < MAX_TAPS; u++)
         c = with_pointer(c, u, (u == tap) ? POINTER_NONE : {1'b0, taps[u] ? SLOT_W'(slot) : e.newest});
-      model_table[(found & ~3) | way] = c;
+      model_table[cloc] = c;
       model_link[e.newest] = slot;
-      model_table[found] = {KIND_CHAINED, e.tag, SLOT_W'(slot), 3'b000, 2'(way)};
+      model_table[found] = {KIND_CHAINED, e.tag, SLOT_W'(slot), 2'b00, buddy, 2'(cloc)};
       return;
     end
 
-    cloc = (found & ~3) | int'(e.low[1:0]);
+    cloc = companion_loc(found, e);
     c = model_table[cloc];
     own = pointer(c, tap);
     if (!own[SLOT_W]) begin
@@ -810,16 +841,66 @@ module core_tb
     return {2'd0, digest[9:0], 2'd0};
   endfunction
 
-  // every way of the digest's four candidate buckets empty, read through the debug port
+  // every way of the digest's four candidate pairs empty, read through the debug port
   task automatic expect_table_empty(input logic [63:0] digest);
     entry_t value;
     for (int s = 0; s < 4; s++)
-      for (int w = 0; w < 4; w++) begin
-        debug_read({2'(s), digest[10*s +: 10], 2'(w)}, value);
+      for (int w = 0; w < 8; w++) begin
+        debug_read({2'(s), digest[10*s +: 10] ^ 10'(w / 4), 2'(w)}, value);
         if (value.kind != KIND_EMPTY)
-          fail($sformatf("way %0d of subtable %0d bucket %0d not empty: %h", w, s, digest[10*s +: 10], value));
+          fail($sformatf("way %0d of subtable %0d bucket %0d not empty: %h", w % 4, s,
+                         digest[10*s +: 10] ^ 10'(w / 4), value));
       end
   endtask
+
+  // PLACEMENT AS READ THROUGH THE DEBUG PORT
+  function automatic string where(input int loc);
+    if (loc < 0)
+      return "no way";
+    return $sformatf("subtable %0d bucket 0x%03h way %0d", loc / 4096, 10'(loc / 4), loc % 4);
+  endfunction
+
+  function automatic int loc_of(input int subtable, input int bucket, input int way);
+    return subtable * 4096 + bucket * 4 + way;
+  endfunction
+
+  // Icarus loses an output argument bound to an array element indexed by a loop variable when
+  // the task waits, so these tasks leave their result in read_loc.
+  int read_loc;
+
+  // the way holding the digest's primary, or -1
+  task automatic read_primary(input logic [63:0] digest);
+    entry_t value;
+    read_loc = -1;
+    for (int s = 0; s < 4 && read_loc < 0; s++)
+      for (int w = 0; w < 4 && read_loc < 0; w++) begin
+        debug_read({2'(s), digest[10*s +: 10], 2'(w)}, value);
+        if ((value.kind == KIND_SINGLE || value.kind == KIND_CHAINED) && value.tag == digest[63:12])
+          read_loc = loc_of(s, digest[10*s +: 10], w);
+      end
+  endtask
+
+  // the way of the companion that a chained primary names, or -1
+  task automatic read_companion(input int primary);
+    entry_t value;
+    read_loc = -1;
+    if (primary >= 0)
+      debug_read(LOC_W'(primary), value);
+    if (primary >= 0 && value.kind == KIND_CHAINED) begin
+      read_loc = companion_loc(primary, value);
+      debug_read(LOC_W'(read_loc), value);
+      if (value.kind != KIND_COMPANION)
+        read_loc = -1;
+    end
+  endtask
+
+  // Each placement is checked against the case's own expectation and against the model's choice.
+  function automatic void expect_place(input string what, input int i, input int seen, input int wanted);
+    if (seen != wanted)
+      fail($sformatf("%s at %s, expected %s", what, where(seen), where(wanted)));
+    if (seen != r_place[i])
+      fail($sformatf("%s at %s, model places it at %s", what, where(seen), where(r_place[i])));
+  endfunction
 
   // CASES
   int digest_count = 0;
@@ -881,6 +962,8 @@ module core_tb
     entry_t      e, value;
     longint      held [NCOUNT];
     int          yi;
+    logic [63:0] placed_digest [10];
+    int          placed_record [10], placed_at [10], expected_at [10];
 
     // RESET AND SWEEP
     phase_name = "reset and sweep";
@@ -1104,6 +1187,106 @@ module core_tb
                    count_index(VARIANT == "A" ? G_DUP : G_REPLACED, 2), 1);
     expect_table_empty(x);
     expect_table_empty(x ^ BUDDY_BITS);
+    verdict();
+
+    // PLACEMENT BY THE PAIR
+    // Two primaries go to the buddy of subtable 0's candidate and one to the candidate of each
+    // other subtable. The next digest then finds subtable 0's bucket empty but its pair holding
+    // two primaries, so it is placed in subtable 1, and the one after it in subtable 2. A count
+    // of valid ways in the bucket alone would put both in subtable 0.
+    begin_phase("new digest placed by the primaries of the pair");
+    t0 = cyc + 100;
+    for (int k = 0; k < 7; k++) begin
+      placed_digest[k] = {24'(k + 1), 10'h0D0, 10'h0C0, 10'h0B0, k < 5 ? 10'h0A1 : 10'h0A0};
+      add(0, t0 + 10 * k, placed_digest[k], 100, 1'b0);
+      placed_record[k] = last_added;
+      add(1, t0 + 1000 + 10 * k, placed_digest[k], 100, 1'b0);
+    end
+    expected_at[0] = loc_of(0, 'h0A1, 0);
+    expected_at[1] = loc_of(1, 'h0B0, 0);
+    expected_at[2] = loc_of(2, 'h0C0, 0);
+    expected_at[3] = loc_of(3, 'h0D0, 0);
+    expected_at[4] = loc_of(0, 'h0A1, 1);
+    expected_at[5] = loc_of(1, 'h0B0, 1);
+    expected_at[6] = loc_of(2, 'h0C0, 1);
+    wait_until(t0 + 60 + D_CYCLES + 20);
+    for (int k = 0; k < 7; k++) begin
+      read_primary(placed_digest[k]);
+      placed_at[k] = read_loc;
+    end
+    if (cyc >= due_of(t0) + D_CYCLES)
+      fail("placement read after the first release");
+    end_phase(20000);
+    for (int k = 0; k < 7; k++)
+      expect_place($sformatf("primary of record %0d", k), placed_record[k], placed_at[k], expected_at[k]);
+    expect_counter("UNTRACKED[0]", count_index(G_UNTRACKED, 0), 0);
+    expect_counter(VARIANT == "A" ? "DUP_DROP[1]" : "REPLACED[1]",
+                   count_index(VARIANT == "A" ? G_DUP : G_REPLACED, 1), 7);
+    expect_table_empty(placed_digest[0]);
+    verdict();
+
+    // COMPANION IN THE BUDDY
+    // Digest x takes bucket 0x1E0 of subtable 0, and its repeat puts the companion in the empty
+    // buddy, at the primary's way index, although the bucket still has three free ways. Three
+    // digests then hold subtables 1 to 3, so digest w is placed in the buddy and its companion
+    // goes back to the bucket, which has more free ways. Digests z and u take the two buckets of
+    // another pair, and z's companion stays in z's bucket on the tie. Copies from tap 1 match
+    // through the companions, and tap 2 follows tap 1 by one key on x, so it meets the late write
+    // into the buddy.
+    begin_phase("companion in the buddy");
+    t0 = cyc + 100;
+    x = {24'd1, 10'h3D0, 10'h3C0, 10'h3B0, 10'h1E0};
+    w = {24'd5, 10'h2D0, 10'h2C0, 10'h2B0, 10'h1E1};
+    z = {24'd6, 10'h2D0, 10'h2C0, 10'h2B0, 10'h1F0};
+    placed_digest[0] = x;
+    placed_digest[1] = x;
+    for (int k = 2; k < 5; k++)
+      placed_digest[k] = {24'(k), 10'h2D0, 10'h2C0, 10'h2B0, 10'h1E0};
+    placed_digest[5] = w;
+    placed_digest[6] = w;
+    placed_digest[7] = z;
+    placed_digest[8] = {24'd7, 10'h2D0, 10'h2C0, 10'h2B0, 10'h1F1};
+    placed_digest[9] = z;
+    expected_at[0] = loc_of(0, 'h1E0, 0);
+    expected_at[1] = loc_of(0, 'h1E1, 0);
+    expected_at[2] = loc_of(1, 'h2B0, 0);
+    expected_at[3] = loc_of(2, 'h2C0, 0);
+    expected_at[4] = loc_of(3, 'h2D0, 0);
+    expected_at[5] = loc_of(0, 'h1E1, 1);
+    expected_at[6] = loc_of(0, 'h1E0, 1);
+    expected_at[7] = loc_of(0, 'h1F0, 0);
+    expected_at[8] = loc_of(0, 'h1F1, 0);
+    expected_at[9] = loc_of(0, 'h1F0, 1);
+    for (int k = 0; k < 10; k++) begin
+      add(0, t0 + 10 * k, placed_digest[k], 100, 1'b0);
+      placed_record[k] = last_added;
+      add(1, t0 + 1000 + 10 * k, placed_digest[k], 100, 1'b0);
+    end
+    add(2, t0 + 1001, x, 100, 1'b0);
+    add(2, t0 + 1011, x, 100, 1'b0);
+    wait_until(t0 + 90 + D_CYCLES + 20);
+    for (int k = 0; k < 10; k++) begin
+      if (k == 1 || k == 6 || k == 9)
+        read_companion(placed_at[k == 9 ? 7 : k - 1]);
+      else
+        read_primary(placed_digest[k]);
+      placed_at[k] = read_loc;
+    end
+    if (cyc >= due_of(t0) + D_CYCLES)
+      fail("placement read after the first release");
+    end_phase(20000);
+    for (int k = 0; k < 10; k++)
+      expect_place($sformatf("new way of record %0d", k), placed_record[k], placed_at[k], expected_at[k]);
+    expect_counter("SURVIVORS[0]", count_index(G_SURVIVORS, 0), 10);
+    expect_counter("UNTRACKED[0]", count_index(G_UNTRACKED, 0), 0);
+    expect_counter("SURVIVORS[1]", count_index(G_SURVIVORS, 1), 0);
+    expect_counter("SURVIVORS[2]", count_index(G_SURVIVORS, 2), 0);
+    expect_counter(VARIANT == "A" ? "DUP_DROP[1]" : "REPLACED[1]",
+                   count_index(VARIANT == "A" ? G_DUP : G_REPLACED, 1), 10);
+    expect_counter(VARIANT == "A" ? "DUP_DROP[2]" : "REPLACED[2]",
+                   count_index(VARIANT == "A" ? G_DUP : G_REPLACED, 2), 2);
+    expect_table_empty(x);
+    expect_table_empty(z);
     verdict();
 
     // BAD RECORDS
