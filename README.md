@@ -203,7 +203,6 @@ Open: the known issues below.
 | `pd_rx_stats` toggles its snapshot acknowledgement one rx cycle after it copies the counters, where the interface document says both happen on one edge | a clock stop between the two edges skips a domain that has already copied, which changes no register; the document or the RTL is to be brought into line |
 | A seed 2 of the release run of 0338ec4 did not route | the placer left a block RAM of the SRAM reader's queue outside the sram region, and `flow/region_repair.py` moves only logic cells, so the run stopped (`runs/release_1.2.md`). A meets on its committed seed 1 and on seeds 3 and 4 |
 | The shell check finds 2 differences between A and B, so `make flash` stops before the flash image | each SRAM side has a `pd_reset_sync` of the same reset in the same clock, and synthesis merges the two under one side's name in A and the other's in B, so the surviving flip-flops sit in region `sram_io1` in A and `sram_io0` or none in B (release run of 0338ec4). Keeping them apart (20585b0) made the two sides' write strobe registers share one LUT across the die, and A's committed seed missed the sram clock at 123.44 MHz, so it was reverted. The next fix is a reset per side that synthesis cannot merge without tying the two sides' I/O logic together, for example a distinct source per side |
-| `core_tb`'s own reference model still places a new digest and a companion by release 1.0's rule | its phases pass because none of them tells the two rules apart; the spread placement is checked by `table_tb`, the model's tests and the top-level cases |
 | The host unit's out-of-context timing was not measured after `TX_HELD` added 2 x 32 inputs to the counter multiplexer | synthesized in place it takes 3,314 / 3,483 LUT4 in A / B against the requirements' 3,500 (`make unit-figures`, release run of 0338ec4); its out-of-context run (`runs/ooc_host.md`) was not repeated |
 | Not run: full cases in Icarus (1.7 us of simulated time per second) | time |
 | The synthesized design is below the requirements' LUT estimates, while the pending table takes about twice its own | the estimates are recorded beside the per-unit figures in the specification; no logic is added or removed to approach them |

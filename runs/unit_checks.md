@@ -74,3 +74,40 @@ The following remain weak or unchecked:
 - The access after a step is taken at `pd_sram`'s issue, not at the pins, and the case does not aim one at a chosen step. It relies on the traffic, so its count changes with the case's frames.
 - Whether a write lands while a move is still running depends on the bridge's latency. In both variants four moves turned round exactly 9 cycles after the step that reached their target, so the new target had been written while the logic was busy, but no move turned round before reaching its target, and nothing in the checker requires either.
 - No case stops a domain in the middle of a snapshot, and the tx domains' skip (bit 6) is not driven at the top level.
+
+## Placement in `core_tb`'s reference model
+
+`core_tb`'s reference model still placed a new digest in the candidate bucket with the fewest valid ways and a companion in the primary's bucket only, as release 1.0 did. None of its 23 phases told that rule from the spread rule, so they passed against the table either way. The model now places by the spread rule:
+
+- A new digest goes to the candidate with a free way whose pair holds the fewest primaries (kinds 01 and 10 in the 8 ways), ties going to the lowest subtable, and takes its lowest free way. With all four candidates full it is untracked.
+- A second live frame puts the companion in the lowest free way of the bucket of the pair with more free ways, the primary's bucket on a tie, and sets the buddy flag when it lands in the buddy. With both buckets full it is untracked.
+- A match and a release find the companion through the buddy flag.
+
+The model records the way that it gives each new primary and companion. Two new phases read the table through the debug port while the frames are live, and compare the way of every new entry with a way written in the phase and with the model's:
+
+- "new digest placed by the primaries of the pair". Two primaries fill the buddy of subtable 0's candidate and one sits in each other candidate. The next digest finds subtable 0's bucket empty but its pair holding two primaries, so it must go to subtable 1 (one valid way, one primary), and the one after it to subtable 2.
+- "companion in the buddy". A repeat puts its companion in the empty buddy at the primary's way index although the primary's bucket has three free ways. A digest placed in that buddy then puts its companion back in the first bucket, and in a second pair a companion stays in its own bucket on a tie. Copies from taps 1 and 2 match through the companions, tap 2 one key behind tap 1's late write into the buddy.
+
+`expect_table_empty` now reads both buckets of each candidate pair, because a companion can sit in the buddy.
+
+To see the new phases fail, we put the old rule back in the model in an uncommitted copy of the testbench and ran `make core-verilator-A core-verilator-B`. Both variants printed the same lines, and every counter and descriptor check passed:
+
+```
+ERROR [new digest placed by the primaries of the pair] primary of record 5 at subtable 1 bucket 0x0b0 way 1, model places it at subtable 0 bucket 0x0a0 way 0
+ERROR [new digest placed by the primaries of the pair] primary of record 6 at subtable 2 bucket 0x0c0 way 1, model places it at subtable 0 bucket 0x0a0 way 1
+ERROR [companion in the buddy] new way of record 1 at subtable 0 bucket 0x1e1 way 0, model places it at subtable 0 bucket 0x1e0 way 1
+ERROR [companion in the buddy] new way of record 5 at subtable 0 bucket 0x1e1 way 1, model places it at subtable 0 bucket 0x1e1 way 0
+ERROR [companion in the buddy] new way of record 6 at subtable 0 bucket 0x1e0 way 1, model places it at subtable 0 bucket 0x1e1 way 1
+```
+
+Two narrower faults in the model were also caught in Verilator A. A companion that goes to the buddy on a tie failed "companion in the buddy" at record 9, and a pair count of valid ways instead of primaries failed it at records 5 and 6.
+
+The first full Icarus run of the new phases failed. The placement reads of the first phase came back wrong (the first record held the last record's way and the others zero), and `vvp` then crashed with a segmentation fault, leaving an empty log, so both targets failed on the missing "passed" line. Icarus loses an output argument bound to an array element indexed by a loop variable when the task waits, which a small test reproduced. The read tasks now leave their result in a module variable, and the crash has not recurred.
+
+| Reference model | Verilator A | Verilator B | Icarus A | Icarus B |
+|---|---|---|---|---|
+| release 1.0 rule, 23 phases (855de1d) | 23 of 23 | not rerun | 23 of 23 | not rerun |
+| release 1.0 rule, with the new phases (uncommitted copy) | 23 of 25 | 23 of 25 | not run in full | not run |
+| spread rule, with the new phases | 25 of 25 | 25 of 25 | 25 of 25 | 25 of 25 |
+
+The last row is `make core-verilator core-iverilog`. The copy with the old rule was also run under Icarus in A, in a shortened testbench of the sweep and the two new phases, and gave the same five lines.
