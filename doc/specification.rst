@@ -1001,7 +1001,7 @@ FIFOs and handshakes
 Block RAM and LUT budget
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The requirements estimate the LUTs and block RAMs of each unit. ``make unit-figures`` synthesizes both variants with the boundary of each unit's modules kept and adds up the cells of every row. The figures below are from the release run at commit 0338ec4 (``runs/release_1.2.md``). The estimates are the requirements' count times their figure for one unit.
+The requirements estimate the LUTs and block RAMs of each unit. ``make unit-figures`` synthesizes both variants with the boundary of each unit's modules kept and adds up the cells of every row. The figures below are from the release run at commit 855de1d (``runs/release_1.2.1.md``). The estimates are the requirements' count times their figure for one unit.
 
 A CCU2C takes two LUT positions, and a TRELLIS_DPR16X4 of distributed RAM takes six (four for the memory and two for its write port). LUT positions count them so, as nextpnr does before packing, and they are the figure to compare with the LUT estimates.
 
@@ -1054,11 +1054,11 @@ A CCU2C takes two LUT positions, and a TRELLIS_DPR16X4 of distributed RAM takes 
      - 4,500
      - 36
    * - SRAM controller and buffer writers (2)
-     - 1,195 / 1,359
+     - 1,195 / 1,358
      - 217 / 267
      - 4
-     - 1,653 / 1,917
-     - 2,925 / 3,330
+     - 1,653 / 1,916
+     - 2,958 / 3,363
      - 0
      - 6,000
      - 8
@@ -1072,10 +1072,10 @@ A CCU2C takes two LUT positions, and a TRELLIS_DPR16X4 of distributed RAM takes 
      - 4,400 / 2,200
      - 8 / 4
    * - Host bridge, registers, statistics (1)
-     - 3,314 / 3,483
+     - 3,311 / 3,475
      - 1,178 / 1,188
      - 2
-     - 5,682 / 5,871
+     - 5,679 / 5,863
      - 7,894 / 7,877
      - 0
      - 3,500
@@ -1090,20 +1090,20 @@ A CCU2C takes two LUT positions, and a TRELLIS_DPR16X4 of distributed RAM takes 
      - -
      - -
    * - Sum of the rows
-     - 24,120 / 24,579
+     - 24,117 / 24,570
      - 3,911 / 3,932
      - 305 / 350
-     - 33,772 / 34,543
-     - 31,450 / 31,881
+     - 33,769 / 34,534
+     - 31,483 / 31,914
      - 132 / 134
      - 48,100 / 49,500
      - 152 / 150
    * - Flattened build
-     - 23,524 / 24,296
-     - 3,773 / 3,925
+     - 23,550 / 24,312
+     - 3,779 / 3,925
      - 305 / 350
-     - 32,900 / 34,246
-     - 30,580 / 31,725
+     - 32,938 / 34,262
+     - 30,613 / 31,758
      - 132 / 134
      -
      -
@@ -1147,11 +1147,11 @@ Every module under ``rtl/shell``, ``rtl/core`` and ``rtl/top`` belongs to one ro
 - ``pd_packer`` writes the buffer words of its tap, so the buffer writers are four / five packers beside the one ``pd_sram`` that runs both SRAM controllers.
 - The RGMII row holds a receive port and a transmit port for every PHY. The transmit port of a tap is nearly empty (2 LUT4 and 7 flip-flops), and the receive port of a tool PHY has its MAC and counters but no parser, packer or FIFOs.
 
-The DP16KD of every row equal those counted from the memory sizes in this specification: 3 per tap for the word FIFO and 2 per tool port for the frame FIFO, 64 for the table's ways and 14 for its handle and link RAMs (Yosys maps each of the two fields to seven RAMs of 8,192 x 2), 16 for the wheel and 4 per tap for the record RAMs, and 3 per tool port for the descriptor FIFOs. Only the pending table exceeds its RAM estimate, by those 14. Two rows exceed their LUT estimates. The pending table takes 2.0 / 1.8 times its estimate, and the statistics row 1.5 / 1.6 times, because it holds the core's counters. Every other row stays below its own. The whole design takes 29,472 / 30,594 LUT positions after flattened synthesis against the estimated 48,100 / 49,500, and 132 / 134 block RAMs against 152 / 150.
+The DP16KD of every row equal those counted from the memory sizes in this specification: 3 per tap for the word FIFO and 2 per tool port for the frame FIFO, 64 for the table's ways and 14 for its handle and link RAMs (Yosys maps each of the two fields to seven RAMs of 8,192 x 2), 16 for the wheel and 4 per tap for the record RAMs, and 3 per tool port for the descriptor FIFOs. Only the pending table exceeds its RAM estimate, by those 14. Two rows exceed their LUT estimates. The pending table takes 2.4 / 2.2 times its estimate, and the statistics row 1.6 / 1.7 times, because it holds the core's counters. Every other row stays below its own. The whole design takes 32,938 / 34,262 LUT positions after flattened synthesis against the estimated 48,100 / 49,500, and 132 / 134 block RAMs against 152 / 150.
 
-A kept boundary stops synthesis from propagating constants through ports, from removing logic that drives an open output, from merging equal flip-flops of two units and from packing logic of both sides into one LUT. ``pd_core``, for example, ties the table's ``sweep_start`` low and leaves its ``res_slot`` output open. The rows therefore add up to more than the flattened build: 596 / 283 LUT4 (2.5 / 1.2 %), 138 / 7 CCU2C and 870 / 156 flip-flops, with the same distributed and block RAMs. ``make unit-figures`` fails unless the sum of the rows lies between 1 % below and 8 % above the flattened build in LUT4, CCU2C and flip-flops, and equals it in TRELLIS_DPR16X4 and DP16KD. The 8 % is not derived. It was set above the 6.0 % of the first run.
+A kept boundary stops synthesis from propagating constants through ports, from removing logic that drives an open output, from merging equal flip-flops of two units and from packing logic of both sides into one LUT. ``pd_core``, for example, ties the table's ``sweep_start`` low and leaves its ``res_slot`` output open. The rows therefore add up to more than the flattened build: 567 / 258 LUT4 (2.4 / 1.1 %), 132 / 7 CCU2C and 870 / 156 flip-flops, with the same distributed and block RAMs. ``make unit-figures`` fails unless the sum of the rows lies between 1 % below and 8 % above the flattened build in LUT4, CCU2C and flip-flops, and equals it in TRELLIS_DPR16X4 and DP16KD. The 8 % is not derived. It was set above the 6.0 % of the first run.
 
-After place and route the whole design uses the device as below. The figures are from the committed seeds of the release run at 0338ec4 (A seed 1, B seed 4), and ``make unit-figures`` takes them from any routed log that it is given. It fails on a log whose counts before packing differ from its own flattened build.
+After place and route the whole design uses the device as below. The figures are from the committed seeds of the release run at 855de1d (A seed 1, B seed 4), and ``make unit-figures`` takes them from any routed log that it is given. It fails on a log whose counts before packing differ from its own flattened build.
 
 .. list-table::
    :header-rows: 1
@@ -1161,12 +1161,12 @@ After place and route the whole design uses the device as below. The figures are
      - B
      - Device
    * - TRELLIS_COMB, placed and routed
-     - 34,431 (41.2 %)
-     - 35,797 (42.8 %)
+     - 34,477 (41.2 %)
+     - 35,813 (42.8 %)
      - 83,640
    * - TRELLIS_FF, placed and routed
-     - 30,310 (36.2 %)
-     - 31,455 (37.6 %)
+     - 30,343 (36.3 %)
+     - 31,488 (37.6 %)
      - 83,640
    * - DP16KD, placed and routed
      - 132 (63.5 %)

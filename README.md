@@ -42,9 +42,38 @@ It lints both variants, runs the unit testbenches, the model's unit tests, the h
 | `make pdctl-cosim` | every co-simulation case of the host program against the RTL, about 93 minutes in one process (`runs/pdctl_cosim.md`) |
 | `make shell-check`, `make shell-check-planted` | compare the routed fallback, A and B pad by pad and region by region, and see the check fail on a moved pin and a moved cell |
 
+## Release 1.2.1
+
+Release 1.2.1 is commit 855de1d. Its release run, from a clean clone with an empty build folder, is recorded in `runs/release_1.2.1.md`, and the figures below come from it unless they name another run. It is release 1.2 with the shell fault fixed, so the shell check passes and the flash image is built. The `ID` register reads 0x41010201 in variant A, 0x42010201 in B and 0x46010201 in the fallback (version 1.2.1). The pending table and its rates are those of release 1.2 below. The commands are those of release 1.0.
+
+### Changes since release 1.2
+
+- Each SRAM side's reset synchronizer and side stage are kept apart, and the side stage takes the arbiter's registers with no LUT between (a new `issue_write_n` register). Synthesis had merged the two sides' synchronizers under different names in A and B, which the shell check found, and had merged both side stages into one that fed the far side's pad registers across the die (3f65825).
+- `flow/region_repair.py` moves a block RAM that the placer left outside its region, which stopped A seed 2 of release 1.2's run.
+- `make tb-rate-untracked` aims frames at full buckets at line rate and compares the RTL's untracked frames, survivors and passed copies with the model, frame by frame. In both variants they are equal (A 684 untracked and 340 copies passed, B 687 and 341, at 3398777, `runs/full_rate.md`). The testbench's trace has an `UNT` line for each untracked lookup.
+- `core_tb`'s reference model places by the spread rule, and two new phases read back where the table put each new primary and companion (25 of 25 phases in both simulators and variants, `runs/unit_checks.md`).
+- The interface document says that a statistics domain toggles its snapshot acknowledgement one cycle after it copies its counters, as `pd_rx_stats` does.
+
+### Results
+
+| Result | A | B |
+|---|---|---|
+| Place and route, seeds 1 to 4 | every clock met on all four seeds. Core 103.27 to 105.72 MHz (93.75), sram 156.69 to 175.62 (150), tx 179.79 to 193.76 (125), rx 155.69 and above (125), usb 156.15 and above (60) | committed seed 4 and seeds 2 and 3 meet every clock; seed 1 misses the sram clock at 148.30 MHz. Core 98.98 to 107.24, sram 148.30 to 178.25, tx 155.62 to 169.32, rx 156.03 and above, usb 161.08 and above |
+| Hold | no violation on any run; `make hold-check` shows that a violation fails the run | as A |
+| Clock nets (committed seed) | 25 nets, 20 passed, 5 accepted, 0 failed | as A |
+| Crossings (committed seed) | pass, 6,269 paths in 216 groups | pass, 6,954 paths in 236 groups |
+| I/O budgets (committed seed) | pass, 73 lines, 27 on assumed figures | as A |
+| Every case in Verilator | 49 of 49 | 47 of 47 |
+| Full rate at the line rate | 5.952 M lookups/s, ramp peak 13.92 M/s (four taps) | 7.441 M lookups/s against 7.44, ramp peak 17.40 M/s against 17.36 |
+| Netlist smoke test, `core-iverilog` | pass, 23 of 23 | pass, 23 of 23 |
+| Four-state run (Icarus, `a_oversubscribed`) | pass, no unknown control output after reset | not run in B |
+| After place and route | 34,477 TRELLIS_COMB, 30,343 TRELLIS_FF, 132 DP16KD | 35,813, 31,488, 134 (of 83,640, 83,640 and 208) |
+
+Coverage is 96.13 % of the RTL's lines against 90 %, and all five Murphi models find no error. The shell check finds no difference between the three images (223 port bits, 13 regions, 4,857 pairs of held cells), and the flash image check passes with A at address 0, the fallback at 0x400000 and B at 0x800000. The sram clock's worst path is the read control of tap 2's word FIFO on seven of the eight seeds. `make pdctl-cosim` passed its 33 cases at b462908, whose RTL is 855de1d's (`runs/pdctl_cosim.md`). CI_PLACEHOLDER
+
 ## Release 1.2
 
-Release 1.2 is commit 14b8206. Its design sources are those of 0338ec4, whose release run, from a clean clone with an empty build folder, gives the figures below (`runs/release_1.2.md`), and it differs from 0338ec4 only in `tb/unit/core_tb.sv` and the documents. That run failed two checks. Two phases of `core_tb` written for release 1.0's placement failed, and pass since 1100103. The shell check found the two SRAM sides' reset synchronizers, which synthesis merged, under one side's name in A and the other's in B, so the flash image was not built. Keeping the synchronizers apart (20585b0) made A's committed seed miss the sram clock at 123.44 MHz, so 14b8206 reverts it and the shell difference stands as a known issue. The `ID` register reads 0x41010200 in variant A, 0x42010200 in B and 0x46010200 in the fallback (version 1.2.0). The commands are those of release 1.0 below.
+Release 1.2 is commit 14b8206. Its design sources are those of 0338ec4, whose release run, from a clean clone with an empty build folder, gives the figures below (`runs/release_1.2.md`), and it differs from 0338ec4 only in `tb/unit/core_tb.sv` and the documents. That run failed two checks. Two phases of `core_tb` written for release 1.0's placement failed, and pass since 1100103. The shell check found the two SRAM sides' reset synchronizers, which synthesis merged, under one side's name in A and the other's in B, so the flash image was not built. Keeping the synchronizers apart (20585b0) made A's committed seed miss the sram clock at 123.44 MHz, so 14b8206 reverts it. Release 1.2.1 fixes the shell. The `ID` register reads 0x41010200 in variant A, 0x42010200 in B and 0x46010200 in the fallback (version 1.2.0). The commands are those of release 1.0 below.
 
 ### Missed-duplicate rates
 
@@ -56,7 +85,7 @@ The pending table now follows the spread rule. A new digest goes to the open can
 | Copies missed | 5.19e-3 | 0 | 4.7e-4 |
 | Frames untracked at step 2, per 160,000 | 35 | 2 | 43 |
 
-These figures come from the bit-exact model. The table RTL agrees with `table_tb`'s reference of the rule, and the top-level cases of the rule pass in both variants, but no full-rate simulation has measured the rates on the RTL.
+These figures come from the bit-exact model. The table RTL agrees with `table_tb`'s reference of the rule, and the top-level cases of the rule pass in both variants. No full-rate simulation has measured the sweep's rates on the RTL, and since release 1.2.1 `make tb-rate-untracked` compares the RTL's untracked frames with the model's at table pressure.
 
 ### Pending table timing
 
@@ -159,14 +188,14 @@ Coverage is 96.01 % of the RTL's lines against 90 %, all four Murphi models find
 
 ## Status
 
-Main is release 1.2 (14b8206) with records and this file added since. Its design sources are those of 0338ec4, and the figures below come from that commit's release run (Release 1.2).
+Main is release 1.2.1 (855de1d) with testbench, model, documents and records added since. Its design sources are those of 855de1d, and the figures below come from that commit's release run (Release 1.2.1) unless they name another run.
 
 Met:
 
-- A repeated frame finds a way for its companion in its primary's bucket or its buddy: at worst 1.00e-4 of the repeats untracked and no copy missed in the model's repeat gap sweep, against a bar of 3.8e-3 and 4.7e-4.
-- Both variants build from one source and close on the full device with the digest-mask extension: every clock, hold included, on the committed seed and on every other seed that routed (A seeds 1, 3 and 4, B seeds 1 to 4, release run of 0338ec4). The release rule, the committed seed and at least one of three others, holds for both. A seed 2 did not route (known issues).
+- A repeated frame finds a way for its companion in its primary's bucket or its buddy: at worst 1.00e-4 of the repeats untracked and no copy missed in the model's repeat gap sweep, against a bar of 3.8e-3 and 4.7e-4. At table pressure the RTL leaves exactly the model's frames untracked and passes exactly its copies (`make tb-rate-untracked`).
+- Both variants build from one source and close on the full device with the digest-mask extension: every clock, hold included, on A seeds 1 to 4 and B seeds 2 to 4, the committed seeds (A 1, B 4) among them. The release rule, the committed seed and at least one of three others, holds for both. B seed 1 misses the sram clock by 0.08 ns (known issues).
 - Every clock net of both variants and the fallback reaches its loads over the clock network, apart from five fabric routes accepted by name (`make clock-nets-A`, `make clock-nets-B`). The images of the sixteenth to eighteenth attempts had four clocks without routing, and the pinned clock buffers of abef1d3 fixed that (design review I4, `runs/pnr_full.md`).
-- Every port has its pin and I/O standard, the shell's pads and region rectangles are identical in the three images, and every RXD and RX_CTL pin of the six PHYs passes a DELAYG into its IDDRX1F in the mode of the pin document (`make pins`, `make pack-A`, `make pack-B`, the shell check and the budget check).
+- Every port has its pin and I/O standard, the shell's pads, region rectangles and held cells are identical in the three images, the flash image is built, and every RXD and RX_CTL pin of the six PHYs passes a DELAYG into its IDDRX1F in the mode of the pin document (`make pins`, `make pack-A`, `make pack-B`, the shell check and the budget check).
 - The receive path captures data at the budget's setup and hold limits and fails 10 ps outside them (`make rgmii-window`, `make rgmii-window-planted`).
 - Every I/O budget line passes on the routed committed seed of both variants, with each figure's source named; the lines that rest on an assumed figure are listed in the known issues.
 - nextpnr's routed hold check fails a planted violation on this device, and `scripts/pnr_summary.py` fails its log (`make hold-check`, `runs/hold_check.md`).
@@ -174,7 +203,7 @@ Met:
 - Every admitted frame is counted once across engine resets, and `COUNTER` changes only in a snapshot command (`core_reset_egress`, `core_reset_overlap`, `snapshot_rejoin` in both variants, `core_tb`, `host_tb`).
 - The full-rate runs carry every tap at its full line rate and reach the specification's 7.44 M lookups/s and 17.36 M/s ramp peak in B.
 - The per-unit figures stand beside the requirements' estimates in the specification's budget table (`make unit-figures`), and the bring-up notes are in `doc/bringup.rst`.
-- The top-level testbench covers 96.11 % of the RTL's lines, passes every case of both variants, and passes its smoke test on the synthesized netlists; the four-state run shows no unknown control output after reset; the Murphi models find no error; the planted-bug check catches its active rows in CI.
+- The top-level testbench covers 96.13 % of the RTL's lines, passes every case of both variants, and passes its smoke test on the synthesized netlists; the four-state run shows no unknown control output after reset; the Murphi models find no error; the planted-bug check catches its active rows in CI.
 
 Open: the known issues below.
 
@@ -185,13 +214,13 @@ Open: the known issues below.
 | The I/O budgets rest on assumed device figures: the data sheet's receive window for GDDRX1_RX.SCLK.Centered (0.52 ns setup and hold), the primary clock skew (0.3 ns), the DELAYG step (25 ps), the extra clock delay of the GR_PCLK pins of PHY 2 and PHY 5 (0.82 to 1.38 ns), and the SRAM and PHY figures | the ECP5 and ECP5-5G Family Data Sheet's External Switching Characteristics could not be read, and the GR_PCLK delay has no published figure. `make budgets-A` and `make budgets-B` list the 27 lines that rest on them (`doc/pinout.rst`, Assumed figures) |
 | The dynamic phase rules of PLL 0 (PHASESEL code, direction, pulse width, set-up) are assumed, and so is the phase that CLKOS2 keeps after a loss of lock | they come from the port notes of `ecppll`, because the ECP5 and ECP5-5G sysCLOCK PLL/DLL Design and Usage Guide, section Dynamic Phase Adjustment, was not at hand; the logic gives each rule four times its minimum. If a loss of lock returned CLKOS2 to its static phase, `CAPTURE_PHASE` [10:8] would be wrong until the next configuration |
 | With every SRAM figure at its assumed limit, only steps 2 to 5 of `CAPTURE_PHASE` meet every line, and no step fails in simulation | the range 0 to 7 is for a board trim (`doc/bringup.rst`). The testbench has no board traces and uses typical pad delays, so its read window is -2.5 to 1.867 ns; a phase far outside fails a case (`runs/capture_phase.md`) |
-| The sram clock does not reach the aim of 0.3 ns of slack on every seed | in the release run of 0338ec4 A seed 3 has 0.21 ns (154.85 MHz) and B seed 1 0.21 ns (154.92 MHz), while the committed seeds have 0.50 ns (A, 162.31 MHz) and 0.45 ns (B, 160.90 MHz). The RAM output register of the word FIFO and the two-step decode of the readers' sent count took the worst paths of the eighteenth attempt away, and the remaining ones were not traced run by run |
+| The sram clock does not reach the aim of 0.3 ns of slack on every seed, and B seed 1 misses it | in the release run of 855de1d B seed 1 misses 150 MHz at 148.30 MHz (-0.08 ns) and A seed 2 has 0.28 ns (156.69 MHz), while the committed seeds have 0.76 ns (A, 169.32 MHz) and 0.65 ns (B, 166.11 MHz). On seven of the eight seeds the worst path is the read control of tap 2's word FIFO, whose RAMs and output register are held in region `word_fifo_w` while the rest of its read side is free and drawn towards PHY 2, so the loop through `next_ready` leaves the region and comes back (`runs/release_1.2.1.md`). Holding the whole read side in the region changes the shell and was not tried |
 | nextpnr's hold analysis gives the global network zero delay and counts only the last clock net's route as skew | `make hold-check` shows that it fails a planted violation on the LFE5U-85F, and the clock net check requires every clock pin to be reached over clock wires only; skew inside the global network is not analysed by any tool here (`runs/hold_check.md`) |
 | Five clock routes pass through fabric and are accepted by name: the feedback of both PLLs, `clk_ref` into the second PLL, and `phy_rxc[2]` and `phy_rxc[5]` from their GR_PCLK pins to their buffers | no synchronous path runs between a PLL's reference and its outputs, and the GR_PCLK delay is carried in the receive budget as an assumed figure (`runs/hold_check.md`) |
-| Held cells are moved after placement | nextpnr's annealer can leave a cell held to a region outside it; `flow/region_repair.py` moves each to the nearest free legal site inside before routing, without a timing-driven choice |
+| Held cells are moved after placement | nextpnr's annealer can leave a cell held to a region outside it; `flow/region_repair.py` moves each to the nearest free legal site inside before routing, without a timing-driven choice. Since 3f65825 it moves a block RAM too. It does not log which cells it moved, so whether that move has run in any release run is not known |
 | The pending table closes out of context 4.14 MHz (A) and 2.98 MHz (B) below release 1.0's on the mean of floorplanned seeds 1 to 6 (120.13 and 121.06 against 124.27 and 124.04 MHz, 125 aimed) | the spread rule's placement compares the primaries of four pairs on both EBR rows and is 7 or 8 LUTs deep; it ends most of the worst paths (`runs/ooc_table.md`, design review S1 and S6). On the full device the core clock is met on every routed seed, and its worst path is in the record FIFOs on three of them |
-| The rates of the spread rule come from the model only | the table RTL agrees with `table_tb`'s reference of the rule and passes the rule's top-level cases, but no full-rate simulation has counted untracked repeats on the RTL |
-| Out of context the core misses 125 MHz: A 108.35, B 120.47 MHz (seed 1, `make ooc-core` at 9887ea7, `runs/ooc_core.md`), and the SRAM unit misses 200 MHz on one of four seeds in A (192.49 MHz, seed 3, 77a89d6, `runs/ooc_sram.md`) | the table's compare tree and the choice of subtable, measured before the spread table and not rerun since; the SRAM unit's read arbitration through the reader's grant. On the full device both clocks are met on every release run |
+| The repeat gap sweep's rates come from the model only | no full-rate simulation runs the sweep on the RTL. At table pressure `make tb-rate-untracked` shows the RTL leaving exactly the model's frames untracked in both variants, on one generator seed (`runs/full_rate.md`) |
+| Out of context the core misses 125 MHz: A 113.38 and 113.31, B 109.53 and 114.29 MHz (seeds 1 and 2, `make ooc-core` at b462908, `runs/ooc_core.md`), and the SRAM unit misses 200 MHz on one of four seeds in A (192.49 MHz, seed 3, 77a89d6, `runs/ooc_sram.md`) | every worst path of the core is in the pending table: the placement, the companion select and the link RAM address after the hit. The SRAM unit's out-of-context run predates the side stage of 3f65825 and was not repeated. On the full device both clocks are met on every committed seed |
 | Table margin during a W decrease ramp is 1.35 | 23.44 M operations/s against the 17.4 M/s ramp peak; the requirement's 1.5 times the 14.88 M/s worst case is met (1.58) |
 | `w_step_chains` runs 2 ns a frame below the line rate after its switch (99.7 %) | the drift sweeps the copies across the due times of the frames they match; before the switch its frames are back to back at the line rate (`runs/full_rate.md`) |
 | No top-level case aims an operation 4 to 6 cycles after a late companion write on the same way of another subtable or bucket (design review D3) | covered by a directed test in `table_tb` and the Murphi table model |
@@ -200,9 +229,6 @@ Open: the known issues below.
 | The hardware transport of `pdctl` (libftdi, synchronous FIFO mode) has not been run, and no `pdctl` command has been tried on a board | no hardware here. Every command ran only in co-simulation against the RTL and on the fake bridge (`runs/pdctl_cosim.md`) |
 | The FIFO chip's buffers (1,024 bytes each way) and its stopping `usb_clk` while out of synchronous FIFO mode are assumed | the chip's data sheet statement was not found; `pdctl`'s request window and its usb reset rest on them (`doc/bringup.rst`) |
 | In co-simulation the flash model's page program and block erase take 20 us and 200 us, not 0.4 to 3 ms and up to seconds, and multi-block flash writes run only in the fallback image | A and B simulate about 50 us per second, so a 64 KiB block with its read-back takes about 30 minutes there; the fallback carries the same bridge and flash path |
-| `pd_rx_stats` toggles its snapshot acknowledgement one rx cycle after it copies the counters, where the interface document says both happen on one edge | a clock stop between the two edges skips a domain that has already copied, which changes no register; the document or the RTL is to be brought into line |
-| A seed 2 of the release run of 0338ec4 did not route | the placer left a block RAM of the SRAM reader's queue outside the sram region, and `flow/region_repair.py` moves only logic cells, so the run stopped (`runs/release_1.2.md`). A meets on its committed seed 1 and on seeds 3 and 4 |
-| The shell check finds 2 differences between A and B, so `make flash` stops before the flash image | each SRAM side has a `pd_reset_sync` of the same reset in the same clock, and synthesis merges the two under one side's name in A and the other's in B, so the surviving flip-flops sit in region `sram_io1` in A and `sram_io0` or none in B (release run of 0338ec4). Keeping them apart (20585b0) made the two sides' write strobe registers share one LUT across the die, and A's committed seed missed the sram clock at 123.44 MHz, so it was reverted. The next fix is a reset per side that synthesis cannot merge without tying the two sides' I/O logic together, for example a distinct source per side |
-| The host unit's out-of-context timing was not measured after `TX_HELD` added 2 x 32 inputs to the counter multiplexer | synthesized in place it takes 3,314 / 3,483 LUT4 in A / B against the requirements' 3,500 (`make unit-figures`, release run of 0338ec4); its out-of-context run (`runs/ooc_host.md`) was not repeated |
+| The host unit counts 3,621 TRELLIS_COMB cells in B out of context, above the requirements' 3,500 LUTs | TRELLIS_COMB includes carry halves and the LUTs of distributed RAM. In place the unit takes 3,311 / 3,475 LUT4 in A / B (`make unit-figures`). Out of context both clocks pass a third above their rates (`make host-ooc` at 17373d2, `runs/ooc_host.md`) |
 | Not run: full cases in Icarus (1.7 us of simulated time per second) | time |
-| The synthesized design is below the requirements' LUT estimates, while the pending table takes about twice its own | the estimates are recorded beside the per-unit figures in the specification; no logic is added or removed to approach them |
+| The synthesized design is below the requirements' LUT estimates, while the pending table takes 2.4 / 2.2 times its own | the estimates are recorded beside the per-unit figures in the specification; no logic is added or removed to approach them |

@@ -188,3 +188,23 @@ B 8.30 ns: terms[2] flop -> quad -> partial -> hit_raw (2 LUTs) -> raw_way -> ro
 ```
 
 In A the choice of subtable needs the hits of every subtable, and its route crosses from one subtable's rows to another's. A fix moves the compare tree's first levels into the cycle that registers the terms, so that the hits leave a register one LUT deep; it changes cycle 1 of the table, which the Murphi table model does not describe at that level, and was not made. On the full device the core clock is 93.75 MHz (10.67 ns period), which the eleventh attempt of `runs/pnr_full.md` met on all eight runs; out of context these paths would leave 1.44 ns (A) and 2.37 ns (B) of it.
+
+## Release 1.2.1 design (spread table)
+
+`make -j4 ooc-core` at b462908, whose design sources are those of 855de1d (release 1.2.1), seeds 1 and 2, post-route, beside the release run's place and route:
+
+| Variant | LUTs | FFs | RAMW | Block RAM | Seed 1 (MHz) | Seed 2 (MHz) |
+|---|---|---|---|---|---|---|
+| A | 20,539 | 14,157 | 149 | 110 | 113.38 FAIL | 113.31 FAIL |
+| B | 21,723 | 15,094 | 173 | 114 | 109.53 FAIL | 114.29 FAIL |
+
+The target stays the third above the core clock (125 MHz), and every run misses it. Every worst path lies in the pending table:
+
+```
+A seed 1: own_primary[0] -> placement, 8 LUTs -> chosen_q[3]           1.84 ns logic, 6.99 ns routing
+A seed 2: terms[1] -> hit, companion select, 8 LUTs -> pointed_buddy_q  1.84 ns logic, 6.99 ns routing
+B seed 1: lx_q[1] -> 7 LUTs -> g_words[1].last_two                     1.65 ns logic, 7.47 ns routing
+B seed 2: pointed_buddy_q[1] -> 3 LUTs -> u_link RAM address            1.11 ns logic, 7.64 ns routing
+```
+
+The placement and the companion select are the paths that `runs/ooc_table.md` names for the table alone, and here the core's other units stretch the routes further. On the full device the core clock met 93.75 MHz on every routed seed of the release run of 855de1d (98.98 to 107.24 MHz, `runs/release_1.2.1.md`).

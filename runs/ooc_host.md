@@ -69,3 +69,14 @@ These are `make host-ooc` on seed 1. `make host-test` passed in both variants, i
 
 - One full place and route of variant A was run (commit e95be66 with these changes, seed 1, `flow/regions.py` of that commit, router2). The read-back no longer sets the core clock, but the core reached only 63.02 MHz, on a path inside the table: the clear of the table's write data, one net with 1,137 flip-flop loads, took 11.60 ns of routing (`u_core.u_table.stage2` to `u_core.u_table.wr_data[0]` LSR, 15.87 ns). Whether the read-back is the next path after it cannot be read from the report, and variant B was not run.
 - `STATUS` and the debug read data come from the core, and their route to the group registers is not timed out of context.
+
+## Release 1.2.1 design
+
+`make host-ooc` at 17373d2 (host sources as in 855de1d, with `TX_HELD` in the counter multiplexer), seed 1:
+
+| Variant | LUTs | FFs | Distributed RAM | usb_clk (MHz) | clk_core (MHz) |
+|---|---|---|---|---|---|
+| A | 3,451 | 3,290 | 2 TRELLIS_RAMW | 186.29 | 179.92 |
+| B | 3,621 | 3,200 | 2 TRELLIS_RAMW | 170.91 | 188.47 |
+
+Both clocks pass a third above their rates in both variants. The LUT count of B is above the 3,500 of the budget when counted as TRELLIS_COMB cells, which include carry halves and the LUTs of distributed RAM. Synthesized in place, the unit takes 3,314 (A) and 3,483 (B) LUT4 (`make unit-figures`). The flip-flop count grew from 897 and 931 since the first run, and we did not trace which change added them. Only seed 1 was run.

@@ -126,3 +126,13 @@ The two RTL faults behind the failures above were fixed in `pd_window` (the engi
 | `test_identity_after_engine_reset` | B | 93 | pass |
 
 The other cases of the table above were not run again at 98cec7b, apart from the fast set, which CI runs (`make pdctl-test`).
+
+## Release 1.2.1
+
+At b462908, whose RTL is that of release 1.2.1 (855de1d), we ran the whole list with `make pdctl-cosim`, one process, beside the release run's place and route and the core's out-of-context runs:
+
+```
+33 passed, 113 deselected, 2 warnings in 2684.30s (0:44:44)
+```
+
+The two warnings are Python deprecation notices about SWIG types at import time. The longest cases were `test_flash_multi_page_busy[A-3]` (246.9 s) and `test_flash_write_and_verify[fallback-8388608-196608]` (241.8 s). All 33 co-simulation cases passed, the traffic and reset cases included.
