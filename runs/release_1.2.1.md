@@ -105,3 +105,7 @@ The fallback's clock nets: 5, 4 passed, 1 accepted. `make hold-check` passed (th
 - Only seed 1 of the generator of `rate_untracked` was run, and only at 3398777.
 - The release run does not run `make pdctl-cosim`. It ran separately at b462908 (`runs/pdctl_cosim.md`).
 - Region repair does not log which cells it moved, so whether any run moved a block RAM is not known. The block RAM move of 3f65825 has not been seen to run.
+
+## CI
+
+A clean-clone CI run of 603fe06 (`.ci/run`, CI=true, empty HOME), whose design sources are 855de1d's, passed in 1,270 s beside other place-and-route runs.
