@@ -25,17 +25,20 @@ REGIONS = {
 FREE = ["u_host.u_stats.", "u_sram.stage_", "u_clocks.u_core_reset.", "u_clocks.u_sram_reset."]
 PREFIXES = [(prefix, None) for prefix in FREE]
 
-# Each tap's word FIFO RAMs, instantiated with their output registers, and the read control
-# beside them (all below g_out_reg) are held in a region on its side of the die, on the free RAM
-# sites of the rows at Y46 and Y70 left and right of the table, between the taps and the sram
-# region. Left free, the three RAMs of one FIFO were spread over the die. One region for all taps
-# right of the sram region put the taps on the left 80 tiles from their RAMs, which failed the rx
-# and sram clocks on the FIFOs' control paths. Fixing the RAMs to sites in synthesis stalled the
-# placer's first legalisation.
+# Each tap's word FIFO RAMs, instantiated with their output registers, the read control beside
+# them (all below g_out_reg) and the read pointer logic (rd_*) are held in a region on its side
+# of the die, on the free RAM sites of the rows at Y46 and Y70 left and right of the table,
+# between the taps and the sram region. Left free, the three RAMs of one FIFO were spread over
+# the die, and the read pointer logic of tap 2 was drawn towards PHY 2, so the loop through the
+# output register's next_ready left the region and came back (the sram clock's worst path on
+# seven of eight seeds of release 1.2.1). One region for all taps right of the sram region put
+# the taps on the left 80 tiles from their RAMs, which failed the rx and sram clocks on the
+# FIFOs' control paths. Fixing the RAMs to sites in synthesis stalled the placer's first
+# legalisation.
 WORD_FIFO_SIDE = {0: "word_fifo_w", 1: "word_fifo_w", 2: "word_fifo_w",
                   3: "word_fifo_e", 4: "word_fifo_e", 5: "word_fifo_e"}
-PREFIXES += [(f"g_rx[{n}].g_tap.u_rx.g_tap.u_word_fifo.g_bram.g_out_reg.", side)
-             for n, side in WORD_FIFO_SIDE.items()]
+PREFIXES += [(f"g_rx[{n}].g_tap.u_rx.g_tap.u_word_fifo.{part}", side)
+             for n, side in WORD_FIFO_SIDE.items() for part in ("g_bram.g_out_reg.", "rd_")]
 PREFIXES += [("u_sram.g_io[0].", "sram_io0"), ("u_sram.g_io[1].", "sram_io1"), ("u_sram.", "sram"),
              ("u_host.", "host"), ("u_clocks.", "clocks")]
 PREFIXES += [(f"g_rx[{n}].", f"phy{n}") for n in range(6)] + [(f"g_tx[{n}].", f"phy{n}") for n in range(6)]
@@ -190,6 +193,8 @@ released = {name: 0 for name in REGION_SOURCES}
 for cell_name, cell in cells:
     region = region_of(cell_name)
     if split_unit(cell_name) and cell_name not in near and region not in WORD_FIFO_SIDE.values():
+        region = None
+    if region in WORD_FIFO_SIDE.values() and cell_name in near:
         region = None
     if region in REGION_SOURCES and not rtl_sources(cell) <= REGION_SOURCES[region]:
         released[region] += 1
