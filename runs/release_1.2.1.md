@@ -52,7 +52,7 @@ B seed 1
     setup  0.00  6.74 Source g_rx[2].g_tap.u_rx.g_tap.u_word_fifo.rd_next_TRELLIS_FF_DI.DI
 ```
 
-Only the RAMs and the output register logic below `g_out_reg` are held in region `word_fifo_w` (x 2 to 20). The rest of the read control is free and is drawn towards PHY 2's region (x 34 to 49), so the loop through `next_ready` leaves the region and comes back. On B seed 2 the worst path is a word FIFO's `take` into the arbiter's `write_pick` (4.68 ns of routing). The SRAM side stage is on no worst path. Holding the whole read side of each word FIFO in its region would close the loop inside it but lengthen the path to the arbiter, and it changes the shell, so it was not tried here.
+Only the RAMs and the output register logic below `g_out_reg` are held in region `word_fifo_w` (x 2 to 20). The rest of the read control is free and is drawn towards PHY 2's region (x 34 to 49), so the loop through `next_ready` leaves the region and comes back. On B seed 2 the worst path is a word FIFO's `take` into the arbiter's `write_pick` (4.68 ns of routing). The SRAM side stage is on no worst path. Holding the whole read side of each word FIFO in its region would close the loop inside it but lengthen the path to the arbiter. Holding only the read pointer logic changes the shell and was tried after the release (last section).
 
 The core clock's worst path is in the record FIFOs and `pd_records` on all four A seeds and B seed 4 (3.2 to 3.4 ns of logic through a carry chain, 6.1 to 6.4 ns of routing) and in the table's placement into `chosen_q` on B seeds 1 to 3 (1.8 to 2.0 ns of logic, 7.5 to 8.3 ns of routing). The fallback routed at core 178.70 MHz and usb 164.74 MHz. After place and route A has 34,477 TRELLIS_COMB, 30,343 TRELLIS_FF and 132 DP16KD, and B 35,813, 31,488 and 134, 33 flip-flops more than 0338ec4 in each.
 
@@ -105,6 +105,32 @@ The fallback's clock nets: 5, 4 passed, 1 accepted. `make hold-check` passed (th
 - Only seed 1 of the generator of `rate_untracked` was run, and only at 3398777.
 - The release run does not run `make pdctl-cosim`. It ran separately at b462908 (`runs/pdctl_cosim.md`).
 - Region repair does not log which cells it moved, so whether any run moved a block RAM is not known. The block RAM move of 3f65825 has not been seen to run.
+
+## Word FIFO read pointer region, after the release
+
+Commit 10e2fc1 holds each word FIFO's read pointer logic (cells named `rd_*`) in its FIFO's region beside the output register, and never holds a cell on a PHY clock there. It changes only `flow/regions.py`, so we placed and routed the netlists of 855de1d again with it: `make -k -j6 PNR_THREADS=1 flash build/release/A-2.log build/release/B-1.log`, from a clean clone of 10e2fc1 whose build folder was given this run's synthesized netlists of A, B and the fallback, then `make signoff-A signoff-B clock-nets-fallback`.
+
+| Clock (MHz) | Target | A 1 | A 2 | B 1 | B 4 |
+|---|---|---|---|---|---|
+| core, 855de1d | 93.75 | 105.72 | 103.27 | 98.98 | 104.70 |
+| core, 10e2fc1 | 93.75 | 104.99 | 105.01 | 103.78 | 99.10 |
+| sram, 855de1d | 150 | 169.32 | 156.69 | **148.30** | 166.11 |
+| sram, 10e2fc1 | 150 | 164.72 | 167.59 | 171.50 | 166.31 |
+| tx, 10e2fc1 | 125 | 189.61 | 190.51 | 158.58 | 150.11 |
+| rx lowest, 10e2fc1 | 125 | 152.63 | 154.44 | 160.13 | 159.06 |
+| usb, 10e2fc1 | 60 | 161.60 | 156.59 | 173.28 | 172.71 |
+
+`scripts/pnr_summary.py` passes all four, with no hold violation. The lowest sram slack of the four rose from -0.08 ns to 0.60 ns. The shell check finds no difference between the three images (4,987 pairs of held cells, `word_fifo_w` now 159 cells in A and 160 in B), the flash image check passes, and on the committed seeds the crossings (6,269 and 6,954 paths), budgets (73 lines) and clock nets (25, 20 passed, 5 accepted; fallback 5, 4 passed, 1 accepted) pass as in the release run.
+
+On A seed 1 and B seed 4 the sram clock's worst path is still tap 2's loop, now from the flip-flop that takes the synchronized write pointer. That flip-flop comes from `pd_sync.sv`, which the word FIFO regions do not accept, so it stays free and sits at x 28, 2.45 ns from the region:
+
+```
+ clk-to-q  0.40  0.40 Source g_rx[2].g_tap.u_rx.g_tap.u_word_fifo.rd_differ_now_LUT4_Z_3_D_TRELLIS_FF_Q.Q
+  routing  2.45  2.84 Net g_rx[2].g_tap.u_rx.g_tap.u_word_fifo.rd_differ_now_LUT4_Z_3_D[1] (28,45) -> (19,45)
+    setup  0.00  6.07 Source g_rx[2].g_tap.u_rx.g_tap.u_word_fifo.rd_next_TRELLIS_FF_DI.DI
+```
+
+On A seed 2 and B seed 1 it moved to the frame FIFO of tool port 5 (`wr_ptr` into `fw_valid`). Only four runs were made, and these images are not those of release 1.2.1's flash image. The change is on main after the release and goes into the next release run.
 
 ## CI
 
