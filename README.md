@@ -69,7 +69,7 @@ Release 1.2.1 is commit 855de1d. Its release run, from a clean clone with an emp
 | Four-state run (Icarus, `a_oversubscribed`) | pass, no unknown control output after reset | not run in B |
 | After place and route | 34,477 TRELLIS_COMB, 30,343 TRELLIS_FF, 132 DP16KD | 35,813, 31,488, 134 (of 83,640, 83,640 and 208) |
 
-Coverage is 96.13 % of the RTL's lines against 90 %, and all five Murphi models find no error. The shell check finds no difference between the three images (223 port bits, 13 regions, 4,857 pairs of held cells), and the flash image check passes with A at address 0, the fallback at 0x400000 and B at 0x800000. The sram clock's worst path is the read control of tap 2's word FIFO on seven of the eight seeds. `make pdctl-cosim` passed its 33 cases at b462908, whose RTL is 855de1d's (`runs/pdctl_cosim.md`). Clean-clone CI (`.ci/run`, CI=true, empty HOME) passed at 603fe06, which adds testbench, model, documents and records to 855de1d, in 1,270 s beside other place-and-route runs.
+Coverage is 96.13 % of the RTL's lines against 90 %, and all five Murphi models find no error. The shell check finds no difference between the three images (223 port bits, 13 regions, 4,857 pairs of held cells), and the flash image check passes with A at address 0, the fallback at 0x400000 and B at 0x800000. The sram clock's worst path is the read control of tap 2's word FIFO on seven of the eight seeds. `make pdctl-cosim` passed its 33 cases at b462908, whose RTL is 855de1d's (`runs/pdctl_cosim.md`). Clean-clone CI (`.ci/run`, CI=true, empty HOME) passed at 603fe06, which adds testbench, model, documents and records to 855de1d, in 1,270 s beside other place-and-route runs. It passed again at 4f698a8, which adds the word FIFO region change and records, in 1,096 s.
 
 ## Release 1.2
 

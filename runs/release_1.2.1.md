@@ -134,4 +134,4 @@ On A seed 2 and B seed 1 it moved to the frame FIFO of tool port 5 (`wr_ptr` int
 
 ## CI
 
-A clean-clone CI run of 603fe06 (`.ci/run`, CI=true, empty HOME), whose design sources are 855de1d's, passed in 1,270 s beside other place-and-route runs.
+A clean-clone CI run of 603fe06 (`.ci/run`, CI=true, empty HOME), whose design sources are 855de1d's, passed in 1,270 s beside other place-and-route runs. It passed again at 4f698a8, which adds the word FIFO region change of 10e2fc1 and records, in 1,096 s with the machine otherwise idle.
