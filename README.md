@@ -52,7 +52,7 @@ Release 1.2.1 is commit 855de1d. Its release run, from a clean clone with an emp
 - `flow/region_repair.py` moves a block RAM that the placer left outside its region, which stopped A seed 2 of release 1.2's run.
 - After 855de1d, `make tb-rate-untracked` aims frames at full buckets at line rate and compares the RTL's untracked frames, survivors and passed copies with the model, frame by frame. In both variants they are equal (A 684 untracked and 340 copies passed, B 687 and 341, at 3398777, `runs/full_rate.md`). The testbench's trace has an `UNT` line for each untracked lookup.
 - After 855de1d, `core_tb`'s reference model places by the spread rule, and two new phases read back where the table put each new primary and companion (25 of 25 phases in both simulators and variants, `runs/unit_checks.md`).
-- After 855de1d: the interface document says that a statistics domain toggles its snapshot acknowledgement one cycle after it copies its counters, as `pd_rx_stats` does.
+- After 855de1d, the interface document says that a statistics domain toggles its snapshot acknowledgement one cycle after it copies its counters, as `pd_rx_stats` does.
 
 ### Results
 
