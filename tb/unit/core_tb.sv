@@ -443,6 +443,10 @@ module core_tb
 
   // BUCKETS AND PAIRS
   // A bucket is named by the location of its way 0, and its buddy is that location with bit 2 flipped.
+  function automatic int loc_of(input int subtable, input int bucket, input int way);
+    return subtable * 4096 + bucket * 4 + way;
+  endfunction
+
   function automatic int free_ways(input int bucket);
     int count;
     count = 0;
@@ -551,7 +555,7 @@ module core_tb
   endfunction
 
   function automatic void model_lookup(input int i);
-    int         tap, found, best, best_load, bucket, loc, cloc, slot, f;
+    int         tap, found, best, best_load, load, bucket, loc, cloc, slot, f;
     bit         buddy;
     entry_t     e, c;
     logic [4:0] taps;
@@ -571,7 +575,7 @@ module core_tb
     found = -1;
     for (int s = 0; s < 4 && found < 0; s++)
       for (int w = 0; w < 4 && found < 0; w++) begin
-        loc = s * 4096 + int'(r_digest[i][10*s +: 10]) * 4 + w;
+        loc = loc_of(s, int'(r_digest[i][10*s +: 10]), w);
         e = model_table[loc];
         if ((e.kind == KIND_SINGLE || e.kind == KIND_CHAINED) && e.tag == r_digest[i][63:12])
           found = loc;
@@ -582,9 +586,10 @@ module core_tb
       best = -1;
       best_load = 9;
       for (int s = 0; s < 4; s++) begin
-        bucket = s * 4096 + int'(r_digest[i][10*s +: 10]) * 4;
-        if (free_ways(bucket) > 0 && pair_primaries(bucket) < best_load) begin
-          best_load = pair_primaries(bucket);
+        bucket = loc_of(s, int'(r_digest[i][10*s +: 10]), 0);
+        load   = pair_primaries(bucket);
+        if (free_ways(bucket) > 0 && load < best_load) begin
+          best_load = load;
           best = bucket;
         end
       end
@@ -735,6 +740,12 @@ module core_tb
       fail($sformatf("%s (counter %0d) is %0d, expected %0d", name, index, counter(index), value));
   endtask
 
+  // copies caught on a tap: DUP_DROP in A, REPLACED in B
+  task automatic expect_caught(input int phy, input longint value);
+    expect_counter($sformatf("%s[%0d]", VARIANT == "A" ? "DUP_DROP" : "REPLACED", phy),
+                   count_index(VARIANT == "A" ? G_DUP : G_REPLACED, phy), value);
+  endtask
+
   function automatic bit drained();
     for (int t = 0; t < NTAPS; t++)
       if (tap_sent[t] < tap_count[t] || tail[t] != next_head[t])
@@ -858,10 +869,6 @@ module core_tb
     if (loc < 0)
       return "no way";
     return $sformatf("subtable %0d bucket 0x%03h way %0d", loc / 4096, 10'(loc / 4), loc % 4);
-  endfunction
-
-  function automatic int loc_of(input int subtable, input int bucket, input int way);
-    return subtable * 4096 + bucket * 4 + way;
   endfunction
 
   // Icarus loses an output argument bound to an array element indexed by a loop variable when
@@ -1016,8 +1023,7 @@ module core_tb
     expect_counter("SURVIVORS[0]", count_index(G_SURVIVORS, 0), 100);
     expect_counter("SURVIVORS[1]", count_index(G_SURVIVORS, 1), 0);
     expect_counter("UNTRACKED[0]", count_index(G_UNTRACKED, 0), 0);
-    expect_counter(VARIANT == "A" ? "DUP_DROP[1]" : "REPLACED[1]",
-                   count_index(VARIANT == "A" ? G_DUP : G_REPLACED, 1), 100);
+    expect_caught(1, 100);
     expect_table_empty(x);
     verdict();
 
@@ -1096,8 +1102,7 @@ module core_tb
     end_phase(20000);
     expect_counter("SURVIVORS[0]", count_index(G_SURVIVORS, 0), 17);
     expect_counter("UNTRACKED[0]", count_index(G_UNTRACKED, 0), 0);
-    expect_counter(VARIANT == "A" ? "DUP_DROP[1]" : "REPLACED[1]",
-                   count_index(VARIANT == "A" ? G_DUP : G_REPLACED, 1), 1);
+    expect_caught(1, 1);
     expect_table_empty(x);
     verdict();
 
@@ -1139,8 +1144,7 @@ module core_tb
     end_phase(20000);
     expect_counter("SURVIVORS[0]", count_index(G_SURVIVORS, 0), 2);
     expect_counter("SURVIVORS[2]", count_index(G_SURVIVORS, 2), 2);
-    expect_counter(VARIANT == "A" ? "DUP_DROP[1]" : "REPLACED[1]",
-                   count_index(VARIANT == "A" ? G_DUP : G_REPLACED, 1), 1);
+    expect_caught(1, 1);
     expect_table_empty(x);
     expect_table_empty(y);
     verdict();
@@ -1183,8 +1187,7 @@ module core_tb
     end_phase(20000);
     expect_counter("UNTRACKED of the repeat's tap", count_index(G_UNTRACKED, 5 % NTAPS), 1);
     expect_counter("UNTRACKED[2]", count_index(G_UNTRACKED, 2), 1);
-    expect_counter(VARIANT == "A" ? "DUP_DROP[2]" : "REPLACED[2]",
-                   count_index(VARIANT == "A" ? G_DUP : G_REPLACED, 2), 1);
+    expect_caught(2, 1);
     expect_table_empty(x);
     expect_table_empty(x ^ BUDDY_BITS);
     verdict();
@@ -1220,8 +1223,7 @@ module core_tb
     for (int k = 0; k < 7; k++)
       expect_place($sformatf("primary of record %0d", k), placed_record[k], placed_at[k], expected_at[k]);
     expect_counter("UNTRACKED[0]", count_index(G_UNTRACKED, 0), 0);
-    expect_counter(VARIANT == "A" ? "DUP_DROP[1]" : "REPLACED[1]",
-                   count_index(VARIANT == "A" ? G_DUP : G_REPLACED, 1), 7);
+    expect_caught(1, 7);
     expect_table_empty(placed_digest[0]);
     verdict();
 
@@ -1281,10 +1283,8 @@ module core_tb
     expect_counter("UNTRACKED[0]", count_index(G_UNTRACKED, 0), 0);
     expect_counter("SURVIVORS[1]", count_index(G_SURVIVORS, 1), 0);
     expect_counter("SURVIVORS[2]", count_index(G_SURVIVORS, 2), 0);
-    expect_counter(VARIANT == "A" ? "DUP_DROP[1]" : "REPLACED[1]",
-                   count_index(VARIANT == "A" ? G_DUP : G_REPLACED, 1), 10);
-    expect_counter(VARIANT == "A" ? "DUP_DROP[2]" : "REPLACED[2]",
-                   count_index(VARIANT == "A" ? G_DUP : G_REPLACED, 2), 2);
+    expect_caught(1, 10);
+    expect_caught(2, 2);
     expect_table_empty(x);
     expect_table_empty(z);
     verdict();
@@ -1301,8 +1301,7 @@ module core_tb
     end_phase(20000);
     expect_counter("BAD_RECORDS", C_BAD, 3);
     expect_counter("SURVIVORS[1]", count_index(G_SURVIVORS, 1), 1);
-    expect_counter(VARIANT == "A" ? "DUP_DROP[3]" : "REPLACED[3]",
-                   count_index(VARIANT == "A" ? G_DUP : G_REPLACED, 3), 1);
+    expect_caught(3, 1);
     verdict();
 
     // REPLACEMENT BEFORE AND AT EXPIRY
