@@ -104,17 +104,17 @@ rgmii-window-planted: $(RXTX_BUILD)/rgmii_rx_tb_0.vvp $(RXTX_BUILD)/rgmii_rx_tb_
 
 # OUT-OF-CONTEXT TIMING
 # Each port alone, at a third above its clocks. The DDR primitives need a package pin, so
-# their fabric model stands in for the I/O cells: pd_iddr is read first without SYNTHESIS,
-# and the rest of the receive port with it, so that the word FIFO has its block RAM cells
-# as in the full design. The transmit port has no other primitive and is read without it.
-RXTX_OOC := $(RXTX_BUILD)/ooc
-RXTX_PNR := $(NEXTPNR_ECP5) --85k --package CABGA756 --speed 8 --out-of-context --seed 1
+# their fabric model stands in for the I/O cells: FABRIC_DDR selects it in pd_iddr, while
+# SYNTHESIS stays defined so that the word FIFO has its block RAM cells as in the full design.
+# The transmit port has no other primitive and is read without it.
+RXTX_OOC  := $(RXTX_BUILD)/ooc
+RXTX_SEED ?= 1
+RXTX_PNR  := $(NEXTPNR_ECP5) --85k --package CABGA756 --speed 8 --out-of-context --seed $(RXTX_SEED)
 
 $(RXTX_OOC)/pd_rx_port.json: $(RXTX_RX_SRC)
 	mkdir -p $(@D)
 	$(YOSYS) -q -l $(@:.json=.synth.log) \
-	  -p "read_slang -U SYNTHESIS rtl/common/pd_iddr.sv --top pd_iddr" \
-	  -p "read_slang -D SYNTHESIS $(filter-out rtl/common/pd_iddr.sv,$^) --top pd_rx_port" \
+	  -p "read_slang -D SYNTHESIS -D FABRIC_DDR $^ --top pd_rx_port" \
 	  -p "synth_ecp5 -nowidelut -top pd_rx_port -json $@"
 
 $(RXTX_OOC)/pd_tx_port.json: $(RXTX_TX_SRC)

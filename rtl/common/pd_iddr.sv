@@ -8,7 +8,16 @@ module pd_iddr #(
   output logic q_rise,
   output logic q_fall
 );
-`ifdef SYNTHESIS
+// The out-of-context run of the receive port has no package pin for the I/O cell, so it
+// defines FABRIC_DDR and takes the fabric model in synthesis too.
+`ifdef FABRIC_DDR
+  `define PD_IDDR_MODEL
+`elsif SYNTHESIS
+`else
+  `define PD_IDDR_MODEL
+`endif
+
+`ifndef PD_IDDR_MODEL
   logic delayed;
 
   // read_slang carries every parameter of the black box, DEL_VALUE 0 included, and nextpnr
