@@ -12,7 +12,8 @@ package pd_pkg;
   localparam int HANDLE_W     = TAP_W + REC_W;
   localparam int RING_ADDR_W  = 16;      // 64K words of 64 bits per ring
   localparam int SRAM_ADDR_W  = 19;      // ring(3) + word(16)
-  localparam int LEN_W        = 11;
+  localparam int LEN_W        = 14;      // receive length, saturating at 16,383
+  localparam int WORDS_W      = 11;      // words of a stored frame
   localparam int LOC_W        = 14;      // subtable(2) bucket(10) way(2)
   localparam int WHEEL_SLOTS  = 8192;
   localparam int BUCKETS      = 1024;
@@ -21,20 +22,27 @@ package pd_pkg;
 
   // FRAME LIMITS
   localparam int MIN_FRAME    = 64;      // bytes including FCS
-  localparam int MAX_FRAME    = 1522;
-  localparam int MAX_WORDS    = 191;     // ceil(1528 / 8), the stored cap
+  localparam int FRAME_MAX_LOW     = 1518;   // FRAME_MAX register range and reset value
+  localparam int FRAME_MAX_HIGH    = 9600;
+  localparam int FRAME_MAX_DEFAULT = 9600;
+  localparam int MAX_WORDS    = 1200;    // 9,600 / 8, the stored cap
   localparam int MAX_STORED   = MAX_WORDS * 8;
   localparam int WIRE_EXTRA   = 20;      // preamble, SFD and minimum gap
+
+  // BUFFER FIFOS (words)
+  localparam int WORD_SOF_LIMIT = 320;   // word FIFO entries in use at most for a SOF
+  localparam int BURST_WORDS    = 16;    // egress read burst B
+  localparam int START_WORDS    = 16;    // transmit start S
 
   // TIMING DEFAULTS (core cycles)
   localparam int D_CYCLES     = 96;
   localparam int L_CYCLES     = 448;
   localparam int W_MIN        = 938;
-  localparam int W_MAX        = 93767;
-  localparam int W_DEFAULT    = 93767;
-  localparam int T_MIN        = L_CYCLES + 1157;
-  localparam int T_MAX        = 32767;
-  localparam int T_DEFAULT    = 4688;
+  localparam int W_MAX        = 93768;
+  localparam int W_DEFAULT    = 93768;
+  localparam int T_MIN        = L_CYCLES + 7215; // one 9,620-byte wire frame
+  localparam int T_MAX        = 30500;
+  localparam int T_DEFAULT    = 9375;
   localparam int W_REG_W      = 17;
   localparam int T_REG_W      = 15;
   localparam int BACKLOG_W    = 20;      // quarter core cycles
@@ -57,7 +65,7 @@ package pd_pkg;
     logic [1:0]        kind;
     logic [TAG_W-1:0]  tag;
     logic [SLOT_W-1:0] newest;           // slot of the digest's newest live frame
-    logic [4:0]        low;              // single: taps matched; chained: companion way in [1:0]
+    logic [4:0]        low;              // single: taps matched; chained: companion way [1:0], buddy [2]
   } entry_t;
 
   function automatic logic [POINTER_W-1:0] pointer_of(input entry_t e, input int tap);
@@ -72,7 +80,7 @@ package pd_pkg;
     logic [LOC_W-1:0]  loc_or_handle;     // location if tracked, else handle
   } slot_t;
 
-  // RECEIVE RECORD, packer to core, 125 bits
+  // RECEIVE RECORD, packer to core, 128 bits
   typedef struct packed {
     logic [REC_W-1:0]       rec;
     logic [RING_ADDR_W-1:0] addr;
@@ -84,13 +92,13 @@ package pd_pkg;
     logic                   tool;
   } record_t;
 
-  // RECORD RAM WORD, 27 bits
+  // RECORD RAM WORD, 30 bits
   typedef struct packed {
     logic [RING_ADDR_W-1:0] addr;
     logic [LEN_W-1:0]       len;
   } recinfo_t;
 
-  // EGRESS DESCRIPTOR, core to sram domain, 41 bits
+  // EGRESS DESCRIPTOR, core to sram domain, 44 bits
   typedef struct packed {
     logic [TAP_W-1:0]       tap;
     logic [REC_W-1:0]       rec;
@@ -169,10 +177,10 @@ package pd_pkg;
   endfunction
 
   // WORDS OF A STORED FRAME
-  function automatic logic [7:0] frame_words(input logic [LEN_W-1:0] len);
+  function automatic logic [WORDS_W-1:0] frame_words(input logic [LEN_W-1:0] len);
     logic [LEN_W-1:0] capped;
     capped = (len > LEN_W'(MAX_STORED)) ? LEN_W'(MAX_STORED) : len;
-    return 8'((capped + LEN_W'(7)) >> 3);
+    return WORDS_W'((capped + LEN_W'(7)) >> 3);
   endfunction
 
 endpackage
