@@ -8,6 +8,7 @@ module pd_mac_rx
   input  logic             in_dv,
   input  logic             in_er,
   input  logic [7:0]       in_data,
+  input  logic [LEN_W-1:0] frame_max,     // FRAME_MAX, from the control link
 
   output logic             start,         // SFD seen, the cycle before byte 0
   output logic             byte_valid,
@@ -95,7 +96,7 @@ module pd_mac_rx
     if (state == FRAME && !in_dv) begin
       len    <= count;
       fcs_ok <= (crc == FCS_RESIDUE) && !er_seen;
-      len_ok <= (count >= LEN_W'(MIN_FRAME)) && (count <= LEN_W'(MAX_FRAME));
+      len_ok <= (count >= LEN_W'(MIN_FRAME)) && (count <= frame_max);
     end
   end
 endmodule

@@ -43,19 +43,21 @@ module pd_parser
   // ETHERTYPE AND L3
   logic [5:0] offset;                      // saturates past the last parsed field
   logic [7:0] last_byte;
-  logic       vlan, type_ip4, type_ip6, ip4;
+  logic       vlan, inner;                 // outer tag, and an inner 0x8100 tag behind it
+  logic       type_ip4, type_ip6, ip4;
   logic       untag;                       // outer tag taken out of the digest
   logic [5:0] rel;                         // offset from L3
 
   wire [15:0] ethertype = {last_byte, byte_data};
 
-  assign rel   = offset - (vlan ? 6'd18 : 6'd14);
+  assign rel   = offset - (inner ? 6'd22 : vlan ? 6'd18 : 6'd14);
   assign untag = vlan && exclude[EXCL_VLAN];
 
   always_ff @(posedge clk)
     if (start) begin
       offset   <= '0;
       vlan     <= 1'b0;
+      inner    <= 1'b0;
       type_ip4 <= 1'b0;
       type_ip6 <= 1'b0;
       ip4      <= 1'b0;
@@ -64,12 +66,14 @@ module pd_parser
       if (offset != '1)
         offset <= offset + 1'b1;
 
-      if (offset == 6'd13 || (vlan && offset == 6'd17)) begin
+      if (offset == 6'd13 || (vlan && offset == 6'd17) || (inner && offset == 6'd21)) begin
         type_ip4 <= (ethertype == 16'h0800);
         type_ip6 <= (ethertype == 16'h86DD);
       end
       if (offset == 6'd13)
         vlan <= (ethertype == 16'h8100) || (ethertype == 16'h88A8);
+      if (vlan && offset == 6'd17)
+        inner <= (ethertype == 16'h8100);
       if (rel == 6'd0)
         ip4 <= type_ip4 && (byte_data[7:4] == 4'd4);
     end
@@ -123,7 +127,7 @@ module pd_parser
   logic [7:0]       feed_data;
   logic [LEN_W:0]   payload_diff;
   logic [LEN_W-1:0] payload;               // len without the FCS and a skipped tag
-  logic [2:0]       payload_high;
+  logic [LEN_W-9:0] payload_high;
   logic             stop_1, stop_2;
 
   assign payload_diff = {1'b0, len} - (untag ? (LEN_W+1)'(8) : (LEN_W+1)'(4));
@@ -136,9 +140,9 @@ module pd_parser
     else if (stop)
       feed_data <= payload[7:0];
     else
-      feed_data <= {5'd0, payload_high};
+      feed_data <= 8'(payload_high);
     if (stop)
-      payload_high <= payload[10:8];
+      payload_high <= payload[LEN_W-1:8];
   end
 
   always_ff @(posedge clk or posedge rst)
