@@ -35,7 +35,8 @@ module pd_packer
   output logic                      rec_valid,
   output record_t                   rec_data,
 
-  output logic                      sof_drop       // pulse
+  output logic                      sof_drop,      // pulse
+  output logic                      cut            // frame stopped at a full word FIFO, valid with stop
 );
   localparam int RING_WORDS = 1 << RING_ADDR_W;
 
@@ -66,9 +67,10 @@ module pd_packer
   // ADMISSION
   // The checks are two cycles old at SOF. A start comes at least two cycles after the
   // previous stop, so frame_end and head_rec already include the previous frame, and an
-  // older tail or FIFO read pointer only overstates the space in use. The last word and the
-  // record of the previous frame can still be on their way into the FIFOs, which the margins
-  // of one word and one record in the thresholds cover.
+  // older tail or FIFO read pointer only overstates the space in use. The record of the
+  // previous frame can still be on its way into its FIFO, which the margin of one record
+  // covers. The word FIFO cannot hold a maximum frame, so its check is a bound on the entries
+  // in use, and a frame that fills it all the same is cut below.
   logic [RING_ADDR_W-1:0] ring_used;
   logic [REC_W-1:0]       rec_used;
   logic                   ring_room, rec_room, word_fifo_room, rec_fifo_room;
@@ -78,7 +80,7 @@ module pd_packer
     rec_used       <= head_rec - tail.rec;
     ring_room      <= ring_used <= RING_ADDR_W'(RING_WORDS - MAX_WORDS - 1);
     rec_room       <= rec_used != '1;
-    word_fifo_room <= word_count <= (WORD_DEPTH_LOG2 + 1)'((1 << WORD_DEPTH_LOG2) - MAX_WORDS - 1);
+    word_fifo_room <= word_count <= (WORD_DEPTH_LOG2 + 1)'(WORD_SOF_LIMIT);
     rec_fifo_room  <= rec_count <= (REC_DEPTH_LOG2 + 1)'((1 << REC_DEPTH_LOG2) - 2);
   end
 
@@ -91,21 +93,27 @@ module pd_packer
   // never passes the head that the core hands back after the reset.
   logic                   storing;
   logic [2:0]             lane;
-  logic [7:0]             words;
+  logic [WORDS_W-1:0]     words;
   logic [63:0]            word;
   logic [RING_ADDR_W-1:0] word_addr;
   logic                   fill_full, fill_last;
   logic                   held, closing, word_send;  // a word waits in held_data, and ends its frame
+  logic                   passing;                   // the held word leaves and does not close the frame
+  logic                   word_free;                 // two word FIFO entries free
+  logic                   pend_cut;
   logic [RING_ADDR_W-1:0] held_addr;
   logic [63:0]            held_data;
 
   assign fill_full = byte_valid && storing && lane == 3'd7;
   assign fill_last = stop && storing && lane != '0;
+  assign passing   = held && !closing && storing && !stop;
+  assign word_free = word_count <= (WORD_DEPTH_LOG2 + 1)'((1 << WORD_DEPTH_LOG2) - 2);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       accepted  <= 1'b0;
       storing   <= 1'b0;
+      cut       <= 1'b0;
       sof_drop  <= 1'b0;
       lane      <= '0;
       words     <= '0;
@@ -114,7 +122,16 @@ module pd_packer
       word_send <= 1'b0;
     end else begin
       sof_drop  <= start && !room;
-      word_send <= held && !closing && storing && !stop;
+      word_send <= passing && !cut && word_free;
+
+      // A word that does not close its frame is pushed only with two entries free, which
+      // keeps one for the closing word. Otherwise the frame is cut. Its words still count in
+      // frame_end, so the head moves as the core expects, but no later word is pushed, the
+      // closing word with its end mark included, and the record goes out as a length error.
+      if (start)
+        cut <= 1'b0;
+      else if (passing && !word_free)
+        cut <= 1'b1;
 
       if (start) begin
         accepted <= room;
@@ -128,14 +145,14 @@ module pd_packer
         lane <= lane + 1'b1;
         if (lane == 3'd7) begin
           words <= words + 1'b1;
-          if (words == 8'(MAX_WORDS - 1))
+          if (words == WORDS_W'(MAX_WORDS - 1))
             storing <= 1'b0;
         end
       end
 
       if (fill_full || fill_last)
         held <= 1'b1;
-      else if (held && !closing && storing && !stop || closing && done)
+      else if (passing || closing && done)
         held <= 1'b0;
 
       // the stop of an empty frame can meet the done of the frame before it
@@ -169,7 +186,7 @@ module pd_packer
       frame_end <= frame_end + 1'b1;
   end
 
-  assign word_valid     = word_send || closing && done;
+  assign word_valid     = word_send || closing && done && !pend_cut;
   assign word_data.eof  = closing;
   assign word_data.addr = held_addr;
   assign word_data.data = held_data;
@@ -196,7 +213,8 @@ module pd_packer
       pend_addr   <= head_addr;
       pend_len    <= len;
       pend_fcs_ok <= fcs_ok;
-      pend_len_ok <= len_ok;
+      pend_len_ok <= len_ok && !cut;
+      pend_cut    <= cut;
       pend_ts     <= now;
     end
 
