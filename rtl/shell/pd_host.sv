@@ -38,6 +38,7 @@ module pd_host
   output logic [T_REG_W-1:0]          t_value,
   output logic [14:0]                 pref,
   output digest_cfg_t                 cfg,
+  output logic [LEN_W-1:0]            frame_max,
   output logic [2:0]                  capture_target,    // CAPTURE_PHASE, to the PLL's step logic
   input  logic [2:0]                  capture_phase,
   input  logic                        capture_busy,
@@ -115,7 +116,7 @@ module pd_host
     .req_valid(core_req_valid), .req_data(core_req_data),
     .rsp_valid(core_rsp_valid), .rsp_ready(core_rsp_ready), .rsp_data(core_rsp_data),
     .reg_control, .reg_reset, .status,
-    .w_req, .w_value, .w_ack, .t_value, .pref, .cfg, .capture_target, .capture_phase, .capture_busy,
+    .w_req, .w_value, .w_ack, .t_value, .pref, .cfg, .frame_max, .capture_target, .capture_phase, .capture_busy,
     .dbg_rd, .dbg_wr, .dbg_loc, .dbg_wdata, .dbg_busy, .dbg_refused, .dbg_rdata,
     .snap_start, .snap_done, .snap_flags, .stats_clear, .cnt_index, .cnt_word,
     .mdio_start, .mdio_op, .mdio_phy, .mdio_reg, .mdio_wdata, .mdio_busy, .mdio_rdata);

@@ -24,6 +24,7 @@ module pd_regs
   output logic [T_REG_W-1:0]   t_value,
   output logic [14:0]          pref,
   output digest_cfg_t          cfg,
+  output logic [LEN_W-1:0]     frame_max,
   output logic [2:0]           capture_target,
   input  logic [2:0]           capture_phase,
   input  logic                 capture_busy,
@@ -70,6 +71,7 @@ module pd_regs
   localparam logic [15:0] A_EXCLUDE   = 16'h0030;
   localparam logic [15:0] A_PREF      = 16'h0034;
   localparam logic [15:0] A_CAPTURE   = 16'h0038;
+  localparam logic [15:0] A_FRAME_MAX = 16'h003C;
   localparam logic [15:0] A_SNAPSHOT  = 16'h0040;
   localparam logic [15:0] A_MDIO_CMD  = 16'h0050;
   localparam logic [15:0] A_MDIO_DATA = 16'h0054;
@@ -104,17 +106,26 @@ module pd_regs
 
   // CLAMPS
   // Compare the low bits and OR the rest, to avoid four carry chains across 32 bits
+  localparam int W_LOW_W = $clog2(W_MIN);
+  localparam int T_LOW_W = $clog2(T_MIN);
+  localparam int F_LOW_W = $clog2(FRAME_MAX_LOW);
+
   logic [W_REG_W-1:0] window_clamped;
   logic [T_REG_W-1:0] tick_clamped;
-  logic               window_low, window_high, tick_low, tick_high;
+  logic [LEN_W-1:0]   frame_max_clamped;
+  logic               window_low, window_high, tick_low, tick_high, frame_max_low, frame_max_high;
 
-  assign window_low  = data[31:10] == '0 && data[9:0] < 10'(W_MIN);
-  assign window_high = data[31:17] != '0 || data[16:0] > 17'(W_MAX);
-  assign tick_low    = data[31:11] == '0 && data[10:0] < 11'(T_MIN);
-  assign tick_high   = data[31:15] != '0;
+  assign window_low     = data[31:W_LOW_W] == '0 && data[W_LOW_W-1:0] < W_LOW_W'(W_MIN);
+  assign window_high    = data[31:W_REG_W] != '0 || data[W_REG_W-1:0] > W_REG_W'(W_MAX);
+  assign tick_low       = data[31:T_LOW_W] == '0 && data[T_LOW_W-1:0] < T_LOW_W'(T_MIN);
+  assign tick_high      = data[31:T_REG_W] != '0 || data[T_REG_W-1:0] > T_REG_W'(T_MAX);
+  assign frame_max_low  = data[31:F_LOW_W] == '0 && data[F_LOW_W-1:0] < F_LOW_W'(FRAME_MAX_LOW);
+  assign frame_max_high = data[31:LEN_W] != '0 || data[LEN_W-1:0] > LEN_W'(FRAME_MAX_HIGH);
 
-  assign window_clamped = window_low ? W_REG_W'(W_MIN) : window_high ? W_REG_W'(W_MAX) : data[W_REG_W-1:0];
-  assign tick_clamped   = tick_low ? T_REG_W'(T_MIN) : tick_high ? T_REG_W'(T_MAX) : data[T_REG_W-1:0];
+  assign window_clamped    = window_low ? W_REG_W'(W_MIN) : window_high ? W_REG_W'(W_MAX) : data[W_REG_W-1:0];
+  assign tick_clamped      = tick_low ? T_REG_W'(T_MIN) : tick_high ? T_REG_W'(T_MAX) : data[T_REG_W-1:0];
+  assign frame_max_clamped = frame_max_low ? LEN_W'(FRAME_MAX_LOW)
+                           : frame_max_high ? LEN_W'(FRAME_MAX_HIGH) : data[LEN_W-1:0];
 
   // READ DATA
   // Registers sit below 0x80, so a word index of five bits selects them once the rest is zero.
@@ -145,6 +156,7 @@ module pd_regs
     read_table[A_EXCLUDE[6:2]]   = {27'd0, exclude};
     read_table[A_PREF[6:2]]      = {17'd0, pref};
     read_table[A_CAPTURE[6:2]]   = {15'd0, capture_busy, 5'd0, capture_phase, 5'd0, capture_target};
+    read_table[A_FRAME_MAX[6:2]] = 32'(frame_max);
     read_table[A_SNAPSHOT[6:2]]  = {25'd0, snap_flags};
     read_table[A_MDIO_CMD[6:2]]  = {mdio_busy, 3'd0, mdio_op, mdio_phy, mdio_reg, mdio_wdata};
     read_table[A_MDIO_DATA[6:2]] = {16'd0, mdio_rdata};
@@ -227,6 +239,7 @@ module pd_regs
       exclude     <= 5'b00111;
       pref        <= 15'h4688;
       capture_target <= 3'd4;
+      frame_max   <= LEN_W'(FRAME_MAX_DEFAULT);
       snap_start  <= 1'b0;
       mdio_start  <= 1'b0;
       mdio_op     <= '0;
@@ -292,6 +305,11 @@ module pd_regs
                 A_EXCLUDE: exclude <= data[4:0];
                 A_PREF:    pref    <= data[14:0];
                 A_CAPTURE: capture_target <= data[2:0];
+                A_FRAME_MAX:
+                  if (ingest_en)
+                    rsp_select <= R_ONE;
+                  else
+                    frame_max <= frame_max_clamped;
                 A_MDIO_CMD:
                   if (mdio_busy) begin
                     rsp_select <= R_ONE;

@@ -21,6 +21,7 @@ module pd_rx_port
   input  logic                   core_ready,       // sweep done
   input  logic                   ingest_en,
   input  digest_cfg_t            cfg,
+  input  logic [LEN_W-1:0]       frame_max,        // FRAME_MAX, changed only while ingest is off
   output logic                   rec_valid,
   input  logic                   rec_ready,
   output record_t                rec_data,
@@ -74,35 +75,41 @@ module pd_rx_port
   assign alive_toggle = alive_count[2];
 
   // RGMII AND MAC
+  // frame_max_rx comes over the control link, which delivers its first value a few cycles
+  // after the engine reset, long before a frame of 64 bytes can end.
   logic             in_dv, in_er;
   logic [7:0]       in_data;
   logic             start, byte_valid, stop, fcs_ok, len_ok;
   logic [7:0]       byte_data;
-  logic [LEN_W-1:0] len;
+  logic [LEN_W-1:0] len, frame_max_rx;
 
   pd_rgmii_rx #(.GR_PCLK(GR_PCLK)) u_rgmii (.rxc, .rx_ctl, .rxd, .dv(in_dv), .er(in_er), .data(in_data));
 
   pd_mac_rx u_mac (
-    .clk(rxc), .rst(rst_engine), .hold, .in_dv, .in_er, .in_data,
+    .clk(rxc), .rst(rst_engine), .hold, .in_dv, .in_er, .in_data, .frame_max(frame_max_rx),
     .start, .byte_valid, .byte_data, .stop, .len, .fcs_ok, .len_ok);
 
   // STATISTICS
   // A frame whose SFD comes while the packer is held in reset is a drop at SOF, and the
   // packer counts the others. rst_rx is taken only while its synchronized copy is set,
-  // which lines the last of these drops up with the end of the packer's reset.
-  logic sof_drop, hold_drop = 1'b0;
+  // which lines the last of these drops up with the end of the packer's reset. A frame that
+  // the packer cut at a full word FIFO is a length error.
+  logic sof_drop, cut, hold_drop = 1'b0;
+  logic len_err;
 
   always_ff @(posedge rxc)
     hold_drop <= IS_TAP && start && hold && rst_rx;
 
+  assign len_err = !len_ok || cut;
+
   pd_rx_stats #(.COUNTERS(5), .STEP_W(LEN_W)) u_stats (
     .clk(rxc),
-    .add({sof_drop || hold_drop, stop && !len_ok, stop && len_ok && !fcs_ok, stop, stop}),
+    .add({sof_drop || hold_drop, stop && len_err, stop && !len_err && !fcs_ok, stop, stop}),
     .step({LEN_W'(1), LEN_W'(1), LEN_W'(1), len, LEN_W'(1)}),
     .snap_req_tgl, .clear_req_tgl, .snap_ack_tgl, .snap_counts);
 
   if (IS_TAP) begin : g_tap
-    localparam int CTL_W = $bits(tail_t) + 2 + $bits(digest_cfg_t);
+    localparam int CTL_W = $bits(tail_t) + 2 + $bits(digest_cfg_t) + LEN_W;
 
     // CORE TIME
     logic [TIME_W-1:0] now_gray_rx, now;
@@ -119,9 +126,9 @@ module pd_rx_port
 
     pd_handshake #(.WIDTH(CTL_W)) u_ctl (
       .sclk(clk_core), .srst(rst_core), .s_valid(1'b1), .s_ready(),
-      .s_data({tail, core_ready, ingest_en, cfg}),
+      .s_data({tail, core_ready, ingest_en, cfg, frame_max}),
       .dclk(rxc), .drst(rst_engine), .d_valid(),
-      .d_data({tail_rx, core_ready_rx, ingest_en_rx, cfg_rx}));
+      .d_data({tail_rx, core_ready_rx, ingest_en_rx, cfg_rx, frame_max_rx}));
 
     // PARSER AND PACKER
     logic                  done, tool;
@@ -144,7 +151,7 @@ module pd_rx_port
       .done, .digest, .tool,
       .word_count, .word_valid, .word_data,
       .rec_count, .rec_valid(rec_push), .rec_data(rec_in),
-      .sof_drop);
+      .sof_drop, .cut);
 
     // BUFFER WORDS TO SRAM
     pd_async_fifo #(.WIDTH($bits(bufwrite_t)), .DEPTH_LOG2(WORD_DEPTH_LOG2), .OUT_REG(1'b1)) u_word_fifo (
@@ -159,7 +166,12 @@ module pd_rx_port
 
     assign rec_empty = (rec_rcount == '0);
   end else begin : g_tool
+    pd_handshake #(.WIDTH(LEN_W)) u_ctl (
+      .sclk(clk_core), .srst(rst_core), .s_valid(1'b1), .s_ready(), .s_data(frame_max),
+      .dclk(rxc), .drst(rst_engine), .d_valid(), .d_data(frame_max_rx));
+
     assign sof_drop  = 1'b0;
+    assign cut       = 1'b0;
     assign rec_valid = 1'b0;
     assign rec_data  = '0;
     assign rec_empty = 1'b1;

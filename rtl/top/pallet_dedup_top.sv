@@ -124,6 +124,7 @@ module pallet_dedup_top
   logic [T_REG_W-1:0]     t_value;
   logic [14:0]            pref;
   digest_cfg_t            cfg;
+  logic [LEN_W-1:0]       frame_max;
   logic [LOC_W-1:0]       dbg_loc;
   entry_t                 dbg_wdata, dbg_rdata;
   logic                   parity_core, core_snap_req, core_cnt_clear;
@@ -164,7 +165,7 @@ module pallet_dedup_top
       pd_rx_port #(.IS_TAP(1'b1), .TAP(n), .GR_PCLK(n == 2 || n == 5)) u_rx (
         .rxc(rx_clock[n]), .rx_ctl(phy_rx_ctl[n]), .rxd(phy_rxd[4*n +: 4]),
         .clk_core, .rst_core(rst_core_rx[n]), .rx_hold(rx_hold[n]), .now_gray, .tail(tail[n]),
-        .restart_head(next_head[n]), .core_ready, .ingest_en(reg_control[0]), .cfg,
+        .restart_head(next_head[n]), .core_ready, .ingest_en(reg_control[0]), .cfg, .frame_max,
         .rec_valid(rec_valid[n]), .rec_ready(rec_ready[n]), .rec_data(rec_data[n]),
         .rec_empty(rec_empty[n]), .alive_toggle(rx_alive_toggle[n]),
         .clk_sram, .rst_sram(rst_sram_rx[n]), .wr_valid(wr_valid[n]), .wr_ready(wr_ready[n]), .wr_data(wr_data[n]),
@@ -174,7 +175,7 @@ module pallet_dedup_top
       pd_rx_port #(.IS_TAP(1'b0), .TAP(n), .GR_PCLK(n == 2 || n == 5)) u_rx (
         .rxc(rx_clock[n]), .rx_ctl(phy_rx_ctl[n]), .rxd(phy_rxd[4*n +: 4]),
         .clk_core, .rst_core(rst_core_rx[n]), .rx_hold(rx_hold[n]), .now_gray, .tail('0),
-        .restart_head('0), .core_ready, .ingest_en(reg_control[0]), .cfg,
+        .restart_head('0), .core_ready, .ingest_en(reg_control[0]), .cfg, .frame_max,
         .rec_valid(), .rec_ready(1'b0), .rec_data(),
         .rec_empty(rec_empty[n]), .alive_toggle(rx_alive_toggle[n]),
         .clk_sram, .rst_sram(rst_sram_rx[n]), .wr_valid(), .wr_ready(1'b0), .wr_data(),
@@ -286,7 +287,7 @@ module pallet_dedup_top
     .usb_clk(usb_clock), .rst_usb, .usb_d, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
     .phy_mdc, .phy_mdio, .flash_sck, .flash_cs_n, .flash_mosi, .flash_miso,
     .clk_core, .rst_por(rst_por_core), .reg_control, .reg_reset, .status,
-    .w_req, .w_value, .w_ack, .t_value, .pref, .cfg, .capture_target, .capture_phase, .capture_busy,
+    .w_req, .w_value, .w_ack, .t_value, .pref, .cfg, .frame_max, .capture_target, .capture_phase, .capture_busy,
     .dbg_rd, .dbg_wr, .dbg_loc, .dbg_wdata, .dbg_busy, .dbg_refused, .dbg_rdata,
     .rx_down, .tx_down(!lock_tx_sync), .snap_req_tgl, .clear_req_tgl,
     .rx_snap_ack_tgl, .rx_snap_counts, .tx_snap_ack_tgl, .tx_snap_counts,

@@ -101,7 +101,7 @@ module pd_fallback_top
     .usb_clk(usb_clock), .rst_usb, .usb_d, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
     .phy_mdc, .phy_mdio, .flash_sck, .flash_cs_n, .flash_mosi, .flash_miso,
     .clk_core, .rst_por(rst_por_core), .reg_control(), .reg_reset(), .status,
-    .w_req, .w_value(), .w_ack(w_req), .t_value(), .pref(), .cfg(), .capture_target, .capture_phase, .capture_busy,
+    .w_req, .w_value(), .w_ack(w_req), .t_value(), .pref(), .cfg(), .frame_max(), .capture_target, .capture_phase, .capture_busy,
     .dbg_rd(), .dbg_wr(), .dbg_loc(), .dbg_wdata(), .dbg_busy(1'b0), .dbg_refused(1'b0), .dbg_rdata('0),
     .rx_down('1), .tx_down(1'b1), .snap_req_tgl(), .clear_req_tgl(),
     .rx_snap_ack_tgl('0), .rx_snap_counts('0), .tx_snap_ack_tgl('0), .tx_snap_counts('0),
