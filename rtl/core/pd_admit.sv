@@ -41,7 +41,9 @@ module pd_admit
   localparam int Q_W = TIME_W + 2;               // quarter core cycles, modular
 
   // The backlog is kept as the virtual finish V = 4 t_ref + B, so that B - 4 (d - t_ref)
-  // is V - 4 d and one carry chain per test closes the per-port loop.
+  // is V - 4 d and one carry chain per test closes the per-port loop. V leads 4 d by at most
+  // 4 (T - L) + 3 (len + 20), 169,417 at T = 30,500 and a saturated len of 16,383, well inside
+  // the half range of Q_W bits that the sign tests need.
 
   // RECORD READ
   // The read and its handle are registered before they reach the record RAMs, and the RAM

@@ -29,8 +29,8 @@ module pd_records
   localparam int SOURCES = 4;
 
   typedef struct packed {
-    logic       held;
-    logic [7:0] words;
+    logic               held;
+    logic [WORDS_W-1:0] words;
   } hold_t;
 
   // CLEAR AFTER RESET
@@ -132,7 +132,7 @@ module pd_records
   hold_t               hold_q [NTAPS];             // RAM output registered in fabric
   hold_t               decided;
   logic                clear;
-  logic [7:0]          clear_words;
+  logic [WORDS_W-1:0]  clear_words;
 
   always_comb begin
     met_arrival = 1'b0;
@@ -197,17 +197,17 @@ module pd_records
   end
 
   for (genvar t = 0; t < NTAPS; t++) begin : g_tap
-    recinfo_t         info_mem [1 << REC_W];
-    hold_t            hold_mem [1 << REC_W];
-    record_t          data;
-    recinfo_t         info_out, info_reg;
-    hold_t            hold_out, hold_reg;
-    logic             hold_we, hold_re, reclaim_start, reclaim_read;
-    logic [1:0]       reclaim_pending;
-    logic [REC_W-1:0] hold_waddr, hold_raddr;
-    hold_t            hold_wdata;
-    logic [REC_W-1:0] next_rec, tail_rec, tail_next;
-    logic [15:0]      next_addr, tail_addr;
+    recinfo_t               info_mem [1 << REC_W];
+    hold_t                  hold_mem [1 << REC_W];
+    record_t                data;
+    recinfo_t               info_out, info_reg;
+    hold_t                  hold_out, hold_reg;
+    logic                   hold_we, hold_re, reclaim_start, reclaim_read;
+    logic [1:0]             reclaim_pending;
+    logic [REC_W-1:0]       hold_waddr, hold_raddr;
+    hold_t                  hold_wdata;
+    logic [REC_W-1:0]       next_rec, tail_rec, tail_next;
+    logic [RING_ADDR_W-1:0] next_addr, tail_addr;
 
     assign data            = arrive_data[t];
     assign arrive_block[t] = write_clear[t];
@@ -285,12 +285,12 @@ module pd_records
       end else begin
         if (arrive[t]) begin
           next_rec  <= data.rec + 1'b1;
-          next_addr <= data.addr + 16'(frame_words(data.len));
+          next_addr <= data.addr + RING_ADDR_W'(frame_words(data.len));
         end
         reclaim_pending <= {reclaim_pending[0], reclaim_read};
         if (reclaim_pending[1] && !hold_reg.held) begin
           tail_rec  <= tail_next;
-          tail_addr <= (tail_next == next_rec) ? next_addr : tail_addr + 16'(hold_reg.words);
+          tail_addr <= (tail_next == next_rec) ? next_addr : tail_addr + RING_ADDR_W'(hold_reg.words);
         end
       end
 

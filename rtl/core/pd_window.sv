@@ -27,7 +27,7 @@ module pd_window
     logic [AGE_W-1:0]   age;                  // cycles since c, saturating
   } segment_t;
 
-  // A segment older than 7 x 2^16 cycles has ended its longest ramp (4 x 92,828 cycles)
+  // A segment older than 7 x 2^16 cycles has ended its longest ramp (4 x 92,830 cycles)
   // and no pending lookup can precede c, so its window is flat and ts - c is not needed.
   function automatic logic settled(input logic [AGE_W-1:0] age);
     return age[AGE_W-1 -: 3] == 3'b111;
