@@ -25,7 +25,7 @@ module clocks_tb;
     .clk(clk_core), .rst(rst_por_core),
     .req_valid, .req_data, .rsp_valid, .rsp_ready, .rsp_data,
     .reg_control(), .reg_reset(), .status('0), .w_req(), .w_value(), .w_ack(1'b0), .t_value(),
-    .pref(), .cfg(), .capture_target, .capture_phase, .capture_busy,
+    .pref(), .cfg(), .frame_max(), .capture_target, .capture_phase, .capture_busy,
     .dbg_rd(), .dbg_wr(), .dbg_loc(), .dbg_wdata(), .dbg_busy(1'b0), .dbg_refused(1'b0), .dbg_rdata('0),
     .snap_start(), .snap_done(1'b0), .snap_flags('0), .stats_clear(), .cnt_index(), .cnt_word('0),
     .mdio_start(), .mdio_op(), .mdio_phy(), .mdio_reg(), .mdio_wdata(), .mdio_busy(1'b0), .mdio_rdata('0));

@@ -31,6 +31,7 @@ module host_tb
   logic [T_REG_W-1:0]    t_value;
   logic [14:0]           pref;
   digest_cfg_t           cfg;
+  logic [LEN_W-1:0]      frame_max;
   logic [2:0]            capture_target;
   logic [2:0]            capture_phase = 3'd2;
   logic                  capture_busy = 1'b1;
@@ -58,7 +59,7 @@ module host_tb
     .usb_clk, .rst_usb, .usb_d, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n,
     .usb_siwu_n, .phy_mdc, .phy_mdio, .flash_sck, .flash_cs_n, .flash_mosi, .flash_miso,
     .clk_core, .rst_por, .reg_control, .reg_reset, .status, .w_req, .w_value, .w_ack, .t_value,
-    .pref, .cfg, .capture_target, .capture_phase, .capture_busy, .dbg_rd, .dbg_wr, .dbg_loc, .dbg_wdata, .dbg_busy, .dbg_refused, .dbg_rdata,
+    .pref, .cfg, .frame_max, .capture_target, .capture_phase, .capture_busy, .dbg_rd, .dbg_wr, .dbg_loc, .dbg_wdata, .dbg_busy, .dbg_refused, .dbg_rdata,
     .rx_down, .tx_down, .snap_req_tgl, .clear_req_tgl, .rx_snap_ack_tgl, .rx_snap_counts,
     .tx_snap_ack_tgl, .tx_snap_counts, .core_snap_req, .core_cnt_clear, .core_snap_counts);
 

@@ -42,6 +42,7 @@ module rx_port_tb;
   pd_rx_port #(.IS_TAP(1'b1), .TAP(2)) dut (
     .rxc, .rx_ctl, .rxd,
     .clk_core, .rst_core, .rx_hold, .now_gray, .tail, .restart_head, .core_ready, .ingest_en, .cfg,
+    .frame_max(LEN_W'(1522)),
     .rec_valid, .rec_ready, .rec_data, .rec_empty, .alive_toggle,
     .clk_sram, .rst_sram, .wr_valid, .wr_ready, .wr_data,
     .snap_req_tgl, .clear_req_tgl, .snap_ack_tgl, .snap_counts);
@@ -49,6 +50,7 @@ module rx_port_tb;
   pd_rx_port #(.IS_TAP(1'b0), .TAP(4)) dut_tool (
     .rxc, .rx_ctl, .rxd,
     .clk_core, .rst_core, .rx_hold, .now_gray, .tail, .restart_head, .core_ready, .ingest_en, .cfg,
+    .frame_max(LEN_W'(1522)),
     .rec_valid(tool_rec_valid), .rec_ready(1'b1), .rec_data(tool_rec_data), .rec_empty(tool_rec_empty),
     .alive_toggle(tool_alive),
     .clk_sram, .rst_sram, .wr_valid(tool_wr_valid), .wr_ready(1'b1), .wr_data(tool_wr_data),
