@@ -7,9 +7,9 @@ CORE_DIR   := $(BUILD)/core
 CORE_SEEDS ?= 1 2
 CORE_OOC_LOGS := $(foreach v,A B,$(foreach s,$(CORE_SEEDS),$(CORE_DIR)/ooc-$(v)-$(s).log))
 
-# block RAMs: table 64, frame RAM 14, wheel 16, four per tap
-CORE_BRAMS_A := 110
-CORE_BRAMS_B := 114
+# block RAMs: table 64, frame RAM 14, wheel 16, six per tap (record RAM 4, held bits 2)
+CORE_BRAMS_A := 118
+CORE_BRAMS_B := 124
 
 UNIT_TARGETS += unit-core
 
