@@ -57,7 +57,7 @@ module pd_host
   input  logic [5:0]                  rx_snap_ack_tgl,   // rx domains
   input  logic [5:0][5*64-1:0]        rx_snap_counts,
   input  logic [5:0]                  tx_snap_ack_tgl,   // tx domain
-  input  logic [5:0][2*64-1:0]        tx_snap_counts,
+  input  logic [5:0][3*64-1:0]        tx_snap_counts,
   output logic                        core_snap_req,     // pulse
   output logic                        core_cnt_clear,    // pulse
   input  logic [96*64-1:0]            core_snap_counts

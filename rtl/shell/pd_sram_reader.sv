@@ -156,28 +156,31 @@ module pd_sram_reader
   // The word count and the bytes of the last word are frame_words() and the tail of the stored
   // length, with the cap at MAX_STORED tested beside the adder rather than before it, because
   // MAX_STORED is a whole number of words.
-  function automatic logic [7:0] stored_words(input logic [LEN_W-1:0] len);
+  function automatic logic [WORDS_W-1:0] stored_words(input logic [LEN_W-1:0] len);
     if (len == 0)
-      return 8'd1;
+      return WORDS_W'(1);
     else if (len > LEN_W'(MAX_STORED))
-      return 8'(MAX_WORDS);
+      return WORDS_W'(MAX_WORDS);
     else
-      return 8'((len + LEN_W'(7)) >> 3);
+      return WORDS_W'((len + LEN_W'(7)) >> 3);
   endfunction
 
   function automatic logic [3:0] tail_bytes(input logic [LEN_W-1:0] len);
     return (len > LEN_W'(MAX_STORED) || len[2:0] == 0) ? 4'd8 : {1'b0, len[2:0]};
   endfunction
 
-  desc_t       frame;
-  logic [7:0]  words, left;                          // words of the frame still to read after this one
-  logic [15:0] word_addr;
-  logic [3:0]  last_bytes;
-  logic [15:0] written_frame, written_seen, distance;
-  logic [3:0]  armed;
-  logic [10:0] room_needed;
-  logic        data_ready, room_ready, start_read;
-  logic        first_word, last_word, begin_read, reading, read_done;
+  localparam int BURST_W = $clog2(BURST_WORDS + 1);
+
+  desc_t              frame;
+  logic [WORDS_W-1:0] words, left;                   // words of the frame still to read after this one
+  logic [BURST_W-1:0] burst_size, burst_left;        // burst_left: words of the burst after this one
+  logic [15:0]        word_addr;
+  logic [3:0]         last_bytes;
+  logic [15:0]        written_frame, written_seen, distance;
+  logic [3:0]         armed;
+  logic [10:0]        room_needed;
+  logic               data_ready, room_ready, checking, start_read, next_burst;
+  logic               first_word, last_word, burst_last, begin_read, reading, read_done;
 
   always_comb begin
     written_frame = '0;
@@ -187,7 +190,12 @@ module pd_sram_reader
   end
 
   assign queue_ready = state == IDLE && !free_valid;
-  assign start_read  = !marker && !flush && armed[3] && data_ready && room_ready;
+
+  // A check runs while the frame waits to start and between its bursts. Its inputs settle in
+  // four cycles in CHECK and in three after a burst, once the burst's last grant is in pending.
+  assign checking   = state == CHECK || state == READ && !reading && !begin_read && !read_done;
+  assign start_read = state == CHECK && !marker && !flush && armed[3] && data_ready && room_ready;
+  assign next_burst = state == READ && !flush && !read_done && armed[2] && room_ready;
 
   assign read_req   = reading;
   assign read_addr  = {frame.tap, word_addr};
@@ -203,9 +211,12 @@ module pd_sram_reader
       marker       <= 1'b0;
       words        <= '0;
       left         <= '0;
+      burst_size   <= '0;
+      burst_left   <= '0;
       word_addr    <= '0;
       first_word   <= 1'b0;
       last_word    <= 1'b0;
+      burst_last   <= 1'b0;
       begin_read   <= 1'b0;
       reading      <= 1'b0;
       read_done    <= 1'b0;
@@ -223,34 +234,43 @@ module pd_sram_reader
       free_handle  <= '0;
     end else begin
       // An entry is stored when it is taken, also in a flush, and a marker is recognized a cycle
-      // later. A frame's sizes and its tap's pointer follow a cycle later, the distance a cycle
-      // after that and the two checks a cycle later again. Each check is pessimistic by at most
-      // three cycles.
+      // later. A frame's sizes and its tap's pointer follow a cycle later, the distance and the
+      // first burst a cycle after that and the two checks later again. Between bursts the next
+      // burst's size follows the count of words left. Each check is pessimistic by a few cycles.
       words        <= stored_words(frame.len);
       last_bytes   <= tail_bytes(frame.len);
       written_seen <= written_frame;
       distance     <= written_seen - frame.addr;
       data_ready   <= distance >= 16'(words) && !distance[15];
-      room_needed  <= {3'b0, words} + {1'b0, pending};
+      if (state == CHECK)
+        burst_size <= (words >= WORDS_W'(BURST_WORDS)) ? BURST_W'(BURST_WORDS) : BURST_W'(words);
+      else
+        burst_size <= (left >= WORDS_W'(BURST_WORDS - 1)) ? BURST_W'(BURST_WORDS) : BURST_W'(left + 1'b1);
+      room_needed  <= 11'(burst_size) + {1'b0, pending};
       room_ready   <= {1'b0, fw_space} >= room_needed;
-      armed        <= {armed[2:0], state == CHECK};
+      armed        <= (checking && !start_read && !next_burst) ? {armed[2:0], 1'b1} : '0;
 
       if (free_ack)
         free_valid <= 1'b0;
 
-      // Reads issue only after the whole frame's room was seen, so counting each read a cycle
-      // after it issues still keeps the next frame's check exact.
       granted <= read_grant;
       if (read_grant) begin
         left       <= left - 1'b1;
+        burst_left <= burst_left - 1'b1;
         word_addr  <= word_addr + 1'b1;
         first_word <= 1'b0;
-        last_word  <= left == 8'd1;
+        last_word  <= left == WORDS_W'(1);
+        burst_last <= burst_left == BURST_W'(1);
       end
-      // reading is the request itself, registered: from the cycle after the frame's checks
-      // passed to its last grant, and never in a flush or in the cycle a flush starts
-      begin_read <= state == CHECK && start_read;
-      reading    <= (begin_read || reading && !(read_grant && last_word)) && !flush && !caught_sram;
+      if (start_read || next_burst) begin
+        burst_left <= burst_size - 1'b1;
+        burst_last <= burst_size == BURST_W'(1);
+      end
+
+      // reading is the request itself, registered: from the cycle after a burst's checks passed
+      // to its last grant, and never in a flush or in the cycle a flush starts
+      begin_read <= start_read || next_burst;
+      reading    <= (begin_read || reading && !(read_grant && burst_last)) && !flush && !caught_sram;
       if (read_grant && last_word)
         read_done <= 1'b1;
       else if (state != READ)
@@ -283,11 +303,12 @@ module pd_sram_reader
             word_addr  <= frame.addr;
             left       <= words - 1'b1;
             first_word <= 1'b1;
-            last_word  <= words == 1;
+            last_word  <= words == WORDS_W'(1);
           end
 
         // A frame whose last read was issued is handed to the frame FIFO and never counts as
-        // flushed, even when the flush starts while its free waits.
+        // flushed, even when the flush starts while its free waits. A flush between two bursts,
+        // or inside one, frees the frame as flushed and its words still to come are dropped.
         READ:
           if ((flush || read_done) && !free_valid) begin
             free_valid   <= 1'b1;
@@ -302,7 +323,8 @@ module pd_sram_reader
     end
 
   // FRAMES LOST FROM THE FRAME FIFO
-  // A frame is owed to the wire from its unflushed free until the MAC has sent its last byte.
+  // A frame is owed to the wire from its unflushed free until the MAC has sent its last byte, or
+  // has dropped its EOF word after an underrun.
   // The flush ends only after the last free, nothing is sent between the reset and the end of
   // the flush, and every send from before the reset has crossed long before, so whatever is
   // still owed then was lost in the reset. The loss reaches the core as a Gray-coded count that
@@ -345,6 +367,14 @@ module pd_sram_reader
         lost_gray  <= 8'(bin2gray(TIME_W'(8'(lost_count + 1'b1))));
       end
     end
+
+`ifndef SYNTHESIS
+  // The MAC steps the sent count only after it has taken a frame's EOF word, also for a frame
+  // that underran, so no frame is sent before its free and the count owed never goes below zero.
+  always @(posedge clk_sram)
+    if (!rst_sram && !flush_done && {1'b0, owed} + 9'(handed) < {1'b0, sent_delta})
+      $error("pd_sram_reader: more frames sent than handed to the frame FIFO");
+`endif
 
   logic [7:0] lost_gray_core, lost_core, lost_taken;
 

@@ -28,7 +28,7 @@ module pd_stats #(
   // counters the variant cannot count are left unread
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [5:0][5*64-1:0]  rx_snap_counts,
-  input  logic [5:0][2*64-1:0]  tx_snap_counts,
+  input  logic [5:0][3*64-1:0]  tx_snap_counts,
   input  logic [96*64-1:0]      core_snap_counts
   /* verilator lint_on UNUSEDSIGNAL */
 );
@@ -123,7 +123,7 @@ module pd_stats #(
     return total;
   endfunction
 
-  localparam int COUNTERS = 136;
+  localparam int COUNTERS = 144;
   localparam int WORDS    = 2 * counters_before(COUNTERS);
   localparam int GROUPS   = (WORDS + 7) / 8;
   localparam int BANKS    = (GROUPS + 7) / 8;
@@ -149,14 +149,16 @@ module pd_stats #(
           copy <= rx_snap_counts[N][64*G +: 64];
 
       assign {words[K+1], words[K]} = copy;
-    end else if (G == 13 || G == 14) begin : g_tx
+    end else if (G == 13 || G == 14 || G == 17) begin : g_tx
+      localparam int C = (G == 17) ? 2 : G - 13;   // TX_FRAMES, TX_BYTES, TX_UNDERRUN
+
       logic [63:0] copy;
 
       always_ff @(posedge clk or posedge rst)
         if (rst)
           copy <= '0;
         else if (take && tx_acked)
-          copy <= tx_snap_counts[N][64*(G-13) +: 64];
+          copy <= tx_snap_counts[N][64*C +: 64];
 
       assign {words[K+1], words[K]} = copy;
     end else begin : g_core

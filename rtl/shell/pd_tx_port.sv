@@ -25,17 +25,17 @@ module pd_tx_port
   input  logic [63:0]            fw_data,
   output logic [9:0]             fw_space,          // free entries, sram domain
 
-  // STATISTICS: TX_FRAMES, TX_BYTES
+  // STATISTICS: TX_FRAMES, TX_BYTES, TX_UNDERRUN
   input  logic                   clk_core,
   input  logic                   snap_req_tgl,
   input  logic                   clear_req_tgl,
   output logic                   snap_ack_tgl,
-  output logic [2*64-1:0]        snap_counts
+  output logic [3*64-1:0]        snap_counts
 );
   localparam int FIFO_DEPTH_LOG2 = 9;
   localparam int FRAME_COUNT_W   = FIFO_DEPTH_LOG2 + 1;
 
-  logic             tx_en, sent;
+  logic             tx_en, tx_er, sent, underrun;
   logic [7:0]       tx_data;
   logic [LEN_W-1:0] sent_len;
 
@@ -84,21 +84,31 @@ module pd_tx_port
       else
         fw_space <= 10'((1 << FIFO_DEPTH_LOG2) - fw_count);
 
+    // FRAMES STARTABLE, sram side
+    // A frame counts once its START_WORDS-th word, or the EOF word of a shorter frame, is
+    // written. It is counted a cycle after that write, so the count never reaches the tx
+    // domain ahead of the write pointer.
+    localparam int POSITION_W = $clog2(START_WORDS + 1);
 
-    // FRAMES WRITTEN, sram side
-    // Counted a cycle after the EOF word is written, so the frame count never
-    // reaches the tx domain ahead of the write pointer.
-    logic                     eof_written;
+    logic                     start_written;
+    logic [POSITION_W-1:0]    position, word_index;   // words of the frame written before this one
     logic [FRAME_COUNT_W-1:0] written, written_gray;
+
+    assign word_index = fw_in_sof ? '0 : position;
 
     always_ff @(posedge clk_sram or posedge rst_sram)
       if (rst_sram) begin
-        eof_written  <= 1'b0;
-        written      <= '0;
-        written_gray <= '0;
+        position      <= '0;
+        start_written <= 1'b0;
+        written       <= '0;
+        written_gray  <= '0;
       end else begin
-        eof_written <= fw_in_valid && fw_ready && fw_in_eof;
-        if (eof_written) begin
+        start_written <= fw_in_valid && fw_ready
+                         && (word_index == POSITION_W'(START_WORDS - 1)
+                             || fw_in_eof && word_index < POSITION_W'(START_WORDS - 1));
+        if (fw_in_valid && fw_ready && word_index != POSITION_W'(START_WORDS))
+          position <= word_index + 1'b1;
+        if (start_written) begin
           written      <= written + 1'b1;
           written_gray <= FRAME_COUNT_W'(bin2gray(TIME_W'(FRAME_COUNT_W'(written + 1'b1))));
         end
@@ -126,25 +136,27 @@ module pd_tx_port
       .frame_ready(written_gray_tx != taken_gray),
       .word_valid, .word_eof(word.eof), .word_bytes(word.bytes), .word_data(word.data),
       .word_ready, .frame_taken,
-      .tx_en, .tx_data, .sent, .sent_len);
+      .tx_en, .tx_er, .tx_data, .sent, .sent_len, .underrun);
   end else begin : g_idle
     assign fw_space = '0;
     assign tx_en    = 1'b0;
+    assign tx_er    = 1'b0;
     assign tx_data  = '0;
     assign sent     = 1'b0;
     assign sent_len = '0;
+    assign underrun = 1'b0;
   end
 
   // RGMII
-  pd_rgmii_tx u_rgmii (.clk(clk_tx), .clk90(clk_tx90), .tx_en, .tx_data, .txc, .tx_ctl, .txd);
+  pd_rgmii_tx u_rgmii (.clk(clk_tx), .clk90(clk_tx90), .tx_en, .tx_er, .tx_data, .txc, .tx_ctl, .txd);
 
   // FRAMES SENT
-  // Counted on the pulse that counts TX_FRAMES and never reset, so that after a transmit reset
-  // the reader can tell which frames it handed to the FIFO never left.
+  // Counted on the pulses that count TX_FRAMES and TX_UNDERRUN and never reset, so that after a
+  // transmit reset the reader can tell which frames it handed to the FIFO never left.
   logic [7:0] sent_count = '0, sent_code = '0;
 
   always_ff @(posedge clk_tx)
-    if (sent) begin
+    if (sent || underrun) begin
       sent_count <= sent_count + 1'b1;
       sent_code  <= 8'(bin2gray(TIME_W'(8'(sent_count + 1'b1))));
     end
@@ -152,9 +164,9 @@ module pd_tx_port
   assign sent_gray = sent_code;
 
   // STATISTICS
-  pd_rx_stats #(.COUNTERS(2), .STEP_W(LEN_W)) u_stats (
+  pd_rx_stats #(.COUNTERS(3), .STEP_W(LEN_W)) u_stats (
     .clk(clk_tx),
-    .add({sent, sent}),
-    .step({sent_len, LEN_W'(1)}),
+    .add({underrun, sent, sent}),
+    .step({LEN_W'(1), sent_len, LEN_W'(1)}),
     .snap_req_tgl, .clear_req_tgl, .snap_ack_tgl, .snap_counts);
 endmodule

@@ -222,7 +222,7 @@ module pallet_dedup_top
 
   // TRANSMIT PORTS
   logic [5:0]            tx_snap_ack_tgl;
-  logic [5:0][2*64-1:0]  tx_snap_counts;
+  logic [5:0][3*64-1:0]  tx_snap_counts;
 
   for (genvar n = 0; n < 6; n++) begin : g_tx
     if (n >= NTAPS) begin : g_tool

@@ -44,7 +44,7 @@ module host_tb
   logic                  snap_req_tgl, clear_req_tgl, core_snap_req, core_cnt_clear;
   wire  [5:0]            rx_snap_ack_tgl, tx_snap_ack_tgl;
   wire  [6*320-1:0]      rx_snap_counts;
-  wire  [6*128-1:0]      tx_snap_counts;
+  wire  [6*192-1:0]      tx_snap_counts;
   wire  [96*64-1:0]      core_snap_counts;
 
   pullup (phy_mdio);
@@ -151,7 +151,7 @@ module host_tb
         end
       end
 
-    assign tx_snap_counts[128*n +: 128] = {shadow[1], shadow[0]};
+    assign tx_snap_counts[192*n +: 192] = {64'd0, shadow[1], shadow[0]};
     assign tx_snap_ack_tgl[n] = ack;
   end
 
@@ -201,7 +201,7 @@ module host_tb
     if (g < 5)
       return rx_snap_counts[320*n + 64*g +: 64];
     if (g == 13 || g == 14)
-      return tx_snap_counts[128*n + 64*(g-13) +: 64];
+      return tx_snap_counts[192*n + 64*(g-13) +: 64];
     return core_snap_counts[64*(i-40) +: 64];
   endfunction
 
@@ -674,7 +674,7 @@ module host_tb
     // together and every tx COUNTER keeps the last snapshot, though both copies change.
     for (int n = 0; n < 6; n++) begin
       read_counter(8 * 13 + n, tx_before[n]);
-      tx_copy_before[n] = tx_snap_counts[128*n +: 64];
+      tx_copy_before[n] = tx_snap_counts[192*n +: 64];
     end
     fork
       begin
@@ -685,8 +685,8 @@ module host_tb
     snapshot(flags);
     check(flags == 7'h58, $sformatf("snapshot flags %h with tx lost between acknowledgements", flags));
     #200;
-    check(tx_snap_ack_tgl[5] == tx_snap_ack_tgl[4] && tx_snap_counts[128*5 +: 64] != tx_copy_before[5]
-          && tx_snap_counts[128*4 +: 64] != tx_copy_before[4], "tx ports 4 and 5 copied");
+    check(tx_snap_ack_tgl[5] == tx_snap_ack_tgl[4] && tx_snap_counts[192*5 +: 64] != tx_copy_before[5]
+          && tx_snap_counts[192*4 +: 64] != tx_copy_before[4], "tx ports 4 and 5 copied");
     for (int n = 0; n < 6; n++) begin
       read_counter(8 * 13 + n, fresh);
       check(fresh === tx_before[n], $sformatf("skipped TX_FRAMES[%0d] kept at %h, read %h", n, tx_before[n], fresh));

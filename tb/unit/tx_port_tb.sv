@@ -25,7 +25,7 @@ module tx_port_tb;
   logic [63:0]  fw_data = '0;
   logic [9:0]   fw_space, idle_fw_space;
   logic         snap_req_tgl = 1'b0, clear_req_tgl = 1'b0, snap_ack_tgl, idle_snap_ack_tgl;
-  logic [127:0] snap_counts, idle_snap_counts;
+  logic [191:0] snap_counts, idle_snap_counts;
   logic         idle_txc, idle_tx_ctl;
   logic [3:0]   idle_txd;
   logic [7:0]   sent_gray, idle_sent_gray;
