@@ -191,8 +191,8 @@ module pd_sram_reader
 
   assign queue_ready = state == IDLE && !free_valid;
 
-  // A check runs while the frame waits to start and between its bursts. Its inputs settle in
-  // four cycles in CHECK and in three after a burst, once the burst's last grant is in pending.
+  // A check runs while a frame waits to start and between its bursts. It is valid four cycles
+  // into CHECK, and three cycles after a burst's last grant, once that grant is in pending.
   assign checking   = state == CHECK || state == READ && !reading && !begin_read && !read_done;
   assign start_read = state == CHECK && !marker && !flush && armed[3] && data_ready && room_ready;
   assign next_burst = state == READ && !flush && !read_done && armed[2] && room_ready;
