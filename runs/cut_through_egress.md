@@ -12,6 +12,7 @@ The receive MAC of 32f4c2f does not elaborate, because it still names `MAX_FRAME
 | `sram_tb` with frames up to 9,600 bytes (a local copy, lengths changed only) | 8 passed, 0 failed in Icarus |
 | `make rxtx-test` | stops at `rxtx-lint` on `pd_mac_rx` (`MAX_FRAME`), as on 32f4c2f |
 | `tx_port_tb` alone, Icarus and Verilator | 0 passed, 1 failed, 20 errors in each |
+| `host-iverilog-A`, `host-iverilog-B` | 10 checks failed in each, the same 10 as on 32f4c2f (`WINDOW` and `TICK` reset values and clamps) |
 
 Every error of `tx_port_tb` comes from the new behaviour, and the testbench has not yet been rewritten for it:
 
@@ -37,7 +38,7 @@ The reader checks in simulation that the count owed never falls below zero. With
 | `pd_sram`, B | clk_sram | 200 | 216.54 | 221.34 |
 | `pd_sram`, B | clk_core | 125 | 145.20 | 146.26 |
 
-The transmit port grows from 494 to 678 LUTs and from 712 to 883 flip-flops. Its worst tx path is still the frame FIFO's RAM output into the MAC's staging register (4.26 ns clock to output and 0.89 ns of route), not the running CRC. On seeds 2, 3 and 4 the transmit port reaches 172.44, 186.15 and 165.37 MHz on clk_tx, so seed 4 misses by 0.63 MHz on that same route (1.78 ns). The RAM output register of `pd_async_fifo` (`OUT_REG`) would take the route off the path, but the out-of-context flow reads the port without `SYNTHESIS` and would not show the gain, so we left it for the full-device runs. The missed seed 1 of A before the change was on the reader's state (1.40 ns of logic, 2.40 ns of route), and the spread between seeds is larger than the change.
+The transmit port grows from 494 to 678 LUTs and from 712 to 883 flip-flops. Its worst tx path is still the frame FIFO's RAM output into the MAC's staging register (4.26 ns clock to output and 0.89 ns of route), not the running CRC. On seeds 2, 3 and 4 the transmit port reaches 172.44, 186.15 and 165.37 MHz on clk_tx, so seed 4 misses by 0.63 MHz on that same route (1.78 ns). We tried the RAM output register of `pd_async_fifo` (`OUT_REG`) on the frame FIFO. The out-of-context flow reads the port without `SYNTHESIS`, so the register is built in the fabric, and the MAC's read enable then reaches its 70 clock enables through the FIFO's load logic (1.29 ns of logic and 4.94 ns of route on seed 1). That form reached 160.41, 167.84, 165.29 and 178.41 MHz on seeds 1 to 4, so the change was not kept. The route from the RAM to the staging register is left for the full-device runs, where the tx clock runs at 125 MHz. The SRAM unit meets both clocks on seeds 2 to 4 in both variants after the change, with clk_sram at 213.77, 222.67 and 210.44 MHz in A and 222.97, 217.96 and 200.84 MHz in B. The missed seed 1 of A before the change was on the reader's state (1.40 ns of logic, 2.40 ns of route), and the spread between seeds is larger than the change.
 
 ## Synthesis
 
