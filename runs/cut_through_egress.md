@@ -51,14 +51,13 @@ The transmit port grows from 494 to 678 LUTs and from 712 to 883 flip-flops. Its
 
 The fallback image synthesizes (3,182 LUT4). `make pack-A` and `make pack-B` pass the I/O register check. `make lint` gives no warning that 32f4c2f does not also give.
 
-## Not checked
+## Top-level cases
 
-- The top-level cases cannot pass at 32f4c2f. The packer still counts stored words in 8 bits and stops at 176 (1,199 mod 256), and its word FIFO rule subtracts 1,201 from 512. With those two lines also patched in both copies, six A cases (`a_oversubscribed`, `a_tx_reset`, `murphi_a_tx_reset_pulse`, `a_core_reset_egress`, `a_snapshot_tx_unlock`, `a_idle_gap`) fail with the same checker messages before and after the change, and no PHY, bridge, SRAM or TX_ER error. The frames leave about 109 core cycles earlier after the change. The failures themselves (due times one cycle late, outcomes that differ from the model, a nonzero `DOUBLE_FREE`) are the same before and after it.
-- No committed case plants an underrun, and the full device was not placed and routed.
+The top-level cases cannot pass at 32f4c2f. The packer still counts stored words in 8 bits and stops at 176 (1,199 mod 256), and its word FIFO rule subtracts 1,201 from 512. With those two lines also patched in both copies, six A cases (`a_oversubscribed`, `a_tx_reset`, `murphi_a_tx_reset_pulse`, `a_core_reset_egress`, `a_snapshot_tx_unlock`, `a_idle_gap`) fail with the same checker messages before and after the change, and with no PHY, bridge, SRAM or TX_ER error. The frames leave about 109 core cycles earlier after the change. The failures themselves (due times one cycle late, outcomes that differ from the model, a nonzero `DOUBLE_FREE`) are the same before and after it.
 
-## Planted underrun at the top level
+### Planted underrun
 
-On the patched copy, `a_oversubscribed` in A was run with a local addition to `tb_top` that forces `dut.u_sram.read_open` low for 15 us, starting 24 sram cycles after reader 0 is granted the first word of a frame of more than 100 words. While it is forced the arbiter grants no read, and because a write is granted only when no reader requests, the taps' writes wait as well.
+On the patched copy of the change, `a_oversubscribed` in A was run with a local addition to `tb_top` that forces `dut.u_sram.read_open` low for 15 us, starting 24 sram cycles after reader 0 is granted the first word of a frame of more than 100 words. While it is forced the arbiter grants no read, and because a write is granted only when no reader requests, the taps' writes wait as well.
 
 | Event | Time (ns) |
 |---|---|
@@ -67,4 +66,9 @@ On the patched copy, `a_oversubscribed` in A was run with a local addition to `t
 | read grants resumed | 1,178,816.6 |
 | `u_tx.underrun` on PHY 4 (EOF word dropped) | 1,180,420 |
 
-The frame left as 164 bytes, 160 of the 1,518-byte frame and then the bitwise inverse of the CRC-32 of those 160 bytes (checked with `zlib.crc32` on the trace), with TX_ER on the last 4. The testbench's PHY model reported exactly two errors for it (TX_ER in a frame, and the bad FCS). The other 136 frames of the run, 95 of them after the underrun, had good FCS, the reader never reported more frames sent than handed, and `TX_FRAMES` and `TX_BYTES` of PHY 4 were 88 and 10,588 against 89 and 12,106 in the same run with a 3 us stall that did not underrun. The testbench does not read counter group 17, so `TX_UNDERRUN` was seen only in the transmit port run above.
+The frame left as 164 bytes, 160 of the 1,518-byte frame and then the bitwise inverse of the CRC-32 of those 160 bytes (checked with `zlib.crc32` on the trace), with TX_ER on the last 4. The testbench's PHY model reported exactly two errors for it (TX_ER in a frame, and the bad FCS). The other 136 frames of the run, 95 of them after the underrun, had good FCS, the reader never reported more frames sent than handed, and `TX_FRAMES` and `TX_BYTES` of PHY 4 were 88 and 10,588 against 89 and 12,106 in a run with a 3 us stall from the same point, which did not underrun. The testbench does not read counter group 17, so `TX_UNDERRUN` was seen only in the transmit port run above.
+
+## Not checked
+
+- No committed case plants an underrun, and no B case ran with the packer patched.
+- The full device was not placed and routed.
