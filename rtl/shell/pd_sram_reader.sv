@@ -360,12 +360,6 @@ module pd_sram_reader
     end else begin
       sent_delta <= sent_now - sent_seen;
       owed       <= flush_done ? '0 : owed + 8'(handed) - sent_delta;
-`ifndef SYNTHESIS
-      // The MAC steps the sent count only once it has taken a frame's EOF word, also after an
-      // underrun, so no frame is sent before its free and the count owed never goes below zero.
-      if (!flush_done && {1'b0, owed} + 9'(handed) < {1'b0, sent_delta})
-        $error("pd_sram_reader: more frames sent than handed to the frame FIFO");
-`endif
       if (flush_done)
         lost_target <= lost_target + owed;
       if (lost_count != lost_target) begin
@@ -373,6 +367,14 @@ module pd_sram_reader
         lost_gray  <= 8'(bin2gray(TIME_W'(8'(lost_count + 1'b1))));
       end
     end
+
+`ifndef SYNTHESIS
+  // The MAC steps the sent count only once it has taken a frame's EOF word, also after an
+  // underrun, so no frame is sent before its free and the count owed never goes below zero.
+  always @(posedge clk_sram or posedge rst_sram)
+    if (!rst_sram && !flush_done && {1'b0, owed} + 9'(handed) < {1'b0, sent_delta})
+      $error("pd_sram_reader: more frames sent than handed to the frame FIFO");
+`endif
 
   logic [7:0] lost_gray_core, lost_core, lost_taken;
 
