@@ -6,7 +6,7 @@ The receive MAC of 32f4c2f does not elaborate, because it still names `MAX_FRAME
 
 ## Unit testbenches
 
-| Target | Result on 8d1a36d |
+| Target | Result on d80ccd5 |
 |---|---|
 | `make unit-sram` | 8 passed, 0 failed in Icarus and in Verilator |
 | `sram_tb` with frames up to 9,600 bytes (a local copy, lengths changed only) | 8 passed, 0 failed in Icarus |
@@ -23,11 +23,13 @@ Every error of `tx_port_tb` comes from the new behaviour, and the testbench has 
 
 A local testbench fed the transmit port with stalls and checked the wire bytes in Python. Two frames underran (after 160 of 600 bytes and 320 of 1,000), each ended with exactly the bitwise inverse of `zlib.crc32` of the prefix under TX_ER, and 11 frames of 64 to 9,600 bytes, including a 9,600-byte frame with a 2,000-cycle stall at word 600, left whole. The counters read 11 frames, 20,347 bytes and 2 underruns, and `sent_gray` stepped 13 times.
 
+In the run with frames up to 9,600 bytes, reader 0 left between 5 and 77 sram cycles without a grant between two bursts of one frame (1,069 bursts). Five is the least that the reader allows, because the next burst's room check waits until the last grant of the burst is in the pending count.
+
 The reader checks in simulation that the count owed never falls below zero. With `handed` tied low in a copy of the reader, `sram_tb` prints the error 5 times and fails.
 
 ## Out-of-context timing
 
-`make rxtx-ooc` stops on the receive port, so the transmit port's netlist was made with its own target and placed with the same command. `make ooc-sram` ran as is. Post-route figures, seed 1:
+The netlists were made from d1543b1, and the later commits change only simulation checks and comments. `make rxtx-ooc` stops on the receive port, so the transmit port's netlist was made with its own target and placed with the same command. `make ooc-sram` ran as is. Post-route figures, seed 1:
 
 | Unit | Clock | Target | Before (32f4c2f) | After |
 |---|---|---|---|---|
