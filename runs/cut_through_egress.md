@@ -44,6 +44,8 @@ The transmit port grows from 494 to 678 LUTs and from 712 to 883 flip-flops. Its
 
 ## Synthesis
 
+After is the RTL of f62a9ec, which differs from the last commit only in simulation checks and comments.
+
 | Image | LUT4 | CCU2C | Flip-flops | DP16KD |
 |---|---|---|---|---|
 | A, before | 23,566 | 3,828 | 30,745 | 136 |
