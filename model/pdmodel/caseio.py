@@ -1,5 +1,6 @@
 from typing import NamedTuple
 
+from . import regs
 from .digest import fcs_ok
 
 BYTE_NS = 8.0
@@ -133,10 +134,9 @@ def place_frames(case, starts):
     return placed
 
 
-def frame_status(data, error):
+def frame_status(data, error, frame_max=regs.FRAME_MAX_DEFAULT):
     """(len_ok, fcs_ok) as the receive MAC judges them."""
-    length = len(data)
-    len_ok = 64 <= length <= 1522
+    len_ok = regs.length_ok(len(data), frame_max)
     return len_ok, len_ok and not error and fcs_ok(data)
 
 

@@ -131,12 +131,12 @@ def pair_frames(case, trace, taps, config, report):
         for rec in lines:
             found = None
             for k in range(position, len(stimuli)):
-                if min(len(stimuli[k].data), 2047) == rec.len and rec.digest in allowed(k):
+                if regs.length_field(len(stimuli[k].data)) == rec.len and rec.digest in allowed(k):
                     found = k
                     break
             if found is None:
                 for k in range(position, len(stimuli)):
-                    if min(len(stimuli[k].data), 2047) == rec.len:
+                    if regs.length_field(len(stimuli[k].data)) == rec.len:
                         found = k
                         break
             if found is None:
@@ -251,7 +251,7 @@ def epoch_of(epochs, cyc):
 
 
 def wire_cycles(data):
-    return (3 * (min(len(data), 2047) + 20) + 3) // 4
+    return (regs.wire_units(len(data)) + 3) // 4
 
 
 class Released:
@@ -275,7 +275,7 @@ def _release_counts(release, data):
         counts[regs.ADMITTED + phy] = 1
     if release.outcome == "ADMITTED":
         counts[regs.TX_FRAMES + phy] = 1
-        counts[regs.TX_BYTES + phy] = min(len(data), 2047)
+        counts[regs.TX_BYTES + phy] = regs.length_field(len(data))
     elif release.outcome in ("FLUSHED", "TX_RESET_DROP"):
         counts[regs.TX_RESET_DROP + phy] = 1
         if release.outcome == "TX_RESET_DROP":
@@ -286,7 +286,7 @@ def _release_counts(release, data):
 
 
 def _rx_counts(frame):
-    counts = {regs.RX_FRAMES + frame.tap: 1, regs.RX_BYTES + frame.tap: min(len(frame.data), 2047)}
+    counts = {regs.RX_FRAMES + frame.tap: 1, regs.RX_BYTES + frame.tap: regs.length_field(len(frame.data))}
     len_ok, fcs_good = frame_status(frame.data, frame.rx_err)
     if not len_ok:
         counts[regs.RX_LEN_ERR + frame.tap] = 1
@@ -516,7 +516,7 @@ def compare_offers(phy, port, offers, frees, txs, tx_resets, holds, handles, fra
         regs.TX_RESET_DROP + phy: (sum(1 for adm, _ in offers if adm.outcome == "H") + len(flushed) + frame_fifo
                                    + engine_lost),
         regs.TX_FRAMES + phy: len(sent),
-        regs.TX_BYTES + phy: sum(min(len(frame_data[r.frame]), 2047) for r in sent),
+        regs.TX_BYTES + phy: sum(regs.length_field(len(frame_data[r.frame])) for r in sent),
         regs.TX_HELD + phy: sum(1 for adm, _ in offers if adm.outcome == "H"),
     }
     # offers just before an engine reset may lose their counter events with it
@@ -691,7 +691,7 @@ def check(case_path, trace_path, variant, out=sys.stdout):
     for stimulus in unpaired:
         len_ok, fcs_good = frame_status(stimulus.data, stimulus.error)
         phy = stimulus.phy
-        extra = {regs.RX_FRAMES + phy: 1, regs.RX_BYTES + phy: min(len(stimulus.data), 2047),
+        extra = {regs.RX_FRAMES + phy: 1, regs.RX_BYTES + phy: regs.length_field(len(stimulus.data)),
                  regs.RX_SOF_DROP + phy: 1}
         if not len_ok:
             extra[regs.RX_LEN_ERR + phy] = 1

@@ -1,6 +1,8 @@
 import sys
 import zlib
 
+from .regs import LEN_MAX
+
 CRC64_POLY = 0xC96C5795D7870F42
 MASK64 = (1 << 64) - 1
 
@@ -16,6 +18,7 @@ EXCLUDE_IPV4_ID = 1 << 4
 EXCLUDE_BITS = 0x1F
 
 TAG_TYPES = (0x8100, 0x88A8)
+TPID_INNER = 0x8100
 
 
 def _crc64_table():
@@ -63,7 +66,8 @@ def fcs_ok(data):
 
 
 def layer3(data, n):
-    """L3 offset and kind ("ipv4", "ipv6" or None) from the first n bytes."""
+    """L3 offset and kind ("ipv4", "ipv6" or None) from the first n bytes, behind up to two
+    tags: an outer 0x8100 or 0x88A8 and an inner 0x8100."""
     if n < 14:
         return 14, None
     ethertype = (data[12] << 8) | data[13]
@@ -73,6 +77,11 @@ def layer3(data, n):
         if n < 18:
             return l3, None
         ethertype = (data[16] << 8) | data[17]
+        if ethertype == TPID_INNER:
+            l3 = 22
+            if n < 22:
+                return l3, None
+            ethertype = (data[20] << 8) | data[21]
     if ethertype == 0x0800 and l3 < n and data[l3] >> 4 == 4:
         return l3, "ipv4"
     if ethertype == 0x86DD:
@@ -121,10 +130,10 @@ def fed_bytes(data, mask=DEFAULT_MASK, exclude=DEFAULT_EXCLUDE):
         kept += data[begin:offset]
         begin = offset + 1
     kept += data[begin:n]
-    # the length term comes from the saturating 11-bit length field, as in the parser
+    # length term from the saturating 14-bit len
     removed = 8 if outer_tag(data, exclude) else 4
-    term = max(0, min(len(data), 2047) - removed)
-    return bytes(kept) + bytes((term & 0xFF, (term >> 8) & 0xFF))
+    term = max(0, min(len(data), LEN_MAX) - removed)
+    return bytes(kept) + bytes((term & 0xFF, term >> 8))
 
 
 def digest(data, seed=DEFAULT_SEED, mask=DEFAULT_MASK, exclude=DEFAULT_EXCLUDE):

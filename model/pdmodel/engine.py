@@ -10,7 +10,6 @@ WAYS = 4
 BUCKETS = 1024
 TAPS = 5
 WHEEL_SLOTS = 8192
-MAX_LEN_FIELD = 2047
 SWEEP_CYCLES = 2048
 CYCLES_PER_MS = 93750
 
@@ -72,13 +71,19 @@ class Result:
 
 
 class Registers:
-    """Register values over core time, each write taking effect at its cycle."""
+    """Register values over core time, each write taking effect at its cycle. A FRAME_MAX write
+    is refused while the CONTROL value in force has INGEST_EN set."""
 
     def __init__(self, writes):
         self.history = {}
         self.clears = []
         self.tx_resets = {}
+        control = regs.RESET_VALUES[regs.CONTROL]
         for write in sorted(writes, key=lambda w: w.cycle):
+            if regs.refused(write.addr, control):
+                continue
+            if write.addr == regs.CONTROL:
+                control = regs.stored_value(regs.CONTROL, write.value)
             if write.addr == regs.CONTROL and write.value & regs.CONTROL_STATS_CLEAR:
                 self.clears.append(write.cycle)
             if write.addr == regs.RESET:
@@ -122,7 +127,7 @@ class Window:
         self.segments = []
         written = sorted((w for w in writes if w.addr == regs.WINDOW), key=lambda w: w.cycle)
         events = [(w.cycle, 1, w) for w in written] + [(cycle, 0, None) for cycle in loads]
-        value = regs.W_MAX
+        value = regs.W_DEFAULT
         for cycle, _, write in sorted(events, key=lambda e: (e[0], e[1])):
             if write is None:
                 start = value
@@ -135,7 +140,7 @@ class Window:
     def __call__(self, t):
         k = bisect_right(self.starts, t)
         if not k:
-            return regs.W_MAX
+            return regs.W_DEFAULT
         cycle, start, new = self.segments[k - 1]
         if new >= start:
             return new
@@ -202,8 +207,9 @@ class Engine:
         self.tools = regs.variant_tools(variant)
 
     def run(self, frames, reg_writes=(), tx_hold=(), digests=None, tools=None, core_resets=(), stop=None,
-            resumed=None):
-        """Replay frames; digests and tools, when given, override the parser per frame.
+            resumed=None, limits=None):
+        """Replay frames; digests and tools, when given, override the parser per frame, and limits
+        the FRAME_MAX that judges each frame.
 
         resumed is the cycle at which the engine left its last reset before the frames, when the
         writes go back further than that.
@@ -233,11 +239,11 @@ class Engine:
             for frame in frames:
                 if reset - regs.D_CYCLES - 40 <= frame.ts < reset + SWEEP_CYCLES:
                     raise ValueError("frame at %d too close to the core reset at %d" % (frame.ts, reset))
-        return _Run(self, frames, registers, window, holds, digests, tools, resets, stop).result
+        return _Run(self, frames, registers, window, holds, digests, tools, resets, stop, limits).result
 
 
 class _Run:
-    def __init__(self, engine, frames, registers, window, holds, digests, tools, resets, stop):
+    def __init__(self, engine, frames, registers, window, holds, digests, tools, resets, stop, limits):
         self.variant = engine.variant
         self.audit = engine.audit
         self.rule = engine.rule
@@ -250,6 +256,7 @@ class _Run:
         self.holds = holds
         self.override_digests = digests
         self.override_tools = tools
+        self.override_limits = limits
 
         self.counts = [0] * regs.NUM_COUNTERS
         self.clears = deque(registers.clears)
@@ -416,9 +423,14 @@ class _Run:
         length = len(frame.data)
         count = self.count
 
+        if self.override_limits is not None and self.override_limits[i] is not None:
+            frame_max = self.override_limits[i]
+        else:
+            frame_max = self.registers.at(regs.FRAME_MAX, time)
+
         count(time, regs.RX_FRAMES + tap)
-        count(time, regs.RX_BYTES + tap, min(length, MAX_LEN_FIELD))
-        if length < 64 or length > 1522:
+        count(time, regs.RX_BYTES + tap, regs.length_field(length))
+        if not regs.length_ok(length, frame_max):
             count(time, regs.RX_LEN_ERR + tap)
             reason = "RX_LEN_ERR"
         elif frame.rx_err or not fcs_ok(frame.data):
@@ -708,7 +720,7 @@ class _Run:
             self.operation([], due)
             handle = slot.handle
         data = self.frames[handle].data
-        length = min(len(data), MAX_LEN_FIELD)
+        length = regs.length_field(len(data))
         tick = self.registers.at(regs.TICK, due)
         deadline = due + tick
 
@@ -727,7 +739,7 @@ class _Run:
             self.drops.append((handle, "TX_RESET_DROP"))
         elif backlog + 4 * regs.L_CYCLES <= 4 * tick:
             start_q = 4 * due + backlog
-            backlog += 3 * (length + 20)
+            backlog += regs.wire_units(length)
             count(due, regs.ADMITTED + phy)
             if self.hold_starts_in(phy, due, start_q // 4):
                 outcome = "FLUSHED"

@@ -231,7 +231,7 @@ def min_max(b, rng):
         b.packet(t, b.taps[p % len(b.taps)], packet)
         b.packet(t + 4_000, b.taps[(p + 1) % len(b.taps)], packet.routed())
         t += 20_000
-    for length in (60, 63, 1523, 1528, 1530, 2100):
+    for length in (60, 63, 9601, 9608, 9700, 16400):
         b.comment(t, "length error, %d bytes" % length)
         packet = random_packet(rng, length=length)
         b.packet(t, b.taps[length % len(b.taps)], packet)
@@ -543,7 +543,7 @@ def snapshot_stop(b, rng):
 def tap_counts(b, phy, before):
     """RX_FRAMES and RX_BYTES of a PHY for the frames placed so far that end before a time."""
     frames = [text.split() for _, _, text in b.events if text.startswith("F ")]
-    lengths = [min(len(fields[4]) // 2, 2047) for fields in frames
+    lengths = [regs.length_field(len(fields[4]) // 2) for fields in frames
                if int(fields[2]) == phy and int(fields[1]) + wire_ns(len(fields[4]) // 2) < before]
     return len(lengths), sum(lengths)
 
@@ -1191,8 +1191,8 @@ def max_tick(b, rng):
     if b.variant == "A":
         b.write(100_500, regs.CONTROL, regs.CONTROL_INGEST_EN)
 
-    # A backlog of 4 (T - L) quarter cycles is 513 minimum frames. Taps that deliver n frames
-    # for every one sent fill it in 513 / (n - 1) rows, 128 in B and 171 in A.
+    # A backlog of 4 (T - L) quarter cycles is 477 minimum frames. Taps that deliver n frames
+    # for every one sent fill it in 477 / (n - 1) rows, 120 in B and 159 in A.
     rows, copied_from = (200, 100) if b.variant == "B" else (250, 140)
     b.comment(T0, "%d rows of minimum frames on taps %s, all for PHY %d" % (rows, b.taps, b.tools[0]))
     starts = {}
@@ -2096,7 +2096,6 @@ def spread_companion(b, rng):
 # DIGEST-MASK EXTENSION
 
 EXCLUDE_TAG_IDENT = 0x1F             # the three defaults plus the outer tag and IPv4 identification
-W_GUARDED = 93_767                   # WINDOW after reset, 1 ms plus the guard of 17 cycles
 VLAN_SKEWS = [0, 700, 20_000, 60_000, 150_000, 400_000]
 
 
@@ -2131,7 +2130,7 @@ def configure_digest(b, exclude):
     b.write(100_000, regs.CONTROL, select)
     b.write(101_000, regs.EXCLUDE, exclude)
     b.read(102_000, regs.EXCLUDE, (0x1F, exclude))
-    b.read(103_000, regs.WINDOW, (0x1FFFF, W_GUARDED))
+    b.read(103_000, regs.WINDOW, (0x1FFFF, regs.W_DEFAULT))
     b.write(110_000, regs.CONTROL, regs.CONTROL_INGEST_EN | select)
 
 
@@ -2197,7 +2196,7 @@ def vlan_id_traffic(b, rng, exclude):
         packet = random_packet(rng, length=64, vlan=ctag)
         b.frame(t, b.taps[k % count], packet.frame()[:length])
         t += 4_000
-    for k, length in enumerate((40, 63, 1600, 2100)):
+    for k, length in enumerate((40, 63, 9605, 16400)):
         b.comment(t, "length error, %d bytes tagged, and its untagged copy" % length)
         packet = random_packet(rng, length=length - 4)
         b.frame(t, b.taps[k % count], packet.copy(vlan=ctag, length=length).frame())

@@ -26,7 +26,8 @@ class Packet:
     kind: str = "ipv4"           # ipv4, ipv6 or other
     dst_mac: bytes = bytes.fromhex("020000000001")
     src_mac: bytes = bytes.fromhex("020000000002")
-    vlan: tuple = None           # (tpid, tci)
+    vlan: tuple = None           # outer tag (tpid, tci)
+    inner: tuple = None          # inner tag (tpid, tci) of a Q-in-Q frame, after the outer one
     src_ip: bytes = bytes(4)
     dst_ip: bytes = bytes(4)
     ttl: int = 64
@@ -37,8 +38,9 @@ class Packet:
 
     def header(self):
         head = self.dst_mac + self.src_mac
-        if self.vlan:
-            head += self.vlan[0].to_bytes(2, "big") + self.vlan[1].to_bytes(2, "big")
+        for tag in (self.vlan, self.inner):
+            if tag:
+                head += tag[0].to_bytes(2, "big") + tag[1].to_bytes(2, "big")
         return head
 
     def frame(self):
@@ -87,14 +89,19 @@ class Packet:
                        src_mac=bytes.fromhex("0200000000%02x" % (0x20 + hops)))
 
 
-def random_packet(rng, length=None, kind="ipv4", vlan=None):
+def qinq(outer_tci, inner_tci, outer_tpid=TPID_STAG):
+    """Tag fields of a Q-in-Q packet: packet.copy(**qinq(...)) or random_packet(..., **qinq(...))."""
+    return {"vlan": (outer_tpid, outer_tci), "inner": (TPID_CTAG, inner_tci)}
+
+
+def random_packet(rng, length=None, kind="ipv4", vlan=None, inner=None):
     if length is None:
         length = rng.choice((64, 64, 64, 128, 256, 512, 576, 1024, 1280, 1518))
     if kind == "ipv6":
         src, dst = rng.randbytes(16), rng.randbytes(16)
     else:
         src, dst = bytes((10,)) + rng.randbytes(3), bytes((10,)) + rng.randbytes(3)
-    return Packet(length=length, kind=kind, vlan=vlan, src_ip=src, dst_ip=dst,
+    return Packet(length=length, kind=kind, vlan=vlan, inner=inner, src_ip=src, dst_ip=dst,
                   ttl=rng.randrange(16, 255), ident=rng.randrange(65536),
                   ports=(rng.randrange(1024, 65536), rng.randrange(1, 1024)),
                   fill=rng.randbytes(16))

@@ -46,7 +46,7 @@ def synthesize(case_path, variant, seed=1):
         digests.append(value)
         tools.append(tool)
         recs.append((ts + 12, "REC %d %d %d %d %d %016x %d %d %d" % (
-            ts + 12, stimulus.phy, rec % 2048, ts % (1 << 20), min(length, 2047), value,
+            ts + 12, stimulus.phy, rec % 2048, ts % (1 << 20), regs.length_field(length), value,
             int(fcs_good), int(len_ok), tool)))
     lines += recs
 
@@ -87,7 +87,7 @@ def synthesize(case_path, variant, seed=1):
     for stimulus in skipped:
         phy = stimulus.phy
         counters[regs.RX_FRAMES + phy] += 1
-        counters[regs.RX_BYTES + phy] += min(len(stimulus.data), 2047)
+        counters[regs.RX_BYTES + phy] += regs.length_field(len(stimulus.data))
         len_ok, fcs_good = frame_status(stimulus.data, stimulus.error)
         if not len_ok:
             counters[regs.RX_LEN_ERR + phy] += 1

@@ -8,13 +8,16 @@ import pytest
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 # SPECIFICATION CONSTANTS
-W_DEFAULT = 93_767
+W_DEFAULT = 93_768
 W_MIN = 938
-T_DEFAULT = 4_688
-T_MIN = 1_605
-T_MAX = 32_767
+T_DEFAULT = 9_375
+T_MIN = 7_663
+T_MAX = 30_500
 L = 448
 D = 96
+FRAME_MAX_DEFAULT = 9_600
+FRAME_MAX_LOW = 1_518
+LEN_MAX = 16_383
 
 CRC64_POLY = 0xC96C5795D7870F42
 ALL_ONES = (1 << 64) - 1
@@ -29,6 +32,7 @@ MASK_LO = 0x0028
 MASK_HI = 0x002C
 EXCLUDE = 0x0030
 PREFERENCE = 0x0034
+FRAME_MAX = 0x003C
 
 # COUNTER GROUPS
 GROUPS = {
@@ -36,6 +40,7 @@ GROUPS = {
     "RX_SOF_DROP": 4, "DUP_DROP": 5, "REPLACED": 6, "UNTRACKED": 7,
     "SURVIVORS": 8, "LATE": 9, "ADMITTED": 10, "RATE_DROP": 11,
     "TX_RESET_DROP": 12, "TX_FRAMES": 13, "TX_BYTES": 14, "TX_HELD": 16,
+    "TX_UNDERRUN": 17,
 }
 GLOBALS = {
     "WHEEL_FULL": 0, "DOUBLE_FREE": 1, "SRAM_PARITY_ERR": 2,
@@ -60,9 +65,12 @@ def crc64(data, crc):
 
 def l3_offset(data):
     ethertype = data[12] << 8 | data[13]
-    if ethertype in (0x8100, 0x88A8):
-        return 18, data[16] << 8 | data[17]
-    return 14, ethertype
+    if ethertype not in (0x8100, 0x88A8):
+        return 14, ethertype
+    inner = data[16] << 8 | data[17]
+    if inner == 0x8100:
+        return 22, data[20] << 8 | data[21]
+    return 18, inner
 
 
 def ip_kind(data):
@@ -89,7 +97,7 @@ def digest_ref(data, seed=ALL_ONES, mask=0xFFF, exclude=0x7):
     kept = bytes(b for i, b in enumerate(body)
                  if not (i < 64 and mask >> i & 1) and i not in skipped)
     crc = crc64(kept, crc)
-    n = len(body)
+    n = min(len(data), LEN_MAX) - 4
     return crc64(bytes((n % 256, n // 256)), crc)
 
 

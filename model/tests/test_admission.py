@@ -3,34 +3,39 @@ import pytest
 from conftest import (CONTROL, L, T_DEFAULT, T_MIN, TICK, W_DEFAULT, counter,
                       ipv4_frame, raw_frame, run, select_ref)
 
+from pdmodel import regs
+
 START = 10_000
 DUE = START + W_DEFAULT
 BIG = 1_518
 BIG_COST = 3 * (BIG + 20)
+JUMBO = 9_600
+JUMBO_COST = 3 * (JUMBO + 20)
 
 
 def backlog(out):
     return out.virtual_start_q - 4 * out.due
 
 
-def big_frames(pd, offsets):
-    return [pd.Frame(tap, START + offset, raw_frame(100 + tap, BIG, tap))
+def big_frames(pd, offsets, length=BIG):
+    return [pd.Frame(tap, START + offset, raw_frame(100 + tap, length, tap))
             for tap, offset in enumerate(offsets)]
 
 
-@pytest.mark.parametrize("gap, admitted", [(1_150, True), (1_149, False)])
+@pytest.mark.parametrize("gap, admitted", [(7_215, True), (7_214, False)])
 def test_exact_boundary_at_minimum_tick(pd, gap, admitted):
-    """Specification, Egress admission: with T = 1,605 the rule B + 4L <= 4T admits
-    while B <= 4,628 quarter cycles. Two 1,518-byte frames at one due leave
-    B = 2 x 4,614 = 9,228, and a third 1,150 cycles later sees 9,228 - 4,600 = 4,628
-    (admitted, exactly at the bound) while 1,149 cycles later it sees 4,632 (dropped)."""
-    frames = big_frames(pd, [0, 0, gap])
+    """Specification, Egress admission: with T = 7,663 the rule B + 4L <= 4T admits while
+    B <= 28,860 quarter cycles, exactly one 9,600-byte frame. Two of them at one due are both
+    admitted and leave B = 57,720, and a third 7,215 cycles later sees 28,860 (admitted, at the
+    bound) while 7,214 cycles later it sees 28,864 (dropped)."""
+    frames = big_frames(pd, [0, 0, gap], JUMBO)
     res = run(pd, frames, "A", writes=[pd.RegWrite(0, TICK, 100)])
     outs = res.ports[4]
-    assert [backlog(out) for out in outs[:2]] == [0, BIG_COST]
+    assert [backlog(out) for out in outs[:2]] == [0, JUMBO_COST]
+    assert JUMBO_COST == 4 * (T_MIN - L)
     if admitted:
         assert len(outs) == 3
-        assert backlog(outs[2]) == 2 * BIG_COST - 4 * gap == 4 * (T_MIN - L)
+        assert backlog(outs[2]) == 2 * JUMBO_COST - 4 * gap == 4 * (T_MIN - L)
         assert counter(res, "ADMITTED", 4) == 3
         assert counter(res, "RATE_DROP", 4) == 0
     else:
@@ -40,19 +45,27 @@ def test_exact_boundary_at_minimum_tick(pd, gap, admitted):
     assert all(out.deadline == out.due + T_MIN for out in outs)
 
 
-@pytest.mark.parametrize("gap, admitted", [(374, True), (373, False)])
+@pytest.mark.parametrize("gap, admitted", [(5_503, True), (5_502, False)])
 def test_exact_boundary_at_default_tick(pd, gap, admitted):
-    """Specification, Egress admission: at T = 4,688 the bound is B <= 16,960. Four
-    1,518-byte frames at one due are admitted (the fourth sees 13,842) and leave
-    B = 18,456, so a fifth must come 374 cycles later (B = 16,960) to be admitted."""
-    frames = big_frames(pd, [0, 0, 0, 0, gap])
+    """Specification, Egress admission: at T = 9,375 the bound is B <= 35,708. Two 9,600-byte
+    frames at one due are admitted (the second sees 28,860) and leave B = 57,720, so a third
+    must come 5,503 cycles later (B = 35,708) to be admitted."""
+    frames = big_frames(pd, [0, 0, gap], JUMBO)
     res = run(pd, frames, "B")
     outs = res.ports[5]
-    assert [backlog(out) for out in outs[:4]] == [0, BIG_COST, 2 * BIG_COST, 3 * BIG_COST]
-    assert len(outs) == (5 if admitted else 4)
+    assert [backlog(out) for out in outs[:2]] == [0, JUMBO_COST]
+    assert len(outs) == (3 if admitted else 2)
     assert counter(res, "RATE_DROP", 5) == (0 if admitted else 1)
     if admitted:
-        assert backlog(outs[4]) == 4 * BIG_COST - 4 * gap == 4 * (T_DEFAULT - L)
+        assert backlog(outs[2]) == 2 * JUMBO_COST - 4 * gap == 4 * (T_DEFAULT - L)
+
+
+@pytest.mark.parametrize("length, cost", [(9_600, 28_860), (16_383, 49_209), (20_000, 49_209)])
+def test_cost_of_long_frames(pd, length, cost):
+    """Specification, Egress admission: a frame of any length costs 3 (len + 20), with len
+    saturated at 16,383. The longer ones are length errors at any FRAME_MAX, so the cost is
+    seen through the register model's helper."""
+    assert regs.wire_units(length) == cost
 
 
 def test_backlog_counts_wire_bytes_in_quarter_cycles(pd):

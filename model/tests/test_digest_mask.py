@@ -3,14 +3,15 @@ import struct
 import pytest
 
 from conftest import (ALL_ONES, D, all_outputs, counter, crc64, ipv4_frame, ipv6_frame,
-                      raw_frame, retag, run, with_fcs)
+                      raw_frame, retag, run, select_ref, with_fcs)
 
 from pdmodel import gen, regs, synth
+from pdmodel.digest import layer3
 from pdmodel.caseio import read_case
 
 TAG_BIT = 0x08
 IDENT_BIT = 0x10
-W_GUARDED = 93_767
+W_GUARDED = 93_768
 
 
 # REFERENCE
@@ -24,6 +25,8 @@ def expected_digest(data, seed=ALL_ONES, mask=0xFFF, exclude=0x7):
     outer = word(12)
     tagged = outer in (0x8100, 0x88A8)
     l3, ethertype = (18, word(16)) if tagged else (14, outer)
+    if tagged and ethertype == 0x8100:
+        l3, ethertype = 22, word(20)
     skipped = set()
     if ethertype == 0x0800 and l3 < size and data[l3] >> 4 == 4:
         if exclude & 0x01:
@@ -45,7 +48,7 @@ def expected_digest(data, seed=ALL_ONES, mask=0xFFF, exclude=0x7):
             continue
         kept.append(data[offset])
 
-    length = min(size, 2047)
+    length = min(size, 16_383)
     n = max(length - 8, 0) if untag else length - 4
     return crc64(bytes(kept) + bytes((n % 256, n // 256)), seed)
 
@@ -88,6 +91,11 @@ def tagged_frames():
         frames.append(add_tag(data, 0x88A8, 0x0FFF))
     frames.append(add_tag(add_tag(raw_frame(5, 96), 0x8100, 7), 0x88A8, 8))
     frames.append(add_tag(raw_frame(6, 2100), 0x8100, 9))
+    for data in untagged_frames()[3:]:
+        frames.append(add_tag(add_tag(data, 0x8100, 0x0101), 0x88A8, 0x0202))
+        frames.append(add_tag(add_tag(data, 0x8100, 0x0303), 0x8100, 0x0404))
+    frames.append(add_tag(add_tag(ipv4_frame(ident=9, length=9_592), 0x8100, 1), 0x88A8, 2))
+    frames.append(add_tag(add_tag(ipv4_frame(ident=9, length=16_400), 0x8100, 1), 0x88A8, 2))
     return frames
 
 
@@ -267,6 +275,73 @@ def test_bit_4_leaves_non_ip_alone(pd, ethertype):
     assert pd.digest(flip(data, 18, 19), exclude=0x1F) != pd.digest(data, exclude=0x1F)
 
 
+# TWO TAGS
+def double_tag(data, outer_tpid=0x88A8, inner_tpid=0x8100):
+    return add_tag(add_tag(data, inner_tpid, 0x0321), outer_tpid, 0x0654)
+
+
+@pytest.mark.parametrize("outer", [0x8100, 0x88A8])
+def test_ipv4_fields_found_behind_two_tags(pd, outer):
+    """Specification, Parser: behind an outer tag and an inner 0x8100 tag L3 is at byte 22, so the
+    TTL (30), identification (26, 27) and checksum (32, 33) are skipped there."""
+    data = double_tag(ipv4_frame(ident=0x1111, ttl=40, length=300), outer)
+    assert pd.digest(flip(data, 30), exclude=0x01) == pd.digest(data, exclude=0x01)
+    assert pd.digest(flip(data, 32, 33), exclude=0x02) == pd.digest(data, exclude=0x02)
+    assert pd.digest(flip(data, 26, 27), exclude=0x10) == pd.digest(data, exclude=0x10)
+    assert pd.digest(flip(data, 26), exclude=0x07) != pd.digest(data, exclude=0x07)
+    assert pd.digest(flip(data, 30), exclude=0x00) != pd.digest(data, exclude=0x00)
+    for exclude in (0x00, 0x07, 0x1F):
+        assert pd.digest(data, exclude=exclude) == expected_digest(data, exclude=exclude)
+
+
+def test_ipv6_hop_limit_behind_two_tags(pd):
+    """Specification, Parser: the IP type comes from the EtherType at bytes 20 and 21, so an
+    IPv6 hop limit at byte 29 is skipped."""
+    data = double_tag(ipv6_frame(hop=9, length=200))
+    assert pd.digest(flip(data, 29), exclude=0x04) == pd.digest(data, exclude=0x04)
+    assert pd.digest(flip(data, 29), exclude=0x03) != pd.digest(data, exclude=0x03)
+
+
+@pytest.mark.parametrize("inner", [0x88A8, 0x9100, 0x0800])
+def test_inner_tag_is_only_0x8100(pd, inner):
+    """Specification, Parser: a word other than 0x8100 at bytes 16 and 17 is the EtherType, so a
+    frame with 0x88A8 there is not IP and its byte 30 is kept."""
+    data = double_tag(ipv4_frame(length=200), 0x88A8, inner)
+    assert layer3(data, len(data) - 4) == (18, "ipv4" if inner == 0x0800 and data[18] >> 4 == 4 else None)
+    if inner != 0x0800:
+        assert pd.digest(flip(data, 30), exclude=0x1F) != pd.digest(data, exclude=0x1F)
+    assert pd.digest(data, exclude=0x1F) == expected_digest(data, exclude=0x1F)
+
+
+@pytest.mark.parametrize("outer", [0x8100, 0x88A8])
+def test_bit_3_takes_out_only_the_outer_tag(pd, outer):
+    """Specification, Digest: with bit 3 a Q-in-Q frame feeds what its copy with the inner tag
+    alone feeds with bit 3 clear, so the inner tag stays in the digest."""
+    untagged = ipv4_frame(ident=3, ttl=20, length=500)
+    inner_only = add_tag(untagged, 0x8100, 0x0321)
+    data = double_tag(untagged, outer)
+    assert pd.digest(data, exclude=0x1F) == pd.digest(inner_only, exclude=0x17)
+    assert pd.digest(data, exclude=0x1F) != pd.digest(untagged, exclude=0x1F)
+    assert pd.digest(flip(data, 14), exclude=0x1F) == pd.digest(data, exclude=0x1F)
+    assert pd.digest(flip(data, 18), exclude=0x1F) != pd.digest(data, exclude=0x1F)
+
+
+@pytest.mark.parametrize("length", [18, 21, 22, 23, 40])
+def test_short_double_tagged_frame(pd, length):
+    """Specification, Parser: a double-tagged frame that ends before its EtherType has no IP
+    fields and a defined digest."""
+    data = double_tag(ipv4_frame(length=64))[:length]
+    for exclude in (0x07, 0x1F):
+        assert pd.digest(data, exclude=exclude) == expected_digest(data, exclude=exclude)
+
+
+def test_select_bit_behind_two_tags(pd):
+    """Specification, Parser: the variant A select hash reads the addresses behind two tags."""
+    for source in range(16):
+        untagged = ipv4_frame(src=0x0A000000 + source, dst=0x0A0000FF, length=128)
+        assert pd.select_bit(double_tag(untagged)) == pd.select_bit(untagged) == select_ref(untagged)
+
+
 # BOTH BITS
 @pytest.mark.parametrize("tpid", [0x8100, 0x88A8])
 @pytest.mark.parametrize("length", [64, 200, 1518])
@@ -317,10 +392,10 @@ def test_exclude_holds_bits_3_and_4():
 
 
 @pytest.mark.parametrize("written,held", [
-    (0, 938), (937, 938), (938, 938), (93_766, 93_766), (93_767, 93_767), (93_768, 93_767),
-    (0x1FFFF, 93_767), (0xFFFFFFFF, 93_767)])
+    (0, 938), (937, 938), (938, 938), (93_767, 93_767), (93_768, 93_768), (93_769, 93_768),
+    (0x1FFFF, 93_768), (0x20000, 93_768), (0xFFFFFFFF, 93_768)])
 def test_window_clamps_to_guarded_range(written, held):
-    """Specification, Due time and the window W: W runs from 938 to 93,767 with the guard of 17."""
+    """Specification, Due time and the window W: W runs from 938 to 93,768 with the guard of 18."""
     assert regs.stored_value(regs.WINDOW, written) == held
 
 
@@ -331,9 +406,9 @@ def test_window_resets_to_guarded_maximum():
 
 # ENGINE
 @pytest.mark.parametrize("skew,dropped", [(W_GUARDED - 1, 1), (W_GUARDED, 0)])
-def test_default_window_takes_guard_of_17(pd, skew, dropped):
-    """Specification, Due time and the window W: at the default W a copy 93,766 cycles later is
-    caught, and one at exactly 93,767 finds its original released."""
+def test_default_window_takes_guard_of_18(pd, skew, dropped):
+    """Specification, Due time and the window W: at the default W a copy 93,767 cycles later is
+    caught, and one at exactly 93,768 finds its original released."""
     original = raw_frame(0x600D, 64, tap=0)
     res = run(pd, [pd.Frame(0, 1_000, original), pd.Frame(1, 1_000 + skew, retag(original, 1))])
     assert counter(res, "DUP_DROP", 1) == dropped
@@ -354,7 +429,7 @@ def test_engine_applies_written_exclude(pd, exclude, dropped):
 
 # TOP-LEVEL CASES
 def valid_frames(case):
-    return [frame for frame in case.frames if 64 <= len(frame.data) <= 1522]
+    return [frame for frame in case.frames if 64 <= len(frame.data) <= 9_600]
 
 
 def case_groups(case, exclude):

@@ -1,7 +1,10 @@
 import pytest
 
-from conftest import (CONTROL, EXCLUDE, MASK_LO, SEED_HI, SEED_LO, W_DEFAULT, all_outputs,
-                      counter, ipv4_frame, raw_frame, retag, run, tap_of, with_fcs)
+from conftest import (CONTROL, EXCLUDE, FRAME_MAX, FRAME_MAX_DEFAULT, FRAME_MAX_LOW, LEN_MAX, MASK_LO,
+                      SEED_HI, SEED_LO, W_DEFAULT, all_outputs, counter, ipv4_frame, raw_frame, retag, run,
+                      tap_of, with_fcs)
+
+from pdmodel import regs
 
 START = 10_000
 
@@ -14,7 +17,7 @@ def runt(key, tap):
     return with_fcs(raw_frame(key, 64, tap)[:56])
 
 
-def giant(key, tap, length=1_523):
+def giant(key, tap, length=9_601):
     return raw_frame(key, length, tap)
 
 
@@ -49,11 +52,11 @@ def test_bad_first_copy_does_not_hide_good_copy(pd, variant, kind):
         assert counter(res, "REPLACED", 2) == 1
 
 
-@pytest.mark.parametrize("length, error", [(60, True), (63, True), (64, False), (1_522, False),
-                                           (1_523, True), (1_600, True)])
+@pytest.mark.parametrize("length, error", [(60, True), (63, True), (64, False), (1_518, False), (1_522, False),
+                                           (1_526, False), (9_600, False), (9_601, True), (12_000, True)])
 def test_length_limits(pd, length, error):
-    """Specification, Receive path and buffer: a length error is len < 64 or len > 1,522,
-    counted in RX_LEN_ERR and BAD_RECORDS, never sent and never looked up."""
+    """Specification, Receive path and buffer: at the reset FRAME_MAX of 9,600 a length error is
+    len < 64 or len > 9,600, counted in RX_LEN_ERR and BAD_RECORDS, never sent and never looked up."""
     if length < 64:
         data = with_fcs(raw_frame(3, 64, 0)[:length - 4])
     else:
@@ -65,6 +68,94 @@ def test_length_limits(pd, length, error):
     assert len(all_outputs(res)) == int(not error)
     assert counter(res, "RX_FRAMES", 0) == 1
     assert counter(res, "RX_BYTES", 0) == length
+    if not error:
+        assert counter(res, "TX_BYTES", 4) == length
+        assert all_outputs(res)[0].data == data
+
+
+def ingest_stopped_write(pd, value, at=100):
+    """CONTROL with INGEST_EN clear, the FRAME_MAX write, and ingest back on, 100 cycles apart."""
+    return [pd.RegWrite(at, CONTROL, 0x2), pd.RegWrite(at + 100, FRAME_MAX, value),
+            pd.RegWrite(at + 200, CONTROL, 0x3)]
+
+
+@pytest.mark.parametrize("frame_max", [FRAME_MAX_LOW, FRAME_MAX_DEFAULT, 4_000])
+def test_frame_max_and_one_more(pd, frame_max):
+    """Specification, Receive path and buffer: a frame of FRAME_MAX bytes is good and one of
+    FRAME_MAX + 1 bytes is a length error, for the value written with ingest stopped."""
+    good = raw_frame(7, frame_max, 0)
+    long = raw_frame(8, frame_max + 1, 1)
+    res = run(pd, [pd.Frame(0, START, good), pd.Frame(1, START + 2_000, long)],
+              writes=ingest_stopped_write(pd, frame_max))
+    assert [out.data for out in all_outputs(res)] == [good]
+    assert counter(res, "RX_LEN_ERR", 0) == 0
+    assert counter(res, "RX_LEN_ERR", 1) == 1
+    assert counter(res, "RX_FCS_ERR", 1) == 0
+    assert counter(res, "BAD_RECORDS") == 1
+
+
+def test_frame_max_write_refused_while_ingest_runs(pd):
+    """Interface, Registers: a FRAME_MAX write with INGEST_EN set is refused and changes nothing,
+    so a 1,600-byte frame stays good after a write of 1,518."""
+    frame = raw_frame(9, 1_600, 0)
+    writes = [pd.RegWrite(100, FRAME_MAX, FRAME_MAX_LOW)]
+    res = run(pd, [pd.Frame(0, START, frame)], writes=writes)
+    assert [out.data for out in all_outputs(res)] == [frame]
+    assert counter(res, "RX_LEN_ERR", 0) == 0
+
+    res = run(pd, [pd.Frame(0, START, frame)], writes=ingest_stopped_write(pd, FRAME_MAX_LOW))
+    assert all_outputs(res) == []
+    assert counter(res, "RX_LEN_ERR", 0) == 1
+
+
+def test_frame_judged_by_value_at_its_end(pd):
+    """Specification, Receive path and buffer: each frame is judged with the FRAME_MAX in force at
+    its end, here 1,518 for the first and 9,600 again for the second."""
+    frame = raw_frame(10, 2_000, 0)
+    writes = ingest_stopped_write(pd, FRAME_MAX_LOW) + [
+        pd.RegWrite(START + 1_000, CONTROL, 0x2), pd.RegWrite(START + 1_100, FRAME_MAX, 0xFFFFFFFF),
+        pd.RegWrite(START + 1_200, CONTROL, 0x3)]
+    later = raw_frame(11, 2_000, 0)
+    res = run(pd, [pd.Frame(0, START, frame), pd.Frame(0, START + 3_000, later)], writes=writes)
+    assert counter(res, "RX_LEN_ERR", 0) == 1
+    assert [out.data for out in all_outputs(res)] == [later]
+
+
+@pytest.mark.parametrize("written, held", [(0, 1_518), (1_517, 1_518), (1_518, 1_518), (9_000, 9_000),
+                                           (9_600, 9_600), (9_601, 9_600), (0x3FFF, 9_600),
+                                           (0x4000, 9_600), (0xFFFFFFFF, 9_600)])
+def test_frame_max_clamp(pd, written, held):
+    """Interface, Registers: FRAME_MAX writes are clamped to 1,518 to 9,600 on the whole word."""
+    assert regs.RESET_VALUES[regs.FRAME_MAX] == FRAME_MAX_DEFAULT
+    assert regs.stored_value(regs.FRAME_MAX, written) == held
+    registers = regs.RegisterFile()
+    assert not registers.write(regs.FRAME_MAX, written)
+    assert registers.read(regs.FRAME_MAX) == FRAME_MAX_DEFAULT
+    assert registers.write(regs.CONTROL, 0x2)
+    assert registers.write(regs.FRAME_MAX, written)
+    assert registers.read(regs.FRAME_MAX) == held
+
+
+@pytest.mark.parametrize("length, counted", [(9_601, 9_601), (16_383, 16_383), (16_384, 16_383),
+                                             (20_000, 16_383)])
+def test_length_saturates(pd, length, counted):
+    """Specification, Receive path and buffer: len saturates at 16,383, so RX_BYTES counts at
+    most that, and the digest's length term stops there too."""
+    data = raw_frame(12, length, 0)
+    res = run(pd, [pd.Frame(0, START, data)])
+    assert counter(res, "RX_BYTES", 0) == counted
+    assert counter(res, "RX_LEN_ERR", 0) == 1
+    from pdmodel.digest import fed_bytes
+    term = fed_bytes(data)[-2:]
+    assert term == bytes(((counted - 4) % 256, (counted - 4) // 256))
+    assert LEN_MAX == 16_383
+
+
+@pytest.mark.parametrize("length, words", [(64, 8), (65, 9), (1_518, 190), (9_593, 1_200), (9_600, 1_200),
+                                           (9_601, 1_200), (16_383, 1_200), (20_000, 1_200)])
+def test_stored_words(length, words):
+    """Specification, Receive path and buffer: min(ceil(len / 8), 1,200) words are stored."""
+    assert regs.stored_words(length) == words
 
 
 def test_length_error_takes_precedence(pd):
@@ -81,7 +172,7 @@ def test_bad_length_copy_does_not_hide_good_copy(pd):
     """Specification, Records and reclaim: a giant that shares its first bytes with a
     later good frame never enters the table."""
     good = raw_frame(5, 1_500, 0)
-    bad = giant(5, 3, 1_530)
+    bad = giant(5, 3, 9_610)
     res = run(pd, [pd.Frame(3, START, bad), pd.Frame(0, START + 2_000, good)])
     assert [out.data for out in all_outputs(res)] == [good]
     assert counter(res, "SURVIVORS", 0) == 1

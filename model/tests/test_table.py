@@ -316,11 +316,11 @@ def test_s2_many_identical_frames_defeat_dedup(pd):
 
 
 # WINDOW EDGE AND ROUTER HOPS
-@pytest.mark.parametrize("skew, caught", [(93_750, True), (93_766, True), (93_767, False)])
+@pytest.mark.parametrize("skew, caught", [(93_750, True), (93_767, True), (93_768, False)])
 def test_one_ms_skew_caught_at_maximum_window(pd, skew, caught):
-    """Specification, Due time and the window W: the default W of 93,767 is 1 ms plus a
-    guard of 17 cycles, so a copy skewed by 1 ms and up to 16 cycles of timestamp
-    spread is caught."""
+    """Specification, Due time and the window W: the default W of 93,768 is 1 ms plus a
+    guard of 18 cycles, so a copy skewed by 1 ms and up to 17 cycles of timestamp
+    spread and clock tolerance is caught."""
     original = raw_frame(15, 64, 0)
     res = run(pd, [pd.Frame(0, START, original), pd.Frame(1, START + skew, retag(original, 1))])
     assert counter(res, "DUP_DROP", 1) == int(caught)

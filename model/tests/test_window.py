@@ -47,8 +47,8 @@ def test_decrease_ramps_one_cycle_in_four(pd):
     """Specification, Due time and the window W: a decrease at cycle c gives
     W_eff(t) = max(W_new, W_start - floor((t - c) / 4)) from c on."""
     c = 1_000
-    times = [999, 1_000, 1_003, 1_004, 1_100, 5_000, 372_315, 372_316, 400_000]
-    expected = [93_767, 93_767, 93_767, 93_766, 93_742, 92_767, 939, 938, 938]
+    times = [999, 1_000, 1_003, 1_004, 1_100, 5_000, 372_319, 372_320, 400_000]
+    expected = [93_768, 93_768, 93_768, 93_767, 93_743, 92_768, 939, 938, 938]
     frames = unique_frames(pd, times)
     res = run(pd, frames, writes=[pd.RegWrite(c, WINDOW, 938)])
     dues = dues_by_data(res)
@@ -67,15 +67,15 @@ def test_increase_takes_effect_at_once(pd):
 
 
 @pytest.mark.parametrize("second, expected", [
-    (60_000, [83_768, 83_767, 83_766, 60_000, 60_000]),
-    (90_000, [83_768, 90_000, 90_000, 90_000, 90_000]),
+    (60_000, [83_769, 83_768, 83_767, 60_000, 60_000]),
+    (90_000, [83_769, 90_000, 90_000, 90_000, 90_000]),
 ])
 def test_second_write_starts_from_current_window(pd, second, expected):
     """Specification, Due time and the window W: a write during a ramp starts its
-    segment at W_eff(c) of the ramp (83,767 here) and is an increase or a decrease
+    segment at W_eff(c) of the ramp (83,768 here) and is an increase or a decrease
     against that value, not against the register's previous value of 50,000."""
     writes = [pd.RegWrite(1_000, WINDOW, 50_000), pd.RegWrite(41_000, WINDOW, second)]
-    times = [40_999, 41_000, 41_004, 136_068, 200_000]
+    times = [40_999, 41_000, 41_004, 136_072, 200_000]
     frames = unique_frames(pd, times)
     res = run(pd, frames, writes=writes)
     dues = dues_by_data(res)
@@ -87,7 +87,7 @@ def test_due_times_never_decrease(pd):
     decreases and increases, so every port's due times are in order."""
     rng = random.Random(6)
     writes = [(20_000, 30_000), (60_000, 70_000), (90_000, 5_000), (180_000, 2_000),
-              (300_000, 93_767), (301_000, 938)]
+              (300_000, 93_768), (301_000, 938)]
     times = sorted(rng.sample(range(10_000, 800_000), 3_000))
     frames = unique_frames(pd, times)
     res = run(pd, frames, writes=[pd.RegWrite(c, WINDOW, w) for c, w in writes])
@@ -145,7 +145,7 @@ def test_engine_reset_ends_the_ramp(pd, options):
     assert [dues[f.data] - f.ts for f in frames] == [938, 938, 938]
 
     ramped = dues_by_data(run(pd, frames, writes=writes))
-    assert ramped[frames[0].data] - frames[0].ts == 93_767 - 109_000 // 4
+    assert ramped[frames[0].data] - frames[0].ts == 93_768 - 109_000 // 4
 
 
 def test_write_after_engine_reset_ramps_from_register_value(pd):
