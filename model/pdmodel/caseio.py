@@ -34,6 +34,14 @@ class ResetEvent(NamedTuple):
     cycles: int
 
 
+class Underrun(NamedTuple):
+    line: int
+    t: float            # start of the read stall
+    duration: float     # ns with the SRAM arbiter's read grants held off
+    phy: int
+    index: int          # the victim, counted from 0 over the PHY's frames in wire order
+
+
 class Case:
     def __init__(self):
         self.header = []
@@ -45,6 +53,7 @@ class Case:
         self.clocks = []
         self.resets = []
         self.expects = []       # (index in reads, line, addr, mask, value)
+        self.underruns = []
         self.end = None
         self.errors = []
 
@@ -101,6 +110,13 @@ def read_case(path):
                     if fields[2] not in RESET_DOMAINS or int(fields[3]) < 1:
                         raise ValueError("reset domain or length")
                     case.resets.append(ResetEvent(_time(fields[1]), fields[2], int(fields[3])))
+                elif kind == "U" and len(fields) == 5:
+                    duration, index = float(fields[2]), int(fields[4])
+                    if duration <= 0 or index < 0:
+                        raise ValueError("stall length or frame index")
+                    if any(u.phy == int(fields[3]) and u.index == index for u in case.underruns):
+                        raise ValueError("frame named twice")
+                    case.underruns.append(Underrun(number, _time(fields[1]), duration, int(fields[3]), index))
                 elif kind == "END" and len(fields) == 2:
                     case.end = _time(fields[1])
                 else:
@@ -140,6 +156,28 @@ def frame_status(data, error, frame_max=regs.FRAME_MAX_DEFAULT):
     return len_ok, len_ok and not error and fcs_ok(data)
 
 
+class FrameLimit:
+    """FRAME_MAX over stimulus time from the case's host writes, which the bridge executes in
+    order, so a write is refused exactly when the last CONTROL write before it left INGEST_EN set."""
+
+    def __init__(self, writes, settle_ns):
+        self.settle_ns = settle_ns
+        registers = regs.RegisterFile()
+        self.steps = [(float("-inf"), registers.read(regs.FRAME_MAX))]
+        self.refused = []
+        for write in sorted(writes, key=lambda w: w.t):
+            if not registers.write(write.addr, write.value):
+                self.refused.append(write)
+            elif write.addr == regs.FRAME_MAX:
+                self.steps.append((write.t, registers.read(regs.FRAME_MAX)))
+
+    def candidates(self, eof):
+        """Values that may judge a frame ending at eof, the one in force last."""
+        chosen = [value for t, value in self.steps if t <= eof - self.settle_ns][-1:]
+        chosen += [value for t, value in self.steps if eof - self.settle_ns < t <= eof]
+        return chosen
+
+
 # TRACE
 
 class Rec(NamedTuple):
@@ -153,6 +191,14 @@ class Rec(NamedTuple):
     fcs_ok: bool
     len_ok: bool
     tool: int
+
+
+class Tx(NamedTuple):
+    cyc: int
+    phy: int
+    data: bytes
+    line: int
+    error: tuple = None     # (first, count) of the bytes with TX_ER, offsets from the first byte after the SFD
 
 
 class Admission(NamedTuple):
@@ -218,8 +264,13 @@ def read_trace(path):
                     trace.cfgs.append((_int(fields[1]), fields[2], _int(fields[3])))
                 elif kind == "TXHOLD" and len(fields) == 4:
                     trace.holds.append((_int(fields[1]), _int(fields[2]), _int(fields[3])))
-                elif kind == "TX" and len(fields) == 4:
-                    trace.txs.append((_int(fields[1]), _int(fields[2]), bytes.fromhex(fields[3]), number))
+                elif kind == "TX" and len(fields) in (4, 6):
+                    error = None
+                    if len(fields) == 6:
+                        error = (int(fields[4]), int(fields[5]))
+                        if error[1] < 1:
+                            raise ValueError("TX_ER byte count")
+                    trace.txs.append(Tx(_int(fields[1]), _int(fields[2]), bytes.fromhex(fields[3]), number, error))
                 elif kind == "RD" and len(fields) == 4:
                     trace.reads.append((_int(fields[1]), int(fields[2], 16), int(fields[3], 16)))
                 elif kind == "SNAP" and len(fields) == 3:

@@ -2,8 +2,8 @@ import statistics
 import sys
 
 from . import regs
-from .caseio import frame_status, place_frames, read_case, read_trace, unwrap
-from .digest import digest, select_bit
+from .caseio import FrameLimit, frame_status, place_frames, read_case, read_trace, unwrap
+from .digest import digest, fcs32, select_bit
 from .engine import Engine, Frame, RegWrite
 
 CONFIG_ADDRS = (regs.SEED_LO, regs.SEED_HI, regs.MASK_LO, regs.MASK_HI, regs.EXCLUDE, regs.CONTROL)
@@ -20,6 +20,8 @@ CFG_NAMES = {"W": regs.WINDOW, "T": regs.TICK, "PREF": regs.PREFERENCE}
 TIME_MASK = (1 << regs.TIME_BITS) - 1
 TX_CYCLE_NS = 8.0
 OUTCOMES = {"A": ("ADMITTED", "FLUSHED"), "R": ("RATE_DROP",), "H": ("TX_RESET_DROP",)}
+UNDERRUN_MIN_BYTES = 8 * regs.START_WORDS   # the MAC starts a long frame with this much staged
+STALL_SLACK = 200              # cycles of error in placing a planted stall on the core's time
 
 
 class Report:
@@ -189,15 +191,77 @@ def _matches(sent, optional, data):
     return optional and 0 < len(data) < len(sent) and sent.startswith(data)
 
 
-def compare_port(phy, releases, frame_data, uncertain, txs, report):
+def inverted_fcs(prefix):
+    return bytes(byte ^ 0xFF for byte in fcs32(prefix))
+
+
+def underrun_prefix(tx, report):
+    """The bytes that an underrun frame sent before its four closing bytes, or None when a line
+    with TX_ER is no well-formed underrun."""
+    first, count = tx.error
+    prefix = tx.data[:-4]
+    well_formed = (count == 4 and first == len(tx.data) - 4 and len(prefix) >= UNDERRUN_MIN_BYTES
+                   and len(prefix) % 8 == 0 and tx.data[-4:] == inverted_fcs(prefix))
+    report.check(well_formed, "trace line %d: PHY %d frame of %d bytes with TX_ER on %d bytes from byte %d is no "
+                 "underrun, which is whole words of at least %d bytes and then the inverted FCS of those bytes "
+                 "with TX_ER on exactly these four" % (tx.line, tx.phy, len(tx.data), count, first,
+                                                        UNDERRUN_MIN_BYTES))
+    return prefix if well_formed else None
+
+
+def planted_underruns(case, tools, txs, report):
+    """Trace line to the prefix of every well-formed underrun. A line with TX_ER must be the
+    frame that a U line of the case names, and that frame must carry TX_ER."""
+    planted = {(u.phy, u.index): u for u in case.underruns}
+    for u in case.underruns:
+        report.check(u.phy in tools, "case line %d: underrun planted on PHY %d, which is not a tool port"
+                     % (u.line, u.phy))
+        sent = txs.get(u.phy, [])
+        report.check(u.index < len(sent), "case line %d: PHY %d sent %d frames, so its frame #%d never underran"
+                     % (u.line, u.phy, len(sent), u.index))
+    prefixes = {}
+    for phy, lines in sorted(txs.items()):
+        for index, tx in enumerate(lines):
+            planned = planted.get((phy, index))
+            if tx.error is None:
+                report.check(planned is None, "case line %d: PHY %d frame #%d was to underrun and left with no "
+                             "TX_ER (trace line %d)" % (planned.line if planned else 0, phy, index, tx.line))
+                continue
+            report.check(planned is not None, "trace line %d: PHY %d frame #%d underran (TX_ER) and the case "
+                         "plants no underrun there" % (tx.line, phy, index))
+            prefix = underrun_prefix(tx, report)
+            if prefix is not None:
+                prefixes[tx.line] = prefix
+    return prefixes
+
+
+def stall_allowance(case, offset):
+    """Cycles by which a frame starting at cycle cyc may pass its deadline, the length of every
+    planted read stall that began before it."""
+    stalls = [(u.t * regs.CYCLES_PER_NS - offset - STALL_SLACK, u.duration * regs.CYCLES_PER_NS + STALL_SLACK)
+              for u in case.underruns]
+
+    def allowance(cyc):
+        return int(sum(length for start, length in stalls if start <= cyc))
+    return allowance
+
+
+def compare_port(phy, releases, frame_data, uncertain, txs, report, underruns=None, late=None):
+    """Compare a port's TX lines with the model's releases; returns the releases that underran."""
+    underruns = underruns or {}
     expected = []
     for k, release in enumerate(releases):
         if release.phy == phy and (release.outcome == "ADMITTED" or k in uncertain):
             expected.append((release, frame_data[release.frame], k in uncertain))
     position = 0
-    for count, (cyc, _, data, line) in enumerate(txs):
+    underran = []
+    for count, tx in enumerate(txs):
+        cyc, data, line = tx[0], tx[2], tx[3]
+        prefix = underruns.get(line)
+        if prefix is not None:
+            data = prefix
         k = position
-        while k < len(expected) and not _matches(expected[k][1], expected[k][2], data):
+        while k < len(expected) and not _matches(expected[k][1], expected[k][2] or prefix is not None, data):
             k += 1
         if k == len(expected):
             report.check(False, "trace line %d: PHY %d TX #%d at cycle %d is no frame the model sends next"
@@ -208,19 +272,27 @@ def compare_port(phy, releases, frame_data, uncertain, txs, report):
                 report.check(False, "PHY %d: model frame %d (due %d) is missing before TX #%d"
                              % (phy, release.frame, release.due, count))
         release, sent, _ = expected[k]
-        if data != sent:
+        if prefix is not None:
+            report.check(len(prefix) < len(sent), "trace line %d: PHY %d frame %d underran after all its %d bytes"
+                         % (line, phy, release.frame, len(sent)))
+            report.note("PHY %d: TX at cycle %d is frame %d underrun after %d of %d bytes"
+                        % (phy, cyc, release.frame, len(prefix), len(sent)))
+            underran.append(release)
+        elif data != sent:
             report.note("PHY %d: TX at cycle %d is frame %d cut short by a transmit reset (%d of %d bytes)"
                         % (phy, cyc, release.frame, len(data), len(sent)))
         report.check(True, "")
         if release.virtual_start_q is not None:
             low = release.virtual_start_q // 4
-            report.check(low <= cyc <= release.deadline,
+            high = release.deadline + (late(cyc) if late else 0)
+            report.check(low <= cyc <= high,
                          "trace line %d: PHY %d frame %d left at cycle %d, outside [%d, %d]"
-                         % (line, phy, release.frame, cyc, low, release.deadline))
+                         % (line, phy, release.frame, cyc, low, high))
         position = k + 1
     for release, _, optional in expected[position:]:
         if not optional:
             report.check(False, "PHY %d: model frame %d (due %d) never left" % (phy, release.frame, release.due))
+    return underran
 
 
 # ENGINE RESETS
@@ -285,9 +357,9 @@ def _release_counts(release, data):
     return counts
 
 
-def _rx_counts(frame):
+def _rx_counts(frame, frame_max):
     counts = {regs.RX_FRAMES + frame.tap: 1, regs.RX_BYTES + frame.tap: regs.length_field(len(frame.data))}
-    len_ok, fcs_good = frame_status(frame.data, frame.rx_err)
+    len_ok, fcs_good = frame_status(frame.data, frame.rx_err, frame_max)
     if not len_ok:
         counts[regs.RX_LEN_ERR + frame.tap] = 1
     elif not fcs_good:
@@ -295,14 +367,14 @@ def _rx_counts(frame):
     return counts
 
 
-def run_until(engine, frames, indices, writes, holds, digests, tools, base, stop):
+def run_until(engine, frames, indices, writes, holds, digests, tools, limits, base, stop):
     """The model on one epoch's frames, cut at key stop; returns (releases, counters, frame data).
 
     A lookup or release with a key after stop never ran, but the frame's receive counters did."""
     chosen = [i for i in indices if stop is None or frames[i].ts <= stop]
     result = engine.run([frames[i] for i in chosen], writes, holds,
                         digests=[digests[i] for i in chosen], tools=[tools[i] for i in chosen],
-                        resumed=base or None)
+                        limits=[limits[i] for i in chosen], resumed=base or None)
     counters = dict(result.counters)
     releases = []
     for release in result.releases:
@@ -314,12 +386,12 @@ def run_until(engine, frames, indices, writes, holds, digests, tools, base, stop
             releases.append((release, global_frame))
     for i in indices:
         if stop is not None and frames[i].ts > stop:
-            for index, amount in _rx_counts(frames[i]).items():
+            for index, amount in _rx_counts(frames[i], limits[i]).items():
                 counters[index] += amount
     return releases, counters
 
 
-def model_epochs(engine, frames, epoch_frames, epochs, writes, holds, digests, tools):
+def model_epochs(engine, frames, epoch_frames, epochs, writes, holds, digests, tools, limits):
     """Releases in order with their certainty, and each counter's lowest and highest value."""
     released = []
     low = dict.fromkeys(range(regs.NUM_COUNTERS), 0)
@@ -327,15 +399,15 @@ def model_epochs(engine, frames, epoch_frames, epochs, writes, holds, digests, t
     for k, (base, stop) in enumerate(epochs):
         indices = epoch_frames.get(k, [])
         if stop is None:
-            releases, counters = run_until(engine, frames, indices, writes, holds, digests, tools, base, None)
+            releases, counters = run_until(engine, frames, indices, writes, holds, digests, tools, limits, base, None)
             released += [Released(r, f, True) for r, f in releases]
             for index, value in counters.items():
                 low[index] += value
                 high[index] += value
             continue
-        early, early_counts = run_until(engine, frames, indices, writes, holds, digests, tools, base,
+        early, early_counts = run_until(engine, frames, indices, writes, holds, digests, tools, limits, base,
                                         stop - regs.D_CYCLES - MERGE_SLACK)
-        late, late_counts = run_until(engine, frames, indices, writes, holds, digests, tools, base,
+        late, late_counts = run_until(engine, frames, indices, writes, holds, digests, tools, limits, base,
                                       stop - regs.D_CYCLES)
         sure = {(f, r.due, r.outcome) for r, f in early}
         for release, frame in late:
@@ -433,9 +505,11 @@ def compare_admissions(trace, tools, released, handles, frame_data, epochs, repo
     return offered
 
 
-def compare_offers(phy, port, offers, frees, txs, tx_resets, holds, handles, frame_data, epochs, report):
-    """Each admitted frame leaves whole, is flushed, or is lost in a reset; returns the port's
-    counters and the tolerance that engine resets leave on them."""
+def compare_offers(phy, port, offers, frees, txs, tx_resets, holds, handles, frame_data, epochs, report,
+                   underruns=None, late=None):
+    """Each admitted frame leaves whole, underruns where the case plants it, is flushed, or is lost
+    in a reset; returns the port's counters and the tolerance that engine resets leave on them."""
+    underruns = underruns or {}
     flushed, read = {}, {}
     for free in frees:
         if free.port != port:
@@ -455,9 +529,13 @@ def compare_offers(phy, port, offers, frees, txs, tx_resets, holds, handles, fra
         return any(cyc <= r <= until for r in resets)
 
     position = 0
-    sent, lost, unsure = [], [], 0
+    sent, underran, lost, unsure = [], [], [], 0
     expected = [(adm, release) for adm, release in admitted if release.frame not in flushed]
-    for count, (cyc, _, data, line) in enumerate(txs):
+    for count, tx in enumerate(txs):
+        cyc, data, line = tx[0], tx[2], tx[3]
+        prefix = underruns.get(line)
+        if prefix is not None:
+            data = prefix
         k = position
         while k < len(expected) and not _matches(frame_data[expected[k][1].frame], True, data):
             k += 1
@@ -473,12 +551,22 @@ def compare_offers(phy, port, offers, frees, txs, tx_resets, holds, handles, fra
             report.check(not adm.cyc < start < end < cyc,
                          "trace line %d: PHY %d frame %d was admitted at cycle %d, before the hold from %d to %d, "
                          "and left after it" % (line, phy, release.frame, adm.cyc, start, end))
-        if data == whole:
+        high = release.deadline + (late(cyc) if late else 0)
+        if prefix is not None:
+            report.check(len(prefix) < len(whole), "trace line %d: PHY %d frame %d underran after all its %d bytes"
+                         % (line, phy, release.frame, len(whole)))
+            report.note("PHY %d: TX at cycle %d is frame %d underrun after %d of %d bytes"
+                        % (phy, cyc, release.frame, len(prefix), len(whole)))
+            underran.append(release)
+            report.check(release.virtual_start_q // 4 <= cyc <= high,
+                         "trace line %d: PHY %d frame %d left at cycle %d, outside [%d, %d]"
+                         % (line, phy, release.frame, cyc, release.virtual_start_q // 4, high))
+        elif data == whole:
             sent.append(release)
             if release.virtual_start_q is not None:
-                report.check(release.virtual_start_q // 4 <= cyc <= release.deadline,
+                report.check(release.virtual_start_q // 4 <= cyc <= high,
                              "trace line %d: PHY %d frame %d left at cycle %d, outside [%d, %d]"
-                             % (line, phy, release.frame, cyc, release.virtual_start_q // 4, release.deadline))
+                             % (line, phy, release.frame, cyc, release.virtual_start_q // 4, high))
         else:
             report.check(reset_after(cyc, cyc + wire_cycles(whole)) or not release.certain,
                          "trace line %d: PHY %d frame %d cut at %d of %d bytes with no reset"
@@ -518,11 +606,12 @@ def compare_offers(phy, port, offers, frees, txs, tx_resets, holds, handles, fra
         regs.TX_FRAMES + phy: len(sent),
         regs.TX_BYTES + phy: sum(regs.length_field(len(frame_data[r.frame])) for r in sent),
         regs.TX_HELD + phy: sum(1 for adm, _ in offers if adm.outcome == "H"),
+        regs.TX_UNDERRUN + phy: len(underran),
     }
     # offers just before an engine reset may lose their counter events with it
     near = sum(1 for adm, _ in offers if any(0 <= stop - adm.cyc <= COUNT_SLACK for stop in stops))
     slack = {regs.ADMITTED + phy: near, regs.RATE_DROP + phy: near, regs.TX_RESET_DROP + phy: near + unsure,
-             regs.TX_FRAMES + phy: 0, regs.TX_BYTES + phy: 0, regs.TX_HELD + phy: near}
+             regs.TX_FRAMES + phy: 0, regs.TX_BYTES + phy: 0, regs.TX_HELD + phy: near, regs.TX_UNDERRUN + phy: 0}
     return counts, slack
 
 
@@ -546,6 +635,9 @@ def check(case_path, trace_path, variant, out=sys.stdout):
     case.frames = place_frames(case, starts)
 
     config = DigestConfig(case.writes)
+    limit = FrameLimit(case.writes, CONFIG_SETTLE_NS)
+    for write in limit.refused:
+        report.note("the FRAME_MAX write of %d at %.0f ns is refused, since INGEST_EN is set" % (write.value, write.t))
     pairs, unpaired = pair_frames(case, trace, taps, config, report)
     pairs.sort(key=lambda p: (p[1].cyc, p[1].tap))
     for stimulus in unpaired:
@@ -594,18 +686,23 @@ def check(case_path, trace_path, variant, out=sys.stdout):
                                                         "busy" if packer else "idle", words, records, queued))
 
     # FRAMES FOR THE MODEL
-    frames, digests, tool_bits, last_ts, epoch_frames = [], [], [], {}, {}
+    frames, digests, tool_bits, limits, last_ts, epoch_frames = [], [], [], [], {}, {}
     for stimulus, rec, allowed in pairs:
         k = epoch_of(epochs, rec.cyc)
         ts = unwrap(rec.cyc, (rec.ts + epochs[k][0]) & TIME_MASK)
         epoch_frames.setdefault(k, []).append(len(frames))
         report.check(rec.digest in allowed, "trace line %d: REC digest %016x of tap %d, model %s"
                      % (rec.line, rec.digest, rec.tap, " or ".join("%016x" % d for d in allowed)))
-        len_ok, fcs_good = frame_status(stimulus.data, stimulus.error)
+        # a frame that ends just after a FRAME_MAX write may be judged by either value
         # fcs_ok of a length error is not specified
-        report.check(rec.len_ok == len_ok and (rec.fcs_ok == fcs_good or not len_ok),
-                     "trace line %d: REC len_ok %d fcs_ok %d, model %d %d"
-                     % (rec.line, rec.len_ok, rec.fcs_ok, len_ok, fcs_good))
+        candidates = limit.candidates(stimulus.eof)
+        judged = [(value, frame_status(stimulus.data, stimulus.error, value)) for value in reversed(candidates)]
+        agreeing = [value for value, (len_ok, fcs_good) in judged
+                    if rec.len_ok == len_ok and (rec.fcs_ok == fcs_good or not len_ok)]
+        report.check(bool(agreeing), "trace line %d: REC len_ok %d fcs_ok %d, model %d %d"
+                     % ((rec.line, rec.len_ok, rec.fcs_ok) + judged[0][1]))
+        limits.append(agreeing[0] if agreeing else candidates[-1])
+        len_ok, fcs_good = frame_status(stimulus.data, stimulus.error, limits[-1])
         report.check(ts >= last_ts.get(rec.tap, ts), "trace line %d: tap %d timestamp %d goes backwards"
                      % (rec.line, rec.tap, ts))
         last_ts[rec.tap] = ts
@@ -643,7 +740,7 @@ def check(case_path, trace_path, variant, out=sys.stdout):
         intervals = hold_intervals(trace, tools, report)
 
     released, low, high = model_epochs(engine, frames, epoch_frames, epochs, writes, intervals, digests,
-                                       tool_bits)
+                                       tool_bits, limits)
     frame_data = [frame.data for frame in frames]
 
     # TOOL PORTS
@@ -652,6 +749,8 @@ def check(case_path, trace_path, variant, out=sys.stdout):
         txs.setdefault(tx[1], []).append(tx)
     for phy in sorted(txs):
         report.check(phy in tools, "TX on PHY %d, which is not a tool port" % phy)
+    underruns = planted_underruns(case, tools, txs, report)
+    late = stall_allowance(case, offset if pairs else 0)
     tolerance = {}
     if replay:
         handles = handle_frames(pairs)
@@ -663,7 +762,7 @@ def check(case_path, trace_path, variant, out=sys.stdout):
         for port, phy in enumerate(tools):
             holds = [(start, end) for start, end, which in hold_intervals(trace, tools, report) if which == phy]
             counts, slack = compare_offers(phy, port, offered.get(phy, []), trace.frees, txs.get(phy, []),
-                                           tx_resets, holds, handles, frame_data, epochs, report)
+                                           tx_resets, holds, handles, frame_data, epochs, report, underruns, late)
             for index, value in counts.items():
                 low[index] = high[index] = value
                 tolerance[index] = slack[index]
@@ -673,7 +772,13 @@ def check(case_path, trace_path, variant, out=sys.stdout):
         report.check(len(epochs) == 1, "engine resets need the ADM lines of the trace to check the tool ports")
         uncertain = uncertain_releases(plain, frame_data, intervals)
         for phy in tools:
-            compare_port(phy, plain, frame_data, uncertain, txs.get(phy, []), report)
+            for release in compare_port(phy, plain, frame_data, uncertain, txs.get(phy, []), report, underruns,
+                                        late):
+                size = regs.length_field(len(frame_data[release.frame]))
+                moved = {regs.TX_FRAMES + phy: -1, regs.TX_BYTES + phy: -size, regs.TX_UNDERRUN + phy: 1}
+                for index, amount in moved.items():
+                    low[index] += amount
+                    high[index] += amount
         for phy in tools:
             near = [k for k in uncertain if plain[k].phy == phy]
             if not near:
@@ -689,8 +794,12 @@ def check(case_path, trace_path, variant, out=sys.stdout):
     # COUNTERS
     trouble = windows_of_trouble(case)
     for stimulus in unpaired:
-        len_ok, fcs_good = frame_status(stimulus.data, stimulus.error)
         phy = stimulus.phy
+        statuses = {frame_status(stimulus.data, stimulus.error, value) for value in limit.candidates(stimulus.eof)}
+        len_ok, fcs_good = frame_status(stimulus.data, stimulus.error, limit.candidates(stimulus.eof)[-1])
+        if len(statuses) > 1:
+            for group in (regs.RX_FCS_ERR, regs.RX_LEN_ERR):
+                tolerance[group + phy] = tolerance.get(group + phy, 0) + 1
         extra = {regs.RX_FRAMES + phy: 1, regs.RX_BYTES + phy: regs.length_field(len(stimulus.data)),
                  regs.RX_SOF_DROP + phy: 1}
         if not len_ok:
@@ -807,18 +916,18 @@ def _check_snapshots(case, trace, trouble, report):
 
 
 def _check_port_identity(trace, tools, report):
-    """ADMITTED + TX_HELD = TX_FRAMES + TX_RESET_DROP for every tool port once it has drained,
-    from the counters alone."""
-    names = (regs.ADMITTED, regs.TX_HELD, regs.TX_FRAMES, regs.TX_RESET_DROP)
+    """ADMITTED + TX_HELD = TX_FRAMES + TX_UNDERRUN + TX_RESET_DROP for every tool port once it
+    has drained, from the counters alone."""
+    names = (regs.ADMITTED, regs.TX_HELD, regs.TX_FRAMES, regs.TX_UNDERRUN, regs.TX_RESET_DROP)
     for phy in tools:
         missing = [regs.counter_name(group + phy) for group in names if group + phy not in trace.counters]
         if not report.check(not missing, "PHY %d: no CNT line for %s, so the counting identity is not checked"
                             % (phy, ", ".join(missing))):
             continue
-        admitted, held, sent, dropped = (trace.counters[group + phy] for group in names)
-        report.check(admitted + held == sent + dropped,
-                     "PHY %d: ADMITTED %d + TX_HELD %d is not TX_FRAMES %d + TX_RESET_DROP %d"
-                     % (phy, admitted, held, sent, dropped))
+        admitted, held, sent, underran, dropped = (trace.counters[group + phy] for group in names)
+        report.check(admitted + held == sent + underran + dropped,
+                     "PHY %d: ADMITTED %d + TX_HELD %d is not TX_FRAMES %d + TX_UNDERRUN %d + TX_RESET_DROP %d"
+                     % (phy, admitted, held, sent, underran, dropped))
 
 
 STEP_PS = regs.CAPTURE_STEP_NS * 1000
@@ -865,7 +974,7 @@ def counter_domain(index):
     group, n = divmod(index, 8)
     if group < 5:
         return n
-    if group in (regs.TX_FRAMES // 8, regs.TX_BYTES // 8):
+    if group in (regs.TX_FRAMES // 8, regs.TX_BYTES // 8, regs.TX_UNDERRUN // 8):
         return 6
     return None
 

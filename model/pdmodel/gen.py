@@ -93,6 +93,11 @@ class CaseBuilder:
     def reset(self, t, domain, cycles):
         self.add(t, "X %d %s %d" % (t, domain, cycles))
 
+    def underrun(self, t, duration, phy, index):
+        """Hold the SRAM reads off for duration ns from t, so that frame index of a tool PHY, counted
+        in wire order from 0, underruns."""
+        self.add(t, "U %d %d %d %d" % (t, duration, phy, index))
+
     def comment(self, t, text):
         self.add(t, "# " + text)
 

@@ -1,8 +1,8 @@
 import random
 
 from . import regs
-from .caseio import frame_status, read_case
-from .check import DigestConfig, windows_of_trouble
+from .caseio import FrameLimit, frame_status, read_case
+from .check import CONFIG_SETTLE_NS, DigestConfig, inverted_fcs, windows_of_trouble
 from .digest import digest, select_bit
 from .engine import Engine, Frame, RegWrite
 
@@ -19,13 +19,14 @@ def synthesize(case_path, variant, seed=1):
         raise ValueError("; ".join(case.errors))
     engine = Engine(variant)
     config = DigestConfig(case.writes)
+    limit = FrameLimit(case.writes, CONFIG_SETTLE_NS)
     trouble = windows_of_trouble(case)
 
     def cycle(ns):
         return int(ns * regs.CYCLES_PER_NS)
 
     lines = []
-    frames, recs, digests, tools, handles = [], [], [], [], []
+    frames, recs, digests, tools, limits, handles = [], [], [], [], [], []
     counts = {}
     skipped = []
     for stimulus in sorted(case.frames, key=lambda f: f.eof):
@@ -38,13 +39,15 @@ def synthesize(case_path, variant, seed=1):
         value = digest(stimulus.data, seed_value, mask, exclude)
         tool = select_bit(stimulus.data) if select and variant == "A" else 0
         length = len(stimulus.data)
-        len_ok, fcs_good = frame_status(stimulus.data, stimulus.error)
+        frame_max = limit.candidates(stimulus.eof)[-1]
+        len_ok, fcs_good = frame_status(stimulus.data, stimulus.error, frame_max)
         rec = counts.get(stimulus.phy, 0)
         counts[stimulus.phy] = rec + 1
         frames.append(Frame(stimulus.phy, ts, stimulus.data, stimulus.error))
         handles.append((stimulus.phy, rec % 2048, ts))
         digests.append(value)
         tools.append(tool)
+        limits.append(frame_max)
         recs.append((ts + 12, "REC %d %d %d %d %d %016x %d %d %d" % (
             ts + 12, stimulus.phy, rec % 2048, ts % (1 << 20), regs.length_field(length), value,
             int(fcs_good), int(len_ok), tool)))
@@ -70,25 +73,36 @@ def synthesize(case_path, variant, seed=1):
                     holds.append((started.pop(phy), end, phy))
                     lines.append((end, "TXHOLD %d %d 0" % (end, port)))
 
-    result = engine.run(frames, writes, holds, digests=digests, tools=tools)
+    result = engine.run(frames, writes, holds, digests=digests, tools=tools, limits=limits)
+    counters = dict(result.counters)
     for i in sorted(result.table["untracked_step"]):
         phy, rec, ts = handles[i]
         at = ts + regs.D_CYCLES + 20
         lines.append((at, "UNT %d %d %d" % (at, phy, rec)))
+    # a planted underrun sends its first START_WORDS words and the inverted FCS
+    planted = {(u.phy, u.index) for u in case.underruns}
     for phy, outs in result.ports.items():
         free = None
-        for out in outs:
+        for index, out in enumerate(outs):
             start = max(out.virtual_start_q // 4, out.due + WIRE_LATENCY, free or 0)
             start = min(start, out.deadline)
-            free = start + (3 * (len(out.data) + 20) + 3) // 4
-            lines.append((start, "TX %d %d %s" % (start, phy, out.data.hex())))
+            free = start + (regs.wire_units(len(out.data)) + 3) // 4
+            if (phy, index) not in planted:
+                lines.append((start, "TX %d %d %s" % (start, phy, out.data.hex())))
+                continue
+            prefix = out.data[:8 * regs.START_WORDS]
+            if len(prefix) == len(out.data):
+                raise ValueError("PHY %d frame #%d has %d bytes, too few to underrun" % (phy, index, len(prefix)))
+            lines.append((start, "TX %d %d %s %d 4" % (start, phy, (prefix + inverted_fcs(prefix)).hex(), len(prefix))))
+            counters[regs.TX_FRAMES + phy] -= 1
+            counters[regs.TX_BYTES + phy] -= regs.length_field(len(out.data))
+            counters[regs.TX_UNDERRUN + phy] += 1
 
-    counters = dict(result.counters)
     for stimulus in skipped:
         phy = stimulus.phy
         counters[regs.RX_FRAMES + phy] += 1
         counters[regs.RX_BYTES + phy] += regs.length_field(len(stimulus.data))
-        len_ok, fcs_good = frame_status(stimulus.data, stimulus.error)
+        len_ok, fcs_good = frame_status(stimulus.data, stimulus.error, limit.candidates(stimulus.eof)[-1])
         if not len_ok:
             counters[regs.RX_LEN_ERR + phy] += 1
         elif not fcs_good:

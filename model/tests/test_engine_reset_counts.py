@@ -93,9 +93,9 @@ def identity_report(counters, admissions=(), holds=(), tools=(4, 5)):
     return report, out.getvalue()
 
 
-def port_counts(phy, admitted, held, sent, dropped):
+def port_counts(phy, admitted, held, sent, dropped, underran=0):
     return {regs.ADMITTED + phy: admitted, regs.TX_HELD + phy: held, regs.TX_FRAMES + phy: sent,
-            regs.TX_RESET_DROP + phy: dropped}
+            regs.TX_RESET_DROP + phy: dropped, regs.TX_UNDERRUN + phy: underran}
 
 
 def test_identity_holds():
@@ -109,7 +109,7 @@ def test_identity_fails_when_engine_loss_is_not_counted():
     counters = {**port_counts(4, 37, 0, 12, 0), **port_counts(5, 45, 0, 20, 0)}
     report, text = identity_report(counters)
     assert report.failed == 2
-    assert "PHY 4: ADMITTED 37 + TX_HELD 0 is not TX_FRAMES 12 + TX_RESET_DROP 0" in text
+    assert "PHY 4: ADMITTED 37 + TX_HELD 0 is not TX_FRAMES 12 + TX_UNDERRUN 0 + TX_RESET_DROP 0" in text
 
 
 def test_identity_counts_hold_drops():
@@ -118,7 +118,7 @@ def test_identity_counts_hold_drops():
     assert report.failed == 0, text
     report, text = identity_report(port_counts(5, 10, 3, 8, 4), tools=[5])
     assert report.failed == 1
-    assert "PHY 5: ADMITTED 10 + TX_HELD 3 is not TX_FRAMES 8 + TX_RESET_DROP 4" in text
+    assert "PHY 5: ADMITTED 10 + TX_HELD 3 is not TX_FRAMES 8 + TX_UNDERRUN 0 + TX_RESET_DROP 4" in text
 
 
 def test_identity_after_holds_needs_no_admission_lines():
@@ -128,6 +128,25 @@ def test_identity_after_holds_needs_no_admission_lines():
     assert report.failed == 0, text
     report, _ = identity_report(port_counts(5, 10, 0, 8, 4), holds=holds, tools=[5])
     assert report.failed == 1
+
+
+def test_identity_counts_underruns():
+    """An underrun frame counts in TX_UNDERRUN and not in TX_FRAMES, and the identity takes it."""
+    report, text = identity_report(port_counts(5, 10, 0, 9, 0, underran=1), tools=[5])
+    assert report.failed == 0, text
+    report, text = identity_report(port_counts(5, 10, 0, 9, 0), tools=[5])
+    assert report.failed == 1
+    assert "PHY 5: ADMITTED 10 + TX_HELD 0 is not TX_FRAMES 9 + TX_UNDERRUN 0 + TX_RESET_DROP 0" in text
+    report, text = identity_report(port_counts(5, 10, 0, 10, 0, underran=1), tools=[5])
+    assert report.failed == 1
+
+
+def test_identity_without_tx_underrun_fails():
+    counters = port_counts(4, 10, 0, 10, 0)
+    del counters[regs.TX_UNDERRUN + 4]
+    report, text = identity_report(counters, tools=[4])
+    assert report.failed == 1
+    assert "PHY 4: no CNT line for TX_UNDERRUN[4]" in text
 
 
 def test_identity_without_tx_held_fails():
