@@ -29,6 +29,8 @@ A case file (``tests/cases/*.case``) is text, one event per line, ``#`` starting
      - stop or restart the PHY's receive clock
    * - ``X t domain cycles``
      - reset of one domain for ``cycles`` cycles of its clock, below
+   * - ``U t duration phy index``
+     - a planted underrun: the SRAM reads are held off for ``duration`` ns from ``t``, and frame ``index`` of tool PHY ``phy`` must underrun, below
    * - ``END t``
      - last stimulus time; the testbench then waits until the wheel is empty and the tool ports are idle, takes a snapshot and reads every counter
 
@@ -75,6 +77,18 @@ A frame flagged ``R`` is the access in the first cycle after a reset. Its PHY ho
 
 The testbench also fails a run when a port accepts a transfer while the logic behind it is in reset: a record entering the core during the sweep, a packer accepting at SOF while the core sweeps, a table operation during the sweep, TX_EN two tx cycles into a tx reset, or a bridge strobe or ``usb_d`` driven in the usb reset. The word and descriptor FIFOs are not watched, because their read sides are reset with the logic behind them and cannot offer a word. After every receive reset it also checks that the tap's written-up-to pointer never stands past the head that the packer restarts from, until the first word at that head is written, because words of an abandoned frame must not move it. Once the engine is idle at the end of a run, every tap's reclaim tail must have reached its head, which a record never freed would prevent.
 
+Planted underrun
+~~~~~~~~~~~~~~~~
+
+The model never underruns, so the testbench fails any ``TX_ER`` on a tool PHY and any step of ``TX_UNDERRUN`` unless a ``U`` line plants it. From the first core edge at or after ``t`` the testbench holds every read grant of the SRAM arbiter off for ``duration`` ns (times may have a fraction), while writes go on. The frame that is to underrun is named by its tool PHY and by ``index``, which counts that PHY's frames from 0 in the order in which they start on the wire, so that it is the ``index``-th ``TX`` line of the PHY in the trace. A case may have several ``U`` lines, and no frame may be named twice. The stall must be long enough to empty the frame FIFO of the named frame after its first 16 words and must not catch another frame in transmission, on either tool port in variant A.
+
+The checker then expects the named frame on the wire as an underrun:
+
+- a prefix of the frame of whole 8-byte words, at least 128 bytes (the 16 words that start a long frame) and shorter than the frame;
+- then four bytes that are the bitwise inverse of the correct FCS of that prefix, with ``TX_ER`` on exactly those four bytes.
+
+The frame counts in ``TX_UNDERRUN`` instead of ``TX_FRAMES`` and ``TX_BYTES``. A frame that leaves in order after the start of a stall may pass its deadline by the length of the stall, plus 200 cycles for placing the stall on the core's time. Any other frame with ``TX_ER``, a named frame that leaves whole or a named index past the PHY's last frame fails the check.
+
 Trace files
 -----------
 
@@ -93,6 +107,8 @@ Times in a trace are core cycles ``cyc``, counted from the first core clock edge
      - ``tx_hold`` of a tool port index changes
    * - ``TX cyc phy hex``
      - a frame leaves a PHY; ``cyc`` is the core cycle current when TX_EN rises for its preamble
+   * - ``TX cyc phy hex first count``
+     - a frame in which TX_ER was asserted on ``count`` bytes, the first of them at offset ``first`` from the first byte after the SFD (negative in the preamble); ``hex`` holds every byte after the SFD, those with TX_ER included
    * - ``RD cyc addr data``
      - a register read returns
    * - ``SNAP cyc flags``
@@ -129,7 +145,7 @@ The bit-exact model is the Python package ``pdmodel`` in ``model/``. It needs on
 
 Decisions that the specification leaves to the model:
 
-- The receive counters count every frame that the model is given, errors included. A frame with an FCS or length error skips the table and is counted in ``BAD_RECORDS``. A frame on a PHY that is not a tap, or whose SOF (``ts`` less 0.75 cycle a byte) falls while ``INGEST_EN`` is clear, is counted in ``RX_SOF_DROP``. No other SOF drop is modelled, and the checker passes no ``INGEST`` changes, because a frame dropped at SOF has no ``REC`` line and never reaches the model.
+- The receive counters count every frame that the model is given, errors included, with ``len`` saturated at 16,383. A frame with an FCS or length error skips the table and is counted in ``BAD_RECORDS``. A length error is judged with the ``FRAME_MAX`` in force at the frame's ``ts``, and a ``FRAME_MAX`` write is dropped when the ``CONTROL`` value in force at its cycle has ``INGEST_EN`` set. A frame on a PHY that is not a tap, or whose SOF (``ts`` less 0.75 cycle a byte) falls while ``INGEST_EN`` is clear, is counted in ``RX_SOF_DROP``. No other SOF drop is modelled, and the checker passes no ``INGEST`` changes, because a frame dropped at SOF has no ``REC`` line and never reaches the model.
 - The seed, mask, exclusions, ``SELECT_EN`` and ``PREFERENCE`` are taken at the frame's ``ts``. ``T`` and ``tx_hold`` are taken at the survivor's due time. ``STATS_CLEAR`` clears every counter at its cycle.
 - A hold interval is half open, ``[start, end)``. The backlog is zero after a hold. An admitted frame counts as flushed (``ADMITTED`` and ``TX_RESET_DROP``) when a hold starts after its due time and no later than its virtual start, the only case in which it must still be queued.
 - Table debug accesses are not modelled. An engine reset is handled by the checker (below).
@@ -157,22 +173,22 @@ Drop reasons are ``RX_FCS_ERR``, ``RX_LEN_ERR``, ``RX_SOF_DROP``, ``DUP_DROP``, 
 Checking a trace
 ~~~~~~~~~~~~~~~~
 
-The checker pairs stimulus frames with ``REC`` lines as above. A parser may see a change of the seed, mask or exclusions up to 10 us after the host write, so a frame near such a write may carry either digest. It unwraps each ``ts`` with its ``cyc``, applies the ``CFG`` lines for ``W``, ``T`` and ``PREF`` at their cycles and turns the ``TXHOLD`` lines into hold intervals. Then it runs the model and checks the following:
+The checker pairs stimulus frames with ``REC`` lines as above. A parser may see a change of the seed, mask or exclusions up to 10 us after the host write, so a frame near such a write may carry either digest. The same holds for ``len_ok`` and ``FRAME_MAX``, whose value over time the checker takes from the case's host writes in order, dropping a write that meets ``INGEST_EN`` set. It unwraps each ``ts`` with its ``cyc``, applies the ``CFG`` lines for ``W``, ``T`` and ``PREF`` at their cycles and turns the ``TXHOLD`` lines into hold intervals. Then it runs the model and checks the following:
 
 - every ``REC`` digest, ``len_ok`` and ``fcs_ok`` (not judged for a length error) and, in variant A, the tool bit;
 - each tap's timestamps do not go backwards and lie within 32 cycles of the stimulus EOF time, after the median offset between the two clocks is removed;
-- each tool PHY's ``TX`` frames equal the model's in order, byte for byte, and no other PHY transmits;
+- each tool PHY's ``TX`` frames equal the model's in order, byte for byte, apart from planted underruns (above), and no other PHY transmits;
 - each ``TX`` cycle lies between the floor of the frame's virtual start and its deadline;
 - every ``CNT`` equals the model's counter, with ``RX_SOF_DROP`` raised by the unpaired stimulus frames, and ``LATE`` and ``DOUBLE_FREE`` are zero;
 - each snapshot flags a PHY whose clock is stopped and no PHY that is running, and sets bit 6 when an ``X txpll`` line holds the lock low from at least 1 us before its ``S`` line to 5 us after it, and clears it when no such line comes within 5 us of it;
-- for every tool port ``ADMITTED + TX_HELD = TX_FRAMES + TX_RESET_DROP`` in the final counters, from the ``CNT`` lines alone, and a missing ``CNT`` line of any of the four fails the check. ``TX_HELD`` is also compared with the ``H`` outcomes of the port's ``ADM`` lines, within the offers that an engine reset can cut short;
+- for every tool port ``ADMITTED + TX_HELD = TX_FRAMES + TX_UNDERRUN + TX_RESET_DROP`` in the final counters, from the ``CNT`` lines alone, and a missing ``CNT`` line of any of the five fails the check. ``TX_HELD`` is also compared with the ``H`` outcomes of the port's ``ADM`` lines, within the offers that an engine reset can cut short;
 - every ``ADM`` line comes within 152 cycles of its due time, which is ``D``, the 40-cycle merge backlog and the 16 cycles to admission of the latency bound ``L``;
 - the capture phase moves by one step of 0.167 ns at a time, no two steps less than 8 cycles apart (a step takes 9, and a ``STEP`` cycle is taken on an sram edge), within 0 to 7 steps, and ends at the last ``CAPTURE_PHASE`` target written. A case that writes no target must have no ``STEP`` line, and one that does must have an SRAM access in the sram cycle after at least one step;
-- every read of one ``COUNTER`` word returns the same value until the next snapshot response that does not skip the counter's domain, or the next snapshot lost in a usb reset. Groups 0 to 4 of PHY n belong to rx domain n (bit n), ``TX_FRAMES`` and ``TX_BYTES`` to the tx domains (bit 6) and the rest to the core, which always takes part;
+- every read of one ``COUNTER`` word returns the same value until the next snapshot response that does not skip the counter's domain, or the next snapshot lost in a usb reset. Groups 0 to 4 of PHY n belong to rx domain n (bit n), ``TX_FRAMES``, ``TX_BYTES`` and ``TX_UNDERRUN`` to the tx domains (bit 6) and the rest to the core, which always takes part;
 - every ``SNAPSHOT`` read returns the flags of the last snapshot response, unless a snapshot was lost in a usb reset since;
 - ``ID``, ``LATENCY`` and ``DELAY`` read back correctly, every read with an expected value returned it (paired with its ``RD`` line by position), and ``DONE`` is present.
 
-The RTL samples ``tx_hold`` when it offers a survivor, about ``D`` after the due time, so the model alone cannot know on which side of a hold edge an offer fell. The checker therefore replays the ``ADM`` lines. Each hold is moved onto the due-time axis as the due times of the survivors offered inside it, and a hold with no offer inside becomes a short interval before the next offer, so that it still clears the backlog. Then every offer must match a model release of the same frame and due time with the same outcome, and every release that the model is sure of must be offered. An admitted frame must leave whole in order, or be flushed (a ``FREE`` line with the flushed bit), or have been read into the frame FIFO (an unflushed ``FREE``) before a transmit reset of its port and not have left, which counts as lost from the frame FIFO, or have been offered before an engine reset and not have left, which counts as lost in that reset. A frame cut short must meet a transmit or engine reset. The port's ``ADMITTED``, ``RATE_DROP``, ``TX_FRAMES`` and ``TX_BYTES`` must equal the counts in the trace, and ``TX_RESET_DROP`` must equal the ``H`` outcomes plus the flushed and lost frames, because design review F5 and the interface's Counting across resets count both kinds of loss there. A frame admitted before a hold rose must not leave after that hold ended.
+The RTL samples ``tx_hold`` when it offers a survivor, about ``D`` after the due time, so the model alone cannot know on which side of a hold edge an offer fell. The checker therefore replays the ``ADM`` lines. Each hold is moved onto the due-time axis as the due times of the survivors offered inside it, and a hold with no offer inside becomes a short interval before the next offer, so that it still clears the backlog. Then every offer must match a model release of the same frame and due time with the same outcome, and every release that the model is sure of must be offered. An admitted frame must leave whole in order, or underrun where a ``U`` line plants it, or be flushed (a ``FREE`` line with the flushed bit), or have been read into the frame FIFO (an unflushed ``FREE``) before a transmit reset of its port and not have left, which counts as lost from the frame FIFO, or have been offered before an engine reset and not have left, which counts as lost in that reset. A frame cut short must meet a transmit or engine reset. The port's ``ADMITTED``, ``RATE_DROP``, ``TX_FRAMES``, ``TX_BYTES`` and ``TX_UNDERRUN`` must equal the counts in the trace, and ``TX_RESET_DROP`` must equal the ``H`` outcomes plus the flushed and lost frames, because design review F5 and the interface's Counting across resets count both kinds of loss there. A frame admitted before a hold rose must not leave after that hold ended.
 
 Without ``ADM`` lines (the netlist run) the checker falls back to the model's own holds. A survivor whose due time lies within ``[edge - D - L, edge + L]`` of an edge, or an admitted frame still queued when a hold starts, may then be sent or dropped, and the port's counters are compared within the number of such frames. A run with an engine reset needs the ``ADM`` lines. Frames on a PHY between a clock stop and 60 us after the restart, or within 2 us after the start of a receive or engine reset, may be cut or never seen, and their receive counters get the same kind of tolerance. A frame flagged ``R`` must have its ``FIRST`` line and a record, and every register read must have its ``RD`` line unless it was lost in a usb reset.
 
