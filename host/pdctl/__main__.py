@@ -125,6 +125,11 @@ def command_settings(device, args):
         print('preference left out, it applies to variant B only')
 
 
+def command_frame_max(device, args):
+    value = device.set_frame_max(regs.parse_number(args.value))
+    print('FRAME_MAX = %d' % value)
+
+
 def command_start(device, args):
     value = device.start(clear=not args.keep_counters)
     print('CONTROL = 0x%X' % value)
@@ -154,9 +159,10 @@ def command_snapshot(device, args):
         print('%-16s%16d' % (name, counters[(name, None)]))
 
     status = 0
-    print('tool PHY  ADMITTED + TX_HELD = TX_FRAMES + TX_RESET_DROP')
+    print('tool PHY  ADMITTED + TX_HELD = TX_FRAMES + TX_UNDERRUN + TX_RESET_DROP')
     for row in rows:
-        left, right = row.admitted + row.tx_held, row.tx_frames + row.tx_reset_drop
+        left = row.admitted + row.tx_held
+        right = row.tx_frames + row.tx_underrun + row.tx_reset_drop
         if not row.idle:
             verdict = 'not idle, not checked'
             status = 1 if args.check else status
@@ -165,9 +171,9 @@ def command_snapshot(device, args):
         else:
             verdict = 'FAILS'
             status = 1
-        print('%8d  %d + %d = %d, %d + %d = %d  %s'
-              % (row.phy, row.admitted, row.tx_held, left, row.tx_frames, row.tx_reset_drop,
-                 right, verdict))
+        print('%8d  %d + %d = %d, %d + %d + %d = %d  %s'
+              % (row.phy, row.admitted, row.tx_held, left, row.tx_frames, row.tx_underrun,
+                 row.tx_reset_drop, right, verdict))
     return status
 
 
@@ -228,6 +234,10 @@ def parser():
     item.add_argument('file')
     item.add_argument('--live', action='store_true', help='write while ingest runs')
     item.set_defaults(run=command_settings)
+    item = commands.add_parser('frame-max', help='stop ingest, write FRAME_MAX, read it back and '
+                               'restart ingest as it was')
+    item.add_argument('value', help='longest good frame in bytes, FCS included')
+    item.set_defaults(run=command_frame_max)
     item = commands.add_parser('start')
     item.add_argument('--keep-counters', action='store_true')
     item.set_defaults(run=command_start)

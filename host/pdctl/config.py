@@ -110,7 +110,7 @@ def parse_settings(path):
     for number, words in _lines(path):
         where = '%s:%d' % (path, number)
         keyword, args = words[0].lower(), words[1:]
-        if keyword in settings:
+        if keyword.replace('-', '_') in settings:
             raise ConfigError('%s: %s is set twice' % (where, keyword))
         if keyword in ('window', 'tick'):
             if len(args) != 1:
@@ -125,6 +125,11 @@ def parse_settings(path):
                 raise ConfigError('%s: %s is %d core cycles, outside %d to %d'
                                   % (where, keyword, value, low, high))
             settings[keyword] = value
+        elif keyword == 'frame-max':
+            if len(args) != 1:
+                raise ConfigError('%s: frame-max takes one length in bytes' % where)
+            low, high = regs.FRAME_MAX_RANGE
+            settings['frame_max'] = _number(args[0], where, low, high, 'frame-max')
         elif keyword == 'preference':
             if not 1 <= len(args) <= 5:
                 raise ConfigError('%s: preference takes the ranks of taps 0 to 4' % where)

@@ -30,7 +30,7 @@ class _BadResponse(Exception):
 
 Identity = collections.namedtuple('Identity', 'variant version raw')
 IdentityRow = collections.namedtuple(
-    'IdentityRow', 'phy admitted tx_held tx_frames tx_reset_drop holds idle')
+    'IdentityRow', 'phy admitted tx_held tx_frames tx_underrun tx_reset_drop holds idle')
 
 # RECOVERY TIMING
 # The clock monitor declares usb_clk lost after 64 core cycles (0.68 us). We hold the clock
@@ -56,6 +56,7 @@ PAGE_TIMEOUT = 0.05
 BLOCK_TIMEOUT = 5.0
 MDIO_TIMEOUT = 0.002
 PHASE_TIMEOUT = 0.001
+FRAME_MAX_SETTLE = 2e-6                  # a FRAME_MAX write reaches every receive MAC within this
 
 _TRANSFER = [[bytes((0x46, last, value)) for value in range(256)] for last in (0, 1)]
 
@@ -98,12 +99,17 @@ def _protected_overlap(address, length):
     return None
 
 
+def _check_frame_max(value):
+    if not regs.FRAME_MAX_RANGE[0] <= value <= regs.FRAME_MAX_RANGE[1]:
+        raise PdError('FRAME_MAX = %d bytes is outside %d to %d' % ((value,) + regs.FRAME_MAX_RANGE))
+
+
 def _setting_keys(settings):
     """Settings by the settings file's names, also when given by register names."""
     result = {}
     for key, value in settings.items():
         name = key.lower()
-        if name not in ('window', 'tick', 'preference', 'exclude', 'select', 'seed', 'mask',
+        if name not in ('window', 'tick', 'frame_max', 'preference', 'exclude', 'select', 'seed', 'mask',
                         'seed_lo', 'seed_hi', 'mask_lo', 'mask_hi'):
             raise PdError('unknown setting %r' % key)
         result[name] = value
@@ -539,20 +545,23 @@ class Device:
         return {key: words[2 * k + 1] << 32 | words[2 * k] for k, key in enumerate(names)}
 
     def check_identity(self, counters):
+        """ADMITTED + TX_HELD = TX_FRAMES + TX_UNDERRUN + TX_RESET_DROP per tool PHY."""
         rows = []
         for phy in regs.TOOL_PORTS[self._variant()]:
             admitted = counters[('ADMITTED', phy)]
             held = counters[('TX_HELD', phy)]
             frames = counters[('TX_FRAMES', phy)]
+            underran = counters[('TX_UNDERRUN', phy)]
             dropped = counters[('TX_RESET_DROP', phy)]
-            rows.append((phy, admitted, held, frames, dropped, admitted + held == frames + dropped))
+            rows.append((phy, admitted, held, frames, underran, dropped,
+                         admitted + held == frames + underran + dropped))
         return rows
 
     def identity_report(self, interval=0.001):
         """Snapshots before and after `interval`, with each tool port's identity and whether
         the port was idle: wheel empty, sweep over, tx domain up and taking part, and the
         port's tx counters unchanged between the two snapshots."""
-        tx_names = ('ADMITTED', 'TX_HELD', 'TX_FRAMES', 'TX_RESET_DROP')
+        tx_names = ('ADMITTED', 'TX_HELD', 'TX_FRAMES', 'TX_UNDERRUN', 'TX_RESET_DROP')
         first_status = self.status()
         first_flags = self.snapshot()
         first = self.counters()
@@ -563,10 +572,10 @@ class Device:
         quiet = (first_status['wheel_empty'] and status['wheel_empty']
                  and not status['sweep_busy'] and not (first_flags | flags) & 0x40)
         rows = []
-        for phy, admitted, held, frames, dropped, holds in self.check_identity(second):
+        for phy, admitted, held, frames, underran, dropped, holds in self.check_identity(second):
             unchanged = all(first[(name, phy)] == second[(name, phy)] for name in tx_names)
             idle = quiet and unchanged and phy in status['tx_up']
-            rows.append(IdentityRow(phy, admitted, held, frames, dropped, holds, idle))
+            rows.append(IdentityRow(phy, admitted, held, frames, underran, dropped, holds, idle))
         return flags, second, rows
 
     # MDIO
@@ -686,8 +695,36 @@ class Device:
                 raise PdError('W = %d cycles is outside %d to %d' % ((value,) + regs.WINDOW_RANGE))
             if name == 'TICK' and not regs.TICK_RANGE[0] <= value <= regs.TICK_RANGE[1]:
                 raise PdError('T = %d cycles is outside %d to %d' % ((value,) + regs.TICK_RANGE))
+        if 'frame_max' in settings:
+            _check_frame_max(settings['frame_max'])
         self.write_many(writes)
+        if 'frame_max' in settings:
+            writes.append(('FRAME_MAX', self.set_frame_max(settings['frame_max'])))
         return writes
+
+    def set_frame_max(self, value):
+        """Write FRAME_MAX with ingest stopped and read it back; returns the value read. Ingest
+        is restarted as it was, also when the write fails."""
+        if self._variant() == 'fallback':
+            raise PdError('the fallback image has no engine to set up')
+        _check_frame_max(value)
+        control = self.read('CONTROL') & 3
+        running = control & regs.CONTROL_INGEST_EN
+        if running:
+            self.write('CONTROL', control & ~regs.CONTROL_INGEST_EN)
+        try:
+            self.write('FRAME_MAX', value)
+            stored = self.read('FRAME_MAX') & regs.REGISTERS['FRAME_MAX'][1]
+
+            # A frame that ends within 2 us of the write may still be judged by the old value.
+            if running:
+                self.transport.sleep(FRAME_MAX_SETTLE)
+        finally:
+            if running:
+                self.write('CONTROL', control)
+        if stored != value:
+            raise PdError('FRAME_MAX reads %d after a write of %d' % (stored, value))
+        return stored
 
     def start(self, clear=True):
         variant = self._variant()

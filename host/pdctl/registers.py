@@ -22,6 +22,7 @@ REGISTERS = {
     'EXCLUDE':       (0x0030, 0x0000001F),
     'PREFERENCE':    (0x0034, 0x00007FFF),
     'CAPTURE_PHASE': (0x0038, 0x00000007),
+    'FRAME_MAX':     (0x003C, 0x00003FFF),
     'SNAPSHOT':      (0x0040, None),
     'MDIO_CMD':      (0x0050, None),
     'MDIO_DATA':     (0x0054, None),
@@ -33,8 +34,10 @@ REGISTERS = {
 }
 NAMES = {address: name for name, (address, _) in REGISTERS.items()}
 
-WINDOW_RANGE = (938, 93767)
-TICK_RANGE = (1605, 32767)
+WINDOW_RANGE = (938, 93768)
+TICK_RANGE = (7663, 30500)
+FRAME_MAX_RANGE = (1518, 9600)
+CLAMPS = {'WINDOW': WINDOW_RANGE, 'TICK': TICK_RANGE, 'FRAME_MAX': FRAME_MAX_RANGE}
 
 CONTROL_INGEST_EN = 1 << 0
 CONTROL_SELECT_EN = 1 << 1
@@ -53,7 +56,7 @@ GROUPS = {
     0: 'RX_FRAMES', 1: 'RX_BYTES', 2: 'RX_FCS_ERR', 3: 'RX_LEN_ERR', 4: 'RX_SOF_DROP',
     5: 'DUP_DROP', 6: 'REPLACED', 7: 'UNTRACKED', 8: 'SURVIVORS', 9: 'LATE',
     10: 'ADMITTED', 11: 'RATE_DROP', 12: 'TX_RESET_DROP', 13: 'TX_FRAMES', 14: 'TX_BYTES',
-    16: 'TX_HELD',
+    16: 'TX_HELD', 17: 'TX_UNDERRUN',
 }
 GROUP_OF = {name: group for group, name in GROUPS.items()}
 GLOBALS = ('WHEEL_FULL', 'DOUBLE_FREE', 'SRAM_PARITY_ERR', 'LOOKUPS', 'RELEASES', 'BAD_RECORDS')
@@ -156,19 +159,18 @@ def leaves_busy(address, value):
 
 
 def expected_readback(address, value):
-    """What a read returns after the write took effect, or None when that is not known."""
+    """What a read returns after the write took effect, or None when that is not known. The
+    clamps compare the whole written word, so a value above a field's width reads as its top."""
     name = NAMES.get(address)
     if name is None:
         return None
     mask = REGISTERS[name][1]
     if mask is None:
         return None
-    value &= mask
-    if name == 'WINDOW':
-        value = min(max(value, WINDOW_RANGE[0]), WINDOW_RANGE[1])
-    elif name == 'TICK':
-        value = min(max(value, TICK_RANGE[0]), TICK_RANGE[1])
-    return value
+    if name in CLAMPS:
+        low, high = CLAMPS[name]
+        return min(max(value, low), high)
+    return value & mask
 
 
 def readback_mask(address):

@@ -14,17 +14,18 @@ TAPS = {'A': (0, 1, 2, 3), 'B': (0, 1, 2, 3, 4), 'fallback': ()}
 
 COUNTER_GROUPS = ['RX_FRAMES', 'RX_BYTES', 'RX_FCS_ERR', 'RX_LEN_ERR', 'RX_SOF_DROP',
                   'DUP_DROP', 'REPLACED', 'UNTRACKED', 'SURVIVORS', 'LATE', 'ADMITTED',
-                  'RATE_DROP', 'TX_RESET_DROP', 'TX_FRAMES', 'TX_BYTES', None, 'TX_HELD']
+                  'RATE_DROP', 'TX_RESET_DROP', 'TX_FRAMES', 'TX_BYTES', None, 'TX_HELD',
+                  'TX_UNDERRUN']
 GLOBAL_COUNTERS = ['WHEEL_FULL', 'DOUBLE_FREE', 'SRAM_PARITY_ERR', 'LOOKUPS', 'RELEASES',
                    'BAD_RECORDS']
 RX_GROUPS = range(0, 5)
-TX_GROUPS = (13, 14)
+TX_GROUPS = (13, 14, 17)
 
 REGISTERS = {
     'ID': 0x0000, 'CONTROL': 0x0004, 'RESET': 0x0008, 'STATUS': 0x000C, 'WINDOW': 0x0010,
     'TICK': 0x0014, 'LATENCY': 0x0018, 'DELAY': 0x001C, 'SEED_LO': 0x0020, 'SEED_HI': 0x0024,
     'MASK_LO': 0x0028, 'MASK_HI': 0x002C, 'EXCLUDE': 0x0030, 'PREFERENCE': 0x0034,
-    'CAPTURE_PHASE': 0x0038, 'SNAPSHOT': 0x0040, 'MDIO_CMD': 0x0050, 'MDIO_DATA': 0x0054,
+    'CAPTURE_PHASE': 0x0038, 'FRAME_MAX': 0x003C, 'SNAPSHOT': 0x0040, 'MDIO_CMD': 0x0050, 'MDIO_DATA': 0x0054,
     'DBG_LOC': 0x0060, 'DBG_CMD': 0x0064, 'DBG_DATA0': 0x0070, 'DBG_DATA1': 0x0074,
     'DBG_DATA2': 0x0078,
 }
@@ -179,7 +180,7 @@ class FakeTransport(Transport):
         self.closed = False
 
         # register file
-        self.values = {'CONTROL': 0x3, 'RESET': 0, 'WINDOW': 93767, 'TICK': 4688,
+        self.values = {'CONTROL': 0x3, 'RESET': 0, 'WINDOW': 93768, 'TICK': 9375, 'FRAME_MAX': 9600,
                        'SEED_LO': 0xFFFFFFFF, 'SEED_HI': 0xFFFFFFFF, 'MASK_LO': 0xFFF,
                        'MASK_HI': 0, 'EXCLUDE': 0x7, 'PREFERENCE': 0x4688, 'SNAPSHOT': 0,
                        'MDIO_DATA': 0, 'DBG_LOC': 0, 'DBG_DATA0': 0, 'DBG_DATA1': 0,
@@ -410,7 +411,7 @@ class FakeTransport(Transport):
             return 448
         if address == 0x001C:
             return 96
-        if 0x1000 <= address < 0x1000 + 8 * 136:
+        if 0x1000 <= address < 0x1000 + 8 * 144:
             index, word = divmod(address - 0x1000, 8)
             if word == 0:
                 return self.latched.get(index, 0) & 0xFFFFFFFF
@@ -458,10 +459,16 @@ class FakeTransport(Transport):
             self.values['RESET'] = value & 0x3F3F
             return 0
         if address == 0x0010:
-            self.values['WINDOW'] = min(max(value & 0x1FFFF, 938), 93767)
+            self.values['WINDOW'] = min(max(value, 938), 93768)
             return 0
         if address == 0x0014:
-            self.values['TICK'] = min(max(value & 0x7FFF, 1605), 32767)
+            self.values['TICK'] = min(max(value, 7663), 30500)
+            return 0
+        if address == 0x003C:
+            if self.values['CONTROL'] & 1:
+                self.refusals.append((address, value))
+                return 1
+            self.values['FRAME_MAX'] = min(max(value, 1518), 9600)
             return 0
         masks = {0x0020: 0xFFFFFFFF, 0x0024: 0xFFFFFFFF, 0x0028: 0xFFFFFFFF,
                  0x002C: 0xFFFFFFFF, 0x0030: 0x1F, 0x0034: 0x7FFF, 0x0060: 0x3FFF,

@@ -17,7 +17,7 @@ def test_case_files_parse():
     board = config.parse_board(os.path.join(CASES, 'pdctl_board.txt'))
     assert [phy for phy, _ in board] == [0, 1, 2, 3, 4, 5]
     settings = config.parse_settings(os.path.join(CASES, 'pdctl_settings.txt'))
-    assert settings['window'] == 938 and settings['tick'] == 1605
+    assert settings['window'] == 938 and settings['tick'] == 7663
 
 
 @pytest.mark.parametrize('text, cycles', [('10us', 938), ('1ms', 93750), ('938', 938)])
@@ -27,7 +27,7 @@ def test_window_limits_in_time(tmp_path, text, cycles):
     assert settings['window'] == cycles
 
 
-@pytest.mark.parametrize('text', ['window 9us', 'window 93768', 'tick 1604', 'select maybe',
+@pytest.mark.parametrize('text', ['window 9us', 'window 93769', 'tick 7662', 'tick 30501', 'select maybe',
                                   'preference 8', 'colour blue'])
 def test_bad_settings_are_refused(tmp_path, text):
     with pytest.raises(config.ConfigError):

@@ -98,7 +98,7 @@ def compare_with_trace(counters, trace):
 
 
 def identity_failures(device, counters):
-    return [row for row in device.check_identity(counters) if not row[5]]
+    return [row for row in device.check_identity(counters) if not row[6]]
 
 
 def preload_protected(sim):
@@ -156,7 +156,7 @@ def test_bringup(open_sim, variant):
 
     settings = config.parse_settings(os.path.join(CASES, 'pdctl_settings.txt'))
     device.apply_settings(settings)
-    assert device.read('WINDOW') == 938 and device.read('TICK') == 1605
+    assert device.read('WINDOW') == 938 and device.read('TICK') == 7663
     assert device.read('SEED_LO') == 0x89ABCDEF and device.read('SEED_HI') == 0x01234567
     assert device.read('EXCLUDE') == 0x7
     if variant == 'B':

@@ -35,8 +35,8 @@ def test_cut_in_register_write(offset):
     device.write('WINDOW', 20000)
     assert link.fired
     assert fake.register_value('WINDOW') == 20000
-    device.write('TICK', 2000)
-    assert device.read('TICK') == 2000
+    device.write('TICK', 8000)
+    assert device.read('TICK') == 8000
 
 
 def test_cut_in_stats_clear():

@@ -59,10 +59,10 @@ def test_register_read_encoding():
     device = Device(fake)
     value, requests = requests_of(fake, lambda: device.read('WINDOW'))
     assert requests == [b'\x52\x00\x10']
-    assert value == 93767
+    assert value == 93768
     value, requests = requests_of(fake, lambda: device.read(0x0014))
     assert requests == [b'\x52\x00\x14']
-    assert value == 4688
+    assert value == 9375
 
 
 def test_register_write_encoding():
@@ -207,7 +207,7 @@ def test_missing_response_recovers(kind):
     assert all(hold > USB_LOSS_HOLD for _, hold in fake.usb_resets)
 
     # later commands succeed
-    assert device.read('TICK') == 4688
+    assert device.read('TICK') == 9375
     assert device.identify().variant == 'A'
 
 
@@ -230,8 +230,8 @@ def test_register_write_recovers(kind):
     assert fake.register_value('WINDOW') == 20000
     assert fake.usb_resets
     assert register_read(0x0010) in parse_requests(fake.written), 'WINDOW was not read back'
-    device.write('TICK', 2000)
-    assert fake.register_value('TICK') == 2000
+    device.write('TICK', 8000)
+    assert fake.register_value('TICK') == 8000
 
 
 @pytest.mark.parametrize('kind', ['drop', 'lose'])
@@ -256,7 +256,7 @@ def test_refused_write_raises():
         device.write('WINDOW', 1234)
     requests = parse_requests(fake.written)
     assert sum(r[:3] == b'\x57\x00\x10' for r in requests) == 1, 'refused write was retried'
-    assert fake.register_value('WINDOW') == 93767
+    assert fake.register_value('WINDOW') == 93768
 
 
 def test_refused_write_stops_the_window():
@@ -265,7 +265,7 @@ def test_refused_write_stops_the_window():
     device.write('CONTROL', 0)
     fake.inject('refuse', lambda fake, request: request[:3] == b'\x57\x00\x14')
     with pytest.raises(Refused):
-        device.apply_settings({'window': 5000, 'tick': 2000, 'preference': 0x0111,
+        device.apply_settings({'window': 5000, 'tick': 8000, 'preference': 0x0111,
                                'seed': 0x9ABCDEF012345678, 'mask': 0xFFF, 'exclude': 0x1F})
     requests = parse_requests(fake.written)
     assert sum(r[:3] == b'\x57\x00\x14' for r in requests) == 1, 'refused write was retried'
