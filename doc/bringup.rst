@@ -3,7 +3,7 @@ pallet-dedup board bring-up
 
 A board is brought up from a host with ``pdctl``, the host program in ``host/pdctl``. It speaks the host protocol of the interface document (Host protocol) through one of two transports, and every step below is one ``pdctl`` command. Register values are hexadecimal where written with ``0x`` and decimal otherwise.
 
-None of these steps has been tried on a board. The FIFO chip transport has not been run either, because no hardware is at hand. Every command has been run against the RTL through the co-simulation transport, in variant A, B or the fallback, by the tests in ``host/tests`` (``runs/pdctl_cosim.md``), and the commands ``id``, ``status``, ``read``, ``write``, ``snapshot``, ``phy-setup`` and ``capture-sweep`` also from the command line on variant A. In co-simulation every capture step passes unless the SRAM model's read window is moved, because the testbench has typical pad delays and no board traces.
+None of these steps has been tried on a board. The FIFO chip transport has not been run either, because no hardware is at hand. Every command except ``frame-max`` has been run against the RTL through the co-simulation transport, in variant A, B or the fallback, by the tests in ``host/tests`` (``runs/pdctl_cosim.md``), and the commands ``id``, ``status``, ``read``, ``write``, ``snapshot``, ``phy-setup`` and ``capture-sweep`` also from the command line on variant A. ``frame-max`` and the ``TX_UNDERRUN`` column have been run only against the fake bridge of ``host/tests``, because the RTL with ``FRAME_MAX`` was not yet in the tree. In co-simulation every capture step passes unless the SRAM model's read window is moved, because the testbench has typical pad delays and no board traces.
 
 The host program
 ----------------
@@ -148,7 +148,7 @@ Settings and ingest
    pdctl --ftdi URL settings settings.txt
    pdctl --ftdi URL start
 
-Frames that arrive while ingest is stopped are counted in ``RX_SOF_DROP``. ``settings`` refuses to run while ingest runs, unless ``--live`` is given, because frames hashed between the two halves of the 64-bit seed or mask get one new and one old half. It writes ``WINDOW``, ``TICK``, ``PREFERENCE`` (variant B only), ``SEED_LO``, ``SEED_HI``, ``MASK_LO``, ``MASK_HI``, ``EXCLUDE`` and, in variant A, ``SELECT_EN``, in that order. A ``WINDOW`` write returns only when the engine has taken it. ``start`` writes ``CONTROL`` with ``STATS_CLEAR`` and ingest off, then ``INGEST_EN`` with the present ``SELECT_EN`` in variant A (0x3 after reset) and 0x1 in variant B.
+Frames that arrive while ingest is stopped are counted in ``RX_SOF_DROP``. ``settings`` refuses to run while ingest runs, unless ``--live`` is given, because frames hashed between the two halves of the 64-bit seed or mask get one new and one old half. It writes ``WINDOW``, ``TICK``, ``PREFERENCE`` (variant B only), ``SEED_LO``, ``SEED_HI``, ``MASK_LO``, ``MASK_HI``, ``EXCLUDE`` and, in variant A, ``SELECT_EN``, in that order, and then ``FRAME_MAX`` as the ``frame-max`` command does (below). A ``WINDOW`` write returns only when the engine has taken it. ``start`` writes ``CONTROL`` with ``STATS_CLEAR`` and ingest off, then ``INGEST_EN`` with the present ``SELECT_EN`` in variant A (0x3 after reset) and 0x1 in variant B.
 
 A settings file has one setting per line, each at most once, with ``#`` comments. ``host/examples/settings.txt`` is an example.
 
@@ -160,10 +160,13 @@ A settings file has one setting per line, each at most once, with ``#`` comments
      - Value
    * - ``window TIME``
      - ``WINDOW``
-     - core cycles, or a time in ``ns``, ``us`` or ``ms`` at 93.75 MHz, 938 to 93,767 cycles (10 us to 1 ms and its guard)
+     - core cycles, or a time in ``ns``, ``us`` or ``ms`` at 93.75 MHz, 938 to 93,768 cycles (10 us to 1 ms and its guard)
    * - ``tick TIME``
      - ``TICK``
-     - as for the window, 1,605 to 32,767 cycles
+     - as for the window, 7,663 to 30,500 cycles
+   * - ``frame-max BYTES``
+     - ``FRAME_MAX``
+     - longest good frame, FCS included, 1,518 to 9,600 bytes
    * - ``preference R0 R1 R2 R3 R4``
      - ``PREFERENCE``
      - rank of taps 0 to 4, 0 to 7, a higher rank wins
@@ -180,7 +183,13 @@ A settings file has one setting per line, each at most once, with ``#`` comments
      - ``CONTROL.SELECT_EN``
      - variant A only
 
-These registers can also be written during traffic, with the outcomes of the interface document (Configuration during traffic).
+These registers can also be written during traffic, with the outcomes of the interface document (Configuration during traffic), except ``FRAME_MAX``, whose write is refused (S = 1) while ``INGEST_EN`` is set.
+
+.. code-block:: text
+
+   pdctl --ftdi URL frame-max 9216
+
+``frame-max`` clears ``INGEST_EN`` if it is set, writes ``FRAME_MAX``, reads it back, waits 2 us so that every receive MAC has the new value, and writes ``CONTROL`` back as it was. A refused write, a read-back that differs from the value written or a value outside 1,518 to 9,600 is an error, and ingest is restarted in every case in which it was running. Frames that arrive while ingest is stopped are counted in ``RX_SOF_DROP``.
 
 Snapshots and the counting identity
 -----------------------------------
@@ -189,13 +198,13 @@ Snapshots and the counting identity
 
    pdctl --ftdi URL snapshot --check
 
-``snapshot`` takes a snapshot and prints its skip flags F with the skipped domains, then every counter that the image counts, by name and PHY, and the global counters of group 15. Every ``COUNTER`` read returns the last snapshot. For each tool port it then checks the counting identity of the interface document (Counting across resets), with ``TX_HELD`` (group 16, 0x1400 + 8n) as ``H``:
+``snapshot`` takes a snapshot and prints its skip flags F with the skipped domains, then every counter that the image counts, by name and PHY, and the global counters of group 15. Every ``COUNTER`` read returns the last snapshot. For each tool port it then checks the counting identity of the interface document (Counting across resets), with ``TX_HELD`` (group 16, 0x1400 + 8n) as ``H`` and the frames that underran in ``TX_UNDERRUN`` (group 17, 0x1440 + 8n):
 
 .. code-block:: text
 
-   ADMITTED[n] + TX_HELD[n] = TX_FRAMES[n] + TX_RESET_DROP[n]
+   ADMITTED[n] + TX_HELD[n] = TX_FRAMES[n] + TX_UNDERRUN[n] + TX_RESET_DROP[n]
 
-The identity holds only once the port's traffic has drained, so ``pdctl`` judges the port idle from two snapshots taken ``--interval`` apart (1 ms by default). The port is idle when ``STATUS`` shows the wheel empty before and after, the sweep over (bit 16 clear) and the port's tx domain up, neither snapshot skipped the tx domains, and ``ADMITTED``, ``TX_HELD``, ``TX_FRAMES`` and ``TX_RESET_DROP`` of the port did not change between them. A frame leaves the wheel for the wire within ``L`` (4.8 us) plus one maximum frame (12.3 us), so 1 ms without a change cannot be a frame in flight. An idle port whose identity fails makes ``snapshot`` exit with status 1. A port that is not idle is printed as not checked, which is a failure only with ``--check``. The fallback answers F = 0x7F and has no counters.
+The identity holds only once the port's traffic has drained, so ``pdctl`` judges the port idle from two snapshots taken ``--interval`` apart (1 ms by default). The port is idle when ``STATUS`` shows the wheel empty before and after, the sweep over (bit 16 clear) and the port's tx domain up, neither snapshot skipped the tx domains, and ``ADMITTED``, ``TX_HELD``, ``TX_FRAMES``, ``TX_UNDERRUN`` and ``TX_RESET_DROP`` of the port did not change between them. A frame leaves the wheel for the wire within ``L`` (4.8 us) plus one frame of 9,600 bytes (77 us), so 1 ms without a change cannot be a frame in flight. An idle port whose identity fails makes ``snapshot`` exit with status 1. A port that is not idle is printed as not checked, which is a failure only with ``--check``. The fallback answers F = 0x7F and has no counters.
 
 Request window
 --------------
