@@ -114,7 +114,7 @@ def read_case(path):
                     duration, index = float(fields[2]), int(fields[4])
                     if duration <= 0 or index < 0:
                         raise ValueError("stall length or frame index")
-                    if any(u.phy == int(fields[3]) and u.index == index for u in case.underruns):
+                    if any((other.phy, other.index) == (int(fields[3]), index) for other in case.underruns):
                         raise ValueError("frame named twice")
                     case.underruns.append(Underrun(number, _time(fields[1]), duration, int(fields[3]), index))
                 elif kind == "END" and len(fields) == 2:

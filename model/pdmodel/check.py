@@ -212,13 +212,13 @@ def underrun_prefix(tx, report):
 def planted_underruns(case, tools, txs, report):
     """Trace line to the prefix of every well-formed underrun. A line with TX_ER must be the
     frame that a U line of the case names, and that frame must carry TX_ER."""
-    planted = {(u.phy, u.index): u for u in case.underruns}
-    for u in case.underruns:
-        report.check(u.phy in tools, "case line %d: underrun planted on PHY %d, which is not a tool port"
-                     % (u.line, u.phy))
-        sent = txs.get(u.phy, [])
-        report.check(u.index < len(sent), "case line %d: PHY %d sent %d frames, so its frame #%d never underran"
-                     % (u.line, u.phy, len(sent), u.index))
+    planted = {(underrun.phy, underrun.index): underrun for underrun in case.underruns}
+    for underrun in case.underruns:
+        report.check(underrun.phy in tools, "case line %d: underrun planted on PHY %d, which is not a tool port"
+                     % (underrun.line, underrun.phy))
+        sent = txs.get(underrun.phy, [])
+        report.check(underrun.index < len(sent), "case line %d: PHY %d sent %d frames, so its frame #%d never "
+                     "underran" % (underrun.line, underrun.phy, len(sent), underrun.index))
     prefixes = {}
     for phy, lines in sorted(txs.items()):
         for index, tx in enumerate(lines):
@@ -238,8 +238,8 @@ def planted_underruns(case, tools, txs, report):
 def stall_allowance(case, offset):
     """Cycles by which a frame starting at cycle cyc may pass its deadline, the length of every
     planted read stall that began before it."""
-    stalls = [(u.t * regs.CYCLES_PER_NS - offset - STALL_SLACK, u.duration * regs.CYCLES_PER_NS + STALL_SLACK)
-              for u in case.underruns]
+    stalls = [(stall.t * regs.CYCLES_PER_NS - offset - STALL_SLACK,
+               stall.duration * regs.CYCLES_PER_NS + STALL_SLACK) for stall in case.underruns]
 
     def allowance(cyc):
         return int(sum(length for start, length in stalls if start <= cyc))

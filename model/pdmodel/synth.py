@@ -80,7 +80,7 @@ def synthesize(case_path, variant, seed=1):
         at = ts + regs.D_CYCLES + 20
         lines.append((at, "UNT %d %d %d" % (at, phy, rec)))
     # a planted underrun sends its first START_WORDS words and the inverted FCS
-    planted = {(u.phy, u.index) for u in case.underruns}
+    planted = {(underrun.phy, underrun.index) for underrun in case.underruns}
     for phy, outs in result.ports.items():
         free = None
         for index, out in enumerate(outs):
