@@ -159,8 +159,8 @@ class SimTransport(Transport):
     def send_frames(self, tap, count, seed, length=(64, 1518)):
         """Queue count distinct IPv4/UDP frames on a PHY, sent back to back from now on."""
         low, high = (length, length) if isinstance(length, int) else length
-        if not 64 <= low <= high <= 1518:
-            raise ValueError("frame lengths must lie in 64 to 1518 bytes, not %r" % (length,))
+        if not 64 <= low <= high <= 16383:
+            raise ValueError("frame lengths must lie in 64 to 16383 bytes, not %r" % (length,))
         generator = random.Random(seed)
         payload = bytearray(struct.pack("<I", tap))
         for _ in range(count):

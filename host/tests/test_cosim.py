@@ -6,7 +6,7 @@ import pytest
 from fake import TAPS, TOOL_PHYS, counter_index
 from interrupt import Interrupter, Watcher, in_page_data, in_register_write
 from pdctl import config
-from pdctl.device import Device, PdError
+from pdctl.device import Device, PdError, Refused
 from pdctl.sim import SimTransport
 
 pytestmark = pytest.mark.cosim
@@ -164,6 +164,35 @@ def test_bringup(open_sim, variant):
     device.start()
     assert device.read('CONTROL') & 3 == (3 if variant == 'A' else 1)
     assert device.snapshot() == 0
+    assert sim.model_errors() == 0
+
+
+# FRAME_MAX
+@pytest.mark.fast
+def test_frame_max_judges_received_frames(open_sim):
+    """frame-max with ingest running stops it, writes and reads back, and restarts it; a plain
+    write while ingest runs is refused. Frames longer than the value are length errors."""
+    sim = open_sim('A')
+    device = Device(sim)
+    assert device.read('FRAME_MAX') == 9600
+    assert device.set_frame_max(1518) == 1518
+    assert device.read('CONTROL') & 3 == 3
+    with pytest.raises(Refused):
+        device.write('FRAME_MAX', 2000)
+    assert device.read('FRAME_MAX') == 1518
+
+    sim.send_frames(0, 6, seed=1, length=(1519, 2000))
+    sim.send_frames(1, 6, seed=2, length=(64, 1518))
+    sim.sleep(150e-6)
+    assert device.set_frame_max(9600) == 9600
+    sim.send_frames(0, 3, seed=3, length=(9000, 9600))
+    sim.send_frames(1, 2, seed=4, length=(9601, 9700))
+    sim.sleep(250e-6)
+    assert device.snapshot() == 0
+    counters = device.counters()
+    assert [counters[('RX_FRAMES', tap)] for tap in (0, 1)] == [9, 8]
+    assert [counters[('RX_LEN_ERR', tap)] for tap in (0, 1)] == [6, 2]
+    assert counters[('RX_FCS_ERR', 0)] == counters[('RX_FCS_ERR', 1)] == 0
     assert sim.model_errors() == 0
 
 
@@ -434,9 +463,9 @@ def test_usb_reset_in_register_write(open_sim, variant, offset):
     fallback, jump = preload_protected(sim)
     link = Interrupter(sim, in_register_write(0x0014, offset), hold_responses=offset == 7)
     device = Device(link)
-    device.write('TICK', 2500)
+    device.write('TICK', 8000)
     assert link.fired
-    assert device.read('TICK') == 2500
+    assert device.read('TICK') == 8000
     device.write('PREFERENCE', 0x0123)
     assert device.read('PREFERENCE') == 0x0123
     assert device.identify().variant == variant
