@@ -80,7 +80,7 @@ The testbench also fails a run when a port accepts a transfer while the logic be
 Planted underrun
 ~~~~~~~~~~~~~~~~
 
-The model never underruns, so the testbench fails any ``TX_ER`` on a tool PHY and any step of ``TX_UNDERRUN`` unless a ``U`` line plants it. From the first core edge at or after ``t`` the testbench holds every read grant of the SRAM arbiter off for ``duration`` ns (times may have a fraction), while writes go on. The frame that is to underrun is named by its tool PHY and by ``index``, which counts that PHY's frames from 0 in the order in which they start on the wire, so that it is the ``index``-th ``TX`` line of the PHY in the trace. A case may have several ``U`` lines, and no frame may be named twice. The stall must be long enough to empty the frame FIFO of the named frame after its first 16 words and must not catch another frame in transmission, on either tool port in variant A.
+The model never underruns, so the testbench fails any ``TX_ER`` on a tool PHY and any step of ``TX_UNDERRUN`` unless a ``U`` line plants it. From the first core edge at or after ``t`` the testbench holds every read grant of the SRAM arbiter off for ``duration`` ns (times may have a fraction), while writes go on. The frame that is to underrun is named by its tool PHY and by ``index``, which counts that PHY's frames from 0 in the order in which they start on the wire, so that index 0 is the PHY's first ``TX`` line in the trace. A case may have several ``U`` lines, and no frame may be named twice. The stall must last until the named frame has sent the words staged for it, and it must not catch another frame in transmission, on either tool port in variant A.
 
 The checker then expects the named frame on the wire as an underrun:
 
