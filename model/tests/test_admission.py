@@ -63,8 +63,8 @@ def test_exact_boundary_at_default_tick(pd, gap, admitted):
 @pytest.mark.parametrize("length, cost", [(9_600, 28_860), (16_383, 49_209), (20_000, 49_209)])
 def test_cost_of_long_frames(pd, length, cost):
     """Specification, Egress admission: a frame of any length costs 3 (len + 20), with len
-    saturated at 16,383. The longer ones are length errors at any FRAME_MAX, so the cost is
-    seen through the register model's helper."""
+    saturated at 16,383. The longer ones are length errors at any FRAME_MAX and never
+    reach admission, so the cost is taken from regs.wire_units."""
     assert regs.wire_units(length) == cost
 
 
