@@ -188,13 +188,13 @@ Because ``ts + W_eff(ts)`` never decreases, due times are in ring order and the 
      - Default
      - Derivation
    * - ``W``
-     - 938 to 93,767
-     - 93,767
-     - 10 us rounds up to 938. 1 ms is 93,750, and the guard of 17 covers the four-cycle timestamp spread, 9.4 cycles of reference error at 100 ppm over 1 ms and the three cycles by which the EOF of an untagged copy comes before that of its tagged copy (4 bytes at 8 ns).
+     - 938 to 93,768
+     - 93,768
+     - 10 us rounds up to 938. 1 ms is 93,750, and the guard of 18 covers the four-cycle timestamp spread, 9.4 cycles of reference error at 100 ppm over 1 ms, the three cycles by which the EOF of an untagged copy comes before that of its tagged copy (4 bytes at 8 ns) and 1.44 cycles for two taps at +100 and -100 ppm over the 76.8 us of a 9,600-byte frame (15.4 ns). That is 17.8 cycles.
    * - ``T``
-     - 1,605 to 32,767
-     - 4,688 (50.0 us)
-     - The floor is ``L`` plus one maximum wire frame, 1,542 bytes x 0.75 = 1,157 cycles. The ceiling keeps a tap's live records under 2,048 (below).
+     - 7,663 to 30,500
+     - 9,375 (100.0 us)
+     - The floor is ``L`` plus one maximum wire frame, 448 + 9,620 x 0.75 = 7,663 cycles (81.7 us). It is taken at the largest ``FRAME_MAX``, so it does not move with that register. The ceiling keeps a tap's records within what the packer can allocate while a frame longer than the frame FIFO drains (Records per tap).
    * - ``L``
      - 448, fixed
      - 448 (4.78 us)
@@ -215,7 +215,17 @@ The parser computes a 64-bit digest as a reflected CRC-64 with the ECMA-182 poly
 - It lies in an excluded IP field that is enabled in ``EXCLUDE``: the IPv4 TTL (L3 + 8), the IPv4 header checksum (L3 + 10, L3 + 11), the IPv6 hop limit (L3 + 7) or the IPv4 identification (L3 + 4, L3 + 5).
 - It is part of an outer VLAN tag and ``EXCLUDE`` bit 3 is set.
 
-The L3 offset is 14, or 18 when the EtherType at bytes 12 and 13 is 0x8100 or 0x88A8, in which case the inner EtherType is at bytes 16 and 17. A frame is IPv4 when that EtherType is 0x0800 and the high nibble of byte L3 is 4, and IPv6 when the EtherType is 0x86DD. Fields beyond the end of the frame are simply absent. After the last data byte the length term is fed as two bytes, ``n mod 256`` then ``n / 256``, where ``n`` is ``len - 4`` with ``len`` saturated at 2,047 as below, so a frame longer than 2,047 bytes (a length error, which skips the table) still has a defined digest. An outer VLAN tag is bytes 12 to 15 of a frame whose EtherType at bytes 12 and 13 is 0x8100 or 0x88A8. When ``EXCLUDE`` bit 3 is set and the frame has one, the tag is taken out before the other rules apply. ``MASK`` bit ``i`` then names byte ``i`` of the frame without its tag (byte ``i`` below 12 and byte ``i + 4`` from 12 on), and ``n`` is ``len - 8``, or 0 for a frame shorter than 8 bytes. A tagged copy and its untagged copy therefore give the same digest. The L3 offset of the tagged frame stays 18, so the IP fields are found as before. Bytes 12 and 13 are read as they arrive, so a frame of 14 to 17 bytes whose FCS holds 0x8100 or 0x88A8 there counts as tagged too.
+The parser finds L3 behind up to two VLAN tags:
+
+- 14 when the EtherType at bytes 12 and 13 is neither 0x8100 nor 0x88A8,
+- 18 when it is 0x8100 or 0x88A8 and bytes 16 and 17 do not hold 0x8100,
+- 22 when it is 0x8100 or 0x88A8 and bytes 16 and 17 hold 0x8100.
+
+The IP type comes from the EtherType just before L3, at bytes 12 and 13, 16 and 17 or 20 and 21. A frame is IPv4 when that EtherType is 0x0800 and the high nibble of byte L3 is 4, and IPv6 when it is 0x86DD. The IP exclusions and the variant A select bit work from L3 in all three cases. Fields beyond the end of the frame are simply absent. A full-size Q-in-Q frame is no longer a length error, so its IP fields must be found behind both tags.
+
+After the last data byte the length term is fed as two bytes, ``n mod 256`` then ``n / 256``, where ``n`` is ``len - 4`` with ``len`` saturated at 16,383 as below. A frame longer than 16,383 bytes (a length error, which skips the table) therefore still has a defined digest, and ``n`` never needs more than 14 bits.
+
+An outer VLAN tag is bytes 12 to 15 of a frame whose EtherType at bytes 12 and 13 is 0x8100 or 0x88A8. When ``EXCLUDE`` bit 3 is set and the frame has one, the tag is taken out before the other rules apply. ``MASK`` bit ``i`` then names byte ``i`` of the frame without its tag (byte ``i`` below 12 and byte ``i + 4`` from 12 on), and ``n`` is ``len - 8``, or 0 for a frame shorter than 8 bytes. A tagged copy and its untagged copy therefore give the same digest. Bit 3 takes out the outer tag only, and an inner tag stays in the digest. L3 keeps the offset of the frame as received (18 or 22), so the IP fields are found as before. Bytes 12 and 13, and 16 and 17, are read as they arrive, so a short frame whose FCS holds a tag type there counts as tagged too.
 
 The bucket index in subtable ``s`` is ``digest[10s+9:10s]``. The stored tag is ``digest[63:12]`` in every subtable.
 
@@ -227,24 +237,50 @@ The parser also computes one select bit. For IPv4 it is the XOR of all bits of t
 Receive path and buffer
 -----------------------
 
-The MAC accepts 1000 Mb/s RGMII only. A frame starts at the SFD after a preamble of 0x55 bytes and ends when RX_DV falls. Its length ``len`` counts the bytes after the SFD, FCS included, and saturates at 2,047. A frame is a length error when ``len < 64`` or ``len > 1522``, and otherwise an FCS error when RX_ER was asserted in it or its FCS is wrong.
+The MAC accepts 1000 Mb/s RGMII only. A frame starts at the SFD after a preamble of 0x55 bytes and ends when RX_DV falls. Its length ``len`` counts the bytes after the SFD, FCS included, and saturates at 16,383. A frame is a length error when ``len < 64`` or ``len > FRAME_MAX``, and otherwise an FCS error when RX_ER was asserted in it or its FCS is wrong. ``FRAME_MAX`` is a register of 1,518 to 9,600 bytes, 9,600 at reset, which changes only while ingest is stopped. The control link carries it to the receive MAC of every PHY, tool PHYs included, so every receive counter judges a frame by the same limit.
 
-The delay buffer is one memory of 512K words of 64 bits, split into eight rings of 64K words. Tap ``t`` uses ring ``t``, and the SRAM address is ``{t, word}``. Byte ``k`` of a frame is held in word ``addr + k / 8`` at bits ``[8(k mod 8)+7 : 8(k mod 8)]``. SRAM 0 stores bits 31:0 and SRAM 1 bits 63:32, each with one even parity bit per byte. At most 191 words (1,528 bytes) are stored, and a longer frame is a length error.
+The limits follow from the largest frame that we store:
 
-At SOF the packer allocates the next record index ``head_rec`` and the word address ``head_addr``. It drops the frame at SOF (``RX_SOF_DROP``) when ingest is disabled, the core is sweeping or the tap is in reset, ``(head_addr - tail_addr) mod 2^16 > 65,536 - 192`` or ``(head_rec - tail_rec) mod 2^11 = 2,047``. A dropped frame is still counted by the MAC counters. The packer takes these checks two rx cycles before the SOF. By then ``head_addr`` and ``head_rec`` include the previous frame, because a start comes at least two cycles after the previous stop, and an older tail can only overstate the space in use. After EOF the packer advances ``head_addr`` by ``frame_words(len) = min(ceil(len / 8), 191)``, the words that it stored, so a giant takes no more of the ring than a maximum frame. It then sends a record (``record_t``) to the core. The core returns its tail (``tail_t``) through a handshake synchronizer.
+- 9,600 bytes is 1,200 words of 8 bytes, and it holds a 9,216-byte jumbo frame with two tags (9,224 bytes). 1,518 is the largest untagged standard frame. Note that with ``FRAME_MAX`` at 1,518 a tagged 1,522-byte frame is a length error.
+- A 13-bit count saturates at 8,191, below 9,600, so it could not tell a 9,600-byte frame from a longer one. The 14-bit count saturates at 16,383, and ``RX_BYTES`` and the digest's length term stay exact up to there.
+- A frame is stored in ``frame_words(len) = min(ceil(len / 8), 1,200)`` words, at most 9,600 bytes. Bytes past 9,600 belong only to length errors and are never stored.
+
+The delay buffer is one memory of 512K words of 64 bits, split into eight rings of 64K words. Tap ``t`` uses ring ``t``, and the SRAM address is ``{t, word}``. Byte ``k`` of a frame is held in word ``addr + k / 8`` at bits ``[8(k mod 8)+7 : 8(k mod 8)]``. SRAM 0 stores bits 31:0 and SRAM 1 bits 63:32, each with one even parity bit per byte.
+
+At SOF the packer allocates the next record index ``head_rec`` and the word address ``head_addr``. It drops the frame at SOF (``RX_SOF_DROP``) when any of these holds:
+
+- ingest is disabled, the core is sweeping or the tap is in reset,
+- ``(head_addr - tail_addr) mod 2^16 > 65,536 - 1,201``, that is more than 64,335 ring words in use,
+- ``(head_rec - tail_rec) mod 2^11 = 2,047``,
+- more than ``WORD_SOF_LIMIT`` (320) entries of the word FIFO are in use (Word FIFO occupancy),
+- more than 14 entries of the record FIFO are in use.
+
+The ring check reserves a whole maximum frame, 1,200 words, and one word more. With at most 64,335 words in use at SOF the ring holds at most 65,535 after the frame, so the head never reaches the tail, where a full ring would read as empty. Records per tap need no change, because a longer frame only lowers the frame rate. A dropped frame is still counted by the MAC counters. The packer takes these checks two rx cycles before the SOF. By then ``head_addr`` and ``head_rec`` include the previous frame, because a start comes at least two cycles after the previous stop, and an older tail or FIFO count can only overstate the space in use. After EOF the packer advances ``head_addr`` by ``frame_words(len)``, the words that it began, so a giant takes no more of the ring than a maximum frame. It then sends a record (``record_t``, 128 bits) to the core. The core returns its tail (``tail_t``) through a handshake synchronizer.
+
+Word FIFO full inside a frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The word FIFO (512 entries) can no longer hold a whole maximum frame, so a frame accepted at SOF can in principle find it full. At line rate this never happens (Word FIFO occupancy), and a frame of 191 words (1,528 bytes) or fewer never meets it at all, because 320 + 1 + 191 = 512. When a word of a stored frame other than its closing word would be pushed while fewer than 2 entries are free, the packer stops storing that frame:
+
+- That word and every later word of the frame, the closing word included, are not pushed, so no end-of-frame mark reaches the SRAM unit and the written-up-to pointer stays where it was.
+- The record is sent with ``len_ok`` = 0, so the core frees it at once as a bad record (``BAD_RECORDS``).
+- The PHY counts the frame in ``RX_LEN_ERR`` and never also in ``RX_FCS_ERR``.
+- ``head_addr`` still advances by ``frame_words(len)``, as for any accepted frame, and the written-up-to pointer moves on with the next complete frame.
+
+The 2 free entries keep room for the closing word, which the packer pushes in the cycle in which the record leaves and cannot hold back. The outcome depends on SRAM timing, so it lies outside the bit-exact model.
 
 Records and reclaim
 -------------------
 
-The core keeps for each tap a record RAM of 2,048 x 27 bits (``recinfo_t``), a held bit per record, ``next_rec`` and ``next_addr`` (just after the last record received) and ``tail_rec`` and ``tail_addr``. A record is written and marked held when it arrives. Every buffer is freed exactly once, by one of these:
+The core keeps for each tap a record RAM of 2,048 x 30 bits (``recinfo_t``, address and length), a held bit per record, ``next_rec`` and ``next_addr`` (just after the last record received) and ``tail_rec`` and ``tail_addr``. A record is written and marked held when it arrives. Every buffer is freed exactly once, by one of these:
 
 - the merge, for a record with a length or FCS error, which skips the table
 - the table, for a copy dropped at lookup or a held copy replaced in variant B
 - the merge, when the wheel is full (``WHEEL_FULL``)
 - admission, for a survivor dropped for rate or while its tool port's transmit domain is in reset
-- the egress reader, once it has issued the frame's last SRAM read, or when it flushes the frame
+- the egress reader, once it has issued the frame's last SRAM read, or when it flushes the frame, also one that it has partly read
 
-A free of a record that is not held is counted in ``DOUBLE_FREE`` and otherwise ignored. Reclaim advances ``tail_rec`` over records that are no longer held but never past ``next_rec``, and sets ``tail_addr`` to the address after the reclaimed frame. A tap therefore holds at most 1.488 records/us x (W + T + L) = 1.488 x (1,000.2 + 349.5 + 4.8) = 2,015 records, under 2,048.
+A free of a record that is not held is counted in ``DOUBLE_FREE`` and otherwise ignored. Reclaim advances ``tail_rec`` over records that are no longer held but never past ``next_rec``, and sets ``tail_addr`` to the address after the reclaimed frame. At the largest ``W`` and ``T`` a tap holds at most 2,041 records, within the 2,047 that the packer can allocate (Records per tap).
 
 Pending table
 -------------
@@ -473,7 +509,7 @@ Admission keeps for each tool port a virtual backlog ``B`` in quarter core cycle
 2. When the port's transmit domain is in reset or being flushed, the survivor is freed (``TX_RESET_DROP``).
 3. Otherwise it is admitted when ``B + 4 L <= 4 T``, and then ``B = B + 3 (len + 20)`` (``ADMITTED``). If not, it is freed (``RATE_DROP``).
 
-The virtual start ``d + B / 4`` bounds the wire start from below, and ``L`` bounds the real start from above, so every admitted frame's first byte leaves by ``ts + W_eff(ts) + T``. When ``(now - t_ref) mod 2^20 >= 2^17`` and ``B > 0`` the backlog is set to zero, which keeps an idle port from wrapping and changes no decision, because ``B / 4 < 2^16``.
+The virtual start ``d + B / 4`` bounds the wire start from below, and ``L`` bounds the real start from above, so every admitted frame's first byte leaves by ``ts + W_eff(ts) + T``. When ``(now - t_ref) mod 2^20 >= 2^17`` and ``B > 0`` the backlog is set to zero, which keeps an idle port from wrapping and changes no decision, because ``B`` never exceeds 4 (30,500 - 448) + 3 x 9,620 = 149,068, so ``B / 4 < 2^16``. Frames of every length count by their wire bytes.
 
 Latency bound ``L``
 -------------------
@@ -491,19 +527,52 @@ Latency bound ``L``
      - 21
    * - Descriptor FIFO to the sram domain and the reader's checks
      - 12
-   * - Whole frame read, 191 words, sharing the SRAM with the other tool port
-     - 256
+   * - First burst, 16 words, behind a burst of the other tool port, a write and the turnaround, then its read pipeline, 16 + 2 + 16 + 11 = 45 sram cycles
+     - 29
    * - Frame FIFO to the tx domain and MAC start
      - 16
    * - Total, rounded up
      - 448
 
-The steps sum to 435 cycles. The third row was measured in ``core_tb`` on an idle engine, from the cycle in which ``now - D`` reaches the due time to the descriptor handshake: the merge registers the horizon, the pick and the chosen slot, the table gives its result 7 cycles after the issue, the release queue loads its head in two cycles, and admission, whose record read takes three, needs nine to the descriptor handshake. The wheel costs nothing here, because its head buffer holds the slot before it falls due.
+The steps sum to 214 cycles. Release 1.2.1 read the whole frame here (191 words behind the other port's frame, 256 cycles) and summed to 435. We keep ``L`` at 448, so the ``LATENCY`` register and every admission decision stay as they were, and 234 cycles (2.5 us) are spare. The read pipeline is 11 sram cycles from grant to the write into the frame FIFO, read from ``pd_sram``: the command and issue registers, the six cycles of ``READ_LATENCY``, the return register and the transmit port's input register. The third row was measured in ``core_tb`` on an idle engine, from the cycle in which ``now - D`` reaches the due time to the descriptor handshake: the merge registers the horizon, the pick and the chosen slot, the table gives its result 7 cycles after the issue, the release queue loads its head in two cycles, and admission, whose record read takes three, needs nine to the descriptor handshake. The wheel costs nothing here, because its head buffer holds the slot before it falls due.
+
+The bound also holds behind a long frame. The reader takes the next frame only after the long frame's last read, which it issues with at least 496 of that frame's words still in the frame FIFO, and the next frame's first burst follows as soon as 16 words of room appear. The first burst is therefore in the FIFO about 31 us before the MAC can start it.
 
 Tool ports and the egress reader
 --------------------------------
 
-The SRAM arbiter serves reads before writes, in round robin within each class, one access per sram cycle. A read of a frame waits until its tap's written-up-to pointer has passed the frame's last word. The pointer moves only with a word that carries the end-of-frame bit. The packer sets it on the last word of a frame and pushes that word in the cycle in which the frame's record enters the record FIFO, so a receive reset that loses the record loses the mark as well, and the pointer never passes the head from which the packer restarts. The reader moves whole frames into the port's frame FIFO (512 words, room for two maximum frames) and the transmit MAC starts a frame only when all of it is in the FIFO. It sends 7 bytes of 0x55, the SFD, the stored bytes with their FCS and at least 12 bytes of gap.
+The SRAM arbiter serves reads before writes, in round robin within each class, one access per sram cycle. A read of a frame waits until its tap's written-up-to pointer has passed the frame's last word. The pointer moves only with a word that carries the end-of-frame bit. The packer sets it on the last word of a frame and pushes that word in the cycle in which the frame's record enters the record FIFO, so a receive reset that loses the record loses the mark as well, and the pointer never passes the head from which the packer restarts. The MAC sends 7 bytes of 0x55, the SFD, the stored bytes with their FCS and at least 12 bytes of gap.
+
+Egress is cut-through. The reader takes one frame at a time in descriptor order, and a frame can be sent while it is still being read:
+
+- The reader starts a frame when its last word is written and the frame FIFO (512 words) has room for the first burst, ``min(16, words)``, plus the words still pending, that is read but not yet seen in the FIFO's free count.
+- It reads the frame in bursts of up to ``BURST_WORDS`` = 16 words. Each burst is issued back to back once the FIFO has room for it plus the pending words, and the read request is dropped between bursts.
+- It frees the frame when it has issued the frame's last read.
+- The sram side counts a frame for the MAC when its 16th word is written, or its last word when it has fewer than 16 (``START_WORDS`` = 16). The MAC starts a frame once that count shows it, so at most 16 words of a frame are in the FIFO when its preamble starts.
+
+Both sizes are derived under Cut-through egress. A frame longer than the FIFO is read as the MAC drains it, and its last read comes once the MAC has taken all but 512 of its words, which lengthens the life of its record (Records per tap).
+
+Underrun
+~~~~~~~~
+
+When the next word of the frame in transmission is not staged when its first byte is due, the MAC ends the frame:
+
+1. It sends four more bytes, the bitwise inverse of the correct FCS of the bytes sent so far, with TX_ER asserted on each of them (on the RGMII pins TX_CTL carries TX_EN xor TX_ER on the falling edge), and then drops TX_EN. A receiver that ignores the error code still sees a bad FCS.
+2. It takes and drops every word of that frame up to and including its EOF word.
+3. Only then does it step the sent count, exactly as a sent frame does, and count ``TX_UNDERRUN`` instead of ``TX_FRAMES``. The next frame may start after the usual gap.
+
+The sent count is the Gray count that the reader and the core use for the frames owed to the wire and in flight, so an underrun frame leaves both as a sent frame does. A transmit reset before step 3 counts nothing in the MAC, and the frame is then flushed or lost and counted once in ``TX_RESET_DROP`` as at any transmit reset. The derivation of ``S`` leaves no underrun at any traffic, so an underrun means a fault, and the bit-exact model never underruns.
+
+Every admitted frame therefore ends in exactly one way: sent whole (``TX_FRAMES``), ended by an underrun (``TX_UNDERRUN``), or flushed or lost at a transmit or engine reset (``TX_RESET_DROP``). A survivor met while its port is held is counted in ``TX_HELD`` and ``TX_RESET_DROP`` at once. For each tool PHY this gives the identity ``ADMITTED + TX_HELD = TX_FRAMES + TX_UNDERRUN + TX_RESET_DROP`` of the interface document (Counting across resets). If the sent count did not step for it, an underrun frame would stay in the owed and in-flight counts and be counted again at the next transmit reset (design review, row J2).
+
+Partly read frames
+~~~~~~~~~~~~~~~~~~
+
+A frame is now still being read when its transmission starts, so every reset can meet one. Each frees it exactly once:
+
+- A transmit reset and its flush stop the frame's reads. The reader frees it as flushed, once, and drops its returning words, and the flush counts it in ``TX_RESET_DROP``. A frame whose last read was issued before the reader caught the reset is freed as read, as before, and if its last byte has not left the wire it is counted once as lost when the flush ends.
+- An engine reset clears the reader with the rest of the engine and the sweep clears every held bit, so no free is issued for the frame afterwards. The core counts it once in ``TX_RESET_DROP`` from its in-flight count (Frames lost at an engine reset).
+- A receive reset or a lost receive clock on the frame's tap does not touch it, because its words were written and its record received before it could be released.
 
 Resets and clock loss
 ---------------------
@@ -518,9 +587,9 @@ Power-up and PLL lock release the core, sram and tx domains through per-domain r
    * - rx ``n`` (``RESET.RX[n]`` or loss of RXC)
      - The parser and packer of PHY ``n`` are reset, and the MAC discards the frame in progress without counting it. The MAC keeps running, so every frame whose SFD arrives during the reset is counted by the MAC counters and in ``RX_SOF_DROP``. The FIFO pointers are kept, so words and records already sent are still used. The domain is held in reset until its record FIFO is empty, so ``next_rec`` and ``next_addr`` are steady when the packer loads them. On release the packer restarts from them, and any allocation it never reported is abandoned.
    * - tx ``n`` (``RESET.TX[n]`` or tx PLL unlock)
-     - The transmit MAC and the frame FIFO of PHY ``n`` are reset. The reader catches the reset however short it is, holds the frame FIFO's write side in reset and starts one flush. Admission frees every survivor offered to the port. The reader frees every descriptor queued before the hold, including a frame partly read, and drops the words that return for the port meanwhile. Admission resumes, with ``B = 0``, only when the reset has ended and the flush is acknowledged. A frame whose last read was issued before the reader caught the reset is freed as read, not flushed. If its last byte has not left the wire, it is lost and counted once in ``TX_RESET_DROP`` when the flush ends (Frames lost at a transmit reset, below).
+     - The transmit MAC and the frame FIFO of PHY ``n`` are reset. The reader catches the reset however short it is, holds the frame FIFO's write side in reset and starts one flush. Admission frees every survivor offered to the port. The reader frees every descriptor queued before the hold, including a frame partly read, whose first bytes may already have left on the wire, and drops the words that return for the port meanwhile. It stops the reads of that frame and frees it once, as flushed. Admission resumes, with ``B = 0``, only when the reset has ended and the flush is acknowledged. A frame whose last read was issued before the reader caught the reset is freed as read, not flushed. If its last byte has not left the wire, it is lost and counted once in ``TX_RESET_DROP`` when the flush ends (Frames lost at a transmit reset, below).
    * - core or sram (``RESET.CORE``, ``RESET.SRAM``)
-     - The whole engine except the register file, statistics and host bridge is reset. Either request is stretched to four core cycles and resets the core and sram domains together, and with them every rx and tx domain. The table, held bits and wheel are cleared by a sweep of 2,048 cycles, and no packer accepts a frame until it ends. No counter is cleared, and every admitted frame that the reset loses is counted in ``TX_RESET_DROP`` (Frames lost at an engine reset, below). The engine resumes on the values that the registers hold, never on reset values. In the first cycle after the reset the window logic loads ``WINDOW`` as a flat window, which ends any decrease still ramping, and within three cycles the merge loads ``TICK`` and ``PREFERENCE``. The control link carries ``SEED``, ``MASK``, ``EXCLUDE``, ``SELECT_EN`` and ``INGEST_EN`` to every tap in the same word as the end of the sweep, so the first frame that a packer accepts is parsed with them.
+     - The whole engine except the register file, statistics and host bridge is reset. Either request is stretched to four core cycles and resets the core and sram domains together, and with them every rx and tx domain. The table, held bits and wheel are cleared by a sweep of 2,048 cycles, and no packer accepts a frame until it ends. No counter is cleared, and every admitted frame that the reset loses is counted in ``TX_RESET_DROP`` (Frames lost at an engine reset, below). The engine resumes on the values that the registers hold, never on reset values. In the first cycle after the reset the window logic loads ``WINDOW`` as a flat window, which ends any decrease still ramping, and within three cycles the merge loads ``TICK`` and ``PREFERENCE``. The control link carries ``SEED``, ``MASK``, ``EXCLUDE``, ``SELECT_EN``, ``INGEST_EN`` and ``FRAME_MAX`` to every tap in the same word as the end of the sweep, so the first frame that a packer accepts is parsed and judged with them.
    * - usb (loss of ``usb_clk``)
      - The clock monitor asserts the usb reset once ``usb_clk`` has had no edge for 64 core cycles, so the reset always starts while the clock is stopped. It releases the reset when the clock has run for 4,096 core cycles (43.7 us) without a gap, and the bridge leaves reset two usb cycles later. In reset the bridge holds its strobes and the flash's CS# high and releases ``usb_d``, so it takes no byte from the FIFO bridge and writes none. A command whose request had crossed to the core before the reset is completed by the core, and the rest of its response is dropped. Every other command in flight is dropped, with any bytes that the bridge had read ahead. The request and response synchronizers and the outstanding-request flag are reset at power-up only, so the core receives each request whole or not at all. Registers and statistics are not cleared. The first command after the reset is read from its first byte, also when that byte is offered in the first usb cycle after the release. It waits until the core has answered any request still in flight.
 
@@ -529,14 +598,14 @@ The clock monitor in the core domain watches a toggle from each receive domain. 
 Frames lost at a transmit reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A frame is handed to the frame FIFO when the reader frees it after its last read, and it is owed to the wire until the MAC has sent its last byte (the pulse that counts ``TX_FRAMES``). The reader keeps the number of frames owed, adding each frame it hands over and subtracting the steps of a count of frames sent that the tx domain keeps and never resets. A flush ends only after the reader's last free, no frame can be sent between the reset and the end of the flush because the frame FIFO's write side is held in reset, and a send from before the reset has crossed long before the flush can end. The frames still owed when the flush ends are therefore exactly those lost. They cross to the core as a Gray count and each adds one to ``TX_RESET_DROP`` of the port. The engine reset clears this count owed, and the core counts what an engine reset loses in its own way (below). At most 66 frames are owed (64 minimum frames in the frame FIFO or on their way into it, and parts of two more in the MAC), so the 8-bit counts never wrap between two samples.
+A frame is handed to the frame FIFO when the reader frees it after its last read, and it is owed to the wire until the MAC has sent its last byte, or has dropped its EOF word after an underrun (the pulse that counts ``TX_FRAMES`` or ``TX_UNDERRUN``). The reader keeps the number of frames owed, adding each frame it hands over and subtracting the steps of a count of frames sent that the tx domain keeps and never resets. An underrun frame steps it as a sent frame does. A flush ends only after the reader's last free, no frame can be sent between the reset and the end of the flush because the frame FIFO's write side is held in reset, and a send from before the reset has crossed long before the flush can end. The frames still owed when the flush ends are therefore exactly those lost. They cross to the core as a Gray count and each adds one to ``TX_RESET_DROP`` of the port. The engine reset clears this count owed, and the core counts what an engine reset loses in its own way (below). At most 66 frames are owed (64 minimum frames in the frame FIFO or on their way into it, and parts of two more in the MAC), so the 8-bit counts never wrap between two samples.
 
 Frames lost at an engine reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An engine reset clears the descriptor queues, the readers, the frame FIFOs and the transmit MACs at once, and with them the reader's count owed and any loss that it was still sending to the core. We therefore count these frames in the core, beside the counters, in logic that only power-up initialises:
 
-- ``in_flight[p]`` adds each ``ADMITTED`` event of tool port ``p`` and subtracts each frame counted in ``TX_FRAMES`` (the steps of the never-reset sent count, crossed to the core), each flushed free and each reader loss pulse, each on the same event that the counter takes.
+- ``in_flight[p]`` adds each ``ADMITTED`` event of tool port ``p`` and subtracts each frame counted in ``TX_FRAMES`` or ``TX_UNDERRUN`` (the steps of the never-reset sent count, crossed to the core), each flushed free and each reader loss pulse, each on the same event that the counter takes.
 - Sixteen core cycles after the engine reset ends, ``in_flight[p]`` moves to ``loss[p]``, which adds one to ``TX_RESET_DROP`` per core cycle until it is empty.
 
 The engine reset stops the transmit MACs asynchronously, so no frame is sent after it starts, and a send from before it crosses to the core within five core cycles. No frame is admitted again until the sweep has ended, because the wheel is empty until records arrive after it. At the move, ``in_flight[p]`` is therefore exactly the admitted frames of port ``p`` that are neither sent nor counted as dropped, and every one of them was lost. It includes frames whose reader loss pulse or flushed free the reset discarded, because the count only falls on a pulse that reaches ``TX_RESET_DROP``.
@@ -552,7 +621,7 @@ The core writes its registers for the domains that took part in one cycle, when 
 
 A domain that stops in the middle of a snapshot has either copied and acknowledged, or done neither. In the first case the core sees the acknowledgement within three core cycles, long before the clock monitor calls a receive clock lost (64 core cycles), and the domain takes part. In the second it is skipped. A domain that comes up during a command stays skipped until the next one.
 
-The core's registers cost 64 flip-flops per counter of a domain, 2,176 in variant A and 2,048 in B.
+The core's registers cost 64 flip-flops per counter of a domain, 2,304 in variant A and 2,112 in B (five counters for each of the six rx domains and three for each tool port).
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -610,7 +679,7 @@ Clock crossings
      - 8.0 ns for the pointers, one rx period and the shorter of the two, and 10.667 ns for the data, one core period
    * - core
      - rx n
-     - tail, digest configuration, ingest enable
+     - tail, digest configuration, ingest enable, ``FRAME_MAX``
      - handshake synchronizer
      - one period of the destination
    * - core
@@ -645,12 +714,12 @@ Clock crossings
      - 10.667 ns, one core period
    * - sram
      - tx
-     - frames written by a tool port
+     - frames that a tool port may start
      - Gray count, two flops
      - 6.667 ns, one sram period and the shorter of the two
    * - tx
      - sram
-     - frames sent by a tool port
+     - frames sent or ended by an underrun on a tool port
      - Gray count, two flops
      - 6.667 ns, one sram period
    * - sram
@@ -660,7 +729,7 @@ Clock crossings
      - 6.667 ns, one sram period and the shorter of the two
    * - tx
      - core
-     - frames sent by a tool port
+     - frames sent or ended by an underrun on a tool port
      - Gray count, two flops
      - 8.0 ns, one tx period and the shorter of the two
    * - rx n, tx, usb
@@ -768,7 +837,7 @@ Synthesis names cells after nets and numbers them in the order it meets them, so
 Derived sizes and rates
 -----------------------
 
-The sizes below follow from the line rate. A minimum frame takes 84 bytes of wire time (672 ns, exactly 63 core cycles), so a tap delivers at most 1.488 Mpps and five taps 7.44 Mpps. The worst stored ratio is that of a 1,521-byte frame, which is stored as 191 words (1,528 bytes) and takes 1,541 bytes of wire time. A tap therefore writes at most 0.992 Gb/s, or 15.49 M words/s.
+The sizes below follow from the line rate. A minimum frame takes 84 bytes of wire time (672 ns, exactly 63 core cycles), so a tap delivers at most 1.488 Mpps and five taps 7.44 Mpps. A frame of ``n`` bytes is stored in ``ceil(n / 8)`` words and takes ``n + 20`` bytes of wire time. The ratio is largest for ``n = 8k - 7`` and grows with ``k``, so the worst frame is one of 9,593 bytes, stored as 1,200 words (9,600 bytes) in 9,613 bytes of wire time. A tap therefore writes at most 0.999 Gb/s, or 15.60 M words/s, against 15.49 M words/s from the 1,521-byte frame of release 1.2.1.
 
 Table rate
 ~~~~~~~~~~
@@ -813,73 +882,127 @@ We forward rather than interlock because of the mix that an interlock would make
 
 The model's rate run (``make rates``) meets this mix in its scenario of unique traffic followed by identical frames on five taps in phase. Its busiest millisecond has 14.88 M operations/s, and 4.15 M/s of them directly follow a late write to their bucket, which an interlock would turn into 72.0 M cycles/s, a margin of 1.30.
 
-A decrease of ``W`` holds the load at 17.36 M/s for as long as the ramp runs, up to 4 x 92,829 cycles (3.96 ms), and the margin is then 1.35. The table still keeps up and the merge backlog does not grow, but the margin of 1.5 is not met during a ramp.
+A decrease of ``W`` holds the load at 17.36 M/s for as long as the ramp runs, up to 4 x 92,830 cycles (3.96 ms), and the margin is then 1.35. The table still keeps up and the merge backlog does not grow, but the margin of 1.5 is not met during a ramp.
 
 Wheel and table occupancy
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A slot is appended when its lookup is issued, at ``ts + D`` plus the merge backlog, and removed when its release is issued, at ``due + D`` plus the merge backlog. It therefore lives ``W_eff`` plus at most the 40-cycle backlog of the ``L`` table, 93,807 cycles at the largest ``W``. ``L`` and ``T`` run after the release, while admission and the descriptor FIFO hold the survivor, so they take no slot, even with ``T`` at its maximum of 32,767. A digest holds its primary while it has a tracked live frame and its companion while it has two or more, so its entries never outnumber its tracked slots. A lookup holds a promised slot from its issue to its result in cycle 6, and the next lookup can be issued in cycle 3, so two lookups can hold promised slots at once.
+A slot is appended when its lookup is issued, at ``ts + D`` plus the merge backlog, and removed when its release is issued, at ``due + D`` plus the merge backlog. It therefore lives ``W_eff`` plus at most the 40-cycle backlog of the ``L`` table, 93,808 cycles at the largest ``W``. ``L`` and ``T`` run after the release, while admission and the descriptor FIFO hold the survivor, so they take no slot, even with ``T`` at its maximum of 30,500. A digest holds its primary while it has a tracked live frame and its companion while it has two or more, so its entries never outnumber its tracked slots. A lookup holds a promised slot from its issue to its result in cycle 6, and the next lookup can be issued in cycle 3, so two lookups can hold promised slots at once.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - Slots in use, ``W`` = 93,767 and ``T`` = 32,767
-     - 5 x ceil(93,807 / 63) = 5 x 1,489 = 7,445, and two lookups in flight
+   * - Slots in use, ``W`` = 93,768 and ``T`` = 30,500
+     - 5 x ceil(93,808 / 63) = 5 x 1,490 = 7,450, and two lookups in flight
    * - Wheel
      - 8,192 slots of 36 bits in 16 block RAMs of 2,048 x 9
    * - Frame RAM
      - 8,192 handles of 14 bits and 8,192 links of 13 bits, 14 block RAMs of 8,192 x 2
    * - Margin
-     - 745 slots (9.1 %)
+     - 742 slots (9.1 %)
    * - Live table entries
-     - at most 7,445, which is 45.4 % of 16,384
+     - at most 7,450, which is 45.5 % of 16,384
 
-If a slot were kept until its frame left, it would live ``W + D + L + T`` = 127,078 cycles, and five taps would need 5 x ceil(127,078 / 63) = 10,090 slots. The wheel relies on slots leaving at release.
+If a slot were kept until its frame left, it would live ``W + D + L + T`` = 124,812 cycles, and five taps would need 5 x ceil(124,812 / 63) = 9,910 slots. The wheel relies on slots leaving at release.
 
 Records per tap
 ~~~~~~~~~~~~~~~
 
-A record is held from its allocation at SOF until its free, and reclaim returns records to the packer in order. Every free comes by ``ts + W_eff(ts) + T``, because the reader frees a frame at its last read and the MAC sends the first byte only after that. Timestamps only grow on one tap, so the in-order reclaim adds nothing to this bound. We add 52 cycles from SOF to the timestamp of a minimum frame (48 cycles of bytes and 4 of sampling lag) and about 35 cycles for the held-bit clear, reclaim and the control link back to the packer.
+A record is held from its allocation at SOF until its free, and reclaim returns records to the packer in order. Admission makes the MAC start a frame by ``ts + W_eff(ts) + T``, but the reader frees a frame at its last read, which with cut-through can come later:
 
-At the largest ``W`` and ``T`` a tap then holds at most ceil((52 + 93,767 + 32,767 + 35) / 63) = ceil(126,621 / 63) = 2,010 records, against the 2,047 that the packer can allocate. The bound of 2,015 under Records and reclaim counts ``L`` on top of ``T`` and is the looser of the two.
+- A frame of up to 512 words finds room for all of its remaining words when its transmission starts, because the frame FIFO then holds nothing else. Its last read follows at the SRAM's speed, for 512 words within (512 - 16) x 2.125 = 1,054 sram cycles in A (one burst of the other port and 2 idle cycles per burst), or 659 core cycles.
+- A longer frame is read as the MAC drains it. Its last burst waits until the MAC has taken all but 512 of its words, 1,200 - 512 = 688 words of a maximum frame, which take 688 x 6 = 4,128 core cycles (44.0 us). The preamble, the crossing of the room back to the sram clock and a burst of the other port add at most about 30 cycles to this.
+
+In-order reclaim makes every later record of the tap wait for that free, so the worst case is a maximum frame followed by minimum frames at line rate. We add 52 cycles from SOF to the timestamp of a minimum frame (48 cycles of bytes and 4 of sampling lag) and about 35 cycles for the held-bit clear, reclaim and the control link back to the packer. At the largest ``W`` a tap then holds at most
+
+.. code-block:: text
+
+   1 + ceil((52 + 93,768 + T + 4,128 + 35) / 63)
+
+records, which must stay within the 2,047 that the packer can allocate. That needs 52 + 93,768 + T + 4,128 + 35 <= 2,046 x 63 = 128,898, or ``T`` <= 30,915. The ceiling of ``T`` is 30,500, where the bound is 1 + ceil(128,483 / 63) = 2,041 records. The 415 cycles below 30,915 cover the 30 cycles of the last burst, and 6 records stay spare. With the release 1.2.1 ceiling of 32,767 the same tap would hold 2,077 records and drop about 30 frames at SOF (design review, row J1).
 
 Buffer rings
 ~~~~~~~~~~~~
 
-A ring holds 64K words (512 KiB). At 15.49 M words/s it lasts 65,536 / 15.49 M = 4.23 ms, and at the plain line rate of 15.63 M words/s 4.19 ms. The longest record life, 126,621 cycles (1.351 ms), covers at most 15.49 M/s x 1.351 ms = 20,925 words. With the 191 words of a frame being received a ring holds about 21,100 words, against the 65,344 that the packer allows before it starts a frame. At line rate the record count, not the ring, is the closer limit.
+A ring holds 64K words (512 KiB). At 15.60 M words/s it lasts 65,536 / 15.60 M = 4.20 ms. The longest record life, 128,483 cycles (1.370 ms), covers at most 15.60 M/s x 1.370 ms = 21,385 words. With the 1,200 words of a frame being received a ring holds about 22,600 words, against the 64,335 that the packer allows before it starts a frame. At line rate the record count, not the ring, is the closer limit.
 
 SRAM bandwidth and arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The two SRAMs run in lockstep as one 64-bit memory of 150 M accesses/s (9.6 Gb/s), and 70 % of it is 105 M/s (6.72 Gb/s). The arbiter issues one access per sram cycle. Reads go first, in round robin between the tool ports, and the taps share what is left in round robin. A read is never issued in the cycle after a write, because the write data still holds the bus when the read data would return, and a write never in the cycle after a read, because the part may still drive the bus when our drivers come on (``doc/pinout.rst``, Bus handover). A reader issues a frame's reads back to back, so each of these idle cycles comes at most once per frame read.
+The two SRAMs run in lockstep as one 64-bit memory of 150 M accesses/s (9.6 Gb/s), and 70 % of it is 105 M/s (6.72 Gb/s). The arbiter issues one access per sram cycle. Reads go first, in round robin between the tool ports, and the taps share what is left in round robin. A read is never issued in the cycle after a write, because the write data still holds the bus when the read data would return, and a write never in the cycle after a read, because the part may still drive the bus when our drivers come on (pin and bank plan, Bus handover). A reader issues the reads of one burst back to back and drops its request between bursts, so each of these idle cycles comes at most once per burst.
 
 .. list-table::
    :header-rows: 1
 
-   * - Demand in M accesses/s, 1,521-byte frames
+   * - Demand in M accesses/s, 9,593-byte frames
      - A
      - B
-   * - Writes, 15.49 per tap
-     - 61.97
-     - 77.47
-   * - Reads, 15.49 per tool port
-     - 30.99
-     - 15.49
-   * - Idle cycles before and after reads, two per frame read (0.081 M frames/s per port)
-     - 0.32
-     - 0.16
+   * - Writes, 15.60 per tap
+     - 62.42
+     - 78.02
+   * - Reads, 15.60 per tool port
+     - 31.21
+     - 15.60
+   * - Idle cycles, two per burst of 16 words (75 bursts per frame, 0.975 M bursts/s per port)
+     - 3.90
+     - 1.95
    * - Total
-     - 93.28
-     - 93.12
+     - 97.52
+     - 95.57
    * - Share of 150 M/s
-     - 62.2 %
-     - 62.1 %
+     - 65.0 %
+     - 63.7 %
 
-Both variants stay within the budget of 105 M/s with about 11.7 M/s to spare. The data alone is 92.96 M x 64 bits = 5.95 Gb/s against 6.72. Minimum frames give less, 77.4 M/s in A and 74.4 M/s in B with their 2.98 M idle cycles per port.
+Both variants stay within the budget of 105 M/s, with 7.5 and 9.4 M/s to spare. The data alone is 93.63 M x 64 bits = 5.99 Gb/s against 6.72. The worst split into bursts, a 9,473-byte frame of 74 whole bursts and one of a single word, gives 97.57 M/s in A, still 65.0 %. Minimum frames give less, 77.4 M/s in A and 74.4 M/s in B, each frame being one burst with its 2.98 M idle cycles per port.
 
-Reads and their idle cycles take at most 31.3 M/s in variant A, so with every tap waiting each still gets (150 - 31.3) / 4 = 29.7 M words/s, 1.9 times what it writes. In variant B the share is (150 - 15.7) / 5 = 26.9 M words/s, 1.7 times. A tap's write stage takes a word at most every third cycle (50 M/s), because a grant empties the stage a cycle late so that no path runs from the arbiter to the stages beside the taps. That is 3.2 times what a tap writes and above its share, so it is not a limit. A frame read holds the SRAM for up to 191 cycles, or 382 while both ports read, and in that time a tap's word FIFO gains at most 40 words (2.55 us at 15.63 M words/s).
+Reads and their idle cycles take at most 35.2 M/s in variant A (129-byte frames, 17 words in two bursts), so with every tap waiting each still gets (150 - 35.2) / 4 = 28.7 M words/s, 1.84 times what it writes. In variant B the share is (150 - 17.6) / 5 = 26.5 M words/s, 1.7 times. A tap's write stage takes a word at most every third cycle (50 M/s), because a grant empties the stage a cycle late so that no path runs from the arbiter to the stages beside the taps. That is 3.2 times what a tap writes and above its share, so it is not a limit.
+
+Word FIFO occupancy
+~~~~~~~~~~~~~~~~~~~
+
+A tap's word FIFO fills at up to 15.60 M words/s and is emptied only by write grants, which the arbiter gives when no read is requested. Reads are limited by the frame FIFOs, because a reader issues a burst only when there is room for it and its pending words. In any interval of ``t`` us a tool port therefore reads at most 512 + 15.625 ``t`` words, the room it starts with and what its MAC drains at one word per 64 ns.
+
+The deepest point comes when both frame FIFOs (the one in B) start empty and refill while every tap runs at line rate. Reads then take every sram cycle until the readers have caught up with their MACs, and no write is granted:
+
+- A: 2 x 512 words, while both ports drain 31.25 M words/s, take 1,024 / (150 - 31.25) = 8.62 us, in which a tap puts 15.60 x 8.62 = 135 words into its FIFO.
+- B: 512 / (150 - 15.63) = 3.81 us, or 60 words.
+
+After that, reads fall to the drain rate and their idle cycles, the writes get at least 114.8 M/s in A against the 62.4 M/s that the taps bring, and the FIFOs empty again. Because the limit on reads holds over every interval, a later refill, whole or partial, cannot take a FIFO deeper. Counted with 2 idle cycles per burst and no write granted in any of them, which overstates the loss, the bound becomes 1.125 x 1,024 / (150 - 1.125 x 31.25) = 10.03 us or 157 words in A, and 68 words in B.
+
+We keep ``WORD_SOF_LIMIT`` at 320, which is 512 less a 191-word frame and the last word of the previous frame, so a frame of up to 1,528 bytes that is accepted at SOF is always stored whole. The line-rate bound lies 185 words below the limit in A (163 with the idle cycles) and 260 in B, so at line rate no frame is dropped at SOF for the word FIFO and none meets a full one. The 512 entries of three block RAMs are enough, and the FIFO does not grow to 1,024 entries. A jumbo frame can meet a full FIFO only when the SRAM is held off for far longer than line rate allows, and it then ends as a counted length error (Word FIFO full inside a frame).
+
+Cut-through egress
+~~~~~~~~~~~~~~~~~~
+
+The MAC drains a frame at one word per 64 ns (6 core cycles). Once it has started a frame with ``S`` words in the frame FIFO, every later burst must reach it before the words already there run out. The longest gap between two bursts of one tool port is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Time
+   * - The reader's room check after the last grant of a burst: the grant registered, the pending count, the room needed and its compare, the start and the registered request, as ``pd_sram_reader`` chains them
+     - 6 sram cycles
+   * - A write granted while the request was down, already issued
+     - 1 sram cycle
+   * - The bus turnaround before the read
+     - 1 sram cycle
+   * - A burst of the other tool port, which may have just won the round robin (A only)
+     - 16 sram cycles
+   * - Gap between the last grant of one burst and the first grant of the next
+     - 24 sram cycles, 160 ns
+   * - Read pipeline, 11 sram cycles from grant to the frame FIFO's write, the same for both bursts
+     - 0
+   * - Frame FIFO crossing to the MAC's staging register: the two-flop Gray pointer and the phase, the non-empty flag, the prefetch and the staging register
+     - 6 tx cycles, 48 ns
+   * - Total, from the write of a burst's last word to the next burst's first word staged
+     - 208 ns
+
+208 ns is 3.25 words of drain. With ``S`` = 16 the MAC has 16 x 64 = 1,024 ns of data when it starts, not counting the preamble and the crossing of the frame count, so the gap is covered with 816 ns (122 sram cycles) to spare, five times over. ``S`` = 4 would leave only 48 ns. Later bursts meet the same gap with the FIFO fuller, and a reader that waits for room does so only with at least 496 words queued ahead of the MAC.
+
+``B`` follows from the bandwidth. Every burst can bring two idle cycles, which is 2 x 15.60 / ``B`` M/s per tool port. Variant A, with 93.63 M/s of data on two ports, stays within the 105 M/s of the budget for ``B`` >= 62.42 / 11.37 = 5.5, that is 6 words. We take ``B`` = 16, which adds 3.90 M/s and leaves 7.5 M/s of the budget. It equals ``S``, so a frame starts as soon as its first burst is in, it divides the 512 words of the frame FIFO, and it adds only 16 cycles to the gap above and to ``L``.
 
 FIFOs and handshakes
 ~~~~~~~~~~~~~~~~~~~~
@@ -896,7 +1019,7 @@ FIFOs and handshakes
    * - Record FIFO
      - ``pd_rx_port``
      - rx n to core
-     - 16 x 125
+     - 16 x 128
      - 0
      - A tap sends at most one record per 63 core cycles and the core takes one per cycle once ready, so a few entries suffice. 16 is the depth of one distributed RAM cell. The packer drops a frame at SOF when more than 14 are in use, which leaves room for the new record and for the previous frame's record, still in the parser at that SOF.
    * - Word FIFO
@@ -904,7 +1027,7 @@ FIFOs and handshakes
      - rx n to sram
      - 512 x 81
      - 3
-     - It must take a whole maximum frame while the SRAM serves frame reads. 81 bits need three 512 x 36 RAMs, which give 512 entries. The packer drops a frame at SOF when more than 320 are in use (512 less 191 words for the frame and 1 for the last word of the previous frame).
+     - 81 bits need three 512 x 36 RAMs, which give 512 entries. At line rate it holds at most about 135 words in A and 60 in B, so 512 entries suffice, and the packer drops a frame at SOF when more than 320 are in use (Word FIFO occupancy).
    * - Record queue
      - ``pd_merge``
      - core
@@ -920,7 +1043,7 @@ FIFOs and handshakes
    * - Offer queue
      - ``pd_admit``
      - core
-     - 4 x 62 and a head register
+     - 4 x 65 and a head register
      - 0
      - It covers the two-cycle record RAM read. A release is taken only while fewer than 5 are in flight or queued.
    * - Free queues
@@ -932,9 +1055,9 @@ FIFOs and handshakes
    * - Descriptor FIFO
      - ``pd_sram_reader``
      - core to sram
-     - 1,024 x 42 per tool port, then 16 x 42
+     - 1,024 x 45 per tool port, then 16 x 45
      - 3
-     - Admission holds a port's backlog to ``4 (T - L)`` quarter cycles plus the frame admitted, 129,528 at the largest ``T``. That is 514 minimum frames of 252 quarter cycles, two more than 512 entries hold. The block RAM is read on the core clock, because its output comes 4.26 ns after the clock edge, and a 16-entry distributed RAM FIFO crosses to the sram clock. The 42nd bit flags the core's flush marker.
+     - Admission holds a port's backlog to ``4 (T - L)`` quarter cycles plus the frame admitted, 4 (30,500 - 448) + 252 = 120,460 at the largest ``T``. That is 478 minimum frames of 252 quarter cycles, which the 1,024 entries hold. The block RAM is read on the core clock, because its output comes 4.26 ns after the clock edge, and a 16-entry distributed RAM FIFO crosses to the sram clock. The 45th bit flags the core's flush marker.
    * - Free FIFO
      - ``pd_sram``
      - sram to core
@@ -946,7 +1069,7 @@ FIFOs and handshakes
      - sram to tx
      - 512 x 70 per tool port
      - 2
-     - It holds two maximum frames (382 words), so one frame is read while the previous one is sent. The MAC starts a frame only when all of it is in the FIFO, and the reader starts one only with room for all of it.
+     - 512 words are 32.8 us of the wire. The reader fills it in bursts of 16 words and the MAC starts a frame once 16 of its words are in, which keeps it far ahead of the MAC (Cut-through egress). A frame longer than the FIFO is read as the MAC drains it. Two 512 x 36 RAMs hold 70 bits.
    * - Receive FIFO
      - ``pd_bridge``
      - usb
@@ -965,7 +1088,7 @@ FIFOs and handshakes
    * - Control link
      - ``pd_rx_port``
      - core to rx n
-     - tail, sweep done, ``INGEST_EN`` and the digest configuration, 163 bits
+     - tail, sweep done, ``INGEST_EN``, the digest configuration and ``FRAME_MAX``, 177 bits, and ``FRAME_MAX`` alone to a tool PHY
      - Sent again as soon as a transfer ends. A transfer takes 3 rx and 3 core cycles each way, so a change reaches the packer and parser within two transfers, about 0.25 us.
    * - Request and response
      - ``pd_host``
@@ -980,13 +1103,13 @@ FIFOs and handshakes
    * - Frame count
      - ``pd_tx_port``
      - sram to tx
-     - 10-bit Gray count of frames written
-     - A frame is counted a cycle after its last word is written.
+     - 10-bit Gray count of frames that the MAC may start
+     - A frame is counted a cycle after the write of its 16th word, or of its last word when it has fewer than 16.
    * - Frames sent
      - ``pd_tx_port``
      - tx to sram
-     - 8-bit Gray count of frames sent whole, never reset
-     - Steps on the pulse that counts ``TX_FRAMES``.
+     - 8-bit Gray count of frames sent or ended by an underrun, never reset
+     - Steps on the pulse that counts ``TX_FRAMES`` or ``TX_UNDERRUN``.
    * - Frames lost
      - ``pd_sram_reader``
      - sram to core
@@ -995,7 +1118,7 @@ FIFOs and handshakes
    * - Frames sent, to the core
      - ``pd_core``
      - tx to core
-     - the same 8-bit Gray count of frames sent
+     - the same 8-bit Gray count of frames sent or ended by an underrun
      - Only its steps are used, for the frames in flight.
 
 Block RAM and LUT budget
@@ -1203,8 +1326,8 @@ Where two figures disagree we keep the external one, that is the package's, the 
      - 0.7 x 64 bits x 150 MHz = 0.7 x 9.6 Gb/s = 6.72 Gb/s.
      - 6.72 Gb/s, or 105 M accesses/s.
    * - The requirements say a 1 ms window holds at most 7,440 entries.
-     - 5 x 1,488 = 7,440 counts exactly 1 ms. With the 17-cycle guard in ``W`` and the 40-cycle merge backlog a slot lives 93,807 cycles, and five taps hold 5 x 1,489 = 7,445 (93,807 is exactly 63 x 1,489).
-     - 7,445, still 45.4 % of the table and under half.
+     - 5 x 1,488 = 7,440 counts exactly 1 ms. With the 18-cycle guard in ``W`` and the 40-cycle merge backlog a slot lives 93,808 cycles, and five taps hold 5 x ceil(93,808 / 63) = 5 x 1,490 = 7,450.
+     - 7,450, still 45.5 % of the table and under half.
 
 Missed-duplicate rates
 ----------------------
@@ -1396,6 +1519,8 @@ Protocol models
 Two Murphi models in ``model/murphi/`` are run by ``make model``, and the run record "Protocol models" in ``runs/`` keeps their figures.
 
 The ownership model follows each buffer from SOF allocation through the record and word FIFOs, the held bits and reclaim, the wheel, admission, the descriptor FIFO, the egress reader, the free FIFO and the frame FIFO, with a tap that loses its clock at any time and rejoins, and a transmit reset at any time. It checks that a buffer is freed once, is never allocated, reclaimed or rewritten while a read is still to be issued, is never read before its own words are written, and that admitted frames leave or are flushed in order with no deadlock. It leaves out addresses and frame lengths (a record is its own buffer), the table's contents (a lookup may drop, insert, replace any held copy of another tap or find the wheel full), timestamps and the core and SRAM sweep, and it has one tool port, 2 taps of 3 records, 2 wheel slots and queues of one or two entries. Its channels are untimed.
+
+Cut-through egress leaves the ownership protocol as it was, so the model was neither changed nor run again for it. A buffer is still freed at its last read, the model's reader already stops a partly read frame at a flush (its cover "partly read frame flushed"), and an underrun frame leaves the frame FIFO and steps the sent count as a sent frame does. The model does not tell a frame in transmission from one that waits in the frame FIFO, so the flush of a frame whose first bytes have left is checked by ``sram_tb`` and the top-level cases.
 
 The table model runs the pending table of "Pipeline" cycle by cycle: the bucket read on port B and the buddy read on port A, the hold of an operation 6 cycles behind a late writer, the forward from the late-write register to either bucket, the writes of cycles 3 and 6, the handle and link RAMs, the frame and release counters, and the wheel ring with its read-ahead copies. The merge in front of it is free. In any cycle in which the table accepts it may offer a lookup of a new record from any tap for any digest, the release at the wheel's head once the read-ahead holds it, or nothing, so operations follow each other 4, 5, 7 or more cycles apart in every order that the ring allows, and 6 cycles apart unless the first is a late writer, and a core reset may come in any cycle. The model starts each operation at its cycle 0. The input register in front of it, which the RTL added later to place the read addresses, delays every operation by one cycle alike and is not modelled. Each operation is also applied at once to a reference that follows the lookup and release steps, and the reference is checked after every operation against its digests' live frames and tap sets.
 
