@@ -80,6 +80,21 @@ Top-level ports
 
 In the RTL the PHY and SRAM buses are flattened: ``phy_rxd[4n+3:4n]``, ``sram_a[19k+18:19k]``, ``sram_dq[36k+35:36k]`` and so on.
 
+Frames
+------
+
+Every PHY's receive MAC judges a frame at its end. Its length ``len`` counts the bytes after the SFD, FCS included, and saturates at 16,383. The frame is a length error when ``len < 64`` or ``len > FRAME_MAX``, and otherwise an FCS error when RX_ER was asserted in it or its FCS is wrong. A good frame that a tap accepts at SOF is stored whole, up to 9,600 bytes, and is deduplicated and sent like any other. A frame is judged by the ``FRAME_MAX`` in force at its end (Configuration during traffic).
+
+A tool PHY sends each frame as 7 bytes of 0x55, the SFD, the stored bytes with their FCS and at least 12 bytes of gap. Egress is cut-through: the MAC starts a frame once its first 16 words (128 bytes), or all of it when it is shorter, are in its FIFO, and the rest is read while the frame is on the wire.
+
+The design leaves no underrun at any traffic. Should the next word of a frame still not be there when its first byte is due, the MAC ends the frame on the line as follows:
+
+- the bytes sent so far,
+- four bytes that are the bitwise inverse of the correct FCS of those bytes, with TX_ER asserted on each of them (TX_CTL carries TX_EN xor TX_ER on the falling edge of TXC),
+- TX_EN low, followed by the usual gap before the next frame.
+
+The rest of that frame is not sent. The frame is counted in ``TX_UNDERRUN`` and in neither ``TX_FRAMES`` nor ``TX_BYTES``.
+
 Host protocol
 -------------
 
@@ -109,7 +124,7 @@ The bridge carries bytes in both directions. Multi-byte fields are big-endian. C
 
 A flash transfer exchanges one byte with the configuration flash in SPI mode 0, most significant bit first, with the clock at a quarter of ``usb_clk`` (15 MHz). CS# falls before the first byte after it was high and stays low between transfers, so a flash command is sent as one transfer per byte. Bit 0 of C marks the last byte of a flash command: CS# rises after it and stays high for at least 8 usb cycles (133 ns) before the response is sent. Bits 7:1 of C are reserved and should be 0. The transfer runs in the bridge and does not reach the core, and every image carries it. A flash command is therefore, for example, a read of 3 bytes at 0x400100 sent as ``46 00 03``, ``46 00 40``, ``46 00 01``, ``46 00 00``, then ``46 00 00`` twice and ``46 01 00``, whose last three responses carry the data.
 
-A register read of an unmapped address returns 0. A write to a read-only or unmapped address is accepted and ignored. A write is refused (S = 1) only when it is to ``MDIO_CMD`` while an MDIO access runs, or to ``DBG_CMD`` with a command bit set while a table access is pending. A refused write changes nothing.
+A register read of an unmapped address returns 0. A write to a read-only or unmapped address is accepted and ignored. A write is refused (S = 1) only when it is to ``MDIO_CMD`` while an MDIO access runs, to ``DBG_CMD`` with a command bit set while a table access is pending, or to ``FRAME_MAX`` while ``CONTROL.INGEST_EN`` is set. A refused write changes nothing.
 
 Registers
 ---------
@@ -145,13 +160,13 @@ Registers
    * - 0x0010
      - ``WINDOW``
      - RW
-     - 93,767
-     - [16:0] ``W`` in core cycles, clamped to 938 to 93,767
+     - 93,768
+     - [16:0] ``W`` in core cycles, clamped to 938 to 93,768
    * - 0x0014
      - ``TICK``
      - RW
-     - 4,688
-     - [14:0] ``T`` in core cycles, clamped to 1,605 to 32,767
+     - 9,375
+     - [14:0] ``T`` in core cycles, clamped to 7,663 to 30,500
    * - 0x0018
      - ``LATENCY``
      - RO
@@ -187,6 +202,11 @@ Registers
      - RW
      - 4
      - Writes set [2:0], the target phase of ``clk_sram_cap`` after ``clk_sram`` in steps of one eighth of a VCO period (0.167 ns), 0 to 7. Reads give [2:0] the target, [10:8] the phase reached and [16] busy while steps remain.
+   * - 0x003C
+     - ``FRAME_MAX``
+     - RW
+     - 9,600
+     - [13:0] longest good frame in bytes, FCS included, clamped to 1,518 to 9,600. A write while ``INGEST_EN`` is set is refused.
    * - 0x0040
      - ``SNAPSHOT``
      - RO
@@ -238,7 +258,7 @@ SRAM capture phase
 Statistics counters
 -------------------
 
-Counters are 64 bits. Counter ``i = 8 g + n``, where ``g`` is the group and ``n`` the PHY, is read at 0x1000 + 8i, so ``TX_HELD`` of PHY n is at 0x1400 + 8n. A counter that the image does not count reads 0, and so does every counter in the fallback image.
+Counters are 64 bits. Counter ``i = 8 g + n``, where ``g`` is the group and ``n`` the PHY, is read at 0x1000 + 8i, so ``TX_HELD`` of PHY n is at 0x1400 + 8n and ``TX_UNDERRUN`` at 0x1440 + 8n. A counter that the image does not count reads 0, and so does every counter in the fallback image.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +274,7 @@ Counters are 64 bits. Counter ``i = 8 g + n``, where ``g`` is the group and ``n`
    * - 1
      - ``RX_BYTES``
      - rx n
-     - ``len`` of those frames
+     - ``len`` of those frames, each saturated at 16,383
    * - 2
      - ``RX_FCS_ERR``
      - rx n
@@ -262,7 +282,7 @@ Counters are 64 bits. Counter ``i = 8 g + n``, where ``g`` is the group and ``n`
    * - 3
      - ``RX_LEN_ERR``
      - rx n
-     - length errors
+     - length errors: ``len < 64`` or ``len > FRAME_MAX``, and frames of a tap cut short by a full word FIFO
    * - 4
      - ``RX_SOF_DROP``
      - rx n
@@ -302,7 +322,7 @@ Counters are 64 bits. Counter ``i = 8 g + n``, where ``g`` is the group and ``n`
    * - 13
      - ``TX_FRAMES``
      - tx
-     - frames sent on PHY n
+     - frames sent whole on PHY n
    * - 14
      - ``TX_BYTES``
      - tx
@@ -315,21 +335,25 @@ Counters are 64 bits. Counter ``i = 8 g + n``, where ``g`` is the group and ``n`
      - ``TX_HELD``
      - core
      - survivors met while tool PHY n is held for a transmit reset, each also counted in ``TX_RESET_DROP``
+   * - 17
+     - ``TX_UNDERRUN``
+     - tx
+     - frames on PHY n ended by an underrun, which are in neither ``TX_FRAMES`` nor ``TX_BYTES``
 
 Counting across resets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Counters are cleared only at power-up and by ``STATS_CLEAR``. No reset of a clock domain clears one, and an engine reset (``RESET.CORE`` or ``RESET.SRAM``) clears none either.
 
-Admission offers each survivor released to tool PHY n once, and counts it in exactly one of ``ADMITTED``, ``RATE_DROP`` and ``TX_RESET_DROP``. The last are survivors met while the port is held for a transmit reset, and each of them is also counted in ``TX_HELD``. Every admitted frame is then counted exactly once more, in ``TX_FRAMES`` when its last byte has left the wire, or in ``TX_RESET_DROP`` when it is flushed, lost from the frame FIFO at a transmit reset or lost in an engine reset. For each tool PHY n, once its traffic has drained:
+Admission offers each survivor released to tool PHY n once, and counts it in exactly one of ``ADMITTED``, ``RATE_DROP`` and ``TX_RESET_DROP``. The last are survivors met while the port is held for a transmit reset, and each of them is also counted in ``TX_HELD``. Every admitted frame is then counted exactly once more: in ``TX_FRAMES`` when its last byte has left the wire, in ``TX_UNDERRUN`` when an underrun ended it, or in ``TX_RESET_DROP`` when it is flushed, lost from the frame FIFO at a transmit reset or lost in an engine reset. A frame whose transmission or underrun a transmit reset cuts before the MAC has counted it is counted only in ``TX_RESET_DROP``. For each tool PHY n, once its traffic has drained:
 
 .. code-block:: text
 
-   ADMITTED[n] + TX_HELD[n] = TX_FRAMES[n] + TX_RESET_DROP[n]
+   ADMITTED[n] + TX_HELD[n] = TX_FRAMES[n] + TX_UNDERRUN[n] + TX_RESET_DROP[n]
 
-``TX_HELD`` is 0 unless a survivor for the port became due while its tx domain was in reset or being flushed. A survivor met in a hold adds one to ``TX_HELD`` and one to ``TX_RESET_DROP`` from the same event register in the same core cycle, and an admitted frame adds one to ``ADMITTED`` and later exactly one to ``TX_FRAMES`` or ``TX_RESET_DROP``. Both core counters clear and copy in the same cycle, so ``STATS_CLEAR``, a snapshot or an engine reset that discards the event register takes such a survivor from both sides or from neither. The identity holds across any number of resets of any domain, also resets that overlap. It holds for counts since power-up, or since a ``STATS_CLEAR`` written while the port had nothing admitted in flight, because a frame admitted before a clear and counted after it appears on one side only.
+``TX_HELD`` is 0 unless a survivor for the port became due while its tx domain was in reset or being flushed. A survivor met in a hold adds one to ``TX_HELD`` and one to ``TX_RESET_DROP`` from the same event register in the same core cycle, and an admitted frame adds one to ``ADMITTED`` and later exactly one to ``TX_FRAMES``, ``TX_UNDERRUN`` or ``TX_RESET_DROP``. Both core counters clear and copy in the same cycle, so ``STATS_CLEAR``, a snapshot or an engine reset that discards the event register takes such a survivor from both sides or from neither. The identity holds across any number of resets of any domain, also resets that overlap. It holds for counts since power-up, or since a ``STATS_CLEAR`` written while the port had nothing admitted in flight, because a frame admitted before a clear and counted after it appears on one side only.
 
-The core keeps, per tool port, the number of admitted frames that are not yet counted in ``TX_FRAMES`` or ``TX_RESET_DROP``. It is set to zero at power-up only, and neither an engine reset nor ``STATS_CLEAR`` changes it. Sixteen core cycles after an engine reset ends, that number is exactly the admitted frames that the reset lost, from the descriptor queue, the reader, the frame FIFO and the MAC, together with any loss from an earlier transmit reset that was still being counted. It is moved to a loss count, which adds one to ``TX_RESET_DROP`` per core cycle. The loss count is not reset either, so an engine reset that arrives while it is counting loses nothing, and what the new reset loses is added at its own end. At most 1,110 frames are in flight per port, so the loss is counted within 1,126 core cycles of the end of the reset, before the sweep has ended (``STATUS[16]`` clear). A snapshot taken after the sweep therefore satisfies the identity once the port is idle.
+The core keeps, per tool port, the number of admitted frames that are not yet counted in ``TX_FRAMES``, ``TX_UNDERRUN`` or ``TX_RESET_DROP``. It is set to zero at power-up only, and neither an engine reset nor ``STATS_CLEAR`` changes it. Sixteen core cycles after an engine reset ends, that number is exactly the admitted frames that the reset lost, from the descriptor queue, the reader, the frame FIFO and the MAC, together with any loss from an earlier transmit reset that was still being counted. It is moved to a loss count, which adds one to ``TX_RESET_DROP`` per core cycle. The loss count is not reset either, so an engine reset that arrives while it is counting loses nothing, and what the new reset loses is added at its own end. At most 1,110 frames are in flight per port, so the loss is counted within 1,126 core cycles of the end of the reset, before the sweep has ended (``STATUS[16]`` clear). A snapshot taken after the sweep therefore satisfies the identity once the port is idle.
 
 Snapshots
 ~~~~~~~~~
@@ -426,8 +450,11 @@ Configuration during traffic
    * - ``INGEST_EN``
      - Sampled by the packer at SOF over the control link. A frame already accepted completes and is processed normally.
      - ``pd_packer``
+   * - ``FRAME_MAX``
+     - Refused (S = 1) while ``INGEST_EN`` is set. ``INGEST_EN`` is set at reset, so a host clears it before the write. A frame accepted before the clear can still be arriving (a 9,600-byte frame lasts 77 us), and the tool PHYs receive at any time. Such a frame is judged by the value in force at its end, or by either value when it ends within 2 us after the write, because the control link takes that long at most to reach every MAC. To avoid this, write ``FRAME_MAX`` no earlier than 80 us after clearing ``INGEST_EN``.
+     - ``pd_regs``, ``pd_mac_rx``
    * - Engine reset (``RESET.CORE``, ``RESET.SRAM``)
-     - The engine resumes on the register values. ``W`` is the value of ``WINDOW`` from the end of the reset, without a ramp, also when a decrease was still ramping. ``T``, ``PREFERENCE`` and the digest settings are the last ones written. No lookup runs before the sweep ends, so no frame sees a reset value.
+     - The engine resumes on the register values. ``W`` is the value of ``WINDOW`` from the end of the reset, without a ramp, also when a decrease was still ramping. ``T``, ``PREFERENCE``, ``FRAME_MAX`` and the digest settings are the last ones written. No lookup runs before the sweep ends, so no frame sees a reset value.
      - ``pd_window``, ``pd_merge``, ``pd_rx_port``
 
 Buffers, records and SRAM
@@ -461,16 +488,22 @@ Buffers, records and SRAM
      - Reads go first, in round robin between the tool ports, and writes in round robin between the taps. A read is never issued in the cycle after a write.
      - ``pd_sram``
    * - SOF with too little room
-     - The frame is dropped at SOF and counted in ``RX_SOF_DROP`` when its ring has more than 65,344 words in use, 2,047 records are allocated, the word FIFO holds more than 320 words or the record FIFO more than 14 records.
+     - The frame is dropped at SOF and counted in ``RX_SOF_DROP`` when its ring has more than 64,335 words in use, 2,047 records are allocated, the word FIFO holds more than 320 words or the record FIFO more than 14 records.
+     - ``pd_packer``
+   * - Word FIFO full inside a frame
+     - Does not occur at line rate. When a word of a stored frame other than its last would be pushed while fewer than 2 entries are free, the packer stores nothing more of that frame and sends its record with ``len_ok`` = 0. The frame is counted in ``RX_LEN_ERR`` (not in ``RX_FCS_ERR``) and ``BAD_RECORDS``, skips the table and is freed at once. Its ring words stay allocated until reclaim passes them, and no read ever reaches them.
      - ``pd_packer``
    * - Frames during a receive reset (``RESET.RX[n]`` or the rejoin hold after a clock loss)
      - The frame in progress when the reset starts is cut and counted in no counter. Every frame whose SFD arrives during the reset is counted in ``RX_FRAMES``, ``RX_BYTES``, its error counter and ``RX_SOF_DROP`` and is not stored, also when it is still arriving as the reset ends. A frame that ends within a few rx cycles of the start of the reset can be counted in ``RX_FRAMES`` without a record or a drop. A frame whose SFD comes in the first rx cycle after the reset is taken normally. Counters are never cleared by the reset.
      - ``pd_mac_rx``, ``pd_rx_port``
    * - Frame FIFO full
-     - The reader starts a frame only when the FIFO has room for all of it, so the FIFO never overflows. The reader waits, and descriptors wait in the descriptor FIFO.
+     - The reader issues a burst of up to 16 words only when the FIFO has room for it and for every word still on its way, so the FIFO never overflows. The reader waits, and descriptors wait in the descriptor FIFO.
      - ``pd_sram_reader``
+   * - Frame FIFO empty inside a frame
+     - An underrun, which the design excludes. The frame ends on the line with the inverted FCS and TX_ER (Frames), the MAC drops the rest of its words as they arrive and then counts it in ``TX_UNDERRUN``. Its buffer is freed at its last read as usual, and the next frame follows after the gap.
+     - ``pd_mac_tx``
    * - Transmit reset with frames queued
-     - While the tx domain is in reset, and until the flush has finished, admission frees every survivor offered to the port (``TX_RESET_DROP``). The reader frees every queued descriptor and a frame partly read, marked as flushed, and these are counted in ``TX_RESET_DROP`` as well. Words returned for the port are dropped and the frame FIFO is reset. A frame whose last read was issued before the reader caught the reset is freed as read, and if its last byte has not left the wire it is lost and counted once in ``TX_RESET_DROP`` when the flush ends, so every admitted frame is counted in exactly one of ``TX_FRAMES`` and ``TX_RESET_DROP``. A reset of any length starts one flush. The flush ends when the reset is over, the reader has taken the core's marker from the descriptor FIFO, every read it issued has returned and its last free has been taken, and only then is the frame FIFO's write side released. Admission then resumes with ``B = 0``.
+     - While the tx domain is in reset, and until the flush has finished, admission frees every survivor offered to the port (``TX_RESET_DROP``). The reader frees every queued descriptor and a frame partly read, marked as flushed, and these are counted in ``TX_RESET_DROP`` as well. A frame partly read may already be partly on the wire. Its reads stop, it is freed once and its returning words are dropped. Words returned for the port are dropped and the frame FIFO is reset. A frame whose last read was issued before the reader caught the reset is freed as read, and if its last byte has not left the wire it is lost and counted once in ``TX_RESET_DROP`` when the flush ends, so every admitted frame is counted in exactly one of ``TX_FRAMES`` and ``TX_RESET_DROP``. A reset of any length starts one flush. The flush ends when the reset is over, the reader has taken the core's marker from the descriptor FIFO, every read it issued has returned and its last free has been taken, and only then is the frame FIFO's write side released. Admission then resumes with ``B = 0``.
      - ``pd_sram_reader``, ``pd_admit``, top level
    * - Engine reset with frames admitted
      - Every admitted frame that is still in the descriptor queue, the reader, the frame FIFO or the MAC when the reset starts is lost and counted once in ``TX_RESET_DROP``, from 16 core cycles after the reset ends, as Counting across resets describes. So is a loss from a transmit reset that was still being counted. A transmit reset during the engine reset changes none of this, and no frame is counted twice.
