@@ -349,3 +349,35 @@ The buddy rule missed the rate bar of B5, so the next attempt placed a new diges
      - major
      - Cycle 1 ANDs three pair compares of one RAM into each tag term and sets every term of the way that a release names, so the hit takes two LUTs. The tap's pointer is selected by the companion position after the hit, and the matched slot is registered beside the frame RAM addresses in cycle 3. Registered tallies in cycle 1 were tried and dropped, because synthesis built them three LUTs deep behind the RAM.
      - ``make ooc-table`` on each step (``runs/ooc_table.md``, Spread rule, restructured), ``make unit-table`` and the top-level cases in both variants.
+
+Frames up to 9,600 bytes
+------------------------
+
+Release 1.2.1 treated every frame over 1,522 bytes as a length error. The change stores, deduplicates and sends every frame of 64 to 9,600 bytes: a ``FRAME_MAX`` register with a 14-bit length count, 1,200 stored words, a parser that looks behind two tags, a word FIFO whose SOF rule bounds occupancy instead of reserving a frame, and cut-through egress in bursts of 16 words with a transmit start after 16 words and a counted underrun. Its review recomputed the SRAM demand (65.0 % with the idle cycles of the bursts, 65.05 % at the worst split into bursts), the word FIFO at 512 entries (about 135 words deep in A and 60 in B after both frame FIFOs refill from empty), the gap between two bursts (about 3 words of drain against 16), ``L`` with the first burst in place of the whole frame, the floor of ``T``, the ring reservation of 1,201 words, the widths of the record, descriptor and admission backlog, and the frees at a transmit reset, an engine reset and a receive clock loss in the middle of a jumbo frame, and found them sound. The derivations are in the specification (Receive path and buffer, Cut-through egress, Word FIFO occupancy, Records per tap). Three faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - Cut-through breaks the record bound. At W = 93,767 and T = 32,767, with the tool port's backlog near its ceiling, tap 0 sends a 9,600-byte survivor and then minimum frames. The jumbo's last burst waits until the MAC has taken 688 of its words, 4,128 core cycles after its first byte, reclaim waits behind it, and the tap holds 1 + ceil((93,767 + 32,767 + 4,128 + 35) / 63) = 2,076 records against 2,047, so about 29 frames are dropped at SOF.
+     - major
+     - The record bound gains the drain term of a frame longer than the frame FIFO, 688 x 6 = 4,128 core cycles. ``1 + ceil((52 + W + T + 4,128 + 35) / 63) <= 2,047`` at W = 93,768 gives T <= 30,915, and the ``TICK`` ceiling becomes 30,500 (Records per tap).
+     - ``make tb-rate-drain`` (scenario ``rate_drain``: one jumbo survivor per tap behind a full backlog at W = 93,768 and T = 30,500, then minimum frames at line rate, no ``RX_SOF_DROP``)
+   * - J2
+     - An underrun frame is outside the counting identity. After a planted underrun on PHY 4, ``TX_FRAMES`` is one short of ``ADMITTED + TX_HELD``, the in-flight and owed counts keep the frame, the next transmit reset counts it again in ``TX_RESET_DROP``, and 190 underruns wrap the 8-bit owed count.
+     - minor
+     - The MAC drops the rest of the underrun frame, then steps the sent count as for a sent frame and counts the frame in ``TX_UNDERRUN`` (counter group 17) instead of ``TX_FRAMES``. The identity becomes ``ADMITTED + TX_HELD = TX_FRAMES + TX_UNDERRUN + TX_RESET_DROP``.
+     - ``a_underrun_planted.case``, ``b_underrun_planted.case`` (the testbench holds the SRAM read grants off, the named frame leaves with the inverted FCS and TX_ER, the identity is checked, then a transmit reset counts nothing twice), ``tx_port_tb`` (a planted underrun), ``sram_tb`` (the flush of a partly read frame)
+   * - J3
+     - The window guard misses the taps' clock tolerance over a jumbo's length. An untagged 9,596-byte copy on a tap 100 ppm fast and its tagged 9,600-byte copy on a tap 100 ppm slow, 1 ms apart, end 93,763.8 core cycles apart, and with the 4-cycle timestamp spread the copy can reach 93,767.8, past W = 93,767, and pass.
+     - minor
+     - The guard gains 200 ppm over the 76.8 us of a 9,600-byte frame, 1.44 cycles, and becomes 18 cycles (17.8 needed). The ``WINDOW`` ceiling and reset value become 93,768 (Due time and the window ``W``).
+     - ``a_jumbo_window_edge.case``, ``b_jumbo_window_edge.case`` (jumbo copies at the 1 ms edge on taps at +100 and -100 ppm)
+
+The bar of the change, every tap at its line rate with frames of 64 to 9,600 bytes mixed, jumbo copies caught as minimum frames are and no underrun, is the full-rate run ``make tb-rate-jumbo`` (scenario ``rate_jumbo``). The unit tests of the change are listed in the verification document. No result of these tests is recorded here.
