@@ -921,7 +921,7 @@ In-order reclaim makes every later record of the tap wait for that free, so the 
 
    1 + ceil((52 + 93,768 + T + 4,128 + 35) / 63)
 
-records, which must stay within the 2,047 that the packer can allocate. That needs 52 + 93,768 + T + 4,128 + 35 <= 2,046 x 63 = 128,898, or ``T`` <= 30,915. The ceiling of ``T`` is 30,500, where the bound is 1 + ceil(128,483 / 63) = 2,041 records. The 415 cycles below 30,915 cover the 30 cycles of the last burst, and 6 records stay spare. With the release 1.2.1 ceiling of 32,767 the same tap would hold 2,077 records and drop about 30 frames at SOF (design review, row J1).
+records, which must stay within the 2,047 that the packer can allocate. That needs 52 + 93,768 + T + 4,128 + 35 <= 2,046 x 63 = 128,898, or ``T`` <= 30,915. The ceiling of ``T`` is 30,500, where the bound is 1 + ceil(128,483 / 63) = 2,041 records. The 415 cycles below 30,915 cover the 30 cycles of the last burst, and 6 records stay spare. With the release 1.2.1 ceiling of 32,767 the same tap would hold 2,077 records and drop about 30 frames at SOF. Design review row J1 counts 2,076 at W = 93,767 without the 52 cycles before the timestamp.
 
 Buffer rings
 ~~~~~~~~~~~~

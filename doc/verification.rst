@@ -75,6 +75,8 @@ A frame flagged ``R`` is the access in the first cycle after a reset. Its PHY ho
 
 The testbench also fails a run when a port accepts a transfer while the logic behind it is in reset: a record entering the core during the sweep, a packer accepting at SOF while the core sweeps, a table operation during the sweep, TX_EN two tx cycles into a tx reset, or a bridge strobe or ``usb_d`` driven in the usb reset. The word and descriptor FIFOs are not watched, because their read sides are reset with the logic behind them and cannot offer a word. After every receive reset it also checks that the tap's written-up-to pointer never stands past the head that the packer restarts from, until the first word at that head is written, because words of an abandoned frame must not move it. Once the engine is idle at the end of a run, every tap's reclaim tail must have reached its head, which a record never freed would prevent.
 
+The testbench fails any underrun, that is TX_ER on a tool PHY or a step of ``TX_UNDERRUN``, outside a case that plants one. The bit-exact model never underruns. A case plants an underrun by holding the SRAM arbiter's read grants off from the testbench for a stated interval, and names the tool-port frame that it expects to underrun. The checker then expects that frame's prefix followed by the inverted FCS with TX_ER, and moves the frame from ``TX_FRAMES`` and ``TX_BYTES`` to ``TX_UNDERRUN``. The arbiter grants no write while a read is requested, so if the hold leaves the read requests standing, each tap's word FIFO gains up to 15.6 words per us of the hold. Above the 157 words that line rate can leave, a hold must then stay under (320 - 157) / 15.6 = 10 us to keep frames from being dropped at SOF.
+
 Trace files
 -----------
 
@@ -165,10 +167,10 @@ The checker pairs stimulus frames with ``REC`` lines as above. A parser may see 
 - each ``TX`` cycle lies between the floor of the frame's virtual start and its deadline;
 - every ``CNT`` equals the model's counter, with ``RX_SOF_DROP`` raised by the unpaired stimulus frames, and ``LATE`` and ``DOUBLE_FREE`` are zero;
 - each snapshot flags a PHY whose clock is stopped and no PHY that is running, and sets bit 6 when an ``X txpll`` line holds the lock low from at least 1 us before its ``S`` line to 5 us after it, and clears it when no such line comes within 5 us of it;
-- for every tool port ``ADMITTED + TX_HELD = TX_FRAMES + TX_RESET_DROP`` in the final counters, from the ``CNT`` lines alone, and a missing ``CNT`` line of any of the four fails the check. ``TX_HELD`` is also compared with the ``H`` outcomes of the port's ``ADM`` lines, within the offers that an engine reset can cut short;
+- for every tool port ``ADMITTED + TX_HELD = TX_FRAMES + TX_UNDERRUN + TX_RESET_DROP`` in the final counters, from the ``CNT`` lines alone, and a missing ``CNT`` line of any of the five fails the check. ``TX_HELD`` is also compared with the ``H`` outcomes of the port's ``ADM`` lines, within the offers that an engine reset can cut short;
 - every ``ADM`` line comes within 152 cycles of its due time, which is ``D``, the 40-cycle merge backlog and the 16 cycles to admission of the latency bound ``L``;
 - the capture phase moves by one step of 0.167 ns at a time, no two steps less than 8 cycles apart (a step takes 9, and a ``STEP`` cycle is taken on an sram edge), within 0 to 7 steps, and ends at the last ``CAPTURE_PHASE`` target written. A case that writes no target must have no ``STEP`` line, and one that does must have an SRAM access in the sram cycle after at least one step;
-- every read of one ``COUNTER`` word returns the same value until the next snapshot response that does not skip the counter's domain, or the next snapshot lost in a usb reset. Groups 0 to 4 of PHY n belong to rx domain n (bit n), ``TX_FRAMES`` and ``TX_BYTES`` to the tx domains (bit 6) and the rest to the core, which always takes part;
+- every read of one ``COUNTER`` word returns the same value until the next snapshot response that does not skip the counter's domain, or the next snapshot lost in a usb reset. Groups 0 to 4 of PHY n belong to rx domain n (bit n), ``TX_FRAMES``, ``TX_BYTES`` and ``TX_UNDERRUN`` to the tx domains (bit 6) and the rest to the core, which always takes part;
 - every ``SNAPSHOT`` read returns the flags of the last snapshot response, unless a snapshot was lost in a usb reset since;
 - ``ID``, ``LATENCY`` and ``DELAY`` read back correctly, every read with an expected value returned it (paired with its ``RD`` line by position), and ``DONE`` is present.
 
@@ -400,10 +402,26 @@ Each case begins with the command that wrote it and its variant, and its file na
      - A, B
      - minimum frames at line rate on every tap for 2.7 ms, each packet sent again on its own tap 538 us later, with 264 digests aimed at two quads of candidate buckets and their buddies in three waves a window apart, each with a copy on the next tap, a repeat and the repeat's copy (``make tb-rate-untracked``)
      - 4.2 ms
+   * - ``underrun_planted``
+     - A, B
+     - survivors of 64 to 9,600 bytes on every tool port, the SRAM read grants held off by the testbench while a named frame is being sent so that it underruns, checked against the counting identity with ``TX_UNDERRUN``, then a transmit reset of that port, after which no frame is counted twice (design review, row J2)
+     - not yet generated
+   * - ``jumbo_window_edge``
+     - A, B
+     - an untagged 9,596-byte frame on a tap at +100 ppm and its tagged 9,600-byte copy on a tap at -100 ppm at skews of exactly 1 ms and just under ``W`` = 93,768, with ``EXCLUDE`` bit 3 set, all copies caught (design review, row J3)
+     - not yet generated
+   * - ``rate_drain``
+     - A, B
+     - ``W`` = 93,768 and ``T`` = 30,500, every tool port's backlog filled to its ceiling, then one 9,600-byte survivor per tap followed by minimum frames at line rate, with no ``RX_SOF_DROP`` (``make tb-rate-drain``, design review, row J1)
+     - not yet generated
+   * - ``rate_jumbo``
+     - A, B
+     - frames of 64 to 9,600 bytes mixed at line rate on every tap, many with copies on another tap, Q-in-Q frames among them, and no underrun (``make tb-rate-jumbo``)
+     - not yet generated
 
 The ``murphi_`` cases replay the protocol models' counterexamples, two from the ownership model and ``murphi_untracked_release`` from the table model. They keep their file names (``tests/cases/murphi_a_*.case`` and ``murphi_b_*.case``, written with ``-o``), so ``make cases`` does not regenerate them.
 
-The ``w_step_full``, ``w_step_chains``, ``rate_max`` and ``rate_untracked`` cases hold megabytes of frames, so they are written into the build folder by their make targets rather than kept in ``tests/cases``. They run outside CI. The case builder keeps each PHY's busy time in that PHY's own bytes. A frame that it pushes back behind the previous one is written at the whole nanosecond at or below the end of the gap. The PHY model holds it until its own gap has passed, so the frame follows back to back and the taps run at their own line rates.
+The ``w_step_full``, ``w_step_chains``, ``rate_max``, ``rate_untracked``, ``rate_drain`` and ``rate_jumbo`` cases hold megabytes of frames, so they are written into the build folder by their make targets rather than kept in ``tests/cases``. They run outside CI. The case builder keeps each PHY's busy time in that PHY's own bytes. A frame that it pushes back behind the previous one is written at the whole nanosecond at or below the end of the gap. The PHY model holds it until its own gap has passed, so the frame follows back to back and the taps run at their own line rates.
 
 After each full-rate run its make target runs ``scripts/line_rate.py`` on the case and the trace. For every tap it finds the runs of back-to-back frames in the case and compares the span of their timestamps with the span of their EOFs, allowing 4 cycles (two of timestamp lag, one of sampling and one of rounding). It prints each tap's mean spacing and share of the nominal line rate, the lookups per second at that spacing, and the model's table operations in every 100 us of key with the busiest 100 us. It fails on an unparsed line, a missing ``DONE``, a tap whose frame and record counts differ, a tap with no back-to-back frames and a span outside the allowance.
 
@@ -433,6 +451,29 @@ Missed-duplicate rates
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``make rates`` runs the engine on synthetic traffic and prints, with its command line and seed, the fraction of duplicate copies that reached a tool port. The base scenario is variant A with two copies, a skew of 100 us between them, 50 % of line rate per tap, mixed sizes (7:4:1 of 64, 576 and 1,518 bytes) and W of 1 ms. Each row changes one of these: skews of 0, 100 us, 500 us and 1 ms, two to five copies (five in variant B), loads of 10, 50 and 100 % with 64-byte and mixed frames, and windows of 10 us and 1 ms. Timestamps lag the EOF by two to four cycles at random. Two rows show the limits. One loads the table with four unique streams of minimum frames at line rate in variant B, so about 6,000 entries are live. The other sends one frame every 20 us on one tap, with a copy on another tap, so about 50 identical frames are live and only 16 of them can be tracked.
+
+Unit testbenches
+----------------
+
+Each unit testbench runs in Icarus and Verilator and ends with a line ``N passed, M failed``. The checks below were added for frames up to 9,600 bytes. They say what each test checks, and their results belong to the run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Check
+   * - ``tx_port_tb``
+     - A frame of more than 16 words starts on the line only once its 16th word is in the frame FIFO, and a shorter one once its last word is. The frame count steps on the write of that word.
+   * - ``tx_port_tb``
+     - A planted underrun: the word is withheld when its first byte is due, the MAC sends the inverse of the correct FCS of the bytes sent with TX_ER on each of the four bytes, drops the rest of the frame's words up to its EOF word, and only then steps the sent count and ``TX_UNDERRUN`` once. The next frame follows after the gap, and ``TX_FRAMES`` and ``TX_BYTES`` do not move.
+   * - ``sram_tb``
+     - Bursts: a frame is read in bursts of at most 16 words, each issued back to back only with room in the frame FIFO for it and the pending words, with the request dropped between bursts. The frame is freed at its last read.
+   * - ``sram_tb``
+     - A flush that meets a partly read frame: its reads stop, it is freed once as flushed and its returning words are dropped. A frame whose last read was issued before the reset was caught is freed as read.
+   * - ``rx_port_tb``
+     - Word FIFO full inside a frame: no word of the frame after the cut is pushed, no end-of-frame mark either, the record carries ``len_ok`` = 0, the frame counts in ``RX_LEN_ERR`` and not in ``RX_FCS_ERR``, and the head advances by the words begun.
+   * - ``rx_port_tb``
+     - Frames of ``FRAME_MAX`` and ``FRAME_MAX + 1`` bytes: the first is good and stored whole, the second is a length error.
 
 Line coverage
 -------------
