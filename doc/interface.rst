@@ -451,7 +451,7 @@ Configuration during traffic
      - Sampled by the packer at SOF over the control link. A frame already accepted completes and is processed normally.
      - ``pd_packer``
    * - ``FRAME_MAX``
-     - Refused (S = 1) while ``INGEST_EN`` is set. ``INGEST_EN`` is set at reset, so a host clears it before the write. A frame accepted before the clear can still be arriving (a 9,600-byte frame lasts 77 us), and the tool PHYs receive at any time. Such a frame is judged by the value in force at its end, or by either value when it ends within 2 us after the write, because the control link takes that long at most to reach every MAC. To avoid this, write ``FRAME_MAX`` no earlier than 80 us after clearing ``INGEST_EN``.
+     - Refused (S = 1) while ``INGEST_EN`` is set. ``INGEST_EN`` is set at reset, so a host clears it before the write. A frame accepted before the clear can still be arriving (a 9,600-byte frame lasts 77 us), and the tool PHYs receive at any time. Such a frame is judged by the value in force at its end, or by either value when it ends within 2 us after the write, which covers the control link's transfer to every MAC. To avoid this, write ``FRAME_MAX`` no earlier than 80 us after clearing ``INGEST_EN``.
      - ``pd_regs``, ``pd_mac_rx``
    * - Engine reset (``RESET.CORE``, ``RESET.SRAM``)
      - The engine resumes on the register values. ``W`` is the value of ``WINDOW`` from the end of the reset, without a ramp, also when a decrease was still ramping. ``T``, ``PREFERENCE``, ``FRAME_MAX`` and the digest settings are the last ones written. No lookup runs before the sweep ends, so no frame sees a reset value.
