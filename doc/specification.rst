@@ -255,7 +255,7 @@ At SOF the packer allocates the next record index ``head_rec`` and the word addr
 - more than ``WORD_SOF_LIMIT`` (320) entries of the word FIFO are in use (Word FIFO occupancy),
 - more than 14 entries of the record FIFO are in use.
 
-The ring check reserves a whole maximum frame, 1,200 words, and one word more. With at most 64,335 words in use at SOF the ring holds at most 65,535 after the frame, so the head never reaches the tail, where a full ring would read as empty. Records per tap need no change, because a longer frame only lowers the frame rate. A dropped frame is still counted by the MAC counters. The packer takes these checks two rx cycles before the SOF. By then ``head_addr`` and ``head_rec`` include the previous frame, because a start comes at least two cycles after the previous stop, and an older tail or FIFO count can only overstate the space in use. After EOF the packer advances ``head_addr`` by ``frame_words(len)``, the words that it began, so a giant takes no more of the ring than a maximum frame. It then sends a record (``record_t``, 128 bits) to the core. The core returns its tail (``tail_t``) through a handshake synchronizer.
+The ring check reserves a whole maximum frame, 1,200 words, and one word more. With at most 64,335 words in use at SOF the ring holds at most 65,535 after the frame, so the head never reaches the tail, where a full ring would read as empty. A tap keeps its 2,048 records, because a longer frame only lowers the frame rate. A dropped frame is still counted by the MAC counters. The packer takes these checks two rx cycles before the SOF. By then ``head_addr`` and ``head_rec`` include the previous frame, because a start comes at least two cycles after the previous stop, and an older tail or FIFO count can only overstate the space in use. After EOF the packer advances ``head_addr`` by ``frame_words(len)``, the words that it began, so a giant takes no more of the ring than a maximum frame. It then sends a record (``record_t``, 128 bits) to the core. The core returns its tail (``tail_t``) through a handshake synchronizer.
 
 Word FIFO full inside a frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -536,7 +536,7 @@ Latency bound ``L``
 
 The steps sum to 214 cycles. Release 1.2.1 read the whole frame here (191 words behind the other port's frame, 256 cycles) and summed to 435. We keep ``L`` at 448, so the ``LATENCY`` register and every admission decision stay as they were, and 234 cycles (2.5 us) are spare. The read pipeline is 11 sram cycles from grant to the write into the frame FIFO, read from ``pd_sram``: the command and issue registers, the six cycles of ``READ_LATENCY``, the return register and the transmit port's input register. The third row was measured in ``core_tb`` on an idle engine, from the cycle in which ``now - D`` reaches the due time to the descriptor handshake: the merge registers the horizon, the pick and the chosen slot, the table gives its result 7 cycles after the issue, the release queue loads its head in two cycles, and admission, whose record read takes three, needs nine to the descriptor handshake. The wheel costs nothing here, because its head buffer holds the slot before it falls due.
 
-The bound also holds behind a long frame. The reader takes the next frame only after the long frame's last read, which it issues with at least 496 of that frame's words still in the frame FIFO, and the next frame's first burst follows as soon as 16 words of room appear. The first burst is therefore in the FIFO about 31 us before the MAC can start it.
+The bound also holds behind a long frame. The reader takes the next frame only after the long frame's last read, which it issues with about 496 of that frame's words still queued, and the next frame's first burst follows as soon as 16 words of room appear. The first burst is therefore in the FIFO about (496 - 16) x 64 ns = 31 us before the MAC can start it.
 
 Tool ports and the egress reader
 --------------------------------
@@ -912,7 +912,7 @@ Records per tap
 
 A record is held from its allocation at SOF until its free, and reclaim returns records to the packer in order. Admission makes the MAC start a frame by ``ts + W_eff(ts) + T``, but the reader frees a frame at its last read, which with cut-through can come later:
 
-- A frame of up to 512 words finds room for all of its remaining words when its transmission starts, because the frame FIFO then holds nothing else. Its last read follows at the SRAM's speed, for 512 words within (512 - 16) x 2.125 = 1,054 sram cycles in A (one burst of the other port and 2 idle cycles per burst), or 659 core cycles.
+- A frame of up to 512 words finds room for all of its remaining words when its transmission starts, because the frame FIFO then holds nothing else. Its last read follows at the SRAM's speed, for 512 words within (512 - 16) x 2.125 = 1,054 sram cycles in A, or 659 core cycles. That counts two sram cycles a word, because each burst can wait for one of the other port, and 2 idle cycles a burst.
 - A longer frame is read as the MAC drains it. Its last burst waits until the MAC has taken all but 512 of its words, 1,200 - 512 = 688 words of a maximum frame, which take 688 x 6 = 4,128 core cycles (44.0 us). The preamble, the crossing of the room back to the sram clock and a burst of the other port add at most about 30 cycles to this.
 
 In-order reclaim makes every later record of the tap wait for that free, so the worst case is a maximum frame followed by minimum frames at line rate. We add 52 cycles from SOF to the timestamp of a minimum frame (48 cycles of bytes and 4 of sampling lag) and about 35 cycles for the held-bit clear, reclaim and the control link back to the packer. At the largest ``W`` a tap then holds at most
@@ -1000,7 +1000,9 @@ The MAC drains a frame at one word per 64 ns (6 core cycles). Once it has starte
    * - Total, from the write of a burst's last word to the next burst's first word staged
      - 208 ns
 
-208 ns is 3.25 words of drain. With ``S`` = 16 the MAC has 16 x 64 = 1,024 ns of data when it starts, not counting the preamble and the crossing of the frame count, so the gap is covered with 816 ns (122 sram cycles) to spare, five times over. ``S`` = 4 would leave only 48 ns. Later bursts meet the same gap with the FIFO fuller, and a reader that waits for room does so only with at least 496 words queued ahead of the MAC.
+208 ns is 3.25 words of drain. With ``S`` = 16 the MAC has 16 x 64 = 1,024 ns of data when it starts, not counting the preamble and the crossing of the frame count, so the gap is covered with 816 ns (122 sram cycles) to spare, five times over. ``S`` = 4 would leave only 48 ns. Later bursts meet the same gap with the FIFO fuller, and a reader that waits for room does so only with about 496 words queued ahead of the MAC.
+
+The room check and the read pipeline were read from ``pd_sram_reader`` and ``pd_sram`` as they stood for whole-frame reads, and the crossing from ``pd_async_fifo``, ``pd_tx_port`` and ``pd_mac_tx``. A burst reader that chains its check differently has the 122 spare sram cycles to use.
 
 ``B`` follows from the bandwidth. Every burst can bring two idle cycles, which is 2 x 15.60 / ``B`` M/s per tool port. Variant A, with 93.63 M/s of data on two ports, stays within the 105 M/s of the budget for ``B`` >= 62.42 / 11.37 = 5.5, that is 6 words. We take ``B`` = 16, which adds 3.90 M/s and leaves 7.5 M/s of the budget. It equals ``S``, so a frame starts as soon as its first burst is in, it divides the 512 words of the frame FIFO, and it adds only 16 cycles to the gap above and to ``L``.
 
