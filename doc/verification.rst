@@ -455,7 +455,7 @@ Missed-duplicate rates
 Unit testbenches
 ----------------
 
-Each unit testbench runs in Icarus and Verilator and ends with a line ``N passed, M failed``. The checks below were added for frames up to 9,600 bytes. They say what each test checks, and their results belong to the run records.
+``rx_port_tb`` and ``tx_port_tb`` (``make rxtx-sim-icarus``, ``make rxtx-sim-verilator``) and ``sram_tb`` (``make unit-sram``) run in Icarus and Verilator and end with a line ``N passed, M failed``. The checks below are those added for frames up to 9,600 bytes. The table says what each one checks, and their results belong in the run records.
 
 .. list-table::
    :header-rows: 1
