@@ -194,7 +194,7 @@ Because ``ts + W_eff(ts)`` never decreases, due times are in ring order and the 
    * - ``T``
      - 7,663 to 30,500
      - 9,375 (100.0 us)
-     - The floor is ``L`` plus one maximum wire frame, 448 + 9,620 x 0.75 = 7,663 cycles (81.7 us). It is taken at the largest ``FRAME_MAX``, so it does not move with that register. The ceiling keeps a tap's records within what the packer can allocate while a frame longer than the frame FIFO drains (Records per tap).
+     - The floor is ``L`` plus one maximum wire frame, 448 + 9,620 x 0.75 = 7,663 cycles (81.7 us). It is taken at the largest ``FRAME_MAX``, so it does not move with that register. The default of 100 us lies 1,712 cycles above the floor, so a port holds a maximum frame and 27 minimum frames of backlog. The ceiling keeps a tap's records within what the packer can allocate while a frame longer than the frame FIFO drains (Records per tap).
    * - ``L``
      - 448, fixed
      - 448 (4.78 us)
