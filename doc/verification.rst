@@ -463,7 +463,7 @@ Unit testbenches
    * - Testbench
      - Check
    * - ``tx_port_tb``
-     - A frame of more than 16 words starts on the line only once its 16th word is in the frame FIFO, and a shorter one once its last word is. The frame count steps on the write of that word.
+     - A frame of 16 words or more starts on the line only once its 16th word is in the frame FIFO, and a shorter one once its last word is. The frame count steps on the write of that word.
    * - ``tx_port_tb``
      - A planted underrun: the word is withheld when its first byte is due, the MAC sends the inverse of the correct FCS of the bytes sent with TX_ER on each of the four bytes, drops the rest of the frame's words up to its EOF word, and only then steps the sent count and ``TX_UNDERRUN`` once. The next frame follows after the gap, and ``TX_FRAMES`` and ``TX_BYTES`` do not move.
    * - ``sram_tb``
