@@ -548,7 +548,7 @@ Egress is cut-through. The reader takes one frame at a time in descriptor order,
 - The reader starts a frame when its last word is written and the frame FIFO (512 words) has room for the first burst, ``min(16, words)``, plus the words still pending, that is read but not yet seen in the FIFO's free count.
 - It reads the frame in bursts of up to ``BURST_WORDS`` = 16 words. Each burst is issued back to back once the FIFO has room for it plus the pending words, and the read request is dropped between bursts.
 - It frees the frame when it has issued the frame's last read.
-- The sram side counts a frame for the MAC when its 16th word is written, or its last word when it has fewer than 16 (``START_WORDS`` = 16). The MAC starts a frame once that count shows it, so at most 16 words of a frame are in the FIFO when its preamble starts.
+- The sram side counts a frame for the MAC when its 16th word is written, or its last word when it has fewer than 16 (``START_WORDS`` = 16). The MAC starts a frame once that count shows it, so at least 16 words of a frame, or all of it, are in the FIFO when its preamble starts.
 
 Both sizes are derived under Cut-through egress. A frame longer than the FIFO is read as the MAC drains it, and its last read comes once the MAC has taken all but 512 of its words, which lengthens the life of its record (Records per tap).
 
