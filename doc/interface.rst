@@ -503,7 +503,7 @@ Buffers, records and SRAM
      - An underrun, which the design excludes. The frame ends on the line with the inverted FCS and TX_ER (Frames), the MAC drops the rest of its words as they arrive and then counts it in ``TX_UNDERRUN``. Its buffer is freed at its last read as usual, and the next frame follows after the gap. A transmit reset that comes before the MAC has dropped the frame's last word counts nothing in the MAC, and the frame is counted once in ``TX_RESET_DROP``.
      - ``pd_mac_tx``
    * - Transmit reset with frames queued
-     - While the tx domain is in reset, and until the flush has finished, admission frees every survivor offered to the port (``TX_RESET_DROP``). The reader frees every queued descriptor and a frame partly read, marked as flushed, and these are counted in ``TX_RESET_DROP`` as well. A frame partly read may already be partly on the wire. Its reads stop, it is freed once and its returning words are dropped. Words returned for the port are dropped and the frame FIFO is reset. A frame whose last read was issued before the reader caught the reset is freed as read, and if its last byte has not left the wire it is lost and counted once in ``TX_RESET_DROP`` when the flush ends, so every admitted frame is counted in exactly one of ``TX_FRAMES`` and ``TX_RESET_DROP``. A reset of any length starts one flush. The flush ends when the reset is over, the reader has taken the core's marker from the descriptor FIFO, every read it issued has returned and its last free has been taken, and only then is the frame FIFO's write side released. Admission then resumes with ``B = 0``.
+     - While the tx domain is in reset, and until the flush has finished, admission frees every survivor offered to the port (``TX_RESET_DROP``). The reader frees every queued descriptor and a frame partly read, marked as flushed, and these are counted in ``TX_RESET_DROP`` as well. A frame partly read may already be partly on the wire. Its reads stop and it is freed once. Words returned for the port are dropped and the frame FIFO is reset. A frame whose last read was issued before the reader caught the reset is freed as read, and if its last byte has not left the wire it is lost and counted once in ``TX_RESET_DROP`` when the flush ends, so every admitted frame is counted in exactly one of ``TX_FRAMES``, ``TX_UNDERRUN`` and ``TX_RESET_DROP``. A reset of any length starts one flush. The flush ends when the reset is over, the reader has taken the core's marker from the descriptor FIFO, every read it issued has returned and its last free has been taken, and only then is the frame FIFO's write side released. Admission then resumes with ``B = 0``.
      - ``pd_sram_reader``, ``pd_admit``, top level
    * - Engine reset with frames admitted
      - Every admitted frame that is still in the descriptor queue, the reader, the frame FIFO or the MAC when the reset starts is lost and counted once in ``TX_RESET_DROP``, from 16 core cycles after the reset ends, as Counting across resets describes. So is a loss from a transmit reset that was still being counted. A transmit reset during the engine reset changes none of this, and no frame is counted twice.
