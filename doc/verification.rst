@@ -87,7 +87,7 @@ The checker then expects the named frame on the wire as an underrun:
 - a prefix of the frame of whole 8-byte words, at least 128 bytes (the 16 words that start a long frame) and shorter than the frame;
 - then four bytes that are the bitwise inverse of the correct FCS of that prefix, with ``TX_ER`` on exactly those four bytes.
 
-The frame counts in ``TX_UNDERRUN`` instead of ``TX_FRAMES`` and ``TX_BYTES``. A frame that leaves in order after the start of a stall may pass its deadline by the length of the stall, plus 200 cycles for placing the stall on the core's time. Any other frame with ``TX_ER``, a named frame that leaves whole or a named index past the PHY's last frame fails the check.
+The frame counts in ``TX_UNDERRUN`` instead of ``TX_FRAMES`` and ``TX_BYTES``. A frame that leaves in order after the start of a stall may pass its deadline by the length of the stall, plus 200 cycles for placing the stall on the core's time. Any other frame with ``TX_ER``, a named frame that leaves whole or a named index past the PHY's last frame fails the check. The arbiter grants no write while a read is requested, so if the hold leaves the read requests standing, each tap's word FIFO gains up to 15.6 words per us of the hold. Above the 157 words that line rate can leave, a hold must then stay under (320 - 157) / 15.6 = 10 us to keep frames from being dropped at SOF.
 
 Trace files
 -----------
@@ -416,10 +416,26 @@ Each case begins with the command that wrote it and its variant, and its file na
      - A, B
      - minimum frames at line rate on every tap for 2.7 ms, each packet sent again on its own tap 538 us later, with 264 digests aimed at two quads of candidate buckets and their buddies in three waves a window apart, each with a copy on the next tap, a repeat and the repeat's copy (``make tb-rate-untracked``)
      - 4.2 ms
+   * - ``underrun_planted``
+     - A, B
+     - survivors of 64 to 9,600 bytes on every tool port, the SRAM read grants held off by the testbench while a named frame is being sent so that it underruns, checked against the counting identity with ``TX_UNDERRUN``, then a transmit reset of that port, after which no frame is counted twice (design review, row J2)
+     - not yet generated
+   * - ``jumbo_window_edge``
+     - A, B
+     - an untagged 9,596-byte frame on a tap at +100 ppm and its tagged 9,600-byte copy on a tap at -100 ppm at skews of exactly 1 ms and just under ``W`` = 93,768, with ``EXCLUDE`` bit 3 set, all copies caught (design review, row J3)
+     - not yet generated
+   * - ``rate_drain``
+     - A, B
+     - ``W`` = 93,768 and ``T`` = 30,500, every tool port's backlog filled to its ceiling, then one 9,600-byte survivor per tap followed by minimum frames at line rate, with no ``RX_SOF_DROP`` (``make tb-rate-drain``, design review, row J1)
+     - not yet generated
+   * - ``rate_jumbo``
+     - A, B
+     - frames of 64 to 9,600 bytes mixed at line rate on every tap, many with copies on another tap, Q-in-Q frames among them, and no underrun (``make tb-rate-jumbo``)
+     - not yet generated
 
 The ``murphi_`` cases replay the protocol models' counterexamples, two from the ownership model and ``murphi_untracked_release`` from the table model. They keep their file names (``tests/cases/murphi_a_*.case`` and ``murphi_b_*.case``, written with ``-o``), so ``make cases`` does not regenerate them.
 
-The ``w_step_full``, ``w_step_chains``, ``rate_max`` and ``rate_untracked`` cases hold megabytes of frames, so they are written into the build folder by their make targets rather than kept in ``tests/cases``. They run outside CI. The case builder keeps each PHY's busy time in that PHY's own bytes. A frame that it pushes back behind the previous one is written at the whole nanosecond at or below the end of the gap. The PHY model holds it until its own gap has passed, so the frame follows back to back and the taps run at their own line rates.
+The ``w_step_full``, ``w_step_chains``, ``rate_max``, ``rate_untracked``, ``rate_drain`` and ``rate_jumbo`` cases hold megabytes of frames, so they are written into the build folder by their make targets rather than kept in ``tests/cases``. They run outside CI. The case builder keeps each PHY's busy time in that PHY's own bytes. A frame that it pushes back behind the previous one is written at the whole nanosecond at or below the end of the gap. The PHY model holds it until its own gap has passed, so the frame follows back to back and the taps run at their own line rates.
 
 After each full-rate run its make target runs ``scripts/line_rate.py`` on the case and the trace. For every tap it finds the runs of back-to-back frames in the case and compares the span of their timestamps with the span of their EOFs, allowing 4 cycles (two of timestamp lag, one of sampling and one of rounding). It prints each tap's mean spacing and share of the nominal line rate, the lookups per second at that spacing, and the model's table operations in every 100 us of key with the busiest 100 us. It fails on an unparsed line, a missing ``DONE``, a tap whose frame and record counts differ, a tap with no back-to-back frames and a span outside the allowance.
 
@@ -449,6 +465,29 @@ Missed-duplicate rates
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``make rates`` runs the engine on synthetic traffic and prints, with its command line and seed, the fraction of duplicate copies that reached a tool port. The base scenario is variant A with two copies, a skew of 100 us between them, 50 % of line rate per tap, mixed sizes (7:4:1 of 64, 576 and 1,518 bytes) and W of 1 ms. Each row changes one of these: skews of 0, 100 us, 500 us and 1 ms, two to five copies (five in variant B), loads of 10, 50 and 100 % with 64-byte and mixed frames, and windows of 10 us and 1 ms. Timestamps lag the EOF by two to four cycles at random. Two rows show the limits. One loads the table with four unique streams of minimum frames at line rate in variant B, so about 6,000 entries are live. The other sends one frame every 20 us on one tap, with a copy on another tap, so about 50 identical frames are live and only 16 of them can be tracked.
+
+Unit testbenches
+----------------
+
+``rx_port_tb`` and ``tx_port_tb`` (``make rxtx-sim-icarus``, ``make rxtx-sim-verilator``) and ``sram_tb`` (``make unit-sram``) run in Icarus and Verilator and end with a line ``N passed, M failed``. The checks below are those added for frames up to 9,600 bytes. The table says what each one checks, and their results belong in the run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Check
+   * - ``tx_port_tb``
+     - A frame of 16 words or more starts on the line only once its 16th word is in the frame FIFO, and a shorter one once its last word is. The frame count steps on the write of that word.
+   * - ``tx_port_tb``
+     - A planted underrun: the word is withheld when its first byte is due, the MAC sends the inverse of the correct FCS of the bytes sent with TX_ER on each of the four bytes, drops the rest of the frame's words up to its EOF word, and only then steps the sent count and ``TX_UNDERRUN`` once. The next frame follows after the gap, and ``TX_FRAMES`` and ``TX_BYTES`` do not move.
+   * - ``sram_tb``
+     - Bursts: a frame is read in bursts of at most 16 words, each issued back to back only with room in the frame FIFO for it and the pending words, with the request dropped between bursts. The frame is freed at its last read.
+   * - ``sram_tb``
+     - A flush that meets a partly read frame: its reads stop, it is freed once as flushed and its returning words are dropped. A frame whose last read was issued before the reset was caught is freed as read.
+   * - ``rx_port_tb``
+     - Word FIFO full inside a frame: no word of the frame after the cut is pushed, no end-of-frame mark either, the record carries ``len_ok`` = 0, the frame counts in ``RX_LEN_ERR`` and not in ``RX_FCS_ERR``, and the head advances by the words begun.
+   * - ``rx_port_tb``
+     - Frames of ``FRAME_MAX`` and ``FRAME_MAX + 1`` bytes: the first is good and stored whole, the second is a length error.
 
 Line coverage
 -------------
