@@ -12,6 +12,7 @@ module tb_top
   localparam logic [15:0] STATUS       = 16'h000C;
   localparam logic [15:0] COUNTER_BASE = 16'h1000;
   localparam int          WHEEL_EMPTY  = 17;
+  localparam int          TX_UNDERRUN  = 8 * 17;
   localparam real         IDLE_NS      = 100_000.0;
   localparam real         END_MARGIN_NS = 5_000_000.0;   // W and T at their maxima, with room
   localparam int          CHECK_DELAY  = 16;             // core cycles after reset before X checks
@@ -69,7 +70,7 @@ module tb_top
   end
 
   // MODELS
-  int phy_errors [6], phy_unsent [6];
+  int phy_errors [6], phy_unsent [6], phy_underruns [6];
   int sram_violations [2], sram_errors [2];
   int bridge_errors;
   bit case_done;
@@ -97,7 +98,7 @@ module tb_top
       .rxc(phy_rxc[p]), .rx_ctl(phy_rx_ctl[p]), .rxd(phy_rxd[4*p +: 4]),
       .txc(phy_txc[p]), .tx_ctl(phy_tx_ctl[p]), .txd(phy_txd[4*p +: 4]),
       .tool(TOOL_PHYS[p]), .tx_hold, .rx_open, .check_en, .cyc, .cyc_edge_ps, .trace_fd,
-      .errors(phy_errors[p]), .unsent(phy_unsent[p])
+      .errors(phy_errors[p]), .unsent(phy_unsent[p]), .underruns(phy_underruns[p])
     );
   end
 
@@ -512,6 +513,97 @@ module tb_top
   end
 `endif
 
+  // PLANTED UNDERRUNS
+  // U start_ns length_ns phy frame: the SRAM arbiter's read grants are held off for the
+  // interval, so that the named tool-port frame runs its frame FIFO dry. Any other underrun,
+  // seen on the wire or in the MAC's count, fails the run.
+  localparam real UNDERRUN_LATE_NS = 2_000.0;  // the frame's last four bytes, the gap and the count
+
+  real plant_start [$], plant_end [$];
+  int  plant_phy [$];
+  bit  plant_used [$];
+  int  planted [6];
+  int  underrun_errors = 0;
+  bit  plants_loaded = 0;
+
+  initial begin : read_plants
+    int    fd, count;
+    string line, kind, f0, f1, f2, f3;
+    fd = open_case();
+    if (fd != 0) begin
+      while ($fgets(line, fd) != 0) begin
+        split_line(line, kind, f0, f1, f2, f3, count);
+        if (kind != "U")
+          continue;
+        if (count != 4 || real_value(f1) <= 0.0 || dec_value(f2) > 5 || !TOOL_PHYS[dec_value(f2)]) begin
+          $display("ERROR: cannot use this case line: %s", line);
+          x_errors++;
+        end else begin
+          plant_start.push_back(real_value(f0));
+          plant_end.push_back(real_value(f0) + real_value(f1));
+          plant_phy.push_back(int'(dec_value(f2)));
+          plant_used.push_back(0);
+          planted[dec_value(f2)]++;
+        end
+      end
+      $fclose(fd);
+    end
+    plants_loaded = 1;
+  end
+
+  task automatic underrun_fail(input string what);
+    underrun_errors++;
+    if (underrun_errors <= 20)
+      $display("ERROR: %0.1f ns %s", $realtime, what);
+  endtask
+
+  task automatic underrun_seen(input int phy, input string where);
+    for (int i = 0; i < plant_phy.size(); i++)
+      if (plant_phy[i] == phy && !plant_used[i] && $realtime >= plant_start[i]
+          && $realtime <= plant_end[i] + UNDERRUN_LATE_NS) begin
+        plant_used[i] = 1;
+        return;
+      end
+    underrun_fail($sformatf("PHY %0d: underrun %s outside a planted interval", phy, where));
+  endtask
+
+  for (genvar n = NTAPS; n < 6; n++) begin : g_underrun
+    always @(phy_underruns[n])
+      if (phy_underruns[n] != 0)
+        underrun_seen(n, "on the wire");
+  end
+
+`ifdef PD_TB_FORCE
+  initial begin : plant_underruns
+    wait (plants_loaded);
+    for (int i = 0; i < plant_start.size(); i++) begin
+      if (plant_start[i] < $realtime) begin
+        $display("ERROR: the planted underrun at %0.1f ns starts before the previous one has ended", plant_start[i]);
+        x_errors++;
+        continue;
+      end
+      #(plant_start[i] - $realtime);
+      @(posedge dut.clk_sram);
+      #1;
+      force dut.u_sram.read_open = 1'b0;
+      if (trace_fd != 0)
+        $fdisplay(trace_fd, "# read grants held off at cycle %0d for PHY %0d", cyc, plant_phy[i]);
+      #(plant_end[i] - $realtime);
+      @(posedge dut.clk_sram);
+      #1;
+      release dut.u_sram.read_open;
+    end
+  end
+`else
+  initial begin
+    wait (plants_loaded);
+    if (plant_start.size() != 0) begin
+      $display("ERROR: a planted underrun needs Verilator on the RTL");
+      x_errors++;
+    end
+  end
+`endif
+
   // OUTPUT PINS
 
   always @(posedge dut.u_core.clk or negedge dut.u_core.clk)
@@ -569,7 +661,7 @@ module tb_top
 
   function automatic int total_errors();
     int sum;
-    sum = x_errors + bridge_errors + port_errors;
+    sum = x_errors + bridge_errors + port_errors + underrun_errors;
     for (int p = 0; p < 6; p++)
       sum += phy_errors[p];
     for (int k = 0; k < 2; k++)
@@ -586,9 +678,10 @@ module tb_top
           x_errors++;
         end
     errors = total_errors();
-    $display("tb_top: %0d PHY, %0d bridge, %0d pin, %0d port, %0d SRAM and %0d SRAM timing errors",
+    $display("tb_top: %0d PHY, %0d bridge, %0d pin, %0d port, %0d underrun, %0d SRAM and %0d SRAM timing errors",
              phy_errors[0] + phy_errors[1] + phy_errors[2] + phy_errors[3] + phy_errors[4] + phy_errors[5],
-             bridge_errors, x_errors, port_errors, sram_errors[0] + sram_errors[1], sram_violations[0] + sram_violations[1]);
+             bridge_errors, x_errors, port_errors, underrun_errors, sram_errors[0] + sram_errors[1],
+             sram_violations[0] + sram_violations[1]);
     if (ended && errors == 0 && trace_fd != 0)
       $fdisplay(trace_fd, "DONE %0d", cyc);
     if (trace_fd != 0)
@@ -639,13 +732,21 @@ module tb_top
 `endif
 
     u_bridge.snapshot(flags);
-    for (int g = 0; g < 17; g++)
+    for (int g = 0; g < 18; g++)
       for (int n = 0; n < 6; n++) begin
         u_bridge.reg_read(COUNTER_BASE + 16'(8 * (8 * g + n)), low);
         u_bridge.reg_read(COUNTER_BASE + 16'(8 * (8 * g + n) + 4), high);
         if (trace_fd != 0)
           $fdisplay(trace_fd, "CNT %0d %0d", 8 * g + n, {high, low});
+        if (g == 17 && TOOL_PHYS[n] && {high, low} != 64'(planted[n]))
+          underrun_fail($sformatf("PHY %0d: TX_UNDERRUN is %0d with %0d underruns planted", n, {high, low}, planted[n]));
       end
+
+    // every planted underrun happened
+    for (int i = 0; i < plant_phy.size(); i++)
+      if (!plant_used[i])
+        underrun_fail($sformatf("PHY %0d: no underrun from the read grants held off at %0.1f ns",
+                                plant_phy[i], plant_start[i]));
     finish_run(1);
   end
 

@@ -22,7 +22,8 @@ module pd_tb_rgmii_phy
   input  longint     cyc_edge_ps,   // time of the edge that began it
   input  int         trace_fd,
   output int         errors,
-  output int         unsent         // frames of the case not yet started
+  output int         unsent,        // frames of the case not yet started
+  output int         underruns      // frames ended with TX_ER and an inverted FCS
 );
   localparam real SKEW_NS  = 2.0;   // data to clock, as a PHY with its internal delay on
   localparam int  MIN_GAP  = 12;    // bytes between frames
@@ -189,17 +190,21 @@ module pd_tb_rgmii_phy
   end
 
   // TRANSMIT DECODER
+  // TX_CTL carries TX_EN on the rising TXC and TX_EN xor TX_ER on the falling one.
   logic [3:0]  tx_low;
   logic        tx_en;
   bit          tx_in_frame = 0;
-  bit          tx_er_seen;
   logic [7:0]  tx_bytes [$];
+  bit          tx_er [$];           // TX_ER of each byte, preamble included
   longint      tx_rise_ps, tx_cyc;
   int          tx_gap = MIN_GAP;
   bit          tx_seen_frame = 0;
   int          tx_frames = 0, tx_fcs_errors = 0;   // every frame decoded, and those with a bad FCS
 
-  initial errors = 0;
+  initial begin
+    errors    = 0;
+    underruns = 0;
+  end
 
   task automatic fail(input string what);
     errors++;
@@ -245,13 +250,14 @@ module pd_tb_rgmii_phy
         if (tool && tx_seen_frame && tx_gap < MIN_GAP)
           fail($sformatf("gap of %0d bytes before a frame", tx_gap));
         tx_in_frame = 1;
-        tx_er_seen  = 0;
         tx_bytes.delete();
+        tx_er.delete();
       end
       tx_bytes.push_back({txd, tx_low});
-      if (tx_ctl !== 1'b1)
-        tx_er_seen = 1;
+      tx_er.push_back(tx_ctl !== 1'b1);
     end else begin
+      if (tool && check_en && tx_en === 1'b0 && tx_ctl === 1'b1)
+        fail("TX_ER asserted with TX_EN low");
       if (tx_in_frame) begin
         finish_frame();
         tx_in_frame   = 0;
@@ -263,31 +269,62 @@ module pd_tb_rgmii_phy
   end
 
   task automatic finish_frame();
-    string       hex;
     bit          preamble_ok;
-    logic [31:0] crc;
+    logic [31:0] crc, prefix_crc;
+    int          length, first_er;
+
     preamble_ok = tx_bytes.size() >= 8 && tx_bytes[7] == 8'hD5;
     for (int i = 0; i < 7 && i < tx_bytes.size(); i++)
       if (tx_bytes[i] !== 8'h55)
         preamble_ok = 0;
-    crc = 32'hFFFFFFFF;
-    hex = "";
+    length   = tx_bytes.size() - 8;
+    first_er = -1;
+    for (int i = 0; i < tx_er.size() && first_er < 0; i++)
+      if (tx_er[i])
+        first_er = i - 8;
+
+    // CRC of the whole frame, and of the bytes before the last four
+    crc        = 32'hFFFFFFFF;
+    prefix_crc = crc;
     for (int i = 8; i < tx_bytes.size(); i++) begin
+      if (i == tx_bytes.size() - 4)
+        prefix_crc = crc;
       crc = pd_pkg::crc32_byte(crc, tx_bytes[i]);
-      hex = {hex, $sformatf("%02x", tx_bytes[i])};
     end
-    if (trace_fd != 0)
-      $fdisplay(trace_fd, "TX %0d %0d %s", tx_cyc, PHY, hex);
+
+    // Written byte by byte, since a jumbo frame makes a long line.
+    if (trace_fd != 0) begin
+      $fwrite(trace_fd, "TX %0d %0d ", tx_cyc, PHY);
+      for (int i = 8; i < tx_bytes.size(); i++)
+        $fwrite(trace_fd, "%02x", tx_bytes[i]);
+      if (first_er >= 0)
+        $fwrite(trace_fd, " er=%0d", first_er);
+      $fwrite(trace_fd, "\n");
+    end
     tx_frames++;
     if (crc != FCS_RESIDUE)
       tx_fcs_errors++;
-    if (tool) begin
-      if (!preamble_ok)
-        fail("frame with a bad preamble or SFD");
-      else if (crc != FCS_RESIDUE)
-        judge_fcs(real'(tx_rise_ps) / 1000.0, tx_bytes.size() - 8);
-      if (tx_er_seen)
-        fail("TX_ER asserted in a frame");
+    if (!tool)
+      return;
+
+    if (!preamble_ok) begin
+      fail("frame with a bad preamble or SFD");
+    end else if (first_er >= 0) begin
+      // An underrun ends the frame with the inverse of the correct FCS of the bytes before it,
+      // all four bytes with TX_ER and nothing else with it.
+      if (first_er != length - 4 || length < 4)
+        fail($sformatf("TX_ER from byte %0d of a %0d-byte frame, not on its last four", first_er, length));
+      else if ({tx_bytes[length + 7], tx_bytes[length + 6], tx_bytes[length + 5], tx_bytes[length + 4]} !== prefix_crc)
+        fail($sformatf("underrun frame of %0d bytes without the inverted FCS of its first %0d", length, length - 4));
+      else
+        underruns++;
+      for (int i = first_er + 8; i < tx_er.size(); i++)
+        if (!tx_er[i]) begin
+          fail($sformatf("TX_ER dropped at byte %0d of an underrun frame", i - 8));
+          break;
+        end
+    end else if (crc != FCS_RESIDUE) begin
+      judge_fcs(real'(tx_rise_ps) / 1000.0, length);
     end
   endtask
 endmodule
