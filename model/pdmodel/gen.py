@@ -2216,6 +2216,348 @@ def vlan_id_skip_off(b, rng):
     vlan_id_traffic(b, rng, regs.RESET_VALUES[regs.EXCLUDE])
 
 
+
+# FRAMES UP TO 9,600 BYTES
+
+JUMBO_LENGTHS = (9_000, 9_600, 9_216, 9_593, 9_001, 9_599)
+JUMBO_SPACING = 100_000              # ns between survivors, more than one jumbo of wire time per T
+QINQ_LENGTH = 1_526
+OUTER_TAGS = ((TPID_STAG, 0x0FA0), (TPID_CTAG, 0x0123), (TPID_STAG, 0x0FA1))
+INNER_TAG = (TPID_CTAG, 0x0064)
+FRAME_MAX_SETTLE_NS = 5_000          # no frame ends this close to a FRAME_MAX write
+LONGEST_FRAMES = (16_383, 16_390)    # the MAC's length count saturates at 16,383
+
+
+def tag_bytes(tag):
+    return tag[0].to_bytes(2, "big") + tag[1].to_bytes(2, "big")
+
+
+def double_tagged(frame, outer):
+    """A single-tagged frame with an outer tag put in front of its tag, and a fresh FCS."""
+    return inserted(frame, 12, tag_bytes(outer))
+
+
+def jumbo(rng, length, kind="ipv4", vlan=None):
+    return random_packet(rng, length=length, kind=kind, vlan=vlan)
+
+
+def for_tool(b, rng, phy, make):
+    """A packet from make() whose variant A select bit sends it to tool PHY phy."""
+    packet = make()
+    while b.variant == "A" and select_bit(packet.frame()) != b.tools.index(phy):
+        packet = make()
+    return packet
+
+
+def jumbo_copies(b, rng):
+    """Jumbo copies of 9,000 to 9,600 bytes on every tap, one packet every 100 us. The first
+    copy reaches the taps in rising, falling and mixed order of preference, so that in B a
+    higher-preference jumbo replaces a held one and frees its buffer."""
+    count = len(b.taps)
+    orders = [list(range(count)), list(range(count))[::-1], [2, 0, 3, 1, 4][:count] if count == 5 else [2, 0, 3, 1]]
+    kinds = ["ipv4", "ipv4", "ipv6", "ipv4", "other", "ipv4"]
+    t = T0
+    for p, length in enumerate(JUMBO_LENGTHS):
+        order = orders[p % len(orders)]
+        vlan = INNER_TAG if p == 3 else None
+        packet = jumbo(rng, length, kinds[p], vlan)
+        b.comment(t, "%s jumbo of %d bytes on taps %s" % (kinds[p], length, order))
+        for j, tap in enumerate(order):
+            b.packet(t + 1_500 * j, b.taps[tap], packet.routed(j) if j else packet)
+        t += JUMBO_SPACING
+
+    b.comment(t, "minimum frames between jumbo copies on every tap")
+    for j, tap in enumerate(b.taps):
+        burst(b, rng, t + 300 * j, tap, 4)
+    packet = jumbo(rng, 9_600)
+    b.packet(t + 10_000, b.taps[0], packet)
+    b.packet(t + 12_000, b.taps[-1], packet.routed())
+
+
+def qinq_copies(b, rng):
+    """Q-in-Q copies of 1,526 bytes with and without the outer tag, and with other outer tags, whose
+    TTL, checksum and IPv4 identification differ, first with EXCLUDE bits 3 and 4 set, then at
+    the default, where only the TTL and checksum behind two tags are still skipped."""
+    configure_digest(b, EXCLUDE_TAG_IDENT)
+    count = len(b.taps)
+
+    # DUPLICATES WITH THE OUTER TAG SKIPPED
+    t = 125_000
+    for p in range(6):
+        outer = OUTER_TAGS[p % len(OUTER_TAGS)]
+        kind = "ipv6" if p == 4 else "ipv4"
+        packet = random_packet(rng, length=QINQ_LENGTH - 4, kind=kind, vlan=INNER_TAG)
+        copy = packet.routed().copy(ident=rng.randrange(65536))
+        forms = [double_tagged(packet.frame(), outer), copy.frame(),
+                 double_tagged(copy.copy(ttl=(copy.ttl - 1) & 0xFF).frame(), OUTER_TAGS[(p + 1) % len(OUTER_TAGS)])]
+        if p % 2:
+            forms = forms[1:] + forms[:1]
+        b.comment(t, "%s Q-in-Q %d bytes, copies without the outer tag and with another" % (kind, QINQ_LENGTH))
+        for j, data in enumerate(forms):
+            b.frame(t + 2_000 * j, b.taps[(p + j) % count], data)
+        t += 12_000
+
+    # CONTROL PAIRS
+    # Each pair differs behind the outer tag, so both frames of every pair are survivors.
+    controls = [("inner tag", lambda packet: packet.routed().copy(vlan=(TPID_CTAG, 0x0065))),
+                ("payload", lambda packet: packet.routed().copy(fill=bytes(16))),
+                ("source address", lambda packet: packet.routed().copy(src_ip=bytes(4)))]
+    for k, (what, change) in enumerate(controls):
+        packet = random_packet(rng, length=QINQ_LENGTH - 4, vlan=INNER_TAG)
+        b.comment(t, "control: %s differs behind two tags" % what)
+        b.frame(t, b.taps[k % count], double_tagged(packet.frame(), OUTER_TAGS[0]))
+        b.frame(t + 3_000, b.taps[(k + 1) % count], double_tagged(change(packet).frame(), OUTER_TAGS[1]))
+        t += 12_000
+
+    # EXCLUDE AT ITS DEFAULT
+    # Ingest stops around the write, so that no frame is hashed across it.
+    t += 10_000
+    b.comment(t, "EXCLUDE back to its default with ingest off")
+    b.write(t, regs.CONTROL, regs.CONTROL_SELECT_EN)
+    b.write(t + 1_000, regs.EXCLUDE, regs.RESET_VALUES[regs.EXCLUDE])
+    b.read(t + 2_000, regs.EXCLUDE, (0x1F, regs.RESET_VALUES[regs.EXCLUDE]))
+    b.write(t + 3_000, regs.CONTROL, regs.CONTROL_INGEST_EN | regs.CONTROL_SELECT_EN)
+    t += 15_000
+    for p in range(4):
+        outer = OUTER_TAGS[p % len(OUTER_TAGS)]
+        packet = random_packet(rng, length=QINQ_LENGTH - 4, kind="ipv6" if p == 3 else "ipv4", vlan=INNER_TAG)
+        first = double_tagged(packet.frame(), outer)
+        same_tags = double_tagged(packet.routed().frame(), outer)
+        no_outer = packet.routed(2).frame()
+        b.comment(t, "Q-in-Q copy with both tags and a new TTL is a duplicate, one without the outer tag is not")
+        b.frame(t, b.taps[p % count], first)
+        b.frame(t + 2_500, b.taps[(p + 1) % count], same_tags)
+        b.frame(t + 5_000, b.taps[(p + 2) % count], no_outer)
+        t += 12_000
+    packet = random_packet(rng, length=QINQ_LENGTH - 4, vlan=INNER_TAG)
+    copy = packet.routed().copy(ident=(packet.ident + 1) & 0xFFFF)
+    b.comment(t, "identification differs behind two tags and is hashed again")
+    b.frame(t, b.taps[0], double_tagged(packet.frame(), OUTER_TAGS[0]))
+    b.frame(t + 2_500, b.taps[1], double_tagged(copy.frame(), OUTER_TAGS[0]))
+
+
+def jumbo_too_long(b, rng):
+    """With EXCLUDE bit 3 set, a 9,597-byte packet and its tagged copy, one byte longer than
+    FRAME_MAX, in both orders: the long copy is a length error and never makes the other a
+    duplicate. Then frames of 9,600 and 9,601 bytes, and frames past the MAC's saturating count."""
+    configure_digest(b, EXCLUDE_TAG_IDENT)
+    count = len(b.taps)
+    t = 125_000
+    for p in range(2):
+        packet = jumbo(rng, regs.FRAME_MAX_HIGH - 3)
+        plain, tagged = packet.frame(), packet.routed().copy(vlan=INNER_TAG, length=packet.length + 4).frame()
+        forms = [plain, tagged] if p == 0 else [tagged, plain]
+        b.comment(t, "%d bytes first, its %d-byte copy %s" % (len(forms[0]), len(forms[1]), "after" if p else "second"))
+        b.frame(t, b.taps[p % count], forms[0])
+        b.frame(t + 3_000, b.taps[(p + 1) % count], forms[1])
+        b.frame(t + 6_000, b.taps[(p + 2) % count], packet.routed(2).frame())
+        t += JUMBO_SPACING
+
+    b.comment(t, "%d and %d bytes untagged, each with a copy" % (regs.FRAME_MAX_HIGH, regs.FRAME_MAX_HIGH + 1))
+    for k, length in enumerate((regs.FRAME_MAX_HIGH, regs.FRAME_MAX_HIGH + 1)):
+        packet = jumbo(rng, length)
+        b.packet(t + 40_000 * k, b.taps[k % count], packet)
+        b.packet(t + 40_000 * k + 2_000, b.taps[(k + 1) % count], packet.routed())
+    t += JUMBO_SPACING
+
+    for k, length in enumerate(LONGEST_FRAMES):
+        b.comment(t, "%d bytes, a length error whose length count %s" % (length, "reaches its top" if k == 0 else "saturates"))
+        b.packet(t, b.taps[(k + 2) % count], jumbo(rng, length))
+        t += 150_000
+
+
+def frame_max(b, rng):
+    """FRAME_MAX written while ingest runs is refused, then set to 1,518 with ingest stopped so that
+    1,519-byte and tagged 1,522-byte frames are length errors, refused again, and set back to 9,600
+    with ingest stopped. Writes outside the range are clamped."""
+    count = len(b.taps)
+    select = regs.CONTROL_SELECT_EN
+    on, off = regs.CONTROL_INGEST_EN | select, select
+
+    def limit(t, value, expect):
+        b.write(t, regs.FRAME_MAX, value)
+        b.read(t + 1_000, regs.FRAME_MAX, (0x3FFF, expect))
+
+    def frames(t, lengths, vlan=None):
+        end = t
+        for k, length in enumerate(lengths):
+            packet = random_packet(rng, length=length, vlan=vlan)
+            end = max(end, b.packet(t, b.taps[k % count], packet)[1],
+                      b.packet(t + 2_000, b.taps[(k + 1) % count], packet.routed())[1])
+            t += 8_000
+        return max(t, math.ceil(end))
+
+    b.comment(100_000, "refused while ingest runs")
+    b.read(100_000, regs.FRAME_MAX, (0x3FFF, regs.FRAME_MAX_DEFAULT))
+    limit(101_000, regs.FRAME_MAX_LOW, regs.FRAME_MAX_DEFAULT)
+    t = frames(T0, (1_518, 1_519, 1_522, 9_600))
+
+    t += FRAME_MAX_SETTLE_NS
+    b.comment(t, "ingest stopped, FRAME_MAX clamped from below, then 1,518")
+    b.write(t, regs.CONTROL, off)
+    limit(t + 1_000, 100, regs.FRAME_MAX_LOW)
+    limit(t + 3_000, regs.FRAME_MAX_LOW + 1, regs.FRAME_MAX_LOW + 1)
+    limit(t + 5_000, regs.FRAME_MAX_LOW, regs.FRAME_MAX_LOW)
+    b.write(t + 7_000, regs.CONTROL, on)
+    t += 7_000 + FRAME_MAX_SETTLE_NS
+
+    b.comment(t, "1,518 and 1,519 bytes, and 1,522 bytes tagged")
+    t = frames(t, (1_518, 1_519, 64))
+    t = frames(t, (1_522, 1_518), vlan=INNER_TAG)
+    t = frames(t, (9_600,))
+
+    t += FRAME_MAX_SETTLE_NS
+    b.comment(t, "refused again while ingest runs")
+    limit(t, regs.FRAME_MAX_HIGH, regs.FRAME_MAX_LOW)
+    t = frames(t + 2_000 + FRAME_MAX_SETTLE_NS, (1_519,))
+
+    t += FRAME_MAX_SETTLE_NS
+    b.comment(t, "ingest stopped, FRAME_MAX clamped from above to 9,600")
+    b.write(t, regs.CONTROL, off)
+    limit(t + 1_000, 16_000, regs.FRAME_MAX_HIGH)
+    b.write(t + 3_000, regs.CONTROL, on)
+    t += 3_000 + FRAME_MAX_SETTLE_NS
+    frames(t, (1_519, 1_522, 9_600, 9_601))
+
+
+def jumbo_survivor(b, rng, t, phy, tap, length=9_600):
+    """A jumbo first copy on tap at t that goes to tool PHY phy, and its copy 3 us later on the
+    next tap; returns the due time of the survivor in ns."""
+    packet = for_tool(b, rng, phy, lambda: jumbo(rng, length))
+    _, eof = b.packet(t, tap, packet)
+    b.packet(t + 3_000, b.taps[(b.taps.index(tap) + 1) % len(b.taps)], packet.routed())
+    return eof + W_NS
+
+
+def jumbo_tx_reset(b, rng):
+    """Transmit resets in the middle of a jumbo on the wire: 15 us into it, while most of its
+    bursts are still owed, and 55 us into it, after its last read. Survivors fall due around the
+    end of each reset."""
+    resets = [(b.tools[0], 15_000), (b.tools[-1], 55_000)]
+    if len(b.tools) == 1:
+        resets.append((b.tools[0], 20_000))
+    t = T0
+    for k, (phy, into) in enumerate(resets):
+        due = jumbo_survivor(b, rng, t, phy, b.taps[k % len(b.taps)])
+        at = due + 4_000 + into
+        b.comment(at, "transmit reset of PHY %d about %d us into a jumbo" % (phy, into // 1_000))
+        tx_first_cycle(b, rng, at, phy, 200)
+        t += 2 * JUMBO_SPACING
+    background(b, rng, T0 + 5_000, T0 + 400_000, load=0.1, copy_skew=2_500)
+
+
+def jumbo_core_reset(b, rng):
+    """RESET.CORE while a jumbo survivor is on the wire of every tool port and half the taps are in
+    the middle of a jumbo, while the other half have a frame waiting for the first cycle after
+    the sweep. Copies of the jumbos follow as new first copies."""
+    at = T0 + W_NS + 60_000
+    live = []
+    for k, phy in enumerate(b.tools):
+        packet = for_tool(b, rng, phy, lambda: jumbo(rng, 9_600))
+        tap = b.taps[k]
+        b.packet(at - W_NS - 100_000, tap, packet)
+        live.append((tap, packet))
+    background(b, rng, T0 + 100_000, T0 + 300_000, load=0.1, copy_skew=2_500)
+
+    busy = b.taps[:len(b.taps) // 2]
+    for tap in busy:
+        b.comment(at - 30_000, "tap %d is 30 us into a jumbo at the reset" % tap)
+        packet = jumbo(rng, 9_600)
+        b.packet(at - 30_000, tap, packet)
+        live.append((tap, packet))
+    b.comment(at, "RESET.CORE pulse")
+    b.reset(at, "core", 1)
+    for when in (at + 300, at + 30_000):
+        b.read(when, regs.STATUS)
+    for tap in b.taps[len(busy):]:
+        b.comment(at, "tap %d: a frame in the first cycle after the sweep reaches its packer" % tap)
+        copied(b, rng, at, tap, wait_open=SWEEP_NS + 10_000)
+
+    after = at + 100_000
+    b.comment(after, "copies of the jumbos live at the reset are new first copies")
+    for k, (tap, packet) in enumerate(live):
+        b.packet(after + JUMBO_SPACING * k, other_taps(b, tap)[k % (len(b.taps) - 1)], packet.routed())
+    b.snapshot(after + JUMBO_SPACING * len(live) + 20_000)
+
+
+def jumbo_rx_stop(b, rng):
+    """A tap's RXC stops 40 us into a jumbo while the other taps carry jumbo copies, and restarts,
+    with a frame in the first cycle after the tap rejoins and jumbos on it after that."""
+    stopped = b.taps[1]
+    busy = other_taps(b, stopped)
+    t = T0
+    for k in range(4):
+        packet = jumbo(rng, JUMBO_LENGTHS[k])
+        b.packet(t, busy[k % len(busy)], packet)
+        b.packet(t + 2_000, busy[(k + 1) % len(busy)], packet.routed())
+        t += JUMBO_SPACING
+
+    packet = jumbo(rng, 9_600)
+    start, _ = b.packet(T0 + 30_000, stopped, packet)
+    b.packet(T0 + 35_000, busy[-1], packet.routed())
+    at = start + 40_000
+    b.comment(at, "RXC of PHY %d stops 40 us into a jumbo" % stopped)
+    b.clock(at, stopped, "stop")
+    b.clock(at + 30_000, stopped, "start")
+    copied(b, rng, at, stopped, wait_open=30_000 + REJOIN_NS + 2_000)
+
+    t = at + 30_000 + REJOIN_NS + 20_000
+    b.comment(t, "jumbos on PHY %d after its rejoin" % stopped)
+    for k in range(2):
+        packet = jumbo(rng, JUMBO_LENGTHS[k + 2])
+        b.packet(t, stopped, packet)
+        b.packet(t + 4_000, busy[k], packet.routed())
+        t += JUMBO_SPACING
+
+
+def jumbo_capture_phase(b, rng):
+    """CAPTURE_PHASE moved up and down while jumbo survivors are read back in bursts and the taps
+    write jumbos."""
+    b.read(100_500, regs.CAPTURE_PHASE, (PHASE_BUSY | 0x707, regs.CAPTURE_PHASE_RESET * 0x101))
+    t = T0
+    for k in range(4):
+        jumbo_survivor(b, rng, t, b.tools[k % len(b.tools)], b.taps[k % len(b.taps)])
+        t += 80_000 // len(b.tools)
+    first_read = T0 + W_NS + 10_000
+    b.comment(first_read - 20_000, "jumbos on every tap while the survivors are read")
+    for j, tap in enumerate(b.taps):
+        b.packet(first_read - 20_000 + 1_000 * j, tap, jumbo(rng, 9_600))
+    t = phase_moves(b, first_read, PHASE_MOVES)
+    phase_moves(b, t + 10_000, PHASE_MOVES[::-1])
+
+
+J3_FAST, J3_SLOW = 0, 1              # taps at +100 and -100 ppm
+J3_OFFSETS = (-5, -2, -1, 0, 1)      # cycles from W between the EOFs of a pair
+
+
+def jumbo_window_edge(b, rng):
+    """Design review J3: with W and EXCLUDE bit 3 set, an untagged 9,596-byte copy on the tap at
+    +100 ppm and its tagged 9,600-byte copy on the tap at -100 ppm, 1 ms apart, and pairs whose
+    EOFs are aimed at W and a few cycles either side; the last pair is the other way round."""
+    configure_digest(b, EXCLUDE_TAG_IDENT)
+    if b.ppm[J3_FAST] != 100 or b.ppm[J3_SLOW] != -100:
+        raise ValueError("taps %d and %d must run at +100 and -100 ppm" % (J3_FAST, J3_SLOW))
+    t = 125_000
+    pairs = [(None, J3_FAST, J3_SLOW)] + [(offset, J3_FAST, J3_SLOW) for offset in J3_OFFSETS]
+    pairs.append((-1, J3_SLOW, J3_FAST))
+    for offset, first, second in pairs:
+        packet = jumbo(rng, 9_596)
+        plain = packet.frame()
+        tagged = packet.routed().copy(vlan=INNER_TAG, length=9_600).frame()
+        if first == J3_SLOW:
+            plain, tagged = tagged, plain
+        start, eof = b.frame(t, first, plain)
+        if offset is None:
+            aim = start + 1_000_000
+            b.comment(t, "tagged copy on the slow tap 1 ms after the untagged one")
+        else:
+            aim = eof + (regs.W_MAX + offset) * CYCLE_NS - (8 + len(tagged)) * b.byte_ns(second)
+            b.comment(t, "EOFs %+d cycles from W, first on PHY %d" % (offset, first))
+        placed, _ = b.frame(aim, second, tagged)
+        if placed != math.ceil(aim):
+            raise ValueError("copy on PHY %d at %d ns pushed back to %d ns" % (second, aim, placed))
+        t += JUMBO_SPACING
+
 SCENARIOS = {
     "skew": skew,
     "window_edge": window_edge,
@@ -2273,6 +2615,15 @@ SCENARIOS = {
     "spread_companion": spread_companion,
     "vlan_id_skip": vlan_id_skip,
     "vlan_id_skip_off": vlan_id_skip_off,
+    "jumbo_copies": jumbo_copies,
+    "qinq_copies": qinq_copies,
+    "jumbo_too_long": jumbo_too_long,
+    "frame_max": frame_max,
+    "jumbo_tx_reset": jumbo_tx_reset,
+    "jumbo_core_reset": jumbo_core_reset,
+    "jumbo_rx_stop": jumbo_rx_stop,
+    "jumbo_capture_phase": jumbo_capture_phase,
+    "jumbo_window_edge": jumbo_window_edge,
 }
 B_ONLY = {"replace_expiry", "preference", "chain_replace_due"}
 A_ONLY = {"murphi_tx_reset_pulse", "murphi_rejoin_short_frame"}
