@@ -38,6 +38,7 @@ module pd_host
   output logic [T_REG_W-1:0]          t_value,
   output logic [14:0]                 pref,
   output digest_cfg_t                 cfg,
+  output logic [LEN_W-1:0]            frame_max,
   output logic [2:0]                  capture_target,    // CAPTURE_PHASE, to the PLL's step logic
   input  logic [2:0]                  capture_phase,
   input  logic                        capture_busy,
@@ -57,7 +58,7 @@ module pd_host
   input  logic [5:0]                  rx_snap_ack_tgl,   // rx domains
   input  logic [5:0][5*64-1:0]        rx_snap_counts,
   input  logic [5:0]                  tx_snap_ack_tgl,   // tx domain
-  input  logic [5:0][2*64-1:0]        tx_snap_counts,
+  input  logic [5:0][3*64-1:0]        tx_snap_counts,
   output logic                        core_snap_req,     // pulse
   output logic                        core_cnt_clear,    // pulse
   input  logic [96*64-1:0]            core_snap_counts
@@ -115,7 +116,7 @@ module pd_host
     .req_valid(core_req_valid), .req_data(core_req_data),
     .rsp_valid(core_rsp_valid), .rsp_ready(core_rsp_ready), .rsp_data(core_rsp_data),
     .reg_control, .reg_reset, .status,
-    .w_req, .w_value, .w_ack, .t_value, .pref, .cfg, .capture_target, .capture_phase, .capture_busy,
+    .w_req, .w_value, .w_ack, .t_value, .pref, .cfg, .frame_max, .capture_target, .capture_phase, .capture_busy,
     .dbg_rd, .dbg_wr, .dbg_loc, .dbg_wdata, .dbg_busy, .dbg_refused, .dbg_rdata,
     .snap_start, .snap_done, .snap_flags, .stats_clear, .cnt_index, .cnt_word,
     .mdio_start, .mdio_op, .mdio_phy, .mdio_reg, .mdio_wdata, .mdio_busy, .mdio_rdata);
