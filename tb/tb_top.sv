@@ -568,9 +568,21 @@ module tb_top
   endtask
 
   for (genvar n = NTAPS; n < 6; n++) begin : g_underrun
+    int counted = 0;
+
     always @(phy_underruns[n])
       if (phy_underruns[n] != 0)
         underrun_seen(n, "on the wire");
+
+`ifndef PD_NETLIST
+    // the pulse that counts TX_UNDERRUN, checked against the frames seen on the wire
+    always @(posedge dut.clk_tx)
+      if (dut.g_tx[n].g_tool.u_tx.underrun === 1'b1) begin
+        counted++;
+        if (counted > planted[n])
+          underrun_fail($sformatf("PHY %0d: TX_UNDERRUN step %0d with %0d underruns planted", n, counted, planted[n]));
+      end
+`endif
   end
 
 `ifdef PD_TB_FORCE

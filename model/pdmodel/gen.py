@@ -2527,19 +2527,20 @@ def jumbo_capture_phase(b, rng):
 
 
 J3_FAST, J3_SLOW = 0, 1              # taps at +100 and -100 ppm
-J3_OFFSETS = (-5, -2, -1, 0, 1)      # cycles from W between the EOFs of a pair
+J3_OFFSETS = (-8, -5, -4.2)          # cycles from W between the EOFs of a pair; -4.2 is the review's
 
 
 def jumbo_window_edge(b, rng):
     """Design review J3: with W and EXCLUDE bit 3 set, an untagged 9,596-byte copy on the tap at
     +100 ppm and its tagged 9,600-byte copy on the tap at -100 ppm, 1 ms apart, and pairs whose
-    EOFs are aimed at W and a few cycles either side; the last pair is the other way round."""
+    EOFs are aimed just under W, down to the 93,763.8 cycles of the review; the last pair is the
+    other way round. The timestamp spread leaves every copy inside W."""
     configure_digest(b, EXCLUDE_TAG_IDENT)
     if b.ppm[J3_FAST] != 100 or b.ppm[J3_SLOW] != -100:
         raise ValueError("taps %d and %d must run at +100 and -100 ppm" % (J3_FAST, J3_SLOW))
     t = 125_000
     pairs = [(None, J3_FAST, J3_SLOW)] + [(offset, J3_FAST, J3_SLOW) for offset in J3_OFFSETS]
-    pairs.append((-1, J3_SLOW, J3_FAST))
+    pairs.append((J3_OFFSETS[-1], J3_SLOW, J3_FAST))
     for offset, first, second in pairs:
         packet = jumbo(rng, 9_596)
         plain = packet.frame()
@@ -2552,7 +2553,7 @@ def jumbo_window_edge(b, rng):
             b.comment(t, "tagged copy on the slow tap 1 ms after the untagged one")
         else:
             aim = eof + (regs.W_MAX + offset) * CYCLE_NS - (8 + len(tagged)) * b.byte_ns(second)
-            b.comment(t, "EOFs %+d cycles from W, first on PHY %d" % (offset, first))
+            b.comment(t, "EOFs %+.1f cycles from W, first on PHY %d" % (offset, first))
         placed, _ = b.frame(aim, second, tagged)
         if placed != math.ceil(aim):
             raise ValueError("copy on PHY %d at %d ns pushed back to %d ns" % (second, aim, placed))
