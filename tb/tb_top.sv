@@ -517,7 +517,7 @@ module tb_top
   // U start_ns length_ns phy frame: the SRAM arbiter's read grants are held off for the
   // interval, so that the named tool-port frame runs its frame FIFO dry. Any other underrun,
   // seen on the wire or in the MAC's count, fails the run.
-  localparam real UNDERRUN_LATE_NS = 2_000.0;  // the frame's last four bytes, the gap and the count
+  localparam real UNDERRUN_LATE_NS = 2_000.0;  // the frame's last four bytes and its gap
 
   real plant_start [$], plant_end [$];
   int  plant_phy [$];

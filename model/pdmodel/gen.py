@@ -2559,6 +2559,54 @@ def jumbo_window_edge(b, rng):
             raise ValueError("copy on PHY %d at %d ns pushed back to %d ns" % (second, aim, placed))
         t += JUMBO_SPACING
 
+
+UNDERRUN_DELAY_NS = 12_000           # from the victim's due time to the start of the stall
+UNDERRUN_STALL_NS = 45_000           # longer than the 33 us that a full frame FIFO lasts on the wire
+
+
+def wire_index(b, phy, data):
+    """Index of the admitted frame with these bytes among the frames that the model sends on phy."""
+    result = model_run(b)
+    frames = [bytes.fromhex(text.split()[4]) for _, _, text in b.events if text.startswith("F ")]
+    sent = sorted((r for r in result.releases if r.phy == phy and r.outcome == "ADMITTED"), key=lambda r: r.due)
+    for k, release in enumerate(sent):
+        if frames[release.frame] == data:
+            return k
+    raise ValueError("the model does not admit the victim on PHY %d" % phy)
+
+
+def underrun_planted(b, rng):
+    """Design review J2: survivors of 64 to 9,600 bytes on every tool port, then the SRAM read
+    grants held off for 45 us from 12 us after a 9,600-byte survivor falls due, with the taps
+    and the other tool ports idle, so that it runs its frame FIFO dry. Two survivors queued behind
+    it leave once its words are dropped, and a transmit reset of its port after that counts
+    nothing twice."""
+    victim_phy = b.tools[0]
+    t = T0
+    for k, length in enumerate((64, 1_518, 9_600, 512)):
+        for j, phy in enumerate(b.tools):
+            jumbo_survivor(b, rng, t + 1_000 * j, phy, b.taps[(k + j) % len(b.taps)], length)
+        t += JUMBO_SPACING
+
+    victim = for_tool(b, rng, victim_phy, lambda: jumbo(rng, 9_600))
+    _, eof = b.packet(t, b.taps[0], victim)
+    b.packet(t + 3_000, b.taps[1], victim.routed())
+    due = eof + W_NS
+    for k, length in enumerate((64, 1_518)):
+        jumbo_survivor(b, rng, t + 20_000 + 5_000 * k, victim_phy, b.taps[(k + 2) % len(b.taps)], length)
+
+    stall = due + UNDERRUN_DELAY_NS
+    index = wire_index(b, victim_phy, victim.frame())
+    b.comment(stall, "read grants held off for %d us while frame %d of PHY %d is sent"
+              % (UNDERRUN_STALL_NS // 1_000, index, victim_phy))
+    b.add(stall, "U %d %d %d %d" % (stall, UNDERRUN_STALL_NS, victim_phy, index))
+
+    at = due + 150_000
+    b.comment(at, "transmit reset of PHY %d after the underrun" % victim_phy)
+    tx_first_cycle(b, rng, at, victim_phy, 200)
+    for j, phy in enumerate(b.tools):
+        jumbo_survivor(b, rng, at - W_NS + 60_000 + 1_000 * j, phy, b.taps[j % len(b.taps)], 9_600)
+
 SCENARIOS = {
     "skew": skew,
     "window_edge": window_edge,
@@ -2625,6 +2673,7 @@ SCENARIOS = {
     "jumbo_rx_stop": jumbo_rx_stop,
     "jumbo_capture_phase": jumbo_capture_phase,
     "jumbo_window_edge": jumbo_window_edge,
+    "underrun_planted": underrun_planted,
 }
 B_ONLY = {"replace_expiry", "preference", "chain_replace_due"}
 A_ONLY = {"murphi_tx_reset_pulse", "murphi_rejoin_short_frame"}

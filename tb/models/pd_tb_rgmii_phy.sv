@@ -271,7 +271,7 @@ module pd_tb_rgmii_phy
   task automatic finish_frame();
     bit          preamble_ok;
     logic [31:0] crc, prefix_crc;
-    int          length, first_er;
+    int          length, first_er, er_count;
 
     preamble_ok = tx_bytes.size() >= 8 && tx_bytes[7] == 8'hD5;
     for (int i = 0; i < 7 && i < tx_bytes.size(); i++)
@@ -279,9 +279,13 @@ module pd_tb_rgmii_phy
         preamble_ok = 0;
     length   = tx_bytes.size() - 8;
     first_er = -1;
-    for (int i = 0; i < tx_er.size() && first_er < 0; i++)
-      if (tx_er[i])
-        first_er = i - 8;
+    er_count = 0;
+    for (int i = 0; i < tx_er.size(); i++)
+      if (tx_er[i]) begin
+        if (first_er < 0)
+          first_er = i - 8;
+        er_count++;
+      end
 
     // CRC of the whole frame, and of the bytes before the last four
     crc        = 32'hFFFFFFFF;
@@ -298,7 +302,7 @@ module pd_tb_rgmii_phy
       for (int i = 8; i < tx_bytes.size(); i++)
         $fwrite(trace_fd, "%02x", tx_bytes[i]);
       if (first_er >= 0)
-        $fwrite(trace_fd, " er=%0d", first_er);
+        $fwrite(trace_fd, " %0d %0d", first_er, er_count);
       $fwrite(trace_fd, "\n");
     end
     tx_frames++;
