@@ -40,3 +40,7 @@ cases:
 rates:
 	$(MODEL_PY) -m pdmodel rates
 MODEL_CASES += A:spread_placement B:spread_placement A:spread_companion B:spread_companion
+MODEL_CASES += A:jumbo_copies B:jumbo_copies A:qinq_copies B:qinq_copies A:jumbo_too_long B:jumbo_too_long \
+	A:frame_max B:frame_max A:jumbo_tx_reset B:jumbo_tx_reset A:jumbo_core_reset B:jumbo_core_reset \
+	A:jumbo_rx_stop B:jumbo_rx_stop A:jumbo_capture_phase B:jumbo_capture_phase \
+	A:jumbo_window_edge B:jumbo_window_edge A:underrun_planted B:underrun_planted

@@ -2227,13 +2227,9 @@ FRAME_MAX_SETTLE_NS = 5_000          # no frame ends this close to a FRAME_MAX w
 LONGEST_FRAMES = (16_383, 16_390)    # the MAC's length count saturates at 16,383
 
 
-def tag_bytes(tag):
-    return tag[0].to_bytes(2, "big") + tag[1].to_bytes(2, "big")
-
-
-def double_tagged(frame, outer):
-    """A single-tagged frame with an outer tag put in front of its tag, and a fresh FCS."""
-    return inserted(frame, 12, tag_bytes(outer))
+def double_tagged(packet, outer):
+    """The frame of a single-tagged packet with an outer tag put in front of its tag."""
+    return packet.copy(vlan=outer, inner=packet.vlan, length=packet.length + 4).frame()
 
 
 def jumbo(rng, length, kind="ipv4", vlan=None):
@@ -2287,8 +2283,8 @@ def qinq_copies(b, rng):
         kind = "ipv6" if p == 4 else "ipv4"
         packet = random_packet(rng, length=QINQ_LENGTH - 4, kind=kind, vlan=INNER_TAG)
         copy = packet.routed().copy(ident=rng.randrange(65536))
-        forms = [double_tagged(packet.frame(), outer), copy.frame(),
-                 double_tagged(copy.copy(ttl=(copy.ttl - 1) & 0xFF).frame(), OUTER_TAGS[(p + 1) % len(OUTER_TAGS)])]
+        forms = [double_tagged(packet, outer), copy.frame(),
+                 double_tagged(copy.copy(ttl=(copy.ttl - 1) & 0xFF), OUTER_TAGS[(p + 1) % len(OUTER_TAGS)])]
         if p % 2:
             forms = forms[1:] + forms[:1]
         b.comment(t, "%s Q-in-Q %d bytes, copies without the outer tag and with another" % (kind, QINQ_LENGTH))
@@ -2304,8 +2300,8 @@ def qinq_copies(b, rng):
     for k, (what, change) in enumerate(controls):
         packet = random_packet(rng, length=QINQ_LENGTH - 4, vlan=INNER_TAG)
         b.comment(t, "control: %s differs behind two tags" % what)
-        b.frame(t, b.taps[k % count], double_tagged(packet.frame(), OUTER_TAGS[0]))
-        b.frame(t + 3_000, b.taps[(k + 1) % count], double_tagged(change(packet).frame(), OUTER_TAGS[1]))
+        b.frame(t, b.taps[k % count], double_tagged(packet, OUTER_TAGS[0]))
+        b.frame(t + 3_000, b.taps[(k + 1) % count], double_tagged(change(packet), OUTER_TAGS[1]))
         t += 12_000
 
     # EXCLUDE AT ITS DEFAULT
@@ -2320,8 +2316,8 @@ def qinq_copies(b, rng):
     for p in range(4):
         outer = OUTER_TAGS[p % len(OUTER_TAGS)]
         packet = random_packet(rng, length=QINQ_LENGTH - 4, kind="ipv6" if p == 3 else "ipv4", vlan=INNER_TAG)
-        first = double_tagged(packet.frame(), outer)
-        same_tags = double_tagged(packet.routed().frame(), outer)
+        first = double_tagged(packet, outer)
+        same_tags = double_tagged(packet.routed(), outer)
         no_outer = packet.routed(2).frame()
         b.comment(t, "Q-in-Q copy with both tags and a new TTL is a duplicate, one without the outer tag is not")
         b.frame(t, b.taps[p % count], first)
@@ -2331,8 +2327,8 @@ def qinq_copies(b, rng):
     packet = random_packet(rng, length=QINQ_LENGTH - 4, vlan=INNER_TAG)
     copy = packet.routed().copy(ident=(packet.ident + 1) & 0xFFFF)
     b.comment(t, "identification differs behind two tags and is hashed again")
-    b.frame(t, b.taps[0], double_tagged(packet.frame(), OUTER_TAGS[0]))
-    b.frame(t + 2_500, b.taps[1], double_tagged(copy.frame(), OUTER_TAGS[0]))
+    b.frame(t, b.taps[0], double_tagged(packet, OUTER_TAGS[0]))
+    b.frame(t + 2_500, b.taps[1], double_tagged(copy, OUTER_TAGS[0]))
 
 
 def jumbo_too_long(b, rng):
@@ -2563,13 +2559,14 @@ UNDERRUN_DELAY_NS = 12_000           # from the victim's due time to the start o
 UNDERRUN_STALL_NS = 45_000           # longer than the 33 us that a full frame FIFO lasts on the wire
 
 
-def wire_index(b, phy, data):
-    """Index of the admitted frame with these bytes among the frames that the model sends on phy."""
+def wire_index(b, phy, forms):
+    """Index among the frames that the model sends on phy of the admitted one among forms, the
+    copies of one packet, any of which may have replaced the others in B."""
     result = model_run(b)
     frames = [bytes.fromhex(text.split()[4]) for _, _, text in b.events if text.startswith("F ")]
     sent = sorted((r for r in result.releases if r.phy == phy and r.outcome == "ADMITTED"), key=lambda r: r.due)
     for k, release in enumerate(sent):
-        if frames[release.frame] == data:
+        if frames[release.frame] in forms:
             return k
     raise ValueError("the model does not admit the victim on PHY %d" % phy)
 
@@ -2595,7 +2592,7 @@ def underrun_planted(b, rng):
         jumbo_survivor(b, rng, t + 20_000 + 5_000 * k, victim_phy, b.taps[(k + 2) % len(b.taps)], length)
 
     stall = due + UNDERRUN_DELAY_NS
-    index = wire_index(b, victim_phy, victim.frame())
+    index = wire_index(b, victim_phy, (victim.frame(), victim.routed().frame()))
     b.comment(stall, "read grants held off for %d us while frame %d of PHY %d is sent"
               % (UNDERRUN_STALL_NS // 1_000, index, victim_phy))
     b.add(stall, "U %d %d %d %d" % (stall, UNDERRUN_STALL_NS, victim_phy, index))
