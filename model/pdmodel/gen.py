@@ -887,7 +887,7 @@ def sram_reset(b, rng):
 
 
 SETTINGS_WINDOW = 4_700            # about 50 us
-SETTINGS_TICK = 3_000
+SETTINGS_TICK = 8_000              # between the floor of T and its reset value
 SETTINGS_RANKS = [4, 2, 2, 1, 0]    # variant B, reversed with taps 1 and 2 equal
 
 
