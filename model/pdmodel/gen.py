@@ -2594,7 +2594,7 @@ def underrun_planted(b, rng):
     b.packet(t + 3_000, b.taps[1], victim.routed())
     due = eof + W_NS
     for k, length in enumerate((64, 1_518)):
-        jumbo_survivor(b, rng, t + 20_000 + 5_000 * k, victim_phy, b.taps[(k + 2) % len(b.taps)], length)
+        jumbo_survivor(b, rng, eof + 5_000 + 5_000 * k, victim_phy, b.taps[(k + 2) % len(b.taps)], length)
 
     stall = due + UNDERRUN_DELAY_NS
     index = wire_index(b, victim_phy, (victim.frame(), victim.routed().frame()))
