@@ -36,7 +36,7 @@ The `murphi_` cases were not regenerated, as `make cases` leaves them, and pass 
 
 ## Results
 
-Verilator, 4 cases at a time. The existing cases and all new ones except `underrun_planted` were run at 3649f23, `underrun_planted` at 888838f.
+Verilator, 4 cases at a time. The existing cases and all new ones except `underrun_planted` were run at 3649f23, `underrun_planted` at 888838f. The two failing cases were run again at 2da048a, after the last merge of the RTL and the model, and fail with the same lines.
 
 | Case | A | B |
 |---|---|---|
@@ -108,7 +108,7 @@ In all, 57 of 59 cases pass in A and 55 of 57 in B. Every existing case passes, 
 Two new cases fail in both variants, on the checker in both:
 
 - `jumbo_tx_reset`, at the reset 15 us into the jumbo. The reader stops the partly read frame and frees it as flushed (`FREE 112509 0 0 0 1`), and its first 2,172 bytes are already on the wire, cut by the reset. The checker leaves flushed frames out of the frames it expects on the wire, which held while a frame was read whole before it was sent: `FAIL trace line 108: PHY 4 TX #2 at cycle 110867 is no admitted frame that is due next`. The reset 55 us into the other jumbo, after its last read, passes. The checker must accept a prefix of a flushed frame on the wire when a transmit reset falls inside its transmission.
-- `underrun_planted`. The victim underruns after 5,376 of its 9,600 bytes (`TX 148367 4 ... 5376 4`), `TX_UNDERRUN[4]` is 1, and `ADMITTED` 16 + `TX_HELD` 0 = `TX_FRAMES` 15 + `TX_UNDERRUN` 1 + `TX_RESET_DROP` 0 holds, also after the transmit reset. The two survivors queued behind the victim leave once its remaining words are dropped, about 15 us before the virtual start that counts the victim whole: `FAIL trace line 90: PHY 4 frame 18 left at cycle 154015, outside [155435, 162536]`. The checker widens only the upper bound after a stall, and its lower bound must also allow the wire time that the underrun did not use. With the survivors due before the victim (the first version of the case, at 3649f23) both variants passed, 569 and 567 checks.
+- `underrun_planted`. The victim underruns after 5,376 of its 9,600 bytes (`TX 148367 4 ... 5376 4`), `TX_UNDERRUN[4]` is 1, and `ADMITTED` 16 + `TX_HELD` 0 = `TX_FRAMES` 15 + `TX_UNDERRUN` 1 + `TX_RESET_DROP` 0 holds, also after the transmit reset. The two survivors queued behind the victim leave once its remaining words are dropped, about 15 us before the virtual start that counts the victim whole: `FAIL trace line 90: PHY 4 frame 18 left at cycle 154015, outside [155435, 162536]`. The checker widens only the upper bound after a stall, and its lower bound must also allow the wire time that the underrun did not use. With the survivors due before the victim (the first version of the case, at 3649f23) both variants passed, A with 569 checks.
 
 Before the model's checker took `U` lines and `FRAME_MAX` writes (at f5cddfa), `underrun_planted` failed on its `U` line and `frame_max` on every frame between 1,519 and 9,600 bytes judged at 1,518 (`REC len_ok 0 fcs_ok 1, model 1 1`). Both were rerun after the merge.
 
