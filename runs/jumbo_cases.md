@@ -139,7 +139,7 @@ The first version of `a_jumbo_core_reset`, with `W` still at 93,767 in the model
 
 ## CI
 
-We added `frame_max`, `qinq_copies`, `jumbo_copies` and `jumbo_window_edge` in both variants to `tb/ci_cases.txt`. `jumbo_tx_reset` and `underrun_planted` stay out of the list while they fail on the checker, and the other new cases are longer or repeat what these cover.
+We added `frame_max`, `qinq_copies`, `jumbo_copies` and `jumbo_window_edge` in both variants to `tb/ci_cases.txt`. `jumbo_tx_reset` and `underrun_planted` stay out of the list while they fail on the checker, and the other new cases run only in the full list (`make tb-verilator-A`, `tb-verilator-B`) to keep CI near 20 minutes.
 
 The CI list was timed with the additions, with 4 cases at a time rather than the 8 that `make tb-ci` starts:
 
