@@ -255,6 +255,7 @@ def compare_port(phy, releases, frame_data, uncertain, txs, report, underruns=No
             expected.append((release, frame_data[release.frame], k in uncertain))
     position = 0
     underran = []
+    early = 0                                   # wire time that underruns left unused
     for count, tx in enumerate(txs):
         cyc, data, line = tx[0], tx[2], tx[3]
         prefix = underruns.get(line)
@@ -283,11 +284,13 @@ def compare_port(phy, releases, frame_data, uncertain, txs, report, underruns=No
                         % (phy, cyc, release.frame, len(data), len(sent)))
         report.check(True, "")
         if release.virtual_start_q is not None:
-            low = release.virtual_start_q // 4
+            low = release.virtual_start_q // 4 - early
             high = release.deadline + (late(cyc) if late else 0)
             report.check(low <= cyc <= high,
                          "trace line %d: PHY %d frame %d left at cycle %d, outside [%d, %d]"
                          % (line, phy, release.frame, cyc, low, high))
+        if prefix is not None:
+            early += wire_cycles(sent) - wire_cycles(prefix + bytes(4))
         position = k + 1
     for release, _, optional in expected[position:]:
         if not optional:
@@ -528,9 +531,14 @@ def compare_offers(phy, port, offers, frees, txs, tx_resets, holds, handles, fra
     def reset_after(cyc, until):
         return any(cyc <= r <= until for r in resets)
 
+    # A flushed frame can have started on the wire before its reads stopped, because egress is
+    # cut-through, so it stays in the expected order and may show as a cut prefix. An underrun
+    # frame leaves the wire early, and the frames behind it may then start that much before their
+    # virtual start.
     position = 0
     sent, underran, lost, unsure = [], [], [], 0
-    expected = [(adm, release) for adm, release in admitted if release.frame not in flushed]
+    early = 0
+    expected = list(admitted)
     for count, tx in enumerate(txs):
         cyc, data, line = tx[0], tx[2], tx[3]
         prefix = underruns.get(line)
@@ -544,9 +552,18 @@ def compare_offers(phy, port, offers, frees, txs, tx_resets, holds, handles, fra
                          % (line, phy, count, cyc))
             continue
         for adm, release in expected[position:k]:
-            lost.append((adm, release, cyc))
+            if release.frame not in flushed:
+                lost.append((adm, release, cyc))
         adm, release = expected[k]
         whole = frame_data[release.frame]
+        if release.frame in flushed:
+            report.check(prefix is None and data != whole and reset_after(cyc, cyc + wire_cycles(whole)),
+                         "trace line %d: PHY %d frame %d was flushed but left with %d of %d bytes and no reset "
+                         "to cut it" % (line, phy, release.frame, len(data), len(whole)))
+            report.note("PHY %d: TX at cycle %d is flushed frame %d, cut by a transmit reset after %d of %d bytes"
+                        % (phy, cyc, release.frame, len(data), len(whole)))
+            position = k + 1
+            continue
         for start, end in holds:
             report.check(not adm.cyc < start < end < cyc,
                          "trace line %d: PHY %d frame %d was admitted at cycle %d, before the hold from %d to %d, "
@@ -558,15 +575,16 @@ def compare_offers(phy, port, offers, frees, txs, tx_resets, holds, handles, fra
             report.note("PHY %d: TX at cycle %d is frame %d underrun after %d of %d bytes"
                         % (phy, cyc, release.frame, len(prefix), len(whole)))
             underran.append(release)
-            report.check(release.virtual_start_q // 4 <= cyc <= high,
+            report.check(release.virtual_start_q // 4 - early <= cyc <= high,
                          "trace line %d: PHY %d frame %d left at cycle %d, outside [%d, %d]"
-                         % (line, phy, release.frame, cyc, release.virtual_start_q // 4, high))
+                         % (line, phy, release.frame, cyc, release.virtual_start_q // 4 - early, high))
+            early += wire_cycles(whole) - wire_cycles(prefix + bytes(4))
         elif data == whole:
             sent.append(release)
             if release.virtual_start_q is not None:
-                report.check(release.virtual_start_q // 4 <= cyc <= high,
+                report.check(release.virtual_start_q // 4 - early <= cyc <= high,
                              "trace line %d: PHY %d frame %d left at cycle %d, outside [%d, %d]"
-                             % (line, phy, release.frame, cyc, release.virtual_start_q // 4, high))
+                             % (line, phy, release.frame, cyc, release.virtual_start_q // 4 - early, high))
         else:
             report.check(reset_after(cyc, cyc + wire_cycles(whole)) or not release.certain,
                          "trace line %d: PHY %d frame %d cut at %d of %d bytes with no reset"
@@ -574,7 +592,8 @@ def compare_offers(phy, port, offers, frees, txs, tx_resets, holds, handles, fra
             lost.append((adm, release, cyc + wire_cycles(whole)))
         position = k + 1
     for adm, release in expected[position:]:
-        lost.append((adm, release, None))
+        if release.frame not in flushed:
+            lost.append((adm, release, None))
 
     # A frame that never left whole was in the frame FIFO at a transmit reset, or anywhere past
     # admission at an engine reset. Both count once in TX_RESET_DROP.

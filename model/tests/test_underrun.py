@@ -224,7 +224,7 @@ def test_replay_counts_the_underrun_apart():
     assert counts[regs.TX_BYTES + 4] == 2000
 
     counts, report, text = replay(txs, {50: prefix})
-    assert report.failed == 1 and "left at cycle 1500, outside [910, 1410]" in text
+    assert report.failed == 1 and "left at cycle 1500, outside [-5903, 1410]" in text
 
     counts, report, text = replay(txs, {})
     assert report.failed >= 1 and counts[regs.TX_UNDERRUN + 4] == 0
