@@ -3,7 +3,8 @@
 COSIM_BUILD := $(BUILD)/cosim
 COSIM_JOBS  ?= 3
 COSIM_OPT   ?= -O2
-COSIM_TB    := tb/models/pd_tb_rgmii_phy.sv tb/models/pd_tb_sram.sv tb/unit/host_mdio_phy.sv \
+COSIM_TB    := tb/models/pd_tb_rgmii_phy.sv tb/models/pd_tb_sram.sv tb/models/pd_tb_depth_monitor.sv \
+               tb/unit/host_mdio_phy.sv \
                tb/cosim/pd_cosim_fifo.sv tb/cosim/pd_cosim_flash.sv
 COSIM_DEPS  := $(TB_PKG) $(RTL_ALL) $(COSIM_TB) tb/cosim/pd_cosim_exports.svh tb/cosim/cosim_main.cpp
 

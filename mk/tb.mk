@@ -1,7 +1,8 @@
 # TOP-LEVEL TESTBENCH
 TB_BUILD   := $(BUILD)/tb
 TB_PKG     := tb/models/pd_tb_pkg.sv
-TB_MODELS  := tb/models/pd_tb_rgmii_phy.sv tb/models/pd_tb_sram.sv tb/models/pd_tb_bridge.sv tb/tb_top.sv
+TB_MODELS  := tb/models/pd_tb_rgmii_phy.sv tb/models/pd_tb_sram.sv tb/models/pd_tb_bridge.sv \
+              tb/models/pd_tb_depth_monitor.sv tb/tb_top.sv
 TB_RTL     ?= $(RTL_ALL)
 TB_CASES   ?= $(sort $(wildcard tests/cases/*.case))
 TB_CI_LIST := tb/ci_cases.txt
@@ -84,20 +85,24 @@ tb-netlist-smoke-B: $(TB_BUILD)/netlist-B/Vtb_top
 TB_RATE_DIR := $(TB_BUILD)/rate
 TB_RATE_RUN  = $(TB_RUN) --sim verilator --timeout 28800
 
-# kept after the run, so that a failing trace can be checked again
+# Kept after the run, so that a failing trace can be checked again. A case named
+# scenario-seedN-variant is generated with seed N.
 .PRECIOUS: $(TB_RATE_DIR)/%.case
 $(TB_RATE_DIR)/%.case: model/pdmodel/gen.py
 	@mkdir -p $(@D)
 	PYTHONPATH=model $(PYTHON) -m pdmodel gen $(firstword $(subst -, ,$*)) \
-	  --variant $(lastword $(subst -, ,$*)) -o $@
+	  --variant $(lastword $(subst -, ,$*)) \
+	  $(patsubst seed%,--seed %,$(filter seed%,$(subst -, ,$*))) -o $@
 
-.PHONY: tb-rate-max tb-rate-wstep tb-rate-chains tb-rate-untracked
+.PHONY: tb-rate-max tb-rate-wstep tb-rate-chains tb-rate-untracked tb-rate-jumbo tb-rate-drain
 
 tb-rate-max: tb-rate-max-A tb-rate-max-B
 tb-rate-wstep: tb-rate-wstep-A tb-rate-wstep-B
 tb-rate-chains: tb-rate-chains-A tb-rate-chains-B
 tb-rate-untracked: tb-rate-untracked-A tb-rate-untracked-B
-release: tb-rate-max tb-rate-wstep tb-rate-chains tb-rate-untracked
+tb-rate-jumbo: tb-rate-jumbo-A tb-rate-jumbo-B
+tb-rate-drain: tb-rate-drain-A tb-rate-drain-B
+release: tb-rate-max tb-rate-wstep tb-rate-chains tb-rate-untracked tb-rate-jumbo tb-rate-drain
 
 # spacing of each tap's records against its own line rate, and the model's table load
 TB_RATE_SPACING = $(PYTHON) scripts/line_rate.py --variant $(lastword $(subst -, ,$(1))) \
@@ -116,10 +121,31 @@ tb-rate-chains-%: $(TB_BUILD)/verilator-%/Vtb_top $(TB_RATE_DIR)/w_step_chains-%
 	$(call TB_RATE_SPACING,w_step_chains-$*)
 
 # The untracked frames and copies passed are compared even when the checker or the spacing check
-# fails, so that a difference is printed with its counts.
-tb-rate-untracked-%: $(TB_BUILD)/verilator-%/Vtb_top $(TB_RATE_DIR)/rate_untracked-%.case
-	$(TB_RATE_RUN) --variant $* $(TB_RATE_DIR)/rate_untracked-$*.case; status=$$?; \
-	$(call TB_RATE_SPACING,rate_untracked-$*) || status=1; \
-	$(MODEL_PY) -m pdmodel untracked --variant $* --case $(TB_RATE_DIR)/rate_untracked-$*.case \
-	  --trace $(TB_BUILD)/runs/verilator-$*/rate_untracked-$*.trace || status=1; \
+# fails, so that a difference is printed with its counts. TB_RATE_SEED picks the generator's seed.
+TB_RATE_SEED ?= 1
+TB_UNTRACKED  = rate_untracked$(if $(filter-out 1,$(TB_RATE_SEED)),-seed$(TB_RATE_SEED))-$(1)
+
+tb-rate-untracked-%: $(TB_BUILD)/verilator-%/Vtb_top $(TB_RATE_DIR)/$(call TB_UNTRACKED,%).case
+	$(TB_RATE_RUN) --variant $* $(TB_RATE_DIR)/$(call TB_UNTRACKED,$*).case; status=$$?; \
+	$(call TB_RATE_SPACING,$(call TB_UNTRACKED,$*)) || status=1; \
+	$(MODEL_PY) -m pdmodel untracked --variant $* --case $(TB_RATE_DIR)/$(call TB_UNTRACKED,$*).case \
+	  --trace $(TB_BUILD)/runs/verilator-$*/$(call TB_UNTRACKED,$*).trace || status=1; \
+	exit $$status
+
+# FIFO depths, records and underruns from the depth monitor, against the specification's bounds
+TB_RATE_DEPTHS = $(PYTHON) scripts/buffer_depths.py --variant $(lastword $(subst -, ,$(1))) \
+  $(TB_BUILD)/runs/verilator-$(lastword $(subst -, ,$(1)))/$(1).depth \
+  $(TB_BUILD)/runs/verilator-$(lastword $(subst -, ,$(1)))/$(1).trace
+
+tb-rate-jumbo-%: $(TB_BUILD)/verilator-%/Vtb_top $(TB_RATE_DIR)/rate_jumbo-%.case
+	$(TB_RATE_RUN) --variant $* $(TB_RATE_DIR)/rate_jumbo-$*.case; status=$$?; \
+	$(call TB_RATE_SPACING,rate_jumbo-$*) || status=1; \
+	$(call TB_RATE_DEPTHS,rate_jumbo-$*) || status=1; \
+	exit $$status
+
+# design review row J1: no frame dropped at SOF behind a jumbo survivor at the largest W and T
+tb-rate-drain-%: $(TB_BUILD)/verilator-%/Vtb_top $(TB_RATE_DIR)/rate_drain-%.case
+	$(TB_RATE_RUN) --variant $* $(TB_RATE_DIR)/rate_drain-$*.case; status=$$?; \
+	$(call TB_RATE_SPACING,rate_drain-$*) || status=1; \
+	$(call TB_RATE_DEPTHS,rate_drain-$*) --no-sof-drop || status=1; \
 	exit $$status

@@ -355,6 +355,8 @@ module tb_top
     if (trace_fd != 0 && cyc >= 0)
       $fdisplay(trace_fd, "RST %0d usb %0d", cyc, dut.rst_usb);
 
+  pd_tb_depth_monitor #(.NTAPS(NTAPS), .NTOOL(NTOOL)) u_depths ();
+
   // the bridge holds its strobes high and releases usb_d in the usb reset
   logic usb_reset_seen = 1'b0;
 

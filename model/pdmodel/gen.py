@@ -1330,6 +1330,118 @@ def rate_max(b, rng):
             _, t = b.packet(t, tap, packet)
 
 
+# FRAMES UP TO 9,600 BYTES AT LINE RATE
+JUMBO_SIZES = (64, 64, 64, 65, 128, 576, 1518, 1522, 1526, 4000, 9000, 9216, 9593, 9596, 9600)
+JUMBO_COPY_SKEW = 100_000       # ns, as in rate_max
+
+
+def jumbo_length(rng):
+    """A length from the fixed list, or any length from 64 to 9,600 one time in four."""
+    if rng.randrange(4) == 0:
+        return rng.randrange(64, 9601)
+    return JUMBO_SIZES[rng.randrange(len(JUMBO_SIZES))]
+
+
+def rate_jumbo(b, rng):
+    """Frames of 64 to 9,600 bytes mixed at line rate on every tap for 2.4 ms, most packets also on
+    the next tap 100 us later."""
+    full_rate_clocks(b)
+    stop = T0 + 2_400_000
+    b.comment(T0, "frames of 64 to 9,600 bytes back to back on every tap, copies %d us later"
+              % (JUMBO_COPY_SKEW // 1000))
+    held = {tap: [] for tap in b.taps}
+    for k, tap in enumerate(b.taps):
+        t = T0
+        while t < stop:
+            if held[tap] and held[tap][0][0] <= t:
+                _, packet = held[tap].pop(0)
+            else:
+                length = jumbo_length(rng)
+                tag = rng.choice((None, None, None, (TPID_CTAG, rng.randrange(1, 4095))))
+                if length < 68:
+                    tag = None
+                if tag:
+                    packet = random_packet(rng, length=length, vlan=tag)
+                else:
+                    packet = random_packet(rng, length=length)
+                partner = b.taps[(k + 1) % len(b.taps)]
+                held[partner].append((t + JUMBO_COPY_SKEW, packet.routed()))
+            _, t = b.packet(t, tap, packet)
+
+
+# RECORDS BEHIND A JUMBO SURVIVOR
+DRAIN_FIRST = 450_000           # ns after T0, once every tool port's queue is at its ceiling
+DRAIN_SPACING = 200_000         # ns between the taps' jumbo frames
+DRAIN_HOLE = 1_500              # ns before a jumbo's EOF in which the other taps send only copies
+DRAIN_COPY_AGE = 20_000         # ns from a frame to the copy sent in a hole
+DRAIN_SETTLE = 50_000           # ns of line rate after the last jumbo is freed
+DRAIN_BACKLOG_SLACK = 400       # core cycles under the admission ceiling that a jumbo may find
+DRAIN_JUMBO = 9600
+
+
+def rate_drain(b, rng):
+    """W and T at their maxima, minimum frames at line rate on every tap, so that every tool port's
+    queue stays at its ceiling, and one 9,600-byte survivor per tap. Its first byte leaves close
+    to ts + W + T, and its last burst only once the MAC has taken 688 of its words, so its tap holds
+    the most records that the record bound allows."""
+    full_rate_clocks(b)
+    b.write(100_000, regs.TICK, regs.T_MAX)
+    b.read(100_200, regs.TICK, (0x7FFF, regs.T_MAX))
+    tick_ns = regs.T_MAX * CYCLE_NS
+
+    # Jumbo frames first, so that each starts exactly when asked and the minimum frames fill in
+    # around it. Its EOF ends a hole in which the other taps send only copies, so no survivor
+    # falls due just before it and the queue has drained by a little under one frame.
+    jumbos, holes = [], []
+    for k, tap in enumerate(b.taps):
+        packet = random_packet(rng, length=DRAIN_JUMBO)
+        start, eof = b.packet(T0 + DRAIN_FIRST + k * DRAIN_SPACING, tap, packet)
+        jumbos.append((tap, start, eof))
+        holes.append((tap, eof - DRAIN_HOLE, eof + 200))
+        b.comment(start, "tap %d: 9,600-byte survivor" % tap)
+    stop = max(eof for _, _, eof in jumbos) + W_NS + tick_ns + 4_128 * CYCLE_NS + DRAIN_SETTLE
+    b.comment(T0, "minimum frames back to back on every tap, T at %d cycles" % regs.T_MAX)
+
+    # MINIMUM FRAMES
+    # A frame that would end in another tap's hole is a copy of a frame sent on the next tap
+    # 20 us before, so that it never becomes a survivor of its own. The taps are filled in
+    # time order, so that the next tap's frames are there to be copied.
+    sent = {tap: [] for tap in b.taps}
+    copied = set()
+    clock = {tap: T0 for tap in b.taps}
+    while min(clock.values()) < stop:
+        tap = min(clock, key=lambda phy: (clock[phy], phy))
+        partner = b.taps[(b.taps.index(tap) + 1) % len(b.taps)]
+        eof_guess = clock[tap] + (12 + 8 + 64) * b.byte_ns(tap)
+        packet = None
+        if any(owner != tap and low <= eof_guess < high for owner, low, high in holes):
+            older = [(when, p) for when, p in sent[partner]
+                     if when <= eof_guess - DRAIN_COPY_AGE and (partner, when) not in copied]
+            if older:
+                copied.add((partner, older[-1][0]))
+                packet = older[-1][1].routed()
+        if packet is None:
+            packet = random_packet(rng, length=64)
+        begin, clock[tap] = b.packet(clock[tap], tap, packet)
+        sent[tap].append((begin, packet))
+
+    # The model must admit every jumbo close to the ceiling, or the case does not test the bound.
+    result = model_run(b)
+    placed = [text.split() for _, _, text in b.events if text.startswith("F ")]
+    ceiling = 4 * (regs.T_MAX - regs.L_CYCLES)
+    for tap, _, _ in jumbos:
+        release = [r for r in result.releases if int(placed[r.frame][2]) == tap
+                   and len(placed[r.frame][4]) == 2 * DRAIN_JUMBO]
+        if len(release) != 1 or release[0].outcome != "ADMITTED":
+            raise ValueError("tap %d: the model does not admit the jumbo frame" % tap)
+        backlog = release[0].virtual_start_q - 4 * release[0].due
+        if backlog < ceiling - 4 * DRAIN_BACKLOG_SLACK:
+            raise ValueError("tap %d: the jumbo frame finds a backlog of %d quarter cycles, under %d"
+                             % (tap, backlog, ceiling - 4 * DRAIN_BACKLOG_SLACK))
+        b.comment(release[0].due * CYCLE_NS, "tap %d: jumbo frame admitted %d cycles under the ceiling"
+                  % (tap, (ceiling - backlog) // 4))
+
+
 # TABLE PRESSURE AT LINE RATE
 UNTRACKED_SETS = 2              # bucket quads kept full, each with its buddies
 UNTRACKED_GROUP = 22            # digests aimed at one quad in each wave, against 16 ways
@@ -2255,6 +2367,8 @@ SCENARIOS = {
     "w_step_full": w_step_full,
     "w_step_chains": w_step_chains,
     "rate_max": rate_max,
+    "rate_jumbo": rate_jumbo,
+    "rate_drain": rate_drain,
     "rate_untracked": rate_untracked,
     "chain_s2": chain_s2,
     "chain_s2_short": chain_s2_short,
