@@ -4,7 +4,7 @@ from . import regs
 from .collide import colliding_frames
 from .digest import digest, fcs32, select_bit
 from .engine import Engine, RegWrite
-from .packets import TPID_CTAG, TPID_STAG, new_rng, random_packet
+from .packets import TPID_CTAG, TPID_STAG, new_rng, qinq, random_packet
 
 T0 = 105_000                      # ns, first traffic; the engine is ready at 100 us
 PPM = {0: 100, 1: -100, 2: 60, 3: -60, 4: 30, 5: -30}
@@ -1343,8 +1343,8 @@ def jumbo_length(rng):
 
 
 def rate_jumbo(b, rng):
-    """Frames of 64 to 9,600 bytes mixed at line rate on every tap for 2.4 ms, most packets also on
-    the next tap 100 us later."""
+    """Frames of 64 to 9,600 bytes mixed at line rate on every tap for 2.4 ms, a quarter of them with
+    an 802.1Q tag and a quarter Q-in-Q, most packets also on the next tap 100 us later."""
     full_rate_clocks(b)
     stop = T0 + 2_400_000
     b.comment(T0, "frames of 64 to 9,600 bytes back to back on every tap, copies %d us later"
@@ -1357,11 +1357,11 @@ def rate_jumbo(b, rng):
                 _, packet = held[tap].pop(0)
             else:
                 length = jumbo_length(rng)
-                tag = rng.choice((None, None, None, (TPID_CTAG, rng.randrange(1, 4095))))
-                if length < 68:
-                    tag = None
-                if tag:
-                    packet = random_packet(rng, length=length, vlan=tag)
+                form = rng.randrange(4)
+                if form == 2:
+                    packet = random_packet(rng, length=length, vlan=(TPID_CTAG, rng.randrange(1, 4095)))
+                elif form == 3:
+                    packet = random_packet(rng, length=length, **qinq(rng.randrange(1, 4095), rng.randrange(1, 4095)))
                 else:
                     packet = random_packet(rng, length=length)
                 partner = b.taps[(k + 1) % len(b.taps)]
