@@ -1387,6 +1387,7 @@ def rate_drain(b, rng):
     full_rate_clocks(b)
     b.write(100_000, regs.TICK, regs.T_MAX)
     b.read(100_200, regs.TICK, (0x7FFF, regs.T_MAX))
+    b.read(100_400, regs.WINDOW, (0x1FFFF, regs.W_MAX))
     tick_ns = regs.T_MAX * CYCLE_NS
 
     # Jumbo frames first, so that each starts exactly when asked and the minimum frames fill in

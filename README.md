@@ -33,7 +33,8 @@ It lints both variants, runs the unit testbenches, the model's unit tests, the h
 | `make flash` | place and route the fallback and both variants, check the shell and combine the three bitstreams into one flash image with `ecpmulti` (`FLASH_FIRST=B` boots variant B first) |
 | `make signoff-A`, `make signoff-B` | on the routed committed seed: the clock-crossing check, the I/O timing budgets and the clock net check |
 | `make hold-check`, `make clock-nets-planted` | a small design with a planted hold violation and its clean twin, routed on two seeds: nextpnr and `scripts/pnr_summary.py` must fail the first and pass the second, and the clock net check must fail the fabric clock |
-| `make tb-rate-max`, `make tb-rate-wstep`, `make tb-rate-chains`, `make tb-rate-untracked` | full-rate Verilator runs of both variants at the full line rate: maximum frames on every tap, a W decrease at full table load, identical frames on every tap with a W decrease, and frames aimed at full buckets, whose untracked frames and passed copies must equal the model's |
+| `make tb-rate-max`, `make tb-rate-wstep`, `make tb-rate-chains`, `make tb-rate-untracked` | full-rate Verilator runs of both variants at the full line rate: maximum frames on every tap, a W decrease at full table load, identical frames on every tap with a W decrease, and frames aimed at full buckets, whose untracked frames and passed copies must equal the model's (`TB_RATE_SEED=N` generates the last case with seed N) |
+| `make tb-rate-jumbo`, `make tb-rate-drain` | full-rate runs of frames up to 9,600 bytes: 64 to 9,600 bytes mixed on every tap, and one 9,600-byte survivor per tap behind a full tool-port queue at the largest W and T, which must drop nothing at SOF; each fails when a word FIFO, a tap's records or a frame FIFO passes the specification's bounds |
 | `make coverage` | every case of both variants with Verilator line coverage, failing below 90 % of the RTL's lines |
 | `make rgmii-window`, `make rgmii-window-planted` | the receive path with data at the budget's setup and hold limits, and 10 ps outside them, which must fail |
 | `make unit-figures` | synthesize both variants with each unit's boundary kept and tabulate LUT4, CCU2C, distributed RAM, flip-flops and DP16KD per unit beside the requirements' estimates, with the routed totals of `pnr-A` and `pnr-B` |
