@@ -67,6 +67,8 @@ buffer_depths: PASS
 
 The taps of `rate_drain` held at most 2,034 records against the 2,041 that the specification derives and the 2,047 that the packer can allocate, and none dropped a frame at SOF. The 7 to 9 records below the bound are about 450 to 570 cycles. About 400 to 500 of them are the jumbo frames' start ahead of their deadlines, which comes mostly from the admission slack above and from `L`, whose derivation leaves 234 cycles spare. In `rate_drain` the jumbo frames are read while the frame FIFO is full of the queue ahead of them, so their lowest fill while read is 496. The run with the most cut-through from an idle port is `rate_jumbo`, where the lowest fill while read is 17 to 19 words. The first runs of both cases at cdc6b68 gave the same figures for `rate_drain` and, before the tagged and Q-in-Q frames were added, 90 to 92 words in A and 33 to 35 in B for `rate_jumbo`.
 
+We also ran `rate_jumbo` with seed 2 by hand at 34bdb2e (`make build/tb/rate/rate_jumbo-seed2-A.case`, then the runner and both checks). Both variants passed the checker (2,667 and 2,773 checks, 291 and 353 frames), the spacing check and the depth check. The deepest word FIFO was 59 to 60 words in A and 54 in B, and the lowest fill while read 17 in A and 18 in B.
+
 ## Earlier full-rate runs on the new RTL
 
 We ran `make -j4 -k tb-rate-max tb-rate-wstep tb-rate-chains tb-rate-untracked` at cdc6b68 (6 minutes in all). Every run passed the checker and the spacing check, and `rate_untracked` passed `pdmodel untracked`.
@@ -111,7 +113,7 @@ None of these inputs is committed.
 ## Open points
 
 - No run has shown `RX_SOF_DROP` behind a jumbo frame at the old `TICK` ceiling of 32,767, because the register now clamps writes to 30,500. The SOF drop check was seen to fail on an edited trace only.
-- Each new case was run on seed 1 only. In B the deepest word FIFO of `rate_jumbo` reached 53 words against the 60 of the specification's plain figure, so a longer or differently seeded run could come closer to it.
+- `rate_drain` was run on seed 1 only and `rate_jumbo` on seeds 1 and 2. In B the deepest word FIFO of `rate_jumbo` reached 54 words against the 60 of the specification's plain figure, so a longer run could come closer to it. The make targets run seed 1.
 - Both bounds of the frame FIFO fill allow 1 word, while the derivation of `S` suggests about 12 words of margin at a burst gap. The runs gave 17 to 19, and no tighter bound is checked.
 - The word FIFO and record figures are the packer's counts, which see the read pointer and the tail a few cycles late and can only overstate.
 - The depth check is not part of `tb-rate-max`, `tb-rate-wstep`, `tb-rate-chains` or `tb-rate-untracked`.
