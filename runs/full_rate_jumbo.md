@@ -2,7 +2,7 @@
 
 Two new full-rate cases carry frames up to 9,600 bytes at line rate on every tap. `rate_jumbo` mixes frames of 64 to 9,600 bytes and `rate_drain` is the case of design review row J1. Both are written by `model/pdmodel/gen.py` into the build folder and run in Verilator by `make tb-rate-jumbo` and `make tb-rate-drain`, which are part of `make release`. Each target runs the checker, `scripts/line_rate.py` and then `scripts/buffer_depths.py`, which holds the testbench's FIFO and record figures to the specification's bounds.
 
-The RTL is that of the `rx` (84204f0) and `tx` (8d1a36d) branches, with the model of d296bea and the testbench of 8cf94c3, which reads counter group 17 and fails any underrun that was not planted. All four were merged at cdc6b68. The runs used at most four jobs, on a machine whose load was 17 to 20 on 15 cores from other work, so the wall times are only a rough guide.
+Every run below was made twice. The first round used the RTL of the `rx` (84204f0) and `tx` (8d1a36d) branches, the model of d296bea and the testbench of 8cf94c3, which reads counter group 17 and fails any underrun that was not planted, merged at cdc6b68. The second round, at 35c1464, added `rx` 92f335b, `tx` 47d32e0 (a check block of `pd_sram_reader` rewritten) and the model of a5c4b86, whose checker also reads planted underruns. Every figure of the two rounds is the same except the checker's count of checks and the wall times, and the tables give the second round. The runs used at most four jobs, on a machine whose load was 17 to 20 on 15 cores from other work, so the wall times are only a rough guide.
 
 ## Cases
 
@@ -36,12 +36,12 @@ The word FIFO limit is the specification's bound with 2 idle cycles a burst, and
 
 | Case | Variant | Commit | Checks passed | Simulated | Wall time | Frames | Copies caught | Admitted | Rate drops | `RX_SOF_DROP` | Underruns |
 |---|---|---|---|---|---|---|---|---|---|---|---|
-| `rate_jumbo` | A | 95a75cf | 2,976 of 2,976 | 3.98 ms | 118 s | 323 | 155 | 126 | 42 | 0 | 0 |
-| `rate_jumbo` | B | 95a75cf | 2,936 of 2,936 | 3.97 ms | 113 s | 376 | 149 | 55 | 172 | 0 | 0 |
-| `rate_drain` | A | d645670 | 171,267 of 171,267 | 4.32 ms | 119 s | 14,704 | 31 | 8,079 | 6,594 | 0 | 0 |
-| `rate_drain` | B | d645670 | 190,682 of 190,682 | 4.52 ms | 128 s | 19,868 | 51 | 3,997 | 15,820 | 0 | 0 |
+| `rate_jumbo` | A | 35c1464 | 3,102 of 3,102 | 3.98 ms | 113 s | 323 | 155 | 126 | 42 | 0 | 0 |
+| `rate_jumbo` | B | 35c1464 | 2,991 of 2,991 | 3.97 ms | 100 s | 376 | 149 | 55 | 172 | 0 | 0 |
+| `rate_drain` | A | 35c1464 | 179,346 of 179,346 | 4.32 ms | 114 s | 14,704 | 31 | 8,079 | 6,594 | 0 | 0 |
+| `rate_drain` | B | 35c1464 | 194,679 of 194,679 | 4.52 ms | 119 s | 19,868 | 51 | 3,997 | 15,820 | 0 | 0 |
 
-Copies caught are `DUP_DROP` in A and `DUP_DROP` plus `REPLACED` in B. Of the frames of `rate_jumbo`, 164 (A) and 213 (B) are longer than 1,522 bytes, 13 and 15 of them 9,600 bytes. The spacing check found every frame of both cases back to back at its tap's line rate (1.00010 at +100 ppm down to 0.99990 at -100 ppm).
+In the first round `rate_jumbo` ran at 95a75cf and `rate_drain` at d645670, which differ from cdc6b68 only in the generator and the README. Copies caught are `DUP_DROP` in A and `DUP_DROP` plus `REPLACED` in B. Of the frames of `rate_jumbo`, 164 (A) and 213 (B) are longer than 1,522 bytes, 13 and 15 of them 9,600 bytes. The spacing check found every frame of both cases back to back at its tap's line rate (1.00010 at +100 ppm down to 0.99990 at -100 ppm).
 
 | Case | Variant | Deepest word FIFO | Most records | Lowest fill while read | Lowest fill | Takes while read |
 |---|---|---|---|---|---|---|
@@ -65,39 +65,39 @@ PHY  lowest fill  takes  lowest fill while read  takes  underruns
 buffer_depths: PASS
 ```
 
-The taps of `rate_drain` held at most 2,034 records against the 2,041 that the specification derives and the 2,047 that the packer can allocate, and none dropped a frame at SOF. The 7 to 9 records below the bound are about 450 to 570 cycles. About 400 to 500 of them are the jumbo frames' start ahead of their deadlines, which comes mostly from the admission slack above and from `L`, whose derivation leaves 234 cycles spare. In `rate_drain` the jumbo frames are read while the frame FIFO is full of the queue ahead of them, so their lowest fill while read is 496. The run with the most cut-through from an idle port is `rate_jumbo`, where the lowest fill while read is 17 to 19 words. The first runs of both cases at cdc6b68 gave the same figures for `rate_drain` and, before the tagged and Q-in-Q frames were added, 90 to 92 words in A and 33 to 35 in B for `rate_jumbo`.
+The taps of `rate_drain` held at most 2,034 records against the 2,041 that the specification derives and the 2,047 that the packer can allocate, and none dropped a frame at SOF. The 7 to 9 records below the bound are about 450 to 570 cycles. About 400 to 500 of them are the jumbo frames' start ahead of their deadlines, which comes mostly from the admission slack above and from `L`, whose derivation leaves 234 cycles spare. In `rate_drain` the jumbo frames are read while the frame FIFO is full of the queue ahead of them, so their lowest fill while read is 496. The run with the most cut-through from an idle port is `rate_jumbo`, where the lowest fill while read is 17 to 19 words. Earlier runs at cdc6b68 gave the same figures for `rate_drain` and, before the tagged and Q-in-Q frames were added, 90 to 92 words in A and 33 to 35 in B for `rate_jumbo`.
 
 We also ran `rate_jumbo` with seed 2 by hand at 34bdb2e (`make build/tb/rate/rate_jumbo-seed2-A.case`, then the runner and both checks). Both variants passed the checker (2,667 and 2,773 checks, 291 and 353 frames), the spacing check and the depth check. The deepest word FIFO was 59 to 60 words in A and 54 in B, and the lowest fill while read 17 in A and 18 in B.
 
 ## Earlier full-rate runs on the new RTL
 
-We ran `make -j4 -k tb-rate-max tb-rate-wstep tb-rate-chains tb-rate-untracked` at cdc6b68 (6 minutes in all). Every run passed the checker and the spacing check, and `rate_untracked` passed `pdmodel untracked`.
+We ran `make -j4 -k tb-rate-max tb-rate-wstep tb-rate-chains tb-rate-untracked` at cdc6b68 and again, together with the two new targets, at 35c1464 (6 minutes in all). Every run passed the checker and the spacing check, and `rate_untracked` passed `pdmodel untracked`.
 
 | Case | Variant | Checks passed | Simulated | Wall time |
 |---|---|---|---|---|
-| `rate_max` | A | 6,110 of 6,110 | 3.52 ms | 136 s |
-| `rate_max` | B | 6,347 of 6,347 | 3.55 ms | 127 s |
-| `w_step_full` | A | 156,960 of 156,960 | 3.54 ms | 137 s |
-| `w_step_full` | B | 164,887 of 164,887 | 3.54 ms | 134 s |
-| `w_step_chains` | A | 134,715 of 134,715 | 3.45 ms | 162 s |
-| `w_step_chains` | B | 137,980 of 137,980 | 3.54 ms | 166 s |
-| `rate_untracked` | A | 183,107 of 183,107 | 4.25 ms | 184 s |
-| `rate_untracked` | B | 192,097 of 192,097 | 4.25 ms | 189 s |
+| `rate_max` | A | 6,439 of 6,439 | 3.52 ms | 99 s |
+| `rate_max` | B | 6,517 of 6,517 | 3.55 ms | 93 s |
+| `w_step_full` | A | 163,182 of 163,182 | 3.54 ms | 110 s |
+| `w_step_full` | B | 167,998 of 167,998 | 3.54 ms | 84 s |
+| `w_step_chains` | A | 140,262 of 140,262 | 3.45 ms | 92 s |
+| `w_step_chains` | B | 141,091 of 141,091 | 3.54 ms | 79 s |
+| `rate_untracked` | A | 191,435 of 191,435 | 4.25 ms | 109 s |
+| `rate_untracked` | B | 196,265 of 196,265 | 4.25 ms | 104 s |
 
 These targets do not run the depth check. Run by hand on their traces it gives 55 words (A) and 53 (B) as the deepest word FIFO of `rate_max`, and at most 3 in the minimum-frame runs. Minimum frames never take a word while their frame is still being read, so the check fails them for want of that figure.
 
 ## Untracked frames over three seeds
 
-`TB_RATE_SEED=N make tb-rate-untracked` generates `rate_untracked` with seed N (the case is named `rate_untracked-seedN-A`, seed 1 keeps the old name). The seed changes the packets, digests and aimed buckets, not the scenario's shape. Seeds 2 and 3 ran at cdc6b68, two runs at a time. All six runs passed the checker, the spacing check and `pdmodel untracked`.
+`TB_RATE_SEED=N make tb-rate-untracked` generates `rate_untracked` with seed N (the case is named `rate_untracked-seedN-A`, seed 1 keeps the old name). The seed changes the packets, digests and aimed buckets, not the scenario's shape. Seeds 2 and 3 ran at cdc6b68 and at 35c1464, four runs at a time, with the same counts. All six runs passed the checker, the spacing check and `pdmodel untracked` in both rounds.
 
 | Seed | Variant | Untracked, RTL / model | Step 2 / step 4 (model) | Copies passed, RTL / model | Survivors, RTL / model | Wall time |
 |---|---|---|---|---|---|---|
-| 1 | A | 684 / 684 | 314 / 370 | 340 / 340 | 15,704 / 15,704 | 184 s |
-| 2 | A | 684 / 684 | 314 / 370 | 340 / 340 | 15,704 / 15,704 | 126 s |
-| 3 | A | 684 / 684 | 314 / 370 | 340 / 340 | 15,704 / 15,704 | 99 s |
-| 1 | B | 687 / 687 | 316 / 371 | 341 / 341 | 19,857 / 19,857 | 189 s |
-| 2 | B | 684 / 684 | 311 / 373 | 340 / 340 | 19,856 / 19,856 | 133 s |
-| 3 | B | 684 / 684 | 313 / 371 | 340 / 340 | 19,856 / 19,856 | 98 s |
+| 1 | A | 684 / 684 | 314 / 370 | 340 / 340 | 15,704 / 15,704 | 109 s |
+| 2 | A | 684 / 684 | 314 / 370 | 340 / 340 | 15,704 / 15,704 | 95 s |
+| 3 | A | 684 / 684 | 314 / 370 | 340 / 340 | 15,704 / 15,704 | 102 s |
+| 1 | B | 687 / 687 | 316 / 371 | 341 / 341 | 19,857 / 19,857 | 104 s |
+| 2 | B | 684 / 684 | 311 / 373 | 340 / 340 | 19,856 / 19,856 | 91 s |
+| 3 | B | 684 / 684 | 313 / 371 | 340 / 340 | 19,856 / 19,856 | 97 s |
 
 In A the totals do not move with the seed, because they are set by the aimed groups (22 digests against 16 ways, in three waves). Only the split over the taps does, for example `UNTRACKED` 171 on every tap with seed 1, 170, 170, 172 and 172 with seed 2, and 171, 171, 172 and 170 with seed 3. In every run the RTL left exactly the model's frames untracked.
 
@@ -118,3 +118,4 @@ None of these inputs is committed.
 - The word FIFO and record figures are the packer's counts, which see the read pointer and the tail a few cycles late and can only overstate.
 - The depth check is not part of `tb-rate-max`, `tb-rate-wstep`, `tb-rate-chains` or `tb-rate-untracked`.
 - The load on the machine varied, so the wall times cannot be compared with those of other records.
+- The monitor was also built into the Icarus testbench, and `a_min_max` in A wrote its `.depth` file there. That run failed with `ERROR: 1711192.8 ns bridge: unknown byte written`, because the final counter reads return X for `DUP_DROP`, `UNTRACKED`, `SURVIVORS` and the global counters. The same case fails in the same way on 8cf94c3, which has no monitor, and on 35c1464. It is not a fault of these runs, and it is still open.
