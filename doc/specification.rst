@@ -272,7 +272,7 @@ The 2 free entries keep room for the closing word, which the packer pushes in th
 Records and reclaim
 -------------------
 
-The core keeps for each tap a record RAM of 2,048 x 30 bits (``recinfo_t``, address and length), a held bit per record, ``next_rec`` and ``next_addr`` (just after the last record received) and ``tail_rec`` and ``tail_addr``. A record is written and marked held when it arrives. Every buffer is freed exactly once, by one of these:
+The core keeps for each tap a record RAM of 2,048 x 30 bits (``recinfo_t``, address and length), a held bit per record, ``next_rec`` and ``next_addr`` (just after the last record received) and ``tail_rec`` and ``tail_addr``. A record is written and marked held when it arrives. The 14-bit length makes the record word 30 bits, four RAMs of 2,048 x 9 instead of three, and the held bit is kept with the frame's word count (12 bits, two RAMs instead of one), so each tap takes two more block RAMs than in release 1.2.1: 140 / 144 in A / B after synthesis of the merged RTL, against 132 / 134. Every buffer is freed exactly once, by one of these:
 
 - the merge, for a record with a length or FCS error, which skips the table
 - the table, for a copy dropped at lookup or a held copy replaced in variant B
