@@ -14,6 +14,9 @@ def rectangle_of(cell):
     for item in cell.attrs:
         if item.first == "SHELL_REGION":
             fields = str(item.second).split()
+            if len(fields) != 5 or not all(field.lstrip("-").isdigit() for field in fields[1:]):
+                raise SystemExit(f"region repair: {cell.name} has SHELL_REGION '{item.second}', "
+                                 f"not a name and four tile numbers")
             return fields[0], tuple(int(field) for field in fields[1:])
     return None
 
@@ -42,11 +45,17 @@ for cell_name, cell in ctx.cells:
         continue
     if not inside(held[1], *tile(cell.bel)):
         outside.append((cell_name, cell, held))
+outside.sort(key=lambda item: item[0])
 
-moved = 0
-for cell_name, cell, (region, rectangle) in outside:
+# Every type is checked before the first move, so that a run stopped here leaves the placement as
+# the placer wrote it.
+for cell_name, cell, (region, _) in outside:
     if cell.type not in MOVABLE:
-        raise SystemExit(f"{cell_name} ({cell.type}) lies outside region {region} and cannot be moved")
+        raise SystemExit(f"region repair: {cell_name} ({cell.type}) lies outside region {region} "
+                         f"and cannot be moved")
+
+
+def move(cell, rectangle, strength):
     old = cell.bel
     x, y = tile(old)
     x0, y0, x1, y1 = rectangle
@@ -59,19 +68,37 @@ for cell_name, cell, (region, rectangle) in outside:
             if inside(rectangle, *here):
                 for bel in sites.get((here, cell.type), []):
                     candidates.append((abs(here[0] - x) + abs(here[1] - y), bel))
-    placed = False
     for _, bel in sorted(candidates):
         if not ctx.checkBelAvail(bel):
             continue
         ctx.unbindBel(old)
         ctx.bindBel(bel, cell, STRENGTH_WEAK)
         if ctx.isBelLocationValid(bel, False) and ctx.isBelLocationValid(old, False):
-            placed = True
-            break
+            return old, bel
         ctx.unbindBel(bel)
-        ctx.bindBel(old, cell, STRENGTH_WEAK)
-    if not placed:
-        raise SystemExit(f"{cell_name} lies outside region {region} with no legal free site within {reach} tiles")
-    moved += 1
+        ctx.bindBel(old, cell, strength)
+    return old, None
 
-print(f"region repair: {moved} held cells moved back inside their regions")
+
+# Moves are undone in reverse order when one finds no site. Each cell goes back with the strength
+# it had, so that a locked cell stays locked.
+done = []
+for cell_name, cell, (region, rectangle) in outside:
+    strength = cell.belStrength
+    old, new = move(cell, rectangle, strength)
+    if new is None:
+        for moved_cell, moved_from, moved_to, moved_strength in reversed(done):
+            ctx.unbindBel(moved_to)
+            ctx.bindBel(moved_from, moved_cell, moved_strength)
+        reach = "anywhere in the region" if cell.type == "DP16KD" else f"within {REACH} tiles"
+        raise SystemExit(f"region repair: {cell_name} ({cell.type}) at {old} lies outside region {region} "
+                         f"with no free legal {cell.type} site {reach}, {len(done)} earlier moves undone and the "
+                         f"placement left as placed")
+    done.append((cell, old, new, strength))
+
+# LOG
+# One line per move, in a fixed order of fields with the cell name last, read by pnr_summary.py.
+for cell, old, new, _ in done:
+    region = rectangle_of(cell)[0]
+    print(f"region repair: move type={cell.type} region={region} from={old} to={new} cell={cell.name}")
+print(f"region repair: {len(done)} held cells moved back inside their regions", flush=True)

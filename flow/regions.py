@@ -188,8 +188,7 @@ def rtl_sources(cell):
 # pair that joins a shell unit to the core or to another unit's far side stays free, and the same
 # cells get the same region in every image.
 wanted = {}
-foreign = set()
-released = {name: 0 for name in REGION_SOURCES}
+foreign = {}
 for cell_name, cell in cells:
     region = region_of(cell_name)
     if split_unit(cell_name) and cell_name not in near and region not in WORD_FIFO_SIDE.values():
@@ -197,17 +196,57 @@ for cell_name, cell in cells:
     if region in WORD_FIFO_SIDE.values() and cell_name in near:
         region = None
     if region in REGION_SOURCES and not rtl_sources(cell) <= REGION_SOURCES[region]:
-        released[region] += 1
-        foreign.add(cell_name)
+        foreign[cell_name] = region
         region = None
     elif (region in OWN_LIBRARY and rtl_sources(cell) & LIBRARY_SOURCES
           and not cell_name.startswith(OWN_LIBRARY[region])):
-        released[region] += 1
-        foreign.add(cell_name)
+        foreign[cell_name] = region
         region = None
     wanted[cell_name] = region
 
-for name, count in released.items():
+# Word FIFO pointer synchronizers
+# The pd_sync flops of a word FIFO fail the source test of its region and were left free. The
+# second flop of tap 2's read side then sat 2.45 ns of routing away from the read pointer logic
+# that takes its output (A seed 1 and B seed 4 of the 855de1d netlists placed with 10e2fc1). Each
+# such flop is held with the logic of its own FIFO on the same clock, in the word FIFO region on
+# the read clock or in the PHY region on the receive clock. A flop on any other clock stops the
+# run, because the FIFO's instance or clock names have changed.
+WORD_FIFOS = {f"g_rx[{n}].g_tap.u_rx.g_tap.u_word_fifo.": (side, f"phy{n}")
+              for n, side in WORD_FIFO_SIDE.items()}
+synchronizers = []
+side_clocks = {}
+for cell_name, cell in cells:
+    fifo = next((prefix for prefix in WORD_FIFOS if cell_name.startswith(prefix)), None)
+    clock = port_nets(cell).get("CLK")
+    if fifo is None or cell.type != "TRELLIS_FF" or clock is None:
+        continue
+    if rtl_sources(cell) == {"pd_sync.sv"}:
+        synchronizers.append((cell_name, fifo, clock.name))
+    elif wanted[cell_name] in WORD_FIFOS[fifo]:
+        side_clocks.setdefault((fifo, wanted[cell_name]), set()).add(clock.name)
+
+for (fifo, region), clocks in side_clocks.items():
+    if len(clocks) != 1:
+        raise SystemExit(f"{fifo[:-1]}: the logic held in region {region} runs on {len(clocks)} clocks "
+                         f"({', '.join(sorted(clocks))}), not one")
+
+held_sync = {}
+for cell_name, fifo, clock in synchronizers:
+    sides = [region for region in WORD_FIFOS[fifo] if side_clocks.get((fifo, region)) == {clock}]
+    if not sides:
+        raise SystemExit(f"{cell_name}: synchronizer on clock {clock}, which is neither the read nor "
+                         f"the write clock of its FIFO")
+    wanted[cell_name] = sides[0]
+    foreign.pop(cell_name, None)
+    held_sync[sides[0]] = held_sync.get(sides[0], 0) + 1
+
+print("word FIFO synchronizer flops: " + (", ".join(f"{count} in {region}" for region, count
+                                                     in sorted(held_sync.items())) or "none"))
+if synchronizers and not any(region in WORD_FIFO_SIDE.values() for region in held_sync):
+    raise SystemExit("no word FIFO synchronizer is held on the read side, the FIFO names have changed")
+
+for name in REGION_SOURCES:
+    count = sum(1 for region in foreign.values() if region == name)
     print(f"region {name}: {count} cells named for it come from other units and are left free")
 
 # A LUT that synthesis made with no source line of its own and that feeds a cell released above
@@ -228,7 +267,7 @@ while changed:
                 continue
             for user in net.users:
                 if user.cell is not None and user.cell.name in foreign:
-                    foreign.add(cell_name)
+                    foreign[cell_name] = None
         if cell_name in foreign:
             wanted[cell_name] = None
             changed = True

@@ -46,7 +46,7 @@ synth-fallback: $(FALLBACK_DIR)/pallet_dedup.json
 pnr-fallback: $(FALLBACK_DIR)/pallet_dedup.json $(SHELL_LPF) $(SHELL_SCRIPTS)
 	$(SHELL_PNR) --json $< --seed $(SHELL_SEED) $(SHELL_HOOKS) \
 	  --report $(FALLBACK_DIR)/report.json --textcfg $(FALLBACK_DIR)/pallet_dedup.config \
-	  --write $(FALLBACK_DIR)/routed.json -l $(FALLBACK_DIR)/pnr.log
+	  --write $(FALLBACK_DIR)/routed.json > $(FALLBACK_DIR)/pnr.log 2>&1 || { tail -n 5 $(FALLBACK_DIR)/pnr.log; exit 1; }
 	ecppack --compress $(FALLBACK_DIR)/pallet_dedup.config $(FALLBACK_DIR)/pallet_dedup.bit
 
 # SHELL CHECK on the routed images

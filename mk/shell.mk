@@ -60,10 +60,11 @@ pack-A pack-B: pack-%: $(BUILD)/%/pallet_dedup.json $(SHELL_LPF)
 	$(PYTHON) flow/check_ioregs.py $(BUILD)/$*/packed.json
 
 # PLACE AND ROUTE, outside CI
+# The log is nextpnr's output with the hook scripts' lines in place, which -l leaves out.
 pnr-A pnr-B: pnr-%: $(BUILD)/%/pallet_dedup.json $(SHELL_LPF) $(SHELL_SCRIPTS)
 	$(SHELL_PNR) --json $< --seed $(SHELL_SEED_$*) $(SHELL_HOOKS) \
 	  --report $(BUILD)/$*/report.json --textcfg $(BUILD)/$*/pallet_dedup.config \
-	  --write $(BUILD)/$*/routed.json -l $(BUILD)/$*/pnr.log
+	  --write $(BUILD)/$*/routed.json > $(BUILD)/$*/pnr.log 2>&1 || { tail -n 5 $(BUILD)/$*/pnr.log; exit 1; }
 	ecppack --compress $(BUILD)/$*/pallet_dedup.config $(BUILD)/$*/pallet_dedup.bit
 	$(PYTHON) scripts/placement_png.py $(BUILD)/$*/routed.json $(BUILD)/$*/placement.png
 

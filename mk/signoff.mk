@@ -28,7 +28,7 @@ crossings-A crossings-B: crossings-%: $(BUILD)/%/routed.json $(BUILD)/%/report.j
 	$(PYTHON) scripts/check_crossings.py --routed $(BUILD)/$*/routed.json --report $(BUILD)/$*/report.json \
 	  --sdf $(SIGNOFF_DIR)/$*/routed.sdf --spec doc/specification.rst --lpf $(SHELL_LPF) --all \
 	  > $(SIGNOFF_DIR)/$*/crossings.txt; status=$$?; \
-	grep -v '^ok ' $(SIGNOFF_DIR)/$*/crossings.txt; exit $$status
+	grep -v '^ok \|^stage ' $(SIGNOFF_DIR)/$*/crossings.txt; exit $$status
 
 budgets-A budgets-B: budgets-%: $(BUILD)/%/routed.json $(BUILD)/%/report.json
 	@mkdir -p $(SIGNOFF_DIR)/$*

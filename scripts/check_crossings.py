@@ -446,6 +446,68 @@ def pair_name(key):
     return f"{from_edge} {from_clock} -> {to_edge} {to_clock}"
 
 
+# SYNCHRONIZER STAGES
+# The first flop of a synchronizer is the capturing flop of a crossing whose output carries
+# async_reg. Its second flops are the flops on the same clock and edge whose data pin its output
+# reaches with no logic in between. The delay is measured as for a crossing, from the clock pin of
+# the first flop to the setup point of the second. The specification gives no bound for it, so it
+# is reported and only a first flop without a second fails. A crossing class is a kind of
+# synchronizer between two domains, with the receive domains taken as one.
+RX_DOMAIN = re.compile(r"^rx\d+$")
+
+
+def synchronizer_stages(crossings, netlist, graph, rows, periods_by_domain):
+    firsts = {}
+    for crossing in crossings:
+        cell = crossing["sink"][0]
+        if netlist.cells[cell]["type"] == "TRELLIS_FF" and netlist.async_reg(cell, "Q"):
+            firsts.setdefault(cell, crossing)
+
+    stages, stage_failures = {}, []
+    for cell, crossing in sorted(firsts.items()):
+        launch = graph.launch.get((cell, "Q"))
+        matches = match_rows(crossing, rows, periods_by_domain)
+        signal = matches[0][1] if matches else "not listed"
+        first_register = netlist.register(cell, "Q")
+        seconds = []
+        for sink, delay in graph.succ.get((cell, "Q"), []):
+            capture = graph.capture.get(sink)
+            if (launch is not None and capture is not None and capture[:2] == launch[:2]
+                    and netlist.cells[sink[0]]["type"] == "TRELLIS_FF" and sink[1] in ("DI", "M")):
+                seconds.append((launch[2] + delay + capture[2], sink))
+        if not seconds:
+            stage_failures.append(f"FAIL stage {crossing['from']} -> {crossing['to']} {crossing['kind']}: "
+                                  f"first flop {first_register} ({cell}) has no second flop on its own clock "
+                                  f"[{signal}]")
+            continue
+        delay, (second, pin) = max(seconds)
+        key = (crossing["kind"], crossing["from"], crossing["to"], base_name(first_register))
+        stage = stages.setdefault(key, {"delay": -1.0, "bits": 0, "signal": signal})
+        stage["bits"] += 1
+        if delay > stage["delay"]:
+            stage.update(delay=delay, first=first_register, second=f"{netlist.register(second, 'Q')}/{pin}")
+    return stages, stage_failures
+
+
+def print_stages(args, stages, stage_failures):
+    print(f"{sum(stage['bits'] for stage in stages.values())} synchronizer flops in {len(stages)} synchronizers, "
+          f"{len(stage_failures)} without a second flop. Stage delays are in ns from the clock pin of the "
+          f"first flop to the setup point of the second.")
+    longest = {}
+    for (kind, source, sink, _), stage in sorted(stages.items()):
+        if args.all:
+            print(f"stage {source:>12} -> {sink:<12} {kind:10} {stage['delay']:7.3f} ns  {stage['bits']:3} x "
+                  f"{stage['first']} -> {stage['second']}  [{stage['signal']}]")
+        crossing_class = (kind, RX_DOMAIN.sub("rx n", source), RX_DOMAIN.sub("rx n", sink))
+        if stage["delay"] > longest.get(crossing_class, (-1.0,))[0]:
+            longest[crossing_class] = (stage["delay"], source, sink, stage["first"])
+    for (kind, source_class, sink_class), (delay, source, sink, first) in sorted(longest.items()):
+        print(f"longest stage {source_class:>6} -> {sink_class:<6} {kind:10} {delay:7.3f} ns  "
+              f"{source} -> {sink}  {first}")
+    for failure in stage_failures:
+        print(failure)
+
+
 def main():
     args = parse_args()
     try:
@@ -502,16 +564,19 @@ def print_result(args, netlist, graph, crossings, rows, pairs, periods_by_domain
         lines.append(line)
 
     problems = compare_with_report(crossings, pairs)
+    stages, stage_failures = synchronizer_stages(crossings, netlist, graph, rows, periods_by_domain)
     print(f"{len(crossings)} crossing paths in {len(groups)} groups, {len(failures)} groups failing")
     print("Delays are in ns from the launching clock edge to the setup point. A '+' marks data read "
           "from a distributed RAM, which excludes the RAM's write-clock-to-output time.")
     for line in lines:
         if args.all or line.startswith("FAIL"):
             print(line)
+    print_stages(args, stages, stage_failures)
     for problem in problems:
         print(f"REPORT MISMATCH {problem}")
-    if failures or problems:
-        print(f"check_crossings: FAIL ({len(failures)} crossing groups, {len(problems)} report mismatches)")
+    if failures or problems or stage_failures:
+        print(f"check_crossings: FAIL ({len(failures)} crossing groups, {len(problems)} report mismatches, "
+              f"{len(stage_failures)} synchronizers without a second flop)")
         return 1
     print("check_crossings: PASS")
     return 0

@@ -8,6 +8,8 @@ from pathlib import Path
 FMAX = re.compile(r"Max frequency for clock +'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 # nextpnr's routed analysis checks hold as well, and prints this line only when a path fails it
 HOLD = re.compile(r"([0-9]+) Hold/min time violations")
+MOVE = re.compile(r"region repair: move type=(\S+) region=(\S+) from=(\S+) to=(\S+) cell=(.+)")
+MOVED = re.compile(r"region repair: ([0-9]+) held cells moved back inside their regions")
 
 
 def clocks(log):
@@ -25,10 +27,43 @@ def clocks(log):
     return found
 
 
+# Region repair writes one line per move and then their count. Returns the moves by cell type,
+# or an error text.
+def repairs(text):
+    moves, totals, stops = {}, [], []
+    for line in text.splitlines():
+        if not line.startswith("region repair: "):
+            continue
+        move, moved = MOVE.fullmatch(line), MOVED.fullmatch(line)
+        if move:
+            moves[move.group(1)] = moves.get(move.group(1), 0) + 1
+        elif moved:
+            totals.append(int(moved.group(1)))
+        elif "no free legal" in line or "cannot be moved" in line or "SHELL_REGION" in line:
+            stops.append(line)
+        else:
+            return None, f"unparsed region repair line '{line}'"
+    if stops:
+        return None, stops[0]
+    if not totals:
+        return None, "no region repair record"
+    if len(totals) > 1 or totals[0] != sum(moves.values()):
+        return None, f"region repair lists {sum(moves.values())} moves but counts {', '.join(map(str, totals))}"
+    return moves, None
+
+
+def moves_text(moves):
+    total = sum(moves.values())
+    kinds = ", ".join(f"{kind} {count}" for kind, count in sorted(moves.items()))
+    return f"region repair moved {total} cells" + (f" ({kinds})" if kinds else "")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--committed-seed", required=True, action="append",
                         help="SEED for every variant, or VARIANT=SEED, repeated")
+    parser.add_argument("--region-repair", action="store_true",
+                        help="fail a log without the moves of flow/region_repair.py")
     parser.add_argument("logs", nargs="+")
     args = parser.parse_args()
 
@@ -42,17 +77,22 @@ def main():
     met = {}
     for name in args.logs:
         log = Path(name)
-        variant, seed = log.stem.split("-")
+        variant, _, seed = log.stem.rpartition("-")
+        if not variant or not seed.isdigit():
+            parser.error(f"log {name} is not named VARIANT-SEED.log")
         result = clocks(log) if log.exists() else None
+        moves, error = repairs(log.read_text()) if log.exists() else (None, None)
+        if error == "no region repair record" and not args.region_repair:
+            error = None
         if not result:
-            print(f"{variant} seed {seed}: no routed timing report")
+            print(f"{variant} seed {seed}: no routed timing report" + (f", {error}" if error else ""))
             met[(variant, seed)] = False
             continue
-        failing = [c for c, (_, verdict, _) in result.items() if verdict != "PASS"]
-        met[(variant, seed)] = not failing
-        worst = ", ".join(f"{c} {f:.2f}/{t:g}" if c != "hold" else f"hold {f:.0f} violations or an error"
-                          for c, (f, v, t) in sorted(result.items()) if v != "PASS")
-        print(f"{variant} seed {seed}: {'met' if not failing else 'FAILED ' + worst}")
+        problems = [f"{c} {f:.2f}/{t:g}" if c != "hold" else f"hold {f:.0f} violations or an error"
+                    for c, (f, v, t) in sorted(result.items()) if v != "PASS"] + ([error] if error else [])
+        met[(variant, seed)] = not problems
+        repair = f", {moves_text(moves)}" if moves is not None else ""
+        print(f"{variant} seed {seed}: {'FAILED ' + ', '.join(problems) if problems else 'met'}{repair}")
 
     passed = failed = 0
     for variant in sorted({v for v, _ in met}):

@@ -183,6 +183,16 @@ def crossing_design():
     d.ff("g_rx[0].u_rec_fifo.rd_wptr_sync.meta_TRELLIS_FF_Q", core, "g_rx[0].u_rec_fifo.wr_ptr_gray",
          "g_rx[0].u_rec_fifo.rd_wptr_sync.meta", "rtl/common/pd_sync.sv", async_reg="true")
     d.ff("u_core.count_TRELLIS_FF_Q", core, "now_gray", "u_core.count", "rtl/core/pd_core.sv")
+
+    # second flops
+    d.ff("g_rx[0].u_now_sync.q_TRELLIS_FF_Q", rx, "g_rx[0].u_now_sync.meta", "g_rx[0].u_now_sync.q",
+         "rtl/common/pd_sync.sv")
+    d.ff("g_rx[0].u_ctl.u_ack_sync.q_TRELLIS_FF_Q", core, "g_rx[0].u_ctl.u_ack_sync.meta",
+         "g_rx[0].u_ctl.u_ack_sync.q", "rtl/common/pd_sync.sv")
+    d.ff("g_rx[0].u_rst_rx.rst_out_TRELLIS_FF_Q", rx, "g_rx[0].u_rst_rx.meta", "g_rx[0].u_rst_rx.rst_out",
+         "rtl/common/pd_reset_sync.sv", lsr="g_rx[0].u_rst_rx.rst_in")
+    d.ff("g_rx[0].u_rec_fifo.rd_wptr_sync.q_TRELLIS_FF_Q", core, "g_rx[0].u_rec_fifo.rd_wptr_sync.meta",
+         "g_rx[0].u_rec_fifo.rd_wptr_sync.q", "rtl/common/pd_sync.sv")
     return d
 
 
@@ -220,8 +230,25 @@ def crossing_case(name, expect, design=None, report=None, rows=None, sdf_edit=No
 
 
 def crossing_cases():
-    cases = [crossing_case("crossing_clean", 0, output=["check_crossings: PASS", "core -> rx0 ", "two flops",
-                                                         "handshake", "reset", "async FIFO"])]
+    cases = [crossing_case("crossing_clean", 0, output=[
+        "check_crossings: PASS", "core -> rx0 ", "two flops", "handshake", "reset", "async FIFO",
+        "4 synchronizer flops in 4 synchronizers, 0 without a second flop",
+        "stage          rx0 -> core         async FIFO   0.895 ns    1 x g_rx[0].u_rec_fifo.rd_wptr_sync.meta -> "
+        "g_rx[0].u_rec_fifo.rd_wptr_sync.q/M",
+        "longest stage   rx n -> core   handshake    0.895 ns  rx0 -> core  g_rx[0].u_ctl.u_ack_sync.meta",
+        "longest stage   core -> rx n   reset        0.895 ns  core -> rx0  g_rx[0].u_rst_rx.meta"])]
+
+    # A LUT between the two flops of a synchronizer leaves its first flop without a second.
+    d = crossing_design()
+    d.lut("g_rx[0].u_now_sync.q_LUT4_Z", ["g_rx[0].u_now_sync.meta"], "g_rx[0].u_now_sync.meta_inverted")
+    d.ff("g_rx[0].u_now_sync.q_TRELLIS_FF_Q", "phy_rxc[0]$TRELLIS_IO_IN", "g_rx[0].u_now_sync.meta_inverted",
+         "g_rx[0].u_now_sync.q", "rtl/common/pd_sync.sv", pin="DI")
+    d.connect_all({"g_rx[0].u_rec_fifo.rd_wptr_sync.q_TRELLIS_FF_Q/M": 1.25})
+    cases.append(crossing_case("crossing_stage_without_second_flop", 1, d, crossing_report(d), output=[
+        "FAIL stage core -> rx0 two flops: first flop g_rx[0].u_now_sync.meta (g_rx[0].u_now_sync.meta_TRELLIS_FF_Q) "
+        "has no second flop on its own clock [``now``]",
+        "longest stage   rx n -> core   async FIFO   1.645 ns  rx0 -> core  g_rx[0].u_rec_fifo.rd_wptr_sync.meta",
+        "1 synchronizers without a second flop"]))
 
     d = crossing_design()
     d.net("$glbnet$clk_tx")
@@ -229,6 +256,8 @@ def crossing_cases():
     d.ff("u_tx.flag_TRELLIS_FF_Q", "clk_tx", "flag_next", "u_tx.flag", "rtl/shell/pd_tx_port.sv")
     d.ff("u_usb.u_flag_sync.meta_TRELLIS_FF_Q", "usb_clk$TRELLIS_IO_IN", "u_tx.flag", "u_usb.u_flag_sync.meta",
          "rtl/common/pd_sync.sv", async_reg="true")
+    d.ff("u_usb.u_flag_sync.q_TRELLIS_FF_Q", "usb_clk$TRELLIS_IO_IN", "u_usb.u_flag_sync.meta",
+         "u_usb.u_flag_sync.q", "rtl/common/pd_sync.sv")
     d.connect_all()
     extra = [path("clk_tx", "usb_clk$TRELLIS_IO_IN", [("clk-to-q", CLOCK_TO_Q), ("routing", ROUTE), ("setup", 0.0)])]
     cases.append(crossing_case("crossing_unlisted", 1, d, crossing_report(d, extra),
@@ -304,8 +333,6 @@ HEAD_ROW = ["core", "rx n", "head on rejoin", "quasi-static, loaded in reset of 
 def reset_load_design(select="reset", function=lambda a, b, c, d: b if c else a):
     core, rx = "clk_core", "phy_rxc[0]$TRELLIS_IO_IN"
     d = crossing_design()
-    d.ff("g_rx[0].u_rst_rx.rst_out_TRELLIS_FF_Q", rx, "g_rx[0].u_rst_rx.meta", "g_rx[0].u_rst_rx.rst_out",
-         "rtl/common/pd_reset_sync.sv", lsr="g_rx[0].u_rst_rx.rst_in")
     d.ff("g_rx[0].u_packer.loading_TRELLIS_FF_Q", rx, "loading_next", "g_rx[0].u_packer.loading",
          "rtl/shell/pd_packer.sv")
     d.ff("u_core.u_records.next_rec_TRELLIS_FF_Q", core, "next_rec_next", "u_core.u_records.next_rec",
