@@ -348,11 +348,11 @@ nextpnr 0.11 ignores region commands in a pin file, so the regions are set by ``
    * - ``phy0``, ``phy1``, ``phy2``
      - 2-17, 18-33, 34-49
      - 2-46
-     - receive and transmit ports of PHY 0 to 2
+     - receive and transmit ports of PHY 0 to 2, with the write side of each word FIFO and its pointer synchronizer
    * - ``phy5``, ``phy4``, ``phy3``
      - 77-92, 93-108, 109-124
      - 2-46
-     - receive and transmit ports of PHY 5 to 3
+     - receive and transmit ports of PHY 5 to 3, with the write side of each word FIFO and its pointer synchronizer
    * - ``host``
      - 50-76
      - 2-24
@@ -372,6 +372,6 @@ nextpnr 0.11 ignores region commands in a pin file, so the regions are set by ``
    * - ``word_fifo_w``, ``word_fifo_e``
      - 2-20, 94-116
      - 44-72
-     - the word FIFO RAMs (three per tap, each with its own output register) of taps 0 to 2 and of taps 3 and 4, on the free RAM sites of the rows at y 46 and 70 (16 and 20 sites), and the read control beside them
+     - the word FIFO RAMs (three per tap, each with its own output register) of taps 0 to 2 and of taps 3 and 4, on the free RAM sites of the rows at y 46 and 70 (16 and 20 sites), with the read control, the read pointer logic and the read side's pointer synchronizer beside them
 
 The core is placed freely in the rest of the die, which holds most of the block RAM columns between rows 22 and 82. The sizes follow the unit estimates of the plan with room to spare. They were checked only against the units as they stood when the regions were written. nextpnr's annealing refinement can push a held cell a few tiles out of its region, so ``flow/region_repair.py`` moves such cells back before routing (see Shell check in the specification).

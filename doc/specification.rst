@@ -706,7 +706,7 @@ The head on rejoin has no synchronizer because the packer loads it only while it
 
 The value must therefore arrive within 2 x 10.667 - 8.0 = 13.333 ns, and the 100 ppm tolerance of RXC moves this by under a picosecond. After an engine reset ``next_head`` is zero from the start of the reset until the first record after the sweep. A new head needs a whole frame received after the reset, so the value stays long after the last load.
 
-``make signoff-A`` and ``make signoff-B`` check every crossing of a routed design against this table (``scripts/check_crossings.py``).
+``make signoff-A`` and ``make signoff-B`` check every crossing of a routed design against this table (``scripts/check_crossings.py``). The check also reports, for each synchronizer, the delay from the clock pin of its first flop to the setup point of its second and the longest route from the second flop to its loads, and the longest first-to-second delay of each crossing class. These delays have no bound in this table. A first flop whose output reaches no flop on its own clock without logic in between fails the check.
 
 Configuration flash and fallback image
 --------------------------------------
@@ -751,7 +751,7 @@ The flash is an assumption of the shared board: 128 Mbit SPI NOR in bank 8 at 3.
 Shell check
 ~~~~~~~~~~~
 
-The region script ``flow/regions.py`` runs in nextpnr before placement. Each cell that it holds to a region carries the region's name and rectangle into the routed netlist as the attribute ``SHELL_REGION``. nextpnr's annealing refinement can still leave a held cell outside its rectangle, because a swap moves the displaced cell to the other's old site without a region test. ``flow/region_repair.py`` runs before routing and moves each such cell to the nearest free legal site of its type inside the rectangle, and stops the run if it finds none within 12 tiles.
+The region script ``flow/regions.py`` runs in nextpnr before placement. Each cell that it holds to a region carries the region's name and rectangle into the routed netlist as the attribute ``SHELL_REGION``. nextpnr's annealing refinement can still leave a held cell outside its rectangle, because a swap moves the displaced cell to the other's old site without a region test. ``flow/region_repair.py`` runs before routing and moves each such cell to the nearest free legal site of its type inside the rectangle (a block RAM to the nearest free block RAM site anywhere in it). Each move is written to the run's log as one line, ``region repair: move type=TYPE region=REGION from=SITE to=SITE cell=NAME``, followed by their count, and ``scripts/pnr_summary.py`` reports the moves of each run by cell type. A cell with no free legal site within 12 tiles stops the run with an error naming it, after the moves already made are undone, so the placement is left as the placer wrote it.
 
 ``make shell-check`` (run by ``make flash``, and usable on its own once the three routed images exist) compares the routed netlists of the fallback, A and B with ``scripts/check_shell.py``. It reads the regions from the ``SHELL_REGION`` attributes, so it needs no second run of the region script and cannot be misled by a netlist that nextpnr has packed differently. An image without the attribute cannot be checked, and the check fails. It fails on any of these:
 

@@ -451,7 +451,8 @@ def pair_name(key):
 # async_reg. Its second flops are the flops on the same clock and edge whose data pin its output
 # reaches with no logic in between. The delay is measured as for a crossing, from the clock pin of
 # the first flop to the setup point of the second. The specification gives no bound for it, so it
-# is reported and only a first flop without a second fails. A crossing class is a kind of
+# is reported and only a first flop without a second fails. The output route is the longest
+# routed net from a second flop to a cell that takes its output. A crossing class is a kind of
 # synchronizer between two domains, with the receive domains taken as one.
 RX_DOMAIN = re.compile(r"^rx\d+$")
 
@@ -482,8 +483,10 @@ def synchronizer_stages(crossings, netlist, graph, rows, periods_by_domain):
             continue
         delay, (second, pin) = max(seconds)
         key = (crossing["kind"], crossing["from"], crossing["to"], base_name(first_register))
-        stage = stages.setdefault(key, {"delay": -1.0, "bits": 0, "signal": signal})
+        stage = stages.setdefault(key, {"delay": -1.0, "bits": 0, "signal": signal, "output": 0.0})
         stage["bits"] += 1
+        for _, (flop, _) in seconds:
+            stage["output"] = max([stage["output"]] + [route for _, route in graph.succ.get((flop, "Q"), [])])
         if delay > stage["delay"]:
             stage.update(delay=delay, first=first_register, second=f"{netlist.register(second, 'Q')}/{pin}")
     return stages, stage_failures
@@ -496,7 +499,8 @@ def print_stages(args, stages, stage_failures):
     longest = {}
     for (kind, source, sink, _), stage in sorted(stages.items()):
         if args.all:
-            print(f"stage {source:>12} -> {sink:<12} {kind:10} {stage['delay']:7.3f} ns  {stage['bits']:3} x "
+            print(f"stage {source:>12} -> {sink:<12} {kind:10} {stage['delay']:7.3f} ns  "
+                  f"output route {stage['output']:6.3f} ns  {stage['bits']:3} x "
                   f"{stage['first']} -> {stage['second']}  [{stage['signal']}]")
         crossing_class = (kind, RX_DOMAIN.sub("rx n", source), RX_DOMAIN.sub("rx n", sink))
         if stage["delay"] > longest.get(crossing_class, (-1.0,))[0]:

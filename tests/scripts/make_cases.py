@@ -193,6 +193,8 @@ def crossing_design():
          "rtl/common/pd_reset_sync.sv", lsr="g_rx[0].u_rst_rx.rst_in")
     d.ff("g_rx[0].u_rec_fifo.rd_wptr_sync.q_TRELLIS_FF_Q", core, "g_rx[0].u_rec_fifo.rd_wptr_sync.meta",
          "g_rx[0].u_rec_fifo.rd_wptr_sync.q", "rtl/common/pd_sync.sv")
+    d.ff("g_rx[0].u_rec_fifo.rd_wptr_TRELLIS_FF_Q", core, "g_rx[0].u_rec_fifo.rd_wptr_sync.q",
+         "g_rx[0].u_rec_fifo.rd_wptr", "rtl/common/pd_async_fifo.sv")
     return d
 
 
@@ -233,8 +235,8 @@ def crossing_cases():
     cases = [crossing_case("crossing_clean", 0, output=[
         "check_crossings: PASS", "core -> rx0 ", "two flops", "handshake", "reset", "async FIFO",
         "4 synchronizer flops in 4 synchronizers, 0 without a second flop",
-        "stage          rx0 -> core         async FIFO   0.895 ns    1 x g_rx[0].u_rec_fifo.rd_wptr_sync.meta -> "
-        "g_rx[0].u_rec_fifo.rd_wptr_sync.q/M",
+        "stage          rx0 -> core         async FIFO   0.895 ns  output route  0.500 ns    1 x "
+        "g_rx[0].u_rec_fifo.rd_wptr_sync.meta -> g_rx[0].u_rec_fifo.rd_wptr_sync.q/M",
         "longest stage   rx n -> core   handshake    0.895 ns  rx0 -> core  g_rx[0].u_ctl.u_ack_sync.meta",
         "longest stage   core -> rx n   reset        0.895 ns  core -> rx0  g_rx[0].u_rst_rx.meta"])]
 
