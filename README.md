@@ -24,7 +24,7 @@ The test command, run by CI, is:
 
     make test
 
-It lints both variants, runs the unit testbenches, the model's unit tests, the host program's tests (`make pdctl-test`: the tests on a byte-level fake of the bridge and the fast co-simulation cases against the RTL of variant A and the fallback), the top-level testbench on the CI cases of both variants, synthesizes and packs both variants, checks the pin file and runs the planted-bug check. It needs Yosys, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, GNU make and Python 3 with pytest, and Debian's `python3-ftdi1` for the host program's hardware transport. `.ci/run` installs the Debian packages, installs Verilator, Icarus Verilog, nextpnr-ecp5 and the Trellis tools from Debian where the machine lacks them, and fails naming the tool and version it needs otherwise (Yosys 0.69 or later with `read_slang`, which Debian does not carry). `make model` needs Debian's `rumur`.
+It lints both variants, runs the unit testbenches, the model's unit tests, the host program's tests (`make pdctl-test`: the tests on a byte-level fake of the bridge and the fast co-simulation cases against the RTL of variant A and the fallback), the top-level testbench on the CI cases of both variants, the script tests (among them a small design routed with a block RAM planted outside its region), synthesizes and packs both variants, checks the pin file and runs the planted-bug check. It needs Yosys, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, GNU make and Python 3 with pytest, and Debian's `python3-ftdi1` for the host program's hardware transport. `.ci/run` installs the Debian packages, installs Verilator, Icarus Verilog, nextpnr-ecp5 and the Trellis tools from Debian where the machine lacks them, and fails naming the tool and version it needs otherwise (Yosys 0.69 or later with `read_slang`, which Debian does not carry). `make model` needs Debian's `rumur`.
 
 | Target | What it does |
 |---|---|
@@ -214,10 +214,11 @@ Open: the known issues below.
 | The I/O budgets rest on assumed device figures: the data sheet's receive window for GDDRX1_RX.SCLK.Centered (0.52 ns setup and hold), the primary clock skew (0.3 ns), the DELAYG step (25 ps), the extra clock delay of the GR_PCLK pins of PHY 2 and PHY 5 (0.82 to 1.38 ns), and the SRAM and PHY figures | the ECP5 and ECP5-5G Family Data Sheet's External Switching Characteristics could not be read, and the GR_PCLK delay has no published figure. `make budgets-A` and `make budgets-B` list the 27 lines that rest on them (`doc/pinout.rst`, Assumed figures) |
 | The dynamic phase rules of PLL 0 (PHASESEL code, direction, pulse width, set-up) are assumed, and so is the phase that CLKOS2 keeps after a loss of lock | they come from the port notes of `ecppll`, because the ECP5 and ECP5-5G sysCLOCK PLL/DLL Design and Usage Guide, section Dynamic Phase Adjustment, was not at hand; the logic gives each rule four times its minimum. If a loss of lock returned CLKOS2 to its static phase, `CAPTURE_PHASE` [10:8] would be wrong until the next configuration |
 | With every SRAM figure at its assumed limit, only steps 2 to 5 of `CAPTURE_PHASE` meet every line, and no step fails in simulation | the range 0 to 7 is for a board trim (`doc/bringup.rst`). The testbench has no board traces and uses typical pad delays, so its read window is -2.5 to 1.867 ns; a phase far outside fails a case (`runs/capture_phase.md`) |
-| The sram clock does not reach the aim of 0.3 ns of slack on every seed of the release run, and B seed 1 misses it there | in the release run of 855de1d B seed 1 misses 150 MHz at 148.30 MHz (-0.08 ns) and A seed 2 has 0.28 ns (156.69 MHz). On seven of the eight seeds the worst path is the read pointer loop of tap 2's word FIFO, which left its region and came back. Holding that logic in the region (10e2fc1, on main after the release) gave 164.72 to 171.50 MHz (0.60 ns or more) on A seeds 1 and 2 and B seeds 1 and 4, but only those four runs were made, the images are not the release's flash image, and tap 2's pointer synchronizer is still free and 2.45 ns from the region on two of them (`runs/release_1.2.1.md`) |
+| A synchronizer's first-to-second flop delay has no bound | `scripts/check_crossings.py` reports it for every synchronizer and the longest per crossing class. Holding the word FIFO synchronizers in their regions lengthened the write side's stage to 3.005 ns on B seed 4 of the 855de1d netlists (1.413 ns before), because a PHY region does not keep the two flops together (`runs/sync_regions.md`) |
+| The sram clock does not reach the aim of 0.3 ns of slack on every seed of the release run, and B seed 1 misses it there | in the release run of 855de1d B seed 1 misses 150 MHz at 148.30 MHz (-0.08 ns) and A seed 2 has 0.28 ns (156.69 MHz). On seven of the eight seeds the worst path is the read pointer loop of tap 2's word FIFO, which left its region and came back. Holding that logic in the region (10e2fc1, on main after the release) gave 164.72 to 171.50 MHz (0.60 ns or more) on A seeds 1 and 2 and B seeds 1 and 4, but only those four runs were made and the images are not the release's flash image (`runs/release_1.2.1.md`). Holding the word FIFOs' pointer synchronizers with their FIFO's logic as well gave 178.41 to 183.69 MHz on the same four seeds, and no word FIFO path is the worst there (`runs/sync_regions.md`) |
 | nextpnr's hold analysis gives the global network zero delay and counts only the last clock net's route as skew | `make hold-check` shows that it fails a planted violation on the LFE5U-85F, and the clock net check requires every clock pin to be reached over clock wires only; skew inside the global network is not analysed by any tool here (`runs/hold_check.md`) |
 | Five clock routes pass through fabric and are accepted by name: the feedback of both PLLs, `clk_ref` into the second PLL, and `phy_rxc[2]` and `phy_rxc[5]` from their GR_PCLK pins to their buffers | no synchronous path runs between a PLL's reference and its outputs, and the GR_PCLK delay is carried in the receive budget as an assumed figure (`runs/hold_check.md`) |
-| Held cells are moved after placement | nextpnr's annealer can leave a cell held to a region outside it; `flow/region_repair.py` moves each to the nearest free legal site inside before routing, without a timing-driven choice. Since 3f65825 it moves a block RAM too. It does not log which cells it moved, so whether that move has run in any release run is not known |
+| Held cells are moved after placement | nextpnr's annealer can leave a cell held to a region outside it; `flow/region_repair.py` moves each to the nearest free legal site inside before routing, without a timing-driven choice. Since 3f65825 it moves a block RAM too. Each move is logged, and `scripts/pnr_summary.py` counts them by cell type. The block RAM move has been seen only on a planted test design (`make signoff-test`), and no full-size run since has needed it. A flip-flop and the LUT on its data input are moved one at a time, so nothing keeps such a pair in one slice |
 | The pending table closes out of context 4.14 MHz (A) and 2.98 MHz (B) below release 1.0's on the mean of floorplanned seeds 1 to 6 (120.13 and 121.06 against 124.27 and 124.04 MHz, 125 aimed) | the spread rule's placement compares the primaries of four pairs on both EBR rows and is 7 or 8 LUTs deep; it ends most of the worst paths (`runs/ooc_table.md`, design review S1 and S6). On the full device the core clock is met on every routed seed, and its worst path is in the record FIFOs on three of them |
 | The repeat gap sweep's rates come from the model only | no full-rate simulation runs the sweep on the RTL. At table pressure `make tb-rate-untracked` shows the RTL leaving exactly the model's frames untracked in both variants, on one generator seed (`runs/full_rate.md`) |
 | Out of context the core misses 125 MHz: A 113.38 and 113.31, B 109.53 and 114.29 MHz (seeds 1 and 2, `make ooc-core` at b462908, `runs/ooc_core.md`), and the SRAM unit misses 200 MHz on one of four seeds in A (192.49 MHz, seed 3, 77a89d6, `runs/ooc_sram.md`) | every worst path of the core is in the pending table: the placement, the companion select and the link RAM address after the hit. The SRAM unit's out-of-context run predates the side stage of 3f65825 and was not repeated. On the full device both clocks are met on every committed seed |
