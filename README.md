@@ -214,7 +214,7 @@ Open: the known issues below.
 | The I/O budgets rest on assumed device figures: the data sheet's receive window for GDDRX1_RX.SCLK.Centered (0.52 ns setup and hold), the primary clock skew (0.3 ns), the DELAYG step (25 ps), the extra clock delay of the GR_PCLK pins of PHY 2 and PHY 5 (0.82 to 1.38 ns), and the SRAM and PHY figures | the ECP5 and ECP5-5G Family Data Sheet's External Switching Characteristics could not be read, and the GR_PCLK delay has no published figure. `make budgets-A` and `make budgets-B` list the 27 lines that rest on them (`doc/pinout.rst`, Assumed figures) |
 | The dynamic phase rules of PLL 0 (PHASESEL code, direction, pulse width, set-up) are assumed, and so is the phase that CLKOS2 keeps after a loss of lock | they come from the port notes of `ecppll`, because the ECP5 and ECP5-5G sysCLOCK PLL/DLL Design and Usage Guide, section Dynamic Phase Adjustment, was not at hand; the logic gives each rule four times its minimum. If a loss of lock returned CLKOS2 to its static phase, `CAPTURE_PHASE` [10:8] would be wrong until the next configuration |
 | With every SRAM figure at its assumed limit, only steps 2 to 5 of `CAPTURE_PHASE` meet every line, and no step fails in simulation | the range 0 to 7 is for a board trim (`doc/bringup.rst`). The testbench has no board traces and uses typical pad delays, so its read window is -2.5 to 1.867 ns; a phase far outside fails a case (`runs/capture_phase.md`) |
-| A synchronizer's first-to-second flop delay has no bound | `scripts/check_crossings.py` reports it for every synchronizer and the longest per crossing class. Holding the word FIFO synchronizers in their regions lengthened the write side's stage to 3.005 ns on B seed 4 of the 855de1d netlists (1.413 ns before), because a PHY region does not keep the two flops together (`runs/sync_regions.md`) |
+| A synchronizer's first-to-second flop delay has no bound | `scripts/check_crossings.py` reports it for every synchronizer and the longest per crossing class. The word FIFOs' write side stage reached 3.005 ns on B seed 4 of the 855de1d netlists placed with the read pointer logic and read side synchronizers held (1.413 ns in release 1.2.1), because a PHY region holds both flops but does not keep them together and the first is drawn towards its source in the word FIFO region (`runs/sync_regions.md`) |
 | The sram clock does not reach the aim of 0.3 ns of slack on every seed of the release run, and B seed 1 misses it there | in the release run of 855de1d B seed 1 misses 150 MHz at 148.30 MHz (-0.08 ns) and A seed 2 has 0.28 ns (156.69 MHz). On seven of the eight seeds the worst path is the read pointer loop of tap 2's word FIFO, which left its region and came back. Holding that logic in the region (10e2fc1, on main after the release) gave 164.72 to 171.50 MHz (0.60 ns or more) on A seeds 1 and 2 and B seeds 1 and 4, but only those four runs were made and the images are not the release's flash image (`runs/release_1.2.1.md`). Holding the word FIFOs' pointer synchronizers with their FIFO's logic as well gave 178.41 to 183.69 MHz on the same four seeds, and no word FIFO path is the worst there (`runs/sync_regions.md`) |
 | nextpnr's hold analysis gives the global network zero delay and counts only the last clock net's route as skew | `make hold-check` shows that it fails a planted violation on the LFE5U-85F, and the clock net check requires every clock pin to be reached over clock wires only; skew inside the global network is not analysed by any tool here (`runs/hold_check.md`) |
 | Five clock routes pass through fabric and are accepted by name: the feedback of both PLLs, `clk_ref` into the second PLL, and `phy_rxc[2]` and `phy_rxc[5]` from their GR_PCLK pins to their buffers | no synchronous path runs between a PLL's reference and its outputs, and the GR_PCLK delay is carried in the receive budget as an assumed figure (`runs/hold_check.md`) |

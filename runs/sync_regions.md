@@ -10,7 +10,7 @@ In release 1.2.1 itself (855de1d, before 10e2fc1) both the read pointer logic an
 
 ## Fix
 
-`flow/regions.py` now finds every flip-flop below a word FIFO instance whose only source is `pd_sync.sv`, and holds it with its own FIFO's logic on the same clock. The clock of each side is taken from the FIFO's other held flops: the read side's flops are in the word FIFO region on the sram clock, the write side's in the PHY region on the receive clock. A synchronizer flop on any other clock, or a side whose held logic runs on more than one clock, stops the run. The rule names no tap, so it covers the five taps of B as it does the four of A. On the 855de1d netlists it holds 160 flops in A (80 in `word_fifo_w` and `word_fifo_e`, 80 in `phy0` to `phy3`) and 200 in B, and no word FIFO cell is released any more.
+`flow/regions.py` now finds every flip-flop below a word FIFO instance whose only source is `pd_sync.sv`, and holds it with its own FIFO's logic on the same clock. The clock of each side is taken from the FIFO's other held flops: the read side's flops are in the word FIFO region on the sram clock, the write side's in the PHY region on the receive clock. A synchronizer flop on any other clock, or a side whose held logic runs on more than one clock, stops the run. The rule names no tap, so it covers the five taps of B as it does the four of A. On the 855de1d netlists it holds 160 flops in A (80 in `word_fifo_w` and `word_fifo_e`, 80 in `phy0` to `phy3`) and 200 in B, and no word FIFO cell is released any more. The write side's flops were already held in the PHY regions, as cells on a PHY clock, so the read side's are the ones newly held. The rule now holds them by clock rather than by name.
 
 `scripts/check_crossings.py` now reports every synchronizer's delay from the clock pin of its first flop to the setup point of its second, the longest route from its second flop to the cells that take its output, and the longest first-to-second delay of each crossing class. `flow/region_repair.py` writes one line per move into the run's log, and `scripts/pnr_summary.py` counts them by cell type. The `pnr-A`, `pnr-B`, `pnr-fallback` and release logs now capture nextpnr's output, because `-l` leaves out what the hook scripts print.
 
@@ -53,7 +53,7 @@ Longest delays over the taps, in ns. The stage runs from the first flop's clock 
 | B 4 | 1.990 | 1.127 | 3.005 | 1.038 |
 | B 1 | 1.608 | 1.171 | 2.215 | 1.203 |
 
-Every word FIFO synchronizer's second flop now sits within 1.84 ns of routing of its loads, against 2.45 ns on the 10e2fc1 runs. The first-to-second stage did not get shorter. Holding both flops in a region of 16 by 45 tiles (a PHY region) does not keep them together, and the first flop is drawn to the edge nearest its source. On B seed 4 tap 2's write side has its first flops at y 44 and 45 and its second flops at y 38 to 40, a 3.005 ns stage, which leaves 5.0 ns of the 8 ns receive period to settle against 6.6 ns before.
+Every word FIFO synchronizer's second flop now sits within 1.84 ns of routing of its loads, against 2.45 ns on the 10e2fc1 runs. The first-to-second stage did not get shorter. A region holds both flops but does not keep them together, and the first flop is drawn towards its source. On the write side that source, the read pointer's Gray register, has been held in the word FIFO region since 10e2fc1, so the first flops gather at the edge of the PHY region nearest to it. On B seed 4 tap 2's write side has its first flops at y 44 and 45 and its second flops at y 38 to 40, a 3.005 ns stage, which leaves 5.0 ns of the 8 ns receive period to settle against 6.6 ns before.
 
 ### Longest stage per crossing class
 
