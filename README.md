@@ -18,6 +18,10 @@ A packet deduplication engine for packet brokers on the LFE5U-85F (speed grade 8
 | `host/pdctl/` | `pdctl`, the host program: identification, registers, MDIO set-up, the capture phase sweep, settings, snapshots with the counting identity, and flash slots |
 | `runs/` | records of the runs that decided something |
 
+## Current release: 1.2.1
+
+Release 1.2.1 is commit 855de1d. Its release run, from a clean clone with an empty build folder, is recorded in `runs/release_1.2.1.md`, and the figures below come from it unless they name another run. It is release 1.2 with the shell fault fixed, so the shell check passes and the flash image is built. The `ID` register reads 0x41010201 in variant A, 0x42010201 in B and 0x46010201 in the fallback (version 1.2.1). The pending table is release 1.2's, and so are its rates below.
+
 ## Building and testing
 
 The test command, run by CI, is:
@@ -25,6 +29,15 @@ The test command, run by CI, is:
     make test
 
 It lints both variants, runs the unit testbenches, the model's unit tests, the host program's tests (`make pdctl-test`: the tests on a byte-level fake of the bridge and the fast co-simulation cases against the RTL of variant A and the fallback), the top-level testbench on the CI cases of both variants, synthesizes and packs both variants, checks the pin file and runs the planted-bug check. It needs Yosys, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, GNU make and Python 3 with pytest, and Debian's `python3-ftdi1` for the host program's hardware transport. `.ci/run` installs the Debian packages, installs Verilator, Icarus Verilog, nextpnr-ecp5 and the Trellis tools from Debian where the machine lacks them, and fails naming the tool and version it needs otherwise (Yosys 0.69 or later with `read_slang`, which Debian does not carry). `make model` needs Debian's `rumur`.
+
+Each image and the flash file are built from the committed files:
+
+    make pnr-A                 # variant A: build/A/pallet_dedup.bit
+    make pnr-B                 # variant B: build/B/pallet_dedup.bit
+    make pnr-fallback          # fallback: build/fallback/pallet_dedup.bit
+    make flash                 # all three, the shell check and build/flash/pallet_dedup_flash.bin
+
+A release run is `make -k -j14 PNR_THREADS=1 release flash tb-rate-max tb-rate-wstep tb-rate-chains` followed by `make -k -j8 signoff-A signoff-B clock-nets-fallback hold-check clock-nets-planted unit-figures shell-check-planted`, from a clean clone with an empty build folder.
 
 | Target | What it does |
 |---|---|
@@ -42,9 +55,7 @@ It lints both variants, runs the unit testbenches, the model's unit tests, the h
 | `make pdctl-cosim` | every co-simulation case of the host program against the RTL, about 93 minutes in one process (`runs/pdctl_cosim.md`) |
 | `make shell-check`, `make shell-check-planted` | compare the routed fallback, A and B pad by pad and region by region, and see the check fail on a moved pin and a moved cell |
 
-## Release 1.2.1
-
-Release 1.2.1 is commit 855de1d. Its release run, from a clean clone with an empty build folder, is recorded in `runs/release_1.2.1.md`, and the figures below come from it unless they name another run. It is release 1.2 with the shell fault fixed, so the shell check passes and the flash image is built. The `ID` register reads 0x41010201 in variant A, 0x42010201 in B and 0x46010201 in the fallback (version 1.2.1). The pending table and its rates are those of release 1.2 below. The commands are those of release 1.0.
+## Release 1.2.1 in detail
 
 ### Changes since release 1.2
 
@@ -53,6 +64,22 @@ Release 1.2.1 is commit 855de1d. Its release run, from a clean clone with an emp
 - After 855de1d, `make tb-rate-untracked` aims frames at full buckets at line rate and compares the RTL's untracked frames, survivors and passed copies with the model, frame by frame. In both variants they are equal (A 684 untracked and 340 copies passed, B 687 and 341, at 3398777, `runs/full_rate.md`). The testbench's trace has an `UNT` line for each untracked lookup.
 - After 855de1d, `core_tb`'s reference model places by the spread rule, and two new phases read back where the table put each new primary and companion (25 of 25 phases in both simulators and variants, `runs/unit_checks.md`).
 - After 855de1d, the interface document says that a statistics domain toggles its snapshot acknowledgement one cycle after it copies its counters, as `pd_rx_stats` does.
+
+### Missed-duplicate rates (release 1.2 table)
+
+The pending table now follows the spread rule. A new digest goes to the open candidate whose pair, the bucket and its buddy in the same subtable, holds the fewest primaries, and a companion goes to the bucket of the pair with more free ways (specification, Pending table, Lookup steps 2 and 4). Repeat gap sweep of `make rates`, worst of seeds 1 to 6 (`runs/rates.md`):
+
+| Figure | Release 1.0 and 1.1 | Release 1.2 | Bar |
+|---|---|---|---|
+| Repeats untracked at steps 2 and 4 | 3.76e-2 | 1.00e-4 | 3.8e-3 |
+| Copies missed | 5.19e-3 | 0 | 4.7e-4 |
+| Frames untracked at step 2, per 160,000 | 35 | 2 | 43 |
+
+These figures come from the bit-exact model. The table RTL agrees with `table_tb`'s reference of the rule, and the top-level cases of the rule pass in both variants. No full-rate simulation has measured the sweep's rates on the RTL, and since release 1.2.1 `make tb-rate-untracked` compares the RTL's untracked frames with the model's at table pressure.
+
+### Pending table timing
+
+The spread table first closed out of context 7 to 14 MHz below release 1.0's. Synthesis had let the table's register-to-register logic grow to 8 LUT levels, and six restructuring steps cut it back without changing what the table computes: the tag compare takes three pairs of one RAM per term in cycle 1, so the hit takes two LUTs in cycle 2, the tap's pointer is selected by the companion position, the matched slot is registered beside the frame RAM addresses, and a full candidate counts as 8 in the placement compare (design review S6, `runs/ooc_table.md`). On the mean of floorplanned seeds 1 to 6 it now closes 4.14 MHz (A) and 2.98 MHz (B) below release 1.0's table, against about 9 MHz before. The placement is still on most of the worst paths.
 
 ### Results
 
@@ -71,122 +98,7 @@ Release 1.2.1 is commit 855de1d. Its release run, from a clean clone with an emp
 
 Coverage is 96.13 % of the RTL's lines against 90 %, and all five Murphi models find no error. The shell check finds no difference between the three images (223 port bits, 13 regions, 4,857 pairs of held cells), and the flash image check passes with A at address 0, the fallback at 0x400000 and B at 0x800000. The sram clock's worst path is the read control of tap 2's word FIFO on seven of the eight seeds. `make pdctl-cosim` passed its 33 cases at b462908, whose RTL is 855de1d's (`runs/pdctl_cosim.md`). Clean-clone CI (`.ci/run`, CI=true, empty HOME) passed at 603fe06, which adds testbench, model, documents and records to 855de1d, in 1,270 s beside other place-and-route runs. It passed again at 4f698a8, which adds the word FIFO region change and records, in 1,096 s.
 
-## Release 1.2
-
-Release 1.2 is commit 14b8206. Its design sources are those of 0338ec4, whose release run, from a clean clone with an empty build folder, gives the figures below (`runs/release_1.2.md`), and it differs from 0338ec4 only in `tb/unit/core_tb.sv` and the documents. That run failed two checks. Two phases of `core_tb` written for release 1.0's placement failed, and pass since 1100103. The shell check found the two SRAM sides' reset synchronizers, which synthesis merged, under one side's name in A and the other's in B, so the flash image was not built. Keeping the synchronizers apart (20585b0) made A's committed seed miss the sram clock at 123.44 MHz, so 14b8206 reverts it. Release 1.2.1 fixes the shell. The `ID` register reads 0x41010200 in variant A, 0x42010200 in B and 0x46010200 in the fallback (version 1.2.0). The commands are those of release 1.0 below.
-
-### Missed-duplicate rates
-
-The pending table now follows the spread rule. A new digest goes to the open candidate whose pair, the bucket and its buddy in the same subtable, holds the fewest primaries, and a companion goes to the bucket of the pair with more free ways (specification, Pending table, Lookup steps 2 and 4). Repeat gap sweep of `make rates`, worst of seeds 1 to 6 (`runs/rates.md`):
-
-| Figure | Release 1.0 and 1.1 | Release 1.2 | Bar |
-|---|---|---|---|
-| Repeats untracked at steps 2 and 4 | 3.76e-2 | 1.00e-4 | 3.8e-3 |
-| Copies missed | 5.19e-3 | 0 | 4.7e-4 |
-| Frames untracked at step 2, per 160,000 | 35 | 2 | 43 |
-
-These figures come from the bit-exact model. The table RTL agrees with `table_tb`'s reference of the rule, and the top-level cases of the rule pass in both variants. No full-rate simulation has measured the sweep's rates on the RTL, and since release 1.2.1 `make tb-rate-untracked` compares the RTL's untracked frames with the model's at table pressure.
-
-### Pending table timing
-
-The spread table first closed out of context 7 to 14 MHz below release 1.0's. Synthesis had let the table's register-to-register logic grow to 8 LUT levels, and six restructuring steps cut it back without changing what the table computes: the tag compare takes three pairs of one RAM per term in cycle 1, so the hit takes two LUTs in cycle 2, the tap's pointer is selected by the companion position, the matched slot is registered beside the frame RAM addresses, and a full candidate counts as 8 in the placement compare (design review S6, `runs/ooc_table.md`). On the mean of floorplanned seeds 1 to 6 it now closes 4.14 MHz (A) and 2.98 MHz (B) below release 1.0's table, against about 9 MHz before. The placement is still on most of the worst paths.
-
-### Other changes since release 1.1
-
-- The model counts a pair's primaries by kind, as the table does (design review S5), which changes none of its results.
-- New top-level cases in both variants: `buddy_companion`, `buddy_full`, `buddy_race`, `spread_placement` and `spread_companion`, and `chain_s2`, `chain_s2_short` and `chain_companion_full` regenerated under the rule.
-- `core_tb`'s phase of a companion with no free way fills the buddies as well, and its debug access phase keeps its digest's buddy out of the phase's traffic.
-
-### Results
-
-| Result | A | B |
-|---|---|---|
-| Place and route, seeds 1 to 4 (0338ec4) | committed seed 1 and seeds 3 and 4 meet every clock; seed 2 stopped before routing (a block RAM left outside its region). Core 101.84 to 104.72 MHz (93.75), sram 154.85 to 172.53 (150), tx 183.79 to 188.61 (125), rx 152.51 and above (125), usb 157.60 and above (60) | every clock met on all four, committed seed 4 included. Core 100.34 to 105.41, sram 154.92 to 165.21, tx 158.83 to 164.99, rx 156.49 and above, usb 172.35 and above |
-| Hold | no violation on any routed run; `make hold-check` shows that a violation fails the run | as A |
-| Clock nets (committed seed) | 25 nets, 20 passed, 5 accepted, 0 failed | as A |
-| Crossings (committed seed) | pass, 6,269 paths in 216 groups | pass, 6,954 paths in 236 groups |
-| I/O budgets (committed seed) | pass, 73 lines, 27 on assumed figures | as A |
-| Every case in Verilator | 49 of 49 | 47 of 47 |
-| Full rate at the line rate | 5.952 M lookups/s, ramp peak 13.92 M/s (four taps) | 7.441 M lookups/s against 7.44, ramp peak 17.40 M/s against 17.36 |
-| Netlist smoke test | pass | pass |
-| `core-iverilog`, `core-verilator` | 23 of 23 at 1100103 (21 of 23 at 0338ec4) | 23 of 23 at 1100103 (22 of 23 at 0338ec4) |
-| Four-state run (Icarus, `a_oversubscribed`) | pass, no unknown control output after reset | not run in B |
-| After place and route | 34,431 TRELLIS_COMB, 30,310 TRELLIS_FF, 132 DP16KD | 35,797, 31,455, 134 (of 83,640, 83,640 and 208) |
-
-Coverage is 96.11 % of the RTL's lines against 90 %, and all five Murphi models find no error. The shell check of 0338ec4 found two differences, the reset synchronizers of the two SRAM sides, which synthesis had merged under one name in A and the other in B, so its flash image was not built. Clean-clone CI (`.ci/run`, CI=true, empty HOME) passed at 20585b0, whose sources differ from 14b8206's only in `pd_reset_sync`, in 1,151 s beside other runs, and at b079f28, which adds only documents to 14b8206, in 1,151 s with the machine otherwise idle.
-
-## Release 1.1
-
-Release 1.1 is commit de087be. Its release run, from a clean clone with an empty build folder, is recorded in `runs/release_1.1.md`, and the figures below come from it unless they name another run. The `ID` register reads 0x41010100 in variant A, 0x42010100 in B and 0x46010100 in the fallback (version 1.1.0). The commands are those of release 1.0 below.
-
-### Missed-duplicate rates
-
-Release 1.1 keeps release 1.0's pending table, so its rates are release 1.0's. Two changes of the table were built and measured and not adopted. The buddy rule misses the rate bar. The spread rule meets it in the model, but its table closes out of context 7 to 14 MHz below release 1.0's, the condition set for its adoption (`runs/ooc_table.md`, `runs/rates.md`, design review B2, B5 and S1). Repeat gap sweep of `make rates`, worst of seeds 1 to 6:
-
-| Figure | Release 1.0 and 1.1 | Buddy, not adopted | Spread, not adopted | Bar |
-|---|---|---|---|---|
-| Repeats untracked at steps 2 and 4 | 3.76e-2 | 9.95e-3 | 1.00e-4 | 3.8e-3 |
-| Copies missed | 5.19e-3 | 1.09e-3 | 0 | 4.7e-4 |
-| Frames untracked at step 2, per 160,000 | 35 | 38 | 2 | 43 |
-| Pending table out of context, floorplanned seeds 1 to 3 (MHz, 125 aimed) | A 121.6 to 124.9, B 123.6 to 124.4 | A 113.8 to 117.4, B 116.2 to 119.8 | A 112.8 to 115.5, B 110.6 to 115.9 | |
-
-Seeds 1 and 2 of both variants with the spread table meet every clock on the full device (core A 100.65 and 99.49, B 104.23 and 101.43 MHz at f13e939). Both attempts are kept in the history through merges e168190 and c065a16.
-
-### Other changes since release 1.0
-
-- `pdctl`, the host program (`host/pdctl`), speaks the host protocol through libftdi's binding to the FIFO chip or through a co-simulation transport to the Verilator top level of A, B or the fallback. It keeps a bounded window of requests in flight, drains it after every command that leaves a device busy, and recovers from a lost response with a forced usb reset (design review B3 and B4). Its tests on a fake bridge and in co-simulation are listed in `runs/pdctl_cosim.md`, and `doc/bringup.rst` gives each bring-up step as a `pdctl` command.
-- The co-simulation of `pdctl` found two RTL faults. An engine reset returned the engine to the reset value of `W` while `WINDOW` kept the host's value (`pd_window`), and admission's idle flag let the second survivor after an idle gap of over 2^17 core cycles restart the port's backlog (`pd_admit`). Both are fixed, and `settings_reset` and `idle_admission` in both variants fail on the old RTL (`runs/engine_reset_settings.md`).
-- `TX_HELD` (group 16, 0x1400 + 8n) counts the survivors met while a tool port is held for a transmit reset, so `ADMITTED + TX_HELD = TX_FRAMES + TX_RESET_DROP` is checked from the registers by the top-level checker, by `pdctl snapshot --check` and in every reset case.
-- `pd_mux8` keeps a LUT for five and six inputs, because its PFUMX fed from a constant stopped nextpnr's packer once variant B's counter multiplexer reached six inputs.
-- New top-level cases in both variants: `snapshot_mid_stop`, `snapshot_tx_unlock`, `settings_reset` and `idle_admission`.
-- The committed seed of B is 4. Its seed 1 missed the core clock by 1.39 MHz at the first release run of 1.1.0 (a2313e0), whose RTL differs from 98cec7b, where seed 1 met, only in the version. `scripts/pnr_summary.py` takes a committed seed per variant.
-
-### Results
-
-| Result | A | B |
-|---|---|---|
-| Place and route, seeds 1 to 4 | committed seed 1 and seeds 2 and 4 meet every clock; seed 3 misses the sram clock at 149.93 MHz (150). Core 105.15 to 107.00 MHz (93.75), sram 149.93 to 163.05, tx 183.25 to 194.06 (125), rx 150.42 and above (125), usb 170.59 and above (60) | committed seed 4 and seeds 2 and 3 meet every clock; seed 1 misses the core clock at 92.37 MHz. Core 92.37 to 108.38, sram 153.26 to 171.09, tx 159.41 to 163.64, rx 158.58 and above, usb 155.81 and above |
-| Hold | no violation on any run; `make hold-check` shows that a violation fails the run | as A |
-| Clock nets (committed seed) | 25 nets, 20 passed, 5 accepted, 0 failed | as A |
-| Crossings (committed seed) | pass, 6,269 paths in 218 groups | pass, 6,954 paths in 240 groups |
-| I/O budgets (committed seed) | pass, 73 lines, 27 on assumed figures | as A |
-| Every case in Verilator | 44 of 44 | 42 of 42 |
-| Full rate at the line rate | 5.952 M lookups/s, ramp peak 13.92 M/s (four taps) | 7.441 M lookups/s against 7.44, ramp peak 17.40 M/s against 17.36 |
-| Netlist smoke test, `core-iverilog` | pass, 23 of 23 | pass, 23 of 23 |
-| Four-state run (Icarus, `a_oversubscribed`) | pass, no unknown control output after reset | not run in B |
-| After place and route | 31,298 TRELLIS_COMB, 28,596 TRELLIS_FF, 132 DP16KD | 32,360, 29,725, 134 (of 83,640, 83,640 and 208) |
-
-Coverage is 96.03 % of the RTL's lines against 90 %, all four Murphi models find no error, the shell check finds no difference between the three images (223 port bits, 13 regions, 4,823 pairs of held cells), and the flash image check passes. Clean-clone CI passed at de087be in 1,780 s beside the release run, and at 9935533, which adds only records and this file, in 885 s on an idle machine.
-
-## Release 1.0
-
-Release 1.0 is commit 8e97ab4. Its release run, from a clean clone with an empty build folder, is recorded in `runs/release_1.0.md`, and the figures below come from it unless they name another run. The `ID` register reads 0x41010000 in variant A, 0x42010000 in B and 0x46010000 in the fallback (version 1.0.0).
-
-Each image and the flash file are built from the committed files:
-
-    make pnr-A                 # variant A: build/A/pallet_dedup.bit
-    make pnr-B                 # variant B: build/B/pallet_dedup.bit
-    make pnr-fallback          # fallback: build/fallback/pallet_dedup.bit
-    make flash                 # all three, the shell check and build/flash/pallet_dedup_flash.bin
-
-The release run was `make -k -j14 PNR_THREADS=1 release flash tb-rate-max tb-rate-wstep tb-rate-chains` followed by `make -k -j8 signoff-A signoff-B clock-nets-fallback hold-check clock-nets-planted unit-figures shell-check-planted`.
-
-| Result | A | B |
-|---|---|---|
-| Place and route, seeds 1 to 4 | every clock met on all four; core 104.10 to 111.46 MHz (93.75), sram 154.04 to 161.50 (150), tx 185.60 to 194.74 (125), rx 151.33 and above (125), usb 153.80 and above (60) | every clock met on all four; core 104.13 to 111.76, sram 159.36 to 168.41, tx 158.78 to 163.08, rx 156.54 and above, usb 159.85 and above |
-| Hold | no violation on any run; `make hold-check` shows that a violation fails the run | as A |
-| Clock nets (seed 1) | 25 nets, 20 passed, 5 accepted, 0 failed | as A |
-| Crossings (seed 1) | pass, 6,269 paths in 218 groups | pass, 6,954 paths in 241 groups |
-| I/O budgets (seed 1) | pass, 73 lines, 27 on assumed figures | as A |
-| Every case in Verilator | 40 of 40 | 38 of 38 |
-| Full rate at the line rate | 5.952 M lookups/s, ramp peak 13.92 M/s (four taps) | 7.441 M lookups/s against 7.44, ramp peak 17.40 M/s against 17.36 |
-| Netlist smoke test, `core-iverilog` | pass | pass |
-| Four-state run (Icarus, `a_oversubscribed`) | pass, no unknown control output after reset | not run in B |
-| After place and route | 31,179 TRELLIS_COMB, 28,332 TRELLIS_FF, 132 DP16KD | 32,267, 29,592, 134 (of 83,640, 83,640 and 208) |
-
-Coverage is 96.01 % of the RTL's lines against 90 %, all four Murphi models find no error, the shell check finds no difference between the three images, and the flash image check passes. A first release run at e74202e failed six checks on faults brought in by the changes since f76d536 (a missing DCCA model, the coverage list, an Icarus elaboration error, unknown in-flight counts in Icarus, the sign-off scripts' clock names, and one crossing into the new in-flight count). They were fixed before 8e97ab4 and are listed in the run record.
-
-## Status
+## Met and open
 
 Main is release 1.2.1 (855de1d) with testbench, model, documents and records added since, and one flow change: `flow/regions.py` holds each word FIFO's read pointer logic in its region (10e2fc1). Its design sources are those of 855de1d, and the figures below come from that commit's release run (Release 1.2.1) unless they name another run. With the region change, A seeds 1 and 2 and B seeds 1 and 4 meet every clock, B seed 1 included, the shell check is clean and the flash image is built (`runs/release_1.2.1.md`, last section); seeds 3 of A and 2 and 3 of B were not run with it.
 
@@ -232,3 +144,14 @@ Open: the known issues below.
 | The host unit counts 3,621 TRELLIS_COMB cells in B out of context, above the requirements' 3,500 LUTs | TRELLIS_COMB includes carry halves and the LUTs of distributed RAM. In place the unit takes 3,311 / 3,475 LUT4 in A / B (`make unit-figures`). Out of context both clocks pass a third above their rates (`make host-ooc` at 17373d2, `runs/ooc_host.md`) |
 | Not run: full cases in Icarus (1.7 us of simulated time per second) | time |
 | The synthesized design is below the requirements' LUT estimates, while the pending table takes 2.4 / 2.2 times its own | the estimates are recorded beside the per-unit figures in the specification; no logic is added or removed to approach them |
+
+## Earlier releases
+
+Each release's figures are in its run record.
+
+| Release | Commit | What changed | Run record |
+|---|---|---|---|
+| 1.2 | 14b8206 | The spread rule places new digests and companions in the buddy pair with the most room, which meets the missed-duplicate bar; the table was restructured to close. The shell check failed on merged SRAM reset synchronizers, so no flash image was built | `runs/release_1.2.md` |
+| 1.1 | de087be | `pdctl`, the host program, with its co-simulation transport; `TX_HELD`; two RTL faults found in co-simulation fixed; B's committed seed 4. The buddy and spread tables were measured and not adopted | `runs/release_1.1.md` |
+| 1.0 | 8e97ab4 | First release of both variants, the digest-mask extension closed again on the unchanged shell | `runs/release_1.0.md` |
+
