@@ -113,45 +113,11 @@ def in_register_write(address, offset=4):
     return where
 
 
-class Watcher(Transport):
-    """Calls `hook(request, flash_command)` before each request reaches the bridge."""
+class Watcher(Interrupter):
+    """Calls `hook(request, flash_command)` before each request reaches the bridge, and never cuts."""
 
     def __init__(self, inner, hook):
-        self.inner = inner
-        self.hook = hook
-        self.parse = bytearray()
-        self.flash_command = bytearray()
+        def where(request, flash_command):
+            hook(request, flash_command)
 
-    def __getattr__(self, name):
-        return getattr(self.inner, name)
-
-    def write(self, data):
-        for byte in data:
-            self.parse.append(byte)
-            if len(self.parse) < REQUEST_LENGTH.get(self.parse[0], 1):
-                continue
-            request = bytes(self.parse)
-            self.parse.clear()
-            self.hook(request, bytes(self.flash_command))
-            if request[0] == 0x46:
-                self.flash_command.append(request[2])
-                if request[1] & 1:
-                    self.flash_command.clear()
-        self.inner.write(data)
-
-    def read(self, count, timeout):
-        return self.inner.read(count, timeout)
-
-    def usb_reset(self, hold):
-        self.parse.clear()
-        self.flash_command.clear()
-        self.inner.usb_reset(hold)
-
-    def sleep(self, seconds):
-        self.inner.sleep(seconds)
-
-    def now(self):
-        return self.inner.now()
-
-    def close(self):
-        self.inner.close()
+        super().__init__(inner, where)
