@@ -471,7 +471,9 @@ Board models
    * - PHYs
      - Frames of a case given with ``case=`` and frames queued by ``send_frames()``, which start back to back at the PHY's own line rate. Every frame leaving a PHY is decoded, and its count and bad FCS count can be read.
 
-The flash busy times are plusargs, ``+flash_program_ns`` (default 20,000) and ``+flash_erase_ns`` (default 200,000). The part takes 0.4 to 3 ms for a page program and far longer for a block erase. At the speed below a 3 ms program costs about a minute of wall time per page, so the defaults are scaled down. The host program's ordering does not depend on the figure, because it polls WIP, but a test of a page program's full time sets the plusarg to the part's figure.
+The flash busy times are the model's parameters ``PROGRAM_NS`` and ``ERASE_NS``, which the plusargs ``+flash_program_ns`` (default 20,000) and ``+flash_erase_ns`` (default 200,000) override at run time. The part takes 0.4 to 3 ms for a page program and far longer for a block erase. At the speed below a 3 ms program costs about a minute of wall time per page, so the defaults are scaled down. The host program's ordering does not depend on the figure, because it polls WIP, but a test of a page program's full time sets the plusarg to the part's figure.
+
+The host and fallback unit testbenches use the same flash model. There the memory is kept in the model as one 64 KiB block that repeats over the address range, and the host testbench sets the program time to zero.
 
 SRAM read window
 ~~~~~~~~~~~~~~~~

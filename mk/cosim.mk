@@ -4,11 +4,12 @@ COSIM_BUILD := $(BUILD)/cosim
 COSIM_JOBS  ?= 3
 COSIM_OPT   ?= -O2
 COSIM_TB    := tb/models/pd_tb_rgmii_phy.sv tb/models/pd_tb_sram.sv tb/unit/host_mdio_phy.sv \
-               tb/cosim/pd_cosim_fifo.sv tb/cosim/pd_cosim_flash.sv
-COSIM_DEPS  := $(TB_PKG) $(RTL_ALL) $(COSIM_TB) tb/cosim/pd_cosim_exports.svh tb/cosim/cosim_main.cpp
+               tb/cosim/pd_cosim_fifo.sv tb/models/pd_tb_flash.sv
+COSIM_DEPS  := $(TB_PKG) $(RTL_ALL) $(COSIM_TB) tb/cosim/pd_cosim_exports.svh tb/models/pd_tb_fifo_pins.svh \
+               tb/cosim/cosim_main.cpp
 
 COSIM_VERILATOR = verilator --cc --exe --build --timing -O3 -Wno-fatal -Wno-ZERODLY -Wno-lint -Wno-style \
-  --timescale 1ns/1ps -j $(COSIM_JOBS) -MAKEFLAGS OPT_FAST=$(COSIM_OPT) -DPD_COSIM -Itb/cosim --prefix Vcosim -o Vcosim
+  --timescale 1ns/1ps -j $(COSIM_JOBS) -MAKEFLAGS OPT_FAST=$(COSIM_OPT) -DPD_COSIM -Itb/cosim -Itb/models --prefix Vcosim -o Vcosim
 
 .PHONY: cosim cosim-A cosim-B cosim-fallback
 

@@ -20,7 +20,7 @@ RELEASE_TARGETS += coverage
 $(COV_BUILD)/verilator-%/obj/Vtb_top: $(TB_PKG) $(TB_RTL) $(TB_MODELS)
 	@mkdir -p $(@D)
 	verilator --binary --timing -Wno-fatal -Wno-ZERODLY --timescale 1ns/1ps -j $(COV_JOBS) \
-	  --coverage-line -GVARIANT='"$*"' --top-module tb_top -Mdir $(@D) $(TB_FILES) > $(@D)/build.log 2>&1 \
+	  --coverage-line -Itb/models -GVARIANT='"$*"' --top-module tb_top -Mdir $(@D) $(TB_FILES) > $(@D)/build.log 2>&1 \
 	  || { tail -n 40 $(@D)/build.log; exit 1; }
 
 # tb/run_cases.py starts every case from the repository root, where each would write the same

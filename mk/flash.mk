@@ -13,18 +13,18 @@ SHELL_IMAGES   := fallback=$(FALLBACK_DIR)/routed.json A=$(BUILD)/A/routed.json 
 
 # UNIT TESTBENCH, in both simulators
 FALLBACK_TB := $(RTL_COMMON) $(RTL_SHELL) rtl/top/pd_fallback_top.sv tb/unit/host_bridge_model.sv \
-               tb/unit/host_mdio_phy.sv tb/unit/host_tb.sv tb/unit/fallback_tb.sv
+               tb/unit/host_mdio_phy.sv tb/models/pd_tb_flash.sv tb/unit/fallback_tb.sv
 
 UNIT_TARGETS += unit-fallback
 
 unit-fallback: $(FALLBACK_TB)
 	@mkdir -p $(FALLBACK_DIR)
-	iverilog -g2012 -s fallback_tb -o $(FALLBACK_DIR)/fallback_tb.vvp $(FALLBACK_TB) 2> $(FALLBACK_DIR)/fallback_tb_build.log
+	iverilog -g2012 -Itb/models -s fallback_tb -o $(FALLBACK_DIR)/fallback_tb.vvp $(FALLBACK_TB) 2> $(FALLBACK_DIR)/fallback_tb_build.log
 	vvp -n $(FALLBACK_DIR)/fallback_tb.vvp > $(FALLBACK_DIR)/fallback_tb_icarus.log
 	@grep -E '^fallback_tb' $(FALLBACK_DIR)/fallback_tb_icarus.log
 	@grep -q '^1 passed, 0 failed' $(FALLBACK_DIR)/fallback_tb_icarus.log
 	@! grep -q '^ERROR: ' $(FALLBACK_DIR)/fallback_tb_icarus.log
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module fallback_tb \
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb/models --top-module fallback_tb \
 	  --Mdir $(FALLBACK_DIR)/fallback_tb -o fallback_tb $(FALLBACK_TB) > $(FALLBACK_DIR)/fallback_tb_build.log 2>&1
 	$(FALLBACK_DIR)/fallback_tb/fallback_tb > $(FALLBACK_DIR)/fallback_tb_verilator.log
 	@grep -E '^fallback_tb' $(FALLBACK_DIR)/fallback_tb_verilator.log

@@ -4,7 +4,7 @@ HOST_COMMON := rtl/common/pd_pkg.sv rtl/common/pd_sync.sv rtl/common/pd_reset_sy
                rtl/common/pd_handshake.sv
 HOST_RTL    := $(HOST_COMMON) rtl/shell/pd_bridge.sv rtl/shell/pd_regs.sv rtl/shell/pd_mux8.sv \
                rtl/shell/pd_stats.sv rtl/shell/pd_mdio.sv rtl/shell/pd_host.sv
-HOST_TB     := tb/unit/host_bridge_model.sv tb/unit/host_mdio_phy.sv tb/unit/host_tb.sv
+HOST_TB     := tb/unit/host_bridge_model.sv tb/unit/host_mdio_phy.sv tb/models/pd_tb_flash.sv tb/unit/host_tb.sv
 HOST_SEED   ?= 1
 
 UNIT_TARGETS += host-test
@@ -22,9 +22,9 @@ host-lint: $(HOST_RTL)
 	done
 
 # SIMULATION
-host-iverilog-%: $(HOST_RTL) $(HOST_TB)
+host-iverilog-%: $(HOST_RTL) $(HOST_TB) tb/models/pd_tb_fifo_pins.svh
 	@mkdir -p $(HOST_DIR)
-	iverilog -g2012 -o $(HOST_DIR)/iverilog-$*.vvp -s host_tb -P host_tb.VARIANT='"$*"' \
+	iverilog -g2012 -Itb/models -o $(HOST_DIR)/iverilog-$*.vvp -s host_tb -P host_tb.VARIANT='"$*"' \
 	  $(HOST_RTL) $(HOST_TB) 2> $(HOST_DIR)/iverilog-$*-build.log
 	vvp -n $(HOST_DIR)/iverilog-$*.vvp > $(HOST_DIR)/iverilog-$*.log
 	@grep -E '^host_tb|passed' $(HOST_DIR)/iverilog-$*.log
@@ -32,11 +32,12 @@ host-iverilog-%: $(HOST_RTL) $(HOST_TB)
 	@! grep -q '^ERROR: ' $(HOST_DIR)/iverilog-$*.log
 
 # The bus models and stubs use blocking assignments and initializers on purpose (BLKSEQ,
-# PROCASSINIT), and the stub domains gate on the power-up reset (SYNCASYNCNET).
-host-verilator-%: $(HOST_RTL) $(HOST_TB)
+# PROCASSINIT), the stub domains gate on the power-up reset (SYNCASYNCNET), and the flash
+# model's busy times are variables that the host testbench sets to zero (ZERODLY).
+host-verilator-%: $(HOST_RTL) $(HOST_TB) tb/models/pd_tb_fifo_pins.svh
 	@mkdir -p $(HOST_DIR)
-	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
-	  -Wno-UNUSEDSIGNAL -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-SYNCASYNCNET --top-module host_tb -GVARIANT='"$*"' --Mdir $(HOST_DIR)/verilator-$* \
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Itb/models -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
+	  -Wno-UNUSEDSIGNAL -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-SYNCASYNCNET -Wno-ZERODLY --top-module host_tb -GVARIANT='"$*"' --Mdir $(HOST_DIR)/verilator-$* \
 	  -o Vhost_tb $(HOST_RTL) $(HOST_TB) > $(HOST_DIR)/verilator-$*-build.log
 	$(HOST_DIR)/verilator-$*/Vhost_tb > $(HOST_DIR)/verilator-$*.log
 	@grep -E '^host_tb|passed' $(HOST_DIR)/verilator-$*.log

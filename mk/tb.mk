@@ -2,6 +2,7 @@
 TB_BUILD   := $(BUILD)/tb
 TB_PKG     := tb/models/pd_tb_pkg.sv
 TB_MODELS  := tb/models/pd_tb_rgmii_phy.sv tb/models/pd_tb_sram.sv tb/models/pd_tb_bridge.sv tb/tb_top.sv
+TB_PINS    := tb/models/pd_tb_fifo_pins.svh
 TB_RTL     ?= $(RTL_ALL)
 TB_CASES   ?= $(sort $(wildcard tests/cases/*.case))
 TB_CI_LIST := tb/ci_cases.txt
@@ -13,15 +14,15 @@ TB_FILES    = $(TB_PKG) $(TB_RTL) $(TB_MODELS)
 
 .PHONY: tb-verilator-A tb-verilator-B tb-icarus-A tb-icarus-B tb-ci tb-fourstate tb-netlist-smoke tb-netlist-smoke-A tb-netlist-smoke-B
 
-$(TB_BUILD)/verilator-%/Vtb_top: $(TB_PKG) $(TB_RTL) $(TB_MODELS)
+$(TB_BUILD)/verilator-%/Vtb_top: $(TB_PKG) $(TB_RTL) $(TB_MODELS) $(TB_PINS)
 	@mkdir -p $(@D)
-	verilator --binary --timing -Wno-fatal -Wno-ZERODLY --timescale 1ns/1ps -j $(TB_JOBS) \
+	verilator --binary --timing -Wno-fatal -Wno-ZERODLY --timescale 1ns/1ps -Itb/models -j $(TB_JOBS) \
 	  -GVARIANT='"$*"' --top-module tb_top -Mdir $(@D) $(TB_FILES) > $(@D)/build.log 2>&1 \
 	  || { tail -n 40 $(@D)/build.log; exit 1; }
 
-$(TB_BUILD)/icarus-%/tb.vvp: $(TB_PKG) $(TB_RTL) $(TB_MODELS)
+$(TB_BUILD)/icarus-%/tb.vvp: $(TB_PKG) $(TB_RTL) $(TB_MODELS) $(TB_PINS)
 	@mkdir -p $(@D)
-	iverilog -g2012 -s tb_top -Ptb_top.VARIANT='"$*"' -o $@ $(TB_FILES)
+	iverilog -g2012 -Itb/models -s tb_top -Ptb_top.VARIANT='"$*"' -o $@ $(TB_FILES)
 
 # full case list
 tb-verilator-A tb-verilator-B: tb-verilator-%: $(TB_BUILD)/verilator-%/Vtb_top
@@ -63,8 +64,8 @@ $(TB_BUILD)/netlist-A/top.v $(TB_BUILD)/netlist-B/top.v: $(TB_BUILD)/netlist-%/t
 	  write_verilog -noattr $@"
 
 # Verilator, because the netlist runs far too slowly in Icarus for a whole case
-$(TB_BUILD)/netlist-A/Vtb_top $(TB_BUILD)/netlist-B/Vtb_top: $(TB_BUILD)/netlist-%/Vtb_top: $(TB_BUILD)/netlist-%/top.v tb/ecp5_sim_cells.sv $(TB_PKG) $(TB_MODELS)
-	verilator --binary --timing -Wno-fatal -Wno-ZERODLY -Wno-lint -Wno-style --timescale 1ns/1ps -j 0 -DPD_NETLIST \
+$(TB_BUILD)/netlist-A/Vtb_top $(TB_BUILD)/netlist-B/Vtb_top: $(TB_BUILD)/netlist-%/Vtb_top: $(TB_BUILD)/netlist-%/top.v tb/ecp5_sim_cells.sv $(TB_PKG) $(TB_MODELS) $(TB_PINS)
+	verilator --binary --timing -Wno-fatal -Wno-ZERODLY -Wno-lint -Wno-style --timescale 1ns/1ps -j 0 -DPD_NETLIST -Itb/models \
 	  -GVARIANT='"$*"' --top-module tb_top -Mdir $(@D)/obj $(TB_PKG) rtl/common/pd_pkg.sv \
 	  tb/ecp5_sim_cells.sv $< $(TB_MODELS) > $(@D)/build.log 2>&1 \
 	  || { tail -n 40 $(@D)/build.log; exit 1; }

@@ -146,8 +146,8 @@ module tb_top
   wire flash_cs_n, flash_mosi, flash_miso;
   int  flash_violations, flash_aborted;
 
-  pd_cosim_flash u_flash (.sck(dut.flash_sck), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso),
-                          .violations(flash_violations), .aborted(flash_aborted));
+  pd_tb_flash u_flash (.sck(dut.flash_sck), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso),
+                       .violations(flash_violations), .aborted(flash_aborted));
 
   int mdio_violations [6];
 

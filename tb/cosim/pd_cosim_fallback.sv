@@ -1,46 +1,12 @@
 // Co-simulation top level of the fallback image, with the FIFO chip, the flash and the PHYs' management.
 `timescale 1ns/1ps
 module pd_cosim_fallback;
-  // BOARD
-  logic        clk_ref = 1'b0;
-  logic        rst_n   = 1'b0;
-
-  logic [5:0]  phy_rxc = '0, phy_rx_ctl = '0;
-  logic [23:0] phy_rxd = '0;
-  wire  [5:0]  phy_txc, phy_tx_ctl;
-  wire  [23:0] phy_txd;
-  wire         phy_mdc, phy_rst_n;
-  tri1         phy_mdio;
-  wire  [1:0]  sram_clk, sram_cen_n, sram_ce_n, sram_adv_ld, sram_we_n;
-  wire  [7:0]  sram_bw_n;
-  wire  [37:0] sram_a;
-  wire  [71:0] sram_dq;
-  wire         usb_clk, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
-  wire  [7:0]  usb_d;
-  wire         flash_cs_n, flash_mosi, flash_miso;
-
-  always #20.0 clk_ref = !clk_ref;
-
-  initial #1000.0 rst_n = 1'b1;
-
-  pd_fallback_top dut (.*);
+  `include "pd_tb_fallback_board.svh"
 
   // MODELS
-  int  bridge_errors, flash_violations, flash_aborted;
-  int  mdio_violations [6];
+  int bridge_errors;
 
-  pd_cosim_fifo u_bridge (
-    .usb_clk, .usb_d, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
-    .check_en(1'b1), .cyc(64'd0), .trace_fd(0), .errors(bridge_errors)
-  );
-
-  pd_cosim_flash u_flash (.sck(dut.flash_sck), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso),
-                          .violations(flash_violations), .aborted(flash_aborted));
-
-  for (genvar p = 0; p < 6; p++) begin : g_mdio
-    host_mdio_phy #(.ADDRESS(5'(p))) u_phy (.mdc(phy_mdc), .mdio(phy_mdio));
-    assign mdio_violations[p] = u_phy.violations;
-  end
+  pd_cosim_fifo u_bridge (.*, .check_en(1'b1), .cyc(64'd0), .trace_fd(0), .errors(bridge_errors));
 
   // The fallback has no engine to drain, so a finish ends the run at once.
   always @(posedge u_bridge.finish_request) begin

@@ -1,19 +1,11 @@
 // FIFO chip in synchronous FIFO mode, with both of its buffers kept by the co-simulation host.
 `timescale 1ns/1ps
 module pd_cosim_fifo (
-  output logic       usb_clk,
-  inout  wire  [7:0] usb_d,
-  output logic       usb_rxf_n,
-  output logic       usb_txe_n,
-  input  logic       usb_rd_n,
-  input  logic       usb_wr_n,
-  input  logic       usb_oe_n,
-  input  logic       usb_siwu_n,
-
   input  logic       check_en,
   input  longint     cyc,
   input  int         trace_fd,
-  output int         errors
+  output int         errors,
+  `include "pd_tb_fifo_pins.svh"
 );
   import "DPI-C" function void cosim_fifo_edge(input bit took_byte, input bit gave_byte, input byte value);
   import "DPI-C" function int cosim_fifo_flags();

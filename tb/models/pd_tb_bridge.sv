@@ -5,21 +5,13 @@ module pd_tb_bridge
 #(
   parameter int STALL_PERCENT = 8
 ) (
-  output logic       usb_clk,
-  inout  wire  [7:0] usb_d,
-  output logic       usb_rxf_n,
-  output logic       usb_txe_n,
-  input  logic       usb_rd_n,
-  input  logic       usb_wr_n,
-  input  logic       usb_oe_n,
-  input  logic       usb_siwu_n,
-
   input  logic       check_en,
   input  logic       usb_reset,     // the engine's usb reset, for the host's view of a lost command
   input  longint     cyc,
   input  int         trace_fd,
   output int         errors,
-  output bit         case_done      // every host command of the case has its response
+  output bit         case_done,     // every host command of the case has its response
+  `include "pd_tb_fifo_pins.svh"
 );
   localparam real HALF_NS = 1000.0 / 120.0;
   localparam real T_CO    = 3.0;      // clock to flags and data

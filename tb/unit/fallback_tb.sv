@@ -5,38 +5,9 @@ module fallback_tb;
 
   localparam int TIMEOUT = 20000;          // usb cycles for one response
 
-  // CLOCKS
-  logic clk_ref = 1'b0, rst_n = 1'b0;
+  `include "pd_tb_fallback_board.svh"
 
-  always #20 clk_ref = !clk_ref;
-
-  // DUT
-  logic [5:0]  phy_rxc = '0, phy_rx_ctl = '0;
-  logic [23:0] phy_rxd = '0;
-  logic [5:0]  phy_txc, phy_tx_ctl;
-  logic [23:0] phy_txd;
-  logic        phy_mdc, phy_rst_n;
-  wire         phy_mdio;
-  logic [1:0]  sram_clk, sram_cen_n, sram_ce_n, sram_adv_ld, sram_we_n;
-  logic [7:0]  sram_bw_n;
-  logic [37:0] sram_a;
-  wire  [71:0] sram_dq;
-  logic        usb_clk, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
-  wire  [7:0]  usb_d;
-  logic        flash_cs_n, flash_mosi;
-  wire         flash_miso;
-
-  pullup (phy_mdio);
-
-  pd_fallback_top dut (.*);
-
-  initial usb_clk = 1'b0;
-  always #8.333 usb_clk = !usb_clk;
-
-  host_bridge_model bridge (
-    .usb_clk, .usb_d, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n);
-
-  host_flash_model flash (.sck(dut.flash_sck), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso));
+  host_bridge_model bridge (.*);
 
   // CHECKS
   int passed = 0, failed = 0;
@@ -85,7 +56,7 @@ module fallback_tb;
   endtask
 
   initial begin
-    #100 rst_n = 1'b1;
+    wait (rst_n);
     wait (!dut.rst_usb);
     repeat (10) @(posedge usb_clk);
 
@@ -125,7 +96,7 @@ module fallback_tb;
     expect_flash(8'h00, 8'h00, 8'hEF);
     expect_flash(8'h00, 8'h00, 8'h40);
     expect_flash(8'h01, 8'h00, 8'h18);
-    check(flash.violations == 0 && flash.aborted == 0, "flash timing and framing");
+    check(flash_violations == 0 && flash_aborted == 0, "flash timing and framing");
     check(bridge.violations == 0, "bridge rules");
 
     $display("fallback_tb: %0d checks passed, %0d failed", passed, failed);

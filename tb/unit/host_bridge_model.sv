@@ -1,14 +1,7 @@
 // Host side of the synchronous FIFO bridge, with random flag stalls and strobe checks.
 `timescale 1ns/1ps
 module host_bridge_model (
-  input  logic       usb_clk,
-  inout  wire  [7:0] usb_d,
-  output logic       usb_rxf_n,
-  output logic       usb_txe_n,
-  input  logic       usb_rd_n,
-  input  logic       usb_wr_n,
-  input  logic       usb_oe_n,
-  input  logic       usb_siwu_n
+  `include "pd_tb_fifo_pins.svh"
 );
   localparam int ROOM = 64;
 
@@ -22,10 +15,17 @@ module host_bridge_model (
   logic [7:0] data_out = 8'h00;
   logic       oe_n_last = 1'b1;
   logic [7:0] last_taken = 8'h00;
+  logic       clock_run = 1'b1;               // cleared to stop usb_clk
 
   initial begin
     usb_rxf_n = 1'b1;
     usb_txe_n = 1'b1;
+  end
+
+  // CLOCK
+  initial begin
+    usb_clk = 1'b0;
+    forever #8.333 if (clock_run) usb_clk = !usb_clk;
   end
 
   assign usb_d = !usb_oe_n ? data_out : 8'bz;

@@ -12,10 +12,10 @@ module host_tb
   // CLOCKS AND RESETS
   // The usb reset request goes through the same synchronizer as at the top level, so the bridge
   // leaves reset two usb cycles after the request ends.
-  logic usb_clk = 1'b0, clk_core = 1'b0, clk_tx = 1'b0;
-  logic usb_run = 1'b1, usb_reset_request = 1'b0, rst_usb, rst_por = 1'b0;
+  wire  usb_clk;                                  // from the FIFO chip model
+  logic clk_core = 1'b0, clk_tx = 1'b0;
+  logic usb_reset_request = 1'b0, rst_usb, rst_por = 1'b0;
 
-  always #8.333 if (usb_run) usb_clk = !usb_clk;
   always #5.333 clk_core = !clk_core;
   always #4.0 clk_tx = !clk_tx;
 
@@ -62,12 +62,14 @@ module host_tb
     .rx_down, .tx_down, .snap_req_tgl, .clear_req_tgl, .rx_snap_ack_tgl, .rx_snap_counts,
     .tx_snap_ack_tgl, .tx_snap_counts, .core_snap_req, .core_cnt_clear, .core_snap_counts);
 
-  host_bridge_model bridge (
-    .usb_clk, .usb_d, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n);
+  host_bridge_model bridge (.*);
 
   host_mdio_phy #(.ADDRESS(5'd3)) phy (.mdc(phy_mdc), .mdio(phy_mdio));
 
-  host_flash_model flash (.sck(flash_sck), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso));
+  int flash_violations, flash_aborted;
+
+  pd_tb_flash #(.PROGRAM_NS(0.0)) flash (.sck(flash_sck), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso),
+                                         .violations(flash_violations), .aborted(flash_aborted));
 
   // CHECKS
   int passed = 0, failed = 0;
@@ -366,7 +368,7 @@ module host_tb
   logic    rxf_at_release;
 
   task automatic usb_clock_loss(input int stopped_cycles);
-    usb_run = 1'b0;
+    bridge.clock_run = 1'b0;
     repeat (64) @(posedge clk_core);
     usb_reset_request = 1'b1;
     #1;
@@ -375,7 +377,7 @@ module host_tb
           "strobes high, usb_d and CS# released in the usb reset");
     bridge.flush();
     repeat (stopped_cycles) @(posedge clk_core);
-    usb_run = 1'b1;
+    bridge.clock_run = 1'b1;
     repeat (4096) @(posedge clk_core);
     check(rst_usb, "usb reset held until the clock has been steady");
     bridge.rx_stall_pct = 0;
@@ -877,11 +879,11 @@ module host_tb
     collect(2);
     check(response[0] == 8'h66, "flash transfer after the reset answered");
     check(!flash_cs_n, "CS# held by the first command after the reset");
-    check(flash.aborted == 1, $sformatf("%0d flash commands cut short, 1 expected", flash.aborted));
+    check(flash_aborted == 1, $sformatf("%0d flash commands cut short, 1 expected", flash_aborted));
     expect_flash(8'h00, 8'h00, 8'hEF, "identification after the reset");
     expect_flash(8'h00, 8'h00, 8'h40, "identification after the reset");
     expect_flash(8'h01, 8'h00, 8'h18, "identification after the reset");
-    check(flash.violations == 0, $sformatf("%0d flash timing or mode violations", flash.violations));
+    check(flash_violations == 0, $sformatf("%0d flash timing or mode violations", flash_violations));
     check(flash_cs_n, "CS# high after the last flash byte");
 
     // STRESS THE FLAGS
@@ -934,125 +936,5 @@ module host_tb
     $display("host_tb %s: time-out after %0d checks passed, %0d failed", VARIANT, passed, failed);
     $display("0 passed, 1 failed");
     $finish;
-  end
-endmodule
-
-// SPI flash in mode 0, enough of a 128-Mbit part for the bridge's transfers: identification,
-// status, write enable and disable, read and page program in its first 4 KiB.
-module host_flash_model (
-  input  logic sck,
-  input  logic cs_n,
-  input  logic mosi,
-  output wire  miso
-);
-  localparam realtime T_V    = 6.0;        // clock low to output valid
-  localparam realtime T_SHSL = 50.0;       // deselect time
-  localparam realtime T_HALF = 15.0;       // shortest SCK phase, 33 MHz
-
-  logic [7:0]  memory [4096];
-  logic [7:0]  page [$];
-  logic [7:0]  in_byte, out_byte, command;
-  logic [23:0] address;
-  logic        miso_q, wel;
-  int          bits, bytes;
-  int          violations = 0, aborted = 0, programs = 0;
-  realtime     cs_rise = -1000.0, mosi_change = 0.0, sck_rise = 0.0, sck_fall = 0.0;
-
-  initial begin
-    foreach (memory[i])
-      memory[i] = 8'hFF;
-    miso_q = 1'b1;
-    wel    = 1'b0;
-  end
-
-  assign miso = cs_n ? 1'bz : miso_q;
-
-  task automatic violation(input string what);
-    violations++;
-    $display("%t flash: %s", $time, what);
-  endtask
-
-  always @(mosi)
-    if (!cs_n && sck && $realtime - sck_rise < 2.0)
-      violation("MOSI changed within the hold time after SCK rose");
-    else
-      mosi_change = $realtime;
-
-  always @(negedge cs_n) begin
-    if (sck)
-      violation("CS# fell with SCK high");
-    if ($realtime - cs_rise < T_SHSL)
-      violation($sformatf("CS# high for %0.1f ns", $realtime - cs_rise));
-    bits     = 0;
-    bytes    = 0;
-    in_byte  = '0;
-    out_byte = 8'hFF;
-    miso_q   = 1'b1;
-    page.delete();
-  end
-
-  always @(posedge sck)
-    if (!cs_n) begin
-      if ($realtime - mosi_change < 5.0)
-        violation("MOSI setup before SCK rose");
-      if ($realtime - sck_fall < T_HALF)
-        violation("SCK low phase too short");
-      sck_rise = $realtime;
-      in_byte  = {in_byte[6:0], mosi};
-      bits++;
-      if (bits % 8 == 0)
-        take_byte(in_byte);
-    end
-
-  always @(negedge sck)
-    if (!cs_n) begin
-      if ($realtime - sck_rise < T_HALF)
-        violation("SCK high phase too short");
-      sck_fall = $realtime;
-      miso_q <= #(T_V) out_byte[7];
-      out_byte = {out_byte[6:0], 1'b1};
-    end
-
-  task automatic take_byte(input logic [7:0] value);
-    if (bytes == 0)
-      command = value;
-    out_byte = 8'hFF;
-    case (command)
-      8'h9F: out_byte = (bytes == 0) ? 8'hEF : (bytes == 1) ? 8'h40 : (bytes == 2) ? 8'h18 : 8'hFF;
-      8'h05: out_byte = {6'd0, wel, 1'b0};
-      8'h02, 8'h03: begin
-        if (bytes >= 1 && bytes <= 3)
-          address = {address[15:0], value};
-        if (command == 8'h02 && bytes >= 4)
-          page.push_back(value);
-        if (command == 8'h03 && bytes >= 3) begin
-          out_byte = memory[address[11:0]];
-          address  = address + 1;
-        end
-      end
-      default: ;
-    endcase
-    bytes++;
-  endtask
-
-  // A command ends when CS# rises on a byte boundary, and is dropped otherwise.
-  always @(posedge cs_n) begin
-    cs_rise = $realtime;
-    if (bits % 8 != 0) begin
-      aborted++;
-    end else begin
-      if (sck)
-        violation("CS# rose with SCK high");
-      if (bytes == 1 && command == 8'h06)
-        wel = 1'b1;
-      if (bytes == 1 && command == 8'h04)
-        wel = 1'b0;
-      if (bytes > 4 && command == 8'h02 && wel) begin
-        foreach (page[k])
-          memory[{address[11:8], 8'(address[7:0] + 8'(k))}] &= page[k];
-        programs++;
-        wel = 1'b0;
-      end
-    end
   end
 endmodule

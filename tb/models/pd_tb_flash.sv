@@ -1,6 +1,9 @@
-// SPI configuration flash of 16 MiB in mode 0, with busy times and its memory kept by the co-simulation host.
+// SPI configuration flash of 16 MiB in mode 0, with busy times and timing checks.
 `timescale 1ns/1ps
-module pd_cosim_flash (
+module pd_tb_flash #(
+  parameter realtime PROGRAM_NS = 20_000.0,     // page program busy time
+  parameter realtime ERASE_NS   = 200_000.0     // 64 KiB block erase busy time
+) (
   input  logic sck,
   input  logic cs_n,
   input  logic mosi,
@@ -8,20 +11,17 @@ module pd_cosim_flash (
   output int   violations,
   output int   aborted
 );
-  import "DPI-C" function byte cosim_flash_read(input int address);
-  import "DPI-C" function void cosim_flash_program(input int address, input byte value);
-  import "DPI-C" function void cosim_flash_erase(input int address);
-  import "DPI-C" function void cosim_flash_event(input int kind, input int address, input int length);
-
   localparam realtime T_V    = 6.0;        // clock low to output valid
   localparam realtime T_SHSL = 50.0;       // deselect time
   localparam realtime T_HALF = 15.0;       // shortest SCK phase
 
-  // Busy times. The part takes 0.4 to 3 ms to program a page and far longer to erase a block,
-  // which the top level cannot simulate in reasonable time, so the defaults are shortened and
-  // a test that needs the real figures sets them with these plusargs.
-  real program_ns = 20_000.0;
-  real erase_ns   = 200_000.0;
+  // BUSY TIMES
+  // The part takes 0.4 to 3 ms to program a page and far longer to erase a block, which the top
+  // level cannot simulate in reasonable time, so the defaults are shortened. A test that needs
+  // the real figures sets them with the plusargs.
+  realtime program_ns = PROGRAM_NS;
+  realtime erase_ns   = ERASE_NS;
+  int      programs   = 0;
 
   initial begin
     void'($value$plusargs("flash_program_ns=%f", program_ns));
@@ -30,14 +30,64 @@ module pd_cosim_flash (
     aborted    = 0;
   end
 
+  // MEMORY
+`ifdef PD_COSIM
+  // The co-simulation host keeps the whole array, so that the host program can load and read it.
+  import "DPI-C" function byte cosim_flash_read(input int address);
+  import "DPI-C" function void cosim_flash_program(input int address, input byte value);
+  import "DPI-C" function void cosim_flash_erase(input int address);
+  import "DPI-C" function void cosim_flash_event(input int kind, input int address, input int length);
+
+  function automatic logic [7:0] memory_read(input logic [23:0] address);
+    return cosim_flash_read(int'(address));
+  endfunction
+
+  function automatic void memory_program(input logic [23:0] address, input logic [7:0] value);
+    cosim_flash_program(int'(address), value);
+  endfunction
+
+  function automatic void memory_erase(input logic [23:0] base);
+    cosim_flash_erase(int'(base));
+  endfunction
+
+  // kind 1 a command cut inside a byte, 2 a page program, 3 a block erase
+  function automatic void memory_event(input int kind, input logic [23:0] address, input int length);
+    cosim_flash_event(kind, int'(address), length);
+  endfunction
+`else
+  // Icarus has no associative arrays, so a unit testbench gets one 64 KiB block that repeats
+  // over the whole address range.
+  logic [7:0] memory [65536];
+
+  initial
+    foreach (memory[i])
+      memory[i] = 8'hFF;
+
+  function automatic logic [7:0] memory_read(input logic [23:0] address);
+    return memory[address[15:0]];
+  endfunction
+
+  function automatic void memory_program(input logic [23:0] address, input logic [7:0] value);
+    memory[address[15:0]] &= value;
+  endfunction
+
+  function automatic void memory_erase(input logic [23:0] base);
+    foreach (memory[i])
+      memory[i] = 8'hFF;
+  endfunction
+
+  function automatic void memory_event(input int kind, input logic [23:0] address, input int length);
+  endfunction
+`endif
+
   // STATE
-  logic [7:0]  in_byte, out_byte, command;
-  logic [23:0] address;
-  logic [7:0]  page [256];
+  logic [7:0]   in_byte, out_byte, command;
+  logic [23:0]  address;
+  logic [7:0]   page [256];
   logic [255:0] page_used;
-  logic        miso_q = 1'b1, wel = 1'b0, wip = 1'b0;
-  int          bits = 0, bytes = 0, data_bytes = 0;
-  realtime     cs_rise = -1000.0, mosi_change = 0.0, sck_rise = 0.0, sck_fall = 0.0;
+  logic         miso_q = 1'b1, wel = 1'b0, wip = 1'b0;
+  int           bits = 0, bytes = 0, data_bytes = 0;
+  realtime      cs_rise = -1000.0, mosi_change = 0.0, sck_rise = 0.0, sck_fall = 0.0;
 
   assign miso = cs_n ? 1'bz : miso_q;
 
@@ -110,7 +160,7 @@ module pd_cosim_flash (
             data_bytes++;
           end
           if (command == 8'h03 && bytes >= 3) begin
-            out_byte = cosim_flash_read(int'(address));
+            out_byte = memory_read(address);
             address  = address + 24'd1;
           end
         end
@@ -125,7 +175,7 @@ module pd_cosim_flash (
     cs_rise = $realtime;
     if (bits % 8 != 0) begin
       aborted++;
-      cosim_flash_event(1, int'(address), bits);
+      memory_event(1, address, bits);
     end else begin
       if (sck)
         violation("CS# rose with SCK high");
@@ -148,31 +198,33 @@ module pd_cosim_flash (
   bit           busy_erase;
 
   task automatic start_program();
-    busy_base  = {address[23:8], 8'd0};
-    busy_data  = page;
+    busy_base = {address[23:8], 8'd0};
+    for (int k = 0; k < 256; k++)
+      busy_data[k] = page[k];
     busy_used  = page_used;
     busy_erase = 0;
     wip        = 1'b1;
-    cosim_flash_event(2, int'(address), data_bytes);
+    programs++;
+    memory_event(2, address, data_bytes);
   endtask
 
   task automatic start_erase();
     busy_base  = {address[23:16], 16'd0};
     busy_erase = 1;
     wip        = 1'b1;
-    cosim_flash_event(3, int'(busy_base), 65536);
+    memory_event(3, busy_base, 65536);
   endtask
 
   initial forever begin
     wait (wip);
     if (busy_erase) begin
       #(erase_ns);
-      cosim_flash_erase(int'(busy_base));
+      memory_erase(busy_base);
     end else begin
       #(program_ns);
       for (int k = 0; k < 256; k++)
         if (busy_used[k])
-          cosim_flash_program(int'(busy_base) + k, busy_data[k]);
+          memory_program(busy_base + 24'(k), busy_data[k]);
     end
     wip = 1'b0;
     wel = 1'b0;
