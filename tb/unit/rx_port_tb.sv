@@ -4,9 +4,10 @@ module rx_port_tb;
   import pd_pkg::*;
 
   localparam int MAX_FRAMES  = 512;
-  localparam int BYTE_SPACE  = 1 << 18;
-  localparam int SYM_SPACE   = 1 << 18;
-  localparam int WORD_SPACE  = 1 << 14;
+  localparam int BYTE_SPACE  = 1 << 20;
+  localparam int SYM_SPACE   = 1 << 20;
+  localparam int WORD_SPACE  = 1 << 16;
+  localparam int LEN_MAX     = (1 << LEN_W) - 1;   // len saturates here
   localparam int TS_LAG_MIN  = 0;        // ts minus core time at the pins' EOF
   localparam int TS_LAG_MAX  = 2;
 
@@ -28,6 +29,7 @@ module rx_port_tb;
   tail_t       tail, restart_head;
   logic        core_ready = 1'b0, ingest_en = 1'b0;
   digest_cfg_t cfg;
+  logic [LEN_W-1:0] frame_max = LEN_W'(FRAME_MAX_DEFAULT);
   logic        rec_valid, rec_ready = 1'b0, rec_empty, alive_toggle;
   record_t     rec_data;
   logic        wr_valid, wr_ready = 1'b0;
@@ -42,7 +44,7 @@ module rx_port_tb;
   pd_rx_port #(.IS_TAP(1'b1), .TAP(2)) dut (
     .rxc, .rx_ctl, .rxd,
     .clk_core, .rst_core, .rx_hold, .now_gray, .tail, .restart_head, .core_ready, .ingest_en, .cfg,
-    .frame_max(LEN_W'(1522)),
+    .frame_max,
     .rec_valid, .rec_ready, .rec_data, .rec_empty, .alive_toggle,
     .clk_sram, .rst_sram, .wr_valid, .wr_ready, .wr_data,
     .snap_req_tgl, .clear_req_tgl, .snap_ack_tgl, .snap_counts);
@@ -50,7 +52,7 @@ module rx_port_tb;
   pd_rx_port #(.IS_TAP(1'b0), .TAP(4)) dut_tool (
     .rxc, .rx_ctl, .rxd,
     .clk_core, .rst_core, .rx_hold, .now_gray, .tail, .restart_head, .core_ready, .ingest_en, .cfg,
-    .frame_max(LEN_W'(1522)),
+    .frame_max,
     .rec_valid(tool_rec_valid), .rec_ready(1'b1), .rec_data(tool_rec_data), .rec_empty(tool_rec_empty),
     .alive_toggle(tool_alive),
     .clk_sram, .rst_sram, .wr_valid(tool_wr_valid), .wr_ready(1'b1), .wr_data(tool_wr_data),
@@ -92,7 +94,8 @@ module rx_port_tb;
     IP4_NOT_V4,
     IP6,
     IP6_QINQ,
-    OTHER
+    OTHER,
+    IP4_QINQ
   } kind_t;
 
   task automatic set_byte(input int f, input int off, input logic [7:0] value);
@@ -125,10 +128,15 @@ module rx_port_tb;
         set_byte(f, 12, 8'h88); set_byte(f, 13, 8'hA8);
         l3 = 18;
       end
+      IP4_QINQ: begin
+        set_byte(f, 12, 8'h88); set_byte(f, 13, 8'hA8);
+        set_byte(f, 16, 8'h81); set_byte(f, 17, 8'h00);
+        l3 = 22;
+      end
       default: ;
     endcase
     case (kind)
-      IP4, IP4_VLAN, IP4_NOT_V4: begin
+      IP4, IP4_VLAN, IP4_NOT_V4, IP4_QINQ: begin
         set_byte(f, l3 - 2, 8'h08); set_byte(f, l3 - 1, 8'h00);
         set_byte(f, l3, (kind == IP4_NOT_V4) ? 8'h65 : 8'h45);
       end
@@ -171,7 +179,7 @@ module rx_port_tb;
     if (off1 >= 0) fbyte[f_base[g] + off1] ^= 8'h3C;
     if (off2 >= 0) fbyte[f_base[g] + off2] ^= 8'h81;
     if (swap) begin
-      l3         = (fb(f, 12) == 8'h81 || fb(f, 12) == 8'h88) ? 18 : 14;
+      l3         = (fb(f, 12) != 8'h81 && fb(f, 12) != 8'h88) ? 14 : (fb(f, 16) == 8'h81) ? 22 : 18;
       addr_bytes = (fb(f, l3 - 2) == 8'h86) ? 16 : 4;
       src        = (addr_bytes == 16) ? l3 + 8 : l3 + 12;
       for (int i = 0; i < addr_bytes; i++) begin
@@ -198,13 +206,17 @@ module rx_port_tb;
     fed   = (f_len[f] >= 4) ? f_len[f] - 4 : 0;
     untag = c.exclude[3] && f_len[f] >= 14
             && ({fb(f, 12), fb(f, 13)} == 16'h8100 || {fb(f, 12), fb(f, 13)} == 16'h88A8);
-    n     = ((f_len[f] > 2047) ? 2047 : f_len[f]) - (untag ? 8 : 4);   // from the saturated len
+    n     = ((f_len[f] > LEN_MAX) ? LEN_MAX : f_len[f]) - (untag ? 8 : 4);   // from the saturated len
     n     = (n < 0) ? 0 : n;
     l3 = 14;
     ethertype = (fed > 13) ? {fb(f, 12), fb(f, 13)} : 16'h0;
     if (ethertype == 16'h8100 || ethertype == 16'h88A8) begin
       l3 = 18;
       ethertype = (fed > 17) ? {fb(f, 16), fb(f, 17)} : 16'h0;
+      if (ethertype == 16'h8100) begin
+        l3 = 22;
+        ethertype = (fed > 21) ? {fb(f, 20), fb(f, 21)} : 16'h0;
+      end
     end
     ip4 = ethertype == 16'h0800 && fed > l3 && fb(f, l3) >> 4 == 4;
     ip6 = ethertype == 16'h86DD;
@@ -242,10 +254,12 @@ module rx_port_tb;
   logic [7:0]  exp_word_lanes [WORD_SPACE];
   logic        exp_word_optional [WORD_SPACE];
   logic        exp_word_eof [WORD_SPACE];
+  int          exp_word_frame [WORD_SPACE];
+  int          got_words [MAX_FRAMES];         // words taken from the FIFO, per frame
   int          nexp_word = 0, nword = 0;
   logic        loose = 1'b0;                  // no matching of records and words, eof checks only
   tail_t       head;
-  logic [63:0] exp_count [5];
+  logic [63:0] exp_count [5], exp_tool_count [5];
   int          ts_lag_min = 1 << 30, ts_lag_max = -(1 << 30);
 
   function automatic logic frame_fcs_ok(input int f);
@@ -256,24 +270,31 @@ module rx_port_tb;
     return crc == 32'hDEBB20E3 && !(f_er[f] && f_len[f] > 20);
   endfunction
 
-  // aborted: the frame is cut by a reset, so it is not counted and its words may be partial
-  task automatic expect_frame(input int f, input logic stored, input logic aborted);
+  // aborted: the frame is cut by a reset, so it is not counted and its words may be partial.
+  // cut: the frame meets a full word FIFO, so only a prefix of its words is taken, none with
+  // eof, and the tap counts it as a length error.
+  task automatic expect_frame(input int f, input logic stored, input logic aborted, input logic cut = 1'b0);
     logic [63:0] digest;
     logic        tool, len_ok, fcs_ok;
     int          len, stored_len, words;
     record_t     rec;
     if (loose)
       return;
-    len    = (f_len[f] > 2047) ? 2047 : f_len[f];
-    len_ok = len >= 64 && len <= 1522;
+    len    = (f_len[f] > LEN_MAX) ? LEN_MAX : f_len[f];
+    len_ok = len >= 64 && len <= int'(frame_max);
     fcs_ok = frame_fcs_ok(f);
+    got_words[f] = 0;
 
     if (!aborted) begin
       exp_count[0] += 1;
       exp_count[1] += 64'(len);
-      exp_count[2] += 64'(len_ok && !fcs_ok);
-      exp_count[3] += 64'(!len_ok);
+      exp_count[2] += 64'(len_ok && !cut && !fcs_ok);
+      exp_count[3] += 64'(!len_ok || cut);
       exp_count[4] += 64'(!stored);
+      exp_tool_count[0] += 1;
+      exp_tool_count[1] += 64'(len);
+      exp_tool_count[2] += 64'(len_ok && !fcs_ok);
+      exp_tool_count[3] += 64'(!len_ok);
     end
     if (!stored)
       return;
@@ -284,8 +305,9 @@ module rx_port_tb;
       exp_word_addr[nexp_word]     = head.addr + 16'(w);
       exp_word_data[nexp_word]     = '0;
       exp_word_lanes[nexp_word]    = '0;
-      exp_word_optional[nexp_word] = aborted;
-      exp_word_eof[nexp_word]      = !aborted && w == words - 1;
+      exp_word_optional[nexp_word] = aborted || cut;
+      exp_word_eof[nexp_word]      = !aborted && !cut && w == words - 1;
+      exp_word_frame[nexp_word]    = f;
       for (int k = 0; k < 8 && 8 * w + k < stored_len; k++) begin
         exp_word_data[nexp_word][8*k +: 8] = fb(f, 8 * w + k);
         exp_word_lanes[nexp_word][k]       = 1'b1;
@@ -301,7 +323,7 @@ module rx_port_tb;
     rec.len    = LEN_W'(len);
     rec.digest = digest;
     rec.fcs_ok = fcs_ok;
-    rec.len_ok = len_ok;
+    rec.len_ok = len_ok && !cut;
     rec.ts     = '0;
     rec.tool   = tool;
     exp_rec[nexp_rec]       = rec;
@@ -396,14 +418,16 @@ module rx_port_tb;
   // for the admission check below. With decide set, the frame is expected stored exactly
   // when the packer is out of reset and finds room at that SOF.
   int   sub_f [MAX_FRAMES];
-  logic sub_stored [MAX_FRAMES], sub_aborted [MAX_FRAMES], sub_decide [MAX_FRAMES];
+  logic sub_stored [MAX_FRAMES], sub_aborted [MAX_FRAMES], sub_decide [MAX_FRAMES], sub_cut [MAX_FRAMES];
   int   nsub = 0, sub_next = 0;
 
-  task automatic submit(input int f, input logic stored, input logic aborted, input logic decide = 1'b0);
+  task automatic submit(input int f, input logic stored, input logic aborted, input logic decide = 1'b0,
+                        input logic cut = 1'b0);
     sub_f[nsub]       = f;
     sub_stored[nsub]  = stored;
     sub_aborted[nsub] = aborted;
     sub_decide[nsub]  = decide;
+    sub_cut[nsub]     = cut;
     nsub++;
   endtask
 
@@ -493,6 +517,8 @@ module rx_port_tb;
         if (wr_data.eof !== exp_word_eof[nword])
           fail($sformatf("word %0d at %h: eof %b, expected %b", nword, wr_data.addr, wr_data.eof,
                          exp_word_eof[nword]));
+        if (wr_data.addr === exp_word_addr[nword])
+          got_words[exp_word_frame[nword]]++;
       end
       nword++;
     end
@@ -504,6 +530,8 @@ module rx_port_tb;
   // toward a drop.
   int   admissions = 0, first_after_reset = 0, last_in_reset = 0;
   logic rst_rx_last = 1'b1, start_in_reset = 1'b0;
+  int   word_count_last = 0, sof_word_count = 0;  // word FIFO entries that admission saw
+  int   f_sof_word_count [MAX_FRAMES];
 
   always @(posedge rxc) begin
     if (start_in_reset && !dut.rst_rx)
@@ -514,6 +542,7 @@ module rx_port_tb;
       int   f;
       logic admit;
       int   ring_used, records_used;
+      sof_word_count = word_count_last;
       while (sub_next < nsub && f_sfd_time[sub_f[sub_next]] >= 0.0
              && f_sfd_time[sub_f[sub_next]] < $realtime - 100.0) begin
         fail($sformatf("frame %0d: the MAC reported no SOF", sub_f[sub_next]));
@@ -523,21 +552,23 @@ module rx_port_tb;
         fail("SOF with no frame on the wire");
       else begin
         f            = sub_f[sub_next];
+        f_sof_word_count[f] = sof_word_count;
         admit        = !dut.rst_rx && dut.g_tap.u_packer.room;
         ring_used    = int'(16'(head.addr - dut.g_tap.tail_rx.addr));
         records_used = int'(11'(head.rec - dut.g_tap.tail_rx.rec));
         if (admit && !loose) begin
           admissions++;
-          if (ring_used > 65536 - 192 || records_used > 2046)
-            fail($sformatf("frame %0d admitted with %0d ring words and %0d records in use",
-                           f, ring_used, records_used));
+          if (ring_used > 65536 - MAX_WORDS - 1 || records_used > 2046 || sof_word_count > WORD_SOF_LIMIT)
+            fail($sformatf("frame %0d admitted with %0d ring words, %0d records and %0d word FIFO entries in use",
+                           f, ring_used, records_used, sof_word_count));
         end
         if (sub_decide[sub_next] && !dut.rst_rx && rst_rx_last) begin
           first_after_reset++;
           if (!admit)
             fail($sformatf("frame %0d dropped in the first cycle after the reset", f));
         end
-        expect_frame(f, sub_decide[sub_next] ? admit : sub_stored[sub_next], sub_aborted[sub_next]);
+        expect_frame(f, sub_decide[sub_next] ? admit : sub_stored[sub_next], sub_aborted[sub_next],
+                     sub_cut[sub_next]);
         sub_next++;
       end
     end
@@ -546,7 +577,8 @@ module rx_port_tb;
       fail("word pushed into a full word FIFO");
     if (dut.g_tap.rec_push && !dut.g_tap.u_rec_fifo.wready)
       fail("record pushed into a full record FIFO");
-    rst_rx_last = dut.rst_rx;
+    rst_rx_last     = dut.rst_rx;
+    word_count_last = int'(dut.g_tap.word_count);
   end
 
   // END-OF-FRAME MARK
@@ -556,6 +588,8 @@ module rx_port_tb;
   logic [15:0] eof_end = 16'hFF40, record_end = 16'hFF40;
   logic [10:0] record_next = 11'd2030;
   int          eof_words = 0;
+  logic        cut_allowed = 1'b0;           // a record may come without its eof word
+  int          cuts = 0, cut_word_count = 0;
 
   always @(posedge rxc) begin
     if (dut.g_tap.word_valid && dut.g_tap.word_data.eof) begin
@@ -567,9 +601,14 @@ module rx_port_tb;
     if (dut.g_tap.rec_push) begin
       record_end  = dut.g_tap.rec_in.addr + 16'(frame_words(dut.g_tap.rec_in.len));
       record_next = dut.g_tap.rec_in.rec + 1'b1;
-      if (dut.g_tap.rec_in.len != 0 && !(dut.g_tap.word_valid && dut.g_tap.word_data.eof))
-        fail($sformatf("record %0d at %h has no eof word in its cycle", dut.g_tap.rec_in.rec,
-                       dut.g_tap.rec_in.addr));
+      if (dut.g_tap.rec_in.len != 0 && !(dut.g_tap.word_valid && dut.g_tap.word_data.eof)) begin
+        if (cut_allowed && !dut.g_tap.rec_in.len_ok) begin
+          cuts++;
+          cut_word_count = int'(dut.g_tap.word_count);
+        end else
+          fail($sformatf("record %0d at %h has no eof word in its cycle", dut.g_tap.rec_in.rec,
+                         dut.g_tap.rec_in.addr));
+      end
       else if (dut.g_tap.rec_in.len != 0 && eof_end != record_end)
         fail($sformatf("record %0d ends at %h and its eof word at %h", dut.g_tap.rec_in.rec, record_end,
                        eof_end));
@@ -603,13 +642,28 @@ module rx_port_tb;
     for (int i = 0; i < 5; i++) begin
       if (tap_counts[64*i +: 64] !== exp_count[i])
         fail($sformatf("%s: tap %s %0d, expected %0d", when, names[i], tap_counts[64*i +: 64], exp_count[i]));
-      if (tool_counts[64*i +: 64] !== ((i == 4) ? 64'd0 : exp_count[i]))
+      if (tool_counts[64*i +: 64] !== exp_tool_count[i])
         fail($sformatf("%s: tool port %s %0d, expected %0d", when, names[i], tool_counts[64*i +: 64],
-                       (i == 4) ? 64'd0 : exp_count[i]));
+                       exp_tool_count[i]));
     end
     $display("%t %s: frames %0d bytes %0d fcs_err %0d len_err %0d sof_drop %0d", $realtime, when,
              tap_counts[63:0], tap_counts[127:64], tap_counts[191:128], tap_counts[255:192],
              tap_counts[319:256]);
+  endtask
+
+  // FRAME_MAX changes only with ingest off, and it settles long before the next frame ends.
+  task automatic set_frame_max(input int value);
+    ingest_en = 1'b0;
+    #1000;
+    frame_max = LEN_W'(value);
+    #3000;
+    ingest_en = 1'b1;
+    #1000;
+  endtask
+
+  task automatic check_words(input int f, input int words);
+    if (got_words[f] != words)
+      fail($sformatf("frame %0d of %0d bytes: %0d words taken, expected %0d", f, f_len[f], got_words[f], words));
   endtask
 
   // SEQUENCE
@@ -617,8 +671,10 @@ module rx_port_tb;
     int f, alive_edges;
     logic last_alive;
 
-    for (int i = 0; i < 5; i++)
-      exp_count[i] = '0;
+    for (int i = 0; i < 5; i++) begin
+      exp_count[i]      = '0;
+      exp_tool_count[i] = '0;
+    end
     restart_head.addr = 16'hFF40;         // wraps the ring and the record index early
     restart_head.rec  = 11'd2030;
     tail              = restart_head;
@@ -657,15 +713,17 @@ module rx_port_tb;
     frame(IP4, 71, 1, 0, 1);               // bad FCS
     frame(IP4, 200, 0, 1, 1);              // RX_ER
     frame(IP4, 40, 0, 0, 1);               // runt
-    frame(IP4, 1600, 0, 0, 1);             // oversize
-    frame(IP4, 1528, 0, 0, 1);             // stored cap exactly
-    frame(IP4, 2100, 0, 0, 1);             // len saturates
+    frame(IP4, 9700, 0, 0, 1);             // oversize
+    frame(IP4, 9600, 0, 0, 1);             // stored cap exactly
+    frame(IP4, 16500, 0, 0, 1);            // len saturates
     frame(IP4, 2, 0, 0, 1);
     frame(IP4_VLAN, 90, 0, 0, 1);
     frame(IP4_VLAN, 64, 0, 0, 1);
     frame(IP6, 86, 0, 0, 1);
     frame(IP6, 300, 0, 0, 1);
     frame(IP6_QINQ, 120, 0, 0, 1);
+    frame(IP4_QINQ, 130, 0, 0, 1);
+    frame(IP4_QINQ, 9224, 0, 0, 1);
     frame(IP4_NOT_V4, 80, 0, 0, 1);
     frame(OTHER, 64, 0, 0, 1);
     frame(IP4, 1522, 0, 0, 1);
@@ -681,6 +739,9 @@ module rx_port_tb;
     pair(IP4_VLAN, 300, 5, 26, 29, 1'b0, SAME_DIGEST);
     pair(IP6, 150, 0, 11, 21, 1'b0, SAME_DIGEST);
     pair(IP6_QINQ, 150, 1, 25, -1, 1'b0, SAME_DIGEST);
+    pair(IP4_QINQ, 150, 4, 30, 33, 1'b0, SAME_DIGEST);  // TTL and checksum behind two tags
+    pair(IP4_QINQ, 150, 26, -1, -1, 1'b0, OTHER_DIGEST); // identification behind two tags
+    pair(IP4_QINQ, 200, -1, -1, -1, 1'b1, SAME_TOOL);
     pair(IP4, 200, 18, -1, -1, 1'b0, OTHER_DIGEST);     // IPv4 identification
     pair(IP4_VLAN, 200, 15, -1, -1, 1'b0, OTHER_DIGEST); // VLAN tag
     pair(IP4_NOT_V4, 200, 22, -1, -1, 1'b0, OTHER_DIGEST);
@@ -718,10 +779,10 @@ module rx_port_tb;
     check_counts("after the first frames");
 
     // SOF DROPS FOR THE TAIL AND CONTROL
-    set_tail(head.addr - 16'd65344, head.rec);
+    set_tail(head.addr - 16'(65536 - MAX_WORDS - 1), head.rec);
     frame(IP4, 100, 0, 0, 1);
     drain;
-    set_tail(head.addr - 16'd65345, head.rec);
+    set_tail(head.addr - 16'(65536 - MAX_WORDS), head.rec);
     frame(IP4, 100, 0, 0, 0);
     drain;
     set_tail(head.addr, head.rec - 11'd2046);
@@ -789,10 +850,10 @@ module rx_port_tb;
     // ADMISSION AT MINIMUM SPACING
     // The second frame follows the first by one preamble byte and one idle cycle, so its
     // room checks were taken while the first was ending. 100 bytes are 13 words.
-    for (int free_after = 191; free_after <= 192; free_after++) begin
+    for (int free_after = MAX_WORDS; free_after <= MAX_WORDS + 1; free_after++) begin
       set_tail(head.addr + 16'd13 - 16'(65536 - free_after), head.rec);
       frame(IP4, 100, 0, 0, 1, 1, 1);
-      frame(IP4, 1518, 0, 0, free_after == 192, 1, 1);
+      frame(IP4, 9600, 0, 0, free_after == MAX_WORDS + 1, 1, 1);
       drain;
     end
     for (int free_after = 0; free_after <= 1; free_after++) begin
@@ -809,12 +870,17 @@ module rx_port_tb;
     // the count that admission sees is 320 or 321, and the frame after it fills the 512
     // entries exactly or is dropped.
     for (int last = 132; last <= 133; last++) begin
+      int third;
       hold_words = 1'b1;
       #200;
       frame(IP4, 1528, 0, 0, 1, 1, 1);
       frame(IP4, 8 * last - 4, 0, 0, 1, 1, 1);
+      third = nframes;
       frame(IP4, 1528, 0, 0, last == 132, 1, 1);
       drain;
+      if (f_sof_word_count[third] != 320 + last - 132)
+        fail($sformatf("third frame saw %0d word FIFO entries in use, expected %0d", f_sof_word_count[third],
+                       320 + last - 132));
       hold_words = 1'b0;
       drain;
       #8000;
@@ -834,24 +900,85 @@ module rx_port_tb;
     check_counts("after the admission tests");
 
     // GIANT INTO A NEARLY FULL RING
-    // A giant stores 191 words like a maximum frame, so with exactly 192 words free it is
-    // taken and leaves one word, and with 191 it is dropped.
-    set_tail(head.addr - 16'(65536 - 192), head.rec);
-    frame(IP4, 2100, 0, 0, 1, 1, 1);
+    // A giant stores 1200 words like a maximum frame, so with exactly 1201 words free it is
+    // taken and leaves one word, and with 1200 it is dropped.
+    set_tail(head.addr - 16'(65536 - MAX_WORDS - 1), head.rec);
+    frame(IP4, 16500, 0, 0, 1, 1, 1);
     frame(IP4, 64, 0, 0, 0, 1, 1);
     drain;
-    set_tail(head.addr - 16'(65536 - 192), head.rec);
-    frame(IP4, 1600, 0, 0, 1, 1, 1);
+    set_tail(head.addr - 16'(65536 - MAX_WORDS - 1), head.rec);
+    frame(IP4, 9700, 0, 0, 1, 1, 1);
     frame(IP4, 64, 0, 0, 0, 1, 1);
     drain;
-    set_tail(head.addr - 16'(65536 - 191), head.rec);
-    frame(IP4, 1600, 0, 0, 0);
-    frame(IP4, 2100, 0, 0, 0);
+    set_tail(head.addr - 16'(65536 - MAX_WORDS), head.rec);
+    frame(IP4, 9700, 0, 0, 0);
+    frame(IP4, 16500, 0, 0, 0);
     drain;
     set_tail(head.addr, head.rec);
     frame(IP4, 64, 0, 0, 1);
     drain;
     check_counts("after the giants");
+
+    // FRAME_MAX LIMITS
+    for (int pass = 0; pass < 3; pass++) begin
+      int limit, at_limit, over_limit;
+      limit = (pass == 1) ? FRAME_MAX_LOW : FRAME_MAX_HIGH;
+      set_frame_max(limit);
+      at_limit = nframes;
+      frame(IP4, limit, 0, 0, 1);
+      over_limit = nframes;
+      frame(IP4, limit + 1, 0, 0, 1);
+      frame(IP4_VLAN, 1522, 0, 0, 1);
+      frame(IP4_QINQ, 1526, 0, 0, 1);
+      frame(IP4, 64, 0, 0, 1);
+      drain;
+      check_words(at_limit, frame_words(LEN_W'(limit)));
+      check_words(over_limit, frame_words(LEN_W'(limit + 1)));
+    end
+    check_counts("after the FRAME_MAX limits");
+
+    // LENGTH SATURATION
+    // Every frame from 9600 bytes on stores exactly 1200 words.
+    begin
+      int lengths [4];
+      int first;
+      lengths = '{9600, LEN_MAX, LEN_MAX + 1, 20000};
+      first   = nframes;
+      foreach (lengths[i])
+        frame(IP4, lengths[i], 0, 0, 1);
+      drain;
+      for (int i = 0; i < 4; i++)
+        check_words(first + i, MAX_WORDS);
+    end
+    check_counts("after the length saturation");
+
+    // WORD FIFO FULL INSIDE A FRAME
+    // With the reader held, a maximum frame fills the word FIFO until one entry is free and is
+    // cut there. The two words that the reader prefetches also leave, so 513 words are taken.
+    // The hold ends after the cut frame's record, and the next frame comes 11 us later, when
+    // the FIFO has emptied.
+    cut_allowed = 1'b1;
+    for (int bad_fcs = 0; bad_fcs <= 1; bad_fcs++) begin
+      int victim, next, cuts_before;
+      cuts_before = cuts;
+      hold_words  = 1'b1;
+      #200;
+      make_frame(IP4, 9600, bad_fcs, 1'b0, victim);
+      submit(victim, 1'b1, 1'b0, 1'b0, 1'b1);
+      send(victim, 7, 1500);
+      next = nframes;
+      frame(IP4, 300, 0, 0, 1);
+      wait (sent_sym == f_first_sym[victim] + 8 + 9600 + 100);
+      hold_words = 1'b0;
+      drain;
+      if (cuts != cuts_before + 1 || cut_word_count != 511)
+        fail($sformatf("%0d cut frames, %0d word FIFO entries in use at the cut record", cuts - cuts_before,
+                       cut_word_count));
+      check_words(victim, 513);
+      check_words(next, frame_words(LEN_W'(300)));
+    end
+    cut_allowed = 1'b0;
+    check_counts("after the cut frames");
 
     // LOCAL RESET IN MID-TRAFFIC
     // The hold starts inside a 1000-byte frame, which is cut and counted nowhere. Frames
@@ -910,8 +1037,10 @@ module rx_port_tb;
     @(posedge clk_core);
     clear_req_tgl <= !clear_req_tgl;
     #500;
-    for (int i = 0; i < 5; i++)
-      exp_count[i] = '0;
+    for (int i = 0; i < 5; i++) begin
+      exp_count[i]      = '0;
+      exp_tool_count[i] = '0;
+    end
     frame(IP4, 64, 0, 0, 1);
     drain;
     check_counts("after the clear");
