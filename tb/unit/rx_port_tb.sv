@@ -759,8 +759,8 @@ module rx_port_tb;
       #1000;
       if (c == 0)
         pair(IP4, 100, 22, -1, -1, 1'b0, OTHER_DIGEST); // TTL kept
-      for (int i = 0; i < 12; i++)
-        frame(kind_t'(i % 6), 60 + $urandom % 120, 1'b0, 1'b0, 1'b1);
+      for (int i = 0; i < 14; i++)
+        frame(kind_t'(i % 7), 60 + $urandom % 120, 1'b0, 1'b0, 1'b1);
       drain;
     end
     cfg.seed      = '1;
@@ -920,6 +920,7 @@ module rx_port_tb;
     check_counts("after the giants");
 
     // FRAME_MAX LIMITS
+    // At 9600, at 1518 and at 9600 again, with tagged frames that fit only the larger limit.
     for (int pass = 0; pass < 3; pass++) begin
       int limit, at_limit, over_limit;
       limit = (pass == 1) ? FRAME_MAX_LOW : FRAME_MAX_HIGH;
@@ -1014,20 +1015,26 @@ module rx_port_tb;
 
     // FIRST CYCLES AFTER A LOCAL RESET
     // The hold ends at a different point of the frame's preamble each time, so that its SOF
-    // falls in the last cycles of the packer's reset and in the first ones after it.
-    for (int offset = -6; offset <= 9; offset++) begin
-      restart_head = head;
-      rx_hold      = 1'b1;
-      #500;
-      for (int i = 0; i < 30; i++)
-        put('0, -1);
-      make_frame(IP4, 64, 1'b0, 1'b0, f);
-      submit(f, 1'b0, 1'b0, 1'b1);
-      send(f, 7, 12);
-      wait (sent_sym == f_first_sym[f] + 7 + offset);
-      rx_hold = 1'b0;
-      drain;
-    end
+    // falls in the last cycles of the packer's reset and in the first ones after it. The end
+    // of the hold is also stepped across a core cycle, because it enters through a core flop
+    // and the phase between the clocks drifts with the length of the run before this point.
+    for (int offset = -6; offset <= 9; offset++)
+      for (int phase = 0; phase < 4; phase++) begin
+        restart_head = head;
+        rx_hold      = 1'b1;
+        #500;
+        for (int i = 0; i < 30; i++)
+          put('0, -1);
+        make_frame(IP4, 64, 1'b0, 1'b0, f);
+        submit(f, 1'b0, 1'b0, 1'b1);
+        send(f, 7, 12);
+        wait (sent_sym == f_first_sym[f] + 7 + offset);
+        #(3 * phase);
+        rx_hold = 1'b0;
+        drain;
+      end
+    $display("rx_port_tb: reset sweep: %0d SOFs in the first cycle after the reset, %0d in its last",
+             first_after_reset, last_in_reset);
     if (first_after_reset == 0 || last_in_reset == 0)
       fail($sformatf("SOF seen %0d times in the first cycle after the reset and %0d in its last",
                      first_after_reset, last_in_reset));
