@@ -1029,7 +1029,7 @@ module rx_port_tb;
         submit(f, 1'b0, 1'b0, 1'b1);
         send(f, 7, 12);
         wait (sent_sym == f_first_sym[f] + 7 + offset);
-        #(3 * phase);
+        repeat (phase) #3;
         rx_hold = 1'b0;
         drain;
       end
