@@ -1329,11 +1329,13 @@ module core_tb
     verdict();
 
     // OVERSUBSCRIBED PORT
+    // At the T floor an idle port takes one 9,600-byte frame with nothing to spare, and the next
+    // one only because the backlog has decayed over the 2 cycles between their due times.
     begin_phase("oversubscribed tool port");
     t_value = T_REG_W'(T_MIN);
     t0 = cyc + 100;
     for (int k = 0; k < 10; k++)
-      add(k % NTAPS, t0 + 2 * k, fresh_digest(), 1518, k == 9);
+      add(k % NTAPS, t0 + 2 * k, fresh_digest(), FRAME_MAX_HIGH, k == 9);
     end_phase(20000);
     if (VARIANT == "A") begin
       expect_counter("ADMITTED[4]", count_index(G_ADMITTED, 4), 2);
@@ -1345,18 +1347,24 @@ module core_tb
     end
     verdict();
 
+    // The two frames admitted above leave 14,428 cycles of backlog, which the next phase must
+    // not start against, because the window is far shorter than that here.
+    tick(14500);
+
     // TRANSMIT HOLD
+    // The last frame is admitted only because the hold clears the backlog that the first two
+    // 9,600-byte frames leave at the T floor.
     begin_phase("transmit hold and backlog reset");
     free_delay_min = 400;
     free_delay_span = 50;
     t0 = cyc + 100;
     d0 = due_of(t0);
-    add(0, t0, fresh_digest(), 1518, 1'b0);
-    add(1, t0 + 1, fresh_digest(), 1518, 1'b0);
-    add(2, t0 + 100, fresh_digest(), 1518, 1'b0);
+    add(0, t0, fresh_digest(), FRAME_MAX_HIGH, 1'b0);
+    add(1, t0 + 1, fresh_digest(), FRAME_MAX_HIGH, 1'b0);
+    add(2, t0 + 100, fresh_digest(), FRAME_MAX_HIGH, 1'b0);
     if (NTOOL > 1)
       add(1, t0 + 100, fresh_digest(), 200, 1'b1);
-    add(3, t0 + 200, fresh_digest(), 1518, 1'b0);
+    add(3, t0 + 200, fresh_digest(), FRAME_MAX_HIGH, 1'b0);
     wait_until(d0 + D_CYCLES + 50);
     @(negedge clk) tx_hold[0] = 1'b1;
     wait_until(d0 + D_CYCLES + 150);
@@ -1370,12 +1378,14 @@ module core_tb
     free_delay_span = 60;
     t_value = T_REG_W'(T_DEFAULT);
     verdict();
+    tick(7300);                                 // backlog of the last frame
 
     // T AND PREFERENCE AT THE KEY
     // The ranks are reversed and restored, each change straddled by two copies one cycle apart,
-    // and T drops to its floor between the due times of a burst of maximum frames. Ranks and T
-    // taken at issue, D later, would turn the copy just before each rank change the other way
-    // and drop three of the four frames due before the T change.
+    // and T drops to its floor between the due times of a burst of 3,600-byte frames. The reset T
+    // admits the four frames due before the change and the floor none after it. Ranks and T taken
+    // at issue, D later, would turn the copy just before each rank change the other way and drop
+    // the fourth frame due before the T change.
     begin_phase("T and PREFERENCE taken at the key");
     t0 = cyc + 100;
     x  = fresh_digest();
@@ -1405,7 +1415,7 @@ module core_tb
     add(1, c2, w, 100, 1'b0);
     t1 = t0 + 400;
     for (int k = 0; k < 8; k++)
-      add(k % NTAPS, t1 + 16 * k, fresh_digest(), 1518, 1'b0);
+      add(k % NTAPS, t1 + 16 * k, fresh_digest(), 3600, 1'b0);
     wait_until(due_of(t1) + 53);
     changes = ntick;
     @(negedge clk) t_value = T_REG_W'(T_MIN);

@@ -437,8 +437,8 @@ module host_tb
     expect_read(16'h0004, 32'h0000_0003);
     expect_read(16'h0008, 32'h0000_0000);
     expect_read(16'h000C, status);
-    expect_read(16'h0010, 32'd93767);
-    expect_read(16'h0014, 32'd4688);
+    expect_read(16'h0010, 32'd93768);
+    expect_read(16'h0014, 32'd9375);
     expect_read(16'h0018, 32'd448);
     expect_read(16'h001C, 32'd96);
     expect_read(16'h0020, 32'hFFFF_FFFF);
@@ -448,12 +448,14 @@ module host_tb
     expect_read(16'h0030, 32'h0000_0007);
     expect_read(16'h0034, 32'h0000_4688);
     expect_read(16'h0038, 32'h0001_0204);
+    expect_read(16'h003C, 32'd9600);
     expect_read(16'h0040, 32'h0000_0000);
     expect_read(16'h0050, 32'h0000_0000);
     expect_read(16'h0060, 32'h0000_0000);
     expect_read(16'h0064, 32'h0000_0000);
     check(cfg == {64'hFFFF_FFFF_FFFF_FFFF, 64'h0000_0000_0000_0FFF, 5'b00111, 1'b1}, "cfg after reset");
-    check(pref == 15'h4688 && t_value == 15'd4688 && w_value == 17'd93767, "pref, T and W after reset");
+    check(pref == 15'h4688 && t_value == 15'd9375 && w_value == 17'd93768, "pref, T and W after reset");
+    check(frame_max == 14'd9600, "frame_max after reset");
 
     // READ AND WRITE EVERY RW REGISTER
     expect_write(16'h0004, 32'hFFFF_FEFE);
@@ -547,21 +549,58 @@ module host_tb
     expect_write(16'h0010, 32'd938);
     expect_read(16'h0010, 32'd938);
     expect_write(16'h0010, 32'd93768);
-    expect_read(16'h0010, 32'd93767);
+    expect_read(16'h0010, 32'd93768);
+    expect_write(16'h0010, 32'd93769);
+    expect_read(16'h0010, 32'd93768);
     expect_write(16'h0010, 32'hFFFF_FFFF);
-    expect_read(16'h0010, 32'd93767);
+    expect_read(16'h0010, 32'd93768);
     expect_write(16'h0010, 32'h0001_0000);
     expect_read(16'h0010, 32'h0001_0000);
     check(w_value == 17'h1_0000, "w_value follows WINDOW");
-    expect_write(16'h0014, 32'd1604);
-    expect_read(16'h0014, 32'd1605);
+    expect_write(16'h0014, 32'd7662);
+    expect_read(16'h0014, 32'd7663);
+    expect_write(16'h0014, 32'd7663);
+    expect_read(16'h0014, 32'd7663);
+    expect_write(16'h0014, 32'd30500);
+    expect_read(16'h0014, 32'd30500);
+    expect_write(16'h0014, 32'd30501);
+    expect_read(16'h0014, 32'd30500);
     expect_write(16'h0014, 32'd32768);
-    expect_read(16'h0014, 32'd32767);
+    expect_read(16'h0014, 32'd30500);
     expect_write(16'h0014, 32'hFFFF_8000);
-    expect_read(16'h0014, 32'd32767);
+    expect_read(16'h0014, 32'd30500);
     expect_write(16'h0014, 32'd0);
-    expect_read(16'h0014, 32'd1605);
-    check(t_value == 15'd1605, "t_value clamped");
+    expect_read(16'h0014, 32'd7663);
+    check(t_value == 15'd7663, "t_value clamped");
+
+    // FRAME_MAX AND INGEST_EN
+    reg_write(16'h003C, 32'd4000, state);
+    check(state == 8'h01, "FRAME_MAX refused while INGEST_EN is set");
+    expect_read(16'h003C, 32'd9600);
+    check(frame_max == 14'd9600, "frame_max kept after a refused write");
+    expect_write(16'h0004, 32'h0000_0000);
+    expect_write(16'h003C, 32'd1517);
+    expect_read(16'h003C, 32'd1518);
+    expect_write(16'h003C, 32'd1518);
+    expect_read(16'h003C, 32'd1518);
+    expect_write(16'h003C, 32'd0);
+    expect_read(16'h003C, 32'd1518);
+    expect_write(16'h003C, 32'd9600);
+    expect_read(16'h003C, 32'd9600);
+    expect_write(16'h003C, 32'd9601);
+    expect_read(16'h003C, 32'd9600);
+    expect_write(16'h003C, 32'h0000_4000);
+    expect_read(16'h003C, 32'd9600);
+    expect_write(16'h003C, 32'hFFFF_FFFF);
+    expect_read(16'h003C, 32'd9600);
+    expect_write(16'h003C, 32'd4000);
+    expect_read(16'h003C, 32'd4000);
+    check(frame_max == 14'd4000, "frame_max follows FRAME_MAX");
+    expect_write(16'h0004, 32'h0000_0001);
+    reg_write(16'h003C, 32'd9600, state);
+    check(state == 8'h01, "FRAME_MAX refused once INGEST_EN is set again");
+    expect_read(16'h003C, 32'd4000);
+    check(frame_max == 14'd4000, "frame_max kept after the second refused write");
 
     // READ-ONLY AND UNMAPPED ADDRESSES
     expect_write(16'h0000, 32'h0);
@@ -581,7 +620,6 @@ module host_tb
     expect_read(16'h0054, 32'h0);
     expect_read(16'h0020, 32'h1234_5678);
     expect_read(16'h0022, 32'h0);
-    expect_read(16'h003C, 32'h0);
     expect_read(16'h00A0, 32'h0);
     expect_read(16'h8020, 32'h0);
     expect_read(16'h2000, 32'h0);
