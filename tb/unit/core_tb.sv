@@ -1378,7 +1378,7 @@ module core_tb
     free_delay_span = 60;
     t_value = T_REG_W'(T_DEFAULT);
     verdict();
-    tick(7300);                                 // backlog of the last frame
+    tick(7300);                                 // last frame's backlog decays
 
     // T AND PREFERENCE AT THE KEY
     // The ranks are reversed and restored, each change straddled by two copies one cycle apart,
