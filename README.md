@@ -99,9 +99,30 @@ The spread table first closed out of context 7 to 14 MHz below release 1.0's. Sy
 
 Coverage is 96.13 % of the RTL's lines against 90 %, and all five Murphi models find no error. The shell check finds no difference between the three images (223 port bits, 13 regions, 4,857 pairs of held cells), and the flash image check passes with A at address 0, the fallback at 0x400000 and B at 0x800000. The sram clock's worst path is the read control of tap 2's word FIFO on seven of the eight seeds. `make pdctl-cosim` passed its 33 cases at b462908, whose RTL is 855de1d's (`runs/pdctl_cosim.md`). Clean-clone CI (`.ci/run`, CI=true, empty HOME) passed at 603fe06, which adds testbench, model, documents and records to 855de1d, in 1,270 s beside other place-and-route runs. It passed again at 4f698a8, which adds the word FIFO region change and records, in 1,096 s.
 
+## Main since release 1.2.1: frames up to 9,600 bytes
+
+Main (MAINCOMMIT) stores, deduplicates and sends every frame of 64 to 9,600 bytes, where release 1.2.1 freed every frame over 1,522 bytes as a length error. It is not a release: the `ID` register still reads version 1.2.1, and no release run has been made of it.
+
+- `FRAME_MAX` (0x003C, 1,518 to 9,600, 9,600 at reset) sets the longest good frame and is refused while ingest runs. The receive length counts to 16,383, at most 1,200 words are stored, and the packer reserves 1,201 words of its ring at SOF. The parser finds the IP fields behind up to two tags.
+- A frame that finds its word FIFO full ends as a counted length error, and a SOF is dropped while more than 320 entries are in use. The specification derives the deepest line-rate occupancy, 135 words in A and 60 in B.
+- Egress is cut-through. The reader issues a frame in bursts of 16 words as the frame FIFO has room, and the transmit MAC starts a frame once 16 of its words are in. A frame that runs dry ends with the inverse of its FCS under TX_ER and counts in `TX_UNDERRUN` (group 17), and the counting identity is `ADMITTED + TX_HELD = TX_FRAMES + TX_UNDERRUN + TX_RESET_DROP`.
+- `WINDOW` reaches 93,768 (a guard of 18 cycles), and `TICK` runs from 7,663 to 30,500 with 9,375 at reset (design review J1 to J3).
+- Each tap's record and held-bit RAMs take one block RAM more each, 140 / 144 block RAMs in A / B.
+- `flow/regions.py` holds each word FIFO's pointer synchronizers with its read or write logic, `flow/region_repair.py` logs every move and fails the run when a cell finds no legal site, and the test models of the flash, the FIFO chip pins and the fallback board are each written once.
+
+| Result on main | A | B |
+|---|---|---|
+| Place and route of the merged RTL, `make release`'s command per seed | FULLA | FULLB |
+| Every case in Verilator (`tb/run_cases.py`, the cases' run record) | 59 of 59 | 57 of 57 |
+| Full rate, `make tb-rate-jumbo` (64 to 9,600 bytes mixed at line rate) | passes; deepest word FIFO 89 words (bound 157), lowest frame FIFO fill while a frame is read 17 words | passes; 53 words (bound 68), 19 words |
+| Full rate, `make tb-rate-drain` (J1, W 93,768 and T 30,500) | passes, no `RX_SOF_DROP`, 2,033 records at most (bound 2,041) | passes, 2,034 |
+| `make tb-rate-max`, `tb-rate-wstep`, `tb-rate-chains`, `tb-rate-untracked` (seeds 1 to 3) | pass | pass |
+
+The place-and-route figures are in `runs/frames_9600.md`, the cases in `runs/jumbo_cases.md`, the full-rate runs in `runs/full_rate_jumbo.md`, and the synchronizer regions in `runs/sync_regions.md`. The case counts and full-rate runs were made on the merged RTL of 2da048a and 35c1464, whose design sources are those of MAINCOMMIT; the checker change of fa6226e made the two cases `jumbo_tx_reset` and `underrun_planted` pass on their traces.
+
 ## Met and open
 
-Main is release 1.2.1 (855de1d) with testbench, model, documents and records added since, and one flow change: `flow/regions.py` holds each word FIFO's read pointer logic in its region (10e2fc1). Its design sources are those of 855de1d, and the figures below come from that commit's release run (Release 1.2.1) unless they name another run. With the region change, A seeds 1 and 2 and B seeds 1 and 4 meet every clock, B seed 1 included, the shell check is clean and the flash image is built (`runs/release_1.2.1.md`, last section); seeds 3 of A and 2 and 3 of B were not run with it.
+The figures below come from release 1.2.1's release run (855de1d) unless they name another run. Main's figures for frames up to 9,600 bytes are in the section above.
 
 Met:
 
