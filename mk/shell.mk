@@ -29,12 +29,12 @@ unit-sram: $(SHELL_SRAM_RTL) $(SHELL_SRAM_TB)
 	@mkdir -p $(SHELL_BUILD)
 	iverilog -g2012 -s sram_tb -o $(SHELL_BUILD)/sram_tb.vvp $(SHELL_SRAM_RTL) $(SHELL_SRAM_TB)
 	vvp -n $(SHELL_BUILD)/sram_tb.vvp | tee $(SHELL_BUILD)/sram_tb_icarus.log
-	grep -q '^8 passed, 0 failed$$' $(SHELL_BUILD)/sram_tb_icarus.log
+	grep -q '^10 passed, 0 failed$$' $(SHELL_BUILD)/sram_tb_icarus.log
 	! grep -q '^ERROR: ' $(SHELL_BUILD)/sram_tb_icarus.log
 	$(SHELL_VERILATOR) --top-module sram_tb -Mdir $(SHELL_BUILD)/sram_tb -o sram_tb \
 	  $(SHELL_SRAM_RTL) $(SHELL_SRAM_TB) > $(SHELL_BUILD)/sram_tb_build.log
 	$(SHELL_BUILD)/sram_tb/sram_tb | tee $(SHELL_BUILD)/sram_tb_verilator.log
-	grep -q '^8 passed, 0 failed$$' $(SHELL_BUILD)/sram_tb_verilator.log
+	grep -q '^10 passed, 0 failed$$' $(SHELL_BUILD)/sram_tb_verilator.log
 
 unit-clocks: $(SHELL_CLOCKS_RTL) tb/unit/clocks_tb.sv
 	@mkdir -p $(SHELL_BUILD)

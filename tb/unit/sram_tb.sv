@@ -122,7 +122,9 @@ module sram_tb;
 
   // TAP FIFOS
   // Words wait in a per-tap ring and are offered like the read side of the tap's FIFO.
-  bufwrite_t  wbuf [NTAPS][4096];
+  localparam int WBUF = 1 << 14;
+
+  bufwrite_t  wbuf [NTAPS][WBUF];
   int         whead [NTAPS], wtail [NTAPS];
   int         write_rate [NTAPS];
 
@@ -133,10 +135,20 @@ module sram_tb;
       write_rate[t] = 60;
     end
 
+  // The words of a frame are handed over no earlier than they are written, so a read before its
+  // frame's eof word was handed over is a read before the frame's last word was written.
+  logic [RING_ADDR_W-1:0] handed_end [NTAPS];
+
   always @(posedge clk_sram)
     for (int t = 0; t < NTAPS; t++) begin
+      bufwrite_t handed;
+      handed = wr_data[t];
+      if (wr_valid[t] && wr_ready[t] && handed.eof)
+        handed_end[t] = handed.addr + 1'b1;
+      if (rst_sram)
+        handed_end[t] = '0;
       if (wr_valid[t] && wr_ready[t])
-        whead[t] = (whead[t] + 1) % 4096;
+        whead[t] = (whead[t] + 1) % WBUF;
       if (rst_sram) begin
         wr_valid[t] <= 1'b0;
       end else if (!(wr_valid[t] && !wr_ready[t])) begin
@@ -234,7 +246,7 @@ module sram_tb;
       write.data = data;
       ref_mem[{3'(tap), write.addr}] = data;
       wbuf[tap][wtail[tap]] = write;
-      wtail[tap] = (wtail[tap] + 1) % 4096;
+      wtail[tap] = (wtail[tap] + 1) % WBUF;
     end
     if (describe)
       describe_frame(tap, rec);
@@ -251,7 +263,7 @@ module sram_tb;
       write.data = {$urandom, $urandom};
       ref_mem[{3'(tap), write.addr}] = write.data;
       wbuf[tap][wtail[tap]] = write;
-      wtail[tap] = (wtail[tap] + 1) % 4096;
+      wtail[tap] = (wtail[tap] + 1) % WBUF;
     end
   endtask
 
@@ -342,16 +354,23 @@ module sram_tb;
       end
 
   // LAST READS, seen as they are granted
-  always @(posedge clk_sram)
+  longint sram_cycle = 0, last_read_cycle [NTOOL];
+
+  always @(posedge clk_sram) begin
+    sram_cycle++;
     for (int p = 0; p < NTOOL; p++)
       if (dut.read_grant[p] && dut.read_eof[p]) begin
         desc_t  d;
         frame_t f;
         d = p == 0 ? dut.g_reader[0].u_reader.frame : dut.g_reader[1].u_reader.frame;
         f = frames[frame_index(d.tap, d.rec)];
+        if (f.last_read)
+          fail($sformatf("port %0d: second last read of record %0d of tap %0d", p, d.rec, d.tap));
         f.last_read = 1'b1;
         frames[frame_index(d.tap, d.rec)] = f;
+        last_read_cycle[p] = sram_cycle;
       end
+  end
 
   // FRAMES LOST FROM THE FRAME FIFOS, core domain
   int lost_pulses [NTOOL];
@@ -366,6 +385,9 @@ module sram_tb;
         lost_pulses[p]++;
 
   // READER FREES, seen as they are raised
+  // A free waits only for the one before it to be taken, which the free FIFO does at once.
+  localparam int FREE_LATE = 8;
+
   bit was_free [NTOOL], was_ack [NTOOL];
 
   initial
@@ -390,6 +412,11 @@ module sram_tb;
         tap    = handle[HANDLE_W-1 -: TAP_W];
         rec    = handle[REC_W-1:0];
         f = frames[frame_index(tap, rec)];
+        if (!f.last_read)
+          fail($sformatf("port %0d: record %0d of tap %0d freed before its last read", p, rec, tap));
+        else if (sram_cycle - last_read_cycle[p] > FREE_LATE)
+          fail($sformatf("port %0d: record %0d of tap %0d freed %0d cycles after its last read", p, rec, tap,
+                         sram_cycle - last_read_cycle[p]));
         f.read_done = 1'b1;
         frames[frame_index(tap, rec)] = f;
       end
@@ -420,7 +447,7 @@ module sram_tb;
       ehead[p] = (ehead[p] + 1) % 4096;
     end
     in_frame[p]  = 0;
-    occupancy[p] = 0;
+    fifo_clear(p);
     discard[p]   = 1;
     window[p]    = window[p] == 2 ? 2 : 1;
   endtask
@@ -432,18 +459,143 @@ module sram_tb;
     #(width) rst_tx[p] = 1'b0;
   endtask
 
+  // With tx_drain set a port's FIFO drains like the transmit MAC, a word every 9.6 sram cycles
+  // from the moment its frame has START_WORDS words in, or all of them, and a word missing
+  // inside a frame is an underrun. The model starts without the MAC's crossing delay and needs
+  // no gap between frames, so it drains a little earlier than the port.
+  localparam int TX_WORD_TENTHS = 96;
+
+  bit fifo_eof [NTOOL][FW_DEPTH];
+  int fifo_head [NTOOL], tx_credit [NTOOL], tx_underruns = 0;
+  bit tx_drain [NTOOL], tx_sending [NTOOL];
+
+  initial
+    for (int p = 0; p < NTOOL; p++) begin
+      fifo_head[p]  = 0;
+      tx_credit[p]  = 0;
+      tx_drain[p]   = 0;
+      tx_sending[p] = 0;
+    end
+
+  task automatic fifo_pop(input int p);
+    if (fifo_eof[p][fifo_head[p]])
+      tx_sending[p] = 0;
+    fifo_head[p] = (fifo_head[p] + 1) % FW_DEPTH;
+    occupancy[p]--;
+  endtask
+
+  task automatic fifo_clear(input int p);
+    occupancy[p]  = 0;
+    tx_sending[p] = 0;
+    tx_credit[p]  = 0;
+  endtask
+
+  task automatic drain_tx(input int p);
+    if (!tx_sending[p]) begin
+      int have;
+      bit whole;
+      have  = 0;
+      whole = 0;
+      while (have < occupancy[p] && have < START_WORDS && !whole) begin
+        whole = fifo_eof[p][(fifo_head[p] + have) % FW_DEPTH];
+        have++;
+      end
+      if (have == START_WORDS || whole) begin
+        tx_sending[p] = 1;
+        tx_credit[p]  = -TX_WORD_TENTHS;      // the preamble
+      end
+    end else begin
+      tx_credit[p] += 10;
+      if (tx_credit[p] >= 0) begin
+        tx_credit[p] -= TX_WORD_TENTHS;
+        if (occupancy[p] > 0)
+          fifo_pop(p);
+        else begin
+          tx_underruns++;
+          fail($sformatf("port %0d: frame FIFO empty inside a frame at the tx rate", p));
+          tx_sending[p] = 0;
+        end
+      end
+    end
+  endtask
+
+  // BURSTS
+  // A burst is one stretch of the reader's request. It may take at most BURST_WORDS grants,
+  // exactly min(16, words left) unless a flush stops it, and no more than the FIFO has room
+  // for beside the words already read, with the room taken as the burst starts.
+  int burst_grants [NTOOL], burst_room [NTOOL], burst_left [NTOOL], in_flight [NTOOL], frame_reads [NTOOL];
+  int bursts = 0, full_bursts = 0, tightest_room = 1 << 30;
+  bit request_last [NTOOL];
+
+  initial
+    for (int p = 0; p < NTOOL; p++) begin
+      burst_grants[p] = 0;
+      in_flight[p]    = 0;
+      frame_reads[p]  = 0;
+      request_last[p] = 0;
+    end
+
+  task automatic watch_bursts(input int p);
+    logic  request, grant, sof;
+    desc_t d;
+    request = dut.read_req[p];
+    grant   = dut.read_grant[p];
+    sof     = dut.read_sof[p];
+    d       = p == 0 ? dut.g_reader[0].u_reader.frame : dut.g_reader[1].u_reader.frame;
+    if (request && !request_last[p]) begin
+      burst_grants[p] = 0;
+      burst_room[p]   = FW_DEPTH - occupancy[p] - in_flight[p];
+      burst_left[p]   = frame_words(d.len) - (sof ? 0 : frame_reads[p]);
+    end
+    if (grant) begin
+      int distance;
+      distance = int'(16'(handed_end[d.tap] - d.addr));
+      if (distance < frame_words(d.len) || distance >= 32768)
+        fail($sformatf("port %0d: read of record %0d of tap %0d before its last word was written",
+                       p, d.rec, d.tap));
+      burst_grants[p]++;
+      in_flight[p]++;
+      frame_reads[p] = sof ? 1 : frame_reads[p] + 1;
+    end
+    if (!request && request_last[p]) begin
+      bursts++;
+      full_bursts += int'(burst_grants[p] == BURST_WORDS);
+      if (burst_room[p] - burst_grants[p] < tightest_room)
+        tightest_room = burst_room[p] - burst_grants[p];
+      if (burst_grants[p] > BURST_WORDS)
+        fail($sformatf("port %0d: burst of %0d reads", p, burst_grants[p]));
+      else if (burst_grants[p] > burst_room[p])
+        fail($sformatf("port %0d: burst of %0d reads with room for %0d beside the words read", p,
+                       burst_grants[p], burst_room[p]));
+      else if (!flushing_now(p) && burst_grants[p] != (burst_left[p] < BURST_WORDS ? burst_left[p] : BURST_WORDS))
+        fail($sformatf("port %0d: burst of %0d reads with %0d words of the frame left", p, burst_grants[p],
+                       burst_left[p]));
+    end
+    request_last[p] = request;
+  endtask
+
+  function automatic bit flushing_now(input int p);
+    return p == 0 ? dut.g_reader[0].u_reader.flush : dut.g_reader[1].u_reader.flush;
+  endfunction
+
   always @(posedge clk_sram)
     for (int p = 0; p < NTOOL; p++) begin
+      if (fw_valid[p])
+        in_flight[p]--;
       if (fw_reset[p]) begin
-        occupancy[p] = 0;
+        fifo_clear(p);
+        in_flight[p] = 0;
       end else begin
         if (fw_reset_seen[p])
           discard[p] = 0;
-        if (occupancy[p] > 0 && ($urandom % 100) < drain_rate[p])
-          occupancy[p]--;
+        if (tx_drain[p])
+          drain_tx(p);
+        else if (occupancy[p] > 0 && ($urandom % 100) < drain_rate[p])
+          fifo_pop(p);
         if (fw_valid[p] && !discard[p])
           check_word(p);
       end
+      watch_bursts(p);
       fw_space[p] <= 10'(FW_DEPTH - occupancy[p]);
       fw_reset_seen[p] = fw_reset[p];
     end
@@ -466,6 +618,7 @@ module sram_tb;
       in_frame[p]   = 1;
       word_index[p] = 0;
     end
+    fifo_eof[p][(fifo_head[p] + occupancy[p] - 1) % FW_DEPTH] = fw_eof[p];
     cur        = current[p];
     words      = frame_words(cur.len);
     last_bytes = (cur.len > MAX_STORED ? MAX_STORED : cur.len) - 8 * (words - 1);
@@ -633,9 +786,28 @@ module sram_tb;
 
   function automatic int random_len();
     int pick;
-    pick = $urandom % 10;
-    return pick == 0 ? 1522 : pick < 3 ? 64 + $urandom % 1459 : 64 + $urandom % 200;
+    pick = $urandom % 20;
+    return pick == 0 ? 1522 : pick == 1 ? MAX_STORED : pick == 2 ? 1523 + $urandom % (MAX_STORED - 1522)
+         : pick < 7 ? 64 + $urandom % 1459 : 64 + $urandom % 200;
   endfunction
+
+  // Wait until port p has delivered words of the given record and is early in a burst
+  // (mid_burst) or between two.
+  task automatic wait_inside(input int p, input int tap, input int rec, input int words, input bit mid_burst);
+    realtime start;
+    start = $realtime;
+    forever begin
+      desc_t d;
+      d = current[p];
+      if (in_frame[p] && d.tap == TAP_W'(tap) && d.rec == REC_W'(rec) && word_index[p] >= words
+          && (mid_burst ? dut.read_req[p] && burst_grants[p] < 4 : !dut.read_req[p])
+          || $realtime - start > 400000.0)
+        break;
+      wait_sram(1);
+    end
+    if ($realtime - start > 400000.0)
+      fail($sformatf("port %0d never reached word %0d of record %0d of tap %0d", p, words, rec, tap));
+  endtask
 
   initial begin : main
     int first_error, rec, big_rec, parity_rec, hold_rec, read_lost;
@@ -681,6 +853,14 @@ module sram_tb;
       fail("frame read before its words were written");
     write_rate[2] = 60;
     quiesce(50000);
+    write_rate[3] = 5;
+    send_frame(3, 0, MAX_STORED, 1, hold_rec);
+    wait_sram(15000);
+    f = frames[frame_index(3, hold_rec)];
+    if (f.delivered || f.last_read || in_frame[0])
+      fail("frame of 1,200 words read before its words were written");
+    write_rate[3] = 60;
+    quiesce(100000);
     check_frees("hold");
     phase_result("read-after-write hold", first_error);
 
@@ -728,6 +908,54 @@ module sram_tb;
     if (parity_errors != 2)
       fail($sformatf("%0d parity errors counted, 2 expected", parity_errors));
     phase_result("parity errors", first_error);
+
+    // Frames of 1,200 words through the 512-word frame FIFOs, which drain at the tx rate and
+    // may never run dry inside a frame, while the taps keep writing.
+    first_error = errors;
+    bursts      = 0;
+    full_bursts = 0;
+    tx_drain    = '{1, 1};
+    send_frame(0, 0, MAX_STORED, 1, big_rec);
+    send_frame(1, 0, 9593, 1, rec);
+    send_frame(2, 1, MAX_STORED, 1, rec);
+    for (int n = 0; n < 12; n++)
+      send_frame(n % NTAPS, n % NTOOL, random_len(), 1, rec);
+    send_frame(3, 0, MAX_STORED, 1, rec);
+    send_frame(0, 1, 64, 1, rec);
+    send_frame(1, 1, MAX_STORED, 1, rec);
+    quiesce(400000);
+    tx_drain = '{0, 0};
+    f = frames[frame_index(0, big_rec)];
+    if (!f.delivered || f.frees != 1 || f.flushed)
+      fail("frame of 1,200 words not delivered and freed once");
+    if (full_bursts < 5 * 74)
+      fail($sformatf("%0d bursts of 16 reads for five frames of 1,200 words", full_bursts));
+    check_frees("jumbo");
+    $display("sram_tb: %0d bursts, %0d of 16 reads, least room left after a burst %0d words", bursts,
+             full_bursts, tightest_room);
+    phase_result("frames of 1,200 words at the tx rate", first_error);
+
+    // A transmit reset meets a frame of 1,200 words between two bursts and then in a burst.
+    // The frame is freed once as flushed, and the words that come back for it are dropped.
+    first_error = errors;
+    tx_drain[0] = 1;
+    for (int k = 0; k < 2; k++) begin
+      send_frame(1, 0, MAX_STORED, 1, big_rec);
+      for (int i = 0; i < 3; i++)
+        send_frame(i, 0, random_len(), 1, flush_recs[i]);
+      send_frame(2, 1, MAX_STORED, 1, rec);
+      wait_inside(0, 1, big_rec, 600, k == 1);
+      pulse_tx_reset(0, 30.0);
+      wait_hold_end(5000.0);
+      quiesce(100000);
+      f = frames[frame_index(1, big_rec)];
+      if (!f.flushed || f.frees != 1 || f.last_read || f.delivered)
+        fail($sformatf("frame of 1,200 words met %s: flushed %b, %0d frees, last read %b, delivered %b",
+                       k == 1 ? "in a burst" : "between bursts", f.flushed, f.frees, f.last_read, f.delivered));
+    end
+    tx_drain[0] = 0;
+    check_frees("jumbo flush");
+    phase_result("transmit reset inside a frame of 1,200 words", first_error);
 
     // A transmit reset lands while a long frame is being read, three frames wait in the frame
     // FIFO ahead of it and four more wait behind it.
