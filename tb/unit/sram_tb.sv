@@ -100,9 +100,11 @@ module sram_tb;
   int          errors = 0;
   bit          wrong_expect = 0;
 
+  int error_limit = 20;                 // errors printed, +error_limit=N
+
   task automatic fail(input string what);
     errors++;
-    if (errors <= 20)
+    if (errors <= error_limit)
       $display("ERROR: %0t %s", $realtime, what);
   endtask
 
@@ -791,23 +793,40 @@ module sram_tb;
          : pick < 7 ? 64 + $urandom % 1459 : 64 + $urandom % 200;
   endfunction
 
-  // Wait until port p has delivered words of the given record and is early in a burst
+  function automatic bit on_record(input int p, input int tap, input int rec);
+    desc_t d;
+    d = current[p];
+    return in_frame[p] && d.tap == TAP_W'(tap) && d.rec == REC_W'(rec);
+  endfunction
+
+  // True once port p has delivered the given words of a record and is early in a burst
   // (mid_burst) or between two.
+  function automatic bit reached(input int p, input int tap, input int rec, input int words, input bit mid_burst);
+    return on_record(p, tap, rec) && word_index[p] >= words
+           && (mid_burst ? dut.read_req[p] && burst_grants[p] < 4 : !dut.read_req[p]);
+  endfunction
+
+  // The waits test their condition in the loop head. Icarus 13 never leaves a loop inside a task
+  // by a break when the loop body declares a variable, and stalls at that simulation time.
   task automatic wait_inside(input int p, input int tap, input int rec, input int words, input bit mid_burst);
     realtime start;
     start = $realtime;
-    forever begin
-      desc_t d;
-      d = current[p];
-      if (in_frame[p] && d.tap == TAP_W'(tap) && d.rec == REC_W'(rec) && word_index[p] >= words
-          && (mid_burst ? dut.read_req[p] && burst_grants[p] < 4 : !dut.read_req[p])
-          || $realtime - start > 400000.0)
-        break;
+    while (!reached(p, tap, rec, words, mid_burst) && $realtime - start <= 400000.0)
       wait_sram(1);
-    end
-    if ($realtime - start > 400000.0)
+    if (!reached(p, tap, rec, words, mid_burst))
       fail($sformatf("port %0d never reached word %0d of record %0d of tap %0d", p, words, rec, tap));
   endtask
+
+  // RUN LIMIT
+  // A passing run ends at about 1.4 ms of simulated time, so a run still going at 3 ms has stalled.
+  localparam realtime RUN_LIMIT = 3000000.0;
+
+  initial begin : limit
+    #(RUN_LIMIT);
+    fail("run limit of 3 ms reached");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "sram_tb timed out");
+  end
 
   initial begin : main
     int first_error, rec, big_rec, parity_rec, hold_rec, read_lost;
@@ -816,6 +835,7 @@ module sram_tb;
     frame_t f;
 
     wrong_expect = $test$plusargs("wrong_expect");
+    void'($value$plusargs("error_limit=%d", error_limit));
     rst_tx = '1;
     free_ready = 1'b0;
     wr_valid = '0;
@@ -970,13 +990,8 @@ module sram_tb;
     for (int n = 0; n < 20; n++)
       send_frame(n % NTAPS, 1, random_len(), 1, rec);
     start = $realtime;
-    forever begin
-      desc_t d;
-      d = current[0];
-      if (in_frame[0] && d.tap == 3'd3 && d.rec == REC_W'(big_rec) || $realtime - start > 100000.0)
-        break;
+    while (!on_record(0, 3, big_rec) && $realtime - start <= 100000.0)
       wait_sram(1);
-    end
     wait_sram(8);
     pulse_tx_reset(0, 40 * 20.0 / 3.0);
     send_rate[0] = 10;
