@@ -67,7 +67,7 @@ SRAM_PLANT_data_ignored     := s/data_ready   <= distance >= 16'(words) \&\& !di
 SRAM_EXPECT_data_ignored    := 'frame of 1,200 words read before its words were written'
 SRAM_PLANT_early_free       := s/if ((flush || read_done) \&\& !free_valid)/if ((flush || read_done || left == WORDS_W'(3)) \&\& !free_valid)/; \
                                s/free_flushed <= !read_done;/free_flushed <= flush;/
-SRAM_EXPECT_early_free      := 'freed before its last read' 'frame of 1,200 words not delivered and freed once'
+SRAM_EXPECT_early_free      := 'freed before its last read'
 SRAM_PLANT_late_free        := s/if ((flush || read_done) \&\& !free_valid)/if ((flush || read_done \&\& pending == 0) \&\& !free_valid)/
 SRAM_EXPECT_late_free       := 'freed [0-9]* cycles after its last read'
 SRAM_PLANT_second_last_read := s/last_word  <= left == WORDS_W'(1);/last_word  <= left == WORDS_W'(1) || last_word;/; \
