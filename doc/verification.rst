@@ -416,22 +416,54 @@ Each case begins with the command that wrote it and its variant, and its file na
      - A, B
      - minimum frames at line rate on every tap for 2.7 ms, each packet sent again on its own tap 538 us later, with 264 digests aimed at two quads of candidate buckets and their buddies in three waves a window apart, each with a copy on the next tap, a repeat and the repeat's copy (``make tb-rate-untracked``)
      - 4.2 ms
+   * - ``jumbo_copies``
+     - A, B
+     - copies of 9,000 to 9,600-byte frames on every tap; A keeps the first, and in B a higher-preference jumbo replaces a held jumbo and frees it
+     - 0.79 ms
+   * - ``qinq_copies``
+     - A, B
+     - 1,526-byte Q-in-Q copies with and without the outer tag under ``EXCLUDE`` bit 3, whose IPv4 TTL, checksum and identification behind two tags differ and are excluded
+     - 0.33 ms, 0.32 ms
+   * - ``jumbo_too_long``
+     - A, B
+     - a copy one byte longer than ``FRAME_MAX`` and frames of 16,383 and 16,390 bytes, all length errors
+     - 0.71 ms
+   * - ``frame_max``
+     - A, B
+     - ``FRAME_MAX`` written to 1,518 with ingest stopped, frames of 1,518 and 1,519 bytes, a write refused while ingest runs, and 9,600 again
+     - 0.57 ms
+   * - ``jumbo_tx_reset``
+     - A, B
+     - a transmit reset in the middle of a jumbo frame being read and of one already read, with an access in the first cycle after it ends
+     - 1.44 ms, 1.61 ms
+   * - ``jumbo_core_reset``
+     - A, B
+     - an engine reset in the middle of a jumbo frame, with an access in the first cycle after it ends
+     - 1.69 ms, 1.59 ms
+   * - ``jumbo_rx_stop``
+     - A, B
+     - a tap's RXC stopped in the middle of a jumbo frame, and its rejoin
+     - 0.56 ms, 0.48 ms
+   * - ``jumbo_capture_phase``
+     - A, B
+     - ``CAPTURE_PHASE`` steps while jumbo frames are read in bursts
+     - 1.21 ms
    * - ``underrun_planted``
      - A, B
      - survivors of 64 to 9,600 bytes on every tool port, the SRAM read grants held off by the testbench while a named frame is being sent so that it underruns, checked against the counting identity with ``TX_UNDERRUN``, then a transmit reset of that port, after which no frame is counted twice (design review, row J2)
-     - not yet generated
+     - 1.73 ms
    * - ``jumbo_window_edge``
      - A, B
      - an untagged 9,596-byte frame on a tap at +100 ppm and its tagged 9,600-byte copy on a tap at -100 ppm at skews of exactly 1 ms and just under ``W`` = 93,768, with ``EXCLUDE`` bit 3 set, all copies caught (design review, row J3)
-     - not yet generated
+     - 1.60 ms
    * - ``rate_drain``
      - A, B
      - ``W`` = 93,768 and ``T`` = 30,500, every tool port's backlog filled to its ceiling, then one 9,600-byte survivor per tap followed by minimum frames at line rate, with no ``RX_SOF_DROP`` (``make tb-rate-drain``, design review, row J1)
-     - not yet generated
+     - 4.32 ms
    * - ``rate_jumbo``
      - A, B
      - frames of 64 to 9,600 bytes mixed at line rate on every tap, many with copies on another tap, Q-in-Q frames among them, and no underrun (``make tb-rate-jumbo``)
-     - not yet generated
+     - 3.98 ms
 
 The ``murphi_`` cases replay the protocol models' counterexamples, two from the ownership model and ``murphi_untracked_release`` from the table model. They keep their file names (``tests/cases/murphi_a_*.case`` and ``murphi_b_*.case``, written with ``-o``), so ``make cases`` does not regenerate them.
 

@@ -145,7 +145,15 @@ Open: the known issues below.
 
 | Issue | Reason |
 |---|---|
-| The I/O budgets rest on assumed device figures: the data sheet's receive window for GDDRX1_RX.SCLK.Centered (0.52 ns setup and hold), the primary clock skew (0.3 ns), the DELAYG step (25 ps), the extra clock delay of the GR_PCLK pins of PHY 2 and PHY 5 (0.82 to 1.38 ns), and the SRAM and PHY figures | the ECP5 and ECP5-5G Family Data Sheet's External Switching Characteristics could not be read, and the GR_PCLK delay has no published figure. `make budgets-A` and `make budgets-B` list the 27 lines that rest on them (`doc/pinout.rst`, Assumed figures) |
+| Frames up to 9,600 bytes: B seed 1 misses the core clock at 92.77 MHz (93.75) on main's RTL with the new regions | its worst path runs from tap 1's record FIFO (distributed RAM) through the stored word count, `frame_words()` of the 14-bit length with its cap at 1,200 words, into the held-bit RAM in `pd_records`. The wider length lengthened a carry chain on a path that already ended the core's worst paths on three seeds of release 1.2.1. The fix is to carry the word count in the record from the packer, which counts the words itself; it was not made in time for this landing (`runs/frames_9600.md`) |
+| Frames up to 9,600 bytes: not every seed has been placed and routed with the final flow, and no release run, sign-off, shell check or flash image has been made of it | PNRNOTE |
+| The transmit port misses its out-of-context target on seed 4 at 165.37 MHz (166) | the frame FIFO's block RAM output into the MAC's staging register, the worst path before the change too, here with 1.78 ns of routing. An output register in the FIFO was tried and lost 6 MHz on seed 1, because this flow builds it in the fabric. The tx clock meets 125 MHz on every routed full-device seed (`runs/frames_9600.md`) |
+| Not run on main's RTL: coverage, the netlist smoke test, the Murphi models and `make pdctl-cosim` | time; the four-state run (`make tb-fourstate`, Icarus, `a_oversubscribed`) passes on it |
+| An Icarus run of `a_min_max` ends with unknown values in the core's counters (`DUP_DROP`, `UNTRACKED`, `SURVIVORS` and the global counters), and the bridge model stops on an unknown byte | seen on the merged RTL with and without the depth monitor; its cause has not been found. The same case passes in Verilator, and the four-state run passes (`runs/full_rate_jumbo.md`) |
+| In an early version of `a_jumbo_core_reset` an SRAM CE# hold check of the SRAM model failed 22 ns after the engine reset, depending on where the reset fell against the sram clock | CE# is the only SRAM pin register with an asynchronous reset (`pd_sram_io`), so its change can land within 0.5 ns after an sram clock edge. It predates this change; the committed case places the reset 11 ns later and passes (`runs/jumbo_cases.md`) |
+| The full-rate J1 run comes 7 to 9 records under the bound of 2,041, and `jumbo_window_edge` reaches timestamp gaps of 93,764 cycles, not the review's worst of 93,767.8 | the jumbo frames start 392 to 506 cycles before their deadline because of admission's slack and the spare in `L`, and the cases' copies are placed by the model's timestamps; the window guard of 18 cycles leaves 0.185 cycles over its terms (specification, Due time and the window) |
+| Design review F2 no longer holds as stated: at `T` = 30,500 a tool port queues at most 478 minimum frames, fewer than the 1,024 descriptors and the 512 of the review's case | the `TICK` ceiling fell from 32,767 to 30,500 for J1. `max_tick` asserts a peak of 470 to 511; the review row was not rewritten |
+UNITROW| The I/O budgets rest on assumed device figures: the data sheet's receive window for GDDRX1_RX.SCLK.Centered (0.52 ns setup and hold), the primary clock skew (0.3 ns), the DELAYG step (25 ps), the extra clock delay of the GR_PCLK pins of PHY 2 and PHY 5 (0.82 to 1.38 ns), and the SRAM and PHY figures | the ECP5 and ECP5-5G Family Data Sheet's External Switching Characteristics could not be read, and the GR_PCLK delay has no published figure. `make budgets-A` and `make budgets-B` list the 27 lines that rest on them (`doc/pinout.rst`, Assumed figures) |
 | The dynamic phase rules of PLL 0 (PHASESEL code, direction, pulse width, set-up) are assumed, and so is the phase that CLKOS2 keeps after a loss of lock | they come from the port notes of `ecppll`, because the ECP5 and ECP5-5G sysCLOCK PLL/DLL Design and Usage Guide, section Dynamic Phase Adjustment, was not at hand; the logic gives each rule four times its minimum. If a loss of lock returned CLKOS2 to its static phase, `CAPTURE_PHASE` [10:8] would be wrong until the next configuration |
 | With every SRAM figure at its assumed limit, only steps 2 to 5 of `CAPTURE_PHASE` meet every line, and no step fails in simulation | the range 0 to 7 is for a board trim (`doc/bringup.rst`). The testbench has no board traces and uses typical pad delays, so its read window is -2.5 to 1.867 ns; a phase far outside fails a case (`runs/capture_phase.md`) |
 | A synchronizer's first-to-second flop delay has no bound | `scripts/check_crossings.py` reports it for every synchronizer and the longest per crossing class. The word FIFOs' write side stage reached 3.005 ns on B seed 4 of the 855de1d netlists placed with the read pointer logic and read side synchronizers held (1.413 ns in release 1.2.1), because a PHY region holds both flops but does not keep them together and the first is drawn towards its source in the word FIFO region (`runs/sync_regions.md`) |
