@@ -101,7 +101,7 @@ Coverage is 96.13 % of the RTL's lines against 90 %, and all five Murphi models 
 
 ## Main since release 1.2.1: frames up to 9,600 bytes
 
-Main (MAINCOMMIT) stores, deduplicates and sends every frame of 64 to 9,600 bytes, where release 1.2.1 freed every frame over 1,522 bytes as a length error. It is not a release: the `ID` register still reads version 1.2.1, and no release run has been made of it.
+Main stores, deduplicates and sends every frame of 64 to 9,600 bytes, where release 1.2.1 freed every frame over 1,522 bytes as a length error. It is not a release: the `ID` register still reads version 1.2.1, and no release run has been made of it.
 
 - `FRAME_MAX` (0x003C, 1,518 to 9,600, 9,600 at reset) sets the longest good frame and is refused while ingest runs. The receive length counts to 16,383, at most 1,200 words are stored, and the packer reserves 1,201 words of its ring at SOF. The parser finds the IP fields behind up to two tags.
 - A frame that finds its word FIFO full ends as a counted length error, and a SOF is dropped while more than 320 entries are in use. The specification derives the deepest line-rate occupancy, 135 words in A and 60 in B.
@@ -112,13 +112,13 @@ Main (MAINCOMMIT) stores, deduplicates and sends every frame of 64 to 9,600 byte
 
 | Result on main | A | B |
 |---|---|---|
-| Place and route of the merged RTL, `make release`'s command per seed | FULLA | FULLB |
+| Place and route of the merged RTL, `make release`'s command per seed | committed seed 1 meets every clock, hold included, with main's regions: core 102.70 MHz (93.75), sram 171.41 (150), tx 181.19 (125), rx 164.99 and above (125), usb 170.59 (60). Seeds 1 to 3 meet every clock with the regions of 10e2fc1 on the same netlist (core 98.19 and above, sram 167.17 and above). Seed 4 was stopped unrouted | committed seed 4 meets every clock, hold included: core 97.72, sram 180.83, tx 133.73, rx 150.15 and above, usb 166.81. Seed 1 misses the core clock at 92.77 MHz. Seeds 2 and 3 meet every clock with the regions of 10e2fc1 (core 98.24 and above, sram 175.19 and above) |
 | Every case in Verilator (`tb/run_cases.py`, the cases' run record) | 59 of 59 | 57 of 57 |
 | Full rate, `make tb-rate-jumbo` (64 to 9,600 bytes mixed at line rate) | passes; deepest word FIFO 89 words (bound 157), lowest frame FIFO fill while a frame is read 17 words | passes; 53 words (bound 68), 19 words |
 | Full rate, `make tb-rate-drain` (J1, W 93,768 and T 30,500) | passes, no `RX_SOF_DROP`, 2,033 records at most (bound 2,041) | passes, 2,034 |
 | `make tb-rate-max`, `tb-rate-wstep`, `tb-rate-chains`, `tb-rate-untracked` (seeds 1 to 3) | pass | pass |
 
-The place-and-route figures are in `runs/frames_9600.md`, the cases in `runs/jumbo_cases.md`, the full-rate runs in `runs/full_rate_jumbo.md`, and the synchronizer regions in `runs/sync_regions.md`. The case counts and full-rate runs were made on the merged RTL of 2da048a and 35c1464, whose design sources are those of MAINCOMMIT; the checker change of fa6226e made the two cases `jumbo_tx_reset` and `underrun_planted` pass on their traces.
+The place-and-route figures are in `runs/frames_9600.md`, the cases in `runs/jumbo_cases.md`, the full-rate runs in `runs/full_rate_jumbo.md`, and the synchronizer regions in `runs/sync_regions.md`. The case counts and full-rate runs were made on the merged RTL of 2da048a and 35c1464, whose synthesized sources are main's; the checker change of fa6226e made the two cases `jumbo_tx_reset` and `underrun_planted` pass on their traces.
 
 ## Met and open
 
@@ -146,14 +146,14 @@ Open: the known issues below.
 | Issue | Reason |
 |---|---|
 | Frames up to 9,600 bytes: B seed 1 misses the core clock at 92.77 MHz (93.75) on main's RTL with the new regions | its worst path runs from tap 1's record FIFO (distributed RAM) through the stored word count, `frame_words()` of the 14-bit length with its cap at 1,200 words, into the held-bit RAM in `pd_records`. The wider length lengthened a carry chain on a path that already ended the core's worst paths on three seeds of release 1.2.1. The fix is to carry the word count in the record from the packer, which counts the words itself; it was not made in time for this landing (`runs/frames_9600.md`) |
-| Frames up to 9,600 bytes: not every seed has been placed and routed with the final flow, and no release run, sign-off, shell check or flash image has been made of it | PNRNOTE |
+| Frames up to 9,600 bytes: not every seed has been placed and routed with the final flow, and no release run, sign-off, shell check or flash image has been made of it | with main's regions only A seed 1 and B seeds 1 and 4 were routed. A seeds 1 to 3 and B seeds 2 and 3 met every clock on the same netlists with the regions of 10e2fc1, A seed 4 with main's regions and B seed 4 with the older regions were stopped unrouted (the latter after 6,700 s without converging), and B seeds 2 and 3 with main's regions had not finished at landing. Crossings, I/O budgets and clock nets were not checked on these images (`runs/frames_9600.md`). Release 1.3's run is to make all of them |
 | The transmit port misses its out-of-context target on seed 4 at 165.37 MHz (166) | the frame FIFO's block RAM output into the MAC's staging register, the worst path before the change too, here with 1.78 ns of routing. An output register in the FIFO was tried and lost 6 MHz on seed 1, because this flow builds it in the fabric. The tx clock meets 125 MHz on every routed full-device seed (`runs/frames_9600.md`) |
 | Not run on main's RTL: coverage, the netlist smoke test, the Murphi models and `make pdctl-cosim` | time; the four-state run (`make tb-fourstate`, Icarus, `a_oversubscribed`) passes on it |
 | An Icarus run of `a_min_max` ends with unknown values in the core's counters (`DUP_DROP`, `UNTRACKED`, `SURVIVORS` and the global counters), and the bridge model stops on an unknown byte | seen on the merged RTL with and without the depth monitor; its cause has not been found. The same case passes in Verilator, and the four-state run passes (`runs/full_rate_jumbo.md`) |
 | In an early version of `a_jumbo_core_reset` an SRAM CE# hold check of the SRAM model failed 22 ns after the engine reset, depending on where the reset fell against the sram clock | CE# is the only SRAM pin register with an asynchronous reset (`pd_sram_io`), so its change can land within 0.5 ns after an sram clock edge. It predates this change; the committed case places the reset 11 ns later and passes (`runs/jumbo_cases.md`) |
 | The full-rate J1 run comes 7 to 9 records under the bound of 2,041, and `jumbo_window_edge` reaches timestamp gaps of 93,764 cycles, not the review's worst of 93,767.8 | the jumbo frames start 392 to 506 cycles before their deadline because of admission's slack and the spare in `L`, and the cases' copies are placed by the model's timestamps; the window guard of 18 cycles leaves 0.185 cycles over its terms (specification, Due time and the window) |
 | Design review F2 no longer holds as stated: at `T` = 30,500 a tool port queues at most 478 minimum frames, fewer than the 1,024 descriptors and the 512 of the review's case | the `TICK` ceiling fell from 32,767 to 30,500 for J1. `max_tick` asserts a peak of 470 to 511; the review row was not rewritten |
-UNITROW| The I/O budgets rest on assumed device figures: the data sheet's receive window for GDDRX1_RX.SCLK.Centered (0.52 ns setup and hold), the primary clock skew (0.3 ns), the DELAYG step (25 ps), the extra clock delay of the GR_PCLK pins of PHY 2 and PHY 5 (0.82 to 1.38 ns), and the SRAM and PHY figures | the ECP5 and ECP5-5G Family Data Sheet's External Switching Characteristics could not be read, and the GR_PCLK delay has no published figure. `make budgets-A` and `make budgets-B` list the 27 lines that rest on them (`doc/pinout.rst`, Assumed figures) |
+| Some of the unit checks of the change have not been seen to fail: `tx_port_tb`'s underrun, drop and reset-during-drop checks were run against the old whole-frame MAC only, two of `sram_tb`'s new checks (a port that never reaches its word, a 1,200-word frame not delivered and freed once) never failed, and `core_tb`'s oversubscribed phase catches a changed admission allowance only by the reference model's descriptor order | time. `make unit-sram-planted` catches 13 of 13 planted reader bugs, and `rx_port_tb`'s and `host_tb`'s new checks were each seen to fail on a planted bug or a flipped expectation || The I/O budgets rest on assumed device figures: the data sheet's receive window for GDDRX1_RX.SCLK.Centered (0.52 ns setup and hold), the primary clock skew (0.3 ns), the DELAYG step (25 ps), the extra clock delay of the GR_PCLK pins of PHY 2 and PHY 5 (0.82 to 1.38 ns), and the SRAM and PHY figures | the ECP5 and ECP5-5G Family Data Sheet's External Switching Characteristics could not be read, and the GR_PCLK delay has no published figure. `make budgets-A` and `make budgets-B` list the 27 lines that rest on them (`doc/pinout.rst`, Assumed figures) |
 | The dynamic phase rules of PLL 0 (PHASESEL code, direction, pulse width, set-up) are assumed, and so is the phase that CLKOS2 keeps after a loss of lock | they come from the port notes of `ecppll`, because the ECP5 and ECP5-5G sysCLOCK PLL/DLL Design and Usage Guide, section Dynamic Phase Adjustment, was not at hand; the logic gives each rule four times its minimum. If a loss of lock returned CLKOS2 to its static phase, `CAPTURE_PHASE` [10:8] would be wrong until the next configuration |
 | With every SRAM figure at its assumed limit, only steps 2 to 5 of `CAPTURE_PHASE` meet every line, and no step fails in simulation | the range 0 to 7 is for a board trim (`doc/bringup.rst`). The testbench has no board traces and uses typical pad delays, so its read window is -2.5 to 1.867 ns; a phase far outside fails a case (`runs/capture_phase.md`) |
 | A synchronizer's first-to-second flop delay has no bound | `scripts/check_crossings.py` reports it for every synchronizer and the longest per crossing class. The word FIFOs' write side stage reached 3.005 ns on B seed 4 of the 855de1d netlists placed with the read pointer logic and read side synchronizers held (1.413 ns in release 1.2.1), because a PHY region holds both flops but does not keep them together and the first is drawn towards its source in the word FIFO region (`runs/sync_regions.md`) |

@@ -35,4 +35,30 @@ The transmit port grew by 189 LUTs, the running CRC-32 of the underrun ending an
 
 Synthesis of the merged RTL gives 24,203 / 24,670 LUT4, 31,553 / 32,419 flip-flops and 140 / 144 DP16KD in A / B, against 23,550 / 24,312, 30,613 / 31,758 and 132 / 134 for release 1.2.1. The two extra block RAMs per tap hold the wider record word and the held bit with its word count.
 
-PNR_TABLE
+All runs used the netlists of e7ded5c, whose RTL is main's (later merges changed no synthesized source), and `make release`'s command for one seed (`nextpnr-ecp5 ... --threads 1 --router router1` with the region hooks). The first five ran with the regions of 10e2fc1, before the word FIFOs' pointer synchronizers were held with their FIFOs (`runs/sync_regions.md`); the rest with main's `flow/regions.py`. Post-route Fmax in MHz, `scripts/pnr_summary.py` for met or failed, hold included:
+
+| Run | Regions | core (93.75) | sram (150) | tx (125) | rx, lowest (125) | usb (60) | Result |
+|---|---|---|---|---|---|---|---|
+| A seed 1 | 10e2fc1 | 100.38 | 167.17 | 174.34 | 158.58 | 151.33 | met |
+| A seed 2 | 10e2fc1 | 101.73 | 169.26 | 175.19 | 163.40 | 154.46 | met |
+| A seed 3 | 10e2fc1 | 98.19 | 170.50 | 159.82 | 151.45 | 148.30 | met |
+| B seed 2 | 10e2fc1 | 98.33 | 175.19 | 149.50 | 161.16 | 178.89 | met |
+| B seed 3 | 10e2fc1 | 98.24 | 178.99 | 152.84 | 150.01 | 152.51 | met |
+| B seed 4 | 10e2fc1 | | | | | | stopped unrouted after 6,700 s, its overused arcs steady near 134,000 for the last 50 minutes |
+| A seed 1, committed | main | 102.70 | 171.41 | 181.19 | 164.99 | 170.59 | met, 22 cells moved by the region repair |
+| B seed 4, committed | main | 97.72 | 180.83 | 133.73 | 150.15 | 166.81 | met, 16 cells moved |
+| B seed 1 | main | **92.77** | 180.31 | 156.18 | 146.76 | 170.97 | core missed, 23 cells moved |
+| A seed 4 | main | | | | | | stopped unrouted after about 70 minutes to free a core, its overused arcs near 164,000 |
+
+On main's flow both committed seeds meet every clock with no hold violation. With the earlier regions three other A seeds and two other B seeds meet every clock on the same netlists. B seed 1 misses the core clock by 1.0 MHz on a path that the change lengthened:
+
+```
+clk-to-q  0.40  g_rx[1].g_tap.u_rx.g_tap.u_rec_fifo.rd_ptr   (record FIFO read pointer)
+logic     2.96  g_rx[1].g_tap.u_rx.g_tap.u_rec_fifo.mem ... DPRAM_COMB2.F
+carry     5.00  u_core.u_records.g_tap[1].hold_mem ... CCU2C   (frame_words of the 14-bit length)
+          6.07  ... into the held-bit RAM's write data
+```
+
+The held-bit RAM is written with the frame's word count, `frame_words()` of the record's length, straight from the record FIFO's distributed RAM. The 14-bit length and the cap at 1,200 words made its adder and compare longer, on a path that already ended the core's worst paths on three seeds of release 1.2.1. The fix is to carry the word count in the record, from the packer, which counts the words it stores. It was not made in time, and B seeds 2 and 3 were started again on main's regions at the end and had not finished. The sram clock has 0.83 ns of slack or more on every routed run (171.41 MHz and above on main's regions). The tx clock of B seed 4, 133.73 MHz, is its lowest of any run, still 0.52 ns inside 125 MHz.
+
+Not run on these images: the clock-crossing check, the I/O budgets and the clock net check (`make signoff-A`, `make signoff-B`), the shell check and the flash image.

@@ -150,3 +150,16 @@ Not checked here:
 
 - The full device was not placed and routed on this RTL. The reader's decode was never the worst out-of-context path, so its effect is seen only as logic depth.
 - The read arbitration path of A seed 3 was not worked on.
+
+## On the side stage of 3f65825, seeds 1 to 4
+
+The run above predates the SRAM side stage of 3f65825. We repeated `make ooc-sram` at 7100753, whose SRAM unit is that of release 1.2.1, on seeds 1 to 4 (`SHELL_SEED`), post-route, in MHz:
+
+| Variant, clock (target) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| A, sram (200) | 206.40 | 224.27 | 211.73 | 218.67 |
+| A, core (125) | 144.49 | 145.03 | 151.19 | 147.15 |
+| B, sram (200) | 217.06 | 226.04 | 238.21 | 221.78 |
+| B, core (125) | 151.40 | 151.75 | 158.08 | 151.98 |
+
+Every clock passes on all four seeds in both variants (2,124 / 1,374 TRELLIS_COMB and 2,752 / 2,291 TRELLIS_FF on seed 1). The seed 3 miss of 77a89d6 (192.49 MHz in A) does not recur. The burst reader of the frames up to 9,600 bytes changes these figures again (`runs/frames_9600.md`).
