@@ -118,7 +118,7 @@ Main stores, deduplicates and sends every frame of 64 to 9,600 bytes, where rele
 | Full rate, `make tb-rate-drain` (J1, W 93,768 and T 30,500) | passes, no `RX_SOF_DROP`, 2,033 records at most (bound 2,041) | passes, 2,034 |
 | `make tb-rate-max`, `tb-rate-wstep`, `tb-rate-chains`, `tb-rate-untracked` (seeds 1 to 3) | pass | pass |
 
-The place-and-route figures are in `runs/frames_9600.md`, the cases in `runs/jumbo_cases.md`, the full-rate runs in `runs/full_rate_jumbo.md`, and the synchronizer regions in `runs/sync_regions.md`. The case counts and full-rate runs were made on the merged RTL of 2da048a and 35c1464, whose synthesized sources are main's; the checker change of fa6226e made the two cases `jumbo_tx_reset` and `underrun_planted` pass on their traces.
+The place-and-route figures are in `runs/frames_9600.md`, the cases in `runs/jumbo_cases.md`, the full-rate runs in `runs/full_rate_jumbo.md`, and the synchronizer regions in `runs/sync_regions.md`. Every case was run at 3823063, whose testbench, cases and RTL are main's, and the full-rate runs at 35c1464, whose synthesized sources are main's. Before the checker change of fa6226e the cases `jumbo_tx_reset` and `underrun_planted` failed in both variants, because the checker did not expect a flushed frame cut on the wire or frames sent early after an underrun (`runs/jumbo_cases.md`).
 
 ## Met and open
 
