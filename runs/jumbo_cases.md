@@ -156,3 +156,7 @@ The additions take 366 s of case time, about 92 s of wall time at 4 cases at a t
 - Coverage, and the full-rate cases.
 - Frames sent to the tool PHYs' receive side, which `FRAME_MAX` also reaches. No case sends frames there.
 - `RX_LEN_ERR` of a frame cut by a full word FIFO, which is timing dependent and outside the model.
+
+## After the checker change
+
+The two failures above came from the checker. It left flushed frames out of what it expects on the wire, which cut-through makes wrong, because a flushed jumbo can already have started, and it kept each frame's lower wire-time bound after an underrun that gave back the rest of the victim's wire time. fa6226e lets a flushed frame appear as a prefix cut by its transmit reset and moves the lower bound of the frames behind an underrun by the wire time the underrun left unused. On the traces of this run `jumbo_tx_reset` and `underrun_planted` then pass in both variants (881, 569, 1,294 and 465 checks), and a `jumbo_tx_reset` trace with its transmit reset lines removed fails on the cut frame. Every case of both variants, run again at 3823063 in Verilator, passes: 59 of 59 in A and 57 of 57 in B.
