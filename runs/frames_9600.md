@@ -17,8 +17,8 @@ Before is 7100753 (the RTL of release 1.2.1 with the out-of-context flow fixed s
 | `pd_sram` A, core (125) | 144.49 / 145.03 / 151.19 / 147.15 | 147.23 / 149.97 / 143.45 / 147.75 |
 | `pd_sram` B, sram (200) | 217.06 / 226.04 / 238.21 / 221.78 | 221.34 / 222.97 / 217.96 / 200.84 |
 | `pd_sram` B, core (125) | 151.40 / 151.75 / 158.08 / 151.98 | 146.26 / 157.75 / 158.03 / 161.94 |
-| `pd_core` A (125) | 113.38 / 113.31 | CORE_A |
-| `pd_core` B (125) | 109.53 / 114.29 | CORE_B |
+| `pd_core` A (125) | 113.38 / 113.31 | 112.57 / 115.15 |
+| `pd_core` B (125) | 109.53 / 114.29 | 112.93 / 110.83 |
 
 | Unit, seed 1 | TRELLIS_COMB before / after | TRELLIS_FF before / after |
 |---|---|---|
@@ -27,7 +27,7 @@ Before is 7100753 (the RTL of release 1.2.1 with the out-of-context flow fixed s
 | `pd_sram` A | 2,124 / 2,333 | 2,752 / 2,804 |
 | `pd_sram` B | 1,374 / 1,474 | 2,291 / 2,317 |
 
-Every clock of the receive port and the SRAM unit still passes on all four seeds. The transmit port's tx clock misses its out-of-context target on seed 4 by 23 ps (165.37 against 166 MHz). Its worst path is the one it had before the change, the frame FIFO's block RAM output into the MAC's staging register, here with 1.78 ns of routing. Turning on the FIFO's output register was tried, but this flow builds that register in the fabric and seed 1 fell to 160.41 MHz, so it was not kept. The miss is listed, and on the full device the tx clock meets 125 MHz with at least 152 MHz (below). The core misses 125 MHz before and after on the pending table's paths, which this change does not touch (`runs/ooc_core.md`).
+Every clock of the receive port and the SRAM unit still passes on all four seeds. The transmit port's tx clock misses its out-of-context target on seed 4 by 23 ps (165.37 against 166 MHz). Its worst path is the one it had before the change, the frame FIFO's block RAM output into the MAC's staging register, here with 1.78 ns of routing. Turning on the FIFO's output register was tried, but this flow builds that register in the fabric and seed 1 fell to 160.41 MHz, so it was not kept. The miss is listed, and on the full device the tx clock meets 125 MHz with at least 152 MHz (below). The core misses 125 MHz before and after, by the same margin within the seed spread (-0.81, +1.84, +3.40 and -3.46 MHz). The worst path of every run after the change starts in the pending table (its placement registers `own_empty`, `own_primary` and `buddy_primary`, and the tag terms), which this change does not touch (`runs/ooc_core.md`).
 
 The transmit port grew by 189 LUTs, the running CRC-32 of the underrun ending and the burst and start logic. The SRAM unit grew by 209 / 100 LUTs in A / B for the burst reader.
 
