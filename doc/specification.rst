@@ -255,7 +255,7 @@ At SOF the packer allocates the next record index ``head_rec`` and the word addr
 - more than ``WORD_SOF_LIMIT`` (320) entries of the word FIFO are in use (Word FIFO occupancy),
 - more than 14 entries of the record FIFO are in use.
 
-The ring check reserves a whole maximum frame, 1,200 words, and one word more. With at most 64,335 words in use at SOF the ring holds at most 65,535 after the frame, so the head never reaches the tail, where a full ring would read as empty. A tap keeps its 2,048 records, because a longer frame only lowers the frame rate. A dropped frame is still counted by the MAC counters. The packer takes these checks two rx cycles before the SOF. By then ``head_addr`` and ``head_rec`` include the previous frame, because a start comes at least two cycles after the previous stop, and an older tail or FIFO count can only overstate the space in use. After EOF the packer advances ``head_addr`` by ``frame_words(len)``, the words that it began, so a giant takes no more of the ring than a maximum frame. It then sends a record (``record_t``, 128 bits) to the core. The core returns its tail (``tail_t``) through a handshake synchronizer.
+The ring check reserves a whole maximum frame, 1,200 words, and one word more. With at most 64,335 words in use at SOF the ring holds at most 65,535 after the frame, so the head never reaches the tail, where a full ring would read as empty. A tap keeps its 2,048 records, because a longer frame only lowers the frame rate. A dropped frame is still counted by the MAC counters. The packer takes these checks two rx cycles before the SOF. By then ``head_addr`` and ``head_rec`` include the previous frame, because a start comes at least two cycles after the previous stop, and an older tail or FIFO count can only overstate the space in use. After EOF the packer advances ``head_addr`` by ``frame_words(len)``, the words that it began, so a giant takes no more of the ring than a maximum frame. It then sends a record (``record_t``, 139 bits) to the core. The record carries the words begun as well as the length, so the core moves its head and tail by that count without computing ``frame_words(len)`` again. The core returns its tail (``tail_t``) through a handshake synchronizer.
 
 Word FIFO full inside a frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -80,11 +80,12 @@ package pd_pkg;
     logic [LOC_W-1:0]  loc_or_handle;     // location if tracked, else handle
   } slot_t;
 
-  // RECEIVE RECORD, packer to core, 128 bits
+  // RECEIVE RECORD, packer to core, 139 bits
   typedef struct packed {
     logic [REC_W-1:0]       rec;
     logic [RING_ADDR_W-1:0] addr;
     logic [LEN_W-1:0]       len;          // bytes on the wire after SFD, FCS included, saturating
+    logic [WORDS_W-1:0]     words;        // words begun in the ring, frame_words(len)
     logic [DIGEST_W-1:0]    digest;
     logic                   fcs_ok;
     logic                   len_ok;

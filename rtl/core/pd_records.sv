@@ -225,7 +225,7 @@ module pd_records
     always_comb begin
       hold_we    = 1'b1;
       hold_waddr = data.rec;
-      hold_wdata = {1'b1, frame_words(data.len)};
+      hold_wdata = {1'b1, data.words};
       if (clearing) begin
         hold_waddr = clear_addr;
         hold_wdata = '0;
@@ -285,7 +285,7 @@ module pd_records
       end else begin
         if (arrive[t]) begin
           next_rec  <= data.rec + 1'b1;
-          next_addr <= data.addr + RING_ADDR_W'(frame_words(data.len));
+          next_addr <= data.addr + RING_ADDR_W'(data.words);
         end
         reclaim_pending <= {reclaim_pending[0], reclaim_read};
         if (reclaim_pending[1] && !hold_reg.held) begin

@@ -46,6 +46,7 @@ module pd_packer
   logic [REC_W-1:0]       head_rec;
   logic                   accepted;
   logic [RING_ADDR_W-1:0] frame_end;
+  logic [WORDS_W-1:0]     begun;          // frame_end - head_addr, sent in the record
   logic [REC_W-1:0]       frame_rec;
   logic                   room;
 
@@ -163,7 +164,8 @@ module pd_packer
     end
 
   // frame_end counts the words begun, which at stop is head_addr + frame_words(len) without
-  // the adders of that function.
+  // the adders of that function. begun counts the same words from zero, and the record
+  // carries it, so the core moves its head and tail without those adders either.
   always_ff @(posedge clk) begin
     if (byte_valid && storing)
       word[8*lane +: 8] <= byte_data;
@@ -184,7 +186,19 @@ module pd_packer
       frame_end <= head_addr;
     else if (byte_valid && storing && lane == '0)
       frame_end <= frame_end + 1'b1;
+    if (start)
+      begun <= '0;
+    else if (byte_valid && storing && lane == '0)
+      begun <= begun + 1'b1;
   end
+
+`ifndef SYNTHESIS
+  // The core frees and reclaims by the count in the record, so it must be the function's.
+  always @(posedge clk)
+    if (!rst && stop && accepted && begun != frame_words(len))
+      $error("pd_packer: %0d words begun for a frame of %0d bytes, frame_words gives %0d",
+             begun, len, frame_words(len));
+`endif
 
   assign word_valid     = word_send || closing && done && !pend_cut;
   assign word_data.eof  = closing;
@@ -196,6 +210,7 @@ module pd_packer
   logic [REC_W-1:0]       pend_rec;
   logic [RING_ADDR_W-1:0] pend_addr;
   logic [LEN_W-1:0]       pend_len;
+  logic [WORDS_W-1:0]     pend_words;
   logic                   pend_fcs_ok, pend_len_ok;
   logic [TIME_W-1:0]      pend_ts;
 
@@ -212,6 +227,7 @@ module pd_packer
       pend_rec    <= frame_rec;
       pend_addr   <= head_addr;
       pend_len    <= len;
+      pend_words  <= begun;
       pend_fcs_ok <= fcs_ok;
       pend_len_ok <= len_ok && !cut;
       pend_cut    <= cut;
@@ -222,6 +238,7 @@ module pd_packer
   assign rec_data.rec    = pend_rec;
   assign rec_data.addr   = pend_addr;
   assign rec_data.len    = pend_len;
+  assign rec_data.words  = pend_words;
   assign rec_data.digest = digest;
   assign rec_data.fcs_ok = pend_fcs_ok;
   assign rec_data.len_ok = pend_len_ok;

@@ -151,7 +151,7 @@ module core_tb
           end
           rec_valid[t] <= 1'b1;
           rec_data[t]  <= {REC_W'(r_rec[i]), RING_ADDR_W'(r_addr[i]), LEN_W'(r_len[i]),
-                            r_digest[i], r_fcs[i], r_lenok[i], TIME_W'(r_ts[i]), r_tool[i]};
+                            frame_words(LEN_W'(r_len[i])), r_digest[i], r_fcs[i], r_lenok[i], TIME_W'(r_ts[i]), r_tool[i]};
         end else
           rec_valid[t] <= 1'b0;
       end

@@ -321,6 +321,7 @@ module rx_port_tb;
     rec.rec    = head.rec;
     rec.addr   = head.addr;
     rec.len    = LEN_W'(len);
+    rec.words  = WORDS_W'(words);
     rec.digest = digest;
     rec.fcs_ok = fcs_ok;
     rec.len_ok = len_ok && !cut;
@@ -483,12 +484,12 @@ module rx_port_tb;
         if (lag < ts_lag_min) ts_lag_min = lag;
         if (lag > ts_lag_max) ts_lag_max = lag;
         if (rec_data.rec !== e.rec || rec_data.addr !== e.addr || rec_data.len !== e.len
-            || rec_data.fcs_ok !== e.fcs_ok || rec_data.len_ok !== e.len_ok
+            || rec_data.words !== e.words || rec_data.fcs_ok !== e.fcs_ok || rec_data.len_ok !== e.len_ok
             || rec_data.tool !== e.tool || rec_data.digest !== e.digest)
-          fail($sformatf("record %0d (frame %0d): got rec %0d addr %h len %0d fcs %b len_ok %b tool %b digest %h, expected rec %0d addr %h len %0d fcs %b len_ok %b tool %b digest %h",
+          fail($sformatf("record %0d (frame %0d): got rec %0d addr %h len %0d words %0d fcs %b len_ok %b tool %b digest %h, expected rec %0d addr %h len %0d words %0d fcs %b len_ok %b tool %b digest %h",
                          nrec, exp_rec_frame[nrec], rec_data.rec, rec_data.addr, rec_data.len,
-                         rec_data.fcs_ok, rec_data.len_ok, rec_data.tool, rec_data.digest,
-                         e.rec, e.addr, e.len, e.fcs_ok, e.len_ok, e.tool, e.digest));
+                         rec_data.words, rec_data.fcs_ok, rec_data.len_ok, rec_data.tool, rec_data.digest,
+                         e.rec, e.addr, e.len, e.words, e.fcs_ok, e.len_ok, e.tool, e.digest));
         got_digest[exp_rec_frame[nrec]] = rec_data.digest;
         got_tool[exp_rec_frame[nrec]]   = rec_data.tool;
         if (lag < TS_LAG_MIN || lag > TS_LAG_MAX)
