@@ -141,7 +141,7 @@ Registers
      - ``ID``
      - RO
      - variant
-     - [31:24] ``0x41`` (A), ``0x42`` (B) or ``0x46`` (fallback image), [23:16] major, [15:8] minor and [7:0] patch of the version, 1.2.1 (``0x010201``) in every image
+     - [31:24] ``0x41`` (A), ``0x42`` (B) or ``0x46`` (fallback image), [23:16] major, [15:8] minor and [7:0] patch of the version, 1.3.0 (``0x010300``) in every image
    * - 0x0004
      - ``CONTROL``
      - RW

@@ -396,7 +396,7 @@ class FakeTransport(Transport):
     def _read_register(self, address):
         self._advance()
         if address == 0x0000:
-            return (ID_CODES[self.variant] << 24) | 0x010201
+            return (ID_CODES[self.variant] << 24) | 0x010300
         if address == 0x000C:
             return self._status()
         if address == 0x0008:

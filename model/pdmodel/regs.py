@@ -32,7 +32,7 @@ CONTROL_STATS_CLEAR = 1 << 8
 RESET_CORE = 1 << 16
 RESET_SRAM = 1 << 17
 
-VERSION = 0x010201  # major, minor, patch: 1.2.1
+VERSION = 0x010300  # major, minor, patch: 1.3.0
 
 CAPTURE_PHASE_RESET = 4
 CAPTURE_STEP_NS = 1000 / 750 / 8     # an eighth of the 750 MHz VCO period

@@ -33,7 +33,7 @@ def step_indices(lines):
 def test_case_reads_id_version_and_moves_within_the_window():
     for variant in "AB":
         lines = gen.generate("capture_phase", variant).splitlines()
-        assert "R 100000 0000 00ffffff 00010201" in lines
+        assert "R 100000 0000 00ffffff 00010300" in lines
         targets = [int(line.split()[3], 16) for line in lines if line.startswith("W ") and line.split()[2] == "0038"]
         assert len(targets) > 20
         assert min(targets) == 1 and max(targets) == 7
@@ -122,4 +122,4 @@ def test_old_version_in_id_fails(tmp_path):
     lines[reads[0]] = " ".join(fields[:3] + ["41000100"])
     ok, text = run_check(tmp_path, case, lines, "A")
     assert not ok
-    assert "ID reads 41000100, expected 41010201" in text
+    assert "ID reads 41000100, expected 41010300" in text

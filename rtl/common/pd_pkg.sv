@@ -48,7 +48,7 @@ package pd_pkg;
   localparam int BACKLOG_W    = 20;      // quarter core cycles
 
   // IDENTIFICATION
-  localparam logic [23:0] VERSION = 24'h010201;            // major, minor, patch: 1.2.1
+  localparam logic [23:0] VERSION = 24'h010300;            // major, minor, patch: 1.3.0
 
   // TABLE ENTRY, 72 bits: a primary, or a companion holding one pointer per tap in bits 69:0
   localparam int SLOT_W    = 13;
