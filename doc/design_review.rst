@@ -97,8 +97,8 @@ We recomputed the specification's budgets and found them consistent: a tap holds
    * - F2
      - Variant B, T = 32,767, five taps of unique 64-byte frames. Admission keeps B up to 4 (T - L) = 129,276 quarter cycles, about 513 frames of 252 each. The frame FIFO holds 64 of them, so some 450 descriptors must wait, and the specification gives no depth for the descriptor FIFO. A shallower FIFO stalls releases, the table loop and the lookups, and the 40-cycle merge allowance in L no longer holds.
      - major
-     - Give each port a descriptor FIFO of 512 entries (41 bits, two block RAMs), or lower the ceiling of T to what the FIFO holds.
-     - ``test_max_tick_queues_over_512_descriptors``, ``test_max_tick_lookups_while_queue_full``, ``a_max_tick.case``, ``b_max_tick.case``
+     - Give each port a descriptor FIFO of 512 entries (41 bits, two block RAMs), or lower the ceiling of T to what the FIFO holds. The FIFO now has 1,024 entries of 45 bits. With frames up to 9,600 bytes the ceiling of T fell to 30,500, so at most 4 (30,500 - 448) + 252 = 120,460 quarter cycles, 478 minimum frames, wait. A FIFO of 512 entries would again hold them, and it has not been shrunk.
+     - ``test_max_tick_queue_stays_under_512_descriptors``, ``test_max_tick_lookups_while_queue_full``, ``a_max_tick.case``, ``b_max_tick.case``
    * - F3
      - A transmit reset of PHY 4 must reach the reader in the sram domain and its completion must reach admission in the core, and SRAM parity errors are counted in the core. None of these crossings is in the clock crossing table, so none gets a synchronizer check or a routed-delay bound.
      - major
@@ -143,7 +143,7 @@ We recomputed the specification's budgets and found them consistent: a tap holds
      - The planned outer-VLAN skip (EXCLUDE bit 3). A 200-byte tagged frame on tap 0 and its 196-byte untagged copy on tap 1 keep the same bytes but feed n = 196 and 192 to the length term, so they never match. The untagged copy's EOF is also 3 cycles early, which the 16-cycle guard cannot absorb at a 1 ms skew (4 + 9.4 + 3 = 16.4).
      - minor
      - With the extension, leave a skipped tag out of n and raise the guard to 17 cycles.
-     - ``test_tagged_copy_matches_untagged_with_bit_3``, ``test_tag_skip_feeds_bytes_after_the_tag_and_shorter_length``, ``test_default_window_takes_guard_of_17``, ``test_one_ms_skew_caught_at_maximum_window``, ``rx_port_tb`` (``EXCLUDE`` at 0x1F on random frames), ``a_vlan_id_skip.case``, ``b_vlan_id_skip.case``, ``a_vlan_id_skip_off.case``, ``b_vlan_id_skip_off.case``
+     - ``test_tagged_copy_matches_untagged_with_bit_3``, ``test_tag_skip_feeds_bytes_after_the_tag_and_shorter_length``, ``test_default_window_takes_guard_of_18``, ``test_one_ms_skew_caught_at_maximum_window``, ``rx_port_tb`` (``EXCLUDE`` at 0x1F on random frames), ``a_vlan_id_skip.case``, ``b_vlan_id_skip.case``, ``a_vlan_id_skip_off.case``, ``b_vlan_id_skip_off.case``
 
 Identical frames in the pending table
 -------------------------------------
