@@ -1315,12 +1315,14 @@ def w_step_chains(b, rng):
             t = start + 84 * b.byte_ns(tap) + 2 if t >= switch else eof
 
 
-def rate_max(b, rng):
-    """Maximum-size frames at line rate on every tap for 2 ms, most packets also on a second tap."""
-    full_rate_clocks(b)
-    stop = T0 + 2_000_000
-    sizes = (1521, 1521, 1521, 1518, 1522)
-    b.comment(T0, "frames of 1,518 to 1,522 bytes back to back on every tap, copies 100 us later")
+# COPIES ON THE NEXT TAP AT LINE RATE
+COPY_SKEW = 100_000             # ns from a packet to its copy on the next tap
+
+
+def copied_at_line_rate(b, rng, stop, make_packet):
+    """Packets from make_packet(rng) back to back on every tap until stop, each sent again, routed,
+    on the next tap COPY_SKEW later. A copy due on a tap goes ahead of its next new packet. The
+    taps are filled in order, so the copies of the last tap's packets are never sent."""
     held = {tap: [] for tap in b.taps}
     for k, tap in enumerate(b.taps):
         t = T0
@@ -1328,16 +1330,30 @@ def rate_max(b, rng):
             if held[tap] and held[tap][0][0] <= t:
                 _, packet = held[tap].pop(0)
             else:
-                length = sizes[rng.randrange(len(sizes))]
-                packet = random_packet(rng, length=length, vlan=(TPID_CTAG, 0x0100) if length == 1522 else None)
+                packet = make_packet(rng)
                 partner = b.taps[(k + 1) % len(b.taps)]
-                held[partner].append((t + 100_000, packet.routed()))
+                held[partner].append((t + COPY_SKEW, packet.routed()))
             _, t = b.packet(t, tap, packet)
+
+
+MAX_SIZES = (1521, 1521, 1521, 1518, 1522)
+
+
+def max_size_packet(rng):
+    length = MAX_SIZES[rng.randrange(len(MAX_SIZES))]
+    return random_packet(rng, length=length, vlan=(TPID_CTAG, 0x0100) if length == 1522 else None)
+
+
+def rate_max(b, rng):
+    """Maximum-size frames at line rate on every tap for 2 ms, most packets also on a second tap."""
+    full_rate_clocks(b)
+    b.comment(T0, "frames of 1,518 to 1,522 bytes back to back on every tap, copies %d us later"
+              % (COPY_SKEW // 1000))
+    copied_at_line_rate(b, rng, T0 + 2_000_000, max_size_packet)
 
 
 # FRAMES UP TO 9,600 BYTES AT LINE RATE
 JUMBO_SIZES = (64, 64, 64, 65, 128, 576, 1518, 1522, 1526, 4000, 9000, 9216, 9593, 9596, 9600)
-JUMBO_COPY_SKEW = 100_000       # ns, as in rate_max
 
 
 def jumbo_length(rng):
@@ -1347,31 +1363,24 @@ def jumbo_length(rng):
     return JUMBO_SIZES[rng.randrange(len(JUMBO_SIZES))]
 
 
+def mixed_packet(rng):
+    """A packet of jumbo_length(), untagged half the time, else 802.1Q or Q-in-Q."""
+    length = jumbo_length(rng)
+    form = rng.randrange(4)
+    if form == 2:
+        return random_packet(rng, length=length, vlan=(TPID_CTAG, rng.randrange(1, 4095)))
+    if form == 3:
+        return random_packet(rng, length=length, **qinq(rng.randrange(1, 4095), rng.randrange(1, 4095)))
+    return random_packet(rng, length=length)
+
+
 def rate_jumbo(b, rng):
     """Frames of 64 to 9,600 bytes mixed at line rate on every tap for 2.4 ms, a quarter of them with
     an 802.1Q tag and a quarter Q-in-Q, most packets also on the next tap 100 us later."""
     full_rate_clocks(b)
-    stop = T0 + 2_400_000
     b.comment(T0, "frames of 64 to 9,600 bytes back to back on every tap, copies %d us later"
-              % (JUMBO_COPY_SKEW // 1000))
-    held = {tap: [] for tap in b.taps}
-    for k, tap in enumerate(b.taps):
-        t = T0
-        while t < stop:
-            if held[tap] and held[tap][0][0] <= t:
-                _, packet = held[tap].pop(0)
-            else:
-                length = jumbo_length(rng)
-                form = rng.randrange(4)
-                if form == 2:
-                    packet = random_packet(rng, length=length, vlan=(TPID_CTAG, rng.randrange(1, 4095)))
-                elif form == 3:
-                    packet = random_packet(rng, length=length, **qinq(rng.randrange(1, 4095), rng.randrange(1, 4095)))
-                else:
-                    packet = random_packet(rng, length=length)
-                partner = b.taps[(k + 1) % len(b.taps)]
-                held[partner].append((t + JUMBO_COPY_SKEW, packet.routed()))
-            _, t = b.packet(t, tap, packet)
+              % (COPY_SKEW // 1000))
+    copied_at_line_rate(b, rng, T0 + 2_400_000, mixed_packet)
 
 
 # RECORDS BEHIND A JUMBO SURVIVOR
