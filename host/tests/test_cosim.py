@@ -140,7 +140,7 @@ def test_bringup(open_sim, variant):
     sim = open_sim(variant)
     device = Device(sim)
     identity = device.identify()
-    assert identity.variant == variant and tuple(identity.version) == (1, 2, 1)
+    assert identity.variant == variant and tuple(identity.version) == (1, 3, 0)
     status = device.read('STATUS')
     assert status >> 18 & 3 == 3, 'PLLs not locked: STATUS 0x%08x' % status
 

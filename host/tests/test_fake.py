@@ -11,7 +11,7 @@ def exchange(fake, request, count):
 
 def test_register_read_and_write():
     fake = FakeTransport('B')
-    assert exchange(fake, b'\x52\x00\x00', 5) == b'\x72\x42\x01\x02\x01'
+    assert exchange(fake, b'\x52\x00\x00', 5) == b'\x72\x42\x01\x03\x00'
     assert exchange(fake, b'\x57\x00\x10\x00\x00\x03\xe8', 2) == b'\x77\x00'
     assert exchange(fake, b'\x52\x00\x10', 5) == b'\x72\x00\x00\x03\xe8'
     assert exchange(fake, b'\x57\x00\x10\x00\x00\x00\x01', 2) == b'\x77\x00'
@@ -21,7 +21,7 @@ def test_register_read_and_write():
 
 def test_unknown_opcode_answers_7f():
     fake = FakeTransport()
-    assert exchange(fake, b'\x01\x52\x00\x00', 6) == b'\x7f\x72\x41\x01\x02\x01'
+    assert exchange(fake, b'\x01\x52\x00\x00', 6) == b'\x7f\x72\x41\x01\x03\x00'
 
 
 def test_mdio_busy_refuses_second_start():
@@ -87,4 +87,4 @@ def test_stall_until_usb_reset():
     fake.usb_reset(2 * USB_LOSS_HOLD)
     fake.write(b'\x52\x00\x00')
     assert fake.read(5, USB_RELEASE / 2) == b''
-    assert fake.read(5, USB_RELEASE) == b'\x72\x41\x01\x02\x01'
+    assert fake.read(5, USB_RELEASE) == b'\x72\x41\x01\x03\x00'

@@ -48,7 +48,7 @@ def test_identify(variant):
     fake = FakeTransport(variant)
     identity, requests = requests_of(fake, Device(fake).identify)
     assert identity.variant == variant
-    assert tuple(identity.version) == (1, 2, 1)
+    assert tuple(identity.version) == (1, 3, 0)
     assert identity.raw == fake.register_value('ID')
     assert register_read(0x0000) in requests
 
