@@ -145,3 +145,85 @@ rxtx-ooc: $(RXTX_OOC)/pd_rx_port.json $(RXTX_OOC)/pd_rx_port.sdc \
 	  sed -n '/Routing complete/,$$p' $(RXTX_OOC)/$$port.pnr.log | grep 'Max frequency for clock'; \
 	done; \
 	exit $$status
+
+# PLANTED BUGS FOR TX_PORT_TB, outside CI
+# Each run plants one bug in a copy of one transmit file and passes only when tx_port_tb, in
+# Verilator, prints every message listed for it and does not pass. The sed edit must change the
+# copy.
+TX_PLANTED_DIR := $(RXTX_BUILD)/planted
+TX_PLANTED     := fcs_kept abort_er_low er_pin_low abort_five er_early er_late rest_sent drop_early \
+                  no_underrun_count underrun_as_frame no_sent_step early_step reset_counts sent_reset \
+                  start15 ready_ignored
+TX_BENCH_WALL  ?= 60
+
+TX_FILE_fcs_kept            := pd_mac_tx.sv
+TX_PLANT_fcs_kept           := s/tx_data <= crc\[7:0\];/tx_data <= ~crc[7:0];/
+TX_EXPECT_fcs_kept          := 'underrun byte 0 is [0-9a-f]* with TX_ER 1, expected'
+TX_FILE_abort_er_low        := pd_mac_tx.sv
+TX_PLANT_abort_er_low       := s/tx_er   <= 1'b1;/tx_er   <= 1'b0;/
+TX_EXPECT_abort_er_low      := 'underrun byte 0 is [0-9a-f]* with TX_ER 0' 'TX_ER on 0 bytes, expected on the last 4'
+TX_FILE_er_pin_low          := pd_rgmii_tx.sv
+TX_PLANT_er_pin_low         := s/\.d_fall(tx_en ^ tx_er)/.d_fall(tx_en)/
+TX_EXPECT_er_pin_low        := 'underrun byte 3 is [0-9a-f]* with TX_ER 0' 'TX_ER on 0 bytes, expected on the last 4'
+TX_FILE_abort_five          := pd_mac_tx.sv
+TX_PLANT_abort_five         := s/if (count == 4'd3) begin/if (count == 4'd4) begin/
+TX_EXPECT_abort_five        := 'underrun after [0-9]* bytes, expected after'
+TX_FILE_er_early            := pd_mac_tx.sv
+TX_PLANT_er_early           := s/dropping <= 1'b1;/dropping <= 1'b1;\n            tx_er    <= 1'b1;/
+TX_EXPECT_er_early          := 'TX_ER on 5 bytes, expected on the last 4'
+TX_FILE_er_late             := pd_mac_tx.sv
+TX_PLANT_er_late            := s/tx_er <= 1'b0;/tx_er <= count == 4'd0;/
+TX_EXPECT_er_late           := 'TX_ER without TX_EN'
+TX_FILE_rest_sent           := pd_mac_tx.sv
+TX_PLANT_rest_sent          := s/else if (!dropping)$$/else/
+TX_EXPECT_rest_sent         := 'frame [0-9]*: [0-9]* bytes, expected 300'
+TX_FILE_drop_early          := pd_mac_tx.sv
+TX_PLANT_drop_early         := s/if (drop \&\& stage_eof)$$/if (drop)/
+TX_EXPECT_drop_early        := 'frame [0-9]*: [0-9]* bytes, expected 300'
+TX_FILE_no_underrun_count   := pd_tx_port.sv
+TX_PLANT_no_underrun_count  := s/\.add({underrun, sent, sent})/.add({1'b0, sent, sent})/
+TX_EXPECT_no_underrun_count := 'after the planted underruns: TX_FRAMES [0-9]* TX_BYTES [0-9]* TX_UNDERRUN 0, expected [0-9]*, [0-9]* and 3'
+TX_FILE_underrun_as_frame   := pd_tx_port.sv
+TX_PLANT_underrun_as_frame  := s/\.add({underrun, sent, sent})/.add({underrun, sent, sent || underrun})/
+TX_EXPECT_underrun_as_frame := 'after the planted underruns: TX_FRAMES'
+TX_FILE_no_sent_step        := pd_tx_port.sv
+TX_PLANT_no_sent_step       := s/if (sent || underrun) begin/if (sent) begin/
+TX_EXPECT_no_sent_step      := 'sent_gray did not step for an underrun'
+TX_FILE_early_step          := pd_mac_tx.sv
+TX_PLANT_early_step         := s/underrun <= drop \&\& stage_eof;/underrun <= starved;/
+TX_EXPECT_early_step        := 'before its EOF word came' 'sent_gray stepped for an underrun frame cut by a transmit reset'
+TX_FILE_reset_counts        := pd_mac_tx.sv
+TX_PLANT_reset_counts       := s/underrun   <= 1'b0;/underrun   <= state == DROP;/
+TX_EXPECT_reset_counts      := 'sent_gray stepped for an underrun frame cut by a transmit reset' \
+                               'after a reset in an underrun: TX_FRAMES [0-9]* TX_BYTES [0-9]* TX_UNDERRUN 4, expected [0-9]*, [0-9]* and 3'
+TX_FILE_sent_reset          := pd_tx_port.sv
+TX_PLANT_sent_reset         := s/if (sent || underrun) begin/if (rst_tx) begin\n      sent_count <= '0;\n      sent_code  <= '0;\n    end else if (sent || underrun) begin/
+TX_EXPECT_sent_reset        := 'sent_gray moved from [0-9a-f]* to 00'
+TX_FILE_start15             := pd_tx_port.sv
+TX_PLANT_start15            := s/(word_index == POSITION_W'(START_WORDS - 1)/(word_index == POSITION_W'(START_WORDS - 2)/
+TX_EXPECT_start15           := 'started at .* before its start word was written'
+TX_FILE_ready_ignored       := pd_mac_tx.sv
+TX_PLANT_ready_ignored      := s/(state == IDLE) \&\& frame_ready \&\& staged/(state == IDLE) \&\& staged/
+TX_EXPECT_ready_ignored     := 'started at .* before its start word was written'
+
+$(TX_PLANTED_DIR)/%.log: $(RXTX_TX_SRC) tb/unit/tx_port_tb.sv
+	@mkdir -p $(TX_PLANTED_DIR)/$*
+	sed -e "$(TX_PLANT_$*)" rtl/shell/$(TX_FILE_$*) > $(TX_PLANTED_DIR)/$*/$(TX_FILE_$*)
+	! cmp -s rtl/shell/$(TX_FILE_$*) $(TX_PLANTED_DIR)/$*/$(TX_FILE_$*)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j 1 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tx_port_tb -Mdir $(TX_PLANTED_DIR)/$*/obj -o tx_port_tb \
+	  $(subst rtl/shell/$(TX_FILE_$*),$(TX_PLANTED_DIR)/$*/$(TX_FILE_$*),$(RXTX_TX_SRC)) \
+	  tb/unit/tx_port_tb.sv > $(TX_PLANTED_DIR)/$*/build.log
+	timeout $(TX_BENCH_WALL) $(TX_PLANTED_DIR)/$*/obj/tx_port_tb +error_limit=100000 \
+	  > $(TX_PLANTED_DIR)/$*/run.log 2>&1 || true
+	status=0; for message in $(TX_EXPECT_$*); do \
+	  if grep -q " ERROR .*$$message" $(TX_PLANTED_DIR)/$*/run.log; then echo "$*: caught, $$message"; \
+	  else echo "$*: MISSED, $$message"; status=1; fi; \
+	done; \
+	grep -q '^1 passed, 0 failed' $(TX_PLANTED_DIR)/$*/run.log && { echo "$*: passed"; status=1; }; \
+	exit $$status
+	touch $@
+
+.PHONY: unit-tx-planted
+unit-tx-planted: $(foreach plant,$(TX_PLANTED),$(TX_PLANTED_DIR)/$(plant).log)
+	@echo "unit-tx-planted: every planted bug was caught"

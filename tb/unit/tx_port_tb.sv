@@ -46,10 +46,13 @@ module tx_port_tb;
     .snap_counts(idle_snap_counts));
 
   int errors = 0;
+  int error_limit = 20;                      // errors printed, +error_limit=N
+
+  initial void'($value$plusargs("error_limit=%d", error_limit));
 
   task automatic fail(input string what);
     errors++;
-    if (errors <= 20)
+    if (errors <= error_limit)
       $display("%t ERROR %s", $realtime, what);
   endtask
 
