@@ -227,3 +227,40 @@ $(TX_PLANTED_DIR)/%.log: $(RXTX_TX_SRC) tb/unit/tx_port_tb.sv
 .PHONY: unit-tx-planted
 unit-tx-planted: $(foreach plant,$(TX_PLANTED),$(TX_PLANTED_DIR)/$(plant).log)
 	@echo "unit-tx-planted: every planted bug was caught"
+
+# PLANTED BUGS FOR RX_PORT_TB, outside CI
+# The same pattern for the packer's record. words_short puts the full words in the record while
+# begun stays right, so only the bench's record compare sees it. The other two make begun
+# itself wrong, which the packer's own $error reports at the frame's stop and which ends the
+# run in Verilator.
+RX_PLANTED_DIR    := $(RXTX_BUILD)/planted_rx
+RX_PLANTED        := words_short begun_kept begun_full
+RX_BENCH_WALL     ?= 120
+
+RX_PLANT_words_short  := s/pend_words  <= begun;/pend_words  <= words;/
+RX_EXPECT_words_short := ' ERROR record [0-9]* (frame [0-9]*): got rec .* words [0-9]* fcs .*, expected rec'
+RX_PLANT_begun_kept   := s/begun <= '0;/begun <= begun;/
+RX_EXPECT_begun_kept  := '%Error.*pd_packer: [0-9]* words begun for a frame of [0-9]* bytes'
+RX_PLANT_begun_full   := /begun <= '0;/,/begun <= begun/s/lane == '0)/lane == 3'd7)/
+RX_EXPECT_begun_full  := '%Error.*pd_packer: [0-9]* words begun for a frame of [0-9]* bytes'
+
+$(RX_PLANTED_DIR)/%.log: $(RXTX_RX_SRC) tb/unit/rx_port_tb.sv
+	@mkdir -p $(RX_PLANTED_DIR)/$*
+	sed -e "$(RX_PLANT_$*)" rtl/shell/pd_packer.sv > $(RX_PLANTED_DIR)/$*/pd_packer.sv
+	! cmp -s rtl/shell/pd_packer.sv $(RX_PLANTED_DIR)/$*/pd_packer.sv
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j 1 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module rx_port_tb -Mdir $(RX_PLANTED_DIR)/$*/obj -o rx_port_tb \
+	  $(subst rtl/shell/pd_packer.sv,$(RX_PLANTED_DIR)/$*/pd_packer.sv,$(RXTX_RX_SRC)) \
+	  tb/unit/rx_port_tb.sv > $(RX_PLANTED_DIR)/$*/build.log
+	timeout $(RX_BENCH_WALL) $(RX_PLANTED_DIR)/$*/obj/rx_port_tb > $(RX_PLANTED_DIR)/$*/run.log 2>&1 || true
+	status=0; for message in $(RX_EXPECT_$*); do \
+	  if grep -q "$$message" $(RX_PLANTED_DIR)/$*/run.log; then echo "$*: caught, $$message"; \
+	  else echo "$*: MISSED, $$message"; status=1; fi; \
+	done; \
+	grep -q '^1 passed, 0 failed' $(RX_PLANTED_DIR)/$*/run.log && { echo "$*: passed"; status=1; }; \
+	exit $$status
+	touch $@
+
+.PHONY: unit-rx-planted
+unit-rx-planted: $(foreach plant,$(RX_PLANTED),$(RX_PLANTED_DIR)/$(plant).log)
+	@echo "unit-rx-planted: every planted bug was caught"
