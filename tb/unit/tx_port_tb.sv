@@ -345,6 +345,15 @@ module tx_port_tb;
     exp_underruns += 1;
   endtask
 
+  // A planted underrun with a whole frame of next_len bytes queued behind it.
+  task automatic underrun_then(input int len, input int stall_at, input int stall, input int next_len);
+    int f, steps;
+    steps = exp_steps;
+    plant_underrun(len, stall_at, stall, f);
+    queue_frame(next_len, 0);
+    check_underrun_step(f, steps);
+  endtask
+
   // SEQUENCE
   initial begin
     int cut, steps, f;
@@ -404,20 +413,11 @@ module tx_port_tb;
     // The feeder pauses inside a frame after the MAC has started it, for longer than the frame
     // FIFO takes to drain (512 words in 33 us). The wire shows the words before the pause, the
     // rest of the frame is dropped and the next frame goes out whole.
-    steps = exp_steps;
-    plant_underrun(800, 20, 600, f);
-    queue_frame(300, 0);
-    check_underrun_step(f, steps);
+    underrun_then(800, 20, 600, 300);
     wait_sent;
-    steps = exp_steps;
-    plant_underrun(200, START_WORDS, 300, f);
-    queue_frame(64, 0);
-    check_underrun_step(f, steps);
+    underrun_then(200, START_WORDS, 300, 64);
     wait_sent;
-    steps = exp_steps;
-    plant_underrun(MAX_STORED, 700, 8000, f);
-    queue_frame(MAX_STORED, 0);
-    check_underrun_step(f, steps);
+    underrun_then(MAX_STORED, 700, 8000, MAX_STORED);
     wait_sent;
     if (min_gap != 12)
       fail($sformatf("smallest gap %0d bytes, expected 12", min_gap));
