@@ -55,7 +55,7 @@ SRAM_PLANTED     := burst17 burst15 short_bursts room_ignored tx_starved early_r
                     early_free late_free second_last_read double_free flush_as_read stalled \
                     bus_fight ready_in_reset hold_never hold_stuck port_named \
                     read_as_flush flush_after_read eof_dropped lost_dropped one_burst halves_swapped \
-                    parity_ignored queued_as_read address_late clock_early \
+                    parity_ignored long_as_flush queued_as_read address_late clock_early \
                     data_late data_hold parity_odd burst_continue
 
 SRAM_PLANT_burst17          := s/? BURST_W'(BURST_WORDS) : BURST_W'(left + 1'b1)/? BURST_W'(BURST_WORDS + 1) : BURST_W'(left + 1'b1)/
@@ -121,6 +121,8 @@ SRAM_EXPECT_halves_swapped   := 'port [0-9] tap [0-9] record [0-9]* word 0: data
 SRAM_FILE_parity_ignored     := pd_sram.sv
 SRAM_PLANT_parity_ignored    := s/parity_err <= back.valid \&\& (read_error != 0);/parity_err <= 1'b0;/
 SRAM_EXPECT_parity_ignored   := '0 parity errors counted, 2 expected'
+SRAM_PLANT_long_as_flush     := s/free_flushed <= !read_done;/free_flushed <= !read_done || words[10];/
+SRAM_EXPECT_long_as_flush    := 'frame of 1,200 words not delivered and freed once'
 SRAM_PLANT_queued_as_read    := s/free_flushed <= 1'b1;/free_flushed <= 1'b0;/
 SRAM_EXPECT_queued_as_read   := 'queued record [0-9]* of tap [0-9] not flushed'
 SRAM_FILE_address_late       := pd_sram_io.sv
