@@ -29,7 +29,7 @@ module pd_sram_io (
   // flip-flop takes an arbiter register with no LUT between, and each is kept: the two sides'
   // stages hold the same values, and merged into one stage they would have to reach the far
   // side's pad registers across the die, or share one LUT placed beside one side.
-  logic        side_valid, side_write;
+  logic        side_valid = 1'b0, side_write;
   logic [18:0] side_addr;
 
   (* keep *)
@@ -83,19 +83,17 @@ module pd_sram_io (
   // Each pin has a register of its own, kept apart so that synthesis does not share one between
   // pins. CEN# and ADV/LD# stay low after the first clock edge, in reset too, because a stopped
   // SRAM clock would hold an access in the part's pipeline and finish it after the reset with
-  // nobody driving the data. Only CE# is reset, because the part ignores WE#, BW# and the
-  // address while CE# is high.
+  // nobody driving the data. CE# goes high in reset, because the part ignores WE#, BW# and the
+  // address while CE# is high. It takes the reset through side_valid at the next clock edge,
+  // not asynchronously, so that the pin never changes inside the part's hold time.
   (* syn_useioff *) logic [18:0] addr_q;
-  (* syn_useioff *) logic        ce_n_q, we_n_q = 1'b1;
+  (* syn_useioff *) logic        ce_n_q = 1'b1, we_n_q = 1'b1;
   (* syn_useioff *) logic [3:0]  bw_n_q = '1;
   (* syn_useioff *) logic        cen_n_q = 1'b1, adv_ld_q = 1'b1;
 
   (* keep *)
-  always_ff @(posedge clk_sram or posedge rst_side)
-    if (rst_side)
-      ce_n_q <= 1'b1;
-    else
-      ce_n_q <= !side_valid;
+  always_ff @(posedge clk_sram)
+    ce_n_q <= !side_valid;
 
   (* keep *)
   always_ff @(posedge clk_sram)
