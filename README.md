@@ -149,7 +149,7 @@ Open: the known issues below.
 | Frames up to 9,600 bytes: not every seed has been placed and routed with the final flow, and no release run, sign-off, shell check or flash image has been made of it | with main's regions only A seed 1 and B seeds 1 and 4 were routed. A seeds 1 to 3 and B seeds 2 and 3 met every clock on the same netlists with the regions of 10e2fc1, A seed 4 with main's regions and B seed 4 with the older regions were stopped unrouted (the latter after 6,700 s without converging), and B seeds 2 and 3 with main's regions had not finished at landing. Crossings, I/O budgets and clock nets were not checked on these images (`runs/frames_9600.md`). Release 1.3's run is to make all of them |
 | The transmit port misses its out-of-context target on seed 4 at 165.37 MHz (166) | the frame FIFO's block RAM output into the MAC's staging register, the worst path before the change too, here with 1.78 ns of routing. An output register in the FIFO was tried and lost 6 MHz on seed 1, because this flow builds it in the fabric. The tx clock meets 125 MHz on every routed full-device seed (`runs/frames_9600.md`) |
 | Not run on main's RTL: coverage, the netlist smoke test, the Murphi models and `make pdctl-cosim` | time; the four-state run (`make tb-fourstate`, Icarus, `a_oversubscribed`) passes on it |
-| An Icarus run of `a_min_max` ends with unknown values in the core's counters (`DUP_DROP`, `UNTRACKED`, `SURVIVORS` and the global counters), and the bridge model stops on an unknown byte | seen on the merged RTL with and without the depth monitor; its cause has not been found. The same case passes in Verilator, and the four-state run passes (`runs/full_rate_jumbo.md`) |
+| Icarus runs of `a_min_max` and `a_window_writes` in A end with all 30 counters that the core counts unknown, and the bridge model stops on their unknown bytes | `step`, `clear_here` and `snap_here` of `pd_core`'s counters have no power-up value, and the core's event sources and in-flight counts are unknown in simulation until the first core edge resets them. On the device configuration leaves these flops at 0, so nothing is miscounted. In a copy of `pd_core.sv`, a power-up flag that holds those registers at zero for the first cycle makes both cases pass in Icarus, and `a_min_max`'s counters then equal Verilator's. The change is not in the RTL yet (`runs/icarus_counters.md`) |
 | In an early version of `a_jumbo_core_reset` an SRAM CE# hold check of the SRAM model failed 22 ns after the engine reset, depending on where the reset fell against the sram clock | CE# is the only SRAM pin register with an asynchronous reset (`pd_sram_io`), so its change can land within 0.5 ns after an sram clock edge. It predates this change; the committed case places the reset 11 ns later and passes (`runs/jumbo_cases.md`) |
 | The full-rate J1 run comes 7 to 9 records under the bound of 2,041, and `jumbo_window_edge` reaches timestamp gaps of 93,764 cycles, not the review's worst of 93,767.8 | the jumbo frames start 392 to 506 cycles before their deadline because of admission's slack and the spare in `L`, and the cases' copies are placed by the model's timestamps; the window guard of 18 cycles leaves 0.185 cycles over its terms (specification, Due time and the window) |
 | Design review F2 no longer holds as stated: at `T` = 30,500 a tool port queues at most 478 minimum frames, fewer than the 1,024 descriptors and the 512 of the review's case | the `TICK` ceiling fell from 32,767 to 30,500 for J1. `max_tick` asserts a peak of 470 to 511; the review row was not rewritten |
@@ -173,7 +173,7 @@ Open: the known issues below.
 | The FIFO chip's buffers (1,024 bytes each way) and its stopping `usb_clk` while out of synchronous FIFO mode are assumed | the chip's data sheet statement was not found; `pdctl`'s request window and its usb reset rest on them (`doc/bringup.rst`) |
 | In co-simulation the flash model's page program and block erase take 20 us and 200 us, not 0.4 to 3 ms and up to seconds, and multi-block flash writes run only in the fallback image | A and B simulate about 50 us per second, so a 64 KiB block with its read-back takes about 30 minutes there; the fallback carries the same bridge and flash path |
 | The host unit counts 3,621 TRELLIS_COMB cells in B out of context, above the requirements' 3,500 LUTs | TRELLIS_COMB includes carry halves and the LUTs of distributed RAM. In place the unit takes 3,311 / 3,475 LUT4 in A / B (`make unit-figures`). Out of context both clocks pass a third above their rates (`make host-ooc` at 17373d2, `runs/ooc_host.md`) |
-| Not run: full cases in Icarus (1.7 us of simulated time per second) | time |
+| Not run: full cases in Icarus other than `a_min_max` and `a_window_writes` (1.7 us of simulated time per second) | time |
 | The synthesized design is below the requirements' LUT estimates, while the pending table takes 2.4 / 2.2 times its own | the estimates are recorded beside the per-unit figures in the specification; no logic is added or removed to approach them |
 
 ## Earlier releases
