@@ -82,7 +82,8 @@ A flop `counting` starts at 0 from configuration and is set by the first core ed
 | Every case in Verilator, A | not rerun here (59 of 59 at 3823063 in the README) | 59 of 59 |
 | Every case in Verilator, B | not rerun here (57 of 57 at 3823063 in the README) | 57 of 57 |
 | `core_tb` in Verilator, A and B | not rerun here | 25 of 25 each |
+| `core_tb` in Icarus, A | not rerun here | 25 of 25 |
 
 With power-up values for `step`, `clear_here` and `snap_here` but no `counting` flag, the first 3 us of `a_min_max` in Icarus showed 24 counters X from the second edge (16.0 ns) and the step of `TX_RESET_DROP` X from cycle 17, so the power-up values alone do not fix the fault.
 
-Not run with the change: `core_tb` in Icarus, the four-state run, B in Icarus, the netlist smoke test, synthesis, and place and route.
+Not run with the change: `core_tb` in Icarus for B, the four-state run, B in the top-level testbench in Icarus, the netlist smoke test, synthesis, and place and route.
