@@ -1126,7 +1126,7 @@ FIFOs and handshakes
 Block RAM and LUT budget
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The requirements estimate the LUTs and block RAMs of each unit. ``make unit-figures`` synthesizes both variants with the boundary of each unit's modules kept and adds up the cells of every row. The figures below are from the release run at commit 855de1d (``runs/release_1.2.1.md``). The estimates are the requirements' count times their figure for one unit.
+The requirements estimate the LUTs and block RAMs of each unit. ``make unit-figures`` synthesizes both variants with the boundary of each unit's modules kept and adds up the cells of every row. The figures below are from the release run at commit 1577195 (``runs/release_1.3.md``). The estimates are the requirements' count times their figure for one unit.
 
 A CCU2C takes two LUT positions, and a TRELLIS_DPR16X4 of distributed RAM takes six (four for the memory and two for its write port). LUT positions count them so, as nextpnr does before packing, and they are the figure to compare with the LUT estimates.
 
@@ -1143,93 +1143,93 @@ A CCU2C takes two LUT positions, and a TRELLIS_DPR16X4 of distributed RAM takes 
      - LUTs, estimate
      - RAMs, estimate
    * - RGMII MAC, FIFOs, counters (6)
-     - 1,517 / 1,444
-     - 1,362 / 1,320
-     - 128 / 160
-     - 5,009 / 5,044
-     - 7,866 / 7,878
+     - 1,805 / 1,608
+     - 1,468 / 1,388
+     - 140 / 175
+     - 5,581 / 5,434
+     - 8,428 / 8,261
      - 16 / 17
      - 12,000
      - 24
    * - Parser and digest (4 / 5)
-     - 1,240 / 1,520
-     - 44 / 55
+     - 1,188 / 1,490
+     - 52 / 65
      - 0
-     - 1,328 / 1,630
-     - 1,156 / 1,445
+     - 1,292 / 1,620
+     - 1,172 / 1,465
      - 0
      - 11,200 / 14,000
      - 8 / 10
    * - Pending table, 16K x 72-bit entries (1)
-     - 13,982 / 14,133
+     - 13,984 / 14,141
      - 366 / 456
      - 113 / 138
-     - 15,392 / 15,873
+     - 15,394 / 15,881
      - 7,572 / 7,744
      - 78
      - 6,500 / 7,300
      - 64
    * - Timing wheel, descriptors, free list (1)
-     - 1,619 / 1,814
-     - 298 / 336
+     - 1,647 / 1,830
+     - 258 / 286
      - 16
-     - 2,311 / 2,582
-     - 1,931 / 2,139
-     - 32 / 36
+     - 2,259 / 2,498
+     - 2,006 / 2,232
+     - 40 / 46
      - 4,500
      - 36
    * - SRAM controller and buffer writers (2)
-     - 1,195 / 1,358
-     - 217 / 267
+     - 1,242 / 1,416
+     - 277 / 342
      - 4
-     - 1,653 / 1,916
-     - 2,958 / 3,363
+     - 1,820 / 2,124
+     - 3,078 / 3,513
      - 0
      - 6,000
      - 8
    * - Egress scheduler (2 / 1)
-     - 937 / 512
-     - 340 / 204
-     - 42 / 30
-     - 1,869 / 1,100
-     - 1,795 / 1,157
+     - 1,026 / 534
+     - 380 / 226
+     - 44 / 32
+     - 2,050 / 1,178
+     - 1,871 / 1,204
      - 6 / 3
      - 4,400 / 2,200
      - 8 / 4
    * - Host bridge, registers, statistics (1)
-     - 3,311 / 3,475
-     - 1,178 / 1,188
+     - 3,478 / 3,503
+     - 1,192 / 1,202
      - 2
-     - 5,679 / 5,863
-     - 7,894 / 7,877
+     - 5,874 / 5,919
+     - 8,073 / 7,955
      - 0
      - 3,500
      - 4
    * - Clocks and top-level glue
-     - 316 / 314
-     - 106
-     - 0
-     - 528 / 526
-     - 311
-     - 0
-     - -
-     - -
+     - `pd_clocks`, `pallet_dedup_top`
+     - `pd_clock_monitor`, `pd_global_buffer`, `pd_reset_stage`, `pd_reset_sync`, `pd_sync`
+     -
+     -
+     -
+     -
+     -
+     -
    * - Sum of the rows
-     - 24,117 / 24,570
-     - 3,911 / 3,932
-     - 305 / 350
-     - 33,769 / 34,534
-     - 31,483 / 31,914
-     - 132 / 134
+     - 24,683 / 24,836
+     - 4,099 / 4,071
+     - 319 / 367
+     - 34,795 / 35,180
+     - 32,511 / 32,685
+     - 140 / 144
      - 48,100 / 49,500
      - 152 / 150
    * - Flattened build
-     - 23,550 / 24,312
-     - 3,779 / 3,925
-     - 305 / 350
-     - 32,938 / 34,262
-     - 30,613 / 31,758
-     - 132 / 134
+     - 24,167 / 24,600
+     - 3,961 / 4,064
+     - 319 / 367
+     - 34,003 / 34,930
+     - 31,641 / 32,529
+     - 140 / 144
      -
      -
 
@@ -1272,11 +1272,11 @@ Every module under ``rtl/shell``, ``rtl/core`` and ``rtl/top`` belongs to one ro
 - ``pd_packer`` writes the buffer words of its tap, so the buffer writers are four / five packers beside the one ``pd_sram`` that runs both SRAM controllers.
 - The RGMII row holds a receive port and a transmit port for every PHY. The transmit port of a tap is nearly empty (2 LUT4 and 7 flip-flops), and the receive port of a tool PHY has its MAC and counters but no parser, packer or FIFOs.
 
-The DP16KD of every row equal those counted from the memory sizes in this specification: 3 per tap for the word FIFO and 2 per tool port for the frame FIFO, 64 for the table's ways and 14 for its handle and link RAMs (Yosys maps each of the two fields to seven RAMs of 8,192 x 2), 16 for the wheel and 4 per tap for the record RAMs, and 3 per tool port for the descriptor FIFOs. Only the pending table exceeds its RAM estimate, by those 14. Two rows exceed their LUT estimates. The pending table takes 2.4 / 2.2 times its estimate, and the statistics row 1.6 / 1.7 times, because it holds the core's counters. Every other row stays below its own. The whole design takes 32,938 / 34,262 LUT positions after flattened synthesis against the estimated 48,100 / 49,500, and 132 / 134 block RAMs against 152 / 150.
+The DP16KD of every row equal those counted from the memory sizes in this specification: 3 per tap for the word FIFO and 2 per tool port for the frame FIFO, 64 for the table's ways and 14 for its handle and link RAMs (Yosys maps each of the two fields to seven RAMs of 8,192 x 2), 16 for the wheel and 6 per tap for the record and held-bit RAMs, and 3 per tool port for the descriptor FIFOs. Two rows exceed their RAM estimates: the pending table by those 14, and the wheel row, at 40 / 46 against 36, by the two RAMs per tap that frames up to 9,600 bytes added. Two rows exceed their LUT estimates. The pending table takes 2.4 / 2.2 times its estimate, and the statistics row 1.7 times in both variants, because it holds the core's counters. Every other row stays below its own. The whole design takes 34,003 / 34,930 LUT positions after flattened synthesis against the estimated 48,100 / 49,500, and 140 / 144 block RAMs against 152 / 150.
 
-A kept boundary stops synthesis from propagating constants through ports, from removing logic that drives an open output, from merging equal flip-flops of two units and from packing logic of both sides into one LUT. ``pd_core``, for example, ties the table's ``sweep_start`` low and leaves its ``res_slot`` output open. The rows therefore add up to more than the flattened build: 567 / 258 LUT4 (2.4 / 1.1 %), 132 / 7 CCU2C and 870 / 156 flip-flops, with the same distributed and block RAMs. ``make unit-figures`` fails unless the sum of the rows lies between 1 % below and 8 % above the flattened build in LUT4, CCU2C and flip-flops, and equals it in TRELLIS_DPR16X4 and DP16KD. The 8 % is not derived. It was set above the 6.0 % of the first run.
+A kept boundary stops synthesis from propagating constants through ports, from removing logic that drives an open output, from merging equal flip-flops of two units and from packing logic of both sides into one LUT. ``pd_core``, for example, ties the table's ``sweep_start`` low and leaves its ``res_slot`` output open. The rows therefore add up to more than the flattened build: 516 / 236 LUT4 (2.1 / 1.0 %), 138 / 7 CCU2C and 870 / 156 flip-flops, with the same distributed and block RAMs. ``make unit-figures`` fails unless the sum of the rows lies between 1 % below and 8 % above the flattened build in LUT4, CCU2C and flip-flops, and equals it in TRELLIS_DPR16X4 and DP16KD. The 8 % is not derived. It was set above the 6.0 % of the first run.
 
-After place and route the whole design uses the device as below. The figures are from the committed seeds of the release run at 855de1d (A seed 1, B seed 4), and ``make unit-figures`` takes them from any routed log that it is given. It fails on a log whose counts before packing differ from its own flattened build.
+After place and route the whole design uses the device as below. The figures are from the committed seeds of the release run at 1577195 (A seed 1, B seed 4), and ``make unit-figures`` takes them from any routed log that it is given. It fails on a log whose counts before packing differ from its own flattened build.
 
 .. list-table::
    :header-rows: 1
@@ -1286,16 +1286,16 @@ After place and route the whole design uses the device as below. The figures are
      - B
      - Device
    * - TRELLIS_COMB, placed and routed
-     - 34,477 (41.2 %)
-     - 35,813 (42.8 %)
+     - 35,602 (42.6 %)
+     - 36,521 (43.7 %)
      - 83,640
    * - TRELLIS_FF, placed and routed
-     - 30,343 (36.3 %)
-     - 31,488 (37.6 %)
+     - 31,371 (37.5 %)
+     - 32,259 (38.6 %)
      - 83,640
    * - DP16KD, placed and routed
-     - 132 (63.5 %)
-     - 134 (64.4 %)
+     - 140 (67.3 %)
+     - 144 (69.2 %)
      - 208
 
 
