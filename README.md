@@ -18,9 +18,9 @@ A packet deduplication engine for packet brokers on the LFE5U-85F (speed grade 8
 | `host/pdctl/` | `pdctl`, the host program: identification, registers, MDIO set-up, the capture phase sweep, settings, snapshots with the counting identity, and flash slots |
 | `runs/` | records of the runs that decided something |
 
-## Current release: 1.2.1
+## Current release: 1.3
 
-Release 1.2.1 is commit 855de1d. Its release run, from a clean clone with an empty build folder, is recorded in `runs/release_1.2.1.md`, and the figures below come from it unless they name another run. It is release 1.2 with the shell fault fixed, so the shell check passes and the flash image is built. The `ID` register reads 0x41010201 in variant A, 0x42010201 in B and 0x46010201 in the fallback (version 1.2.1). The pending table is release 1.2's, and so are its rates below.
+Release 1.3 is commit 1577195. Its release run, from a clean clone with an empty build folder, is recorded in `runs/release_1.3.md`, and the figures below come from it unless they name another run. It stores, deduplicates and sends every frame of 64 to 9,600 bytes, where release 1.2.1 freed every frame over 1,522 bytes as a length error, and it holds every word FIFO's pointer synchronizers beside their FIFO. The `ID` register reads 0x41010300 in variant A, 0x42010300 in B and 0x46010300 in the fallback (version 1.3.0). The pending table is release 1.2's, and so are its rates below.
 
 ## Building and testing
 
@@ -51,20 +51,36 @@ A release run is `make -k -j14 PNR_THREADS=1 release flash tb-rate-max tb-rate-w
 | `make coverage` | every case of both variants with Verilator line coverage, failing below 90 % of the RTL's lines |
 | `make rgmii-window`, `make rgmii-window-planted` | the receive path with data at the budget's setup and hold limits, and 10 ps outside them, which must fail |
 | `make unit-figures` | synthesize both variants with each unit's boundary kept and tabulate LUT4, CCU2C, distributed RAM, flip-flops and DP16KD per unit beside the requirements' estimates, with the routed totals of `pnr-A` and `pnr-B` |
-| `make model`, `make rates`, `make cases` | the Murphi protocol models, the missed-duplicate rates, and the generated cases (failing if they differ from `tests/cases/`) |
+| `make model`, `make rates`, `make cases` | the Murphi protocol models, the missed-duplicate rates, and every case of `tests/cases/` written again by the `pdmodel gen` command on its first line (failing if one differs or has no such line) |
+| `make unit-sram-planted`, `make unit-tx-planted`, `make unit-rx-planted` | plant one bug at a time in a copy of the SRAM unit, the transmit path or the packer and pass only when the unit testbench reports it (outside CI, `runs/unit_planted.md`) |
 | `make cosim`, `make cosim-test` | the Verilator co-simulation of A, B and the fallback behind a socket (`SimTransport`), and its transport self-test |
 | `make pdctl-cosim` | every co-simulation case of the host program against the RTL, about 93 minutes in one process (`runs/pdctl_cosim.md`) |
 | `make shell-check`, `make shell-check-planted` | compare the routed fallback, A and B pad by pad and region by region, and see the check fail on a moved pin and a moved cell |
 
-## Release 1.2.1 in detail
+## Release 1.3 in detail
 
-### Changes since release 1.2
+### Changes since release 1.2.1
 
-- Each SRAM side's reset synchronizer and side stage are kept apart, and the side stage takes the arbiter's registers with no LUT between (a new `issue_write_n` register). Synthesis had merged the two sides' synchronizers under different names in A and B, which the shell check found, and had merged both side stages into one that fed the far side's pad registers across the die (3f65825).
-- `flow/region_repair.py` moves a block RAM that the placer left outside its region, which stopped A seed 2 of release 1.2's run.
-- After 855de1d, `make tb-rate-untracked` aims frames at full buckets at line rate and compares the RTL's untracked frames, survivors and passed copies with the model, frame by frame. In both variants they are equal (A 684 untracked and 340 copies passed, B 687 and 341, at 3398777, `runs/full_rate.md`). The testbench's trace has an `UNT` line for each untracked lookup.
-- After 855de1d, `core_tb`'s reference model places by the spread rule, and two new phases read back where the table put each new primary and companion (25 of 25 phases in both simulators and variants, `runs/unit_checks.md`).
-- After 855de1d, the interface document says that a statistics domain toggles its snapshot acknowledgement one cycle after it copies its counters, as `pd_rx_stats` does.
+Frames up to 9,600 bytes (specification, Receive path and buffer, Cut-through egress; design review J1 to J3):
+
+- `FRAME_MAX` (0x003C, 1,518 to 9,600, 9,600 at reset) sets the longest good frame and is refused while ingest runs. The receive length counts to 16,383, at most 1,200 words are stored, and the packer reserves 1,201 words of its ring at SOF. The parser finds the IP fields behind up to two tags.
+- A frame that finds its word FIFO full ends as a counted length error, and a SOF is dropped while more than 320 entries are in use. The specification derives the deepest line-rate occupancy, 135 words in A and 60 in B.
+- Egress is cut-through. The reader issues a frame in bursts of 16 words as the frame FIFO has room, and the transmit MAC starts a frame once 16 of its words are in. A frame that runs dry ends with the inverse of its FCS under TX_ER and counts in `TX_UNDERRUN` (group 17), and the counting identity is `ADMITTED + TX_HELD = TX_FRAMES + TX_UNDERRUN + TX_RESET_DROP`.
+- `WINDOW` reaches 93,768 (a guard of 18 cycles), and `TICK` runs from 7,663 to 30,500 with 9,375 at reset.
+- The receive record carries the words that the packer began, so the core's held-bit RAM and head take the count without an adder of their own. That adder had ended B seed 1's core path at 92.77 MHz on an earlier build of the change (`runs/frames_9600.md`).
+- Each tap's record and held-bit RAMs take one block RAM more each, 140 / 144 block RAMs in A / B. The model, its checker, `pdmodel gen`, `pdctl` (`frame-max`, the snapshot and the identity) and the case format (`U` lines that plant an underrun) follow.
+
+Flow and code:
+
+- `flow/regions.py` holds each word FIFO's pointer synchronizers with their FIFO's read or write logic. `flow/region_repair.py` logs every move, fails the run when a cell finds no legal site, and moved a block RAM on A seeds 3 and 4 of this run. `scripts/pnr_summary.py --region-repair` counts the moves by cell type, and `scripts/check_crossings.py` reports each synchronizer's first-to-second stage.
+- The test models of the flash, the FIFO chip pins and the fallback board are each written once, and the host tests have one interrupter loop.
+
+| Full rate, frames up to 9,600 bytes | A | B |
+|---|---|---|
+| `make tb-rate-jumbo` (64 to 9,600 bytes mixed at line rate) | passes; deepest word FIFO 89 words (bound 157), lowest frame FIFO fill while a frame is read 17 words, no underrun | passes; 53 words (bound 68), 19 words |
+| `make tb-rate-drain` (J1, `W` 93,768 and `T` 30,500) | passes, no `RX_SOF_DROP`, 2,033 records at most (bound 2,041) | passes, 2,034 |
+
+The cases of the change are in `runs/jumbo_cases.md` and earlier full-rate figures in `runs/full_rate_jumbo.md`.
 
 ### Missed-duplicate rates (release 1.2 table)
 
@@ -76,7 +92,7 @@ The pending table now follows the spread rule. A new digest goes to the open can
 | Copies missed | 5.19e-3 | 0 | 4.7e-4 |
 | Frames untracked at step 2, per 160,000 | 35 | 2 | 43 |
 
-These figures come from the bit-exact model. The table RTL agrees with `table_tb`'s reference of the rule, and the top-level cases of the rule pass in both variants. No full-rate simulation has measured the sweep's rates on the RTL, and since release 1.2.1 `make tb-rate-untracked` compares the RTL's untracked frames with the model's at table pressure.
+These figures come from the bit-exact model. The table RTL agrees with `table_tb`'s reference of the rule, and the top-level cases of the rule pass in both variants. No full-rate simulation has measured the sweep's rates on the RTL, and `make tb-rate-untracked` compares the RTL's untracked frames with the model's at table pressure.
 
 ### Pending table timing
 
@@ -86,48 +102,40 @@ The spread table first closed out of context 7 to 14 MHz below release 1.0's. Sy
 
 | Result | A | B |
 |---|---|---|
-| Place and route, seeds 1 to 4 | every clock met on all four seeds. Core 103.27 to 105.72 MHz (93.75), sram 156.69 to 175.62 (150), tx 179.79 to 193.76 (125), rx 155.69 and above (125), usb 156.15 and above (60) | committed seed 4 and seeds 2 and 3 meet every clock; seed 1 misses the sram clock at 148.30 MHz. Core 98.98 to 107.24, sram 148.30 to 178.25, tx 155.62 to 169.32, rx 156.03 and above, usb 161.08 and above |
+| Place and route, seeds 1 to 4 | every clock met on all four seeds. Core 105.34 to 110.28 MHz (93.75), sram 168.75 to 179.31 (150, at least 0.74 ns of slack), tx 155.64 to 189.14 (125), rx 152.53 and above (125), usb 140.17 and above (60) | every clock met on all four seeds. Core 104.04 to 108.48, sram 175.41 to 182.05 (at least 0.97 ns), tx 127.80 to 151.01, rx 153.02 and above, usb 141.32 and above |
 | Hold | no violation on any run; `make hold-check` shows that a violation fails the run | as A |
 | Clock nets (committed seed) | 25 nets, 20 passed, 5 accepted, 0 failed | as A |
-| Crossings (committed seed) | pass, 6,269 paths in 216 groups | pass, 6,954 paths in 236 groups |
+| Crossings (committed seed) | pass, 5,975 paths in 289 groups | pass, 6,462 paths in 324 groups |
 | I/O budgets (committed seed) | pass, 73 lines, 27 on assumed figures | as A |
-| Every case in Verilator | 49 of 49 | 47 of 47 |
-| Full rate at the line rate | 5.952 M lookups/s, ramp peak 13.92 M/s (four taps) | 7.441 M lookups/s against 7.44, ramp peak 17.40 M/s against 17.36 |
-| Netlist smoke test, `core-iverilog` | pass, 23 of 23 | pass, 23 of 23 |
+| Every case in Verilator | 59 of 59 | 57 of 57 |
+| Full rate at the line rate | 5.952 M lookups/s, busiest 100 us 13.92 M/s (four taps) | 7.441 M lookups/s against 7.44, busiest 100 us 17.40 M/s against 17.36 |
+| Untracked frames at table pressure (seed 1) | RTL 684, model 684; copies passed 340 and 340 | 687 and 687; 341 and 341 |
+| Netlist smoke test, `core-iverilog` | pass, 25 of 25 | pass, 25 of 25 |
 | Four-state run (Icarus, `a_oversubscribed`) | pass, no unknown control output after reset | not run in B |
-| After place and route | 34,477 TRELLIS_COMB, 30,343 TRELLIS_FF, 132 DP16KD | 35,813, 31,488, 134 (of 83,640, 83,640 and 208) |
+| After place and route | 35,602 TRELLIS_COMB, 31,371 TRELLIS_FF, 140 DP16KD | 36,521, 32,259, 144 (of 83,640, 83,640 and 208) |
 
-Coverage is 96.13 % of the RTL's lines against 90 %, and all five Murphi models find no error. The shell check finds no difference between the three images (223 port bits, 13 regions, 4,857 pairs of held cells), and the flash image check passes with A at address 0, the fallback at 0x400000 and B at 0x800000. The sram clock's worst path is the read control of tap 2's word FIFO on seven of the eight seeds. `make pdctl-cosim` passed its 33 cases at b462908, whose RTL is 855de1d's (`runs/pdctl_cosim.md`). Clean-clone CI (`.ci/run`, CI=true, empty HOME) passed at 603fe06, which adds testbench, model, documents and records to 855de1d, in 1,270 s beside other place-and-route runs. It passed again at 4f698a8, which adds the word FIFO region change and records, in 1,096 s.
+Coverage is 96.12 % of the RTL's lines against 90 %, and all five Murphi models find no error. The shell check finds no difference between the three images (223 port bits, 13 regions, 5,168 pairs of held cells), and the flash image check passes with A at address 0, the fallback at 0x400000 and B at 0x800000. The core clock's worst path is in the pending table's placement on all eight seeds. `make pdctl-cosim` on this release's RTL passed 31 of 34 cases: the two bring-up cases expected version 1.2.1, and the engine reset case of B failed on the SRAM model's CE# hold check, which main fixes (below).
 
-## Main since release 1.2.1: frames up to 9,600 bytes
+## Main since release 1.3
 
-Main stores, deduplicates and sends every frame of 64 to 9,600 bytes, where release 1.2.1 freed every frame over 1,522 bytes as a length error. It is not a release: the `ID` register still reads version 1.2.1, and no release run has been made of it.
+Main adds one RTL change to release 1.3, and tests, records and documents.
 
-- `FRAME_MAX` (0x003C, 1,518 to 9,600, 9,600 at reset) sets the longest good frame and is refused while ingest runs. The receive length counts to 16,383, at most 1,200 words are stored, and the packer reserves 1,201 words of its ring at SOF. The parser finds the IP fields behind up to two tags.
-- A frame that finds its word FIFO full ends as a counted length error, and a SOF is dropped while more than 320 entries are in use. The specification derives the deepest line-rate occupancy, 135 words in A and 60 in B.
-- Egress is cut-through. The reader issues a frame in bursts of 16 words as the frame FIFO has room, and the transmit MAC starts a frame once 16 of its words are in. A frame that runs dry ends with the inverse of its FCS under TX_ER and counts in `TX_UNDERRUN` (group 17), and the counting identity is `ADMITTED + TX_HELD = TX_FRAMES + TX_UNDERRUN + TX_RESET_DROP`.
-- `WINDOW` reaches 93,768 (a guard of 18 cycles), and `TICK` runs from 7,663 to 30,500 with 9,375 at reset (design review J1 to J3).
-- Each tap's record and held-bit RAMs take one block RAM more each, 140 / 144 block RAMs in A / B.
-- `flow/regions.py` holds each word FIFO's pointer synchronizers with its read or write logic, `flow/region_repair.py` logs every move and fails the run when a cell finds no legal site, and the test models of the flash, the FIFO chip pins and the fallback board are each written once.
-
-| Result on main | A | B |
-|---|---|---|
-| Place and route of the merged RTL, `make release`'s command per seed | committed seed 1 meets every clock, hold included, with main's regions: core 102.70 MHz (93.75), sram 171.41 (150), tx 181.19 (125), rx 164.99 and above (125), usb 170.59 (60). Seeds 1 to 3 meet every clock with the regions of 10e2fc1 on the same netlist (core 98.19 and above, sram 167.17 and above). Seed 4 was stopped unrouted | committed seed 4 meets every clock, hold included: core 97.72, sram 180.83, tx 133.73, rx 150.15 and above, usb 166.81. Seed 1 misses the core clock at 92.77 MHz. Seeds 2 and 3 meet every clock with the regions of 10e2fc1 (core 98.24 and above, sram 175.19 and above) |
-| Every case in Verilator (`tb/run_cases.py`, the cases' run record) | 59 of 59 | 57 of 57 |
-| Full rate, `make tb-rate-jumbo` (64 to 9,600 bytes mixed at line rate) | passes; deepest word FIFO 89 words (bound 157), lowest frame FIFO fill while a frame is read 17 words | passes; 53 words (bound 68), 19 words |
-| Full rate, `make tb-rate-drain` (J1, W 93,768 and T 30,500) | passes, no `RX_SOF_DROP`, 2,033 records at most (bound 2,041) | passes, 2,034 |
-| `make tb-rate-max`, `tb-rate-wstep`, `tb-rate-chains`, `tb-rate-untracked` (seeds 1 to 3) | pass | pass |
-
-The place-and-route figures are in `runs/frames_9600.md`, the cases in `runs/jumbo_cases.md`, the full-rate runs in `runs/full_rate_jumbo.md`, and the synchronizer regions in `runs/sync_regions.md`. Every case was run at 3823063, whose testbench, cases and RTL are main's, and the full-rate runs at 35c1464, whose synthesized sources are main's. Before the checker change of fa6226e the cases `jumbo_tx_reset` and `underrun_planted` failed in both variants, because the checker did not expect a flushed frame cut on the wire or frames sent early after an underrun (`runs/jumbo_cases.md`).
+- CE# takes the engine reset at an sram clock edge (7ecea61). Its pad register was the only SRAM pin register with an asynchronous reset, so at an engine reset CE# could change inside the part's hold time, which the SRAM model reported in `make pdctl-cosim`'s engine reset case of B and in an early version of `a_jumbo_core_reset`. The case passes with the change, as do `unit-sram` in both simulators and the reset cases of both variants (`runs/release_1.3.md`). It changes the shell, so the committed seeds and seed 2 of each variant are placed and routed again; their results are not yet in.
+- The host tests and the fake bridge expect version 1.3.0 (`make pdctl-test` 147 of 147).
+- Four murphi cases had drifted from their generator and were written again (all pass), and `make cases` now writes every case again from its own first line.
+- `make unit-tx-planted` (16 plants), `make unit-rx-planted` (3) and a larger `make unit-sram-planted` (33) catch every planted bug (`runs/unit_planted.md`).
+- The cause of the unknown core counters in Icarus runs was found (`runs/icarus_counters.md`, known issues).
+- `pdmodel gen`'s `rate_max` and `rate_jumbo` share one loop; every generated case and full-rate stimulus is byte-identical before and after.
 
 ## Met and open
 
-The figures below come from release 1.2.1's release run (855de1d) unless they name another run. Main's figures for frames up to 9,600 bytes are in the section above.
+The figures below come from release 1.3's release run (1577195) unless they name another run.
 
 Met:
 
+- Frames of 64 to 9,600 bytes, Q-in-Q included, are stored, deduplicated and sent cut-through in both variants. The full-rate mixed run and the J1 run pass with their bounds reported, and the J2 (`underrun_planted`) and J3 (`jumbo_window_edge`) cases pass in both variants.
 - A repeated frame finds a way for its companion in its primary's bucket or its buddy: at worst 1.00e-4 of the repeats untracked and no copy missed in the model's repeat gap sweep, against a bar of 3.8e-3 and 4.7e-4. At table pressure the RTL leaves exactly the model's frames untracked and passes exactly its copies (`make tb-rate-untracked`).
-- Both variants build from one source and close on the full device with the digest-mask extension: every clock, hold included, on A seeds 1 to 4 and B seeds 2 to 4, the committed seeds (A 1, B 4) among them. The release rule, the committed seed and at least one of three others, holds for both. B seed 1 misses the sram clock by 0.08 ns (known issues).
+- Both variants build from one source and close on the full device with the digest-mask extension: every clock, hold included, on all four seeds of each variant, the committed seeds (A 1, B 4) among them, with at least 0.74 ns of slack on the sram clock.
 - Every clock net of both variants and the fallback reaches its loads over the clock network, apart from five fabric routes accepted by name (`make clock-nets-A`, `make clock-nets-B`). The images of the sixteenth to eighteenth attempts had four clocks without routing, and the pinned clock buffers of abef1d3 fixed that (design review I4, `runs/pnr_full.md`).
 - Every port has its pin and I/O standard, the shell's pads, region rectangles and held cells are identical in the three images, the flash image is built, and every RXD and RX_CTL pin of the six PHYs passes a DELAYG into its IDDRX1F in the mode of the pin document (`make pins`, `make pack-A`, `make pack-B`, the shell check and the budget check).
 - The receive path captures data at the budget's setup and hold limits and fails 10 ps outside them (`make rgmii-window`, `make rgmii-window-planted`).
@@ -137,7 +145,7 @@ Met:
 - Every admitted frame is counted once across engine resets, and `COUNTER` changes only in a snapshot command (`core_reset_egress`, `core_reset_overlap`, `snapshot_rejoin` in both variants, `core_tb`, `host_tb`).
 - The full-rate runs carry every tap at its full line rate and reach the specification's 7.44 M lookups/s and 17.36 M/s ramp peak in B.
 - The per-unit figures stand beside the requirements' estimates in the specification's budget table (`make unit-figures`), and the bring-up notes are in `doc/bringup.rst`.
-- The top-level testbench covers 96.13 % of the RTL's lines, passes every case of both variants, and passes its smoke test on the synthesized netlists; the four-state run shows no unknown control output after reset; the Murphi models find no error; the planted-bug check catches its active rows in CI.
+- The top-level testbench covers 96.12 % of the RTL's lines, passes every case of both variants, and passes its smoke test on the synthesized netlists; the four-state run shows no unknown control output after reset; the Murphi models find no error; the planted-bug check catches its active rows in CI.
 
 Open: the known issues below.
 
@@ -145,25 +153,22 @@ Open: the known issues below.
 
 | Issue | Reason |
 |---|---|
-| Frames up to 9,600 bytes: B seed 1 misses the core clock at 92.77 MHz (93.75) on main's RTL with the new regions | its worst path runs from tap 1's record FIFO (distributed RAM) through the stored word count, `frame_words()` of the 14-bit length with its cap at 1,200 words, into the held-bit RAM in `pd_records`. The wider length lengthened a carry chain on a path that already ended the core's worst paths on three seeds of release 1.2.1. The fix is to carry the word count in the record from the packer, which counts the words itself; it was not made in time for this landing (`runs/frames_9600.md`) |
-| Frames up to 9,600 bytes: not every seed has been placed and routed with the final flow, and no release run, sign-off, shell check or flash image has been made of it | with main's regions only A seed 1 and B seeds 1 and 4 were routed. A seeds 1 to 3 and B seeds 2 and 3 met every clock on the same netlists with the regions of 10e2fc1, A seed 4 with main's regions and B seed 4 with the older regions were stopped unrouted (the latter after 6,700 s without converging), and B seeds 2 and 3 with main's regions had not finished at landing. Crossings, I/O budgets and clock nets were not checked on these images (`runs/frames_9600.md`). Release 1.3's run is to make all of them |
+| The CE# change of main (7ecea61) is not in a release, and its place and route has not finished | it came from the co-simulation of release 1.3's RTL, after the release run had started. It changes the shell's CE# pad register only |
+| `make pdctl-cosim` on release 1.3's RTL passed 31 of 34 cases | the bring-up cases of A and B expected version 1.2.1 and pass since cc16043; the engine reset case of B is the CE# row below. The whole list has not been run on main's RTL; the four cases touched were run there and pass |
 | The transmit port misses its out-of-context target on seed 4 at 165.37 MHz (166) | the frame FIFO's block RAM output into the MAC's staging register, the worst path before the change too, here with 1.78 ns of routing. An output register in the FIFO was tried and lost 6 MHz on seed 1, because this flow builds it in the fabric. The tx clock meets 125 MHz on every routed full-device seed (`runs/frames_9600.md`) |
-| Not run on main's RTL: coverage, the netlist smoke test, the Murphi models and `make pdctl-cosim` | time; the four-state run (`make tb-fourstate`, Icarus, `a_oversubscribed`) passes on it |
 | Icarus runs of `a_min_max` and `a_window_writes` in A end with all 30 counters that the core counts unknown, and the bridge model stops on their unknown bytes | `step`, `clear_here` and `snap_here` of `pd_core`'s counters have no power-up value, and the core's event sources and in-flight counts are unknown in simulation until the first core edge resets them. On the device configuration leaves these flops at 0, so nothing is miscounted. In a copy of `pd_core.sv`, a power-up flag that holds those registers at zero for the first cycle makes both cases pass in Icarus, and `a_min_max`'s counters then equal Verilator's. The change is not in the RTL yet (`runs/icarus_counters.md`) |
-| In an early version of `a_jumbo_core_reset` an SRAM CE# hold check of the SRAM model failed 22 ns after the engine reset, depending on where the reset fell against the sram clock | CE# is the only SRAM pin register with an asynchronous reset (`pd_sram_io`), so its change can land within 0.5 ns after an sram clock edge. It predates this change; the committed case places the reset 11 ns later and passes (`runs/jumbo_cases.md`) |
+| Release 1.3 can let CE# change inside the SRAM's hold time at an engine reset. The SRAM model failed `make pdctl-cosim`'s engine reset case of B on it (and an early version of `a_jumbo_core_reset`, 22 ns after the reset) | CE#'s pad register had the only asynchronous reset of the SRAM pins (`pd_sram_io`), so its change followed the reset's phase and could land within 0.5 ns after an sram clock edge, and the part then takes either level for that edge. Main takes CE# high at the next clock edge instead (7ecea61, `runs/release_1.3.md`); release 1.3's images do not have the fix |
 | The full-rate J1 run comes 7 to 9 records under the bound of 2,041, and `jumbo_window_edge` reaches timestamp gaps of 93,764 cycles, not the review's worst of 93,767.8 | the jumbo frames start 392 to 506 cycles before their deadline because of admission's slack and the spare in `L`, and the cases' copies are placed by the model's timestamps; the window guard of 18 cycles leaves 0.185 cycles over its terms (specification, Due time and the window) |
-| Design review F2 no longer holds as stated: at `T` = 30,500 a tool port queues at most 478 minimum frames, fewer than the 1,024 descriptors and the 512 of the review's case | the `TICK` ceiling fell from 32,767 to 30,500 for J1. `max_tick` asserts a peak of 470 to 511; the review row was not rewritten |
 | Some unit checks have not been seen to fail: five of `sram_tb`'s own messages and five of its SRAM model's have no planted bug that reaches them, and `core_tb`'s oversubscribed phase catches a changed admission allowance only by the reference model's descriptor order | `make unit-tx-planted` (16 plants in the transmit MAC, port and RGMII output), `make unit-sram-planted` (33 plants in the reader, the SRAM unit and its pins) and `make unit-rx-planted` (3 plants in the packer's word count) catch every plant, outside CI. A word on a port with no frame expected, a reader free of a frame that admission freed, the count of resets that lose a frame read in full and a read in the cycle after its own write were not reached with a single edit, one message cannot fire before another that tests the same frame first, and one checks the testbench's own numbering. Verilator has two states, so the unknown-value checks run in Icarus on the committed RTL only (`runs/unit_planted.md`). `rx_port_tb`'s and `host_tb`'s other new checks were each seen to fail on a planted bug or a flipped expectation |
 | The I/O budgets rest on assumed device figures: the data sheet's receive window for GDDRX1_RX.SCLK.Centered (0.52 ns setup and hold), the primary clock skew (0.3 ns), the DELAYG step (25 ps), the extra clock delay of the GR_PCLK pins of PHY 2 and PHY 5 (0.82 to 1.38 ns), and the SRAM and PHY figures | the ECP5 and ECP5-5G Family Data Sheet's External Switching Characteristics could not be read, and the GR_PCLK delay has no published figure. `make budgets-A` and `make budgets-B` list the 27 lines that rest on them (`doc/pinout.rst`, Assumed figures) |
 | The dynamic phase rules of PLL 0 (PHASESEL code, direction, pulse width, set-up) are assumed, and so is the phase that CLKOS2 keeps after a loss of lock | they come from the port notes of `ecppll`, because the ECP5 and ECP5-5G sysCLOCK PLL/DLL Design and Usage Guide, section Dynamic Phase Adjustment, was not at hand; the logic gives each rule four times its minimum. If a loss of lock returned CLKOS2 to its static phase, `CAPTURE_PHASE` [10:8] would be wrong until the next configuration |
 | With every SRAM figure at its assumed limit, only steps 2 to 5 of `CAPTURE_PHASE` meet every line, and no step fails in simulation | the range 0 to 7 is for a board trim (`doc/bringup.rst`). The testbench has no board traces and uses typical pad delays, so its read window is -2.5 to 1.867 ns; a phase far outside fails a case (`runs/capture_phase.md`) |
-| A synchronizer's first-to-second flop delay has no bound | `scripts/check_crossings.py` reports it for every synchronizer and the longest per crossing class. The word FIFOs' write side stage reached 3.005 ns on B seed 4 of the 855de1d netlists placed with the read pointer logic and read side synchronizers held (1.413 ns in release 1.2.1), because a PHY region holds both flops but does not keep them together and the first is drawn towards its source in the word FIFO region (`runs/sync_regions.md`) |
-| The sram clock does not reach the aim of 0.3 ns of slack on every seed of the release run, and B seed 1 misses it there | in the release run of 855de1d B seed 1 misses 150 MHz at 148.30 MHz (-0.08 ns) and A seed 2 has 0.28 ns (156.69 MHz). On seven of the eight seeds the worst path is the read pointer loop of tap 2's word FIFO, which left its region and came back. Holding that logic in the region (10e2fc1, on main after the release) gave 164.72 to 171.50 MHz (0.60 ns or more) on A seeds 1 and 2 and B seeds 1 and 4, but only those four runs were made and the images are not the release's flash image (`runs/release_1.2.1.md`). Holding the word FIFOs' pointer synchronizers with their FIFO's logic as well gave 178.41 to 183.69 MHz on the same four seeds, and no word FIFO path is the worst there (`runs/sync_regions.md`) |
+| A synchronizer's first-to-second flop delay has no bound | `scripts/check_crossings.py` reports it for every synchronizer and the longest per crossing class. In release 1.3's committed seeds the word FIFOs' stages are at most 1.535 ns (A) and 1.426 ns (B), and the longest of any class is the host's statistics acknowledgement from tx to core, 3.499 ns in B. On B seed 4 of the 855de1d netlists a word FIFO's write side stage reached 3.005 ns, because a PHY region holds both flops but does not keep them together (`runs/sync_regions.md`, `runs/release_1.3.md`) |
 | nextpnr's hold analysis gives the global network zero delay and counts only the last clock net's route as skew | `make hold-check` shows that it fails a planted violation on the LFE5U-85F, and the clock net check requires every clock pin to be reached over clock wires only; skew inside the global network is not analysed by any tool here (`runs/hold_check.md`) |
 | Five clock routes pass through fabric and are accepted by name: the feedback of both PLLs, `clk_ref` into the second PLL, and `phy_rxc[2]` and `phy_rxc[5]` from their GR_PCLK pins to their buffers | no synchronous path runs between a PLL's reference and its outputs, and the GR_PCLK delay is carried in the receive budget as an assumed figure (`runs/hold_check.md`) |
-| Held cells are moved after placement | nextpnr's annealer can leave a cell held to a region outside it; `flow/region_repair.py` moves each to the nearest free legal site inside before routing, without a timing-driven choice. Since 3f65825 it moves a block RAM too. Each move is logged, and `scripts/pnr_summary.py` counts them by cell type. The block RAM move has been seen only on a planted test design (`make signoff-test`), and no full-size run since has needed it. A flip-flop and the LUT on its data input are moved one at a time, so nothing keeps such a pair in one slice |
-| The pending table closes out of context 4.14 MHz (A) and 2.98 MHz (B) below release 1.0's on the mean of floorplanned seeds 1 to 6 (120.13 and 121.06 against 124.27 and 124.04 MHz, 125 aimed) | the spread rule's placement compares the primaries of four pairs on both EBR rows and is 7 or 8 LUTs deep; it ends most of the worst paths (`runs/ooc_table.md`, design review S1 and S6). On the full device the core clock is met on every routed seed, and its worst path is in the record FIFOs on three of them |
-| The repeat gap sweep's rates come from the model only | no full-rate simulation runs the sweep on the RTL. At table pressure `make tb-rate-untracked` shows the RTL leaving exactly the model's frames untracked in both variants, on one generator seed (`runs/full_rate.md`) |
+| Held cells are moved after placement | nextpnr's annealer can leave a cell held to a region outside it; `flow/region_repair.py` moves each to the nearest free legal site inside before routing, without a timing-driven choice, and fails the run when none is free. Each move is logged, and `scripts/pnr_summary.py` counts them by cell type: 5 to 28 per run in release 1.3, a block RAM of a reader's descriptor queue among them on A seeds 3 and 4, both of which met every clock. A flip-flop and the LUT on its data input are moved one at a time, so nothing keeps such a pair in one slice |
+| The pending table closes out of context 4.14 MHz (A) and 2.98 MHz (B) below release 1.0's on the mean of floorplanned seeds 1 to 6 (120.13 and 121.06 against 124.27 and 124.04 MHz, 125 aimed) | the spread rule's placement compares the primaries of four pairs on both EBR rows and is 7 or 8 LUTs deep; it ends most of the worst paths (`runs/ooc_table.md`, design review S1 and S6). On the full device the core clock is met on every routed seed, and its worst path is in the record FIFOs on three of them. In release 1.3's run the core meets 104.04 to 110.28 MHz on all eight full-device seeds, and its worst path is in the table's placement on every one |
+| The repeat gap sweep's rates come from the model only | no full-rate simulation runs the sweep on the RTL. At table pressure `make tb-rate-untracked` shows the RTL leaving exactly the model's frames untracked in both variants, on generator seed 1 in release 1.3's run and seeds 1 to 3 at 35c1464 (`runs/full_rate_jumbo.md`) |
 | Out of context the core misses 125 MHz: A 113.38 and 113.31, B 109.53 and 114.29 MHz (seeds 1 and 2, `make ooc-core` at b462908, `runs/ooc_core.md`), and with frames up to 9,600 bytes A 112.57 and 115.15, B 112.93 and 110.83 (9af89f1, `runs/frames_9600.md`), and the SRAM unit missed 200 MHz on one of four seeds in A at 77a89d6 (192.49 MHz, seed 3); with the side stage of 3f65825 it passes on all four in both variants (7100753), and with the burst reader on all four (9af89f1, `runs/ooc_sram.md`, `runs/frames_9600.md`) | every worst path of the core is in the pending table: the placement, the companion select and the link RAM address after the hit. On the full device both clocks are met on every committed seed |
 | Table margin during a W decrease ramp is 1.35 | 23.44 M operations/s against the 17.4 M/s ramp peak; the requirement's 1.5 times the 14.88 M/s worst case is met (1.58) |
 | `w_step_chains` runs 2 ns a frame below the line rate after its switch (99.7 %) | the drift sweeps the copies across the due times of the frames they match; before the switch its frames are back to back at the line rate (`runs/full_rate.md`) |
@@ -173,9 +178,9 @@ Open: the known issues below.
 | The hardware transport of `pdctl` (libftdi, synchronous FIFO mode) has not been run, and no `pdctl` command has been tried on a board | no hardware here. Every command ran only in co-simulation against the RTL and on the fake bridge (`runs/pdctl_cosim.md`) |
 | The FIFO chip's buffers (1,024 bytes each way) and its stopping `usb_clk` while out of synchronous FIFO mode are assumed | the chip's data sheet statement was not found; `pdctl`'s request window and its usb reset rest on them (`doc/bringup.rst`) |
 | In co-simulation the flash model's page program and block erase take 20 us and 200 us, not 0.4 to 3 ms and up to seconds, and multi-block flash writes run only in the fallback image | A and B simulate about 50 us per second, so a 64 KiB block with its read-back takes about 30 minutes there; the fallback carries the same bridge and flash path |
-| The host unit counts 3,621 TRELLIS_COMB cells in B out of context, above the requirements' 3,500 LUTs | TRELLIS_COMB includes carry halves and the LUTs of distributed RAM. In place the unit takes 3,311 / 3,475 LUT4 in A / B (`make unit-figures`). Out of context both clocks pass a third above their rates (`make host-ooc` at 17373d2, `runs/ooc_host.md`) |
+| The host unit counts 3,621 TRELLIS_COMB cells in B out of context, above the requirements' 3,500 LUTs | TRELLIS_COMB includes carry halves and the LUTs of distributed RAM. In place the unit takes 3,478 / 3,503 LUT4 in A / B (`make unit-figures`, release 1.3). Out of context both clocks pass a third above their rates (`make host-ooc` at 17373d2, `runs/ooc_host.md`) |
 | Not run: full cases in Icarus other than `a_min_max` and `a_window_writes` (1.7 us of simulated time per second) | time |
-| The synthesized design is below the requirements' LUT estimates, while the pending table takes 2.4 / 2.2 times its own | the estimates are recorded beside the per-unit figures in the specification; no logic is added or removed to approach them |
+| The synthesized design is below the requirements' LUT estimates, while the pending table takes 2.4 / 2.2 times its own, and the wheel row takes 40 / 46 block RAMs against its estimate of 36 | the two block RAMs per tap for the wider record word and the held bit's word count came with frames up to 9,600 bytes. The estimates are recorded beside the per-unit figures in the specification; no logic is added or removed to approach them |
 
 ## Earlier releases
 
@@ -183,6 +188,7 @@ Each release's figures are in its run record.
 
 | Release | Commit | What changed | Run record |
 |---|---|---|---|
+| 1.2.1 | 855de1d | Each SRAM side's reset synchronizer and side stage kept apart, so the shell check passed and the flash image was built; region repair moves a block RAM. B seed 1 missed the sram clock by 0.08 ns | `runs/release_1.2.1.md` |
 | 1.2 | 14b8206 | The spread rule places new digests and companions in the buddy pair with the most room, which meets the missed-duplicate bar; the table was restructured to close. The shell check failed on merged SRAM reset synchronizers, so no flash image was built | `runs/release_1.2.md` |
 | 1.1 | de087be | `pdctl`, the host program, with its co-simulation transport; `TX_HELD`; two RTL faults found in co-simulation fixed; B's committed seed 4. The buddy and spread tables were measured and not adopted | `runs/release_1.1.md` |
 | 1.0 | 8e97ab4 | First release of both variants, the digest-mask extension closed again on the unchanged shell | `runs/release_1.0.md` |
