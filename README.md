@@ -155,7 +155,7 @@ Open: the known issues below.
 |---|---|
 | The CE# change of main (7ecea61) is not in a release, and its place and route has not finished | it came from the co-simulation of release 1.3's RTL, after the release run had started. It changes the shell's CE# pad register only |
 | `make pdctl-cosim` on release 1.3's RTL passed 31 of 34 cases | the bring-up cases of A and B expected version 1.2.1 and pass since cc16043; the engine reset case of B is the CE# row below. The whole list has not been run on main's RTL; the four cases touched were run there and pass |
-| The transmit port misses its out-of-context target on seed 4 at 165.37 MHz (166) | the frame FIFO's block RAM output into the MAC's staging register, the worst path before the change too, here with 1.78 ns of routing. An output register in the FIFO was tried and lost 6 MHz on seed 1, because this flow builds it in the fabric. The tx clock meets 125 MHz on every routed full-device seed (`runs/frames_9600.md`) |
+| The transmit port misses its out-of-context target on seed 4 at 165.37 MHz (166), and on the full device B's tx clock has 2.2 % to spare on seed 2 of release 1.3 (127.80 MHz against 125) | both are the frame FIFO's block RAM: out of context its output into the MAC's staging register with 1.78 ns of routing, and in every B seed of the release run the read port's clock enable or output, because the placer puts tool port 5's FIFO RAM near y 70, outside PHY 5's region, which does not hold block RAMs. An output register in the FIFO was tried and lost 6 MHz on seed 1, because this flow builds it in the fabric. Holding the RAMs in the PHY regions changes the shell's regions and was not tried (`runs/frames_9600.md`, `runs/release_1.3.md`) |
 | Icarus runs of `a_min_max` and `a_window_writes` in A end with all 30 counters that the core counts unknown, and the bridge model stops on their unknown bytes | `step`, `clear_here` and `snap_here` of `pd_core`'s counters have no power-up value, and the core's event sources and in-flight counts are unknown in simulation until the first core edge resets them. On the device configuration leaves these flops at 0, so nothing is miscounted. In a copy of `pd_core.sv`, a power-up flag that holds those registers at zero for the first cycle makes both cases pass in Icarus, and `a_min_max`'s counters then equal Verilator's. The change is not in the RTL yet (`runs/icarus_counters.md`) |
 | Release 1.3 can let CE# change inside the SRAM's hold time at an engine reset. The SRAM model failed `make pdctl-cosim`'s engine reset case of B on it (and an early version of `a_jumbo_core_reset`, 22 ns after the reset) | CE#'s pad register had the only asynchronous reset of the SRAM pins (`pd_sram_io`), so its change followed the reset's phase and could land within 0.5 ns after an sram clock edge, and the part then takes either level for that edge. Main takes CE# high at the next clock edge instead (7ecea61, `runs/release_1.3.md`); release 1.3's images do not have the fix |
 | The full-rate J1 run comes 7 to 9 records under the bound of 2,041, and `jumbo_window_edge` reaches timestamp gaps of 93,764 cycles, not the review's worst of 93,767.8 | the jumbo frames start 392 to 506 cycles before their deadline because of admission's slack and the spare in `L`, and the cases' copies are placed by the model's timestamps; the window guard of 18 cycles leaves 0.185 cycles over its terms (specification, Due time and the window) |

@@ -47,7 +47,16 @@ Every clock is met on all eight seeds, hold included, and every routed log has t
 region repair: move type=DP16KD region=sram from=X78/Y82/EBR0 to=X58/Y82/EBR0 cell=u_sram.g_reader[1].u_reader.u_queue.mem.0.2
 ```
 
-The sram clock's worst path is the arbiter's write pick on A seed 3 and B seeds 1 and 4, the frame FIFO write pointer of a tool port into `fw_valid` on A seeds 1 and 4 and B seeds 2 and 3, and the free word counter on A seed 2. No word FIFO path is the worst on any seed. The tx clock of B is lower than A's on every seed (127.80 to 151.01 MHz) and still meets 125 MHz. After place and route A has 35,602 TRELLIS_COMB, 31,371 TRELLIS_FF and 140 DP16KD, and B 36,521, 32,259 and 144. The fallback routed as before.
+The sram clock's worst path is the arbiter's write pick on A seed 3 and B seeds 1 and 4, the frame FIFO write pointer of a tool port into `fw_valid` on A seeds 1 and 4 and B seeds 2 and 3, and the free word counter on A seed 2. No word FIFO path is the worst on any seed. The tx clock of B is lower than A's on every seed (127.80 to 151.01 MHz) and still meets 125 MHz, with 2.2 % to spare on seed 2. On every B seed its worst path reaches tool port 5's frame FIFO block RAM, the clock enable of its read port or its output into the MAC's staging register. The placer put that RAM near y 70, outside PHY 5's region (y 2 to 46), because the regions do not hold the frame FIFO's block RAMs:
+
+```
+B seed 2
+Info:    routing  1.34  5.11 Net g_tx[5].g_tool.u_tx.g_tool.u_fifo.rd_next_TRELLIS_FF_DI_Q[3] (92,24) -> (82,36)
+Info:    routing  2.28  7.57 Net g_tx[5].g_tool.u_tx.g_tool.u_fifo.rd_advance (82,36) -> (96,70)
+Info:      setup  0.26  7.82 Source g_tx[5].g_tool.u_tx.g_tool.u_fifo.mem.0.1.CEB
+```
+
+This is the path that misses out of context on seed 4 (`runs/frames_9600.md`). Holding the frame FIFO's RAMs in their PHY's region would change the shell's regions, which this release keeps, so it was not tried. After place and route A has 35,602 TRELLIS_COMB, 31,371 TRELLIS_FF and 140 DP16KD, and B 36,521, 32,259 and 144. The fallback routed as before.
 
 ## Crossings
 
