@@ -35,13 +35,13 @@ unit-sram: $(SHELL_SRAM_RTL) $(SHELL_SRAM_TB)
 	iverilog -g2012 -s sram_tb -o $(SHELL_BUILD)/sram_tb.vvp $(SHELL_SRAM_RTL) $(SHELL_SRAM_TB)
 	{ timeout $(SRAM_TB_WALL_ICARUS) vvp -n $(SHELL_BUILD)/sram_tb.vvp || echo "ERROR: vvp ended with status $$?"; } \
 	  | tee $(SHELL_BUILD)/sram_tb_icarus.log
-	grep -q '^10 passed, 0 failed$$' $(SHELL_BUILD)/sram_tb_icarus.log
+	grep -q '^11 passed, 0 failed$$' $(SHELL_BUILD)/sram_tb_icarus.log
 	! grep -q '^ERROR: ' $(SHELL_BUILD)/sram_tb_icarus.log
 	$(SHELL_VERILATOR) --top-module sram_tb -Mdir $(SHELL_BUILD)/sram_tb -o sram_tb \
 	  $(SHELL_SRAM_RTL) $(SHELL_SRAM_TB) > $(SHELL_BUILD)/sram_tb_build.log
 	{ timeout $(SRAM_TB_WALL_VERILATOR) $(SHELL_BUILD)/sram_tb/sram_tb || echo "ERROR: sram_tb ended with status $$?"; } \
 	  | tee $(SHELL_BUILD)/sram_tb_verilator.log
-	grep -q '^10 passed, 0 failed$$' $(SHELL_BUILD)/sram_tb_verilator.log
+	grep -q '^11 passed, 0 failed$$' $(SHELL_BUILD)/sram_tb_verilator.log
 	! grep -q '^ERROR: ' $(SHELL_BUILD)/sram_tb_verilator.log
 
 # PLANTED BUGS FOR SRAM_TB, outside CI
@@ -160,7 +160,7 @@ $(SRAM_PLANTED_DIR)/%.log: $(SHELL_SRAM_RTL) $(SHELL_SRAM_TB)
 	  if grep -q "^ERROR: .*$$message" $(SRAM_PLANTED_DIR)/$*/run.log; then echo "$*: caught, $$message"; \
 	  else echo "$*: MISSED, $$message"; status=1; fi; \
 	done; \
-	grep -q '^10 passed, 0 failed$$' $(SRAM_PLANTED_DIR)/$*/run.log && { echo "$*: passed"; status=1; }; \
+	grep -q '^11 passed, 0 failed$$' $(SRAM_PLANTED_DIR)/$*/run.log && { echo "$*: passed"; status=1; }; \
 	exit $$status
 	touch $@
 

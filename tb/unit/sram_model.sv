@@ -24,6 +24,7 @@ module sram_model #(
   logic [35:0] mem [1 << 19];
 
   int      errors = 0;
+  int      hold_errors = 0, setup_errors = 0;   // address, control and write data
   int      reads = 0, writes = 0;
   realtime edge_time = -100.0, control_time = -100.0, data_time = -100.0;
   bit      data_edge = 0;
@@ -51,14 +52,18 @@ module sram_model #(
   // HOLD CHECKS
   always @(cen_n or ce_n or adv_ld or we_n or bw_n or a) begin
     control_time = $realtime;
-    if ($realtime - edge_time < T_HOLD)
+    if ($realtime - edge_time < T_HOLD) begin
+      hold_errors++;
       fail("hold of address or control");
+    end
   end
 
   always @(dq_in) begin
     data_time = $realtime;
-    if (data_edge && $realtime - edge_time < T_HOLD)
+    if (data_edge && $realtime - edge_time < T_HOLD) begin
+      hold_errors++;
       fail("hold of write data");
+    end
   end
 
   // OUTPUT DRIVER
@@ -88,16 +93,20 @@ module sram_model #(
 
     if ($isunknown(cen_n))
       fail("CEN# unknown");
-    else if ($realtime - control_time < T_SETUP)
+    else if ($realtime - control_time < T_SETUP) begin
+      setup_errors++;
       fail("setup of address or control");
+    end
 
     if (cen_n == 1'b0) begin
       // write data two edges after its address
       if (data_op == WRITE) begin
         data_edge = 1;
         writes++;
-        if ($realtime - data_time < T_SETUP)
+        if ($realtime - data_time < T_SETUP) begin
+          setup_errors++;
           fail("setup of write data");
+        end
         word = peek(data_addr);
         for (int b = 0; b < 4; b++)
           if (!data_bytes[b]) begin

@@ -326,7 +326,8 @@ module sram_tb;
   // TRANSMIT MAC MODELS, tx domain
   // A frame whose last word reached the frame FIFO leaves some time later unless its port is
   // reset first. The count of frames sent is Gray-coded and never reset, as in the transmit
-  // port.
+  // port. It is cut to 8 bits before the Gray code, because the top bit of a wider code cut
+  // afterwards does not step when the count passes 255.
   logic clk_tx = 1'b0;
   int   mac_queue [NTOOL][256];
   int   mac_head [NTOOL], mac_tail [NTOOL], mac_sent [NTOOL], send_rate [NTOOL];
@@ -352,7 +353,7 @@ module sram_tb;
         frames[mac_queue[p][mac_head[p]]] = f;
         mac_head[p] = (mac_head[p] + 1) % 256;
         mac_sent[p]++;
-        tx_sent_gray[p] <= 8'(bin2gray(TIME_W'(mac_sent[p])));
+        tx_sent_gray[p] <= 8'(bin2gray(TIME_W'(mac_sent[p] % 256)));
       end
 
   // LAST READS, seen as they are granted
@@ -817,8 +818,45 @@ module sram_tb;
       fail($sformatf("port %0d never reached word %0d of record %0d of tap %0d", p, words, rec, tap));
   endtask
 
+  // ENGINE RESET
+  // The bench's queues, frame FIFOs and MACs are emptied with the engine's, the rings restart at
+  // word 0, and each tap offers a frame in the first cycle after the reset. The record number
+  // goes through a local variable, because Icarus 13 left early_recs unwritten when its
+  // elements were passed to send_frame's output from this task.
+  int early_recs [NTAPS];
+
+  task automatic engine_reset();
+    int rec;
+    reset  = 1'b1;
+    rst_tx = '1;
+    wait_sram(10);
+    for (int p = 0; p < NTOOL; p++) begin
+      dhead[p] = dtail[p];
+      ehead[p] = etail[p];
+      in_frame[p] = 0;
+      occupancy[p] = 0;
+      mac_head[p] = mac_tail[p];
+      lost_pulses[p] = 0;
+    end
+    for (int t = 0; t < NTAPS; t++) begin
+      whead[t] = wtail[t];
+      next_addr[t] = '0;
+    end
+    for (int i = 0; i < NTAPS * 2048; i++)
+      frames[i] = '0;
+    for (int t = 0; t < NTAPS; t++) begin
+      send_frame(t, t % NTOOL, 64, 0, rec);
+      early_recs[t] = rec;
+    end
+    reset  = 1'b0;
+    rst_tx = '0;
+    wait_hold_end(2000.0);
+    for (int t = 0; t < NTAPS; t++)
+      describe_frame(t, early_recs[t]);
+  endtask
+
   // RUN LIMIT
-  // A passing run ends at about 1.4 ms of simulated time, so a run still going at 3 ms has stalled.
+  // A passing run ends at about 1.7 ms of simulated time, so a run still going at 3 ms has stalled.
   localparam realtime RUN_LIMIT = 3000000.0;
 
   initial begin : limit
@@ -830,7 +868,9 @@ module sram_tb;
 
   initial begin : main
     int first_error, rec, big_rec, parity_rec, hold_rec, read_lost;
-    int flush_recs [4], early_recs [NTAPS];
+    int flush_recs [4], tries, holds, setups, checked;
+    bit access, access_before;
+    realtime reset_phase;
     realtime start;
     frame_t f;
 
@@ -1057,35 +1097,58 @@ module sram_tb;
       send_frame(n % NTAPS, n % NTOOL, random_len(), 1, rec);
     wait_sram(300);
     @(posedge clk_sram);
-    reset  = 1'b1;
-    rst_tx = '1;
-    wait_sram(10);
-    for (int p = 0; p < NTOOL; p++) begin
-      dhead[p] = dtail[p];
-      ehead[p] = etail[p];
-      in_frame[p] = 0;
-      occupancy[p] = 0;
-      mac_head[p] = mac_tail[p];
-      lost_pulses[p] = 0;
-    end
-    for (int t = 0; t < NTAPS; t++) begin
-      whead[t] = wtail[t];
-      next_addr[t] = '0;
-    end
-    for (int i = 0; i < NTAPS * 2048; i++)
-      frames[i] = '0;
-    for (int t = 0; t < NTAPS; t++)
-      send_frame(t, t % NTOOL, 64, 0, early_recs[t]);
-    reset  = 1'b0;
-    rst_tx = '0;
-    wait_hold_end(2000.0);
-    for (int t = 0; t < NTAPS; t++)
-      describe_frame(t, early_recs[t]);
+    engine_reset();
     for (int n = 0; n < 30; n++)
       send_frame(n % NTAPS, n % NTOOL, random_len(), 1, rec);
     quiesce(100000);
     check_frees("reset");
     phase_result("engine reset in mid-traffic", first_error);
+
+    // Engine resets 0.05 to 6.6 ns after a clk_sram edge in steps of 0.05 ns, each in a cycle
+    // with an access on the pins and with traffic running, and a write offered in the first
+    // cycle after each. With the typical pad delays a CE#
+    // that followed the reset asynchronously would fall in the part's setup window for resets
+    // about 1.6 to 3.1 ns after the edge and in its hold window from 3.1 to 3.6 ns, so the
+    // sweep covers the whole period.
+    first_error = errors;
+    for (int step = 1; step <= 132; step++) begin
+      reset_phase = 0.05 * step;
+      checked     = words_checked;
+      for (int n = 0; n < 8; n++)
+        send_frame(n % NTAPS, n % NTOOL, random_len(), 1, rec);
+      wait_sram(150 + $urandom % 100);
+      if (words_checked == checked)
+        fail($sformatf("no word delivered before the engine reset at %.2f ns", reset_phase));
+
+      // CE# must be low in the cycle before the reset as well, because the simulated pad delay
+      // is inertial and would swallow a pulse on the pin shorter than 3 ns.
+      tries  = 0;
+      access = 0;
+      do begin
+        access_before = access;
+        @(posedge clk_sram);
+        #(reset_phase);
+        access = !dut.g_io[0].u_io.ce_n_q;
+        tries++;
+      end while (!(access_before && access) && tries < 1000);
+      if (!(access_before && access))
+        fail($sformatf("no access on the SRAM pins for the engine reset at %.2f ns", reset_phase));
+
+      holds  = g_sram[0].u_model.hold_errors + g_sram[1].u_model.hold_errors;
+      setups = g_sram[0].u_model.setup_errors + g_sram[1].u_model.setup_errors;
+      engine_reset();
+      wait_sram(20);
+      holds  = g_sram[0].u_model.hold_errors + g_sram[1].u_model.hold_errors - holds;
+      setups = g_sram[0].u_model.setup_errors + g_sram[1].u_model.setup_errors - setups;
+      if (holds != 0 || setups != 0)
+        fail($sformatf("engine reset %.2f ns after an sram edge: %0d hold and %0d setup violations at the SRAM pins",
+                       reset_phase, holds, setups));
+    end
+    for (int n = 0; n < 30; n++)
+      send_frame(n % NTAPS, n % NTOOL, random_len(), 1, rec);
+    quiesce(100000);
+    check_frees("reset phases");
+    phase_result("engine reset at 132 phases of the sram clock", first_error);
 
     $display("sram_tb: %0d words checked, %0d frees, SRAM errors %0d and %0d, %0d reads, %0d writes",
              words_checked, frees_seen, g_sram[0].u_model.errors, g_sram[1].u_model.errors,
