@@ -56,7 +56,7 @@ SRAM_PLANTED     := burst17 burst15 short_bursts room_ignored tx_starved early_r
                     bus_fight ready_in_reset hold_never hold_stuck port_named \
                     read_as_flush flush_after_read eof_dropped lost_dropped one_burst halves_swapped \
                     parity_ignored long_as_flush queued_as_read address_late clock_early \
-                    data_late data_hold parity_odd burst_continue
+                    data_late data_hold parity_odd burst_continue ce_async
 
 SRAM_PLANT_burst17          := s/? BURST_W'(BURST_WORDS) : BURST_W'(left + 1'b1)/? BURST_W'(BURST_WORDS + 1) : BURST_W'(left + 1'b1)/
 SRAM_EXPECT_burst17         := 'burst of 17 reads'
@@ -143,6 +143,10 @@ SRAM_EXPECT_parity_odd       := 'SRAM [0-9]: bad parity written'
 SRAM_FILE_burst_continue     := pd_sram_io.sv
 SRAM_PLANT_burst_continue    := s/adv_ld_q <= 1'b0;/adv_ld_q <= 1'b1;/
 SRAM_EXPECT_burst_continue   := 'SRAM [0-9]: burst continue is not used by the controller'
+# The plant joins each clocked always_ff line with the next, so the one of ce_n_q can be matched.
+SRAM_FILE_ce_async           := pd_sram_io.sv
+SRAM_PLANT_ce_async          := /always_ff @(posedge clk_sram)$$/{N;s/(posedge clk_sram)\n    ce_n_q <= !side_valid;/(posedge clk_sram or posedge rst_side) if (rst_side) ce_n_q <= 1'b1; else ce_n_q <= !side_valid;/}
+SRAM_EXPECT_ce_async         := 'engine reset [0-9.]* ns after an sram edge: [1-9][0-9]* hold'
 
 sram_file = $(or $(SRAM_FILE_$(1)),pd_sram_reader.sv)
 
