@@ -153,7 +153,7 @@ Open: the known issues below.
 | In an early version of `a_jumbo_core_reset` an SRAM CE# hold check of the SRAM model failed 22 ns after the engine reset, depending on where the reset fell against the sram clock | CE# is the only SRAM pin register with an asynchronous reset (`pd_sram_io`), so its change can land within 0.5 ns after an sram clock edge. It predates this change; the committed case places the reset 11 ns later and passes (`runs/jumbo_cases.md`) |
 | The full-rate J1 run comes 7 to 9 records under the bound of 2,041, and `jumbo_window_edge` reaches timestamp gaps of 93,764 cycles, not the review's worst of 93,767.8 | the jumbo frames start 392 to 506 cycles before their deadline because of admission's slack and the spare in `L`, and the cases' copies are placed by the model's timestamps; the window guard of 18 cycles leaves 0.185 cycles over its terms (specification, Due time and the window) |
 | Design review F2 no longer holds as stated: at `T` = 30,500 a tool port queues at most 478 minimum frames, fewer than the 1,024 descriptors and the 512 of the review's case | the `TICK` ceiling fell from 32,767 to 30,500 for J1. `max_tick` asserts a peak of 470 to 511; the review row was not rewritten |
-| Some unit checks have not been seen to fail: five of `sram_tb`'s own messages and five of its SRAM model's have no planted bug that reaches them, and `core_tb`'s oversubscribed phase catches a changed admission allowance only by the reference model's descriptor order | `make unit-tx-planted` (16 plants in the transmit MAC, port and RGMII output), `make unit-sram-planted` (33 plants in the reader, the SRAM unit and its pins) and `make unit-rx-planted` (3 plants in the packer's word count) catch every plant, outside CI. A word on a port with no frame expected, a reader free of a frame that admission freed, the count of resets that lose a frame read in full and a read in the cycle after its own write were not reached with a single edit, one message cannot fire before another that tests the same frame first, and one checks the testbench's own numbering. Verilator has two states, so the unknown-value checks run in Icarus on the committed RTL only (`runs/unit_planted.md`). `rx_port_tb`'s and `host_tb`'s other new checks were each seen to fail on a planted bug or a flipped expectation |
+| Some unit checks have not been seen to fail: five of `sram_tb`'s own messages and five of its SRAM model's have no planted bug that reaches them, and `core_tb`'s oversubscribed phase catches a changed admission allowance only by the reference model's descriptor order | `make unit-tx-planted` (16 plants in the transmit MAC, port and RGMII output), `make unit-sram-planted` (34 plants in the reader, the SRAM unit and its pins) and `make unit-rx-planted` (3 plants in the packer's word count) catch every plant, outside CI. A word on a port with no frame expected, a reader free of a frame that admission freed, the count of resets that lose a frame read in full and a read in the cycle after its own write were not reached with a single edit, one message cannot fire before another that tests the same frame first, and one checks the testbench's own numbering. Verilator has two states, so the unknown-value checks run in Icarus on the committed RTL only (`runs/unit_planted.md`). `rx_port_tb`'s and `host_tb`'s other new checks were each seen to fail on a planted bug or a flipped expectation |
 | The I/O budgets rest on assumed device figures: the data sheet's receive window for GDDRX1_RX.SCLK.Centered (0.52 ns setup and hold), the primary clock skew (0.3 ns), the DELAYG step (25 ps), the extra clock delay of the GR_PCLK pins of PHY 2 and PHY 5 (0.82 to 1.38 ns), and the SRAM and PHY figures | the ECP5 and ECP5-5G Family Data Sheet's External Switching Characteristics could not be read, and the GR_PCLK delay has no published figure. `make budgets-A` and `make budgets-B` list the 27 lines that rest on them (`doc/pinout.rst`, Assumed figures) |
 | The dynamic phase rules of PLL 0 (PHASESEL code, direction, pulse width, set-up) are assumed, and so is the phase that CLKOS2 keeps after a loss of lock | they come from the port notes of `ecppll`, because the ECP5 and ECP5-5G sysCLOCK PLL/DLL Design and Usage Guide, section Dynamic Phase Adjustment, was not at hand; the logic gives each rule four times its minimum. If a loss of lock returned CLKOS2 to its static phase, `CAPTURE_PHASE` [10:8] would be wrong until the next configuration |
 | With every SRAM figure at its assumed limit, only steps 2 to 5 of `CAPTURE_PHASE` meet every line, and no step fails in simulation | the range 0 to 7 is for a board trim (`doc/bringup.rst`). The testbench has no board traces and uses typical pad delays, so its read window is -2.5 to 1.867 ns; a phase far outside fails a case (`runs/capture_phase.md`) |

@@ -5,7 +5,7 @@ Three make targets, all outside CI, show that the checks of `tx_port_tb`, `sram_
 | Target | Testbench | Files planted | Plants |
 |---|---|---|---|
 | `make unit-tx-planted` | `tx_port_tb` | `pd_mac_tx.sv`, `pd_tx_port.sv`, `pd_rgmii_tx.sv` | 16 |
-| `make unit-sram-planted` | `sram_tb` | `pd_sram_reader.sv`, `pd_sram.sv`, `pd_sram_io.sv` | 33 |
+| `make unit-sram-planted` | `sram_tb` | `pd_sram_reader.sv`, `pd_sram.sv`, `pd_sram_io.sv` | 34 |
 | `make unit-rx-planted` | `rx_port_tb` | `pd_packer.sv` | 3 |
 
 We ran `make -k -j3 unit-tx-planted unit-rx-planted unit-sram-planted` at 85e82a6 from an empty planted folder. Every plant was caught, and all three targets passed in 11.5 minutes of wall time. The lines below are the targets' own outcome lines, with the expected message as a regular expression.
@@ -149,6 +149,7 @@ The new plants:
 | `data_hold` | `pd_sram_io` | 2.5 ns more pad delay on the write data |
 | `parity_odd` | `pd_sram_io` | odd parity written |
 | `burst_continue` | `pd_sram_io` | ADV/LD# held high |
+| `ce_async` | `pd_sram_io` | CE#'s pad register is set asynchronously by `rst_side` again, as before 7ecea61 |
 
 The pad delay plants change the delays that `pd_sram_io` models outside synthesis, so they test the SRAM model's pin checks, not the controller's logic.
 
@@ -206,6 +207,16 @@ Ten messages have no plant:
 - "read of an address while its write is still in the pipeline" needs a read in the cycle after a write of the same word. The arbiter's idle cycle between a write and a read prevents it, and so does the reader's wait for the frame's last word, so one edit does not reach it.
 
 Each of the plants `early_free` and `second_last_read` makes two sed edits. The target checks that the copy differs from the original, not that each edit changed it.
+
+### Engine reset against the sram clock
+
+`sram_tb` has an eleventh phase that asserts the engine reset 0.05 to 6.6 ns after a `clk_sram` edge in steps of 0.05 ns, 132 resets in all, each in a cycle in which CE# is low and was low in the cycle before, with traffic running. From the assertion until 20 cycles after the hold ends the two SRAM models must count no setup or hold violation, and the phase then sends 30 frames and checks every free, as the existing engine reset phase does. In this testbench an asynchronous change of CE# reaches the part 4.0 ns after the reset (3.0 ns of pad and 1.0 ns of trace), and the part's clock edge comes 0.417 ns after the next `clk_sram` edge. Resets from 1.58 to 3.08 ns after an edge would therefore break setup and those from 3.08 to 3.58 ns would break hold, while resets 0.05 to 1 ns after the edge meet neither window. That is why the sweep covers the whole period. `make unit-sram` at dcdb269 passes 11 of 11 in Icarus and in Verilator, and the Icarus run now ends at 1.66 ms of simulated time. The MAC model's count of frames sent is now cut to 8 bits before its Gray code, because the phase sends more than 255 frames on a port and the reader then saw the count step backwards.
+
+`ce_async` puts the asynchronous set of `ce_n_q` back. Its run flagged exactly the 40 resets from 1.60 to 3.55 ns, 30 with one setup violation per SRAM and the 10 from 3.10 ns on with one hold violation per SRAM. The SRAM model prints only its first 10 errors, which are setup lines here, so the plant expects the phase's own line. `make -k -j2 unit-sram-planted` at dcdb269 caught all 34 plants in 15.4 minutes of wall time:
+
+    ce_async: caught, engine reset [0-9.]* ns after an sram edge: [1-9][0-9]* hold
+
+The phase's two other messages ("no word delivered before the engine reset" and "no access on the SRAM pins for the engine reset") have no plant.
 
 ## Receive port and the record's word count
 
