@@ -1106,10 +1106,10 @@ module sram_tb;
 
     // Engine resets 0.05 to 6.6 ns after a clk_sram edge in steps of 0.05 ns, each in a cycle
     // with an access on the pins and with traffic running, and a write offered in the first
-    // cycle after each. With the typical pad delays a CE#
-    // that followed the reset asynchronously would fall in the part's setup window for resets
-    // about 1.6 to 3.1 ns after the edge and in its hold window from 3.1 to 3.6 ns, so the
-    // sweep covers the whole period.
+    // cycle after each. With the typical pad delays a CE# that followed the reset
+    // asynchronously would fall in the part's setup window for resets about 1.6 to 3.1 ns
+    // after the edge and in its hold window from 3.1 to 3.6 ns, so the sweep covers the whole
+    // period.
     first_error = errors;
     for (int step = 1; step <= 132; step++) begin
       reset_phase = 0.05 * step;
