@@ -122,7 +122,7 @@ The fallback's clock nets: 5, 4 passed, 1 accepted. `make hold-check` passed (th
 
 ## After the release: CE# at a clock edge
 
-7ecea61 takes the asynchronous reset off CE#'s pad register. It follows `side_valid`, which the reset clears, so CE# goes high at the next sram clock edge and never inside the hold time. `side_valid` starts at 0, so CE# is known from the first edge in a four-state simulation too (`unit-sram` in Icarus found it unknown at 10.4 ns without that). With the change and the new version expectation, `test_bringup` and `test_identity_after_engine_reset` pass in A and B (4 of 4), `make unit-sram` passes 10 of 10 in both simulators, and the reset cases (`core_reset`, `core_reset_egress`, `core_reset_overlap`, `sram_reset`, `jumbo_core_reset`, `min_max`) pass in both variants. It changes the shell, so the committed seeds were placed and routed again (next section).
+7ecea61 takes the asynchronous reset off CE#'s pad register. It follows `side_valid`, which the reset clears, so CE# goes high at the next sram clock edge and never inside the hold time. `side_valid` starts at 0, so CE# is known from the first edge in a four-state simulation too (`unit-sram` in Icarus found it unknown at 10.4 ns without that). With the change and the new version expectation, `test_bringup` and `test_identity_after_engine_reset` pass in A and B (4 of 4), `make unit-sram` passes 10 of 10 in both simulators, and the reset cases (`core_reset`, `core_reset_egress`, `core_reset_overlap`, `sram_reset`, `jumbo_core_reset`, `min_max`) pass in both variants. A later phase of `sram_tb` starts the engine reset at 132 phases across the sram clock period with traffic running and passes in both simulators; with CE#'s asynchronous reset put back it flags the 40 phases from 1.60 to 3.55 ns after an edge, 30 as setup and 10 as hold violations at the part (`runs/unit_planted.md`). It changes the shell, so the committed seeds and seed 2 of each variant were placed and routed again (next section).
 
 ## Not checked
 
