@@ -170,7 +170,7 @@ Open: the known issues below.
 | Held cells are moved after placement | nextpnr's annealer can leave a cell held to a region outside it; `flow/region_repair.py` moves each to the nearest free legal site inside before routing, without a timing-driven choice, and fails the run when none is free. Each move is logged, and `scripts/pnr_summary.py` counts them by cell type: 5 to 28 per run in release 1.3, a block RAM of a reader's descriptor queue among them on A seeds 3 and 4, both of which met every clock. A flip-flop and the LUT on its data input are moved one at a time, so nothing keeps such a pair in one slice |
 | The pending table closes out of context 4.14 MHz (A) and 2.98 MHz (B) below release 1.0's on the mean of floorplanned seeds 1 to 6 (120.13 and 121.06 against 124.27 and 124.04 MHz, 125 aimed) | the spread rule's placement compares the primaries of four pairs on both EBR rows and is 7 or 8 LUTs deep; it ends most of the worst paths (`runs/ooc_table.md`, design review S1 and S6). On the full device the core clock is met on every routed seed, and its worst path is in the record FIFOs on three of them. In release 1.3's run the core meets 104.04 to 110.28 MHz on all eight full-device seeds, and its worst path is in the table's placement on every one |
 | The repeat gap sweep's rates come from the model only | no full-rate simulation runs the sweep on the RTL. At table pressure `make tb-rate-untracked` shows the RTL leaving exactly the model's frames untracked in both variants, on generator seed 1 in release 1.3's run and seeds 1 to 3 at 35c1464 (`runs/full_rate_jumbo.md`) |
-| Out of context the core misses 125 MHz: A 113.38 and 113.31, B 109.53 and 114.29 MHz (seeds 1 and 2, `make ooc-core` at b462908, `runs/ooc_core.md`), and with frames up to 9,600 bytes A 112.57 and 115.15, B 112.93 and 110.83 (9af89f1, `runs/frames_9600.md`), and the SRAM unit missed 200 MHz on one of four seeds in A at 77a89d6 (192.49 MHz, seed 3); with the side stage of 3f65825 it passes on all four in both variants (7100753), and with the burst reader on all four (9af89f1, `runs/ooc_sram.md`, `runs/frames_9600.md`) | every worst path of the core is in the pending table: the placement, the companion select and the link RAM address after the hit. On the full device both clocks are met on every committed seed |
+| Out of context the core misses 125 MHz: A 113.38 and 113.31, B 109.53 and 114.29 MHz (seeds 1 and 2, `make ooc-core` at b462908, `runs/ooc_core.md`), with frames up to 9,600 bytes A 112.57 and 115.15, B 112.93 and 110.83 (9af89f1, `runs/frames_9600.md`), and with the record's word count A 114.12 and 104.83, B 110.19 and 110.96 (7ecea61, `runs/release_1.3.md`), and the SRAM unit missed 200 MHz on one of four seeds in A at 77a89d6 (192.49 MHz, seed 3); with the side stage of 3f65825 it passes on all four in both variants (7100753), and with the burst reader on all four (9af89f1, `runs/ooc_sram.md`, `runs/frames_9600.md`) | every worst path of the core is in the pending table: the placement, the companion select and the link RAM address after the hit. On the full device both clocks are met on every committed seed |
 | Table margin during a W decrease ramp is 1.35 | 23.44 M operations/s against the 17.4 M/s ramp peak; the requirement's 1.5 times the 14.88 M/s worst case is met (1.58) |
 | `w_step_chains` runs 2 ns a frame below the line rate after its switch (99.7 %) | the drift sweeps the copies across the due times of the frames they match; before the switch its frames are back to back at the line rate (`runs/full_rate.md`) |
 | No top-level case aims an operation 4 to 6 cycles after a late companion write on the same way of another subtable or bucket (design review D3) | covered by a directed test in `table_tb` and the Murphi table model |

@@ -15,6 +15,8 @@ Info:      setup  0.00  9.22 Source u_core.u_table.chosen_q_TRELLIS_FF_Q.DI
 Info: 1.84 ns logic, 7.38 ns routing
 ```
 
+Out of context (`make ooc-core` on a clean clone of 7ecea61, whose core is this release's) the core gives 114.12 / 104.83 MHz in A and 110.19 / 110.96 MHz in B on seeds 1 / 2, against 112.57 / 115.15 and 112.93 / 110.83 before the record change (9af89f1, `runs/frames_9600.md`), all against 125 MHz. Every worst path there is in the pending table (`terms`, `own_primary` into `chosen_q`, `b_addr_q` and `comp_own_q`), which the change does not touch, so A seed 2's drop is a different placement of the table, not the record path.
+
 ## Place and route
 
 Router1, one thread per run, seeds 1 to 4 of both variants, and `pnr-A` (seed 1), `pnr-B` (seed 4) and `pnr-fallback` for the flash image. Post-route Fmax in MHz:
