@@ -124,7 +124,22 @@ The fallback's clock nets: 5, 4 passed, 1 accepted. `make hold-check` passed (th
 
 ## After the release: CE# at a clock edge
 
-7ecea61 takes the asynchronous reset off CE#'s pad register. It follows `side_valid`, which the reset clears, so CE# goes high at the next sram clock edge and never inside the hold time. `side_valid` starts at 0, so CE# is known from the first edge in a four-state simulation too (`unit-sram` in Icarus found it unknown at 10.4 ns without that). With the change and the new version expectation, `test_bringup` and `test_identity_after_engine_reset` pass in A and B (4 of 4), `make unit-sram` passes 10 of 10 in both simulators, and the reset cases (`core_reset`, `core_reset_egress`, `core_reset_overlap`, `sram_reset`, `jumbo_core_reset`, `min_max`) pass in both variants. A later phase of `sram_tb` starts the engine reset at 132 phases across the sram clock period with traffic running and passes in both simulators; with CE#'s asynchronous reset put back it flags the 40 phases from 1.60 to 3.55 ns after an edge, 30 as setup and 10 as hold violations at the part (`runs/unit_planted.md`). It changes the shell, so the committed seeds and seed 2 of each variant were placed and routed again (next section).
+7ecea61 takes the asynchronous reset off CE#'s pad register. It follows `side_valid`, which the reset clears, so CE# goes high at the next sram clock edge and never inside the hold time. `side_valid` starts at 0, so CE# is known from the first edge in a four-state simulation too (`unit-sram` in Icarus found it unknown at 10.4 ns without that). With the change and the new version expectation, `test_bringup` and `test_identity_after_engine_reset` pass in A and B (4 of 4), `make unit-sram` passes 10 of 10 in both simulators, and the reset cases (`core_reset`, `core_reset_egress`, `core_reset_overlap`, `sram_reset`, `jumbo_core_reset`, `min_max`) pass in both variants. A later phase of `sram_tb` starts the engine reset at 132 phases across the sram clock period with traffic running and passes in both simulators; with CE#'s asynchronous reset put back it flags the 40 phases from 1.60 to 3.55 ns after an edge, 30 as setup and 10 as hold violations at the part (`runs/unit_planted.md`). It changes the shell, so the committed seeds and seed 2 of each variant were placed and routed again (below).
+
+## Place and route of main's CE# change
+
+A clean clone of 7ecea61 ran `make -k -j3 PNR_THREADS=1 flash` and `make signoff-A signoff-B clock-nets-fallback unit-figures`, and seed 2 of each variant ran beside it on the same netlists (`make build/release/A-2.log build/release/B-2.log`), from 18:23 to 20:47 UTC.
+
+| Clock (MHz) | Target | A 1 | A 2 | B 2 | B 4 |
+|---|---|---|---|---|---|
+| core | 93.75 | 114.52 | 110.11 | 105.93 | 102.97 |
+| sram | 150 | 165.43 | 171.56 | 182.25 | 180.51 |
+| tx | 125 | 168.18 | 171.12 | 138.64 | 131.56 |
+| rx, lowest | 125 | 157.41 | 160.08 | 148.52 | 156.40 |
+| usb | 60 | 166.67 | 161.97 | 160.00 | 157.48 |
+| region repair moves | | 33 | 38 | 13 | 12 |
+
+`scripts/pnr_summary.py --region-repair` passes all four, with no hold violation, so each variant meets every clock on its committed seed and seed 2 with the change. B seed 4's router took 7,681 s, twice its time in the release run. The sram clock's worst path on A is the reader's `fw_reset` into tool port 4's `written_gray`, and B's tx clock again ends at tool port 5's frame FIFO RAM. The shell check finds no difference between the three images (5,176 pairs of held cells), the flash image check passes, the crossings pass (5,975 paths in A, 6,462 in B), the budgets pass (73 lines) and the clock nets pass (25, 20 passed, 5 accepted; fallback 5, 4 passed, 1 accepted). These images are main's, not release 1.3's.
 
 ## Not checked
 
