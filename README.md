@@ -121,7 +121,7 @@ Coverage is 96.12 % of the RTL's lines against 90 %, and all five Murphi models 
 Main adds one RTL change to release 1.3, and tests, records and documents.
 
 - CE# takes the engine reset at an sram clock edge (7ecea61). Its pad register was the only SRAM pin register with an asynchronous reset, so at an engine reset CE# could change inside the part's hold time, which the SRAM model reported in `make pdctl-cosim`'s engine reset case of B and in an early version of `a_jumbo_core_reset`. The case passes with the change, as do `unit-sram` in both simulators and the reset cases of both variants (`runs/release_1.3.md`). It changes the shell, so both variants were placed and routed again on their committed seed and seed 2: every clock is met on all four runs, hold included (core 102.97 MHz and above, sram 165.43 and above), and the shell check, flash image, crossings, budgets and clock nets pass (`runs/release_1.3.md`).
-- The host tests and the fake bridge expect version 1.3.0 (`make pdctl-test` 147 of 147).
+- The host tests and the fake bridge expect version 1.3.0 (`make pdctl-test` 147 of 147), and `make pdctl-cosim` passes all 34 cases on main's RTL (e0aeb57, in 44 minutes).
 - Four murphi cases had drifted from their generator and were written again (all pass), and `make cases` now writes every case again from its own first line.
 - `make unit-tx-planted` (16 plants), `make unit-rx-planted` (3) and a larger `make unit-sram-planted` (34) catch every planted bug (`runs/unit_planted.md`). `sram_tb` has an eleventh phase that starts the engine reset at 132 phases across the sram clock period with traffic running, and it catches CE# with its asynchronous reset put back.
 - The cause of the unknown core counters in Icarus runs was found (`runs/icarus_counters.md`, known issues).
@@ -154,7 +154,7 @@ Open: the known issues below.
 | Issue | Reason |
 |---|---|
 | The CE# change of main (7ecea61) is not in a release | it came from the co-simulation of release 1.3's RTL after the release run had started. It changes the shell's CE# pad register only, and main's images meet every clock on the committed seed and seed 2 of each variant, with the shell check and sign-off passing |
-| `make pdctl-cosim` on release 1.3's RTL passed 31 of 34 cases | the bring-up cases of A and B expected version 1.2.1 and pass since cc16043; the engine reset case of B is the CE# row below. The whole list has not been run on main's RTL; the four cases touched were run there and pass |
+| `make pdctl-cosim` on release 1.3's RTL passed 31 of 34 cases | the bring-up cases of A and B expected version 1.2.1, fixed in the tests since (cc16043), and the engine reset case of B met the CE# hold finding below. On main's RTL (e0aeb57, the RTL of 7ecea61) all 34 pass |
 | The transmit port misses its out-of-context target on seed 4 at 165.37 MHz (166), and on the full device B's tx clock has 2.2 % to spare on seed 2 of release 1.3 (127.80 MHz against 125) | both are the frame FIFO's block RAM: out of context its output into the MAC's staging register with 1.78 ns of routing, and in every B seed of the release run the read port's clock enable or output, because the placer puts tool port 5's FIFO RAM near y 70, outside PHY 5's region, which does not hold block RAMs. An output register in the FIFO was tried and lost 6 MHz on seed 1, because this flow builds it in the fabric. Holding the RAMs in the PHY regions changes the shell's regions and was not tried (`runs/frames_9600.md`, `runs/release_1.3.md`) |
 | Icarus runs of `a_min_max` and `a_window_writes` in A end with all 30 counters that the core counts unknown, and the bridge model stops on their unknown bytes | `step`, `clear_here` and `snap_here` of `pd_core`'s counters have no power-up value, and the core's event sources and in-flight counts are unknown in simulation until the first core edge resets them. On the device configuration leaves these flops at 0, so nothing is miscounted. In a copy of `pd_core.sv`, a power-up flag that holds those registers at zero for the first cycle makes both cases pass in Icarus, and `a_min_max`'s counters then equal Verilator's. The change is not in the RTL yet (`runs/icarus_counters.md`) |
 | Release 1.3 can let CE# change inside the SRAM's hold time at an engine reset. The SRAM model failed `make pdctl-cosim`'s engine reset case of B on it (and an early version of `a_jumbo_core_reset`, 22 ns after the reset) | CE#'s pad register had the only asynchronous reset of the SRAM pins (`pd_sram_io`), so its change followed the reset's phase and could land within 0.5 ns after an sram clock edge, and the part then takes either level for that edge. Main takes CE# high at the next clock edge instead (7ecea61, `runs/release_1.3.md`); release 1.3's images do not have the fix |

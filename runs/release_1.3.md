@@ -143,6 +143,6 @@ A clean clone of 7ecea61 ran `make -k -j3 PNR_THREADS=1 flash` and `make signoff
 
 ## Not checked
 
-- The release run does not run `make pdctl-cosim`; it ran beside it, as above.
+- The release run does not run `make pdctl-cosim`; it ran beside it, as above. On main at e0aeb57, whose RTL is 7ecea61's, it passed all 34 cases in 44 minutes.
 - `core_tb`'s reference model, `make rates` and the repeat gap sweep were not run again; the table is release 1.2's.
 - The transmit port's out-of-context miss on seed 4 (`runs/frames_9600.md`) was not run again.
